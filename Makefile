@@ -1,0 +1,65 @@
+# huangpu-qrd: build, test and full-size runs
+SHELL := /bin/bash
+BUILD := build
+PYTHON := python3
+SEEDS := 1 2 3 4
+JOBS ?= 12
+
+.PHONY: test lint model-test sim synth pack model full ooc cases results clean FORCE
+
+# what CI runs
+test: lint model-test sim synth pack
+
+lint:
+	flow/lint.sh $(BUILD)/lint
+
+model-test:
+	$(PYTHON) -m pytest -q tests/model
+
+sim:
+	$(PYTHON) sim/run_tests.py --jobs $(JOBS)
+
+sim-long:
+	$(PYTHON) sim/run_tests.py --jobs $(JOBS) --long
+
+synth: $(BUILD)/synth/qrd_top.json
+
+$(BUILD)/synth/qrd_top.json: FORCE
+	flow/stage.py --stamp $(BUILD)/synth/stamp --inputs @flow/rtl.f flow/synth.sh --outputs $@ \
+	  -- flow/synth.sh qrd_top flow/rtl.f $(BUILD)/synth
+
+pack: $(BUILD)/synth/qrd_top.json
+	flow/stage.py --stamp $(BUILD)/pack/stamp --inputs $< constraints/qrd.lpf --outputs $(BUILD)/pack/nextpnr.log \
+	  -- flow/pack.sh $< $(BUILD)/pack
+
+# Murphi models of the shot and bank-swap protocols (outside CI)
+model:
+	formal/murphi/run.sh
+
+cases:
+	$(PYTHON) -m model.cases --out tests/cases
+
+# full-size place and route on every seed, side by side, plus the unit timing runs
+full: $(BUILD)/synth/qrd_top.json
+	@mkdir -p $(BUILD)/full
+	$(MAKE) -j 8 $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed)/summary.txt) ooc
+	$(PYTHON) flow/collect.py $(BUILD)/full $(SEEDS) > $(BUILD)/full/summary.md
+	cat $(BUILD)/full/summary.md
+
+$(BUILD)/full/seed%/summary.txt: $(BUILD)/synth/qrd_top.json FORCE
+	flow/stage.py --stamp $(BUILD)/full/seed$*/stamp --inputs $< constraints/qrd.lpf flow/pnr.sh --outputs $@ \
+	  -- flow/pnr.sh $< $(BUILD)/full/seed$* $* --timing-allow-fail
+
+OOC_UNITS := kernel_integrator ddc_tone discriminator dsp_shot_sequencer shot_control register_core
+ooc: $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit)/summary.txt)
+
+$(BUILD)/ooc/%/summary.txt: FORCE
+	flow/stage.py --stamp $(BUILD)/ooc/$*/stamp --inputs @flow/rtl.f flow/ooc.sh flow/synth.sh --outputs $@ \
+	  -- flow/ooc.sh $* 166 $(BUILD)/ooc/$*
+
+# every result from committed files: model figures, long simulations, protocol models, full-size runs
+results: test model sim-long full
+	$(PYTHON) -m model.fidelity --out $(BUILD)/model
+
+clean:
+	rm -rf $(BUILD)/*

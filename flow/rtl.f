@@ -1,0 +1,28 @@
+rtl/qrd_pkg.sv
+rtl/shot/shot_pkg.sv
+rtl/dsp/nco_table_pkg.sv
+rtl/cdc/cdc_sync.sv
+rtl/cdc/cdc_gray_counter.sv
+rtl/cdc/cdc_toggle_tx.sv
+rtl/cdc/cdc_toggle_rx.sv
+rtl/cdc/cdc_handshake_tx.sv
+rtl/cdc/cdc_handshake_rx.sv
+rtl/capture/adc_capture.sv
+rtl/capture/adc_spi.sv
+rtl/capture/clock_monitor.sv
+rtl/dsp/nco_sincos.sv
+rtl/dsp/cic_decimator.sv
+rtl/dsp/ddc_tone.sv
+rtl/dsp/kernel_integrator.sv
+rtl/dsp/discriminator.sv
+rtl/shot/dsp_shot_sequencer.sv
+rtl/shot/shot_control.sv
+rtl/shot/sequencer_link.sv
+rtl/regs/register_core.sv
+rtl/regs/settings_dsp.sv
+rtl/regs/settings_sys.sv
+rtl/core/readout_core.sv
+rtl/top/level_sync.sv
+rtl/top/reset_sync.sv
+rtl/top/clock_reset.sv
+rtl/top/qrd_top.sv

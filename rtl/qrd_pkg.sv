@@ -1,0 +1,24 @@
+// Shared sizes and the datapath tag
+package qrd_pkg;
+
+  localparam int NUM_TONES   = 8;
+  localparam int NUM_QUBITS  = 8;
+  localparam int MAX_WINDOW  = 64;
+  localparam int FILTER_SPAN = 24;
+  localparam int MIN_DELAY   = 64;
+  localparam int TAG_W       = 10;
+
+  typedef struct packed {
+    logic       slot;
+    logic       bank;
+    logic       first;
+    logic       last;
+    logic [5:0] index;
+  } tag_t;
+
+  localparam logic [1:0] STATE_GROUND  = 2'd0;
+  localparam logic [1:0] STATE_FIRST   = 2'd1;
+  localparam logic [1:0] STATE_SECOND  = 2'd2;
+  localparam logic [1:0] STATE_INVALID = 2'd3;
+
+endpackage
