@@ -1,0 +1,157 @@
+// Clock generation, domain resets and the RESET_CONTROL pulse generator.
+// The PLL runs its VCO at 500 MHz from the 50 MHz oscillator (reference divided by 2, feedback by 5 on
+// CLKOP) and gives sys_clk (/4), the SDRAM clock and its read-capture copy 90 degrees later (/5) and
+// ctl_clk (/10). The ADC clock enters an edge clock and CLKDIVF halves it for dsp_clk. Every domain
+// reset asserts asynchronously and releases after two edges of its own clock.
+module clock_reset (
+  input  logic       clk_50m,
+  input  logic       adc_dco,
+  input  logic       rx_clk,
+
+  output logic       adc_eclk,
+  output logic       dsp_clk,
+  output logic       sys_clk,
+  output logic       sdram_core_clk,
+  output logic       sdram_read_clk,
+  output logic       ctl_clk,
+  output logic       pll_locked,
+
+  input  logic       monitor_lost,
+  input  logic [4:0] reset_request,
+
+  output logic       rst_dsp,
+  output logic       rst_sys,
+  output logic       rst_ctl,
+  output logic       rst_sdram,
+  output logic       rst_rx,
+  output logic       rst_monitor,
+  output logic       rst_board,
+  output logic       dsp_in_reset,
+  output logic       sys_in_reset
+);
+
+  // System PLL
+  // Phases follow the divide-minus-one convention, so every output has a rising edge with CLKOP once
+  // per 20 VCO cycles; CLKOS2 is 1.25 VCO cycles (90 degrees) after CLKOS.
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *) (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .OUTDIVIDER_MUXC  ("DIVC"),
+    .OUTDIVIDER_MUXD  ("DIVD"),
+    .CLKI_DIV         (2),
+    .CLKFB_DIV        (5),
+    .FEEDBK_PATH      ("CLKOP"),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_DIV        (4),
+    .CLKOP_CPHASE     (3),
+    .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .CLKOS_DIV        (5),
+    .CLKOS_CPHASE     (4),
+    .CLKOS_FPHASE     (0),
+    .CLKOS2_ENABLE    ("ENABLED"),
+    .CLKOS2_DIV       (5),
+    .CLKOS2_CPHASE    (5),
+    .CLKOS2_FPHASE    (2),
+    .CLKOS3_ENABLE    ("ENABLED"),
+    .CLKOS3_DIV       (10),
+    .CLKOS3_CPHASE    (9),
+    .CLKOS3_FPHASE    (0)
+  ) pll (
+    .CLKI         (clk_50m),
+    .CLKFB        (sys_clk),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b1),
+    .PHASESTEP    (1'b1),
+    .PHASELOADREG (1'b1),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (sys_clk),
+    .CLKOS        (sdram_core_clk),
+    .CLKOS2       (sdram_read_clk),
+    .CLKOS3       (ctl_clk),
+    .LOCK         (pll_locked),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  // ADC edge clock and dsp_clk
+  // The stop and divider-reset sequence is not used: the lane offsets are found in the fabric, so the
+  // word boundary that CLKDIVF starts with does not matter.
+  ECLKSYNCB edge_sync (
+    .ECLKI (adc_dco),
+    .STOP  (1'b0),
+    .ECLKO (adc_eclk)
+  );
+
+  CLKDIVF #(
+    .DIV ("2.0")
+  ) edge_divider (
+    .CLKI    (adc_eclk),
+    .RST     (1'b0),
+    .ALIGNWD (1'b0),
+    .CDIVX   (dsp_clk)
+  );
+
+  // Power-on resets
+  // The monitor and the pulse generator see only the PLL lock, so RESET_CONTROL never resets them.
+  logic rst_pulse;
+
+  reset_sync monitor_reset (.clk(sys_clk), .async_reset(!pll_locked), .reset(rst_monitor));
+  reset_sync pulse_reset   (.clk(ctl_clk), .async_reset(!pll_locked), .reset(rst_pulse));
+
+  assign rst_board = rst_pulse;
+
+  // RESET_CONTROL pulses, 64 ctl_clk cycles each
+  logic [4:0][6:0] pulse_count;
+  logic [4:0]      pulse_active;
+
+  always_ff @(posedge ctl_clk or posedge rst_pulse) begin
+    if (rst_pulse) begin
+      pulse_count  <= '0;
+      pulse_active <= '0;
+    end else begin
+      for (int domain = 0; domain < 5; domain++) begin
+        if (reset_request[domain])
+          pulse_count[domain] <= 7'd64;
+        else if (pulse_count[domain] != 7'd0)
+          pulse_count[domain] <= pulse_count[domain] - 7'd1;
+        pulse_active[domain] <= reset_request[domain] || pulse_count[domain] > 7'd1;
+      end
+    end
+  end
+
+  // Domain resets
+  reset_sync dsp_reset   (.clk(dsp_clk),        .async_reset(monitor_lost || pulse_active[0]), .reset(rst_dsp));
+  reset_sync sys_reset   (.clk(sys_clk),        .async_reset(!pll_locked || pulse_active[1]),  .reset(rst_sys));
+  reset_sync ctl_reset   (.clk(ctl_clk),        .async_reset(!pll_locked || pulse_active[2]),  .reset(rst_ctl));
+  reset_sync sdram_reset (.clk(sdram_core_clk), .async_reset(!pll_locked || pulse_active[3]),  .reset(rst_sdram));
+  reset_sync rx_reset    (.clk(rx_clk),         .async_reset(!pll_locked || pulse_active[4]),  .reset(rst_rx));
+
+  // Reset state seen by the register core
+  logic dsp_reset_seen;
+  logic sys_reset_seen;
+
+  level_sync #(.RESET_VALUE(1'b1)) dsp_reset_watch (
+    .clk(ctl_clk), .reset(rst_pulse), .level(rst_dsp), .synced(dsp_reset_seen)
+  );
+  level_sync #(.RESET_VALUE(1'b1)) sys_reset_watch (
+    .clk(ctl_clk), .reset(rst_pulse), .level(rst_sys), .synced(sys_reset_seen)
+  );
+
+  assign dsp_in_reset = pulse_active[0] || dsp_reset_seen;
+  assign sys_in_reset = pulse_active[1] || sys_reset_seen;
+
+endmodule

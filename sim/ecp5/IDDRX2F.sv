@@ -1,0 +1,39 @@
+// Simulation model of IDDRX2F: D is sampled on both ECLK edges and the four bits of each SCLK period appear together on the next SCLK rising edge, Q0 earliest; leaves out ALIGNWD slips, GSR and the real pipeline depth.
+`timescale 1ns / 1ps
+
+module IDDRX2F #(
+  parameter GSR = "ENABLED"
+) (
+  input      D,
+  input      SCLK,
+  input      ECLK,
+  input      RST,
+  input      ALIGNWD,
+  output reg Q0,
+  output reg Q1,
+  output reg Q2,
+  output reg Q3
+);
+
+  // SCLK comes from CLKDIVF of ECLK, so it is low during the second ECLK period of each word.
+  // The word is therefore closed on the ECLK falling edge seen while SCLK is low.
+  reg [3:0] shift = 4'b0;
+  reg [3:0] word  = 4'b0;
+
+  always @(posedge ECLK or negedge ECLK) begin
+    if (RST) begin
+      shift = 4'b0;
+      word  = 4'b0;
+    end else begin
+      shift = {D, shift[3:1]};
+      if (!ECLK && !SCLK) word = shift;
+    end
+  end
+
+  initial {Q3, Q2, Q1, Q0} = 4'b0;
+
+  always @(posedge SCLK or posedge RST)
+    if (RST) {Q3, Q2, Q1, Q0} <= 4'b0;
+    else     {Q3, Q2, Q1, Q0} <= word;
+
+endmodule
