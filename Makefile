@@ -5,13 +5,20 @@ PYTHON := python3
 SEEDS := 1 2 3 4
 JOBS ?= 12
 
-.PHONY: test lint model-test sim synth pack model full ooc cases results clean FORCE
+.PHONY: test lint constraints mutants model-test sim synth pack model full ooc cases results clean FORCE
 
 # what CI runs
-test: lint model-test sim synth pack
+test: lint constraints model-test sim synth pack mutants
 
 lint:
 	flow/lint.sh $(BUILD)/lint
+
+constraints:
+	flow/check_constraints.sh $(BUILD)/pins
+
+# planted faults must each be caught by their check
+mutants:
+	$(PYTHON) tools/mutants.py check --work $(BUILD)/mutants --jobs 3
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
@@ -34,7 +41,7 @@ pack: $(BUILD)/synth/qrd_top.json
 
 # Murphi models of the shot and bank-swap protocols (outside CI)
 model:
-	formal/murphi/run.sh
+	formal/murphi/run.sh --all
 
 cases:
 	$(PYTHON) -m model.cases --out tests/cases

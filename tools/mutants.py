@@ -1,0 +1,182 @@
+#!/usr/bin/env python3
+"""Planted faults: draw rows into the committed table, and check that every row is caught.
+
+draw:  picks lines at random (seeded) from the design and constraint files and gives each one a
+       fault from the fixed operator list; rows are appended to the table, never rewritten.
+check: applies each row to its own copy of the tree and runs the row's check there; a row whose
+       check still passes is a fault that escaped, and the run fails.
+"""
+import argparse
+import concurrent.futures
+import os
+import random
+import re
+import shutil
+import subprocess
+import sys
+
+TABLE = "tests/mutants.tsv"
+COLUMNS = ["id", "file", "operator", "occurrence", "line", "check"]
+
+# operator: (pattern, replacement); applied to the first match on the line
+OPERATORS = {
+    "invert-if": (r"\bif \((.+)\)", r"if (!(\1))"),
+    "plus-to-minus": (r" \+ ", " - "),
+    "minus-to-plus": (r" - ", " + "),
+    "less-to-less-equal": (r" < ", " <= "),
+    "greater-equal-to-greater": (r" >= ", " > "),
+    "equal-to-not-equal": (r" == ", " != "),
+    "bit-select-shift": (r"\[(\d+)\]", lambda m: f"[{int(m.group(1)) + 1}]"),
+    "decimal-plus-one": (r"(?<![\w'.])(\d+)'d(\d+)", lambda m: f"{m.group(1)}'d{int(m.group(2)) + 1}"),
+    "lpf-frequency-halved": (r"FREQUENCY (NET|PORT) (\"[^\"]+\") ([\d.]+) MHz",
+                             lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHz"),
+    "lpf-io-type-swap": (r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
+}
+
+DESIGN_CHECK = "python3 sim/run_tests.py --jobs 4 --no-checks --only {units} shots_l64_2p5us trigger_positions"
+SOURCES = {
+    "rtl/dsp/ddc_tone.sv": "unit_ddc_tone",
+    "rtl/dsp/cic_decimator.sv": "unit_ddc_tone",
+    "rtl/dsp/nco_sincos.sv": "unit_ddc_tone",
+    "rtl/dsp/kernel_integrator.sv": "unit_kernel_integrator",
+    "rtl/dsp/discriminator.sv": "unit_discriminator",
+    "rtl/shot/dsp_shot_sequencer.sv": "none",
+    "rtl/shot/shot_control.sv": "none",
+    "rtl/shot/sequencer_link.sv": "none",
+}
+CONSTRAINT_CHECK = "flow/check_constraints.sh build/pins"
+
+
+def read_table():
+    if not os.path.exists(TABLE):
+        return []
+    rows = []
+    for number, text in enumerate(open(TABLE), 1):
+        if text.startswith("#") or not text.strip():
+            continue
+        fields = text.rstrip("\n").split("\t")
+        if len(fields) != len(COLUMNS):
+            sys.exit(f"mutants: {TABLE}:{number} has {len(fields)} fields, expected {len(COLUMNS)}")
+        rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+
+def mutate(text, operator):
+    pattern, replacement = OPERATORS[operator]
+    return re.sub(pattern, replacement, text, count=1)
+
+
+def candidates(path, operator):
+    lines = open(path).read().split("\n")
+    found = []
+    for number, line in enumerate(lines):
+        code = line.split("//")[0].split("#")[0] if path.endswith(".sv") else line
+        if code.strip() and mutate(code, operator) != code:
+            found.append(line.strip())
+    return found
+
+
+def draw(count, seed):
+    rows = read_table()
+    rng = random.Random(seed)
+    next_id = max([int(row["id"]) for row in rows] + [0]) + 1
+    design_files = [name for name in SOURCES if os.path.exists(name)]
+    plan = [("constraints/qrd.lpf", rng.choice(["lpf-frequency-halved", "lpf-io-type-swap"]))]
+    rtl_operators = [name for name in OPERATORS if not name.startswith("lpf")]
+    while len(plan) < count:
+        plan.append((rng.choice(design_files), rng.choice(rtl_operators)))
+
+    new_rows = []
+    for path, operator in plan:
+        lines = candidates(path, operator)
+        if not lines:
+            continue
+        line = rng.choice(lines)
+        occurrence = [text for text in lines].count(line)
+        check = CONSTRAINT_CHECK if path.endswith(".lpf") else DESIGN_CHECK.format(units=SOURCES[path])
+        new_rows.append({"id": str(next_id), "file": path, "operator": operator,
+                         "occurrence": str(occurrence), "line": line, "check": check})
+        next_id += 1
+
+    exists = os.path.exists(TABLE)
+    with open(TABLE, "a") as handle:
+        if not exists:
+            handle.write("# Planted faults, drawn by tools/mutants.py; rows are only ever added.\n")
+            handle.write("# " + "\t".join(COLUMNS) + "\n")
+        for row in new_rows:
+            handle.write("\t".join(row[column] for column in COLUMNS) + "\n")
+    print(f"mutants: drew {len(new_rows)} rows into {TABLE}")
+
+
+def tracked_files():
+    listing = subprocess.run(["git", "ls-files", "-co", "--exclude-standard"], capture_output=True, text=True)
+    if listing.returncode != 0:
+        sys.exit("mutants: git ls-files failed")
+    return [name for name in listing.stdout.split("\n") if name and os.path.isfile(name)]
+
+
+def apply(row, folder):
+    path = os.path.join(folder, row["file"])
+    if not os.path.exists(path):
+        return f"{row['file']} is missing"
+    lines = open(path).read().split("\n")
+    for index, line in enumerate(lines):
+        if line.strip() == row["line"]:
+            changed = mutate(line, row["operator"])
+            if changed == line:
+                return "operator no longer applies"
+            lines[index] = changed
+            open(path, "w").write("\n".join(lines))
+            return None
+    return "line not found"
+
+
+def run_one(row, work, files):
+    folder = os.path.join(work, f"mutant{row['id']}")
+    shutil.rmtree(folder, ignore_errors=True)
+    for name in files:
+        target = os.path.join(folder, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(name, target)
+    os.makedirs(os.path.join(folder, "build"), exist_ok=True)
+    problem = apply(row, folder)
+    if problem:
+        return f"cannot apply: {problem}", False
+    with open(os.path.join(folder, "check.log"), "w") as log:
+        code = subprocess.run(row["check"], shell=True, cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode
+    return ("caught", True) if code != 0 else ("ESCAPED", False)
+
+
+def check(rows, work, jobs):
+    files = tracked_files()
+    with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = list(pool.map(lambda row: run_one(row, work, files), rows))
+    failures = 0
+    for row, (verdict, good) in zip(rows, results):
+        failures += not good
+        print(f"mutant {row['id']} ({row['file']}, {row['operator']}): {verdict}")
+    print(f"{len(rows) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    drawing = sub.add_parser("draw")
+    drawing.add_argument("--count", type=int, default=3)
+    drawing.add_argument("--seed", type=int, required=True)
+    checking = sub.add_parser("check")
+    checking.add_argument("--work", default="build/mutants")
+    checking.add_argument("--jobs", type=int, default=3)
+    args = parser.parse_args()
+    if args.command == "draw":
+        draw(args.count, args.seed)
+        return 0
+    rows = read_table()
+    if not rows:
+        sys.exit("mutants: the table is empty")
+    return check(rows, args.work, args.jobs)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
