@@ -47,6 +47,9 @@ cases:
 	$(PYTHON) -m model.cases --out tests/cases
 
 # full-size place and route on every seed, side by side, plus the unit timing runs
+# A release run leaves PNR_FLAGS empty, so a missed clock fails; exploratory runs may pass
+# --timing-allow-fail to keep the routed design for the record.
+PNR_FLAGS ?=
 full: $(BUILD)/synth/qrd_top.json
 	@mkdir -p $(BUILD)/full
 	$(MAKE) -j 8 $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed)/summary.txt) ooc
@@ -55,7 +58,7 @@ full: $(BUILD)/synth/qrd_top.json
 
 $(BUILD)/full/seed%/summary.txt: $(BUILD)/synth/qrd_top.json FORCE
 	flow/stage.py --stamp $(BUILD)/full/seed$*/stamp --inputs $< constraints/qrd.lpf flow/pnr.sh --outputs $@ \
-	  -- flow/pnr.sh $< $(BUILD)/full/seed$* $* --timing-allow-fail
+	  -- flow/pnr.sh $< $(BUILD)/full/seed$* $* $(PNR_FLAGS)
 
 OOC_UNITS := kernel_integrator ddc_tone discriminator dsp_shot_sequencer shot_control register_core
 ooc: $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit)/summary.txt)

@@ -13,6 +13,7 @@ rtl/capture/clock_monitor.sv
 rtl/dsp/nco_sincos.sv
 rtl/dsp/cic_decimator.sv
 rtl/dsp/ddc_tone.sv
+rtl/dsp/kernel_multiplier.sv
 rtl/dsp/kernel_integrator.sv
 rtl/dsp/discriminator.sv
 rtl/shot/dsp_shot_sequencer.sv

@@ -1,0 +1,168 @@
+// One readout tone, mixed to baseband and decimated by 8, with out_valid 8 cycles after
+// the strobed sample was at the sample inputs (5 for the mixer, 3 for the decimator).
+// We multiply both samples of a cycle by the conjugate NCO phasor with three multipliers
+// each, round the products by 12 bits and feed a third-order CIC. Loads and strobes are
+// given in the cycle that carries their sample, and the integrators restart in the cycle
+// after each NCO load, which is still ahead of the span that the first output uses.
+module ddc_tone
+  import qrd_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [1:0][11:0] sample_i,
+  input  logic [1:0][11:0] sample_q,
+  input  logic [1:0][31:0] ftw,
+  input  logic [1:0][31:0] poff,
+  input  logic             nco_load,
+  input  logic             nco_load_odd,
+  input  logic             nco_load_bank,
+  input  logic             dec_strobe,
+  input  logic             dec_strobe_odd,
+  input  tag_t             dec_tag,
+  input  logic             dec_tag_valid,
+  output logic             out_valid,
+  output logic [15:0]      out_i,
+  output logic [15:0]      out_q,
+  output tag_t             out_tag
+);
+
+  localparam int MIX_LATENCY = 5;
+  localparam int LATENCY     = 8;
+
+  // NCO
+  logic [1:0][15:0] cosine, sine;
+
+  nco_sincos nco (
+    .clk,
+    .ftw,
+    .poff,
+    .load      (nco_load),
+    .load_odd  (nco_load_odd),
+    .load_bank (nco_load_bank),
+    .cosine,
+    .sine
+  );
+
+  // Sample-side pre-adders
+  // The samples wait two cycles for the table read, so their sums are formed in the
+  // first and only copied in the second. Every multiplier operand then comes from a
+  // flop that feeds nothing else, which can sit beside the multiplier.
+  logic signed [11:0] early_i [2], waiting_i [2], factor_i [2];
+  logic signed [12:0] early_sum [2], waiting_sum [2], i_plus_q [2];
+  logic signed [12:0] early_difference [2], waiting_difference [2], q_minus_i [2];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      early_i[s]          <= signed'(sample_i[s]);
+      early_sum[s]        <= 13'(signed'(sample_i[s])) + 13'(signed'(sample_q[s]));
+      early_difference[s] <= 13'(signed'(sample_q[s])) - 13'(signed'(sample_i[s]));
+      waiting_i[s]          <= early_i[s];
+      waiting_sum[s]        <= early_sum[s];
+      waiting_difference[s] <= early_difference[s];
+      factor_i[s]  <= waiting_i[s];
+      i_plus_q[s]  <= waiting_sum[s];
+      q_minus_i[s] <= waiting_difference[s];
+    end
+  end
+
+  // Table-side pre-adder
+  // x conj(e) = I (C - S) + S (I + Q) + j (I (C - S) + C (Q - I)), so one sum is
+  // formed from the table values.
+  logic signed [15:0] factor_cosine [2], factor_sine [2];
+  logic signed [16:0] cosine_minus_sine [2];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      factor_cosine[s]     <= signed'(cosine[s]);
+      factor_sine[s]       <= signed'(sine[s]);
+      cosine_minus_sine[s] <= 17'(signed'(cosine[s])) - 17'(signed'(sine[s]));
+    end
+  end
+
+  // Products
+  // The sums of two products stay below 2^27, so 28 bits of each product are kept.
+  logic [27:0] product_common [2], product_real [2], product_imag [2];
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      product_common[s] <= 28'(29'(factor_i[s]) * 29'(cosine_minus_sine[s]));
+      product_real[s]   <= 28'(29'(factor_sine[s]) * 29'(i_plus_q[s]));
+      product_imag[s]   <= 28'(29'(factor_cosine[s]) * 29'(q_minus_i[s]));
+    end
+  end
+
+  // Sum and round by 12 bits
+  logic [1:0][15:0] mix_i, mix_q;
+  logic [27:0] sum_real [2], sum_imag [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      sum_real[s] = product_common[s] + product_real[s] + 28'd2048;
+      sum_imag[s] = product_common[s] + product_imag[s] + 28'd2048;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 2; s++) begin
+      mix_i[s] <= sum_real[s][27:12];
+      mix_q[s] <= sum_imag[s][27:12];
+    end
+  end
+
+  // Control alongside the mixer
+  logic [MIX_LATENCY-1:0] load_delay, strobe_delay, odd_delay;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      load_delay   <= '0;
+      strobe_delay <= '0;
+      odd_delay    <= '0;
+    end else begin
+      load_delay   <= {load_delay[MIX_LATENCY-2:0], nco_load};
+      strobe_delay <= {strobe_delay[MIX_LATENCY-2:0], dec_strobe};
+      odd_delay    <= {odd_delay[MIX_LATENCY-2:0], dec_strobe_odd};
+    end
+  end
+
+  // Decimators
+  cic_decimator decimator_i (
+    .clk,
+    .rst,
+    .in_sample  (mix_i),
+    .restart    (load_delay[MIX_LATENCY-1]),
+    .strobe     (strobe_delay[MIX_LATENCY-1]),
+    .strobe_odd (odd_delay[MIX_LATENCY-1]),
+    .out_sample (out_i)
+  );
+
+  cic_decimator decimator_q (
+    .clk,
+    .rst,
+    .in_sample  (mix_q),
+    .restart    (load_delay[MIX_LATENCY-1]),
+    .strobe     (strobe_delay[MIX_LATENCY-1]),
+    .strobe_odd (odd_delay[MIX_LATENCY-1]),
+    .out_sample (out_q)
+  );
+
+  // Tag
+  logic [LATENCY-1:0] valid_delay;
+  tag_t               tag_delay [LATENCY];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      valid_delay <= '0;
+    else
+      valid_delay <= {valid_delay[LATENCY-2:0], dec_strobe && dec_tag_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    tag_delay[0] <= dec_tag;
+    for (int k = 1; k < LATENCY; k++)
+      tag_delay[k] <= tag_delay[k-1];
+  end
+
+  assign out_valid = valid_delay[LATENCY-1];
+  assign out_tag   = tag_delay[LATENCY-1];
+
+endmodule

@@ -1,0 +1,342 @@
+// One qubit's kernel projection over all eight tone streams. A decimated sample of every
+// tone is taken at once and worked through two tones a cycle on two three-multiplier complex
+// MACs, whose 44-bit accumulators are added after the window's last sample and scaled by the
+// bank's feature shift. Weights for the next sample are read ahead from the two weight EBRs
+// (even and odd tones), so feat_valid follows the last sample's in_valid by exactly 8 cycles.
+module kernel_integrator
+  import qrd_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic            in_valid,
+  input  tag_t            in_tag,
+  input  logic [7:0][15:0] in_i,
+  input  logic [7:0][15:0] in_q,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic            next_bank,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0][4:0] feature_shift,
+
+  input  logic            wr_clk,
+  input  logic            wr_en,
+  input  logic [9:0]      wr_addr,
+  input  logic [31:0]     wr_data,
+
+  output logic            feat_valid,
+  output logic [15:0]     feat_i,
+  output logic [15:0]     feat_q,
+  output logic            feat_sat,
+  output tag_t            feat_tag
+);
+
+  // Weight memories, word {re, im} at {bank, m, tone pair}
+  // Even tones are kept in one EBR and odd tones in the other, so tone[0] of the write
+  // address selects the memory.
+  logic [31:0] weight_even [512];
+  logic [31:0] weight_odd  [512];
+
+  initial
+    for (int k = 0; k < 512; k++) begin
+      weight_even[k] = '0;
+      weight_odd[k]  = '0;
+    end
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && !wr_addr[0])
+      weight_even[{wr_addr[9:3], wr_addr[2:1]}] <= wr_data;
+
+  always_ff @(posedge wr_clk)
+    if (wr_en && wr_addr[0])
+      weight_odd[{wr_addr[9:3], wr_addr[2:1]}] <= wr_data;
+
+  // Burst of four tone pairs
+  logic       active;
+  logic [1:0] step;
+  logic       advance;
+  tag_t       sample_tag;
+
+  assign advance = in_valid || active;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      active <= 1'b0;
+      step   <= 2'd0;
+    end else if (in_valid) begin
+      active <= 1'b1;
+      step   <= 2'd1;
+    end else if (active) begin
+      active <= step != 2'd3;
+      step   <= step + 2'd1;
+    end
+
+  always_ff @(posedge clk)
+    if (in_valid)
+      sample_tag <= in_tag;
+
+  // Weight prefetch
+  // Pairs 0, 1 and 2 of the next sample wait pre-added in the coefficient register, raw in
+  // the weight register and in the EBR output latch, and pair 3 is read as the sample
+  // arrives. The bank of a coming window is not known before its first sample (next_bank
+  // can already name the window after it when windows are short), so pairs 0 to 2 of m = 0
+  // are copied for both banks and the copies are reread in turn on every idle cycle between
+  // windows. The EBR output drives flops only, because its clock-to-out alone takes more
+  // than two thirds of a cycle.
+  logic        in_window;
+  logic        window_start;
+  logic        refresh_read;
+  logic        refresh_load;
+  logic        refresh_store;
+  logic [2:0]  refresh_slot;
+  logic [2:0]  loaded_slot;
+  logic [2:0]  stored_slot;
+  logic        read_enable;
+  logic [8:0]  read_address;
+  logic [31:0] read_even;
+  logic [31:0] read_odd;
+
+  assign window_start = in_valid && in_tag.first;
+  assign refresh_read = !advance && !in_window;
+  assign read_enable  = advance || refresh_read;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      in_window     <= 1'b0;
+      refresh_slot  <= 3'd0;
+      refresh_load  <= 1'b0;
+      refresh_store <= 1'b0;
+    end else begin
+      if (in_valid)
+        in_window <= !in_tag.last;
+      if (refresh_read)
+        refresh_slot <= refresh_slot == 3'd5 ? 3'd0 : refresh_slot + 3'd1;
+      refresh_load  <= refresh_read;
+      refresh_store <= refresh_load && !advance;
+    end
+
+  always_ff @(posedge clk) begin
+    loaded_slot <= refresh_slot;
+    stored_slot <= loaded_slot;
+  end
+
+  always_comb
+    if (in_valid)
+      read_address = {in_tag.bank, in_tag.index, 2'd3};
+    else if (active)
+      read_address = {sample_tag.bank, sample_tag.index + 6'd1, step - 2'd1};
+    else
+      read_address = {refresh_slot[0], 6'd0, refresh_slot[2:1]};
+
+  always_ff @(posedge clk)
+    if (read_enable) begin
+      read_even <= weight_even[read_address];
+      read_odd  <= weight_odd[read_address];
+    end
+
+  // Weight register, coefficient register and the copies of m = 0
+  // Weights are pre-added to {wr, wi - wr, wr + wi} behind the weight register. The copies
+  // of pair 0 and of pairs 1 and 2 are two small memories, because a window's first sample
+  // needs pair 0 and pair 1 in the same cycle.
+  logic        second_pair;
+  logic [31:0] word        [2];
+  logic [49:0] word_terms  [2];
+  logic [49:0] coef_terms  [2];
+  logic [49:0] first_terms [2];
+
+  assign second_pair = active && step == 2'd1 && sample_tag.first;
+
+  for (genvar lane = 0; lane < 2; lane++) begin : prefetch
+    logic [31:0] read_word;
+    logic [49:0] copy_first [2];
+    logic [49:0] copy_next  [4];
+    logic [1:0]  next_slot;
+
+    assign read_word = lane == 0 ? read_even : read_odd;
+    assign next_slot = window_start ? {1'b0, in_tag.bank} : {1'b1, sample_tag.bank};
+
+    assign word_terms[lane] = {word[lane][31:16],
+                               17'($signed(word[lane][15:0])) - 17'($signed(word[lane][31:16])),
+                               17'($signed(word[lane][31:16])) + 17'($signed(word[lane][15:0]))};
+    assign first_terms[lane] = copy_first[in_tag.bank];
+
+    always_ff @(posedge clk) begin
+      if (advance || refresh_load)
+        word[lane] <= read_word;
+
+      if (window_start || second_pair)
+        coef_terms[lane] <= copy_next[next_slot];
+      else if (advance)
+        coef_terms[lane] <= word_terms[lane];
+
+      if (refresh_store && !advance) begin
+        if (stored_slot[2:1] == 2'd0)
+          copy_first[stored_slot[0]] <= word_terms[lane];
+        else
+          copy_next[{stored_slot[2], stored_slot[0]}] <= word_terms[lane];
+      end
+    end
+  end
+
+  // Sample queue, pair 0 goes straight to the multipliers
+  logic [15:0] queue_i [3][2];
+  logic [15:0] queue_q [3][2];
+
+  always_ff @(posedge clk)
+    if (in_valid) begin
+      for (int pair = 1; pair < 4; pair++)
+        for (int lane = 0; lane < 2; lane++) begin
+          queue_i[pair - 1][lane] <= in_i[2 * pair + lane];
+          queue_q[pair - 1][lane] <= in_q[2 * pair + lane];
+        end
+    end else if (active) begin
+      for (int pair = 0; pair < 2; pair++)
+        for (int lane = 0; lane < 2; lane++) begin
+          queue_i[pair][lane] <= queue_i[pair + 1][lane];
+          queue_q[pair][lane] <= queue_q[pair + 1][lane];
+        end
+    end
+
+  // Three-multiplier complex products
+  // k1 = wr (dr + di), k2 = dr (wi - wr), k3 = di (wr + wi), re = k1 - k3, im = k1 + k2
+  logic signed [15:0] weight_re   [2];
+  logic signed [16:0] weight_diff [2];
+  logic signed [16:0] weight_sum  [2];
+  logic signed [15:0] data_re     [2];
+  logic signed [15:0] data_im     [2];
+  logic signed [32:0] product_1   [2];
+  logic signed [32:0] product_2   [2];
+  logic signed [32:0] product_3   [2];
+
+  for (genvar lane = 0; lane < 2; lane++) begin : mac
+    assign {weight_re[lane], weight_diff[lane], weight_sum[lane]} =
+      window_start ? first_terms[lane] : coef_terms[lane];
+    assign data_re[lane] = in_valid ? in_i[lane] : queue_i[0][lane];
+    assign data_im[lane] = in_valid ? in_q[lane] : queue_q[0][lane];
+
+    kernel_multiplier #(.WIDTH(33)) multiplier_1 (
+      .clk     (clk),
+      .a       (18'(weight_re[lane])),
+      .b       (18'(data_re[lane]) + 18'(data_im[lane])),
+      .product (product_1[lane])
+    );
+
+    kernel_multiplier #(.WIDTH(33)) multiplier_2 (
+      .clk     (clk),
+      .a       (18'(data_re[lane])),
+      .b       (18'(weight_diff[lane])),
+      .product (product_2[lane])
+    );
+
+    kernel_multiplier #(.WIDTH(33)) multiplier_3 (
+      .clk     (clk),
+      .a       (18'(data_im[lane])),
+      .b       (18'(weight_sum[lane])),
+      .product (product_3[lane])
+    );
+  end
+
+  // Stage flags
+  logic operand_valid, operand_first, operand_last;
+  logic product_valid, product_first, product_last;
+  logic sum_ready, total_ready;
+  tag_t window_tag;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      operand_valid <= 1'b0;
+      operand_first <= 1'b0;
+      operand_last  <= 1'b0;
+      product_valid <= 1'b0;
+      product_first <= 1'b0;
+      product_last  <= 1'b0;
+      sum_ready     <= 1'b0;
+      total_ready   <= 1'b0;
+      feat_valid    <= 1'b0;
+    end else begin
+      operand_valid <= advance;
+      operand_first <= window_start;
+      operand_last  <= active && step == 2'd3 && sample_tag.last;
+      product_valid <= operand_valid;
+      product_first <= operand_first;
+      product_last  <= operand_last;
+      sum_ready     <= product_last;
+      total_ready   <= sum_ready;
+      feat_valid    <= total_ready;
+    end
+
+  always_ff @(posedge clk)
+    if (active && step == 2'd3 && sample_tag.last)
+      window_tag <= sample_tag;
+
+  // Rounding constant, shift and clamp mask of the sample's bank
+  // The rounding half of rnd_shr is loaded into the even accumulator at the window's first
+  // sample, so scaling only shifts and clamps. A feature clamps when bits [42:15+S] of the
+  // sum are not all equal to its sign, and clamp_mask marks those bits.
+  logic [4:0]         round_shift;
+  logic signed [43:0] round_half;
+  logic [4:0]         shift;
+  logic [27:0]        clamp_mask;
+
+  assign round_shift = feature_shift[sample_tag.bank];
+
+  always_ff @(posedge clk) begin
+    round_half <= round_shift == 5'd0 ? 44'sd0 : 44'sd1 <<< (round_shift - 5'd1);
+    shift      <= feature_shift[window_tag.bank];
+    for (int k = 0; k < 28; k++)
+      clamp_mask[k] <= k >= int'(shift);
+  end
+
+  // Accumulators
+  logic signed [43:0] acc_re  [2];
+  logic signed [43:0] acc_im  [2];
+  logic signed [43:0] base_re [2];
+  logic signed [43:0] base_im [2];
+
+  always_comb begin
+    base_re[0] = product_first ? round_half : acc_re[0];
+    base_im[0] = product_first ? round_half : acc_im[0];
+    base_re[1] = product_first ? 44'sd0 : acc_re[1];
+    base_im[1] = product_first ? 44'sd0 : acc_im[1];
+  end
+
+  always_ff @(posedge clk)
+    if (product_valid)
+      for (int lane = 0; lane < 2; lane++) begin
+        acc_re[lane] <= base_re[lane] + 44'(product_1[lane]) - 44'(product_3[lane]);
+        acc_im[lane] <= base_im[lane] + 44'(product_1[lane]) + 44'(product_2[lane]);
+      end
+
+  // Combine the two accumulators
+  logic signed [43:0] total_re;
+  logic signed [43:0] total_im;
+
+  always_ff @(posedge clk)
+    if (sum_ready) begin
+      total_re <= acc_re[0] + acc_re[1];
+      total_im <= acc_im[0] + acc_im[1];
+    end
+
+  // Shift and clamp
+  logic [15:0] shifted_re;
+  logic [15:0] shifted_im;
+  logic        high_re;
+  logic        high_im;
+  logic        low_re;
+  logic        low_im;
+
+  assign shifted_re = 16'(total_re >>> shift);
+  assign shifted_im = 16'(total_im >>> shift);
+  assign high_re    = !total_re[43] && |(total_re[42:15] & clamp_mask);
+  assign high_im    = !total_im[43] && |(total_im[42:15] & clamp_mask);
+  assign low_re     = total_re[43] && !(&(total_re[42:15] | ~clamp_mask));
+  assign low_im     = total_im[43] && !(&(total_im[42:15] | ~clamp_mask));
+
+  always_ff @(posedge clk)
+    if (total_ready) begin
+      feat_i   <= high_re ? 16'h7fff : low_re ? 16'h8000 : shifted_re;
+      feat_q   <= high_im ? 16'h7fff : low_im ? 16'h8000 : shifted_im;
+      feat_sat <= high_re || low_re || high_im || low_im;
+      feat_tag <= window_tag;
+    end
+
+endmodule
