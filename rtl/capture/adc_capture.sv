@@ -2,8 +2,9 @@
 // Each of the 14 lanes passes a DELAYF and an IDDRX2F, and a per-lane offset of 0..3 bits picks its
 // 4-bit word from the last two IDDR words. Training switches the ADC to its test pattern, sweeps every
 // delay tap to centre each lane's widest eye and then finds the offsets, with the trigger lane copying
-// the frame lane. In operation the frame lane is checked every cycle and the pattern every
-// PATTERN_INTERVAL cycles, and any mismatch retrains with sample_good low.
+// data lane 0 so that a trigger always lands on the data lanes' sample grid. In operation the frame
+// lane is checked every cycle and the pattern every PATTERN_INTERVAL cycles, and any mismatch retrains
+// with sample_good low.
 module adc_capture #(
   parameter int TAP_SETTLE    = 8,
   parameter int TAP_OBSERVE   = 16,
@@ -254,7 +255,7 @@ module adc_capture #(
 
   // Frame offset choice
   // The frame pattern fits at two offsets one sample apart. We take the one nearer to data lane 0, so
-  // the frame and trigger lanes pair samples the same way as the data lanes.
+  // the frame lane pairs samples the same way as the data lanes.
   function automatic logic [1:0] frame_offset(input logic [3:0] fits, input logic [1:0] reference);
     logic [1:0] low;
     low = fits[0] ? 2'd0 : 2'd1;
@@ -422,7 +423,7 @@ module adc_capture #(
           end else begin
             for (int lane = 0; lane < TRAIN_LANES; lane++)
               target_tap[lane] <= best_start[lane] + 7'(best_length[lane] >> 1);
-            target_tap[TRIG_LANE] <= best_start[FRAME_LANE] + 7'(best_length[FRAME_LANE] >> 1);
+            target_tap[TRIG_LANE] <= best_start[0] + 7'(best_length[0] >> 1);
             delay_loadn <= 1'b0;
             step        <= '0;
             state       <= S_CENTER_MOVE;
@@ -458,7 +459,7 @@ module adc_capture #(
             for (int lane = 0; lane < DATA_LANES; lane++)
               offset[lane] <= data_offset(candidate_ok[lane]);
             offset[FRAME_LANE] <= frame_offset(candidate_ok[FRAME_LANE], data_offset(candidate_ok[0]));
-            offset[TRIG_LANE]  <= frame_offset(candidate_ok[FRAME_LANE], data_offset(candidate_ok[0]));
+            offset[TRIG_LANE]  <= data_offset(candidate_ok[0]);
             state <= S_PATTERN_OFF;
           end
         end
