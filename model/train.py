@@ -1,0 +1,158 @@
+"""Kernel, feature shift and discriminant training on simulated decimated traces."""
+import argparse
+import math
+
+import numpy as np
+
+from model import floatpipe, synth
+from model.bank import Bank
+from model.fixedpoint import NUM_QUBITS, NUM_TONES
+from model.floatpipe import FloatBank
+
+WEIGHT_FULL_SCALE = 32767
+COEFFICIENT_FULL_SCALE = 32000
+# The largest training feature times this factor must fit 16 bits.
+FEATURE_HEADROOM = 1.5
+SHRINKAGE = 1e-3
+CHUNK = 2000
+
+
+def table_aligned_poff(rng):
+    """Phase offsets on the 1024-entry table grid, so the table address carries them exactly."""
+    return [int(value) << 22 for value in rng.integers(0, 1024, NUM_TONES)]
+
+
+def simulate_decimated(rng, device, shots, length, ftw, poff):
+    levels = rng.integers(0, 3, (shots, NUM_QUBITS))
+    traces = []
+    for start in range(0, shots, CHUNK):
+        count = min(CHUNK, shots - start)
+        adc_i, adc_q = synth.shots_batch(rng, device, levels[start:start + count], length)
+        traces.append(floatpipe.decimated(adc_i, adc_q, ftw, poff, length))
+    return levels, np.concatenate(traces)
+
+
+def fisher_kernel(samples, labels):
+    """Complex direction w maximizing between-level over within-level power of w^H x."""
+    means = np.array([samples[labels == level].mean(axis=0) for level in range(3)])
+    centered = samples - means[labels]
+    within = centered.conj().T @ centered / len(samples)
+    within += SHRINKAGE * np.real(np.trace(within)) / within.shape[0] * np.eye(within.shape[0])
+    weights = np.array([np.mean(labels == level) for level in range(3)])
+    overall = weights @ means
+    spread = means - overall
+    between = (spread.T * weights) @ spread.conj()
+    lower = np.linalg.cholesky(within)
+    inverse = np.linalg.inv(lower)
+    whitened = inverse @ between @ inverse.conj().T
+    values, vectors = np.linalg.eigh(whitened)
+    direction = inverse.conj().T @ vectors[:, -1]
+
+    # rotate so that level 1 minus level 0 lies on the positive real axis
+    separation = np.vdot(direction, means[1] - means[0])
+    direction *= separation / abs(separation)
+    return direction
+
+
+def lda_scores(feature, labels):
+    """Float coefficients (a1 b1 c1 a2 b2 c2) of the three-class linear discriminant."""
+    points = np.stack([feature.real, feature.imag], axis=1)
+    means = np.array([points[labels == level].mean(axis=0) for level in range(3)])
+    centered = points - means[labels]
+    covariance = centered.T @ centered / len(points)
+    precision = np.linalg.inv(covariance)
+    linear = means @ precision
+    constant = -0.5 * np.einsum("ij,ij->i", linear, means)
+    first = np.concatenate([linear[1] - linear[0], [constant[1] - constant[0]]])
+    second = np.concatenate([linear[2] - linear[1], [constant[2] - constant[1]]])
+    return np.concatenate([first, second])
+
+
+def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=False, poff=None,
+          answer_latency=0):
+    """Trained (Bank, FloatBank, report) for one window length."""
+    rng = np.random.default_rng(seed)
+    ftw = [synth.tone_ftw(tone) for tone in range(NUM_TONES)]
+    poff = table_aligned_poff(rng) if poff is None else list(poff)
+    levels, traces = simulate_decimated(rng, device, shots, length, ftw, poff)
+    flat = traces.transpose(0, 2, 1).reshape(shots, length * NUM_TONES)
+
+    weight_float = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.complex128)
+    weight_re = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.int64)
+    weight_im = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.int64)
+    shift = []
+    coefficient_float = np.zeros((NUM_QUBITS, 6))
+    coefficient_fixed = np.zeros((NUM_QUBITS, 6), dtype=np.int64)
+    report = []
+    for qubit in range(NUM_QUBITS):
+        labels = levels[:, qubit]
+        if own_tone_only:
+            columns = np.arange(length) * NUM_TONES + qubit
+        else:
+            columns = np.arange(length * NUM_TONES)
+        direction = fisher_kernel(flat[:, columns], labels)
+        kernel = np.zeros(length * NUM_TONES, dtype=np.complex128)
+        kernel[columns] = direction.conj()
+
+        # weights at full scale
+        peak = max(np.abs(kernel.real).max(), np.abs(kernel.imag).max())
+        kernel *= WEIGHT_FULL_SCALE / peak
+        weight_float[qubit] = kernel.reshape(length, NUM_TONES)
+        weight_re[qubit] = np.clip(np.round(kernel.real), -32768, 32767).astype(np.int64).reshape(length, NUM_TONES)
+        weight_im[qubit] = np.clip(np.round(kernel.imag), -32768, 32767).astype(np.int64).reshape(length, NUM_TONES)
+
+        # feature shift
+        total = flat @ kernel
+        largest = max(np.abs(total.real).max(), np.abs(total.imag).max())
+        qubit_shift = max(0, math.ceil(math.log2(largest * FEATURE_HEADROOM / 32767.0)))
+        if qubit_shift > 31:
+            raise ValueError("feature shift beyond 31")
+        shift.append(qubit_shift)
+        feature = total / 2.0 ** qubit_shift
+
+        # discriminant with one scale for both functions
+        scores = lda_scores(feature, labels)
+        scale = COEFFICIENT_FULL_SCALE / np.abs(scores[[0, 1, 3, 4]]).max()
+        coefficient_float[qubit] = scores * scale
+        coefficient_fixed[qubit] = np.round(scores * scale).astype(np.int64)
+        for index in (2, 5):
+            if abs(coefficient_fixed[qubit, index]) >= 1 << 31:
+                raise ValueError("discriminant offset beyond 32 bits")
+
+        state, _, _ = floatpipe.discriminate(feature[:, None], coefficient_float[qubit][None, :])
+        report.append({"qubit": qubit, "shift": qubit_shift, "largest_feature": largest / 2.0 ** qubit_shift,
+                       "train_accuracy": float(np.mean(state[:, 0] == labels))})
+
+    window_length = length
+    bank = Bank(ftw=ftw, poff=poff, window_delay=window_delay, window_length=window_length,
+                answer_latency=answer_latency, feature_shift=shift,
+                a1=[int(v) for v in coefficient_fixed[:, 0]], b1=[int(v) for v in coefficient_fixed[:, 1]],
+                c1=[int(v) for v in coefficient_fixed[:, 2]], a2=[int(v) for v in coefficient_fixed[:, 3]],
+                b2=[int(v) for v in coefficient_fixed[:, 4]], c2=[int(v) for v in coefficient_fixed[:, 5]],
+                weight_re=weight_re, weight_im=weight_im)
+    bank.check()
+    float_bank = FloatBank(ftw=ftw, poff=poff, window_length=window_length, feature_shift=shift,
+                           weight=weight_float, coefficient=coefficient_float)
+    return bank, float_bank, report
+
+
+def main():
+    parser = argparse.ArgumentParser(description="train kernels and discriminants for one window length")
+    parser.add_argument("--length", type=int, default=64)
+    parser.add_argument("--delay", type=int, default=0)
+    parser.add_argument("--shots", type=int, default=20000)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--own-tone", action="store_true")
+    parser.add_argument("--out", help="bank settings as JSON")
+    args = parser.parse_args()
+    bank, _, report = train(synth.default_device(), args.length, args.delay, args.shots, args.seed, args.own_tone)
+    for row in report:
+        print(f"qubit {row['qubit']}: shift {row['shift']}, largest feature {row['largest_feature']:.0f}, "
+              f"training accuracy {row['train_accuracy']:.4f}")
+    if args.out:
+        with open(args.out, "w") as handle:
+            handle.write(bank.to_json())
+
+
+if __name__ == "__main__":
+    main()

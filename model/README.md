@@ -1,0 +1,76 @@
+# Reference model
+
+The model is plain Python 3.11 with NumPy. `fixedpoint.py` is the integer datapath exactly as the
+RTL computes it (NCO tables and phase, mixer, CIC decimator, kernel sum, feature scaling,
+discriminator, histogram address, trace and state words, link frame). `floatpipe.py` runs the same
+chain in floating point with an exact NCO phase and no rounding anywhere. `synth.py` produces the
+ADC samples of a multiplexed three-level readout, and `train.py` derives kernels, feature shifts and
+discriminants from simulated traces. Everything is seeded, so every output is reproducible.
+
+| Command | Result |
+|---|---|
+| `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-against-float disagreement and confusion matrices (about 75 s on 15 cores) |
+| `python3 -m model.cases --out tests/cases` | short top-level cases for CI (about 15 s) |
+| `python3 -m model.cases --long --out build/model/cases_long` | full-length cases, not committed (about 5 MB) |
+| `python3 -m model.unitvec --out tests/cases/unit` | unit vectors for the downconverter, kernel and discriminator |
+| `python3 -m model.train --length 16` | one training run with its feature shifts |
+| `python3 -m pytest -q tests/model` | model tests (about 20 s) |
+| `python3 tests/model/mutants.py` | plants a fault per test in a copy and checks that it is caught |
+
+## Simulated readout
+
+Eight resonators sit on one feedline, each probed by its own tone at -109.375 + 31.25 t MHz. After
+mixing, every other tone lands on a null of the decimator. The probe sits on the level-1 response,
+so the three levels fall on a circle in the IQ plane. A resonator's field rings up from zero at the
+pulse start with its own linewidth (3.5 to 4.5 MHz), its frequency is pulled by 1.6 to 2.2 MHz per
+level of its own qubit and by 0.15 to 0.3 MHz per level of each neighbor. Levels relax 2 to 1 and 1
+to 0 during the pulse (T1 of 18 to 30 us and 30 to 50 us). White noise of 300 LSB rms per
+component is added before the 12-bit ADC rounds and clips. The pulse starts at the window start and
+its carrier phase is referenced to that sample, like the NCO.
+
+Training uses the complex Fisher direction of each qubit's three level means against the pooled
+within-level covariance of all 8L decimated samples, so the weights on the neighbor tones cancel
+crosstalk where they can. Weights are scaled to full 16-bit range, the feature shift is the smallest
+that keeps 1.5 times the largest training feature inside 16 bits, and g1 and g2 share one scale so
+that their sum keeps its meaning. Phase offsets are drawn on the 1024-entry table grid, because a
+phase the table address cannot carry rotates every fixed-point feature against the exact NCO (see
+the fidelity record).
+
+## Test cases
+
+A case directory holds `adc.hex`, `ops.txt`, `expect.txt` and `case.txt`. Bank 0 is in use after
+reset, so every case loads bank 1 at sample 0 and requests a swap to it, which the first trigger
+applies. Banks loaded during traffic get one write every 64 samples (24 for weights). The trigger is
+high for 16 samples on both copies. The case timeline is the ADC sample index in real time, so
+samples that fall in a clock stop or dropout are lost and the later samples keep their index.
+
+A shot is V only when nothing the model cannot predict is near it. The classification uses these
+bounds, in ADC samples, and never anything tighter.
+
+| Bound | Samples | Meaning |
+|---|---|---|
+| event jitter | 8 | an EV takes effect within this of its sample |
+| answer jitter | 8 | trigger pin to T_trig, answer time rounding |
+| result flight | 150 | last window sample to the result at shot control |
+| swap delay | 250 | SWAP write to the request reaching shot control |
+| write settle | 250 | last bank write to the settings being in place |
+| stall detect | 12 | clock gap to the stall report |
+| loss recovery | 2500 | 10 us of clean clock before the capture restarts |
+| reset issue, pulse | 100, 320 | EV reset to assertion, 64 ctl cycles |
+| retrain bound | 12500 | 50 us from release or error to aligned and valid |
+
+A shot whose validity interval (W-24 to W+8L-1) overlaps surely bad samples, whose trigger falls
+in them, or which is still waiting for its answer when a stall is reported, is I. A shot near an
+event within these bounds, or during retraining, is X. A case whose outcome depends on a swap
+arrival or on a swap-rule margin under two sys cycles is refused by the generator. Lane slips are
+placed on lane 0 (I bits 1 and 0), and the expected states are checked to be the same with the
+lane delayed or advanced by one bit-time and without the slip, so the X shots after it hold either
+way. The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 40 sys cycles, set in
+one constant of `cases.py` until the RTL latency has been measured.
+
+## Not modelled
+
+Amplifier gain drift, ADC offset and IQ imbalance, tone frequencies off the 31.25 MHz grid, pulse
+shaping, measurement-induced transitions other than T1 decay, thermal population and state
+preparation errors are left out. The histogram and trace words are defined but no unit builds them
+yet.
