@@ -1,0 +1,432 @@
+#!/usr/bin/env python3
+"""Build and run the unit testbenches and the top-level cases under Verilator."""
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+BUILD = ROOT / "build" / "sim"
+CASES = ROOT / "tests" / "cases"
+CASE_FILES = ("adc.hex", "ops.txt", "expect.txt", "case.txt")
+
+VERILATOR_FLAGS = [
+    "--binary", "--timing", "-O3", "--x-assign", "unique", "--x-initial", "unique",
+    "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+    "-Wno-TIMESCALEMOD", "-Werror-IMPLICITSTATIC", "-j", "8",
+    "-MAKEFLAGS", "OPT_FAST=-O2 OPT_SLOW=-O1",
+]
+
+UNITS = {
+    "ddc_tone": ["rtl/dsp/ddc_tone.sv"],
+    "kernel_integrator": ["rtl/dsp/kernel_integrator.sv"],
+    "discriminator": ["rtl/dsp/discriminator.sv"],
+}
+
+# Cases run a second time with random initial values in every flop and memory, or with skewed lanes
+VARIANTS = [
+    ("shots_l64_2p5us", "random_init", ["+verilator+rand+reset+2", "+verilator+seed+5"]),
+    ("swap_window_lengths", "random_init", ["+verilator+rand+reset+2", "+verilator+seed+6"]),
+    ("trigger_positions", "lane_skew", ["+lane_skew_ps=-600,300,0,500,-200,100,0,0,-400,250,600,-100,0"]),
+]
+
+
+class Result:
+    def __init__(self, name, passed, detail, seconds):
+        self.name = name
+        self.passed = passed
+        self.detail = detail
+        self.seconds = seconds
+
+
+def report(result):
+    status = "PASS" if result.passed else "FAIL"
+    print(f"{status} {result.name} ({result.seconds:.1f} s) {result.detail}", flush=True)
+    return result
+
+
+def packages():
+    found = [ROOT / "rtl" / "qrd_pkg.sv"]
+    found += sorted(p for p in (ROOT / "rtl").rglob("*_pkg.sv") if p != found[0])
+    return [str(p) for p in found if p.exists()]
+
+
+def library_dirs():
+    dirs = sorted({str(p.parent) for p in (ROOT / "rtl").rglob("*.sv")})
+    return [arg for d in dirs for arg in ("-y", d)]
+
+
+def ecp5_models():
+    models = ROOT / "sim" / "ecp5"
+    return [str(p) for p in sorted(models.glob("*.sv")) + sorted(models.glob("*.v"))]
+
+
+def verilate(top, sources, obj_dir, log_path, defines=()):
+    command = ["verilator", *VERILATOR_FLAGS, "--top-module", top, "--Mdir", str(obj_dir),
+               "-o", top, *[f"+define+{d}" for d in defines], *packages(), *library_dirs(),
+               *sources]
+    if obj_dir.exists():
+        shutil.rmtree(obj_dir)
+    obj_dir.mkdir(parents=True)
+    start = time.time()
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        code = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    seconds = time.time() - start
+    binary = obj_dir / top
+    if code != 0 or not binary.exists():
+        return None, seconds
+    return binary, seconds
+
+
+def run_binary(command, log_path, timeout):
+    """Runs a testbench; it passes only with exit code 0, a TB PASS line and no TB FAIL line."""
+    start = time.time()
+    try:
+        with open(log_path, "w") as log:
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            code = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT,
+                                   timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"wall-clock timeout {timeout} s", time.time() - start
+    seconds = time.time() - start
+    text = Path(log_path).read_text(errors="replace")
+    passed = code == 0 and "TB PASS" in text and "TB FAIL" not in text
+    detail = ""
+    for line in text.splitlines():
+        if "ERROR" in line or "TB FAIL" in line or "%Error" in line:
+            detail = line.strip()
+            break
+    if not passed and not detail:
+        detail = f"exit code {code}"
+    latency = [line.strip()[4:] for line in text.splitlines() if line.startswith("TB: latency over")]
+    if latency:
+        detail = latency[0] if passed else f"{detail} | {latency[0]}"
+    return passed, detail, seconds
+
+
+# Unit tests
+
+def unit_vectors(log_path):
+    if not (ROOT / "model" / "unitvec.py").exists():
+        return False, "model/unitvec.py missing"
+    out_dir = BUILD / "unit" / "vectors"
+    if out_dir.exists():
+        shutil.rmtree(out_dir)
+    out_dir.mkdir(parents=True)
+    with open(log_path, "w") as log:
+        code = subprocess.call([sys.executable, "-m", "model.unitvec", "--out", str(out_dir)],
+                               cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if code != 0:
+        return False, f"model/unitvec.py exit code {code}"
+    return True, ""
+
+
+def unit_test(unit, vectors_ok, vectors_detail, timeout):
+    start = time.time()
+    name = f"unit/{unit}"
+    if not vectors_ok:
+        return Result(name, False, f"no vectors: {vectors_detail}", 0.0)
+    testbench = ROOT / "sim" / "unit" / f"tb_{unit}.sv"
+    if not testbench.exists():
+        return Result(name, False, f"{testbench.relative_to(ROOT)} missing", 0.0)
+    for source in UNITS[unit]:
+        if not (ROOT / source).exists():
+            return Result(name, False, f"{source} missing, not built", 0.0)
+    work = BUILD / "unit" / unit
+    work.mkdir(parents=True, exist_ok=True)
+    binary, build_seconds = verilate(f"tb_{unit}",
+                                     [f"-I{ROOT / 'sim' / 'unit'}", str(testbench), *UNITS[unit]],
+                                     work / "obj", work / "build.log")
+    if binary is None:
+        return Result(name, False, f"build failed, see {(work / 'build.log').relative_to(ROOT)}",
+                      time.time() - start)
+    # Random initial values show any dependence on flops that the reset does not clear
+    passed, detail, _ = run_binary([str(binary), f"+vectors={BUILD / 'unit' / 'vectors'}",
+                                    "+verilator+rand+reset+2", "+verilator+seed+11"],
+                                   work / "run.log", timeout)
+    text = (work / "run.log").read_text(errors="replace")
+    summary = [line[4:] for line in text.splitlines() if line.startswith("TB: ")]
+    if passed and summary:
+        detail = summary[-1]
+    return Result(name, passed, f"{detail} (build {build_seconds:.0f} s)", time.time() - start)
+
+
+# Top-level cases
+
+def case_is_long(case_dir):
+    return case_dir.name.startswith("long_")
+
+
+def list_cases(cases_dir, long_run, only):
+    if not cases_dir.exists():
+        return []
+    cases = []
+    for case_dir in sorted(p for p in cases_dir.iterdir() if p.is_dir()):
+        # A folder with none of a case's files is something else (the unit vectors, for example)
+        if not any((case_dir / f).exists() for f in CASE_FILES):
+            continue
+        if only and not any(pattern in case_dir.name for pattern in only):
+            continue
+        if case_is_long(case_dir) != long_run:
+            continue
+        cases.append(case_dir)
+    return cases
+
+
+def long_cases(cases_dir, only):
+    """Long cases from the case folder, or written by the model's generator when none are there."""
+    cases = list_cases(cases_dir, True, only)
+    if cases:
+        return cases, ""
+    out_dir = BUILD / "cases_long"
+    out_dir.mkdir(parents=True, exist_ok=True)
+    with open(BUILD / "cases_long.log", "w") as log:
+        code = subprocess.call([sys.executable, "-m", "model.cases", "--long", "--out", str(out_dir)],
+                               cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+    if code != 0:
+        return [], f"model/cases.py --long exit code {code}"
+    return list_cases(out_dir, True, only), ""
+
+
+def build_top(log_path):
+    top = ROOT / "rtl" / "top" / "qrd_top.sv"
+    if not top.exists():
+        return None, "rtl/top/qrd_top.sv missing, not built", 0.0
+    testbench = [str(ROOT / "sim" / "tb" / f) for f in ("adc_spi_slave.sv", "tb_top.sv")]
+    binary, seconds = verilate("tb_top", [*ecp5_models(), str(top), *testbench],
+                               BUILD / "top" / "obj", log_path, defines=["QRD_HOST_BUS_PORT"])
+    if binary is None:
+        return None, f"build failed, see {log_path.relative_to(ROOT)}", seconds
+    return binary, "", seconds
+
+
+def case_test(binary, build_detail, case_dir, timeout, extra, name=None, out_dir=None):
+    name = name or f"case/{case_dir.name}"
+    if binary is None:
+        return Result(name, False, build_detail, 0.0)
+    missing = [f for f in CASE_FILES if not (case_dir / f).exists()]
+    if missing:
+        return Result(name, False, f"inputs missing: {', '.join(missing)}", 0.0)
+    out_dir = out_dir or BUILD / case_dir.name
+    out_dir.mkdir(parents=True, exist_ok=True)
+    latency = out_dir / "latency.txt"
+    if latency.exists():
+        latency.unlink()
+    command = [str(binary), f"+case={case_dir}", f"+outdir={out_dir}", *extra]
+    passed, detail, seconds = run_binary(command, out_dir / "run.log", timeout)
+    return Result(name, passed, detail, seconds)
+
+
+# Checker tests: each bad input must make the testbench fail with its own message
+
+def read_lines(path):
+    return path.read_text().splitlines(keepends=True)
+
+
+def mutate_flip_state(case_dir):
+    lines = read_lines(case_dir / "expect.txt")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) >= 3 and fields[1] == "V":
+            states = int(fields[2], 16) ^ 0x1
+            if states & 0x3 == 0x3:
+                states ^= 0x3
+            fields[2] = f"{states:04x}"
+            lines[index] = " ".join(fields) + "\n"
+            (case_dir / "expect.txt").write_text("".join(lines))
+            return True
+    return False
+
+
+def mutate_drop_expected(case_dir):
+    lines = read_lines(case_dir / "expect.txt")
+    data = [i for i, line in enumerate(lines) if not line.startswith("#")]
+    if not data:
+        return False
+    del lines[data[-1]]
+    (case_dir / "expect.txt").write_text("".join(lines))
+    return True
+
+
+def mutate_add_expected(case_dir):
+    lines = read_lines(case_dir / "expect.txt")
+    lines.append("15 V 0000" + " 0" * 16 + "\n")
+    (case_dir / "expect.txt").write_text("".join(lines))
+    return True
+
+
+def mutate_bad_read(case_dir):
+    lines = read_lines(case_dir / "ops.txt")
+    header = [i for i, line in enumerate(lines) if line.startswith("#")]
+    lines.insert(header[-1] + 1 if header else 0, "0 R 000000 12345678 ffffffff\n")
+    (case_dir / "ops.txt").write_text("".join(lines))
+    return True
+
+
+def mutate_refused_write(case_dir):
+    lines = read_lines(case_dir / "ops.txt")
+    header = [i for i, line in enumerate(lines) if line.startswith("#")]
+    lines.insert(header[-1] + 1 if header else 0, "0 W 0000ff 00000000\n")
+    (case_dir / "ops.txt").write_text("".join(lines))
+    return True
+
+
+def mutate_answer_latency(case_dir):
+    """Moves one bank's listed ANSWER_LATENCY by three cycles in a case that uses both banks."""
+    text = (case_dir / "case.txt").read_text()
+    banks = re.search(r"^shot_banks = (.*)$", text, re.M)
+    if not banks or len(set(banks.group(1).split())) < 2:
+        return False
+    match = re.search(r"^(bank0\w*_answer_latency) = (\d+)$", text, re.M)
+    if not match:
+        return False
+    text = text.replace(match.group(0), f"{match.group(1)} = {int(match.group(2)) + 3}")
+    (case_dir / "case.txt").write_text(text)
+    return True
+
+
+CHECKS = [
+    # name, mutation, plusargs, message the testbench must print, needs a two-bank case
+    ("flipped_state", mutate_flip_state, [], r"expected valid", False),
+    ("dropped_expected_frame", mutate_drop_expected, [], r"extra frame", False),
+    ("missing_frame", mutate_add_expected, [], r"missing frames", False),
+    ("corrupted_parity", None, ["+corrupt_frame=1"], r"parity error", False),
+    ("register_read", mutate_bad_read, [], r"read 0x000000 = ", False),
+    ("refused_write", mutate_refused_write, [], r"got an error", False),
+    ("latency_limit", None, ["+latency_limit_ns=200"], r"latency above 200", False),
+    ("answer_latency", mutate_answer_latency, [], r"does not follow ANSWER_LATENCY", True),
+    ("timeout", None, ["+timeout_ns=30000"], r"timeout at", False),
+    ("adc_spi", None, ["+adc_pattern_code=0b", "+timeout_ns=150000"], r"unsupported test pattern 0x0a", False),
+]
+
+
+def check_test(binary, build_detail, base_dir, base_log, check, timeout):
+    label, mutation, plusargs, message, _ = check
+    name = f"check/{label}"
+    if binary is None or base_dir is None:
+        return Result(name, False, build_detail or "no base case", 0.0)
+    base_text = base_log.read_text(errors="replace") if base_log.exists() else ""
+    if re.search(message, base_text):
+        return Result(name, False, f"inconclusive: the unchanged {base_dir.name} already fails with '{message}'", 0.0)
+    work = BUILD / "checks" / label
+    if work.exists():
+        shutil.rmtree(work)
+    case_copy = work / base_dir.name
+    shutil.copytree(base_dir, case_copy)
+    if mutation is not None and not mutation(case_copy):
+        return Result(name, False, f"{base_dir.name} has nothing to change", 0.0)
+    result = case_test(binary, build_detail, case_copy, timeout, plusargs, name=name, out_dir=work)
+    text = (work / "run.log").read_text(errors="replace") if (work / "run.log").exists() else ""
+    caught = not result.passed and re.search(message, text) is not None
+    detail = f"caught on {base_dir.name}: '{message}'" if caught else f"not caught on {base_dir.name}"
+    return Result(name, caught, detail, result.seconds)
+
+
+def pick_base(cases, two_banks):
+    preferred = ["swap_window_lengths"] if two_banks else ["shots_l1_2p5us", "shots_l64_2p5us"]
+    for name in preferred:
+        for case_dir in cases:
+            if case_dir.name == name:
+                return case_dir
+    for case_dir in cases:
+        text = (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
+        banks = re.search(r"^shot_banks = (.*)$", text, re.M)
+        if banks and (len(set(banks.group(1).split())) > 1) == two_banks:
+            return case_dir
+    return None
+
+
+def write_summary(results):
+    lines = ["# Written by sim/run_tests.py"]
+    for result in sorted(results, key=lambda r: r.name):
+        lines.append(f"{'PASS' if result.passed else 'FAIL'} {result.name}: {result.detail}")
+    (BUILD / "summary.txt").write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--long", action="store_true", help="run the long cases instead of the short ones")
+    parser.add_argument("--jobs", type=int, default=12)
+    parser.add_argument("--timeout", type=int, default=900, help="wall-clock seconds per test")
+    parser.add_argument("--only", nargs="*", default=[],
+                        help="run the cases and units (unit_<name>) whose name contains one of these")
+    parser.add_argument("--no-units", action="store_true")
+    parser.add_argument("--no-cases", action="store_true")
+    parser.add_argument("--no-checks", action="store_true", help="skip the checker tests")
+    parser.add_argument("--cases-dir", type=Path, default=CASES, help="folder of case folders")
+    parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
+    args = parser.parse_args()
+
+    BUILD.mkdir(parents=True, exist_ok=True)
+    results = []
+    started = time.time()
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+        unit_futures = []
+        if not args.no_units:
+            (BUILD / "unit").mkdir(parents=True, exist_ok=True)
+            vectors_ok, vectors_detail = unit_vectors(BUILD / "unit" / "unitvec.log")
+            unit_futures = [pool.submit(unit_test, unit, vectors_ok, vectors_detail, args.timeout)
+                            for unit in UNITS
+                            if not args.only or any(pattern in f"unit_{unit}" for pattern in args.only)]
+
+        case_futures = []
+        cases = []
+        binary, build_detail = None, ""
+        if not args.no_cases:
+            (BUILD / "top").mkdir(parents=True, exist_ok=True)
+            binary, build_detail, build_seconds = build_top(BUILD / "top" / "build.log")
+            if binary is not None:
+                print(f"top-level build: {build_seconds:.0f} s", flush=True)
+            else:
+                print(f"top-level build: {build_detail}", flush=True)
+            if args.long:
+                cases, detail = long_cases(args.cases_dir, args.only)
+                if detail:
+                    results.append(report(Result("cases", False, detail, 0.0)))
+            else:
+                cases = list_cases(args.cases_dir, False, args.only)
+            if not cases:
+                results.append(report(Result("cases", False, f"no case found in {args.cases_dir}", 0.0)))
+            extra = [f"+{p.lstrip('+')}" for p in args.plusarg]
+            case_futures = [pool.submit(case_test, binary, build_detail, case_dir, args.timeout, extra)
+                            for case_dir in cases]
+            if not args.long:
+                for case_dir in cases:
+                    for variant_case, suffix, plusargs in VARIANTS:
+                        if case_dir.name == variant_case:
+                            case_futures.append(pool.submit(
+                                case_test, binary, build_detail, case_dir, args.timeout, [*extra, *plusargs],
+                                f"case/{case_dir.name}+{suffix}", BUILD / f"{case_dir.name}+{suffix}"))
+
+        for future in concurrent.futures.as_completed(unit_futures + case_futures):
+            results.append(report(future.result()))
+
+        if not args.no_cases and not args.no_checks and not args.long:
+            check_futures = []
+            for check in CHECKS:
+                base = pick_base(cases, check[4])
+                base_log = BUILD / base.name / "run.log" if base else Path("/nonexistent")
+                check_futures.append(pool.submit(check_test, binary, build_detail, base, base_log, check,
+                                                 args.timeout))
+            for future in concurrent.futures.as_completed(check_futures):
+                results.append(report(future.result()))
+
+    write_summary(results)
+    passed = sum(1 for r in results if r.passed)
+    failed = len(results) - passed
+    print(f"total time {time.time() - started:.0f} s")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1146 @@
+`timescale 1ps/1ps
+// Self-checking top-level testbench for qrd_top
+
+// Internal signals the testbench watches
+`ifndef TB_CTL_CLK
+`define TB_CTL_CLK dut.ctl_clk
+`endif
+`ifndef TB_SYS_CLK
+`define TB_SYS_CLK dut.sys_clk
+`endif
+`ifndef TB_RST_CTL
+`define TB_RST_CTL dut.rst_ctl
+`endif
+`ifndef TB_RST_DSP
+`define TB_RST_DSP dut.rst_dsp
+`endif
+`ifndef TB_RST_SYS
+`define TB_RST_SYS dut.rst_sys
+`endif
+
+module tb_top;
+
+  localparam real    NOMINAL_DCO_PS    = 4000.0;
+  localparam real    OSC_PS            = 20000.0;
+  localparam longint SYS_PS            = 8000;
+  localparam int     MAX_ERRORS        = 40;
+  localparam int     RESET_SEEN_CYCLES = 8;
+
+  // Pins
+  logic        clk_50m     = 1'b0;
+  logic        adc_dco     = 1'b0;
+  logic        adc_fco     = 1'b0;
+  logic [11:0] adc_data    = '0;
+  logic        adc_trigger = 1'b0;
+  logic        seq_trigger = 1'b0;
+  wire         adc_spi_sclk, adc_spi_csn, adc_spi_mosi, adc_resetn;
+  wire         adc_spi_miso;
+  wire         link_clk;
+  wire  [4:0]  link_data;
+  wire  [3:0]  led;
+  wire         sdram_clk, sdram_cke, sdram_csn, sdram_rasn, sdram_casn, sdram_wen;
+  wire  [1:0]  sdram_ba;
+  wire  [12:0] sdram_addr;
+  wire  [3:0]  sdram_dqm;
+  wire  [31:0] sdram_dq;
+  logic        rgmii_rxc    = 1'b0;
+  logic        rgmii_rx_ctl = 1'b0;
+  logic [3:0]  rgmii_rxd    = '0;
+  wire         rgmii_txc, rgmii_tx_ctl;
+  wire  [3:0]  rgmii_txd;
+  wire         phy_mdc, phy_resetn, phy_mdio;
+  logic        phy_intn   = 1'b1;
+  wire         flash_csn, flash_mosi;
+  logic        flash_miso = 1'b0;
+
+  logic        host_bus_valid = 1'b0;
+  logic        host_bus_write = 1'b0;
+  logic [23:0] host_bus_addr  = '0;
+  logic [31:0] host_bus_wdata = '0;
+  wire         host_bus_ready;
+  wire         host_bus_error;
+  wire  [31:0] host_bus_rdata;
+
+  qrd_top dut (.*);
+
+  logic        adc_pattern_mode;
+  int          spi_frames, spi_errors;
+
+  adc_spi_slave adc_spi (
+    .sclk         (adc_spi_sclk),
+    .csn          (adc_spi_csn),
+    .mosi         (adc_spi_mosi),
+    .miso         (adc_spi_miso),
+    .resetn       (adc_resetn),
+    .pattern_mode (adc_pattern_mode),
+    .frame_count  (spi_frames),
+    .error_count  (spi_errors)
+  );
+
+  wire ctl_clk = `TB_CTL_CLK;
+
+  // Limits, and a bit flip in one received frame for the checker's own test
+  longint latency_limit_ps = 320000;
+  int     corrupt_frame = -1;
+
+  // Error reporting
+  int errors = 0;
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors > MAX_ERRORS) return;
+    $display("[%0t ps] ERROR: %s", $time, message);
+    if (errors == MAX_ERRORS) begin
+      $display("TB: too many errors, stopping");
+      finish_run();
+    end
+  endtask
+
+  // Case data
+  string       case_dir;
+  string       out_dir;
+  string       case_name;
+  logic [27:0] case_words [$];
+  string       config_value [string];
+
+  longint      op_sample [$];
+  string       op_kind   [$];
+  logic [23:0] op_addr   [$];
+  logic [31:0] op_data   [$];
+  logic [31:0] op_mask   [$];
+  string       op_name   [$];
+  string       op_arg    [$];
+
+  int          expect_shot   [$];
+  byte         expect_class  [$];
+  logic [15:0] expect_states [$];
+
+  longint      adc_event_sample [$];
+  string       adc_event_name   [$];
+  real         adc_event_value  [$];
+
+  longint      trigger_sample [$];
+  longint      end_sample = -1;
+
+  function automatic string strip_line(input string line);
+    int cut = line.len();
+    for (int i = 0; i < line.len(); i++) begin
+      if (line.getc(i) == "#") begin cut = i; break; end
+      if (i + 1 < line.len() && line.getc(i) == "/" && line.getc(i + 1) == "/") begin cut = i; break; end
+    end
+    while (cut > 0 && (line.getc(cut - 1) == " " || line.getc(cut - 1) == "\n" ||
+                       line.getc(cut - 1) == "\r" || line.getc(cut - 1) == "\t")) cut--;
+    return (cut == 0) ? "" : line.substr(0, cut - 1);
+  endfunction
+
+  function automatic string trim(input string text);
+    int first = 0;
+    int last = text.len() - 1;
+    while (first <= last && (text.getc(first) == " " || text.getc(first) == "\t")) first++;
+    while (last >= first && (text.getc(last) == " " || text.getc(last) == "\t")) last--;
+    return (last < first) ? "" : text.substr(first, last);
+  endfunction
+
+  task automatic load_case();
+    int    fd;
+    string line;
+    string text;
+    logic [27:0] word;
+    longint sample;
+    string kind, name, arg;
+    logic [31:0] addr, data, mask;
+    int    shot;
+    string class_text;
+    logic [15:0] states;
+    int    count;
+    int    eq;
+
+    // adc.hex
+    fd = $fopen({case_dir, "/adc.hex"}, "r");
+    if (fd == 0) begin
+      $display("TB FAIL: cannot open %s/adc.hex", case_dir);
+      $finish;
+    end
+    while ($fgets(line, fd)) begin
+      text = strip_line(line);
+      if (text.len() == 0) continue;
+      count = $sscanf(text, "%h", word);
+      if (count != 1) begin
+        $display("TB FAIL: bad adc.hex line '%s'", text);
+        $finish;
+      end
+      case_words.push_back(word);
+    end
+    $fclose(fd);
+
+    // case.txt
+    fd = $fopen({case_dir, "/case.txt"}, "r");
+    if (fd == 0) begin
+      $display("TB FAIL: cannot open %s/case.txt", case_dir);
+      $finish;
+    end
+    while ($fgets(line, fd)) begin
+      text = strip_line(line);
+      eq = -1;
+      for (int i = 0; i < text.len(); i++) if (text.getc(i) == "=") begin eq = i; break; end
+      if (eq <= 0) continue;
+      config_value[trim(text.substr(0, eq - 1))] = trim(text.substr(eq + 1, text.len() - 1));
+    end
+    $fclose(fd);
+
+    // ops.txt
+    fd = $fopen({case_dir, "/ops.txt"}, "r");
+    if (fd == 0) begin
+      $display("TB FAIL: cannot open %s/ops.txt", case_dir);
+      $finish;
+    end
+    while ($fgets(line, fd)) begin
+      text = strip_line(line);
+      if (text.len() == 0) continue;
+      count = $sscanf(text, "%d %s", sample, kind);
+      if (count != 2) begin
+        $display("TB FAIL: bad ops.txt line '%s'", text);
+        $finish;
+      end
+      addr = '0; data = '0; mask = '0; name = ""; arg = "";
+      if (kind == "W" || kind == "WE") begin
+        count = $sscanf(text, "%d %s %h %h", sample, kind, addr, data);
+        if (count != 4) begin $display("TB FAIL: bad write op '%s'", text); $finish; end
+      end else if (kind == "R") begin
+        count = $sscanf(text, "%d %s %h %h %h", sample, kind, addr, data, mask);
+        if (count != 5) begin $display("TB FAIL: bad read op '%s'", text); $finish; end
+      end else if (kind == "EV") begin
+        count = $sscanf(text, "%d %s %s %s", sample, kind, name, arg);
+        if (count < 3) begin $display("TB FAIL: bad event '%s'", text); $finish; end
+        if (name == "clock_stop" || name == "dropout" || name == "lane_slip" ||
+            name == "frame_slip" || name == "ppm") begin
+          adc_event_sample.push_back(sample);
+          adc_event_name.push_back(name);
+          adc_event_value.push_back(arg.atoreal());
+        end else if (name == "end") begin
+          end_sample = sample;
+        end else if (name != "reset") begin
+          $display("TB FAIL: unknown event '%s'", name);
+          $finish;
+        end
+      end else begin
+        $display("TB FAIL: unknown op '%s'", text);
+        $finish;
+      end
+      op_sample.push_back(sample);
+      op_kind.push_back(kind);
+      op_addr.push_back(addr[23:0]);
+      op_data.push_back(data);
+      op_mask.push_back(mask);
+      op_name.push_back(name);
+      op_arg.push_back(arg);
+    end
+    $fclose(fd);
+
+    // expect.txt
+    fd = $fopen({case_dir, "/expect.txt"}, "r");
+    if (fd == 0) begin
+      $display("TB FAIL: cannot open %s/expect.txt", case_dir);
+      $finish;
+    end
+    while ($fgets(line, fd)) begin
+      text = strip_line(line);
+      if (text.len() == 0) continue;
+      count = $sscanf(text, "%d %s %h", shot, class_text, states);
+      if (count != 3 || !(class_text == "V" || class_text == "I" || class_text == "X")) begin
+        $display("TB FAIL: bad expect.txt line '%s'", text);
+        $finish;
+      end
+      if (class_text == "V") begin
+        for (int q = 0; q < 8; q++)
+          if (states[2*q +: 2] == 2'd3) begin
+            $display("TB FAIL: expect.txt marks shot %0d valid with an invalid state", shot);
+            $finish;
+          end
+      end
+      expect_shot.push_back(shot);
+      expect_class.push_back(byte'(class_text.getc(0)));
+      expect_states.push_back(states);
+    end
+    $fclose(fd);
+
+    // Trigger samples by the slot-0 rule
+    for (int n = 0; n < case_words.size(); n++) begin
+      logic previous = (n == 0) ? 1'b0 : case_words[n - 1][27];
+      if (case_words[n][27] && !previous) trigger_sample.push_back(n);
+    end
+
+    if (end_sample < 0) end_sample = case_words.size();
+    $display("TB: case %s: %0d samples, %0d ops, %0d triggers, %0d expected frames, end at sample %0d",
+             case_name, case_words.size(), op_sample.size(), trigger_sample.size(),
+             expect_shot.size(), end_sample);
+  endtask
+
+  function automatic longint config_int(input string key, input longint default_value);
+    if (config_value.exists(key)) return config_value[key].atoi();
+    return default_value;
+  endfunction
+
+  // 50 MHz oscillator
+  real osc_phase_ps = 7000.0;
+
+  initial begin
+    real edge_time;
+    longint delay;
+    void'($value$plusargs("osc_phase_ps=%f", osc_phase_ps));
+    // The skews are known one step in; the oscillator follows the ADC pins' offset
+    #1;
+    edge_time = osc_phase_ps + real'(skew_base_ps);
+    forever begin
+      delay = longint'(edge_time) - $time;
+      if (delay > 0) #(delay);
+      clk_50m = ~clk_50m;
+      edge_time += OSC_PS / 2.0;
+    end
+  end
+
+  // RGMII receive clock from the PHY
+  always #4000 rgmii_rxc = ~rgmii_rxc;
+
+  // ADC source
+  //
+  // Each sample is one DCO period: slot 0 then slot 1, with the DCO edges in the middle of
+  // the bits. Samples keep counting while the DCO is stopped, so a gap skips stream indices.
+  real      dco_period_ps = NOMINAL_DCO_PS;
+  real      sample_start_ps;
+  longint   adc_count = 0;
+  longint   stream_start = -1;
+  bit       stream_request = 1'b0;
+  bit       stream_running = 1'b0;
+  longint   stream_index = -1;
+  real      gate_dco_until = 0.0;
+  real      gate_data_until = 0.0;
+  int       lane_slip [13];
+  logic [7:0] lane_history [13];
+  int       lane_skew_ps [13];
+  real      sample_time [$];
+  int       next_adc_event = 0;
+  int       ppm_events = 0;
+  bit       data_idle = 1'b1;
+
+  function automatic logic [27:0] adc_word(input longint count);
+    logic [27:0] word = '0;
+    longint n = count - stream_start;
+    if (stream_running && n >= 0 && n < case_words.size()) word = case_words[n];
+    if (adc_pattern_mode) begin
+      word[23:0] = count[0] ? 24'h000000 : 24'haaaaaa;
+    end else if (!stream_running || n < 0 || n >= case_words.size()) begin
+      word[23:0] = '0;
+    end
+    return word;
+  endfunction
+
+  task automatic wait_until(input real t);
+    longint delay = longint'(t) - $time;
+    if (delay > 0) #(delay);
+  endtask
+
+  task automatic apply_adc_event(input string name, input real value);
+    $display("[%0t ps] TB: ADC event %s %0g at stream sample %0d", $time, name, value, stream_index);
+    case (name)
+      "clock_stop": begin
+        gate_dco_until  = sample_start_ps + value * 1000.0;
+        gate_data_until = gate_dco_until;
+      end
+      "dropout": gate_dco_until = sample_start_ps + value * 1000.0;
+      "lane_slip": begin
+        int lane = int'(value);
+        if (lane < 0 || lane > 11) fail($sformatf("lane_slip on lane %0d", lane));
+        else if (lane_slip[lane] < 7) lane_slip[lane]++;
+      end
+      "frame_slip": if (lane_slip[12] < 7) lane_slip[12]++;
+      "ppm": begin
+        dco_period_ps = NOMINAL_DCO_PS / (1.0 + value * 1.0e-6);
+        ppm_events++;
+      end
+      default: fail({"unknown ADC event ", name});
+    endcase
+  endtask
+
+  task automatic drive_slot(input logic [27:0] word, input int slot);
+    logic [12:0] bits;
+    logic        out_bit;
+    for (int k = 0; k < 6; k++) begin
+      bits[k]     = word[12 + 2*k + 1 - slot];
+      bits[6 + k] = word[2*k + 1 - slot];
+    end
+    bits[12] = (slot == 0);
+
+    // Triggers come from the sequencer and never stop with the ADC clock
+    drive_pin(13, slot == 0 ? word[27] : word[26], skew_base_ps);
+
+    if (real'($time) < gate_data_until) return;
+    for (int lane = 0; lane < 13; lane++) begin
+      lane_history[lane] = {lane_history[lane][6:0], bits[lane]};
+      out_bit = lane_history[lane][lane_slip[lane]];
+      drive_pin(lane, out_bit, skew_base_ps + lane_skew_ps[lane]);
+    end
+  endtask
+
+  // Pin 0..11 data, 12 frame, 13 both trigger copies
+  task automatic set_pin(input int pin, input logic value);
+    case (pin)
+      12:      adc_fco = value;
+      13:      begin adc_trigger = value; seq_trigger = value; end
+      default: adc_data[pin] = value;
+    endcase
+  endtask
+
+  task automatic drive_pin(input int pin, input logic value, input int delay_ps);
+    if (delay_ps == 0) begin
+      set_pin(pin, value);
+    end else begin
+      fork
+        automatic int   late_pin = pin;
+        automatic logic late_value = value;
+        automatic int   late_delay = delay_ps;
+        begin
+          #(late_delay);
+          set_pin(late_pin, late_value);
+        end
+      join_none
+    end
+  endtask
+
+  // Per-lane skew from +lane_skew_ps=<lane 0>,..,<lane 11>,<frame> (ps, -1000..1000). With any
+  // skew every pin and the DCO move 1 ns later, so negative skews can be applied.
+  int skew_base_ps = 0;
+
+  task automatic read_skews();
+    string text;
+    string item = "";
+    int    lane = 0;
+    if (config_value.exists("lane_skew_ps")) text = config_value["lane_skew_ps"];
+    void'($value$plusargs("lane_skew_ps=%s", text));
+    if (text.len() == 0) return;
+    text = {text, ","};
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == "," || text.getc(i) == " ") begin
+        if (item.len() > 0 && lane < 13) begin
+          lane_skew_ps[lane] = item.atoi();
+          if (lane_skew_ps[lane] < -1000 || lane_skew_ps[lane] > 1000)
+            fail($sformatf("lane %0d skew %0d ps outside -1000..1000", lane, lane_skew_ps[lane]));
+          lane++;
+        end
+        item = "";
+      end else begin
+        item = {item, string'(text.getc(i))};
+      end
+    end
+    skew_base_ps = 1000;
+    $display("TB: lane skews (ps): %p", lane_skew_ps);
+  endtask
+
+  initial begin
+    logic [27:0] word;
+    sample_start_ps = 20000.0;
+    for (int lane = 0; lane < 13; lane++) begin
+      lane_slip[lane] = 0;
+      lane_history[lane] = '0;
+      lane_skew_ps[lane] = 0;
+    end
+    wait (case_words.size() > 0);
+
+    forever begin
+      if (stream_request && !stream_running && adc_count[0] == 1'b0) begin
+        stream_start   = adc_count;
+        stream_running = 1'b1;
+        $display("[%0t ps] TB: stream starts at ADC sample %0d", $time, adc_count);
+      end
+      if (stream_running) begin
+        stream_index = adc_count - stream_start;
+        sample_time.push_back(sample_start_ps + real'(skew_base_ps));
+        while (next_adc_event < adc_event_sample.size() &&
+               adc_event_sample[next_adc_event] <= stream_index) begin
+          if (!(adc_event_name[next_adc_event] == "ppm" && adc_event_sample[next_adc_event] == 0))
+            apply_adc_event(adc_event_name[next_adc_event], adc_event_value[next_adc_event]);
+          next_adc_event++;
+        end
+      end
+      word = adc_word(adc_count);
+
+      wait_until(sample_start_ps);
+      drive_slot(word, 0);
+      wait_until(sample_start_ps + real'(skew_base_ps) + dco_period_ps / 4.0);
+      if (real'($time) >= gate_dco_until) adc_dco = 1'b1;
+      wait_until(sample_start_ps + dco_period_ps / 2.0);
+      drive_slot(word, 1);
+      wait_until(sample_start_ps + real'(skew_base_ps) + 3.0 * dco_period_ps / 4.0);
+      adc_dco = 1'b0;
+
+      sample_start_ps += dco_period_ps;
+      adc_count++;
+    end
+  end
+
+  // Register bus master (drives on the falling edge of ctl_clk)
+  int bus_accesses = 0;
+  int bus_started = 0;
+
+  task automatic bus_access(input bit write, input logic [23:0] addr, input logic [31:0] wdata,
+                            output bit error, output logic [31:0] rdata, input bit hold_through_reset = 0);
+    int cycles = 0;
+    int my_access;
+    bus_started++;
+    my_access = bus_started;
+    @(negedge ctl_clk);
+    host_bus_valid = 1'b1;
+    host_bus_write = write;
+    host_bus_addr  = addr;
+    host_bus_wdata = wdata;
+    forever begin
+      #1;
+      if (host_bus_ready) break;
+      @(negedge ctl_clk);
+      cycles++;
+      if (cycles > (hold_through_reset ? 2000 : 200)) begin
+        fail($sformatf("bus %s 0x%06h: no ready after %0d cycles", write ? "write" : "read", addr, cycles));
+        break;
+      end
+    end
+    error = host_bus_error;
+    rdata = host_bus_rdata;
+    @(posedge ctl_clk);
+    bus_accesses++;
+    fork
+      begin
+        @(negedge ctl_clk);
+        if (bus_started == my_access) host_bus_valid = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic run_op(input int index);
+    bit          error;
+    logic [31:0] rdata;
+    string       kind = op_kind[index];
+    if (kind == "W" || kind == "WE") begin
+      bus_access(1'b1, op_addr[index], op_data[index], error, rdata);
+      if (kind == "W" && error)
+        fail($sformatf("op %0d: write 0x%06h = 0x%08h got an error", index, op_addr[index], op_data[index]));
+      if (kind == "WE" && !error)
+        fail($sformatf("op %0d: write 0x%06h = 0x%08h should get an error", index, op_addr[index], op_data[index]));
+    end else if (kind == "R") begin
+      bus_access(1'b0, op_addr[index], '0, error, rdata);
+      if (error)
+        fail($sformatf("op %0d: read 0x%06h got an error", index, op_addr[index]));
+      else if ((rdata & op_mask[index]) != op_data[index])
+        fail($sformatf("op %0d: read 0x%06h = 0x%08h, expected 0x%08h under mask 0x%08h",
+                       index, op_addr[index], rdata, op_data[index], op_mask[index]));
+    end else if (kind == "EV" && op_name[index] == "reset") begin
+      domain_reset(op_arg[index]);
+    end
+  endtask
+
+  // Domain reset through RESET_CONTROL, then an access in the first cycle after it ends
+  int resets_done = 0;
+  real sys_reset_start_ps [$];
+  real sys_reset_end_ps [$];
+
+  task automatic domain_reset(input string domain);
+    bit          error;
+    logic [31:0] rdata;
+    logic [31:0] bit_value;
+    logic [23:0] probe_addr;
+    real         start_ps;
+    real         release_ps;
+    int          refused;
+    case (domain)
+      "dsp": begin bit_value = 32'h1; probe_addr = 24'h000015; end
+      "sys": begin bit_value = 32'h2; probe_addr = 24'h000010; end
+      "ctl": begin bit_value = 32'h4; probe_addr = 24'h000000; end
+      default: begin
+        fail({"unknown reset domain ", domain});
+        return;
+      end
+    endcase
+    $display("[%0t ps] TB: reset %s at stream sample %0d", $time, domain, stream_index);
+    start_ps = real'($time);
+    bus_access(1'b1, 24'h000004, bit_value, error, rdata);
+    if (error) fail({"RESET_CONTROL write for ", domain, " got an error"});
+
+    if (domain == "ctl") begin
+      // The read waits for the reset and is held through it, so it is there in its first cycle
+      wait_with_timeout_ctl();
+      release_ps = real'($time);
+      bus_access(1'b0, probe_addr, '0, error, rdata, 1'b1);
+      $display("[%0t ps] TB: ID read done %0.1f ctl cycles after the ctl reset ended", $time,
+               (real'($time) - ctl_reset_end_ps) / 20000.0);
+      if (error || rdata != 32'h51524401)
+        fail($sformatf("ID read after ctl reset: error %0b data 0x%08h", error, rdata));
+      if (ctl_reset_end_ps < release_ps)
+        fail("ID read after ctl reset: reset ended before the read was presented");
+    end else begin
+      // The register core sees the end through synchronizers, so the first reads may still be
+      // refused. Each must complete, and one must succeed within RESET_SEEN_CYCLES.
+      wait_reset_end(domain);
+      release_ps = real'($time);
+      refused = 0;
+      forever begin
+        bus_access(1'b0, probe_addr, '0, error, rdata);
+        if (!error) break;
+        refused++;
+        if (real'($time) - release_ps > real'(RESET_SEEN_CYCLES) * 20000.0) begin
+          fail($sformatf("read 0x%06h still refused %0.1f ctl cycles after the %s reset ended", probe_addr,
+                         (real'($time) - release_ps) / 20000.0, domain));
+          break;
+        end
+      end
+      $display("[%0t ps] TB: read 0x%06h from the first cycle after the %s reset: %0d refused, done %0.1f ctl cycles after it",
+               $time, probe_addr, domain, refused, (real'($time) - release_ps) / 20000.0);
+    end
+    if (domain == "sys") begin
+      sys_reset_start_ps.push_back(start_ps);
+      sys_reset_end_ps.push_back(real'($time));
+    end
+    resets_done++;
+  endtask
+
+  real ctl_reset_end_ps = 0.0;
+
+  always @(negedge `TB_RST_CTL) ctl_reset_end_ps = real'($time);
+
+  task automatic wait_with_timeout_ctl();
+    fork
+      begin
+        if (!`TB_RST_CTL) @(posedge `TB_RST_CTL);
+      end
+      begin
+        #(10000000);
+        fail("ctl reset never asserted");
+      end
+    join_any
+    disable fork;
+  endtask
+
+  // The end of a domain reset as the register core sees it
+  task automatic wait_reset_end(input string domain);
+    if (domain == "dsp") begin
+      if (!`TB_RST_DSP) @(posedge `TB_RST_DSP);
+      @(negedge `TB_RST_DSP);
+    end else begin
+      if (!`TB_RST_SYS) @(posedge `TB_RST_SYS);
+      @(negedge `TB_RST_SYS);
+    end
+  endtask
+
+  // Link receiver
+  //
+  // The forwarded clock rises at the start of each even bit-time. Bits are sampled half a
+  // bit-time after each clock edge.
+  int          frames_received = 0;
+  int          valid_frames = 0;
+  int          invalid_frames = 0;
+  int          overrun_frames = 0;
+  real         frame_start_ps [$];
+  real         frame_state_end_ps [$];
+  logic [15:0] frame_states [$];
+  int          frame_shot [$];
+  bit          in_frame = 1'b0;
+  int          frame_cycle = 0;
+  logic [4:0]  frame_bits [8];
+  real         current_start_ps;
+  real         current_state_end_ps;
+  bit          expect_overrun = 1'b0;
+
+  task automatic link_pair(input logic [4:0] d0, input logic [4:0] d1, input real rise_ps);
+    if (!in_frame) begin
+      if (d0[0]) begin
+        in_frame = 1'b1;
+        frame_cycle = 0;
+        current_start_ps = rise_ps;
+      end else begin
+        if (d0 != 5'b0 || d1 != 5'b0)
+          fail($sformatf("link: data %05b %05b outside a frame", d0, d1));
+        return;
+      end
+    end
+    frame_bits[2*frame_cycle]     = d0;
+    frame_bits[2*frame_cycle + 1] = d1;
+    if (frame_cycle == 2) current_state_end_ps = rise_ps;
+    frame_cycle++;
+    if (frame_cycle == 4) begin
+      in_frame = 1'b0;
+      decode_frame();
+    end
+  endtask
+
+  task automatic decode_frame();
+    int          ones = 0;
+    bit          overrun;
+    logic [3:0]  shot;
+    logic [15:0] states;
+    int          index = frames_received;
+    if (index == corrupt_frame) frame_bits[0][1] = ~frame_bits[0][1];
+    for (int b = 0; b < 8; b++) ones += $countones(frame_bits[b]);
+    overrun = frame_bits[1][0];
+    shot = {frame_bits[2][0], frame_bits[3][0], frame_bits[4][0], frame_bits[5][0]};
+    for (int j = 0; j < 4; j++) begin
+      states[4*j + 1] = frame_bits[0][1 + j];
+      states[4*j]     = frame_bits[1][1 + j];
+      states[4*j + 3] = frame_bits[2][1 + j];
+      states[4*j + 2] = frame_bits[3][1 + j];
+    end
+    frames_received++;
+    frame_start_ps.push_back(current_start_ps);
+    frame_state_end_ps.push_back(current_state_end_ps);
+    frame_states.push_back(states);
+    frame_shot.push_back(shot);
+    if (overrun) overrun_frames++;
+    if (states == 16'hffff) invalid_frames++;
+    else valid_frames++;
+
+    if (ones % 2 != 0) fail($sformatf("link frame %0d: parity error", index));
+    if (frame_bits[6][0] != 1'b0) fail($sformatf("link frame %0d: reserved bit set", index));
+    for (int b = 4; b < 8; b++)
+      if (frame_bits[b][4:1] != 4'b0) fail($sformatf("link frame %0d: margin bits set", index));
+    for (int q = 0; q < 8; q++)
+      if (states[2*q +: 2] == 2'd3 && states != 16'hffff)
+        fail($sformatf("link frame %0d: states 0x%04h mix invalid and valid qubits", index, states));
+    if (overrun && !expect_overrun) fail($sformatf("link frame %0d: overrun flag without close triggers", index));
+
+    if (index >= expect_shot.size()) begin
+      fail($sformatf("link frame %0d: extra frame (shot %0d states 0x%04h)", index, shot, states));
+      return;
+    end
+    if (shot != expect_shot[index][3:0])
+      fail($sformatf("link frame %0d: shot number %0d, expected %0d", index, shot, expect_shot[index][3:0]));
+    case (expect_class[index])
+      "V": if (states != expect_states[index])
+        fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected valid 0x%04h",
+                       index, expect_shot[index], states, expect_states[index]));
+      "I": if (states != 16'hffff)
+        fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid",
+                       index, expect_shot[index], states));
+      default: if (states != 16'hffff && states != expect_states[index])
+        fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid or 0x%04h",
+                       index, expect_shot[index], states, expect_states[index]));
+    endcase
+  endtask
+
+  initial begin
+    logic [4:0] d0, d1;
+    real        rise_ps;
+    forever begin
+      @(posedge link_clk);
+      rise_ps = real'($time);
+      #2000;
+      d0 = link_data;
+      @(negedge link_clk);
+      #2000;
+      d1 = link_data;
+      link_pair(d0, d1, rise_ps);
+    end
+  end
+
+  // Idle levels of the units not built yet
+  task automatic check_idle_outputs(input string when_text);
+    if (sdram_cke !== 1'b0 || sdram_csn !== 1'b1 || flash_csn !== 1'b1 || phy_resetn !== 1'b0 ||
+        rgmii_txd !== 4'b0 || rgmii_tx_ctl !== 1'b0 || phy_mdc !== 1'b0)
+      fail({"unbuilt interfaces are not idle ", when_text});
+  endtask
+
+  // Results
+  bit finished = 1'b0;
+  bit timing_reported = 1'b0;
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    if (!timing_reported) report_timing();
+    $display("TB: frames %0d (valid %0d, invalid %0d, overrun flags %0d), expected %0d, bus accesses %0d, ADC SPI frames %0d",
+             frames_received, valid_frames, invalid_frames, overrun_frames, expect_shot.size(),
+             bus_accesses, spi_frames);
+    if (spi_errors != 0) begin
+      errors += spi_errors;
+      $display("TB: %0d ADC SPI errors", spi_errors);
+    end
+    if (errors == 0) $display("TB PASS: %s", case_name);
+    else $display("TB FAIL: %s, %0d errors", case_name, errors);
+    $finish;
+  endtask
+
+  // Bank contents from case.txt: bank<b>_<field> from sample 0, bank<b>_from_<start>_<field> later
+  int     content_bank [$];
+  longint content_start [$];
+  longint content_delay [$];
+  longint content_length [$];
+  longint content_latency [$];
+  int     shot_bank [$];
+  longint listed_trigger [$];
+
+  function automatic int content_index(input int bank, input longint start);
+    foreach (content_bank[i])
+      if (content_bank[i] == bank && content_start[i] == start) return i;
+    content_bank.push_back(bank);
+    content_start.push_back(start);
+    content_delay.push_back(-1);
+    content_length.push_back(-1);
+    content_latency.push_back(-1);
+    return content_bank.size() - 1;
+  endfunction
+
+  function automatic void split_words(input string text, ref string words [$]);
+    string word = "";
+    words.delete();
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == " " || text.getc(i) == "\t") begin
+        if (word.len() > 0) words.push_back(word);
+        word = "";
+      end else begin
+        word = {word, string'(text.getc(i))};
+      end
+    end
+    if (word.len() > 0) words.push_back(word);
+  endfunction
+
+  function automatic bit parse_bank_key(input string key, output int bank, output longint start, output string field);
+    int position;
+    bank = 0;
+    start = 0;
+    field = "";
+    if (key.len() < 7 || key.substr(0, 3) != "bank") return 0;
+    if (key.getc(4) < "0" || key.getc(4) > "9" || key.getc(5) != "_") return 0;
+    bank = key.getc(4) - "0";
+    position = 6;
+    if (key.len() > 11 && key.substr(6, 10) == "from_") begin
+      position = 11;
+      while (position < key.len() && key.getc(position) >= "0" && key.getc(position) <= "9") begin
+        start = start * 10 + (key.getc(position) - "0");
+        position++;
+      end
+      if (position >= key.len() - 1 || key.getc(position) != "_") return 0;
+      position++;
+    end
+    field = key.substr(position, key.len() - 1);
+    return 1;
+  endfunction
+
+  task automatic read_case_settings();
+    string words [$];
+    foreach (config_value[key]) begin
+      int     bank;
+      longint start;
+      string  field;
+      int     index;
+      if (!parse_bank_key(key, bank, start, field)) continue;
+      index = content_index(bank, start);
+      case (field)
+        "window_delay":   content_delay[index]   = config_value[key].atoi();
+        "window_length":  content_length[index]  = config_value[key].atoi();
+        "answer_latency": content_latency[index] = config_value[key].atoi();
+        default: ;
+      endcase
+    end
+    if (config_value.exists("shot_banks")) begin
+      split_words(config_value["shot_banks"], words);
+      foreach (words[i]) shot_bank.push_back(words[i].atoi());
+    end
+    if (config_value.exists("triggers")) begin
+      split_words(config_value["triggers"], words);
+      foreach (words[i]) listed_trigger.push_back(words[i].atoi());
+    end
+
+    // The case description and the stream must agree
+    if (shot_bank.size() != expect_shot.size())
+      fail($sformatf("case.txt lists %0d shot banks for %0d expected frames", shot_bank.size(), expect_shot.size()));
+    if (listed_trigger.size() != trigger_sample.size())
+      fail($sformatf("case.txt lists %0d triggers, adc.hex has %0d", listed_trigger.size(), trigger_sample.size()));
+    else
+      foreach (listed_trigger[i])
+        if (listed_trigger[i] != trigger_sample[i])
+          fail($sformatf("trigger %0d: case.txt says sample %0d, adc.hex gives %0d", i, listed_trigger[i], trigger_sample[i]));
+    if (trigger_sample.size() != expect_shot.size())
+      fail($sformatf("%0d triggers but %0d expected frames", trigger_sample.size(), expect_shot.size()));
+    foreach (content_bank[i])
+      if (content_delay[i] < 0 || content_length[i] < 1 || content_latency[i] < 0)
+        fail($sformatf("case.txt: bank %0d from sample %0d is incomplete", content_bank[i], content_start[i]));
+  endtask
+
+  // Settings of shot n: its bank's latest contents loaded at or before its trigger
+  function automatic int shot_content(input int shot);
+    int     best = -1;
+    longint sample;
+    if (shot >= shot_bank.size() || shot >= trigger_sample.size()) return -1;
+    sample = trigger_sample[shot];
+    foreach (content_bank[i])
+      if (content_bank[i] == shot_bank[shot] && content_start[i] <= sample &&
+          (best < 0 || content_start[i] > content_start[best])) best = i;
+    return best;
+  endfunction
+
+  function automatic longint max_answer_latency();
+    longint latency = 0;
+    foreach (content_latency[i]) if (content_latency[i] > latency) latency = content_latency[i];
+    return latency;
+  endfunction
+
+  real sys_edge_ps = 0.0;
+
+  always @(posedge `TB_SYS_CLK) if (stream_running && sys_edge_ps == 0.0) sys_edge_ps = real'($time);
+
+  // Rising edges of the shot-control trigger copy at the pin
+  real seq_trigger_rise_ps [$];
+
+  always @(posedge seq_trigger) seq_trigger_rise_ps.push_back(real'($time));
+
+  // Latency from the last window sample at the ADC pins to the last state bit at the link
+  real latency_min, latency_max;
+  int  latency_count = 0;
+
+  task automatic report_timing();
+    int fd;
+    int over_limit = 0;
+    int first_over = -1;
+    timing_reported = 1'b1;
+    latency_min = 1.0e12;
+    latency_max = -1.0e12;
+    for (int i = 0; i < frames_received && i < expect_shot.size(); i++) begin
+      longint last_sample;
+      real    latency;
+      int     content = shot_content(i);
+      if (frame_states[i] == 16'hffff) continue;
+      if (content < 0) begin
+        fail($sformatf("shot %0d: no bank settings in case.txt", i));
+        continue;
+      end
+      last_sample = trigger_sample[i] + 64 + content_delay[content] + 8 * content_length[content] - 1;
+      if (last_sample + 1 >= sample_time.size()) begin
+        fail($sformatf("shot %0d: window end outside the stream", i));
+        continue;
+      end
+      latency = frame_state_end_ps[i] - sample_time[last_sample + 1];
+      latency_count++;
+      if (latency < latency_min) latency_min = latency;
+      if (latency > latency_max) latency_max = latency;
+      if (latency > real'(latency_limit_ps)) begin
+        if (over_limit == 0) first_over = i;
+        over_limit++;
+      end
+      if (latency <= 0.0)
+        fail($sformatf("shot %0d: state word before the window end (%0.3f ns)", i, latency / 1000.0));
+    end
+    if (over_limit > 0)
+      fail($sformatf("%0d of %0d valid shots with latency above %0.1f ns (first shot %0d)", over_limit,
+                     latency_count, real'(latency_limit_ps) / 1000.0, first_over));
+    if (latency_count > 0)
+      $display("TB: latency over %0d valid shots: min %0.3f ns (%0.2f cycles), max %0.3f ns (%0.2f cycles)",
+               latency_count, latency_min / 1000.0, latency_min / 8000.0, latency_max / 1000.0, latency_max / 8000.0);
+    else
+      $display("TB: latency: no valid shot");
+
+    report_answer_times();
+
+    if (out_dir.len() > 0) begin
+      fd = $fopen({out_dir, "/latency.txt"}, "w");
+      if (fd != 0) begin
+        $fdisplay(fd, "# Written by sim/tb/tb_top.sv");
+        $fdisplay(fd, "case = %s", case_name);
+        $fdisplay(fd, "valid_shots = %0d", latency_count);
+        if (latency_count > 0) begin
+          $fdisplay(fd, "latency_min_ns = %0.3f", latency_min / 1000.0);
+          $fdisplay(fd, "latency_max_ns = %0.3f", latency_max / 1000.0);
+          $fdisplay(fd, "latency_min_cycles = %0.3f", latency_min / 8000.0);
+          $fdisplay(fd, "latency_max_cycles = %0.3f", latency_max / 8000.0);
+        end
+        foreach (answer_group_bank[g])
+          $fdisplay(fd, "answer_bank%0d_latency%0d = %0d frames, trigger to frame %0.3f .. %0.3f ns, spread %0.3f ns",
+                    answer_group_bank[g], answer_group_latency[g], answer_group_count[g],
+                    answer_group_min[g] / 1000.0, answer_group_max[g] / 1000.0,
+                    (answer_group_max[g] - answer_group_min[g]) / 1000.0);
+        $fdisplay(fd, "answer_offset_ns = %0.3f .. %0.3f", answer_offset_min / 1000.0, answer_offset_max / 1000.0);
+        $fclose(fd);
+      end else begin
+        fail({"cannot write ", out_dir, "/latency.txt"});
+      end
+    end
+  endtask
+
+  // Trigger-to-frame times at the pins, per bank and answer latency
+  int  answer_group_bank [$];
+  int  answer_group_latency [$];
+  real answer_group_min [$];
+  real answer_group_max [$];
+  int  answer_group_count [$];
+  real answer_offset_min, answer_offset_max;
+
+  task automatic report_answer_times();
+    int first_after_reset = 0;
+    answer_offset_min = 1.0e12;
+    answer_offset_max = -1.0e12;
+
+    // Shot numbers count triggers from the last sys reset
+    for (int i = 0; i < frames_received && i < seq_trigger_rise_ps.size(); i++) begin
+      foreach (sys_reset_end_ps[r])
+        if (i > 0 && seq_trigger_rise_ps[i - 1] < sys_reset_end_ps[r] && seq_trigger_rise_ps[i] >= sys_reset_end_ps[r])
+          first_after_reset = i;
+      if (frame_shot[i] != (i - first_after_reset) % 16)
+        fail($sformatf("link frame %0d: shot number %0d, but it is trigger %0d since the sys reset", i,
+                       frame_shot[i], i - first_after_reset));
+    end
+
+    // sys_clk against the trigger's bit grid, to see that the trigger and its first flop do not race
+    if (ppm_events == 0) begin
+      longint phase = (longint'(sys_edge_ps) - 20000 - skew_base_ps) % 2000;
+      if (phase < 0) phase += 2000;
+      $display("TB: sys_clk rises %0d ps after an ADC bit boundary", phase);
+      if (phase < 200 || phase > 1800) fail("sys_clk edges within 200 ps of the trigger's bit boundaries");
+    end
+
+    if (seq_trigger_rise_ps.size() != trigger_sample.size())
+      fail($sformatf("%0d trigger edges at the pin for %0d triggers", seq_trigger_rise_ps.size(), trigger_sample.size()));
+    for (int i = 0; i < frames_received && i < seq_trigger_rise_ps.size(); i++) begin
+      int  content = shot_content(i);
+      int  group = -1;
+      real delta = frame_start_ps[i] - seq_trigger_rise_ps[i];
+      real offset;
+      if (content < 0) continue;
+      offset = delta - real'(content_latency[content] * SYS_PS);
+      if (offset < answer_offset_min) answer_offset_min = offset;
+      if (offset > answer_offset_max) answer_offset_max = offset;
+      foreach (answer_group_bank[g])
+        if (answer_group_bank[g] == shot_bank[i] && answer_group_latency[g] == content_latency[content]) group = g;
+      if (group < 0) begin
+        answer_group_bank.push_back(shot_bank[i]);
+        answer_group_latency.push_back(int'(content_latency[content]));
+        answer_group_min.push_back(delta);
+        answer_group_max.push_back(delta);
+        answer_group_count.push_back(0);
+        group = answer_group_bank.size() - 1;
+      end
+      if (delta < answer_group_min[group]) answer_group_min[group] = delta;
+      if (delta > answer_group_max[group]) answer_group_max[group] = delta;
+      answer_group_count[group]++;
+    end
+    foreach (answer_group_bank[g]) begin
+      real spread = answer_group_max[g] - answer_group_min[g];
+      $display("TB: trigger to frame, bank %0d ANSWER_LATENCY %0d: %0d frames, %0.3f .. %0.3f ns, spread %0.3f ns",
+               answer_group_bank[g], answer_group_latency[g], answer_group_count[g],
+               answer_group_min[g] / 1000.0, answer_group_max[g] / 1000.0, spread / 1000.0);
+      if (ppm_events == 0 && spread > real'(SYS_PS))
+        fail($sformatf("trigger-to-frame spread %0.3f ns exceeds one sys cycle with locked clocks", spread / 1000.0));
+    end
+    if (answer_offset_max >= answer_offset_min) begin
+      $display("TB: trigger to frame minus ANSWER_LATENCY: %0.3f .. %0.3f ns", answer_offset_min / 1000.0,
+               answer_offset_max / 1000.0);
+      if (ppm_events == 0 && answer_offset_max - answer_offset_min > real'(SYS_PS))
+        fail("trigger-to-frame time does not follow ANSWER_LATENCY to within one sys cycle");
+    end
+  endtask
+
+  // Main sequence
+  longint timeout_ns = 5000000;
+
+  initial begin
+    bit          error;
+    logic [31:0] rdata;
+    int          polls;
+    int          first_run_op;
+    real         drain_until;
+
+    if (!$value$plusargs("case=%s", case_dir)) begin
+      $display("TB FAIL: no +case=<dir>");
+      $finish;
+    end
+    if (!$value$plusargs("outdir=%s", out_dir)) out_dir = "";
+    void'($value$plusargs("timeout_ns=%d", timeout_ns));
+    void'($value$plusargs("timeout=%d", timeout_ns));
+    if ($value$plusargs("latency_limit_ns=%d", latency_limit_ps)) latency_limit_ps *= 1000;
+    void'($value$plusargs("corrupt_frame=%d", corrupt_frame));
+    case_name = case_dir;
+    for (int i = case_dir.len() - 1; i >= 0; i--)
+      if (case_dir.getc(i) == "/" && i < case_dir.len() - 1) begin
+        case_name = case_dir.substr(i + 1, case_dir.len() - 1);
+        break;
+      end
+    load_case();
+    read_case_settings();
+    read_skews();
+    for (int i = 0; i < trigger_sample.size(); i++)
+      if (i > 0 && trigger_sample[i] - trigger_sample[i - 1] < 16) expect_overrun = 1'b1;
+
+    // A ppm offset at sample 0 holds from the start
+    foreach (adc_event_name[i])
+      if (adc_event_name[i] == "ppm" && adc_event_sample[i] == 0) apply_adc_event("ppm", adc_event_value[i]);
+
+    fork
+      begin
+        #(timeout_ns * 1000);
+        fail($sformatf("timeout at %0d ns", timeout_ns));
+        finish_run();
+      end
+    join_none
+
+    // Register bus up
+    polls = 0;
+    forever begin
+      bus_access(1'b0, 24'h000000, '0, error, rdata, 1'b1);
+      if (!error && rdata == 32'h51524401) break;
+      polls++;
+      if (polls > 1000) begin
+        fail($sformatf("ID never read back (last 0x%08h error %0b)", rdata, error));
+        finish_run();
+      end
+    end
+    $display("[%0t ps] TB: ID 0x%08h", $time, rdata);
+
+    // Alignment before set-up
+    polls = 0;
+    forever begin
+      bus_access(1'b0, 24'h000001, '0, error, rdata);
+      if (!error && rdata[0]) break;
+      polls++;
+      if (polls > 20000) begin
+        fail($sformatf("ADC never aligned (STATUS 0x%08h)", rdata));
+        finish_run();
+      end
+    end
+    $display("[%0t ps] TB: aligned, STATUS 0x%08h", $time, rdata);
+    check_idle_outputs("after start-up");
+
+    first_run_op = 0;
+    while (first_run_op < op_sample.size() && op_sample[first_run_op] == 0) begin
+      if (op_kind[first_run_op] != "EV" || op_name[first_run_op] == "reset") run_op(first_run_op);
+      first_run_op++;
+    end
+    $display("[%0t ps] TB: set-up done (%0d ops)", $time, first_run_op);
+
+    polls = 0;
+    forever begin
+      bus_access(1'b0, 24'h000001, '0, error, rdata);
+      if (!error && rdata[0]) break;
+      polls++;
+      if (polls > 20000) begin
+        fail($sformatf("ADC not aligned after set-up (STATUS 0x%08h)", rdata));
+        finish_run();
+      end
+    end
+
+    stream_request = 1'b1;
+    wait (stream_running);
+
+    for (int i = first_run_op; i < op_sample.size(); i++) begin
+      wait (stream_index >= op_sample[i]);
+      if (op_kind[i] == "EV" && op_name[i] != "reset") continue;
+      run_op(i);
+    end
+    wait (stream_index >= end_sample);
+    $display("[%0t ps] TB: stimulus ends at stream sample %0d", $time, stream_index);
+
+    // Drain: every expected frame, then quiet time for extra ones
+    drain_until = real'($time) + 1000.0 * (8.0 * real'(max_answer_latency()) + 20000.0);
+    while (frames_received < expect_shot.size() && real'($time) < drain_until) #(100000);
+    #(4000000);
+    if (frames_received < expect_shot.size())
+      fail($sformatf("missing frames: received %0d of %0d", frames_received, expect_shot.size()));
+    check_idle_outputs("at the end");
+    report_timing();
+    finish_run();
+  end
+
+endmodule
