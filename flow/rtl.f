@@ -23,6 +23,7 @@ rtl/regs/register_core.sv
 rtl/regs/settings_dsp.sv
 rtl/regs/settings_sys.sv
 rtl/core/readout_core.sv
+rtl/host/jtag_bridge.sv
 rtl/top/level_sync.sv
 rtl/top/reset_sync.sv
 rtl/top/clock_reset.sv

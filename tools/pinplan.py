@@ -82,6 +82,7 @@ CLOCKS = [
     ("NET", "sdram_read_clk", 100.0, "PLL CLKOS2, SDRAM read capture"),
     ("NET", "ctl_clk", 50.0, "PLL CLKOS3"),
     ("PORT", "rgmii_rxc", 125.0, "RGMII receive clock, rx_clk"),
+    ("NET", "jtck", 25.0, "JTAG clock of the host bridge"),
 ]
 
 INTERFACE_TITLES = [

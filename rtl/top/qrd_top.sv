@@ -222,15 +222,51 @@ module qrd_top (
   assign host_bus_error = bus_error;
   assign host_bus_rdata = bus_rdata;
 `else
-  assign bus_valid = 1'b0;
-  assign bus_write = 1'b0;
-  assign bus_addr  = '0;
-  assign bus_wdata = '0;
+  // Until the Ethernet front end exists the host reaches the registers through JTAG.
+  logic jtck;
+  logic jrstn;
+  logic jtdi;
+  logic jshift;
+  logic jupdate;
+  logic jce1;
+  logic jtdo1;
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_bus;
-  assign unused_bus = ^{bus_ready, bus_error, bus_rdata};
-  /* verilator lint_on UNUSEDSIGNAL */
+  JTAGG jtag_port (
+    .TCK     (),
+    .TMS     (),
+    .TDI     (),
+    .JTDO2   (1'b0),
+    .JTDO1   (jtdo1),
+    .TDO     (),
+    .JTDI    (jtdi),
+    .JTCK    (jtck),
+    .JRTI2   (),
+    .JRTI1   (),
+    .JSHIFT  (jshift),
+    .JUPDATE (jupdate),
+    .JRSTN   (jrstn),
+    .JCE2    (),
+    .JCE1    (jce1)
+  );
+
+  jtag_bridge host_bridge (
+    .jtck      (jtck),
+    .jrstn     (jrstn),
+    .jtdi      (jtdi),
+    .jshift    (jshift),
+    .jupdate   (jupdate),
+    .jce1      (jce1),
+    .jtdo1     (jtdo1),
+    .ctl_clk   (ctl_clk),
+    .rst_ctl   (rst_ctl),
+    .bus_valid (bus_valid),
+    .bus_write (bus_write),
+    .bus_addr  (bus_addr),
+    .bus_wdata (bus_wdata),
+    .bus_ready (bus_ready),
+    .bus_error (bus_error),
+    .bus_rdata (bus_rdata)
+  );
 `endif
 
   // Readout core
