@@ -1,0 +1,81 @@
+// Link frame serializer: a request in cycle T puts the frame's first two bit-times on
+// link_d0/link_d1 in cycle T+1, then one cycle for each further pair, for the ODDRX1F inputs.
+module sequencer_link (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        frame_valid,
+  input  logic        frame_overrun,
+  input  logic [15:0] frame_shot,
+  input  logic [15:0] frame_states,
+
+  output logic        frame_ready,
+  output logic [4:0]  link_d0,
+  output logic [4:0]  link_d1
+);
+
+  // bit-time b of every lane, indexed [b][lane]
+  logic [7:0][4:0] frame_bits;
+  logic            parity;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] shot_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign shot_unused = frame_shot[15:4];
+
+  assign parity = ^{1'b1, frame_overrun, frame_shot[3:0], frame_states};
+
+  always_comb begin
+    // lane 0: start, overrun, shot number msb first, reserved, parity
+    frame_bits[0][0] = 1'b1;
+    frame_bits[1][0] = frame_overrun;
+    frame_bits[2][0] = frame_shot[3];
+    frame_bits[3][0] = frame_shot[2];
+    frame_bits[4][0] = frame_shot[1];
+    frame_bits[5][0] = frame_shot[0];
+    frame_bits[6][0] = 1'b0;
+    frame_bits[7][0] = parity;
+
+    // lanes 1-4: states of qubits 2j and 2j+1, then the margin fields (zero in this release)
+    for (int j = 0; j < 4; j++) begin
+      frame_bits[0][1+j] = frame_states[4*j+1];
+      frame_bits[1][1+j] = frame_states[4*j];
+      frame_bits[2][1+j] = frame_states[4*j+3];
+      frame_bits[3][1+j] = frame_states[4*j+2];
+      frame_bits[4][1+j] = 1'b0;
+      frame_bits[5][1+j] = 1'b0;
+      frame_bits[6][1+j] = 1'b0;
+      frame_bits[7][1+j] = 1'b0;
+    end
+  end
+
+  // remaining three cycles of the frame in flight
+  logic [5:0][4:0] rest;
+  logic [1:0]      cycles_left;
+
+  // frames may follow back to back, a request while one is in flight is dropped
+  assign frame_ready = cycles_left <= 2'd1;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      link_d0     <= '0;
+      link_d1     <= '0;
+      rest        <= '0;
+      cycles_left <= '0;
+    end else if (frame_valid && frame_ready) begin
+      link_d0     <= frame_bits[0];
+      link_d1     <= frame_bits[1];
+      rest        <= frame_bits[7:2];
+      cycles_left <= 2'd3;
+    end else if (cycles_left != 2'd0) begin
+      link_d0     <= rest[0];
+      link_d1     <= rest[1];
+      rest        <= {10'b0, rest[5:2]};
+      cycles_left <= cycles_left - 2'd1;
+    end else begin
+      link_d0 <= '0;
+      link_d1 <= '0;
+    end
+  end
+
+endmodule

@@ -1,0 +1,442 @@
+// Shot control owns every shot on sys_clk. Each accepted trigger gets a shot number, a bank
+// and an answer time, a descriptor goes to the DSP side, and an entry goes into a 32-entry
+// pending table whose head leaves as a link frame at exactly its answer time. DSP results are
+// matched to table entries by shot number in a two-stage pipeline. Answer times, the swap rule
+// and the frame decision are computed a cycle ahead, which the 4-cycle trigger spacing allows.
+// The bank state lives in flops that the sys reset leaves alone, so a reset never applies a
+// swap twice.
+module shot_control
+  import shot_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+
+  // trigger after the input flop and a 2-flop synchronizer
+  input  logic                   trigger_sync,
+
+  // bank settings and swap requests
+  input  logic [1:0][15:0]       answer_latency,
+  input  logic                   swap_request,
+  input  logic                   swap_target,
+
+  // clock monitor and the DSP reset level (asynchronous)
+  input  logic                   monitor_stall,
+  input  logic                   monitor_loss,
+  input  logic                   dsp_in_reset,
+
+  // descriptors to the DSP side
+  output logic                   desc_toggle,
+  output descriptor_t [1:0]      desc_data,
+
+  // results from the DSP side
+  input  logic                   result_toggle,
+  input  result_t                result_data,
+
+  // frame request to the link
+  output logic                   frame_valid,
+  output logic                   frame_overrun,
+  output logic [15:0]            frame_shot,
+  output logic [15:0]            frame_states,
+
+  // bank status to the register core
+  output logic                   status_req,
+  output bank_status_t           status_data,
+  input  logic                   status_ack,
+  output logic                   active_bank,
+  output logic                   swap_pending,
+  output logic                   swap_draining,
+
+  // counters
+  output logic [31:0]            triggers_gray,
+  output logic [31:0]            valid_answers_gray,
+  output logic [31:0]            invalid_answers_gray,
+  output logic [31:0]            late_results_gray,
+  output logic [31:0]            stale_results_gray,
+  output logic [31:0]            overruns_gray,
+  output logic [31:0]            clock_losses_gray,
+  output logic [31:0]            stalls_gray
+);
+
+  localparam int TW = 18;
+  localparam int DEPTH = 32;
+  localparam int TRIGGER_SPACING = 4;
+  localparam int FRAME_CYCLES = 4;
+  // decision two cycles ahead: one for the request register here, one in the link
+  localparam int ISSUE_LEAD = 2;
+
+  typedef logic [TW-1:0] time_t;
+
+  time_t now, now_lead;
+
+  //--------------------------------------------------------------------------
+  // trigger edge and spacing
+
+  logic       trigger_prev;
+  logic [2:0] trigger_gap;
+  logic       trigger_edge, trigger_accept, trigger_discard;
+  logic       issue;
+  logic       accept_last, answer_quiet;
+  logic [5:0] pending_count, pending_next;
+  logic       table_full;
+
+  assign trigger_edge    = trigger_sync && !trigger_prev;
+  assign trigger_accept  = trigger_edge && trigger_gap >= 3'(TRIGGER_SPACING) && !table_full;
+  assign pending_next    = pending_count + 6'(trigger_accept) - 6'(issue);
+  assign trigger_discard = trigger_edge && !trigger_accept;
+
+  //--------------------------------------------------------------------------
+  // bank ownership, kept through a sys reset
+
+  logic       bank_active;
+  logic       pending_q;
+  logic       pending_target;
+  logic       draining_q;
+  logic [7:0] swap_count;
+
+  initial begin
+    bank_active    = 1'b0;
+    pending_q      = 1'b0;
+    pending_target = 1'b0;
+    draining_q     = 1'b0;
+    swap_count     = '0;
+  end
+
+  logic [5:0] bank_uses [2];
+  time_t      last_answer;
+  logic       last_answer_live;
+
+  logic  swap_fits, swap_apply, shot_bank;
+  logic signed [TW-1:0] swap_margin;
+  time_t answer_active, answer_target, answer_time;
+
+  // These are one to three cycles old when used. The bank, the last answer time and the latencies
+  // only change at an accepted trigger or while the bank is locked, and the next trigger is at
+  // least 4 cycles later.
+  always_ff @(posedge clk) begin
+    answer_active <= now + TW'(1) + TW'(answer_latency[bank_active]);
+    answer_target <= now + TW'(1) + TW'(answer_latency[pending_target]);
+    swap_margin   <= answer_target - last_answer;
+    swap_fits     <= !last_answer_live || swap_margin >= TW'(FRAME_CYCLES - 2);
+  end
+
+  assign swap_apply  = trigger_accept && pending_q && swap_fits;
+  assign shot_bank   = swap_apply ? pending_target : bank_active;
+  assign answer_time = swap_apply ? answer_target : answer_active;
+
+  // No trigger and no swap request can arrive while rst is asserted, and the drain finishes
+  // at once because the reset empties the pending table.
+  always_ff @(posedge clk) begin
+    if (swap_apply) begin
+      bank_active <= pending_target;
+      pending_q   <= 1'b0;
+      draining_q  <= 1'b1;
+    end else if (swap_request && !pending_q && !draining_q && swap_target != bank_active) begin
+      pending_q      <= 1'b1;
+      pending_target <= swap_target;
+    end
+
+    if (draining_q && !swap_apply && bank_uses[~bank_active] == 6'd0) begin
+      draining_q <= 1'b0;
+      swap_count <= swap_count + 8'd1;
+    end
+  end
+
+  assign active_bank   = bank_active;
+  assign swap_pending  = pending_q;
+  assign swap_draining = draining_q;
+
+  //--------------------------------------------------------------------------
+  // pending table
+
+  time_t       entry_answer [DEPTH];
+  logic        entry_bank   [DEPTH];
+  logic [15:0] entry_states [DEPTH];
+  logic [DEPTH-1:0] entry_ok, entry_seen, entry_forced;
+
+  logic [4:0]  head_ptr, tail_ptr;
+  logic [15:0] head_shot, next_shot;
+
+  //--------------------------------------------------------------------------
+  // result channel, ignored while the DSP is in reset and 4 cycles after
+
+  logic    result_arrive;
+  result_t result_in;
+  logic    dsp_reset_sync;
+  logic [2:0] ignore_count;
+  logic    result_take;
+
+  cdc_toggle_rx #(.WIDTH($bits(result_t)), .BUFFERS(1)) result_rx (
+    .clk     (clk),
+    .rst     (rst),
+    .toggle  (result_toggle),
+    .data_in (result_data),
+    .valid   (result_arrive),
+    .data_out(result_in)
+  );
+
+  cdc_sync #(.WIDTH(1), .INIT(1'b1)) dsp_reset_stage (
+    .clk     (clk),
+    .data_in (dsp_in_reset),
+    .data_out(dsp_reset_sync)
+  );
+
+  assign result_take = result_arrive && !dsp_reset_sync && ignore_count == 3'd0;
+
+  // features are for the later feature stream
+  /* verilator lint_off UNUSEDSIGNAL */
+  result_t result_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign result_unused = result_in;
+
+  // stage 1: capture; stage 2: place against the head; stage 3: store or count
+  logic        capture_valid, capture_ok;
+  logic [15:0] capture_shot, capture_states;
+  logic        place_valid, place_ok, place_found, place_popped, place_behind;
+  logic [15:0] place_states;
+  logic [4:0]  place_index;
+  logic [15:0] place_offset, place_distance;
+  logic        place_still, result_store, result_late, result_stale;
+
+  assign place_offset   = capture_shot - head_shot;
+  assign place_distance = head_shot - capture_shot;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      capture_valid <= 1'b0;
+      place_valid   <= 1'b0;
+    end else begin
+      capture_valid <= result_take;
+      place_valid   <= capture_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_shot   <= result_in.shot;
+    capture_ok     <= result_in.valid;
+    capture_states <= result_in.states;
+    place_ok       <= capture_ok;
+    place_states   <= capture_states;
+    place_index    <= head_ptr + place_offset[4:0];
+    place_found    <= place_offset < 16'(pending_count);
+    place_popped   <= issue && place_offset == 16'd0;
+    place_behind   <= place_distance != 16'd0 && !place_distance[15];
+  end
+
+  // The head may leave once between the stages and once more in stage 3 (never twice in a row).
+  assign place_still  = place_found && !place_popped && !(issue && place_index == head_ptr);
+  assign result_store = place_valid && place_still && !entry_seen[place_index];
+  assign result_late  = place_valid && !place_still && (place_found || place_behind);
+  assign result_stale = place_valid && !result_store && !result_late;
+
+  //--------------------------------------------------------------------------
+  // frame issue, decided ISSUE_LEAD cycles before the answer time
+
+  logic                 monitor_force;
+  logic [2:0]           frame_gap;
+  logic                 head_good;
+  time_t                issue_margin;
+  logic                 overrun_flag;
+
+  assign monitor_force = monitor_stall || monitor_loss;
+  assign head_good     = entry_ok[head_ptr] && !entry_forced[head_ptr] && !monitor_force;
+  assign issue_margin  = now_lead - entry_answer[head_ptr];
+
+  // The frame decision is registered one cycle ahead. An entry inserted into an empty table
+  // is seen one cycle after insertion, so answers are exact for ANSWER_LATENCY >= 4.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)
+      issue <= 1'b0;
+    else
+      issue <= pending_count != 6'd0 && !issue && frame_gap >= 3'(FRAME_CYCLES - 1)
+               && !issue_margin[TW-1];
+  end
+
+  //--------------------------------------------------------------------------
+  // sequential state
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      now              <= '0;
+      now_lead         <= TW'(ISSUE_LEAD + 1);
+      trigger_prev     <= 1'b1;
+      trigger_gap      <= 3'(TRIGGER_SPACING);
+      head_ptr         <= '0;
+      tail_ptr         <= '0;
+      pending_count    <= '0;
+      table_full       <= 1'b0;
+      head_shot        <= '0;
+      next_shot        <= '0;
+      bank_uses[0]     <= '0;
+      bank_uses[1]     <= '0;
+      last_answer      <= '0;
+      last_answer_live <= 1'b0;
+      accept_last      <= 1'b0;
+      answer_quiet     <= 1'b0;
+      ignore_count     <= 3'd4;
+      frame_gap        <= 3'(FRAME_CYCLES);
+      overrun_flag     <= 1'b0;
+      frame_valid      <= 1'b0;
+      frame_overrun    <= 1'b0;
+      frame_shot       <= '0;
+      frame_states     <= '0;
+      entry_seen       <= '0;
+      entry_ok         <= '0;
+      entry_forced     <= '0;
+    end else begin
+      now          <= now + TW'(1);
+      now_lead     <= now_lead + TW'(1);
+      trigger_prev <= trigger_sync;
+
+      if (trigger_accept)
+        trigger_gap <= 3'd1;
+      else if (trigger_gap < 3'(TRIGGER_SPACING))
+        trigger_gap <= trigger_gap + 3'd1;
+
+      if (dsp_reset_sync)
+        ignore_count <= 3'd4;
+      else if (ignore_count != 3'd0)
+        ignore_count <= ignore_count - 3'd1;
+
+      // insertion
+      if (trigger_accept) begin
+        tail_ptr         <= tail_ptr + 5'd1;
+        next_shot        <= next_shot + 16'd1;
+        last_answer      <= answer_time;
+        last_answer_live <= 1'b1;
+      end else if (answer_quiet && !accept_last) begin
+        last_answer_live <= 1'b0;
+      end
+      // registered a cycle early, so it is ignored just after an insertion
+      accept_last  <= trigger_accept;
+      answer_quiet <= pending_count == 6'd0 && $signed(now - last_answer) >= TW'(FRAME_CYCLES - 1);
+      pending_count <= pending_next;
+      table_full    <= pending_next == 6'(DEPTH);
+      for (int b = 0; b < 2; b++)
+        bank_uses[b] <= bank_uses[b] + 6'(trigger_accept && shot_bank == 1'(b))
+                                     - 6'(issue && entry_bank[head_ptr] == 1'(b));
+
+      // results
+      if (result_store) begin
+        entry_seen[place_index] <= 1'b1;
+        entry_ok[place_index]   <= place_ok;
+      end
+
+      // a monitor report invalidates everything not yet sent, including this cycle's trigger
+      if (monitor_force)
+        entry_forced <= '1;
+
+      if (trigger_accept) begin
+        entry_seen[tail_ptr] <= 1'b0;
+        entry_ok[tail_ptr]   <= 1'b0;
+        if (!monitor_force)
+          entry_forced[tail_ptr] <= 1'b0;
+      end
+
+      // frame issue
+      if (frame_gap < 3'(FRAME_CYCLES) || issue)
+        frame_gap <= issue ? 3'd1 : frame_gap + 3'd1;
+      frame_valid <= issue;
+      if (issue) begin
+        head_ptr      <= head_ptr + 5'd1;
+        head_shot     <= head_shot + 16'd1;
+        frame_overrun <= overrun_flag;
+        frame_shot    <= head_shot;
+        frame_states  <= head_good ? entry_states[head_ptr] : {8{qrd_pkg::STATE_INVALID}};
+      end
+      if (trigger_discard)
+        overrun_flag <= 1'b1;
+      else if (issue)
+        overrun_flag <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (trigger_accept) begin
+      entry_answer[tail_ptr] <= answer_time;
+      entry_bank[tail_ptr]   <= shot_bank;
+    end
+    if (result_store)
+      entry_states[place_index] <= place_states;
+  end
+
+  //--------------------------------------------------------------------------
+  // descriptor crossing, ping-pong because triggers may come every 4 cycles
+
+  descriptor_t desc_next;
+  always_comb begin
+    desc_next            = '0;
+    desc_next.shot       = next_shot;
+    desc_next.bank       = shot_bank;
+  end
+
+  cdc_toggle_tx #(.WIDTH($bits(descriptor_t)), .BUFFERS(2)) desc_tx (
+    .clk     (clk),
+    .send    (trigger_accept),
+    .data_in (desc_next),
+    .toggle  (desc_toggle),
+    .data_out(desc_data)
+  );
+
+  //--------------------------------------------------------------------------
+  // bank status to the register core, sent again whenever it changes
+
+  bank_status_t status_now, status_sent;
+  logic         status_sent_valid, status_busy, status_send;
+
+  always_comb begin
+    status_now.active_bank  = bank_active;
+    status_now.swap_pending = pending_q;
+    status_now.draining     = draining_q;
+    status_now.swap_count   = swap_count;
+  end
+  assign status_send = !status_busy && (!status_sent_valid || status_now != status_sent);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      status_sent_valid <= 1'b0;
+      status_sent       <= '0;
+    end else if (status_send) begin
+      status_sent_valid <= 1'b1;
+      status_sent       <= status_now;
+    end
+  end
+
+  cdc_handshake_tx #(.WIDTH($bits(bank_status_t))) status_tx (
+    .clk     (clk),
+    .rst     (rst),
+    .start   (status_send),
+    .data_in (status_now),
+    .busy    (status_busy),
+    .req     (status_req),
+    .data_out(status_data),
+    .ack     (status_ack)
+  );
+
+  //--------------------------------------------------------------------------
+  // counters
+
+  logic loss_prev;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      loss_prev <= 1'b0;
+    else
+      loss_prev <= monitor_loss;
+
+  cdc_gray_counter trigger_counter (
+    .clk(clk), .rst(rst), .events(trigger_accept), .count_gray(triggers_gray));
+  cdc_gray_counter valid_counter (
+    .clk(clk), .rst(rst), .events(issue && head_good), .count_gray(valid_answers_gray));
+  cdc_gray_counter invalid_counter (
+    .clk(clk), .rst(rst), .events(issue && !head_good), .count_gray(invalid_answers_gray));
+  cdc_gray_counter late_counter (
+    .clk(clk), .rst(rst), .events(result_late), .count_gray(late_results_gray));
+  cdc_gray_counter stale_counter (
+    .clk(clk), .rst(rst), .events(result_stale), .count_gray(stale_results_gray));
+  cdc_gray_counter overrun_counter (
+    .clk(clk), .rst(rst), .events(trigger_discard), .count_gray(overruns_gray));
+  cdc_gray_counter loss_counter (
+    .clk(clk), .rst(rst), .events(monitor_loss && !loss_prev), .count_gray(clock_losses_gray));
+  cdc_gray_counter stall_counter (
+    .clk(clk), .rst(rst), .events(monitor_stall), .count_gray(stalls_gray));
+
+endmodule

@@ -1,0 +1,45 @@
+// Bundles that cross between shot control, the DSP sequencer and the register core
+package shot_pkg;
+
+  // shot descriptor, sys to dsp
+  typedef struct packed {
+    logic [15:0] shot;
+    logic        bank;
+    logic        trace_en;
+    logic [14:0] trace_slot;
+    logic [15:0] label;
+  } descriptor_t;
+
+  // shot result, dsp to sys
+  typedef struct packed {
+    logic [15:0]      shot;
+    logic             valid;
+    logic [15:0]      states;
+    logic [7:0][15:0] feat_i;
+    logic [7:0][15:0] feat_q;
+    logic [7:0]       feat_sat;
+  } result_t;
+
+  // one settings write, ctl to dsp or sys
+  typedef struct packed {
+    logic [23:0] addr;
+    logic [31:0] data;
+  } settings_word_t;
+
+  // bank ownership as seen by the register core
+  typedef struct packed {
+    logic       active_bank;
+    logic       swap_pending;
+    logic       draining;
+    logic [7:0] swap_count;
+  } bank_status_t;
+
+  // global register addresses carried on the settings channels
+  localparam logic [23:0] ADDR_SWAP = 24'h000003;
+
+  // bank register offsets
+  localparam logic [15:0] OFFSET_WINDOW_DELAY   = 16'h0010;
+  localparam logic [15:0] OFFSET_WINDOW_LENGTH  = 16'h0011;
+  localparam logic [15:0] OFFSET_ANSWER_LATENCY = 16'h0012;
+
+endpackage
