@@ -40,9 +40,6 @@ SOURCES = {
     "rtl/dsp/nco_sincos.sv": "unit_ddc_tone",
     "rtl/dsp/kernel_integrator.sv": "unit_kernel_integrator",
     "rtl/dsp/discriminator.sv": "unit_discriminator",
-    "rtl/shot/dsp_shot_sequencer.sv": "none",
-    "rtl/shot/shot_control.sv": "none",
-    "rtl/shot/sequencer_link.sv": "none",
 }
 CONSTRAINT_CHECK = "flow/check_constraints.sh build/pins"
 
