@@ -86,7 +86,12 @@ def ddc_records(rng, count):
             ftw, poff = synth.tone_ftw(tone), int(rng.integers(0, 1 << 32))
         else:
             ftw, poff = int(rng.integers(0, 1 << 32)), int(rng.integers(0, 1 << 32))
-        if index % 6 == 5:
+        if index % 12 == 7:
+            # I = Q = -2047 at phase 0 puts every mixer product on a rounding tie
+            adc_i = np.full(total, -2047)
+            adc_q = np.full(total, -2047)
+            ftw, poff = 0, 0
+        elif index % 6 == 5:
             # full-scale constant input drives the decimator to its largest values
             value = [-2048, 2047][index % 2]
             adc_i = np.full(total, value)
