@@ -17,4 +17,6 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
 
 ecppack --compress "$out/qrd_top.config" "$out/qrd_top.bit"
 python3 flow/report.py "$out" > "$out/summary.txt"
-cat "$out/summary.txt"
+python3 flow/placement_png.py "$out/routed.json" "$out/placement.png"
+python3 flow/crossings.py "$out" > "$out/crossings.txt" || echo "pnr: a clock crossing is over its bound" >> "$out/summary.txt"
+cat "$out/summary.txt" "$out/crossings.txt"
