@@ -50,8 +50,21 @@ def main(folder, seeds):
             for clock, entry in report["fmax"].items():
                 print(f"| {unit} ({clock}) | {entry['achieved']:.1f} | {entry['constraint']:.0f} |")
 
+    over = []
+    for seed in seeds:
+        listing = os.path.join(folder, f"seed{seed}", "crossings.txt")
+        if not os.path.exists(listing):
+            over.append(f"seed {seed}: no crossing check")
+            continue
+        over += [f"seed {seed}: {line.strip()}" for line in open(listing) if line.startswith(("OVER", "UNLISTED"))]
+    if over:
+        print("\nClock crossings over their bound:\n")
+        for line in over:
+            print(f"- {line}")
+
     if missing:
         print(f"\nseeds without a report: {' '.join(missing)}")
+    if missing or over:
         sys.exit(1)
 
 
