@@ -8,7 +8,7 @@ from itertools import product
 import numpy as np
 
 from model import fixedpoint, synth, train
-from model.bank import Bank
+from model.bank import WINDOW_DELAY_OFFSET, Bank, bank_address
 from model.fixedpoint import DECIMATION, FILTER_SPAN, MIN_DELAY, NUM_QUBITS
 
 GENERATOR = "model/cases.py"
@@ -25,9 +25,14 @@ TAIL = 800                  # samples after the last answer
 ID_ADDRESS = 0x000000
 ID_VALUE = 0x51524401
 ID_MASK = 0xFFFFFF7F         # bit 7 flags the fallback image
+CONTROL_ADDRESS = 0x000002
+CONTROL_RESET = 0x00000002   # pattern check on
 SWAP_ADDRESS = 0x000003
 PATTERN_INTERVAL_ADDRESS = 0x000005
 PATTERN_INTERVAL_RESET = 125000
+PATTERN_FAILURES_ADDRESS = 0x00001C
+PENDING_TABLE = 32           # entries of the pending-shot table
+FRAME_SAMPLES = 8            # one link frame, 4 sys cycles
 
 # Timing bounds of the RTL and the testbench, in ADC samples. The
 # classification never relies on anything tighter than these.
@@ -45,6 +50,8 @@ RESET_ISSUE = 100            # EV reset to the reset being asserted
 RESET_PULSE = 320            # 64 ctl cycles
 RETRAIN_MIN = 64             # sample_good stays low at least this long after an error
 RETRAIN_BOUND = 12500        # 50 us: training done after release or after an error
+PATTERN_CHECK_BOUND = 2500   # 10 us: one pattern check, both ADC SPI frames included
+STATUS_SAMPLE = 1000         # ctl reset end to the register core holding a fresh status
 
 # Minimum answer latency in sys cycles beyond the last window sample. 29 is the smallest margin at
 # which every short case, the ppm cases included, gets its result in time (top-level testbench).
@@ -66,6 +73,7 @@ class Disturbance:
     maybe: tuple = None       # samples where the outcome is unknown
     stall_at: int = None      # monitor forces pending shots invalid at about this sample
     pending: bool = False     # may also reach shots that wait for their answer
+    blind: tuple = None       # a trigger rising here is taken while the monitor sees no progress
 
 
 @dataclass
@@ -73,6 +81,7 @@ class Trigger:
     rise: int                 # sample in which the trigger rises
     slot: int                 # bit slot of the rise
     levels: list
+    width: int = TRIGGER_WIDTH
 
     @property
     def sample(self):
@@ -95,6 +104,12 @@ class Shot:
     spacing: str = "ok"
     cls: str = "V"
     result: dict = None
+    fate: str = "answered"    # or discarded, reset (pending at a sys reset), in_reset (trigger during one)
+    slipped: bool = False
+
+    @property
+    def framed(self):
+        return self.fate == "answered"
 
     @property
     def end(self):
@@ -131,9 +146,14 @@ def trained_bank(length, own_tone=False):
     return _TRAINED[key]
 
 
-def bank_settings(length, delay=0, own_tone=False):
+def bank_settings(length, delay=0, own_tone=False, slack=0):
+    """Trained bank; `slack` sys cycles of ANSWER_LATENCY beyond the minimum."""
     base = trained_bank(length, own_tone)
-    return replace(base, window_delay=delay, answer_latency=answer_latency(delay, length))
+    return replace(base, window_delay=delay, answer_latency=answer_latency(delay, length) + slack)
+
+
+def answer_slack(settings):
+    return settings.answer_latency - answer_latency(settings.window_delay, settings.window_length)
 
 
 class Case:
@@ -150,8 +170,11 @@ class Case:
         self.sys_resets = []
         self.notes = []
         self.slips = []           # (sample, lane)
+        self.seen_slipped = []    # (first, last sample, lane, bits): windows in here see a late lane
         self.loads = []
         self.weights_written = set()
+        self.checks = []          # run on the built case, each raises Ambiguous if the case proves nothing
+        self.ppm = False
 
     # set-up and operations
 
@@ -195,15 +218,17 @@ class Case:
 
     def event(self, sample, name, argument, disturbance=None):
         self.ops.append((sample, f"EV {name} {argument}"))
+        if name == "ppm":
+            self.ppm = True
         if disturbance is not None:
             self.disturbances.append(disturbance)
 
-    def trigger(self, sample, slot=0, levels=None):
+    def trigger(self, sample, slot=0, levels=None, width=TRIGGER_WIDTH):
         """Trigger whose sample is `sample`; slot 1 rises in the sample before."""
         rise = sample - slot
         if levels is None:
             levels = [int(v) for v in self.rng.integers(0, 3, NUM_QUBITS)]
-        self.triggers.append(Trigger(rise, slot, list(levels)))
+        self.triggers.append(Trigger(rise, slot, list(levels), width))
         return sample
 
     # events with their reach
@@ -214,11 +239,15 @@ class Case:
         if nanoseconds // SAMPLE_NS >= LOSS_GAP:
             sure = (sample + EVENT_JITTER, restart + LOSS_RECOVERY - EVENT_JITTER)
             maybe = (sample - EVENT_JITTER, restart + LOSS_RECOVERY + RETRAIN_BOUND)
+        elif nanoseconds // SAMPLE_NS > LOSS_GAP - 4:
+            raise Ambiguous(f"{nanoseconds} ns gap is too close to the loss time to call")
         else:
             sure = None
             maybe = (sample - EVENT_JITTER, restart + EVENT_JITTER)
+        # ADC events take effect at their exact sample, so only the monitor's own delays are allowed for
+        blind = (sample + 4, restart - 4) if restart - sample >= 12 else None
         self.event(sample, name, nanoseconds,
-                   Disturbance(name, sure, maybe, stall_at=sample + STALL_DETECT, pending=True))
+                   Disturbance(name, sure, maybe, stall_at=sample + STALL_DETECT, pending=True, blind=blind))
         return maybe[1]
 
     def clock_stop(self, sample, nanoseconds):
@@ -239,15 +268,16 @@ class Case:
         self.slips.append((sample, lane))
 
     def reset(self, sample, domain):
-        if domain == "dsp":
-            self.event(sample, "reset", "dsp",
-                       Disturbance("reset dsp", (sample + RESET_ISSUE, sample + RESET_PULSE),
+        if domain in ("dsp", "sys"):
+            # a sys reset also asserts rst_dsp, so both end with the capture retraining
+            if domain == "sys":
+                self.sys_resets.append(sample)
+            self.event(sample, "reset", domain,
+                       Disturbance(f"reset {domain}", (sample + RESET_ISSUE, sample + RESET_PULSE),
                                    (sample - EVENT_JITTER, sample + RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND),
                                    pending=True))
             return sample + RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND
         self.event(sample, "reset", domain)
-        if domain == "sys":
-            self.sys_resets.append(sample)
         return sample + RESET_ISSUE + RESET_PULSE
 
     # shot control model
@@ -259,11 +289,35 @@ class Case:
                 current = settings
         return current
 
+    def sys_reset_drops(self, reset, live):
+        """Shots still pending when a sys reset is asserted lose their frame."""
+        for shot in live:
+            if shot.answer_sample + FRAME_SAMPLES + ANSWER_JITTER < reset:
+                continue
+            if shot.answer_sample - ANSWER_JITTER > reset + RESET_ISSUE + EVENT_JITTER:
+                shot.fate = "reset"
+            else:
+                raise Ambiguous(f"frame of shot {shot.number} near the sys reset at {reset}")
+
+    def in_sys_reset(self, sample, swap_pending):
+        """True if this trigger surely gets no frame because of a sys reset, False if the reset does not touch it."""
+        for reset in self.sys_resets:
+            where = sample - reset
+            if RESET_ISSUE + EVENT_JITTER <= where <= RESET_PULSE - EVENT_JITTER:
+                return True
+            # Taken just before the reset, the shot is pending when it comes, so it gets no frame
+            # either way. Only a swap that it might apply makes the difference.
+            if -EVENT_JITTER <= where < RESET_ISSUE + EVENT_JITTER and not swap_pending:
+                return True
+            if -EVENT_JITTER <= where < RESET_ISSUE + RESET_PULSE + ANSWER_JITTER:
+                raise Ambiguous(f"trigger at {sample} at the edge of the sys reset at {reset}")
+        return False
+
     def shot_control(self, swap_arrivals):
-        """Bank and answer time of every trigger for one choice of swap arrival times."""
+        """Bank, number and answer time of every trigger for one choice of swap arrival times."""
         active = 0
         pending_swap = None
-        answers = []
+        live = []                 # accepted since the last sys reset
         shots = []
         number = 0
         swaps = sorted(zip(swap_arrivals, [target for _, target in self.swaps]))
@@ -272,25 +326,39 @@ class Case:
         for trigger in sorted(self.triggers, key=lambda item: item.sample):
             cycle = trigger.time_cycles
             sample = trigger.sample
-            for reset in resets:
-                start, end = reset - EVENT_JITTER, reset + RESET_ISSUE + RESET_PULSE + 2 * RESULT_FLIGHT
-                if start <= sample <= end:
-                    raise Ambiguous(f"trigger at {sample} during a sys reset")
-                if previous_cycle is not None and previous_cycle * 2 < reset < sample:
-                    if any(answer * 2 + ANSWER_JITTER >= reset - EVENT_JITTER for answer in answers):
-                        raise Ambiguous("sys reset with a shot pending")
-                    if pending_swap is not None:
-                        raise Ambiguous("sys reset with a swap pending")
-                    if not same_settings(self.settings_at(0, sample), self.settings_at(1, sample)):
-                        raise Ambiguous("sys reset leaves the active bank open; both banks must match")
-                    number = 0
-                    answers = []
+
+            # the active bank and a pending swap live through a sys reset
+            while resets and resets[0] <= sample + EVENT_JITTER:
+                self.sys_reset_drops(resets.pop(0), live)
+                live = []
+                number = 0
+                previous_cycle = None
             while swaps and swaps[0][0] <= sample:
                 pending_swap = swaps.pop(0)[1]
-            if previous_cycle is not None and cycle - previous_cycle < 6:
-                raise Ambiguous("triggers too close for shot control")
+            if self.in_sys_reset(sample, pending_swap is not None):
+                shots.append(Shot(trigger, None, active, self.settings_at(active, sample), None, fate="in_reset"))
+                continue
+
+            # trigger spacing and table room
+            if previous_cycle is not None:
+                gap = cycle - previous_cycle
+                if self.ppm and gap < 6:
+                    raise Ambiguous("triggers too close for shot control with drifting clocks")
+                if gap <= 3:
+                    shots.append(Shot(trigger, None, active, self.settings_at(active, sample), None, fate="discarded"))
+                    continue
+                if gap < 4:
+                    raise Ambiguous(f"trigger at {sample} too close to the 4-cycle limit")
+            surely_pending = sum(1 for shot in live if shot.answer_cycle > cycle + 2)
+            maybe_pending = sum(1 for shot in live if shot.answer_cycle > cycle - 2)
+            if surely_pending >= PENDING_TABLE:
+                shots.append(Shot(trigger, None, active, self.settings_at(active, sample), None, fate="discarded"))
+                continue
+            if maybe_pending >= PENDING_TABLE:
+                raise Ambiguous(f"pending table at trigger {sample} is full or not")
             previous_cycle = cycle
 
+            answers = [shot.answer_cycle for shot in live]
             if pending_swap is not None:
                 latency = self.settings_at(pending_swap, sample).answer_latency
                 if all(answer < cycle - 2 for answer in answers):
@@ -309,10 +377,13 @@ class Case:
             settings = self.settings_at(active, sample)
             if settings is None:
                 raise Ambiguous(f"trigger at {sample} uses bank {active} before it is loaded")
-            answer = cycle + settings.answer_latency
-            answers.append(answer)
-            shots.append(Shot(trigger, number, active, settings, answer))
+            shot = Shot(trigger, number, active, settings, cycle + settings.answer_latency)
+            shots.append(shot)
+            live.append(shot)
             number = (number + 1) & 0xFFFF
+        while resets:
+            self.sys_reset_drops(resets.pop(0), live)
+            live = []
         return shots
 
     def resolve_shots(self):
@@ -325,6 +396,8 @@ class Case:
         first = outcomes[0]
         for other in outcomes[1:]:
             for mine, theirs in zip(first, other):
+                if mine.fate != theirs.fate or mine.number != theirs.number:
+                    raise Ambiguous(f"swap arrival decides the fate of trigger {mine.trigger.sample}")
                 if mine.bank != theirs.bank and not same_settings(mine.settings, theirs.settings):
                     raise Ambiguous(f"swap arrival decides the bank of trigger {mine.trigger.sample}")
         return first
@@ -337,6 +410,8 @@ class Case:
             window = (start - EVENT_JITTER, ready)
             active = 0
             for shot in shots:
+                if shot.answer_cycle is None:
+                    continue
                 if shot.trigger.sample <= window[0]:
                     active = shot.bank
                 elif shot.trigger.sample <= window[1] and shot.bank == bank:
@@ -353,6 +428,9 @@ class Case:
         last_any = None
         for shot in shots:
             shot.window_start = fixedpoint.window_start(shot.trigger.sample, shot.settings.window_delay)
+            # a discarded trigger, or one that shot control missed in its reset, runs no window
+            if shot.fate in ("discarded", "in_reset"):
+                continue
             bad_ran = last_ran is not None and shot.span_start <= last_ran
             bad_any = last_any is not None and shot.span_start <= last_any
             if bad_ran != bad_any:
@@ -364,6 +442,8 @@ class Case:
             last_any = shot.end
 
     def classify(self, shot):
+        if not shot.framed:
+            return "N"
         if shot.spacing == "violates":
             return "I"
         sure = False
@@ -374,6 +454,8 @@ class Case:
             if overlaps(interval, disturbance.sure):
                 sure = True
             if disturbance.sure and disturbance.sure[0] <= shot.trigger.sample <= disturbance.sure[1]:
+                sure = True
+            if disturbance.blind and disturbance.blind[0] <= shot.trigger.rise <= disturbance.blind[1]:
                 sure = True
             stall = disturbance.stall_at
             if stall is not None and life[0] + 2 * EVENT_JITTER < stall < life[1] - 2 * ANSWER_JITTER:
@@ -389,7 +471,8 @@ class Case:
     # stream and expectations
 
     def adc_stream(self, shots, total):
-        pulses = [(shot.window_start, shot.settings.window_length, shot.trigger.levels) for shot in shots]
+        pulses = [(shot.window_start, shot.settings.window_length, shot.trigger.levels) for shot in shots
+                  if shot.fate != "discarded"]
         return synth.stream(self.rng, synth.default_device(), total, pulses)
 
     def trigger_bits(self, total):
@@ -399,17 +482,27 @@ class Case:
             if trigger.slot == 1:
                 slot1[trigger.rise] = 1
             start = trigger.sample
-            slot0[start:start + TRIGGER_WIDTH] = 1
-            slot1[start:start + TRIGGER_WIDTH] = 1
+            slot0[start:start + trigger.width] = 1
+            slot1[start:start + trigger.width] = 1
         return slot0, slot1
 
+    def check_trigger_pulses(self):
+        """Each trigger pulse and each gap between them must be seen by a sys_clk flop."""
+        ordered = sorted(self.triggers, key=lambda item: item.sample)
+        for trigger, following in zip(ordered, ordered[1:]):
+            if trigger.width < 3 or following.rise - (trigger.sample + trigger.width) < 3:
+                raise Ambiguous(f"trigger pulses at {trigger.sample} and {following.sample} run together")
+
     def build(self):
+        self.triggers.sort(key=lambda item: item.sample)
+        self.check_trigger_pulses()
         shots = self.resolve_shots()
         self.check_loads(shots)
         self.spacing(shots)
         for shot in shots:
             shot.cls = self.classify(shot)
-        last = max(max(shot.answer_sample for shot in shots), max(sample for sample, _ in self.ops))
+        answers = [shot.answer_sample for shot in shots if shot.answer_cycle is not None]
+        last = max(max(answers), max(sample for sample, _ in self.ops))
         total = last + TAIL
         self.ops.append((total - 1, "EV end 0"))
         adc_i, adc_q = self.adc_stream(shots, total)
@@ -419,15 +512,29 @@ class Case:
             variants.append((slipped(adc_i, sample, lane, delay=True), adc_q))
             variants.append((slipped(adc_i, sample, lane, delay=False), adc_q))
         for shot in shots:
-            if shot.cls == "I":
+            if shot.cls in ("I", "N"):
                 continue
             results = [fixedpoint.shot_result(i, q, shot.trigger.sample, shot.settings) for i, q in variants]
             if any(result["state_word"] != results[0]["state_word"] for result in results[1:]):
                 raise Ambiguous(f"lane slip changes the states of shot {shot.number}")
             shot.result = results[0]
+
+        # shots whose whole span sees a slipped lane that nothing has caught yet
+        for first, last_sample, lane, bits in self.seen_slipped:
+            seen_i = delayed_lane(adc_i, first, lane, bits)
+            for shot in shots:
+                if shot.result is None or not overlaps((shot.span_start, shot.end), (first, last_sample)):
+                    continue
+                if not (first + EVENT_JITTER <= shot.span_start and shot.end <= last_sample):
+                    raise Ambiguous(f"shot {shot.number} straddles the edge of a slipped stretch")
+                shot.result = fixedpoint.shot_result(seen_i, adc_q, shot.trigger.sample, shot.settings)
+                shot.slipped = True
+
         self.shots = shots
         self.total = total
         self.adc = (adc_i, adc_q)
+        for check in self.checks:
+            check(self)
 
     def save(self, directory):
         os.makedirs(directory, exist_ok=True)
@@ -448,13 +555,14 @@ class Case:
             handle.write(TEXT_HEADER + "\n")
             handle.write("# shot class states fI0 fQ0 ... fI7 fQ7\n")
             for shot in self.shots:
-                if shot.cls == "I":
+                if shot.cls in ("I", "N"):
                     states = 0xFFFF
                     features = [0] * (2 * NUM_QUBITS)
                 else:
                     states = shot.result["state_word"]
                     features = [value for pair in shot.result["features"] for value in pair]
-                handle.write(f"{shot.number} {shot.cls} {states:04x} " + " ".join(str(int(v)) for v in features) + "\n")
+                number = -1 if shot.number is None else shot.number
+                handle.write(f"{number} {shot.cls} {states:04x} " + " ".join(str(int(v)) for v in features) + "\n")
 
         with open(os.path.join(directory, "case.txt"), "w") as handle:
             handle.write(TEXT_HEADER + "\n")
@@ -471,9 +579,20 @@ class Case:
                      (f"{prefix}_window_length", settings.window_length),
                      (f"{prefix}_answer_latency", settings.answer_latency),
                      (f"{prefix}_feature_shift", " ".join(map(str, settings.feature_shift)))]
+            if answer_slack(settings):
+                rows.append((f"{prefix}_answer_slack", answer_slack(settings)))
         rows.append(("triggers", " ".join(f"{t.sample}{'' if t.slot == 0 else '+'}" for t in self.triggers)))
         rows.append(("shot_banks", " ".join(str(shot.bank) for shot in self.shots)))
         rows.append(("trigger_width", TRIGGER_WIDTH))
+        narrow = [f"{index}:{t.width}" for index, t in enumerate(self.triggers) if t.width != TRIGGER_WIDTH]
+        if narrow:
+            rows.append(("trigger_widths", " ".join(narrow)))
+        discarded = [str(index) for index, shot in enumerate(self.shots) if shot.fate == "discarded"]
+        if discarded:
+            rows.append(("overrun_triggers", " ".join(discarded)))
+        slipped_shots = [str(index) for index, shot in enumerate(self.shots) if shot.slipped]
+        if slipped_shots:
+            rows.append(("slipped_shots", " ".join(slipped_shots)))
         for note in self.notes:
             rows.append(("note", note))
         return rows
@@ -495,6 +614,21 @@ def slipped(values, sample, lane, delay):
     tail = slice(sample, None)
     out[tail] &= ~((1 << high_bit) | (1 << low_bit)) & 0xFFF
     out[tail] |= (new_high[tail] << high_bit) | (new_low[tail] << low_bit)
+    return np.where(out >= 2048, out - 4096, out)
+
+
+def delayed_lane(values, sample, lane, bits):
+    """Samples as received after one data lane falls `bits` bit-times behind from `sample` on."""
+    high_bit, low_bit = 2 * (lane % 6) + 1, 2 * (lane % 6)
+    raw = values & 0xFFF
+    line = np.empty(2 * len(raw), dtype=np.int64)
+    line[0::2] = (raw >> high_bit) & 1
+    line[1::2] = (raw >> low_bit) & 1
+    late = np.concatenate([np.zeros(bits, dtype=np.int64), line[:-bits]])
+    out = raw.copy()
+    tail = slice(sample, None)
+    out[tail] &= ~((1 << high_bit) | (1 << low_bit)) & 0xFFF
+    out[tail] |= (late[0::2][tail] << high_bit) | (late[1::2][tail] << low_bit)
     return np.where(out >= 2048, out - 4096, out)
 
 
@@ -732,7 +866,7 @@ def case_reset(domain):
     samples = periodic(case, ready, 2)
     following = samples[-1] + SHOT_PERIOD
     if domain == "sys":
-        # a shot pending at a sys reset gets no answer at all, so the reset falls between answers
+        # the reset falls between answers, since a shot pending at a sys reset gets no frame
         reset = samples[-1] + 2 * settings.answer_latency + 400
     elif domain == "dsp":
         # early enough that the next shot's span is surely inside the reset
@@ -754,7 +888,8 @@ def case_reset(domain):
     elif domain == "ctl":
         periodic(case, following, 6)
     else:
-        periodic(case, settled + 600, 6)
+        periodic(case, reset + RESET_ISSUE + RESET_PULSE + 600, 3)
+        periodic(case, settled + 200, 3)
     case.notes.append("both banks hold the same settings, so the bank chosen after the reset does not matter")
     return case
 
@@ -777,6 +912,357 @@ def case_realign():
     return case
 
 
+# Cases for the protocol model's findings and the later review findings
+
+def states_of(case, trigger_sample, settings):
+    """State word that a window of these settings at this trigger would give on the clean stream."""
+    return fixedpoint.shot_result(case.adc[0], case.adc[1], trigger_sample, settings)["state_word"]
+
+
+def shot_at(case, sample):
+    return next(shot for shot in case.shots if shot.trigger.sample == sample)
+
+
+def differs(what, mine, other):
+    if mine == other:
+        raise Ambiguous(f"{what} gives the same states, so the case cannot tell them apart")
+
+
+def case_discarded_trigger():
+    case = Case("discarded_trigger_pairing",
+                "a trigger 3 sys cycles after an accepted one gets no frame and runs no window, and the next "
+                "shot keeps its own window (review finding on triggers that one side discards, protocol model)",
+                100)
+    settings = bank_settings(1)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 3)
+    # The overlapped shot fails the spacing rule by 4 samples and runs no window. The discarded
+    # trigger would pass the rule by 3, so a sequencer that kept it could run a window for it.
+    overlapped = case.trigger(samples[-1] + DECIMATION + FILTER_SPAN - 4, width=3)
+    extra = case.trigger(overlapped + 6, width=3)
+    third = case.trigger(overlapped + 16, width=3)
+    periodic(case, third + SHOT_PERIOD, 3)
+
+    def check(built):
+        shot = shot_at(built, third)
+        differs("a window at the discarded trigger", states_of(built, extra, shot.settings),
+                shot.result["state_word"])
+    case.checks.append(check)
+    case.notes.append("triggers at 0, 3 and 8 sys cycles: shot control and the DSP sequencer both drop the "
+                      "second, and the third is X because it passes the spacing rule only against the last "
+                      "shot that ran")
+    return case
+
+
+def case_result_behind_head():
+    slack = 24
+    case = Case("result_behind_head",
+                f"shots at the minimum spacing on a bank with {slack} cycles of answer slack, so each result "
+                "arrives while the previous shot still waits for its frame (review finding on results matched "
+                "only at the head, protocol model)", 101)
+    settings = bank_settings(1, slack=slack)
+    case.setup(settings)
+    closest = DECIMATION + FILTER_SPAN
+    # the next result arrives this many cycles before the previous frame
+    assert slack - closest // 2 >= 8
+    first = case.trigger(FIRST_TRIGGER)
+    samples = periodic(case, first + SHOT_PERIOD, 4, period=closest)
+    periodic(case, samples[-1] + SHOT_PERIOD, 2)
+    case.notes.append(f"triggers {closest} samples apart, {slack - closest // 2} cycles less than the slack")
+    return case
+
+
+def case_sys_reset_in_window():
+    case = Case("sys_reset_in_window",
+                "sys reset while a paired shot waits for its window, a trigger inside the reset and triggers "
+                "right after it: no frame for the first two, and no later frame carries their states (review "
+                "finding on a sys reset alone, protocol model)", 102)
+    settings = bank_settings(16, delay=600)
+    case.setup(settings)
+    old = case.trigger(FIRST_TRIGGER, levels=[2] * NUM_QUBITS)
+    # The old shot's window runs after the release, so a DSP side that the reset missed would
+    # return its result while the next shot 0 is pending.
+    reset = old + 200
+    assert fixedpoint.window_start(old, settings.window_delay) > reset + RESET_ISSUE + RESET_PULSE
+    settled = case.reset(reset, "sys")
+    during = case.trigger(reset + (RESET_ISSUE + RESET_PULSE) // 2, levels=[1] * NUM_QUBITS)
+    after = case.trigger(reset + RESET_ISSUE + RESET_PULSE + ANSWER_JITTER + 12, levels=[0] * NUM_QUBITS)
+    periodic(case, after + 1000, 2, period=1000)
+    periodic(case, settled + 200, 3)
+
+    def check(built):
+        mine = shot_at(built, after).result["state_word"]
+        differs("the shot before the reset", states_of(built, old, settings), mine)
+        differs("the trigger inside the reset", states_of(built, during, settings), mine)
+    case.checks.append(check)
+    case.notes.append("the first trigger after the reset reuses shot number 0, the number of the shot cut by it, "
+                      "whose window comes after the release")
+    return case
+
+
+def case_stall_result_backlog():
+    case = Case("stall_result_backlog",
+                "16 ns dropout in a window, then two shots closer than the spacing rule and a third clear of "
+                "it, which is valid (review finding on results of shots that fail the spacing rule, protocol "
+                "model)", 103)
+    settings = bank_settings(16)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 3)
+    stop = fixedpoint.window_start(samples[-1], 0) + 60
+    case.dropout(stop, 16)
+    closest = DECIMATION * 16 + FILTER_SPAN
+    first = case.trigger(samples[-1] + closest + 8)
+    second = case.trigger(first + 100)
+    third = case.trigger(second + closest + 8)
+    periodic(case, third + SHOT_PERIOD, 2)
+    return case
+
+
+def case_sys_reset_after_swap():
+    case = Case("sys_reset_after_swap",
+                "sys reset right after a SWAP write: exactly one swap completes, applied at the first trigger "
+                "after the reset (review finding on a swap request across a sys reset, protocol model)", 104)
+    first = bank_settings(8, own_tone=True)
+    second = bank_settings(8, delay=40, own_tone=True)
+    case.setup(first)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    ready = case.load(samples[-1] + 1000, 0, second)
+    case.swap(ready, 0)
+    settled = case.reset(ready, "sys")
+    periodic(case, ready + RESET_ISSUE + RESET_PULSE + 600, 2, period=1500)
+    samples = periodic(case, settled + 200, 3)
+    case.read(samples[-1] + 1500, SWAP_ADDRESS, 0x00000200, 0x0000FF07)
+    case.notes.append("SWAP read at the end: bank 0 active, none pending or draining, two swaps completed")
+    return case
+
+
+def case_ctl_reset_bank_write():
+    case = Case("ctl_reset_bank_write",
+                "bank writes in the first cycle after a ctl reset are refused, to the active bank, to the "
+                "shadow bank before a fresh status, and to the target of a swap requested just before the reset "
+                "(review findings on the status copy after a ctl reset and on CONTROL's reset value, protocol "
+                "model)", 105)
+    settings = bank_settings(8, own_tone=True)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+
+    # bank 1 active, then the shadow bank with no swap open
+    reset = samples[-1] + 1000
+    settled = case.reset(reset, "ctl")
+    case.reg_write(reset, bank_address(1, WINDOW_DELAY_OFFSET), settings.window_delay, expect_error=True)
+    case.read(settled + 100, CONTROL_ADDRESS, CONTROL_RESET)
+    samples = periodic(case, settled + 200, 2)
+    reset = samples[-1] + 1000
+    settled = case.reset(reset, "ctl")
+    case.reg_write(reset, bank_address(0, WINDOW_DELAY_OFFSET), settings.window_delay, expect_error=True)
+
+    # swap to bank 0 open
+    ready = case.load(settled + STATUS_SAMPLE, 0, settings)
+    case.swap(ready, 0)
+    settled = case.reset(ready, "ctl")
+    case.reg_write(ready, bank_address(0, WINDOW_DELAY_OFFSET), settings.window_delay, expect_error=True)
+    samples = periodic(case, settled + 2 * SWAP_DELAY, 3)
+    case.read(samples[-1] + 1500, SWAP_ADDRESS, 0x00000200, 0x0000FF07)
+    case.notes.append("each refused write is the access held through its ctl reset; the second one names the "
+                      "shadow bank with no swap open, so only the missing status sample refuses it")
+    return case
+
+
+def case_ctl_reset_after_bank_write():
+    case = Case("ctl_reset_after_bank_write",
+                "ctl reset right after a bank write: the write lands on both sides before the pulse, then the "
+                "read-back and the shots on that bank agree with it (review finding on a ctl reset cutting a "
+                "settings transfer)", 106)
+    first = bank_settings(8, own_tone=True)
+    loaded = bank_settings(8, delay=40, own_tone=True)
+    final = replace(loaded, window_delay=0)
+    case.setup(first)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    ready = case.load(samples[-1] + 1000, 0, loaded)
+    delay_address = bank_address(0, WINDOW_DELAY_OFFSET)
+    case.reg_write(ready, delay_address, final.window_delay)
+    settled = case.reset(ready, "ctl")
+    case.read(ready, delay_address, final.window_delay)
+    case.contents.append((settled + WRITE_SETTLE, 0, final))
+    case.loads.append((ready, settled + WRITE_SETTLE, 0))
+    case.swap(settled + STATUS_SAMPLE, 0)
+    samples = periodic(case, settled + STATUS_SAMPLE + 2 * SWAP_DELAY, 4)
+
+    def check(built):
+        stale = [states_of(built, sample, loaded) for sample in samples]
+        fresh = [shot_at(built, sample).result["state_word"] for sample in samples]
+        differs("the WINDOW_DELAY before the last write", stale, fresh)
+    case.checks.append(check)
+    case.notes.append("bank 0 is loaded with WINDOW_DELAY 40, then set to 0 just before the ctl reset; its "
+                      "ANSWER_LATENCY stays that of delay 40")
+    return case
+
+
+def case_swap_register_rules():
+    case = Case("swap_register_rules",
+                "SWAP naming the active bank, a second SWAP and bank writes while a swap is open are refused "
+                "(review finding on a swap to the active bank, protocol model)", 107)
+    first = bank_settings(8, own_tone=True)
+    second = bank_settings(16)
+    case.setup(first)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    start = samples[-1] + 1000
+    case.reg_write(start, SWAP_ADDRESS, 1, expect_error=True)
+    ready = case.load(start + 100, 0, second)
+    case.swap(ready, 0)
+    case.reg_write(ready, SWAP_ADDRESS, 0, expect_error=True)
+    case.reg_write(ready, bank_address(0, WINDOW_DELAY_OFFSET), second.window_delay, expect_error=True)
+    case.reg_write(ready, bank_address(1, WINDOW_DELAY_OFFSET), first.window_delay, expect_error=True)
+    case.read(ready + SWAP_DELAY + 50, SWAP_ADDRESS, 0x00000003, 0x00000007)
+    samples = periodic(case, ready + 2 * SWAP_DELAY, 3)
+    after = samples[-1] + 1500
+    case.reg_write(after, bank_address(1, WINDOW_DELAY_OFFSET), first.window_delay)
+    case.read(after, SWAP_ADDRESS, 0x00000200, 0x0000FF07)
+    case.notes.append("the swap stays pending until the next trigger, so every refused write falls inside it")
+    return case
+
+
+def case_swap_faster_waits():
+    case = Case("swap_to_faster_bank_waits",
+                "a swap to a bank that answers more than one shot period sooner stays pending through a steady "
+                "train of triggers and is applied after a gap (review finding on swaps to a faster bank)", 108)
+    slow = bank_settings(16, delay=600)
+    fast = bank_settings(8, own_tone=True)
+    case.setup(slow)
+    periodic(case, FIRST_TRIGGER, 1)
+    ready = case.load(1200, 0, fast)
+    samples = periodic(case, ready, 2)
+    case.swap(samples[-1] + 20, 0)
+    samples = periodic(case, samples[-1] + SHOT_PERIOD, 4)
+    case.read(samples[-1] + 100, SWAP_ADDRESS, 0x00000003, 0x00000007)
+    gap = 2 * (slow.answer_latency - fast.answer_latency + 4) + 100
+    samples = periodic(case, samples[-1] + gap, 3)
+    case.read(samples[-1] + 2000, SWAP_ADDRESS, 0x00000200, 0x0000FF07)
+    case.notes.append(f"gap of {gap} samples after the train, {2 * (slow.answer_latency - fast.answer_latency + 4)} "
+                      "being the least at which the swap rule lets the fast bank in")
+    return case
+
+
+def case_pending_table_full():
+    latency = 200
+    case = Case("pending_table_full",
+                f"a burst of triggers 4 sys cycles apart with ANSWER_LATENCY {latency}: the triggers that find the "
+                "pending table full get no frame and set the overrun flag (review finding on table and queue "
+                "depths)", 109)
+    settings = bank_settings(1, slack=latency - answer_latency(0, 1))
+    case.setup(settings)
+    first = case.trigger(FIRST_TRIGGER)
+    burst = [case.trigger(first + SHOT_PERIOD + 8 * index, width=3) for index in range(PENDING_TABLE + 8)]
+    periodic(case, burst[-1] + 2 * latency + 600, 3)
+    case.notes.append("the burst is as dense as shot control accepts, so nearly every shot in it fails the "
+                      "spacing rule and every fourth is X")
+    return case
+
+
+def case_trigger_in_dropout():
+    case = Case("trigger_in_dropout",
+                "a trigger rises in the middle of a 48 ns DCO dropout and is answered invalid (review finding on "
+                "triggers taken during a stall)", 110)
+    settings = bank_settings(16)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 3)
+    stop = samples[-1] + SHOT_PERIOD
+    case.dropout(stop, 48)
+    case.trigger(stop + 6)
+    periodic(case, stop + SHOT_PERIOD, 4)
+    case.notes.append("the DSP side sees that trigger only after the hole, so its window would land 6 samples late")
+    return case
+
+
+def case_trigger_during_dsp_reset():
+    case = Case("trigger_during_dsp_reset",
+                "a trigger in the middle of a RESET_CONTROL dsp pulse is answered invalid, and shots after the "
+                "retraining are valid", 111)
+    settings = bank_settings(8, own_tone=True)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    reset = samples[-1] + SHOT_PERIOD
+    settled = case.reset(reset, "dsp")
+    case.trigger(reset + (RESET_ISSUE + RESET_PULSE) // 2)
+    periodic(case, settled + 200, 3)
+    return case
+
+
+def case_lane_slip_until_check(bits=1):
+    lane = 5
+    interval = 2500
+    if bits == 1:
+        name, finding = "lane_slip_until_check", "review finding on a lone data-lane slip"
+    else:
+        name, finding = f"lane_slip_{bits}bits_until_check", "review finding on slips the pattern check must see"
+    case = Case(name,
+                f"data lane {lane} (I bits 11 and 10) slips by {bits} bit-time{'s' if bits > 1 else ''} with the "
+                "pattern check off: the shots before the next check carry the slipped states as valid, and the "
+                f"check then finds the slip ({finding})", 112 + 100 * (bits - 1))
+    settings = bank_settings(8)
+    case.setup(settings, extra=[(CONTROL_ADDRESS, 0), (PATTERN_INTERVAL_ADDRESS, interval)])
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    slip = samples[-1] + SHOT_PERIOD // 2
+    for _ in range(bits):
+        case.event(slip, "lane_slip", lane)
+    samples = periodic(case, samples[-1] + SHOT_PERIOD, 6)
+    enable = samples[-1] + SHOT_PERIOD
+    case.seen_slipped.append((slip, enable - EVENT_JITTER, lane, bits))
+
+    # checks on for two intervals and the retraining, then off again
+    case.reg_write(enable, CONTROL_ADDRESS, CONTROL_RESET)
+    disable = enable + 2 * 2 * interval + RETRAIN_BOUND
+    case.reg_write(disable, CONTROL_ADDRESS, 0)
+    case.disturbances.append(Disturbance("pattern checks", None,
+                                         (enable - EVENT_JITTER, disable + PATTERN_CHECK_BOUND)))
+    samples = periodic(case, disable + PATTERN_CHECK_BOUND, 3)
+    case.read(samples[-1] + 500, PATTERN_FAILURES_ADDRESS, 1)
+
+    def check(built):
+        slipped_shots = [shot for shot in built.shots if shot.slipped]
+        clean = [states_of(built, shot.trigger.sample, shot.settings) for shot in slipped_shots]
+        differs("the slipped lane", [shot.result["state_word"] for shot in slipped_shots], clean)
+    case.checks.append(check)
+    case.notes.append(f"PATTERN_INTERVAL = {interval} dsp cycles; the slipped shots are V with the states of the "
+                      "slipped stream, which is the known issue of shots between a slip and the next check")
+    return case
+
+
+def case_host_retrain():
+    case = Case("host_retrain", "a retrain requested through CONTROL in traffic: shots during the training are X, "
+                "and the bit clears itself", 114)
+    settings = bank_settings(8)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    request = samples[-1] + SHOT_PERIOD // 2
+    case.reg_write(request, CONTROL_ADDRESS, CONTROL_RESET | 1)
+    case.disturbances.append(Disturbance("retrain", None, (request - EVENT_JITTER, request + RETRAIN_BOUND)))
+    periodic(case, samples[-1] + SHOT_PERIOD, 4, period=RETRAIN_BOUND // 4)
+    samples = periodic(case, request + RETRAIN_BOUND + 200, 3)
+    case.read(samples[-1], CONTROL_ADDRESS, CONTROL_RESET, 0x00000003)
+    return case
+
+
+def case_swap_tail_shorter_delay():
+    case = Case("swap_tail_shorter_delay",
+                "bank A with WINDOW_DELAY 100 and L = 64, bank B with WINDOW_DELAY 60: the first B shot loads "
+                "one sample after A's last window sample, while A's tail is still in the kernels and "
+                "discriminators, and both are valid (review finding on the bank switch under a tail)", 113)
+    long_bank = bank_settings(64, delay=100, own_tone=True)
+    short_bank = bank_settings(16, delay=60, own_tone=True)
+    case.setup(long_bank)
+    periodic(case, FIRST_TRIGGER, 1)
+    ready = case.load(2000, 0, short_bank)
+    samples = periodic(case, ready, 2)
+    case.swap(samples[-1] + 100, 0)
+    gap = long_bank.window_delay + DECIMATION * long_bank.window_length - short_bank.window_delay + FILTER_SPAN
+    second = case.trigger(samples[-1] + gap)
+    periodic(case, second + 2 * SHOT_PERIOD, 3)
+    case.notes.append(f"the first B trigger is {gap} samples after the last A trigger, the least the spacing "
+                      "rule allows")
+    return case
+
+
 SHORT_CASES = [
     case_shots_l64, case_shots_l1, case_trigger_positions,
     lambda: case_back_to_back(0), lambda: case_back_to_back(100), lambda: case_back_to_back(200),
@@ -786,6 +1272,11 @@ SHORT_CASES = [
     case_frame_slip, case_lane_slip, lambda: case_ppm(100), lambda: case_ppm(-100),
     lambda: case_reset("dsp"), lambda: case_reset("sys"), lambda: case_reset("ctl"),
     case_realign,
+    case_discarded_trigger, case_result_behind_head, case_sys_reset_in_window, case_stall_result_backlog,
+    case_sys_reset_after_swap, case_ctl_reset_bank_write, case_ctl_reset_after_bank_write,
+    case_swap_register_rules, case_swap_faster_waits, case_pending_table_full, case_trigger_in_dropout,
+    case_trigger_during_dsp_reset, case_lane_slip_until_check, lambda: case_lane_slip_until_check(2),
+    lambda: case_lane_slip_until_check(3), case_swap_tail_shorter_delay, case_host_retrain,
 ]
 
 

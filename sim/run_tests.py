@@ -66,8 +66,8 @@ def ecp5_models():
     return [str(p) for p in sorted(models.glob("*.sv")) + sorted(models.glob("*.v"))]
 
 
-def verilate(top, sources, obj_dir, log_path, defines=()):
-    command = ["verilator", *VERILATOR_FLAGS, "--top-module", top, "--Mdir", str(obj_dir),
+def verilate(top, sources, obj_dir, log_path, defines=(), extra_flags=()):
+    command = ["verilator", *VERILATOR_FLAGS, *extra_flags, "--top-module", top, "--Mdir", str(obj_dir),
                "-o", top, *[f"+define+{d}" for d in defines], *packages(), *library_dirs(),
                *sources]
     if obj_dir.exists():
@@ -146,7 +146,7 @@ def unit_test(unit, vectors_ok, vectors_detail, timeout):
                                      [f"-I{ROOT / 'sim' / 'unit'}", str(testbench), *UNITS[unit]],
                                      work / "obj", work / "build.log")
     if binary is None:
-        return Result(name, False, f"build failed, see {(work / 'build.log').relative_to(ROOT)}",
+        return Result(name, False, f"build failed, see {os.path.relpath(work / 'build.log', ROOT)}",
                       time.time() - start)
     # Random initial values show any dependence on flops that the reset does not clear
     passed, detail, _ = run_binary([str(binary), f"+vectors={BUILD / 'unit' / 'vectors'}",
@@ -196,15 +196,16 @@ def long_cases(cases_dir, only):
     return list_cases(out_dir, True, only), ""
 
 
-def build_top(log_path):
+def build_top(log_path, coverage=False):
     top = ROOT / "rtl" / "top" / "qrd_top.sv"
     if not top.exists():
         return None, "rtl/top/qrd_top.sv missing, not built", 0.0
     testbench = [str(ROOT / "sim" / "tb" / f) for f in ("adc_spi_slave.sv", "tb_top.sv")]
-    binary, seconds = verilate("tb_top", [*ecp5_models(), str(top), *testbench],
-                               BUILD / "top" / "obj", log_path, defines=["QRD_HOST_BUS_PORT"])
+    obj_dir = BUILD / ("top_coverage" if coverage else "top") / "obj"
+    binary, seconds = verilate("tb_top", [*ecp5_models(), str(top), *testbench], obj_dir, log_path,
+                               defines=["QRD_HOST_BUS_PORT"], extra_flags=["--coverage-line"] if coverage else [])
     if binary is None:
-        return None, f"build failed, see {log_path.relative_to(ROOT)}", seconds
+        return None, f"build failed, see {os.path.relpath(log_path, ROOT)}", seconds
     return binary, "", seconds
 
 
@@ -217,10 +218,13 @@ def case_test(binary, build_detail, case_dir, timeout, extra, name=None, out_dir
         return Result(name, False, f"inputs missing: {', '.join(missing)}", 0.0)
     out_dir = out_dir or BUILD / case_dir.name
     out_dir.mkdir(parents=True, exist_ok=True)
-    latency = out_dir / "latency.txt"
-    if latency.exists():
-        latency.unlink()
+    for stale in ("latency.txt", "coverage.dat"):
+        if (out_dir / stale).exists():
+            (out_dir / stale).unlink()
     command = [str(binary), f"+case={case_dir}", f"+outdir={out_dir}", *extra]
+    # a coverage build writes its counts next to the run log, never into the checkout
+    if binary.parent.parent.name == "top_coverage":
+        command.append(f"+verilator+coverage+file+{out_dir / 'coverage.dat'}")
     passed, detail, seconds = run_binary(command, out_dir / "run.log", timeout)
     return Result(name, passed, detail, seconds)
 
@@ -279,6 +283,27 @@ def mutate_refused_write(case_dir):
     return True
 
 
+def mutate_no_frame(case_dir):
+    """Marks the first valid shot as one that gets no frame."""
+    lines = read_lines(case_dir / "expect.txt")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) >= 3 and fields[1] == "V":
+            fields[1] = "N"
+            fields[2] = "ffff"
+            lines[index] = " ".join(fields) + "\n"
+            (case_dir / "expect.txt").write_text("".join(lines))
+            return True
+    return False
+
+
+def mutate_overrun(case_dir):
+    """Lists the second trigger as dropped, so its overrun flag is missing."""
+    with open(case_dir / "case.txt", "a") as handle:
+        handle.write("overrun_triggers = 1\n")
+    return True
+
+
 def mutate_answer_latency(case_dir):
     """Moves one bank's listed ANSWER_LATENCY by three cycles in a case that uses both banks."""
     text = (case_dir / "case.txt").read_text()
@@ -305,6 +330,9 @@ CHECKS = [
     ("answer_latency", mutate_answer_latency, [], r"does not follow ANSWER_LATENCY", True),
     ("timeout", None, ["+timeout_ns=30000"], r"timeout at", False),
     ("adc_spi", None, ["+adc_pattern_code=0b", "+timeout_ns=150000"], r"unsupported test pattern 0x0a", False),
+    ("frame_for_no_frame_trigger", mutate_no_frame, [], r"which expects no frame", False),
+    ("overrun_flag", mutate_overrun, [], r"no overrun flag", False),
+    ("lost_sample_in_span", None, ["+bad_sample_trigger=1"], r"of its span was lost", False),
 ]
 
 
@@ -344,6 +372,86 @@ def pick_base(cases, two_banks):
     return None
 
 
+# Line coverage of the RTL over the top-level cases
+
+def read_info(path):
+    """Line hit counts per source file from an lcov info file."""
+    files = {}
+    current = None
+    for line in path.read_text().splitlines():
+        if line.startswith("SF:"):
+            current = files.setdefault(line[3:], {})
+        elif line.startswith("DA:") and current is not None:
+            number, hits = line[3:].split(",")[:2]
+            current[int(number)] = max(current.get(int(number), 0), int(hits))
+        elif line == "end_of_record":
+            current = None
+    return files
+
+
+def merge_coverage(case_dirs):
+    """Merges the cases' coverage into build/.../coverage and reports line coverage of rtl/."""
+    out_dir = BUILD / "coverage"
+    if out_dir.exists():
+        shutil.rmtree(out_dir)
+    out_dir.mkdir(parents=True)
+    inputs = [str(d / "coverage.dat") for d in case_dirs if (d / "coverage.dat").exists()]
+    if len(inputs) != len(case_dirs):
+        return Result("coverage", False, f"{len(case_dirs) - len(inputs)} of {len(case_dirs)} runs wrote no coverage", 0.0)
+    merged = out_dir / "merged.dat"
+    info = out_dir / "merged.info"
+    with open(out_dir / "verilator_coverage.log", "w") as log:
+        for command in (["verilator_coverage", "--write", str(merged), *inputs],
+                        ["verilator_coverage", "--annotate", str(out_dir / "annotated"), "--annotate-min", "1",
+                         str(merged)],
+                        ["verilator_coverage", "--write-info", str(info), str(merged)]):
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            try:
+                code = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+            except FileNotFoundError:
+                return Result("coverage", False, "verilator_coverage not found", 0.0)
+            if code != 0:
+                return Result("coverage", False, f"{command[1]} failed, see {out_dir / 'verilator_coverage.log'}", 0.0)
+
+    rtl = (ROOT / "rtl").resolve()
+    rows = []
+    for source, lines in read_info(info).items():
+        path = Path(source) if Path(source).is_absolute() else ROOT / source
+        try:
+            relative = path.resolve().relative_to(rtl)
+        except ValueError:
+            continue
+        rows.append((f"rtl/{relative}", len(lines), sum(1 for hits in lines.values() if hits > 0)))
+    if not rows:
+        return Result("coverage", False, "no rtl/ file in the coverage data", 0.0)
+    total = sum(row[1] for row in rows)
+    hit = sum(row[2] for row in rows)
+    folders = {}
+    for name, lines, covered in rows:
+        folder = str(Path(name).parent)
+        folders[folder] = (folders.get(folder, (0, 0))[0] + lines, folders.get(folder, (0, 0))[1] + covered)
+    report_lines = ["# Written by sim/run_tests.py --coverage",
+                    f"runs = {len(inputs)}",
+                    f"rtl_lines = {total}", f"rtl_lines_hit = {hit}", f"rtl_line_coverage = {100.0 * hit / total:.1f}%",
+                    "", "# folder lines hit percent"]
+    for folder, (lines, covered) in sorted(folders.items()):
+        report_lines.append(f"{folder} {lines} {covered} {100.0 * covered / lines:.1f}")
+    report_lines += ["", "# file lines hit percent, least covered first"]
+    for name, lines, covered in sorted(rows, key=lambda row: (row[2] / row[1], row[0])):
+        report_lines.append(f"{name} {lines} {covered} {100.0 * covered / lines:.1f}")
+
+    # Packages hold no statements. Any other file missing here is left out of the figure above.
+    seen = {row[0] for row in rows}
+    missing = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.sv")
+                     if not path.name.endswith("_pkg.sv") and str(path.relative_to(ROOT)) not in seen)
+    report_lines += ["", "# not elaborated in the top-level testbench, so not counted"] + missing
+    (out_dir / "summary.txt").write_text("\n".join(report_lines) + "\n")
+    print("\n".join(report_lines[2:]), flush=True)
+    detail = f"rtl/ line coverage {100.0 * hit / total:.1f}% ({hit} of {total}), see {out_dir / 'summary.txt'}"
+    return Result("coverage", True, detail, 0.0)
+
+
 def write_summary(results):
     lines = ["# Written by sim/run_tests.py"]
     for result in sorted(results, key=lambda r: r.name):
@@ -352,6 +460,7 @@ def write_summary(results):
 
 
 def main():
+    global BUILD
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--long", action="store_true", help="run the long cases instead of the short ones")
     parser.add_argument("--jobs", type=int, default=12)
@@ -363,8 +472,12 @@ def main():
     parser.add_argument("--no-checks", action="store_true", help="skip the checker tests")
     parser.add_argument("--cases-dir", type=Path, default=CASES, help="folder of case folders")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
+    parser.add_argument("--coverage", action="store_true",
+                        help="build the top level with line coverage and merge it over the cases into <build>/coverage")
+    parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "sim", help="output folder (default build/sim)")
     args = parser.parse_args()
 
+    BUILD = args.build_dir.absolute()
     BUILD.mkdir(parents=True, exist_ok=True)
     results = []
     started = time.time()
@@ -383,7 +496,7 @@ def main():
         binary, build_detail = None, ""
         if not args.no_cases:
             (BUILD / "top").mkdir(parents=True, exist_ok=True)
-            binary, build_detail, build_seconds = build_top(BUILD / "top" / "build.log")
+            binary, build_detail, build_seconds = build_top(BUILD / "top" / "build.log", args.coverage)
             if binary is not None:
                 print(f"top-level build: {build_seconds:.0f} s", flush=True)
             else:
@@ -409,6 +522,13 @@ def main():
 
         for future in concurrent.futures.as_completed(unit_futures + case_futures):
             results.append(report(future.result()))
+
+        if args.coverage and binary is not None and cases:
+            run_dirs = [BUILD / case_dir.name for case_dir in cases]
+            if not args.long:
+                run_dirs += [BUILD / f"{case_dir.name}+{suffix}" for case_dir in cases
+                             for variant_case, suffix, _ in VARIANTS if case_dir.name == variant_case]
+            results.append(report(merge_coverage(run_dirs)))
 
         if not args.no_cases and not args.no_checks and not args.long:
             check_futures = []

@@ -82,6 +82,7 @@ module tb_top;
   // Limits, and a bit flip in one received frame for the checker's own test
   longint latency_limit_ps = 320000;
   int     corrupt_frame = -1;
+  int     bad_sample_trigger = -1;   // marks the first window sample of this trigger as lost
 
   // Error reporting
   int errors = 0;
@@ -114,6 +115,7 @@ module tb_top;
   int          expect_shot   [$];
   byte         expect_class  [$];
   logic [15:0] expect_states [$];
+  int          framed_trigger [$];   // triggers that expect a frame (class other than N), in order
 
   longint      adc_event_sample [$];
   string       adc_event_name   [$];
@@ -247,7 +249,7 @@ module tb_top;
       text = strip_line(line);
       if (text.len() == 0) continue;
       count = $sscanf(text, "%d %s %h", shot, class_text, states);
-      if (count != 3 || !(class_text == "V" || class_text == "I" || class_text == "X")) begin
+      if (count != 3 || !(class_text == "V" || class_text == "I" || class_text == "X" || class_text == "N")) begin
         $display("TB FAIL: bad expect.txt line '%s'", text);
         $finish;
       end
@@ -261,6 +263,7 @@ module tb_top;
       expect_shot.push_back(shot);
       expect_class.push_back(byte'(class_text.getc(0)));
       expect_states.push_back(states);
+      if (class_text != "N") framed_trigger.push_back(expect_shot.size() - 1);
     end
     $fclose(fd);
 
@@ -273,7 +276,7 @@ module tb_top;
     if (end_sample < 0) end_sample = case_words.size();
     $display("TB: case %s: %0d samples, %0d ops, %0d triggers, %0d expected frames, end at sample %0d",
              case_name, case_words.size(), op_sample.size(), trigger_sample.size(),
-             expect_shot.size(), end_sample);
+             framed_trigger.size(), end_sample);
   endtask
 
   function automatic longint config_int(input string key, input longint default_value);
@@ -322,6 +325,7 @@ module tb_top;
   int       next_adc_event = 0;
   int       ppm_events = 0;
   bit       data_idle = 1'b1;
+  bit       sample_bad [$];       // stream sample sent as test pattern or lost in a DCO gap
 
   function automatic logic [27:0] adc_word(input longint count);
     logic [27:0] word = '0;
@@ -463,6 +467,9 @@ module tb_top;
         end
       end
       word = adc_word(adc_count);
+      if (stream_running)
+        sample_bad.push_back(adc_pattern_mode ||
+                             sample_start_ps + real'(skew_base_ps) + dco_period_ps / 4.0 < gate_dco_until);
 
       wait_until(sample_start_ps);
       drive_slot(word, 0);
@@ -515,18 +522,18 @@ module tb_top;
     join_none
   endtask
 
-  task automatic run_op(input int index);
+  task automatic run_op(input int index, input bit hold_through_reset = 0);
     bit          error;
     logic [31:0] rdata;
     string       kind = op_kind[index];
     if (kind == "W" || kind == "WE") begin
-      bus_access(1'b1, op_addr[index], op_data[index], error, rdata);
+      bus_access(1'b1, op_addr[index], op_data[index], error, rdata, hold_through_reset);
       if (kind == "W" && error)
         fail($sformatf("op %0d: write 0x%06h = 0x%08h got an error", index, op_addr[index], op_data[index]));
       if (kind == "WE" && !error)
         fail($sformatf("op %0d: write 0x%06h = 0x%08h should get an error", index, op_addr[index], op_data[index]));
     end else if (kind == "R") begin
-      bus_access(1'b0, op_addr[index], '0, error, rdata);
+      bus_access(1'b0, op_addr[index], '0, error, rdata, hold_through_reset);
       if (error)
         fail($sformatf("op %0d: read 0x%06h got an error", index, op_addr[index]));
       else if ((rdata & op_mask[index]) != op_data[index])
@@ -537,12 +544,12 @@ module tb_top;
     end
   endtask
 
-  // Domain reset through RESET_CONTROL, then an access in the first cycle after it ends
+  // Domain reset through RESET_CONTROL, then an access in the first cycle after it ends. For ctl
+  // that access is the op `held` when one is given (the op after the reset event, at its sample).
   int resets_done = 0;
   real sys_reset_start_ps [$];
-  real sys_reset_end_ps [$];
 
-  task automatic domain_reset(input string domain);
+  task automatic domain_reset(input string domain, input int held = -1);
     bit          error;
     logic [31:0] rdata;
     logic [31:0] bit_value;
@@ -568,12 +575,19 @@ module tb_top;
       // The read waits for the reset and is held through it, so it is there in its first cycle
       wait_with_timeout_ctl();
       release_ps = real'($time);
+      if (held >= 0) begin
+        run_op(held, 1'b1);
+        $display("[%0t ps] TB: op %0d done %0.1f ctl cycles after the ctl reset ended", $time, held,
+                 (real'($time) - ctl_reset_end_ps) / 20000.0);
+        if (ctl_reset_end_ps < release_ps)
+          fail($sformatf("op %0d after ctl reset: reset ended before it was presented", held));
+      end
       bus_access(1'b0, probe_addr, '0, error, rdata, 1'b1);
       $display("[%0t ps] TB: ID read done %0.1f ctl cycles after the ctl reset ended", $time,
                (real'($time) - ctl_reset_end_ps) / 20000.0);
       if (error || rdata != 32'h51524401)
         fail($sformatf("ID read after ctl reset: error %0b data 0x%08h", error, rdata));
-      if (ctl_reset_end_ps < release_ps)
+      if (held < 0 && ctl_reset_end_ps < release_ps)
         fail("ID read after ctl reset: reset ended before the read was presented");
     end else begin
       // The register core sees the end through synchronizers, so the first reads may still be
@@ -594,14 +608,23 @@ module tb_top;
       $display("[%0t ps] TB: read 0x%06h from the first cycle after the %s reset: %0d refused, done %0.1f ctl cycles after it",
                $time, probe_addr, domain, refused, (real'($time) - release_ps) / 20000.0);
     end
-    if (domain == "sys") begin
-      sys_reset_start_ps.push_back(start_ps);
-      sys_reset_end_ps.push_back(real'($time));
-    end
+    if (domain == "sys") sys_reset_start_ps.push_back(start_ps);
     resets_done++;
   endtask
 
   real ctl_reset_end_ps = 0.0;
+
+  // Reset edges in stream samples, for reading a case's log against its ops
+  always @(posedge `TB_RST_SYS)
+    if (stream_running) $display("[%0t ps] TB: rst_sys asserted at stream sample %0d", $time, stream_index);
+  always @(negedge `TB_RST_SYS)
+    if (stream_running) $display("[%0t ps] TB: rst_sys released at stream sample %0d", $time, stream_index);
+  always @(posedge `TB_RST_DSP)
+    if (stream_running) $display("[%0t ps] TB: rst_dsp asserted at stream sample %0d", $time, stream_index);
+  always @(negedge `TB_RST_DSP)
+    if (stream_running) $display("[%0t ps] TB: rst_dsp released at stream sample %0d", $time, stream_index);
+  always @(posedge `TB_RST_CTL)
+    if (stream_running) $display("[%0t ps] TB: rst_ctl asserted at stream sample %0d", $time, stream_index);
 
   always @(negedge `TB_RST_CTL) ctl_reset_end_ps = real'($time);
 
@@ -641,6 +664,9 @@ module tb_top;
   real         frame_state_end_ps [$];
   logic [15:0] frame_states [$];
   int          frame_shot [$];
+  bit          frame_overrun [$];
+  int          frame_trigger [$];   // trigger each frame answers, -1 for a frame that answers none
+  int          matched_frames = 0;
   bit          in_frame = 1'b0;
   int          frame_cycle = 0;
   logic [4:0]  frame_bits [8];
@@ -676,6 +702,7 @@ module tb_top;
     logic [3:0]  shot;
     logic [15:0] states;
     int          index = frames_received;
+    int          trigger;
     if (index == corrupt_frame) frame_bits[0][1] = ~frame_bits[0][1];
     for (int b = 0; b < 8; b++) ones += $countones(frame_bits[b]);
     overrun = frame_bits[1][0];
@@ -691,6 +718,8 @@ module tb_top;
     frame_state_end_ps.push_back(current_state_end_ps);
     frame_states.push_back(states);
     frame_shot.push_back(shot);
+    frame_overrun.push_back(overrun);
+    frame_trigger.push_back(-1);
     if (overrun) overrun_frames++;
     if (states == 16'hffff) invalid_frames++;
     else valid_frames++;
@@ -704,22 +733,39 @@ module tb_top;
         fail($sformatf("link frame %0d: states 0x%04h mix invalid and valid qubits", index, states));
     if (overrun && !expect_overrun) fail($sformatf("link frame %0d: overrun flag without close triggers", index));
 
-    if (index >= expect_shot.size()) begin
+    // Frames answer the triggers that expect one, in order. A frame whose shot number belongs to
+    // a skipped class N trigger is reported as such and does not move the matching on.
+    begin
+      int first_open = (matched_frames == 0) ? 0 : framed_trigger[matched_frames - 1] + 1;
+      int last_open  = (matched_frames < framed_trigger.size()) ? framed_trigger[matched_frames] - 1
+                                                                 : expect_shot.size() - 1;
+      for (int k = first_open; k <= last_open; k++)
+        if (expect_class[k] == "N" && expect_shot[k] >= 0 && expect_shot[k][3:0] == shot &&
+            (matched_frames >= framed_trigger.size() || expect_shot[framed_trigger[matched_frames]][3:0] != shot)) begin
+          fail($sformatf("link frame %0d: shot %0d states 0x%04h answers trigger %0d, which expects no frame",
+                         index, shot, states, k));
+          return;
+        end
+    end
+    if (matched_frames >= framed_trigger.size()) begin
       fail($sformatf("link frame %0d: extra frame (shot %0d states 0x%04h)", index, shot, states));
       return;
     end
-    if (shot != expect_shot[index][3:0])
-      fail($sformatf("link frame %0d: shot number %0d, expected %0d", index, shot, expect_shot[index][3:0]));
-    case (expect_class[index])
-      "V": if (states != expect_states[index])
+    trigger = framed_trigger[matched_frames];
+    matched_frames++;
+    frame_trigger[index] = trigger;
+    if (shot != expect_shot[trigger][3:0])
+      fail($sformatf("link frame %0d: shot number %0d, expected %0d", index, shot, expect_shot[trigger][3:0]));
+    case (expect_class[trigger])
+      "V": if (states != expect_states[trigger])
         fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected valid 0x%04h",
-                       index, expect_shot[index], states, expect_states[index]));
+                       index, expect_shot[trigger], states, expect_states[trigger]));
       "I": if (states != 16'hffff)
         fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid",
-                       index, expect_shot[index], states));
-      default: if (states != 16'hffff && states != expect_states[index])
+                       index, expect_shot[trigger], states));
+      default: if (states != 16'hffff && states != expect_states[trigger])
         fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid or 0x%04h",
-                       index, expect_shot[index], states, expect_states[index]));
+                       index, expect_shot[trigger], states, expect_states[trigger]));
     endcase
   endtask
 
@@ -754,7 +800,7 @@ module tb_top;
     finished = 1'b1;
     if (!timing_reported) report_timing();
     $display("TB: frames %0d (valid %0d, invalid %0d, overrun flags %0d), expected %0d, bus accesses %0d, ADC SPI frames %0d",
-             frames_received, valid_frames, invalid_frames, overrun_frames, expect_shot.size(),
+             frames_received, valid_frames, invalid_frames, overrun_frames, framed_trigger.size(),
              bus_accesses, spi_frames);
     if (spi_errors != 0) begin
       errors += spi_errors;
@@ -771,8 +817,10 @@ module tb_top;
   longint content_delay [$];
   longint content_length [$];
   longint content_latency [$];
+  longint content_slack [$];
   int     shot_bank [$];
   longint listed_trigger [$];
+  int     overrun_trigger [$];
 
   function automatic int content_index(input int bank, input longint start);
     foreach (content_bank[i])
@@ -782,6 +830,7 @@ module tb_top;
     content_delay.push_back(-1);
     content_length.push_back(-1);
     content_latency.push_back(-1);
+    content_slack.push_back(0);
     return content_bank.size() - 1;
   endfunction
 
@@ -834,6 +883,7 @@ module tb_top;
         "window_delay":   content_delay[index]   = config_value[key].atoi();
         "window_length":  content_length[index]  = config_value[key].atoi();
         "answer_latency": content_latency[index] = config_value[key].atoi();
+        "answer_slack":   content_slack[index]   = config_value[key].atoi();
         default: ;
       endcase
     end
@@ -848,7 +898,7 @@ module tb_top;
 
     // The case description and the stream must agree
     if (shot_bank.size() != expect_shot.size())
-      fail($sformatf("case.txt lists %0d shot banks for %0d expected frames", shot_bank.size(), expect_shot.size()));
+      fail($sformatf("case.txt lists %0d shot banks for %0d expect.txt lines", shot_bank.size(), expect_shot.size()));
     if (listed_trigger.size() != trigger_sample.size())
       fail($sformatf("case.txt lists %0d triggers, adc.hex has %0d", listed_trigger.size(), trigger_sample.size()));
     else
@@ -856,7 +906,11 @@ module tb_top;
         if (listed_trigger[i] != trigger_sample[i])
           fail($sformatf("trigger %0d: case.txt says sample %0d, adc.hex gives %0d", i, listed_trigger[i], trigger_sample[i]));
     if (trigger_sample.size() != expect_shot.size())
-      fail($sformatf("%0d triggers but %0d expected frames", trigger_sample.size(), expect_shot.size()));
+      fail($sformatf("%0d triggers but %0d expect.txt lines", trigger_sample.size(), expect_shot.size()));
+    if (config_value.exists("overrun_triggers")) begin
+      split_words(config_value["overrun_triggers"], words);
+      foreach (words[i]) overrun_trigger.push_back(words[i].atoi());
+    end
     foreach (content_bank[i])
       if (content_delay[i] < 0 || content_length[i] < 1 || content_latency[i] < 0)
         fail($sformatf("case.txt: bank %0d from sample %0d is incomplete", content_bank[i], content_start[i]));
@@ -900,11 +954,14 @@ module tb_top;
     timing_reported = 1'b1;
     latency_min = 1.0e12;
     latency_max = -1.0e12;
-    for (int i = 0; i < frames_received && i < expect_shot.size(); i++) begin
+    for (int f = 0; f < frames_received; f++) begin
       longint last_sample;
+      longint span_start;
       real    latency;
-      int     content = shot_content(i);
-      if (frame_states[i] == 16'hffff) continue;
+      int     i = frame_trigger[f];
+      int     content;
+      if (i < 0 || frame_states[f] == 16'hffff) continue;
+      content = shot_content(i);
       if (content < 0) begin
         fail($sformatf("shot %0d: no bank settings in case.txt", i));
         continue;
@@ -914,7 +971,18 @@ module tb_top;
         fail($sformatf("shot %0d: window end outside the stream", i));
         continue;
       end
-      latency = frame_state_end_ps[i] - sample_time[last_sample + 1];
+
+      // A valid shot must have seen every sample from W-24 on
+      span_start = trigger_sample[i] + 64 + content_delay[content] - 24;
+      for (longint s = span_start; s <= last_sample; s++)
+        if (sample_bad[s] || (i == bad_sample_trigger && s == span_start + 24)) begin
+          fail($sformatf("link frame %0d (trigger %0d) is valid, but sample %0d of its span was lost or a test pattern",
+                         f, i, s));
+          break;
+        end
+
+      // ANSWER_LATENCY set above the minimum delays the frame, so it is taken off
+      latency = frame_state_end_ps[f] - sample_time[last_sample + 1] - real'(content_slack[content] * SYS_PS);
       latency_count++;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
@@ -970,18 +1038,41 @@ module tb_top;
   real answer_offset_min, answer_offset_max;
 
   task automatic report_answer_times();
-    int first_after_reset = 0;
     answer_offset_min = 1.0e12;
     answer_offset_max = -1.0e12;
 
-    // Shot numbers count triggers from the last sys reset
-    for (int i = 0; i < frames_received && i < seq_trigger_rise_ps.size(); i++) begin
-      foreach (sys_reset_end_ps[r])
-        if (i > 0 && seq_trigger_rise_ps[i - 1] < sys_reset_end_ps[r] && seq_trigger_rise_ps[i] >= sys_reset_end_ps[r])
-          first_after_reset = i;
-      if (frame_shot[i] != (i - first_after_reset) % 16)
-        fail($sformatf("link frame %0d: shot number %0d, but it is trigger %0d since the sys reset", i,
-                       frame_shot[i], i - first_after_reset));
+    // Shot numbers count the numbered triggers since the last sys reset began
+    for (int f = 0; f < frames_received; f++) begin
+      int i = frame_trigger[f];
+      int first_after_reset = 0;
+      int count = 0;
+      if (i < 0 || i >= seq_trigger_rise_ps.size()) continue;
+      foreach (sys_reset_start_ps[r])
+        if (seq_trigger_rise_ps[i] > sys_reset_start_ps[r])
+          for (int k = 0; k <= i; k++)
+            if (seq_trigger_rise_ps[k] > sys_reset_start_ps[r]) begin
+              if (k > first_after_reset) first_after_reset = k;
+              break;
+            end
+      for (int k = first_after_reset; k < i; k++) if (expect_shot[k] >= 0) count++;
+      if (frame_shot[f] != count % 16)
+        fail($sformatf("link frame %0d: shot number %0d, but it is numbered trigger %0d since the sys reset", f,
+                       frame_shot[f], count));
+    end
+
+    // Every trigger dropped for spacing or a full table flags an overrun in the next frames
+    foreach (overrun_trigger[d]) begin
+      bit  flagged = 1'b0;
+      real rise;
+      if (overrun_trigger[d] >= seq_trigger_rise_ps.size()) continue;
+      rise = seq_trigger_rise_ps[overrun_trigger[d]];
+      for (int f = 0; f < frames_received && !flagged; f++)
+        if (frame_start_ps[f] > rise) begin
+          if (frame_overrun[f]) flagged = 1'b1;
+          if (frame_start_ps[f] > rise + real'(16 * SYS_PS)) break;
+        end
+      if (!flagged)
+        fail($sformatf("no overrun flag in the frames after the dropped trigger %0d", overrun_trigger[d]));
     end
 
     // sys_clk against the trigger's bit grid, to see that the trigger and its first flop do not race
@@ -994,11 +1085,15 @@ module tb_top;
 
     if (seq_trigger_rise_ps.size() != trigger_sample.size())
       fail($sformatf("%0d trigger edges at the pin for %0d triggers", seq_trigger_rise_ps.size(), trigger_sample.size()));
-    for (int i = 0; i < frames_received && i < seq_trigger_rise_ps.size(); i++) begin
-      int  content = shot_content(i);
+    for (int f = 0; f < frames_received; f++) begin
+      int  i = frame_trigger[f];
+      int  content;
       int  group = -1;
-      real delta = frame_start_ps[i] - seq_trigger_rise_ps[i];
+      real delta;
       real offset;
+      if (i < 0 || i >= seq_trigger_rise_ps.size()) continue;
+      content = shot_content(i);
+      delta = frame_start_ps[f] - seq_trigger_rise_ps[i];
       if (content < 0) continue;
       offset = delta - real'(content_latency[content] * SYS_PS);
       if (offset < answer_offset_min) answer_offset_min = offset;
@@ -1052,6 +1147,7 @@ module tb_top;
     void'($value$plusargs("timeout=%d", timeout_ns));
     if ($value$plusargs("latency_limit_ns=%d", latency_limit_ps)) latency_limit_ps *= 1000;
     void'($value$plusargs("corrupt_frame=%d", corrupt_frame));
+    void'($value$plusargs("bad_sample_trigger=%d", bad_sample_trigger));
     case_name = case_dir;
     for (int i = case_dir.len() - 1; i >= 0; i--)
       if (case_dir.getc(i) == "/" && i < case_dir.len() - 1) begin
@@ -1063,6 +1159,7 @@ module tb_top;
     read_skews();
     for (int i = 0; i < trigger_sample.size(); i++)
       if (i > 0 && trigger_sample[i] - trigger_sample[i - 1] < 16) expect_overrun = 1'b1;
+    if (overrun_trigger.size() > 0) expect_overrun = 1'b1;
 
     // A ppm offset at sample 0 holds from the start
     foreach (adc_event_name[i])
@@ -1127,17 +1224,23 @@ module tb_top;
     for (int i = first_run_op; i < op_sample.size(); i++) begin
       wait (stream_index >= op_sample[i]);
       if (op_kind[i] == "EV" && op_name[i] != "reset") continue;
-      run_op(i);
+      if (op_kind[i] == "EV" && op_name[i] == "reset" && op_arg[i] == "ctl" && i + 1 < op_sample.size() &&
+          op_sample[i + 1] == op_sample[i] && op_kind[i + 1] != "EV") begin
+        domain_reset("ctl", i + 1);
+        i++;
+      end else begin
+        run_op(i);
+      end
     end
     wait (stream_index >= end_sample);
     $display("[%0t ps] TB: stimulus ends at stream sample %0d", $time, stream_index);
 
     // Drain: every expected frame, then quiet time for extra ones
     drain_until = real'($time) + 1000.0 * (8.0 * real'(max_answer_latency()) + 20000.0);
-    while (frames_received < expect_shot.size() && real'($time) < drain_until) #(100000);
+    while (matched_frames < framed_trigger.size() && real'($time) < drain_until) #(100000);
     #(4000000);
-    if (frames_received < expect_shot.size())
-      fail($sformatf("missing frames: received %0d of %0d", frames_received, expect_shot.size()));
+    if (matched_frames < framed_trigger.size())
+      fail($sformatf("missing frames: received %0d of %0d", matched_frames, framed_trigger.size()));
     check_idle_outputs("at the end");
     report_timing();
     finish_run();

@@ -10,6 +10,7 @@ import pytest
 
 from model import fixedpoint
 from model.bank import Bank
+from model.cases import delayed_lane
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -97,9 +98,10 @@ def test_case_file_format(name):
             continue
         fields = line.split()
         assert len(fields) == 19
-        assert fields[1] in ("V", "I", "X")
+        assert fields[1] in ("V", "I", "X", "N")
         assert re.fullmatch(r"[0-9a-f]{4}", fields[2])
-        if fields[1] == "I":
+        assert int(fields[0]) >= (0 if fields[1] != "N" else -1)
+        if fields[1] in ("I", "N"):
             assert fields[2] == "ffff"
         else:
             word = int(fields[2], 16)
@@ -166,9 +168,18 @@ def test_expectations_follow_from_the_files(name):
     adc_q -= 0x800
     triggers = decode_triggers(adc)
     assert len(triggers) == len(expect) == len(banks)
-    for trigger, bank, fields in zip(triggers, banks, expect):
-        if fields[1] == "I":
+
+    # listed shots see the stream with the lane late by one bit-time per lane_slip event
+    slipped_shots = {int(value) for value in settings.get("slipped_shots", "").split()}
+    seen_i = adc_i
+    if slipped_shots:
+        slips = [line.split() for line in ops[1:] if " EV lane_slip " in line]
+        assert slips and len({(fields[0], fields[3]) for fields in slips}) == 1
+        seen_i = delayed_lane(adc_i, int(slips[0][0]), int(slips[0][3]), len(slips))
+    for index, (trigger, bank, fields) in enumerate(zip(triggers, banks, expect)):
+        if fields[1] in ("I", "N"):
             continue
-        result = fixedpoint.shot_result(adc_i, adc_q, trigger, bank_at(ops, bank, trigger))
+        stream_i = seen_i if index in slipped_shots else adc_i
+        result = fixedpoint.shot_result(stream_i, adc_q, trigger, bank_at(ops, bank, trigger))
         assert f"{result['state_word']:04x}" == fields[2], f"trigger at {trigger}"
         assert [value for pair in result["features"] for value in pair] == [int(v) for v in fields[3:]]

@@ -58,15 +58,48 @@ bounds, in ADC samples, and never anything tighter.
 | loss recovery | 2500 | 10 us of clean clock before the capture restarts |
 | reset issue, pulse | 100, 320 | EV reset to assertion, 64 ctl cycles |
 | retrain bound | 12500 | 50 us from release or error to aligned and valid |
+| pattern check | 2500 | one pattern check with both ADC SPI frames |
+| status sample | 1000 | end of a ctl reset to a fresh status in the register core |
 
 A shot whose validity interval (W-24 to W+8L-1) overlaps surely bad samples, whose trigger falls
-in them, or which is still waiting for its answer when a stall is reported, is I. A shot near an
-event within these bounds, or during retraining, is X. A case whose outcome depends on a swap
-arrival or on a swap-rule margin under two sys cycles is refused by the generator. Lane slips are
-placed on lane 0 (I bits 1 and 0), and the expected states are checked to be the same with the
-lane delayed or advanced by one bit-time and without the slip, so the X shots after it hold either
-way. The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 40 sys cycles, set in
-one constant of `cases.py` until the RTL latency has been measured.
+in them, or which is still waiting for its answer when a stall is reported, is I. So is a trigger
+that rises in the middle of a DCO gap (4 samples in from either end), because shot control takes
+it while the monitor sees no progress. A shot near an event within these bounds, or during
+retraining, is X. A case whose outcome depends on a swap arrival or on a swap-rule margin under
+two sys cycles is refused by the generator, and so is a gap between 52 and 64 ns, which the
+monitor may or may not declare a loss.
+
+Some triggers get no frame at all, and their line in `expect.txt` has class N, states `ffff` and
+shot number -1 when they never got one. These are triggers that shot control discards (3 sys
+cycles or less after the previous accepted trigger, which the DSP sequencer drops as well, or
+with the 32-entry pending table full), triggers during a sys reset, and shots still pending when
+a sys reset is asserted. A sys reset keeps the active bank and a pending swap, restarts the shot
+numbers at 0, and asserts `rst_dsp`, so the capture retrains after it like after a DSP reset.
+The testbench matches frames to the other lines in order and fails on a frame whose shot number
+belongs to a skipped N line.
+
+In `lane_slip` the slip is placed on lane 0 (I bits 1 and 0), and the expected states are checked
+to be the same with the lane delayed or advanced by one bit-time and without the slip, so the X
+shots after it hold either way. `lane_slip_until_check` slips lane 5 (I bits 11 and 10) with the
+pattern check off. Its shots up to the check expect the states of the slipped stream as valid,
+which is the known issue of a slip between checks, and the generator makes sure those states
+differ from the clean ones.
+
+The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 29 sys cycles, where 29
+is the smallest margin at which the RTL answers every short case in time. A bank can add slack on
+top of it.
+
+`case.txt` carries the keys that the testbench needs beyond the settings:
+
+| Key | Meaning |
+|---|---|
+| `bank<b>[_from_<sample>]_answer_slack` | ANSWER_LATENCY cycles above the minimum, taken off before the 320 ns check |
+| `trigger_widths` | `index:samples` for trigger pulses narrower than 16 samples |
+| `overrun_triggers` | discarded triggers, each of which must set the overrun flag in one of the next frames |
+| `slipped_shots` | shots whose expected states come from the stream with the slipped lane |
+
+A register op in `ops.txt` at the same sample right after `EV reset ctl` is held on the bus
+through that reset, so it lands in the first cycle after the reset ends.
 
 ## Not modelled
 
