@@ -44,8 +44,30 @@ class Result:
         self.seconds = seconds
 
 
+# Known misses: a test listed here still runs and is reported, but its failure is expected.
+# A listed test that passes fails the run, so the list is kept up to date.
+KNOWN_FAILURES = ROOT / "tests" / "known_failures.txt"
+
+
+def known_failures():
+    listed = {}
+    if KNOWN_FAILURES.exists():
+        for line in KNOWN_FAILURES.read_text().splitlines():
+            if line.strip() and not line.startswith("#"):
+                name, _, reason = line.partition(" ")
+                listed[name] = reason.strip()
+    return listed
+
+
+KNOWN = known_failures()
+
+
 def report(result):
-    status = "PASS" if result.passed else "FAIL"
+    if result.name in KNOWN:
+        status = "KNOWN FAIL" if not result.passed else "UNEXPECTED PASS"
+        result.passed = not result.passed
+    else:
+        status = "PASS" if result.passed else "FAIL"
     print(f"{status} {result.name} ({result.seconds:.1f} s) {result.detail}", flush=True)
     return result
 
@@ -455,7 +477,11 @@ def merge_coverage(case_dirs):
 def write_summary(results):
     lines = ["# Written by sim/run_tests.py"]
     for result in sorted(results, key=lambda r: r.name):
-        lines.append(f"{'PASS' if result.passed else 'FAIL'} {result.name}: {result.detail}")
+        if result.name in KNOWN:
+            label = "KNOWN FAIL" if result.passed else "UNEXPECTED PASS"
+        else:
+            label = "PASS" if result.passed else "FAIL"
+        lines.append(f"{label} {result.name}: {result.detail}")
     (BUILD / "summary.txt").write_text("\n".join(lines) + "\n")
 
 
@@ -541,9 +567,12 @@ def main():
                 results.append(report(future.result()))
 
     write_summary(results)
-    passed = sum(1 for r in results if r.passed)
-    failed = len(results) - passed
+    known = [r.name for r in results if r.name in KNOWN and r.passed]
+    passed = sum(1 for r in results if r.passed and r.name not in KNOWN)
+    failed = len(results) - passed - len(known)
     print(f"total time {time.time() - started:.0f} s")
+    if known:
+        print(f"known failures, listed in tests/known_failures.txt: {' '.join(known)}")
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
 
