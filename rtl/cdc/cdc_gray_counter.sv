@@ -15,27 +15,29 @@ module cdc_gray_counter #(
 
   logic [EVENT_W-1:0]   events_q;
   logic [WIDTH-1:0]     count;
-  logic [WIDTH:0]       count_next;
+  logic                 full;
   logic [BACKLOG_W-1:0] backlog;
   logic [BACKLOG_W-1:0] owed;
   logic                 step;
 
   // several events in one cycle are paid out one per cycle to keep the Gray code single-step
-  assign owed       = backlog + BACKLOG_W'(events_q);
-  assign count_next = {1'b0, count} + 1'b1;
-  assign step       = owed != '0 && !count_next[WIDTH];
+  assign owed = backlog + BACKLOG_W'(events_q);
+  assign step = (backlog != '0 || events_q != '0) && !full;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       events_q   <= '0;
       count      <= '0;
+      full       <= 1'b0;
       backlog    <= '0;
       count_gray <= '0;
     end else begin
-      events_q   <= events;
-      backlog    <= count_next[WIDTH] ? '0 : owed - BACKLOG_W'(step);
-      if (step)
-        count <= count_next[WIDTH-1:0];
+      events_q <= events;
+      backlog  <= full ? '0 : owed - BACKLOG_W'(step);
+      if (step) begin
+        count <= count + 1'b1;
+        full  <= &count[WIDTH-1:1] && !count[0];
+      end
       count_gray <= count ^ (count >> 1);
     end
   end

@@ -3,7 +3,8 @@
 // copy and go to the DSP or sys side as {addr, data} over a four-phase handshake, one at a
 // time per side, and the response waits until that side's channel is free. Kernel weights go
 // straight to the weight memories. A swap request waits until both channels are idle and then
-// travels on the sys channel, so it always follows every earlier settings write.
+// travels on the sys channel, so it always follows every earlier settings write. Bank writes and
+// swap requests are refused until a bank status sampled after the last ctl reset has arrived.
 module register_core
   import shot_pkg::*;
 #(
@@ -89,13 +90,24 @@ module register_core
     .data_out(counter_sync)
   );
 
-  // The bank status snapshot has no reset, so the first access after a ctl reset sees the
-  // true owner of each bank.
+  // The bank status copy has no reset, but after a ctl reset it is trusted only from the second
+  // status that arrives. The first one may have been sampled by shot control before the reset,
+  // while a swap forwarded just before it was still on its way.
   logic         status_valid;
   bank_status_t status_word;
   bank_status_t bank_status;
+  logic [1:0]   status_count;
+  logic         status_fresh;
 
   initial bank_status = '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      status_count <= '0;
+    else if (status_valid && !status_fresh)
+      status_count <= status_count + 2'd1;
+
+  assign status_fresh = status_count == 2'd2;
 
   cdc_handshake_rx #(.WIDTH($bits(bank_status_t))) status_rx (
     .clk     (clk),
@@ -259,13 +271,16 @@ module register_core
   //--------------------------------------------------------------------------
   // access decision, made in the second cycle and registered for the third
 
-  logic        bank_locked;
-  logic        decide_error, decide_dsp, decide_sys;
+  logic        bank_locked, bank_refused, swap_refused;
+  logic        decide_error, decide_dsp, decide_sys, decide_reset_wait;
   logic [31:0] global_value;
   logic [31:0] read_value;
   logic        write_ok;
 
-  assign bank_locked = bank == bank_status.active_bank || swap_activity;
+  assign bank_locked  = bank == bank_status.active_bank || swap_activity;
+  assign bank_refused = bank_locked || dsp_reset_sync || sys_reset_sync || !status_fresh;
+  assign swap_refused = swap_activity || sys_reset_sync || !status_fresh
+                        || req_wdata[0] == bank_status.active_bank;
 
   logic [31:0] status_value, swap_value, control_value;
   logic        swap_pending_view;
@@ -277,10 +292,11 @@ module register_core
   assign control_value = {30'd0, pattern_check_enable, 1'b0};
 
   always_comb begin
-    decide_error = 1'b0;
-    decide_dsp   = 1'b0;
-    decide_sys   = 1'b0;
-    global_value = '0;
+    decide_error      = 1'b0;
+    decide_dsp        = 1'b0;
+    decide_sys        = 1'b0;
+    decide_reset_wait = 1'b0;
+    global_value      = '0;
 
     if (is_global && !is_counter) begin
       case (global_index)
@@ -290,43 +306,45 @@ module register_core
         8'h03: begin
           global_value = swap_value;
           if (req_write)
-            decide_error = sys_reset_sync || swap_activity;
+            decide_error = swap_refused;
         end
-        8'h04: global_value = '0;
+        8'h04: begin
+          global_value      = '0;
+          decide_reset_wait = req_write && req_wdata[2];
+        end
         8'h05: global_value = pattern_interval;
         default: decide_error = 1'b1;
       endcase
     end else if (is_counter) begin
       decide_error = req_write || counter_in_reset;
     end else if (is_weight) begin
-      decide_error = !req_write || bank_locked;
+      decide_error = !req_write || bank_refused;
     end else if (is_bank_reg) begin
       if (req_write) begin
-        if (bank_locked)
-          decide_error = 1'b1;
-        else if (offset_sys)
-          decide_error = sys_reset_sync;
-        else
-          decide_error = dsp_reset_sync;
-        decide_dsp = !decide_error && !offset_sys;
-        decide_sys = !decide_error && offset_sys;
+        decide_error = bank_refused;
+        decide_dsp   = !bank_refused && !offset_sys;
+        decide_sys   = !bank_refused && offset_sys;
       end
     end else begin
       decide_error = 1'b1;
     end
   end
 
-  logic        access_error, access_dsp, access_sys, access_wait;
+  logic        access_error, access_dsp, access_sys, access_reset_wait, access_wait;
   logic [31:0] global_value_q;
 
   always_ff @(posedge clk) begin
-    access_error   <= decide_error;
-    access_dsp     <= decide_dsp;
-    access_sys     <= decide_sys;
-    global_value_q <= global_value;
+    access_error      <= decide_error;
+    access_dsp        <= decide_dsp;
+    access_sys        <= decide_sys;
+    access_reset_wait <= decide_reset_wait;
+    global_value_q    <= global_value;
   end
 
-  assign access_wait = (access_dsp && dsp_busy) || (access_sys && (sys_busy || swap_waiting));
+  // A ctl reset would cut a transfer or swap forward in flight, so it waits until every one has
+  // completed, acknowledge low again included.
+  assign access_wait = (access_dsp && dsp_busy) || (access_sys && (sys_busy || swap_waiting))
+                       || (access_reset_wait && (dsp_busy || sys_busy || swap_waiting));
   assign read_value  = is_counter ? counter_binary : is_bank_reg ? copy_read_q : global_value_q;
 
   //--------------------------------------------------------------------------
@@ -391,7 +409,7 @@ module register_core
       if (write_ok && is_global) begin
         case (global_index)
           8'h02: pattern_check_enable <= req_wdata[1];
-          8'h03: if (req_wdata[0] != bank_status.active_bank) begin
+          8'h03: begin
             swap_busy    <= 1'b1;
             swap_waiting <= 1'b1;
             swap_target  <= req_wdata[0];

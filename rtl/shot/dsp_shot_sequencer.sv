@@ -1,10 +1,11 @@
-// DSP side of the shot flow. Captured triggers wait in an 8-entry queue, and the oldest
-// unpaired trigger pairs with the oldest descriptor from shot control when the descriptor
-// arrives from 4 cycles before to 16 cycles after the trigger's capture. The spacing rule is
-// checked at pairing, and the queue head becomes the next shot, whose NCO load fires in the
-// cycle of sample W-24 and whose decimation strobes follow every 4 cycles. Shots alternate
-// between the two slots of the shot table, which keeps the shot number and validity until the
-// discriminators return the states, and the result goes to sys with a toggle.
+// DSP side of the shot flow. A captured trigger waits in an 8-entry queue and pairs with the
+// descriptor that arrives 0 to 2 cycles after its capture, where the sys path (bank-3 input flop,
+// 2-flop synchronizer, edge, toggle, 2-flop synchronizer here) lands against the IDDRX2F path at
+// any clock phase. A trigger closer than 8 samples to the previous accepted one is discarded as in
+// shot control, and unpaired triggers and descriptors are dropped and counted. Window arithmetic
+// and the spacing rule follow in a short pipeline, the queue head becomes the next shot with its
+// NCO load in the cycle of sample W-24, and a two-slot shot table holds the shot number and
+// validity until the states return.
 module dsp_shot_sequencer
   import qrd_pkg::*;
   import shot_pkg::*;
@@ -59,6 +60,11 @@ module dsp_shot_sequencer
   localparam int SW = 21;
   localparam int CW = SW - 1;
   localparam int QUEUE_DEPTH = 8;
+  // A descriptor arriving in cycle d pairs with a trigger captured in d-2 .. d. The top-level
+  // testbench shows 1 cycle for even and 2 for odd trigger samples at locked clocks, and 0 to 2 as
+  // the phase drifts at 100 ppm. The sys path resamples the edge twice, which spreads the 6 ns of
+  // possible edge positions over less than 24 ns, so no phase gives a fourth value.
+  localparam int PAIR_WINDOW = 3;
 
   typedef logic [SW-1:0] sample_t;
   typedef logic [CW-1:0] cycle_t;
@@ -92,29 +98,17 @@ module dsp_shot_sequencer
   sample_t    load_offset [2];
   sample_t    end_offset  [2];
   logic [6:0] bank_length [2];
-  logic [5:0] late_limit  [2][2];
-
-  // A pairing in cycle p can load the NCOs no earlier than p+3, and the load cycle is
-  // c_t + 20 + (odd + delay)/2, so the shot is late when the trigger is older than
-  // 17 + (odd + delay)/2 cycles at pairing (a descriptor up to 16 cycles late is never late).
-  function automatic logic [5:0] late_age(input logic [15:0] delay, input logic odd);
-    logic [16:0] limit;
-    limit = 17'd17 + 17'(({1'b0, delay} + 17'(odd)) >> 1);
-    return limit > 17'd63 ? 6'd63 : limit[5:0];
-  endfunction
 
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
-      bank_length[b]   <= clamp_length(window_length[b]);
-      load_offset[b]   <= SW'(MIN_DELAY - FILTER_SPAN) + SW'(window_delay[b]);
-      end_offset[b]    <= SW'(MIN_DELAY - 1) + SW'(window_delay[b])
-                          + SW'({clamp_length(window_length[b]), 3'b000});
-      late_limit[b][0] <= late_age(window_delay[b], 1'b0);
-      late_limit[b][1] <= late_age(window_delay[b], 1'b1);
+      bank_length[b] <= clamp_length(window_length[b]);
+      load_offset[b] <= SW'(MIN_DELAY - FILTER_SPAN) + SW'(window_delay[b]);
+      end_offset[b]  <= SW'(MIN_DELAY - 1) + SW'(window_delay[b])
+                        + SW'({clamp_length(window_length[b]), 3'b000});
     end
 
   //--------------------------------------------------------------------------
-  // descriptor crossing and the 2-entry descriptor buffer
+  // descriptor crossing, registered once
 
   descriptor_t desc_in;
   logic        desc_arrive;
@@ -130,201 +124,162 @@ module dsp_shot_sequencer
 
   assign desc_unused = desc_in;
 
-  logic [15:0] desc_shot [2];
-  logic        desc_bank [2];
-  logic [5:0]  desc_age  [2];
-  logic [1:0]  desc_wr_ptr, desc_rd_ptr;
-  logic        desc_pop;
-  logic [1:0]  desc_level;
-  logic        desc_index;
+  logic        desc_valid;
+  logic [15:0] desc_shot;
+  logic        desc_bank;
 
-  assign desc_level = desc_wr_ptr - desc_rd_ptr;
-  assign desc_index = desc_rd_ptr[0];
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      desc_valid <= 1'b0;
+    else
+      desc_valid <= desc_arrive;
+
+  always_ff @(posedge clk)
+    if (desc_arrive) begin
+      desc_shot <= desc_in.shot;
+      desc_bank <= desc_in.bank;
+    end
 
   //--------------------------------------------------------------------------
-  // trigger queue; ages count cycles since the capture and saturate at 63
+  // trigger discard and queue entry
 
-  // both banks' W-24 and last window sample are worked out at capture
-  sample_t     queue_load_bank [2][QUEUE_DEPTH];
-  sample_t     queue_end_bank  [2][QUEUE_DEPTH];
-  logic        queue_odd     [QUEUE_DEPTH];
-  logic [5:0]  queue_age     [QUEUE_DEPTH];
-  sample_t     queue_load    [QUEUE_DEPTH];
-  logic [15:0] queue_shot    [QUEUE_DEPTH];
-  logic        queue_bank    [QUEUE_DEPTH];
-  logic        queue_late    [QUEUE_DEPTH];
-  logic        queue_spacing [QUEUE_DEPTH];
-  logic        queue_dropped [QUEUE_DEPTH];
-  logic [3:0]  wr_ptr, pair_ptr, head_ptr;
+  logic [3:0] wr_ptr, head_ptr;
+  logic       queue_full;
+  logic [2:0] since_accept;
+  logic       last_odd;
+  logic       too_close, capture, capture_drop;
 
-  logic queue_full, capture;
-  logic capture_drop;
+  // s - s_last < 8 with s = 2c + odd, read from the cycle distance and the two parities
+  assign too_close    = since_accept < 3'd4 || (since_accept == 3'd4 && last_odd && !trigger_odd);
   assign queue_full   = (wr_ptr - head_ptr) == 4'(QUEUE_DEPTH);
-  assign capture      = trigger_hit && !queue_full;
-  assign capture_drop = trigger_hit && queue_full;
+  assign capture      = trigger_hit && !too_close && !queue_full;
+  assign capture_drop = trigger_hit && !capture;
 
   //--------------------------------------------------------------------------
-  // pairing, one decision per cycle on the oldest unpaired trigger and oldest descriptor
+  // pairing window
 
-  // The trigger at pair_ptr and the descriptor at the buffer head are mirrored in registers,
-  // and so are the comparisons between their ages, so the decision starts from flops. Each
-  // mirror loads either its own next value or that of the following entry, chosen by the
-  // decision at the last moment.
-  logic [5:0]  pair_age, pair_next_age, desc_head_age;
-  logic        pair_odd;
-  sample_t     pair_load [2];
-  sample_t     pair_end  [2];
-  logic        gap_late, gap_early, trig_expired, desc_expired;
+  // Accepted triggers are at least 4 cycles apart, so at most one is open at a time and the
+  // window of the previous one has closed by the next capture.
+  logic [PAIR_WINDOW-1:0] open_age;
+  sample_t                open_sample;
+  logic [2:0]             open_index;
+  logic                   pair, desc_drop, trigger_expire, resolve;
 
-  logic        trig_waiting, desc_waiting;
-  logic        do_pair, drop_trigger, drop_desc, pair_advance;
-  logic [2:0]  pair_index, pair_index_next;
-
-  assign pair_index      = pair_ptr[2:0];
-  assign pair_index_next = pair_index + 3'd1;
-  assign trig_waiting    = pair_ptr != wr_ptr;
-  assign desc_waiting    = desc_level != 2'd0;
-
-  // gap = descriptor arrival cycle minus trigger capture cycle = trigger age - descriptor age
-  always_comb begin
-    do_pair      = 1'b0;
-    drop_trigger = 1'b0;
-    drop_desc    = 1'b0;
-    if (trig_waiting && desc_waiting) begin
-      if (gap_late)
-        drop_trigger = 1'b1;
-      else if (gap_early)
-        drop_desc = 1'b1;
-      else
-        do_pair = 1'b1;
-    end else if (trig_waiting) begin
-      drop_trigger = trig_expired;
-    end else if (desc_waiting) begin
-      drop_desc = desc_expired;
-    end
-  end
-
-  assign desc_pop     = do_pair || drop_desc;
-  assign pair_advance = do_pair || drop_trigger;
-
-  function automatic logic [5:0] older(input logic [5:0] age);
-    return age == 6'd63 ? age : age + 6'd1;
-  endfunction
-
-  // mirror candidates: the entry at pair_ptr and the one after it, or the trigger captured now
-  sample_t    captured_sample;
-  sample_t    captured_load [2], captured_end [2];
-  logic [5:0] trig_age_option [2];
-  logic       next_is_new;
-  assign captured_sample    = {now_cycle, trigger_odd};
-  assign next_is_new        = pair_ptr + 4'd1 == wr_ptr;
-  assign trig_age_option[0] = trig_waiting ? older(pair_age) : 6'd1;
-  assign trig_age_option[1] = next_is_new ? 6'd1 : older(pair_next_age);
-
-  // the trigger after pair_ptr is mirrored too, so no queue lookup sits before the comparisons
-  logic       after_next_is_new;
-  logic [5:0] next_age_option [2];
-  assign after_next_is_new  = pair_ptr + 4'd2 == wr_ptr || next_is_new;
-  assign next_age_option[0] = next_is_new ? 6'd1 : older(pair_next_age);
-  assign next_age_option[1] = after_next_is_new ? 6'd1 : older(queue_age[pair_index + 3'd2]);
-
-  logic       desc_next_is_new;
-  logic [5:0] desc_age_option [2];
-  assign desc_next_is_new   = desc_rd_ptr + 2'd1 == desc_wr_ptr;
-  assign desc_age_option[0] = desc_waiting ? older(desc_head_age) : 6'd1;
-  assign desc_age_option[1] = desc_next_is_new ? 6'd1 : older(desc_age[~desc_index]);
-
-  // Comparisons for each pair of outcomes, indexed [trigger advances][descriptor pops]. The
-  // bounds are read from the bits of the 7-bit gap to keep carry chains out of this path:
-  // gap > 16 and gap < -4.
-  logic       option_late [2][2];
-  logic       option_early[2][2];
-  logic [6:0] option_gap  [2][2];
-  always_comb
-    for (int t = 0; t < 2; t++)
-      for (int d = 0; d < 2; d++) begin
-        option_gap[t][d]   = {1'b0, trig_age_option[t]} - {1'b0, desc_age_option[d]};
-        option_late[t][d]  = !option_gap[t][d][6] && (option_gap[t][d][5]
-                             || (option_gap[t][d][4] && option_gap[t][d][3:0] != 4'd0));
-        option_early[t][d] = option_gap[t][d][6] && option_gap[t][d][5:2] != 4'b1111;
-      end
-
-  // age > 16 and age > 4
-  function automatic logic past_after(input logic [5:0] age);
-    return age[5] || (age[4] && age[3:0] != 4'd0);
-  endfunction
-  function automatic logic past_before(input logic [5:0] age);
-    return age[5:3] != 3'd0 || (age[2] && age[1:0] != 2'd0);
-  endfunction
-
-  sample_t stay_load [2], next_load_option [2], stay_end [2], next_end_option [2];
-  logic    stay_odd, next_odd;
-  for (genvar b = 0; b < 2; b++) begin : g_offsets
-    assign captured_load[b]    = captured_sample + load_offset[b];
-    assign captured_end[b]     = captured_sample + end_offset[b];
-    assign stay_load[b]        = trig_waiting ? queue_load_bank[b][pair_index] : captured_load[b];
-    assign next_load_option[b] = next_is_new ? captured_load[b] : queue_load_bank[b][pair_index_next];
-    assign stay_end[b]         = trig_waiting ? queue_end_bank[b][pair_index] : captured_end[b];
-    assign next_end_option[b]  = next_is_new ? captured_end[b] : queue_end_bank[b][pair_index_next];
-  end
-  assign stay_odd = trig_waiting ? queue_odd[pair_index] : trigger_odd;
-  assign next_odd = next_is_new ? trigger_odd : queue_odd[pair_index_next];
-
-  always_ff @(posedge clk) begin
-    pair_age      <= trig_age_option[pair_advance];
-    pair_next_age <= next_age_option[pair_advance];
-    desc_head_age <= desc_age_option[desc_pop];
-    trig_expired  <= past_after(trig_age_option[pair_advance]);
-    desc_expired  <= past_before(desc_age_option[desc_pop]);
-    gap_late      <= option_late[pair_advance][desc_pop];
-    gap_early     <= option_early[pair_advance][desc_pop];
-    pair_odd      <= pair_advance ? next_odd : stay_odd;
-    for (int b = 0; b < 2; b++) begin
-      pair_load[b] <= pair_advance ? next_load_option[b] : stay_load[b];
-      pair_end[b]  <= pair_advance ? next_end_option[b] : stay_end[b];
-    end
-  end
-
-  // spacing against the last accepted shot, checked for both banks while the decision settles
-  sample_t last_end;
-  logic    last_live, last_past, last_fresh;
-  logic    pair_bank;
-  sample_t spacing_margin [2];
-  logic    spacing_bad, pair_late, pair_accept;
-
-  assign pair_bank = desc_bank[desc_index];
-  for (genvar b = 0; b < 2; b++) begin : g_margin
-    assign spacing_margin[b] = last_end - pair_load[b];
-  end
-  // W-24 <= last_end, read from the sign of the difference
-  assign spacing_bad = last_live && !spacing_margin[pair_bank][SW-1];
-  assign pair_late   = pair_age > late_limit[pair_bank][pair_odd];
-  assign pair_accept = do_pair && !spacing_bad;
-
-  logic desc_overflow;
-  assign desc_overflow = desc_arrive && desc_level == 2'd2 && !desc_pop;
+  assign pair           = desc_valid && open_age != '0;
+  assign desc_drop      = desc_valid && open_age == '0;
+  assign trigger_expire = open_age[PAIR_WINDOW-1] && !desc_valid;
+  assign resolve        = pair || trigger_expire;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      desc_wr_ptr <= '0;
-      desc_rd_ptr <= '0;
+      wr_ptr       <= '0;
+      since_accept <= 3'd7;
+      last_odd     <= 1'b0;
+      open_age     <= '0;
     end else begin
-      if (desc_arrive && !desc_overflow)
-        desc_wr_ptr <= desc_wr_ptr + 2'd1;
-      if (desc_pop)
-        desc_rd_ptr <= desc_rd_ptr + 2'd1;
+      if (capture) begin
+        wr_ptr       <= wr_ptr + 4'd1;
+        since_accept <= 3'd1;
+        last_odd     <= trigger_odd;
+      end else if (since_accept != 3'd7) begin
+        since_accept <= since_accept + 3'd1;
+      end
+
+      if (capture)
+        open_age <= PAIR_WINDOW'(1);
+      else if (pair)
+        open_age <= '0;
+      else
+        open_age <= {open_age[PAIR_WINDOW-2:0], 1'b0};
     end
   end
 
   always_ff @(posedge clk)
-    for (int i = 0; i < 2; i++)
-      if (desc_arrive && !desc_overflow && desc_wr_ptr[0] == 1'(i)) begin
-        desc_shot[i] <= desc_in.shot;
-        desc_bank[i] <= desc_in.bank;
-        desc_age[i]  <= 6'd1;
-      end else begin
-        desc_age[i]  <= older(desc_age[i]);
-      end
+    if (capture) begin
+      open_sample <= {now_cycle, trigger_odd};
+      open_index  <= wr_ptr[2:0];
+    end
+
+  //--------------------------------------------------------------------------
+  // window arithmetic and spacing, two stages behind the pairing
+
+  // stage 1: the bank's offsets are selected
+  logic        stage1_valid, stage1_paired;
+  logic [2:0]  stage1_index;
+  sample_t     stage1_sample, stage1_load_offset, stage1_end_offset;
+  logic [15:0] stage1_shot;
+  logic        stage1_bank;
+
+  // stage 2: W-24 and the last window sample
+  logic        stage2_valid, stage2_paired;
+  logic [2:0]  stage2_index;
+  sample_t     stage2_load, stage2_end;
+  logic [15:0] stage2_shot;
+  logic        stage2_bank;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      stage1_valid <= 1'b0;
+      stage2_valid <= 1'b0;
+    end else begin
+      stage1_valid <= resolve;
+      stage2_valid <= stage1_valid;
+    end
+
+  always_ff @(posedge clk) begin
+    stage1_paired      <= pair;
+    stage1_index       <= open_index;
+    stage1_sample      <= open_sample;
+    stage1_load_offset <= load_offset[desc_bank];
+    stage1_end_offset  <= end_offset[desc_bank];
+    stage1_shot        <= desc_shot;
+    stage1_bank        <= desc_bank;
+
+    stage2_paired <= stage1_paired;
+    stage2_index  <= stage1_index;
+    stage2_load   <= stage1_sample + stage1_load_offset;
+    stage2_end    <= stage1_sample + stage1_end_offset;
+    stage2_shot   <= stage1_shot;
+    stage2_bank   <= stage1_bank;
+  end
+
+  // Spacing against the last accepted shot: W-24 <= last_end, read from the sign of the
+  // difference. Resolutions come at least 2 cycles apart, so last_end is always up to date.
+  sample_t last_end;
+  logic    last_live, last_past, last_fresh;
+  sample_t spacing_margin;
+  logic    spacing_bad, shot_accept;
+
+  assign spacing_margin = last_end - stage2_load;
+  assign spacing_bad    = last_live && !spacing_margin[SW-1];
+  assign shot_accept    = stage2_valid && stage2_paired && !spacing_bad;
+
+  //--------------------------------------------------------------------------
+  // queue of resolved shots
+
+  sample_t     queue_load     [QUEUE_DEPTH];
+  logic [15:0] queue_shot     [QUEUE_DEPTH];
+  logic        queue_bank     [QUEUE_DEPTH];
+  logic        queue_resolved [QUEUE_DEPTH];
+  logic        queue_dropped  [QUEUE_DEPTH];
+  logic        queue_spacing  [QUEUE_DEPTH];
+
+  always_ff @(posedge clk)
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (capture && wr_ptr[2:0] == 3'(i))
+        queue_resolved[i] <= 1'b0;
+      else if (stage2_valid && stage2_index == 3'(i))
+        queue_resolved[i] <= 1'b1;
+    end
+
+  always_ff @(posedge clk)
+    if (stage2_valid) begin
+      queue_load[stage2_index]    <= stage2_load;
+      queue_shot[stage2_index]    <= stage2_shot;
+      queue_bank[stage2_index]    <= stage2_bank;
+      queue_dropped[stage2_index] <= !stage2_paired;
+      queue_spacing[stage2_index] <= stage2_paired && spacing_bad;
+    end
 
   //--------------------------------------------------------------------------
   // queue head: hand-over to the next shot
@@ -334,59 +289,30 @@ module dsp_shot_sequencer
   logic       head_take, head_accept;
   logic [2:0] head_index;
   assign head_index    = head_ptr[2:0];
-  assign head_resolved = head_ptr != pair_ptr;
-  assign head_reject   = queue_dropped[head_index] || queue_spacing[head_index] || queue_late[head_index];
+  assign head_resolved = head_ptr != wr_ptr && queue_resolved[head_index];
+  assign head_reject   = queue_dropped[head_index] || queue_spacing[head_index];
   assign head_take     = head_resolved && (head_reject || !next_valid);
   assign head_accept   = head_take && !head_reject;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      wr_ptr    <= '0;
-      pair_ptr  <= '0;
       head_ptr  <= '0;
       last_live <= 1'b0;
     end else begin
-      if (capture)
-        wr_ptr <= wr_ptr + 4'd1;
-      if (pair_advance)
-        pair_ptr <= pair_ptr + 4'd1;
       if (head_take)
         head_ptr <= head_ptr + 4'd1;
 
       // last_past lags last_end by a cycle, so it is ignored just after an update
-      if (pair_accept)
+      if (shot_accept)
         last_live <= 1'b1;
       else if (!last_fresh && last_past)
         last_live <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (capture && wr_ptr[2:0] == 3'(i)) begin
-        queue_odd[i]          <= trigger_odd;
-        queue_load_bank[0][i] <= captured_load[0];
-        queue_load_bank[1][i] <= captured_load[1];
-        queue_end_bank[0][i]  <= captured_end[0];
-        queue_end_bank[1][i]  <= captured_end[1];
-        queue_age[i]     <= 6'd1;
-        queue_dropped[i] <= 1'b0;
-      end else begin
-        queue_age[i] <= older(queue_age[i]);
-        if (drop_trigger && pair_index == 3'(i))
-          queue_dropped[i] <= 1'b1;
-      end
-    end
-    if (do_pair) begin
-      queue_shot[pair_index]    <= desc_shot[desc_index];
-      queue_bank[pair_index]    <= pair_bank;
-      queue_load[pair_index]    <= pair_load[pair_bank];
-      queue_late[pair_index]    <= pair_late;
-      queue_spacing[pair_index] <= spacing_bad;
-    end
-    if (pair_accept)
-      last_end <= pair_end[pair_bank];
-  end
+  always_ff @(posedge clk)
+    if (shot_accept)
+      last_end <= stage2_end;
 
   //--------------------------------------------------------------------------
   // next shot, running shot and the shot table
@@ -405,7 +331,8 @@ module dsp_shot_sequencer
   logic        run_bank;
   logic        run_slot;
   logic        run_odd;
-  logic [6:0]  run_length;
+  logic [6:0]  run_final;
+  logic        run_at_final;
   logic [6:0]  run_step;
   logic [2:0]  run_wait;
   logic        run_good;
@@ -422,7 +349,7 @@ module dsp_shot_sequencer
   logic [6:0] strobe_index;
   assign start_run    = next_valid && next_load[SW-1:1] == now_ahead;
   assign strobe_now   = run_active && run_wait == 3'd0;
-  assign last_strobe  = strobe_now && run_step == run_length + 7'd2;
+  assign last_strobe  = strobe_now && run_at_final;
   assign strobe_index = run_step - 7'd3;
   assign strobe_index_unused = strobe_index;
 
@@ -431,7 +358,7 @@ module dsp_shot_sequencer
     now_ahead   <= now_cycle + CW'(2);
     next_passed <= next_valid && $signed(next_load[SW-1:1] - now_ahead) < 0;
     last_past   <= $signed({now_cycle, 1'b0} - last_end) > 0;
-    last_fresh  <= pair_accept;
+    last_fresh  <= shot_accept;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -473,7 +400,7 @@ module dsp_shot_sequencer
         dec_tag.slot   <= run_slot;
         dec_tag.bank   <= run_bank;
         dec_tag.first  <= run_step == 7'd3;
-        dec_tag.last   <= run_step == run_length + 7'd2;
+        dec_tag.last   <= run_at_final;
         dec_tag.index  <= strobe_index[5:0];
       end else begin
         dec_tag <= '0;
@@ -499,19 +426,21 @@ module dsp_shot_sequencer
 
     // strobe parity is odd exactly when W, and so W-24, is even
     if (start_run) begin
-      run_shot   <= next_shot;
-      run_bank   <= next_bank_q;
-      run_slot   <= next_slot;
-      run_odd    <= ~next_load[0];
-      run_length <= next_length;
-      run_step   <= '0;
-      run_wait   <= next_load[0] ? 3'd3 : 3'd2;
-      run_good   <= 1'b1;
+      run_shot     <= next_shot;
+      run_bank     <= next_bank_q;
+      run_slot     <= next_slot;
+      run_odd      <= ~next_load[0];
+      run_final    <= next_length + 7'd2;
+      run_step     <= '0;
+      run_at_final <= 1'b0;
+      run_wait     <= next_load[0] ? 3'd3 : 3'd2;
+      run_good     <= 1'b1;
     end else if (run_active) begin
       run_good <= run_good & sample_good;
       if (strobe_now) begin
-        run_step <= run_step + 7'd1;
-        run_wait <= 3'd3;
+        run_step     <= run_step + 7'd1;
+        run_at_final <= run_step + 7'd1 == run_final;
+        run_wait     <= 3'd3;
       end else begin
         run_wait <= run_wait - 3'd1;
       end
@@ -569,13 +498,11 @@ module dsp_shot_sequencer
   //--------------------------------------------------------------------------
   // error counters
 
-  logic       head_late, head_spacing_bad;
+  logic       head_spacing_bad;
   logic [2:0] pairing_events;
   assign head_spacing_bad = head_take && !queue_dropped[head_index] && queue_spacing[head_index];
-  assign head_late        = head_take && !queue_dropped[head_index] && !queue_spacing[head_index]
-                            && queue_late[head_index];
-  assign pairing_events   = 3'(capture_drop) + 3'(drop_trigger) + 3'(drop_desc) + 3'(desc_overflow)
-                            + 3'(head_late) + 3'(next_passed && !head_accept);
+  assign pairing_events   = 3'(capture_drop) + 3'(desc_drop) + 3'(trigger_expire)
+                            + 3'(next_passed && !head_accept);
 
   cdc_gray_counter #(.WIDTH(32), .EVENT_W(3)) pairing_counter (
     .clk       (clk),

@@ -1,10 +1,10 @@
 // Shot control owns every shot on sys_clk. Each accepted trigger gets a shot number, a bank
 // and an answer time, a descriptor goes to the DSP side, and an entry goes into a 32-entry
 // pending table whose head leaves as a link frame at exactly its answer time. DSP results are
-// matched to table entries by shot number in a two-stage pipeline. Answer times, the swap rule
-// and the frame decision are computed a cycle ahead, which the 4-cycle trigger spacing allows.
-// The bank state lives in flops that the sys reset leaves alone, so a reset never applies a
-// swap twice.
+// matched to table entries by shot number in a two-stage pipeline. A stall, a clock loss or a DSP
+// reset forces every pending shot invalid, and so does a trigger taken while the ADC clock may be
+// stopped or the DSP is in reset. The bank state lives in flops that the sys reset leaves alone,
+// so a reset never applies a swap twice.
 module shot_control
   import shot_pkg::*;
 (
@@ -63,6 +63,7 @@ module shot_control
   localparam int FRAME_CYCLES = 4;
   // decision two cycles ahead: one for the request register here, one in the link
   localparam int ISSUE_LEAD = 2;
+  localparam int STALL_HOLD = 8;
 
   typedef logic [TW-1:0] time_t;
 
@@ -102,6 +103,7 @@ module shot_control
   end
 
   logic [5:0] bank_uses [2];
+  logic       use_add, use_add_bank, use_sub, use_sub_bank;
   time_t      last_answer;
   logic       last_answer_live;
 
@@ -118,6 +120,13 @@ module shot_control
     swap_margin   <= answer_target - last_answer;
     swap_fits     <= !last_answer_live || swap_margin >= TW'(FRAME_CYCLES - 2);
   end
+
+  // The last answer is followed by one frame, so the answer times are quiet from last_answer + 3.
+  // quiet_time lags an insertion by a cycle, while the new entry keeps the table from looking empty.
+  time_t quiet_time, quiet_margin;
+  always_ff @(posedge clk)
+    quiet_time <= last_answer + TW'(FRAME_CYCLES - 1);
+  assign quiet_margin = now - quiet_time;
 
   assign swap_apply  = trigger_accept && pending_q && swap_fits;
   assign shot_bank   = swap_apply ? pending_target : bank_active;
@@ -191,7 +200,7 @@ module shot_control
   // stage 1: capture; stage 2: place against the head; stage 3: store or count
   logic        capture_valid, capture_ok;
   logic [15:0] capture_shot, capture_states;
-  logic        place_valid, place_ok, place_found, place_popped, place_behind;
+  logic        place_valid, place_ok, place_found, place_popped, place_behind, place_at_head;
   logic [15:0] place_states;
   logic [4:0]  place_index;
   logic [15:0] place_offset, place_distance;
@@ -219,11 +228,12 @@ module shot_control
     place_index    <= head_ptr + place_offset[4:0];
     place_found    <= place_offset < 16'(pending_count);
     place_popped   <= issue && place_offset == 16'd0;
+    place_at_head  <= place_offset == 16'(issue);
     place_behind   <= place_distance != 16'd0 && !place_distance[15];
   end
 
   // The head may leave once between the stages and once more in stage 3 (never twice in a row).
-  assign place_still  = place_found && !place_popped && !(issue && place_index == head_ptr);
+  assign place_still  = place_found && !place_popped && !(issue && place_at_head);
   assign result_store = place_valid && place_still && !entry_seen[place_index];
   assign result_late  = place_valid && !place_still && (place_found || place_behind);
   assign result_stale = place_valid && !result_store && !result_late;
@@ -231,15 +241,20 @@ module shot_control
   //--------------------------------------------------------------------------
   // frame issue, decided ISSUE_LEAD cycles before the answer time
 
-  logic                 monitor_force;
+  logic                 force_all, force_entry;
+  logic [3:0]           stall_hold;
   logic [2:0]           frame_gap;
   logic                 head_good;
   time_t                issue_margin;
   logic                 overrun_flag;
 
-  assign monitor_force = monitor_stall || monitor_loss;
-  assign head_good     = entry_ok[head_ptr] && !entry_forced[head_ptr] && !monitor_force;
-  assign issue_margin  = now_lead - entry_answer[head_ptr];
+  // The monitor reports a stall after two missing counts and declares the loss after eight, so the
+  // ADC clock may still be stopped for STALL_HOLD cycles after the pulse. A trigger taken then may
+  // have been captured late on the DSP side, after the hole.
+  assign force_all   = monitor_stall || monitor_loss || dsp_reset_sync;
+  assign force_entry = force_all || stall_hold != 4'd0;
+  assign head_good   = entry_ok[head_ptr] && !entry_forced[head_ptr] && !force_all;
+  assign issue_margin = now_lead - entry_answer[head_ptr];
 
   // The frame decision is registered one cycle ahead. An entry inserted into an empty table
   // is seen one cycle after insertion, so answers are exact for ANSWER_LATENCY >= 4.
@@ -268,6 +283,10 @@ module shot_control
       next_shot        <= '0;
       bank_uses[0]     <= '0;
       bank_uses[1]     <= '0;
+      use_add          <= 1'b0;
+      use_add_bank     <= 1'b0;
+      use_sub          <= 1'b0;
+      use_sub_bank     <= 1'b0;
       last_answer      <= '0;
       last_answer_live <= 1'b0;
       accept_last      <= 1'b0;
@@ -282,6 +301,7 @@ module shot_control
       entry_seen       <= '0;
       entry_ok         <= '0;
       entry_forced     <= '0;
+      stall_hold       <= '0;
     end else begin
       now          <= now + TW'(1);
       now_lead     <= now_lead + TW'(1);
@@ -308,12 +328,17 @@ module shot_control
       end
       // registered a cycle early, so it is ignored just after an insertion
       accept_last  <= trigger_accept;
-      answer_quiet <= pending_count == 6'd0 && $signed(now - last_answer) >= TW'(FRAME_CYCLES - 1);
+      answer_quiet <= pending_count == 6'd0 && !quiet_margin[TW-1];
       pending_count <= pending_next;
       table_full    <= pending_next == 6'(DEPTH);
+      // bank use counts follow a cycle late, which only delays the end of a drain by a cycle
+      use_add      <= trigger_accept;
+      use_add_bank <= shot_bank;
+      use_sub      <= issue;
+      use_sub_bank <= entry_bank[head_ptr];
       for (int b = 0; b < 2; b++)
-        bank_uses[b] <= bank_uses[b] + 6'(trigger_accept && shot_bank == 1'(b))
-                                     - 6'(issue && entry_bank[head_ptr] == 1'(b));
+        bank_uses[b] <= bank_uses[b] + 6'(use_add && use_add_bank == 1'(b))
+                                     - 6'(use_sub && use_sub_bank == 1'(b));
 
       // results
       if (result_store) begin
@@ -321,15 +346,19 @@ module shot_control
         entry_ok[place_index]   <= place_ok;
       end
 
-      // a monitor report invalidates everything not yet sent, including this cycle's trigger
-      if (monitor_force)
+      // a monitor report or a DSP reset invalidates everything not yet sent
+      if (force_all)
         entry_forced <= '1;
 
+      if (monitor_stall)
+        stall_hold <= 4'(STALL_HOLD);
+      else if (stall_hold != 4'd0)
+        stall_hold <= stall_hold - 4'd1;
+
       if (trigger_accept) begin
-        entry_seen[tail_ptr] <= 1'b0;
-        entry_ok[tail_ptr]   <= 1'b0;
-        if (!monitor_force)
-          entry_forced[tail_ptr] <= 1'b0;
+        entry_seen[tail_ptr]   <= 1'b0;
+        entry_ok[tail_ptr]     <= 1'b0;
+        entry_forced[tail_ptr] <= force_entry;
       end
 
       // frame issue
@@ -378,10 +407,12 @@ module shot_control
   );
 
   //--------------------------------------------------------------------------
-  // bank status to the register core, sent again whenever it changes
+  // bank status to the register core
 
-  bank_status_t status_now, status_sent;
-  logic         status_sent_valid, status_busy, status_send;
+  // The status is sent again as soon as each transfer completes, so the register core gets a
+  // fresh copy after its own reset without asking for one.
+  bank_status_t status_now;
+  logic         status_busy, status_send;
 
   always_comb begin
     status_now.active_bank  = bank_active;
@@ -389,17 +420,7 @@ module shot_control
     status_now.draining     = draining_q;
     status_now.swap_count   = swap_count;
   end
-  assign status_send = !status_busy && (!status_sent_valid || status_now != status_sent);
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      status_sent_valid <= 1'b0;
-      status_sent       <= '0;
-    end else if (status_send) begin
-      status_sent_valid <= 1'b1;
-      status_sent       <= status_now;
-    end
-  end
+  assign status_send = !status_busy;
 
   cdc_handshake_tx #(.WIDTH($bits(bank_status_t))) status_tx (
     .clk     (clk),

@@ -134,7 +134,9 @@ module clock_reset (
   end
 
   // Domain resets
-  reset_sync dsp_reset   (.clk(dsp_clk),        .async_reset(monitor_lost || pulse_active[0]), .reset(rst_dsp));
+  // A sys reset also resets the DSP side, because shot numbers restart at 0 and a shot paired before
+  // the reset would otherwise return its result under a new shot's number.
+  reset_sync dsp_reset   (.clk(dsp_clk),        .async_reset(monitor_lost || pulse_active[0] || rst_sys), .reset(rst_dsp));
   reset_sync sys_reset   (.clk(sys_clk),        .async_reset(!pll_locked || pulse_active[1]),  .reset(rst_sys));
   reset_sync ctl_reset   (.clk(ctl_clk),        .async_reset(!pll_locked || pulse_active[2]),  .reset(rst_ctl));
   reset_sync sdram_reset (.clk(sdram_core_clk), .async_reset(!pll_locked || pulse_active[3]),  .reset(rst_sdram));
