@@ -1,10 +1,10 @@
 // ADC lane capture, alignment and training.
-// Each of the 14 lanes passes a DELAYF and an IDDRX2F, and a per-lane offset of 0..3 bits picks its
-// 4-bit word from the last two IDDR words. Training switches the ADC to its test pattern, sweeps every
-// delay tap to centre each lane's widest eye and then finds the offsets, with the trigger lane copying
-// data lane 0 so that a trigger always lands on the data lanes' sample grid. In operation the frame
-// lane is checked every cycle and the pattern every PATTERN_INTERVAL cycles, and any mismatch retrains
-// with sample_good low.
+// Each of the 14 lanes passes a DELAYF and an IDDRX2F, and a per-lane offset of 0..7 bits picks its
+// 4-bit word from the last three IDDR words. Training switches the ADC to its test pattern, which repeats
+// every two cycles, sweeps every delay tap to centre each lane's widest eye and then picks the offsets
+// that put every data lane on one sample grid, with the trigger lane copying data lane 0 so that a
+// trigger always lands on that grid. In operation the frame lane is checked every cycle and the pattern
+// every PATTERN_INTERVAL cycles, and any mismatch retrains with sample_good low.
 module adc_capture #(
   parameter int TAP_SETTLE    = 8,
   parameter int TAP_OBSERVE   = 16,
@@ -52,7 +52,9 @@ module adc_capture #(
   localparam int LANES       = 14;
   localparam int TRAIN_LANES = 13;
 
-  localparam logic [3:0] DATA_PATTERN  = 4'b0001;
+  // An aligned data lane reads DATA_FIRST in the cycle that holds the 0xAAA sample and DATA_REST in the next
+  localparam logic [3:0] DATA_FIRST    = 4'b0001;
+  localparam logic [3:0] DATA_REST     = 4'b0000;
   localparam logic [3:0] FRAME_PATTERN = 4'b0101;
 
   // Progress count for the clock monitor
@@ -108,34 +110,74 @@ module adc_capture #(
   end
 
   // Word history and lane alignment
-  logic [LANES-1:0][3:0] word_now;
-  logic [LANES-1:0][3:0] word_prev;
-  logic [LANES-1:0][7:0] history;
-  logic [LANES-1:0][1:0] offset;
-  logic [LANES-1:0][3:0] aligned_word;
+  // Offsets 4..7 select the same bits as offsets 0..3 did from a two-word history, so a lane set that fits
+  // there has the old latency. Offsets 0..3 are one cycle later and are only taken to keep lanes together.
+  // The offset is held one-hot, so the selection is a plain AND-OR of registered bits.
+  logic [LANES-1:0][3:0]  word_now;
+  logic [LANES-1:0][3:0]  word_prev;
+  logic [LANES-1:0][3:0]  word_old;
+  logic [LANES-1:0][10:0] history;
+  logic [LANES-1:0][7:0]  offset_select;
+  logic [LANES-1:0][3:0]  aligned_word;
 
   always_ff @(posedge dsp_clk) begin
     word_now  <= lane_word;
     word_prev <= word_now;
+    word_old  <= word_prev;
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_align
-    assign history[lane]      = {word_now[lane], word_prev[lane]};
-    assign aligned_word[lane] = history[lane][{1'b0, offset[lane]} +: 4];
+    assign history[lane]      = {word_now[lane][2:0], word_prev[lane], word_old[lane]};
+    for (genvar position = 0; position < 4; position++) begin : g_position
+      assign aligned_word[lane][position] = |(history[lane][position +: 8] & offset_select[lane]);
+    end
   end
 
+  // Pattern phase
+  // Free-running, so training and every later check see the same two-cycle grid of the test pattern.
+  /* verilator lint_off PROCASSINIT */
+  logic pattern_phase = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge dsp_clk)
+    pattern_phase <= !pattern_phase;
+
+  // Frame check
+  // sample_good takes frame_ok in the cycle of its samples. The sequence reacts to frame_seen a cycle
+  // later, which keeps the offset multiplexer out of the state logic, and sample_good stays low meanwhile.
   logic frame_ok;
+  logic frame_seen;
   logic pattern_ok;
 
   assign frame_ok = (aligned_word[FRAME_LANE] == FRAME_PATTERN);
 
-  logic [DATA_LANES-1:0] lane_pattern_ok;
+  always_ff @(posedge dsp_clk)
+    frame_seen <= frame_ok;
 
-  for (genvar lane = 0; lane < DATA_LANES; lane++) begin : g_pattern
-    assign lane_pattern_ok[lane] = (aligned_word[lane] == DATA_PATTERN);
+  // Pattern check
+  // Every data lane must read DATA_FIRST in the same cycle and DATA_REST in the next, so a lane a whole
+  // cycle off the others fails. The grid itself may move by a cycle (a DCO hole of an odd number of
+  // cycles moves the trigger lane with it), so the check follows the lanes and not pattern_phase.
+  // The comparison is registered per lane and again across the lanes, so the check looks at the words
+  // two cycles late and the frame one cycle late, which only shifts the compared stretch.
+  logic [DATA_LANES-1:0] lane_first;
+  logic [DATA_LANES-1:0] lane_rest;
+  logic                  data_first;
+  logic                  data_rest;
+  logic                  data_first_last;
+  logic                  compare_start;
+
+  always_ff @(posedge dsp_clk) begin
+    for (int lane = 0; lane < DATA_LANES; lane++) begin
+      lane_first[lane] <= (aligned_word[lane] == DATA_FIRST);
+      lane_rest[lane]  <= (aligned_word[lane] == DATA_REST);
+    end
+    data_first      <= &lane_first;
+    data_rest       <= &lane_rest;
+    data_first_last <= data_first;
   end
 
-  assign pattern_ok = frame_ok && (&lane_pattern_ok);
+  assign pattern_ok = frame_seen && (data_first || data_rest) && (compare_start || data_first != data_first_last);
 
   // Control from the register side
   /* verilator lint_off PROCASSINIT */
@@ -190,10 +232,12 @@ module adc_capture #(
     S_SWEEP_SETTLE,
     S_SWEEP_OBSERVE,
     S_SWEEP_STEP,
+    S_SWEEP_CLOSE,
     S_CENTER_LOAD,
     S_CENTER_MOVE,
     S_CENTER_SETTLE,
     S_OFFSET_OBSERVE,
+    S_OFFSET_GRID,
     S_OFFSET_PICK,
     S_PATTERN_OFF,
     S_PATTERN_OFF_ACK,
@@ -219,26 +263,71 @@ module adc_capture #(
   logic [31:0] interval_count;
   logic        check_failed;
 
+  // The first compared cycle may hold either word of the pattern
+  assign compare_start = (timer == 9'd0);
+
   // Per-lane eye search
-  logic [TRAIN_LANES-1:0][3:0] observe_word;
+  // A lane is judged on the two words of one pattern period, taken in the cycles with pattern_phase low.
+  logic [TRAIN_LANES-1:0][7:0] period_word;
+  logic [TRAIN_LANES-1:0][7:0] observe_word;
   logic [TRAIN_LANES-1:0]      observe_stable;
-  logic [TRAIN_LANES-1:0][3:0] run_word;
+  logic [TRAIN_LANES-1:0][7:0] run_word;
   logic [TRAIN_LANES-1:0][6:0] run_start;
   logic [TRAIN_LANES-1:0][7:0] run_length;
   logic [TRAIN_LANES-1:0][6:0] best_start;
   logic [TRAIN_LANES-1:0][7:0] best_length;
   logic [LANES-1:0][6:0]       target_tap;
 
-  // Per-lane offset search
-  logic [TRAIN_LANES-1:0][3:0] candidate_ok;
+  for (genvar lane = 0; lane < TRAIN_LANES; lane++) begin : g_period
+    assign period_word[lane] = {word_now[lane], word_prev[lane]};
+  end
 
-  logic [TRAIN_LANES-1:0][3:0] candidate_match;
+  // Per-lane offset search
+  // A data candidate holds when the lane reads DATA_FIRST there in the cycles with pattern_phase low and
+  // DATA_REST in the others. The same lane read on the other phase sits four offsets away.
+  logic [TRAIN_LANES-1:0][7:0] candidate_ok;
+
+  logic [TRAIN_LANES-1:0][7:0] candidate_match;
 
   for (genvar lane = 0; lane < TRAIN_LANES; lane++) begin : g_candidate
-    for (genvar candidate = 0; candidate < 4; candidate++) begin : g_offset
-      assign candidate_match[lane][candidate] =
-        (history[lane][candidate +: 4] == ((lane == FRAME_LANE) ? FRAME_PATTERN : DATA_PATTERN));
+    for (genvar candidate = 0; candidate < 8; candidate++) begin : g_offset
+      if (lane == FRAME_LANE) begin : g_frame
+        assign candidate_match[lane][candidate] = (history[lane][candidate +: 4] == FRAME_PATTERN);
+      end else begin : g_data
+        assign candidate_match[lane][candidate] =
+          (history[lane][candidate +: 4] == (pattern_phase ? DATA_REST : DATA_FIRST));
+      end
     end
+  end
+
+  // Sample grid
+  // Every data lane has one candidate on each phase, four offsets apart. The grid is the phase on which
+  // all data lanes fit within four neighbouring offsets, so lanes up to three bit times apart are put on
+  // the same sample. A wider spread is refused and training starts again, because a lane four bit times
+  // late reads the same as one four bit times early. When both phases fit, offsets 4..7 are kept
+  // because they are a cycle earlier.
+  function automatic logic within_four(input logic [7:0] used);
+    for (int low = 0; low <= 4; low++)
+      if ((used & ~(8'h0f << low)) == 8'h00) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // The grid is judged in two registered steps while the sequence waits in S_OFFSET_GRID.
+  logic [7:0] grid_any;
+  logic [7:0] grid_used;
+  logic       grid_flip;
+  logic       grid_found;
+
+  always_comb begin
+    grid_any = '0;
+    for (int lane = 0; lane < DATA_LANES; lane++)
+      grid_any = grid_any | candidate_ok[lane];
+  end
+
+  always_ff @(posedge dsp_clk) begin
+    grid_used  <= grid_any;
+    grid_flip  <= (grid_used[7:4] == 4'h0) || !within_four(grid_used);
+    grid_found <= within_four(grid_used) || within_four({grid_used[3:0], grid_used[7:4]});
   end
 
   // Set through the pattern check states, one cycle late; the run state checks the frame itself
@@ -254,68 +343,67 @@ module adc_capture #(
   assign lane_move = move_pulse ? move_enable : '0;
 
   // Frame offset choice
-  // The frame pattern fits at two offsets one sample apart. We take the one nearer to data lane 0, so
-  // the frame lane pairs samples the same way as the data lanes.
-  function automatic logic [1:0] frame_offset(input logic [3:0] fits, input logic [1:0] reference);
-    logic [1:0] low;
-    low = fits[0] ? 2'd0 : 2'd1;
-    if (!fits[low]) return 2'd0;
-    if (fits[low + 2'd2] && (reference > low + 2'd1)) return low + 2'd2;
-    return low;
+  // The frame pattern fits every second offset. We take the highest fit at or below data lane 0, or the
+  // lowest fit when there is none, so the frame lane pairs samples the same way as the data lanes.
+  function automatic logic [2:0] frame_offset(input logic [7:0] fits, input logic [2:0] reference);
+    logic [2:0] choice;
+    logic       found;
+    choice = 3'd0;
+    found  = 1'b0;
+    for (int candidate = 0; candidate < 8; candidate++)
+      if (fits[candidate] && (!found || 3'(candidate) <= reference)) begin
+        choice = 3'(candidate);
+        found  = 1'b1;
+      end
+    return choice;
   endfunction
 
-  function automatic logic [1:0] data_offset(input logic [3:0] fits);
-    for (int candidate = 0; candidate < 4; candidate++)
-      if (fits[candidate]) return 2'(candidate);
-    return 2'd0;
+  function automatic logic [2:0] data_offset(input logic [7:0] fits);
+    for (int candidate = 0; candidate < 8; candidate++)
+      if (fits[candidate]) return 3'(candidate);
+    return 3'd0;
   endfunction
 
-  // Eye bookkeeping for the tap just observed
+  // Candidates are one-hot, so moving a data lane to the other phase is a rotation by four
+  function automatic logic [7:0] on_grid(input logic [7:0] fits, input logic flip);
+    return flip ? {fits[3:0], fits[7:4]} : fits;
+  endfunction
+
+  logic [2:0] lane0_offset;
+
+  assign lane0_offset = data_offset(candidate_ok[0]) ^ {grid_flip, 2'b00};
+
+  // Eye bookkeeping
   // A run is a stretch of taps on which the lane word was stable and the same; the widest run of each
-  // lane is its eye, and the last run closes with the sweep.
-  logic [TRAIN_LANES-1:0][7:0] next_run_length;
-  logic [TRAIN_LANES-1:0][6:0] next_run_start;
-  logic [TRAIN_LANES-1:0][7:0] next_best_length;
-  logic [TRAIN_LANES-1:0][6:0] next_best_start;
+  // lane is its eye, and the last run closes after the sweep. The comparisons are registered while a tap
+  // is observed, because their inputs only change in the step.
+  logic [TRAIN_LANES-1:0] run_same;
+  logic [TRAIN_LANES-1:0] run_longer;
 
-  always_comb begin
+  always_ff @(posedge dsp_clk)
     for (int lane = 0; lane < TRAIN_LANES; lane++) begin
-      next_run_length[lane]  = run_length[lane];
-      next_run_start[lane]   = run_start[lane];
-      next_best_length[lane] = best_length[lane];
-      next_best_start[lane]  = best_start[lane];
-      if (observe_stable[lane] && run_length[lane] != 8'd0 && observe_word[lane] == run_word[lane]) begin
-        next_run_length[lane] = run_length[lane] + 8'd1;
-      end else begin
-        if (run_length[lane] > best_length[lane]) begin
-          next_best_length[lane] = run_length[lane];
-          next_best_start[lane]  = run_start[lane];
-        end
-        next_run_length[lane] = observe_stable[lane] ? 8'd1 : 8'd0;
-        next_run_start[lane]  = tap;
-      end
-      if (tap == 7'd127 && next_run_length[lane] > next_best_length[lane]) begin
-        next_best_length[lane] = next_run_length[lane];
-        next_best_start[lane]  = next_run_start[lane];
-      end
+      run_same[lane]   <= (run_length[lane] != 8'd0) && (observe_word[lane] == run_word[lane]);
+      run_longer[lane] <= (run_length[lane] > best_length[lane]);
     end
-  end
 
   logic [TRAIN_LANES-1:0] eye_wide;
   logic [DATA_LANES-1:0]  offset_unique;
   logic                   eyes_found;
+  logic                   frame_found;
   logic                   offsets_found;
 
   for (genvar lane = 0; lane < TRAIN_LANES; lane++) begin : g_found
     assign eye_wide[lane] = (best_length[lane] >= 8'(MIN_EYE_TAPS));
   end
 
-  for (genvar lane = 0; lane < DATA_LANES; lane++) begin : g_unique
-    assign offset_unique[lane] = ($countones(candidate_ok[lane]) == 1);
+  always_ff @(posedge dsp_clk) begin
+    for (int lane = 0; lane < DATA_LANES; lane++)
+      offset_unique[lane] <= ($countones(candidate_ok[lane]) == 1);
+    frame_found <= (candidate_ok[FRAME_LANE] != 8'h00);
+    eyes_found  <= &eye_wide;
   end
 
-  assign eyes_found    = &eye_wide;
-  assign offsets_found = (&offset_unique) && (candidate_ok[FRAME_LANE] != 4'b0000);
+  assign offsets_found = (&offset_unique) && frame_found && grid_found;
 
   // Training and monitoring sequence
   always_ff @(posedge dsp_clk or posedge rst_dsp) begin
@@ -331,7 +419,7 @@ module adc_capture #(
       move_pulse         <= 1'b0;
       pattern_request    <= 1'b0;
       pattern_select     <= 1'b0;
-      offset             <= '0;
+      offset_select      <= '0;
       target_tap         <= '0;
       observe_word       <= '0;
       observe_stable     <= '0;
@@ -387,33 +475,49 @@ module adc_capture #(
           state       <= S_SWEEP_SETTLE;
         end
         S_SWEEP_SETTLE:
-          if (timer == 9'(TAP_SETTLE)) begin
+          if (timer >= 9'(TAP_SETTLE) && !pattern_phase) begin
             timer          <= '0;
             observe_stable <= '1;
-            for (int lane = 0; lane < TRAIN_LANES; lane++)
-              observe_word[lane] <= word_now[lane];
-            state <= S_SWEEP_OBSERVE;
+            observe_word   <= period_word;
+            state          <= S_SWEEP_OBSERVE;
           end
         S_SWEEP_OBSERVE: begin
           for (int lane = 0; lane < TRAIN_LANES; lane++)
-            if (word_now[lane] != observe_word[lane]) observe_stable[lane] <= 1'b0;
+            if (!pattern_phase && period_word[lane] != observe_word[lane]) observe_stable[lane] <= 1'b0;
           if (timer == 9'(TAP_OBSERVE)) state <= S_SWEEP_STEP;
         end
         S_SWEEP_STEP: begin
-          run_length  <= next_run_length;
-          run_start   <= next_run_start;
-          run_word    <= observe_word;
-          best_length <= next_best_length;
-          best_start  <= next_best_start;
-          timer <= '0;
+          for (int lane = 0; lane < TRAIN_LANES; lane++)
+            if (observe_stable[lane] && run_same[lane]) begin
+              run_length[lane] <= run_length[lane] + 8'd1;
+            end else begin
+              if (run_longer[lane]) begin
+                best_length[lane] <= run_length[lane];
+                best_start[lane]  <= run_start[lane];
+              end
+              run_length[lane] <= observe_stable[lane] ? 8'd1 : 8'd0;
+              run_start[lane]  <= tap;
+            end
+          run_word <= observe_word;
+          timer    <= '0;
           if (tap == 7'd127) begin
-            state <= S_CENTER_LOAD;
+            state <= S_SWEEP_CLOSE;
           end else begin
             move_enable <= '1;
             move_pulse  <= 1'b1;
             tap         <= tap + 7'd1;
             state       <= S_SWEEP_SETTLE;
           end
+        end
+
+        // Two cycles, so that eyes_found sees the closed runs
+        S_SWEEP_CLOSE: begin
+          for (int lane = 0; lane < TRAIN_LANES; lane++)
+            if (run_length[lane] > best_length[lane]) begin
+              best_length[lane] <= run_length[lane];
+              best_start[lane]  <= run_start[lane];
+            end
+          if (timer == 9'd1) state <= S_CENTER_LOAD;
         end
 
         // Centre each eye
@@ -450,16 +554,21 @@ module adc_capture #(
         // Bit offsets against the pattern
         S_OFFSET_OBSERVE: begin
           candidate_ok <= candidate_ok & candidate_match;
-          if (timer == 9'(TAP_OBSERVE)) state <= S_OFFSET_PICK;
+          if (timer == 9'(TAP_OBSERVE)) begin
+            timer <= '0;
+            state <= S_OFFSET_GRID;
+          end
         end
+        S_OFFSET_GRID:
+          if (timer == 9'd1) state <= S_OFFSET_PICK;
         S_OFFSET_PICK: begin
           if (!offsets_found) begin
             state <= S_START;
           end else begin
             for (int lane = 0; lane < DATA_LANES; lane++)
-              offset[lane] <= data_offset(candidate_ok[lane]);
-            offset[FRAME_LANE] <= frame_offset(candidate_ok[FRAME_LANE], data_offset(candidate_ok[0]));
-            offset[TRIG_LANE]  <= data_offset(candidate_ok[0]);
+              offset_select[lane] <= on_grid(candidate_ok[lane], grid_flip);
+            offset_select[FRAME_LANE] <= 8'b1 << frame_offset(candidate_ok[FRAME_LANE], lane0_offset);
+            offset_select[TRIG_LANE]  <= on_grid(candidate_ok[0], grid_flip);
             state <= S_PATTERN_OFF;
           end
         end
@@ -485,7 +594,7 @@ module adc_capture #(
             state <= S_FRAME_CONFIRM;
           end
         S_FRAME_CONFIRM:
-          if (!frame_ok) begin
+          if (!frame_seen) begin
             state <= S_START;
           end else if (timer == 9'(TAP_OBSERVE)) begin
             interval_count <= '0;
@@ -496,7 +605,7 @@ module adc_capture #(
         S_RUN: begin
           interval_count <= interval_count + 32'd1;
           timer          <= '0;
-          if (!frame_ok) begin
+          if (!frame_seen) begin
             frame_error <= 1'b1;
             retrain     <= 1'b1;
             state       <= S_START;
@@ -563,7 +672,7 @@ module adc_capture #(
       endcase
 
       // The frame lane is watched through the pattern check as well
-      if (checking && !frame_ok) begin
+      if (checking && !frame_seen) begin
         frame_error     <= 1'b1;
         retrain         <= 1'b1;
         pattern_request <= 1'b0;
@@ -612,7 +721,7 @@ module adc_capture #(
       aligned      <= 1'b0;
       training     <= 1'b1;
     end else begin
-      sample_good  <= (state == S_RUN) && frame_ok && !retrain_pending && !retrain_wanted;
+      sample_good  <= (state == S_RUN) && frame_ok && frame_seen && !retrain_pending && !retrain_wanted;
       trigger_hit  <= trained && (even_rise || odd_rise);
       trigger_odd  <= trained && !even_rise && odd_rise;
       trigger_last <= aligned_word[TRIG_LANE][2];

@@ -327,12 +327,21 @@ module tb_top;
   bit       data_idle = 1'b1;
   bit       sample_bad [$];       // stream sample sent as test pattern or lost in a DCO gap
 
+  // Test pattern: 0xAAA on I and Q in the first sample of every pattern_samples, 0x000 in the others.
+  // +adc_pattern_samples=2 sends the older one-cycle pattern, which training must refuse.
+  int pattern_samples = 4;
+
+  initial begin
+    void'($value$plusargs("adc_pattern_samples=%d", pattern_samples));
+    if (pattern_samples < 1) pattern_samples = 4;
+  end
+
   function automatic logic [27:0] adc_word(input longint count);
     logic [27:0] word = '0;
     longint n = count - stream_start;
     if (stream_running && n >= 0 && n < case_words.size()) word = case_words[n];
     if (adc_pattern_mode) begin
-      word[23:0] = count[0] ? 24'h000000 : 24'haaaaaa;
+      word[23:0] = (count % longint'(pattern_samples) == 0) ? 24'haaaaaa : 24'h000000;
     end else if (!stream_running || n < 0 || n >= case_words.size()) begin
       word[23:0] = '0;
     end
