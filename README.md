@@ -1,0 +1,135 @@
+# huangpu-qrd
+
+Production image of an eight-qubit multiplexed readout discriminator for the LFE5U-85F
+(speed grade 8, CABGA554). A dual 12-bit ADC delivers baseband I and Q at 250 MSPS over LVDS.
+The image mixes out eight tones, decimates each to 31.25 MSPS, projects every qubit against a
+complex kernel that spans all eight tone streams and separates three states with linear
+discriminants. The state word leaves on a fixed-latency LVDS link to the pulse sequencer.
+
+The design is described in `doc/specification.rst`, what is seen at the ports and registers in
+`doc/interface.rst`, and the review findings with their tests in `doc/design_review.rst`.
+
+## Layout
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `top/` (board ports, clocking, resets), `capture/` (ADC lanes, clock monitor, ADC SPI), `dsp/` (downconverter, kernel integrator, discriminator, histogram), `shot/` (DSP shot sequencer, shot control, link), `regs/` (register core and settings copies), `cdc/`, `host/` (JTAG bus bridge), `core/` |
+| `constraints/` | pin plan and LPF, both written by `tools/pinplan.py` from the Trellis database |
+| `model/` | bit-exact reference model, training, fidelity run, case and vector generators |
+| `sim/` | primitive models (`ecp5/`), top-level testbench (`tb/`), unit testbenches (`unit/`), runner |
+| `tests/` | model tests, generated cases (`cases/`), planted-fault table (`mutants.tsv`) |
+| `formal/murphi/` | Murphi models of the shot protocol and of bank swap with register replay |
+| `flow/` | synthesis, place and route, reports |
+| `runs/` | records of the runs that decided something |
+
+## Build and test
+
+The test command, which CI runs through `.ci/run`:
+
+```
+make test
+```
+
+It lints every RTL file (Verilator `-Wall` and Yosys `read_slang`), checks that the constraints
+match the pin plan, runs the model's pytest suite, builds and runs the unit testbenches and the
+short top-level cases in Verilator, synthesizes the whole design with `synth_ecp5`, packs it with
+nextpnr-ecp5, and checks that every planted fault in `tests/mutants.tsv` is caught.
+
+Outside CI:
+
+| Command | What it does |
+|---|---|
+| `make model` | both Murphi models and their planted faults (about 4 minutes) |
+| `make sim-long` | full-length top-level cases |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side, bitstreams, unit timing out of context |
+| `make results` | every result from committed files: tests, Murphi, long cases, full-size runs, model fidelity |
+| `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-point against floating-point disagreement and fidelity |
+
+Tools: Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack, Verilator 5.046, Python 3.11
+with NumPy and pytest, rumur (Debian package) for the Murphi models. `build/` holds every output;
+it may be a link to a cache folder.
+
+Until the Ethernet front end exists, the testbench drives the register bus port of the register
+core directly (define `QRD_HOST_BUS_PORT`), and hardware builds reach the same bus through the
+JTAG port's ER1 instruction (`rtl/host/jtag_bridge.sv`).
+
+## Status
+
+Figures below name the commit and the run they come from.
+
+### Met
+
+| Target | Figure | Source |
+|---|---|---|
+| Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows | `runs/model-fidelity.md`, seed 1, commit 35f5e20 |
+| Assignment fidelity per qubit (model only) | 0.960 to 0.982 | same run |
+| Last window sample at the ADC pins to the last state bit at the link pins, at most 320 ns (target 288 ns) | 271 to 280 ns (33.9 to 35.0 cycles) over every valid shot of the short cases, at the minimum answer latency | `make sim`, commit c81fb10 |
+| State words bit-exact at the link pins, every trigger answered in order | 43 short cases, with clock loss, dropouts, lane and frame slips, swaps, resets of each domain and +-100 ppm, plus the protocol-model counterexamples | `make sim` (61 tests), commit c81fb10 |
+| Line coverage of the RTL by the testbenches (release target 90%) | 97.3% on the short suite | `python3 sim/run_tests.py --coverage`, commit dd5bc56 |
+| Protocol models | both Murphi models pass and all 14 planted faults are caught | `make model`, commit e4cd40e |
+| Planted faults in CI | 3 of 3 caught (one in the constraints) | `make test`, commit c81fb10 |
+| sys_clk and ctl_clk at their frequency on the full device | sys_clk 129.8 to 134.2 MHz, ctl_clk 133.3 to 137.0 MHz on all four seeds | `runs/2026-12-21-full-size-2.md`, commit c6062eb |
+| Every clock crossing within its routed-delay bound | 9 of 9 on all four seeds | same run, `flow/crossings.py` |
+| Out-of-context timing of every unit, a third above its clock | downconverter 176.9, kernel 187.0, discriminator 216.7, DSP sequencer 194.0, shot control 171.7, link 468.2 MHz (166 MHz target), register core 140.7 MHz (67 MHz target) | same run |
+| Whole design placed, routed and packed on the LFE5U-85F | all four seeds: 45,489 LUTs (54%), 26,969 FFs, 33 EBRs, 112 multipliers, 108 I/O | same run |
+
+### Known issues
+
+Missed targets, failing tests, weaknesses and parts not yet built, each with its reason.
+
+Timing and implementation:
+
+1. dsp_clk misses 125 MHz on the full device: 82.2 to 95.6 MHz over four seeds
+   (`runs/2026-12-21-full-size-2.md`, commit c6062eb). The datapath units close 177 to 217 MHz
+   alone but lose that margin in context. The record names each group of late endpoints (the NCO
+   load fan-out, the mixer products, capture training, the NCO phase adders, the kernel prefetch)
+   with its fix.
+2. Hold slack is not measured: nextpnr-ecp5 0.11.1 has no hold analysis. The IDDRX2F capture window
+   against the DCO and the link output timing are not analysed either.
+3. The capture unit uses about twice its 1,200-LUT estimate (its eye search runs on all lanes at
+   once), and each kernel integrator is about 18% over its estimate. The design total, 45,489 LUTs,
+   is below the 51,700 estimate because units are not built yet.
+
+Function:
+
+4. A lone data lane that slips in operation is found only at the next periodic pattern check
+   (every 1 ms by default). Shots between the slip and the check can carry wrong states marked
+   valid (top-level cases `lane_slip_until_check` and the two- and three-bit variants expect
+   exactly that). Two data lanes that exchange places are not caught at all, because every lane
+   carries the same pattern.
+5. Each pattern check holds sample_good low for about 7 us (calculated), so up to four shots at
+   2.5 us are answered invalid per check, about 0.3% of shots at the default interval.
+6. The trigger lane copies data lane 0's delay tap and bit offset, so the board must route the
+   trigger pair within about half a bit-time (0.5 ns) of data lane 0. With lane 0 at -1000 ps and
+   the trigger at 0 ps, a wrong state went out as valid in simulation.
+7. The sys_clk sampling point of the bank-3 trigger is not trained. Fixed latency rests on the board
+   assumption that the 50 MHz reference is locked to the ADC reference. If the trigger edge falls
+   within the synchronizer's aperture, the answer can move by one sys_clk cycle between shots.
+8. The clock monitor always reports a stall of three or more dsp_clk cycles. A two-cycle stall
+   (a 16 ns DCO dropout) is reported unless the edge falls in the synchronizer's sampling window,
+   and with the clocks up to 100 ppm apart a false stall can invalidate the open shots. Shot
+   control treats the 8 cycles after a stall pulse as a stall, a figure taken from the monitor's
+   thresholds, not from a signal of the monitor.
+9. A swap to a bank whose answer latency is shorter than the active bank's waits for a gap in the
+   triggers, so under continuous triggering it may never be applied.
+10. The capture's retrain, frame-error and pattern-failure counters clear with the DSP reset, and
+    a counter read in the two ctl cycles after a reset asserts can return a torn value.
+11. With every lane skewed by up to 1000 ps (a skew set not in CI), the `ppm_plus100` case fails.
+
+Not built yet:
+
+12. Ethernet front end: RGMII MAC, ARP, ICMP, the UDP register protocol with sequence numbers and
+    the replay cache, the feature stream, bulk reads and MDIO. The RGMII and MDIO pins are idle
+    and the PHY is held in reset. The testbench drives the register bus directly, and hardware
+    builds reach it through the JTAG bridge. The two protocol-model findings on the replay cache
+    have no testbench case until the front end exists.
+13. Trace capture and the SDRAM controller (SDRAM pins idle, cke low).
+14. Histograms: the unit is built and passes its own checks but is not instantiated, so there is
+    no host access.
+15. Raw snapshot buffer.
+16. Configuration flash access and the fallback image layout (flash pins idle).
+17. The confidence margin of the later release (its link fields are sent as zero).
+
+Release checks not yet run: the smoke test on the synthesized netlist, the four-state run of the
+top level in Icarus, the long cases at full length, and a release run of the full-size flow
+without `--timing-allow-fail`.
