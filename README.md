@@ -64,7 +64,7 @@ Figures below name the commit and the run they come from.
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows | `runs/model-fidelity.md`, seed 1, commit 35f5e20 |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 | same run |
 | Last window sample at the ADC pins to the last state bit at the link pins, at most 320 ns (target 288 ns) | 271 to 280 ns (33.9 to 35.0 cycles) over every valid shot of the short cases, at the minimum answer latency | `make sim`, commit c81fb10 |
-| State words bit-exact at the link pins, every trigger answered in order | 43 short cases, with clock loss, dropouts, lane and frame slips, swaps, resets of each domain and +-100 ppm, plus the protocol-model counterexamples | `make sim` (61 tests), commit c81fb10 |
+| State words bit-exact at the link pins, every trigger answered in order | 42 short cases, with clock loss, dropouts, lane and frame slips, swaps, resets of each domain and +-100 ppm, plus the protocol-model counterexamples | `make sim` (61 tests), commit c81fb10 |
 | Line coverage of the RTL by the testbenches (release target 90%) | 97.3% on the short suite | `python3 sim/run_tests.py --coverage`, commit dd5bc56 |
 | Protocol models | both Murphi models pass and all 14 planted faults are caught | `make model`, commit e4cd40e |
 | Planted faults in CI | 3 of 3 caught (one in the constraints) | `make test`, commit c81fb10 |
@@ -86,49 +86,54 @@ Timing and implementation:
    with its fix.
 2. Hold slack is not measured: nextpnr-ecp5 0.11.1 has no hold analysis. The IDDRX2F capture window
    against the DCO and the link output timing are not analysed either.
-3. The capture unit uses about twice its 1,200-LUT estimate (its eye search runs on all lanes at
-   once), and each kernel integrator is about 18% over its estimate. The design total, 45,489 LUTs,
-   is below the 51,700 estimate because units are not built yet.
+3. The pin latency is measured with the project's own IDDRX2F and ODDRX1F models, which leave out
+   the primitives' real pipeline depth and output delay. On the device the answer-latency margin of
+   29 cycles may have to grow by that depth, and the pin latency with it.
+4. The capture unit uses about twice its 1,200-LUT estimate: 1,649 LUT4 and 272 CCU2C when
+   synthesized alone (`flow/synth.sh adc_capture`, commit c81fb10), because its eye search runs on
+   all lanes at once. Each kernel integrator is about 18% over its estimate (2,127 LUTs against
+   1,800, from its writer's out-of-context run). The design total, 45,489 LUTs, is below the 51,700
+   estimate because several units are not built yet.
 
 Function:
 
-4. A lone data lane that slips in operation is found only at the next periodic pattern check
+5. A lone data lane that slips in operation is found only at the next periodic pattern check
    (every 1 ms by default). Shots between the slip and the check can carry wrong states marked
    valid (top-level cases `lane_slip_until_check` and the two- and three-bit variants expect
    exactly that). Two data lanes that exchange places are not caught at all, because every lane
    carries the same pattern.
-5. Each pattern check holds sample_good low for about 7 us (calculated), so up to four shots at
+6. Each pattern check holds sample_good low for about 7 us (calculated), so up to four shots at
    2.5 us are answered invalid per check, about 0.3% of shots at the default interval.
-6. The trigger lane copies data lane 0's delay tap and bit offset, so the board must route the
+7. The trigger lane copies data lane 0's delay tap and bit offset, so the board must route the
    trigger pair within about half a bit-time (0.5 ns) of data lane 0. With lane 0 at -1000 ps and
    the trigger at 0 ps, a wrong state went out as valid in simulation.
-7. The sys_clk sampling point of the bank-3 trigger is not trained. Fixed latency rests on the board
+8. The sys_clk sampling point of the bank-3 trigger is not trained. Fixed latency rests on the board
    assumption that the 50 MHz reference is locked to the ADC reference. If the trigger edge falls
    within the synchronizer's aperture, the answer can move by one sys_clk cycle between shots.
-8. The clock monitor always reports a stall of three or more dsp_clk cycles. A two-cycle stall
+9. The clock monitor always reports a stall of three or more dsp_clk cycles. A two-cycle stall
    (a 16 ns DCO dropout) is reported unless the edge falls in the synchronizer's sampling window,
    and with the clocks up to 100 ppm apart a false stall can invalidate the open shots. Shot
    control treats the 8 cycles after a stall pulse as a stall, a figure taken from the monitor's
    thresholds, not from a signal of the monitor.
-9. A swap to a bank whose answer latency is shorter than the active bank's waits for a gap in the
+10. A swap to a bank whose answer latency is shorter than the active bank's waits for a gap in the
    triggers, so under continuous triggering it may never be applied.
-10. The capture's retrain, frame-error and pattern-failure counters clear with the DSP reset, and
+11. The capture's retrain, frame-error and pattern-failure counters clear with the DSP reset, and
     a counter read in the two ctl cycles after a reset asserts can return a torn value.
-11. With every lane skewed by up to 1000 ps (a skew set not in CI), the `ppm_plus100` case fails.
+12. With every lane skewed by up to 1000 ps (a skew set not in CI), the `ppm_plus100` case fails.
 
 Not built yet:
 
-12. Ethernet front end: RGMII MAC, ARP, ICMP, the UDP register protocol with sequence numbers and
+13. Ethernet front end: RGMII MAC, ARP, ICMP, the UDP register protocol with sequence numbers and
     the replay cache, the feature stream, bulk reads and MDIO. The RGMII and MDIO pins are idle
     and the PHY is held in reset. The testbench drives the register bus directly, and hardware
     builds reach it through the JTAG bridge. The two protocol-model findings on the replay cache
     have no testbench case until the front end exists.
-13. Trace capture and the SDRAM controller (SDRAM pins idle, cke low).
-14. Histograms: the unit is built and passes its own checks but is not instantiated, so there is
-    no host access.
-15. Raw snapshot buffer.
-16. Configuration flash access and the fallback image layout (flash pins idle).
-17. The confidence margin of the later release (its link fields are sent as zero).
+14. Trace capture and the SDRAM controller (SDRAM pins idle, cke low).
+15. Histograms: the unit is built but not instantiated, so there is no host access, and it has no
+    committed testbench (only its writer's own check was run).
+16. Raw snapshot buffer.
+17. Configuration flash access and the fallback image layout (flash pins idle).
+18. The confidence margin of the later release (its link fields are sent as zero).
 
 Release checks not yet run: the smoke test on the synthesized netlist, the four-state run of the
 top level in Icarus, the long cases at full length, and a release run of the full-size flow
