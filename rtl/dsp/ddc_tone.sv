@@ -1,9 +1,10 @@
 // One readout tone, mixed to baseband and decimated by 8, with out_valid 8 cycles after
 // the strobed sample was at the sample inputs (5 for the mixer, 3 for the decimator).
 // We multiply both samples of a cycle by the conjugate NCO phasor with three multipliers
-// each, round the products by 12 bits and feed a third-order CIC. Loads and strobes are
-// given in the cycle that carries their sample, and the integrators restart in the cycle
-// after each NCO load, which is still ahead of the span that the first output uses.
+// each, round the products by 12 bits and feed a third-order CIC. nco_load, nco_load_odd
+// and nco_load_bank are asserted in the cycle before the one that holds sample W-24, and
+// strobes are given in the cycle that carries their sample. The integrators restart in the
+// cycle after the one that holds W-24, which is still ahead of the span of the first output.
 module ddc_tone
   import qrd_pkg::*;
 (
@@ -29,6 +30,25 @@ module ddc_tone
   localparam int MIX_LATENCY = 5;
   localparam int LATENCY     = 8;
 
+  // NCO load, registered here
+  // The sequencer drives every downconverter, so each one takes its own copy of the load
+  // a cycle early and the table address multiplexer is driven by a local flop. The keep
+  // stops Yosys from merging the eight copies back into one after flattening.
+  logic load, load_odd, load_bank;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      load <= 1'b0;
+    else
+      load <= nco_load;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    load_odd  <= nco_load_odd;
+    load_bank <= nco_load_bank;
+  end
+
   // NCO
   logic [1:0][15:0] cosine, sine;
 
@@ -36,20 +56,19 @@ module ddc_tone
     .clk,
     .ftw,
     .poff,
-    .load      (nco_load),
-    .load_odd  (nco_load_odd),
-    .load_bank (nco_load_bank),
+    .load,
+    .load_odd,
+    .load_bank,
     .cosine,
     .sine
   );
 
   // Sample-side pre-adders
   // The samples wait two cycles for the table read, so their sums are formed in the
-  // first and only copied in the second. Every multiplier operand then comes from a
-  // flop that feeds nothing else, which can sit beside the multiplier.
-  logic signed [11:0] early_i [2], waiting_i [2], factor_i [2];
-  logic signed [12:0] early_sum [2], waiting_sum [2], i_plus_q [2];
-  logic signed [12:0] early_difference [2], waiting_difference [2], q_minus_i [2];
+  // first and only copied in the second, next to the multipliers.
+  logic signed [11:0] early_i [2], waiting_i [2];
+  logic signed [12:0] early_sum [2], waiting_sum [2];
+  logic signed [12:0] early_difference [2], waiting_difference [2];
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 2; s++) begin
@@ -59,36 +78,40 @@ module ddc_tone
       waiting_i[s]          <= early_i[s];
       waiting_sum[s]        <= early_sum[s];
       waiting_difference[s] <= early_difference[s];
-      factor_i[s]  <= waiting_i[s];
-      i_plus_q[s]  <= waiting_sum[s];
-      q_minus_i[s] <= waiting_difference[s];
-    end
-  end
-
-  // Table-side pre-adder
-  // x conj(e) = I (C - S) + S (I + Q) + j (I (C - S) + C (Q - I)), so one sum is
-  // formed from the table values.
-  logic signed [15:0] factor_cosine [2], factor_sine [2];
-  logic signed [16:0] cosine_minus_sine [2];
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      factor_cosine[s]     <= signed'(cosine[s]);
-      factor_sine[s]       <= signed'(sine[s]);
-      cosine_minus_sine[s] <= 17'(signed'(cosine[s])) - 17'(signed'(sine[s]));
     end
   end
 
   // Products
-  // The sums of two products stay below 2^27, so 28 bits of each product are kept.
+  // x conj(e) = I (C - S) + S (I + Q) + j (I (C - S) + C (Q - I)), so one sum is
+  // formed from the table values, ahead of the multiplier's input register. The sums
+  // of two products stay below 2^27, so 28 bits of each product are kept.
   logic [27:0] product_common [2], product_real [2], product_imag [2];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 2; s++) begin
-      product_common[s] <= 28'(29'(factor_i[s]) * 29'(cosine_minus_sine[s]));
-      product_real[s]   <= 28'(29'(factor_sine[s]) * 29'(i_plus_q[s]));
-      product_imag[s]   <= 28'(29'(factor_cosine[s]) * 29'(q_minus_i[s]));
-    end
+  for (genvar s = 0; s < 2; s++) begin : g_mixer
+    logic signed [17:0] cosine_minus_sine;
+
+    assign cosine_minus_sine = 18'(signed'(cosine[s])) - 18'(signed'(sine[s]));
+
+    kernel_multiplier #(.WIDTH(28)) multiplier_common (
+      .clk,
+      .a       (18'(waiting_i[s])),
+      .b       (cosine_minus_sine),
+      .product (product_common[s])
+    );
+
+    kernel_multiplier #(.WIDTH(28)) multiplier_real (
+      .clk,
+      .a       (18'(signed'(sine[s]))),
+      .b       (18'(waiting_sum[s])),
+      .product (product_real[s])
+    );
+
+    kernel_multiplier #(.WIDTH(28)) multiplier_imag (
+      .clk,
+      .a       (18'(signed'(cosine[s]))),
+      .b       (18'(waiting_difference[s])),
+      .product (product_imag[s])
+    );
   end
 
   // Sum and round by 12 bits
@@ -118,7 +141,7 @@ module ddc_tone
       strobe_delay <= '0;
       odd_delay    <= '0;
     end else begin
-      load_delay   <= {load_delay[MIX_LATENCY-2:0], nco_load};
+      load_delay   <= {load_delay[MIX_LATENCY-2:0], load};
       strobe_delay <= {strobe_delay[MIX_LATENCY-2:0], dec_strobe};
       odd_delay    <= {odd_delay[MIX_LATENCY-2:0], dec_strobe_odd};
     end

@@ -1,7 +1,7 @@
 // Two-sample NCO with cosine and sine tables, table values two cycles after their phase.
 // Both banks' start phases are kept ready, so a load in the cycle that carries
 // sample W-24 only selects one of them. Between loads the phases advance by 2 FTW
-// a cycle with the FTW of the last load.
+// a cycle with the FTW of the last load, in two 16-bit halves.
 module nco_sincos
   import nco_table_pkg::*;
 (
@@ -15,36 +15,42 @@ module nco_sincos
   output logic [1:0][15:0] sine
 );
 
-  // Start phases, POFF - 24 FTW .. POFF - 21 FTW per bank
+  // Start phases, POFF - 24 FTW .. POFF - 19 FTW per bank
   // A bank's settings must be steady for three cycles before a load from it. They
   // change only while the bank is the shadow bank, so this is always met.
-  logic [31:0] start [2][4];
+  logic [31:0] start [2][6];
 
   for (genvar b = 0; b < 2; b++) begin : bank_start
-    logic [31:0] ftw_x3, start_24;
+    logic [31:0] ftw_x3, ftw_x5, start_24;
 
     always_ff @(posedge clk) begin
       ftw_x3      <= ftw[b] + (ftw[b] << 1);
+      ftw_x5      <= ftw[b] + (ftw[b] << 2);
       start_24    <= poff[b] - (ftw_x3 << 3);
       start[b][0] <= start_24;
       start[b][1] <= start_24 + ftw[b];
       start[b][2] <= start_24 + (ftw[b] << 1);
       start[b][3] <= start_24 + ftw_x3;
+      start[b][4] <= start_24 + (ftw[b] << 2);
+      start[b][5] <= start_24 + ftw_x5;
     end
   end
 
   // Phase accumulators
-  // A load on an odd sample leaves the even sample on the running phase, because
-  // that sample can still be the last one of the previous window.
-  logic [31:0] phase_even;
-  logic [31:0] phase_odd;
-  logic [31:0] step;
+  // Each phase is kept as its upper half and the lower half of the next cycle's phase,
+  // so the carry between the halves is known a cycle early and neither add is longer
+  // than 16 bits. A load on an odd sample leaves the even sample on the running phase,
+  // because that sample can still be the last one of the previous window.
+  logic [15:0] high_even, high_odd;
+  logic [15:0] next_low_even, next_low_odd;
+  logic        carry_even, carry_odd;
+  logic [15:0] step_high, step_low;
   logic [9:0]  address_even;
   logic [9:0]  address_odd;
 
   always_comb begin
-    address_even = phase_even[31:22];
-    address_odd  = phase_odd[31:22];
+    address_even = high_even[15:6];
+    address_odd  = high_odd[15:6];
     if (load) begin
       if (!load_odd)
         address_even = start[load_bank][0][31:22];
@@ -52,14 +58,36 @@ module nco_sincos
     end
   end
 
+  // load selection
+  // The first carry after a load is read from bit 16 of the loaded phase, of its step
+  // and of their sum, which is the start phase 2 FTW further on.
+  logic [15:0] load_high_even, load_high_odd;
+  logic [16:0] ahead_even, ahead_odd;
+  logic [31:0] load_step;
+
+  always_comb begin
+    load_high_even = load_odd ? start[load_bank][1][31:16] : start[load_bank][2][31:16];
+    load_high_odd  = load_odd ? start[load_bank][2][31:16] : start[load_bank][3][31:16];
+    ahead_even     = load_odd ? start[load_bank][3][16:0] : start[load_bank][4][16:0];
+    ahead_odd      = load_odd ? start[load_bank][4][16:0] : start[load_bank][5][16:0];
+    load_step      = ftw[load_bank] << 1;
+  end
+
   always_ff @(posedge clk) begin
     if (load) begin
-      phase_even <= load_odd ? start[load_bank][1] : start[load_bank][2];
-      phase_odd  <= load_odd ? start[load_bank][2] : start[load_bank][3];
-      step       <= ftw[load_bank] << 1;
+      high_even     <= load_high_even;
+      high_odd      <= load_high_odd;
+      next_low_even <= ahead_even[15:0];
+      next_low_odd  <= ahead_odd[15:0];
+      carry_even    <= ahead_even[16] ^ load_high_even[0] ^ load_step[16];
+      carry_odd     <= ahead_odd[16] ^ load_high_odd[0] ^ load_step[16];
+      step_high     <= load_step[31:16];
+      step_low      <= load_step[15:0];
     end else begin
-      phase_even <= phase_even + step;
-      phase_odd  <= phase_odd + step;
+      high_even <= 16'(({high_even, carry_even} + {step_high, 1'b1}) >> 1);
+      high_odd  <= 16'(({high_odd, carry_odd} + {step_high, 1'b1}) >> 1);
+      {carry_even, next_low_even} <= 17'(next_low_even) + 17'(step_low);
+      {carry_odd, next_low_odd}   <= 17'(next_low_odd) + 17'(step_low);
     end
   end
 

@@ -3,9 +3,9 @@
 // 2-flop synchronizer, edge, toggle, 2-flop synchronizer here) lands against the IDDRX2F path at
 // any clock phase. A trigger closer than 8 samples to the previous accepted one is discarded as in
 // shot control, and unpaired triggers and descriptors are dropped and counted. Window arithmetic
-// and the spacing rule follow in a short pipeline, the queue head becomes the next shot with its
-// NCO load in the cycle of sample W-24, and a two-slot shot table holds the shot number and
-// validity until the states return.
+// and the spacing rule follow in a short pipeline, and the queue head becomes the next shot. Its
+// nco_load, nco_load_odd and nco_load_bank are asserted in the cycle before the one that holds
+// sample W-24, and a two-slot shot table holds the shot number and validity until the states return.
 module dsp_shot_sequencer
   import qrd_pkg::*;
   import shot_pkg::*;
@@ -345,18 +345,20 @@ module dsp_shot_sequencer
   logic [15:0] table_shot [2];
   logic        table_good [2];
 
-  logic start_run, strobe_now, last_strobe;
+  // The load is compared a cycle ahead of the run start, and the run starts from nco_load.
+  logic load_now, start_run, strobe_now, last_strobe;
   logic [6:0] strobe_index;
-  assign start_run    = next_valid && next_load[SW-1:1] == now_ahead;
+  assign load_now     = next_valid && next_load[SW-1:1] == now_ahead;
+  assign start_run    = nco_load;
   assign strobe_now   = run_active && run_wait == 3'd0;
   assign last_strobe  = strobe_now && run_at_final;
   assign strobe_index = run_step - 7'd3;
   assign strobe_index_unused = strobe_index;
 
-  // registered timing helpers: next cycle's index and a load time that has already gone by
+  // registered timing helpers: the index two cycles on and a load time that has already gone by
   always_ff @(posedge clk) begin
-    now_ahead   <= now_cycle + CW'(2);
-    next_passed <= next_valid && $signed(next_load[SW-1:1] - now_ahead) < 0;
+    now_ahead   <= now_cycle + CW'(3);
+    next_passed <= next_valid && !start_run && $signed(next_load[SW-1:1] - now_ahead) < 0;
     last_past   <= $signed({now_cycle, 1'b0} - last_end) > 0;
     last_fresh  <= shot_accept;
   end
@@ -384,13 +386,14 @@ module dsp_shot_sequencer
         next_valid <= 1'b0;
       end
 
-      // NCO load in the cycle of sample W-24
-      nco_load <= start_run;
-      if (start_run) begin
+      // NCO load in the cycle before sample W-24, bank switch in its cycle
+      nco_load <= load_now;
+      if (load_now) begin
         nco_load_odd  <= next_load[0];
         nco_load_bank <= next_bank_q;
-        next_bank     <= next_bank_q;
       end
+      if (start_run)
+        next_bank <= next_bank_q;
 
       // strobes at E_m = W + 8m + 7, the first three only prime the combs
       dec_strobe    <= strobe_now;

@@ -238,9 +238,10 @@ module tb_ddc_tone;
       end
       sample_i       = {12'(stream_i[2 * c + 1]), 12'(stream_i[2 * c])};
       sample_q       = {12'(stream_q[2 * c + 1]), 12'(stream_q[2 * c])};
-      nco_load       = cycle_load[c];
-      nco_load_odd   = cycle_load_odd[c];
-      nco_load_bank  = cycle_load_bank[c];
+      // the load goes in the cycle before the one that holds sample W-24
+      nco_load       = c + 1 < total_cycles && cycle_load[c + 1];
+      nco_load_odd   = c + 1 < total_cycles && cycle_load_odd[c + 1];
+      nco_load_bank  = c + 1 < total_cycles && cycle_load_bank[c + 1];
       dec_strobe     = cycle_strobe[c];
       dec_strobe_odd = cycle_strobe_odd[c];
       dec_tag        = cycle_tag[c];
