@@ -163,7 +163,7 @@ Port                                              Dir  Width          Meaning
 ``clk``, ``rst``                                  in   1              ``dsp_clk``, ``rst_dsp``
 ``sample_i``, ``sample_q``                        in   2 x 12         Samples ``2c`` ([0]) and ``2c+1`` ([1])
 ``ftw``, ``poff``                                 in   2 x 32         Both banks, static between writes
-``nco_load``                                      in   1              This cycle carries sample ``W - 24``
+``nco_load``                                      in   1              The next cycle carries sample ``W - 24``
 ``nco_load_odd``                                  in   1              ``W - 24`` is the odd sample
 ``nco_load_bank``                                 in   1              Bank whose FTW and POFF are loaded
 ``dec_strobe``, ``dec_strobe_odd``                in   1, 1           This cycle carries ``E_m``, and it is the odd sample
