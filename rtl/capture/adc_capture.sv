@@ -78,8 +78,8 @@ module adc_capture #(
   logic [LANES-1:0]      lane_pin;
   logic [LANES-1:0]      lane_delayed;
   logic [LANES-1:0][3:0] lane_word;
+  logic [LANES-1:0]      lane_loadn;
   logic [LANES-1:0]      lane_move;
-  logic                  delay_loadn;
 
   assign lane_pin = {adc_trigger, adc_fco, adc_data};
 
@@ -89,7 +89,7 @@ module adc_capture #(
       .DEL_VALUE (0)
     ) delay (
       .A         (lane_pin[lane]),
-      .LOADN     (delay_loadn),
+      .LOADN     (lane_loadn[lane]),
       .MOVE      (lane_move[lane]),
       .DIRECTION (1'b0),
       .Z         (lane_delayed[lane]),
@@ -337,10 +337,26 @@ module adc_capture #(
     if (rst_dsp) checking <= 1'b0;
     else         checking <= (state >= S_CHECK_ON) && (state <= S_CHECK_OFF_SETTLE);
 
+  // Lane delay controls
+  // Every lane has its own LOADN and MOVE flop, so the placer can put them beside the pads instead of
+  // stretching the sequence along the edge. The keep stops Yosys from merging the LOADN copies into one.
+  // In the sweep the sequence raises delay_loadn and move_pulse a cycle ahead, so the lanes see them in the
+  // same cycle as without these flops. In the centring they arrive a cycle late and the settle is a cycle longer.
+  logic             delay_loadn;
   logic [LANES-1:0] move_enable;
   logic             move_pulse;
 
-  assign lane_move = move_pulse ? move_enable : '0;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_control
+    (* keep *)
+    always_ff @(posedge dsp_clk or posedge rst_dsp)
+      if (rst_dsp) begin
+        lane_loadn[lane] <= 1'b1;
+        lane_move[lane]  <= 1'b0;
+      end else begin
+        lane_loadn[lane] <= delay_loadn;
+        lane_move[lane]  <= move_pulse && move_enable[lane];
+      end
+  end
 
   // Frame offset choice
   // The frame pattern fits every second offset. We take the highest fit at or below data lane 0, or the
@@ -375,16 +391,69 @@ module adc_capture #(
 
   // Eye bookkeeping
   // A run is a stretch of taps on which the lane word was stable and the same; the widest run of each
-  // lane is its eye, and the last run closes after the sweep. The comparisons are registered while a tap
-  // is observed, because their inputs only change in the step.
-  logic [TRAIN_LANES-1:0] run_same;
-  logic [TRAIN_LANES-1:0] run_longer;
+  // lane is its eye, and the last run closes after the sweep. The comparisons and the eye centres are
+  // registered continuously and only read once their inputs have rested for a cycle. The updates follow
+  // strobes that the sequence sets a cycle ahead, so no state decoding sits in front of the lane registers.
+  logic                        observe_begin;
+  logic                        observing;
+  logic                        sweep_clear;
+  logic                        sweep_step;
+  logic                        sweep_close;
+  logic [TRAIN_LANES-1:0]      run_same;
+  logic [TRAIN_LANES-1:0]      run_longer;
+  logic [TRAIN_LANES-1:0][6:0] center_tap;
 
   always_ff @(posedge dsp_clk)
     for (int lane = 0; lane < TRAIN_LANES; lane++) begin
       run_same[lane]   <= (run_length[lane] != 8'd0) && (observe_word[lane] == run_word[lane]);
       run_longer[lane] <= (run_length[lane] > best_length[lane]);
+      center_tap[lane] <= best_start[lane] + 7'(best_length[lane] >> 1);
     end
+
+  always_ff @(posedge dsp_clk or posedge rst_dsp) begin
+    if (rst_dsp) begin
+      observe_word   <= '0;
+      observe_stable <= '0;
+    end else if (observe_begin) begin
+      observe_stable <= '1;
+      observe_word   <= period_word;
+    end else if (observing) begin
+      for (int lane = 0; lane < TRAIN_LANES; lane++)
+        if (!pattern_phase && period_word[lane] != observe_word[lane]) observe_stable[lane] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge dsp_clk or posedge rst_dsp) begin
+    if (rst_dsp) begin
+      run_word    <= '0;
+      run_start   <= '0;
+      run_length  <= '0;
+      best_start  <= '0;
+      best_length <= '0;
+    end else if (sweep_clear) begin
+      run_length  <= '0;
+      best_length <= '0;
+    end else if (sweep_step) begin
+      for (int lane = 0; lane < TRAIN_LANES; lane++)
+        if (observe_stable[lane] && run_same[lane]) begin
+          run_length[lane] <= run_length[lane] + 8'd1;
+        end else begin
+          if (run_longer[lane]) begin
+            best_length[lane] <= run_length[lane];
+            best_start[lane]  <= run_start[lane];
+          end
+          run_length[lane] <= observe_stable[lane] ? 8'd1 : 8'd0;
+          run_start[lane]  <= tap;
+        end
+      run_word <= observe_word;
+    end else if (sweep_close) begin
+      for (int lane = 0; lane < TRAIN_LANES; lane++)
+        if (run_longer[lane]) begin
+          best_length[lane] <= run_length[lane];
+          best_start[lane]  <= run_start[lane];
+        end
+    end
+  end
 
   logic [TRAIN_LANES-1:0] eye_wide;
   logic [DATA_LANES-1:0]  offset_unique;
@@ -392,18 +461,16 @@ module adc_capture #(
   logic                   frame_found;
   logic                   offsets_found;
 
-  for (genvar lane = 0; lane < TRAIN_LANES; lane++) begin : g_found
-    assign eye_wide[lane] = (best_length[lane] >= 8'(MIN_EYE_TAPS));
-  end
-
+  // Each lane's verdict is registered before the verdicts of all lanes are combined
   always_ff @(posedge dsp_clk) begin
+    for (int lane = 0; lane < TRAIN_LANES; lane++)
+      eye_wide[lane] <= (best_length[lane] >= 8'(MIN_EYE_TAPS));
     for (int lane = 0; lane < DATA_LANES; lane++)
       offset_unique[lane] <= ($countones(candidate_ok[lane]) == 1);
-    frame_found <= (candidate_ok[FRAME_LANE] != 8'h00);
-    eyes_found  <= &eye_wide;
+    frame_found   <= (candidate_ok[FRAME_LANE] != 8'h00);
+    eyes_found    <= &eye_wide;
+    offsets_found <= (&offset_unique) && frame_found && grid_found;
   end
-
-  assign offsets_found = (&offset_unique) && frame_found && grid_found;
 
   // Training and monitoring sequence
   always_ff @(posedge dsp_clk or posedge rst_dsp) begin
@@ -421,13 +488,11 @@ module adc_capture #(
       pattern_select     <= 1'b0;
       offset_select      <= '0;
       target_tap         <= '0;
-      observe_word       <= '0;
-      observe_stable     <= '0;
-      run_word           <= '0;
-      run_start          <= '0;
-      run_length         <= '0;
-      best_start         <= '0;
-      best_length        <= '0;
+      observe_begin      <= 1'b0;
+      observing          <= 1'b0;
+      sweep_clear        <= 1'b0;
+      sweep_step         <= 1'b0;
+      sweep_close        <= 1'b0;
       candidate_ok       <= '0;
       retrain            <= 1'b0;
       frame_error        <= 1'b0;
@@ -440,6 +505,10 @@ module adc_capture #(
       pattern_check_fail <= 1'b0;
       delay_loadn        <= 1'b1;
       move_pulse         <= 1'b0;
+      observe_begin      <= 1'b0;
+      sweep_clear        <= 1'b0;
+      sweep_step         <= 1'b0;
+      sweep_close        <= 1'b0;
       timer              <= timer + 9'd1;
 
       case (state)
@@ -463,61 +532,53 @@ module adc_capture #(
           if (!ack) state <= S_PATTERN_SETTLE;
         end
         S_PATTERN_SETTLE:
-          if (timer == 9'(SWITCH_CYCLES)) state <= S_SWEEP_LOAD;
+          if (timer == 9'(SWITCH_CYCLES)) begin
+            delay_loadn <= 1'b0;
+            sweep_clear <= 1'b1;
+            state       <= S_SWEEP_LOAD;
+          end
 
         // Sweep every tap on all lanes at once
         S_SWEEP_LOAD: begin
-          delay_loadn <= 1'b0;
           tap         <= '0;
-          run_length  <= '0;
-          best_length <= '0;
           timer       <= '0;
           state       <= S_SWEEP_SETTLE;
         end
-        S_SWEEP_SETTLE:
-          if (timer >= 9'(TAP_SETTLE) && !pattern_phase) begin
-            timer          <= '0;
-            observe_stable <= '1;
-            observe_word   <= period_word;
-            state          <= S_SWEEP_OBSERVE;
+        // Observation starts in the first cycle with timer at TAP_SETTLE or more and pattern_phase low,
+        // which observe_begin marks a cycle ahead
+        S_SWEEP_SETTLE: begin
+          if (timer >= 9'(TAP_SETTLE - 1) && pattern_phase) observe_begin <= 1'b1;
+          if (observe_begin) begin
+            timer     <= '0;
+            observing <= 1'b1;
+            state     <= S_SWEEP_OBSERVE;
           end
-        S_SWEEP_OBSERVE: begin
-          for (int lane = 0; lane < TRAIN_LANES; lane++)
-            if (!pattern_phase && period_word[lane] != observe_word[lane]) observe_stable[lane] <= 1'b0;
-          if (timer == 9'(TAP_OBSERVE)) state <= S_SWEEP_STEP;
         end
-        S_SWEEP_STEP: begin
-          for (int lane = 0; lane < TRAIN_LANES; lane++)
-            if (observe_stable[lane] && run_same[lane]) begin
-              run_length[lane] <= run_length[lane] + 8'd1;
-            end else begin
-              if (run_longer[lane]) begin
-                best_length[lane] <= run_length[lane];
-                best_start[lane]  <= run_start[lane];
-              end
-              run_length[lane] <= observe_stable[lane] ? 8'd1 : 8'd0;
-              run_start[lane]  <= tap;
+        S_SWEEP_OBSERVE:
+          if (timer == 9'(TAP_OBSERVE)) begin
+            observing <= 1'b0;
+            if (tap != 7'd127) begin
+              move_enable <= '1;
+              move_pulse  <= 1'b1;
             end
-          run_word <= observe_word;
-          timer    <= '0;
+            sweep_step <= 1'b1;
+            state      <= S_SWEEP_STEP;
+          end
+        S_SWEEP_STEP: begin
+          timer <= '0;
           if (tap == 7'd127) begin
             state <= S_SWEEP_CLOSE;
           end else begin
-            move_enable <= '1;
-            move_pulse  <= 1'b1;
-            tap         <= tap + 7'd1;
-            state       <= S_SWEEP_SETTLE;
+            tap   <= tap + 7'd1;
+            state <= S_SWEEP_SETTLE;
           end
         end
 
-        // Two cycles, so that eyes_found sees the closed runs
+        // The last run closes in the second cycle, once run_longer has seen it, and eyes_found has the
+        // closed runs two cycles later
         S_SWEEP_CLOSE: begin
-          for (int lane = 0; lane < TRAIN_LANES; lane++)
-            if (run_length[lane] > best_length[lane]) begin
-              best_length[lane] <= run_length[lane];
-              best_start[lane]  <= run_start[lane];
-            end
-          if (timer == 9'd1) state <= S_CENTER_LOAD;
+          if (timer == 9'd0) sweep_close <= 1'b1;
+          if (timer == 9'd3) state <= S_CENTER_LOAD;
         end
 
         // Centre each eye
@@ -526,8 +587,8 @@ module adc_capture #(
             state <= S_START;
           end else begin
             for (int lane = 0; lane < TRAIN_LANES; lane++)
-              target_tap[lane] <= best_start[lane] + 7'(best_length[lane] >> 1);
-            target_tap[TRIG_LANE] <= best_start[0] + 7'(best_length[0] >> 1);
+              target_tap[lane] <= center_tap[lane];
+            target_tap[TRIG_LANE] <= center_tap[0];
             delay_loadn <= 1'b0;
             step        <= '0;
             state       <= S_CENTER_MOVE;
@@ -544,8 +605,9 @@ module adc_capture #(
           timer <= '0;
           if (step == 8'd255) state <= S_CENTER_SETTLE;
         end
+        // One cycle longer than TAP_SETTLE, because the last MOVE leaves the lane flops a cycle late
         S_CENTER_SETTLE:
-          if (timer == 9'(TAP_SETTLE)) begin
+          if (timer == 9'(TAP_SETTLE + 1)) begin
             timer        <= '0;
             candidate_ok <= '1;
             state        <= S_OFFSET_OBSERVE;
@@ -560,7 +622,7 @@ module adc_capture #(
           end
         end
         S_OFFSET_GRID:
-          if (timer == 9'd1) state <= S_OFFSET_PICK;
+          if (timer == 9'd2) state <= S_OFFSET_PICK;
         S_OFFSET_PICK: begin
           if (!offsets_found) begin
             state <= S_START;
