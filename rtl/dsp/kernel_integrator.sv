@@ -134,46 +134,47 @@ module kernel_integrator
     end
 
   // Weight register, coefficient register and the copies of m = 0
-  // Weights are pre-added to {wr, wi - wr, wr + wi} behind the weight register. The copies
-  // of pair 0 and of pairs 1 and 2 are two small memories, because a window's first sample
-  // needs pair 0 and pair 1 in the same cycle.
+  // Weights are pre-added to {wr, wi - wr, wr + wi} behind the weight register, and the
+  // copies keep them pre-added. The copies are flops rather than distributed RAM, because
+  // the bank that selects them arrives with the first sample and an asynchronous RAM read
+  // on that address left too little of the cycle for the multiplexers behind it.
   logic        second_pair;
   logic [31:0] word        [2];
   logic [49:0] word_terms  [2];
   logic [49:0] coef_terms  [2];
   logic [49:0] first_terms [2];
 
-  assign second_pair = active && step == 2'd1 && sample_tag.first;
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      second_pair <= 1'b0;
+    else
+      second_pair <= window_start;
 
   for (genvar lane = 0; lane < 2; lane++) begin : prefetch
-    logic [31:0] read_word;
-    logic [49:0] copy_first [2];
-    logic [49:0] copy_next  [4];
-    logic [1:0]  next_slot;
+    logic [31:0]           read_word;
+    logic [2:0][1:0][49:0] copy_terms;
 
     assign read_word = lane == 0 ? read_even : read_odd;
-    assign next_slot = window_start ? {1'b0, in_tag.bank} : {1'b1, sample_tag.bank};
 
     assign word_terms[lane] = {word[lane][31:16],
                                17'($signed(word[lane][15:0])) - 17'($signed(word[lane][31:16])),
                                17'($signed(word[lane][31:16])) + 17'($signed(word[lane][15:0]))};
-    assign first_terms[lane] = copy_first[in_tag.bank];
+    assign first_terms[lane] = copy_terms[0][in_tag.bank];
 
     always_ff @(posedge clk) begin
       if (advance || refresh_load)
         word[lane] <= read_word;
 
-      if (window_start || second_pair)
-        coef_terms[lane] <= copy_next[next_slot];
-      else if (advance)
-        coef_terms[lane] <= word_terms[lane];
+      if (advance)
+        coef_terms[lane] <= window_start ? copy_terms[1][in_tag.bank]
+                          : second_pair  ? copy_terms[2][sample_tag.bank]
+                          : word_terms[lane];
 
-      if (refresh_store && !advance) begin
-        if (stored_slot[2:1] == 2'd0)
-          copy_first[stored_slot[0]] <= word_terms[lane];
-        else
-          copy_next[{stored_slot[2], stored_slot[0]}] <= word_terms[lane];
-      end
+      // The weight register still holds the refreshed word when a sample arrives in the
+      // store cycle, so the store is not held off by in_valid, which keeps that late input
+      // away from the enables of the copies.
+      if (refresh_store)
+        copy_terms[stored_slot[2:1]][stored_slot[0]] <= word_terms[lane];
     end
   end
 
