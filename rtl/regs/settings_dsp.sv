@@ -36,19 +36,27 @@ module settings_dsp
     .ack     (xfer_ack)
   );
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  settings_word_t word_unused;
-  /* verilator lint_on UNUSEDSIGNAL */
-  assign word_unused = word;
+  // The word is registered once before it fans out, so the reset, the crossing and the
+  // distribution to about 3,000 setting flops each get a cycle of their own.
+  logic           take;
+  logic           take_q;
+  settings_word_t word_q;
+  assign take = word_valid && word.addr[23:17] == 7'b0001000 && word.addr[15:7] == '0;
+
+  initial take_q = 1'b0;
+
+  always_ff @(posedge clk) begin
+    take_q <= take;
+    if (take)
+      word_q <= word;
+  end
 
   logic       bank;
   logic [6:0] offset;
-  logic       take;
   logic [2:0] index;
-  assign bank   = word.addr[16];
-  assign offset = word.addr[6:0];
+  assign bank   = word_q.addr[16];
+  assign offset = word_q.addr[6:0];
   assign index  = offset[2:0];
-  assign take   = word_valid && word.addr[23:17] == 7'b0001000 && word.addr[15:7] == '0;
 
   // bank copies keep their value through every reset
   logic [7:0][1:0][31:0] ftw_q, poff_q, c1_q, c2_q;
@@ -79,31 +87,31 @@ module settings_dsp
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic write;
-    assign write = take && bank == 1'(b);
+    assign write = take_q && bank == 1'(b);
 
     always_ff @(posedge clk) begin
       if (write && offset == OFFSET_WINDOW_DELAY[6:0])
-        window_delay_q[b] <= word.data[15:0];
+        window_delay_q[b] <= word_q.data[15:0];
       if (write && offset == OFFSET_WINDOW_LENGTH[6:0])
-        window_length_q[b] <= word.data[6:0];
+        window_length_q[b] <= word_q.data[6:0];
     end
 
     for (genvar i = 0; i < 8; i++) begin : g_unit
       always_ff @(posedge clk) begin
         if (write && offset[6:3] == 4'h0 && index == 3'(i))
-          ftw_q[i][b] <= word.data;
+          ftw_q[i][b] <= word_q.data;
         if (write && offset[6:3] == 4'h1 && index == 3'(i))
-          poff_q[i][b] <= word.data;
+          poff_q[i][b] <= word_q.data;
         if (write && offset[6:3] == 4'h3 && index == 3'(i))
-          feature_shift_q[i][b] <= word.data[4:0];
+          feature_shift_q[i][b] <= word_q.data[4:0];
         if (write && is_coefficient && coefficient_qubit == 3'(i)) begin
           case (offset[2:0])
-            3'd0: a1_q[i][b] <= word.data[15:0];
-            3'd1: b1_q[i][b] <= word.data[15:0];
-            3'd2: c1_q[i][b] <= word.data;
-            3'd3: a2_q[i][b] <= word.data[15:0];
-            3'd4: b2_q[i][b] <= word.data[15:0];
-            3'd5: c2_q[i][b] <= word.data;
+            3'd0: a1_q[i][b] <= word_q.data[15:0];
+            3'd1: b1_q[i][b] <= word_q.data[15:0];
+            3'd2: c1_q[i][b] <= word_q.data;
+            3'd3: a2_q[i][b] <= word_q.data[15:0];
+            3'd4: b2_q[i][b] <= word_q.data[15:0];
+            3'd5: c2_q[i][b] <= word_q.data;
             default: ;
           endcase
         end
