@@ -17,7 +17,7 @@ def plain_mixer(i, q, c, s):
 
 
 def plain_decimated(mixed, window_start, m):
-    """mixed: dict sample -> value; the contract's direct sum."""
+    """mixed: dict sample -> value; the specification's direct sum."""
     end = window_start + 8 * m + 7
     total = sum(int(fp.CIC_TAPS[k]) * mixed[end - k] for k in range(22))
     return max(-32768, min(32767, (total + 512) >> 10))
