@@ -68,10 +68,10 @@ Figures below name the commit and the run they come from.
 | Line coverage of the RTL by the testbenches (release target 90%) | 97.3% on the short suite | `python3 sim/run_tests.py --coverage`, commit dd5bc56 |
 | Protocol models | both Murphi models pass and all 14 planted faults are caught | `make model`, commit e4cd40e |
 | Planted faults in CI | 3 of 3 caught (one in the constraints) | `make test`, commit c81fb10 |
-| sys_clk and ctl_clk at their frequency on the full device | sys_clk 129.8 to 134.2 MHz, ctl_clk 133.3 to 137.0 MHz on all four seeds | `runs/2026-12-21-full-size-2.md`, commit c6062eb |
-| Every clock crossing within its routed-delay bound | 9 of 9 on all four seeds | same run, `flow/crossings.py` |
-| Out-of-context timing of every unit, a third above its clock | downconverter 176.9, kernel 187.0, discriminator 216.7, DSP sequencer 194.0, shot control 171.7, link 468.2 MHz (166 MHz target), register core 140.7 MHz (67 MHz target) | same run |
-| Whole design placed, routed and packed on the LFE5U-85F | all four seeds: 45,489 LUTs (54%), 26,969 FFs, 33 EBRs, 112 multipliers, 108 I/O | same run |
+| sys_clk and ctl_clk at their frequency on the full device | sys_clk 125.5 and 146.2 MHz, ctl_clk 131.5 and 128.1 MHz on the two finished seeds (sys_clk also met on all four seeds of run 2) | `runs/2026-12-21-full-size-4.md`, commit fbd2242 |
+| Every clock crossing within its routed-delay bound | 9 of 9 on every finished seed of runs 2 to 4 | same run, `flow/crossings.py` |
+| Out-of-context timing of every unit, a third above its clock | downconverter 194.7, kernel 190.4, discriminator 216.7, DSP sequencer 193.0, shot control 171.7, link 495.8 MHz (166 MHz target), register core 140.7 MHz (67 MHz target), capture 184.6 MHz with fabric stand-ins for its IO primitives | same run; capture from commit ee2e306 |
+| Whole design placed, routed and packed on the LFE5U-85F | 47,037 LUTs (56%), 30,507 FFs, 33 EBRs, 112 multipliers, 108 I/O (seed 4) | same run |
 
 ### Known issues
 
@@ -79,11 +79,13 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 
 Timing and implementation:
 
-1. dsp_clk misses 125 MHz on the full device: 82.2 to 95.6 MHz over four seeds
-   (`runs/2026-12-21-full-size-2.md`, commit c6062eb). The datapath units close 177 to 217 MHz
-   alone but lose that margin in context. The record names each group of late endpoints (the NCO
-   load fan-out, the mixer products, capture training, the NCO phase adders, the kernel prefetch)
-   with its fix.
+1. dsp_clk misses 125 MHz on the full device: 119.5 and 121.0 MHz on the two seeds of run 4 that
+   finished (`runs/2026-12-21-full-size-4.md`, commit fbd2242), up from 82 to 96 MHz in runs 1
+   and 2. Only 14 and 45 pins arrive late: the kernel's data-side pre-add, one kernel input-valid
+   flop that Yosys shared across all eight kernels, and the DSP settings word's fan-out. The record
+   names each fix. sys_clk meets on both seeds (125.5 and 146.2 MHz) but missed on runs 1 and 3.
+   Seeds 1 and 2 of run 4 were stopped unfinished, so the release rule (the committed seed and one
+   other of four) is not yet shown.
 2. Hold slack is not measured: nextpnr-ecp5 0.11.1 has no hold analysis. The IDDRX2F capture window
    against the DCO and the link output timing are not analysed either.
 3. The pin latency is measured with the project's own IDDRX2F and ODDRX1F models, which leave out
