@@ -13,6 +13,7 @@ module cdc_gray_counter #(
 
   localparam int BACKLOG_W = EVENT_W + 3;
 
+  logic [EVENT_W-1:0]   events_near;
   logic [EVENT_W-1:0]   events_q;
   logic [WIDTH-1:0]     count;
   logic                 full;
@@ -20,19 +21,23 @@ module cdc_gray_counter #(
   logic [BACKLOG_W-1:0] owed;
   logic                 step;
 
+  // The events are registered twice, so that the counter can sit beside its reader's synchronizer
+  // and far from the logic that raises them.
   // several events in one cycle are paid out one per cycle to keep the Gray code single-step
   assign owed = backlog + BACKLOG_W'(events_q);
   assign step = (backlog != '0 || events_q != '0) && !full;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      events_near <= '0;
       events_q   <= '0;
       count      <= '0;
       full       <= 1'b0;
       backlog    <= '0;
       count_gray <= '0;
     end else begin
-      events_q <= events;
+      events_near <= events;
+      events_q <= events_near;
       backlog  <= full ? '0 : owed - BACKLOG_W'(step);
       if (step) begin
         count <= count + 1'b1;

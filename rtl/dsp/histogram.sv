@@ -18,8 +18,15 @@ module histogram (
 );
 
   // Operation entry
-  // The operation is registered here first, so this copy of the bin can sit beside the EBRs
-  // that it addresses.
+  // The operation is registered twice here. The first copy compares its bin with the operations
+  // ahead of it, so the second, beside the EBRs that it addresses, drives their read enables from
+  // flops.
+  logic        early_valid;
+  logic        early_add;
+  logic        early_set;
+  logic        early_clear;
+  logic [11:0] early_bin;
+  logic [31:0] early_data;
   logic        enter_valid;
   logic        enter_add;
   logic        enter_set;
@@ -29,18 +36,26 @@ module histogram (
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      early_valid <= 1'b0;
+      early_clear <= 1'b0;
       enter_valid <= 1'b0;
       enter_clear <= 1'b0;
     end else begin
-      enter_valid <= op_valid;
-      enter_clear <= clear;
+      early_valid <= op_valid;
+      early_clear <= clear;
+      enter_valid <= early_valid;
+      enter_clear <= early_clear;
     end
 
   always_ff @(posedge clk) begin
-    enter_add  <= op_add;
-    enter_set  <= op_set;
-    enter_bin  <= op_bin;
-    enter_data <= op_data;
+    early_add  <= op_add;
+    early_set  <= op_set;
+    early_bin  <= op_bin;
+    early_data <= op_data;
+    enter_add  <= early_add;
+    enter_set  <= early_set;
+    enter_bin  <= early_bin;
+    enter_data <= early_data;
   end
 
   // Epoch of the counts in use
@@ -66,27 +81,36 @@ module histogram (
   logic [31:0] fetch_data, output_data, hold_data;
   logic [31:0] write_count, last_count;
   logic [35:0] ebr_word [2];
-  logic [32:0] ebr_held;
+  logic [31:0] ebr_held;
 
   // counts that left the last registers 1, 2 and 3 cycles ago, with their epochs
   logic [2:0][31:0] older_count;
   logic [1:0]       older_epoch;
 
-  // Forwarding flags, decided when the operation enters
+  // Forwarding flags, decided a cycle before the operation enters
   // Bit k marks the operation k + 1 places older. When this one computes, they hold the write,
   // last and three older registers. The fifth is written while this one reads, so that read is
-  // not enabled.
+  // not enabled. Each bank has its own read enable.
   logic [4:0] enter_match, fetch_match, output_match;
   logic [5:0] hold_select;
   logic [4:0] hold_current;
-  logic       read_enable;
+  logic       hold_ebr_current;
+  logic [1:0] read_enable;
 
-  assign enter_match[0] = fetch_valid  && fetch_bin  == enter_bin;
-  assign enter_match[1] = output_valid && output_bin == enter_bin;
-  assign enter_match[2] = hold_valid   && hold_bin   == enter_bin;
-  assign enter_match[3] = write_valid  && write_bin  == enter_bin;
-  assign enter_match[4] = last_valid   && last_bin   == enter_bin;
-  assign read_enable    = enter_valid && !enter_match[4];
+  always_ff @(posedge clk) begin
+    enter_match[0] <= enter_valid  && enter_bin  == early_bin;
+    enter_match[1] <= fetch_valid  && fetch_bin  == early_bin;
+    enter_match[2] <= output_valid && output_bin == early_bin;
+    enter_match[3] <= hold_valid   && hold_bin   == early_bin;
+    enter_match[4] <= write_valid  && write_bin  == early_bin;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      read_enable <= '0;
+    else
+      for (int bank = 0; bank < 2; bank++)
+        read_enable[bank] <= early_valid && early_bin[11] == 1'(bank) && !(write_valid && write_bin == early_bin);
 
   // EBRs
   // Two banks of four 2,048 x 9 blocks, bank by bin[11]. The read port is not enabled in a cycle
@@ -134,7 +158,7 @@ module histogram (
         .DOA9 (), .DOA10 (), .DOA11 (), .DOA12 (), .DOA13 (), .DOA14 (), .DOA15 (), .DOA16 (),
         .DOA17 (),
 
-        .CLKB (clk), .CEB (read_enable), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
+        .CLKB (clk), .CEB (read_enable[bank]), .OCEB (1'b1), .WEB (1'b0), .RSTB (1'b0),
         .CSB0 (1'b0), .CSB1 (1'b0), .CSB2 (1'b0),
         .ADB0 (1'b0), .ADB1 (1'b0), .ADB2 (1'b0),
         .ADB3 (enter_bin[0]), .ADB4 (enter_bin[1]), .ADB5 (enter_bin[2]), .ADB6 (enter_bin[3]),
@@ -153,7 +177,7 @@ module histogram (
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (read_enable && last_valid && last_bin == enter_bin)
+    if (read_enable != 2'b00 && last_valid && last_bin == enter_bin)
       $error("histogram: read and write of bin %0d in one cycle", enter_bin);
 `endif
 
@@ -203,7 +227,8 @@ module histogram (
     hold_current[2] <= last_epoch     == output_epoch;
     hold_current[3] <= older_epoch[0] == output_epoch;
     hold_current[4] <= older_epoch[1] == output_epoch;
-    ebr_held        <= ebr_word[output_bin[11]][32:0];
+    hold_ebr_current <= ebr_word[output_bin[11]][32] == output_epoch;
+    ebr_held        <= ebr_word[output_bin[11]][31:0];
   end
 
   // Count before this operation, and that count plus one
@@ -219,7 +244,7 @@ module histogram (
   logic [31:0]      count_bumped;
 
   assign candidate = {ebr_held[31:0], older_count, last_count, write_count};
-  assign current   = {ebr_held[32] == hold_epoch, hold_current};
+  assign current   = {hold_ebr_current, hold_current};
   assign take      = hold_select & current;
   assign stale     = (hold_select & ~current) != 6'b000000;
 

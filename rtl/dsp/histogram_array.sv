@@ -85,6 +85,10 @@ module histogram_array
   logic [6:0] queue_level;
   logic [6:0] queue_level_next;
 
+  // queue_any follows the level without its adder, because the level moves by one at most
+  logic queue_many;
+
+  assign queue_many  = queue_level > 7'd1;
   assign queue_empty = !queue_any;
   assign queue_full  = queue_level[6];
   assign queue_head  = queue[queue_read];
@@ -129,11 +133,11 @@ module histogram_array
   logic [NUM_QUBITS-1:0]       read_valid;
   logic [NUM_QUBITS-1:0][31:0] read_count;
 
-  // Host reads in flight, aligned with the histograms' five-cycle read
-  logic [5:0]       track_read;
-  logic [5:0]       track_bulk;
-  logic [5:0][2:0]  track_qubit;
-  logic [5:0][7:0]  track_index;
+  // Host reads in flight, aligned with the histograms' six-cycle read
+  logic [6:0]       track_read;
+  logic [6:0]       track_bulk;
+  logic [6:0][2:0]  track_qubit;
+  logic [6:0][7:0]  track_index;
 
   // Shot numbers for the host
   logic        last_known;
@@ -183,12 +187,12 @@ module histogram_array
       if (take_result)
         queue_read <= queue_read + 6'd1;
       queue_level <= queue_level_next;
-      queue_any   <= queue_level_next != 7'd0;
+      queue_any   <= queue_push || queue_many || (queue_any && !take_result);
 
       op_valid   <= '0;
       op_clear   <= '0;
-      track_read <= {track_read[4:0], 1'b0};
-      track_bulk <= {track_bulk[4:0], 1'b0};
+      track_read <= {track_read[5:0], 1'b0};
+      track_bulk <= {track_bulk[5:0], 1'b0};
       answer_valid <= 1'b0;
 
       if (take_bulk) begin
@@ -249,7 +253,7 @@ module histogram_array
       end
 
       // the last read of a bulk read answers once its count is in the buffer
-      if (track_read[5] && (!track_bulk[5] || track_index[5] == 8'hFF))
+      if (track_read[6] && (!track_bulk[6] || track_index[6] == 8'hFF))
         answer_valid <= 1'b1;
     end
 
@@ -263,8 +267,8 @@ module histogram_array
     op_add  <= 1'b0;
     op_set  <= 1'b0;
     op_data <= command.data;
-    track_qubit <= {track_qubit[4:0], command.qubit};
-    track_index <= {track_index[4:0], 8'h00};
+    track_qubit <= {track_qubit[5:0], command.qubit};
+    track_index <= {track_index[5:0], 8'h00};
 
     if (take_bulk) begin
       for (int q = 0; q < NUM_QUBITS; q++)
@@ -294,8 +298,8 @@ module histogram_array
       HIST_READ_SHOT: answer_data <= {15'd0, read_known, read_shot};
       default:        answer_data <= '0;
     endcase
-    if (track_read[5] && !track_bulk[5])
-      answer_data <= read_count[track_qubit[5]];
+    if (track_read[6] && !track_bulk[6])
+      answer_data <= read_count[track_qubit[6]];
   end
 
   // Histograms
@@ -318,8 +322,8 @@ module histogram_array
   logic [31:0] transfer [256];
 
   always_ff @(posedge clk)
-    if (track_read[5] && track_bulk[5])
-      transfer[track_index[5]] <= read_count[track_qubit[5]];
+    if (track_read[6] && track_bulk[6])
+      transfer[track_index[6]] <= read_count[track_qubit[6]];
 
   always_ff @(posedge buffer_clk)
     buffer_data <= transfer[buffer_addr];

@@ -130,6 +130,8 @@ module shot_control
   end
 
   logic [5:0] bank_uses [2];
+  // Registered for each bank, so a drain ends a cycle after its last use has gone
+  logic [1:0] bank_idle;
   logic       use_add, use_add_bank, use_sub, use_sub_bank;
   time_t      last_answer;
   logic       last_answer_live;
@@ -177,7 +179,7 @@ module shot_control
       pending_target <= swap_target;
     end
 
-    if (draining_q && !swap_apply && bank_uses[~bank_active] == 6'd0) begin
+    if (draining_q && !swap_apply && bank_idle[~bank_active]) begin
       draining_q <= 1'b0;
       swap_count <= swap_count + 8'd1;
     end
@@ -371,7 +373,6 @@ module shot_control
   logic [14:0] drop_slot;
   logic [4:0]  drop_seen_slot;
   logic [31:0] dropped;
-  logic        head_dropped;
 
   initial dropped = '0;
 
@@ -414,13 +415,12 @@ module shot_control
   assign drop_slot_high = drop_slot[14:5];
 
   //--------------------------------------------------------------------------
-  // head entry, read a cycle ahead
+  // head entry registers
 
-  // The registers hold the entry that is the head in the next cycle. Both candidates, the head and
-  // the entry behind it, are read every cycle and the issue only selects between them. A result
-  // stored in this cycle for that entry is taken from the store itself. An insertion is not,
-  // because an entry inserted in cycle c is issued in c + 2 at the earliest, and by then it has
-  // been read again.
+  // The head entry is read into registers every cycle, and a result stored in this cycle for it
+  // is taken from the store itself. The registers are only used in a cycle of issue. Issues are
+  // 4 cycles apart and an entry inserted into an empty table is issued 2 cycles later at the
+  // earliest, so the new head has been read by then (checked below in simulation).
   logic [4:0]  head_plus;
   logic        head_store;
   logic [15:0] head_states, head_label;
@@ -431,26 +431,41 @@ module shot_control
   // after it, and the copy is reloaded every cycle, so the reset changes no event.
   logic head_traced_event;
 
-  assign head_store   = result_store && place_index == (issue ? head_plus : head_ptr);
-  assign head_dropped = head_traced && dropped[head_slot[4:0]];
+  assign head_store = result_store && place_index == head_ptr;
 
   always_ff @(posedge clk) begin
-    head_states  <= head_store ? place_states : issue ? entry_states[head_plus] : entry_states[head_ptr];
-    head_ok      <= head_store ? place_ok : issue ? entry_ok[head_plus] : entry_ok[head_ptr];
-    head_seen    <= head_store || (issue ? entry_seen[head_plus] : entry_seen[head_ptr]);
-    head_forced  <= force_all || (issue ? entry_forced[head_plus] : entry_forced[head_ptr]);
-    head_bank    <= issue ? entry_bank[head_plus] : entry_bank[head_ptr];
-    head_traced  <= issue ? entry_traced[head_plus] : entry_traced[head_ptr];
-    head_no_slot <= issue ? entry_no_slot[head_plus] : entry_no_slot[head_ptr];
-    head_label   <= issue ? entry_label[head_plus] : entry_label[head_ptr];
-    head_slot    <= issue ? entry_slot[head_plus] : entry_slot[head_ptr];
+    head_states  <= head_store ? place_states : entry_states[head_ptr];
+    head_ok      <= head_store ? place_ok : entry_ok[head_ptr];
+    head_seen    <= head_store || entry_seen[head_ptr];
+    head_forced  <= force_all || entry_forced[head_ptr];
+    head_bank    <= entry_bank[head_ptr];
+    head_traced  <= entry_traced[head_ptr];
+    head_no_slot <= entry_no_slot[head_ptr];
+    head_label   <= entry_label[head_ptr];
+    head_slot    <= entry_slot[head_ptr];
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
       head_traced_event <= 1'b0;
     else
-      head_traced_event <= issue ? entry_traced[head_plus] : entry_traced[head_ptr];
+      head_traced_event <= entry_traced[head_ptr];
+
+`ifndef SYNTHESIS
+  logic [1:0] issue_recent;
+  logic       inserted_at_head;
+
+  initial issue_recent = '0;
+
+  always_ff @(posedge clk) begin
+    issue_recent     <= {issue_recent[0], issue};
+    inserted_at_head <= trigger_accept && tail_ptr == head_ptr;
+    if (issue && issue_recent != 2'b00)
+      $error("shot_control: issue within 2 cycles of the previous one, before the head was read");
+    if (issue && inserted_at_head)
+      $error("shot_control: issue of an entry in the cycle after its insertion");
+  end
+`endif
 
   //--------------------------------------------------------------------------
   // frame issue, decided ISSUE_LEAD cycles before the answer time
@@ -512,6 +527,7 @@ module shot_control
       next_shot        <= '0;
       bank_uses[0]     <= '0;
       bank_uses[1]     <= '0;
+      bank_idle        <= '1;
       use_add          <= 1'b0;
       use_add_bank     <= 1'b0;
       use_sub          <= 1'b0;
@@ -566,9 +582,11 @@ module shot_control
       use_add_bank <= shot_bank;
       use_sub      <= issue;
       use_sub_bank <= head_bank;
-      for (int b = 0; b < 2; b++)
+      for (int b = 0; b < 2; b++) begin
         bank_uses[b] <= bank_uses[b] + 6'(use_add && use_add_bank == 1'(b))
                                      - 6'(use_sub && use_sub_bank == 1'(b));
+        bank_idle[b] <= bank_uses[b] == 6'd0;
+      end
 
       // results
       if (result_store) begin
@@ -622,10 +640,10 @@ module shot_control
   // feature store
 
   // Two block RAMs hold the features of every pending entry, qubit 2k in the first and 2k+1 in
-  // the second at {entry, k}. A stored result is written over four cycles from the cycle it is
-  // stored, and an issued entry is read over four cycles from the cycle of its issue. The entry
-  // cannot be issued in the cycle its result is stored, so every word is written at least one
-  // cycle before it is read.
+  // the second at {entry, k}. A stored result is written over the four cycles after the cycle it
+  // is stored, and an issued entry is read over the four cycles after its issue. The entry cannot
+  // be issued in the cycle its result is stored, so every word is written at least one cycle
+  // before it is read.
   localparam int FEATURE_BITS = 33;
 
   (* ram_style = "block" *) logic [FEATURE_BITS-1:0] feature_even [DEPTH * FEATURE_WORDS];
@@ -634,13 +652,9 @@ module shot_control
   logic       store_busy;
   logic [1:0] store_word;
   logic [4:0] store_index;
-  logic       store_write;
   logic [6:0] store_address;
-  logic [1:0] store_select;
 
-  assign store_write   = result_store || store_busy;
-  assign store_select  = result_store ? 2'd0 : store_word;
-  assign store_address = result_store ? {place_index, 2'd0} : {store_index, store_word};
+  assign store_address = {store_index, store_word};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -649,7 +663,7 @@ module shot_control
       store_index <= '0;
     end else if (result_store) begin
       store_busy  <= 1'b1;
-      store_word  <= 2'd1;
+      store_word  <= 2'd0;
       store_index <= place_index;
     end else if (store_busy) begin
       store_word <= store_word + 2'd1;
@@ -659,11 +673,11 @@ module shot_control
   end
 
   always_ff @(posedge clk)
-    if (store_write) begin
-      feature_even[store_address] <= {capture_sat[2 * store_select], capture_feat_i[2 * store_select],
-                                      capture_feat_q[2 * store_select]};
-      feature_odd[store_address]  <= {capture_sat[2 * store_select + 1], capture_feat_i[2 * store_select + 1],
-                                      capture_feat_q[2 * store_select + 1]};
+    if (store_busy) begin
+      feature_even[store_address] <= {capture_sat[2 * store_word], capture_feat_i[2 * store_word],
+                                      capture_feat_q[2 * store_word]};
+      feature_odd[store_address]  <= {capture_sat[2 * store_word + 1], capture_feat_i[2 * store_word + 1],
+                                      capture_feat_q[2 * store_word + 1]};
     end
 
   logic [1:0]              read_word;
@@ -671,7 +685,7 @@ module shot_control
   logic [6:0]              read_address;
   logic [FEATURE_BITS-1:0] read_even, read_odd, read_even_q, read_odd_q;
 
-  assign read_address = issue ? {head_ptr, 2'd0} : {read_index, read_word};
+  assign read_address = {read_index, read_word};
 
   // the second register keeps the block RAM's output delay to itself
   always_ff @(posedge clk) begin
@@ -684,14 +698,16 @@ module shot_control
   //--------------------------------------------------------------------------
   // feature record and slot event
 
-  // Word k of an entry issued in cycle Y is read in Y+k and is in read_even_q in Y+k+2, so the
-  // record is put together in Y+5 and leaves in Y+6. The header is taken at the issue and copied
-  // a cycle later, because the next issue may come in Y+4.
+  // Word k of an entry issued in cycle Y is read in Y+k+1 and is in read_even_q in Y+k+3, so the
+  // record is put together in Y+6 and leaves in Y+7. The header is taken at the issue and copied
+  // two cycles later, because the next issue may come in Y+4.
   logic        header_seen, header_traced, header_no_slot, header_valid, header_bank, header_forced;
-  logic        header_overrun, header_dropped;
+  logic        header_overrun, header_drop_mark, issue_last;
   logic [15:0] header_shot, header_states, header_label;
   logic [14:0] header_slot;
-  logic [4:0]  issue_pipe;
+  logic [5:0]  issue_pipe;
+
+  initial issue_last = 1'b0;
   logic [2:0][FEATURE_BITS-1:0] words_even, words_odd;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -701,9 +717,9 @@ module shot_control
       issue_pipe       <= '0;
       feature_valid    <= 1'b0;
     end else begin
-      issue_pipe       <= {issue_pipe[3:0], issue};
-      feature_valid    <= issue_pipe[4];
-      read_word        <= issue ? 2'd1 : read_word + 2'd1;
+      issue_pipe       <= {issue_pipe[4:0], issue};
+      feature_valid    <= issue_pipe[5];
+      read_word        <= issue ? 2'd0 : read_word + 2'd1;
       if (issue)
         read_index <= head_ptr;
     end
@@ -727,9 +743,14 @@ module shot_control
       header_label   <= head_label;
       header_slot    <= head_slot;
       header_overrun <= overrun_flag;
-      header_dropped <= head_dropped;
     end
-    if (issue_pipe[0]) begin
+    // The staging drop mark is read a cycle after the issue from the registered slot. A slot
+    // with the same low bits can be assigned again 3 cycles after the issue at the earliest.
+    // The load has no reset, so a frame's slot event still gets its mark across a reset.
+    issue_last <= issue;
+    if (issue_last)
+      header_drop_mark <= header_traced && dropped[header_slot[4:0]];
+    if (issue_pipe[1]) begin
       copy_shot    <= header_shot;
       copy_states  <= header_states;
       copy_valid   <= header_valid;
@@ -741,10 +762,10 @@ module shot_control
       copy_label   <= header_label;
       copy_slot    <= header_slot;
       copy_overrun <= header_overrun;
-      copy_dropped <= header_dropped;
+      copy_dropped <= header_drop_mark;
     end
     for (int k = 0; k < 3; k++)
-      if (issue_pipe[k + 1]) begin
+      if (issue_pipe[k + 2]) begin
         words_even[k] <= read_even_q;
         words_odd[k]  <= read_odd_q;
       end
@@ -771,7 +792,7 @@ module shot_control
                            copy_forced, copy_bank, copy_no_slot, copy_traced, copy_valid};
 
   always_ff @(posedge clk)
-    if (issue_pipe[4]) begin
+    if (issue_pipe[5]) begin
       feature_record[0] <= {copy_shot, copy_states};
       feature_record[1] <= {copy_label, copy_seen ? record_sat : 8'd0, record_flags};
       feature_record[2] <= {record_dropped, copy_slot, 16'd0};
@@ -789,42 +810,51 @@ module shot_control
   // the reset, are released after it with complete = 0, one event every 4 cycles. A frame's event
   // goes first and waits at most 3 cycles behind a release. None of this has a reset, so an event
   // waiting when the reset comes still goes out and the pointers stay exact.
+  // The send is decided in cycle t and leaves in t + 3. A frame's event is decided within 3 cycles
+  // of its issue, so its slot and result flag are taken from the header in t + 1 and its drop mark
+  // in t + 2, while they still belong to that frame.
   logic        regular_event, event_ready, send_regular, send_release, release_busy;
-  logic        event_waiting, waiting_complete, regular_complete;
-  logic [14:0] waiting_slot, regular_slot;
+  logic        event_waiting;
   logic [1:0]  event_gap;
   logic [15:0] event_pointer, release_next, release_end;
   logic [15:0] event_pointer_plus, release_next_plus;
-  logic        started, started_q, restart;
+  logic        started, started_q, started_settled, restart;
+  logic        chosen_valid, chosen_regular;
+  logic [14:0] chosen_slot;
+  logic        outgoing_valid, outgoing_regular, outgoing_seen;
+  logic [14:0] outgoing_slot;
 
   initial begin
     event_waiting    = 1'b0;
     event_gap        = 2'd3;
+    event_ready      = 1'b1;
     event_pointer    = '0;
     release_next     = '0;
     release_end      = '0;
+    release_busy     = 1'b0;
+    chosen_valid     = 1'b0;
+    outgoing_valid   = 1'b0;
     slot_event_valid = 1'b0;
   end
 
-  // restart is the second cycle after the reset, before any trigger can move the write pointer
+  // restart is the second cycle after the reset, before any trigger can move the write pointer.
+  // Releases wait for started_settled, so release_busy, registered, has seen restart's pointers.
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      started   <= 1'b0;
-      started_q <= 1'b0;
+      started         <= 1'b0;
+      started_q       <= 1'b0;
+      started_settled <= 1'b0;
     end else begin
-      started   <= 1'b1;
-      started_q <= started;
+      started         <= 1'b1;
+      started_q       <= started;
+      started_settled <= started_q;
     end
 
   assign restart = started && !started_q;
 
-  assign regular_event    = issue && head_traced_event;
-  assign regular_slot     = event_waiting ? waiting_slot : head_slot;
-  assign regular_complete = event_waiting ? waiting_complete : head_seen && !head_dropped;
-  assign event_ready      = event_gap == 2'd3;
-  assign release_busy     = release_next != release_end;
-  assign send_regular     = (event_waiting || regular_event) && event_ready;
-  assign send_release     = !event_waiting && !regular_event && event_ready && release_busy;
+  assign regular_event      = issue && head_traced_event;
+  assign send_regular       = (event_waiting || regular_event) && event_ready;
+  assign send_release       = !event_waiting && !regular_event && event_ready && release_busy && started_settled;
 
   // The sends only select between the pointers and their increments, so the carry chains start
   // from flops.
@@ -832,27 +862,20 @@ module shot_control
   assign release_next_plus  = release_next + 16'd1;
 
   always_ff @(posedge clk) begin
-    slot_event_valid <= send_regular || send_release;
-    if (send_regular) begin
-      slot_event_slot     <= regular_slot;
-      slot_event_complete <= regular_complete;
-    end else if (send_release) begin
-      slot_event_slot     <= release_next[14:0];
-      slot_event_complete <= 1'b0;
-    end
+    // release_busy lags release_next by a cycle. A release send is followed by 3 cycles
+    // without a send, and the first 2 cycles after restart send no release.
+    release_busy <= release_next != release_end;
 
     if (send_regular || send_release)
       event_gap <= 2'd0;
     else if (!event_ready)
       event_gap <= event_gap + 2'd1;
+    event_ready <= !(send_regular || send_release) && (event_ready || event_gap == 2'd2);
 
-    if (regular_event && !event_ready) begin
-      event_waiting    <= 1'b1;
-      waiting_slot     <= head_slot;
-      waiting_complete <= head_seen && !head_dropped;
-    end else if (send_regular) begin
+    if (regular_event && !event_ready)
+      event_waiting <= 1'b1;
+    else if (send_regular)
       event_waiting <= 1'b0;
-    end
 
     // A second reset while a release is still running extends it over the slots in between,
     // which have had their events already. Their second event is complete = 0.
@@ -866,15 +889,33 @@ module shot_control
       release_next <= send_regular ? event_pointer_plus : event_pointer;
     else if (send_release)
       release_next <= release_next_plus;
+
+    // event out in t + 3
+    chosen_valid   <= send_regular || send_release;
+    chosen_regular <= send_regular;
+    chosen_slot    <= release_next[14:0];
+
+    outgoing_valid   <= chosen_valid;
+    outgoing_regular <= chosen_regular;
+    outgoing_slot    <= chosen_regular ? header_slot : chosen_slot;
+    outgoing_seen    <= header_seen;
+
+    slot_event_valid    <= outgoing_valid;
+    slot_event_slot     <= outgoing_slot;
+    slot_event_complete <= outgoing_regular && outgoing_seen && !header_drop_mark;
   end
 
 `ifndef SYNTHESIS
   // a frame's event never finds another one waiting, and frames' events go in slot order
+  logic [14:0] expected_chosen, expected_outgoing;
+
   always_ff @(posedge clk) begin
+    expected_chosen   <= event_pointer[14:0];
+    expected_outgoing <= expected_chosen;
     if (regular_event && event_waiting)
       $error("shot_control: slot event of a frame while another one waits");
-    if (send_regular && regular_slot != event_pointer[14:0])
-      $error("shot_control: slot event for slot %0d, expected slot %0d", regular_slot, event_pointer[14:0]);
+    if (outgoing_valid && outgoing_regular && outgoing_slot != expected_outgoing)
+      $error("shot_control: slot event for slot %0d, expected slot %0d", outgoing_slot, expected_outgoing);
     if (restart && event_waiting && !send_regular)
       $error("shot_control: slot event still waiting two cycles after a reset");
   end

@@ -18,7 +18,7 @@ module tb_histogram_pipeline;
   histogram dut (.*);
 
   localparam int CYCLES = 200000;
-  localparam int LATENCY = 5;
+  localparam int LATENCY = 6;
   localparam int DISTANCES = 7;
 
   int errors = 0;
