@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Table of a full-size run: Fmax per clock and seed, utilization, unit timing."""
+import json
 import os
 import sys
 
@@ -12,6 +13,36 @@ def load(folder):
     report = nextpnr_report.load(folder, "collect")
     report["fmax"] = nextpnr_report.fmax(report)
     return report
+
+
+# Checks that flow/pnr.sh records in checks.json for every seed of the main image. The routed
+# clock check is kept apart because it fails on every seed until the untimed clock cells have a
+# board figure, so it fails the run on any seed but does not take a seed out of the release rule.
+CHECKS = ("route", "hold", "bitstream", "regions", "crossings", "late_endpoints")
+ROUTED_CLOCKS = "routed_clocks"
+
+
+def verdicts(folder):
+    """Verdict of every check in a seed's checks.json, or the reason why there are none."""
+    path = os.path.join(folder, "checks.json")
+    if not os.path.exists(path):
+        return None, "no checks.json"
+    try:
+        checks = json.load(open(path))
+    except ValueError as error:
+        return None, f"checks.json is not JSON ({error})"
+    if not isinstance(checks, dict):
+        return None, "checks.json holds no table of checks"
+    table = {}
+    for name in CHECKS + (ROUTED_CLOCKS,):
+        entry = checks.get(name)
+        if entry is None:
+            table[name] = (False, "no verdict, the check did not run")
+        elif not isinstance(entry, dict) or not isinstance(entry.get("passed"), bool):
+            table[name] = (False, f"unreadable verdict {json.dumps(entry)}")
+        else:
+            table[name] = (entry["passed"], str(entry.get("reason", "no reason given")))
+    return table, None
 
 
 def failure(folder):
@@ -67,17 +98,38 @@ def main(folder, seeds):
             for clock, entry in report["fmax"].items():
                 print(f"| {unit} ({clock}) | {entry['achieved']:.1f} | {entry['constraint']:.0f} |")
 
+    # verdicts that flow/pnr.sh wrote for each seed
+    tables = {seed: verdicts(os.path.join(folder, f"seed{seed}")) for seed in seeds}
+    failed_checks = []
+    for seed in seeds:
+        table, problem = tables[seed]
+        if table is None:
+            failed_checks.append(f"seed {seed}: {problem}")
+            unclean.add(seed)
+            continue
+        for name in CHECKS:
+            passed, reason = table[name]
+            if not passed:
+                failed_checks.append(f"seed {seed}: {name} check failed, {reason}")
+                unclean.add(seed)
+    print("\n| Check | " + " | ".join(f"seed {seed}" for seed in seeds) + " |")
+    print("|---|" + "---|" * len(seeds))
+    for name in CHECKS + (ROUTED_CLOCKS,):
+        cells = []
+        for seed in seeds:
+            table = tables[seed][0]
+            cells.append("missing" if table is None else "pass" if table[name][0] else "FAIL")
+        print(f"| {name} | " + " | ".join(cells) + " |")
+    if failed_checks:
+        print("\nFailed checks:\n")
+        for line in failed_checks:
+            print(f"- {line}")
+
     over = []
     for seed in seeds:
         listing = os.path.join(folder, f"seed{seed}", "crossings.txt")
-        if not os.path.exists(listing):
-            over.append(f"seed {seed}: no crossing check")
-            unclean.add(seed)
-            continue
-        lines = [f"seed {seed}: {line.strip()}" for line in open(listing) if line.startswith(("OVER", "UNLISTED"))]
-        over += lines
-        if lines:
-            unclean.add(seed)
+        if os.path.exists(listing):
+            over += [f"seed {seed}: {line.strip()}" for line in open(listing) if line.startswith(("OVER", "UNLISTED"))]
     if over:
         print("\nClock crossings over their bound:\n")
         for line in over:
@@ -98,14 +150,13 @@ def main(folder, seeds):
 
     routed = []
     for seed in seeds:
-        path = os.path.join(folder, f"seed{seed}", "summary.txt")
         if reports[seed] is None:
             continue
-        lines = [line.strip() for line in open(path) if line.startswith("pnr: a routed clock check")]
-        if not os.path.exists(os.path.join(folder, f"seed{seed}", "routed_clocks.txt")):
-            routed.append(f"seed {seed}: no routed clock check")
-        elif lines:
-            routed.append(f"seed {seed}: {lines[0][5:]} (routed_clocks.txt)")
+        table, problem = tables[seed]
+        if table is None:
+            routed.append(f"seed {seed}: {problem}")
+        elif not table[ROUTED_CLOCKS][0]:
+            routed.append(f"seed {seed}: {table[ROUTED_CLOCKS][1]} (routed_clocks.txt)")
     if routed:
         print("\nRouted checks of the clock monitor and the phase trainer:\n")
         for line in routed:
@@ -114,16 +165,18 @@ def main(folder, seeds):
     if missing or units_missing:
         print("\nWithout a report:\n")
         for seed in missing:
-            print(f"- seed {seed}: {failure(os.path.join(folder, f'seed{seed}'))}")
+            table = tables[seed][0]
+            reason = table["route"][1] if table and not table["route"][0] else failure(os.path.join(folder, f"seed{seed}"))
+            print(f"- seed {seed}: {reason}")
         for unit in units_missing:
             print(f"- unit {unit} (out of context)")
     if failed_clocks:
         print(f"\nClocks below their target: {', '.join(failed_clocks)}")
 
-    # release rule: every clock and hold met on the committed seed and on at least one other
+    # release rule: every clock, hold and check met on the committed seed and on at least one other
     clean = [seed for seed in seeds if seed not in unclean]
     released = bool(seeds) and seeds[0] in clean and len(clean) >= 2
-    print(f"\nSeeds meeting every clock, hold and crossing: {' '.join(clean) or 'none'} "
+    print(f"\nSeeds meeting every clock, hold and check but the routed clock check: {' '.join(clean) or 'none'} "
           f"({'release rule met' if released else 'release rule not met'})")
     if not released or units_missing or routed:
         sys.exit(1)

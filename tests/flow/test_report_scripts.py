@@ -95,6 +95,20 @@ def test_late_endpoints_fail_without_net_timings_or_late_pins(tmp_path):
     assert run("late_endpoints.py", missing).returncode == 1
 
 
+GOOD_CHECKS = {"route": "pnr: seed 1 routed, nextpnr exited with 0", "hold": "hold violations: 0",
+               "bitstream": "ecppack: qrd_top.bit, 1614669 bytes",
+               "regions": "check_regions: 19 of 19 regions hold all their cells",
+               "crossings": "crossings: 16 within bound, 0 over or unlisted",
+               "late_endpoints": "late_endpoints: every clock meets its target",
+               "routed_clocks": "routed clock checks: 2 of 2 within bound"}
+
+
+def verdicts(folder, failed=(), drop=()):
+    checks = {name: {"passed": name not in failed, "reason": ("exited with 1: " if name in failed else "") + reason}
+              for name, reason in GOOD_CHECKS.items() if name not in drop}
+    json.dump(checks, open(folder / "checks.json", "w"))
+
+
 def full_run(tmp_path, holds=(0, 0, 0), fmax_second=(130.0, 125)):
     for seed, count in zip((1, 2, 3), holds):
         folder = report(tmp_path / "full" / f"seed{seed}",
@@ -104,13 +118,15 @@ def full_run(tmp_path, holds=(0, 0, 0), fmax_second=(130.0, 125)):
         open(folder / "crossings.txt", "w").write("ok       rx_clk -> ctl_clk: 1.60 ns\n")
         open(folder / "summary.txt", "w").write(f"hold violations: {count}\n")
         open(folder / "routed_clocks.txt", "w").write("ok\n")
+        verdicts(folder, failed=("hold",) if count else ())
     return tmp_path / "full"
 
 
 def test_collect_passes_a_clean_run(tmp_path):
     result = run("collect.py", full_run(tmp_path), 1, 2)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "| rx_clk |" in result.stdout
+    assert "| rx_clk |" in result.stdout and "| regions | pass | pass |" in result.stdout
+    assert "Failed checks" not in result.stdout and "release rule met" in result.stdout
 
 
 def test_collect_reads_hold_count_as_data(tmp_path):
@@ -124,12 +140,15 @@ def test_collect_reads_hold_count_as_data(tmp_path):
 
 def test_collect_fails_on_a_routed_clock_check(tmp_path):
     folder = full_run(tmp_path)
-    with open(folder / "seed2" / "summary.txt", "a") as summary:
-        summary.write("pnr: a routed clock check failed or could not run\n")
+    verdicts(folder / "seed2", failed=("routed_clocks",))
     result = run("collect.py", folder, 1, 2)
-    assert result.returncode == 1 and "seed 2: a routed clock check failed" in result.stdout
-    os.remove(folder / "seed1" / "routed_clocks.txt")
-    assert "seed 1: no routed clock check" in run("collect.py", folder, 1, 3).stdout
+    assert result.returncode == 1
+    assert "seed 2: exited with 1: routed clock checks: 2 of 2 within bound (routed_clocks.txt)" in result.stdout
+    # the known failing check fails the run but leaves the seed in the release rule
+    assert "check but the routed clock check: 1 2 (release rule met)" in result.stdout
+    verdicts(folder / "seed1", drop=("routed_clocks",))
+    result = run("collect.py", folder, 1, 3)
+    assert result.returncode == 1 and "no verdict, the check did not run (routed_clocks.txt)" in result.stdout
 
 
 def test_collect_reports_a_stopped_seed_and_a_missed_clock(tmp_path):
@@ -138,10 +157,67 @@ def test_collect_reports_a_stopped_seed_and_a_missed_clock(tmp_path):
     open(folder / "seed4" / "summary.txt", "w").write("pnr: seed 4 stopped, not routed within 3 hours\n")
     result = run("collect.py", folder, 1, 2, 3, 4)
     assert "seed 4: pnr: seed 4 stopped" in result.stdout and result.returncode == 0
+    assert "seed 4: no checks.json" in result.stdout
     assert run("collect.py", folder, 4, 1).returncode == 1
+    json.dump({"route": {"passed": False, "reason": "exited with 124: pnr: seed 4 stopped, not routed within 3 hours"}},
+              open(folder / "seed4" / "checks.json", "w"))
+    result = run("collect.py", folder, 1, 2, 3, 4)
+    assert "- seed 4: exited with 124: pnr: seed 4 stopped" in result.stdout and result.returncode == 0
     missed = full_run(tmp_path / "missed", fmax_second=(120.0, 125))
     result = run("collect.py", missed, 1, 2)
     assert result.returncode == 1 and "dsp_clk on seed 2" in result.stdout
+
+
+def test_collect_fails_a_region_check_on_the_committed_seed(tmp_path):
+    folder = full_run(tmp_path)
+    verdicts(folder / "seed1", failed=("regions",))
+    result = run("collect.py", folder, 1, 2, 3)
+    assert result.returncode == 1, result.stdout
+    assert "seed 1: regions check failed, exited with 1: check_regions" in result.stdout
+    assert "| regions | FAIL | pass | pass |" in result.stdout and "release rule not met" in result.stdout
+
+
+def test_collect_fails_crossings_on_the_only_other_passing_seed(tmp_path):
+    folder = full_run(tmp_path, fmax_second=(120.0, 125))
+    assert run("collect.py", folder, 1, 2, 3).returncode == 0
+    verdicts(folder / "seed3", failed=("crossings",))
+    open(folder / "seed3" / "crossings.txt", "w").write("OVER     rx_clk -> ctl_clk: 16.10 ns, bound 15.5 ns\n")
+    result = run("collect.py", folder, 1, 2, 3)
+    assert result.returncode == 1, result.stdout
+    assert "seed 3: crossings check failed" in result.stdout and "seed 3: OVER     rx_clk" in result.stdout
+    assert "routed clock check: 1 (release rule not met)" in result.stdout
+
+
+def test_collect_fails_a_seed_without_verdicts(tmp_path):
+    folder = full_run(tmp_path)
+    os.remove(folder / "seed2" / "checks.json")
+    result = run("collect.py", folder, 1, 2)
+    assert result.returncode == 1 and "seed 2: no checks.json" in result.stdout
+    assert "| crossings | pass | missing |" in result.stdout
+
+
+def test_collect_fails_a_missing_check_entry(tmp_path):
+    folder = full_run(tmp_path)
+    for name in ("route", "hold", "bitstream", "regions", "crossings", "late_endpoints"):
+        verdicts(folder / "seed2", drop=(name,))
+        result = run("collect.py", folder, 1, 2)
+        assert result.returncode == 1, name
+        assert f"seed 2: {name} check failed, no verdict, the check did not run" in result.stdout
+
+
+def test_collect_fails_an_unreadable_checks_file(tmp_path):
+    folder = full_run(tmp_path)
+    open(folder / "seed1" / "checks.json", "w").write('{"route": {"passed": true, "reason": "ok"},')
+    result = run("collect.py", folder, 1, 2)
+    assert result.returncode == 1 and "seed 1: checks.json is not JSON" in result.stdout
+    json.dump([], open(folder / "seed1" / "checks.json", "w"))
+    assert "seed 1: checks.json holds no table of checks" in run("collect.py", folder, 1, 2).stdout
+    verdicts(folder / "seed1")
+    checks = json.load(open(folder / "seed1" / "checks.json"))
+    checks["regions"]["passed"] = "yes"
+    json.dump(checks, open(folder / "seed1" / "checks.json", "w"))
+    result = run("collect.py", folder, 1, 2)
+    assert result.returncode == 1 and "seed 1: regions check failed, unreadable verdict" in result.stdout
 
 
 def placed(folder, cells, kind="region"):
