@@ -2275,6 +2275,22 @@ on every seed by 0.4 to 1.2 ns on 3 to 12 endpoints, mostly routing from shot
 control's head-entry decisions and the histograms' forwarding compare, as the
 run record says.
 
+Each check of a seed leaves its verdict in ``checks.json`` in the seed's
+folder, one entry per check with a pass or fail and a one-line reason.
+``flow/pnr.sh`` writes it from the check's exit status and its report, so a
+check that crashed, left an empty report or never ran counts as failed. The
+checks are the route itself, hold (``flow/report.py``), the bitstream, the
+floorplan regions, the clock crossings, the listing of late endpoints and the
+routed clock checks. ``flow/collect.py`` reads these verdicts and the Fmax of
+every clock, and the release rule holds only when seed 1 and at least one other
+seed meet every clock and pass every check. Its summary has a table of the
+verdicts and names every failed check with its reason. A seed without
+``checks.json`` (stopped, not routed, or from a run before the file existed)
+fails. The routed clock check is kept apart because it fails on every seed
+until ``U`` is measured on the board (`Routed checks of the monitor and the
+trainer`_). A failure there on any seed fails ``make full``, but does not take
+the seed out of the release rule's count.
+
 nextpnr checks hold on every register-to-register path, within a clock and
 between clocks, with the routed clock arrival at each flop, and it prints the
 failing paths only. The flow counts them (``flow/report.py``) and fails a run

@@ -8,16 +8,16 @@ shift 3 || true
 mkdir -p "$out"
 rm -f "$out/summary.txt" "$out/summary.json" "$out/report.json" "$out/routed.json" "$out/checks.json"
 
-# Every check's verdict goes into checks.json from its exit status and its report. A check that
-# exits non-zero, or leaves an empty report, fails. A check that never ran has no entry, and
-# flow/collect.py fails the seed for it.
+# Every check's verdict goes into checks.json from its exit status and its report, with the last
+# report line that matches the pattern as its reason. A check that exits non-zero, or leaves an
+# empty report, fails. A check that never ran has no entry, and flow/collect.py fails the seed for it.
 verdict() {
-  local name=$1 status=$2 listing=$3 prefix=$4
-  python3 - "$out/checks.json" "$name" "$status" "$listing" "$prefix" <<'PYTHON'
-import json, os, sys
-path, name, status, listing, prefix = sys.argv[1:]
+  local name=$1 status=$2 listing=$3 pattern=$4
+  python3 - "$out/checks.json" "$name" "$status" "$listing" "$pattern" <<'PYTHON'
+import json, os, re, sys
+path, name, status, listing, pattern = sys.argv[1:]
 lines = [line.strip() for line in open(listing) if line.strip()] if os.path.isfile(listing) else []
-picked = [line for line in lines if line.startswith(prefix)]
+picked = [line for line in lines if re.match(pattern, line)]
 reason = (picked or lines or [f"{os.path.basename(listing)} is missing or empty"])[-1]
 passed = status == "0" and bool(lines)
 if status != "0":
@@ -90,7 +90,7 @@ verdict crossings "$check" "$out/crossings.txt" crossings:
 
 check=0
 python3 flow/late_endpoints.py "$out" > "$out/late_endpoints.txt" 2>&1 || check=$?
-verdict late_endpoints "$check" "$out/late_endpoints.txt" late_endpoints:
+verdict late_endpoints "$check" "$out/late_endpoints.txt" "late_endpoints:|.*: endpoints arriving after"
 [ "$check" -eq 0 ] || status=1
 checks=("$out/summary.txt" "$out/bitstream.txt" "$out/regions.txt" "$out/crossings.txt" "$out/late_endpoints.txt")
 
