@@ -1,3 +1,4 @@
++incdir+rtl/top
 rtl/qrd_pkg.sv
 rtl/shot/shot_pkg.sv
 rtl/dsp/nco_table_pkg.sv

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Run a flow stage again only when the content of its inputs or its command changes."""
 import argparse
+import glob
 import hashlib
 import os
 import subprocess
@@ -17,7 +18,13 @@ def expand(paths):
             with open(listing) as handle:
                 for line in handle:
                     line = line.split("//")[0].split("#")[0].strip()
-                    if line and not line.startswith("-"):
+                    # an include folder brings its headers, which no other line names
+                    if line.startswith("+incdir+"):
+                        for folder in line[len("+incdir+"):].split("+"):
+                            if not os.path.isdir(folder):
+                                sys.exit(f"stage: include folder {folder} in {listing} is missing")
+                            files += sorted(glob.glob(os.path.join(folder, "*.svh")))
+                    elif line and not line.startswith(("-", "+")):
                         files.append(line if os.path.isabs(line) else os.path.normpath(line))
         else:
             files.append(path)
