@@ -456,8 +456,8 @@ def recovery_test(timeout, root=ROOT):
     work.mkdir(parents=True, exist_ok=True)
     testbench = [str(ROOT / "sim" / "tb" / f)
                  for f in ("eth_phy_model.sv", "eth_host.sv", "spi_flash_model.sv", "tb_top_recovery.sv")]
-    binary, build_seconds = verilate("tb_top_recovery", [*ecp5_models(), str(image), *testbench], work / "obj",
-                                     work / "build.log")
+    sources = [f"-I{ROOT / 'sim' / 'tb'}", *ecp5_models(), str(image), *testbench]
+    binary, build_seconds = verilate("tb_top_recovery", sources, work / "obj", work / "build.log")
     if binary is None:
         return Result(name, False, f"build failed, see {work / 'build.log'}", time.time() - start)
     passed, detail, _ = run_binary([str(binary)], work / "run.log", timeout)

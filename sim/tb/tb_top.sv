@@ -60,29 +60,9 @@ module tb_top;
   localparam int     RESET_SEEN_CYCLES = 8;
 
   // Pins
-  logic        clk_50m     = 1'b0;
-  logic        adc_dco     = 1'b0;
-  logic        adc_fco     = 1'b0;
-  logic [11:0] adc_data    = '0;
-  logic        adc_trigger = 1'b0;
-  logic        seq_trigger = 1'b0;
-  wire         adc_spi_sclk, adc_spi_csn, adc_spi_mosi, adc_resetn;
+`include "tb_board_pins.svh"
   wire         adc_spi_miso;
-  wire         link_clk;
-  wire  [4:0]  link_data;
-  wire  [3:0]  led;
-  wire         sdram_clk, sdram_cke, sdram_csn, sdram_rasn, sdram_casn, sdram_wen;
-  wire  [1:0]  sdram_ba;
-  wire  [12:0] sdram_addr;
-  wire  [3:0]  sdram_dqm;
   wire  [31:0] sdram_dq;
-  wire         rgmii_rxc, rgmii_rx_ctl;
-  wire  [3:0]  rgmii_rxd;
-  wire         rgmii_txc, rgmii_tx_ctl;
-  wire  [3:0]  rgmii_txd;
-  wire         phy_mdc, phy_resetn, phy_mdio;
-  logic        phy_intn   = 1'b1;
-  wire         flash_csn, flash_mosi;
   logic        flash_miso = 1'b0;
   wire         config_programn;
 

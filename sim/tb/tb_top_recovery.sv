@@ -13,41 +13,16 @@ module tb_top_recovery;
   localparam longint      LEVELS_FROM_PS = 1_000_000;
 
   // Pins
-  logic        clk_50m     = 1'b0;
-  logic        adc_dco     = 1'b0;
-  logic        adc_fco     = 1'b0;
-  logic [11:0] adc_data    = '0;
-  logic        adc_trigger = 1'b0;
-  logic        seq_trigger = 1'b0;
+`include "tb_board_pins.svh"
   logic        adc_spi_miso = 1'b0;
-  wire         adc_spi_sclk, adc_spi_csn, adc_spi_mosi, adc_resetn;
-  wire         link_clk;
-  wire  [4:0]  link_data;
-  wire  [3:0]  led;
-  wire         sdram_clk, sdram_cke, sdram_csn, sdram_rasn, sdram_casn, sdram_wen;
-  wire  [1:0]  sdram_ba;
-  wire  [12:0] sdram_addr;
-  wire  [3:0]  sdram_dqm;
   // Pulled up on the board side, so a pin the image drives low shows
   tri1  [31:0] sdram_dq;
-  wire         rgmii_rxc, rgmii_rx_ctl;
-  wire  [3:0]  rgmii_rxd;
-  wire         rgmii_txc, rgmii_tx_ctl;
-  wire  [3:0]  rgmii_txd;
-  wire         phy_mdc, phy_resetn, phy_mdio;
-  logic        phy_intn = 1'b1;
-  wire         flash_csn, flash_mosi, flash_miso;
+  wire         flash_miso;
   tri1         config_programn;
 
   always #10000 clk_50m = ~clk_50m;
 
-  qrd_recovery dut (
-    .clk_50m, .adc_dco, .adc_fco, .adc_data, .adc_trigger, .adc_spi_sclk, .adc_spi_csn, .adc_spi_mosi,
-    .adc_spi_miso, .adc_resetn, .seq_trigger, .link_clk, .link_data, .led, .sdram_clk, .sdram_cke, .sdram_csn,
-    .sdram_rasn, .sdram_casn, .sdram_wen, .sdram_ba, .sdram_addr, .sdram_dqm, .sdram_dq, .rgmii_rxc,
-    .rgmii_rx_ctl, .rgmii_rxd, .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .phy_mdc, .phy_resetn, .phy_mdio,
-    .phy_intn, .flash_csn, .flash_mosi, .flash_miso, .config_programn
-  );
+  qrd_recovery dut (.*);
 
   eth_host host (
     .rgmii_rxc    (rgmii_rxc),
