@@ -2,6 +2,7 @@
 """Build and run the unit testbenches and the top-level cases under Verilator."""
 import argparse
 import concurrent.futures
+import heapq
 import os
 import re
 import shutil
@@ -833,6 +834,50 @@ def netlist_main(args):
     return 0 if results and passed == len(results) else 1
 
 
+class Scheduler:
+    """One pool for every build and run. A job waits in a queue ordered by priority (lowest first)
+    and is started when a worker is free, and each job can queue the jobs that need its result."""
+
+    def __init__(self, jobs):
+        self.jobs = max(1, jobs)
+        self.queue = []
+        self.count = 0
+        self.running = {}
+
+    def add(self, priority, then, function, *args):
+        heapq.heappush(self.queue, (priority, self.count, then, function, args))
+        self.count += 1
+
+    def run(self):
+        with concurrent.futures.ThreadPoolExecutor(max_workers=self.jobs) as pool:
+            while self.queue or self.running:
+                while self.queue and len(self.running) < self.jobs:
+                    _, _, then, function, args = heapq.heappop(self.queue)
+                    self.running[pool.submit(function, *args)] = then
+                done, _ = concurrent.futures.wait(self.running, return_when=concurrent.futures.FIRST_COMPLETED)
+                for future in done:
+                    then = self.running.pop(future)
+                    then(future.result())
+
+
+# Job priorities: builds first, then runs, longest first
+BUILD_FIRST = 0
+RUN_FIRST = 1
+
+
+def case_weight(case_dir):
+    """Rough run time of a case: its register and host operations, its ADC samples, and a long
+    simulated time where the case asks for one."""
+    text = (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
+    samples = re.search(r"^samples = (\d+)$", text, re.M)
+    weight = int(samples.group(1)) // 50 if samples else 0
+    if re.search(r"^timeout_ns = ", text, re.M):
+        weight += 2000
+    if (case_dir / "ops.txt").exists():
+        weight += sum(1 for line in (case_dir / "ops.txt").read_text().splitlines() if not line.startswith("#"))
+    return weight
+
+
 def main():
     global BUILD, UNIT_COVERAGE
     parser = argparse.ArgumentParser(description=__doc__)
@@ -867,106 +912,136 @@ def main():
     UNIT_COVERAGE = args.coverage
     results = []
     started = time.time()
+    scheduler = Scheduler(args.jobs)
 
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
-        unit_futures = []
-        if not args.no_units:
-            (BUILD / "unit").mkdir(parents=True, exist_ok=True)
-            vectors_ok, vectors_detail = unit_vectors(BUILD / "unit" / "unitvec.log")
-            unit_futures = [pool.submit(unit_test, unit, vectors_ok, vectors_detail, args.timeout)
-                            for unit in UNITS
-                            if not args.only or any(pattern in f"unit_{unit}" for pattern in args.only)]
+    def record(result):
+        results.append(report(result))
 
-        if not args.no_units and (not args.only or any(pattern in "eth_models" for pattern in args.only)):
-            eth_binary, eth_detail = build_eth_models()
-            unit_futures += [pool.submit(eth_model_test, eth_binary, eth_detail, name, plusargs, args.timeout)
-                             for name, plusargs in ETH_MODEL_RUNS]
-            if not args.no_checks:
-                unit_futures += [pool.submit(eth_model_check, eth_binary, eth_detail, check, args.timeout)
-                                 for check in ETH_CHECKS]
+    cases, binary, build_detail, bus_port = [], None, "", False
+    if not args.no_cases:
+        (BUILD / "top").mkdir(parents=True, exist_ok=True)
+        if args.long:
+            cases, detail = long_cases(args.cases_dir, args.only)
+            if detail:
+                record(Result("cases", False, detail, 0.0))
+        else:
+            cases = list_cases(args.cases_dir, False, args.only)
+        if not cases:
+            record(Result("cases", False, f"no case found in {args.cases_dir}", 0.0))
+        extra = [f"+{p.lstrip('+')}" for p in args.plusarg]
+        if ETHERNET and not FEATURE_STREAM:
+            extra.append("+no_feature_stream")
+            record(Result("feature_stream", False,
+                          "shot control drives no feature records in this tree, so no case checks the stream", 0.0))
+        # the longest runs start first, so that none of them is left alone at the end
+        cases_by_length = sorted(cases, key=case_weight, reverse=True)
 
-        case_futures = []
-        cases = []
-        binary, build_detail = None, ""
-        if not args.no_cases:
-            (BUILD / "top").mkdir(parents=True, exist_ok=True)
-            bus_port_build = None
-            if ETHERNET and not args.long:
-                (BUILD / "top_bus_port").mkdir(parents=True, exist_ok=True)
-                bus_port_build = pool.submit(build_top, BUILD / "top_bus_port" / "build.log", args.coverage, True)
-            binary, build_detail, build_seconds = build_top(BUILD / "top" / "build.log", args.coverage)
-            if binary is not None:
-                print(f"top-level build: {build_seconds:.0f} s", flush=True)
-            else:
-                print(f"top-level build: {build_detail}", flush=True)
-            if args.long:
-                cases, detail = long_cases(args.cases_dir, args.only)
-                if detail:
-                    results.append(report(Result("cases", False, detail, 0.0)))
-            else:
-                cases = list_cases(args.cases_dir, False, args.only)
-            if not cases:
-                results.append(report(Result("cases", False, f"no case found in {args.cases_dir}", 0.0)))
-            extra = [f"+{p.lstrip('+')}" for p in args.plusarg]
-            if ETHERNET and not FEATURE_STREAM:
-                extra.append("+no_feature_stream")
-                results.append(report(Result("feature_stream", False,
-                                             "shot control drives no feature records in this tree, so no case "
-                                             "checks the stream", 0.0)))
-            case_futures = [pool.submit(case_test, binary, build_detail, case_dir, args.timeout, extra)
-                            for case_dir in cases]
-            if not args.long and (not args.only or any(pattern in "recovery" for pattern in args.only)):
-                case_futures.append(pool.submit(recovery_test, args.timeout))
-            if bus_port_build is not None:
-                bus_binary, bus_detail, bus_seconds = bus_port_build.result()
-                print(f"top-level build with the bus port: {bus_seconds:.0f} s" if bus_binary is not None
-                      else f"top-level build with the bus port: {bus_detail}", flush=True)
-                for case_dir in cases:
-                    if case_dir.name in BUS_PORT_CASES:
-                        case_futures.append(pool.submit(
-                            case_test, bus_binary, bus_detail, case_dir, args.timeout, [f"+{p.lstrip('+')}" for p in args.plusarg],
-                            f"case/{case_dir.name}+bus_port", BUILD / f"{case_dir.name}+bus_port"))
-            if not args.long:
-                for case_dir in cases:
-                    for variant_case, suffix, plusargs in VARIANTS:
-                        if case_dir.name == variant_case:
-                            case_futures.append(pool.submit(
-                                case_test, binary, build_detail, case_dir, args.timeout, [*extra, *plusargs],
-                                f"case/{case_dir.name}+{suffix}", BUILD / f"{case_dir.name}+{suffix}"))
-
-        for future in concurrent.futures.as_completed(unit_futures + case_futures):
-            results.append(report(future.result()))
-
-        if unit_futures and not args.no_checks:
-            built = {result.name[len("unit/"):] for result in results if result.name.startswith("unit/")}
-            check_futures = [pool.submit(model_check, unit, fault, message, args.timeout)
-                             for unit, fault, message in MODEL_CHECKS if unit in built]
-            for future in concurrent.futures.as_completed(check_futures):
-                results.append(report(future.result()))
-
-        if args.coverage and binary is not None and cases:
-            run_dirs = [BUILD / case_dir.name for case_dir in cases]
-            if bus_port_build is not None:
-                run_dirs += [BUILD / f"{case_dir.name}+bus_port" for case_dir in cases if case_dir.name in BUS_PORT_CASES]
-            run_dirs += [BUILD / "unit" / unit for unit in UNITS if (BUILD / "unit" / unit / "coverage.dat").exists()]
-            if not args.long:
-                run_dirs += [BUILD / f"{case_dir.name}+{suffix}" for case_dir in cases
-                             for variant_case, suffix, _ in VARIANTS if case_dir.name == variant_case]
-            results.append(report(merge_coverage(run_dirs)))
-
-        if not args.no_cases and not args.no_checks and not args.long:
-            check_futures = []
+        checks = []
+        if not args.no_checks and not args.long:
             checks = list(CHECKS)
             if ETHERNET:
                 checks += [(f"top_{label}", None, [*plusargs, *extra], message, False)
                            for label, plusargs, message in ETH_CHECKS]
+        checks_after = {}
+
+        def start_check(check):
+            base = pick_base(cases, check[4])
+            base_log = BUILD / base.name / "run.log" if base else Path("/nonexistent")
+            scheduler.add((RUN_FIRST, 0), record, check_test, binary, build_detail, base, base_log, check,
+                          args.timeout)
+
+        def case_done(result):
+            record(result)
+            for check in checks_after.pop(result.name, []):
+                start_check(check)
+
+        def top_built(built):
+            nonlocal binary, build_detail
+            binary, build_detail, build_seconds = built
+            print(f"top-level build: {build_seconds:.0f} s" if binary is not None
+                  else f"top-level build: {build_detail}", flush=True)
+            runs = [(case_dir, extra, None, None) for case_dir in cases]
+            if not args.long:
+                runs += [(case_dir, [*extra, *plusargs], f"case/{case_dir.name}+{suffix}",
+                          BUILD / f"{case_dir.name}+{suffix}")
+                         for case_dir in cases for variant_case, suffix, plusargs in VARIANTS
+                         if case_dir.name == variant_case]
+            for case_dir, plusargs, name, out_dir in runs:
+                scheduler.add((RUN_FIRST, -case_weight(case_dir)), case_done, case_test, binary, build_detail,
+                              case_dir, args.timeout, plusargs, name, out_dir)
+            # each check runs once its base case has run, since it reads the base case's log
             for check in checks:
                 base = pick_base(cases, check[4])
-                base_log = BUILD / base.name / "run.log" if base else Path("/nonexistent")
-                check_futures.append(pool.submit(check_test, binary, build_detail, base, base_log, check,
-                                                 args.timeout))
-            for future in concurrent.futures.as_completed(check_futures):
-                results.append(report(future.result()))
+                if base is None:
+                    start_check(check)
+                else:
+                    checks_after.setdefault(f"case/{base.name}", []).append(check)
+
+        def bus_port_built(built):
+            bus_binary, bus_detail, bus_seconds = built
+            print(f"top-level build with the bus port: {bus_seconds:.0f} s" if bus_binary is not None
+                  else f"top-level build with the bus port: {bus_detail}", flush=True)
+            for case_dir in cases_by_length:
+                if case_dir.name in BUS_PORT_CASES:
+                    scheduler.add((RUN_FIRST, -case_weight(case_dir)), record, case_test, bus_binary, bus_detail,
+                                  case_dir, args.timeout, [f"+{p.lstrip('+')}" for p in args.plusarg],
+                                  f"case/{case_dir.name}+bus_port", BUILD / f"{case_dir.name}+bus_port")
+
+        scheduler.add((BUILD_FIRST, 0), top_built, build_top, BUILD / "top" / "build.log", args.coverage)
+        # the bus port build serves only its own cases, so it is left out when none of them runs
+        bus_port = ETHERNET and not args.long and any(case_dir.name in BUS_PORT_CASES for case_dir in cases)
+        if bus_port:
+            (BUILD / "top_bus_port").mkdir(parents=True, exist_ok=True)
+            scheduler.add((BUILD_FIRST, 0), bus_port_built, build_top, BUILD / "top_bus_port" / "build.log",
+                          args.coverage, True)
+        if not args.long and (not args.only or any(pattern in "recovery" for pattern in args.only)):
+            scheduler.add((BUILD_FIRST, 1), record, recovery_test, args.timeout)
+
+    units = []
+    if not args.no_units:
+        units = [unit for unit in UNITS if not args.only or any(pattern in f"unit_{unit}" for pattern in args.only)]
+
+        def unit_done(result):
+            record(result)
+            unit = result.name[len("unit/"):]
+            if not args.no_checks:
+                for model_unit, fault, message in MODEL_CHECKS:
+                    if model_unit == unit:
+                        scheduler.add((RUN_FIRST, 0), record, model_check, model_unit, fault, message, args.timeout)
+
+        def vectors_done(outcome):
+            vectors_ok, vectors_detail = outcome
+            for unit in units:
+                scheduler.add((BUILD_FIRST, 2), unit_done, unit_test, unit, vectors_ok, vectors_detail, args.timeout)
+
+        if units:
+            (BUILD / "unit").mkdir(parents=True, exist_ok=True)
+            scheduler.add((BUILD_FIRST, 1), vectors_done, unit_vectors, BUILD / "unit" / "unitvec.log")
+
+        def eth_models_built(built):
+            eth_binary, eth_detail = built
+            for name, plusargs in ETH_MODEL_RUNS:
+                scheduler.add((RUN_FIRST, 0), record, eth_model_test, eth_binary, eth_detail, name, plusargs,
+                              args.timeout)
+            if not args.no_checks:
+                for check in ETH_CHECKS:
+                    scheduler.add((RUN_FIRST, 0), record, eth_model_check, eth_binary, eth_detail, check,
+                                  args.timeout)
+
+        if not args.only or any(pattern in "eth_models" for pattern in args.only):
+            scheduler.add((BUILD_FIRST, 2), eth_models_built, build_eth_models)
+
+    scheduler.run()
+
+    if args.coverage and binary is not None and cases:
+        run_dirs = [BUILD / case_dir.name for case_dir in cases]
+        if bus_port:
+            run_dirs += [BUILD / f"{case_dir.name}+bus_port" for case_dir in cases if case_dir.name in BUS_PORT_CASES]
+        run_dirs += [BUILD / "unit" / unit for unit in UNITS if (BUILD / "unit" / unit / "coverage.dat").exists()]
+        if not args.long:
+            run_dirs += [BUILD / f"{case_dir.name}+{suffix}" for case_dir in cases
+                         for variant_case, suffix, _ in VARIANTS if case_dir.name == variant_case]
+        record(merge_coverage(run_dirs))
 
     write_summary(results)
     known = [r.name for r in results if r.name in KNOWN and r.passed]
