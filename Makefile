@@ -8,8 +8,31 @@ JOBS ?= 12
 .PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim synth pack model four-state full \
         ooc cases results recovery-synth recovery netlist-smoke clean FORCE
 
-# what CI runs
-test: lint constraints hold-check flow-test model-test sim synth pack mutants
+# What CI runs. The parts run side by side, each into its own log, because the planted faults, the
+# simulations and the synthesis take minutes each and none needs another's output (pack waits for
+# synth). The logs are shown in a fixed order at the end, then one line for each part.
+TEST_PARTS := lint constraints hold-check flow-test model-test sim synth pack mutants
+TEST_LOGS := $(BUILD)/test
+test:
+	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
+	-@$(MAKE) --no-print-directory -k -j $(words $(TEST_PARTS)) $(TEST_PARTS:%=$(TEST_LOGS)/%.status)
+	@for part in $(TEST_PARTS); do \
+	  echo "=== $$part"; cat $(TEST_LOGS)/$$part.log 2> /dev/null || echo "(no log)"; \
+	done
+	@status=0; for part in $(TEST_PARTS); do \
+	  if [ ! -f $(TEST_LOGS)/$$part.status ]; then echo "test: $$part FAILED, not run"; status=1; continue; fi; \
+	  read code seconds < $(TEST_LOGS)/$$part.status; \
+	  if [ "$$code" = 0 ]; then echo "test: $$part passed ($$seconds s)"; \
+	  else echo "test: $$part FAILED ($$seconds s), see $(TEST_LOGS)/$$part.log"; status=1; fi; \
+	done; exit $$status
+
+$(TEST_LOGS)/pack.status: $(TEST_LOGS)/synth.status
+
+$(TEST_LOGS)/%.status:
+	@echo "test: $* started"
+	@start=$$(date +%s); $(MAKE) --no-print-directory $* > $(TEST_LOGS)/$*.log 2>&1; code=$$?; \
+	  echo "$$code $$(( $$(date +%s) - start ))" > $@; \
+	  echo "test: $* finished with exit code $$code"; exit $$code
 
 lint:
 	flow/lint.sh $(BUILD)/lint
@@ -27,14 +50,15 @@ flow-test:
 	$(PYTHON) -m pytest -q tests/flow
 
 # planted faults must each be caught by their check
+MUTANT_JOBS ?= 8
 mutants:
-	$(PYTHON) tools/mutants.py check --work $(BUILD)/mutants --jobs 3
+	$(PYTHON) tools/mutants.py check --work $(BUILD)/mutants --jobs $(MUTANT_JOBS)
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
 
 sim:
-	$(PYTHON) sim/run_tests.py --jobs $(JOBS)
+	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --jobs $(JOBS)
 
 sim-long:
 	$(PYTHON) sim/run_tests.py --jobs $(JOBS) --long

@@ -206,6 +206,14 @@ def run_one(row, work, files):
     return ("caught", True) if code != 0 else ("ESCAPED", False)
 
 
+def check_weight(row):
+    """Rough cost of a row's check: top-level cases, then unit testbenches, then scripts."""
+    command = row["check"]
+    if "sim/run_tests.py" not in command:
+        return 0
+    return 1 if "--no-cases" in command else 2
+
+
 def equivalent_rows():
     if not os.path.exists(EQUIVALENT):
         return {}
@@ -220,8 +228,11 @@ def equivalent_rows():
 def check(rows, work, jobs):
     files = tracked_files()
     equivalent = equivalent_rows()
+    # rows whose check builds the top level start first, so that none of them is left alone at the end
+    order = sorted(rows, key=check_weight, reverse=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        results = list(pool.map(lambda row: run_one(row, work, files), rows))
+        verdicts = dict(zip((row["id"] for row in order), pool.map(lambda row: run_one(row, work, files), order)))
+    results = [verdicts[row["id"]] for row in rows]
     # an equivalent row must escape; if its check catches it, the listing is wrong
     results = [(("escaped, listed as equivalent", True) if verdict == "ESCAPED" else
                 ("caught, but listed as equivalent", False)) if row["id"] in equivalent else (verdict, good)
