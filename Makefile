@@ -15,7 +15,7 @@ TEST_PARTS := lint constraints hold-check flow-test model-test sim synth pack mu
 TEST_LOGS := $(BUILD)/test
 test:
 	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
-	-@$(MAKE) --no-print-directory -k -j $(words $(TEST_PARTS)) $(TEST_PARTS:%=$(TEST_LOGS)/%.status)
+	@$(MAKE) --no-print-directory -k -j $(words $(TEST_PARTS)) $(TEST_PARTS:%=$(TEST_LOGS)/%.status) || true
 	@for part in $(TEST_PARTS); do \
 	  echo "=== $$part"; cat $(TEST_LOGS)/$$part.log 2> /dev/null || echo "(no log)"; \
 	done

@@ -14,6 +14,7 @@ import re
 import shutil
 import subprocess
 import sys
+import time
 
 TABLE = "tests/mutants.tsv"
 # rows shown to be equivalent to the design: "id reason" per line; each must still escape
@@ -201,8 +202,11 @@ def run_one(row, work, files):
     problem = apply(row, folder)
     if problem:
         return f"cannot apply: {problem}", False
+    start = time.time()
     with open(os.path.join(folder, "check.log"), "w") as log:
         code = subprocess.run(row["check"], shell=True, cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode
+    seconds = time.time() - start
+    print(f"mutant {row['id']}: check ran {seconds:.0f} s", flush=True)
     return ("caught", True) if code != 0 else ("ESCAPED", False)
 
 
