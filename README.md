@@ -39,6 +39,11 @@ model's pytest suite, builds and runs the unit testbenches and the short top-lev
 Verilator, synthesizes the whole design with `synth_ecp5`, packs it with nextpnr-ecp5, and checks
 that every planted fault in `tests/mutants.tsv` is caught.
 
+These parts run side by side (pack after synth), each into its own log in `build/test`. The logs
+are printed in a fixed order when every part has ended, followed by one pass or fail line for each
+part, and a failed part fails `make test`. The planted-fault rows run eight at a time
+(`MUTANT_JOBS`).
+
 Outside CI:
 
 | Command | What it does |
