@@ -77,7 +77,7 @@ planted-fault rows behaved as listed (31 caught, 7 escaped and listed as equival
 
 The 20-minute aim was not met in this run. The run used ten cores on average because the
 other work held the rest. Its 14,781 s of CPU time spread over 15 cores is 16.4 minutes, so the
-aim can be reached only on a machine without other load, and that has not been measured. The
+aim may be within reach on a machine without other load. That has not been measured. The
 planted-fault rows are the longest part (their checks add up to 11,530 s), and they end about
 eight minutes after the simulations.
 
