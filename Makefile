@@ -20,7 +20,7 @@ test:
 	  echo "=== $$part"; cat $(TEST_LOGS)/$$part.log 2> /dev/null || echo "(no log)"; \
 	done
 	@status=0; for part in $(TEST_PARTS); do \
-	  if [ ! -f $(TEST_LOGS)/$$part.status ]; then echo "test: $$part FAILED, not run"; status=1; continue; fi; \
+	  if [ ! -f $(TEST_LOGS)/$$part.status ]; then echo "test: $$part FAILED, not run because a part it waits for failed"; status=1; continue; fi; \
 	  read code seconds < $(TEST_LOGS)/$$part.status; \
 	  if [ "$$code" = 0 ]; then echo "test: $$part passed ($$seconds s)"; \
 	  else echo "test: $$part FAILED ($$seconds s), see $(TEST_LOGS)/$$part.log"; status=1; fi; \
