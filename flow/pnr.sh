@@ -52,7 +52,7 @@ if [ "$status" -eq 124 ]; then
   verdict route 124 "$out/summary.txt" pnr:
   exit 1
 elif [ "$status" -ne 0 ] && ! { [ -s "$out/routed.json" ] && [ -s "$out/report.json" ] &&
-                               grep -q "^ERROR: Max frequency .* FAIL at" "$out/nextpnr.log"; }; then
+                               grep -q "^ERROR: Max frequency for clock .*(FAIL at" "$out/nextpnr.log"; }; then
   echo "pnr: seed $seed failed, nextpnr exited with $status" | tee "$out/summary.txt"
   verdict route "$status" "$out/summary.txt" pnr:
   exit 1

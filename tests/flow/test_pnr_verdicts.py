@@ -144,3 +144,19 @@ def test_collect_reads_the_verdicts_that_pnr_writes(tmp_path):
     result = subprocess.run(collect, cwd=ROOT, capture_output=True, text=True)
     assert "seed 1: regions check failed, exited with 1: check_regions: 0 of 1 regions" in result.stdout
     assert "(release rule not met)" in result.stdout
+
+
+def test_pnr_reports_a_seed_that_missed_only_its_frequency(tmp_path):
+    # nextpnr's own lines when a clock misses without --timing-allow-fail (full-size run 10, seed 1)
+    missed = LOG + ("ERROR: Max frequency for clock                 '$glbnet$dsp_clk': 120.55 MHz (FAIL at 125.00 MHz)\n"
+                    "ERROR: Max frequency for clock                 '$glbnet$sys_clk': 123.40 MHz (FAIL at 125.00 MHz)\n"
+                    "0 warnings, 2 errors\n")
+    result, checks, out = pnr(tmp_path, design(tmp_path / "route", log=missed), status=1)
+    assert checks["route"]["passed"], checks
+    assert sorted(checks) == ["bitstream", "crossings", "hold", "late_endpoints", "regions", "route", "routed_clocks"]
+    assert (out / "qrd_top.bit").exists()
+
+    # any other exit of nextpnr is a failed route with no reports
+    result, checks, out = pnr(tmp_path / "other", design(tmp_path / "other" / "route",
+                                                          log=LOG + "ERROR: Unable to find legal placement\n"), status=1)
+    assert result.returncode == 1 and sorted(checks) == ["route"], checks
