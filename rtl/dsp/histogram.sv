@@ -81,11 +81,13 @@ module histogram (
   logic [31:0] fetch_data, output_data, hold_data;
   logic [31:0] write_count, last_count;
   logic [35:0] ebr_word [2];
-  logic [31:0] ebr_held;
+  logic [31:0] ebr_count, ebr_held, ebr_bumped;
 
   // counts that left the last registers 1, 2 and 3 cycles ago, with their epochs
   logic [2:0][31:0] older_count;
   logic [1:0]       older_epoch;
+
+  assign ebr_count = ebr_word[output_bin[11]][31:0];
 
   // Forwarding flags, decided a cycle before the operation enters
   // Bit k marks the operation k + 1 places older. When this one computes, they hold the write,
@@ -228,7 +230,8 @@ module histogram (
     hold_current[3] <= older_epoch[0] == output_epoch;
     hold_current[4] <= older_epoch[1] == output_epoch;
     hold_ebr_current <= ebr_word[output_bin[11]][32] == output_epoch;
-    ebr_held        <= ebr_word[output_bin[11]][31:0];
+    ebr_held        <= ebr_count;
+    ebr_bumped      <= &ebr_count ? ebr_count : ebr_count + 32'd1;
   end
 
   // Count before this operation, and that count plus one
@@ -249,11 +252,10 @@ module histogram (
   assign stale     = (hold_select & ~current) != 6'b000000;
 
   // The older counts keep their incremented copies from when they were in the write registers.
-  logic [31:0]      write_bumped, last_bumped, ebr_bumped;
+  logic [31:0]      write_bumped, last_bumped;
   logic [2:0][31:0] older_bumped;
 
   assign write_bumped     = &write_count ? write_count : write_count + 32'd1;
-  assign ebr_bumped       = &ebr_held[31:0] ? ebr_held[31:0] : ebr_held[31:0] + 32'd1;
   assign candidate_bumped = {ebr_bumped, older_bumped, last_bumped, write_bumped};
 
   always_comb begin
