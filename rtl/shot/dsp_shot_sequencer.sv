@@ -172,9 +172,37 @@ module dsp_shot_sequencer
   // s - s_last < 12 with s = 2c + odd, read from the cycle distance and the two parities. s_last is
   // the previous trigger of any kind, so every trigger kept here is also kept by shot control, and
   // the descriptor of a trigger dropped here finds no open trigger.
+  // The test is registered from the next distance and parity, so only the new trigger's own
+  // parity is left behind the trigger flop, which sits in the capture far away.
   localparam logic [2:0] SPACING_CYCLES = 3'(TRIGGER_SPACING / 2);
-  assign too_close    = since_trigger < SPACING_CYCLES
+  logic [2:0] since_next;
+  logic       last_odd_next, close_soon, close_tie;
+
+  assign since_next    = trigger_hit ? 3'd1 : since_trigger + 3'(since_trigger != 3'd7);
+  assign last_odd_next = trigger_hit ? trigger_odd : last_odd;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      close_soon <= 1'b0;
+      close_tie  <= 1'b0;
+    end else begin
+      close_soon <= since_next < SPACING_CYCLES;
+      close_tie  <= since_next == SPACING_CYCLES && last_odd_next;
+    end
+
+  assign too_close = close_soon || (close_tie && !trigger_odd);
+
+`ifndef SYNTHESIS
+  // the registered test against its definition
+  logic too_close_definition;
+
+  assign too_close_definition = since_trigger < SPACING_CYCLES
                         || (since_trigger == SPACING_CYCLES && last_odd && !trigger_odd);
+
+  always_ff @(posedge clk)
+    if (!rst && trigger_hit && too_close != too_close_definition)
+      $error("dsp_shot_sequencer: registered trigger spacing %0d, definition %0d", too_close, too_close_definition);
+`endif
   assign queue_full   = (wr_ptr - head_ptr) == 4'(QUEUE_DEPTH);
   assign capture      = trigger_hit && !too_close && !queue_full;
   assign capture_drop = trigger_hit && !capture;

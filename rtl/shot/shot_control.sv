@@ -497,7 +497,23 @@ module shot_control
   assign force_all   = stall_level || loss_level || dsp_reset_sync;
   assign force_entry = force_all || monitor_hold;
   assign head_good   = head_ok && !head_forced && !force_all;
-  assign issue_margin = now_lead - entry_answer[head_ptr];
+
+  // The head's answer time is registered too. An entry inserted into an empty table is taken
+  // from the insertion itself, and the cycle after an issue, when the register still holds the
+  // issued entry, cannot decide a frame.
+  time_t head_answer;
+
+  always_ff @(posedge clk)
+    head_answer <= trigger_accept && tail_ptr == head_ptr ? answer_time : entry_answer[head_ptr];
+
+  assign issue_margin = now_lead - head_answer;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && pending_count != 6'd0 && frame_gap >= 3'(FRAME_CYCLES - 1) && !issue
+        && head_answer != entry_answer[head_ptr])
+      $error("shot_control: registered answer time of the head is not the table's");
+`endif
 
   // The frame decision is registered one cycle ahead. An entry inserted into an empty table
   // is seen one cycle after insertion, so answers are exact for ANSWER_LATENCY >= 4.
