@@ -23,11 +23,6 @@ QUBIT_PLACES = {0: (1, 28), 1: (1, 36), 2: (1, 44),
                 6: (0, 36), 7: (0, 44)}
 TONE_SITES, QUBIT_SITES = 6, 8
 
-# Each qubit's histogram takes eight neighbouring EBRs in the two lowest memory rows, left of
-# shot control's box. Left to the placer, one histogram's two banks were spread over up to 76
-# columns (full-size run 8), and its read enable, address and count nets crossed them every cycle.
-HISTOGRAMS, HISTOGRAM_EBRS = 8, 8
-
 # units beside their pins, as rectangles x0, y0, x1, y1 (see the pin plan)
 PIN_UNITS = {
     "capture": ((2, 26, 11, 93), [r"capture\."]),
@@ -74,9 +69,6 @@ for tone in TONE_PLACES:
     patterns.append((f"tone{tone}", re.compile(re.escape(f"core.g_tone[{tone}].downconverter."))))
 for qubit in QUBIT_PLACES:
     patterns.append((f"qubit{qubit}", re.compile(re.escape(f"core.g_qubit[{qubit}].") + r"(kernel|classifier)\.")))
-for qubit in range(HISTOGRAMS):
-    patterns.append((f"histogram{qubit}",
-                     re.compile(re.escape(f"core.histograms.g_qubit[{qubit}].qubit_histogram."))))
 for unit, (_, expressions) in PIN_UNITS.items():
     patterns += [(unit, re.compile(expression)) for expression in expressions]
 
@@ -130,12 +122,9 @@ def grow(unit, row, first, count):
     xs = [x for x, _, _ in multiplier_rows[rows[row]][first:first + count]]
     if len(xs) < count:
         raise RuntimeError(f"floorplan: row {row} has no multiplier sites {first} to {first + count - 1}")
-    return grow_box(unit, max(xs[0] - 1, 2), min(xs[-1] + 1, 124), rows[row])
-
-
-def grow_box(unit, x0, x1, centre):
+    x0, x1 = max(xs[0] - 1, 2), min(xs[-1] + 1, 124)
     need = collections.Counter(kind for _, kind in cells_by_unit[unit])
-    y0 = y1 = centre
+    y0 = y1 = rows[row]
     while True:
         fits = all(capacity(kind, x0, y0, x1, y1) * (TARGET_FILL if kind.startswith("TRELLIS") else 1.0) >= used
                    for kind, used in need.items())
@@ -143,7 +132,7 @@ def grow_box(unit, x0, x1, centre):
             return x0, y0, x1, y1
         if y0 <= LOGIC_TOP and y1 >= LOGIC_BOTTOM:
             raise RuntimeError(f"floorplan: {unit} does not fit in columns {x0} to {x1}")
-        if (y1 - centre <= centre - y0 or y0 <= LOGIC_TOP) and y1 < LOGIC_BOTTOM:
+        if (y1 - rows[row] <= rows[row] - y0 or y0 <= LOGIC_TOP) and y1 < LOGIC_BOTTOM:
             y1 += 1
         else:
             y0 -= 1
@@ -192,28 +181,6 @@ for unit, places, count in ([(f"tone{t}", place, TONE_SITES) for t, place in TON
     x0, _, x1, _ = regions[unit]
     memories = [site for site in memory_rows[memory_below[rows[row]]] if x0 <= site[0] <= x1]
     bound[unit] += bind(unit, "DP16KD", memories, (run[0][0] + run[-1][0]) / 2)
-
-# shot control's feature store inside its box, beside the link, and the histograms, left to
-# right along the lowest memory row and then the one above it
-if fixed_sites and multipliers_used:
-    x0, y0, x1, y1 = regions["shot_control"]
-    memories = [site for y in memory_rows if y0 <= y <= y1 for site in memory_rows[y] if x0 <= site[0] <= x1]
-    bound["shot_control"] += bind("shot_control", "DP16KD", memories, (x0 + x1) / 2)
-
-    runs = []
-    for y in sorted(memory_rows, reverse=True)[:2]:
-        free = [site for site in memory_rows[y]
-                if ctx.checkBelAvail(site[2]) and site[0] < regions["shot_control"][0] - 4]
-        runs += [(y, free[start:start + HISTOGRAM_EBRS])
-                 for start in range(0, len(free) - HISTOGRAM_EBRS + 1, HISTOGRAM_EBRS)]
-    for qubit in range(HISTOGRAMS):
-        unit = f"histogram{qubit}"
-        used = sum(kind == "DP16KD" for _, kind in cells_by_unit[unit])
-        if used != HISTOGRAM_EBRS or qubit >= len(runs):
-            raise RuntimeError(f"floorplan: {unit} has {used} EBRs, {len(runs)} runs of {HISTOGRAM_EBRS} free sites")
-        y, run = runs[qubit]
-        bound[unit] += bind(unit, "DP16KD", run, 0)
-        regions[unit] = grow_box(unit, max(run[0][0] - 1, 2), min(run[-1][0] + 1, 124), y)
 
 # constrain and log
 listing = os.environ.get("FLOORPLAN_REGIONS", "regions.tsv")
