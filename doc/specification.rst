@@ -540,9 +540,9 @@ Port                                                  Dir  Width      Meaning
 ``trace_write_pointer``, ``..._gray``                 out  16, 16     Next slot to assign, binary and Gray (Gray one
                                                                       cycle behind)
 ``drop_toggle``, ``drop_data``                        in   1, 2 x 15  Slots of traces that the staging dropped (``dsp_clk``)
-``feature_valid``, ``feature_record``                 out  1, 352     Feature record (11 words), 6 cycles after the frame
+``feature_valid``, ``feature_record``                 out  1, 352     Feature record (11 words), 7 cycles after the frame
                                                                       request
-``slot_event_valid``, ``slot_event_slot``             out  1, 15      Slot event of a traced shot, 0 to 3 cycles after its
+``slot_event_valid``, ``slot_event_slot``             out  1, 15      Slot event of a traced shot, 2 to 5 cycles after its
                                                                       frame request, or a release after ``rst_sys``
 ``slot_event_complete``                               out  1          The shot's DSP result arrived and its trace was staged
 nine ``*_gray`` counters                              out  32 each    Triggers, valid and invalid answers, late and stale
@@ -599,9 +599,12 @@ selection (the older counts keep the copy made while they were in the write
 registers), so the loop from the write registers back to themselves is one
 carry chain and an AND-OR. The read port is not enabled when the write port
 writes the same bin in that cycle, which a simulation assertion checks.
-``read_count`` is the count before the operation, 5 cycles after the operation
-is at the ports. The entry register lets the placer put each qubit's copy of
-the bin beside its EBRs. A count whose epoch is not the qubit's current one
+``read_count`` is the count before the operation, 6 cycles after the operation
+is at the ports. The operation passes two entry registers. The first compares
+its bin with the operations ahead of it, so each bank's read enable and the
+forwarding flags leave flops, and the second lets the placer put each qubit's
+copy of the bin beside its EBRs. The EBR word's epoch match and its count plus
+one are registered beside the count. A count whose epoch is not the qubit's current one
 counts as 0, and ``clear`` flips the epoch for the operations from the next
 cycle on.
 
@@ -757,7 +760,9 @@ Field           Bits  Meaning
 ==============  ====  ====================================================
 
 The DSP side drops a trigger less than 12 samples after the previous trigger
-edge of any kind, and queues the others in an 8-entry queue. Because shot
+edge of any kind, and queues the others in an 8-entry queue. The distance test
+is registered from the next cycle distance and parity, so only the new
+trigger's own parity is left behind the capture's trigger flop. Because shot
 control discards only triggers less than 4 cycles after its last accepted one,
 every trigger kept by the DSP side is also kept by shot control. The
 descriptor is delayed by 2 cycles and pairs only with a trigger captured 2
@@ -895,23 +900,28 @@ and the register rules are in the interface specification.
 
 A pending entry's features go into two 128 x 33 EBRs (qubit 2k in the first
 and 2k+1 in the second, at ``{entry, k}``). A stored result is written over
-the four cycles from the cycle it is stored, and an issued entry is read over
-the four cycles from its issue. An entry cannot be issued in the cycle its
-result is stored, so every word is written at least a cycle before it is
-read. The record leaves six cycles after the frame request, which keeps the
-EBR outputs behind a register.
+the four cycles after the cycle it is stored, from the store's own word
+counter, and an issued entry is read over the four cycles after its issue. An
+entry cannot be issued in the cycle its result is stored, so every word is
+written at least a cycle before it is read. The record leaves seven cycles
+after the frame request, which keeps the EBR outputs behind a register.
 
-The frame decision reads the head entry from registers that are loaded a
-cycle ahead. Each cycle both the head and the entry behind it are read from
-the pending table, the issue selects one, and a result stored in that cycle
-for the selected entry is taken from the store. An entry inserted in cycle c
-cannot be issued before c + 2, by which time it has been read again, so no
-insertion needs a bypass. The frame therefore still carries a result stored
-in ``T_ans - 3``, and no cycle is added to the answer.
+The frame decision reads the head entry, its answer time included, from
+registers loaded every cycle from the entry at the head pointer, and a result
+stored in that cycle for the head is taken from the store. The registers are
+used only in a cycle of issue. Issues are at least 4 cycles apart, so the new
+head has been read two cycles after an issue, and an entry inserted into an
+empty table has its answer time taken from the insertion, so its frame can be
+decided from the next cycle on (simulation assertions check both). The frame
+therefore still carries a result stored in ``T_ans - 3``, and no cycle is
+added to the answer.
 
-The slot event of a traced shot leaves with the frame request, or up to 3
+The slot event of a traced shot is decided with the frame request, or up to 3
 cycles later if a release event has just been sent, because slot events must
-be 4 ``sys_clk`` cycles apart for the trace unit's crossing. Its complete bit
+be 4 ``sys_clk`` cycles apart for the trace unit's crossing, and it leaves 2
+cycles after that decision. Its slot and result flag come from the frame's
+header and its staging mark is read from the registered slot a cycle after the
+issue, before a slot with the same low bits can be assigned again. Its complete bit
 is 1 when the result arrived and the staging did not drop the trace. Every
 assigned slot gets exactly one event. The slots of the traced shots still
 pending at a ``rst_sys``, ``[event_pointer, write_pointer)`` at the reset,
