@@ -86,6 +86,7 @@ def main(folder, seeds):
                 print(f"| {cell} | {entry['used']} | {entry['available']} |")
 
     units_missing = []
+    units_slow = []
     units = sorted(os.listdir(os.path.join(folder, "..", "ooc"))) if os.path.isdir(os.path.join(folder, "..", "ooc")) else []
     if units:
         print("\n| Unit (out of context) | Fmax MHz | Target MHz |\n|---|---|---|")
@@ -96,7 +97,10 @@ def main(folder, seeds):
                 units_missing.append(unit)
                 continue
             for clock, entry in report["fmax"].items():
-                print(f"| {unit} ({clock}) | {entry['achieved']:.1f} | {entry['constraint']:.0f} |")
+                slow = entry["achieved"] < entry["constraint"]
+                print(f"| {unit} ({clock}) | {entry['achieved']:.1f}{' FAIL' if slow else ''} | {entry['constraint']:.0f} |")
+                if slow:
+                    units_slow.append(f"{unit} ({clock})")
 
     # verdicts that flow/pnr.sh wrote for each seed
     tables = {seed: verdicts(os.path.join(folder, f"seed{seed}")) for seed in seeds}
@@ -172,13 +176,16 @@ def main(folder, seeds):
             print(f"- unit {unit} (out of context)")
     if failed_clocks:
         print(f"\nClocks below their target: {', '.join(failed_clocks)}")
+    # a unit alone must keep a third in hand; a miss fails the run but not the release rule's count
+    if units_slow:
+        print(f"\nUnits below their out-of-context target: {', '.join(units_slow)}")
 
     # release rule: every clock, hold and check met on the committed seed and on at least one other
     clean = [seed for seed in seeds if seed not in unclean]
     released = bool(seeds) and seeds[0] in clean and len(clean) >= 2
     print(f"\nSeeds meeting every clock, hold and check but the routed clock check: {' '.join(clean) or 'none'} "
           f"({'release rule met' if released else 'release rule not met'})")
-    if not released or units_missing or routed:
+    if not released or units_missing or units_slow or routed:
         sys.exit(1)
 
 

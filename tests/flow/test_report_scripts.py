@@ -267,3 +267,14 @@ def test_check_regions_needs_boxes_unless_the_design_has_no_multipliers(tmp_path
     assert run("check_regions.py", design, table).returncode != 0
     open(table, "a").write("# none: the design has no multipliers\n")
     assert run("check_regions.py", design, table).returncode == 0
+
+
+def test_collect_fails_a_unit_below_its_out_of_context_target(tmp_path):
+    full = full_run(tmp_path)
+    report(tmp_path / "ooc" / "shot_control", fmax={"clk": (185.4, 166)})
+    result = run("collect.py", full, 1, 2)
+    assert result.returncode == 0 and "| shot_control (clk) | 185.4 | 166 |" in result.stdout, result.stdout
+    report(tmp_path / "ooc" / "shot_control", fmax={"clk": (165.0, 166)})
+    result = run("collect.py", full, 1, 2)
+    assert result.returncode == 1 and "Units below their out-of-context target: shot_control (clk)" in result.stdout
+    assert "release rule met" in result.stdout
