@@ -1326,7 +1326,7 @@ Feature stream
 ==============
 
 Shot control writes one record per accepted trigger, valid or not, so the
-host sees every shot number. It hands the record to the packetizer six
+host sees every shot number. It hands the record to the packetizer seven
 ``sys_clk`` cycles after the shot's frame request, at most one every 4 cycles
 and with no back-pressure. Records are 11 words of 32 bits (44 bytes):
 
@@ -1470,7 +1470,7 @@ event of complete = 0.
        already assigned are kept.
    * - ``rst_sys`` while traced shots are pending
      - They get no frame and no record. Their slots are released with
-       complete = 0 from the second ``sys_clk`` cycle after the reset,
+       complete = 0 from the seventh ``sys_clk`` cycle after the reset,
        one every 4 cycles, and are done as soon as the trace unit sees
        the events. A staged trace of such a shot may still be written
        into its slot afterwards.

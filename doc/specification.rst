@@ -925,9 +925,11 @@ issue, before a slot with the same low bits can be assigned again. Its complete 
 is 1 when the result arrived and the staging did not drop the trace. Every
 assigned slot gets exactly one event. The slots of the traced shots still
 pending at a ``rst_sys``, ``[event_pointer, write_pointer)`` at the reset,
-where the event pointer counts the frames' events, are released from the
-second cycle after the reset with complete = 0, one every 4 cycles, in the
-free cycles between the frames' events. The pointers of this release have no
+where the event pointer counts the frames' events, are taken in the second
+cycle after the reset and released with complete = 0, one every 4 cycles, in
+the free cycles between the frames' events. The first release leaves in the
+seventh cycle after the reset, because the release waits until its registered
+busy flag has seen the new pointers. The pointers of this release have no
 reset. A second ``rst_sys`` while a release is still running extends it to the
 new write pointer, over slots that have had their events.
 
