@@ -148,12 +148,14 @@ Timing and implementation:
    from ABC's area recovery; finding 119), so a registered split does not always hold in the full
    flow. A `(* keep *)` did not stop Yosys merging a duplicated flop in shot control (an
    asynchronous reset now keeps it), so duplicated copies elsewhere should be checked in the
-   netlist. The DSP sequencer's spacing count inside `cdc_gray_counter` (8.27 ns in run 7, seed
-   1) is not restructured.
+   netlist.
 7. The floorplan binds the multipliers and EBRs to sites and keeps the unit boxes as a checked
    plan only: with nextpnr regions the static placer stalled at 30% LUT overlap and the heap
    legaliser failed on a carry chain (run record "Floorplan 1"). A tone's logic sits only 7% to
-   18% inside its box.
+   18% inside its box, and shot control only 2% to 12% inside its box at the link. Binding each
+   histogram's EBRs side by side (run 11) kept the histograms together but tore shot control
+   between its bound feature store and the register core, and `sys_clk` fell to 97 to 108 MHz, so
+   the histograms' EBRs are placed freely again.
 
 Function:
 
@@ -211,10 +213,13 @@ Tests:
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
     DP16KD and MULT18X18D models are the project's own reading of the primitives.
-21. Planted faults listed as equivalent: rows 9, 12, 17, 19, 22, 26 and 34
+21. Planted faults listed as equivalent: rows 9, 12, 17, 19, 22, 26, 34 and 40
     (`tests/mutants_equivalent.txt`). Rows 12, 19 and 37 select a bit outside their vector, which
     Verilator reads as 0 or a neighbour; in synthesis the bit is undefined.
 22. The JTAG bridge has no test of its own. The four-state run (100 µs) ends before the SDRAM's
     102 µs start-up, so it never reaches a trace write.
-23. CI takes about 31 minutes on this machine, above the 20-minute aim, mostly for the 38
-    planted-fault rows, each of which rebuilds its testbench.
+23. CI takes about 27 minutes on this machine with a full-size run beside it (commit d42b537,
+    load 23 to 30), above the 20-minute aim, mostly for the 40 planted-fault rows, each of which
+    rebuilds its testbench. The parts already run side by side, and they take 14,781 s of CPU
+    (`runs/2026-12-22-ci-time.md`), 16.4 minutes spread over the 15 cores, so an idle machine
+    would leave little margin. No CI run on an idle machine was made.
