@@ -179,11 +179,19 @@ module shot_control
       pending_target <= swap_target;
     end
 
-    if (draining_q && !swap_apply && bank_idle[~bank_active]) begin
+    // A swap is requested only after the last drain has ended, so no swap is applied while a
+    // drain runs and the end of the drain does not wait for the trigger logic.
+    if (draining_q && bank_idle[~bank_active]) begin
       draining_q <= 1'b0;
       swap_count <= swap_count + 8'd1;
     end
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (pending_q && draining_q)
+      $error("shot_control: swap pending while the last one drains");
+`endif
 
   assign active_bank   = bank_active;
   assign swap_pending  = pending_q;
