@@ -29,7 +29,7 @@ what its EBR sites did.
 Seeds 3 and 4 meet every clock. Seed 1 meets every clock but `sys_clk`, which misses on one path.
 On the three routed seeds there is no hold violation, all 16 crossings are within bound and all
 19 boxes hold their bound cells. Seeds 1, 3 and 4 routed in 18, 27 and 21 minutes. Seed 2 routed
-only 10,000 of its 256,295 arcs in its first 30 minutes, about 40 times slower than the others,
+only 10,000 of its 256,295 arcs in its first 30 minutes, about 30 times slower than the others,
 and was stopped by hand so the machine could run the next attempt. It counts as a failed seed.
 The release rule asks for seed 1 and one other, so it is not met. 61,544 LUT4 and 44,385
 flip-flops (seed 1).
