@@ -2279,13 +2279,15 @@ discriminator and link units by a tenth of their budget (720 and 150 LUTs).
 
 The full-size runs (``make full``) place and route seeds 1 to 4 of the whole
 design, check hold and every clock crossing, and time each unit out of context.
-In run 8 (``make full`` from a fresh clone, no ``--timing-allow-fail``) every
-seed routed, every crossing is within its bound and no hold violation is
-reported, ``ctl_clk``, ``sdram_core_clk``, ``rx_clk`` and ``jtck`` meet their
-targets, and ``dsp_clk`` meets on seeds 1, 3 and 4. ``sys_clk`` misses 125 MHz
-on every seed by 0.4 to 1.2 ns on 3 to 12 endpoints, mostly routing from shot
-control's head-entry decisions and the histograms' forwarding compare, as the
-run record says.
+In run 13 (``make full`` from a fresh clone of the release commit, no
+``--timing-allow-fail``) seeds 3 and 4 meet every clock, and seed 1 meets every
+clock but ``sys_clk``, which misses by 0.69 ns on one path, the end of a swap
+drain in shot control. Seed 2 routed about 30 times slower than the others and
+was stopped unrouted. On the routed seeds every crossing is within its bound
+and no hold violation is reported. Every late ``sys_clk`` path since run 8 lies
+in shot control, whose cells the static placer spreads over much of the die,
+so each seed leaves a different one of its paths late. The run records of runs
+7, 8, 10, 11 and 13 give the closure attempts with their causes.
 
 Each check of a seed leaves its verdict in ``checks.json`` in the seed's
 folder, one entry per check with a pass or fail and a one-line reason.
@@ -2322,22 +2324,20 @@ fixed in the IO cell. Those are budgeted in `I/O timing`_.
 ==================  ===========  ======  ======  ======  ======
 Clock               Target, MHz  Seed 1  Seed 2  Seed 3  Seed 4
 ==================  ===========  ======  ======  ======  ======
-``dsp_clk``         125          130.2   119.9   125.9   133.4
-``sys_clk``         125          118.5   114.4   108.2   118.7
-``ctl_clk``         50           58.6    64.6    63.4    60.2
-``sdram_core_clk``  100          124.8   125.2   128.0   113.5
-``rx_clk``          125          177.3   184.9   174.6   163.0
-``jtck``            25           381.0   381.7   357.0   433.5
+``dsp_clk``         125          138.3   --      133.6   133.1
+``sys_clk``         125          115.1   --      131.4   126.1
+``ctl_clk``         50           58.3    --      61.7    61.7
+``sdram_core_clk``  100          142.2   --      122.8   129.7
+``rx_clk``          125          182.0   --      169.6   180.0
+``jtck``            25           475.5   --      401.9   430.1
 ==================  ===========  ======  ======  ======  ======
 
-These are the figures of run 8.
+These are the figures of run 13 (seed 2 not routed).
 
 Each unit is also placed and routed alone at 166 MHz, a third above 125 MHz,
 to leave room for the routing of the full device (133 MHz for the
 ``sdram_core_clk`` part of the trace unit and 67 MHz for ``ctl_clk``). The
-figures are from run 7 (``make ooc``), except the trace unit's, which is
-from the run record "Trace unit alone: sdram_core_clk after the host
-read-ahead" (three seeds, after the drain fix that followed run 7). The capture is timed with fabric stand-ins for its IO primitives
+figures are from run 13 (``make full``), on nextpnr's default seed. The capture is timed with fabric stand-ins for its IO primitives
 (``flow/ooc.sh adc_capture``).
 
 With the ring of the eye search the capture reached 152.6 MHz alone (``flow/ooc.sh
@@ -2379,20 +2379,19 @@ choice group arrives at 3.43 and 2.80 ns.
 Unit                      Fmax, MHz                     Target, MHz
 ========================  ============================  ===========
 ``ddc_tone``              194.7                         166
-``kernel_integrator``     187.9                         166
+``kernel_integrator``     189.0                         166
 ``discriminator``         242.7                         166
-``dsp_shot_sequencer``    188.6                         166
-``histogram_array``       177.9 (``sys_clk``)           166
+``dsp_shot_sequencer``    199.7                         166
+``histogram_array``       173.1 (``sys_clk``)           166
 ``snapshot``              195.2, read port 189.1        166
-``shot_control``          173.3                         166
-``clock_monitor``         195.2                         166
+``shot_control``          185.4                         166
+``clock_monitor``         206.2                         166
 ``sequencer_link``        495.8                         166
-``adc_capture``           207.7, alone 204.7 and 223.2  166
-                          after commit 4edbd2e
-``host_front_end``        rx 186.4, sys 178.4,          166, 166, 67
-                          ctl 84.8
-``trace_unit``            dsp 217 to 233, sdram 153.5   166, 133, 67
-                          to 157.3, ctl 91 to 92
+``adc_capture``           204.7                         166
+``host_front_end``        rx 184.9, sys 189.0,          166, 166, 67
+                          ctl 86.5
+``trace_unit``            dsp 235.8, sdram 154.6,       166, 133, 67
+                          ctl 86.9
 ``register_core``         136.8                         67
 ``dsp_units_regs``        190.3                         67
 ``flash_controller``      109.4                         67
@@ -2484,6 +2483,13 @@ host           X24-86                                  Y2-22    12,012          
 The histograms, the snapshot, the sequencer, the register core and the other
 small units have no region and fill the space left, mostly the band below Y75
 and the right edge.
+
+Run 11 also bound each histogram's eight EBRs to neighbouring sites in the two
+lowest memory rows and shot control's feature store inside its box. The
+histograms came together, but shot control split into two clusters, one at its
+box and one near the register core at the top left, and ``sys_clk`` fell from
+123 to 131 MHz to 97 to 108 MHz. Those sites were taken out again, so the
+histograms' EBRs are placed by nextpnr.
 
 Placement with the floorplan
 ----------------------------
