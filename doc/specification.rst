@@ -2488,7 +2488,7 @@ Run 11 also bound each histogram's eight EBRs to neighbouring sites in the two
 lowest memory rows and shot control's feature store inside its box. The
 histograms came together, but shot control split into two clusters, one at its
 box and one near the register core at the top left, and ``sys_clk`` fell from
-123 to 131 MHz to 97 to 108 MHz. Those sites were taken out again, so the
+123 to 129 MHz on run 10's routed seeds to 97 to 108 MHz. Those sites were taken out again, so the
 histograms' EBRs are placed by nextpnr.
 
 Placement with the floorplan
