@@ -2279,15 +2279,14 @@ discriminator and link units by a tenth of their budget (720 and 150 LUTs).
 
 The full-size runs (``make full``) place and route seeds 1 to 4 of the whole
 design, check hold and every clock crossing, and time each unit out of context.
-In run 13 (``make full`` from a fresh clone of the release commit, no
-``--timing-allow-fail``) seeds 3 and 4 meet every clock, and seed 1 meets every
-clock but ``sys_clk``, which misses by 0.69 ns on one path, the end of a swap
-drain in shot control. Seed 2 routed about 30 times slower than the others and
-was stopped unrouted. On the routed seeds every crossing is within its bound
-and no hold violation is reported. Every late ``sys_clk`` path since run 8 lies
-in shot control, whose cells the static placer spreads over much of the die,
-so each seed leaves a different one of its paths late. The run records of runs
-7, 8, 10, 11 and 13 give the closure attempts with their causes.
+In run 14 (``make full`` from a fresh clone of the release commit, no
+``--timing-allow-fail``) seeds 1 and 4 meet every clock, and seed 3 misses
+``sys_clk`` by 0.14 ns on three endpoints in shot control. Seed 2 was stopped unrouted after 55 minutes of routing, against 18 to 19 minutes for the others. On the
+routed seeds every crossing is within its bound and no hold violation is
+reported. Every late ``sys_clk`` path since run 8 lies in shot control, whose
+cells the static placer spreads over much of the die, so each seed leaves a
+different one of its paths near the limit. The run records of runs 7, 8, 10,
+11, 13 and 14 give the closure attempts with their causes.
 
 Each check of a seed leaves its verdict in ``checks.json`` in the seed's
 folder, one entry per check with a pass or fail and a one-line reason.
@@ -2324,20 +2323,20 @@ fixed in the IO cell. Those are budgeted in `I/O timing`_.
 ==================  ===========  ======  ======  ======  ======
 Clock               Target, MHz  Seed 1  Seed 2  Seed 3  Seed 4
 ==================  ===========  ======  ======  ======  ======
-``dsp_clk``         125          138.3   --      133.6   133.1
-``sys_clk``         125          115.1   --      131.4   126.1
-``ctl_clk``         50           58.3    --      61.7    61.7
-``sdram_core_clk``  100          142.2   --      122.8   129.7
-``rx_clk``          125          182.0   --      169.6   180.0
-``jtck``            25           475.5   --      401.9   430.1
+``dsp_clk``         125          138.7   --      140.4   131.5
+``sys_clk``         125          130.1   --      122.9   133.7
+``ctl_clk``         50           60.8    --      66.2    61.8
+``sdram_core_clk``  100          133.7   --      128.9   138.0
+``rx_clk``          125          164.7   --      161.1   166.5
+``jtck``            25           443.5   --      489.5   485.4
 ==================  ===========  ======  ======  ======  ======
 
-These are the figures of run 13 (seed 2 not routed).
+These are the figures of run 14 (seed 2 not routed).
 
 Each unit is also placed and routed alone at 166 MHz, a third above 125 MHz,
 to leave room for the routing of the full device (133 MHz for the
 ``sdram_core_clk`` part of the trace unit and 67 MHz for ``ctl_clk``). The
-figures are from run 13 (``make full``), on nextpnr's default seed. The capture is timed with fabric stand-ins for its IO primitives
+figures are from run 14 (``make full``), on nextpnr's default seed. The capture is timed with fabric stand-ins for its IO primitives
 (``flow/ooc.sh adc_capture``).
 
 With the ring of the eye search the capture reached 152.6 MHz alone (``flow/ooc.sh
@@ -2384,7 +2383,7 @@ Unit                      Fmax, MHz                     Target, MHz
 ``dsp_shot_sequencer``    199.7                         166
 ``histogram_array``       173.1 (``sys_clk``)           166
 ``snapshot``              195.2, read port 189.1        166
-``shot_control``          185.4                         166
+``shot_control``          181.5                         166
 ``clock_monitor``         206.2                         166
 ``sequencer_link``        495.8                         166
 ``adc_capture``           204.7                         166

@@ -72,15 +72,15 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run they come from. Version 1.0 is tag `v1.0`, commit 3788052, and its
-full-size figures are from full-size run 13 (`runs/2026-12-22-full-size-13.md`), `make full` from
-a fresh clone of that commit without `--timing-allow-fail`. In that run seeds 3 and 4 meet every
-clock, but the committed seed 1 misses `sys_clk` on one path, so the requirement's release rule
-(the committed seed and one of three others) is not met (known issue 1). The landed tree adds to
-3788052 the fix of that path, which no full-size run has placed yet, and the run records,
-documents and report scripts. CI (`make test` in a clean clone with an empty HOME) passed on
-commit 7feb014 in 30 minutes, beside a full-size run: 316 top-level and unit tests passed
-with the 13 listed known failures, and 40 of 40 planted-fault rows behaved as listed.
+Figures below name the run they come from. Version 1.0 is tag `v1.0`, commit 7feb014, and its full-
+size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`), `make full` from a fresh
+clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too, so the
+requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
+`sys_clk` by 0.14 ns, and seed 2 was stopped unrouted after 55 minutes of routing (known issue 1).
+The landed tree differs from 7feb014 only in the run records, the documents and this README. CI
+(`make test` in a clean clone with an empty HOME) passed on commit 7feb014 in 30 minutes, beside a
+full-size run: 316 top-level and unit tests passed with the 13 listed known failures, and 40 of 40
+planted-fault rows behaved as listed.
 
 ### Met
 
@@ -94,19 +94,18 @@ with the 13 listed known failures, and 40 of 40 planted-fault rows behaved as li
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
 | The trace ring recovers from a `rst_sys` with a traced shot pending, and a trace dropped for want of a staging buffer is flagged | done pointer moves on without the host, later traces read back equal; every dropped trace flagged in word 2 bit 31 and flag 7 | cases `trace_sys_reset_pending`, `trace_staging_drop`, `trace_staging_full`, unit test `shot_control` |
-| A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 13 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
-| Recovery image meets every clock, hold too, no allow-fail | ctl 79.6, sys 189.2, rx 185.0, jtck 363.5 MHz, no hold violation | run 13 (and runs 7, 8, 10 and 11) |
-| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7, 8, 10, 11 and 13 (`make full`): 15 valid shots bit-exact at the link pins, settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
+| A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
+| Recovery image meets every clock, hold too, no allow-fail | ctl 79.6, sys 189.2, rx 185.0, jtck 363.5 MHz, no hold violation | run 14 (and runs 7, 8, 10, 11 and 13) |
+| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7, 8, 10, 11, 13 and 14 (`make full`): 15 valid shots bit-exact at the link pins, settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,395 lines over the short cases and the unit testbenches (commit 077bea0), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | both Murphi models pass (249,387 and 1,058,216 states) and all 14 planted faults are caught | `make model` |
 | Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commit 7feb014) |
 | No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit 077bea0 |
-| dsp_clk at 125 MHz on the committed seed and one of three others, no allow-fail | 138.3, 133.6 and 133.1 MHz on seeds 1, 3 and 4 (seed 2 not routed) | `runs/2026-12-22-full-size-13.md` |
-| Every clock on seeds other than the committed one, no allow-fail | seeds 3 and 4 meet every clock: sys_clk 131.4 and 126.1, dsp_clk 133.6 and 133.1 MHz (the committed seed 1 misses sys_clk, known issues) | run 13 |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 13 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-13.md` |
-| Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7 to 13 | same runs, `flow/crossings.py` |
-| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 58.3, 122.8, 169.6 and 401.9 MHz on every routed seed of run 13 against 50, 100, 125 and 25 | run 13 |
-| Out-of-context timing of every unit, a third above its clock | every unit, shot control at 185.4 MHz against 166 (table in the specification, Resources and timing) | run 13 |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 not routed | `runs/2026-12-22-full-size-14.md` |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
+| Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7 to 14 | same runs, `flow/crossings.py` |
+| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 60.8, 128.9, 161.1 and 443.5 MHz on every routed seed of run 14 against 50, 100, 125 and 25 | run 14 |
+| Out-of-context timing of every unit, a third above its clock | every unit, shot control at 181.5 MHz against 166 (table in the specification, Resources and timing) | run 14 |
 | Every port has its pin and I/O standard, banks and VCCIO checked | 109 I/O, LPF and pin plan written by `tools/pinplan.py` from the Trellis database | `make test` (constraints) |
 
 ### Known issues
@@ -115,18 +114,19 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 
 Timing and implementation:
 
-1. `sys_clk` misses 125 MHz on the committed seed of the release run: 115.1 MHz on seed 1 of run
-   13 (`runs/2026-12-22-full-size-13.md`, commit 3788052), on one path, the end of a swap drain
-   in shot control (8.69 ns, 82% of it routing). Seeds 3 and 4 meet every clock (`sys_clk` 131.4
-   and 126.1, `dsp_clk` 133.6 and 133.1 MHz), and seed 2 routed too slowly to finish and was
-   stopped, so it counts as failed. Five closure attempts were made, each a run record: run 7
-   (best `sys_clk` 122.0), run 8 (118.7, `dsp_clk` met on three seeds), run 10 (every clock met on
-   seeds 2 and 3, seed 1 short by 0.1 ns on `sys_clk` and 0.3 ns on `dsp_clk`), run 11 (histogram
-   EBRs bound, `sys_clk` 97 to 108) and run 13. The cause behind every late `sys_clk` path since
-   run 8 is the placement of shot control, which nextpnr's static placer spreads over much of the
-   die (2% to 12% of its cells inside its box), so each seed leaves a different one of its paths
-   late. The term of the drain's end that made run 13's path is removed in the landed tree, which
-   has not been placed and routed yet. `make full` therefore fails on the release commit.
+1. `sys_clk` still misses on some seeds. In the release run 14 (`runs/2026-12-22-full-size-14.md`,
+   commit 7feb014) seed 3 reaches 122.9 MHz, 0.14 ns short on three endpoints (the accepted
+   trigger's swap decision into the pending table's answer time), and seed 2 was stopped unrouted
+   after 55 minutes of routing (40 overused wires left, against 18 to 19 minutes for the other
+   seeds), so it counts as failed, while seeds 1 and 4 meet every clock. Every late `sys_clk` path
+   since run 8 lies in shot control, which nextpnr's static placer spreads over much of the die (2%
+   to 12% of its cells inside its box), so each seed leaves a different one of its paths near the
+   limit, and any change of the netlist can move the committed seed's margin: in run 13 seed 1
+   missed by 0.69 ns on the end of a swap drain, which run 14 removed. The six closure attempts are
+   run records: run 7 (best `sys_clk` 122.0 MHz), run 8 (118.7), run 10 (every clock met on seeds 2
+   and 3, seed 1 short by 0.1 ns), run 11 (histogram EBRs bound, 97 to 108), run 13 (seeds 3 and 4
+   met, seed 1 short) and run 14. `make full` exits with a failure on every run because of the
+   routed clock check (issue 2).
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -143,7 +143,7 @@ Timing and implementation:
 4. The latency figure includes an assumed extra gearing depth (2 IDDRX2F and 1 ODDRX1F SCLK
    stages) that no data sheet gives, and assumed pad delays of at most 5 ns. The later confidence
    margin has about one cycle left in the frame and will need one of the latency reserves.
-5. The design takes 61,544 LUT4 (73.6%, run 13, seed 1), 19% above the plan's 51,700 (by unit in
+5. The design takes 61,432 LUT4 (73.4%, run 14, seed 1), 19% above the plan's 51,700 (by unit in
    the specification, Resources and timing, from run 7). Over their estimates: the RGMII MAC, register bus
    and streaming 7,662 against 3,000 (the host engine's header checks, counters, the fabric and
    the flash controller), the capture 2,300 against 1,200 (the offset search on every lane), shot
