@@ -72,10 +72,10 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run they come from. Version 1.0 is tag `v1.0`, commit 7feb014, and its full-
-size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`), `make full` from a fresh
-clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too, so the
-requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
+Figures below name the run they come from. Version 1.0 is tag `v1.0`, commit 7feb014, and its
+full-size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`), `make full` from a
+fresh clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too,
+so the requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
 `sys_clk` by 0.14 ns, and seed 2 was stopped unrouted after 55 minutes of routing (known issue 1).
 The landed tree differs from 7feb014 only in the run records, the documents and this README. CI
 (`make test` in a clean clone with an empty HOME) passed on commit 7feb014 in 30 minutes, beside a
