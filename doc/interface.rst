@@ -1647,7 +1647,7 @@ so they compare with the shots of the current numbering only.
      - Counts are kept. The queue, the pipeline, F and R are cleared, and a
        scrub of every bin runs after the reset before a clear can be
        applied. A valid record still in the queue or in the pipeline's
-       last 6 cycles when the reset asserts is lost. The queue holds
+       last 7 cycles when the reset asserts is lost. The queue holds
        records only behind a bulk read.
    * - ``rst_dsp`` alone, or an ADC clock loss
      - No effect on the histograms, and host accesses are served. The shots

@@ -184,7 +184,7 @@ Function:
     marked done before it is written. A released slot shows only as a missing record. Record word
     2 bit 31 (no staging buffer) is set only for shots whose result arrived; without a result flag
     7 is set anyway. The slot-ring protocol has no Murphi model.
-13. A valid record still in the histograms' queue or in the last 6 cycles of their pipeline when
+13. A valid record still in the histograms' queue or in the last 7 cycles of their pipeline when
     `rst_sys` asserts is not counted.
 14. Over gigabit Ethernet the host cannot read every trace of a one-in-eight run: that takes
     129.1 MB/s of the 125 MB/s line with the feature stream (specification, Gigabit link). With
