@@ -102,8 +102,8 @@ planted-fault rows behaved as listed.
 | Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commit 7feb014) |
 | No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit 077bea0 |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 not routed | `runs/2026-12-22-full-size-14.md` |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
-| Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7 to 14 | same runs, `flow/crossings.py` |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7, 8, 10, 11, 13 and 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
+| Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7, 8, 10, 11, 13 and 14 | same runs, `flow/crossings.py` |
 | ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 60.8, 128.9, 161.1 and 443.5 MHz on every routed seed of run 14 against 50, 100, 125 and 25 | run 14 |
 | Out-of-context timing of every unit, a third above its clock | every unit, shot control at 181.5 MHz against 166 (table in the specification, Resources and timing) | run 14 |
 | Every port has its pin and I/O standard, banks and VCCIO checked | 109 I/O, LPF and pin plan written by `tools/pinplan.py` from the Trellis database | `make test` (constraints) |
