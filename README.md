@@ -78,9 +78,10 @@ fresh clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet eve
 so the requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
 `sys_clk` by 0.14 ns, and seed 2 was stopped unrouted after 55 minutes of routing (known issue 1).
 The landed tree differs from 7feb014 only in the run records, the documents and this README. CI
-(`make test` in a clean clone with an empty HOME) passed on commit 7feb014 in 30 minutes, beside a
-full-size run: 316 top-level and unit tests passed with the 13 listed known failures, and 40 of 40
-planted-fault rows behaved as listed.
+(`make test` in a clean clone with an empty HOME) passed on commit bde0974, whose code is that of
+7feb014, in 14.8 minutes on an otherwise idle machine: 316 top-level and unit tests passed with the
+13 listed known failures, and 40 of 40 planted-fault rows behaved as listed. It also passed on
+7feb014 itself, in 30 minutes beside a full-size run.
 
 ### Met
 
@@ -89,7 +90,7 @@ planted-fault rows behaved as listed.
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows | `runs/model-fidelity.md`, seed 1, commit 35f5e20 |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 | same run |
 | Last window sample at the ADC pins to the last state bit at the link pins, at most 320 ns (target 288 ns) | 295.3 to 303.3 ns over every valid shot of the short cases, with the assumed extra gearing depth in the primitive models; at most 309 ns with the assumed pad delays | `make sim`, specification (Latency) |
-| State words bit-exact at the link pins, every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain and ±100 ppm | `make sim` in CI (commit 7feb014): 316 passed, 0 failed, 13 listed known failures (known issues); the reset cases also pass through the direct bus port |
+| State words bit-exact at the link pins, every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain and ±100 ppm | `make sim` in CI (commits 7feb014 and bde0974): 316 passed, 0 failed, 13 listed known failures (known issues); the reset cases also pass through the direct bus port |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
@@ -99,7 +100,7 @@ planted-fault rows behaved as listed.
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7, 8, 10, 11, 13 and 14 (`make full`): 15 valid shots bit-exact at the link pins, settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,395 lines over the short cases and the unit testbenches (commit 077bea0), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | both Murphi models pass (249,387 and 1,058,216 states) and all 14 planted faults are caught | `make model` |
-| Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commit 7feb014) |
+| Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commits 7feb014 and bde0974) |
 | No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit 077bea0 |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 not routed | `runs/2026-12-22-full-size-14.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7, 8, 10, 11, 13 and 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
@@ -228,8 +229,7 @@ Tests:
     fault in the synthesized logic.
 22. The JTAG bridge has no test of its own. The four-state run (100 µs) ends before the SDRAM's
     102 µs start-up, so it never reaches a trace write.
-23. CI takes about 27 minutes on this machine with a full-size run beside it (commit d42b537,
-    load 23 to 30), above the 20-minute aim, mostly for the 40 planted-fault rows, each of which
-    rebuilds its testbench. The parts already run side by side, and they take 14,781 s of CPU
-    (`runs/2026-12-22-ci-time.md`), 16.4 minutes spread over the 15 cores, so an idle machine
-    would leave little margin. No CI run on an idle machine was made.
+23. CI meets the 20-minute aim only on an otherwise idle machine: 14.8 minutes on commit bde0974
+    with nothing else running, but 27 to 30 minutes beside a full-size run (commits d42b537 and
+    7feb014, load 23 to 30), mostly for the 40 planted-fault rows, each of which rebuilds its
+    testbench (`runs/2026-12-22-ci-time.md`).

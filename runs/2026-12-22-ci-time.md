@@ -91,3 +91,23 @@ test: lint passed (61 s)
 test: synth passed (658 s)
 test: pack passed (27 s)
 ```
+
+## On an idle machine
+
+`.ci/run` in a fresh clone of commit bde0974 (the code of 7feb014) with an empty HOME, with
+nothing else running on the machine, took 885 s (14.8 minutes), within the aim. 316 tests passed
+with the 13 listed known failures, and 40 of 40 planted-fault rows behaved as listed.
+
+```
+test: lint passed (81 s)
+test: constraints passed (0 s)
+test: hold-check passed (6 s)
+test: flow-test passed (83 s)
+test: model-test passed (119 s)
+test: sim passed (608 s)
+test: synth passed (556 s)
+test: pack passed (17 s)
+test: mutants passed (883 s)
+```
+
+Beside a full-size run the same suite took 27 to 30 minutes (commits d42b537 and 7feb014).
