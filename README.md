@@ -98,10 +98,10 @@ The landed tree differs from 7feb014 only in the run records, the documents and 
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
 | Recovery image meets every clock, hold too, no allow-fail | ctl 79.6, sys 189.2, rx 185.0, jtck 363.5 MHz, no hold violation | run 14 (and runs 7, 8, 10, 11 and 13) |
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7, 8, 10, 11, 13 and 14 (`make full`): 15 valid shots bit-exact at the link pins, settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
-| Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,395 lines over the short cases and the unit testbenches (commit 077bea0), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
+| Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | both Murphi models pass (249,387 and 1,058,216 states) and all 14 planted faults are caught | `make model` |
 | Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commits 7feb014 and bde0974) |
-| No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit 077bea0 |
+| No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit bde0974 (the code of 7feb014) |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 not routed | `runs/2026-12-22-full-size-14.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7, 8, 10, 11, 13 and 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
 | Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7, 8, 10, 11, 13 and 14 | same runs, `flow/crossings.py` |
