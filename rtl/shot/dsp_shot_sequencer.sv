@@ -230,12 +230,8 @@ module dsp_shot_sequencer
       if (capture)
         wr_ptr <= wr_ptr + 4'd1;
 
-      if (trigger_hit) begin
-        since_trigger <= 3'd1;
-        last_odd      <= trigger_odd;
-      end else if (since_trigger != 3'd7) begin
-        since_trigger <= since_trigger + 3'd1;
-      end
+      since_trigger <= since_next;
+      last_odd      <= last_odd_next;
 
       if (capture)
         open_age <= PAIR_WINDOW'(1);
