@@ -77,11 +77,14 @@ full-size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`),
 fresh clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too,
 so the requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
 `sys_clk` by 0.14 ns, and seed 2 was stopped unrouted after 55 minutes of routing (known issue 1).
-The landed tree differs from 7feb014 only in the run records, the documents and this README. CI
-(`make test` in a clean clone with an empty HOME) passed on commit bde0974, whose code is that of
-7feb014, in 14.8 minutes on an otherwise idle machine: 316 top-level and unit tests passed with the
-13 listed known failures, and 40 of 40 planted-fault rows behaved as listed. It also passed on
-7feb014 itself, in 30 minutes beside a full-size run.
+The landed tree differs from 7feb014 in the run records, the documents and this README, and in one
+RTL change of form: the DSP sequencer's trigger distance registers take the next state that its
+registered spacing test already computes, instead of a second copy of that update (cases and the
+planted fault of the spacing test rerun; not placed and routed). CI (`make test` in a clean clone
+with an empty HOME) passed on commit bde0974, whose code is that of 7feb014, in 14.8 minutes on an
+otherwise idle machine: 316 top-level and unit tests passed with the 13 listed known failures, and
+40 of 40 planted-fault rows behaved as listed. It also passed on 7feb014 itself, in 30 minutes
+beside a full-size run.
 
 ### Met
 
