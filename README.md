@@ -81,10 +81,10 @@ The landed tree differs from 7feb014 in the run records, the documents and this 
 RTL change of form: the DSP sequencer's trigger distance registers take the next state that its
 registered spacing test already computes, instead of a second copy of that update (cases and the
 planted fault of the spacing test rerun; not placed and routed). CI (`make test` in a clean clone
-with an empty HOME) passed on commit bde0974, whose code is that of 7feb014, in 14.8 minutes on an
-otherwise idle machine: 316 top-level and unit tests passed with the 13 listed known failures, and
-40 of 40 planted-fault rows behaved as listed. It also passed on 7feb014 itself, in 30 minutes
-beside a full-size run.
+with an empty HOME) passed on commit 1b4a16e, the landed code, in 15.2 minutes on an otherwise idle
+machine, and on bde0974, whose code is that of 7feb014, in 14.8 minutes: 316 top-level and unit
+tests passed with the 13 listed known failures, and 40 of 40 planted-fault rows behaved as listed.
+It also passed on 7feb014 itself, in 30 minutes beside a full-size run.
 
 ### Met
 
