@@ -2250,26 +2250,30 @@ flip-flops and no EBR, and with the four-step frame choice (commit 4edbd2e)
 rest is the offset search (8 candidates on each of 13 lanes), the one-hot
 offset selection of 14 lanes and the sequence.
 
-Full-size run 7 (run record "Full-size run 7", commit 6a3f717) measured
-61,443 of 83,640 LUT4 (73.5%), 43,711 flip-flops, 147 EBRs, 112 multipliers
-and 109 I/O on seed 1, 19% more LUTs than the plan. ``flow/unit_sizes.py``
-counts the routed cells of each unit of the requirement's table by hierarchy
-(seed 1, plan figures in parentheses):
+Release 1.0 (commit 7feb014, full-size run 15, whose seed 1 gave run 14's figures
+exactly) measured 61,432 of 83,640 LUT4 (73.4%), 44,385
+flip-flops, 147 EBRs, 112 multipliers and 109 I/O on seed 1, 19% more LUTs than
+the plan. ``flow/unit_sizes.py`` counts the routed cells of each unit of the
+requirement's table by hierarchy (seed 1, plan figures in parentheses):
 
 ================================================  ================  ==========  =============  =============
 Unit                                              LUT4 (plan)       FF          EBR (plan)     Mult (plan)
 ================================================  ================  ==========  =============  =============
-ADC lane capture, alignment                       2,300 (1,200)     1,650       0 (0)          0 (0)
-Raw snapshot buffer, trigger                      899 (800)         978         30 (32)        0 (0)
+ADC lane capture, alignment                       2,186 (1,200)     1,613       0 (0)          0 (0)
+Raw snapshot buffer, trigger                      904 (800)         986         30 (32)        0 (0)
 Tone downconverter, decimator (8)                 16,176 (20,800)   11,062      16 (16)        48 (48)
-Multichannel kernel integrator (8)                12,585 (14,400)   7,343       16 (16)        48 (48)
-Three-level discriminator, histogram (8)          11,415 (7,200)    6,214       65 (64)        16 (16)
-Shot control, sequencer link                      3,626 (1,500)     3,631       2 (4)          0 (0)
-Trace capture, SDRAM controller                   2,224 (2,800)     2,030       9 (8)          0 (0)
-RGMII MAC, register bus, streaming                7,662 (3,000)     6,681       9 (8)          0 (0)
-Settings copies, counters, clocks and the rest    4,556             4,122       0              0
-Total                                             61,443 (51,700)   43,711      147 (148)      112 (112)
+Multichannel kernel integrator (8)                12,574 (14,400)   7,344       16 (16)        48 (48)
+Three-level discriminator, histogram (8)          11,556 (7,200)    6,685       65 (64)        16 (16)
+Shot control, sequencer link                      3,605 (1,500)     3,766       2 (4)          0 (0)
+Trace capture, SDRAM controller                   2,214 (2,800)     2,094       9 (8)          0 (0)
+RGMII MAC, register bus, streaming                7,738 (3,000)     6,723       9 (8)          0 (0)
+Settings copies, counters, clocks and the rest    4,479             4,112       0              0
+Total                                             61,432 (51,700)   44,385      147 (148)      112 (112)
 ================================================  ================  ==========  =============  =============
+
+These are the figures against which the confidence margin's growth is to be
+counted. Run 7 (commit 6a3f717) had 61,443 LUT4 with shot control at 3,626
+and the discriminators with the histograms at 11,415.
 
 The capture, shot control and the host front end are over their estimates
 for the reasons given above, and the histograms' queue of feature records
@@ -2281,7 +2285,10 @@ The full-size runs (``make full``) place and route seeds 1 to 4 of the whole
 design, check hold and every clock crossing, and time each unit out of context.
 In run 14 (``make full`` from a fresh clone of the release commit, no
 ``--timing-allow-fail``) seeds 1 and 4 meet every clock, and seed 3 misses
-``sys_clk`` by 0.14 ns on three endpoints in shot control. Seed 2 was stopped unrouted after 55 minutes of routing, against 18 to 19 minutes for the others. On the
+``sys_clk`` by 0.14 ns on three endpoints in shot control. Seed 2 was stopped
+by hand after 55 minutes of routing, against 18 to 19 minutes for the others,
+and in run 15 (the same commit, left to the flow's 3-hour limit) it was still
+routing after about 4,100 s. On the
 routed seeds every crossing is within its bound and no hold violation is
 reported. Every late ``sys_clk`` path since run 8 lies in shot control, whose
 cells the static placer spreads over much of the die, so each seed leaves a

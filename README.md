@@ -76,7 +76,11 @@ Figures below name the run they come from. Version 1.0 is tag `v1.0`, commit 7fe
 full-size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`), `make full` from a
 fresh clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too,
 so the requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
-`sys_clk` by 0.14 ns, and seed 2 was stopped unrouted after 55 minutes of routing (known issue 1).
+`sys_clk` by 0.14 ns. Seed 2 was stopped by hand after 55 minutes of routing, which the flow itself
+does not do (it allows 3 hours). Full-size run 15 (`runs/2026-12-22-full-size-15.md`) repeated
+`make full` on 7feb014: seeds 1, 3 and 4 gave run 14's figures exactly, and seed 2 was still routing
+after about 4,100 s when the run ended (known issue 1). The landed tree's code has not been placed
+and routed as a whole: its full-size figures are those of 7feb014 (runs 14 and 15).
 The landed tree differs from 7feb014 in the run records, the documents and this README, and in one
 RTL change of form: the DSP sequencer's trigger distance registers take the next state that its
 registered spacing test already computes, instead of a second copy of that update (cases and the
@@ -105,7 +109,7 @@ It also passed on 7feb014 itself, in 30 minutes beside a full-size run.
 | Protocol models | both Murphi models pass (249,387 and 1,058,216 states) and all 14 planted faults are caught | `make model` |
 | Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commits 7feb014 and bde0974) |
 | No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit bde0974 (the code of 7feb014) |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 not routed | `runs/2026-12-22-full-size-14.md` |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 stopped by hand in run 14, and still routing after about 4,100 s in run 15 | `runs/2026-12-22-full-size-14.md`, `runs/2026-12-22-full-size-15.md` (same commit, seeds 1, 3 and 4 repeated exactly) |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7, 8, 10, 11, 13 and 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
 | Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7, 8, 10, 11, 13 and 14 | same runs, `flow/crossings.py` |
 | ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 60.8, 128.9, 161.1 and 443.5 MHz on every routed seed of run 14 against 50, 100, 125 and 25 | run 14 |
@@ -120,16 +124,18 @@ Timing and implementation:
 
 1. `sys_clk` still misses on some seeds. In the release run 14 (`runs/2026-12-22-full-size-14.md`,
    commit 7feb014) seed 3 reaches 122.9 MHz, 0.14 ns short on three endpoints (the accepted
-   trigger's swap decision into the pending table's answer time), and seed 2 was stopped unrouted
-   after 55 minutes of routing (40 overused wires left, against 18 to 19 minutes for the other
-   seeds), so it counts as failed, while seeds 1 and 4 meet every clock. Every late `sys_clk` path
+   trigger's swap decision into the pending table's answer time), while seeds 1 and 4 meet every
+   clock. Seed 2 was stopped by hand in run 14 after 55 minutes of routing (40 overused wires left,
+   against 18 to 19 minutes for the other seeds), so it counts as failed there. In run 15, on the
+   same commit and left to the flow's 3-hour limit, it was still routing after about 4,100 s with 33
+   overused wires when the run ended, so every seed does not yet route in about the same time. Every late `sys_clk` path
    since run 8 lies in shot control, which nextpnr's static placer spreads over much of the die (2%
    to 12% of its cells inside its box), so each seed leaves a different one of its paths near the
    limit, and any change of the netlist can move the committed seed's margin: in run 13 seed 1
    missed by 0.69 ns on the end of a swap drain, which run 14 removed. The six closure attempts are
    run records: run 7 (best `sys_clk` 122.0 MHz), run 8 (118.7), run 10 (every clock met on seeds 2
    and 3, seed 1 short by 0.1 ns), run 11 (histogram EBRs bound, 97 to 108), run 13 (seeds 3 and 4
-   met, seed 1 short) and run 14. `make full` exits with a failure on every run because of the
+   met, seed 1 short) and run 14, and run 15 repeated run 14. `make full` exits with a failure on every run because of the
    routed clock check (issue 2).
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
@@ -147,12 +153,12 @@ Timing and implementation:
 4. The latency figure includes an assumed extra gearing depth (2 IDDRX2F and 1 ODDRX1F SCLK
    stages) that no data sheet gives, and assumed pad delays of at most 5 ns. The later confidence
    margin has about one cycle left in the frame and will need one of the latency reserves.
-5. The design takes 61,432 LUT4 (73.4%, run 14, seed 1), 19% above the plan's 51,700 (by unit in
-   the specification, Resources and timing, from run 7). Over their estimates: the RGMII MAC, register bus
-   and streaming 7,662 against 3,000 (the host engine's header checks, counters, the fabric and
-   the flash controller), the capture 2,300 against 1,200 (the offset search on every lane), shot
-   control and link 3,626 against 1,500 (the pending table, the slot ring and the feature record),
-   and the discriminators with the histograms 11,415 against 7,200 (the histograms' queue of
+5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
+   unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,
+   register bus and streaming 7,738 against 3,000 (the host engine's header checks, counters, the fabric and
+   the flash controller), the capture 2,186 against 1,200 (the offset search on every lane), shot
+   control and link 3,605 against 1,500 (the pending table, the slot ring and the feature record),
+   and the discriminators with the histograms 11,556 against 7,200 (the histograms' queue of
    records on `sys_clk`). The histograms take 65 EBRs against 64 and the trace unit 9 against 8.
 6. Whole-design synthesis deepens some cones that the same units map shallower alone (the
    capture's frame choice came out 10 LUTs deep in the whole design against 6 alone, probably

@@ -20,7 +20,11 @@ Seeds 1 and 4 meet every clock, with no hold violation, all 16 crossings within 
 boxes holding their bound cells, so the release rule (the committed seed and one of three others)
 is met. Seed 3 misses `sys_clk` by 0.14 ns on three endpoints. Seeds 1, 3 and 4 routed
 in 19, 19 and 18 minutes. Seed 2 still had 40 overused wires after 55 minutes of routing and was
-stopped by hand, so it counts as a failed seed (its placement had estimated 93 MHz for `sys_clk`).
+stopped by hand, so it counts as a failed seed here (its placement had estimated 93 MHz for
+`sys_clk`). That stop was not the flow's: `flow/pnr.sh` gives a seed 3 hours. Run 15 (record "Full-size
+run 15") repeated this commit and left seed 2 to the flow; it was still routing after about 4,100 s
+with 33 overused wires left when that record was written, and seeds 1, 3 and 4 gave this run's
+figures exactly.
 61,432 LUT4 and 44,385 flip-flops (seed 1).
 
 ![placement, seed 1](2026-12-22-full-size-14-seed1.png)
@@ -50,5 +54,5 @@ routed clock check: 1 4 (release rule met)".
 
 ## Not shown
 
-Seed 2 was not routed, so it was not timed. The bitstream of seed 1 is not shown on a board. The routed clock check of the phase trainer
+Seed 2 was stopped by hand and not timed (see run 15). The bitstream of seed 1 is not shown on a board. The routed clock check of the phase trainer
 stays open until the clock cells' delay is measured on the board.
