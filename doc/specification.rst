@@ -287,6 +287,56 @@ Port                                                  Dir  Width          Meanin
 ``score1``, ``score2``                                out  35 each        ``g1`` and ``g2`` for the later margin
 ====================================================  ===  =============  ======================================
 
+Confidence margin (later release, not built)
+--------------------------------------------
+
+The later release sends a two-bit confidence level per qubit in the link's
+M(q) fields and in record word 2 [15:0], so that the sequencer can repeat a
+reset after a doubtful shot. Nothing of it is built yet. The arithmetic and the
+registers below are fixed so that the model, the RTL and the testbench can be
+written against them.
+
+The margin is taken from the discriminator's scores, with ``s = g1 + g2``. For
+each state two candidates are compared, and a negated score is formed as its
+one's complement (``~v = -v - 1``), because a true negation would cost a
+35-bit adder per candidate:
+
+=====  ===========  ===========
+State  x            y
+=====  ===========  ===========
+0      ``~g1``      ``~s``
+1      ``g1``       ``~g2``
+2      ``g2``       ``s``
+=====  ===========  ===========
+
+By the state rule both candidates are never negative. The margin
+``m = min(x, y)`` equals the winning score minus the best other score, or is
+one less where the smaller candidate is a negated score. The coarse margin is
+``u = min(floor(m / 2^20), 255)``, so it saturates from ``m >= 2^28``. On
+64-sample windows the model's margins run from about ``2^22.7`` (first
+percentile) to ``2^28.3``, with a median of ``2^26.5`` and misassigned shots
+near ``2^25``, so useful thresholds lie between about 20 and 120 units.
+
+Each qubit has three 8-bit thresholds T1, T2 and T3 in each bank, in units of
+``2^20``. The level is the number of thresholds with ``T != 0`` and
+``u >= T``, so a threshold that was never written is never reached and a bank
+loaded with release 1.0's registers alone sends level 0. Thresholds out of
+order still count one by one (T1 = 40, T2 = 10, T3 = 0 and u = 20 give
+level 1). The level is 0 for a qubit whose feature saturated and for every
+answer sent invalid. The thresholds go at bank offsets ``0x80 + 4q + k - 1``
+(k = 1 to 3, offset ``0x80 + 4q + 3`` unmapped), because the DSP settings copy
+decodes offsets 0x60 to 0x7F as coefficients.
+
+The discriminator gives the level 2 cycles after the state. The DSP sequencer
+sends the levels as a second bundle with the shot number on its own toggle,
+2 cycles after the result, and shot control stores them in the entry whose
+result it stored. The link sends them two cycles after the states, so they may
+arrive up to two cycles later without moving the answer time, and the parity
+bit is formed last. The frame then ends 16 ns after the last state bit, so the
+pipeline must give up at least two cycles for the 320 ns limit at the device
+pins and three for the 312 ns target. Staggering the decimators' phases by tone
+pair, so that the kernel multiplies each pair as it arrives, saves three.
+
 ADC capture (``adc_capture``)
 -----------------------------
 
