@@ -72,7 +72,7 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run they come from. Version 1.0 is tag `v1.0`, commit 7feb014, and its
+Figures below name the run they come from. Version 1.0 is commit 7feb014, and its
 full-size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`), `make full` from a
 fresh clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too,
 so the requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
@@ -151,8 +151,9 @@ Timing and implementation:
    specification (I/O timing), whose board and part figures, the output edge times among them,
    are assumed.
 4. The latency figure includes an assumed extra gearing depth (2 IDDRX2F and 1 ODDRX1F SCLK
-   stages) that no data sheet gives, and assumed pad delays of at most 5 ns. The later confidence
-   margin has about one cycle left in the frame and will need one of the latency reserves.
+   stages) that no data sheet gives, and assumed pad delays of at most 5 ns. With the confidence
+   margin the limit runs to the last bit of the frame, 16 ns later, so the pipeline must give up two
+   cycles for the limit and three for the 312 ns target (specification, Confidence margin).
 5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
    unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,
    register bus and streaming 7,738 against 3,000 (the host engine's header checks, counters, the fabric and
@@ -216,6 +217,8 @@ Function:
     drives `PHY_CONTROL` or the MDIO master. The 498,000 limit of `PATTERN_INTERVAL` is not checked
     on write.
 18. The confidence margin of the later release is not built; its link fields are sent as zero.
+    Its arithmetic, threshold registers, data path and latency reserve are fixed in the
+    specification (Confidence margin), and nothing of it is in the RTL, the model or the tests.
 
 Tests:
 
