@@ -2337,8 +2337,8 @@ In run 14 (``make full`` from a fresh clone of the release commit, no
 ``--timing-allow-fail``) seeds 1 and 4 meet every clock, and seed 3 misses
 ``sys_clk`` by 0.14 ns on three endpoints in shot control. Seed 2 was stopped
 by hand after 55 minutes of routing, against 18 to 19 minutes for the others,
-and in run 15 (the same commit, left to the flow's 3-hour limit) it was still
-routing after about 4,100 s. On the
+and in run 15 (the same commit, left to the flow's 3-hour limit) it routed in
+4,828 s and met every clock. On the
 routed seeds every crossing is within its bound and no hold violation is
 reported. Every late ``sys_clk`` path since run 8 lies in shot control, whose
 cells the static placer spreads over much of the die, so each seed leaves a

@@ -22,9 +22,8 @@ is met. Seed 3 misses `sys_clk` by 0.14 ns on three endpoints. Seeds 1, 3 and 4 
 in 19, 19 and 18 minutes. Seed 2 still had 40 overused wires after 55 minutes of routing and was
 stopped by hand, so it counts as a failed seed here (its placement had estimated 93 MHz for
 `sys_clk`). That stop was not the flow's: `flow/pnr.sh` gives a seed 3 hours. Run 15 (record "Full-size
-run 15") repeated this commit and left seed 2 to the flow; it was still routing after about 4,100 s
-with 33 overused wires left when that record was written, and seeds 1, 3 and 4 gave this run's
-figures exactly.
+run 15") repeated this commit and left seed 2 to the flow: it routed in 4,828 s and met every clock
+(`sys_clk` 135.1, `dsp_clk` 138.7 MHz), and seeds 1, 3 and 4 gave this run's figures exactly.
 61,432 LUT4 and 44,385 flip-flops (seed 1).
 
 ![placement, seed 1](2026-12-22-full-size-14-seed1.png)
