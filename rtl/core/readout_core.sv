@@ -305,6 +305,8 @@ module readout_core
   descriptor_t [1:0] desc_data;
   logic              result_toggle;
   result_t           result_data;
+  logic              margin_toggle;
+  margin_t           margin_data;
 
   // sample index of the even sample in this cycle
   always_ff @(posedge dsp_clk or posedge rst_dsp)
@@ -358,6 +360,8 @@ module readout_core
     .state               (state),
     .result_toggle       (result_toggle),
     .result_data         (result_data),
+    .margin_toggle       (margin_toggle),
+    .margin_data         (margin_data),
     .pairing_errors_gray (counter_gray[5]),
     .spacing_errors_gray (counter_gray[6]),
     .trace_table_enable  (trace_table_enable),
@@ -476,6 +480,8 @@ module readout_core
     .desc_data            (desc_data),
     .result_toggle        (result_toggle),
     .result_data          (result_data),
+    .margin_toggle        (margin_toggle),
+    .margin_data          (margin_data),
     .frame_valid          (frame_valid),
     .frame_overrun        (frame_overrun),
     .frame_shot           (frame_shot),

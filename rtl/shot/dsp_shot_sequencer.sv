@@ -50,6 +50,8 @@ module dsp_shot_sequencer
   // results to shot control
   output logic                   result_toggle,
   output result_t                result_data,
+  output logic                   margin_toggle,
+  output margin_t                margin_data,
 
   // counters
   output logic [31:0]            pairing_errors_gray,
@@ -673,5 +675,9 @@ module dsp_shot_sequencer
     .events    (head_spacing_bad),
     .count_gray(spacing_errors_gray)
   );
+
+  // margin levels not built yet
+  assign margin_toggle = 1'b0;
+  assign margin_data   = '0;
 
 endmodule

@@ -47,6 +47,10 @@ module shot_control
   // results from the DSP side
   input  logic                   result_toggle,
   input  result_t                result_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   margin_toggle,
+  input  margin_t                margin_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // frame request to the link
   output logic                   frame_valid,

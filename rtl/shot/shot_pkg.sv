@@ -20,6 +20,12 @@ package shot_pkg;
     logic [7:0]       feat_sat;
   } result_t;
 
+  // margin levels of a result, dsp to sys, two cycles behind it
+  typedef struct packed {
+    logic [15:0] shot;
+    logic [15:0] levels;
+  } margin_t;
+
   // one settings write, ctl to dsp or sys
   typedef struct packed {
     logic [23:0] addr;
