@@ -27,7 +27,8 @@ def unit_of(name):
     return len(UNITS)
 
 
-def main(path):
+def unit_counts(path):
+    """Cells of each type by unit, the last entry for cells outside every unit."""
     modules = json.load(open(path))["modules"]
     cells = max(modules.values(), key=lambda module: len(module.get("cells", {})))["cells"]
     if len(cells) < 1000:
@@ -36,7 +37,11 @@ def main(path):
     for name, cell in cells.items():
         if cell["type"] in TYPES:
             counts[unit_of(name)][cell["type"]] += 1
+    return counts
 
+
+def main(path):
+    counts = unit_counts(path)
     rows = [(unit[0], count, unit[2], unit[3], unit[4]) for unit, count in zip(UNITS, counts)]
     rows.append(("Settings copies, counters, clocks and the rest", counts[-1], None, None, None))
     total = {cell_type: sum(count[cell_type] for count in counts) for cell_type in TYPES}
