@@ -4,7 +4,7 @@ import json
 
 import numpy as np
 
-from model.fixedpoint import NUM_QUBITS, NUM_TONES, MAX_WINDOW
+from model.fixedpoint import MAX_WINDOW, NUM_QUBITS, NUM_TONES, THRESHOLDS
 
 BANK_BASE = 0x100000
 BANK_STRIDE = 0x10000
@@ -15,6 +15,7 @@ WINDOW_LENGTH_OFFSET = 0x0011
 ANSWER_LATENCY_OFFSET = 0x0012
 FEATURE_SHIFT_OFFSET = 0x0018
 COEFFICIENT_OFFSET = 0x0020
+THRESHOLD_OFFSET = 0x0080
 WEIGHT_OFFSET = 0x1000
 
 COEFFICIENT_NAMES = ("a1", "b1", "c1", "a2", "b2", "c2")
@@ -27,6 +28,17 @@ def bank_address(bank, offset):
 
 def weight_address(bank, qubit, sample, tone):
     return bank_address(bank, WEIGHT_OFFSET + 0x200 * qubit + 8 * sample + tone)
+
+
+def threshold_offset(qubit, k):
+    """Offset of T_k (k = 1 to 3) of a qubit; 0x80 + 4q + 3 is left unmapped."""
+    if not 1 <= k <= THRESHOLDS:
+        raise ValueError("threshold index out of range")
+    return THRESHOLD_OFFSET + 4 * qubit + k - 1
+
+
+def no_thresholds():
+    return [[0] * THRESHOLDS for _ in range(NUM_QUBITS)]
 
 
 def to_unsigned(value, bits):
@@ -54,6 +66,8 @@ class Bank:
     c2: list
     weight_re: np.ndarray = field(repr=False)
     weight_im: np.ndarray = field(repr=False)
+    # T1 T2 T3 of every qubit in units of 2^20; 0 is the power-up value and is never reached
+    thresholds: list = field(default_factory=no_thresholds)
 
     def coefficients(self, qubit):
         return (self.a1[qubit], self.b1[qubit], self.c1[qubit],
@@ -74,12 +88,27 @@ class Bank:
                 raise ValueError("weight array shape")
             if weights.min() < -32768 or weights.max() > 32767:
                 raise ValueError("weight out of range")
+        if len(self.thresholds) != NUM_QUBITS or any(len(row) != THRESHOLDS for row in self.thresholds):
+            raise ValueError("thresholds shape")
+        if any(not 0 <= value <= 255 for row in self.thresholds for value in row):
+            raise ValueError("threshold out of range")
 
-    def writes(self, bank, skip_zero_weights=False):
+    def threshold_writes(self, bank, skip_zero=False):
+        ops = []
+        for qubit in range(NUM_QUBITS):
+            for k in range(1, THRESHOLDS + 1):
+                value = int(self.thresholds[qubit][k - 1])
+                if skip_zero and value == 0:
+                    continue
+                ops.append((bank_address(bank, threshold_offset(qubit, k)), value))
+        return ops
+
+    def writes(self, bank, skip_zero_weights=False, thresholds=False):
         """(address, data) register writes that load this bank.
 
         Weights left at zero can be skipped on a fresh device because the
-        weight memories start at zero.
+        weight memories start at zero. The margin thresholds are written only
+        when asked for, and then only the ones that are not 0.
         """
         self.check()
         ops = []
@@ -106,6 +135,8 @@ class Bank:
                         continue
                     ops.append((weight_address(bank, qubit, sample, tone),
                                 (to_unsigned(real, 16) << 16) | to_unsigned(imag, 16)))
+        if thresholds:
+            ops += self.threshold_writes(bank, skip_zero=True)
         return ops
 
     def to_json(self):
@@ -116,6 +147,7 @@ class Bank:
                 for key, value in data.items()}
         data["weight_re"] = self.weight_re.astype(int).tolist()
         data["weight_im"] = self.weight_im.astype(int).tolist()
+        data["thresholds"] = [[int(value) for value in row] for row in self.thresholds]
         return json.dumps(data)
 
     @classmethod
@@ -124,3 +156,65 @@ class Bank:
         data["weight_re"] = np.array(data["weight_re"], dtype=np.int64)
         data["weight_im"] = np.array(data["weight_im"], dtype=np.int64)
         return cls(**data)
+
+
+# Register rules of the two banks
+
+def bank_register_width(offset):
+    """Width of the bank register at an offset, 0 for a write-only kernel weight, None if unmapped."""
+    if FTW_OFFSET <= offset < POFF_OFFSET + NUM_TONES:
+        return 32
+    if offset in (WINDOW_DELAY_OFFSET, ANSWER_LATENCY_OFFSET):
+        return 16
+    if offset == WINDOW_LENGTH_OFFSET:
+        return 7
+    if FEATURE_SHIFT_OFFSET <= offset < FEATURE_SHIFT_OFFSET + NUM_QUBITS:
+        return 5
+    if COEFFICIENT_OFFSET <= offset < COEFFICIENT_OFFSET + 8 * NUM_QUBITS:
+        index = (offset - COEFFICIENT_OFFSET) % 8
+        return COEFFICIENT_BITS[index] if index < len(COEFFICIENT_BITS) else None
+    if THRESHOLD_OFFSET <= offset < THRESHOLD_OFFSET + 4 * NUM_QUBITS:
+        return 8 if (offset - THRESHOLD_OFFSET) % 4 < THRESHOLDS else None
+    if WEIGHT_OFFSET <= offset < WEIGHT_OFFSET + 0x200 * NUM_QUBITS:
+        return 0
+    return None
+
+
+class RegisterBanks:
+    """Both banks as the register core sees them: the host writes the bank that is not in use, a
+    swap puts the other bank in use, and every register powers up as 0 and keeps only its width."""
+
+    def __init__(self):
+        self.values = [dict(), dict()]
+        self.active = 0
+
+    @staticmethod
+    def decode(address):
+        bank = (address - BANK_BASE) // BANK_STRIDE
+        offset = (address - BANK_BASE) % BANK_STRIDE
+        if not 0 <= bank <= 1:
+            return None, None, None
+        return bank, offset, bank_register_width(offset)
+
+    def write(self, address, data):
+        """True if the write is taken, False if it is refused with a bus error."""
+        bank, offset, width = self.decode(address)
+        if width is None or bank == self.active:
+            return False
+        if width:
+            self.values[bank][offset] = int(data) & ((1 << width) - 1)
+        return True
+
+    def read(self, address):
+        """(taken, data); a kernel weight cannot be read back."""
+        bank, offset, width = self.decode(address)
+        if not width:
+            return False, 0
+        return True, self.values[bank].get(offset, 0)
+
+    def swap(self):
+        self.active ^= 1
+
+    def thresholds(self, bank):
+        return [[self.values[bank].get(threshold_offset(qubit, k), 0) for k in range(1, THRESHOLDS + 1)]
+                for qubit in range(NUM_QUBITS)]

@@ -226,6 +226,64 @@ def discriminate(feat_i, feat_q, a1, b1, c1, a2, b2, c2):
     return state, score1, score2
 
 
+# Confidence margin
+
+MARGIN_SHIFT = 20
+COARSE_MAX = 255
+THRESHOLDS = 3
+
+
+def ones_complement(value):
+    return -value - 1
+
+
+def margin(state, score1, score2):
+    """m = min(x, y) of the state's two candidates, a negated score taken as its one's complement.
+
+    Works on ints and on int64 arrays. State 3 has no margin and gives -1.
+    """
+    total = score1 + score2
+    if isinstance(state, np.ndarray) or isinstance(score1, np.ndarray):
+        state, score1, score2, total = np.broadcast_arrays(state, score1, score2, total)
+        x = np.select([state == 0, state == 1, state == 2], [ones_complement(score1), score1, score2], -1)
+        y = np.select([state == 0, state == 1, state == 2], [ones_complement(total), ones_complement(score2), total], -1)
+        return np.minimum(x, y)
+    if state == 0:
+        return min(ones_complement(score1), ones_complement(total))
+    if state == 1:
+        return min(score1, ones_complement(score2))
+    if state == 2:
+        return min(score2, total)
+    return -1
+
+
+def coarse_margin(value):
+    """u = min(floor(m / 2^20), 255), or -1 where there is no margin."""
+    if isinstance(value, np.ndarray):
+        return np.where(value < 0, -1, np.minimum(value >> MARGIN_SHIFT, COARSE_MAX))
+    return -1 if value < 0 else min(value >> MARGIN_SHIFT, COARSE_MAX)
+
+
+def level_from_coarse(coarse, thresholds):
+    """Number of thresholds T != 0 with u >= T, counted one by one whatever their order."""
+    if isinstance(coarse, np.ndarray):
+        level = np.zeros(coarse.shape, dtype=np.int64)
+        for threshold in thresholds:
+            if threshold:
+                level += coarse >= threshold
+        return level
+    return sum(1 for threshold in thresholds if threshold and coarse >= threshold)
+
+
+def margin_level(state, score1, score2, thresholds, saturated=0):
+    """Level 0 to 3 of one qubit; 0 for state 3 and for a saturated feature."""
+    coarse = coarse_margin(margin(state, score1, score2))
+    level = level_from_coarse(coarse, thresholds)
+    if isinstance(level, np.ndarray):
+        return np.where((np.asarray(state) == 3) | np.asarray(saturated, dtype=bool), 0, level)
+    return 0 if state == 3 or saturated else level
+
+
 # Words and frames
 
 def histogram_address(feat_i, feat_q):
@@ -250,6 +308,11 @@ def state_word(states):
     for qubit, state in enumerate(states):
         word |= (int(state) & 3) << (2 * qubit)
     return word
+
+
+def level_word(levels):
+    """levels[15:0], qubit q in [2q+1:2q], packed like the state word."""
+    return state_word(levels)
 
 
 def link_frame_lanes(shot, states, overrun, margins=None):
@@ -290,7 +353,7 @@ def shot_result(adc_i, adc_q, trigger_sample, bank):
     for tone in range(NUM_TONES):
         d_i[tone], d_q[tone] = ddc_shot(adc_i, adc_q, bank.ftw[tone], bank.poff[tone], start, length)
 
-    states, features, sats, scores = [], [], [], []
+    states, features, sats, scores, levels = [], [], [], [], []
     for qubit in range(NUM_QUBITS):
         f_re, f_im = kernel_feature(d_i, d_q, bank.weight_re[qubit], bank.weight_im[qubit])
         feat_i, feat_q, sat = scale_feature(f_re, f_im, bank.feature_shift[qubit])
@@ -299,6 +362,7 @@ def shot_result(adc_i, adc_q, trigger_sample, bank):
         features.append((feat_i, feat_q))
         sats.append(sat)
         scores.append((score1, score2))
+        levels.append(margin_level(state, score1, score2, bank.thresholds[qubit], sat))
     return {
         "window_start": start,
         "states": states,
@@ -306,6 +370,8 @@ def shot_result(adc_i, adc_q, trigger_sample, bank):
         "features": features,
         "sats": sats,
         "scores": scores,
+        "levels": levels,
+        "level_word": level_word(levels),
         "d_i": d_i,
         "d_q": d_q,
     }
@@ -357,5 +423,10 @@ def shots_batch(adc_i, adc_q, bank):
             real[:, qubit], imag[:, qubit], int(shift[qubit]))
     coeff = np.array([bank.coefficients(q) for q in range(NUM_QUBITS)], dtype=np.int64)
     state, score1, score2 = discriminate(feat_i, feat_q, *coeff.T)
+    margins = margin(state, score1, score2)
+    levels = np.zeros_like(state)
+    for qubit in range(NUM_QUBITS):
+        levels[:, qubit] = margin_level(state[:, qubit], score1[:, qubit], score2[:, qubit],
+                                        bank.thresholds[qubit], sat[:, qubit])
     return {"states": state, "feat_i": feat_i, "feat_q": feat_q, "sat": sat,
-            "score1": score1, "score2": score2, "d_i": d_i, "d_q": d_q}
+            "score1": score1, "score2": score2, "margin": margins, "levels": levels, "d_i": d_i, "d_q": d_q}

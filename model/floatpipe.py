@@ -1,10 +1,10 @@
 """The same pipeline in floating point: exact NCO phase, no rounding, unquantized weights."""
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 import numpy as np
 
-from model.fixedpoint import (CIC_TAPS, DECIMATION, DECIMATOR_SHIFT, FILTER_SPAN, MIXER_SHIFT,
-                              NUM_QUBITS, NUM_TONES, STROBE_OFFSET)
+from model.fixedpoint import (CIC_TAPS, DECIMATION, DECIMATOR_SHIFT, FILTER_SPAN, MARGIN_SHIFT, MIXER_SHIFT,
+                              NUM_QUBITS, NUM_TONES, STROBE_OFFSET, THRESHOLDS)
 
 # The fixed mixer multiplies by a table of amplitude 32767 and drops 12 bits,
 # the decimator has a gain of 512 and drops 10, so the float path keeps the
@@ -21,6 +21,7 @@ class FloatBank:
     feature_shift: list
     weight: np.ndarray           # (qubits, L, tones) complex, in fixed-point weight units
     coefficient: np.ndarray      # (qubits, 6) a1 b1 c1 a2 b2 c2, in fixed-point units
+    thresholds: list = field(default_factory=lambda: [[0] * THRESHOLDS for _ in range(NUM_QUBITS)])
 
 
 def mixer_phase(offsets, ftw, poff):
@@ -62,8 +63,37 @@ def discriminate(feature, coefficient):
     return state, score1, score2
 
 
+def margin(state, score1, score2):
+    """Winning score minus the best other one, with true negation."""
+    total = score1 + score2
+    x = np.select([state == 0, state == 1], [-score1, score1], score2)
+    y = np.select([state == 0, state == 1], [-total, -score2], total)
+    return np.minimum(x, y)
+
+
+def saturated(feature):
+    """Features that the fixed path would clamp: beyond 16 bits after rounding."""
+    limit_low, limit_high = -32768.5, 32767.5
+    return ((feature.real < limit_low) | (feature.real >= limit_high)
+            | (feature.imag < limit_low) | (feature.imag >= limit_high))
+
+
+def levels(state, margins, sat, thresholds):
+    """Level of every shot and qubit; a threshold T is reached at m >= T * 2^20."""
+    units = margins / float(1 << MARGIN_SHIFT)
+    result = np.zeros(state.shape, dtype=np.int64)
+    for qubit in range(NUM_QUBITS):
+        for threshold in thresholds[qubit]:
+            if threshold:
+                result[:, qubit] += units[:, qubit] >= threshold
+    return np.where(sat, 0, result)
+
+
 def shots_batch(adc_i, adc_q, bank):
     d = decimated(adc_i, adc_q, bank.ftw, bank.poff, bank.window_length)
     feature = features(d, bank)
     state, score1, score2 = discriminate(feature, bank.coefficient)
-    return {"states": state, "feature": feature, "score1": score1, "score2": score2, "d": d}
+    margins = margin(state, score1, score2)
+    sat = saturated(feature)
+    return {"states": state, "feature": feature, "score1": score1, "score2": score2, "margin": margins,
+            "sat": sat, "levels": levels(state, margins, sat, bank.thresholds), "d": d}

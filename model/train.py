@@ -4,7 +4,7 @@ import math
 
 import numpy as np
 
-from model import floatpipe, synth
+from model import fixedpoint, floatpipe, synth
 from model.bank import Bank
 from model.fixedpoint import NUM_QUBITS, NUM_TONES
 from model.floatpipe import FloatBank
@@ -15,6 +15,8 @@ COEFFICIENT_FULL_SCALE = 32000
 FEATURE_HEADROOM = 1.5
 SHRINKAGE = 1e-3
 CHUNK = 2000
+# Margin thresholds T1, T2, T3 sit at these percentiles of the coarse margin of misassigned shots
+THRESHOLD_PERCENTILES = (50, 75, 90)
 
 
 def table_aligned_poff(rng):
@@ -68,6 +70,26 @@ def lda_scores(feature, labels):
     return np.concatenate([first, second])
 
 
+def fixed_scores(feature, coefficients):
+    """Integer scores of float features rounded and clamped as the feature scaling does."""
+    feat_i = np.clip(np.floor(feature.real + 0.5), -32768, 32767).astype(np.int64)
+    feat_q = np.clip(np.floor(feature.imag + 0.5), -32768, 32767).astype(np.int64)
+    return fixedpoint.discriminate(feat_i, feat_q, *(int(value) for value in coefficients))
+
+
+def margin_thresholds(coarse, wrong):
+    """T1 to T3 of one qubit from the coarse margins u of its training shots and which of them
+    were misassigned: nearest-rank percentiles of the misassigned ones, clamped to 1 to 255."""
+    missed = np.sort(np.asarray(coarse)[np.asarray(wrong, dtype=bool)])
+    if missed.size == 0:
+        return [1] * len(THRESHOLD_PERCENTILES)
+    result = []
+    for percentile in THRESHOLD_PERCENTILES:
+        rank = max(1, math.ceil(percentile / 100.0 * missed.size))
+        result.append(int(min(max(missed[rank - 1], 1), fixedpoint.COARSE_MAX)))
+    return result
+
+
 def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=False, poff=None,
           answer_latency=0):
     """Trained (Bank, FloatBank, report) for one window length."""
@@ -83,6 +105,7 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
     shift = []
     coefficient_float = np.zeros((NUM_QUBITS, 6))
     coefficient_fixed = np.zeros((NUM_QUBITS, 6), dtype=np.int64)
+    thresholds = []
     report = []
     for qubit in range(NUM_QUBITS):
         labels = levels[:, qubit]
@@ -120,8 +143,14 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
                 raise ValueError("discriminant offset beyond 32 bits")
 
         state, _, _ = floatpipe.discriminate(feature[:, None], coefficient_float[qubit][None, :])
+
+        # margin thresholds from the misassigned training shots
+        fixed_state, score1, score2 = fixed_scores(feature, coefficient_fixed[qubit])
+        coarse = fixedpoint.coarse_margin(fixedpoint.margin(fixed_state, score1, score2))
+        thresholds.append(margin_thresholds(coarse, fixed_state != labels))
+
         report.append({"qubit": qubit, "shift": qubit_shift, "largest_feature": largest / 2.0 ** qubit_shift,
-                       "train_accuracy": float(np.mean(state[:, 0] == labels))})
+                       "train_accuracy": float(np.mean(state[:, 0] == labels)), "thresholds": thresholds[-1]})
 
     window_length = length
     bank = Bank(ftw=ftw, poff=poff, window_delay=window_delay, window_length=window_length,
@@ -129,10 +158,10 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
                 a1=[int(v) for v in coefficient_fixed[:, 0]], b1=[int(v) for v in coefficient_fixed[:, 1]],
                 c1=[int(v) for v in coefficient_fixed[:, 2]], a2=[int(v) for v in coefficient_fixed[:, 3]],
                 b2=[int(v) for v in coefficient_fixed[:, 4]], c2=[int(v) for v in coefficient_fixed[:, 5]],
-                weight_re=weight_re, weight_im=weight_im)
+                weight_re=weight_re, weight_im=weight_im, thresholds=thresholds)
     bank.check()
     float_bank = FloatBank(ftw=ftw, poff=poff, window_length=window_length, feature_shift=shift,
-                           weight=weight_float, coefficient=coefficient_float)
+                           weight=weight_float, coefficient=coefficient_float, thresholds=thresholds)
     return bank, float_bank, report
 
 
@@ -148,7 +177,7 @@ def main():
     bank, _, report = train(synth.default_device(), args.length, args.delay, args.shots, args.seed, args.own_tone)
     for row in report:
         print(f"qubit {row['qubit']}: shift {row['shift']}, largest feature {row['largest_feature']:.0f}, "
-              f"training accuracy {row['train_accuracy']:.4f}")
+              f"training accuracy {row['train_accuracy']:.4f}, thresholds {row['thresholds']}")
     if args.out:
         with open(args.out, "w") as handle:
             handle.write(bank.to_json())
