@@ -8,7 +8,7 @@ from itertools import product
 import numpy as np
 
 from model import fixedpoint, synth, train
-from model.bank import WINDOW_DELAY_OFFSET, Bank, bank_address
+from model.bank import WINDOW_DELAY_OFFSET, Bank, bank_address, no_thresholds
 from model.fixedpoint import DECIMATION, FILTER_SPAN, MIN_DELAY, NUM_QUBITS
 
 GENERATOR = "model/cases.py"
@@ -149,6 +149,8 @@ class Shot:
     slot: int = 0
     features_known: bool = True   # the expected features hold whichever way a slipped lane went
     bank_free: bool = False       # the swap's arrival decides the bank, whose settings match the other's
+    variants: list = None         # results with each reading of a slipped lane, the first one without it
+    levels: list = None           # margin level of each qubit for a valid answer
 
     @property
     def framed(self):
@@ -219,22 +221,33 @@ class Case:
         self.ppm = False
         self.trace_starts = []    # (sample of the TRACE_START write, first, stride, count, label)
         self.read_pointers = []   # (sample of the TRACE_READ_POINTER write, value)
+        self.threshold_slot = None    # where the setup's threshold writes go, ahead of its SWAP write
+        self.margin_thresholds = True
 
     # set-up and operations
 
     def setup(self, settings, extra=()):
         """Bank 1 is loaded and swapped in before traffic, because bank 0 is in use after reset."""
+        settings = replace(settings, thresholds=no_thresholds())
         for address, data in settings.writes(1, skip_zero_weights=True):
             self.ops.append((0, f"W {address:06x} {data:08x}"))
             self.weights_written.add(address)
         for address, data in extra:
             self.ops.append((0, f"W {address:06x} {data:08x}"))
+        self.threshold_slot = len(self.ops)
         self.ops.append((0, f"W {SWAP_ADDRESS:06x} {1:08x}"))
         self.contents.append((0, 1, settings))
         self.swaps.append((0, 1, SWAP_DELAY))
 
     def load(self, sample, bank, settings):
-        """Bank writes spread over traffic; returns the sample after they settle."""
+        """Bank writes spread over traffic; returns the sample after they settle.
+
+        The margin thresholds are not written here: 24 more writes would move every later shot of
+        the case. Bank 0, which these loads fill, keeps its thresholds at 0.
+        """
+        if bank == 1:
+            self.margin_thresholds = False
+        settings = replace(settings, thresholds=no_thresholds())
         issue = sample
         for address, data in settings.writes(bank):
             # zero weights are skipped only where the memory still holds its initial zero
@@ -673,6 +686,9 @@ class Case:
                 raise Ambiguous(f"trigger pulses at {trigger.sample} and {following.sample} run together")
 
     def build(self):
+        # every bank holds the thresholds of its registers: none until the setup's are chosen
+        self.contents = [(start, bank, settings if not any(map(any, settings.thresholds))
+                          else replace(settings, thresholds=no_thresholds())) for start, bank, settings in self.contents]
         self.triggers.sort(key=lambda item: item.sample)
         self.check_trigger_pulses()
         shots = self.resolve_shots()
@@ -699,6 +715,7 @@ class Case:
             if any(result["state_word"] != results[0]["state_word"] for result in results[1:]):
                 raise Ambiguous(f"lane slip changes the states of shot {shot.number}")
             shot.result = results[0]
+            shot.variants = results
             shot.features_known = all(result["features"] == results[0]["features"] and
                                       result["sats"] == results[0]["sats"] for result in results[1:])
 
@@ -707,6 +724,34 @@ class Case:
         self.adc = (adc_i, adc_q)
         for check in self.checks:
             check(self)
+        self.set_thresholds()
+
+    # Margin thresholds
+
+    def set_thresholds(self):
+        """Thresholds of the setup's bank, chosen from the case's own margins so that its valid
+        shots spread over the four levels, then the levels of every shot with a result."""
+        setup = self.contents[0][2]
+        mine = [shot for shot in self.shots if shot.result is not None and shot.settings is setup]
+        if any(shot.bank_free and shot.framed for shot in self.shots):
+            # the swap's arrival decides the bank, and bank 0 holds no thresholds
+            self.margin_thresholds = False
+        if self.margin_thresholds and mine:
+            chosen = [spread_thresholds(qubit_margins(mine, qubit)) for qubit in range(NUM_QUBITS)]
+            if any(any(row) for row in chosen):
+                updated = replace(setup, thresholds=chosen)
+                self.contents[0] = (self.contents[0][0], self.contents[0][1], updated)
+                for shot in mine:
+                    shot.settings = updated
+                writes = [(0, f"W {address:06x} {data:08x}") for address, data in updated.threshold_writes(1, True)]
+                self.ops[self.threshold_slot:self.threshold_slot] = writes
+        for shot in self.shots:
+            if shot.result is None:
+                continue
+            levels = [variant_levels(result, shot.settings.thresholds) for result in shot.variants]
+            if any(level != levels[0] for level in levels[1:]):
+                raise Ambiguous(f"lane slip changes the levels of shot {shot.number}")
+            shot.levels = levels[0]
 
     def save(self, directory):
         os.makedirs(directory, exist_ok=True)
@@ -725,7 +770,7 @@ class Case:
 
         with open(os.path.join(directory, "expect.txt"), "w") as handle:
             handle.write(TEXT_HEADER + "\n")
-            handle.write("# shot class states fI0 fQ0 ... fI7 fQ7\n")
+            handle.write("# shot class states fI0 fQ0 ... fI7 fQ7 levels\n")
             for shot in self.shots:
                 if shot.cls in ("I", "N"):
                     states = 0xFFFF
@@ -734,24 +779,32 @@ class Case:
                     states = shot.result["state_word"]
                     features = [value for pair in shot.result["features"] for value in pair]
                 number = -1 if shot.number is None else shot.number
-                handle.write(f"{number} {shot.cls} {states:04x} " + " ".join(str(int(v)) for v in features) + "\n")
+                handle.write(f"{number} {shot.cls} {states:04x} " + " ".join(str(int(v)) for v in features)
+                             + f" {self.level_word(shot):04x}\n")
 
         # records.txt: the trace decision of each trigger and the saturation flags of a valid result
         with open(os.path.join(directory, "records.txt"), "w") as handle:
             handle.write(TEXT_HEADER + "\n")
-            handle.write("# traced no_slot label slot saturation features_known staging_drop (one line per expect.txt "
-                         "line)\n")
+            handle.write("# traced no_slot label slot saturation features_known staging_drop levels (one line per "
+                         "expect.txt line)\n")
             for shot in self.shots:
                 sat = 0
                 if shot.result is not None and shot.cls in ("V", "X"):
                     sat = sum(1 << q for q, flag in enumerate(shot.result["sats"]) if flag)
                 handle.write(f"{int(shot.traced)} {int(shot.no_slot)} {shot.label} {shot.slot} {sat} "
-                             f"{int(shot.features_known)} {int(shot.staging_drop)}\n")
+                             f"{int(shot.features_known)} {int(shot.staging_drop)} {self.level_word(shot):04x}\n")
 
         with open(os.path.join(directory, "case.txt"), "w") as handle:
             handle.write(TEXT_HEADER + "\n")
             for key, value in self.summary():
                 handle.write(f"{key} = {value}\n")
+
+    @staticmethod
+    def level_word(shot):
+        """Record word 2 [15:0] of a valid answer, 0 where every answer is invalid."""
+        if shot.cls in ("I", "N") or shot.levels is None:
+            return 0
+        return fixedpoint.level_word(shot.levels)
 
     def summary(self):
         rows = [("name", self.name), ("description", self.description), ("seed", self.seed),
@@ -765,6 +818,9 @@ class Case:
                      (f"{prefix}_feature_shift", " ".join(map(str, settings.feature_shift)))]
             if answer_slack(settings):
                 rows.append((f"{prefix}_answer_slack", answer_slack(settings)))
+            if any(any(row) for row in settings.thresholds):
+                rows.append((f"{prefix}_thresholds", " ".join(str(int(value)) for row in settings.thresholds
+                                                              for value in row)))
         rows.append(("triggers", " ".join(f"{t.sample}{'' if t.slot == 0 else '+'}" for t in self.triggers)))
         rows.append(("shot_banks", " ".join(str(shot.bank) for shot in self.shots)))
         rows.append(("trigger_width", TRIGGER_WIDTH))
@@ -780,6 +836,45 @@ class Case:
         for note in self.notes:
             rows.append(("note", note))
         return rows
+
+
+def variant_levels(result, thresholds):
+    return [fixedpoint.margin_level(state, score1, score2, thresholds[qubit], sat)
+            for qubit, (state, (score1, score2), sat) in enumerate(zip(result["states"], result["scores"],
+                                                                       result["sats"]))]
+
+
+def qubit_margins(shots, qubit):
+    """Coarse margins of one qubit over the shots, as (smallest, largest) over the lane readings.
+    Saturated features are left out, since their level is 0 whatever the thresholds."""
+    spans = []
+    for shot in shots:
+        values = []
+        for result in shot.variants:
+            if result["sats"][qubit]:
+                break
+            score1, score2 = result["scores"][qubit]
+            values.append(fixedpoint.coarse_margin(fixedpoint.margin(result["states"][qubit], score1, score2)))
+        else:
+            spans.append((min(values), max(values)))
+    return spans
+
+
+def spread_thresholds(spans):
+    """T1 < T2 < T3 at the quartiles of the coarse margins, so that each level gets about a quarter
+    of the shots. A threshold never falls where a lane reading would change a shot's level."""
+    if not spans:
+        return [0, 0, 0]
+    values = sorted(low for low, _ in spans)
+    straddled = {threshold for low, high in spans for threshold in range(low + 1, high + 1)}
+    chosen = []
+    for k in (1, 2, 3):
+        threshold = max(values[min(round(k * len(values) / 4), len(values) - 1)], 1,
+                        chosen[-1] + 1 if chosen else 1)
+        while threshold in straddled:
+            threshold += 1
+        chosen.append(min(threshold, fixedpoint.COARSE_MAX))
+    return chosen
 
 
 def slipped(values, sample, lane, delay):

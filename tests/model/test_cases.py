@@ -111,16 +111,23 @@ def test_case_file_format(name):
         if line.startswith("# "):
             continue
         fields = line.split()
-        assert len(fields) == 19
+        assert len(fields) == 20
         assert fields[1] in ("V", "I", "X", "N")
-        assert re.fullmatch(r"[0-9a-f]{4}", fields[2])
+        assert re.fullmatch(r"[0-9a-f]{4}", fields[2]) and re.fullmatch(r"[0-9a-f]{4}", fields[19])
         assert int(fields[0]) >= (0 if fields[1] != "N" else -1)
         if fields[1] in ("I", "N"):
-            assert fields[2] == "ffff"
+            assert fields[2] == "ffff" and fields[19] == "0000"
         else:
             word = int(fields[2], 16)
             assert all((word >> (2 * q)) & 3 != 3 for q in range(8))
-        assert all(-32768 <= int(value) <= 32767 for value in fields[3:])
+        assert all(-32768 <= int(value) <= 32767 for value in fields[3:19])
+
+    records = read_lines(os.path.join(directory, "records.txt"))
+    assert re.fullmatch(TEXT_HEADER.format(r"model/\w+\.py"), records[0])
+    records = [line.split() for line in records[1:] if not line.startswith("# ")]
+    assert len(records) == len(expect) - 2
+    assert all(len(record) == 8 and record[7] == fields[19]
+               for record, fields in zip(records, [line.split() for line in expect[2:]]))
 
     settings = read_lines(os.path.join(directory, "case.txt"))
     assert settings[0] == TEXT_HEADER.format(generator(name))
@@ -157,12 +164,13 @@ def bank_at(ops, bank, sample):
             weight_im[qubit, sample_index, tone] = signed(data & 0xFFFF, 16)
     coefficient = [[signed(registers[0x20 + 8 * q + k], 32 if k in (2, 5) else 16) for q in range(8)]
                    for k in range(6)]
+    thresholds = [[registers.get(0x80 + 4 * q + k, 0) for k in range(3)] for q in range(8)]
     return Bank(ftw=[registers[t] for t in range(8)], poff=[registers[8 + t] for t in range(8)],
                 window_delay=registers[0x10], window_length=length, answer_latency=registers[0x12],
                 feature_shift=[registers[0x18 + q] for q in range(8)],
                 a1=coefficient[0], b1=coefficient[1], c1=coefficient[2],
                 a2=coefficient[3], b2=coefficient[4], c2=coefficient[5],
-                weight_re=weight_re, weight_im=weight_im)
+                weight_re=weight_re, weight_im=weight_im, thresholds=thresholds)
 
 
 @pytest.mark.parametrize("name", case_names())
@@ -188,4 +196,52 @@ def test_expectations_follow_from_the_files(name):
             continue
         result = fixedpoint.shot_result(adc_i, adc_q, trigger, bank_at(ops, bank, trigger))
         assert f"{result['state_word']:04x}" == fields[2], f"trigger at {trigger}"
-        assert [value for pair in result["features"] for value in pair] == [int(v) for v in fields[3:]]
+        assert [value for pair in result["features"] for value in pair] == [int(v) for v in fields[3:19]]
+        assert f"{result['level_word']:04x}" == fields[19], f"levels of the trigger at {trigger}"
+
+
+def case_thresholds(name):
+    """bank<b>_thresholds of case.txt, 24 values a bank, and the threshold writes of ops.txt."""
+    listed, written = {}, {}
+    for line in read_lines(os.path.join(CASES, name, "case.txt"))[1:]:
+        key, _, value = line.partition(" = ")
+        if key.endswith("_thresholds"):
+            listed[key] = [int(v) for v in value.split()]
+    for line in read_lines(os.path.join(CASES, name, "ops.txt"))[1:]:
+        fields = line.split()
+        if len(fields) == 4 and fields[1] == "W" and 0x80 <= int(fields[2], 16) & 0xFFFF < 0xA0:
+            address = int(fields[2], 16)
+            written[(address >> 16) - 0x10, address & 0xFFFF] = int(fields[3], 16)
+    return listed, written
+
+
+@pytest.mark.parametrize("name", case_names())
+def test_thresholds_listed_as_written(name):
+    listed, written = case_thresholds(name)
+    for key, values in listed.items():
+        assert len(values) == 24 and all(0 <= value <= 255 for value in values) and any(values)
+        bank = int(key[4])
+        for qubit in range(8):
+            for k in range(3):
+                assert written.get((bank, 0x80 + 4 * qubit + k), 0) == values[3 * qubit + k], key
+    assert all(offset % 4 != 3 for _, offset in written)
+    if not listed:
+        assert not written
+
+
+def test_valid_shots_reach_every_level():
+    """Cases with thresholds and enough valid shots spread them over the four levels."""
+    spread = 0
+    for name in case_names():
+        listed, _ = case_thresholds(name)
+        expect = [line.split() for line in read_lines(os.path.join(CASES, name, "expect.txt"))[1:]
+                  if not line.startswith("#")]
+        valid = [fields for fields in expect if fields[1] == "V"]
+        if not listed:
+            assert all(fields[19] == "0000" for fields in expect), name
+            continue
+        levels = {(int(fields[19], 16) >> (2 * q)) & 3 for fields in valid for q in range(8)}
+        if len(valid) >= 8:
+            assert levels == {0, 1, 2, 3}, name
+            spread += 1
+    assert spread >= 20
