@@ -18,6 +18,18 @@ ddc.txt            ftw poff parity length count  i_0 q_0 .. i_{count-1} q_{count
 kernel.txt         length shift  then for m = 0..L-1, t = 0..7: d_i d_q w_re w_im
                    then f_re f_im feat_i feat_q sat
 discriminator.txt  feat_i feat_q a1 b1 c1 a2 b2 c2 state score1 score2
+                   sat t1 t2 t3 margin coarse level
+                   sat is the feature's saturation flag from the kernel, t1 to t3
+                   the qubit's thresholds in the record's bank (8 bits, units of
+                   2^20), margin is m (35 bits, never negative), coarse is
+                   u = min(m >> 20, 255) and level the margin level, which is 0
+                   when sat is 1. Every record with sat 1 repeats the scores and
+                   thresholds of a record with sat 0, so a testbench whose
+                   discriminator does not see the flag can skip them.
+margin.txt         state score1 score2 sat t1 t2 t3 margin coarse level
+                   The level alone, from a state and its two scores. Records with
+                   state 3 (invalid) have margin and coarse -1 and level 0; every
+                   other record has the state that the scores give.
 """
 import argparse
 import os
@@ -158,6 +170,77 @@ def kernel_records(rng, count):
     return records
 
 
+def margin_fields(state, score1, score2, thresholds, sat):
+    """sat t1 t2 t3 margin coarse level of one record."""
+    value = fixedpoint.margin(state, score1, score2)
+    coarse = fixedpoint.coarse_margin(value)
+    level = fixedpoint.margin_level(state, score1, score2, thresholds, sat)
+    return [sat, *thresholds, value, coarse, level]
+
+
+def random_thresholds(rng, coarse):
+    """Thresholds around a record's own coarse margin, sometimes out of order or with zeros."""
+    kind = int(rng.integers(0, 4))
+    if kind == 0 or coarse < 0:
+        values = sorted(int(v) for v in rng.integers(1, 256, 3))
+    elif kind == 1:
+        values = [max(coarse + int(v), 0) for v in rng.integers(-1, 2, 3)]
+    elif kind == 2:
+        values = [int(v) for v in rng.integers(0, 256, 3)]
+    else:
+        values = [coarse if coarse > 0 else 1, 0, min(coarse + 1, 255)]
+    return [min(value, 255) for value in values]
+
+
+# Boundary scores (g1, g2) with the margin they must give: m on a threshold and one below it for
+# every state and for either candidate, ties between states, and margins around u = 255.
+BOUNDARY_THRESHOLDS = (17, 90, 255)
+
+
+def boundary_scores():
+    cases = []
+    for threshold in BOUNDARY_THRESHOLDS:
+        for value in (threshold << 20, (threshold << 20) - 1):
+            cases += [(2, value + 3, value), (2, -5, value + 5),           # m = g2, m = s
+                      (1, value, -value - 9), (1, value + 9, -value - 1),  # m = g1, m = ~g2
+                      (0, -value - 1, -7), (0, -value - 8, 7)]             # m = ~g1, m = ~s
+    cases += [(1, 0, -1), (2, 0, 0), (2, -1, 1), (0, -1, 0), (2, 0, 12345), (1, 12345, -12346)]
+    for value in ((1 << 28) - 1, 1 << 28, 1 << 30, (1 << 31) + 7):
+        cases += [(2, value, value), (0, -value - 1, -1)]
+    return cases
+
+
+def scores_record(rng, score1, score2):
+    """Feature and coefficients of a random record whose scores are exactly score1 and score2."""
+    feat_i, feat_q = (int(v) for v in rng.integers(-16384, 16384, 2))
+    a1, b1, a2, b2 = (int(v) for v in rng.integers(-16384, 16384, 4))
+    c1 = score1 - a1 * feat_i - b1 * feat_q
+    c2 = score2 - a2 * feat_i - b2 * feat_q
+    if not (-2**31 <= c1 < 2**31 and -2**31 <= c2 < 2**31):
+        # scores beyond 32 bits need both products near full scale
+        feat_i = feat_q = 32767
+        a1 = b1 = 32767 if score1 >= 0 else -32767
+        a2 = b2 = 32767 if score2 >= 0 else -32767
+        c1 = score1 - a1 * feat_i - b1 * feat_q
+        c2 = score2 - a2 * feat_i - b2 * feat_q
+    return feat_i, feat_q, (a1, b1, c1, a2, b2, c2)
+
+
+def margin_boundaries():
+    """(state, score1, score2, thresholds, sat) of every boundary record."""
+    rows = []
+    for state, score1, score2 in boundary_scores():
+        rows.append((state, score1, score2, list(BOUNDARY_THRESHOLDS), 0))
+    for thresholds, coarse in [([0, 0, 0], 255), ([0, 50, 0], 60), ([10, 0, 30], 30), ([40, 10, 0], 20),
+                               ([200, 100, 50], 150), ([200, 100, 50], 49), ([200, 100, 50], 200),
+                               ([30, 30, 30], 30), ([30, 30, 30], 29), ([1, 1, 1], 0), ([1, 2, 3], 1)]:
+        rows.append((2, 1 << 29, coarse << 20, thresholds, 0))
+    for sat in (0, 1):
+        rows.append((2, 1 << 29, 200 << 20, [1, 100, 200], sat))
+        rows.append((0, -(60 << 20) - 1, -5, [10, 20, 30], sat))
+    return rows
+
+
 def discriminator_records(rng, count):
     records = []
 
@@ -188,6 +271,53 @@ def discriminator_records(rng, count):
         if len(records) % 3 == 0:
             c1, c2 = (int(v) for v in rng.integers(-2**31, 2**31, 2))
         add(feat_i, feat_q, (a1, b1, c1, a2, b2, c2))
+
+    # Margin fields from a generator of their own, so that the records above stay as they were.
+    # Every tenth record is repeated with its feature saturated.
+    side = np.random.default_rng([int(rng.integers(0, 1 << 31)), 1])
+    extended = []
+    for index, record in enumerate(records):
+        state, score1, score2 = record[8:11]
+        thresholds = random_thresholds(side, fixedpoint.coarse_margin(fixedpoint.margin(state, score1, score2)))
+        extended.append(record + margin_fields(state, score1, score2, thresholds, 0))
+        if index % 10 == 9:
+            extended.append(record + margin_fields(state, score1, score2, thresholds, 1))
+    made = {}
+    for state, score1, score2, thresholds, sat in margin_boundaries():
+        if (score1, score2) not in made:
+            made[score1, score2] = scores_record(side, score1, score2)
+        feat_i, feat_q, coefficients = made[score1, score2]
+        got, got1, got2 = fixedpoint.discriminate(feat_i, feat_q, *coefficients)
+        if (got, got1, got2) != (state, score1, score2):
+            raise ValueError(f"boundary scores {score1} {score2} give state {got}, not {state}")
+        extended.append([feat_i, feat_q, *coefficients, state, score1, score2,
+                         *margin_fields(state, score1, score2, thresholds, sat)])
+    for record in extended:
+        fixedpoint.check_range(np.array(record[4:5] + record[7:8]), 32, "boundary offset")
+    return extended
+
+
+def margin_records(rng, count):
+    records = []
+
+    def add(state, score1, score2, thresholds, sat):
+        records.append([state, score1, score2, *margin_fields(state, score1, score2, thresholds, sat)])
+
+    for state, score1, score2, thresholds, sat in margin_boundaries():
+        add(state, score1, score2, thresholds, sat)
+    for score1, score2 in ((0, 0), (1 << 29, 1 << 29), (-(1 << 29), -5), (12345, -12346)):
+        add(3, score1, score2, [1, 2, 3], 0)
+    limit = 1 << 34
+    while len(records) < count:
+        if len(records) % 2:
+            score1, score2 = (int(v) for v in rng.integers(-limit, limit, 2))
+        else:
+            score1, score2 = (int(v) for v in rng.integers(-(1 << 29), 1 << 29, 2))
+        state = 2 if score2 >= 0 and score1 + score2 >= 0 else (1 if score1 >= 0 else 0)
+        if len(records) % 16 == 5:
+            state = 3
+        coarse = fixedpoint.coarse_margin(fixedpoint.margin(state, score1, score2))
+        add(state, score1, score2, random_thresholds(rng, coarse), int(len(records) % 13 == 7))
     return records
 
 
@@ -206,7 +336,10 @@ def main():
           "length shift (d_i d_q w_re w_im) x 8 tones x length, f_re f_im feat_i feat_q sat",
           kernel_records(rng, 64))
     write(os.path.join(args.out, "discriminator.txt"),
-          "feat_i feat_q a1 b1 c1 a2 b2 c2 state score1 score2", discriminator_records(rng, 400))
+          "feat_i feat_q a1 b1 c1 a2 b2 c2 state score1 score2 sat t1 t2 t3 margin coarse level",
+          discriminator_records(rng, 400))
+    write(os.path.join(args.out, "margin.txt"), "state score1 score2 sat t1 t2 t3 margin coarse level",
+          margin_records(rng, 400))
     print(f"unit vectors in {args.out}")
 
 

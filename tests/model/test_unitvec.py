@@ -85,11 +85,82 @@ def test_kernel_file():
     assert 0 < saturated < len(rows)
 
 
+def plain_level(state, score1, score2, sat, thresholds):
+    """margin, coarse and level restated from the specification's table of candidates."""
+    if state == 3:
+        return -1, -1, 0
+    total = score1 + score2
+    candidates = {0: (-score1 - 1, -total - 1), 1: (score1, -score2 - 1), 2: (score2, total)}[state]
+    margin = min(candidates)
+    coarse = min(margin // (1 << 20), 255)
+    level = 0 if sat else sum(1 for threshold in thresholds if threshold != 0 and coarse >= threshold)
+    return margin, coarse, level
+
+
 def test_discriminator_file():
     states = set()
-    for feat_i, feat_q, a1, b1, c1, a2, b2, c2, state, score1, score2 in records("discriminator.txt"):
+    levels = set()
+    saturated = 0
+    rows = records("discriminator.txt")
+    for row in rows:
+        assert len(row) == 18
+        feat_i, feat_q, a1, b1, c1, a2, b2, c2, state, score1, score2, sat, *thresholds = row[:15]
+        assert all(-32768 <= value < 32768 for value in (feat_i, feat_q, a1, b1, a2, b2))
+        assert -2**31 <= c1 < 2**31 and -2**31 <= c2 < 2**31
+        assert all(0 <= value <= 255 for value in thresholds) and sat in (0, 1)
         assert score1 == a1 * feat_i + b1 * feat_q + c1 and score2 == a2 * feat_i + b2 * feat_q + c2
         expected = 2 if score2 >= 0 and score1 + score2 >= 0 else (1 if score1 >= 0 else 0)
         assert state == expected
+        assert tuple(row[15:]) == plain_level(state, score1, score2, sat, thresholds)
         states.add(state)
-    assert states == {0, 1, 2}
+        levels.add(row[17])
+        if sat:
+            saturated += 1
+            assert [row[:11], row[12:15], 0] in [[other[:11], other[12:15], other[11]] for other in rows]
+    assert states == {0, 1, 2} and levels == {0, 1, 2, 3} and saturated >= 40
+
+
+def test_margin_file():
+    rows = records("margin.txt")
+    seen = set()
+    for row in rows:
+        assert len(row) == 10
+        state, score1, score2, sat, *thresholds = row[:7]
+        if state != 3:
+            assert state == (2 if score2 >= 0 and score1 + score2 >= 0 else (1 if score1 >= 0 else 0))
+        assert tuple(row[7:]) == plain_level(state, score1, score2, sat, thresholds)
+        seen.add(("state", state))
+        seen.add(("level", row[9]))
+    assert seen == {("state", s) for s in range(4)} | {("level", level) for level in range(4)}
+
+
+def test_margin_boundaries_in_both_files():
+    """m on each threshold and one below it in every state, u at 255, ties, T = 0, thresholds out of
+    order, saturated features and (margin file only) state 3."""
+    for name, offset in (("discriminator.txt", 8), ("margin.txt", 0)):
+        rows = [row[offset:offset + 3] + row[-7:] for row in records(name)]
+        found = set()
+        for state, score1, score2, sat, t1, t2, t3, margin, coarse, level in rows:
+            thresholds = (t1, t2, t3)
+            for threshold in thresholds:
+                if threshold and state != 3 and margin == threshold << 20:
+                    found.add(("on", state))
+                if threshold and state != 3 and margin == (threshold << 20) - 1:
+                    found.add(("below", state))
+            if coarse == 255 and margin >= 1 << 28:
+                found.add("saturating")
+            if margin == 0 and state in (1, 2) and min(abs(score1), abs(score2)) <= 1:
+                found.add(("tie", state))
+            if 0 in thresholds and any(thresholds) and level:
+                found.add("zero threshold")
+            if list(thresholds) != sorted(thresholds) and 0 < level < 3:
+                found.add("out of order")
+            if sat and coarse >= max(thresholds) > 0 and level == 0:
+                found.add("saturated")
+            if state == 3:
+                found.add("invalid")
+        wanted = {("on", s) for s in range(3)} | {("below", s) for s in range(3)} | {("tie", 1), ("tie", 2)}
+        wanted |= {"saturating", "zero threshold", "out of order", "saturated"}
+        if name == "margin.txt":
+            wanted.add("invalid")
+        assert wanted <= found, (name, wanted - found)
