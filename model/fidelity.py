@@ -49,6 +49,9 @@ def run_chunk(job):
         "levels": levels.astype(np.int8),
         "fixed": fixed["states"].astype(np.int8),
         "float": floating["states"].astype(np.int8),
+        "margin": fixed["margin"],
+        "fixed_level": fixed["levels"].astype(np.int8),
+        "float_level": floating["levels"].astype(np.int8),
         "sat": fixed["sat"].sum(axis=0),
         "clipped": clipped,
         "samples": adc_i.size,
@@ -64,6 +67,48 @@ def confusion(levels, states):
         for assigned in range(3):
             matrix[prepared, assigned] = np.mean(chosen == assigned)
     return matrix
+
+
+def log2_percentiles(values):
+    return [math.log2(max(float(np.percentile(values, p, method="nearest")), 1.0)) for p in (1, 50, 99)]
+
+
+def margin_report(prepared, states, float_states, thresholds, margins, fixed_level, float_level):
+    """Tables of the confidence margin: levels by qubit, fixed against float, margin percentiles."""
+    shots = len(prepared)
+    wrong = states != prepared
+    print("Margin levels with the trained thresholds: share of shots (misassigned among them)")
+    print()
+    print("| Qubit | T1 T2 T3 | Level 0 | Level 1 | Level 2 | Level 3 |")
+    print("|---|---|---|---|---|---|")
+    for qubit in range(NUM_QUBITS):
+        cells = []
+        for level in range(4):
+            chosen = fixed_level[:, qubit] == level
+            count = int(chosen.sum())
+            rate = f"{np.mean(wrong[chosen, qubit]):.2%}" if count else "-"
+            cells.append(f"{count / shots:.2%} ({rate})")
+        print(f"| {qubit} | {' '.join(map(str, thresholds[qubit]))} | " + " | ".join(cells) + " |")
+    print()
+    print("| Qubit | Level differs, fixed against float | Rate | Upper 95% | Of them with the same state |")
+    print("|---|---|---|---|---|")
+    for qubit in range(NUM_QUBITS):
+        differs = fixed_level[:, qubit] != float_level[:, qubit]
+        count = int(differs.sum())
+        same = int(np.sum(differs & (states[:, qubit] == float_states[:, qubit])))
+        print(f"| {qubit} | {count} | {count / shots:.3%} | {binomial_upper(count, shots):.3%} | {same} |")
+    print()
+    print("Margin m in log2 units: 1st percentile, median, median of the misassigned shots, 99th percentile")
+    print()
+    print("| Qubit | 1st | Median | Misassigned median | 99th | Misassigned |")
+    print("|---|---|---|---|---|---|")
+    for qubit in list(range(NUM_QUBITS)) + [None]:
+        values = margins.ravel() if qubit is None else margins[:, qubit]
+        missed = margins[wrong] if qubit is None else margins[wrong[:, qubit], qubit]
+        first, median, last = log2_percentiles(values)
+        middle = log2_percentiles(missed)[1] if missed.size else float("nan")
+        label = "all" if qubit is None else str(qubit)
+        print(f"| {label} | {first:.1f} | {median:.1f} | {middle:.1f} | {last:.1f} | {missed.size} |")
 
 
 def main():
@@ -125,6 +170,9 @@ def main():
         matrix = confusion(levels[:, qubit], fixed[:, qubit])
         rows = " / ".join(" ".join(f"{value:.4f}" for value in row) for row in matrix)
         print(f"qubit {qubit}: {rows}")
+    print()
+    margin_report(levels, fixed, floating, bank.thresholds, *(np.concatenate([part[key] for part in parts])
+                                                     for key in ("margin", "fixed_level", "float_level")))
     print()
     print(f"largest rate {worst_rate:.4%}: 0.1% target {'met' if worst_rate <= 0.001 else 'NOT met'}")
     print(f"largest upper 95% bound {worst:.4%}: {'below' if worst <= 0.001 else 'NOT below'} 0.1%")
