@@ -292,9 +292,10 @@ Confidence margin (later release, not built)
 
 The later release sends a two-bit confidence level per qubit in the link's
 M(q) fields and in record word 2 [15:0], so that the sequencer can repeat a
-reset after a doubtful shot. Nothing of it is built yet. The arithmetic and the
-registers below are fixed so that the model, the RTL and the testbench can be
-written against them.
+reset after a doubtful shot. The reference model computes it and the test
+cases carry it, but the RTL does not yet. The arithmetic and the registers
+below are fixed so that the model, the RTL and the testbench can be written
+against them.
 
 The margin is taken from the discriminator's scores, with ``s = g1 + g2``. For
 each state two candidates are compared, and a negated score is formed as its
@@ -313,9 +314,10 @@ By the state rule both candidates are never negative. The margin
 ``m = min(x, y)`` equals the winning score minus the best other score, or is
 one less where the smaller candidate is a negated score. The coarse margin is
 ``u = min(floor(m / 2^20), 255)``, so it saturates from ``m >= 2^28``. On
-64-sample windows the model's margins run from about ``2^22.7`` (first
-percentile) to ``2^28.3``, with a median of ``2^26.5`` and misassigned shots
-near ``2^25``, so useful thresholds lie between about 20 and 120 units.
+64-sample windows the model's margins run from ``2^23.2`` (first percentile)
+to ``2^27.9`` (99th), with a median of ``2^26.7``, and the misassigned shots
+have a median of ``2^25.4`` (run record "Margin fidelity run", 100,000 shots
+of all eight qubits). The trained thresholds lie between 20 and 153 units.
 
 Each qubit has three 8-bit thresholds T1, T2 and T3 in each bank, in units of
 ``2^20``. The level is the number of thresholds with ``T != 0`` and
@@ -326,6 +328,28 @@ level 1). The level is 0 for a qubit whose feature saturated and for every
 answer sent invalid. The thresholds go at bank offsets ``0x80 + 4q + k - 1``
 (k = 1 to 3, offset ``0x80 + 4q + 3`` unmapped), because the DSP settings copy
 decodes offsets 0x60 to 0x7F as coefficients.
+
+The widths follow from the margins above. Scores carry their feature and
+coefficient scale, so m is in the same units as ``g1`` and ``g2`` and needs no
+scaling of its own. A unit of ``2^20`` is about 1/40 of the misassigned median
+and 1/9 of the first percentile, fine enough to place thresholds among the
+dense margins where the errors lie (the lowest trained threshold is 20
+units). Eight bits in these units reach ``255 * 2^20``, just
+below ``2^28`` and above the 99th percentile. A larger margin clamps to 255,
+which reaches every threshold, so the clamp never changes a level. A unit of
+``2^19`` would need 9 bits for the same reach, and ``2^21`` would coarsen the
+lowest thresholds to about 10 steps. Because the thresholds are whole units,
+``u >= T`` holds exactly when ``m >= T * 2^20``, so the units add no rounding.
+The fixed-point level differs from the floating-point one on 0.027 to 0.052%
+of shots per qubit, all with agreeing states, from the rounding of features
+and coefficients. That is a model figure only, and the 0.1% bound applies to
+the states alone. The thresholds take 24 bits per qubit and bank, 384 flops
+for both banks of the eight qubits.
+
+The model trains the thresholds of each qubit with its kernels. T1, T2 and T3
+are the 50th, 75th and 90th percentiles (nearest rank) of u over the training
+shots that the fixed-point discriminant assigns wrongly, clamped to 1 to 255,
+and 1, 1, 1 where no training shot is wrong.
 
 The discriminator gives the level 2 cycles after the state. The DSP sequencer
 sends the levels as a second bundle with the shot number on its own toggle,

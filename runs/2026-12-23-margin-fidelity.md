@@ -4,8 +4,8 @@ The confidence margin gives each qubit a level from 0 (doubtful) to 3, by counti
 three thresholds the coarse margin u reaches. This run shows, for the model's simulated device,
 whether the misassigned shots gather in the low levels, how often the fixed-point level differs
 from the floating-point one, and where the margins lie, so that the widths of the specification's
-section "Confidence margin" can be checked against them. It is the assignment fidelity run of
-`runs/model-fidelity.md` with the margin added: the same 100,000 shots (seed 1, 64-sample windows,
+section "Confidence margin" can be checked against them. It is the model fidelity run with the
+margin added: the same 100,000 shots (seed 1, 64-sample windows,
 kernels over all eight tones trained on 20,000 shots), and its assignment tables came out
 unchanged.
 
@@ -37,7 +37,7 @@ The errors do gather at the bottom. Level 0 holds 6 to 8% of the shots and misas
 them, while level 3 misassigns 0.5 to 0.8%. A sequencer that repeats a reset only after a level-0
 shot repeats it after 6 to 8% of the shots and catches about half of the errors (qubit 0: 8.41% x
 11.80% = 0.99% of its shots, out of 2.00% misassigned). Qubit 4, whose levels 1
-and 2 overlap in the simulated device itself (`runs/model-fidelity.md`), has the lowest thresholds
+and 2 overlap in the simulated device itself (model fidelity run), has the lowest thresholds
 and the worst level 0.
 
 ## Fixed against floating point
