@@ -370,6 +370,44 @@ first cycle reaches the ODDR inputs. Every accepted trigger gets exactly one
 frame, in trigger order, and an invalid shot sends state 3 for every qubit.
 Triggers pending at a ``rst_sys`` get no frame.
 
+Margin level example
+--------------------
+
+In the release with the confidence margin, a level takes the discriminator's
+scores, picks the two candidates of the state, keeps the smaller as the margin
+m and counts the thresholds that its coarse value u reaches. Take qubit 0 with
+thresholds 54, 89, 118 and qubit 2 with 47, 86, 130 (the trained ones of the
+margin fidelity run):
+
+=====  ============  ===========  =====  ==================================  ===========  ===  ==========  =====
+Qubit  g1            g2           State  Candidates x, y                     m            u    T1 T2 T3    Level
+=====  ============  ===========  =====  ==================================  ===========  ===  ==========  =====
+0      -120,000,000  -30,000,000  0      ``~g1`` = 119,999,999,              119,999,999  114  54 89 118   2
+                                         ``~s`` = 149,999,999
+2      95,000,000    61,000,000   2      ``g2`` = 61,000,000,                61,000,000   58   47 86 130   1
+                                         ``s`` = 156,000,000
+=====  ============  ===========  =====  ==================================  ===========  ===  ==========  =====
+
+For qubit 0, u = floor(119,999,999 / 2^20) = 114 reaches 54 and 89 but not
+118. Suppose the other qubits of the shot of the frame example above give
+levels 0, 3, 3, 1, 0 and 3 (qubits 1, 3, 4, 5, 6, 7), so the levels word is
+0xC7D2. The state bits and the early part of lane 0 are those of that example
+and hold 8 ones, the levels add 9, so the parity bit is now 1:
+
+===============  ==  ==  ==  ==  ==  ==  ==  ==
+Lane             b0  b1  b2  b3  b4  b5  b6  b7
+===============  ==  ==  ==  ==  ==  ==  ==  ==
+0                1   0   0   1   0   1   0   1
+1 (qubits 0, 1)  0   0   0   1   1   0   0   0
+2 (qubits 2, 3)  1   0   0   0   0   1   1   1
+3 (qubits 4, 5)  0   1   0   1   1   1   0   1
+4 (qubits 6, 7)  0   0   1   0   0   0   1   1
+===============  ==  ==  ==  ==  ==  ==  ==  ==
+
+The shot's feature record carries the same word in word 2 [15:0]: an untraced
+shot has word 2 = 0x0000C7D2. Had the shot been answered invalid, every state
+would be 3 and every level 0.
+
 Configuration flash
 ===================
 
@@ -722,11 +760,16 @@ Offset                    Name                                            Width 
 0x0012                    ``ANSWER_LATENCY``                              16, ``sys_clk`` cycles     RW      sys
 0x0018 + q                ``FEATURE_SHIFT`` of qubit q                    5                          RW      dsp
 0x0020 + 8q + 0 to 5      ``A1``, ``B1``, ``C1``, ``A2``, ``B2``, ``C2``  16, 16, 32, 16, 16, 32     RW      dsp
+0x0080 + 4q + k - 1       ``T1``, ``T2``, ``T3`` of qubit q (k = 1 to 3)  8, units of 2^20           RW      dsp
 0x1000 + 0x200q + 8m + t  kernel weight, qubit q, sample m, tone t        ``{re[31:16], im[15:0]}``  WO      dsp (EBR)
 ========================  ==============================================  =========================  ======  =========
 
 Offsets 0x0013 to 0x0017, entries 6 and 7 of each coefficient group,
-0x0060 to 0x0FFF and 0x2000 to 0xFFFF are unmapped. Bank registers power up as 0 and no reset changes them. Each keeps
+0x0060 to 0x007F, entry 3 of each threshold group (0x0083, 0x0087 and so on),
+0x00A0 to 0x0FFF and 0x2000 to 0xFFFF are unmapped. The thresholds of the
+confidence margin (specification, Confidence margin) follow the rules of the
+other bank registers: they are written in the bank not in use, swapped with
+it, and a threshold of 0, the power-up value, is never reached. Bank registers power up as 0 and no reset changes them. Each keeps
 only its width and reads back with zeros above it (signed fields are not
 sign-extended). ``WINDOW_LENGTH`` is stored as written, and the DSP sequencer
 takes 0 as 1 and anything above 64 as 64.
@@ -1344,7 +1387,7 @@ Word   Bits             Field
 2      [31]             Trace not stored because no staging buffer was free (only with flags [1] set and [5]
                         clear)
 2      [30:16]          Trace slot (valid when flag [1] is set)
-2      [15:0]           Margins, 2 bits per qubit, reserved (0)
+2      [15:0]           Margin levels, qubit q in ``[2q+1:2q]``, 0 in every answer sent invalid
 3 + q  [31:16], [15:0]  fI and fQ of qubit q (0 when the shot has no result)
 =====  ===============  ===================================================================================
 
