@@ -207,9 +207,14 @@ def case_thresholds(name):
         key, _, value = line.partition(" = ")
         if key.endswith("_thresholds"):
             listed[key] = [int(v) for v in value.split()]
+    swapped = False
     for line in read_lines(os.path.join(CASES, name, "ops.txt"))[1:]:
         fields = line.split()
+        if len(fields) == 4 and fields[1] == "W" and fields[2] == "000003":
+            swapped = True
         if len(fields) == 4 and fields[1] == "W" and 0x80 <= int(fields[2], 16) & 0xFFFF < 0xA0:
+            # a write behind the set-up's SWAP would be refused while the swap is open
+            assert not swapped, f"{name}: threshold write after a SWAP"
             address = int(fields[2], 16)
             written[(address >> 16) - 0x10, address & 0xFFFF] = int(fields[3], 16)
     return listed, written
