@@ -12,7 +12,7 @@ discriminants from simulated traces. Everything is seeded, so every output is re
 | `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-against-float disagreement and confusion matrices (about 75 s on 15 cores) |
 | `python3 -m model.cases --out tests/cases` | short top-level cases for CI (about 15 s) |
 | `python3 -m model.cases --long --out build/model/cases_long` | full-length cases, not committed (about 5 MB) |
-| `python3 -m model.unitvec --out tests/cases/unit` | unit vectors for the downconverter, kernel and discriminator |
+| `python3 -m model.unitvec --out tests/cases/unit` | unit vectors for the downconverter, kernel, discriminator and margin level |
 | `python3 -m model.train --length 16` | one training run with its feature shifts |
 | `python3 -m pytest -q tests/model` | model tests (about 20 s) |
 | `python3 tests/model/mutants.py` | plants a fault per test in a copy and checks that it is caught |
@@ -27,6 +27,16 @@ level of its own qubit and by 0.15 to 0.3 MHz per level of each neighbor. Levels
 to 0 during the pulse (T1 of 18 to 30 us and 30 to 50 us). White noise of 300 LSB rms per
 component is added before the 12-bit ADC rounds and clips. The pulse starts at the window start and
 its carrier phase is referenced to that sample, like the NCO.
+
+## Confidence margin
+
+`fixedpoint.margin_level` gives each qubit's level bit for bit as the specification's section
+"Confidence margin" defines it, from the state, the two 35-bit scores, the qubit's three thresholds
+and its saturation flag. `floatpipe.levels` applies the same integer thresholds to the float
+scores with true negation. `bank.RegisterBanks` holds both banks' registers with the rule that the
+bank in use refuses writes, and decodes the thresholds at `0x80 + 4q + k - 1`. `train.py` sets
+each qubit's T1 to T3 at the 50th, 75th and 90th percentile of the coarse margin of its
+misassigned training shots, which `model.fidelity` uses for its margin tables.
 
 Training uses the complex Fisher direction of each qubit's three level means against the pooled
 within-level covariance of all 8L decimated samples, so the weights on the neighbor tones cancel
@@ -91,11 +101,31 @@ The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 29 sys c
 is the smallest margin at which the RTL answers every short case in time. A bank can add slack on
 top of it.
 
+Each line of `expect.txt` ends with the margin levels, 4 hex digits packed like the state word,
+and `records.txt` repeats them as its last field (record word 2 [15:0]). An I or N line has levels
+0000. An X line gives the levels of a valid answer, since its state is known, and the testbench can
+check them when the frame comes valid and expect 0000 when it comes invalid. Which of the two
+happens is exactly what the model cannot say, so it is the one thing about an X shot's levels that
+goes unchecked. A lane slip can move an X shot's features by a few LSB, so the thresholds are
+placed where no reading of the slipped lane moves a coarse margin across one, and the generator
+refuses a case where a slip would change a level.
+
+The set-up bank's thresholds come from the case's own margins: for each qubit T1 to T3 sit at the
+quartiles of the coarse margins of its V and X shots, so that the valid shots spread over the four
+levels. They are written ahead of the set-up's SWAP, because a bank write while a swap is open is
+refused, and `case.txt` lists them as `bank1_thresholds` (24 values, q0 T1 T2 T3 to q7 T1 T2 T3).
+Banks loaded during traffic get no thresholds: 24 more writes at the traffic spacing would move every
+later shot by 3,072 samples. So bank 0, which those loads fill, keeps thresholds 0 and every shot on
+it is level 0, the rule for a bank written with release 1.0's registers alone. `eth_replay_cache`
+has no thresholds at all, because its shots may run on either bank and both must hold the same
+settings.
+
 `case.txt` carries the keys that the testbench needs beyond the settings:
 
 | Key | Meaning |
 |---|---|
 | `bank<b>[_from_<sample>]_answer_slack` | ANSWER_LATENCY cycles above the minimum, taken off before the 320 ns check |
+| `bank<b>[_from_<sample>]_thresholds` | margin thresholds of the bank, absent when all are 0 (never written) |
 | `trigger_widths` | `index:samples` for trigger pulses narrower than 16 samples |
 | `overrun_triggers` | discarded triggers, each of which must set the overrun flag in one of the next frames |
 
