@@ -1,4 +1,4 @@
-"""Unit-test vectors for the downconverter, kernel integrator and discriminator.
+"""Unit-test vectors for the downconverter, kernel integrator, discriminator and margin level.
 
 Every file starts with two comment lines (generator, then field names) and has
 one record per line of whitespace-separated decimal integers. FTW and POFF are

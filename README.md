@@ -216,9 +216,17 @@ Function:
     error but still pulses the PHY reset (`rtl/host/host_registers.sv`, finding 115). No testbench
     drives `PHY_CONTROL` or the MDIO master. The 498,000 limit of `PATTERN_INTERVAL` is not checked
     on write.
-18. The confidence margin of the later release is not built; its link fields are sent as zero.
-    Its arithmetic, threshold registers, data path and latency reserve are fixed in the
-    specification (Confidence margin), and nothing of it is in the RTL, the model or the tests.
+18. The confidence margin of the later release is not built in the RTL; its link fields are sent
+    as zero. Its arithmetic, threshold registers, data path and latency reserve are fixed in the
+    specification (Confidence margin). The model computes the levels and trains the thresholds
+    (`runs/2026-12-23-margin-fidelity.md`: level 0 misassigns 12 to 32% of its shots against 0.5
+    to 0.8% at level 3, and the fixed-point level differs from the float one on at most 0.052% of
+    shots per qubit, a model figure only). The cases carry the levels and threshold writes and
+    the discriminator vectors the level, which the testbench and the RTL of this tree do not read
+    yet, so every top-level case, its checkers and the discriminator unit test are listed in
+    `tests/known_failures.txt`. The planted-fault rows whose checks run only those tests (rows 3,
+    4, 5, 18, 23, 28 to 30 and 35) cannot catch their faults on this tree until then (`make
+    mutants` not run on it).
 
 Tests:
 
