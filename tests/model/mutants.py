@@ -63,7 +63,7 @@ MUTANTS = [
      "0 W 000003 00000001", "0 W 00003 00000001",
      "tests/model/test_cases.py::test_case_file_format"),
     ("unit_vector_edited", "tests/cases/unit/discriminator.txt",
-     "\n0 0 1 1 0 1 1 0 2 0 0\n", "\n0 0 1 1 0 1 1 0 1 0 0\n",
+     "\n0 0 1 1 0 1 1 0 2 0 0 0 1 0 1 0 0 0\n", "\n0 0 1 1 0 1 1 0 1 0 0 0 1 0 1 0 0 0\n",
      "tests/model/test_cases.py::test_unit_vectors_are_up_to_date"),
     ("generator_window", "model/cases.py",
      "TRIGGER_WIDTH = 16 ", "TRIGGER_WIDTH = 17 ",
