@@ -17,8 +17,13 @@ for top in qrd_top qrd_recovery; do
       --top-module $top $define "${config[@]}" "${models[@]}" -f flow/rtl.f
   done
 
-  yosys -q -l "$out/yosys_$top.log" -p "read_slang -v $cells -f flow/rtl.f --top $top; hierarchy -check -top $top"
-  yosys -q -l "$out/yosys_${top}_host.log" -p "read_slang -v $cells -D QRD_HOST_BUS_PORT -f flow/rtl.f --top $top; hierarchy -check -top $top"
+  yosys -q -l "$out/yosys_$top.log" -p "read_slang -v $cells -v flow/ccu2c_blackbox.v -f flow/rtl.f --top $top; hierarchy -check -top $top"
+  yosys -q -l "$out/yosys_${top}_host.log" -p "read_slang -v $cells -v flow/ccu2c_blackbox.v -D QRD_HOST_BUS_PORT -f flow/rtl.f --top $top; hierarchy -check -top $top"
 done
+
+# the build without the confidence margin, which gives its growth
+verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --timescale 1ns/1ps --top-module qrd_top \
+  +define+QRD_NO_MARGIN flow/lint.vlt "${models[@]}" -f flow/rtl.f
+yosys -q -l "$out/yosys_no_margin.log" -p "read_slang -v $cells -v flow/ccu2c_blackbox.v -D QRD_NO_MARGIN -f flow/rtl.f --top qrd_top; hierarchy -check -top qrd_top"
 
 echo "lint: clean"

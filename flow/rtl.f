@@ -19,6 +19,7 @@ rtl/dsp/cic_decimator.sv
 rtl/dsp/ddc_tone.sv
 rtl/dsp/kernel_multiplier.sv
 rtl/dsp/kernel_integrator.sv
+rtl/dsp/margin_compare.sv
 rtl/dsp/discriminator.sv
 rtl/dsp/dp16kd_cell.sv
 rtl/dsp/histogram.sv

@@ -243,6 +243,7 @@ module readout_core
   logic [7:0][1:0][15:0] a2;
   logic [7:0][1:0][15:0] b2;
   logic [7:0][1:0][31:0] c2;
+  logic [7:0][1:0][2:0][8:0] threshold_code;
 
   settings_dsp dsp_settings (
     .clk           (dsp_clk),
@@ -260,7 +261,8 @@ module readout_core
     .c1            (c1),
     .a2            (a2),
     .b2            (b2),
-    .c2            (c2)
+    .c2            (c2),
+    .threshold_code (threshold_code)
   );
 
   logic [1:0][15:0] answer_latency;
@@ -330,6 +332,8 @@ module readout_core
   logic [NUM_QUBITS-1:0]            state_valid;
   logic [NUM_QUBITS-1:0][1:0]       state;
   tag_t [NUM_QUBITS-1:0]            state_tag;
+  logic [NUM_QUBITS-1:0]            level_valid;
+  logic [NUM_QUBITS-1:0][1:0]       level;
 
   dsp_shot_sequencer sequencer (
     .clk                 (dsp_clk),
@@ -358,6 +362,8 @@ module readout_core
     .state_valid         (state_valid[0]),
     .state_tag           (state_tag[0]),
     .state               (state),
+    .level_valid         (level_valid[0]),
+    .levels              (level),
     .result_toggle       (result_toggle),
     .result_data         (result_data),
     .margin_toggle       (margin_toggle),
@@ -432,17 +438,21 @@ module readout_core
       .feat_i      (feat_i[qubit]),
       .feat_q      (feat_q[qubit]),
       .feat_tag    (feat_tag[qubit]),
+      .feat_sat    (feat_sat[qubit]),
       .a1          (a1[qubit]),
       .b1          (b1[qubit]),
       .c1          (c1[qubit]),
       .a2          (a2[qubit]),
       .b2          (b2[qubit]),
       .c2          (c2[qubit]),
+      .threshold_code (threshold_code[qubit]),
       .state_valid (state_valid[qubit]),
       .state       (state[qubit]),
       .state_tag   (state_tag[qubit]),
       .score1      (),
-      .score2      ()
+      .score2      (),
+      .level_valid (level_valid[qubit]),
+      .level       (level[qubit])
     );
   end
 
@@ -705,6 +715,7 @@ module readout_core
   logic unused_core;
   assign unused_core = ^{feat_valid[NUM_QUBITS-1:1],
                          feat_tag[NUM_QUBITS-1:1], state_valid[NUM_QUBITS-1:1], state_tag[NUM_QUBITS-1:1],
+                         level_valid[NUM_QUBITS-1:1],
                          monitor_recovered, active_bank, swap_pending, swap_draining};
   /* verilator lint_on UNUSEDSIGNAL */
 

@@ -3,6 +3,8 @@
 // the second, and s = g1 + g2 is formed beside g2 from g1 + C2 kept from the first. The state
 // (2 if g2 >= 0 and s >= 0, else 1 if g1 >= 0, else 0) and both scores follow feat_valid by
 // exactly 4 cycles. Features must be at least 2 cycles apart (the kernel gives one a window).
+// The margin level follows the state by 2 cycles: three carry-chain compares test one margin
+// candidate against T1 to T3 in the state's cycle and the other candidate in the next.
 module discriminator
   import qrd_pkg::*;
 (
@@ -13,6 +15,7 @@ module discriminator
   input  logic [15:0]      feat_i,
   input  logic [15:0]      feat_q,
   input  tag_t             feat_tag,
+  input  logic             feat_sat,
 
   input  logic [1:0][15:0] a1,
   input  logic [1:0][15:0] b1,
@@ -20,12 +23,16 @@ module discriminator
   input  logic [1:0][15:0] b2,
   input  logic [1:0][31:0] c1,
   input  logic [1:0][31:0] c2,
+  // T1 to T3 of both banks as -T mod 512
+  input  logic [1:0][2:0][8:0] threshold_code,
 
   output logic             state_valid,
   output logic [1:0]       state,
   output tag_t             state_tag,
   output logic [34:0]      score1,
-  output logic [34:0]      score2
+  output logic [34:0]      score2,
+  output logic             level_valid,
+  output logic [1:0]       level
 );
 
   // Stage flags
@@ -144,5 +151,98 @@ module discriminator
       state = STATE_FIRST;
     else
       state = STATE_GROUND;
+
+  // Margin level, one cycle per candidate
+  logic level_stage;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      level_stage <= 1'b0;
+      level_valid <= 1'b0;
+    end else begin
+      level_stage <= state_valid;
+      level_valid <= level_stage;
+    end
+
+`ifdef QRD_NO_MARGIN
+  assign level = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_margin;
+  assign unused_margin = ^{feat_sat, threshold_code};
+  /* verilator lint_on UNUSEDSIGNAL */
+`else
+  // Saturation flag, carried like the tag
+  logic held_sat, product_sat, score_sat, saturated;
+
+  always_ff @(posedge clk) begin
+    if (feat_valid)
+      held_sat <= feat_sat;
+    if (first_valid)
+      product_sat <= held_sat;
+    if (second_valid)
+      score_sat <= product_sat;
+    if (score_valid)
+      saturated <= score_sat;
+  end
+
+  // Only m[27:20] and whether m reaches 2^28 decide the level, since every threshold is below 256.
+  // A candidate's reach is taken from its score before the one's complement (v ^ sign), which
+  // the state rule makes the same thing.
+  logic [7:0] total_low;
+  logic [6:0] total_top;
+  logic       first_big, second_big, total_big;
+
+  always_ff @(posedge clk)
+    if (score_valid) begin
+      total_low <= s[27:20];
+      total_top <= s[34:28];
+      first_big <= g1[33:28] != {6{g1[34]}};
+    end
+
+  assign second_big = score2[33:28] != {6{score2[34]}};
+  assign total_big  = total_top[5:0] != {6{total_top[6]}};
+
+  // Candidate selection. In the state's cycle it is x (~g1, g1 or g2 for states 0, 1, 2) and in
+  // the next y (~s, ~g2 or s). Both have the form (use_other ? g1 or s : g2) ^ flip, so each bit
+  // takes one LUT behind a shared pick of g1 or s.
+  logic       not_second;
+  logic       use_other, flip;
+  logic [7:0] other_low;
+  logic       other_big;
+  logic [8:0] candidate;
+
+  assign not_second = second_negative || total_negative;
+  assign use_other  = level_stage ? !not_second || first_negative : not_second;
+  assign flip       = level_stage ? not_second : not_second && first_negative;
+  assign other_low  = level_stage ? total_low : score1[27:20];
+  assign other_big  = level_stage ? total_big : first_big;
+
+  assign candidate[7:0] = (use_other ? other_low : score2[27:20]) ^ {8{flip}};
+  assign candidate[8]   = use_other ? other_big : second_big;
+
+  // Threshold tests
+  logic [2:0] reached;
+  logic [2:0] first_reached;
+  logic [2:0] both_reached;
+
+  for (genvar k = 0; k < 3; k++) begin : g_threshold
+    margin_compare compare (
+      .candidate (candidate),
+      .bank      (state_tag.bank),
+      .code      ({threshold_code[1][k], threshold_code[0][k]}),
+      .reached   (reached[k])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_valid)
+      first_reached <= saturated ? '0 : reached;
+    if (level_stage)
+      both_reached <= first_reached & reached;
+  end
+
+  assign level = 2'(both_reached[0]) + 2'(both_reached[1]) + 2'(both_reached[2]);
+`endif
 
 endmodule

@@ -216,7 +216,12 @@ module register_core
     return where[23:8] == '0 && where[7:0] >= 8'h10 && where[7:0] <= 8'h1D;
   endfunction
 
+  // Margin thresholds sit at 0x80 + 4q + k - 1, with 0x80 + 4q + 3 left unmapped.
   function automatic logic bank_offset_valid(input logic [15:0] where);
+`ifndef QRD_NO_MARGIN
+    if (where[15:5] == 11'h004)
+      return where[1:0] != 2'd3;
+`endif
     if (where[15:7] != '0)
       return 1'b0;
     else if (where <= 16'h0012)
@@ -233,7 +238,9 @@ module register_core
 
   // stored width of each bank register
   function automatic logic [31:0] bank_mask(input logic [15:0] where);
-    if (where <= 16'h000F)
+    if (where[7])
+      return 32'h0000_00FF;
+    else if (where <= 16'h000F)
       return 32'hFFFF_FFFF;
     else if (where == OFFSET_WINDOW_DELAY || where == OFFSET_ANSWER_LATENCY)
       return 32'h0000_FFFF;
@@ -250,17 +257,17 @@ module register_core
   //--------------------------------------------------------------------------
   // ctl copy of both banks, no reset (one block RAM, read one cycle after the request)
 
-  logic [31:0] bank_copy [256];
+  logic [31:0] bank_copy [512];
   logic [31:0] copy_read, copy_read_q;
-  logic [7:0]  copy_index;
+  logic [8:0]  copy_index;
   logic        copy_write;
 
   initial
-    for (int i = 0; i < 256; i++)
+    for (int i = 0; i < 512; i++)
       bank_copy[i] = '0;
 
   // the block RAM is addressed from the bus directly so its read is ready two cycles later
-  assign copy_index = {bus_addr[16], bus_addr[6:0]};
+  assign copy_index = {bus_addr[16], bus_addr[7:0]};
 
   always_ff @(posedge clk) begin
     copy_read   <= bank_copy[copy_index];

@@ -20,7 +20,9 @@ module settings_dsp
   output logic [7:0][1:0][31:0] c1,
   output logic [7:0][1:0][15:0] a2,
   output logic [7:0][1:0][15:0] b2,
-  output logic [7:0][1:0][31:0] c2
+  output logic [7:0][1:0][31:0] c2,
+  // margin thresholds [qubit][bank][k - 1] as -T mod 512
+  output logic [7:0][1:0][2:0][8:0] threshold_code
 );
 
   logic           word_valid;
@@ -161,5 +163,56 @@ module settings_dsp
   assign a2            = a2_q;
   assign b2            = b2_q;
   assign c2            = c2_q;
+
+`ifdef QRD_NO_MARGIN
+  assign threshold_code = '0;
+`else
+  // Thresholds at 0x80 + 4q + k - 1. Each is stored as -T mod 512, which the discriminator's
+  // compare adds to the margin, so one negation here serves every qubit and T = 0 stays 0.
+  logic                  threshold_take;
+  logic [8:0]            threshold_value_q;
+  logic [7:0]            threshold_qubit_q;
+  logic [1:0][2:0]       threshold_slot_q;
+  logic [7:0][1:0][2:0][8:0] threshold_q;
+
+  assign threshold_take = word_valid && word.addr[23:17] == 7'b0001000 && word.addr[15:5] == 11'h004;
+
+  initial begin
+    threshold_qubit_q = '0;
+    threshold_q       = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    threshold_value_q <= 9'(-{1'b0, word.data[7:0]});
+    for (int q = 0; q < 8; q++)
+      threshold_qubit_q[q] <= threshold_take && word.addr[4:2] == 3'(q);
+    for (int b = 0; b < 2; b++)
+      for (int k = 0; k < 3; k++)
+        threshold_slot_q[b][k] <= word.addr[16] == 1'(b) && word.addr[1:0] == 2'(k);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_threshold
+    logic [8:0]      value_copy;
+    logic [1:0][2:0] write;
+
+    initial write = '0;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      value_copy <= threshold_value_q;
+      for (int b = 0; b < 2; b++)
+        for (int k = 0; k < 3; k++)
+          write[b][k] <= threshold_qubit_q[i] && threshold_slot_q[b][k];
+    end
+
+    always_ff @(posedge clk)
+      for (int b = 0; b < 2; b++)
+        for (int k = 0; k < 3; k++)
+          if (write[b][k])
+            threshold_q[i][b][k] <= value_copy;
+  end
+
+  assign threshold_code = threshold_q;
+`endif
 
 endmodule

@@ -46,6 +46,8 @@ module dsp_shot_sequencer
   input  logic                   state_valid,
   input  tag_t                   state_tag,
   input  logic [NUM_QUBITS-1:0][1:0] state,
+  input  logic                   level_valid,
+  input  logic [NUM_QUBITS-1:0][1:0] levels,
 
   // results to shot control
   output logic                   result_toggle,
@@ -676,8 +678,39 @@ module dsp_shot_sequencer
     .count_gray(spacing_errors_gray)
   );
 
-  // margin levels not built yet
-  assign margin_toggle = 1'b0;
-  assign margin_data   = '0;
+  //--------------------------------------------------------------------------
+  // margin bundle, two cycles behind the result
+
+  // The shot and its validity are kept from the result, because the shot table entry may be
+  // rewritten by then. An invalid result sends every level as 0.
+  logic [15:0] margin_shot;
+  logic        margin_good;
+  margin_t     margin_next;
+
+  always_ff @(posedge clk)
+    if (state_valid) begin
+      margin_shot <= result_next.shot;
+      margin_good <= result_good;
+    end
+
+  assign margin_next.shot = margin_shot;
+`ifdef QRD_NO_MARGIN
+  assign margin_next.levels = '0;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_levels;
+  assign unused_levels = ^{levels, margin_good};
+  /* verilator lint_on UNUSEDSIGNAL */
+`else
+  assign margin_next.levels = margin_good ? levels : '0;
+`endif
+
+  cdc_toggle_tx #(.WIDTH($bits(margin_t)), .BUFFERS(1)) margin_tx (
+    .clk     (clk),
+    .send    (level_valid),
+    .data_in (margin_next),
+    .toggle  (margin_toggle),
+    .data_out(margin_data)
+  );
 
 endmodule

@@ -17,7 +17,7 @@ def ports(root, top, out, defines=()):
     cells = subprocess.check_output(["yosys-config", "--datdir"], text=True).strip() + "/ecp5/cells_bb.v"
     listing = out / f"ports_{top}_{'_'.join(defines) or 'board'}.txt"
     flags = " ".join(f"-D {define}" for define in defines)
-    script = (f"read_slang -v {cells} {flags} -f flow/rtl.f --top {top}; hierarchy -check -top {top}; "
+    script = (f"read_slang -v {cells} -v flow/ccu2c_blackbox.v {flags} -f flow/rtl.f --top {top}; hierarchy -check -top {top}; "
               f"tee -q -o {listing} portlist {top}")
     result = subprocess.run(["yosys", "-q", "-p", script], cwd=root, capture_output=True, text=True)
     assert result.returncode == 0, f"yosys failed on {top}:\n{result.stdout}{result.stderr}"
