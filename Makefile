@@ -65,9 +65,13 @@ sim-long:
 
 synth: $(BUILD)/synth/qrd_top.json
 
+# macros for read_slang, such as QRD_NO_MARGIN, named in the stamp's command so that a change reruns
+SYNTH_DEFINES ?=
+SYNTH_ENV = env SYNTH_DEFINES="$(SYNTH_DEFINES)"
+
 $(BUILD)/synth/qrd_top.json: FORCE
-	flow/stage.py --stamp $(BUILD)/synth/stamp --inputs @flow/rtl.f flow/synth.sh --outputs $@ \
-	  -- flow/synth.sh qrd_top flow/rtl.f $(BUILD)/synth
+	flow/stage.py --stamp $(BUILD)/synth/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v --outputs $@ \
+	  -- $(SYNTH_ENV) flow/synth.sh qrd_top flow/rtl.f $(BUILD)/synth
 
 pack: $(BUILD)/synth/qrd_top.json
 	flow/stage.py --stamp $(BUILD)/pack/stamp --inputs $< constraints/qrd.lpf --outputs $(BUILD)/pack/nextpnr.log \
@@ -133,8 +137,8 @@ $(BUILD)/full/multiboot/summary.txt: $(BUILD)/full/seed1/summary.txt $(BUILD)/fu
 recovery-synth: $(BUILD)/recovery/synth/qrd_recovery.json
 
 $(BUILD)/recovery/synth/qrd_recovery.json: FORCE
-	flow/stage.py --stamp $(BUILD)/recovery/synth/stamp --inputs @flow/rtl.f flow/synth.sh --outputs $@ \
-	  -- flow/synth.sh qrd_recovery flow/rtl.f $(BUILD)/recovery/synth
+	flow/stage.py --stamp $(BUILD)/recovery/synth/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v --outputs $@ \
+	  -- $(SYNTH_ENV) flow/synth.sh qrd_recovery flow/rtl.f $(BUILD)/recovery/synth
 
 recovery: $(RECOVERY_IMAGE)
 
@@ -153,8 +157,8 @@ OOC_ARGS = $(if $(filter trace_unit,$*),--pre-pack flow/ooc_trace_clocks.py)$(if
 ooc: $(foreach unit,$(OOC_UNITS),$(BUILD)/ooc/$(unit)/summary.txt)
 
 $(BUILD)/ooc/%/summary.txt: FORCE
-	flow/stage.py --stamp $(BUILD)/ooc/$*/stamp --inputs @flow/rtl.f flow/ooc.sh flow/synth.sh flow/ooc_host_clocks.py \
-	  flow/ooc_trace_clocks.py flow/ooc/adc_capture.sv --outputs $@ -- flow/ooc.sh $* $(OOC_MHZ) $(BUILD)/ooc/$* $(OOC_ARGS)
+	flow/stage.py --stamp $(BUILD)/ooc/$*/stamp --inputs @flow/rtl.f flow/ooc.sh flow/synth.sh flow/ccu2c_blackbox.v \
+	  flow/ooc_host_clocks.py flow/ooc_trace_clocks.py flow/ooc/adc_capture.sv --outputs $@ -- $(SYNTH_ENV) flow/ooc.sh $* $(OOC_MHZ) $(BUILD)/ooc/$* $(OOC_ARGS)
 
 # every result from committed files: model figures, long simulations, protocol models, full-size runs
 results: test model sim-long full
