@@ -191,20 +191,24 @@ module discriminator
   // the state rule makes the same thing.
   logic [7:0] total_low;
   logic [6:0] total_top;
-  logic       first_big, second_big, total_big;
+  logic       first_big, total_big;
+  logic [1:0] second_big;
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (score_valid) begin
       total_low <= s[27:20];
       total_top <= s[34:28];
       first_big <= g1[33:28] != {6{g1[34]}};
     end
+    if (state_valid)
+      total_big <= total_top[5:0] != {6{total_top[6]}};
+  end
 
-  assign second_big = score2[33:28] != {6{score2[34]}};
-  assign total_big  = total_top[5:0] != {6{total_top[6]}};
+  // in two halves, so that the candidate's top bit is one LUT behind them
+  assign second_big = {score2[33:31] != {3{score2[34]}}, score2[30:28] != {3{score2[34]}}};
 
   // Candidate selection. In the state's cycle it is x (~g1, g1 or g2 for states 0, 1, 2) and in
-  // the next y (~s, ~g2 or s). Both have the form (use_other ? g1 or s : g2) ^ flip, so each bit
+  // the next y (~s, ~g2 or s), whose reach of 2^28 is registered in the state's cycle. Both have the form (use_other ? g1 or s : g2) ^ flip, so each bit
   // takes one LUT behind a shared pick of g1 or s.
   logic       not_second;
   logic       use_other, flip;
@@ -219,7 +223,7 @@ module discriminator
   assign other_big  = level_stage ? total_big : first_big;
 
   assign candidate[7:0] = (use_other ? other_low : score2[27:20]) ^ {8{flip}};
-  assign candidate[8]   = use_other ? other_big : second_big;
+  assign candidate[8]   = use_other ? other_big : |second_big;
 
   // Threshold tests
   logic [2:0] reached;
