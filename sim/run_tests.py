@@ -28,6 +28,7 @@ UNITS = {
     "kernel_integrator": ["rtl/dsp/kernel_integrator.sv"],
     "discriminator": ["rtl/dsp/discriminator.sv", "rtl/dsp/margin_compare.sv", "sim/ecp5/CCU2C.sv"],
     "counter_read": ["rtl/regs/register_core.sv"],
+    "bank_registers": ["rtl/regs/register_core.sv", "rtl/regs/settings_dsp.sv"],
     "sdram_model": ["sim/tb/sdram_model.sv"],
     "spi_flash_model": ["sim/tb/spi_flash_model.sv"],
     "flash_controller": ["rtl/host/flash_controller.sv", "sim/tb/spi_flash_model.sv"],

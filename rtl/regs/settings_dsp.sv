@@ -92,6 +92,10 @@ module settings_dsp
   // long before a swap to its bank can follow it through the sys channel.
   logic [1:0] window_write_q [2];
 
+  // The write strobes start at 0 like every flop of the device, so that a simulation with random
+  // initial values does not write a bank register in its first cycle.
+  initial window_write_q = '{default: '0};
+
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
       window_write_q[b][0] <= take_q && bank == 1'(b) && offset == OFFSET_WINDOW_DELAY[6:0];
@@ -117,6 +121,8 @@ module settings_dsp
     logic [1:0]  bank_copy;
     logic        ftw_write, poff_write, shift_write, coefficient_write;
     logic [2:0]  coefficient_select;
+
+    initial {ftw_write, poff_write, shift_write, coefficient_write} = '0;
 
     (* keep *)
     always_ff @(posedge clk) begin
