@@ -187,8 +187,8 @@ module discriminator
   end
 
   // Only m[27:20] and whether m reaches 2^28 decide the level, since every threshold is below 256.
-  // A candidate's reach is taken from its score before the one's complement (v ^ sign), which
-  // the state rule makes the same thing.
+  // A candidate's reach is taken from its score before the one's complement, which is the same
+  // because the state rule fixes the sign of every score that the state uses.
   logic [7:0] total_low;
   logic [6:0] total_top;
   logic       first_big, total_big;
@@ -208,8 +208,9 @@ module discriminator
   assign second_big = {score2[33:31] != {3{score2[34]}}, score2[30:28] != {3{score2[34]}}};
 
   // Candidate selection. In the state's cycle it is x (~g1, g1 or g2 for states 0, 1, 2) and in
-  // the next y (~s, ~g2 or s), whose reach of 2^28 is registered in the state's cycle. Both have the form (use_other ? g1 or s : g2) ^ flip, so each bit
-  // takes one LUT behind a shared pick of g1 or s.
+  // the next y (~s, ~g2 or s). Both have the form (use_other ? g1 or s : g2) ^ flip, so each bit
+  // takes one LUT behind a shared pick of g1 or s. The reach of s is registered in the state's
+  // cycle, because only y needs it.
   logic       not_second;
   logic       use_other, flip;
   logic [7:0] other_low;
