@@ -722,11 +722,14 @@ Offset                    Name                                            Width 
 0x0012                    ``ANSWER_LATENCY``                              16, ``sys_clk`` cycles     RW      sys
 0x0018 + q                ``FEATURE_SHIFT`` of qubit q                    5                          RW      dsp
 0x0020 + 8q + 0 to 5      ``A1``, ``B1``, ``C1``, ``A2``, ``B2``, ``C2``  16, 16, 32, 16, 16, 32     RW      dsp
+0x0080 + 4q + 0 to 2      ``T1``, ``T2``, ``T3`` of qubit q               8, units of ``2^20``       RW      dsp
 0x1000 + 0x200q + 8m + t  kernel weight, qubit q, sample m, tone t        ``{re[31:16], im[15:0]}``  WO      dsp (EBR)
 ========================  ==============================================  =========================  ======  =========
 
 Offsets 0x0013 to 0x0017, entries 6 and 7 of each coefficient group,
-0x0060 to 0x0FFF and 0x2000 to 0xFFFF are unmapped. Bank registers power up as 0 and no reset changes them. Each keeps
+0x0060 to 0x007F, entry 3 of each threshold group, 0x00A0 to 0x0FFF and
+0x2000 to 0xFFFF are unmapped. A threshold of 0 is never reached, so a bank
+whose thresholds were never written sends every level as 0. Bank registers power up as 0 and no reset changes them. Each keeps
 only its width and reads back with zeros above it (signed fields are not
 sign-extended). ``WINDOW_LENGTH`` is stored as written, and the DSP sequencer
 takes 0 as 1 and anything above 64 as 64.

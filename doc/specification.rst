@@ -270,7 +270,8 @@ Discriminator (``discriminator``)
 
 One per qubit. Two multipliers are shared over the two linear functions, so
 features must come at least 2 cycles apart (the kernel gives one per window).
-``state_valid`` follows ``feat_valid`` by exactly 4 cycles. The multipliers
+``state_valid`` follows ``feat_valid`` by exactly 4 cycles, and ``level_valid``
+follows ``state_valid`` by exactly 2 (`Confidence margin`_). The multipliers
 register their operands in the DSP block and their products in fabric flops,
 which the placer puts beside the score adders, because each score adds both
 products and an offset in one cycle and that cycle cannot be split without
@@ -281,20 +282,24 @@ Port                                                  Dir  Width          Meanin
 ====================================================  ===  =============  ======================================
 ``clk``, ``rst``                                      in   1              ``dsp_clk``, ``rst_dsp``
 ``feat_valid``, ``feat_i``, ``feat_q``, ``feat_tag``  in   1, 16, 16, 10  Feature from the kernel integrator
+``feat_sat``                                          in   1              Its saturation flag
 ``a1``, ``b1``, ``a2``, ``b2``                        in   2 x 16         Both banks
 ``c1``, ``c2``                                        in   2 x 32         Both banks
+``threshold_code``                                    in   2 x 3 x 9      T1 to T3 of both banks as ``-T mod 512``
 ``state_valid``, ``state``, ``state_tag``             out  1, 2, 10       Decision and tag
-``score1``, ``score2``                                out  35 each        ``g1`` and ``g2`` for the later margin
+``score1``, ``score2``                                out  35 each        ``g1`` and ``g2``
+``level_valid``, ``level``                            out  1, 2           Margin level of the same feature
 ====================================================  ===  =============  ======================================
 
-Confidence margin (later release, not built)
---------------------------------------------
+Confidence margin
+-----------------
 
 The later release sends a two-bit confidence level per qubit in the link's
 M(q) fields and in record word 2 [15:0], so that the sequencer can repeat a
-reset after a doubtful shot. Nothing of it is built yet. The arithmetic and the
-registers below are fixed so that the model, the RTL and the testbench can be
-written against them.
+reset after a doubtful shot. The discriminators compute the levels and the DSP
+sequencer sends them towards shot control. The arithmetic and the registers
+below were fixed before the work, so that the model, the RTL and the testbench
+could be written against them.
 
 The margin is taken from the discriminator's scores, with ``s = g1 + g2``. For
 each state two candidates are compared, and a negated score is formed as its
@@ -336,6 +341,96 @@ bit is formed last. The frame then ends 16 ns after the last state bit, so the
 pipeline must give up at least two cycles for the 320 ns limit at the device
 pins and three for the 312 ns target. Staggering the decimators' phases by tone
 pair, so that the kernel multiplies each pair as it arrives, saves three.
+
+Level in the discriminator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every threshold is below 256, so only ``m[27:20]`` and whether ``m`` reaches
+``2^28`` decide the level, and ``u >= T`` is the same as ``m >= T * 2^20``. We
+reduce each candidate to 9 bits: its bits 27 to 20 and a top bit that is set
+when it reaches ``2^28``. The top bit is taken from the score before the one's
+complement, as ``v[33:28] != {6{v[34]}}``, which gives the candidate's own
+reach because the state rule fixes the sign of every score that a state uses.
+No minimum is formed, since ``min(x, y) >= T`` exactly when ``x >= T`` and
+``y >= T``. Three compares (``margin_compare``, one per threshold) test x in
+the cycle of ``state_valid`` and y in the next, and a threshold counts when
+both tests pass. A saturated feature clears the first tests, so its level is
+0. The count does not depend on the order of the thresholds.
+
+Both candidates have the form ``(p ? g1 or s : g2) ^ f``, with ``p`` and ``f``
+decoded once from the three sign flags and the cycle. A candidate bit is then
+one LUT behind a shared choice of ``g1`` (first cycle) or ``s`` (second). ``s``
+is registered beside the scores, bits 34 to 20 only.
+
+==========================  ====================================================================
+Cycle after ``feat_valid``  Step
+==========================  ====================================================================
+3                           ``s[34:20]`` and the top bit of ``g1`` registered with the scores
+4                           ``state``, x against T1 to T3, top bit of ``s`` registered
+5                           y against T1 to T3
+6                           ``level_valid`` and ``level`` (the count of thresholds passed twice)
+==========================  ====================================================================
+
+The DSP settings copy keeps each threshold as the code ``-T mod 512`` (9
+bits). The negation is made once, where the word arrives, for all qubits. Each compare is a
+chain of five CCU2C cells whose carry out is that of ``c + code`` for a 9-bit
+candidate ``c``. For T of 1 to 255 the code is ``512 - T``, so the carry is
+``c >= T``, and the code of T = 0 is 0, which no candidate below 512 carries
+over. For example, T = 90 is kept as 422, and a candidate of 90 gives
+``90 + 422 = 512`` (reached) while 89 gives 511 (not reached). A value never
+written powers up as 0 in both copies, so it is never reached.
+
+Each chain LUT also picks its code bit by the tag's bank, ``a ^ (bank ? d :
+c)`` on inputs A to D. This costs nothing, because the carry logic of a CCU2C
+half reads the LUT's lowest quarter (C = D = 0) as its generate term, and with
+both code bits 0 the LUT gives the candidate bit ``a``, which is the generate
+term of an add. Yosys does not fold logic into carry cells, so
+``margin_compare`` instantiates the CCU2C cells with this INIT (0x569A) and
+reads a black box of the cell (``flow/ccu2c_blackbox.v``). Simulation uses
+the project's own model (``sim/ecp5/CCU2C.sv``).
+
+The DSP sequencer takes the shot number and validity of each result when it
+sends the result bundle and sends the margin bundle ``{shot, levels}`` on its
+own toggle 2 cycles later, with every level 0 when the result is invalid.
+Results are at least 16 cycles apart, so one buffer is enough, as for the
+results.
+
+The margin's growth was measured before shot control stores the levels. On
+that tree synthesis removes the levels as unused, so the whole-design figures
+below come from a copy whose ``margin_data`` carries a ``keep`` attribute,
+synthesized with and without ``SYNTH_DEFINES=QRD_NO_MARGIN`` (``flow/synth.sh
+qrd_top``). A LUT4 count there takes a CCU2C as two LUT4, as the routed count
+does.
+
+======================================  ============  =========  ======  ======
+Part                                    Without       With       LUT4    FF
+======================================  ============  =========  ======  ======
+Discriminators with histograms (8)      10,816        11,387     +571    +518
+Settings copies and the rest            781           810        +29     +544
+Whole design                            56,247        56,831     +584    +1,110
+======================================  ============  =========  ======  ======
+
+The charged growth is 600 LUT4 of the 720 allowed in synthesis, with 147 EBRs
+and 112 multipliers in both builds. Units that the margin does not touch moved
+by -181 to +142 LUT4 between the two builds, which is ABC's mapping and not
+RTL, so these figures hold to about that much. Each changed unit placed and
+routed alone (``flow/ooc.sh``, nextpnr's default seed) gives figures without
+that noise:
+
+======================  ==================  ==================  ======================  ======
+Unit alone              LUT4, before/after  FF, before/after    Fmax MHz, before/after  Target
+======================  ==================  ==================  ======================  ======
+``discriminator``       651 / 730           375 / 403           242.7 / 201.5           166
+``dsp_shot_sequencer``  1,305 / 1,308       1,061 / 1,111       190.0 / 199.4           166
+``register_core``       950 / 947           1,626 / 1,627       136.8 / 133.7           67
+======================  ==================  ==================  ======================  ======
+
+"Before" is the tree at commit 76b6062. In synthesis alone the discriminator
+goes from 457 LUT4 and 86 CCU2C to 494 LUT4 and 101 CCU2C, 67 LUT4 more, and
+placing it adds 12 more. If the full device behaves the same, the routed growth
+that the allowance counts is about 8 x 79 = 632 LUT4 plus the settings copy,
+so about 660 of the 720. The design with the margin has not been placed and
+routed as a whole.
 
 ADC capture (``adc_capture``)
 -----------------------------
@@ -556,7 +651,9 @@ Port                                               Dir  Width              Meani
 ``feat_valid``, ``feat_tag``                       in   1, 10              From the kernel integrators
 ``feat_i``, ``feat_q``, ``feat_sat``               in   8 x 16, 8 x 16, 8  From the kernel integrators
 ``state_valid``, ``state_tag``, ``state``          in   1, 10, 8 x 2       From the discriminators
+``level_valid``, ``levels``                        in   1, 8 x 2           Margin levels from the discriminators
 ``result_toggle``, ``result_data``                 out  1, 297             Result bundle to shot control
+``margin_toggle``, ``margin_data``                 out  1, 32              Margin bundle, 2 cycles after the result
 ``pairing_errors_gray``, ``spacing_errors_gray``   out  32 each            Counters in Gray code
 =================================================  ===  =================  ==================================================
 

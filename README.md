@@ -216,9 +216,10 @@ Function:
     error but still pulses the PHY reset (`rtl/host/host_registers.sv`, finding 115). No testbench
     drives `PHY_CONTROL` or the MDIO master. The 498,000 limit of `PATTERN_INTERVAL` is not checked
     on write.
-18. The confidence margin of the later release is not built; its link fields are sent as zero.
-    Its arithmetic, threshold registers, data path and latency reserve are fixed in the
-    specification (Confidence margin), and nothing of it is in the RTL, the model or the tests.
+18. The confidence margin is built as far as the DSP side: the discriminators give the levels,
+    the threshold registers are decoded and the DSP sequencer sends the margin bundle. Shot
+    control does not store the levels yet, so the link fields and record word 2 [15:0] are still
+    sent as zero, and the design with the margin has not been placed and routed.
 
 Tests:
 
