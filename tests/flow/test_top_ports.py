@@ -60,6 +60,7 @@ def planted_tree(tmp_path, edit):
     shutil.copytree(ROOT / "rtl", tmp_path / "rtl")
     (tmp_path / "flow").mkdir()
     shutil.copy(ROOT / "flow" / "rtl.f", tmp_path / "flow")
+    shutil.copy(ROOT / "flow" / "ccu2c_blackbox.v", tmp_path / "flow")
     source = (tmp_path / RECOVERY).read_text()
     assert source.count(INCLUDE) == 1, "qrd_recovery no longer includes the shared port list"
     (tmp_path / RECOVERY).write_text(edit(source))
