@@ -94,7 +94,9 @@ module settings_dsp
 
   // The write strobes start at 0 like every flop of the device, so that a simulation with random
   // initial values does not write a bank register in its first cycle.
-  initial window_write_q = '{default: '0};
+  initial
+    for (int b = 0; b < 2; b++)
+      window_write_q[b] = '0;
 
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
@@ -175,10 +177,10 @@ module settings_dsp
 `else
   // Thresholds at 0x80 + 4q + k - 1. Each is stored as -T mod 512, which the discriminator's
   // compare adds to the margin, so one negation here serves every qubit and T = 0 stays 0.
-  logic                  threshold_take;
-  logic [8:0]            threshold_value_q;
-  logic [7:0]            threshold_qubit_q;
-  logic [1:0][2:0]       threshold_slot_q;
+  logic                      threshold_take;
+  logic [8:0]                threshold_value_q;
+  logic [7:0]                threshold_qubit_q;
+  logic [5:0]                threshold_slot_q;
   logic [7:0][1:0][2:0][8:0] threshold_q;
 
   assign threshold_take = word_valid && word.addr[23:17] == 7'b0001000 && word.addr[15:5] == 11'h004;
@@ -188,34 +190,32 @@ module settings_dsp
     threshold_q       = '0;
   end
 
+  // slot 3b + k - 1 is bank b, threshold k
   always_ff @(posedge clk) begin
     threshold_value_q <= 9'(-{1'b0, word.data[7:0]});
     for (int q = 0; q < 8; q++)
       threshold_qubit_q[q] <= threshold_take && word.addr[4:2] == 3'(q);
-    for (int b = 0; b < 2; b++)
-      for (int k = 0; k < 3; k++)
-        threshold_slot_q[b][k] <= word.addr[16] == 1'(b) && word.addr[1:0] == 2'(k);
+    for (int slot = 0; slot < 6; slot++)
+      threshold_slot_q[slot] <= word.addr[16] == 1'(slot / 3) && word.addr[1:0] == 2'(slot % 3);
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_threshold
-    logic [8:0]      value_copy;
-    logic [1:0][2:0] write;
+    logic [8:0] value_copy;
+    logic [5:0] write;
 
     initial write = '0;
 
     (* keep *)
     always_ff @(posedge clk) begin
       value_copy <= threshold_value_q;
-      for (int b = 0; b < 2; b++)
-        for (int k = 0; k < 3; k++)
-          write[b][k] <= threshold_qubit_q[i] && threshold_slot_q[b][k];
+      write      <= {6{threshold_qubit_q[i]}} & threshold_slot_q;
     end
 
-    always_ff @(posedge clk)
-      for (int b = 0; b < 2; b++)
-        for (int k = 0; k < 3; k++)
-          if (write[b][k])
-            threshold_q[i][b][k] <= value_copy;
+    for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+      always_ff @(posedge clk)
+        if (write[slot])
+          threshold_q[i][slot / 3][slot % 3] <= value_copy;
+    end
   end
 
   assign threshold_code = threshold_q;
