@@ -405,17 +405,20 @@ does.
 ======================================  ============  =========  ======  ======
 Part                                    Without       With       LUT4    FF
 ======================================  ============  =========  ======  ======
-Discriminators with histograms (8)      10,816        11,387     +571    +518
-Settings copies and the rest            781           810        +29     +544
-Whole design                            56,247        56,831     +584    +1,110
+Discriminators with histograms (8)      10,819        11,376     +557    +518
+Settings copies and the rest            885           792        -93     +543
+Whole design                            56,142        56,859     +717    +1,110
 ======================================  ============  =========  ======  ======
 
-The charged growth is 600 LUT4 of the 720 allowed in synthesis, with 147 EBRs
-and 112 multipliers in both builds. Units that the margin does not touch moved
-by -181 to +142 LUT4 between the two builds, which is ABC's mapping and not
-RTL, so these figures hold to about that much. Each changed unit placed and
-routed alone (``flow/ooc.sh``, nextpnr's default seed) gives figures without
-that noise:
+These are the figures of commit c919d10. The margin adds no EBR or
+multiplier (147 and 112 in both builds). Counted as ``flow/margin_growth.py``
+counts it, the growth is 557 LUT4 of the 720 allowed. The same measurement on
+the settings copy of commit 9ffe64e, the same logic in another form, gave
++571 for the discriminators and +29 for the rest, 600 in all. Units that the
+margin does not touch moved by -183 to +316 LUT4 between the two builds, which
+is ABC's mapping and not RTL, so the whole-design figures hold only to about
+that much. Each changed unit placed and routed alone (``flow/ooc.sh``,
+nextpnr's default seed) gives figures without that noise:
 
 ======================  ==================  ==================  ======================  ======
 Unit alone              LUT4, before/after  FF, before/after    Fmax MHz, before/after  Target
