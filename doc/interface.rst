@@ -768,8 +768,9 @@ Offsets 0x0013 to 0x0017, entries 6 and 7 of each coefficient group,
 0x0060 to 0x007F, entry 3 of each threshold group (0x0083, 0x0087 and so on),
 0x00A0 to 0x0FFF and 0x2000 to 0xFFFF are unmapped. The thresholds of the
 confidence margin (specification, Confidence margin) follow the rules of the
-other bank registers: they are written in the bank not in use, swapped with
-it, and a threshold of 0, the power-up value, is never reached. Bank registers power up as 0 and no reset changes them. Each keeps
+other bank registers: they are written in the bank not in use and swapped with
+it. A threshold of 0, the power-up value, is never reached, so a bank whose
+thresholds were never written sends every level as 0. Bank registers power up as 0 and no reset changes them. Each keeps
 only its width and reads back with zeros above it (signed fields are not
 sign-extended). ``WINDOW_LENGTH`` is stored as written, and the DSP sequencer
 takes 0 as 1 and anything above 64 as 64.

@@ -20,7 +20,9 @@ module settings_dsp
   output logic [7:0][1:0][31:0] c1,
   output logic [7:0][1:0][15:0] a2,
   output logic [7:0][1:0][15:0] b2,
-  output logic [7:0][1:0][31:0] c2
+  output logic [7:0][1:0][31:0] c2,
+  // margin thresholds [qubit][bank][k - 1] as -T mod 512
+  output logic [7:0][1:0][2:0][8:0] threshold_code
 );
 
   logic           word_valid;
@@ -90,6 +92,12 @@ module settings_dsp
   // long before a swap to its bank can follow it through the sys channel.
   logic [1:0] window_write_q [2];
 
+  // The write strobes start at 0 like every flop of the device, so that a simulation with random
+  // initial values does not write a bank register in its first cycle.
+  initial
+    for (int b = 0; b < 2; b++)
+      window_write_q[b] = '0;
+
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
       window_write_q[b][0] <= take_q && bank == 1'(b) && offset == OFFSET_WINDOW_DELAY[6:0];
@@ -115,6 +123,8 @@ module settings_dsp
     logic [1:0]  bank_copy;
     logic        ftw_write, poff_write, shift_write, coefficient_write;
     logic [2:0]  coefficient_select;
+
+    initial {ftw_write, poff_write, shift_write, coefficient_write} = '0;
 
     (* keep *)
     always_ff @(posedge clk) begin
@@ -161,5 +171,54 @@ module settings_dsp
   assign a2            = a2_q;
   assign b2            = b2_q;
   assign c2            = c2_q;
+
+`ifdef QRD_NO_MARGIN
+  assign threshold_code = '0;
+`else
+  // Thresholds at 0x80 + 4q + k - 1. Each is stored as -T mod 512, which the discriminator's
+  // compare adds to the margin, so one negation here serves every qubit and T = 0 stays 0.
+  logic                      threshold_take;
+  logic [8:0]                threshold_value_q;
+  logic [7:0]                threshold_qubit_q;
+  logic [5:0]                threshold_slot_q;
+  logic [7:0][1:0][2:0][8:0] threshold_q;
+
+  assign threshold_take = word_valid && word.addr[23:17] == 7'b0001000 && word.addr[15:5] == 11'h004;
+
+  initial begin
+    threshold_qubit_q = '0;
+    threshold_q       = '0;
+  end
+
+  // slot 3b + k - 1 is bank b, threshold k
+  always_ff @(posedge clk) begin
+    threshold_value_q <= 9'(-{1'b0, word.data[7:0]});
+    for (int q = 0; q < 8; q++)
+      threshold_qubit_q[q] <= threshold_take && word.addr[4:2] == 3'(q);
+    for (int slot = 0; slot < 6; slot++)
+      threshold_slot_q[slot] <= word.addr[16] == 1'(slot / 3) && word.addr[1:0] == 2'(slot % 3);
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_threshold
+    logic [8:0] value_copy;
+    logic [5:0] write;
+
+    initial write = '0;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      value_copy <= threshold_value_q;
+      write      <= {6{threshold_qubit_q[i]}} & threshold_slot_q;
+    end
+
+    for (genvar slot = 0; slot < 6; slot++) begin : g_slot
+      always_ff @(posedge clk)
+        if (write[slot])
+          threshold_q[i][slot / 3][slot % 3] <= value_copy;
+    end
+  end
+
+  assign threshold_code = threshold_q;
+`endif
 
 endmodule
