@@ -27,6 +27,7 @@ rtl/dsp/snapshot.sv
 rtl/dsp/bulk_reader.sv
 rtl/dsp/dsp_units_regs.sv
 rtl/shot/dsp_shot_sequencer.sv
+rtl/shot/shot_record.sv
 rtl/shot/shot_control.sv
 rtl/shot/sequencer_link.sv
 rtl/regs/register_core.sv

@@ -39,7 +39,7 @@ UNITS = {
     "trace_unit": ["rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv"],
     "trace_reset": ["rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv", "sim/unit/tb_trace_unit.sv"],
     "clock_monitor": ["rtl/capture/clock_monitor.sv"],
-    "shot_control": ["rtl/shot/shot_control.sv"],
+    "shot_control": ["rtl/shot/shot_record.sv", "rtl/shot/shot_control.sv", "rtl/shot/sequencer_link.sv"],
     "host_transmit": ["rtl/host/frame_fifo.sv", "rtl/host/feature_packetizer.sv", "rtl/host/mac_tx.sv"],
 }
 

@@ -451,6 +451,7 @@ module readout_core
   logic        frame_overrun;
   logic [15:0] frame_shot;
   logic [15:0] frame_states;
+  logic [15:0] frame_levels;
   logic        active_bank;
   logic        swap_pending;
   logic        swap_draining;
@@ -486,6 +487,7 @@ module readout_core
     .frame_overrun        (frame_overrun),
     .frame_shot           (frame_shot),
     .frame_states         (frame_states),
+    .frame_levels         (frame_levels),
     .feature_valid        (feature_valid),
     .feature_record       (feature_record),
     .slot_event_valid     (slot_event_valid),
@@ -515,6 +517,7 @@ module readout_core
     .frame_overrun (frame_overrun),
     .frame_shot    (frame_shot),
     .frame_states  (frame_states),
+    .frame_levels  (frame_levels),
     .frame_ready   (),
     .link_d0       (link_d0),
     .link_d1       (link_d1)

@@ -1,5 +1,6 @@
 // Link frame serializer: a request in cycle T puts the frame's first two bit-times on
 // link_d0/link_d1 in cycle T+1, then one cycle for each further pair, for the ODDRX1F inputs.
+// The margin levels come a cycle after the request and the parity is formed last from them.
 module sequencer_link (
   input  logic        clk,
   input  logic        rst,
@@ -8,22 +9,24 @@ module sequencer_link (
   input  logic        frame_overrun,
   input  logic [15:0] frame_shot,
   input  logic [15:0] frame_states,
+  // levels of the frame requested in the cycle before
+  input  logic [15:0] frame_levels,
 
   output logic        frame_ready,
   output logic [4:0]  link_d0,
   output logic [4:0]  link_d1
 );
 
-  // bit-time b of every lane, indexed [b][lane]
+  // bit-times 0 to 5 of lane 0 and 0 to 3 of lanes 1-4, indexed [b][lane]
   logic [7:0][4:0] frame_bits;
-  logic            parity;
+  logic            parity_early;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] shot_unused;
   /* verilator lint_on UNUSEDSIGNAL */
   assign shot_unused = frame_shot[15:4];
 
-  assign parity = ^{1'b1, frame_overrun, frame_shot[3:0], frame_states};
+  assign parity_early = ^{1'b1, frame_overrun, frame_shot[3:0], frame_states};
 
   always_comb begin
     // lane 0: start, overrun, shot number msb first, reserved, parity
@@ -34,9 +37,9 @@ module sequencer_link (
     frame_bits[4][0] = frame_shot[1];
     frame_bits[5][0] = frame_shot[0];
     frame_bits[6][0] = 1'b0;
-    frame_bits[7][0] = parity;
+    frame_bits[7][0] = 1'b0;
 
-    // lanes 1-4: states of qubits 2j and 2j+1, then the margin fields (zero in this release)
+    // lanes 1-4: states of qubits 2j and 2j+1, the margin fields are merged later
     for (int j = 0; j < 4; j++) begin
       frame_bits[0][1+j] = frame_states[4*j+1];
       frame_bits[1][1+j] = frame_states[4*j];
@@ -49,12 +52,30 @@ module sequencer_link (
     end
   end
 
+  // margin fields M(2j) in bit-times 4 and 5 and M(2j+1) in 6 and 7 of lane 1+j
+  logic [15:0]     levels;
+  logic [3:0][4:0] level_bits;
+  logic            parity_levels;
+
+  always_comb begin
+    level_bits = '0;
+    for (int j = 0; j < 4; j++) begin
+      level_bits[0][1+j] = levels[4*j+1];
+      level_bits[1][1+j] = levels[4*j];
+      level_bits[2][1+j] = levels[4*j+3];
+      level_bits[3][1+j] = levels[4*j+2];
+    end
+  end
+
+  assign parity_levels = ^levels;
+
   // remaining three cycles of the frame in flight
   logic [5:0][4:0] rest;
   logic [1:0]      cycles_left;
+  logic            parity_rest;
 
   // frames may follow back to back, a request while one is in flight is dropped
-  assign frame_ready = cycles_left <= 2'd1;
+  assign frame_ready = cycles_left == 2'd0;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -62,16 +83,24 @@ module sequencer_link (
       link_d1     <= '0;
       rest        <= '0;
       cycles_left <= '0;
+      levels      <= '0;
+      parity_rest <= 1'b0;
     end else if (frame_valid && frame_ready) begin
       link_d0     <= frame_bits[0];
       link_d1     <= frame_bits[1];
       rest        <= frame_bits[7:2];
+      parity_rest <= parity_early;
       cycles_left <= 2'd3;
     end else if (cycles_left != 2'd0) begin
-      link_d0     <= rest[0];
-      link_d1     <= rest[1];
+      link_d0     <= rest[0] | (cycles_left == 2'd2 ? level_bits[0] : cycles_left == 2'd1 ? level_bits[2] : '0);
+      link_d1     <= rest[1] | (cycles_left == 2'd2 ? level_bits[1] :
+                                cycles_left == 2'd1 ? {level_bits[3][4:1], parity_rest} : '0);
       rest        <= {10'b0, rest[5:2]};
       cycles_left <= cycles_left - 2'd1;
+      if (cycles_left == 2'd3)
+        levels <= frame_levels;
+      if (cycles_left == 2'd2)
+        parity_rest <= parity_rest ^ parity_levels;
     end else begin
       link_d0 <= '0;
       link_d1 <= '0;

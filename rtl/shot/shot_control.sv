@@ -4,8 +4,8 @@
 // matched to table entries by shot number in a two-stage pipeline. A stall, a clock loss or a DSP
 // reset forces every pending shot invalid, and so does a trigger taken while the ADC clock may be
 // stopped or the DSP is in reset. The bank state lives in flops that the sys reset leaves alone,
-// so a reset never applies a swap twice. Each trigger also takes its trace decision and slot here,
-// and every frame is followed a few cycles later by the shot's feature record and slot event.
+// so a reset never applies a swap twice. Each trigger also takes its trace decision and slot here.
+// Every frame is followed by its slot event and, from the separate record part, its feature record.
 module shot_control
   import shot_pkg::*;
 (
@@ -47,16 +47,21 @@ module shot_control
   // results from the DSP side
   input  logic                   result_toggle,
   input  result_t                result_data,
+`ifdef QRD_NO_MARGIN
   /* verilator lint_off UNUSEDSIGNAL */
+`endif
   input  logic                   margin_toggle,
   input  margin_t                margin_data,
+`ifdef QRD_NO_MARGIN
   /* verilator lint_on UNUSEDSIGNAL */
+`endif
 
   // frame request to the link
   output logic                   frame_valid,
   output logic                   frame_overrun,
   output logic [15:0]            frame_shot,
   output logic [15:0]            frame_states,
+  output logic [15:0]            frame_levels,
 
   // feature record and slot event, with the frame
   output logic                   feature_valid,
@@ -91,7 +96,6 @@ module shot_control
   localparam int FRAME_CYCLES = 4;
   // decision two cycles ahead: one for the request register here, one in the link
   localparam int ISSUE_LEAD = 2;
-  localparam int FEATURE_WORDS = 4;
 
   typedef logic [TW-1:0] time_t;
 
@@ -104,14 +108,14 @@ module shot_control
   logic       trigger_prev;
   logic [2:0] trigger_gap;
   logic       trigger_edge, trigger_accept, trigger_discard;
-  logic       issue;
+  logic       issue, insert_valid;
   logic       accept_last, answer_quiet;
   logic [5:0] pending_count, pending_next;
   logic       table_full;
 
   assign trigger_edge    = trigger_sync && !trigger_prev;
   assign trigger_accept  = trigger_edge && trigger_gap >= 3'(TRIGGER_SPACING) && !table_full;
-  assign pending_next    = pending_count + 6'(trigger_accept) - 6'(issue);
+  assign pending_next    = pending_count + 6'(insert_valid) - 6'(issue);
   assign trigger_discard = trigger_edge && !trigger_accept;
 
   //--------------------------------------------------------------------------
@@ -140,7 +144,7 @@ module shot_control
   time_t      last_answer;
   logic       last_answer_live;
 
-  logic  swap_fits, swap_apply, shot_bank;
+  logic  swap_fits, swap_ready, swap_apply, shot_bank;
   logic signed [TW-1:0] swap_margin;
   time_t answer_active, answer_target, answer_time;
 
@@ -161,9 +165,12 @@ module shot_control
     quiet_time <= last_answer + TW'(FRAME_CYCLES - 1);
   assign quiet_margin = now - quiet_time;
 
-  assign swap_apply  = trigger_accept && pending_q && swap_fits;
-  assign shot_bank   = swap_apply ? pending_target : bank_active;
-  assign answer_time = swap_apply ? answer_target : answer_active;
+  // The bank and answer time are only used with an accepted trigger, so they are selected by the
+  // registered swap terms alone, which keeps the trigger edge off the answer time.
+  assign swap_ready  = pending_q && swap_fits;
+  assign swap_apply  = trigger_accept && swap_ready;
+  assign shot_bank   = swap_ready ? pending_target : bank_active;
+  assign answer_time = swap_ready ? answer_target : answer_active;
 
   // No trigger and no swap request can arrive while rst is asserted, and the drain finishes
   // at once because the reset empties the pending table.
@@ -294,6 +301,30 @@ module shot_control
   logic [4:0]  head_ptr, tail_ptr;
   logic        force_all, force_entry;
 
+  // insertion stage
+  // An accepted trigger is written into the table a cycle later. The trigger edge then only
+  // reaches these flops' enables and the counters beside it, not the table's write data.
+  time_t       insert_answer;
+  logic        insert_bank, insert_forced, insert_traced, insert_no_slot;
+  logic [14:0] insert_slot;
+  logic [15:0] insert_label;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      insert_valid <= 1'b0;
+    else
+      insert_valid <= trigger_accept;
+
+  always_ff @(posedge clk) begin
+    insert_answer  <= answer_time;
+    insert_bank    <= shot_bank;
+    insert_forced  <= force_entry;
+    insert_traced  <= trace_assign;
+    insert_no_slot <= trace_no_slot;
+    insert_slot    <= write_pointer[14:0];
+    insert_label   <= trace_hit ? request_label : 16'd0;
+  end
+
   //--------------------------------------------------------------------------
   // result channel, ignored while the DSP is in reset and 4 cycles after
 
@@ -320,6 +351,12 @@ module shot_control
 
   assign result_take = result_arrive && !dsp_reset_sync && ignore_count == 3'd0;
 
+  // the features go to the record part on its own receiver
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [263:0] result_features_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign result_features_unused = {result_in.feat_i, result_in.feat_q, result_in.feat_sat};
+
   // stage 1: capture; stage 2: place against the head; stage 3: store or count
   logic        capture_valid, capture_ok;
   logic [15:0] capture_shot, capture_states;
@@ -342,18 +379,10 @@ module shot_control
     end
   end
 
-  logic [7:0][15:0] capture_feat_i, capture_feat_q;
-  logic [7:0]       capture_sat;
-
   always_ff @(posedge clk) begin
     capture_shot   <= result_in.shot;
     capture_ok     <= result_in.valid;
     capture_states <= result_in.states;
-    if (result_take) begin
-      capture_feat_i <= result_in.feat_i;
-      capture_feat_q <= result_in.feat_q;
-      capture_sat    <= result_in.feat_sat;
-    end
     place_ok       <= capture_ok;
     place_states   <= capture_states;
     // head_ptr and head_shot advance together from 0, so an entry's index is its shot number mod 32
@@ -471,7 +500,7 @@ module shot_control
 
   always_ff @(posedge clk) begin
     issue_recent     <= {issue_recent[0], issue};
-    inserted_at_head <= trigger_accept && tail_ptr == head_ptr;
+    inserted_at_head <= insert_valid && tail_ptr == head_ptr;
     if (issue && issue_recent != 2'b00)
       $error("shot_control: issue within 2 cycles of the previous one, before the head was read");
     if (issue && inserted_at_head)
@@ -516,7 +545,7 @@ module shot_control
   time_t head_answer;
 
   always_ff @(posedge clk)
-    head_answer <= trigger_accept && tail_ptr == head_ptr ? answer_time : entry_answer[head_ptr];
+    head_answer <= insert_valid && tail_ptr == head_ptr ? insert_answer : entry_answer[head_ptr];
 
   assign issue_margin = now_lead - head_answer;
 
@@ -528,7 +557,8 @@ module shot_control
 `endif
 
   // The frame decision is registered one cycle ahead. An entry inserted into an empty table
-  // is seen one cycle after insertion, so answers are exact for ANSWER_LATENCY >= 4.
+  // is seen one cycle after its insertion, which is a cycle after its trigger, so answers are
+  // exact for ANSWER_LATENCY >= 5.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       issue <= 1'b0;
@@ -591,17 +621,19 @@ module shot_control
       else if (ignore_count != 3'd0)
         ignore_count <= ignore_count - 3'd1;
 
-      // insertion
-      if (trigger_accept) begin
+      // acceptance and insertion
+      if (insert_valid)
         tail_ptr         <= tail_ptr + 5'd1;
+      if (trigger_accept) begin
         next_shot        <= next_shot + 16'd1;
         last_answer      <= answer_time;
         last_answer_live <= 1'b1;
       end else if (answer_quiet && !accept_last) begin
         last_answer_live <= 1'b0;
       end
-      // registered a cycle early, so it is ignored just after an insertion
-      accept_last  <= trigger_accept;
+      // answer_quiet is registered from the table a cycle before, and the table takes the new
+      // entry a cycle after the trigger, so it is ignored for the two cycles after an acceptance
+      accept_last  <= trigger_accept || insert_valid;
       answer_quiet <= pending_count == 6'd0 && !quiet_margin[TW-1];
       pending_count <= pending_next;
       table_full    <= pending_next == 6'(DEPTH);
@@ -626,12 +658,12 @@ module shot_control
       if (force_all)
         entry_forced <= '1;
 
-      if (trigger_accept) begin
+      if (insert_valid) begin
         entry_seen[tail_ptr]    <= 1'b0;
         entry_ok[tail_ptr]      <= 1'b0;
-        entry_forced[tail_ptr]  <= force_entry;
-        entry_traced[tail_ptr]  <= trace_assign;
-        entry_no_slot[tail_ptr] <= trace_no_slot;
+        entry_forced[tail_ptr]  <= insert_forced || force_all;
+        entry_traced[tail_ptr]  <= insert_traced;
+        entry_no_slot[tail_ptr] <= insert_no_slot;
       end
 
       // frame issue
@@ -654,181 +686,163 @@ module shot_control
   end
 
   always_ff @(posedge clk) begin
-    if (trigger_accept) begin
-      entry_answer[tail_ptr] <= answer_time;
-      entry_bank[tail_ptr]   <= shot_bank;
-      entry_slot[tail_ptr]   <= write_pointer[14:0];
-      entry_label[tail_ptr]  <= trace_hit ? request_label : 16'd0;
+    if (insert_valid) begin
+      entry_answer[tail_ptr] <= insert_answer;
+      entry_bank[tail_ptr]   <= insert_bank;
+      entry_slot[tail_ptr]   <= insert_slot;
+      entry_label[tail_ptr]  <= insert_label;
     end
     if (result_store)
       entry_states[place_index] <= place_states;
   end
 
   //--------------------------------------------------------------------------
-  // feature store
+  // frame header, for the slot events and the record part
 
-  // Two block RAMs hold the features of every pending entry, qubit 2k in the first and 2k+1 in
-  // the second at {entry, k}. A stored result is written over the four cycles after the cycle it
-  // is stored, and an issued entry is read over the four cycles after its issue. The entry cannot
-  // be issued in the cycle its result is stored, so every word is written at least one cycle
-  // before it is read.
-  localparam int FEATURE_BITS = 33;
-
-  (* ram_style = "block" *) logic [FEATURE_BITS-1:0] feature_even [DEPTH * FEATURE_WORDS];
-  (* ram_style = "block" *) logic [FEATURE_BITS-1:0] feature_odd  [DEPTH * FEATURE_WORDS];
-
-  logic       store_busy;
-  logic [1:0] store_word;
-  logic [4:0] store_index;
-  logic [6:0] store_address;
-
-  assign store_address = {store_index, store_word};
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      store_busy  <= 1'b0;
-      store_word  <= '0;
-      store_index <= '0;
-    end else if (result_store) begin
-      store_busy  <= 1'b1;
-      store_word  <= 2'd0;
-      store_index <= place_index;
-    end else if (store_busy) begin
-      store_word <= store_word + 2'd1;
-      if (store_word == 2'(FEATURE_WORDS - 1))
-        store_busy <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk)
-    if (store_busy) begin
-      feature_even[store_address] <= {capture_sat[2 * store_word], capture_feat_i[2 * store_word],
-                                      capture_feat_q[2 * store_word]};
-      feature_odd[store_address]  <= {capture_sat[2 * store_word + 1], capture_feat_i[2 * store_word + 1],
-                                      capture_feat_q[2 * store_word + 1]};
-    end
-
-  logic [1:0]              read_word;
-  logic [4:0]              read_index;
-  logic [6:0]              read_address;
-  logic [FEATURE_BITS-1:0] read_even, read_odd, read_even_q, read_odd_q;
-
-  assign read_address = {read_index, read_word};
-
-  // the second register keeps the block RAM's output delay to itself
-  always_ff @(posedge clk) begin
-    read_even   <= feature_even[read_address];
-    read_odd    <= feature_odd[read_address];
-    read_even_q <= read_even;
-    read_odd_q  <= read_odd;
-  end
-
-  //--------------------------------------------------------------------------
-  // feature record and slot event
-
-  // Word k of an entry issued in cycle Y is read in Y+k+1 and is in read_even_q in Y+k+3, so the
-  // record is put together in Y+6 and leaves in Y+7. The header is taken at the issue and copied
-  // two cycles later, because the next issue may come in Y+4.
-  logic        header_seen, header_traced, header_no_slot, header_valid, header_bank, header_forced;
-  logic        header_overrun, header_drop_mark, issue_last;
-  logic [15:0] header_shot, header_states, header_label;
-  logic [14:0] header_slot;
-  logic [5:0]  issue_pipe;
+  // The header is taken at the issue, and the staging drop mark a cycle later from the
+  // registered slot. A slot with the same low bits can be assigned again 3 cycles after the issue
+  // at the earliest. The mark's load has no reset, so a frame's slot event still gets its mark
+  // across a reset.
+  record_header_t header;
+  logic           header_drop_mark, issue_last;
+  logic [4:0]     issue_index;
 
   initial issue_last = 1'b0;
-  logic [2:0][FEATURE_BITS-1:0] words_even, words_odd;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      read_word        <= '0;
-      read_index       <= '0;
-      issue_pipe       <= '0;
-      feature_valid    <= 1'b0;
-    end else begin
-      issue_pipe       <= {issue_pipe[4:0], issue};
-      feature_valid    <= issue_pipe[5];
-      read_word        <= issue ? 2'd0 : read_word + 2'd1;
-      if (issue)
-        read_index <= head_ptr;
-    end
-  end
-
-  logic        copy_seen, copy_traced, copy_no_slot, copy_valid, copy_bank, copy_forced, copy_overrun;
-  logic        copy_dropped;
-  logic [15:0] copy_shot, copy_states, copy_label;
-  logic [14:0] copy_slot;
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      header_shot    <= head_shot;
-      header_states  <= head_good ? head_states : {8{qrd_pkg::STATE_INVALID}};
-      header_valid   <= head_good;
-      header_bank    <= head_bank;
-      header_forced  <= head_forced || force_all;
-      header_seen    <= head_seen;
-      header_traced  <= head_traced;
-      header_no_slot <= head_no_slot;
-      header_label   <= head_label;
-      header_slot    <= head_slot;
-      header_overrun <= overrun_flag;
+      header.shot    <= head_shot;
+      header.states  <= head_good ? head_states : {8{qrd_pkg::STATE_INVALID}};
+      header.valid   <= head_good;
+      header.bank    <= head_bank;
+      header.forced  <= head_forced || force_all;
+      header.seen    <= head_seen;
+      header.traced  <= head_traced;
+      header.no_slot <= head_no_slot;
+      header.label   <= head_label;
+      header.slot    <= head_slot;
+      header.overrun <= overrun_flag;
+      issue_index    <= head_ptr;
     end
-    // The staging drop mark is read a cycle after the issue from the registered slot. A slot
-    // with the same low bits can be assigned again 3 cycles after the issue at the earliest.
-    // The load has no reset, so a frame's slot event still gets its mark across a reset.
     issue_last <= issue;
     if (issue_last)
-      header_drop_mark <= header_traced && dropped[header_slot[4:0]];
-    if (issue_pipe[1]) begin
-      copy_shot    <= header_shot;
-      copy_states  <= header_states;
-      copy_valid   <= header_valid;
-      copy_bank    <= header_bank;
-      copy_forced  <= header_forced;
-      copy_seen    <= header_seen;
-      copy_traced  <= header_traced;
-      copy_no_slot <= header_no_slot;
-      copy_label   <= header_label;
-      copy_slot    <= header_slot;
-      copy_overrun <= header_overrun;
-      copy_dropped <= header_drop_mark;
+      header_drop_mark <= header.traced && dropped[header.slot[4:0]];
+  end
+
+  //--------------------------------------------------------------------------
+  // margin levels
+
+`ifndef QRD_NO_MARGIN
+  // The levels follow their result on their own toggle and land 1 to 3 cycles behind it. Only
+  // the result stored last can take them, checked by its full shot number. A store up to the
+  // issue reaches the frame through the head registers or the issue itself, and a store in the
+  // cycle after the issue goes straight into the frame's levels, so the deadline is T_ans - 1.
+  logic             margin_arrive, margin_valid, margin_store;
+  margin_t          margin_in;
+  logic [15:0]      margin_shot, margin_levels, place_shot, stored_shot, head_levels;
+  logic [4:0]       margin_index;
+  logic             stored_live, frame_open;
+  logic [15:0]      entry_levels [DEPTH];
+  logic [DEPTH-1:0] entry_leveled;
+
+  cdc_toggle_rx #(.WIDTH($bits(margin_t)), .BUFFERS(1)) margin_rx (
+    .clk     (clk),
+    .rst     (rst),
+    .toggle  (margin_toggle),
+    .data_in (margin_data),
+    .valid   (margin_arrive),
+    .data_out(margin_in)
+  );
+
+  assign margin_index = margin_shot[4:0];
+  assign margin_store = margin_valid && (result_store && place_shot == margin_shot
+                                         || stored_live && stored_shot == margin_shot);
+
+  always_ff @(posedge clk) begin
+    margin_shot   <= margin_in.shot;
+    margin_levels <= margin_in.levels;
+    place_shot    <= capture_shot;
+    if (result_store)
+      stored_shot <= place_shot;
+    if (margin_store)
+      entry_levels[margin_index] <= margin_levels;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      margin_valid  <= 1'b0;
+      stored_live   <= 1'b0;
+      entry_leveled <= '0;
+      frame_open    <= 1'b0;
+      frame_levels  <= '0;
+    end else begin
+      margin_valid <= margin_arrive && !dsp_reset_sync && ignore_count == 3'd0;
+
+      // one margin per stored result
+      if (result_store)
+        stored_live <= !margin_store;
+      else if (margin_valid)
+        stored_live <= 1'b0;
+
+      // a result store clears its entry's levels, and its own margin may land in the same cycle
+      if (result_store)
+        entry_leveled[place_index] <= 1'b0;
+      if (margin_store)
+        entry_leveled[margin_index] <= 1'b1;
+
+      // an answer sent invalid sends every level 0
+      frame_open <= issue && head_good;
+      if (issue)
+        frame_levels <= !head_good ? 16'd0 : margin_store && margin_index == head_ptr ? margin_levels : head_levels;
+      else if (frame_open && margin_store && margin_index == issue_index)
+        frame_levels <= margin_levels;
     end
-    for (int k = 0; k < 3; k++)
-      if (issue_pipe[k + 2]) begin
-        words_even[k] <= read_even_q;
-        words_odd[k]  <= read_odd_q;
-      end
   end
-
-  logic [3:0][FEATURE_BITS-1:0] record_even, record_odd;
-  logic [7:0]                   record_sat;
-  logic [7:0]                   record_flags;
-
-  assign record_even = {read_even_q, words_even};
-  assign record_odd  = {read_odd_q, words_odd};
-
-  for (genvar k = 0; k < FEATURE_WORDS; k++) begin : g_saturated
-    assign record_sat[2 * k]     = record_even[k][32];
-    assign record_sat[2 * k + 1] = record_odd[k][32];
-  end
-
-  // The drop is reported only with the result, because without one its arrival is not bounded.
-  // Such a trace is flagged incomplete anyway.
-  logic record_dropped;
-
-  assign record_dropped = copy_dropped && copy_seen;
-  assign record_flags   = {copy_traced && (copy_forced || !copy_seen || record_dropped), copy_overrun, !copy_seen,
-                           copy_forced, copy_bank, copy_no_slot, copy_traced, copy_valid};
 
   always_ff @(posedge clk)
-    if (issue_pipe[5]) begin
-      feature_record[0] <= {copy_shot, copy_states};
-      feature_record[1] <= {copy_label, copy_seen ? record_sat : 8'd0, record_flags};
-      feature_record[2] <= {record_dropped, copy_slot, 16'd0};
-      for (int k = 0; k < FEATURE_WORDS; k++) begin
-        feature_record[3 + 2 * k]     <= copy_seen ? 32'(record_even[k]) : 32'd0;
-        feature_record[3 + 2 * k + 1] <= copy_seen ? 32'(record_odd[k]) : 32'd0;
-      end
-    end
+    head_levels <= margin_store && margin_index == head_ptr ? margin_levels
+                 : head_store || !entry_leveled[head_ptr] ? 16'd0 : entry_levels[head_ptr];
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && margin_valid && capture_valid)
+      $error("shot_control: margin levels of shot %0d ahead of their result", margin_shot);
+`endif
+`else
+  assign frame_levels = '0;
+`endif
+
+  // result store, registered for the record part
+  logic       record_store;
+  logic [4:0] record_store_index;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      record_store <= 1'b0;
+    else
+      record_store <= result_store;
+
+  always_ff @(posedge clk)
+    record_store_index <= place_index;
+
+  //--------------------------------------------------------------------------
+  // feature record
+
+  shot_record record (
+    .clk            (clk),
+    .rst            (rst),
+    .result_toggle  (result_toggle),
+    .result_data    (result_data),
+    .store_valid    (record_store),
+    .store_index    (record_store_index),
+    .issued         (issue_last),
+    .issued_index   (issue_index),
+    .header         (header),
+    .header_dropped (header_drop_mark),
+    .header_levels  (frame_levels),
+    .feature_valid  (feature_valid),
+    .feature_record (feature_record)
+  );
 
   //--------------------------------------------------------------------------
   // slot events and the release of slots orphaned by a reset
@@ -925,8 +939,8 @@ module shot_control
 
     outgoing_valid   <= chosen_valid;
     outgoing_regular <= chosen_regular;
-    outgoing_slot    <= chosen_regular ? header_slot : chosen_slot;
-    outgoing_seen    <= header_seen;
+    outgoing_slot    <= chosen_regular ? header.slot : chosen_slot;
+    outgoing_seen    <= header.seen;
 
     slot_event_valid    <= outgoing_valid;
     slot_event_slot     <= outgoing_slot;

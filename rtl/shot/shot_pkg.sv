@@ -54,6 +54,21 @@ package shot_pkg;
   // one feature record, word k in [k]
   typedef logic [10:0][31:0] feature_record_t;
 
+  // frame header handed from the pending table to the feature record
+  typedef struct packed {
+    logic [15:0] shot;
+    logic [15:0] states;
+    logic        valid;
+    logic        bank;
+    logic        forced;
+    logic        seen;
+    logic        traced;
+    logic        no_slot;
+    logic        overrun;
+    logic [15:0] label;
+    logic [14:0] slot;
+  } record_header_t;
+
   // bank register offsets
   localparam logic [15:0] OFFSET_WINDOW_DELAY   = 16'h0010;
   localparam logic [15:0] OFFSET_WINDOW_LENGTH  = 16'h0011;
