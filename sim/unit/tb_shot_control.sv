@@ -1,6 +1,7 @@
 `timescale 1ns/1ps
-// Unit testbench of shot_control: traced shots with staging drops, a stall and a rst_sys in
-// mid-traffic, checked frame by frame, record by record and slot event by slot event
+// Unit testbench of shot_control with the sequencer link: traced shots with staging drops, margin
+// levels around their deadline, a stall and a rst_sys in mid-traffic, checked bit by bit at the
+// link, record by record and slot event by slot event
 
 module tb_shot_control;
   import shot_pkg::*;
@@ -25,8 +26,11 @@ module tb_shot_control;
   descriptor_t [1:0] desc_data;
   logic result_toggle = 1'b0;
   result_t result_data = '0;
+  logic margin_toggle = 1'b0;
+  margin_t margin_data = '0;
   logic frame_valid, frame_overrun;
-  logic [15:0] frame_shot, frame_states;
+  logic [15:0] frame_shot, frame_states, frame_levels;
+  logic [4:0] link_d0, link_d1;
   logic feature_valid;
   feature_record_t feature_record;
   logic slot_event_valid;
@@ -42,12 +46,18 @@ module tb_shot_control;
     .swap_target(1'b0), .monitor_stall, .monitor_hold(monitor_stall), .monitor_loss(1'b0), .dsp_in_reset(1'b0),
     .trace_first, .trace_stride, .trace_count, .trace_start, .trace_label, .trace_read_pointer(16'd0),
     .trace_write_pointer, .trace_write_pointer_gray, .drop_toggle, .drop_data, .desc_toggle, .desc_data,
-    .result_toggle, .result_data, .frame_valid, .frame_overrun, .frame_shot, .frame_states, .feature_valid,
+    .result_toggle, .result_data, .margin_toggle, .margin_data, .frame_valid, .frame_overrun,
+    .frame_shot, .frame_states, .frame_levels, .feature_valid,
     .feature_record, .slot_event_valid, .slot_event_slot, .slot_event_complete, .status_req, .status_data,
     .status_ack, .active_bank(), .swap_pending(), .swap_draining(), .triggers_gray(), .valid_answers_gray(),
     .invalid_answers_gray(invalid_gray), .late_results_gray(late_gray), .stale_results_gray(stale_gray),
     .overruns_gray(), .clock_losses_gray(),
     .stalls_gray(), .no_slot_gray()
+  );
+
+  sequencer_link link (
+    .clk(sys_clk), .rst, .frame_valid, .frame_overrun, .frame_shot, .frame_states, .frame_levels,
+    .frame_ready(), .link_d0, .link_d1
   );
 
   always @(posedge sys_clk) status_ack <= status_req;
@@ -76,6 +86,41 @@ module tb_shot_control;
   // for a shot number ahead of the table (stale)
   int inject [$];
 
+  // Margin levels follow each result by 2 dsp_clk cycles, except for the shots named here: one
+  // sent under the number of the shot 32 later (same table entry), one never sent, and the
+  // deadline shots, whose result is sent in the sys cycle T_ans - result_lead and their levels in
+  // T_ans - margin_lead.
+  int sys_cycle = 0;
+  int result_lead [int];
+  int result_due [int];
+  int margin_wrong [int];
+  int margin_none [int];
+  int margin_lead [int];
+  int margin_due [int];
+  int margin_queue [$];
+  int margin_queue_time [$];
+
+  function automatic logic [15:0] levels_of(input int shot);
+    return 16'(shot * 16'h9E37 + 16'h1234);
+  endfunction
+
+  always @(posedge dsp_clk) begin
+    automatic int send_shot = -1;
+    if (margin_queue.size() > 0 && cycle - margin_queue_time[0] >= 2) begin
+      send_shot = margin_queue.pop_front();
+      void'(margin_queue_time.pop_front());
+    end else begin
+      foreach (margin_due[shot])
+        if (send_shot < 0 && sys_cycle >= margin_due[shot]) send_shot = shot;
+      if (send_shot >= 0) margin_due.delete(send_shot);
+    end
+    if (send_shot >= 0) begin
+      margin_data.shot   <= 16'(margin_wrong.exists(send_shot) ? send_shot + 32 : send_shot);
+      margin_data.levels <= levels_of(send_shot);
+      margin_toggle      <= ~margin_toggle;
+    end
+  end
+
   always @(posedge dsp_clk) begin
     if (desc_toggle != desc_seen) begin
       automatic descriptor_t d = desc_data[desc_toggle];
@@ -88,7 +133,8 @@ module tb_shot_control;
       end
     end
     desc_seen <= desc_toggle;
-    if (desc_queue.size() > 0 && cycle - desc_time[0] >= RESULT_DELAY) begin
+    if (desc_queue.size() > 0 && cycle - desc_time[0] >= RESULT_DELAY
+        && (!result_due.exists(desc_queue[0]) || sys_cycle >= result_due[desc_queue[0]])) begin
       automatic int shot = desc_queue.pop_front();
       void'(desc_time.pop_front());
       result_data.shot <= 16'(shot);
@@ -100,6 +146,10 @@ module tb_shot_control;
       end
       result_data.feat_sat <= 8'(shot);
       result_toggle <= ~result_toggle;
+      if (!margin_none.exists(shot) && !margin_lead.exists(shot)) begin
+        margin_queue.push_back(shot);
+        margin_queue_time.push_back(cycle);
+      end
     end else if (desc_queue.size() == 0 && inject.size() > 0 && cycle % 16 == 0) begin
       result_data.shot <= 16'(inject.pop_front());
       result_data.valid <= 1'b1;
@@ -113,12 +163,21 @@ module tb_shot_control;
     return int'(value);
   endfunction
 
-  // Traffic: a trigger every PERIOD cycles
+  // Traffic: a trigger every PERIOD cycles, each one accepted and numbered from 0 after a reset
   int triggers_sent = 0;
+  int next_shot_number = 0;
+  int raise_cycle [int];
 
   task automatic trigger();
     @(negedge sys_clk);
     trigger_sync = 1'b1;
+    raise_cycle[next_shot_number] = sys_cycle;
+    if (margin_lead.exists(next_shot_number))
+    begin
+      margin_due[next_shot_number] = sys_cycle + LATENCY - margin_lead[next_shot_number];
+      result_due[next_shot_number] = sys_cycle + LATENCY - result_lead[next_shot_number];
+    end
+    next_shot_number++;
     repeat (2) @(negedge sys_clk);
     trigger_sync = 1'b0;
     repeat (PERIOD - 3) @(negedge sys_clk);
@@ -140,7 +199,6 @@ module tb_shot_control;
   int  slot_event_count [int];
   bit  slot_event_done [int];
   int  last_event_cycle = -100;
-  int  sys_cycle = 0;
   int  frames = 0, records = 0, dropped_records = 0, forced_records = 0;
   logic desc_seen_sys = 1'b0;
   int  epoch = 0;
@@ -173,6 +231,107 @@ module tb_shot_control;
     end
   end
 
+  // Link frames, decoded at the ODDR inputs and compared bit by bit with the frame that the
+  // interface specification gives for the shot: its own states and levels if it is answered valid,
+  // states 3 and levels 0 if not. Only shots pending at the stall may be answered invalid.
+  typedef logic [7:0][4:0] frame_bits_t;
+
+  function automatic frame_bits_t expected_frame(input int shot, input logic overrun, input logic [15:0] states,
+                                                 input logic [15:0] levels);
+    frame_bits_t bits = '0;
+    int          ones = 0;
+    bits[0][0] = 1'b1;
+    bits[1][0] = overrun;
+    for (int b = 0; b < 4; b++) bits[2 + b][0] = 1'(shot >> (3 - b));
+    for (int j = 0; j < 4; j++) begin
+      bits[0][1 + j] = states[4 * j + 1];
+      bits[1][1 + j] = states[4 * j];
+      bits[2][1 + j] = states[4 * j + 3];
+      bits[3][1 + j] = states[4 * j + 2];
+      bits[4][1 + j] = levels[4 * j + 1];
+      bits[5][1 + j] = levels[4 * j];
+      bits[6][1 + j] = levels[4 * j + 3];
+      bits[7][1 + j] = levels[4 * j + 2];
+    end
+    for (int b = 0; b < 8; b++) for (int lane = 0; lane < 5; lane++) ones += int'(bits[b][lane]);
+    bits[7][0] = 1'(ones);
+    return bits;
+  endfunction
+
+  int expect_invalid [int];
+
+  function automatic logic [15:0] expected_levels(input int shot);
+    if (margin_wrong.exists(shot) || margin_none.exists(shot)) return 16'd0;
+    if (margin_lead.exists(shot)) return margin_lead[shot] >= 4 ? levels_of(shot) : 16'd0;
+    return levels_of(shot);
+  endfunction
+
+  bit          invalid_allowed = 1'b0;
+  int          link_phase = -1, link_start = 0, frame_number = 0, invalid_frames = 0, link_frames_checked = 0;
+  frame_bits_t link_bits;
+  int          link_shot_q [$];
+  logic [15:0] link_levels_q [$];
+
+  task automatic check_frame(input frame_bits_t bits, input int start);
+    automatic int          shot = frame_number;
+    automatic logic [15:0] sent = 16'(shot * 37 + 5) & 16'h7777;
+    automatic logic [15:0] states = 16'hFFFF, levels = 16'd0;
+    automatic frame_bits_t expected;
+    for (int j = 0; j < 4; j++) begin
+      states[4 * j + 1 -: 2] = {bits[0][1 + j], bits[1][1 + j]};
+      states[4 * j + 3 -: 2] = {bits[2][1 + j], bits[3][1 + j]};
+      levels[4 * j + 1 -: 2] = {bits[4][1 + j], bits[5][1 + j]};
+      levels[4 * j + 3 -: 2] = {bits[6][1 + j], bits[7][1 + j]};
+    end
+    if (states == sent && !expect_invalid.exists(shot)) expected = expected_frame(shot, 1'b0, sent, expected_levels(shot));
+    else begin
+      expected = expected_frame(shot, 1'b0, 16'hFFFF, 16'd0);
+      invalid_frames++;
+      if (!invalid_allowed && !expect_invalid.exists(shot))
+        fail($sformatf("shot %0d answered invalid outside the stall", shot));
+    end
+    if (bits != expected)
+      fail($sformatf("shot %0d: link frame %h, expected %h (states %04h levels %04h)", shot, bits, expected, states,
+                     levels));
+    if (!raise_cycle.exists(shot)) fail($sformatf("frame for shot %0d, never triggered", shot));
+    else if (start != raise_cycle[shot] + LATENCY)
+      fail($sformatf("shot %0d: frame in cycle %0d, T_ans is %0d", shot, start, raise_cycle[shot] + LATENCY));
+    link_shot_q.push_back(shot);
+    link_levels_q.push_back(levels);
+    frame_number++;
+    link_frames_checked++;
+  endtask
+
+  always @(posedge sys_clk) begin
+    if (rst) link_phase = -1;
+    else begin
+      if (link_phase < 0 && link_d0[0]) begin
+        link_phase = 0;
+        link_start = sys_cycle;
+      end
+      if (link_phase >= 0) begin
+        link_bits[2 * link_phase] = link_d0;
+        link_bits[2 * link_phase + 1] = link_d1;
+        link_phase++;
+        if (link_phase == 4) begin
+          check_frame(link_bits, link_start);
+          link_phase = -1;
+        end
+      end
+    end
+  end
+
+  // the link must not take a request in any cycle of a frame in flight
+  int link_busy = 0;
+
+  always @(posedge sys_clk) begin
+    if (link_busy > 0) begin
+      if (link.frame_ready) fail($sformatf("link ready %0d cycles before its frame ends", link_busy));
+      link_busy--;
+    end
+    if (frame_valid) link_busy = 3;
+  end
+
   // Frames and records
   int frame_shot_q [$];
   logic [15:0] frame_states_q [$];
@@ -197,10 +356,21 @@ module tb_shot_control;
         void'(frame_shot_q.pop_front());
         void'(frame_states_q.pop_front());
       end
+      if (link_shot_q.size() == 0) fail("record without a link frame");
+      else begin
+        if (link_shot_q[0] != shot % 65536 || link_levels_q[0] != feature_record[2][15:0])
+          fail($sformatf("record of shot %0d levels %04h, link frame of shot %0d levels %04h", shot,
+                         feature_record[2][15:0], link_shot_q[0], link_levels_q[0]));
+        void'(link_shot_q.pop_front());
+        void'(link_levels_q.pop_front());
+      end
       if (flags[0] && feature_record[0][15:0] != (16'(shot * 37 + 5) & 16'h7777))
         fail($sformatf("shot %0d: states %04h", shot, feature_record[0][15:0]));
-      if (flags[0] && (feature_record[3] != {16'(shot * 8), 16'(-shot * 8)} || feature_record[1][15:8] != 8'(shot)))
-        fail($sformatf("shot %0d: features %08h saturation %02h", shot, feature_record[3], feature_record[1][15:8]));
+      for (int q = 0; q < 8; q++)
+        if (flags[0] && feature_record[3 + q] != {16'(shot * 8 + q), 16'(-shot * 8 - q)})
+          fail($sformatf("shot %0d: feature %0d %08h", shot, q, feature_record[3 + q]));
+      if (flags[0] && feature_record[1][15:8] != 8'(shot))
+        fail($sformatf("shot %0d: saturation %02h", shot, feature_record[1][15:8]));
       if (flags[1]) begin
         automatic bit expected_drop = drop_slots.exists(slot) && !flags[5];
         if (drop != expected_drop) fail($sformatf("shot %0d slot %0d: staging drop %0b, expected %0b", shot, slot, drop,
@@ -231,6 +401,24 @@ module tb_shot_control;
   int frames_before_reset;
   int orphans;
 
+  // the interface specification's example frames: shot 5, state word 0x8524, no overrun
+  initial begin
+    automatic logic [4:0][7:0] rows = {8'b00100000, 8'b01010000, 8'b10000000, 8'b00010000, 8'b10010100};
+    automatic frame_bits_t example = '0;
+    for (int lane = 0; lane < 5; lane++) for (int b = 0; b < 8; b++) example[b][lane] = rows[lane][7 - b];
+    if (expected_frame(5, 1'b0, 16'h8524, 16'd0) != example)
+      fail($sformatf("expected frame of the example is %h, the table gives %h",
+                     expected_frame(5, 1'b0, 16'h8524, 16'd0), example));
+    // the same with levels word 0x000B: lane 1 carries 1, 1, 1, 0 in b4 to b7 and parity is 1
+    example[4][1] = 1'b1;
+    example[5][1] = 1'b1;
+    example[6][1] = 1'b1;
+    example[7][0] = 1'b1;
+    if (expected_frame(5, 1'b0, 16'h8524, 16'h000B) != example)
+      fail($sformatf("expected frame of the levels example is %h, the text gives %h",
+                     expected_frame(5, 1'b0, 16'h8524, 16'h000B), example));
+  end
+
   initial begin
     repeat (5) @(negedge sys_clk);
     rst = 1'b0;
@@ -240,6 +428,8 @@ module tb_shot_control;
     drop_slots[1] = 1'b1;
     drop_slots[2] = 1'b1;
     drop_slots[5] = 1'b1;
+    margin_wrong[7] = 1;
+    margin_none[9] = 1;
     request(2, 12, 16'h00A1);
     for (int k = 0; k < 60; k++) trigger();
     repeat (LATENCY + 20) @(negedge sys_clk);
@@ -252,7 +442,27 @@ module tb_shot_control;
       fail($sformatf("late and stale results counted %0d and %0d, 1 and 1 sent", gray_value(late_gray),
                      gray_value(stale_gray)));
 
+    // Results and levels around their deadlines. A bundle sent in sys cycle T_ans - k is seen 2
+    // cycles later. A result is stored 2 cycles after that, so one sent by T_ans - 7 is stored by
+    // T_ans - 3 and its states go out. Levels are stored a cycle after they are seen, so those sent
+    // by T_ans - 4 are stored by T_ans - 1 and go out. The levels come 1 to 3 cycles behind their
+    // result, and shot 69's result is a cycle too late, so it is answered invalid with levels 0.
+    begin
+      automatic int leads [10][2] = '{'{9, 8}, '{9, 7}, '{9, 6}, '{7, 6}, '{7, 5}, '{7, 4}, '{7, 3}, '{9, 2},
+                                      '{7, 0}, '{6, 4}};
+      for (int i = 0; i < 10; i++) begin
+        result_lead[60 + i] = leads[i][0];
+        margin_lead[60 + i] = leads[i][1];
+      end
+      expect_invalid[69] = 1;
+    end
+    for (int k = 0; k < 10; k++) trigger();
+    repeat (LATENCY + 20) @(negedge sys_clk);
+    if (margin_due.size() != 0) fail("margin levels of the deadline shots not sent");
+    if (gray_value(late_gray) != 2) fail($sformatf("%0d late results counted, 2 sent", gray_value(late_gray)));
+
     // a stall in mid-traffic forces the pending shots invalid
+    invalid_allowed = 1'b1;
     fork
       for (int k = 0; k < 20; k++) trigger();
       begin
@@ -264,6 +474,8 @@ module tb_shot_control;
       end
     join
     repeat (LATENCY + 20) @(negedge sys_clk);
+    invalid_allowed = 1'b0;
+    if (invalid_frames == 0) fail("no frame answered invalid after the stall");
 
     // rst_sys in mid-traffic, with traced shots pending: every shot traced is in flight
     request(frames % 65536 + 1, 6, 16'h00B2);
@@ -271,6 +483,8 @@ module tb_shot_control;
     for (int k = 0; k < 10; k++) trigger();
     @(negedge sys_clk);
     rst = 1'b1;
+    next_shot_number = 0;
+    frame_number = 0;
     repeat (20) @(negedge sys_clk);
     rst = 1'b0;
     epoch++;
@@ -281,12 +495,14 @@ module tb_shot_control;
     orphans = 0;
     foreach (slot_shot[s]) if (slot_event_count.exists(s) && !slot_event_done[s] && slot_epoch[s] == 0 && !drop_slots.exists(s)) orphans++;
     $display("TB: %0d slots assigned, %0d released after the reset", trace_write_pointer, orphans);
+    $display("TB: %0d link frames checked bit by bit, %0d of them invalid", link_frames_checked, invalid_frames);
     check_slots(int'(trace_write_pointer));
     if (trace_write_pointer < 16'd15) fail($sformatf("only %0d slots assigned", trace_write_pointer));
     if (forced_records == 0) fail("no traced record forced invalid by the stall");
     if (orphans < 2) fail($sformatf("%0d slots released after the reset, the test needs 2", orphans));
     if (dropped_records != 3) fail($sformatf("%0d records flag a staging drop, 3 expected", dropped_records));
     if (records != frames) fail($sformatf("%0d records for %0d frames", records, frames));
+    if (link_shot_q.size() != 0) fail($sformatf("%0d link frames without a record", link_shot_q.size()));
     if (errors == 0) $display("TB PASS: tb_shot_control");
     else $display("TB FAIL: tb_shot_control, %0d errors", errors);
     $finish;
