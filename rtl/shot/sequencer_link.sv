@@ -1,6 +1,6 @@
 // Link frame serializer: a request in cycle T puts the frame's first two bit-times on
 // link_d0/link_d1 in cycle T+1, then one cycle for each further pair, for the ODDRX1F inputs.
-// The margin levels come a cycle after the request and the parity is formed last from them.
+// The margin levels are read in the frame's third cycle and the parity is formed last from them.
 module sequencer_link (
   input  logic        clk,
   input  logic        rst,
@@ -9,7 +9,7 @@ module sequencer_link (
   input  logic        frame_overrun,
   input  logic [15:0] frame_shot,
   input  logic [15:0] frame_states,
-  // levels of the frame requested in the cycle before
+  // levels of the frame, read two cycles after its request
   input  logic [15:0] frame_levels,
 
   output logic        frame_ready,
@@ -54,20 +54,18 @@ module sequencer_link (
 
   // margin fields M(2j) in bit-times 4 and 5 and M(2j+1) in 6 and 7 of lane 1+j
   logic [15:0]     levels;
-  logic [3:0][4:0] level_bits;
-  logic            parity_levels;
+  logic [1:0][4:0] early_level_bits, late_level_bits;
 
   always_comb begin
-    level_bits = '0;
+    early_level_bits = '0;
+    late_level_bits  = '0;
     for (int j = 0; j < 4; j++) begin
-      level_bits[0][1+j] = levels[4*j+1];
-      level_bits[1][1+j] = levels[4*j];
-      level_bits[2][1+j] = levels[4*j+3];
-      level_bits[3][1+j] = levels[4*j+2];
+      early_level_bits[0][1+j] = frame_levels[4*j+1];
+      early_level_bits[1][1+j] = frame_levels[4*j];
+      late_level_bits[0][1+j]  = levels[4*j+3];
+      late_level_bits[1][1+j]  = levels[4*j+2];
     end
   end
-
-  assign parity_levels = ^levels;
 
   // remaining three cycles of the frame in flight
   logic [5:0][4:0] rest;
@@ -92,15 +90,16 @@ module sequencer_link (
       parity_rest <= parity_early;
       cycles_left <= 2'd3;
     end else if (cycles_left != 2'd0) begin
-      link_d0     <= rest[0] | (cycles_left == 2'd2 ? level_bits[0] : cycles_left == 2'd1 ? level_bits[2] : '0);
-      link_d1     <= rest[1] | (cycles_left == 2'd2 ? level_bits[1] :
-                                cycles_left == 2'd1 ? {level_bits[3][4:1], parity_rest} : '0);
+      link_d0     <= rest[0] | (cycles_left == 2'd2 ? early_level_bits[0] :
+                                cycles_left == 2'd1 ? late_level_bits[0] : '0);
+      link_d1     <= rest[1] | (cycles_left == 2'd2 ? early_level_bits[1] :
+                                cycles_left == 2'd1 ? {late_level_bits[1][4:1], parity_rest} : '0);
       rest        <= {10'b0, rest[5:2]};
       cycles_left <= cycles_left - 2'd1;
-      if (cycles_left == 2'd3)
-        levels <= frame_levels;
-      if (cycles_left == 2'd2)
-        parity_rest <= parity_rest ^ parity_levels;
+      if (cycles_left == 2'd2) begin
+        levels      <= frame_levels;
+        parity_rest <= parity_rest ^ (^frame_levels);
+      end
     end else begin
       link_d0 <= '0;
       link_d1 <= '0;

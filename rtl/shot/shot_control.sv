@@ -733,17 +733,21 @@ module shot_control
   // margin levels
 
 `ifndef QRD_NO_MARGIN
-  // The levels follow their result on their own toggle and land 1 to 3 cycles behind it. Only
-  // the result stored last can take them, checked by its full shot number. A store up to the
-  // issue reaches the frame through the head registers or the issue itself, and a store in the
-  // cycle after the issue goes straight into the frame's levels, so the deadline is T_ans - 1.
+  // The levels follow their result on their own toggle and are seen 1 to 3 cycles behind it.
+  // Only the result placed last can take them, once it is stored, checked by its full shot
+  // number. The store is decided up to T_ans - 1 and written a cycle later from registers, so
+  // the shot compare drives nothing but those registers. The issue and, up to T_ans, the frame's
+  // own levels take a write of their cycle from the same registers, and the link reads the
+  // levels in the frame's third cycle.
   logic             margin_arrive, margin_valid, margin_store;
   margin_t          margin_in;
-  logic [15:0]      margin_shot, margin_levels, place_shot, stored_shot, head_levels;
-  logic [4:0]       margin_index;
-  logic             stored_live, frame_open;
+  logic [15:0]      margin_shot, margin_levels, last_shot;
+  logic             stored_live;
+  logic             write_valid;
+  logic [4:0]       write_index;
+  logic [15:0]      write_levels;
+  logic [1:0]       frame_open;
   logic [15:0]      entry_levels [DEPTH];
-  logic [DEPTH-1:0] entry_leveled;
 
   cdc_toggle_rx #(.WIDTH($bits(margin_t)), .BUFFERS(1)) margin_rx (
     .clk     (clk),
@@ -754,59 +758,56 @@ module shot_control
     .data_out(margin_in)
   );
 
-  assign margin_index = margin_shot[4:0];
-  assign margin_store = margin_valid && (result_store && place_shot == margin_shot
-                                         || stored_live && stored_shot == margin_shot);
+  assign margin_store = margin_valid && last_shot == margin_shot && (result_store || stored_live);
 
+  // A result's store writes 0 into its entry's levels and its margin writes the levels 1 to 3
+  // cycles later. Results come a window apart, so the two writes never meet.
   always_ff @(posedge clk) begin
     margin_shot   <= margin_in.shot;
     margin_levels <= margin_in.levels;
-    place_shot    <= capture_shot;
-    if (result_store)
-      stored_shot <= place_shot;
+    if (capture_valid)
+      last_shot <= capture_shot;
+    write_index <= margin_shot[4:0];
     if (margin_store)
-      entry_levels[margin_index] <= margin_levels;
+      write_levels <= margin_levels;
+    else
+      write_levels <= '0;
+    if (write_valid || result_store)
+      entry_levels[write_valid ? write_index : place_index] <= write_levels;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      margin_valid  <= 1'b0;
-      stored_live   <= 1'b0;
-      entry_leveled <= '0;
-      frame_open    <= 1'b0;
-      frame_levels  <= '0;
+      margin_valid <= 1'b0;
+      stored_live  <= 1'b0;
+      write_valid  <= 1'b0;
+      frame_open   <= '0;
+      frame_levels <= '0;
     end else begin
       margin_valid <= margin_arrive && !dsp_reset_sync && ignore_count == 3'd0;
+      write_valid  <= margin_store;
 
       // one margin per stored result
       if (result_store)
         stored_live <= !margin_store;
-      else if (margin_valid)
+      else if (margin_valid || capture_valid)
         stored_live <= 1'b0;
 
-      // a result store clears its entry's levels, and its own margin may land in the same cycle
-      if (result_store)
-        entry_leveled[place_index] <= 1'b0;
-      if (margin_store)
-        entry_leveled[margin_index] <= 1'b1;
-
       // an answer sent invalid sends every level 0
-      frame_open <= issue && head_good;
-      if (issue)
-        frame_levels <= !head_good ? 16'd0 : margin_store && margin_index == head_ptr ? margin_levels : head_levels;
-      else if (frame_open && margin_store && margin_index == issue_index)
-        frame_levels <= margin_levels;
+      frame_open <= {frame_open[0], issue && head_good};
+      if (issue && !head_good)
+        frame_levels <= '0;
+      else if (issue)
+        frame_levels <= write_valid && write_index == head_ptr ? write_levels : entry_levels[head_ptr];
+      else if (frame_open != 2'b00 && write_valid && write_index == issue_index)
+        frame_levels <= write_levels;
     end
   end
 
-  always_ff @(posedge clk)
-    head_levels <= margin_store && margin_index == head_ptr ? margin_levels
-                 : head_store || !entry_leveled[head_ptr] ? 16'd0 : entry_levels[head_ptr];
-
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && margin_valid && capture_valid)
-      $error("shot_control: margin levels of shot %0d ahead of their result", margin_shot);
+    if (!rst && write_valid && result_store)
+      $error("shot_control: margin levels written in the cycle of a result's store");
 `endif
 `else
   assign frame_levels = '0;
