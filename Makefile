@@ -145,7 +145,7 @@ multiboot-check:
 # each unit is timed about a third faster than its own clock: dsp and sys 125 MHz, sdram 100 MHz,
 # ctl 50 MHz. The trace unit and the host front end have several clocks, and their pre-pack
 # scripts set each one's target.
-OOC_UNITS := kernel_integrator ddc_tone discriminator dsp_shot_sequencer shot_control sequencer_link register_core \
+OOC_UNITS := kernel_integrator ddc_tone discriminator dsp_shot_sequencer shot_control shot_record sequencer_link register_core \
              flash_controller histogram_array snapshot dsp_units_regs trace_unit host_front_end clock_monitor \
              phase_trainer adc_capture
 OOC_MHZ = $(if $(filter register_core flash_controller dsp_units_regs phase_trainer,$*),67,$(if $(filter trace_unit,$*),133,166))

@@ -53,24 +53,22 @@ module sequencer_link (
   end
 
   // margin fields M(2j) in bit-times 4 and 5 and M(2j+1) in 6 and 7 of lane 1+j
-  logic [15:0]     levels;
-  logic [1:0][4:0] early_level_bits, late_level_bits;
+  logic [3:0][4:0] level_bits;
 
   always_comb begin
-    early_level_bits = '0;
-    late_level_bits  = '0;
+    level_bits = '0;
     for (int j = 0; j < 4; j++) begin
-      early_level_bits[0][1+j] = frame_levels[4*j+1];
-      early_level_bits[1][1+j] = frame_levels[4*j];
-      late_level_bits[0][1+j]  = levels[4*j+3];
-      late_level_bits[1][1+j]  = levels[4*j+2];
+      level_bits[0][1+j] = frame_levels[4*j+1];
+      level_bits[1][1+j] = frame_levels[4*j];
+      level_bits[2][1+j] = frame_levels[4*j+3];
+      level_bits[3][1+j] = frame_levels[4*j+2];
     end
+    level_bits[3][0] = ^frame_levels;
   end
 
-  // remaining three cycles of the frame in flight
+  // remaining three cycles of the frame in flight, the early bits' parity in bit-time 7 of lane 0
   logic [5:0][4:0] rest;
   logic [1:0]      cycles_left;
-  logic            parity_rest;
 
   // frames may follow back to back, a request while one is in flight is dropped
   assign frame_ready = cycles_left == 2'd0;
@@ -81,25 +79,17 @@ module sequencer_link (
       link_d1     <= '0;
       rest        <= '0;
       cycles_left <= '0;
-      levels      <= '0;
-      parity_rest <= 1'b0;
     end else if (frame_valid && frame_ready) begin
       link_d0     <= frame_bits[0];
       link_d1     <= frame_bits[1];
-      rest        <= frame_bits[7:2];
-      parity_rest <= parity_early;
+      rest        <= {frame_bits[7] | {4'b0, parity_early}, frame_bits[6:2]};
       cycles_left <= 2'd3;
     end else if (cycles_left != 2'd0) begin
-      link_d0     <= rest[0] | (cycles_left == 2'd2 ? early_level_bits[0] :
-                                cycles_left == 2'd1 ? late_level_bits[0] : '0);
-      link_d1     <= rest[1] | (cycles_left == 2'd2 ? early_level_bits[1] :
-                                cycles_left == 2'd1 ? {late_level_bits[1][4:1], parity_rest} : '0);
-      rest        <= {10'b0, rest[5:2]};
+      // the levels are merged as bit-times 4 to 7 move to the front, and the parity is formed last
+      link_d0     <= rest[0] | (cycles_left == 2'd2 ? level_bits[0] : '0);
+      link_d1     <= rest[1] | (cycles_left == 2'd2 ? level_bits[1] : '0);
+      rest        <= {10'b0, rest[5:4], rest[3:2] ^ (cycles_left == 2'd2 ? level_bits[3:2] : '0)};
       cycles_left <= cycles_left - 2'd1;
-      if (cycles_left == 2'd2) begin
-        levels      <= frame_levels;
-        parity_rest <= parity_rest ^ (^frame_levels);
-      end
     end else begin
       link_d0 <= '0;
       link_d1 <= '0;

@@ -127,6 +127,7 @@ module shot_control
   logic       draining_q;
   logic [7:0] swap_count;
   logic       held_q;
+  logic [2:0] pending_age;
 
   initial begin
     bank_active    = 1'b0;
@@ -135,6 +136,7 @@ module shot_control
     draining_q     = 1'b0;
     swap_count     = '0;
     held_q         = 1'b0;
+    pending_age    = '0;
   end
 
   logic [5:0] bank_uses [2];
@@ -150,7 +152,8 @@ module shot_control
 
   // These are one to three cycles old when used. The bank, the last answer time and the latencies
   // only change at an accepted trigger or while the bank is locked, and the next trigger is at
-  // least 4 cycles later.
+  // least 4 cycles later. The pending target changes at a swap request, which a trigger may follow
+  // at once, so the swap is offered to triggers only from the fourth cycle after its request.
   always_ff @(posedge clk) begin
     answer_active <= now + TW'(1) + TW'(answer_latency[bank_active]);
     answer_target <= now + TW'(1) + TW'(answer_latency[pending_target]);
@@ -167,7 +170,7 @@ module shot_control
 
   // The bank and answer time are only used with an accepted trigger, so they are selected by the
   // registered swap terms alone, which keeps the trigger edge off the answer time.
-  assign swap_ready  = pending_q && swap_fits;
+  assign swap_ready  = pending_q && pending_age[2] && swap_fits;
   assign swap_apply  = trigger_accept && swap_ready;
   assign shot_bank   = swap_ready ? pending_target : bank_active;
   assign answer_time = swap_ready ? answer_target : answer_active;
@@ -180,6 +183,8 @@ module shot_control
       held_q <= 1'b0;
     else if (trigger_accept && pending_q)
       held_q <= 1'b1;
+
+    pending_age <= {pending_age[1:0], pending_q && !swap_apply};
 
     if (swap_apply) begin
       bank_active <= pending_target;

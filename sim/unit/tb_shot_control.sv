@@ -7,6 +7,7 @@ module tb_shot_control;
   import shot_pkg::*;
 
   localparam int LATENCY = 200;
+  localparam int LATENCY_FAST = 100;
   localparam int PERIOD = 12;
   localparam int RESULT_DELAY = 30;
 
@@ -39,11 +40,12 @@ module tb_shot_control;
   logic status_req;
   bank_status_t status_data;
   logic status_ack = 1'b0;
+  logic swap_request = 1'b0, swap_target = 1'b0;
   logic [31:0] late_gray, stale_gray, invalid_gray;
 
   shot_control dut (
-    .clk(sys_clk), .rst, .trigger_sync, .answer_latency({16'(LATENCY), 16'(LATENCY)}), .swap_request(1'b0),
-    .swap_target(1'b0), .monitor_stall, .monitor_hold(monitor_stall), .monitor_loss(1'b0), .dsp_in_reset(1'b0),
+    .clk(sys_clk), .rst, .trigger_sync, .answer_latency({16'(LATENCY_FAST), 16'(LATENCY)}), .swap_request,
+    .swap_target, .monitor_stall, .monitor_hold(monitor_stall), .monitor_loss(1'b0), .dsp_in_reset(1'b0),
     .trace_first, .trace_stride, .trace_count, .trace_start, .trace_label, .trace_read_pointer(16'd0),
     .trace_write_pointer, .trace_write_pointer_gray, .drop_toggle, .drop_data, .desc_toggle, .desc_data,
     .result_toggle, .result_data, .margin_toggle, .margin_data, .frame_valid, .frame_overrun,
@@ -184,6 +186,14 @@ module tb_shot_control;
     triggers_sent++;
   endtask
 
+  task automatic swap(input logic target);
+    @(negedge sys_clk);
+    swap_target  = target;
+    swap_request = 1'b1;
+    @(negedge sys_clk);
+    swap_request = 1'b0;
+  endtask
+
   task automatic request(input int first, input int count, input int label);
     @(negedge sys_clk);
     trace_first = 16'(first);
@@ -207,9 +217,12 @@ module tb_shot_control;
 
   always @(posedge sys_clk) sys_cycle <= sys_cycle + 1;
 
+  int  latency_of [int];
+
   always @(posedge sys_clk) begin
     if (desc_toggle != desc_seen_sys) begin
       automatic descriptor_t d = desc_data[desc_toggle];
+      latency_of[int'(d.shot)] = d.bank ? LATENCY_FAST : LATENCY;
       if (d.trace_en) begin
         if (slot_shot.exists(int'(d.trace_slot))) fail($sformatf("slot %0d assigned twice", d.trace_slot));
         slot_shot[int'(d.trace_slot)] = int'(d.shot);
@@ -294,8 +307,8 @@ module tb_shot_control;
       fail($sformatf("shot %0d: link frame %h, expected %h (states %04h levels %04h)", shot, bits, expected, states,
                      levels));
     if (!raise_cycle.exists(shot)) fail($sformatf("frame for shot %0d, never triggered", shot));
-    else if (start != raise_cycle[shot] + LATENCY)
-      fail($sformatf("shot %0d: frame in cycle %0d, T_ans is %0d", shot, start, raise_cycle[shot] + LATENCY));
+    else if (start != raise_cycle[shot] + latency_of[shot])
+      fail($sformatf("shot %0d: frame in cycle %0d, T_ans is %0d", shot, start, raise_cycle[shot] + latency_of[shot]));
     link_shot_q.push_back(shot);
     link_levels_q.push_back(levels);
     frame_number++;
@@ -491,6 +504,28 @@ module tb_shot_control;
     request(1, 4, 16'h00C3);
     for (int k = 0; k < 40; k++) trigger();
     repeat (LATENCY + 40) @(negedge sys_clk);
+
+    // A swap to the faster bank requested just after a trigger into the empty table must wait,
+    // because its answers would overtake that trigger's. The table takes the new entry a cycle
+    // after the trigger, and the quiet test must not take the table for idle in between. The swap
+    // is applied at the first trigger at least LATENCY - LATENCY_FAST + 4 cycles after the last.
+    trigger();
+    swap(1'b1);
+    repeat (5) @(negedge sys_clk);
+    for (int k = 0; k < 3; k++) trigger();
+    repeat (LATENCY - LATENCY_FAST) @(negedge sys_clk);
+    for (int k = 0; k < 3; k++) trigger();
+    repeat (LATENCY + 40) @(negedge sys_clk);
+
+    // A swap back to the slower bank fits at once, but a trigger in the second cycle after the
+    // request must not take it, because the answer time of the new target is not computed yet.
+    swap(1'b0);
+    for (int k = 0; k < 2; k++) trigger();
+    repeat (LATENCY + 40) @(negedge sys_clk);
+    if (latency_of[40] != LATENCY || latency_of[43] != LATENCY || latency_of[44] != LATENCY_FAST
+        || latency_of[47] != LATENCY_FAST || latency_of[48] != LATENCY)
+      fail($sformatf("answer latencies %0d, %0d, %0d, %0d, %0d of shots 40, 43, 44, 47 and 48", latency_of[40],
+                     latency_of[43], latency_of[44], latency_of[47], latency_of[48]));
 
     orphans = 0;
     foreach (slot_shot[s]) if (slot_event_count.exists(s) && !slot_event_done[s] && slot_epoch[s] == 0 && !drop_slots.exists(s)) orphans++;
