@@ -172,6 +172,10 @@ module tb_shot_control;
 
   task automatic trigger();
     @(negedge sys_clk);
+    trigger_now();
+  endtask
+
+  task automatic trigger_now();
     trigger_sync = 1'b1;
     raise_cycle[next_shot_number] = sys_cycle;
     if (margin_lead.exists(next_shot_number))
@@ -517,10 +521,15 @@ module tb_shot_control;
     for (int k = 0; k < 3; k++) trigger();
     repeat (LATENCY + 40) @(negedge sys_clk);
 
-    // A swap back to the slower bank fits at once, but a trigger in the second cycle after the
-    // request must not take it, because the answer time of the new target is not computed yet.
-    swap(1'b0);
-    for (int k = 0; k < 2; k++) trigger();
+    // A swap back to the slower bank fits at once, but a trigger in the cycle after the request
+    // must not take it, because the answer time of the new target is not computed yet.
+    @(negedge sys_clk);
+    swap_target  = 1'b0;
+    swap_request = 1'b1;
+    @(negedge sys_clk);
+    swap_request = 1'b0;
+    trigger_now();
+    trigger();
     repeat (LATENCY + 40) @(negedge sys_clk);
     if (latency_of[40] != LATENCY || latency_of[43] != LATENCY || latency_of[44] != LATENCY_FAST
         || latency_of[47] != LATENCY_FAST || latency_of[48] != LATENCY)
