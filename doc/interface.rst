@@ -339,9 +339,10 @@ Lane   b0         b1         b2           b3           b4         b5         b6 
 1 + j  S(2j) [1]  S(2j) [0]  S(2j+1) [1]  S(2j+1) [0]  M(2j) [1]  M(2j) [0]  M(2j+1) [1]  M(2j+1) [0]
 =====  =========  =========  ===========  ===========  =========  =========  ===========  ===========
 
-S(q) is the state of qubit q and M(q) its margin, with j = 0 to 3, so lanes 1
-to 4 carry qubits 0 and 1, 2 and 3, 4 and 5, and 6 and 7. The margin fields
-are reserved for the later confidence margin and are 0 in this release. Parity
+S(q) is the state of qubit q and M(q) its margin level (0 to 3), with j = 0 to
+3, so lanes 1 to 4 carry qubits 0 and 1, 2 and 3, 4 and 5, and 6 and 7. An
+invalid answer sends every M(q) as 0, and so does a valid one whose levels did
+not reach shot control by ``T_ans - 1`` (specification, Margin levels). Parity
 (b7 of lane 0) makes the number of ones in the 40-bit frame even. The state
 bits end with bit-time 3.
 
@@ -352,8 +353,10 @@ frame. The shot field is the low four bits of the shot number, which lets the
 sequencer check the order of answers.
 
 For example, shot 5 with qubits 0 to 7 in states 0, 1, 2, 0, 1, 1, 0, 2 (state
-word 0x8524) and no overrun sends the frame below. It has 8 ones before parity,
-so the parity bit is 0.
+word 0x8524), no overrun and every margin level 0 sends the frame below. It
+has 8 ones before parity, so the parity bit is 0. With levels 3 and 2 on qubits
+0 and 1 and 0 on the others (levels word 0x000B), lane 1 carries 1, 1, 1, 0 in
+b4 to b7. That makes 11 ones before parity, so the parity bit is 1 instead.
 
 ===============  ==  ==  ==  ==  ==  ==  ==  ==
 Lane             b0  b1  b2  b3  b4  b5  b6  b7
@@ -366,9 +369,11 @@ Lane             b0  b1  b2  b3  b4  b5  b6  b7
 ===============  ==  ==  ==  ==  ==  ==  ==  ==
 
 An answer leaves in cycle ``T_ans = T_trig + ANSWER_LATENCY[bank]``, when its
-first cycle reaches the ODDR inputs. Every accepted trigger gets exactly one
-frame, in trigger order, and an invalid shot sends state 3 for every qubit.
-Triggers pending at a ``rst_sys`` get no frame.
+first cycle reaches the ODDR inputs, for ``ANSWER_LATENCY`` of 5 or more. A
+smaller value is stored as written, and the frame leaves in ``T_trig + 5``.
+Every accepted trigger gets exactly one frame, in trigger order, and an invalid
+shot sends state 3 for every qubit. Triggers pending at a ``rst_sys`` get no
+frame.
 
 Configuration flash
 ===================
@@ -1326,7 +1331,7 @@ Feature stream
 ==============
 
 Shot control writes one record per accepted trigger, valid or not, so the
-host sees every shot number. It hands the record to the packetizer seven
+host sees every shot number. It hands the record to the packetizer eight
 ``sys_clk`` cycles after the shot's frame request, at most one every 4 cycles
 and with no back-pressure. Records are 11 words of 32 bits (44 bytes):
 
@@ -1344,7 +1349,7 @@ Word   Bits             Field
 2      [31]             Trace not stored because no staging buffer was free (only with flags [1] set and [5]
                         clear)
 2      [30:16]          Trace slot (valid when flag [1] is set)
-2      [15:0]           Margins, 2 bits per qubit, reserved (0)
+2      [15:0]           Margin levels as sent on the link, qubit q in ``[2q+1:2q]`` (0 when invalid)
 3 + q  [31:16], [15:0]  fI and fQ of qubit q (0 when the shot has no result)
 =====  ===============  ===================================================================================
 

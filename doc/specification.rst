@@ -565,7 +565,22 @@ Shot control (``shot_control``) and sequencer link (``sequencer_link``)
 
 Shot control owns every shot on ``sys_clk``. The link turns a frame request in
 cycle T into ODDR inputs for bit-times 0 and 1 in cycle T+1 and the rest in the
-following cycles (frame format in the interface specification).
+following cycles (frame format in the interface specification). It reads the
+frame's margin levels in cycle T+2, puts them into bit-times 4 to 7 and forms
+the parity from the parity of the early bits and that of the levels.
+
+Shot control is built in two parts that meet only at flops, so that each can be
+placed beside its partners. The trigger input, the bank and trace decisions,
+the pending table with result matching and the frame issue stay together in
+``shot_control`` and are placed with the link at the link's pins. The feature
+store and the record (``shot_record``, instance ``core.control.record``) have a
+box of their own between that box and the histograms (`Floorplan`_). The record
+part takes the features from the result bundle on its own toggle receiver, the
+store of a result from a register behind the store decision, and the issue from
+a register behind the issue together with the frame header, drop mark and
+levels that shot control registers at the issue. Result matching, the store
+decision and the head registers are not split, so the boundary adds no cycle to
+the result's path and matching still reads the current head.
 
 ====================================================  ===  =========  ===============================================================
 Port                                                  Dir  Width      Meaning
@@ -578,8 +593,12 @@ Port                                                  Dir  Width      Meaning
 ``dsp_in_reset``                                      in   1          ``rst_dsp`` level, synchronized inside
 ``desc_toggle``, ``desc_data``                        out  1, 2 x 49  Descriptors
 ``result_toggle``, ``result_data``                    in   1, 297     Results
+``margin_toggle``, ``margin_data``                    in   1, 32      Margin levels with their shot number, 2 ``dsp_clk``
+                                                                      cycles behind the result
 ``frame_valid``, ``frame_overrun``                    out  1, 1       Frame request, one cycle before ``T_ans``
 ``frame_shot``, ``frame_states``                      out  16, 16     Its shot number and states
+``frame_levels``                                      out  16         Its levels, final two cycles after ``frame_valid`` and
+                                                                      held to the next issue (link input, read then)
 ``status_req``, ``status_data``                       out  1, 11      Bank status to the register core, four-phase, sent again
                                                                       after every transfer
 ``status_ack``                                        in   1          Its acknowledge
@@ -590,7 +609,7 @@ Port                                                  Dir  Width      Meaning
 ``trace_write_pointer``, ``..._gray``                 out  16, 16     Next slot to assign, binary and Gray (Gray one
                                                                       cycle behind)
 ``drop_toggle``, ``drop_data``                        in   1, 2 x 15  Slots of traces that the staging dropped (``dsp_clk``)
-``feature_valid``, ``feature_record``                 out  1, 352     Feature record (11 words), 7 cycles after the frame
+``feature_valid``, ``feature_record``                 out  1, 352     Feature record (11 words), 8 cycles after the frame
                                                                       request
 ``slot_event_valid``, ``slot_event_slot``             out  1, 15      Slot event of a traced shot, 2 to 5 cycles after its
                                                                       frame request, or a release after ``rst_sys``
@@ -599,7 +618,7 @@ nine ``*_gray`` counters                              out  32 each    Triggers, 
                                                                       results, overruns, clock losses, stalls, traces
                                                                       without a slot
 ``link_d0``, ``link_d1`` (link)                       out  5, 5       ODDRX1F inputs, first and second bit-time of each cycle
-``frame_ready`` (link)                                out  1          A new frame may start
+``frame_ready`` (link)                                out  1          A new frame may start (no frame in flight)
 ====================================================  ===  =========  ===============================================================
 
 The register core (``register_core``, ``ctl_clk``) serves the register bus and
@@ -892,8 +911,13 @@ flag. The answer time is ``T_ans = T_trig + ANSWER_LATENCY[bank]``, and the
 frame's first cycle is at the ODDR inputs in cycle ``T_ans``. Shot control
 decides the frame 2 cycles before ``T_ans``. It carries the stored states if a
 valid result for that shot number was stored by then and the shot was not
-forced invalid, and otherwise every qubit is sent as 3. Answers are exact for
-``ANSWER_LATENCY >= 4``.
+forced invalid, and otherwise every qubit is sent as 3. An accepted trigger is
+written into the table one cycle after ``T_trig`` from an insertion stage, so
+that the trigger edge drives only the stage's enables and not the table's write
+data, and answers are exact for ``ANSWER_LATENCY >= 5``. A smaller value sends
+the frame in ``T_trig + 5``, if no other frame is in the way. The bank and
+answer time of the new entry are selected by the registered swap terms alone,
+because they are only used with an accepted trigger.
 
 The result bundle (shot number, valid bit, states, eight features and
 saturation flags) crosses to ``sys_clk`` as bundled data with a toggle. Shot
@@ -936,6 +960,40 @@ to 2 more cycles (`Latency`_), so K = 31, and the short cases pass at K = 31
 with 0, 1 and 2 extra gearing stages. A bank set below the minimum answers its
 shots invalid and counts late results.
 
+Margin levels
+-------------
+
+The DSP sequencer sends each result's margin levels as a second bundle, the
+shot number and ``levels[15:0]`` with qubit q in bits 2q+1 and 2q, on its own
+toggle 2 ``dsp_clk`` cycles behind the result. Shot control receives it like the
+result, ignoring it while ``rst_dsp`` is asserted and for 4 cycles after, and
+registers it once. The levels are stored only if their shot number equals that
+of the result placed last and that result is stored, in the same cycle or
+before, and only once per stored result. The full shot number is compared,
+because the entry index alone would take the levels of shot n + 32 into shot
+n's entry. Each entry holds 16 bits of levels in distributed RAM. The result's
+store writes 0 there, and the levels are written a cycle after their store is
+decided, so an entry never shows the levels of an earlier shot. Results come a
+window apart, so the two writes share one write port and never meet.
+
+The levels' deadline is ``T_ans - 1``, two cycles after the states', because
+the link sends them in the frame's last two cycles. The issue in ``T_ans - 2``
+reads the entry's levels, or takes the write of that cycle, and the frame's
+levels register takes a write of the entry in ``T_ans - 1`` or ``T_ans``, which
+are the writes of stores decided in ``T_ans - 2`` and ``T_ans - 1``. The link
+reads the levels in ``T_ans + 1``. The bundle is seen 1 to 3 cycles after its
+result at any clock phase and its store is decided a cycle after it is seen,
+so that decision comes 0 to 2 cycles after the result's store. A result stored
+by its own deadline therefore always brings its levels in time. Later levels
+are dropped, and the frame then sends level 0, which reads as doubtful. Every
+answer sent invalid, for any reason, sends level 0 on every qubit, and record
+word 2 [15:0] carries the levels of the frame.
+
+For example, with ``ANSWER_LATENCY`` = 200 and ``T_trig`` = 1000, a result
+stored in cycle 1197 and its levels stored in 1199 both go out in the frame that
+starts at 1200. Levels whose store is decided in 1200 are too late, and the
+frame sends 0.
+
 Trace decision and feature record
 ---------------------------------
 
@@ -948,23 +1006,27 @@ the request moves on by its stride and counts down. The descriptor carries
 ``trace_en``, the slot and the label to the DSP side. The request, the ring
 and the register rules are in the interface specification.
 
-A pending entry's features go into two 128 x 33 EBRs (qubit 2k in the first
-and 2k+1 in the second, at ``{entry, k}``). A stored result is written over
-the four cycles after the cycle it is stored, from the store's own word
-counter, and an issued entry is read over the four cycles after its issue. An
-entry cannot be issued in the cycle its result is stored, so every word is
-written at least a cycle before it is read. The record leaves seven cycles
-after the frame request, which keeps the EBR outputs behind a register.
+A pending entry's features go into two 128 x 33 EBRs in the record part
+(qubit 2k in the first and 2k+1 in the second, at ``{entry, k}``). A result
+stored in cycle s is written over s+2 to s+5, from the registered store and the
+part's own word counter, and an entry issued in cycle Y is read over Y+2 to
+Y+5, from the registered issue. An entry cannot be issued before s+1, so every
+word is written at least a cycle before it is read. Both sides are one cycle
+later than a single unit would need, and they must stay equal: with the store
+registered and the issue not, a result stored at ``T_ans - 3`` has its words
+read in the cycles they are written, and its record carries the entry's old
+features. The record leaves eight cycles after the frame request, which keeps
+the EBR outputs behind a register.
 
 The frame decision reads the head entry, its answer time included, from
 registers loaded every cycle from the entry at the head pointer, and a result
 stored in that cycle for the head is taken from the store. The registers are
 used only in a cycle of issue. Issues are at least 4 cycles apart, so the new
 head has been read two cycles after an issue, and an entry inserted into an
-empty table has its answer time taken from the insertion, so its frame can be
-decided from the next cycle on (simulation assertions check both). The frame
-therefore still carries a result stored in ``T_ans - 3``, and no cycle is
-added to the answer.
+empty table has its answer time taken from the insertion stage, so its frame can
+be decided from the cycle after the insertion on (simulation assertions check
+both). The frame therefore still carries a result stored in ``T_ans - 3``, and
+no cycle is added to the answer.
 
 The slot event of a traced shot is decided with the frame request, or up to 3
 cycles later if a release event has just been sent, because slot events must
@@ -1008,8 +1070,10 @@ Bank swap
 The host writes the shadow bank and requests a swap naming the target bank.
 Shot control applies a pending swap to bank B at a trigger only if
 ``T_trig + ANSWER_LATENCY[B] >= T_last + 4``, where ``T_last`` is the last
-pending answer time. Otherwise it stays pending for the next trigger. This
-keeps answers in order and at least one frame apart. After the swap is applied
+pending answer time, and only from the fourth cycle after the request reached
+shot control, because the target's answer time and this test are registered
+and take three cycles to follow a new target. Otherwise it stays pending for
+the next trigger. This keeps answers in order and at least one frame apart. After the swap is applied
 the old bank drains until no pending shot uses it. Then the swap is complete,
 the swap count goes up by one and the old bank becomes the shadow bank. The
 host-side rules (which writes and swaps are refused) are in the interface
@@ -1118,7 +1182,10 @@ b. A lane set that straddles bit offsets 3 and 4 takes its words one cycle
 c. One cycle for the result toggle, 1 to 2 for the synchronizer depending on
    the clock phase, 3 for capture, matching and storing in the pending table,
    and 2 for the frame decision and the link request, at the earliest answer
-   time. ``ANSWER_LATENCY`` rounds this to the trigger's cycle.
+   time. ``ANSWER_LATENCY`` rounds this to the trigger's cycle. Splitting the
+   feature record off shot control and the trigger's insertion stage add no
+   cycle to this path, and the margin levels keep their own deadline two
+   cycles after it (`Margin levels`_).
 
 The measured total is taken at the pins by the top-level testbench (``make
 sim``) over every valid shot of the short cases, both parities of the last
@@ -2454,6 +2521,13 @@ Unit                      Fmax, MHz                     Target, MHz
 ``phase_trainer``         285.7                         67
 ========================  ============================  ===========
 
+The table is run 14's. Since then shot control has had its feature record
+split off, an insertion stage and the margin levels. Out of context it reaches
+184.2 MHz with the record part (185.8 MHz alone) and the link 375.4 MHz. The
+margin adds 122 TRELLIS_COMB to shot control, against the same tree built with
+``QRD_NO_MARGIN``, and 14 to the link, 136 of the 150 allowed (run record
+"Shot control split and margin levels").
+
 Floorplan
 =========
 
@@ -2539,6 +2613,20 @@ host           X24-86                                  Y2-22    12,012          
 The histograms, the snapshot, the sequencer, the register core and the other
 small units have no region and fill the space left, mostly the band below Y75
 and the right edge.
+
+Shot control's feature record (``core.control.record``) has its own box, X76 to
+X99 and Y62 to Y93, left of shot control's box at the right end of the band
+below Y75 where the histograms sit, with the memory rows Y70 and Y82 for its 2
+EBRs. Every late ``sys_clk``
+path of the full-size runs 8 to 15 lay in shot control, whose cells the placer
+spread over much of the die, and the record with its EBRs, its 264 feature
+flops and its 352-bit output is the part whose partners (the result bundle,
+the histograms and the feature packetizer) lie away from the link. Shot
+control's box keeps the rest of the unit and the link. The record's box, like
+the others, is a plan that ``flow/check_regions.py`` measures, and it has not
+yet been placed in a full-size run. In the synthesized whole design the box
+takes 1,385 cells, which fill 4.9% of its LUTs, and shot control's box takes
+4,392.
 
 Run 11 also bound each histogram's eight EBRs to neighbouring sites in the two
 lowest memory rows and shot control's feature store inside its box. The
