@@ -27,8 +27,10 @@ TONE_SITES, QUBIT_SITES = 6, 8
 PIN_UNITS = {
     "capture": ((2, 26, 11, 93), [r"capture\."]),
     "shot_control": ((100, 60, 124, 93),
-                     [r"core\.control\.", r"core\.link\.", r"core\.frame_error_count\.",
+                     [r"core\.control\.(?!record\.)", r"core\.link\.", r"core\.frame_error_count\.",
                       r"core\.pattern_fail_count\.", r"core\.retrain_count\."]),
+    # the feature record, between the table at the link and the histograms in the lower band
+    "shot_record": ((76, 62, 99, 93), [r"core\.control\.record\."]),
     "host": ((24, 2, 86, 22), [r"host\.", r"host_bridge\.", r"fabric\.", r"trace\."]),
 }
 
