@@ -57,6 +57,8 @@ UNIT_SOURCES = {
     "rtl/trace/trace_staging.sv": "unit_trace_unit",
     "rtl/trace/trace_host.sv": "unit_trace_unit",
     "rtl/shot/shot_control.sv": "unit_shot_control",
+    "rtl/shot/shot_record.sv": "unit_shot_control",
+    "rtl/shot/sequencer_link.sv": "unit_shot_control",
 }
 CONSTRAINT_CHECK = "flow/check_constraints.sh build/pins"
 # Flow scripts checked by their tests on planted files
