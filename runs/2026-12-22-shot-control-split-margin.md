@@ -79,13 +79,21 @@ floorplan: shot_record   X76-99 Y62-93    1385 cells (0 by carry chain, 0 on fix
 ## Checks
 
 `unit/shot_control` now holds the link and checks every frame bit against the interface
-specification, the levels around their deadline, record word 2 and two bank swaps. Each of its
-new checks was seen to fail on a planted fault in a copy of the tree (listed in the commit
-messages). While writing it we found that a trigger 1 to 3 cycles after a swap request took the
-swap with the answer time of the previous target (design review), which is fixed. `make model`
-passed (both models and their planted faults), and it has no part that changed: the head and
-matching timing are as before and the insertion moves within a slot of the shot model. The planted-fault
-rows 11, 14 and 39 in shot control are still caught, and row 12 still escapes as listed.
+specification, the levels around their deadline, record word 2 and two bank swaps. Each of its new
+checks was seen to fail on a planted fault in a copy of the tree (listed in the commit messages).
+While writing it we found that a trigger in the first three cycles after a swap request took the
+swap with the previous target's answer time or fit test (design review), which is fixed. `make
+model` passed (both models and their planted faults). No rule that the shot model checks has
+changed: the head and matching timing are as before, and the insertion stage moves within one of
+the model's 4-cycle slots. The planted-fault rows 11, 14 and 39 in shot control are still caught,
+and row 12 still escapes as listed.
+
+The short shot, back-to-back, clock-loss, dropout, swap and trace cases ran on commit 33aaf2a
+(`python3 sim/run_tests.py --jobs 3 --only shots back_to_back clock_loss dropout swap trace
+unit_shot_control`): 208 passed, 0 failed, and the four listed known failures among them failed as
+listed. The latency over their valid shots is 296.0 to 304.0 ns at the link pins in simulation, as
+before the changes, since the states' path has not changed. The levels in these cases are all 0,
+because the DSP sequencer does not send them yet.
 
 ## Not shown
 
