@@ -99,5 +99,9 @@ because the DSP sequencer does not send them yet.
 
 No full-size run has placed or routed this tree, so the split's effect on the late `sys_clk` paths
 and on seed 2's routing time, and the margin's routed growth in the whole design, are not
-measured. The whole design was synthesized from the first version of the margin logic only, for
-the floorplan check.
+measured. In the whole design of this tree the DSP sequencer still ties the levels bundle to 0,
+so Yosys removes shot control's margin logic: synthesized with and without `QRD_NO_MARGIN`
+(`flow/synth.sh qrd_top`, commit f82ac4e) it has 44,534 flip-flops and 255 TRELLIS_DPR16X4 both
+times, and 36,372 against 36,438 LUT4. The margin's growth in the whole design can only be
+measured once the bundle is driven. The floorplan check used a synthesis of the first version of
+the margin logic.
