@@ -1465,8 +1465,9 @@ From                To                  Data                                    
                                         stream settings, transmit FIFO pointer,     synchronizer
                                         histogram commands, reset releases
 ``sys_clk``         ``dsp_clk``         shot descriptors, loss reset                toggle, ping-pong buffers      15.5
-``dsp_clk``         ``sys_clk``         shot results, trace drops, progress count,  toggle, ping-pong buffers,     8.0
-                                        clock toggle, aligned level                 Gray count, level
+``dsp_clk``         ``sys_clk``         shot results and margin levels, trace       toggle, ping-pong buffers,     8.0
+                                        drops, progress count, clock toggle,        Gray count, level
+                                        aligned level
 ``dsp_clk``         ``ctl_clk``         status levels, counters, pattern            levels, Gray count,            8.0
                                         handshake, capture event toggles, snapshot  handshake, toggle, held data
                                         state and record fields, trace drops and
@@ -1503,7 +1504,11 @@ into ``sdram_core_clk`` is held to one destination period all the same.
 The trace path's Gray counts and levels change at most once a source cycle, so
 they take one source period (8 ns from ``dsp_clk`` and ``sys_clk``, 10 ns from
 ``sdram_core_clk``). The slot events from ``sys_clk`` carry no Gray count, and
-their pair takes 8 ns to stay well inside the toggle's 19.5 ns. The buffer
+their pair takes 8 ns to stay well inside the toggle's 19.5 ns. The shot
+result has two receivers on ``sys_clk``, shot control's for the shot number,
+valid bit and states and its record part's for the features, each with its own
+synchronizer of the toggle, and each registers its part of the bundle in its
+own valid cycle. The buffer
 descriptors and the read words cross through the staging and read buffers and
 are read only after the Gray pointer or the completion toggle that follows
 them has been synchronized.
