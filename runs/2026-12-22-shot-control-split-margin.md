@@ -95,6 +95,13 @@ listed. The latency over their valid shots is 296.0 to 304.0 ns at the link pins
 before the changes, since the states' path has not changed. The levels in these cases are all 0,
 because the DSP sequencer does not send them yet.
 
+The other short cases ran on commit 4c64fae (the same RTL) with `--no-units --only` and their
+names: 84 passed, and the nine listed known failures among them failed as listed. One checker test
+failed as inconclusive, `check/answer_latency`, because in that selection the only case with two
+banks is `ctl_reset_after_bank_write`, a listed failure that already prints the message the
+checker waits for. In the run above it passed on `swap_window_lengths`. The four-state run
+(`flow/four_state.sh build/four_state`, 100 µs in Icarus, commit ccba5cb) printed `X-CHECK PASS`.
+
 ## Not shown
 
 No full-size run has placed or routed this tree, so the split's effect on the late `sys_clk` paths
