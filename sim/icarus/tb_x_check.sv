@@ -86,10 +86,10 @@ module tb_x_check;
 
   // Icarus workaround for the capture's offset pick
   // Icarus 13.0 evaluates $countones of a part-select with a variable index from a scratch buffer
-  // whose unused high bits hold stale data, so offset_unique reads 0 on lanes with exactly one
-  // candidate and the capture never aligns. Verilator and Yosys evaluate the RTL as the standard
-  // says, so the RTL stays as it is and the testbench forces the same flops, counted bit by bit.
-  // +no_countones_workaround runs without it.
+  // whose unused high bits may hold stale data, so offset_unique can read 0 on a lane with exactly
+  // one candidate and the capture then never aligns. Verilator and Yosys evaluate the RTL as the
+  // standard says, so the RTL stays as it is and the testbench forces the same flops, counted bit by
+  // bit. +no_countones_workaround runs without it.
   logic [11:0] offset_unique_counted;
 
   function automatic logic one_candidate(input logic [7:0] candidates);
