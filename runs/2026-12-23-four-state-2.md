@@ -12,8 +12,9 @@ make four-state            # flow/four_state.sh build/four_state, 600 us limit
 
 ## Testbench
 
-The Verilator testbench's host, PHY and SDRAM models use constructs that Icarus 13.0 does not
-elaborate (reference ports, queues of bytes, unpacked structs, declared lifetimes), so
+The Verilator testbench's host, PHY, SDRAM and ADC port models use constructs that Icarus 13.0
+does not elaborate (reference ports, associative arrays, unpacked structs, declared lifetimes and a
+variable index into an outer packed dimension), so
 `sim/icarus` has small models of its own:
 
 | File | What it does |
