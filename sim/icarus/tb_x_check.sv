@@ -453,6 +453,23 @@ module tb_x_check;
       if ({sdram_rasn, sdram_casn, sdram_wen} == 3'b101 && sdram_read_time < 0) sdram_read_time = $realtime;
     end
 
+  // Link frames, found by their start bit on lane 0 just after a link_clk rise, against triggers
+  int triggers_sent = 0;
+  int link_frames = 0;
+  int frame_cycles_left = 0;
+
+  always @(posedge seq_trigger) triggers_sent++;
+
+  always @(posedge link_clk) begin
+    #1.0;
+    if (frame_cycles_left > 0) begin
+      frame_cycles_left--;
+    end else if (link_data[0] === 1'b1) begin
+      link_frames++;
+      frame_cycles_left = 3;
+    end
+  end
+
   task automatic need(input bit ok, input string what);
     if (!ok) begin
       failures++;
@@ -592,6 +609,7 @@ module tb_x_check;
              part.activates, part.words_written, part.words_read, part.refreshes, part.high_rows);
     $display("trace pointers: write %0d, done %0d; %0d words read, %0d unknown, %0d not zero", write_pointer,
              done_pointer, trace_words_read, trace_words_unknown, trace_words_nonzero);
+    $display("link: %0d frames for %0d triggers", link_frames, triggers_sent);
     $display("host: %0d frames received, %0d feature packets, %0d errors; %0d case reads left out",
              host.frames_received, host.stream_packets, host.errors, skipped_reads);
     $display("clock edges: ctl %0d, sys %0d, dsp %0d, sdram %0d, rx %0d", ctl_edges, sys_edges, dsp_edges,
@@ -622,6 +640,7 @@ module tb_x_check;
          "the host did not read back a whole trace after the first trace write");
     need(trace_words_unknown == 0 && trace_words_nonzero > 0, "the trace read back is unknown or all zero");
     need(host.stream_packets > 0, "no feature packet reached the host");
+    need(triggers_sent > 0 && link_frames == triggers_sent, "the link did not answer every trigger once");
     need(host.errors == 0, "the host saw a bad frame or a missing response");
 
     if (failures != 0) $fatal(1, "X-CHECK FAIL: %0d unknown outputs or missing steps", failures);
