@@ -78,7 +78,7 @@ pack: $(BUILD)/synth/qrd_top.json
 netlist-smoke: $(BUILD)/synth/qrd_top.json
 	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --netlist $<
 
-# Icarus four-state run of the whole top level through one traced case, about 12 minutes (outside CI)
+# Icarus four-state run of the whole top level through one traced case, 7 to 12 minutes (outside CI)
 four-state:
 	flow/four_state.sh $(BUILD)/four_state
 

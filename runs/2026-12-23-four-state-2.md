@@ -35,8 +35,8 @@ The run fails on any X (or Z, except on `phy_mdio` and `sdram_dq`) at a board ou
 domain's reset, and also unless each of these happened: the capture aligned, the SDRAM took at
 least 100 µs from `rst_sdram` to its first idle state, a whole trace (512 words) was written after
 that, the trace request assigned three slots, the host read slot 0 back (512 words, none unknown,
-not all zero) after the first trace write, a feature packet reached the host, and RXC ran between
--150 and -50 ppm.
+not all zero) after the first trace write, a feature packet reached the host, the link sent one
+frame for every trigger, and RXC ran between -150 and -50 ppm.
 
 ## Capture offset pick in Icarus
 
@@ -64,14 +64,14 @@ here). So the RTL stays as it is. The testbench forces `offset_unique` to the sa
 test counted bit by bit on `dsp_clk` (`+no_countones_workaround` turns the force off). What the stale
 bits hold depends on what Icarus evaluated before, so the fault does not always show in the whole
 testbench. With the force off (`flow/four_state.sh build/fs_noworkaround 600000
-+no_countones_workaround`) this testbench aligned on the first attempt as well, the pick printed
++no_countones_workaround`, testbench of cd8af40) this testbench aligned on the first attempt as well, the pick printed
 `offset_unique 111111111111`, and the whole run passed with the same figures. So the capture
 failure of the earlier try was not reproduced here, and the force stays because nothing in
 Icarus 13.0 keeps those bits clean.
 
 ## Result
 
-`make four-state` on commit 7227a3b (testbench and models of cd8af40) passed. From its log:
+`make four-state` on the tree of commit 4f1099a passed. From its log:
 
 ```
 countones probe: offset_unique 000000000000 where every lane has one candidate, so the testbench's workaround is needed
@@ -92,6 +92,7 @@ first host read          190920.6 ns (response at the host)
 first feature packet     255765.2 ns (at the host)
 SDRAM part: 6 activates, 1536 words written, 768 read, 38 refreshes, 0 rows above 511
 trace pointers: write 3, done 3; 512 words read, 0 unknown, 8 not zero
+link: 26 frames for 26 triggers
 host: 33 frames received, 1 feature packets, 0 errors; 5 case reads left out
 clock edges: ctl 13037, sys 32590, dsp 32594, sdram 26073, rx 32592
 RXC offset -100.0 ppm over 32592 rising edges
@@ -109,7 +110,8 @@ X-CHECK PASS
 | first host read (slot 0, words 0 to 255, response at the host) | 190,920.6 |
 | first feature packet at the host (26 records, closed by its 100 µs time-out) | 255,765.2 |
 
-No board output was unknown after its domain's reset in 2,600,732 group samples. The case's
+No board output was unknown after its domain's reset in 2,600,732 group samples, and the link sent
+26 frames for the case's 26 triggers. The case's
 windows are one decimated sample long, so 8 of slot 0's 512 words hold samples and the rest are 0.
 
 | | Run 1 | Run 2 |
@@ -119,12 +121,13 @@ windows are one decimated sample long, so 8 of slot 0's 512 words hold samples a
 | ADC | idle data, not aligned | pattern, aligned at 75.5 µs, case samples |
 | Host traffic | none | register requests, 2 bulk reads, 1 feature packet (33 frames received) |
 | SDRAM writes and reads | none | 1,536 words written, 768 read |
+| Link frames | none | 26, one for each trigger |
 | Unknown outputs | none | none |
-| Time | 5 minutes | 11.5 minutes wall, 8.6 minutes CPU, load average 44 to 55 |
+| Time | 5 minutes | 6.6 minutes wall and 6.3 minutes CPU at a load average of 19 to 27, 11.5 minutes wall at 44 to 55 (commit 7227a3b, without the link count) |
 
 ## Checks seen to fail
 
-The first two ran on this testbench before the RXC check was added.
+The first two ran on this testbench before the RXC and link checks were added.
 
 - The run cut at 180 µs (`flow/four_state.sh build/fs_short 180000`) failed with exit status 1:
   `FAIL: the host did not read back a whole trace after the first trace write`, and the trace and
@@ -132,6 +135,8 @@ The first two ran on this testbench before the RXC check was added.
 - With the SDRAM part reading X from every word (a throwaway edit of `icarus_sdram.sv`) the run
   failed with `FAIL: rgmii_txd unknown in 27412 samples, first at 182599.8 ns` and `FAIL: the trace
   read back is unknown or all zero`.
+- The run cut at 150 µs (`flow/four_state.sh build/fs_cut150 150000`) printed `link: 7 frames for
+  8 triggers` and failed with `FAIL: the link did not answer every trigger once`, among five others.
 - With the host's RXC period set to 8.000 ns a 10 µs run printed `RXC offset 0.0 ppm` and
   `FAIL: RXC is not 100 ppm slow`.
 
