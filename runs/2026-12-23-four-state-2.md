@@ -58,9 +58,10 @@ The probe has the capture's form and 0x20 on every lane, as in this run:
 countones probe: offset_unique 000000000000 where every lane has one candidate, so the testbench's workaround is needed
 ```
 
-Verilator 5.046 gives 111111111111 on the same file, and the netlist smoke test, which needs an
-aligned capture, passes on the netlists that Yosys synthesized in the full-size runs (not rerun
-here). So the RTL stays as it is. The testbench forces `offset_unique` to the same
+Verilator 5.046 gives 111111111111 on the same file. Yosys 0.69 with `read_slang` proves the same
+loop equal to a one-hot test of each lane (`sat -prove ok 1 -verify` on a scratch module, which
+fails against a wrong reference), and the netlist smoke test, which needs an aligned capture,
+passes on the netlists of the full-size runs (not rerun here). So the RTL stays as it is. The testbench forces `offset_unique` to the same
 test counted bit by bit on `dsp_clk` (`+no_countones_workaround` turns the force off). What the stale
 bits hold depends on what Icarus evaluated before, so the fault does not always show in the whole
 testbench. With the force off (`flow/four_state.sh build/fs_noworkaround 600000
