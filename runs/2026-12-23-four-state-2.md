@@ -26,7 +26,7 @@ variable index into an outer packed dimension), so
 
 Only the PHY reset is still cut (`PHY_RESET_CYCLES` 200 instead of 500,000), because 10 ms cannot be
 simulated here. The trace unit's `INIT_CYCLES` keeps its 10,240 cycles. The case's set-up writes go
-in one request of up to 128 writes, the writes during the stream at their sample, and the case's
+in requests of up to 128 writes (two for its 140), the writes during the stream at their sample, and the case's
 five reads are left out, because a request over Ethernet lands some hundred samples after it is
 sent and the Verilator case already checks them. The SDRAM data bus is checked as the FPGA drives
 it, since the part drives it during reads.
