@@ -40,9 +40,9 @@ frame for every trigger, and RXC ran between -150 and -50 ppm.
 
 ## Capture offset pick in Icarus
 
-An earlier try at this extension never aligned the capture in Icarus: at `S_OFFSET_PICK` the flops
-`offset_unique` read 0 on every data lane although each lane had exactly one candidate bit, while
-the Verilator cases align. The RTL is
+An earlier try at this extension, not committed, was reported never to align the capture in Icarus:
+at `S_OFFSET_PICK` the flops `offset_unique` read 0 on every data lane although each lane had
+exactly one candidate bit, while the Verilator cases align. We did not have its testbench. The RTL is
 
 ```
 offset_unique[lane] <= ($countones(candidate_ok[lane]) == 1);
