@@ -29,6 +29,8 @@ failures=0
 models="
 shot_protocol shot_protocol.m pass 0 -
 bank_swap bank_swap.m pass 0 -
+slot_ring slot_ring.m pass 0 -
+done_scoreboard done_scoreboard.m pass 0 -
 "
 mutants="
 shot_no_shot_check shot_protocol.m fail 1 results_taken_without_shot_number_check
@@ -45,6 +47,16 @@ bank_swap_write_pending bank_swap.m fail 5 bank_write_allowed_during_pending_swa
 bank_swap_any_new_seq bank_swap.m fail 6 any_other_sequence_number_executes
 bank_swap_status_reset bank_swap.m fail 7 status_trusted_after_ctl_reset
 bank_swap_sys_drops_swap bank_swap.m fail 8 sys_reset_clears_pending_swap
+slot_ring_every_event slot_ring.m fail 1 scoreboard_takes_every_slot_event
+slot_ring_no_done_bound slot_ring.m fail 2 slots_assigned_without_done_pointer_bound
+slot_ring_no_stale_check slot_ring.m fail 3 late_mark_lands_on_its_entry
+slot_ring_ring_by_done slot_ring.m fail 4 ring_full_by_done_pointer
+slot_ring_event_pointer_kept slot_ring.m fail 5 restart_keeps_event_pointer
+slot_ring_sdram_clears slot_ring.m fail 6 sdram_reset_clears_scoreboard
+slot_ring_mark_at_start slot_ring.m fail 7 drain_marks_done_at_write_start
+done_scoreboard_no_moved done_scoreboard.m fail 1 stage_two_ignores_pointer_step
+done_scoreboard_set_wins done_scoreboard.m fail 2 set_survives_clear_of_same_entry
+done_scoreboard_no_range done_scoreboard.m fail 3 no_range_check
 "
 
 case $mode in
@@ -88,6 +100,11 @@ run_one() {
   seconds=$(awk -v a="$start" -v b="$end" 'BEGIN { printf "%.1f", b - a }')
   states=$(grep -Eo '[0-9]+ states' "$log" | tail -1)
   reason=$(grep -E -m1 'Assertion failed|invariant .* failed|liveness property .* violated|deadlock|^[[:space:]]*[^ ]+\.m:[0-9.-]+: ' "$log" | sed 's/^[[:space:]]*//; s/ *violated:$/ violated/; s#[^ ]*/##')
+  # an error statement prints only its message, as the first line after the trace heading
+  if [ -z "$reason" ]; then
+    reason=$(awk '/error trace for the error/ { found = 1; next } found && NF { sub(/^[[:space:]]+/, ""); print; exit }' "$log")
+    [ -n "$reason" ] && reason="error: $reason"
+  fi
 
   if [ $status -eq 124 ]; then
     echo "FAIL $name: timed out after ${limit} s"

@@ -1,13 +1,15 @@
-# Murphi models of the shot and bank-swap protocols
+# Murphi models of the shot, bank-swap and trace slot protocols
 
-Two protocols carry most of the ordering risk in the image, so we model-check them
-with rumur before their RTL is written. `shot_protocol.m` covers the path from a
+Three protocols carry most of the ordering risk in the image, so we model-check them
+with rumur. `shot_protocol.m` covers the path from a
 trigger to its link frame: shot control on `sys_clk`, the DSP shot sequencer on
 `dsp_clk`, descriptors and results crossing between them, and what ADC clock
 stalls, clock loss and resets do to shots in flight. `bank_swap.m` covers the
 register side: host writes to a bank, swap requests, the settings transfers to the
 DSP and sys copies, the replay cache of the Ethernet register protocol and resets
-of one domain alone.
+of one domain alone. `slot_ring.m` covers the trace slot ring across four clocks,
+and `done_scoreboard.m` the done pointer's two-stage scoreboard cycle by cycle,
+because that pipeline reads the pointer and writes its marks a cycle later.
 
 `make model` calls `run.sh`, which generates each verifier with rumur, compiles it
 with `cc -O2 -mcx16 -pthread`, runs it with a five-minute limit and prints one line
@@ -15,7 +17,7 @@ per model. It exits non-zero if a model finds an error, fails to build, times ou
 or if rumur or the compiler is missing. Outputs go to `build/murphi/`.
 
 ```
-formal/murphi/run.sh            # both models, each must pass
+formal/murphi/run.sh            # every model, each must pass
 formal/murphi/run.sh --mutants  # planted faults, each must be caught
 formal/murphi/run.sh --all      # both
 ```
@@ -82,6 +84,59 @@ abstract setting, the identity of the last write to land.
 Sizes: 3 host requests of any kind and bank (`RESET_CONTROL` for ctl at most once),
 1 network fault, 1 sys or DSP reset, 2 pending shots, sequence numbers modulo 4.
 
+## Slot ring model
+
+Shot control, the DSP side with the staging, the drain with the done pointer, and
+the host each step on their own, so every crossing may take any time. Shot control
+assigns slots at traced triggers, sends a slot event with each traced frame and
+releases the slots left pending by a `rst_sys` with complete = 0, extending a
+running release at a second reset exactly as the RTL does. The DSP runs one window
+at a time in shot order, claims a staging buffer or drops the trace (the drop
+reaches shot control before the result, as the crossings guarantee), commits the
+buffer and returns the result. The drain writes staged buffers in order, each in
+two steps so that a read can fall in between. Slot events and drops cross in
+order into a scoreboard of `BOARD` entries indexed by slot modulo `BOARD`. The host
+reads any slot in `[read pointer, done pointer)` and frees slots in order. Resets of
+sys (which also resets the DSP side), dsp and sdram come at any point. Each SDRAM
+row remembers the slot whose trace it holds and whether that write has finished,
+and each slot remembers what its feature record told the host.
+
+| Check | Kind |
+|---|---|
+| a slot whose record says complete is done only once its trace is written | assertion at the done pointer |
+| the host never reads another trace in a slot whose record says complete | assertion at a host read |
+| a complete trace is never written after its slot is done | assertion at the drain |
+| the drain never overwrites a complete trace the host has not freed | assertion at the drain |
+| no mark or slot event falls beyond the scoreboard | error statement |
+| frames' slot events arrive in slot order, and read, done and write pointers keep their order | assertion and invariants |
+| the done pointer can always catch up with the write pointer | liveness and deadlock |
+
+Sizes: 4 traced shots, a ring of 3 slots, a scoreboard of 2 entries, 1 staging
+buffer, 2 slot events and 1 drop in flight, 2 resets of any domain. Slot numbers
+are identities (the ring is not wrapped by a late write), the done pointer passes
+every marked slot at once, and shot control reads the read and done pointers
+directly, since its late copies only hold a slot back longer.
+
+## Done scoreboard model
+
+One rule step is one `sdram_core_clk` cycle of `trace_sdram`. The three sources
+(drain, slot event with complete = 0, staging drop) may each present a mark in any
+cycle, for any assigned slot or for a slot up to `AGE` behind the done pointer.
+Stage 1 registers both range results and the index, stage 2 picks the one that
+matches the pointer's step, and the table update gives the clear priority over a
+set of the same entry, as in the RTL. Ghost state records which slots ahead of the
+pointer have been marked.
+
+| Check | Kind |
+|---|---|
+| the done pointer never passes a slot that has no mark | assertion |
+| a late mark never sets the entry of a later slot | assertion and invariant |
+| a mark of a slot ahead of the pointer is never lost | assertion |
+
+Sizes: slot numbers modulo 8, 4 entries, late marks up to 3 behind, at most 4 slots
+assigned ahead of the pointer (shot control's bound). A late mark must be younger
+than the slot modulus less the scoreboard, which in the design is 2^15 - 32 slots.
+
 ## Results
 
 Measured with 4 threads on the project machine (shared with other runs, so times vary), rumur v2025.02.02. Compiling each verifier takes another 5 to 10 s.
@@ -95,6 +150,8 @@ Measured with 4 threads on the project machine (shared with other runs, so times
 | bank swap | 4 requests | 5,705,506 | 139 s | no error |
 | bank swap | 2 network faults | 5,144,888 | 121 s | no error |
 | bank swap | 2 resets | 1,972,906 | 58 s | no error |
+| slot ring | 4 shots, ring 3, scoreboard 2, 2 resets (default) | 4,870,501 | 97 to 141 s | no error |
+| done scoreboard | slots modulo 8, 4 entries (default) | 34,792 | 38 to 41 s | no error |
 
 The larger sizes are not in `run.sh` because two of them come close to the
 five-minute limit on a loaded machine.
@@ -118,6 +175,16 @@ so the first error found is repeatable):
 | bank_swap_any_new_seq | every number but the last one executes | request executed twice |
 | bank_swap_status_reset | status copy trusted after `rst_ctl` before a fresh sample | write landed in a bank in use |
 | bank_swap_sys_drops_swap | `rst_sys` clears a pending swap | liveness (swap never closes) |
+| slot_ring_every_event | the scoreboard takes every slot event, as before the fix | complete slot done before its trace was written |
+| slot_ring_no_done_bound | slots assigned without the done pointer bound, as before the fix | slot event beyond the scoreboard |
+| slot_ring_no_stale_check | a mark behind the done pointer lands on its entry | done pointer passes the write pointer |
+| slot_ring_ring_by_done | ring counted full by the done pointer, not the read pointer | drain overwrote a complete trace not freed |
+| slot_ring_event_pointer_kept | restart leaves the event pointer | complete slot done before its trace was written |
+| slot_ring_sdram_clears | `rst_sdram` clears the scoreboard | deadlock |
+| slot_ring_mark_at_start | the drain marks its slot when the write starts | complete slot done before its trace was written |
+| done_scoreboard_no_moved | stage 2 ignores the pointer's step | late mark set a later slot's entry |
+| done_scoreboard_set_wins | a set survives the clear of its entry | entry set for a slot not marked |
+| done_scoreboard_no_range | no range check | late mark set a later slot's entry |
 
 ## Decisions for the specification
 
@@ -192,6 +259,30 @@ Bank swap and replay:
     window still running on it then belongs to a shot whose frame has already been
     sent, so its result is dropped anyway.
 
+Trace slot ring:
+
+18. Shot control assigns a slot only while it lies within 31 of the done pointer
+    (`write_pointer - done_pointer` below 32, with the done pointer's Gray copy on
+    `sys_clk`), besides the ring rule against the read pointer. A traced shot
+    that finds either limit is handled as one with no free slot. The scoreboard
+    can only hold marks from the done pointer up to 31 ahead, and nothing else
+    bounds how far the drops and the complete = 0 events can run ahead while the
+    drain is held back.
+19. Only a slot's first slot event counts. The scoreboard keeps a taken bit beside
+    each mark, set by any event in range and cleared with the mark, and a later
+    event for the same slot is ignored. Shot control keeps extending a running
+    release at a second `rst_sys`, so the slots assigned between the two resets
+    get a second event with complete = 0, which must not mark them.
+20. A mark or event behind the done pointer is ignored, and one ahead of it always
+    falls within the scoreboard (decision 18), so the range check only has to
+    reject late ones. A late mark is younger than 2^15 - 32 slots.
+21. The drain marks its slot when it closes the row, never earlier, and
+    `rst_sdram` leaves the done pointer, the scoreboard and its taken bits alone.
+22. A slot given up with complete = 0 may still have its staged trace written
+    afterwards. That is allowed because its record says incomplete (or there is
+    no record), and staged traces are written in slot order, so a later
+    occupant of the same row is always written after it.
+
 ## Counterexamples and testbench cases
 
 Each of these was reported by rumur on a first version of a model or on the rules
@@ -244,6 +335,21 @@ as first written, and each is fixed by one of the decisions above.
    status copy reads bank 0 as active until the next sample. A write to bank 1 is
    accepted and lands in the bank in use. Testbench: swap to bank 1, ctl reset, a
    write to bank 1 in the first cycle after the reset ends; it gets an error.
+9. Second `rst_sys` during a release (decision 19). Slot 0 is pending at a
+   `rst_sys` and its release has not gone out. Slot 1 is assigned after the
+   reset, its window is staged and its frame sends complete = 1. A second
+   `rst_sys` extends the release to slot 1, the release of slots 0 and 1 reaches
+   the scoreboard before the drain has written slot 1, and the done pointer
+   passes slot 1 while its record says complete. Testbench: `unit/slot_ring`, 20
+   traced shots pending at the first reset with traces staged, a traced shot
+   answered right after it, and the second reset before the release ends.
+10. Marks beyond the scoreboard (decision 18). Slots 0 and 1 are pending at a
+    `rst_sys` and slot 2 is assigned after it. Slot 2's frame event reaches the
+    scoreboard while the done pointer is still at 0, 2 entries ahead, so it is
+    lost and the done pointer would stop at slot 2 for good. In the design this
+    takes 32 slots assigned while the drain is behind, for example traced shots
+    that find the staging full while the controller initializes. Testbench:
+    `unit/slot_ring`, 60 traced shots 64 cycles apart with the drain in reset.
 
 Two more counterexamples came from the model's own abstraction and were fixed in
 the model: sequence numbers modulo 4 let a very old duplicate alias a new number
@@ -267,3 +373,11 @@ which go straight into the EBR at execution under the same bank lock, are left
 out. The answer-time rule is a free choice there. PLL loss of lock, which resets
 several domains together, and a ctl reset from any source other than
 `RESET_CONTROL` are not modeled.
+
+The slot ring model has no read-ahead or fetch buffer in the host side (a host
+read is one step), no staging of more than one buffer, no exact timing of the
+event spacing or of the release's 4-cycle steps, and no ring wrap of the slot
+numbers. Untraced shots, labels, the record flags other than complete, and
+`rst_ctl` are left out. The done scoreboard model checks the table and its two
+stages only, with any source free to mark in any cycle, which includes the
+spacing of the real sources.
