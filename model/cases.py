@@ -1570,19 +1570,22 @@ def case_trace_ring_full():
                                 "traced shots that find the slot ring full are flagged and counted, a freed slot is "
                                 "used by the next one, and a read pointer beyond the done pointer is refused", 122,
                                 bank_settings(1), (1, 8, 6, 0x0077), 20)
-    # three slots handed out; the host has freed 32,771 in a ring that has wrapped
+    # Three slots handed out and a ring that has wrapped: every slot is done and the host has
+    # freed all but the last 32,768. The done pointer stands at the read pointer while the host
+    # writes it, because a short case cannot assign the slots in between, and then goes back to
+    # the write pointer, since shot control holds slots back while the done pointer trails by 32.
     free = samples[-1] + 40
     case.done_pointer(free, 0x8003)
     case.reg_write(free + 40, TRACE_READ_POINTER_ADDRESS, 0x8004, expect_error=True)
     case.read_pointer(free + 40 + REQUEST_SPACING, 0x8003)
-    samples = periodic(case, free + 40 + REQUEST_SPACING + SWAP_DELAY + 40, 8, period=TRACE_PERIOD)
+    case.done_pointer(free + 40 + 2 * REQUEST_SPACING, 3)
+    samples = periodic(case, free + 40 + 2 * REQUEST_SPACING + SWAP_DELAY + 40, 8, period=TRACE_PERIOD)
     free = samples[-1] + 40
-    case.done_pointer(free, 0x8004)
     case.read_pointer(free + 40, 0x8004)
     samples = periodic(case, free + 40 + SWAP_DELAY + 40, 20, period=TRACE_PERIOD)
     case.read(samples[-1] + 600, NO_SLOT_ADDRESS, 2)
     case.read(samples[-1] + 620, TRACE_WRITE_POINTER_ADDRESS, 4)
-    case.read(samples[-1] + 640, TRACE_DONE_POINTER_ADDRESS, 0x8004)
+    case.read(samples[-1] + 640, TRACE_DONE_POINTER_ADDRESS, 3)
     case.read(samples[-1] + 660, TRACE_READ_POINTER_ADDRESS, 0x8004)
 
     def check(built):

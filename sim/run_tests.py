@@ -40,6 +40,7 @@ UNITS = {
     "trace_reset": ["rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv", "sim/unit/tb_trace_unit.sv"],
     "clock_monitor": ["rtl/capture/clock_monitor.sv"],
     "shot_control": ["rtl/shot/shot_control.sv"],
+    "slot_ring": ["rtl/shot/shot_control.sv", "rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv"],
     "host_transmit": ["rtl/host/frame_fifo.sv", "rtl/host/feature_packetizer.sv", "rtl/host/mac_tx.sv"],
 }
 

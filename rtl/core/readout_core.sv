@@ -472,6 +472,7 @@ module readout_core
     .trace_start          (trace_start),
     .trace_label          (trace_label),
     .trace_read_pointer   (trace_read_pointer_sys),
+    .trace_done_pointer_gray (trace_done_pointer_gray),
     .trace_write_pointer  (trace_write_pointer),
     .trace_write_pointer_gray (trace_write_pointer_gray),
     .drop_toggle          (trace_drop_toggle),

@@ -33,6 +33,7 @@ module shot_control
   input  logic                   trace_start,
   input  logic [15:0]            trace_label,
   input  logic [15:0]            trace_read_pointer,
+  input  logic [15:0]            trace_done_pointer_gray,
   output logic [15:0]            trace_write_pointer,
   output logic [15:0]            trace_write_pointer_gray,
 
@@ -244,8 +245,25 @@ module shot_control
   /* verilator lint_on UNUSEDSIGNAL */
   assign ring_used_low = ring_used[14:0];
 
+  // A slot is also held back until it lies within 31 of the done pointer, because the trace unit's
+  // scoreboard covers only that far and would lose a mark beyond it. The copy of the done pointer
+  // lags, which only holds a slot back longer.
+  logic [15:0] done_sync, done_pointer, done_used;
+
+  cdc_sync #(.WIDTH(16)) done_sync_stage (
+    .clk     (clk),
+    .data_in (trace_done_pointer_gray),
+    .data_out(done_sync)
+  );
+
   always_ff @(posedge clk)
-    ring_free <= !ring_used[15];
+    for (int b = 0; b < 16; b++)
+      done_pointer[b] <= ^(done_sync >> b);
+
+  assign done_used = write_pointer - done_pointer;
+
+  always_ff @(posedge clk)
+    ring_free <= !ring_used[15] && done_used < 16'd32;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

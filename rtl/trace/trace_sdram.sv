@@ -2,7 +2,7 @@
 // sequence, then serves whole transactions in a fixed order of priority: an owed refresh, a staged
 // trace (one row, 64 bursts of 8), a host read (half a row, 32 bursts). Every transaction opens
 // and closes its own row. The done pointer advances in slot order over slots that are written,
-// given up by their slot event or dropped by the staging, and it has no reset.
+// given up by their first slot event or dropped by the staging, and it has no reset.
 module trace_sdram #(
   parameter int INIT_CYCLES      = 10240,
   parameter int INIT_REFRESHES   = 16,
@@ -28,7 +28,7 @@ module trace_sdram #(
   output logic [8:0]        stage_read_word,
   input  logic [31:0]       stage_read_data,
 
-  // slots given up: slot events with complete = 0 and staging drops, already in this domain
+  // slot events and staging drops, already in this domain
   input  logic              event_valid,
   input  logic [14:0]       event_slot,
   input  logic              event_complete,
@@ -557,26 +557,31 @@ module trace_sdram #(
 
   logic [15:0] done_pointer;
   logic [31:0] marks, marks_set, marks_clear;
+  logic [31:0] taken, taken_set;
   logic        advance;
 
   initial begin
     done_pointer      = '0;
     done_pointer_gray = '0;
     marks             = '0;
+    taken             = '0;
   end
 
   // Marks take two stages. The first takes each slot's distance from the done pointer and
   // registers whether it is in range both for the pointer as it was and for the pointer one step
   // on. The second picks the one that matches the step the pointer made meanwhile, and keeps only
   // slots from the pointer up to 31 ahead, so a late mark never lands on the entry of slot + 32.
+  // Every slot event goes through, so that only a slot's first event counts: a second rst_sys
+  // while shot control still releases the slots of the first extends the release over slots whose
+  // frames have sent their own events, and their second event (complete = 0) must not mark them.
   logic [2:0]       mark_hit;
   logic [2:0]       mark_near, mark_near_moved;
   logic [2:0][4:0]  mark_index;
-  logic             mark_moved;
+  logic             mark_moved, mark_complete;
   logic [2:0][14:0] source_slot, source_ahead;
-  logic [2:0]       source_hit;
+  logic [2:0]       source_hit, mark_accept;
 
-  assign source_hit  = {drain_done, event_valid && !event_complete, drop_valid};
+  assign source_hit  = {drain_done, event_valid, drop_valid};
   assign source_slot = {row_slot, event_slot, drop_slot};
 
   always_comb
@@ -586,8 +591,9 @@ module trace_sdram #(
   initial mark_hit = '0;
 
   always_ff @(posedge clk) begin
-    mark_hit   <= source_hit;
-    mark_moved <= advance;
+    mark_hit      <= source_hit;
+    mark_moved    <= advance;
+    mark_complete <= event_complete;
     for (int i = 0; i < 3; i++) begin
       mark_near[i]       <= source_ahead[i] < 15'd32;
       mark_near_moved[i] <= source_ahead[i] != 15'd0 && source_ahead[i] <= 15'd32;
@@ -595,11 +601,32 @@ module trace_sdram #(
     end
   end
 
+`ifndef SYNTHESIS
+  // Shot control keeps assigned slots within 31 of the done pointer, so a mark further ahead
+  // would be lost and stop the pointer for good. Late marks are far behind, not ahead.
+  always_ff @(posedge clk)
+    for (int i = 0; i < 3; i++)
+      if (source_hit[i] && source_ahead[i] >= 15'd32 && source_ahead[i] < 15'd16384)
+        $error("trace_sdram: mark for slot %0d, %0d ahead of the done pointer, beyond the scoreboard",
+               source_slot[i], source_ahead[i]);
+`endif
+
   always_comb begin
     marks_set = '0;
+    taken_set = '0;
     for (int i = 0; i < 3; i++)
-      if (mark_hit[i] && (mark_moved ? mark_near_moved[i] : mark_near[i]))
-        marks_set[mark_index[i]] = 1'b1;
+      mark_accept[i] = mark_hit[i] && (mark_moved ? mark_near_moved[i] : mark_near[i]);
+    // taken is written at the end of this stage and events come at least 3 cycles apart, so the
+    // next event always sees it
+    if (mark_accept[1] && !taken[mark_index[1]]) begin
+      taken_set[mark_index[1]] = 1'b1;
+      if (!mark_complete)
+        marks_set[mark_index[1]] = 1'b1;
+    end
+    if (mark_accept[0])
+      marks_set[mark_index[0]] = 1'b1;
+    if (mark_accept[2])
+      marks_set[mark_index[2]] = 1'b1;
   end
 
   assign advance     = marks[done_pointer[4:0]];
@@ -607,6 +634,7 @@ module trace_sdram #(
 
   always_ff @(posedge clk) begin
     marks <= (marks | marks_set) & ~marks_clear;
+    taken <= (taken | taken_set) & ~marks_clear;
     if (advance)
       done_pointer <= done_pointer + 16'd1;
     done_pointer_gray <= done_pointer ^ (done_pointer >> 1);

@@ -40,7 +40,7 @@ module tb_shot_control;
   shot_control dut (
     .clk(sys_clk), .rst, .trigger_sync, .answer_latency({16'(LATENCY), 16'(LATENCY)}), .swap_request(1'b0),
     .swap_target(1'b0), .monitor_stall, .monitor_hold(monitor_stall), .monitor_loss(1'b0), .dsp_in_reset(1'b0),
-    .trace_first, .trace_stride, .trace_count, .trace_start, .trace_label, .trace_read_pointer(16'd0),
+    .trace_first, .trace_stride, .trace_count, .trace_start, .trace_label, .trace_read_pointer(16'd0), .trace_done_pointer_gray(trace_write_pointer_gray),
     .trace_write_pointer, .trace_write_pointer_gray, .drop_toggle, .drop_data, .desc_toggle, .desc_data,
     .result_toggle, .result_data, .frame_valid, .frame_overrun, .frame_shot, .frame_states, .feature_valid,
     .feature_record, .slot_event_valid, .slot_event_slot, .slot_event_complete, .status_req, .status_data,
