@@ -1428,7 +1428,10 @@ event of complete = 0.
      - Outcome
    * - Traced shot finds no free slot
      - Not stored. Counted at 0x1D, and flag [2] of its feature record is
-       set. The shot still counts toward the request's count.
+       set. The shot still counts toward the request's count. A slot is
+       also not free while 32 or more slots wait for the done pointer
+       (``TRACE_WRITE_POINTER - TRACE_DONE_POINTER`` of 32 or more), which
+       the specified rates never reach.
    * - Traced shot is invalid
      - Stored in its slot. The record's valid flag tells the host.
    * - ``rst_dsp`` during a traced window
@@ -1477,8 +1480,9 @@ event of complete = 0.
    * - A second ``rst_sys`` before the release of the first has ended
      - The release goes on up to the write pointer at the second reset.
        Slots assigned between the two resets get a second event, with
-       complete = 0, so a complete trace among them may be marked done
-       before the drain has written it.
+       complete = 0, which the trace unit ignores because only a slot's
+       first event counts. A complete trace among them is done once it
+       is written, as usual.
    * - First shot already past when the request arrives
      - Nothing is traced until the shot number comes round again. The
        host chooses a first shot ahead of the ``triggers`` counter.

@@ -587,6 +587,7 @@ Port                                                  Dir  Width      Meaning
 ``trace_first``, ``trace_stride``, ``trace_count``    in   16 each    Trace request registers, sys copy
 ``trace_start``, ``trace_label``                      in   1, 16      ``TRACE_START`` written, with its label
 ``trace_read_pointer``                                in   16         ``TRACE_READ_POINTER``, sys copy
+``trace_done_pointer_gray``                           in   16         Done pointer, Gray code (``sdram_core_clk``)
 ``trace_write_pointer``, ``..._gray``                 out  16, 16     Next slot to assign, binary and Gray (Gray one
                                                                       cycle behind)
 ``drop_toggle``, ``drop_data``                        in   1, 2 x 15  Slots of traces that the staging dropped (``dsp_clk``)
@@ -942,8 +943,14 @@ Trace decision and feature record
 Shot control takes the trace decision at each accepted trigger: the shot is
 picked if a request is active and its shot number equals the request's next
 shot. A picked shot takes slot ``write_pointer[14:0]`` if the ring has room
-(``write_pointer - read_pointer`` below 32,768 in 16 bits) and the write
-pointer moves on, or is flagged without a slot and counted at 0x1D. Either way
+(``write_pointer - read_pointer`` below 32,768 in 16 bits) and the slot lies
+within 31 of the done pointer (``write_pointer - done_pointer`` below 32), and
+the write pointer moves on. Otherwise it is flagged without a slot and counted
+at 0x1D. The done pointer comes from the trace unit in Gray code through a
+synchronizer and a register, so shot control sees it at least three cycles
+late, which only holds a slot back longer. The second limit exists because the
+trace unit's scoreboard covers only 32 slots from the done pointer
+(`Done pointer`_), and at the specified rates it is never reached. Either way
 the request moves on by its stride and counts down. The descriptor carries
 ``trace_en``, the slot and the label to the DSP side. The request, the ring
 and the register rules are in the interface specification.
@@ -971,17 +978,20 @@ cycles later if a release event has just been sent, because slot events must
 be 4 ``sys_clk`` cycles apart for the trace unit's crossing, and it leaves 2
 cycles after that decision. Its slot and result flag come from the frame's
 header and its staging mark is read from the registered slot a cycle after the
-issue, before a slot with the same low bits can be assigned again. Its complete bit
-is 1 when the result arrived and the staging did not drop the trace. Every
-assigned slot gets exactly one event. The slots of the traced shots still
-pending at a ``rst_sys``, ``[event_pointer, write_pointer)`` at the reset,
-where the event pointer counts the frames' events, are taken in the second
-cycle after the reset and released with complete = 0, one every 4 cycles, in
-the free cycles between the frames' events. The first release leaves in the
-seventh cycle after the reset, because the release waits until its registered
-busy flag has seen the new pointers. The pointers of this release have no
-reset. A second ``rst_sys`` while a release is still running extends it to the
-new write pointer, over slots that have had their events.
+issue, before a slot with the same low bits can be assigned again. Its
+complete bit is 1 when the result arrived and the staging did not drop the
+trace. Every assigned slot gets an event, and only its first one counts in the
+trace unit. The slots of the traced shots still pending at a ``rst_sys``,
+``[event_pointer, write_pointer)`` at the reset, where the event pointer
+counts the frames' events, are taken in the second cycle after the reset and
+released with complete = 0, one every 4 cycles, in the free cycles between the
+frames' events. The first release leaves in the seventh cycle after the reset,
+because the release waits until its registered busy flag has seen the new
+pointers. The pointers of this release have no reset. A second ``rst_sys``
+while a release is still running extends it to the new write pointer, over
+slots that have had their events. Those slots get a second event with
+complete = 0, which the trace unit ignores. Keeping one release range is simpler than a
+list of ranges, and a third or later reset is handled the same way.
 
 The event logic has its own copy of the head's traced flag, because the
 other copy sits with the frame and record logic across the die. The send
@@ -1045,10 +1055,10 @@ control took before its reset.
 Protocol models
 ---------------
 
-The shot protocol and the bank-swap and register-replay protocol are model
-checked in Murphi (``formal/murphi``, ``make model``, outside CI) at the
-smallest sizes at which requests collide. The shot model steps in slots of 4
-``sys_clk`` cycles with locked clocks and has five trigger edges, two faults
+The shot protocol, the bank-swap and register-replay protocol and the trace
+slot ring are model checked in Murphi (``formal/murphi``, ``make model``,
+outside CI) at the smallest sizes at which requests collide. The shot model
+steps in slots of 4 ``sys_clk`` cycles with locked clocks and has five trigger edges, two faults
 (stall, loss, DSP reset or sys reset), a pending table of 3, a DSP queue of 2,
 shot numbers modulo 4 and two banks of different answer latency. It checks that
 a valid frame carries the state of its own trigger from an unbroken window,
@@ -1062,11 +1072,32 @@ swap is applied only when both copies hold every write, and that the host can
 always finish. Both pass at these sizes (249,387 and 1,058,216 states), and
 each of their 14 planted faults is caught.
 
+The slot ring model lets shot control, the DSP side with the staging, the
+drain with the done pointer and the host step independently, with four traced
+shots, a ring of 3 slots, a scoreboard of 2 entries, one staging buffer and two
+resets of sys, dsp or sdram at any point. It checks that a slot whose record
+says complete is done, read or overwritten only with its whole trace in it,
+that no mark falls beyond the scoreboard, that the frames' events and the
+pointers keep their order, and that the done pointer can always catch up with
+the write pointer. It found two faults, both fixed in the RTL: a second
+``rst_sys`` during a release marked a complete slot done before its trace was
+written (fixed by the taken bits, `Done pointer`_), and marks ran beyond the
+scoreboard when slots were assigned far ahead of the done pointer (fixed by
+the limit in shot control). The done
+scoreboard model runs the two stages and the table cycle by cycle with slot
+numbers modulo 8 and 4 entries, every source free to mark in every cycle, and
+checks that the pointer passes only marked slots, that no late mark lands on a
+later slot's entry and that no mark ahead of the pointer is lost. Both pass
+(4,870,501 and 34,792 states), and each of their 10 planted faults is caught.
+
 The shot model cannot show effects inside a slot (a stall under two cycles,
 the exact cycle of the discard rule or the pairing window), and it leaves the
 ±100 ppm offset, ``sample_good``, the pattern check, traces, the overrun flag,
 counters and the frame format to the testbench. The swap model has one
-abstract setting per bank, no reads, no kernel weights and no PLL unlock.
+abstract setting per bank, no reads, no kernel weights and no PLL unlock. The
+slot ring model has no host read-ahead, one staging buffer, no event timing
+and no wrap of the slot numbers, and it leaves untraced shots, labels and
+``rst_ctl`` out.
 
 Every rule that the models fixed is built and stated in this document or the
 interface specification. The replay cache of the Ethernet register protocol
@@ -1416,6 +1447,7 @@ From                To                  Data                                    
 ``sys_clk``         ``sdram_core_clk``  slot events                                 toggle, ping-pong buffers      8.0
 ``sdram_core_clk``  ``ctl_clk``         done pointer, statistics, ready and reset   Gray count, levels, toggle     10.0
                                         levels, read completions
+``sdram_core_clk``  ``sys_clk``         done pointer                                Gray count                     10.0
 ``jtck``            ``ctl_clk``         bus request                                 toggle, data held              39.5
 ``ctl_clk``         ``jtck``            bus response                                toggle, data held              79.5
 ``rx_clk``          ``ctl_clk``         receive FIFO pointer, rx counters, reset    handshake, Gray count, level   8.0
@@ -2127,20 +2159,41 @@ Done pointer
 ------------
 
 The done pointer advances in slot order over slots that are done. A slot is
-done when the drain has closed its row, when its slot event says complete = 0,
-or when the staging dropped its trace. A 32-entry scoreboard indexed by
-``slot[4:0]`` holds these marks for slots from the done pointer up to 31 ahead,
-and a mark for a slot outside that range is ignored, so a trace that arrives
-after its slot was given up never marks a later slot. At most about 13 slots
-are in flight (8 staged, 4 traced shots pending in shot control and the
-crossings), so 32 entries are enough. The done pointer, the scoreboard and the
-receivers of the slot events and drops have no reset, so no event is lost at a
-``rst_sdram``, and the pointer crosses to ``ctl_clk`` in Gray code.
+done when the drain has closed its row, when its first slot event says
+complete = 0, or when the staging dropped its trace. A 32-entry scoreboard
+indexed by ``slot[4:0]`` holds these marks for slots from the done pointer up
+to 31 ahead, and a mark for a slot behind the pointer is ignored, so a trace
+that arrives after its slot was given up never marks a later slot. This
+relies on such a late mark being less than 2^15 - 32 slots old, and the drain
+is never that far behind.
 
-Every slot assigned by shot control must receive exactly one slot event, or
-the done pointer stops at it (design review, finding 40). Shot control sends
-one for every traced frame and releases the slots of the shots that a
-``rst_sys`` leaves without a frame (`Trace decision and feature record`_).
+Each entry also has a taken bit, set by the first slot event of its slot and
+cleared with the mark when the pointer passes. A later event for the same slot
+is ignored, whatever its complete bit. Without it, the second event that a
+second ``rst_sys`` sends to a slot whose frame has sent complete = 1 would mark
+the slot done while its trace still waits in the staging, and the host would
+read old or partly written contents under a record that says complete.
+
+Nothing in the trace unit bounds how far ahead of the done pointer the marks
+can run. While one staged trace waits for the drain (behind up to 7 others,
+and up to about 106 µs more when the controller is reset and initialized),
+later traced shots whose staging was full or whose result was lost send drops
+and complete = 0 events at the trigger rate. At the specified rate of one
+traced shot every 20 µs that is 8 slots in 150 µs, but with shots every 500 ns
+and a stride of 8 it is about 37. A mark 32 or more ahead would be lost and
+the done pointer would stop for good, so shot control assigns a slot only
+while it lies within 31 of the done pointer (`Trace decision and feature
+record`_), and every mark then falls within the scoreboard. Simulation stops
+with an error on a mark 32 to 16,383 ahead.
+
+The done pointer, the scoreboard and the receivers of the slot events and
+drops have no reset, so no event is lost at a ``rst_sdram``, and the pointer
+crosses to ``ctl_clk`` and to ``sys_clk`` in Gray code.
+
+Every slot assigned by shot control must receive a slot event, or the done
+pointer stops at it (design review, finding 52). Shot control sends one for
+every traced frame and releases the slots of the shots that a ``rst_sys``
+leaves without a frame (`Trace decision and feature record`_).
 
 Host reads
 ----------
