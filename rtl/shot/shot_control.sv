@@ -250,6 +250,8 @@ module shot_control
   // lags, which only holds a slot back longer.
   logic [15:0] done_sync, done_pointer, done_used;
 
+  initial done_pointer = '0;
+
   cdc_sync #(.WIDTH(16)) done_sync_stage (
     .clk     (clk),
     .data_in (trace_done_pointer_gray),
