@@ -1084,11 +1084,13 @@ the write pointer. It found two faults, both fixed in the RTL: a second
 written (fixed by the taken bits, `Done pointer`_), and marks ran beyond the
 scoreboard when slots were assigned far ahead of the done pointer (fixed by
 the limit in shot control). The done
-scoreboard model runs the two stages and the table cycle by cycle with slot
-numbers modulo 8 and 4 entries, every source free to mark in every cycle, and
+scoreboard model runs the two stages and the tables cycle by cycle with slot
+numbers modulo 8 and 4 entries, marks free in every cycle and slot events at
+least 3 cycles apart, and
 checks that the pointer passes only marked slots, that no late mark lands on a
-later slot's entry and that no mark ahead of the pointer is lost. Both pass
-(4,870,501 and 34,792 states), and each of their 10 planted faults is caught.
+later slot's entry, that no mark ahead of the pointer is lost and that only a
+slot's first event counts. Both pass (4,870,501 and 315,472 states), and each
+of their 15 planted faults is caught.
 
 The shot model cannot show effects inside a slot (a stall under two cycles,
 the exact cycle of the discard rule or the pairing window), and it leaves the
@@ -2169,10 +2171,13 @@ is never that far behind.
 
 Each entry also has a taken bit, set by the first slot event of its slot and
 cleared with the mark when the pointer passes. A later event for the same slot
-is ignored, whatever its complete bit. Without it, the second event that a
-second ``rst_sys`` sends to a slot whose frame has sent complete = 1 would mark
-the slot done while its trace still waits in the staging, and the host would
-read old or partly written contents under a record that says complete.
+is ignored, whatever its complete bit. The bit is read in the second stage and
+written at its end, which is enough because slot events arrive at least 3
+``sdram_core_clk`` cycles apart (4 ``sys_clk`` cycles). Without it, the second
+event that a second ``rst_sys`` sends to a slot whose frame has sent
+complete = 1 would mark the slot done while its trace still waits in the staging, and
+the host would read old or partly written contents under a record that says
+complete.
 
 Nothing in the trace unit bounds how far ahead of the done pointer the marks
 can run. While one staged trace waits for the drain (behind up to 7 others,

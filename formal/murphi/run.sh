@@ -54,9 +54,14 @@ slot_ring_ring_by_done slot_ring.m fail 4 ring_full_by_done_pointer
 slot_ring_event_pointer_kept slot_ring.m fail 5 restart_keeps_event_pointer
 slot_ring_sdram_clears slot_ring.m fail 6 sdram_reset_clears_scoreboard
 slot_ring_mark_at_start slot_ring.m fail 7 drain_marks_done_at_write_start
+slot_ring_read_at_done slot_ring.m fail 8 host_side_serves_the_slot_at_the_done_pointer
+slot_ring_no_release slot_ring.m fail 9 sys_reset_releases_no_slot
 done_scoreboard_no_moved done_scoreboard.m fail 1 stage_two_ignores_pointer_step
 done_scoreboard_set_wins done_scoreboard.m fail 2 set_survives_clear_of_same_entry
 done_scoreboard_no_range done_scoreboard.m fail 3 no_range_check
+done_scoreboard_narrow done_scoreboard.m fail 4 range_one_slot_short
+done_scoreboard_every_event done_scoreboard.m fail 5 every_slot_event_counts
+done_scoreboard_taken_kept done_scoreboard.m fail 6 taken_bit_kept_past_its_slot
 "
 
 case $mode in

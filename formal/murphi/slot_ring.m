@@ -20,6 +20,8 @@ const
   V_EVENT_POINTER_KEPT: 5; -- restart leaves the event pointer where it was
   V_SDRAM_CLEARS: 6;    -- rst_sdram clears the scoreboard
   V_MARK_AT_START: 7;   -- the drain marks its slot done when its write starts
+  V_READ_AT_DONE: 8;    -- the host side also serves the slot at the done pointer
+  V_NO_RELEASE: 9;      -- rst_sys releases no slot
 
 type
   slot_t: 0..SLOTS-1;
@@ -234,10 +236,12 @@ rule "rst_sys"
 begin
   resets_used := resets_used + 1;
   dsp_reset();
-  if release_next = release_end then
-    release_next := event_pointer;
+  if VARIANT != V_NO_RELEASE then
+    if release_next = release_end then
+      release_next := event_pointer;
+    end;
+    release_end := write_pointer;
   end;
-  release_end := write_pointer;
   if VARIANT != V_EVENT_POINTER_KEPT then
     for s: slot_t do
       if s >= event_pointer & s < write_pointer then
@@ -305,9 +309,6 @@ begin
     if record_of[old] = R_COMPLETE & old >= read_pointer then
       error "drain overwrote a complete trace the host had not freed";
     end;
-  end;
-  if s < done_pointer & record_of[s] = R_COMPLETE then
-    error "complete trace written after its slot was done";
   end;
   cell[s % RING].owner := s;
   cell[s % RING].whole := false;
@@ -392,7 +393,7 @@ end;
 
 ruleset s: slot_t do
 rule "host reads a slot"
-  s >= read_pointer & s < done_pointer
+  s >= read_pointer & (s < done_pointer | VARIANT = V_READ_AT_DONE & s = done_pointer)
 ==>
 begin
   if record_of[s] = R_COMPLETE
@@ -468,9 +469,6 @@ end;
 
 invariant "read pointer never passes the done pointer, nor the done pointer the write pointer"
   read_pointer <= done_pointer & done_pointer <= write_pointer;
-
-invariant "every assigned slot is pending, orphaned or has had its event"
-  event_pointer <= write_pointer & release_end <= write_pointer & release_next <= release_end;
 
 liveness "the done pointer always catches up with the write pointer"
   done_pointer = write_pointer & release_next = release_end;

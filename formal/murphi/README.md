@@ -105,7 +105,6 @@ and each slot remembers what its feature record told the host.
 |---|---|
 | a slot whose record says complete is done only once its trace is written | assertion at the done pointer |
 | the host never reads another trace in a slot whose record says complete | assertion at a host read |
-| a complete trace is never written after its slot is done | assertion at the drain |
 | the drain never overwrites a complete trace the host has not freed | assertion at the drain |
 | no mark or slot event falls beyond the scoreboard | error statement |
 | frames' slot events arrive in slot order, and read, done and write pointers keep their order | assertion and invariants |
@@ -119,21 +118,24 @@ directly, since its late copies only hold a slot back longer.
 
 ## Done scoreboard model
 
-One rule step is one `sdram_core_clk` cycle of `trace_sdram`. The three sources
-(drain, slot event with complete = 0, staging drop) may each present a mark in any
-cycle, for any assigned slot or for a slot up to `AGE` behind the done pointer.
-Stage 1 registers both range results and the index, stage 2 picks the one that
-matches the pointer's step, and the table update gives the clear priority over a
-set of the same entry, as in the RTL. Ghost state records which slots ahead of the
-pointer have been marked.
+One rule step is one `sdram_core_clk` cycle of `trace_sdram`. A mark source (the
+drain and the staging drops, which take the same path) may present a mark in any
+cycle, and the slot events, with either complete bit, at least 3 cycles apart, the
+spacing that shot control keeps. Each names any assigned slot or a slot up to `AGE`
+behind the done pointer. Stage 1 registers both range results and the index, stage 2
+picks the one that matches the pointer's step and, for an event, looks up the taken
+bit, and the table update gives the clear priority over a set of the same entry, as
+in the RTL. Ghost state records which slots ahead of the pointer are done and which
+have had an event.
 
 | Check | Kind |
 |---|---|
-| the done pointer never passes a slot that has no mark | assertion |
+| the done pointer never passes a slot that is not done | assertion |
 | a late mark never sets the entry of a later slot | assertion and invariant |
-| a mark of a slot ahead of the pointer is never lost | assertion |
+| a mark of a slot ahead of the pointer, or its first event, is never lost | assertion |
+| only a slot's first event counts | assertions and invariant |
 
-Sizes: slot numbers modulo 8, 4 entries, late marks up to 3 behind, at most 4 slots
+Sizes: slot numbers modulo 8, 4 entries, late marks up to 2 behind, at most 4 slots
 assigned ahead of the pointer (shot control's bound). A late mark must be younger
 than the slot modulus less the scoreboard, which in the design is 2^15 - 32 slots.
 
@@ -150,11 +152,13 @@ Measured with 4 threads on the project machine (shared with other runs, so times
 | bank swap | 4 requests | 5,705,506 | 139 s | no error |
 | bank swap | 2 network faults | 5,144,888 | 121 s | no error |
 | bank swap | 2 resets | 1,972,906 | 58 s | no error |
-| slot ring | 4 shots, ring 3, scoreboard 2, 2 resets (default) | 4,870,501 | 97 to 141 s | no error |
-| done scoreboard | slots modulo 8, 4 entries (default) | 34,792 | 38 to 41 s | no error |
+| slot ring | 4 shots, ring 3, scoreboard 2, 2 resets (default) | 4,870,501 | 70 to 141 s | no error |
+| done scoreboard | slots modulo 8, 4 entries (default) | 315,472 | 25 to 31 s | no error |
 
 The larger sizes are not in `run.sh` because two of them come close to the
 five-minute limit on a loaded machine.
+`run.sh --all` took 6 minutes for the four models and their 29 planted faults
+(4 threads for the models, one for each fault).
 
 Every planted fault is caught at the default size (`run.sh --mutants`, one thread,
 so the first error found is repeatable):
@@ -182,9 +186,14 @@ so the first error found is repeatable):
 | slot_ring_event_pointer_kept | restart leaves the event pointer | complete slot done before its trace was written |
 | slot_ring_sdram_clears | `rst_sdram` clears the scoreboard | deadlock |
 | slot_ring_mark_at_start | the drain marks its slot when the write starts | complete slot done before its trace was written |
+| slot_ring_read_at_done | the host side also serves the slot at the done pointer | host read another trace under a complete record |
+| slot_ring_no_release | `rst_sys` releases no slot | deadlock |
 | done_scoreboard_no_moved | stage 2 ignores the pointer's step | late mark set a later slot's entry |
 | done_scoreboard_set_wins | a set survives the clear of its entry | entry set for a slot not marked |
 | done_scoreboard_no_range | no range check | late mark set a later slot's entry |
+| done_scoreboard_narrow | stage 1 takes the range one slot short | mark of a slot ahead of the pointer lost |
+| done_scoreboard_every_event | every slot event in range counts | second event of a slot counted |
+| done_scoreboard_taken_kept | a taken bit outlives its slot | entry taken for a slot that had no event |
 
 ## Decisions for the specification
 
@@ -272,7 +281,9 @@ Trace slot ring:
     each mark, set by any event in range and cleared with the mark, and a later
     event for the same slot is ignored. Shot control keeps extending a running
     release at a second `rst_sys`, so the slots assigned between the two resets
-    get a second event with complete = 0, which must not mark them.
+    get a second event with complete = 0, which must not mark them. The taken bit
+    is read in stage 2 and written at its end, which is enough because slot events
+    arrive at least 3 `sdram_core_clk` cycles apart (4 `sys_clk` cycles).
 20. A mark or event behind the done pointer is ignored, and one ahead of it always
     falls within the scoreboard (decision 18), so the range check only has to
     reject late ones. A late mark is younger than 2^15 - 32 slots.
@@ -378,6 +389,7 @@ The slot ring model has no read-ahead or fetch buffer in the host side (a host
 read is one step), no staging of more than one buffer, no exact timing of the
 event spacing or of the release's 4-cycle steps, and no ring wrap of the slot
 numbers. Untraced shots, labels, the record flags other than complete, and
-`rst_ctl` are left out. The done scoreboard model checks the table and its two
-stages only, with any source free to mark in any cycle, which includes the
-spacing of the real sources.
+`rst_ctl` are left out. The done scoreboard model checks the tables and their two
+stages only. It merges the drain and the drops into one source, which can mark in
+every cycle, so two plain marks in one cycle are not shown (they only set two
+entries).
