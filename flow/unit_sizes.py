@@ -18,6 +18,23 @@ UNITS = [
 ]
 TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D")
 
+# Yosys names a mapped cell after a net it drives or reads, and that net may belong to another
+# unit, so a cell goes by the source file it came from where that file is used by one unit only.
+# Cells from shared files go by name, and the carry cells that nextpnr adds have neither, so they
+# go with the cell at the other end of their carry net.
+FILE_UNITS = {
+    "rtl/capture/": 0,
+    "rtl/dsp/snapshot.sv": 1,
+    "rtl/dsp/ddc_tone.sv": 2, "rtl/dsp/cic_decimator.sv": 2, "rtl/dsp/nco_sincos.sv": 2,
+    "rtl/dsp/kernel_integrator.sv": 3, "rtl/dsp/kernel_multiplier.sv": 3,
+    "rtl/dsp/discriminator.sv": 4, "rtl/dsp/margin_compare.sv": 4, "rtl/dsp/histogram.sv": 4,
+    "rtl/dsp/histogram_array.sv": 4,
+    "rtl/shot/": 5,
+    "rtl/trace/": 6,
+    "rtl/host/": 7, "rtl/regs/register_core.sv": 7, "rtl/dsp/dsp_units_regs.sv": 7,
+    "rtl/top/": 8, "rtl/regs/settings_dsp.sv": 8, "rtl/regs/settings_sys.sv": 8,
+}
+
 
 def unit_of(name):
     generic = re.sub(r"\[\d+\]", "[*]", name)
@@ -33,11 +50,46 @@ def unit_counts(path):
     cells = max(modules.values(), key=lambda module: len(module.get("cells", {})))["cells"]
     if len(cells) < 1000:
         sys.exit(f"unit_sizes: {path} holds no routed design")
+    units = {name: unit_of_cell(name, cell) for name, cell in cells.items()}
+
+    carry_ends = {}
+    for name, cell in cells.items():
+        for port in ("FCI", "FCO"):
+            for bit in cell.get("connections", {}).get(port, []):
+                carry_ends.setdefault(bit, []).append(name)
+    for name, cell in cells.items():
+        if units[name] is not None:
+            continue
+        seen, pending = {name}, [name]
+        while pending and units[name] is None:
+            current = pending.pop()
+            for port in ("FCI", "FCO"):
+                for bit in cells[current].get("connections", {}).get(port, []):
+                    for other in carry_ends.get(bit, []):
+                        if other in seen:
+                            continue
+                        seen.add(other)
+                        if units[other] is not None and not other.startswith("$"):
+                            units[name] = units[other]
+                        pending.append(other)
+
     counts = [dict.fromkeys(TYPES, 0) for _ in range(len(UNITS) + 1)]
     for name, cell in cells.items():
         if cell["type"] in TYPES:
-            counts[unit_of(name)][cell["type"]] += 1
+            unit = units[name]
+            counts[len(UNITS) if unit is None else unit][cell["type"]] += 1
     return counts
+
+
+def unit_of_cell(name, cell):
+    sources = [source for source in cell.get("attributes", {}).get("src", "").split("|")
+               if source.startswith("rtl/")]
+    for prefix, unit in FILE_UNITS.items():
+        if sources and sources[0].startswith(prefix):
+            return unit
+    if name.startswith("$nextpnr"):
+        return None
+    return unit_of(name)
 
 
 def main(path):
