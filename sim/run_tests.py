@@ -340,7 +340,8 @@ def build_top(log_path, coverage=False, bus_port=False):
     if not top.exists():
         return None, "rtl/top/qrd_top.sv missing, not built", 0.0
     testbench = [str(ROOT / "sim" / "tb" / f)
-                 for f in ("adc_spi_slave.sv", "eth_phy_model.sv", "eth_host.sv", "sdram_model.sv", "tb_top.sv")]
+                 for f in ("adc_spi_slave.sv", "eth_phy_model.sv", "eth_host.sv", "sdram_model.sv", "mdio_phy_model.sv",
+                           "jtag_host.sv", "tb_top.sv")]
     folder = "top_bus_port" if bus_port else "top"
     obj_dir = BUILD / (f"{folder}_coverage" if coverage else folder) / "obj"
     binary, seconds = verilate("tb_top", [f"-I{ROOT / 'sim' / 'tb'}", *ecp5_models(), str(top), *testbench], obj_dir, log_path,

@@ -241,10 +241,10 @@ module tb_top;
         $finish;
       end
       addr = '0; data = '0; mask = '0; name = ""; arg = "";
-      if (kind == "W" || kind == "WE") begin
+      if (kind == "W" || kind == "WE" || kind == "JW" || kind == "JWE") begin
         count = $sscanf(text, "%d %s %h %h", sample, kind, addr, data);
         if (count != 4) begin $display("TB FAIL: bad write op '%s'", text); $finish; end
-      end else if (kind == "R") begin
+      end else if (kind == "R" || kind == "JR") begin
         count = $sscanf(text, "%d %s %h %h %h", sample, kind, addr, data, mask);
         if (count != 5) begin $display("TB FAIL: bad read op '%s'", text); $finish; end
       end else if (kind == "EV") begin
@@ -262,7 +262,7 @@ module tb_top;
           ;
         end else if (name == "eth_ppm" && sample == 0) begin
           host.phy.ppm = arg.atoreal();
-        end else if (name != "reset" && !(name.len() > 4 && name.substr(0, 3) == "eth_")) begin
+        end else if (name != "reset" && !(name.len() > 4 && name.substr(0, 3) == "eth_") && !is_host_event(name)) begin
           $display("TB FAIL: unknown event '%s'", name);
           $finish;
         end
@@ -640,8 +640,9 @@ module tb_top;
 `endif
   endtask
 
+  // JW, JWE and JR are W, WE and R through the JTAG port
   task automatic check_op(input int index, input bit error, input logic [31:0] rdata);
-    string kind = op_kind[index];
+    string kind = op_kind[index].getc(0) == "J" ? op_kind[index].substr(1, op_kind[index].len() - 1) : op_kind[index];
     if (kind == "W" && error)
       fail($sformatf("op %0d: write 0x%06h = 0x%08h got an error", index, op_addr[index], op_data[index]));
     if (kind == "WE" && !error)
@@ -660,6 +661,11 @@ module tb_top;
     if (kind == "W" || kind == "WE" || kind == "R") begin
       bus_access(kind != "R", op_addr[index], kind == "R" ? '0 : op_data[index], error, rdata, hold_through_reset);
       check_op(index, error, rdata);
+    end else if (kind == "JW" || kind == "JWE" || kind == "JR") begin
+      jtag_access(kind != "JR", op_addr[index], kind == "JR" ? '0 : op_data[index], error, rdata);
+      check_op(index, error, rdata);
+    end else if (kind == "EV" && is_host_event(op_name[index])) begin
+      host_event(op_name[index], op_arg[index]);
     end else if (kind == "EV" && op_name[index] == "reset") begin
       domain_reset(op_arg[index]);
     end else if (kind == "EV" && op_name[index] == "done_pointer") begin
@@ -992,6 +998,10 @@ module tb_top;
       $display("TB: %0d ADC SPI errors", spi_errors);
     end
     errors += host.total_errors();
+`ifndef QRD_NETLIST
+    check_phy_resets();
+    errors += phy_management.errors + jtag.errors;
+`endif
     if (errors == 0) $display("TB PASS: %s", case_name);
     else $display("TB FAIL: %s, %0d errors", case_name, errors);
     $finish;
@@ -1614,6 +1624,7 @@ module tb_top;
 `include "tb_top_long.svh"
 `endif
 `include "tb_top_sdram.svh"
+`include "tb_top_host.svh"
 
   // Main sequence
   longint timeout_ns = 5000000;
@@ -1702,7 +1713,8 @@ module tb_top;
         continue;
       end
 `endif
-      if (op_kind[first_run_op] != "EV" || op_name[first_run_op] == "reset") run_op(first_run_op);
+      if (op_kind[first_run_op] != "EV" || op_name[first_run_op] == "reset" || is_host_event(op_name[first_run_op]))
+        run_op(first_run_op);
       first_run_op++;
     end
     $display("[%0t ps] TB: set-up done (%0d ops)", $time, first_run_op);
@@ -1742,12 +1754,14 @@ module tb_top;
           continue;
         end
       end
-      if (op_kind[i] == "EV" && op_name[i].substr(0, 3) == "eth_") drain_flight();
+      if ((op_kind[i] == "EV" && (op_name[i].substr(0, 3) == "eth_" || is_host_event(op_name[i]))) ||
+          op_kind[i].getc(0) == "J")
+        drain_flight();
       if (!(op_kind[i] == "EV" && op_name[i] == "reset"))
 `endif
       wait (stream_index >= op_sample[i]);
       if (op_kind[i] == "EV" && op_name[i] != "reset" && op_name[i] != "done_pointer" && op_name[i] != "relock"
-          && op_name[i].substr(0, 3) != "eth_")
+          && op_name[i].substr(0, 3) != "eth_" && !is_host_event(op_name[i]))
         continue;
       if (op_kind[i] == "EV" && op_name[i] == "reset" && op_arg[i] == "ctl" && i + 1 < op_sample.size() &&
           op_sample[i + 1] == op_sample[i] && op_kind[i + 1] != "EV") begin
