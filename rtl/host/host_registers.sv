@@ -229,7 +229,9 @@ module host_registers
     endcase
   end
 
-  assign phy_reset_pulse = bus_valid && !seen && !bus_ready && bus_write && index == 8'h43 && bus_wdata[31];
+  // a write refused for a running transaction must not pulse the reset either
+  assign phy_reset_pulse = bus_valid && !seen && !bus_ready && bus_write && index == 8'h43 && bus_wdata[31]
+                           && !decide_error;
 
   logic        error_q;
   logic [31:0] value_q;
