@@ -103,18 +103,15 @@ module flash_controller #(
   // command checks
   logic [3:0]  new_command;
   logic        command_known, count_bad, page_crossed, touches_golden, command_refused;
-  logic        command_has_count;
 
   assign new_command       = request_wdata[3:0];
   assign command_known     = new_command >= CMD_READ && new_command <= CMD_WAIT;
-  assign command_has_count = new_command == CMD_READ || new_command == CMD_VERIFY
-                             || new_command == CMD_PROGRAM;
-  assign count_bad         = count == 9'd0 || count > 9'd256;
+  // a FLASH_COUNT write outside 1 to 256 is refused, so every command finds a count in range
+  assign count_bad         = request_wdata[8:0] == 9'd0 || request_wdata[8:0] > 9'd256;
   assign page_crossed      = {1'b0, address[7:0]} + count > 9'd256;
   assign touches_golden    = (new_command == CMD_ERASE_4K || new_command == CMD_ERASE_64K
                               || new_command == CMD_PROGRAM) && address >= GOLDEN_OFFSET;
-  assign command_refused   = !command_known || (command_has_count && count_bad)
-                             || (new_command == CMD_PROGRAM && page_crossed) || touches_golden;
+  assign command_refused   = !command_known || (new_command == CMD_PROGRAM && page_crossed) || touches_golden;
 
   logic access_error;
   logic command_write, command_start;
@@ -135,7 +132,7 @@ module flash_controller #(
         end
         4'h2: begin
           register_value = {23'd0, count};
-          access_error   = request_write && request_busy;
+          access_error   = request_write && (request_busy || count_bad);
         end
         4'h3: begin register_value = status_value;         access_error = request_write; end
         4'h4: begin register_value = {8'd0, jedec_id};     access_error = request_write; end

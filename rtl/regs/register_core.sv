@@ -72,6 +72,8 @@ module register_core
   localparam logic [13:0] DSP_COUNTERS = 14'h0060;
   localparam logic [13:0] CTL_COUNTERS = 14'h1300;
   localparam logic [15:0] TRACE_STRIDE_MIN = 16'd8;
+  localparam logic [31:0] PATTERN_INTERVAL_MAX = 32'd498000;
+  localparam logic [6:0]  WINDOW_LENGTH_MAX = 7'd64;
 
   //--------------------------------------------------------------------------
   // crossings into ctl_clk
@@ -352,6 +354,11 @@ module register_core
   assign swap_refused = swap_activity || sys_reset_sync || !status_fresh
                         || req_wdata[0] == bank_status.active_bank;
 
+  // WINDOW_LENGTH outside 1 to 64
+  logic length_refused;
+  assign length_refused = offset == OFFSET_WINDOW_LENGTH
+                          && (req_wdata[6:0] == '0 || req_wdata[6:0] > WINDOW_LENGTH_MAX);
+
   logic [31:0] status_value, swap_value, control_value;
   logic        swap_pending_view;
   assign swap_pending_view = bank_status.swap_pending || (swap_open && !bank_status.draining);
@@ -382,7 +389,10 @@ module register_core
           global_value      = '0;
           decide_reset_wait = req_write && req_wdata[2];
         end
-        8'h05: global_value = pattern_interval;
+        8'h05: begin
+          global_value = pattern_interval;
+          decide_error = req_write && req_wdata > PATTERN_INTERVAL_MAX;
+        end
         8'h21, 8'h22, 8'h23, 8'h24, 8'h25: begin
           case (global_index)
             8'h21:   global_value = {16'd0, trace_first_q};
@@ -412,9 +422,9 @@ module register_core
       decide_error = !req_write || bank_refused;
     end else if (is_bank_reg) begin
       if (req_write) begin
-        decide_error = bank_refused;
-        decide_dsp   = !bank_refused && !offset_sys;
-        decide_sys   = !bank_refused && offset_sys;
+        decide_error = bank_refused || length_refused;
+        decide_dsp   = !decide_error && !offset_sys;
+        decide_sys   = !decide_error && offset_sys;
       end
     end else begin
       decide_error = 1'b1;

@@ -267,9 +267,14 @@ module tb_flash_controller;
     check_erased(32'h000200, 16, "after the partial page");
     refuse(5, 24'h0001f0, 17, 3);
 
-    // Arguments: counts 0 and 257, unknown codes
-    refuse(1, 24'h000000, 0, 3);
-    refuse(1, 24'h000000, 257, 3);
+    // Arguments: counts 0 and 257 refused on the FLASH_COUNT write, unknown codes
+    write_ok(COUNT, 1);
+    write_refused(COUNT, 0);
+    write_refused(COUNT, 257);
+    read_expect(COUNT, 1);
+    write_ok(COUNT, 256);
+    write_refused(COUNT, 32'h200);
+    read_expect(COUNT, 256);
     refuse(0, 24'h000000, 16, 3);
     refuse(8, 24'h000000, 16, 3);
     refuse(15, 24'h000000, 16, 3);
