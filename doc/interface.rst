@@ -606,8 +606,8 @@ access with an error.
      - The fabric, every slave on ``ctl_clk`` and the bus side of both
        masters are reset, and the access gets no answer. Whether a write
        was applied depends on the slave (`Register map`_). An Ethernet
-       request keeps status 2 for it, and a JTAG request never shows done,
-       so the host sends it again.
+       request keeps status 2 for it, and a JTAG request shows done with
+       error once the reset has ended, so the host sends it again.
    * - Access in the first cycle after ``rst_ctl`` ends
      - Taken. The fabric, the masters and the slaves leave reset on the
        same ``ctl_clk`` edge. For the first few cycles the DSP units'
@@ -625,12 +625,23 @@ JTAG access
 -----------
 
 The JTAG port's ER1 instruction masters the bus for maintenance
-(``jtag_bridge``, ``jtck``), for example when the Ethernet link is down. The host shifts a
-64-bit word into ER1, least significant bit first. Update-DR hands a word with
-go set to ``ctl_clk``, which runs one bus access, and the next Capture-DR of
-ER1 returns the response. A scan with go clear only reads the response, so the
-host polls until done is set. An access cut by ``rst_ctl`` never sets done, so
-a host that sees no done after a few scans sends the request again.
+(``jtag_bridge``, ``jtck``), for example when the Ethernet link is down. The
+host loads ER1 (0x32 in the device's 8-bit instruction register) and shifts a
+64-bit word into it, least significant bit first, with TCK up to 25 MHz.
+Update-DR hands a word with go set to ``ctl_clk``, which runs one bus access,
+and the next Capture-DR of ER1 returns the response. A scan with go clear only
+reads the response, so the host polls until done is set. A request sent
+before the previous one shows done is ignored, so every request that is taken
+shows done exactly once, and its response belongs to it.
+
+An access that the fabric has taken when ``rst_ctl`` asserts is cut. Once the
+reset has ended it shows done with error set, and the host sends it again
+(whether a cut write was applied depends on the slave). A request whose
+Update-DR falls while ``rst_ctl`` is asserted, or while ``ctl_clk`` is stopped
+by a PLL unlock, runs when the reset ends and then shows done. A host that sent
+it again in the meantime has had the repeat ignored. A ``RESET_CONTROL`` write
+with the ctl bit through JTAG completes and shows done, because the reset
+starts after its answer.
 
 =======  ====================  =====================================
 Bits     Shifted in (request)  Captured (response)
@@ -664,8 +675,8 @@ Address               Name                  Access  Reset       Domain  Fields
                                                                         pulses that domain's reset for 64 ``ctl_clk`` cycles. Reads
                                                                         return 0.
 0x000005              ``PATTERN_INTERVAL``  RW      125000      ctl     ``dsp_clk`` cycles between pattern checks, 0 for never. At most
-                                                                        498,000 for the drift bound of the specification (not checked
-                                                                        on write)
+                                                                        498,000 for the drift bound of the specification (a larger
+                                                                        value is refused)
 0x000010 to 0x00001D  counters              RO      0           below   32 bits each, saturating
 ====================  ====================  ======  ==========  ======  =================================================================
 
@@ -728,8 +739,8 @@ Offset                    Name                                            Width 
 Offsets 0x0013 to 0x0017, entries 6 and 7 of each coefficient group,
 0x0060 to 0x0FFF and 0x2000 to 0xFFFF are unmapped. Bank registers power up as 0 and no reset changes them. Each keeps
 only its width and reads back with zeros above it (signed fields are not
-sign-extended). ``WINDOW_LENGTH`` is stored as written, and the DSP sequencer
-takes 0 as 1 and anything above 64 as 64.
+sign-extended). A ``WINDOW_LENGTH`` write outside 1 to 64 is refused, and the
+DSP sequencer takes the power-up value 0 as 1.
 
 Settings reach their users by a four-phase handshake of address and data, one
 channel from ``ctl_clk`` to ``dsp_clk`` and one to ``sys_clk``
@@ -793,7 +804,8 @@ Address               Name                    Access  Reset       Fields
 0x000050              ``FLASH_COMMAND``       RW      0           Write: [3:0] command, starts it. Read: [3:0] the last
                                                                   command written, refused ones included
 0x000051              ``FLASH_ADDRESS``       RW      0           [23:0] flash byte address
-0x000052              ``FLASH_COUNT``         RW      256         [8:0] bytes to read, verify or program, 1 to 256
+0x000052              ``FLASH_COUNT``         RW      256         [8:0] bytes to read, verify or program, 1 to 256 (other
+                                                                  values are refused)
 0x000053              ``FLASH_STATUS``        RO      0           Below
 0x000054              ``FLASH_JEDEC_ID``      RO      0           [23:16] manufacturer, [15:8] memory type,
                                                                   [7:0] capacity, from the last command 6
@@ -817,8 +829,7 @@ Bits         ``FLASH_STATUS``
 [0]          busy: a command is running
 [1]          error: the last command was refused or timed out
 [2]          protected: refused because it would erase or program at or above ``FLASH_GOLDEN``
-[3]          argument: refused for an unknown command, a count outside 1 to 256, or a program that
-             crosses a 256-byte page
+[3]          argument: refused for an unknown command or a program that crosses a 256-byte page
 [4]          timeout: the flash stayed busy for 2^23 status reads (5.4 s)
 [5]          mismatch: the last verify found at least one byte that differs from the buffer
 [15:8]       flash status register 1 as last read by a busy poll
@@ -866,11 +877,13 @@ primary's region. Reads and verifies may cover the whole flash.
    * - Case
      - Outcome
    * - ``FLASH_COMMAND`` write of an erase or program at or above
-       ``FLASH_GOLDEN``, an unknown code, a count of 0 or above 256, or a
-       program with ``(address mod 256) + count > 256``
+       ``FLASH_GOLDEN``, an unknown code, or a program with
+       ``(address mod 256) + count > 256``
      - ``bus_error``. Nothing is sent to the flash. ``FLASH_STATUS``
        shows error and the reason, and ``FLASH_COMMAND`` reads the code.
        These are the only refusals that change a register.
+   * - ``FLASH_COUNT`` write of 0 or above 256 (bits [8:0])
+     - ``bus_error``, nothing changes.
    * - ``FLASH_COMMAND``, ``FLASH_ADDRESS`` or ``FLASH_COUNT`` write while
        busy
      - ``bus_error``, nothing changes. The running command keeps its
@@ -1080,8 +1093,10 @@ is asserted, and the tx counters while ``rst_tx`` is asserted.
 
 ``PHY_CONTROL`` drives the PHY reset and the MDIO master. A write with bit 31
 set pulls ``phy_resetn`` low for 10 ms and then releases it. A write with bit
-30 set starts one MDIO transaction from bits [26:0], and it gets an error while
-a transaction is running. Other bits are ignored on write.
+30 set starts one MDIO transaction from bits [26:0]. While a transaction is
+running, a write with bit 30 set is refused with an error and changes nothing,
+so its bit 31 does not pulse the PHY reset either. Other bits are ignored on
+write.
 
 =======  ======================================  ======================================================
 Bits     Write                                   Read
@@ -1100,7 +1115,11 @@ until it is 0 and then takes the read data from bits [15:0]. A write without
 bit 30 leaves bits [26:0] as they were. ``rst_ctl`` ends a transaction at once,
 releases ``phy_mdio`` and clears bits [26:0], but it does not touch the PHY
 reset, which is timed from the PLL lock. Bit 31 reads 1 for the first 10 ms
-after every PLL lock.
+after every PLL lock, and a pulse written during that time starts the 10 ms
+again. The PHY ignores MDIO frames while its reset is asserted, so the host
+waits until bit 31 reads 0 before it starts a transaction, and a read started
+earlier returns 0xFFFF from the board's pull-up, as does a read from a PHY
+address that nothing answers.
 
 Shadow and active banks
 =======================

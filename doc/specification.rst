@@ -605,8 +605,9 @@ nine ``*_gray`` counters                              out  32 each    Triggers, 
 The register core (``register_core``, ``ctl_clk``) serves the register bus and
 forwards settings over one four-phase channel to each of ``dsp_clk``
 (``settings_dsp``) and ``sys_clk`` (``settings_sys``). Its rules are in the
-interface specification. The JTAG bridge (``jtag_bridge``) masters the bus in
-hardware builds.
+interface specification. The JTAG bridge (``jtag_bridge``) is the maintenance
+master. The top-level testbench reaches it through its own model of the JTAGG
+TAP, as a cable would.
 
 Flash controller (``flash_controller``)
 ---------------------------------------
