@@ -14,22 +14,23 @@ module JTAGG #(
   localparam logic [7:0]  IR_IDCODE = 8'hE0;
   localparam logic [31:0] IDCODE    = 32'h41113043;   // LFE5U-85F
 
-  typedef enum logic [3:0] {
-    RESET, IDLE, SELECT_DR, CAPTURE_DR, SHIFT_DR, EXIT1_DR, PAUSE_DR, EXIT2_DR, UPDATE_DR,
-    SELECT_IR, CAPTURE_IR, SHIFT_IR, EXIT1_IR, PAUSE_IR, EXIT2_IR, UPDATE_IR
-  } tap_state_t;
+  // TAP states (plain codes, which Icarus takes in the four-state run)
+  localparam logic [3:0] RESET = 4'd0, IDLE = 4'd1, SELECT_DR = 4'd2, CAPTURE_DR = 4'd3, SHIFT_DR = 4'd4,
+                         EXIT1_DR = 4'd5, PAUSE_DR = 4'd6, EXIT2_DR = 4'd7, UPDATE_DR = 4'd8, SELECT_IR = 4'd9,
+                         CAPTURE_IR = 4'd10, SHIFT_IR = 4'd11, EXIT1_IR = 4'd12, PAUSE_IR = 4'd13,
+                         EXIT2_IR = 4'd14, UPDATE_IR = 4'd15;
 
   logic tck = 1'b0;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo = 1'b0;
 
-  tap_state_t  state = RESET;
+  logic [3:0]  state = RESET;
   logic [7:0]  instruction = IR_IDCODE;
   logic [7:0]  ir_shift = '0;
   logic [31:0] dr_shift = '0;
 
-  function automatic tap_state_t next_state(input tap_state_t current, input logic mode);
+  function automatic logic [3:0] next_state(input logic [3:0] current, input logic mode);
     case (current)
       RESET:      return mode ? RESET : IDLE;
       IDLE:       return mode ? SELECT_DR : IDLE;
