@@ -12,6 +12,7 @@ discriminants from simulated traces. Everything is seeded, so every output is re
 | `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-against-float disagreement and confusion matrices (about 75 s on 15 cores) |
 | `python3 -m model.cases --out tests/cases` | short top-level cases for CI (about 15 s) |
 | `python3 -m model.cases --long --out build/model/cases_long` | full-length cases, not committed (about 5 MB) |
+| `python3 -m model.host_cases --out tests/cases` | PHY management, JTAG and register limit cases (`make cases` runs it after the Ethernet cases) |
 | `python3 -m model.unitvec --out tests/cases/unit` | unit vectors for the downconverter, kernel and discriminator |
 | `python3 -m model.train --length 16` | one training run with its feature shifts |
 | `python3 -m pytest -q tests/model` | model tests (about 20 s) |
