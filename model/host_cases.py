@@ -11,6 +11,8 @@ events, run by the testbench (sim/tb/tb_top_host.svh):
   EV phy_register <reg>:<hex>    the PHY model's register must hold this value
   EV jtag_beside_ethernet <n>    n Ethernet reads in one request with JTAG accesses beside them
   EV jtag_reset_ctl -            JTAG write of RESET_CONTROL[2], done before the reset, then reads
+  EV jtag_reset_in_request -     JTAG write of RESET_CONTROL[2] among the 16 writes of one Ethernet
+                                 request, which is then repeated and gets its kept response
   EV jtag_cut_by_reset -         a JTAG read that the fabric takes while an Ethernet RESET_CONTROL[2]
                                  write runs, so that rst_ctl cuts it
   EV jtag_update_in_reset -      a JTAG read updated while rst_ctl is asserted runs after it
@@ -168,8 +170,9 @@ def case_register_limits():
 
 def case_jtag_access():
     case = HostCase("jtag_access", "reads and writes through the JTAG port, bus errors, JTAG accesses beside "
-                    "an Ethernet request of 128 reads (at most one Ethernet access ahead of each), and a JTAG "
-                    "RESET_CONTROL ctl write", 302)
+                    "an Ethernet request of 128 reads (at most one Ethernet access ahead of each), a JTAG "
+                    "RESET_CONTROL ctl write, and one among the writes of an Ethernet request, whose repeat gets "
+                    "the kept response", 302)
     case.jtag(0, "JR", ID_ADDRESS, ID_VALUE, 0xFFFFFFFF)
     case.jtag(0, "JW", PATTERN_INTERVAL_ADDRESS, 250000)
     case.read(0, PATTERN_INTERVAL_ADDRESS, 250000)
@@ -184,6 +187,7 @@ def case_jtag_access():
     case.event(shots[1], "jtag_beside_ethernet", 128)
     case.jtag(shots[6], "JR", IP_ADDRESS, 0xC0A80164, 0xFFFFFFFF)
     case.event(shots[8], "jtag_reset_ctl", "-")
+    case.event(shots[10], "jtag_reset_in_request", "-")
     return case
 
 

@@ -221,6 +221,57 @@
     if (error || rdata != 32'h51524401) fail("Ethernet read of ID after the JTAG ctl reset failed");
   endtask
 
+  // A JTAG write of RESET_CONTROL[2] lands among the 16 TRACE_FIRST writes (values 1 to 16) of one
+  // Ethernet request, whose response the reset loses. The repeat of the request gets the kept
+  // response: status 0 up to the reset and 2 after it, and nothing runs twice, so TRACE_FIRST
+  // (which no reset changes) keeps the value of the last write that completed.
+  task automatic jtag_reset_in_request();
+    logic [63:0] ops [$];
+    logic [63:0] results [$];
+    logic [63:0] captured;
+    logic [15:0] number;
+    logic [15:0] kept;
+    bit          ok;
+    bit          done;
+    bit          error;
+    logic [31:0] rdata;
+    int          completed = 0;
+    int          pulses = ctl_reset_pulses;
+    if (!jtag_ready) begin
+      jtag.select_er1();
+      jtag_ready = 1'b1;
+    end
+    drain_flight();
+    jtag.scan(jtag.request_word(1'b1, 1'b1, 24'h000004, 32'h4), captured, 1'b1);
+    jtag.park_in_update();
+    for (int k = 1; k <= 16; k++) ops.push_back({1'b1, 7'b0, 24'h000021, 32'(k)});
+    number = host.sequence_number;
+    void'(host.send_request(8'h01, number, ops));
+    host.sequence_number++;
+    for (int cycles = 0; cycles < 20000; cycles++) begin
+      @(posedge ctl_clk);
+      #1;
+      if (dut.slave_valid[0] && dut.slave_addr == 24'h000021 && dut.slave_wdata == 32'd4) break;
+    end
+    jtag.update_now();
+    wait (ctl_reset_pulses == pulses + 1 && !`TB_RST_CTL);
+    jtag.response(done, error, rdata);
+    if (!done || error) fail($sformatf("JTAG RESET_CONTROL[2] write among Ethernet writes: done %0b error %0b", done, error));
+    for (int repeat_count = 0; repeat_count < 2; repeat_count++) begin
+      host.registers(ops, results, ok, kept, int'(number), 1'b0);
+      if (!ok || results.size() != 16) continue;
+      completed = 0;
+      while (completed < 16 && results[completed][63:56] == 8'd0) completed++;
+      for (int k = completed; k < 16; k++)
+        if (results[k][63:56] != 8'd2) fail($sformatf("entry %0d of the request cut by the JTAG ctl reset: %016h", k, results[k]));
+    end
+    ethernet_access(1'b0, 24'h000021, '0, error, rdata);
+    $display("[%0t ps] TB: JTAG ctl reset after %0d of 16 Ethernet writes, TRACE_FIRST reads %0d after two repeats", $time,
+             completed, rdata);
+    if (completed < 4 || completed > 15) fail($sformatf("%0d of 16 writes completed before the JTAG ctl reset", completed));
+    if (error || rdata != 32'(completed)) fail($sformatf("TRACE_FIRST reads %0d, expected %0d", rdata, completed));
+  endtask
+
   // A JTAG read of ID is taken by the fabric in the cycle in which an Ethernet RESET_CONTROL[2]
   // write is answered, so rst_ctl cuts it. TCK waits in Update-DR and rises as the write lands at
   // the register core, which puts the JTAG request on the bus three cycles later, while the write
@@ -334,6 +385,7 @@
 `ifndef QRD_HOST_BUS_PORT
       "jtag_beside_ethernet": jtag_beside_ethernet(argument.atoi());
       "jtag_reset_ctl":       jtag_reset_ctl();
+      "jtag_reset_in_request": jtag_reset_in_request();
       "jtag_cut_by_reset":    jtag_cut_by_reset();
       "jtag_update_in_reset": jtag_update_in_reset();
       "jtag_resend_in_outage": jtag_resend_in_outage();
