@@ -105,7 +105,7 @@ module jtag_host;
     if (!captured[63]) fail("request scanned before the previous one was done");
     response(done, error, rdata);
     if (trace)
-      $display("[%0t ps] TB: jtag %s 0x%06h: done %0b error %0b data 0x%08h", $time, write ? "write" : "read",
+      $display("[%0t ps] TB: jtag %0s 0x%06h: done %0b error %0b data 0x%08h", $time, write ? "write" : "read",
                address, done, error, rdata);
   endtask
 

@@ -3,7 +3,6 @@
 `ifndef QRD_NETLIST
   // PHY management pins, with the board's pull-up on MDIO
   localparam logic [4:0] PHY_ADDRESS = 5'd1;
-  localparam int         PHY_RESET_CYCLES = 500000;
 
   wire phy_model_intn;
 
@@ -23,12 +22,11 @@
   jtag_host jtag ();
 
   // PHY reset: every fall of phy_resetn must follow an accepted PHY_CONTROL write with bit 31, and
-  // the release comes PHY_RESET_CYCLES ctl_clk cycles after that write or after the PLL lock
+  // the release counts from that write or from the PLL lock
   real phy_pulse_landing_ps = -1.0;
   real phy_pulse_accepted_ps [$];
   real phy_reset_reference_ps = 0.0;
   real phy_reset_fall_ps [$];
-  int  phy_pulses_refused = 0;
 
   always @(posedge dut.pll_locked) phy_reset_reference_ps = real'($time);
 
@@ -41,8 +39,7 @@
         phy_pulse_landing_ps = real'($time) - 1.0;
       landed_before = dut.slave_valid[1] && !dut.slave_ready[1];
       if (dut.slave_ready[1] && phy_pulse_landing_ps >= 0.0) begin
-        if (dut.slave_error[1]) phy_pulses_refused++;
-        else begin
+        if (!dut.slave_error[1]) begin
           phy_pulse_accepted_ps.push_back(phy_pulse_landing_ps);
           phy_reset_reference_ps = phy_pulse_landing_ps;
         end
@@ -108,7 +105,7 @@
       jtag_ready = 1'b1;
     end
     jtag.access(write, address, data, done, error, rdata);
-    if (!done) fail($sformatf("JTAG %s 0x%06h never done", write ? "write" : "read", address));
+    if (!done) fail($sformatf("JTAG %0s 0x%06h never done", write ? "write" : "read", address));
   endtask
 
   // Fabric priority: a JTAG request waits for at most one Ethernet access, the one running when it
