@@ -26,7 +26,7 @@ import argparse
 import os
 
 from model.cases import (FIRST_TRIGGER, ID_ADDRESS, ID_VALUE, PATTERN_INTERVAL_ADDRESS, PATTERN_INTERVAL_RESET,
-                         SHOT_PERIOD, TRACE_STRIDE_ADDRESS, Case, bank_settings, periodic)
+                         SHOT_PERIOD, TRACE_READ_POINTER_ADDRESS, TRACE_STRIDE_ADDRESS, Case, bank_settings, periodic)
 
 GENERATOR = "model/host_cases.py"
 
@@ -148,6 +148,8 @@ def case_register_limits():
         (PATTERN_INTERVAL_ADDRESS, [PATTERN_INTERVAL_MAX], [PATTERN_INTERVAL_MAX + 1, 0xFFFFFFFF],
          PATTERN_INTERVAL_RESET),
         (TRACE_STRIDE_ADDRESS, [TRACE_STRIDE_MIN], [TRACE_STRIDE_MIN - 1], None),
+        # read and done pointers are both 0 before any trace, so 0 is the whole range
+        (TRACE_READ_POINTER_ADDRESS, [0], [1, 0xFFFF], None),
         (SNAPSHOT_PRETRIGGER, [SNAPSHOT_PRETRIGGER_MAX], [SNAPSHOT_PRETRIGGER_MAX + 1], SNAPSHOT_PRETRIGGER_RESET),
         (FLASH_COUNT, [1, FLASH_COUNT_MAX], [0, FLASH_COUNT_MAX + 1], FLASH_COUNT_MAX),
         (WINDOW_LENGTH_BANK1, [1, WINDOW_LENGTH_MAX], [0, WINDOW_LENGTH_MAX + 1], None),
