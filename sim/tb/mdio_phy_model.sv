@@ -25,6 +25,7 @@ module mdio_phy_model #(
   localparam int     INTERRUPT_STATUS  = 19;
 
   longint drive_delay_ps = 250000;
+  bit     armed = 1'b0;       // set by the testbench once the image is out of its first reset
 
   logic [15:0] registers [32];
   logic        drive = 1'b0;
@@ -76,7 +77,7 @@ module mdio_phy_model #(
   longint fall_ps = -1;
   longint change_ps = 0;
 
-  always @(posedge mdc) begin
+  always @(posedge mdc) if (armed) begin
     if (rise_ps >= 0 && $time - rise_ps < MDC_PERIOD_MIN_PS)
       fail($sformatf("MDC period %0d ps, minimum %0d", $time - rise_ps, MDC_PERIOD_MIN_PS));
     if (fall_ps >= 0 && $time - fall_ps < MDC_PULSE_MIN_PS)
@@ -86,20 +87,20 @@ module mdio_phy_model #(
     rise_ps = $time;
   end
 
-  always @(negedge mdc) begin
-    if ($time - rise_ps < MDC_PULSE_MIN_PS)
+  always @(negedge mdc) if (armed) begin
+    if (rise_ps >= 0 && $time - rise_ps < MDC_PULSE_MIN_PS)
       fail($sformatf("MDC high for %0d ps, minimum %0d", $time - rise_ps, MDC_PULSE_MIN_PS));
     fall_ps = $time;
   end
 
-  always @(mdio) begin
+  always @(mdio) if (armed) begin
     if (station_drives && rise_ps >= 0 && $time - rise_ps < HOLD_PS)
       fail($sformatf("MDIO changed %0d ps after the MDC rise, hold %0d", $time - rise_ps, HOLD_PS));
     change_ps = $time;
   end
 
   always @(drive or station_drives)
-    if (drive && station_drives) fail("the station drives MDIO while the PHY drives it");
+    if (armed && drive && station_drives) fail("the station drives MDIO while the PHY drives it");
 
   task automatic drive_later(input logic enable, input logic value);
     fork
@@ -124,7 +125,7 @@ module mdio_phy_model #(
   bit          answering;
   longint      previous_rise = -1;
 
-  always @(posedge mdc) begin
+  always @(posedge mdc) if (armed) begin
     logic line;
     line = mdio;
     // MDC stops between frames only, so a long gap inside one means the station cut it short

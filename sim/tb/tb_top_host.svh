@@ -18,6 +18,14 @@
 
   always @(phy_model_intn) phy_intn = phy_model_intn;
 
+  // Before the PLL locks, the image's flops hold their initial values, which a random-initial run
+  // makes arbitrary, so the PHY model looks at MDC and MDIO only once ctl is out of reset
+  initial begin
+    wait (dut.pll_locked === 1'b1);
+    wait (`TB_RST_CTL === 1'b0);
+    phy_management.armed = 1'b1;
+  end
+
   // JTAG host on the TAP of the JTAGG model
   jtag_host jtag ();
 
