@@ -498,7 +498,7 @@ def mutate_drop_expected(case_dir):
 
 def mutate_add_expected(case_dir):
     lines = read_lines(case_dir / "expect.txt")
-    lines.append("15 V 0000" + " 0" * 16 + "\n")
+    lines.append("15 V 0000" + " 0" * 16 + " 0000\n")
     (case_dir / "expect.txt").write_text("".join(lines))
     return True
 
@@ -593,6 +593,32 @@ def mutate_staging_drop(case_dir):
     return True
 
 
+def mutate_flip_level(case_dir):
+    """Flips the low level bit of qubit 0 in the first valid shot's levels."""
+    lines = read_lines(case_dir / "expect.txt")
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if len(fields) == 20 and fields[1] == "V":
+            fields[19] = f"{int(fields[19], 16) ^ 0x1:04x}"
+            lines[index] = " ".join(fields) + "\n"
+            (case_dir / "expect.txt").write_text("".join(lines))
+            return True
+    return False
+
+
+def mutate_drop_levels(case_dir):
+    """Removes the levels column from every line, as in a case written before the margin."""
+    lines = read_lines(case_dir / "expect.txt")
+    changed = False
+    for index, line in enumerate(lines):
+        fields = line.split()
+        if not line.startswith("#") and len(fields) == 20:
+            lines[index] = " ".join(fields[:19]) + "\n"
+            changed = True
+    (case_dir / "expect.txt").write_text("".join(lines))
+    return changed
+
+
 CHECKS = [
     # name, mutation, plusargs, message the testbench must print, needs a two-bank case
     ("flipped_state", mutate_flip_state, [], r"expected valid", False),
@@ -612,6 +638,9 @@ CHECKS = [
     ("record_trace_decision", mutate_trace_decision, [], r"record 0 \(trigger 0\): traced", False),
     ("record_feature", mutate_feature, [], r"qubit 0 feature", False),
     ("record_staging_drop", mutate_staging_drop, [], r"record 0 \(trigger 0\): staging drop 0, expected 1", False),
+    ("flipped_level", mutate_flip_level, [], r"link frame \d+ \(shot \d+\): levels 0x[0-9a-f]{4}, expected", False),
+    ("missing_levels_column", mutate_drop_levels, [], r"expect.txt line without its levels column", False),
+    ("corrupted_level_bits", None, ["+corrupt_level_frame=1"], r"link frame 1 \(shot 1\): lane 1 bit-time 4 is", False),
 ]
 
 
@@ -622,6 +651,7 @@ ETH_CHECKS = [
     ("eth_packet_sequence", ["+eth_plant_packet_gap=0"], r"a packet was lost"),
     ("eth_record_missing", ["+eth_plant_drop_record=3"], r"a record is missing"),
     ("eth_record_states", ["+eth_plant_record=2"], r"record of shot 2: states"),
+    ("eth_record_levels", ["+eth_plant_record_levels=2"], r"record of shot 2: levels"),
 ]
 
 

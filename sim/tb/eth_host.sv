@@ -527,6 +527,7 @@ module eth_host (
   int          expect_record_shot [$];
   byte         expect_record_class [$];
   logic [15:0] expect_record_states [$];
+  logic [15:0] expect_record_levels [$];
   int          expect_record_bank [$];
   bit          expect_record_bank_free [$];  // both banks hold the same settings at that shot
   bit          expect_record_known [$];      // the model knows the features exactly
@@ -539,12 +540,14 @@ module eth_host (
   logic [31:0] next_packet_number = 0;
   int          sequence_restarts_allowed = 0;
   int          plant_record = -1;
+  int          plant_record_levels = -1;
   int          plant_packet_gap = -1;
   int          plant_drop_record = -1;
   int          largest_packet = 0;
 
   initial begin
     void'($value$plusargs("eth_plant_record=%d", plant_record));
+    void'($value$plusargs("eth_plant_record_levels=%d", plant_record_levels));
     void'($value$plusargs("eth_plant_packet_gap=%d", plant_packet_gap));
     void'($value$plusargs("eth_plant_drop_record=%d", plant_drop_record));
   end
@@ -602,6 +605,8 @@ module eth_host (
     for (int r = 0; r < records_received; r++) begin
       int          shot = record_words[11 * r][31:16];
       logic [15:0] states = record_words[11 * r][15:0];
+      logic [15:0] levels = record_words[11 * r + 2][15:0];
+      logic [15:0] levels_wanted;
       logic [7:0]  flags = record_words[11 * r + 1][7:0];
       bit          valid = flags[0];
       while (e < expect_record_shot.size() && expect_record_lossy[e] && !sent_as(r, e)) begin
@@ -613,6 +618,7 @@ module eth_host (
         return;
       end
       if (e == plant_record) states ^= 16'h0001;
+      if (e == plant_record_levels) levels ^= 16'h0001;
       if (shot != (expect_record_shot[e] & 16'hffff)) begin
         fail($sformatf("record %0d is shot %0d, expected shot %0d: a record is missing, repeated or out of order",
                        r, shot, expect_record_shot[e]));
@@ -629,7 +635,12 @@ module eth_host (
         fail($sformatf("record of shot %0d: valid flag %0b with states %04h", shot, valid, states));
       if (!(e < expect_record_bank_free.size() && expect_record_bank_free[e]) && flags[3] != expect_record_bank[e][0])
         fail($sformatf("record of shot %0d: bank flag %0b, expected bank %0d", shot, flags[3], expect_record_bank[e]));
-      if (record_words[11 * r + 2][15:0] != 16'h0) fail($sformatf("record of shot %0d: margin bits set", shot));
+      // levels are 0 in an invalid record, and 0 where the testbench gives none
+      levels_wanted = (valid && e < expect_record_levels.size()) ? expect_record_levels[e] : 16'h0000;
+      if (!valid && levels != 16'h0000)
+        fail($sformatf("record of shot %0d: levels %04h in an invalid record", shot, levels));
+      else if (levels != levels_wanted)
+        fail($sformatf("record of shot %0d: levels %04h, expected %04h", shot, levels, levels_wanted));
       case (expect_record_class[e])
         "V": if (!valid || states != expect_record_states[e])
           fail($sformatf("record of shot %0d: states %04h, expected valid %04h", shot, states, expect_record_states[e]));

@@ -325,7 +325,7 @@ module eth_image_stub (
         int shot = first + done + r;
         put32(frame, {16'(shot), stub_states(shot)});
         put32(frame, {16'h0, 8'h0, 4'h0, 1'(shot % 2), 2'b0, 1'b1});
-        put32(frame, 32'h0);
+        put32(frame, {16'h0, stub_levels(shot)});
         for (int q = 0; q < 8; q++) put32(frame, {stub_feature(shot, 2 * q), stub_feature(shot, 2 * q + 1)});
       end
       send(frame);
@@ -335,6 +335,10 @@ module eth_image_stub (
 
   function automatic logic [15:0] stub_states(input int shot);
     return 16'((shot * 37) & 16'h5555);
+  endfunction
+
+  function automatic logic [15:0] stub_levels(input int shot);
+    return 16'((shot * 53 + 7) & 16'hffff);
   endfunction
 
   function automatic logic [15:0] stub_feature(input int shot, input int index);

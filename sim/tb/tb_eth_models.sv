@@ -120,6 +120,7 @@ module tb_eth_models;
       host.expect_record_shot.push_back(shot);
       host.expect_record_class.push_back("V");
       host.expect_record_states.push_back(image.stub_states(shot));
+      host.expect_record_levels.push_back(image.stub_levels(shot));
       host.expect_record_bank.push_back(shot % 2);
       for (int k = 0; k < 16; k++) host.expect_record_features.push_back(image.stub_feature(shot, k));
     end

@@ -116,6 +116,8 @@ module tb_top;
   // Limits, and a bit flip in one received frame for the checker's own test
   longint latency_limit_ps = 320000;
   int     corrupt_frame = -1;
+  int     corrupt_level_frame = -1;   // flips both bits of M(0) in this received frame, parity kept
+  int     frame_bits_checked = 0;
   int     bad_sample_trigger = -1;   // marks the first window sample of this trigger as lost
 
   // Error reporting
@@ -150,6 +152,7 @@ module tb_top;
   byte         expect_class  [$];
   logic [15:0] expect_states [$];
   logic [15:0] expect_features [$];  // 16 per line: fI0, fQ0, .. fI7, fQ7
+  logic [15:0] expect_levels [$];    // qubit q in [2q+1:2q], as the state word
   int          framed_trigger [$];   // triggers that expect a frame (class other than N), in order
 
   longint      adc_event_sample [$];
@@ -247,6 +250,9 @@ module tb_top;
       end else if (kind == "R") begin
         count = $sscanf(text, "%d %s %h %h %h", sample, kind, addr, data, mask);
         if (count != 5) begin $display("TB FAIL: bad read op '%s'", text); $finish; end
+      end else if (kind == "RE") begin
+        count = $sscanf(text, "%d %s %h", sample, kind, addr);
+        if (count != 3) begin $display("TB FAIL: bad refused read op '%s'", text); $finish; end
       end else if (kind == "EV") begin
         count = $sscanf(text, "%d %s %s %s", sample, kind, name, arg);
         if (count < 3) begin $display("TB FAIL: bad event '%s'", text); $finish; end
@@ -305,13 +311,27 @@ module tb_top;
       expect_class.push_back(byte'(class_text.getc(0)));
       expect_states.push_back(states);
       begin
-        string words [$];
+        string       words [$];
+        logic [15:0] levels;
         split_words(text, words);
-        if (words.size() != 19) begin
-          $display("TB FAIL: expect.txt line without its 16 features '%s'", text);
+        if (words.size() == 19) begin
+          $display("TB FAIL: expect.txt line without its levels column '%s'", text);
+          $finish;
+        end
+        if (words.size() != 20) begin
+          $display("TB FAIL: expect.txt line without its 16 features and levels '%s'", text);
           $finish;
         end
         for (int k = 3; k < 19; k++) expect_features.push_back(16'(signed_value(words[k])));
+        if (words[19].len() != 4 || $sscanf(words[19], "%h", levels) != 1) begin
+          $display("TB FAIL: bad levels '%s' in expect.txt line '%s'", words[19], text);
+          $finish;
+        end
+        if ((class_text == "I" || class_text == "N") && levels != 16'h0000) begin
+          $display("TB FAIL: expect.txt gives levels %04h to shot %0d, which is answered invalid", levels, shot);
+          $finish;
+        end
+        expect_levels.push_back(levels);
       end
       if (class_text != "N") framed_trigger.push_back(expect_shot.size() - 1);
     end
@@ -646,6 +666,8 @@ module tb_top;
       fail($sformatf("op %0d: write 0x%06h = 0x%08h got an error", index, op_addr[index], op_data[index]));
     if (kind == "WE" && !error)
       fail($sformatf("op %0d: write 0x%06h = 0x%08h should get an error", index, op_addr[index], op_data[index]));
+    if (kind == "RE" && !error)
+      fail($sformatf("op %0d: read 0x%06h = 0x%08h should get an error", index, op_addr[index], rdata));
     if (kind == "R" && error)
       fail($sformatf("op %0d: read 0x%06h got an error", index, op_addr[index]));
     else if (kind == "R" && (rdata & op_mask[index]) != op_data[index])
@@ -653,12 +675,17 @@ module tb_top;
                      index, op_addr[index], rdata, op_data[index], op_mask[index]));
   endtask
 
+  function automatic bit op_is_write(input int index);
+    return op_kind[index] == "W" || op_kind[index] == "WE";
+  endfunction
+
   task automatic run_op(input int index, input bit hold_through_reset = 0);
     bit          error;
     logic [31:0] rdata;
     string       kind = op_kind[index];
-    if (kind == "W" || kind == "WE" || kind == "R") begin
-      bus_access(kind != "R", op_addr[index], kind == "R" ? '0 : op_data[index], error, rdata, hold_through_reset);
+    if (kind == "W" || kind == "WE" || kind == "R" || kind == "RE") begin
+      bus_access(op_is_write(index), op_addr[index], op_is_write(index) ? op_data[index] : '0, error, rdata,
+                 hold_through_reset);
       check_op(index, error, rdata);
     end else if (kind == "EV" && op_name[index] == "reset") begin
       domain_reset(op_arg[index]);
@@ -848,6 +875,7 @@ module tb_top;
   real         frame_start_ps [$];
   real         frame_state_end_ps [$];
   logic [15:0] frame_states [$];
+  logic [15:0] frame_levels [$];
   int          frame_shot [$];
   bit          frame_overrun [$];
   int          frame_trigger [$];   // trigger each frame answers, -1 for a frame that answers none
@@ -886,9 +914,14 @@ module tb_top;
     bit          overrun;
     logic [3:0]  shot;
     logic [15:0] states;
+    logic [15:0] levels;
     int          index = frames_received;
     int          trigger;
     if (index == corrupt_frame) frame_bits[0][1] = ~frame_bits[0][1];
+    if (index == corrupt_level_frame) begin
+      frame_bits[4][1] = ~frame_bits[4][1];
+      frame_bits[5][1] = ~frame_bits[5][1];
+    end
     for (int b = 0; b < 8; b++) ones += $countones(frame_bits[b]);
     overrun = frame_bits[1][0];
     shot = {frame_bits[2][0], frame_bits[3][0], frame_bits[4][0], frame_bits[5][0]};
@@ -897,11 +930,16 @@ module tb_top;
       states[4*j]     = frame_bits[1][1 + j];
       states[4*j + 3] = frame_bits[2][1 + j];
       states[4*j + 2] = frame_bits[3][1 + j];
+      levels[4*j + 1] = frame_bits[4][1 + j];
+      levels[4*j]     = frame_bits[5][1 + j];
+      levels[4*j + 3] = frame_bits[6][1 + j];
+      levels[4*j + 2] = frame_bits[7][1 + j];
     end
     frames_received++;
     frame_start_ps.push_back(current_start_ps);
     frame_state_end_ps.push_back(current_state_end_ps);
     frame_states.push_back(states);
+    frame_levels.push_back(levels);
     frame_shot.push_back(shot);
     frame_overrun.push_back(overrun);
     frame_trigger.push_back(-1);
@@ -911,8 +949,8 @@ module tb_top;
 
     if (ones % 2 != 0) fail($sformatf("link frame %0d: parity error", index));
     if (frame_bits[6][0] != 1'b0) fail($sformatf("link frame %0d: reserved bit set", index));
-    for (int b = 4; b < 8; b++)
-      if (frame_bits[b][4:1] != 4'b0) fail($sformatf("link frame %0d: margin bits set", index));
+    if (states == 16'hffff && levels != 16'h0000)
+      fail($sformatf("link frame %0d: invalid answer with levels 0x%04h", index, levels));
     for (int q = 0; q < 8; q++)
       if (states[2*q +: 2] == 2'd3 && states != 16'hffff)
         fail($sformatf("link frame %0d: states 0x%04h mix invalid and valid qubits", index, states));
@@ -952,6 +990,47 @@ module tb_top;
         fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid or 0x%04h",
                        index, expect_shot[trigger], states, expect_states[trigger]));
     endcase
+    if (states != 16'hffff && levels != expect_levels[trigger])
+      fail($sformatf("link frame %0d (shot %0d): levels 0x%04h, expected 0x%04h", index, expect_shot[trigger],
+                     levels, expect_levels[trigger]));
+    check_frame_bits(index, trigger, states == 16'hffff);
+  endtask
+
+  // Every bit of the frame against the one the expected answer makes, parity last. The overrun
+  // flag is taken as received, because its own checks above decide it.
+  task automatic check_frame_bits(input int index, input int trigger, input bit sent_invalid);
+    logic [4:0]  want [8];
+    logic [15:0] states = sent_invalid ? 16'hffff : expect_states[trigger];
+    logic [15:0] levels = sent_invalid ? 16'h0000 : expect_levels[trigger];
+    logic [3:0]  shot = 4'(expect_shot[trigger]);
+    int          ones = 0;
+    int          wrong = 0;
+    foreach (want[b]) want[b] = '0;
+    want[0][0] = 1'b1;
+    want[1][0] = frame_bits[1][0];
+    {want[2][0], want[3][0], want[4][0], want[5][0]} = shot;
+    for (int j = 0; j < 4; j++) begin
+      want[0][1 + j] = states[4*j + 1];
+      want[1][1 + j] = states[4*j];
+      want[2][1 + j] = states[4*j + 3];
+      want[3][1 + j] = states[4*j + 2];
+      want[4][1 + j] = levels[4*j + 1];
+      want[5][1 + j] = levels[4*j];
+      want[6][1 + j] = levels[4*j + 3];
+      want[7][1 + j] = levels[4*j + 2];
+    end
+    for (int b = 0; b < 8; b++) ones += $countones(want[b]);
+    want[7][0] = ones[0];
+    for (int b = 0; b < 8; b++)
+      for (int lane = 0; lane < 5; lane++)
+        if (frame_bits[b][lane] !== want[b][lane]) begin
+          if (wrong == 0)
+            fail($sformatf("link frame %0d (shot %0d): lane %0d bit-time %0d is %0b, expected %0b", index,
+                           expect_shot[trigger], lane, b, frame_bits[b][lane], want[b][lane]));
+          wrong++;
+        end
+    if (wrong > 1) $display("TB: link frame %0d differs from the expected frame in %0d bits", index, wrong);
+    frame_bits_checked++;
   endtask
 
   initial begin
@@ -984,9 +1063,9 @@ module tb_top;
     finished = 1'b1;
     if (!timing_reported) report_timing();
     check_records();
-    $display("TB: frames %0d (valid %0d, invalid %0d, overrun flags %0d), expected %0d, bus accesses %0d, ADC SPI frames %0d",
+    $display("TB: frames %0d (valid %0d, invalid %0d, overrun flags %0d), expected %0d, %0d checked bit by bit, bus accesses %0d, ADC SPI frames %0d",
              frames_received, valid_frames, invalid_frames, overrun_frames, framed_trigger.size(),
-             bus_accesses, spi_frames);
+             frame_bits_checked, bus_accesses, spi_frames);
     if (spi_errors != 0) begin
       errors += spi_errors;
       $display("TB: %0d ADC SPI errors", spi_errors);
@@ -1534,8 +1613,17 @@ module tb_top;
         fail($sformatf("record %0d: features without a result", f));
       if (flags[0] && (flags[4] || flags[5]))
         fail($sformatf("record %0d: valid but flagged forced or without result (0x%02h)", f, flags));
-      if (r[2][15:0] != 16'd0)
-        fail($sformatf("record %0d: reserved bits of word 2 set (0x%08h)", f, r[2]));
+      // levels: 0 when sent invalid or saturated, else the frame's
+      if (!flags[0] && r[2][15:0] != 16'd0)
+        fail($sformatf("record %0d: levels 0x%04h in an invalid record", f, r[2][15:0]));
+      if (r[2][15:0] != frame_levels[f])
+        fail($sformatf("record %0d: levels 0x%04h, its frame has 0x%04h", f, r[2][15:0], frame_levels[f]));
+      for (int q = 0; q < 8; q++)
+        if (r[1][8 + q] && r[2][2*q +: 2] != 2'd0)
+          fail($sformatf("record %0d: qubit %0d saturated with level %0d", f, q, r[2][2*q +: 2]));
+      if (flags[0] && i >= 0 && r[2][15:0] != expect_levels[i])
+        fail($sformatf("record %0d (trigger %0d): levels 0x%04h, expected 0x%04h", f, i, r[2][15:0],
+                       expect_levels[i]));
       if (dropped && (!flags[1] || flags[5]))
         fail($sformatf("record %0d: staging drop without a traced result (flags 0x%02h)", f, flags));
       if (flags[1] && flags[2])
@@ -1634,6 +1722,7 @@ module tb_top;
     void'($value$plusargs("timeout=%d", timeout_ns));
     if ($value$plusargs("latency_limit_ns=%d", latency_limit_ps)) latency_limit_ps *= 1000;
     void'($value$plusargs("corrupt_frame=%d", corrupt_frame));
+    void'($value$plusargs("corrupt_level_frame=%d", corrupt_level_frame));
     void'($value$plusargs("bad_sample_trigger=%d", bad_sample_trigger));
     case_name = case_dir;
     for (int i = case_dir.len() - 1; i >= 0; i--)

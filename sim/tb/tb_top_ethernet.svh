@@ -167,7 +167,7 @@
     bit          ok;
     logic [15:0] kept;
     for (int i = first; i <= last; i++)
-      ops.push_back({op_kind[i] != "R", 7'b0, op_addr[i], op_kind[i] == "R" ? 32'h0 : op_data[i]});
+      ops.push_back({op_is_write(i), 7'b0, op_addr[i], op_is_write(i) ? op_data[i] : 32'h0});
     if (ops.size() == 1) begin
       bit          error;
       logic [31:0] rdata;
@@ -204,7 +204,7 @@
     wait (flight_bytes + bytes <= FLIGHT_LIMIT);
     flight_bytes += bytes;
     for (int i = first; i <= last; i++)
-      ops.push_back({op_kind[i] != "R", 7'b0, op_addr[i], op_kind[i] == "R" ? 32'h0 : op_data[i]});
+      ops.push_back({op_is_write(i), 7'b0, op_addr[i], op_is_write(i) ? op_data[i] : 32'h0});
     flight_first.push_back(first);
     flight_last.push_back(last);
     flight_number.push_back(host.sequence_number);
@@ -273,7 +273,7 @@
   endfunction
 
   function automatic bit batchable(input int index);
-    return op_kind[index] == "W" || op_kind[index] == "WE" || op_kind[index] == "R";
+    return op_kind[index] == "W" || op_kind[index] == "WE" || op_kind[index] == "R" || op_kind[index] == "RE";
   endfunction
 
   // Last op of the batch that starts at first, given the samples already due
@@ -283,7 +283,7 @@
 
   function automatic int batch_end(input int first, input longint due);
     int last = first;
-    while (last + 1 < op_sample.size() && last - first < batch_limit - 1 && op_kind[last] != "WE" && batchable(last + 1) &&
+    while (last + 1 < op_sample.size() && last - first < batch_limit - 1 && op_kind[last] != "WE" && op_kind[last] != "RE" && batchable(last + 1) &&
            op_sample[last + 1] <= due)
       last++;
     return last;
@@ -321,6 +321,7 @@
       host.expect_record_shot.push_back(expect_shot[i]);
       host.expect_record_class.push_back(expect_class[i]);
       host.expect_record_states.push_back(expect_states[i]);
+      host.expect_record_levels.push_back(expect_levels[i]);
       host.expect_record_bank.push_back(i < shot_bank.size() ? shot_bank[i] : 0);
       host.expect_record_bank_free.push_back(i < shot_bank_free.size() ? shot_bank_free[i] : 1'b0);
       host.expect_record_known.push_back(record_known[i] != 0);
@@ -413,7 +414,7 @@
       // committed during the reset is dropped. Then the engine takes it at once.
       if (held >= 0) begin
         real         predicted_end = rise_ps + 66.0 * 20000.0;
-        logic [63:0] op = {op_kind[held] != "R", 7'b0, op_addr[held], op_kind[held] == "R" ? 32'h0 : op_data[held]};
+        logic [63:0] op = {op_is_write(held), 7'b0, op_addr[held], op_is_write(held) ? op_data[held] : 32'h0};
         byte unsigned response [$];
         logic [15:0] held_number = host.sequence_number;
         send_at(op, predicted_end - 72.0 * host.phy.period_ps() - 5.0 * host.phy.period_ps(), start_ps);
