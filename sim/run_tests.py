@@ -65,7 +65,8 @@ FEATURE_STREAM = ETHERNET and not feature_port_tied()
 # again in a build with the testbench's bus port, which presents the access in that cycle
 BUS_PORT_CASES = ["reset_dsp", "reset_sys", "reset_ctl", "reset_tx", "sys_reset_after_swap", "sys_reset_in_window",
                   "trigger_during_dsp_reset", "counters_through_resets", "trace_request_sys_reset", "trace_slots_sys_reset",
-                  "ctl_reset_bank_write", "ctl_reset_after_bank_write", "swap_register_rules"]
+                  "ctl_reset_bank_write", "ctl_reset_after_bank_write", "swap_register_rules", "margin_reset_dsp",
+                  "margin_reset_sys", "margin_reset_ctl"]
 
 # Cases run a second time with random initial values in every flop and memory, or with skewed lanes
 VARIANTS = [

@@ -819,6 +819,21 @@ module tb_top;
   always @(negedge `TB_RST_CTL) ctl_reset_end_ps = real'($time);
 
 `ifndef QRD_NETLIST
+  // Result and level bundles leaving the DSP side, for placing a case's events against them
+  logic result_toggle_seen = 1'b0;
+  logic margin_toggle_seen = 1'b0;
+
+  always @(posedge dut.dsp_clk) begin
+    if (stream_running && `TB_CORE.result_toggle !== result_toggle_seen)
+      $display("[%0t ps] TB: result of shot %0d sent at stream sample %0d", $time, `TB_CORE.result_data.shot,
+               stream_index);
+    if (stream_running && `TB_CORE.margin_toggle !== margin_toggle_seen)
+      $display("[%0t ps] TB: levels 0x%04h of shot %0d sent at stream sample %0d", $time,
+               `TB_CORE.margin_data.levels, `TB_CORE.margin_data.shot, stream_index);
+    result_toggle_seen <= `TB_CORE.result_toggle;
+    margin_toggle_seen <= `TB_CORE.margin_toggle;
+  end
+
   // Capture events, for reading a case's log
   always @(posedge dut.capture.dsp_clk)
     if (stream_running && dut.capture.retrain)
@@ -1415,6 +1430,7 @@ module tb_top;
   int          record_sat     [$];
   int          record_known   [$];
   int          record_dropped [$];
+  logic [15:0] record_levels  [$];
   int          expect_feature [$][16];
   logic [10:0][31:0] got_record [$];
   real         got_record_ps  [$];
@@ -1428,6 +1444,7 @@ module tb_top;
     string text;
     int    count;
     int    traced, no_slot, label, slot, sat, known, dropped;
+    logic [15:0] levels;
     int    shot;
     string class_text;
     logic [15:0] states;
@@ -1441,11 +1458,16 @@ module tb_top;
     while ($fgets(line, fd)) begin
       text = strip_line(line);
       if (text.len() == 0) continue;
-      count = $sscanf(text, "%d %d %d %d %d %d %d", traced, no_slot, label, slot, sat, known, dropped);
-      if (count != 7) begin
+      count = $sscanf(text, "%d %d %d %d %d %d %d %h", traced, no_slot, label, slot, sat, known, dropped, levels);
+      if (count == 7) begin
+        $display("TB FAIL: records.txt line without its levels column '%s'", text);
+        $finish;
+      end
+      if (count != 8) begin
         $display("TB FAIL: bad records.txt line '%s'", text);
         $finish;
       end
+      record_levels.push_back(levels);
       record_traced.push_back(traced);
       record_no_slot.push_back(no_slot);
       record_label.push_back(label);
@@ -1473,6 +1495,10 @@ module tb_top;
     // a mismatch is reported and the run goes on, so that the frame checks still speak
     if (record_traced.size() != expect_shot.size())
       fail($sformatf("records.txt has %0d lines for %0d triggers", record_traced.size(), expect_shot.size()));
+    foreach (record_levels[i])
+      if (i < expect_levels.size() && record_levels[i] != expect_levels[i])
+        fail($sformatf("records.txt gives trigger %0d levels 0x%04h, expect.txt 0x%04h", i, record_levels[i],
+                       expect_levels[i]));
     while (record_traced.size() < expect_shot.size()) begin
       record_traced.push_back(0);
       record_no_slot.push_back(0);
@@ -1481,6 +1507,7 @@ module tb_top;
       record_sat.push_back(0);
       record_known.push_back(0);
       record_dropped.push_back(0);
+      record_levels.push_back(0);
     end
   endtask
 

@@ -265,8 +265,18 @@
            op_sample[index] - op_sample[index - 1] <= LOAD_GAP;
   endfunction
 
+  // Bank reads due at one sample (a read-back of a whole bank) also share a request
+  function automatic bit bank_read(input int index);
+    return op_kind[index] == "R" && op_addr[index] >= 24'h100000;
+  endfunction
+
   function automatic int traffic_batch_end(input int first);
     int last = first;
+    if (bank_read(first)) begin
+      while (last + 1 < op_sample.size() && last - first < 127 && bank_read(last + 1) &&
+             op_sample[last + 1] == op_sample[first]) last++;
+      return last;
+    end
     if (!bank_write(first)) return first;
     while (last + 1 < op_sample.size() && last - first < 127 && continues_load(last + 1)) last++;
     return last;
