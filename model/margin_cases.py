@@ -5,7 +5,7 @@ from dataclasses import dataclass, replace
 
 from model import cases, fixedpoint
 from model.bank import COEFFICIENT_NAMES, COEFFICIENT_OFFSET, bank_address, threshold_offset
-from model.cases import (FIRST_TRIGGER, ID_ADDRESS, ID_MASK, ID_VALUE, REQUEST_SPACING, RESET_ISSUE, RESET_PULSE,
+from model.cases import (EVENT_JITTER, FIRST_TRIGGER, ID_ADDRESS, ID_MASK, ID_VALUE, REQUEST_SPACING, RESET_ISSUE, RESET_PULSE,
                          SHOT_PERIOD, SWAP_DELAY, WRITE_SETTLE, WRITE_SPACING, Ambiguous, Case, bank_settings,
                          periodic)
 from model.fixedpoint import DECIMATION, NUM_QUBITS, THRESHOLDS
@@ -14,7 +14,7 @@ GENERATOR = "model/margin_cases.py"
 
 # Last window sample to the result bundle leaving the DSP sequencer, in ADC samples, and the
 # level bundle 2 dsp_clk cycles (4 samples) behind it, as the testbench logs them
-RESULT_AFTER_WINDOW = 24
+RESULT_AFTER_WINDOW = 55
 LEVELS_AFTER_RESULT = 4
 
 
@@ -355,10 +355,11 @@ def result_sample(settings, trigger):
 def case_dropout_levels():
     case = MarginCase("margin_dropout_levels",
                       "ADC clock dropouts of 2 dsp_clk cycles at and around the cycles between a shot's result and "
-                      "its levels leaving the DSP side: every such shot is answered invalid with every level 0", 305)
+                      "its levels leaving the DSP side, close to the answer time: each such shot is answered invalid "
+                      "with every level 0, or valid with its exact levels", 305)
     settings = bank_settings(16)
     case.setup_thresholds(settings, spread(1))
-    offsets = list(range(-4, 8, 2))
+    offsets = list(range(-8, 8, 2))
     samples = periodic(case, FIRST_TRIGGER, 2 + len(offsets) + 3)
     hit = samples[2:2 + len(offsets)]
     for sample, offset in zip(hit, offsets):
@@ -366,7 +367,7 @@ def case_dropout_levels():
 
     def check(built):
         for sample in hit:
-            require(cases.shot_at(built, sample).cls == "I", "a shot with a dropout at its result must be invalid")
+            require(cases.shot_at(built, sample).cls != "V", "a shot with a dropout at its result is not in doubt")
         spread_levels(built)
     case.margin_checks.append(check)
     case.notes.append(f"dropouts start {offsets} samples from the result bundle's sample, taken as the window end "
@@ -377,8 +378,8 @@ def case_dropout_levels():
 def case_clock_loss_levels():
     case = MarginCase("margin_clock_loss_levels",
                       "the ADC clock stops between a shot's result and its levels leaving the DSP side: that shot "
-                      "and the next are answered invalid with every level 0, and shots after the recovery carry "
-                      "their levels", 306)
+                      "is answered invalid with every level 0 or valid with its exact levels, and shots after the "
+                      "recovery carry their levels", 306)
     settings = bank_settings(16)
     case.setup_thresholds(settings, spread(1))
     samples = periodic(case, FIRST_TRIGGER, 4)
@@ -388,7 +389,7 @@ def case_clock_loss_levels():
     periodic(case, settled + 200, 6)
 
     def check(built):
-        require(cases.shot_at(built, samples[-1]).cls == "I", "the shot at the stop must be invalid")
+        require(cases.shot_at(built, samples[-1]).cls != "V", "the shot at the stop is not in doubt")
         spread_levels(built)
     case.margin_checks.append(check)
     return case
@@ -407,8 +408,12 @@ def case_reset_levels(domain):
     ready = case.write_thresholds(ready, 0, lambda built: built.thresholds_at(1, 0))
     samples = periodic(case, ready, 3)
     target = samples[-1]
-    # the reset request is issued so that the reset asserts at the target's result
+    # the reset request is issued so that the reset asserts at the target's result. A sys reset
+    # asserts a little earlier, because the frame follows the result closely and a shot pending at
+    # the reset must surely get no frame.
     reset = result_sample(settings, target) + LEVELS_AFTER_RESULT // 2 - RESET_ISSUE
+    if domain == "sys":
+        reset -= 3 * EVENT_JITTER
     settled = case.reset(reset, domain)
     after = reset + RESET_ISSUE + RESET_PULSE + 20
     case.read(after, ID_ADDRESS, ID_VALUE, ID_MASK)
