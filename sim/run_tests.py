@@ -528,6 +528,8 @@ def mutate_no_frame(case_dir):
         if len(fields) >= 3 and fields[1] == "V":
             fields[1] = "N"
             fields[2] = "ffff"
+            if len(fields) == 20:
+                fields[19] = "0000"
             lines[index] = " ".join(fields) + "\n"
             (case_dir / "expect.txt").write_text("".join(lines))
             return True

@@ -1159,6 +1159,9 @@ module tb_top;
       string  field;
       int     index;
       if (!parse_bank_key(key, bank, start, field)) continue;
+      // thresholds and the other bank fields need no timing of their own
+      if (field != "window_delay" && field != "window_length" && field != "answer_latency" && field != "answer_slack")
+        continue;
       index = content_index(bank, start);
       case (field)
         "window_delay":   content_delay[index]   = config_value[key].atoi();
