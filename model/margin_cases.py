@@ -16,6 +16,7 @@ GENERATOR = "model/margin_cases.py"
 # level bundle 2 dsp_clk cycles (4 samples) behind it, as the testbench logs them
 RESULT_AFTER_WINDOW = 55
 LEVELS_AFTER_RESULT = 4
+OP_SAMPLES = 40              # the host engine's 160 ns per operation of a request
 
 
 @dataclass
@@ -319,8 +320,8 @@ def case_threshold_registers():
             case.reg_write(sample + REQUEST_SPACING, address, 0x3C, expect_error=True)
             sample += 2 * REQUEST_SPACING
 
-    case.swap(sample, 0)
-    samples = periodic(case, sample + 2 * SWAP_DELAY, 5)
+    case.swap(sample + REQUEST_SPACING, 0)
+    samples = periodic(case, sample + REQUEST_SPACING + 2 * SWAP_DELAY, 5)
     case.swap(samples[-1] + 300, 1)
     periodic(case, samples[-1] + 300 + 2 * SWAP_DELAY, 5)
 
@@ -333,7 +334,8 @@ def case_threshold_registers():
 
 
 def read_back(case, sample, bank, settings, thresholds):
-    """Every coefficient and threshold of a bank read at one sample, so that they go in one request."""
+    """Every coefficient and threshold of a bank read at one sample, so that they go in one request;
+    returns the sample by which the host engine has done them (160 ns each)."""
     for qubit in range(NUM_QUBITS):
         for index, name in enumerate(COEFFICIENT_NAMES):
             bits = 32 if name.startswith("c") else 16
@@ -341,7 +343,7 @@ def read_back(case, sample, bank, settings, thresholds):
             case.read(sample, bank_address(bank, COEFFICIENT_OFFSET + 8 * qubit + index), value)
         for k in range(1, THRESHOLDS + 1):
             case.read(sample, bank_address(bank, threshold_offset(qubit, k)), thresholds[qubit][k - 1])
-    return sample + REQUEST_SPACING
+    return sample + OP_SAMPLES * NUM_QUBITS * (len(COEFFICIENT_NAMES) + THRESHOLDS) + REQUEST_SPACING
 
 
 # Disturbances with levels in flight
