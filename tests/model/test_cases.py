@@ -215,8 +215,9 @@ def case_thresholds(name):
         if len(fields) == 4 and fields[1] == "W" and fields[2] == "000003":
             swapped = True
         if len(fields) == 4 and fields[1] == "W" and 0x80 <= int(fields[2], 16) & 0xFFFF < 0xA0:
-            # a write behind the set-up's SWAP would be refused while the swap is open
-            assert not swapped, f"{name}: threshold write after a SWAP"
+            # a write behind the set-up's SWAP would be refused while the swap is open; the margin
+            # cases also write thresholds in traffic, into the bank not in use
+            assert not (swapped and fields[0] == "0"), f"{name}: threshold write after the set-up's SWAP"
             address = int(fields[2], 16)
             written[(address >> 16) - 0x10, address & 0xFFFF] = int(fields[3], 16)
     return listed, written

@@ -225,12 +225,13 @@ Function:
 
 Tests:
 
-19. Thirteen top-level cases fail over Ethernet and are listed in `tests/known_failures.txt`. Ten
-    of them need an access in the first ctl_clk cycle after a reset ends, and the host engine's
-    accesses fall on a 160 ns grid, so the read lands early or late. They pass through the direct
-    bus port (`+bus_port` runs), and `eth_reset_tx`, which exists only over Ethernet, has
-    `reset_tx+bus_port` as its counterpart. `ctl_reset_bank_write`, `swap_register_rules` and
-    `ctl_reset_after_bank_write` depend on ops landing closer together than Ethernet requests
+19. Sixteen top-level cases fail over Ethernet and are listed in `tests/known_failures.txt`.
+    Thirteen of them need an access in the first ctl_clk cycle after a reset ends, and the host
+    engine's accesses fall on a 160 ns grid, so the read lands early or late. They pass through the
+    direct bus port (`+bus_port` runs), and `eth_reset_tx`, which exists only over Ethernet, has
+    `reset_tx+bus_port` as its counterpart. `trace_sys_reset_pending`, which has no bus port run,
+    failed this way only once the margin was merged. `ctl_reset_bank_write`, `swap_register_rules`
+    and `ctl_reset_after_bank_write` depend on ops landing closer together than Ethernet requests
     arrive; they too pass through the bus port.
 20. The netlist smoke test runs in `make full`, not in CI, because building the netlist testbench
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
@@ -248,3 +249,7 @@ Tests:
     with nothing else running, but 27 to 30 minutes beside a full-size run (commits d42b537 and
     7feb014, load 23 to 30), mostly for the 40 planted-fault rows, each of which rebuilds its
     testbench (`runs/2026-12-22-ci-time.md`).
+24. Case `margin_clock_loss_levels` fails (design review, finding 151): when the ADC clock stops
+    between a shot's result bundle and its level bundle, the shot can be answered valid with every
+    level 0. The specification does not yet say whether such an answer goes out invalid or with
+    level 0.
