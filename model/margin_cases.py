@@ -16,6 +16,10 @@ GENERATOR = "model/margin_cases.py"
 # level bundle 2 dsp_clk cycles (4 samples) behind it, as the testbench logs them
 RESULT_AFTER_WINDOW = 55
 LEVELS_AFTER_RESULT = 4
+# A reset asserts 24 to 28 samples after its EV in the bus port runs, on the 5-sample ctl_clk grid
+# (measured; RESET_ISSUE is the model's bound). 23 puts a dsp reset between the result and the
+# levels in those runs. Over Ethernet it asserts a few samples later still.
+RESET_ASSERTS = 23
 OP_SAMPLES = 40              # the host engine's 160 ns per operation of a request
 
 
@@ -410,12 +414,12 @@ def case_reset_levels(domain):
     ready = case.write_thresholds(ready, 0, lambda built: built.thresholds_at(1, 0))
     samples = periodic(case, ready, 3)
     target = samples[-1]
-    # the reset request is issued so that the reset asserts at the target's result. A sys reset
-    # asserts a little earlier, because the frame follows the result closely and a shot pending at
-    # the reset must surely get no frame.
-    reset = result_sample(settings, target) + LEVELS_AFTER_RESULT // 2 - RESET_ISSUE
+    # the reset request is issued so that the reset asserts between the target's result and its
+    # levels. A sys reset asserts earlier, because the frame follows the result closely and, by
+    # the model's bounds, a shot pending at the reset must surely get no frame.
+    reset = result_sample(settings, target) + LEVELS_AFTER_RESULT // 2 - RESET_ASSERTS
     if domain == "sys":
-        reset -= 3 * EVENT_JITTER
+        reset = result_sample(settings, target) + LEVELS_AFTER_RESULT // 2 - RESET_ISSUE - 3 * EVENT_JITTER
     settled = case.reset(reset, domain)
     after = reset + RESET_ISSUE + RESET_PULSE + 20
     case.read(after, ID_ADDRESS, ID_VALUE, ID_MASK)
