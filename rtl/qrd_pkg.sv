@@ -8,6 +8,9 @@ package qrd_pkg;
   localparam int MIN_DELAY   = 64;
   localparam int TAG_W       = 10;
 
+  // Tone pair p is decimated STAGGER - p cycles ahead of the last pair
+  localparam int STAGGER     = NUM_TONES / 2 - 1;
+
   typedef struct packed {
     logic       slot;
     logic       bank;

@@ -315,6 +315,8 @@ module readout_core
 
   logic [NUM_TONES-1:0]             tone_ahead_valid;
   tag_t [NUM_TONES-1:0]             tone_ahead_tag;
+  logic [NUM_TONES-1:0]             tone_lead_valid;
+  tag_t [NUM_TONES-1:0]             tone_lead_tag;
   logic [NUM_TONES-1:0]             tone_valid;
   logic [NUM_TONES-1:0][15:0]       tone_i;
   logic [NUM_TONES-1:0][15:0]       tone_q;
@@ -370,7 +372,7 @@ module readout_core
 
   // Downconverters
   for (genvar tone = 0; tone < NUM_TONES; tone++) begin : g_tone
-    ddc_tone downconverter (
+    ddc_tone #(.DELAY(tone / 2)) downconverter (
       .clk            (dsp_clk),
       .rst            (rst_dsp),
       .sample_i       (sample_i),
@@ -386,6 +388,8 @@ module readout_core
       .dec_tag_valid  (dec_tag_valid),
       .ahead_valid    (tone_ahead_valid[tone]),
       .ahead_tag      (tone_ahead_tag[tone]),
+      .lead_valid     (tone_lead_valid[tone]),
+      .lead_tag       (tone_lead_tag[tone]),
       .out_valid      (tone_valid[tone]),
       .out_i          (tone_i[tone]),
       .out_q          (tone_q[tone]),
@@ -394,9 +398,10 @@ module readout_core
     );
   end
 
-  // Trace stream: every downconverter runs in lockstep, so the first one's handshake serves all
-  assign trace_sample_valid = tone_valid[0];
-  assign trace_sample_tag   = tone_tag[0];
+  // Trace stream: the last tone pair's handshake serves all, because every other pair's sample
+  // arrived before it and still holds
+  assign trace_sample_valid = tone_valid[NUM_TONES-1];
+  assign trace_sample_tag   = tone_tag[NUM_TONES-1];
   assign trace_sample_i     = tone_i;
   assign trace_sample_q     = tone_q;
 
@@ -407,8 +412,8 @@ module readout_core
       .rst           (rst_dsp),
       .ahead_valid   (tone_ahead_valid[qubit]),
       .ahead_tag     (tone_ahead_tag[qubit]),
-      .in_valid      (tone_valid[qubit]),
-      .in_tag        (tone_tag[qubit]),
+      .in_valid      (tone_lead_valid[qubit]),
+      .in_tag        (tone_lead_tag[qubit]),
       .in_i          (tone_i),
       .in_q          (tone_q),
       .in_sum        (tone_sum),

@@ -1,15 +1,17 @@
 // One readout tone, mixed to baseband and decimated by 8, with out_valid 8 cycles after
 // the strobed sample was at the sample inputs (5 for the mixer, 3 for the decimator).
 // We multiply both samples of a cycle by the conjugate NCO phasor with three multipliers
-// each, round the products by 12 bits and feed a third-order CIC. The output carries
-// out_i + out_q beside the sample for the kernels' shared products, and ahead_valid and
-// ahead_tag give each output's valid and tag 4 cycles early. nco_load, nco_load_odd
-// and nco_load_bank are asserted in the cycle before the one that holds sample W-24, and
-// strobes are given in the cycle that carries their sample. The integrators restart in the
-// cycle after the one that holds W-24, which is still ahead of the span of the first output.
+// each, round the products by 12 bits and feed a third-order CIC, and out_sum carries
+// out_i + out_q for the kernels' shared products. The sequencer's loads and strobes are
+// those of tone pair 0. A tone of pair p holds them back by DELAY = p cycles, so its window
+// runs 2p samples behind pair 0's and its output comes p cycles after pair 0's. lead_valid
+// and lead_tag are out_valid and out_tag at pair 0's time, ahead_valid and ahead_tag the same
+// 4 cycles earlier.
 module ddc_tone
   import qrd_pkg::*;
-(
+#(
+  parameter int DELAY = 0
+) (
   input  logic             clk,
   input  logic             rst,
   input  logic [1:0][11:0] sample_i,
@@ -25,6 +27,8 @@ module ddc_tone
   input  logic             dec_tag_valid,
   output logic             ahead_valid,
   output tag_t             ahead_tag,
+  output logic             lead_valid,
+  output tag_t             lead_tag,
   output logic             out_valid,
   output logic [15:0]      out_i,
   output logic [15:0]      out_q,
@@ -35,6 +39,41 @@ module ddc_tone
   localparam int MIX_LATENCY = 5;
   localparam int LATENCY     = 8;
   localparam int AHEAD       = 4;
+
+  // Pair delay of the load and strobes
+  logic pair_load, pair_load_odd, pair_load_bank;
+  logic pair_strobe, pair_strobe_odd;
+
+  if (DELAY == 0) begin : g_lead_pair
+    assign pair_load       = nco_load;
+    assign pair_load_odd   = nco_load_odd;
+    assign pair_load_bank  = nco_load_bank;
+    assign pair_strobe     = dec_strobe;
+    assign pair_strobe_odd = dec_strobe_odd;
+  end else begin : g_later_pair
+    logic [DELAY-1:0] load_line, strobe_line, load_odd_line, load_bank_line, strobe_odd_line;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        load_line   <= '0;
+        strobe_line <= '0;
+      end else begin
+        load_line   <= DELAY'({load_line, nco_load});
+        strobe_line <= DELAY'({strobe_line, dec_strobe});
+      end
+
+    always_ff @(posedge clk) begin
+      load_odd_line   <= DELAY'({load_odd_line, nco_load_odd});
+      load_bank_line  <= DELAY'({load_bank_line, nco_load_bank});
+      strobe_odd_line <= DELAY'({strobe_odd_line, dec_strobe_odd});
+    end
+
+    assign pair_load       = load_line[DELAY-1];
+    assign pair_load_odd   = load_odd_line[DELAY-1];
+    assign pair_load_bank  = load_bank_line[DELAY-1];
+    assign pair_strobe     = strobe_line[DELAY-1];
+    assign pair_strobe_odd = strobe_odd_line[DELAY-1];
+  end
 
   // NCO load, registered here
   // The sequencer drives every downconverter, so each one takes its own copy of the load
@@ -47,12 +86,12 @@ module ddc_tone
     if (rst)
       load <= 1'b0;
     else
-      load <= nco_load;
+      load <= pair_load;
 
   (* keep *)
   always_ff @(posedge clk) begin
-    load_odd  <= nco_load_odd;
-    load_bank <= nco_load_bank;
+    load_odd  <= pair_load_odd;
+    load_bank <= pair_load_bank;
   end
 
   // NCO
@@ -62,8 +101,8 @@ module ddc_tone
     .clk,
     .ftw,
     .poff,
-    .next_odd  (nco_load_odd),
-    .next_bank (nco_load_bank),
+    .next_odd  (pair_load_odd),
+    .next_bank (pair_load_bank),
     .load,
     .load_odd,
     .load_bank,
@@ -150,8 +189,8 @@ module ddc_tone
       odd_delay    <= '0;
     end else begin
       load_delay   <= {load_delay[MIX_LATENCY-2:0], load};
-      strobe_delay <= {strobe_delay[MIX_LATENCY-2:0], dec_strobe};
-      odd_delay    <= {odd_delay[MIX_LATENCY-2:0], dec_strobe_odd};
+      strobe_delay <= {strobe_delay[MIX_LATENCY-2:0], pair_strobe};
+      odd_delay    <= {odd_delay[MIX_LATENCY-2:0], pair_strobe_odd};
     end
   end
 
@@ -192,19 +231,23 @@ module ddc_tone
   // Tag
   // Each kernel takes its valid and tag from its own tone. The last stage is kept so that
   // Yosys does not merge the eight tones' copies into one flop driving all eight kernels.
-  logic [LATENCY-2:0] valid_delay;
-  tag_t               tag_delay [LATENCY-1];
+  // The line starts at pair 0's strobe, so the lead and ahead taps are the same for every
+  // tone and only the output tap moves with DELAY.
+  localparam int LINE = LATENCY + DELAY - 1;
+
+  logic [LINE-1:0] valid_delay;
+  tag_t            tag_delay [LINE];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       valid_delay <= '0;
     else
-      valid_delay <= {valid_delay[LATENCY-3:0], dec_strobe && dec_tag_valid};
+      valid_delay <= LINE'({valid_delay, dec_strobe && dec_tag_valid});
   end
 
   always_ff @(posedge clk) begin
     tag_delay[0] <= dec_tag;
-    for (int k = 1; k < LATENCY - 1; k++)
+    for (int k = 1; k < LINE; k++)
       tag_delay[k] <= tag_delay[k-1];
   end
 
@@ -216,10 +259,18 @@ module ddc_tone
     if (rst)
       out_valid <= 1'b0;
     else
-      out_valid <= valid_delay[LATENCY-2];
+      out_valid <= valid_delay[LINE-1];
 
   (* keep *)
   always_ff @(posedge clk)
-    out_tag <= tag_delay[LATENCY-2];
+    out_tag <= tag_delay[LINE-1];
+
+  if (DELAY == 0) begin : g_lead_out
+    assign lead_valid = out_valid;
+    assign lead_tag   = out_tag;
+  end else begin : g_lead_line
+    assign lead_valid = valid_delay[LATENCY-1];
+    assign lead_tag   = tag_delay[LATENCY-1];
+  end
 
 endmodule

@@ -1,9 +1,9 @@
-// One qubit's kernel projection over all eight tone streams. A decimated sample of every
-// tone is taken at once and worked through two tones a cycle on two three-multiplier complex
-// MACs. Each product has its own 42-bit accumulator, so every accumulator adds two terms, and
-// the six are combined after the window's last sample and scaled by the bank's feature shift.
-// Weights for the next sample are read ahead from the two weight EBRs (even and odd tones),
-// and feat_valid follows the last sample's in_valid by exactly 8 cycles.
+// One qubit's kernel projection over all eight tone streams. The tone pairs of a decimated
+// sample arrive a cycle apart, pair 0 with in_valid, and each pair goes to two three-multiplier
+// complex MACs in the cycle it arrives, so the last pair adds no wait. Each product has its own
+// 42-bit accumulator, and the six are combined after the window's last sample and scaled by the
+// bank's feature shift. Weights for the next sample are read ahead from the two weight EBRs (even
+// and odd tones), and feat_valid follows the last sample's in_valid by exactly 8 cycles.
 module kernel_integrator
   import qrd_pkg::*;
 (
@@ -169,27 +169,19 @@ module kernel_integrator
       $error("kernel_integrator: a window started without its announcement");
 `endif
 
-  // Sample queue, pair 0 goes straight to the multipliers
-  logic [15:0] queue_i   [3][2];
-  logic [15:0] queue_q   [3][2];
-  logic [16:0] queue_sum [3][2];
+  // Pair at the multipliers
+  // Pair p's outputs change in the cycle it arrives, p cycles after in_valid, and hold for
+  // 4 cycles, so the pair is picked straight from the downconverter outputs. The pick has its
+  // own flops, because the step drives the weight reads as well.
+  logic [1:0] pick;
 
-  always_ff @(posedge clk)
-    if (in_valid) begin
-      for (int pair = 1; pair < 4; pair++)
-        for (int lane = 0; lane < 2; lane++) begin
-          queue_i[pair - 1][lane]   <= in_i[2 * pair + lane];
-          queue_q[pair - 1][lane]   <= in_q[2 * pair + lane];
-          queue_sum[pair - 1][lane] <= in_sum[2 * pair + lane];
-        end
-    end else if (active) begin
-      for (int pair = 0; pair < 2; pair++)
-        for (int lane = 0; lane < 2; lane++) begin
-          queue_i[pair][lane]   <= queue_i[pair + 1][lane];
-          queue_q[pair][lane]   <= queue_q[pair + 1][lane];
-          queue_sum[pair][lane] <= queue_sum[pair + 1][lane];
-        end
-    end
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      pick <= 2'd0;
+    else if (in_valid)
+      pick <= 2'd1;
+    else if (pick != 2'd0)
+      pick <= pick + 2'd1;
 
   // Three-multiplier complex products
   // k1 = wr (dr + di), k2 = dr (wi - wr), k3 = di (wr + wi), re = k1 - k3, im = k1 + k2.
@@ -206,11 +198,9 @@ module kernel_integrator
 
   for (genvar lane = 0; lane < 2; lane++) begin : mac
     assign {weight_re[lane], weight_diff[lane], weight_sum[lane]} = coef_terms[lane];
-    // Samples come exactly 4 cycles apart, so the burst is idle whenever a sample arrives,
-    // and the local active flop selects the data instead of the widely shared in_valid.
-    assign data_re[lane] = active ? queue_i[0][lane] : in_i[lane];
-    assign data_im[lane] = active ? queue_q[0][lane] : in_q[lane];
-    assign data_sum[lane] = active ? queue_sum[0][lane] : in_sum[lane];
+    assign data_re[lane]  = in_i[2 * pick + lane];
+    assign data_im[lane]  = in_q[2 * pick + lane];
+    assign data_sum[lane] = in_sum[2 * pick + lane];
 
     kernel_multiplier #(.WIDTH(33)) multiplier_1 (
       .clk     (clk),

@@ -5,7 +5,8 @@
 // previous trigger edge is dropped, and unpaired triggers and descriptors are dropped and counted. Window arithmetic
 // and the spacing rule follow in a short pipeline, and the queue head becomes the next shot. Its
 // nco_load, nco_load_odd and nco_load_bank are asserted in the cycle before the one that holds
-// sample W-24, and a two-slot shot table holds the shot number and validity until the states return.
+// sample W-24 of tone pair 0's window, which starts 6 samples before W, and a two-slot shot table
+// holds the shot number and validity until the states return.
 module dsp_shot_sequencer
   import qrd_pkg::*;
   import shot_pkg::*;
@@ -107,6 +108,10 @@ module dsp_shot_sequencer
   //--------------------------------------------------------------------------
   // per-bank offsets from the trigger sample, recomputed every cycle from the static settings
 
+  // Loads, strobes and the spacing rule run on tone pair 0's window, which starts LEAD
+  // samples before W. The other pairs follow it by up to LEAD samples in the downconverters.
+  localparam int LEAD = 2 * STAGGER;
+
   sample_t    load_offset [2];
   sample_t    end_offset  [2];
   logic [6:0] bank_length [2];
@@ -114,8 +119,8 @@ module dsp_shot_sequencer
   always_ff @(posedge clk)
     for (int b = 0; b < 2; b++) begin
       bank_length[b] <= clamp_length(window_length[b]);
-      load_offset[b] <= SW'(MIN_DELAY - FILTER_SPAN) + SW'(window_delay[b]);
-      end_offset[b]  <= SW'(MIN_DELAY - 1) + SW'(window_delay[b])
+      load_offset[b] <= SW'(MIN_DELAY - FILTER_SPAN - LEAD) + SW'(window_delay[b]);
+      end_offset[b]  <= SW'(MIN_DELAY - 1 - LEAD) + SW'(window_delay[b])
                         + SW'({clamp_length(window_length[b]), 3'b000});
     end
 
@@ -443,6 +448,7 @@ module dsp_shot_sequencer
   logic [2:0]  run_wait;
   logic        run_good;
 
+  logic [STAGGER-1:0] finish_wait;
   logic        finish_valid;
   logic [15:0] finish_shot;
   logic        finish_slot;
@@ -474,6 +480,7 @@ module dsp_shot_sequencer
       next_valid     <= 1'b0;
       slot_select    <= 1'b0;
       run_active     <= 1'b0;
+      finish_wait    <= '0;
       finish_valid   <= 1'b0;
       nco_load       <= 1'b0;
       nco_load_odd   <= 1'b0;
@@ -520,7 +527,8 @@ module dsp_shot_sequencer
       else if (last_strobe)
         run_active <= 1'b0;
 
-      finish_valid <= last_strobe;
+      finish_wait  <= STAGGER'({finish_wait, last_strobe});
+      finish_valid <= finish_wait[STAGGER-1];
     end
   end
 
@@ -555,11 +563,13 @@ module dsp_shot_sequencer
       end
     end
 
-    // the last strobe's cycle still counts towards validity
+    // the last strobe's cycle still counts towards validity, and so do the last pair's cycles
     if (last_strobe) begin
       finish_shot <= run_shot;
       finish_slot <= run_slot;
       finish_good <= run_good & sample_good;
+    end else if (finish_wait != '0) begin
+      finish_good <= finish_good & sample_good;
     end
     if (finish_valid) begin
       table_shot[finish_slot] <= finish_shot;

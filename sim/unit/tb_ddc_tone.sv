@@ -21,6 +21,8 @@ module tb_ddc_tone;
   logic             dec_tag_valid = 1'b0;
   logic             ahead_valid;
   tag_t             ahead_tag;
+  logic             lead_valid;
+  tag_t             lead_tag;
   logic             out_valid;
   logic [15:0]      out_i;
   logic [15:0]      out_q;
@@ -203,6 +205,12 @@ module tb_ddc_tone;
       ahead_cycle.push_back(cycle + 1);
       ahead_seen.push_back(ahead_tag);
     end
+
+  // pair 0 leads itself
+  always @(negedge clk)
+    if (!rst && (lead_valid != out_valid || (out_valid && lead_tag != out_tag)))
+      fail($sformatf("lead valid %0d tag %03h against out valid %0d tag %03h", lead_valid, lead_tag,
+                     out_valid, out_tag));
 
   always @(negedge clk)
     if (!rst && out_valid) begin

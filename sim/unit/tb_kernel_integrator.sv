@@ -202,6 +202,8 @@ module tb_kernel_integrator;
           ahead_tag.index   = 6'(m);
         end
       end
+      // Tone pair p comes p cycles after in_valid. Its values are given only in that cycle and
+      // are random in every other, so a pair read in any other cycle shows as a wrong feature.
       for (int window = received; window < scheduled; window++) begin
         automatic int offset = coming - window_first[window];
         if (offset >= 0 && offset % 4 == 0 && offset / 4 < window_length(window)) begin
@@ -212,8 +214,12 @@ module tb_kernel_integrator;
           in_tag.first = (m == 0);
           in_tag.last  = (m == window_length(window) - 1);
           in_tag.index = 6'(m);
-          // the downconverter delivers the sum dr + di beside the sample
-          for (int tone = 0; tone < 8; tone++) begin
+        end
+        for (int tone = 0; tone < 8; tone++) begin
+          automatic int pair_offset = offset - tone / 2;
+          if (pair_offset >= 0 && pair_offset % 4 == 0 && pair_offset / 4 < window_length(window)) begin
+            automatic int m = pair_offset / 4;
+            // the downconverter delivers the sum dr + di beside the sample
             in_i[tone]   = 16'(term(window, m, tone, 0));
             in_q[tone]   = 16'(term(window, m, tone, 1));
             in_sum[tone] = 17'(term(window, m, tone, 0) + term(window, m, tone, 1));
@@ -225,8 +231,8 @@ module tb_kernel_integrator;
     repeat (30) @(negedge clk);
 
     if (received != records) fail($sformatf("%0d features, expected %0d", received, records));
-    $display("TB: %0d windows, %0d at the minimum spacing, feature %0d .. %0d cycles after the last sample",
-             records, minimum_spacing_pairs, latency_min, latency_max);
+    $display("TB: %0d windows, %0d at the minimum spacing, feature %0d .. %0d cycles after the last sample (%0d after its last pair)",
+             records, minimum_spacing_pairs, latency_min, latency_max, latency_max - 3);
     if (latency_min != latency_max) fail("feature latency is not fixed");
     if (minimum_spacing_pairs == 0) fail("no windows at the minimum spacing");
     if (errors == 0) $display("TB PASS: tb_kernel_integrator");
