@@ -19,6 +19,12 @@ CIC_TAPS = np.array([1, 3, 6, 10, 15, 21, 28, 36, 42, 46, 48,
 # Offset of the last strobe sample E_m = W + 8m + 7 from W + 8m
 STROBE_OFFSET = DECIMATION - 1
 
+# Tone pair p is decimated STAGGER - p dsp cycles ahead of the last pair, so that the kernel can
+# take each pair as it arrives. Its window, NCO phase reference and strobes all start
+# pair_lead(t) samples before W.
+STAGGER = NUM_TONES // 2 - 1
+LEAD = 2 * STAGGER
+
 INT16_MIN = -32768
 INT16_MAX = 32767
 
@@ -78,6 +84,11 @@ def nco_load_phase(window_start, ftw):
     """Even-sample phase offset (relative to POFF) loaded at the cycle that holds W - 24."""
     first = window_start - FILTER_SPAN
     return -(FILTER_SPAN if first % 2 == 0 else FILTER_SPAN + 1) * ftw
+
+
+def pair_lead(tone):
+    """Samples by which the window of this tone's pair starts before W."""
+    return 2 * (STAGGER - tone // 2)
 
 
 # Mixer
@@ -288,7 +299,8 @@ def shot_result(adc_i, adc_q, trigger_sample, bank):
     d_i = np.zeros((NUM_TONES, length), dtype=np.int64)
     d_q = np.zeros((NUM_TONES, length), dtype=np.int64)
     for tone in range(NUM_TONES):
-        d_i[tone], d_q[tone] = ddc_shot(adc_i, adc_q, bank.ftw[tone], bank.poff[tone], start, length)
+        d_i[tone], d_q[tone] = ddc_shot(adc_i, adc_q, bank.ftw[tone], bank.poff[tone],
+                                        start - pair_lead(tone), length)
 
     states, features, sats, scores = [], [], [], []
     for qubit in range(NUM_QUBITS):
@@ -316,16 +328,17 @@ def shot_result(adc_i, adc_q, trigger_sample, bank):
 def ddc_batch(adc_i, adc_q, ftw, poff, length):
     """Decimated samples of every tone for a batch of shots.
 
-    adc arrays are (shots, 24 + 8L), column 0 being sample W - 24 of each shot.
-    Returns d_i, d_q of shape (shots, tones, L).
+    adc arrays are (shots, 30 + 8L), column 0 being sample W - 30 of each shot, the first of
+    tone pair 0's span. Returns d_i, d_q of shape (shots, tones, L).
     """
     shots = adc_i.shape[0]
     d_i = np.zeros((shots, NUM_TONES, length), dtype=np.int64)
     d_q = np.zeros((shots, NUM_TONES, length), dtype=np.int64)
     for tone in range(NUM_TONES):
-        mix_re, mix_im = mix_tone(adc_i, adc_q, -FILTER_SPAN, ftw[tone], poff[tone])
-        d_i[:, tone] = decimate(mix_re, -FILTER_SPAN, length)
-        d_q[:, tone] = decimate(mix_im, -FILTER_SPAN, length)
+        first = pair_lead(tone) - FILTER_SPAN - LEAD
+        mix_re, mix_im = mix_tone(adc_i, adc_q, first, ftw[tone], poff[tone])
+        d_i[:, tone] = decimate(mix_re, first, length)
+        d_q[:, tone] = decimate(mix_im, first, length)
     return d_i, d_q
 
 

@@ -3,8 +3,8 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from model.fixedpoint import (CIC_TAPS, DECIMATION, DECIMATOR_SHIFT, FILTER_SPAN, MIXER_SHIFT,
-                              NUM_QUBITS, NUM_TONES, STROBE_OFFSET)
+from model.fixedpoint import (CIC_TAPS, DECIMATION, DECIMATOR_SHIFT, FILTER_SPAN, LEAD, MIXER_SHIFT,
+                              NUM_QUBITS, NUM_TONES, STROBE_OFFSET, pair_lead)
 
 # The fixed mixer multiplies by a table of amplitude 32767 and drops 12 bits,
 # the decimator has a gain of 512 and drops 10, so the float path keeps the
@@ -30,14 +30,18 @@ def mixer_phase(offsets, ftw, poff):
 
 
 def decimated(adc_i, adc_q, ftw, poff, length):
-    """Complex decimated samples (shots, tones, L) from samples W - 24 .. W + 8L - 1."""
+    """Complex decimated samples (shots, tones, L) from samples W - 30 .. W + 8L - 1.
+
+    Each tone pair has its own window, W less its pair's lead, as in the fixed-point path.
+    """
     signal = np.asarray(adc_i, dtype=float) + 1j * np.asarray(adc_q, dtype=float)
-    offsets = np.arange(-FILTER_SPAN, signal.shape[-1] - FILTER_SPAN)
-    ends = np.arange(length) * DECIMATION + STROBE_OFFSET + FILTER_SPAN
-    index = ends[:, None] - np.arange(len(CIC_TAPS))[None, :]
     taps = CIC_TAPS.astype(float) * DECIMATOR_GAIN
     result = np.zeros(signal.shape[:-1] + (NUM_TONES, length), dtype=np.complex128)
     for tone in range(NUM_TONES):
+        first = pair_lead(tone) - FILTER_SPAN - LEAD
+        offsets = np.arange(first, first + signal.shape[-1])
+        ends = np.arange(length) * DECIMATION + STROBE_OFFSET - first
+        index = ends[:, None] - np.arange(len(CIC_TAPS))[None, :]
         rotation = np.exp(-2j * np.pi * mixer_phase(offsets, ftw[tone], poff[tone])) * MIXER_GAIN
         mixed = signal * rotation
         result[..., tone, :] = mixed[..., index] @ taps

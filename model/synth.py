@@ -3,7 +3,7 @@ from dataclasses import dataclass
 
 import numpy as np
 
-from model.fixedpoint import NUM_TONES, FILTER_SPAN, DECIMATION
+from model.fixedpoint import NUM_TONES, FILTER_SPAN, DECIMATION, LEAD
 
 SAMPLE_RATE = 250e6
 SAMPLE_PERIOD = 1.0 / SAMPLE_RATE
@@ -132,14 +132,15 @@ def quantize(signal):
 
 
 def shots_batch(rng, device, levels, length):
-    """ADC samples of independent shots from W - 24 to W + 8L - 1 (shots, 24 + 8L)."""
+    """ADC samples of independent shots from W - 30 to W + 8L - 1 (shots, 30 + 8L)."""
     levels = np.asarray(levels)
     pulse = DECIMATION * length
+    lead = FILTER_SPAN + LEAD
     field = resonator_fields(rng, device, levels, pulse, pulse)
     offsets = np.arange(pulse)
-    signal = np.zeros((levels.shape[0], FILTER_SPAN + pulse), dtype=np.complex128)
+    signal = np.zeros((levels.shape[0], lead + pulse), dtype=np.complex128)
     for tone in range(NUM_TONES):
-        signal[:, FILTER_SPAN:] += field[:, tone, :] * carrier(tone, offsets)
+        signal[:, lead:] += field[:, tone, :] * carrier(tone, offsets)
     signal += device.noise * (rng.standard_normal(signal.shape) + 1j * rng.standard_normal(signal.shape))
     return quantize(signal)
 

@@ -238,7 +238,7 @@ def test_batch_pipeline_matches_single_shots():
     rng = np.random.default_rng(8)
     length = 6
     bank = random_bank(rng, length)
-    span = 24 + 8 * length
+    span = 30 + 8 * length
     adc_i = rng.integers(-2048, 2048, (5, span))
     adc_q = rng.integers(-2048, 2048, (5, span))
     batch = fp.shots_batch(adc_i, adc_q, bank)
@@ -247,8 +247,8 @@ def test_batch_pipeline_matches_single_shots():
         start = fp.window_start(trigger, bank.window_delay)
         stream_i = np.zeros(start + 8 * length + 5, dtype=np.int64)
         stream_q = np.zeros_like(stream_i)
-        stream_i[start - 24:start + 8 * length] = adc_i[shot]
-        stream_q[start - 24:start + 8 * length] = adc_q[shot]
+        stream_i[start - 30:start + 8 * length] = adc_i[shot]
+        stream_q[start - 30:start + 8 * length] = adc_q[shot]
         single = fp.shot_result(stream_i, stream_q, trigger, bank)
         assert list(batch["states"][shot]) == single["states"]
         assert [(int(a), int(b)) for a, b in zip(batch["feat_i"][shot], batch["feat_q"][shot])] == single["features"]

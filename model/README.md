@@ -26,7 +26,11 @@ pulse start with its own linewidth (3.5 to 4.5 MHz), its frequency is pulled by 
 level of its own qubit and by 0.15 to 0.3 MHz per level of each neighbor. Levels relax 2 to 1 and 1
 to 0 during the pulse (T1 of 18 to 30 us and 30 to 50 us). White noise of 300 LSB rms per
 component is added before the 12-bit ADC rounds and clips. The pulse starts at the window start and
-its carrier phase is referenced to that sample, like the NCO.
+its carrier phase is referenced to that sample. Each tone pair p decimates its own window, which
+starts 2 (3 - p) samples before the window start W and has its NCO phase referred to its own
+start, as the RTL does (tone pairs 0 to 2 lead the last pair so that the kernel can take each
+pair as it arrives). A batch of shots therefore starts at W - 30, the first sample of pair 0's
+filter span, and training sees the pairs' windows exactly as the image decimates them.
 
 Training uses the complex Fisher direction of each qubit's three level means against the pooled
 within-level covariance of all 8L decimated samples, so the weights on the neighbor tones cancel
@@ -87,15 +91,15 @@ would change most of their states, so a slip that went out before a retraining w
 `lanes_exchanged` exchanges two data lanes, places no shot before the check that must find it, and
 expects every shot invalid until the lanes are put back.
 
-The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 29 sys cycles, where 29
-is the smallest margin at which the RTL answers every short case in time. A bank can add slack on
-top of it.
+The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 28 sys cycles, where 28
+is the specification's margin K with the assumed IDDRX2F gearing depth and the staggered tone
+pairs. A bank can add slack on top of it.
 
 `case.txt` carries the keys that the testbench needs beyond the settings:
 
 | Key | Meaning |
 |---|---|
-| `bank<b>[_from_<sample>]_answer_slack` | ANSWER_LATENCY cycles above the minimum, taken off before the 320 ns check |
+| `bank<b>[_from_<sample>]_answer_slack` | ANSWER_LATENCY cycles above the minimum, taken off before the latency check |
 | `trigger_widths` | `index:samples` for trigger pulses narrower than 16 samples |
 | `overrun_triggers` | discarded triggers, each of which must set the overrun flag in one of the next frames |
 
