@@ -115,6 +115,10 @@ module tb_top;
 
   // Limits, and a bit flip in one received frame for the checker's own test
   longint latency_limit_ps = 320000;
+  // What the pins add to the simulated latency, all assumed: 2 ns for the LVDS input buffer, 3 ns
+  // for the LVDS output buffer, and the routed trigger sampling offset of 1.62 ns with its untimed
+  // clock cells at their 2.0 ns maximum, which moves the sys_clk grid and the link later.
+  localparam longint PIN_ALLOWANCE_PS = 2000 + 3000 + 1620 + 2000;
   int     corrupt_frame = -1;
   int     bad_sample_trigger = -1;   // marks the first window sample of this trigger as lost
 
@@ -847,6 +851,7 @@ module tb_top;
   int          overrun_frames = 0;
   real         frame_start_ps [$];
   real         frame_state_end_ps [$];
+  real         frame_end_ps [$];
   logic [15:0] frame_states [$];
   int          frame_shot [$];
   bit          frame_overrun [$];
@@ -857,6 +862,7 @@ module tb_top;
   logic [4:0]  frame_bits [8];
   real         current_start_ps;
   real         current_state_end_ps;
+  real         current_end_ps;
   bit          expect_overrun = 1'b0;
 
   task automatic link_pair(input logic [4:0] d0, input logic [4:0] d1, input real rise_ps);
@@ -874,6 +880,7 @@ module tb_top;
     frame_bits[2*frame_cycle]     = d0;
     frame_bits[2*frame_cycle + 1] = d1;
     if (frame_cycle == 2) current_state_end_ps = rise_ps;
+    if (frame_cycle == 3) current_end_ps = rise_ps + real'(SYS_PS);
     frame_cycle++;
     if (frame_cycle == 4) begin
       in_frame = 1'b0;
@@ -901,6 +908,7 @@ module tb_top;
     frames_received++;
     frame_start_ps.push_back(current_start_ps);
     frame_state_end_ps.push_back(current_state_end_ps);
+    frame_end_ps.push_back(current_end_ps);
     frame_states.push_back(states);
     frame_shot.push_back(shot);
     frame_overrun.push_back(overrun);
@@ -1138,8 +1146,10 @@ module tb_top;
 
   always @(posedge seq_trigger) seq_trigger_rise_ps.push_back(real'($time));
 
-  // Latency from the last window sample at the ADC pins to the last state bit at the link
+  // Latency from the last window sample at the ADC pins to the end of the frame (bit-time 7) at
+  // the link, and to the last state bit (bit-time 3)
   real latency_min, latency_max;
+  real state_latency_min, state_latency_max;
   int  latency_count = 0;
 
   task automatic report_timing();
@@ -1149,10 +1159,13 @@ module tb_top;
     timing_reported = 1'b1;
     latency_min = 1.0e12;
     latency_max = -1.0e12;
+    state_latency_min = 1.0e12;
+    state_latency_max = -1.0e12;
     for (int f = 0; f < frames_received; f++) begin
       longint last_sample;
       longint span_start;
       real    latency;
+      real    state_latency;
       int     i = frame_trigger[f];
       int     content;
       if (i < 0 || frame_states[f] == 16'hffff) continue;
@@ -1167,33 +1180,38 @@ module tb_top;
         continue;
       end
 
-      // A valid shot must have seen every sample from W-24 on
-      span_start = trigger_sample[i] + 64 + content_delay[content] - 24;
+      // A valid shot must have seen every sample from W-30 on, the start of tone pair 0's span
+      span_start = trigger_sample[i] + 64 + content_delay[content] - 24 - 2 * qrd_pkg::STAGGER;
       for (longint s = span_start; s <= last_sample; s++)
-        if (sample_bad[s] || (i == bad_sample_trigger && s == span_start + 24)) begin
+        if (sample_bad[s] || (i == bad_sample_trigger && s == span_start + 24 + 2 * qrd_pkg::STAGGER)) begin
           fail($sformatf("link frame %0d (trigger %0d) is valid, but sample %0d of its span was lost or a test pattern",
                          f, i, s));
           break;
         end
 
       // ANSWER_LATENCY set above the minimum delays the frame, so it is taken off
-      latency = frame_state_end_ps[f] - sample_time[last_sample + 1] - real'(content_slack[content] * SYS_PS);
+      latency = frame_end_ps[f] - sample_time[last_sample + 1] - real'(content_slack[content] * SYS_PS);
+      state_latency = frame_state_end_ps[f] - sample_time[last_sample + 1] - real'(content_slack[content] * SYS_PS);
       latency_count++;
       if (latency < latency_min) latency_min = latency;
       if (latency > latency_max) latency_max = latency;
-      if (latency > real'(latency_limit_ps)) begin
+      if (state_latency < state_latency_min) state_latency_min = state_latency;
+      if (state_latency > state_latency_max) state_latency_max = state_latency;
+      if (latency + real'(PIN_ALLOWANCE_PS) > real'(latency_limit_ps)) begin
         if (over_limit == 0) first_over = i;
         over_limit++;
       end
-      if (latency <= 0.0)
-        fail($sformatf("shot %0d: state word before the window end (%0.3f ns)", i, latency / 1000.0));
+      if (state_latency <= 0.0)
+        fail($sformatf("shot %0d: state word before the window end (%0.3f ns)", i, state_latency / 1000.0));
     end
     if (over_limit > 0)
-      fail($sformatf("%0d of %0d valid shots with latency above %0.1f ns (first shot %0d)", over_limit,
-                     latency_count, real'(latency_limit_ps) / 1000.0, first_over));
+      fail($sformatf("%0d of %0d valid shots with latency above %0.1f ns at the pins, over %0.2f ns to bit-time 7 here (first shot %0d)",
+                     over_limit, latency_count, real'(latency_limit_ps) / 1000.0,
+                     real'(latency_limit_ps - PIN_ALLOWANCE_PS) / 1000.0, first_over));
     if (latency_count > 0)
-      $display("TB: latency over %0d valid shots: min %0.3f ns (%0.2f cycles), max %0.3f ns (%0.2f cycles)",
-               latency_count, latency_min / 1000.0, latency_min / 8000.0, latency_max / 1000.0, latency_max / 8000.0);
+      $display("TB: latency over %0d valid shots: min %0.3f ns (%0.2f cycles), max %0.3f ns (%0.2f cycles) to bit-time 7, last state bit %0.3f .. %0.3f ns",
+               latency_count, latency_min / 1000.0, latency_min / 8000.0, latency_max / 1000.0, latency_max / 8000.0,
+               state_latency_min / 1000.0, state_latency_max / 1000.0);
     else
       $display("TB: latency: no valid shot");
 
@@ -1211,6 +1229,8 @@ module tb_top;
           $fdisplay(fd, "latency_max_ns = %0.3f", latency_max / 1000.0);
           $fdisplay(fd, "latency_min_cycles = %0.3f", latency_min / 8000.0);
           $fdisplay(fd, "latency_max_cycles = %0.3f", latency_max / 8000.0);
+          $fdisplay(fd, "state_latency_min_ns = %0.3f", state_latency_min / 1000.0);
+          $fdisplay(fd, "state_latency_max_ns = %0.3f", state_latency_max / 1000.0);
         end
         foreach (answer_group_bank[g])
           $fdisplay(fd, "answer_bank%0d_latency%0d = %0d frames, trigger to frame %0.3f .. %0.3f ns, spread %0.3f ns",
