@@ -96,8 +96,9 @@ Stage                      Width                   Definition
 =========================  ======================  ===================================================
 ADC sample                 12 bits I, 12 bits Q    Sample ``n`` counts ADC samples. ``dsp_clk`` cycle ``c`` carries
                                                    samples ``2c`` (index 0, even) and ``2c+1`` (index 1, odd).
-NCO phase                  32 bits, unsigned       ``p(n) = (POFF + (n - W) * FTW) mod 2^32`` for ``n >= W - 24``,
-                                                   one FTW and POFF per tone and bank
+NCO phase                  32 bits, unsigned       ``p(n) = (POFF + (n - W_t) * FTW) mod 2^32`` for ``n >= W_t - 24``,
+                                                   one FTW and POFF per tone and bank, with the tone's
+                                                   window start ``W_t = W - 2 (3 - floor(t / 2))``
 NCO table address          10 bits                 ``p[31:22]``
 NCO amplitude              16 bits                 ``COS[k] = floor(32767 cos(2 pi k / 1024) + 0.5)``, ``SIN[k]``
                                                    likewise
@@ -106,7 +107,7 @@ Mixer output               16 bits re, 16 bits im  ``mre = rnd_shr(I*C + Q*S, 12
                                                    three-multiplier form with the same integer result.
 Decimator integrators      26 bits, wrapping       Third-order CIC, R = 8, M = 1, two samples a cycle
 Decimated sample           16 bits I, 16 bits Q    ``d_t[m] = sat16(rnd_shr(sum_k h[k] * mix_t(E_m - k), 10))``
-                                                   for ``k = 0..21``, ``E_m = W + 8m + 7``, ``h = [1, 3, 6, 10,
+                                                   for ``k = 0..21``, ``E_m = W_t + 8m + 7``, ``h = [1, 3, 6, 10,
                                                    15, 21, 28, 36, 42, 46, 48, 48, 46, 42, 36, 28, 21, 15, 10, 6,
                                                    3, 1]``
 Kernel weight              16 bits re, 16 bits im  ``w_q[m][t]`` per qubit, decimated sample, tone and bank
@@ -130,6 +131,17 @@ Trace word                 32 bits                 ``{I[15:0], Q[15:0]}`` of one
 ``g1`` scores state 1 against state 0 and ``g2`` state 2 against state 1, so
 the rule is the argmax of three linear discriminant scores, with ties going to
 the higher state.
+
+Each tone pair has its own window. Tones 6 and 7 start at ``W`` and end with
+the shot's last window sample ``W + 8L - 1``, tones 4 and 5 start 2 samples
+earlier, tones 2 and 3 4 samples earlier and tones 0 and 1 6 samples earlier.
+The pairs' decimated samples therefore leave the downconverters a cycle apart,
+pair 0 first, and the kernel takes each pair as it arrives, which saves the 3
+cycles that the last pair would otherwise wait. Every window of a pair is still
+8L samples long with its NCO phase referred to its own start, so a pair's
+samples are those of release 1.0 moved by ``W - W_t``. The trained kernels
+take the fixed shift of each pair into account like any other property of the
+tone streams.
 
 The widths follow from the full input ranges:
 
@@ -172,19 +184,27 @@ Field      Bits  Meaning
 =========  ====  ==============================================================
 
 The sizes ``NUM_TONES = 8``, ``NUM_QUBITS = 8``, ``MAX_WINDOW = 64``,
-``FILTER_SPAN = 24`` and ``MIN_DELAY = 64`` are in the shared package
+``FILTER_SPAN = 24``, ``MIN_DELAY = 64`` and ``STAGGER = 3`` (the cycles by
+which tone pair 0 leads the last pair) are in the shared package
 (``rtl/qrd_pkg.sv``).
 
 Tone downconverter (``ddc_tone``)
 ---------------------------------
 
 One per tone. It holds the NCO with its sine and cosine tables, the mixer for
-two samples a cycle and the decimation filter. ``out_valid`` follows the cycle
-that carried the strobe sample at the inputs by exactly 8 cycles (5 for the
-mixer, 3 for the filter). ``ahead_valid`` and ``ahead_tag`` are the same valid
-and tag exactly 4 cycles earlier, so that a kernel can read the weights of a
-window's first sample for the right bank. ``out_sum`` is ``out_i + out_q``,
-formed once per tone for the common product of every kernel.
+two samples a cycle and the decimation filter. The sequencer's loads and
+strobes are those of tone pair 0, and the downconverter of a tone in pair p
+(parameter ``DELAY`` = p) holds them back by p cycles before its NCO and
+filter, so its window starts ``2 (3 - p)`` samples before ``W``. ``out_valid``
+follows the cycle that carried the strobe sample at the inputs by exactly 8
+cycles (5 for the mixer, 3 for the filter), and so pair 0's strobe by
+``8 + DELAY``. ``lead_valid`` and ``lead_tag`` are pair 0's ``out_valid`` and
+``out_tag``, taken from the tone's own delay line, so every kernel can take
+its timing from its own tone. ``ahead_valid`` and ``ahead_tag`` are the same
+valid and tag exactly 4 cycles before ``lead_valid``, so that a kernel can
+read the weights of a window's first sample for the right bank. ``out_sum``
+is ``out_i + out_q``, formed once per tone for the common product of every
+kernel. The outputs hold until the next strobe's output, at least 4 cycles.
 
 ================================================  ===  =============  ======================================================
 Port                                              Dir  Width          Meaning
@@ -192,13 +212,16 @@ Port                                              Dir  Width          Meaning
 ``clk``, ``rst``                                  in   1              ``dsp_clk``, ``rst_dsp``
 ``sample_i``, ``sample_q``                        in   2 x 12         Samples ``2c`` ([0]) and ``2c+1`` ([1])
 ``ftw``, ``poff``                                 in   2 x 32         Both banks, static between writes
-``nco_load``                                      in   1              The next cycle carries sample ``W - 24``
-``nco_load_odd``                                  in   1              ``W - 24`` is the odd sample
+``nco_load``                                      in   1              The next cycle carries sample ``W - 30``
+``nco_load_odd``                                  in   1              ``W - 30`` is the odd sample
 ``nco_load_bank``                                 in   1              Bank whose FTW and POFF are loaded
-``dec_strobe``, ``dec_strobe_odd``                in   1, 1           This cycle carries ``E_m``, and it is the odd sample
+``dec_strobe``, ``dec_strobe_odd``                in   1, 1           This cycle carries pair 0's ``E_m``, and it is the odd
+                                                                      sample
 ``dec_tag``, ``dec_tag_valid``                    in   10, 1          Tag of the strobe, ``dec_tag_valid`` 0 for the priming
                                                                       strobes m = -3, -2, -1
-``ahead_valid``, ``ahead_tag``                    out  1, 10          ``out_valid`` and ``out_tag`` 4 cycles early
+``ahead_valid``, ``ahead_tag``                    out  1, 10          ``lead_valid`` and ``lead_tag`` 4 cycles early
+``lead_valid``, ``lead_tag``                      out  1, 10          ``out_valid`` and ``out_tag`` of pair 0, ``DELAY``
+                                                                      cycles early
 ``out_valid``, ``out_i``, ``out_q``, ``out_tag``  out  1, 16, 16, 10  Decimated sample and its tag
 ``out_sum``                                       out  17             ``out_i + out_q``, with ``out_i``
 ================================================  ===  =============  ======================================================
@@ -210,9 +233,10 @@ multiples of 15.625 MHz from -109.375 to 109.375 MHz, have FTW on multiples of
 ``2^28``, and the model keeps POFF on the ``2^22`` grid (design review, finding
 31).
 
-At the load cycle the even-sample phase is ``POFF - 24*FTW`` when ``W - 24`` is
-even and ``POFF - 25*FTW`` when it is odd (that even sample lies outside the
-shot). Both banks' start phases are kept ready, so a bank's FTW and POFF must
+At the load cycle the even-sample phase is ``POFF - 24*FTW`` when ``W_t - 24``
+is even and ``POFF - 25*FTW`` when it is odd (that even sample lies outside the
+shot). Pair p's load sits p cycles after pair 0's, so ``W_t - 24`` has the
+parity of ``W - 30``. Both banks' start phases are kept ready, so a bank's FTW and POFF must
 be steady for 4 cycles before a load from it, which holds because only the
 shadow bank is written. Between shots the NCO keeps running. The filter
 reaches 21 samples back from its strobe, so the first decimated sample depends
@@ -224,9 +248,13 @@ Kernel integrator (``kernel_integrator``)
 
 One per qubit, with a write port on ``ctl_clk``. Two three-multiplier complex
 multiply-accumulates take two tones a cycle, so one decimated sample of all
-eight tones (one every four cycles) is absorbed before the next arrives.
+eight tones (one every four cycles) is absorbed before the next arrives. The
+tone pairs of a sample arrive a cycle apart, pair 0 with ``in_valid``, and
+each pair is picked straight from the downconverter outputs into the
+multipliers in the cycle it arrives, by a 2-bit counter of its own. So no
+sample is queued, and the last pair's product follows its arrival at once.
 ``feat_valid`` follows the ``in_valid`` of the window's last sample by exactly
-8 cycles. Two 512 x 36 EBRs hold both banks' weights, even tones in one and odd
+8 cycles, which is 5 after its last pair. Two 512 x 36 EBRs hold both banks' weights, even tones in one and odd
 tones in the other, at ``{bank, m[5:0], tone pair[1:0]}``.
 
 With ``k1 = wr (dr + di)``, ``k2 = dr (wi - wr)`` and ``k3 = di (wr + wi)``
@@ -253,8 +281,8 @@ Port                                    Dir  Width      Meaning
 ======================================  ===  =========  ==========================================================
 ``clk``, ``rst``                        in   1          ``dsp_clk``, ``rst_dsp``
 ``ahead_valid``, ``ahead_tag``          in   1, 10      ``in_valid`` and ``in_tag`` 4 cycles early
-``in_valid``, ``in_tag``                in   1, 10      One decimated sample of all tones
-``in_i``, ``in_q``                      in   8 x 16     Tones 0 to 7
+``in_valid``, ``in_tag``                in   1, 10      Pair 0 of one decimated sample
+``in_i``, ``in_q``                      in   8 x 16     Tones 0 to 7, pair p from p cycles after ``in_valid``
 ``in_sum``                              in   8 x 17     ``in_i + in_q`` of each tone
 ``next_bank``                           in   1          Bank of the next window, not used
 ``feature_shift``                       in   2 x 5      S for both banks
@@ -334,8 +362,9 @@ result it stored. The link sends them two cycles after the states, so they may
 arrive up to two cycles later without moving the answer time, and the parity
 bit is formed last. The frame then ends 16 ns after the last state bit, so the
 pipeline must give up at least two cycles for the 320 ns limit at the device
-pins and three for the 312 ns target. Staggering the decimators' phases by tone
-pair, so that the kernel multiplies each pair as it arrives, saves three.
+pins and three for the 312 ns target. The decimators' phases are staggered by
+tone pair, so that the kernel multiplies each pair as it arrives, which saves
+three (`Latency`_).
 
 ADC capture (``adc_capture``)
 -----------------------------
@@ -838,17 +867,25 @@ For a paired shot the window starts at ``W = s + 64 + WINDOW_DELAY`` (samples,
 ``WINDOW_DELAY`` 0 to 65535 from the shot's bank) and covers ``WINDOW_LENGTH``
 L = 1 to 64 decimated samples, ADC samples ``W`` to ``W + 8L - 1``. The
 sequencer takes L = 0 as 1 and values above 64 as 64. The fixed 64 samples
-cover the descriptor crossing and the filter span. At sample ``W - 24`` the
-sequencer loads every NCO with the shot's bank and phase, and the decimation
-strobes follow at ``E_m = W + 8m + 7`` for m = -3 to L-1, the first three only
-priming the combs.
+cover the descriptor crossing and the filter span of tone pair 0, whose window
+starts 6 samples before ``W``. The sequencer runs on pair 0's window ``W_0 =
+W - 6``. At sample ``W_0 - 24`` it loads the NCOs with the shot's bank and
+phase, and the decimation strobes follow at ``E_m = W_0 + 8m + 7`` for m = -3
+to L-1, the first three only priming the combs. Pair p's downconverters take
+the load and the strobes p cycles later (`Data formats`_), so the last pair
+loads at ``W - 24`` and strobes at ``W + 8m + 7`` as in release 1.0.
 
 A shot is valid exactly when it was paired, meets the spacing rule, and
-``sample_good`` was 1 for every sample of its validity interval ``W - 24`` to
-``W + 8L - 1``.
+``sample_good`` was 1 for every sample of its validity interval ``W - 30`` to
+``W + 8L - 1``, which covers the spans of all four pairs. The sequencer checks
+``sample_good`` for three cycles after pair 0's last strobe and one more, as
+before, so up to the last pair's last sample.
 
 The spacing rule makes a shot invalid if ``W - 24 <= W_prev + 8 L_prev - 1``,
-where the previous shot is the last one accepted. Such a shot runs no window
+where the previous shot is the last one accepted. Every pair has the same
+rule on its own window, and the sequencer tests it on pair 0's (``W_0 - 24 <=
+W_0,prev + 8 L_prev - 1``), so the rule moves with pair 0 and its limit stays
+that of release 1.0. Such a shot runs no window
 and sends no result, so the result channel carries at most one bundle per
 window. Two shots of one bank must be at least ``8L + 24`` samples apart. At a
 shot every 625 samples (2.5 µs) and L = 64 that is 536 samples, so 89 samples
@@ -858,22 +895,26 @@ shot every 625 samples (2.5 µs) and L = 64 that is 536 samples, so 89 samples
 For example, bank 0 with ``WINDOW_DELAY`` = 100 and L = 64, trigger at
 ``s = 1000``:
 
-============================================  ======  ================
-Event                                         Sample  ``dsp_clk`` cycle
-============================================  ======  ================
-Trigger sample                                1000    500
-NCO load, bank switch (``W - 24``, even)      1140    570
-First priming strobe (``E_-3``)               1147    573
-Window start ``W``                            1164    582
-First decimated sample (``E_0``)              1171    585
-Last window sample (``E_63``)                 1675    837
-Next trigger 2.5 µs later, its ``W - 24``     1765    882
-============================================  ======  ================
+=================================================  ======  ================
+Event                                              Sample  ``dsp_clk`` cycle
+=================================================  ======  ================
+Trigger sample                                     1000    500
+Pair 0 NCO load, bank switch (``W - 30``, even)    1134    567
+Pair 0 first priming strobe                        1141    570
+Pair 3 NCO load (``W - 24``)                       1140    570
+Pair 3 first priming strobe                        1147    573
+Window start ``W``                                 1164    582
+Pair 0 first decimated sample                      1165    582
+Pair 3 first decimated sample (``E_0``)            1171    585
+Pair 0 last decimated sample                       1669    834
+Last window sample (pair 3, ``E_63``)              1675    837
+Next trigger 2.5 µs later, its ``W - 30``          1759    879
+=================================================  ======  ================
 
 A trigger holds a queue entry from its capture until its NCO load, about
-``40 + WINDOW_DELAY`` samples. At a shot every 625 samples the 8 entries hold
-every trigger while ``WINDOW_DELAY`` stays below about ``8 * 625 - 40 =
-4,960`` samples (19.8 µs). Beyond that the ninth trigger is a pairing error.
+``34 + WINDOW_DELAY`` samples. At a shot every 625 samples the 8 entries hold
+every trigger while ``WINDOW_DELAY`` stays below about ``8 * 625 - 34 =
+4,966`` samples (19.9 µs). Beyond that the ninth trigger is a pairing error.
 
 The queue head's ready, reject and spacing flags are registered a cycle ahead
 for the entry that will be the head. Each cycle the head and the entry behind
@@ -910,7 +951,7 @@ Shot control registers the monitor's stall and loss levels, so they force the
 table one cycle after the monitor reports them. A trigger in that cycle enters
 forced anyway, because the monitor raises ``hold`` with the stall and a loss
 lasts microseconds. A shot issued in that cycle keeps its states. Its result
-was stored before the issue, at least 20 cycles after its last window sample,
+was stored before the issue, at least 17 cycles after its last window sample,
 while the stall follows the start of the hole by about 5 cycles, so its window
 ended well before the hole.
 A trigger accepted while one of these holds, or while the monitor holds
@@ -925,16 +966,18 @@ The host sets ``ANSWER_LATENCY`` per bank as
 
 where the first term is the distance in ``sys_clk`` cycles from the trigger
 sample to the end of the window. ``T_trig`` comes 2 to 3 cycles after the
-trigger at the pins, and the last state bit leaves 3 cycles after ``T_ans``
-(ODDR and two frame cycles), so the pin-to-pin latency is about ``K + 5`` to
-``K + 6`` cycles. The result must be stored by ``T_ans - 3``, and it is stored
-about 27 to 28 cycles after the end of the last sample (`Latency`_), while
-``T_ans - 3`` comes about ``K - 1`` to ``K`` cycles after it. With gearing
-models of no extra depth K = 29 was the smallest margin that every short case
-met, the ±100 ppm cases included. The device's IDDRX2F may hold the samples up
-to 2 more cycles (`Latency`_), so K = 31, and the short cases pass at K = 31
-with 0, 1 and 2 extra gearing stages. A bank set below the minimum answers its
-shots invalid and counts late results.
+trigger at the pins, and the frame's last bit-time ends 5 cycles after
+``T_ans`` (ODDR and four frame cycles), so the pin-to-pin latency to the end of
+the frame is about ``K + 7`` to ``K + 8`` cycles. The result must be stored by
+``T_ans - 3``, and it is stored about 24 to 25 cycles after the end of the
+last sample (`Latency`_), while ``T_ans - 3`` comes about ``K - 1`` to ``K``
+cycles after it. In release 1.0, with gearing models of no extra depth, K = 29
+was the smallest margin that every short case met, the ±100 ppm cases
+included, and the device's IDDRX2F may hold the samples up to 2 more cycles
+(`Latency`_), so K was 31. The staggered tone pairs bring every result 3
+cycles earlier, so K = 28, and the short cases pass at K = 28 with the 2 extra
+gearing stages. A bank set below the minimum answers its shots invalid and
+counts late results.
 
 Trace decision and feature record
 ---------------------------------
@@ -1016,10 +1059,10 @@ host-side rules (which writes and swaps are refused) are in the interface
 specification.
 
 For example, bank A with ``WINDOW_DELAY`` = 200 and L = 64 has
-``ANSWER_LATENCY`` = 388 + 31 = 419, and bank B with ``WINDOW_DELAY`` = 0 and
-L = 1 has 36 + 31 = 67. A trigger at cycle 0 on bank A answers at 419. A swap
-at the next trigger, at cycle 312, would answer at 379, so the swap waits for a
-trigger at least ``419 - 67 + 4 = 356`` cycles after the last bank A trigger.
+``ANSWER_LATENCY`` = 388 + 28 = 416, and bank B with ``WINDOW_DELAY`` = 0 and
+L = 1 has 36 + 28 = 64. A trigger at cycle 0 on bank A answers at 416. A swap
+at the next trigger, at cycle 312, would answer at 376, so the swap waits for a
+trigger at least ``416 - 64 + 4 = 356`` cycles after the last bank A trigger.
 A steady train every 312.5 cycles holds it pending until the train pauses, and
 ``SWAP`` shows it pending meanwhile.
 
@@ -1076,11 +1119,12 @@ Latency
 =======
 
 The 320 ns limit runs from the end of the last window sample at the ADC pins
-to the end of the last state bit at the link pins, with ``ANSWER_LATENCY`` at
-its minimum for the window, and is 40 cycles of 8 ns. The base release targets
-36 cycles (288 ns), which leaves 4 for the confidence margin of the later
-release. The target counts the whole 4-cycle frame because the margin fields
-take bit-times 4 to 7. In this release the state bits end with bit-time 3.
+to the end of the last bit of the link frame at the link pins (bit-time 7,
+because the margin fields are part of the result word), with
+``ANSWER_LATENCY`` at its minimum for the window. That is 40 cycles of 8 ns.
+The design target is 312 ns at the device pins. The last state bit ends 16 ns
+before the end of the frame. The stage targets below are the plan's, which
+counted the whole frame and no pin figures.
 
 =================================================  ======  ===============  ==================
 Stage                                              Target  RTL              Measured
@@ -1089,20 +1133,20 @@ Pins to IDDRX2F output, two word registers         3       4 (note a)       in t
 Lane alignment, sample register                    1       1 (note b)       in the total
 Mixer                                              4       5                8 with the filter
 Decimation filter                                  6       3
-Kernel multiply-accumulate, combine, scaling       8       8                8
+Kernel, last tone pair, combine, scaling           8       5 (note c)       5
 Discriminator                                      4       4                4
-Result crossing, matching, frame decision          5       7 to 8 (note c)  in the total
-Link frame to the last state bit                   4       2                in the total
+Result crossing, matching, frame decision          5       7 to 8 (note d)  in the total
+Link frame to the end of bit-time 7                4       4                in the total
 ODDR output                                        1       2 (note a)       in the total
-Total                                              36      about 36 to 38   36.9 to 38.0
-                                                                            (295.3 to 304.0 ns)
+Total                                              36      about 35 to 37   35.9 to 37.0
+                                                                            (287.3 to 296.0 ns)
 =================================================  ======  ===============  ==================
 
 The RTL column gives the units' fixed latencies, from the cycle that carries
-the last window sample at the ``ddc_tone`` inputs to ``out_valid``, from the
-last ``in_valid`` to ``feat_valid`` and from ``feat_valid`` to
-``state_valid``. The unit testbenches measure exactly these (8, 8 and 4
-cycles). The notes:
+the last window sample at the last tone pair's ``ddc_tone`` inputs to its
+``out_valid``, from that pair's arrival to ``feat_valid`` and from
+``feat_valid`` to ``state_valid``. The unit testbenches measure exactly these
+(8, 8 after pair 0 and so 5 after the last pair, and 4 cycles). The notes:
 
 a. The technical note "ECP5 and ECP5-5G High-Speed I/O Interface" gives the
    setup and hold of the gearing but not its depth in cycles. We assume the
@@ -1115,22 +1159,43 @@ a. The technical note "ECP5 and ECP5-5G High-Speed I/O Interface" gives the
    answer time. The ODDRX1F stage moves the frame at the pins by 8 ns.
 b. A lane set that straddles bit offsets 3 and 4 takes its words one cycle
    later (`ADC faults`_).
-c. One cycle for the result toggle, 1 to 2 for the synchronizer depending on
+c. The tone pairs are decimated a cycle apart, pair 0 first, and the kernel
+   multiplies each pair as it arrives (`Data formats`_). In release 1.0 the
+   four pairs arrived together and the last one waited 3 cycles, so this stage
+   took 8.
+d. One cycle for the result toggle, 1 to 2 for the synchronizer depending on
    the clock phase, 3 for capture, matching and storing in the pending table,
    and 2 for the frame decision and the link request, at the earliest answer
    time. ``ANSWER_LATENCY`` rounds this to the trigger's cycle.
 
-The measured total is taken at the pins by the top-level testbench (``make
-sim``) over every valid shot of the short cases, both parities of the last
-sample and the ±100 ppm cases, with K = 31 and the gearing bound of note a.
-The testbench does not model the pad delays. We assume at most 2 ns for the
-LVDS input buffer ahead of the DELAYF (the DELAYF itself is modelled) and at
-most 3 ns for the LVDS output buffer, so the latency at the device pins is at
-most 304.0 + 5 = 309 ns, 11 ns inside the limit. The later release sends its
-margin fields in the frame's last two cycles, so about 1 cycle remains for
-computing the margin, which is too little. It will need one of the reserves: a
-four-multiplier mixer (one cycle), decimator phases staggered by tone pair
-(three cycles) or a link geared by two on a PLL-fed edge clock (two cycles).
+The measured total is taken at the link pins of the top-level testbench
+(``make sim``) over every valid shot of the short cases, both parities of the
+last sample and the ±100 ppm cases, with K = 28 and the gearing bound of note
+a. The testbench models neither the pad delays nor the routed offset of the
+trigger sampling point, so the figure at the device pins adds them, each an
+assumption:
+
+=============================================================  ==========  ==========================================
+Figure                                                         ns          Source
+=============================================================  ==========  ==========================================
+Simulation, last window sample to the end of bit-time 7        296.0       short cases, K = 28
+LVDS input buffer ahead of the DELAYF                          2.0         assumed (the DELAYF is modelled)
+LVDS output buffer                                             3.0         assumed
+Routed trigger sampling offset, timed part                     1.62        routed seeds (design review, finding 97)
+Untimed clock cells (DCO buffer, ECLKSYNCB, CLKDIVF, DCCA)     2.0         assumed maximum (finding 97)
+At the device pins                                             304.6
+=============================================================  ==========  ==========================================
+
+The trigger offset counts because it puts the ``sys_clk`` grid, and the link
+with it, later against the ADC pins than in simulation. At the pins the frame
+thus ends at most 304.6 ns after the last window sample, 7.4 ns inside the
+312 ns target and 15.4 ns inside the limit, and the last state bit ends at most
+288.6 ns after it. The testbench fails every valid shot whose frame ends more
+than 320 - 8.62 = 311.38 ns after its last window sample. Release 1.0 (K =
+31, the four pairs together) ended the last state bit up to 304.0 ns after the
+last window sample, so bit-time 7 up to 320.0 ns, 328.6 ns at the device
+pins, and it fails that check (319.25 ns in the two cases that were run
+again with the new check).
 
 Host front end
 ==============
@@ -2453,6 +2518,13 @@ Unit                      Fmax, MHz                     Target, MHz
 ``flash_controller``      109.4                         67
 ``phase_trainer``         285.7                         67
 ========================  ============================  ===========
+
+With the staggered tone pairs the downconverter, the kernel integrator and the
+DSP sequencer were timed again with ``flow/ooc.sh`` (run record "Staggered tone
+pairs"): ``ddc_tone`` 188.8 MHz with ``DELAY`` 0 and 189.8 MHz with 3,
+``kernel_integrator`` 176.9 MHz (178.7 on seed 2) and ``dsp_shot_sequencer``
+202.2 MHz. The kernel lost 292 flip-flops and the last pair's downconverter
+gained 48.
 
 Floorplan
 =========

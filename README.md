@@ -94,9 +94,9 @@ It also passed on 7feb014 itself, in 30 minutes beside a full-size run.
 
 | Target | Figure | Source |
 |---|---|---|
-| Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows | `runs/model-fidelity.md`, seed 1, commit 35f5e20 |
-| Assignment fidelity per qubit (model only) | 0.960 to 0.982 | same run |
-| Last window sample at the ADC pins to the last state bit at the link pins, at most 320 ns (target 288 ns) | 295.3 to 303.3 ns over every valid shot of the short cases, with the assumed extra gearing depth in the primitive models; at most 309 ns with the assumed pad delays | `make sim`, specification (Latency) |
+| Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows, on release 1.0's common window and again with the staggered tone pairs | `runs/model-fidelity.md`, seed 1, commit 35f5e20; `runs/2026-12-22-staggered-pairs.md` |
+| Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.3 to 296.0 ns over every valid shot of the short cases at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | `python3 sim/run_tests.py --jobs 3` on commit 2560555, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
 | State words bit-exact at the link pins, every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain and ±100 ppm | `make sim` in CI (commits 7feb014 and bde0974): 316 passed, 0 failed, 13 listed known failures (known issues); the reset cases also pass through the direct bus port |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
@@ -151,9 +151,14 @@ Timing and implementation:
    specification (I/O timing), whose board and part figures, the output edge times among them,
    are assumed.
 4. The latency figure includes an assumed extra gearing depth (2 IDDRX2F and 1 ODDRX1F SCLK
-   stages) that no data sheet gives, and assumed pad delays of at most 5 ns. With the confidence
-   margin the limit runs to the last bit of the frame, 16 ns later, so the pipeline must give up two
-   cycles for the limit and three for the 312 ns target (specification, Confidence margin).
+   stages) that no data sheet gives, assumed pad delays of at most 5 ns and the trigger sampling
+   offset with its untimed clock cells at their assumed 2.0 ns. The limit runs to the last bit of
+   the frame, and the tone pairs are decimated a cycle apart so that the frame leaves 3 cycles
+   earlier than in release 1.0 (K = 28 instead of 31). The staggered pairs have not been placed and
+   routed on the full device, and the kernel's new pair selection, two LUT levels from the
+   downconverters' outputs to the multipliers, is not timed out of context (design review,
+   finding 149). No short case takes `sample_good` away only in a window's last 3 cycles with the
+   clock running, so the longer validity check has no failing case (finding 148).
 5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
    unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,
    register bus and streaming 7,738 against 3,000 (the host engine's header checks, counters, the fabric and
