@@ -29,7 +29,7 @@ whose `ANSWER_LATENCY` is 3 cycles shorter, answers every shot invalid (0xffff).
 
 ## Latency
 
-`python3 sim/run_tests.py --jobs 3` on the branch, short cases at K = 28 with the assumed two
+`python3 sim/run_tests.py --jobs 3` on the branch (commit 2560555's code), short cases at K = 28 with the assumed two
 extra IDDRX2F stages and one extra ODDRX1F stage, every valid shot, both sample parities and the
 ±100 ppm cases. The testbench now measures to the end of bit-time 7 and fails a valid shot above
 320 ns less 8.62 ns (2 + 3 ns of pads, 1.62 + 2.0 ns of trigger offset), that is 311.38 ns.
@@ -53,6 +53,23 @@ The release 1.0 rows: the first is the new testbench on the release 1.0 RTL and 
 ERROR: 10 of 10 valid shots with latency above 320.0 ns at the pins, over 311.38 ns to bit-time 7 here (first shot 0)
 latency over 10 valid shots: min 315.250 ns (39.41 cycles), max 319.250 ns (39.91 cycles) to bit-time 7, last state bit 299.250 .. 303.250 ns
 ```
+
+The whole short suite gave 316 passed and the 13 listed known failures, over five invocations
+because the first runner process ended early: the full run, then `--only` runs of the cases and
+variants it had not reached, and of the checker tests with a two-bank case as their base (one
+`--only` run without such a case reported `check/answer_latency` as having no base case). The
+latency covers 2,777 valid shots in 242 case runs, known failures left out.
+
+## Whole design
+
+`flow/synth.sh qrd_top` (Yosys `stat`) on main and on the branch, and `make pack` on the branch:
+
+| Design | LUT4 | CCU2C | FF |
+|---|---|---|---|
+| main, 3f8d234 | 36,350 | 9,886 | 44,470 |
+| branch | 36,347 | 9,934 | 42,193 |
+
+The branch packs (61,503 TRELLIS_COMB and 42,108 TRELLIS_FF after packing).
 
 ## Units out of context
 
