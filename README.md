@@ -154,10 +154,11 @@ Timing and implementation:
    stages) that no data sheet gives, assumed pad delays of at most 5 ns and the trigger sampling
    offset with its untimed clock cells at their assumed 2.0 ns. The limit runs to the last bit of
    the frame, and the tone pairs are decimated a cycle apart so that the frame leaves 3 cycles
-   earlier than in release 1.0 (K = 28 instead of 31). The staggered pairs have not been placed and
-   routed on the full device, and the kernel's new pair selection, two LUT levels from the
+   earlier than in release 1.0 (K = 28 instead of 31). One exploratory full-size seed with the
+   staggered pairs missed `dsp_clk` by 0.02 ns (124.63 MHz, a pair 1 downconverter's load parity
+   flop into its table EBR), and the kernel's new pair selection, two LUT levels from the
    downconverters' outputs to the multipliers, is not timed out of context (design review,
-   finding 149). No short case takes `sample_good` away only in a window's last 3 cycles with the
+   finding 149, run record `runs/2026-12-22-staggered-pairs.md`). No short case takes `sample_good` away only in a window's last 3 cycles with the
    clock running, so the longer validity check has no failing case (finding 148).
 5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
    unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,

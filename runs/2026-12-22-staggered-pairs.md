@@ -103,10 +103,30 @@ both the fixed and the floating-point paths and in training: at most 2 disagreem
 (0.0020%, upper 95% bound 0.0063%), fidelity 0.965 to 0.982, 10 of 108.4 million ADC values
 clipped. Release 1.0's run gave the same bound with fidelity 0.960 to 0.982.
 
+## One full-size seed
+
+`make build/full/seed1/summary.txt PNR_FLAGS=--timing-allow-fail` on the branch, an exploratory
+run on a shared machine (placement and routing about an hour), not a release run:
+
+```
+dsp_clk                                    124.63 MHz  target  125.00  FAIL
+sys_clk                                    136.17 MHz  target  125.00  met
+dsp_clk -> dsp_clk: 8.02 ns (0.36 logic, 7 steps)
+  from core.g_tone[2].downconverter.load_odd_TRELLIS_FF_Q
+  to   core.g_tone[2].downconverter.nco.cosine_table.0.0
+```
+
+ctl 62.9, sdram_core 127.8, rx 191.5 and jtck 493.3 MHz met their targets, and the routed
+check of the phase trainer failed as on every seed of release 1.0 (known issue 2). Release 1.0's
+seed 1 gave 138.7 MHz on `dsp_clk`. The late path is mostly route, from the load parity flop of a
+pair 1 downconverter into its table EBR, and the kernel's pair selection is not the worst path.
+Whether the change or the placement moved it was not found. No other seed was run, and no fix was
+tried.
+
 ## Not checked
 
 The out-of-context runs do not time a unit's inputs, so the new path from each downconverter's
 output register through the kernel's four-way pair selection (two LUT levels instead of one) into
-the multipliers' input registers is not timed. No full-size place and route was run with the
-change. The short cases ran with the two extra IDDRX2F stages of the primitive model only, not
+the multipliers' input registers is not timed out of context, and only one full-size seed was
+routed. The short cases ran with the two extra IDDRX2F stages of the primitive model only, not
 with 0 or 1.
