@@ -12,9 +12,10 @@ from model.fixedpoint import DECIMATION, NUM_QUBITS, THRESHOLDS
 
 GENERATOR = "model/margin_cases.py"
 
-# Last window sample to the result bundle leaving the DSP sequencer, in ADC samples, and the
+# Last window sample to the result bundle leaving the DSP sequencer, in ADC samples (49 with the
+# staggered tone pairs, 3 dsp_clk cycles less than before), and the
 # level bundle 2 dsp_clk cycles (4 samples) behind it, as the testbench logs them
-RESULT_AFTER_WINDOW = 55
+RESULT_AFTER_WINDOW = 49
 LEVELS_AFTER_RESULT = 4
 # A reset asserts 24 to 28 samples after its EV in the bus port runs, on the 5-sample ctl_clk grid
 # (measured; RESET_ISSUE is the model's bound). 23 puts a dsp reset between the result and the
