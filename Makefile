@@ -106,7 +106,9 @@ RECOVERY_IMAGE := $(BUILD)/full/recovery/summary.txt
 FLASH_IMAGE := $(BUILD)/full/multiboot/summary.txt
 full: $(BUILD)/synth/qrd_top.json hold-check
 	@mkdir -p $(BUILD)/full
-	-$(MAKE) -k -j 8 $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed)/summary.txt) $(RECOVERY_IMAGE) ooc netlist-smoke
+	-$(MAKE) -k -j 9 $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed)/summary.txt) $(RECOVERY_IMAGE) ooc netlist-smoke \
+	  $(GROWTH_IMAGE)
+	-$(MAKE) $(BUILD)/full/growth.txt
 	-$(MAKE) -o $(BUILD)/full/seed1/summary.txt -o $(RECOVERY_IMAGE) $(FLASH_IMAGE)
 	$(PYTHON) flow/collect.py $(BUILD)/full $(SEEDS) > $(BUILD)/full/summary.md; status=$$?; \
 	  for image in $(RECOVERY_IMAGE) $(FLASH_IMAGE); do \
@@ -114,6 +116,9 @@ full: $(BUILD)/synth/qrd_top.json hold-check
 	  done; \
 	  grep -qx "clocks failing: 0" $(RECOVERY_IMAGE) && ! grep -q "^pnr:" $(RECOVERY_IMAGE) || \
 	    { echo "full: the recovery image misses a clock, hold or a check" >> $(BUILD)/full/summary.md; status=1; }; \
+	  cat $(BUILD)/full/growth.txt >> $(BUILD)/full/summary.md || status=1; \
+	  [ "$$(grep -c '(within)' $(BUILD)/full/growth.txt)" = 2 ] || \
+	    { echo "full: the margin's growth is over its allowance or was not measured" >> $(BUILD)/full/summary.md; status=1; }; \
 	  grep -q "layout as specified" $(FLASH_IMAGE) || { echo "full: no flash file as specified" >> $(BUILD)/full/summary.md; status=1; }; \
 	  cat $(BUILD)/sim/netlist/summary.txt >> $(BUILD)/full/summary.md || status=1; \
 	  grep -q "^FAIL" $(BUILD)/sim/netlist/summary.txt && status=1; \
@@ -122,6 +127,22 @@ full: $(BUILD)/synth/qrd_top.json hold-check
 $(BUILD)/full/seed%/summary.txt: $(BUILD)/synth/qrd_top.json FORCE
 	flow/stage.py --stamp $(BUILD)/full/seed$*/stamp --inputs $< constraints/qrd.lpf flow/pnr.sh flow/floorplan.py \
 	  --outputs $@ -- flow/pnr.sh $< $(BUILD)/full/seed$* $* $(PNR_FLAGS)
+
+# The margin's growth: the same design without the margin, placed on seed 1 for its cell counts
+# only (so a missed clock there does not stop it), against the release build's seed 1
+GROWTH_IMAGE := $(BUILD)/growth/seed1/summary.txt
+$(BUILD)/growth/synth/qrd_top.json: FORCE
+	flow/stage.py --stamp $(BUILD)/growth/synth/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v \
+	  --outputs $@ -- env SYNTH_DEFINES=QRD_NO_MARGIN flow/synth.sh qrd_top flow/rtl.f $(BUILD)/growth/synth
+
+$(GROWTH_IMAGE): $(BUILD)/growth/synth/qrd_top.json FORCE
+	flow/stage.py --stamp $(BUILD)/growth/seed1/stamp --inputs $< constraints/qrd.lpf flow/pnr.sh flow/floorplan.py \
+	  --outputs $@ -- flow/pnr.sh $< $(BUILD)/growth/seed1 1 --timing-allow-fail
+
+# counts only, so it reads the routed designs whatever their timing
+$(BUILD)/full/growth.txt: FORCE
+	$(PYTHON) flow/margin_growth.py $(BUILD)/full/seed1/routed.json $(BUILD)/growth/seed1/routed.json > $@.new; \
+	  status=$$?; mv $@.new $@; cat $@; exit $$status
 
 # recovery image on seed 1, placed beside the seeds
 $(BUILD)/full/recovery/summary.txt: $(BUILD)/recovery/synth/qrd_recovery.json FORCE
