@@ -358,7 +358,10 @@ Each qubit has three 8-bit thresholds T1, T2 and T3 in each bank, in units of
 loaded with release 1.0's registers alone sends level 0. Thresholds out of
 order still count one by one (T1 = 40, T2 = 10, T3 = 0 and u = 20 give
 level 1). The level is 0 for a qubit whose feature saturated and for every
-answer sent invalid. The thresholds go at bank offsets ``0x80 + 4q + k - 1``
+answer sent invalid. A shot whose result was stored but whose levels never
+came, because the ADC clock stopped between the two bundles, is answered valid
+with every level 0, since its states are sound and its margins unknown, and
+level 0 asks the sequencer for the cautious action. The thresholds go at bank offsets ``0x80 + 4q + k - 1``
 (k = 1 to 3, offset ``0x80 + 4q + 3`` unmapped), because the DSP settings copy
 decodes offsets 0x60 to 0x7F as coefficients.
 

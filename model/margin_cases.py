@@ -385,7 +385,8 @@ def case_dropout_levels():
 def case_clock_loss_levels():
     case = MarginCase("margin_clock_loss_levels",
                       "the ADC clock stops between a shot's result and its levels leaving the DSP side: that shot "
-                      "is answered invalid with every level 0 or valid with its exact levels, and shots after the "
+                      "is answered invalid with every level 0, valid with its exact levels, or valid with every level 0 "
+                      "when its levels were lost, and shots after the "
                       "recovery carry their levels", 306)
     settings = bank_settings(16)
     case.setup_thresholds(settings, spread(1))

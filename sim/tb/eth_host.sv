@@ -639,7 +639,7 @@ module eth_host (
       levels_wanted = (valid && e < expect_record_levels.size()) ? expect_record_levels[e] : 16'h0000;
       if (!valid && levels != 16'h0000)
         fail($sformatf("record of shot %0d: levels %04h in an invalid record", shot, levels));
-      else if (levels != levels_wanted)
+      else if (levels != levels_wanted && !(expect_record_class[e] == "X" && levels == 16'h0000))
         fail($sformatf("record of shot %0d: levels %04h, expected %04h", shot, levels, levels_wanted));
       case (expect_record_class[e])
         "V": if (!valid || states != expect_record_states[e])

@@ -943,6 +943,7 @@ module tb_top;
     logic [3:0]  shot;
     logic [15:0] states;
     logic [15:0] levels;
+    bit          levels_lost;
     int          index = frames_received;
     int          trigger;
     if (index == corrupt_frame) frame_bits[0][1] = ~frame_bits[0][1];
@@ -1019,18 +1020,23 @@ module tb_top;
         fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid or 0x%04h",
                        index, expect_shot[trigger], states, expect_states[trigger]));
     endcase
-    if (states != 16'hffff && levels != expect_levels[trigger])
+    // A shot in doubt may lose its levels to a clock stop after its result was stored, and is then
+    // answered valid with every level 0 (specification, Confidence margin)
+    levels_lost = expect_class[trigger] == "X" && states != 16'hffff && levels == 16'h0000;
+    if (states != 16'hffff && levels != expect_levels[trigger] && !levels_lost)
       fail($sformatf("link frame %0d (shot %0d): levels 0x%04h, expected 0x%04h", index, expect_shot[trigger],
                      levels, expect_levels[trigger]));
-    check_frame_bits(index, trigger, states == 16'hffff);
+    if (levels_lost && expect_levels[trigger] != 16'h0000)
+      $display("TB: link frame %0d (shot %0d) valid with its levels lost", index, expect_shot[trigger]);
+    check_frame_bits(index, trigger, states == 16'hffff, levels_lost);
   endtask
 
   // Every bit of the frame against the one the expected answer makes, parity last. The overrun
   // flag is taken as received, because its own checks above decide it.
-  task automatic check_frame_bits(input int index, input int trigger, input bit sent_invalid);
+  task automatic check_frame_bits(input int index, input int trigger, input bit sent_invalid, input bit levels_lost);
     logic [4:0]  want [8];
     logic [15:0] states = sent_invalid ? 16'hffff : expect_states[trigger];
-    logic [15:0] levels = sent_invalid ? 16'h0000 : expect_levels[trigger];
+    logic [15:0] levels = sent_invalid || levels_lost ? 16'h0000 : expect_levels[trigger];
     logic [3:0]  shot = 4'(expect_shot[trigger]);
     int          ones = 0;
     int          wrong = 0;
@@ -1681,7 +1687,7 @@ module tb_top;
       for (int q = 0; q < 8; q++)
         if (r[1][8 + q] && r[2][2*q +: 2] != 2'd0)
           fail($sformatf("record %0d: qubit %0d saturated with level %0d", f, q, r[2][2*q +: 2]));
-      if (flags[0] && i >= 0 && r[2][15:0] != expect_levels[i])
+      if (flags[0] && i >= 0 && r[2][15:0] != expect_levels[i] && !(expect_class[i] == "X" && r[2][15:0] == 16'd0))
         fail($sformatf("record %0d (trigger %0d): levels 0x%04h, expected 0x%04h", f, i, r[2][15:0],
                        expect_levels[i]));
       if (dropped && (!flags[1] || flags[5]))

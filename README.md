@@ -158,8 +158,8 @@ Timing and implementation:
    staggered pairs missed `dsp_clk` by 0.02 ns (124.63 MHz, a pair 1 downconverter's load parity
    flop into its table EBR), and the kernel's new pair selection, two LUT levels from the
    downconverters' outputs to the multipliers, is not timed out of context (design review,
-   finding 149, run record `runs/2026-12-22-staggered-pairs.md`). No short case takes `sample_good` away only in a window's last 3 cycles with the
-   clock running, so the longer validity check has no failing case (finding 148).
+   finding 144, run record `runs/2026-12-22-staggered-pairs.md`). No short case takes `sample_good` away only in a window's last 3 cycles with the
+   clock running, so the longer validity check has no failing case (finding 143).
 5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
    unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,
    register bus and streaming 7,738 against 3,000 (the host engine's header checks, counters, the fabric and
@@ -255,7 +255,7 @@ Tests:
     with nothing else running, but 27 to 30 minutes beside a full-size run (commits d42b537 and
     7feb014, load 23 to 30), mostly for the 40 planted-fault rows, each of which rebuilds its
     testbench (`runs/2026-12-22-ci-time.md`).
-24. Case `margin_clock_loss_levels` fails (design review, finding 151): when the ADC clock stops
+24. Case `margin_clock_loss_levels` fails (design review, finding 146): when the ADC clock stops
     between a shot's result bundle and its level bundle, the shot can be answered valid with every
     level 0. The specification does not yet say whether such an answer goes out invalid or with
     level 0.
