@@ -2627,20 +2627,28 @@ Release 1.0 (commit 7feb014, full-size run 15, whose seed 1 gave run 14's figure
 exactly) measured 61,432 of 83,640 LUT4 (73.4%), 44,385
 flip-flops, 147 EBRs, 112 multipliers and 109 I/O on seed 1, 19% more LUTs than
 the plan. ``flow/unit_sizes.py`` counts the routed cells of each unit of the
-requirement's table by hierarchy (seed 1, plan figures in parentheses):
+requirement's table (seed 1, plan figures in parentheses). A cell goes by the
+source file it came from where only one unit uses that file, by its hierarchical
+name otherwise, and nextpnr's own carry cells go with the cell at the other end
+of their carry chain, because Yosys names a mapped cell after a net that may
+belong to another unit (design review, finding 164). Counted by name alone, as
+first published, the rest held 4,479 LUT4, most of them carry cells, the
+discriminators with the histograms 11,556 and shot control with the link 3,605.
+The same routed design, placed again from release 1.0's netlist on seed 1 with
+identical timing, counts as follows:
 
 ================================================  ================  ==========  =============  =============
 Unit                                              LUT4 (plan)       FF          EBR (plan)     Mult (plan)
 ================================================  ================  ==========  =============  =============
-ADC lane capture, alignment                       2,186 (1,200)     1,613       0 (0)          0 (0)
-Raw snapshot buffer, trigger                      904 (800)         986         30 (32)        0 (0)
-Tone downconverter, decimator (8)                 16,176 (20,800)   11,062      16 (16)        48 (48)
-Multichannel kernel integrator (8)                12,574 (14,400)   7,344       16 (16)        48 (48)
-Three-level discriminator, histogram (8)          11,556 (7,200)    6,685       65 (64)        16 (16)
-Shot control, sequencer link                      3,605 (1,500)     3,766       2 (4)          0 (0)
-Trace capture, SDRAM controller                   2,214 (2,800)     2,094       9 (8)          0 (0)
-RGMII MAC, register bus, streaming                7,738 (3,000)     6,723       9 (8)          0 (0)
-Settings copies, counters, clocks and the rest    4,479             4,112       0              0
+ADC lane capture, alignment                       2,332 (1,200)     1,617       0 (0)          0 (0)
+Raw snapshot buffer, trigger                      954 (800)         971         30 (32)        0 (0)
+Tone downconverter, decimator (8)                 17,888 (20,800)   11,062      16 (16)        48 (48)
+Multichannel kernel integrator (8)                13,158 (14,400)   7,335       16 (16)        48 (48)
+Three-level discriminator, histogram (8)          11,804 (7,200)    6,684       65 (64)        16 (16)
+Shot control, sequencer link                      3,819 (1,500)     3,769       2 (4)          0 (0)
+Trace capture, SDRAM controller                   2,302 (2,800)     2,119       9 (8)          0 (0)
+RGMII MAC, register bus, streaming                8,316 (3,000)     6,744       9 (8)          0 (0)
+Settings copies, counters, clocks and the rest    859               4,084       0              0
 Total                                             61,432 (51,700)   44,385      147 (148)      112 (112)
 ================================================  ================  ==========  =============  =============
 

@@ -12,6 +12,7 @@ import re
 # and the heap placer's legaliser cannot place a chain into them, so by default they are not.
 TARGET_FILL = 0.70
 logic_regions = os.environ.get("FLOORPLAN_LOGIC_REGIONS", "0") == "1"
+region_units = set(os.environ.get("FLOORPLAN_REGION_UNITS", "").split())
 fixed_sites = os.environ.get("FLOORPLAN_FIXED_SITES", "1") == "1"
 LOGIC_TOP, LOGIC_BOTTOM = 2, 93
 
@@ -201,7 +202,8 @@ with open(listing, "w") as table:
             if capacity(kind, x0, y0, x1, y1) < used:
                 raise RuntimeError(f"floorplan: region {unit} has {capacity(kind, x0, y0, x1, y1)} {kind} sites "
                                    f"for {used} cells")
-        if logic_regions:
+        made = logic_regions or unit in region_units
+        if made:
             ctx.createRectangularRegion(unit, x0, y0, x1, y1)
             for name, _ in members:
                 ctx.constrainCellToRegion(name, unit)
@@ -211,7 +213,7 @@ with open(listing, "w") as table:
               f"({len(members) - named_count[unit]} by carry chain, {bound[unit]} on fixed sites)  "
               f"LUT fill {100 * fill:5.1f}%")
         expression = "|".join(pattern.pattern for name, pattern in patterns if name == unit)
-        kind = "region" if logic_regions else "sites" if bound[unit] else "plan"
+        kind = "region" if made else "sites" if bound[unit] else "plan"
         table.write(f"{unit}\t{x0}\t{y0}\t{x1}\t{y1}\t{named_count[unit]}\t{fill:.3f}\t{expression}\t{kind}\n")
     if not multipliers_used:
         table.write("# none: the design has no multipliers\n")

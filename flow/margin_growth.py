@@ -8,8 +8,9 @@ from unit_sizes import TYPES, UNITS, unit_counts
 DISCRIMINATORS, SHOT_CONTROL, REST = 4, 5, len(UNITS)
 # a tenth of the requirement's figures for the two units
 ALLOWANCE = {DISCRIMINATORS: 720, SHOT_CONTROL: 150}
-# release 1.0, seed 1 of full-size run 14 (specification, Resources and timing)
-RELEASE_1_0 = {DISCRIMINATORS: 11556, SHOT_CONTROL: 3605}
+# release 1.0, seed 1 of full-size run 14 routed again from the same netlist and counted by this
+# tool (specification, Resources and timing)
+RELEASE_1_0 = {DISCRIMINATORS: 11804, SHOT_CONTROL: 3819}
 
 
 def main(with_margin, without_margin):

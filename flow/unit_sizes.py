@@ -26,7 +26,7 @@ FILE_UNITS = {
     "rtl/capture/": 0,
     "rtl/dsp/snapshot.sv": 1,
     "rtl/dsp/ddc_tone.sv": 2, "rtl/dsp/cic_decimator.sv": 2, "rtl/dsp/nco_sincos.sv": 2,
-    "rtl/dsp/kernel_integrator.sv": 3, "rtl/dsp/kernel_multiplier.sv": 3,
+    "rtl/dsp/kernel_integrator.sv": 3,
     "rtl/dsp/discriminator.sv": 4, "rtl/dsp/margin_compare.sv": 4, "rtl/dsp/histogram.sv": 4,
     "rtl/dsp/histogram_array.sv": 4,
     "rtl/shot/": 5,
