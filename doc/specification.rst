@@ -348,9 +348,9 @@ By the state rule both candidates are never negative. The margin
 one less where the smaller candidate is a negated score. The coarse margin is
 ``u = min(floor(m / 2^20), 255)``, so it saturates from ``m >= 2^28``. On
 64-sample windows the model's margins run from ``2^23.2`` (first percentile)
-to ``2^27.9`` (99th), with a median of ``2^26.7``, and the misassigned shots
+to ``2^27.9`` (99th), with a median of ``2^26.8``, and the misassigned shots
 have a median of ``2^25.4`` (run record "Margin fidelity run", 100,000 shots
-of all eight qubits). The trained thresholds lie between 20 and 153 units.
+of all eight qubits). The trained thresholds lie between 24 and 157 units.
 
 Each qubit has three 8-bit thresholds T1, T2 and T3 in each bank, in units of
 ``2^20``. The level is the number of thresholds with ``T != 0`` and
@@ -369,14 +369,14 @@ The widths follow from the margins above. Scores carry their feature and
 coefficient scale, so m is in the same units as ``g1`` and ``g2`` and needs no
 scaling of its own. A unit of ``2^20`` is about 1/40 of the misassigned median
 and 1/9 of the first percentile, fine enough to place thresholds among the
-dense margins where the errors lie (the lowest trained threshold is 20
+dense margins where the errors lie (the lowest trained threshold is 24
 units). Eight bits in these units reach ``255 * 2^20``, just
 below ``2^28`` and above the 99th percentile. A larger margin clamps to 255,
 which reaches every threshold, so the clamp never changes a level. A unit of
 ``2^19`` would need 9 bits for the same reach, and ``2^21`` would coarsen the
 lowest thresholds to about 10 steps. Because the thresholds are whole units,
 ``u >= T`` holds exactly when ``m >= T * 2^20``, so the units add no rounding.
-The fixed-point level differs from the floating-point one on 0.027 to 0.052%
+The fixed-point level differs from the floating-point one on 0.031 to 0.051%
 of shots per qubit, all with agreeing states, from the rounding of features
 and coefficients. That is a model figure only, and the 0.1% bound applies to
 the states alone. The thresholds take 24 bits per qubit and bank, 384 flops

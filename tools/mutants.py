@@ -43,6 +43,7 @@ SOURCES = {
     "rtl/dsp/nco_sincos.sv": "unit_ddc_tone",
     "rtl/dsp/kernel_integrator.sv": "unit_kernel_integrator",
     "rtl/dsp/discriminator.sv": "unit_discriminator",
+    "rtl/dsp/margin_compare.sv": "unit_discriminator",
     "rtl/shot/dsp_shot_sequencer.sv": "discarded_trigger_pairing spacing_violation",
 }
 # Units checked by their own testbench only, since the top-level cases do not reach them
