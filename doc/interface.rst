@@ -378,11 +378,10 @@ frame.
 Margin level example
 --------------------
 
-In the release with the confidence margin, a level takes the discriminator's
-scores, picks the two candidates of the state, keeps the smaller as the margin
-m and counts the thresholds that its coarse value u reaches. Take qubit 0 with
-thresholds 54, 89, 118 and qubit 2 with 47, 86, 130 (the trained ones of the
-margin fidelity run):
+A level takes the discriminator's scores, picks the two candidates of the
+state, keeps the smaller as the margin m and counts the thresholds that its
+coarse value u reaches. Take qubit 0 with thresholds 54, 89, 118 and qubit 2
+with 47, 86, 130 (values of the range that the margin fidelity run trains):
 
 =====  ============  ===========  =====  ==================================  ===========  ===  ==========  =====
 Qubit  g1            g2           State  Candidates x, y                     m            u    T1 T2 T3    Level
