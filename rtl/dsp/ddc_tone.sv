@@ -101,6 +101,7 @@ module ddc_tone
     .clk,
     .ftw,
     .poff,
+    .next_load (pair_load),
     .next_odd  (pair_load_odd),
     .next_bank (pair_load_bank),
     .load,

@@ -9,6 +9,7 @@ module nco_sincos
   input  logic             clk,
   input  logic [1:0][31:0] ftw,
   input  logic [1:0][31:0] poff,
+  input  logic             next_load,
   input  logic             next_odd,
   input  logic             next_bank,
   input  logic             load,
@@ -60,8 +61,19 @@ module nco_sincos
     start_odd  <= next_odd ? start[next_bank][0][31:22] : start[next_bank][1][31:22];
   end
 
-  assign address_even = load && !load_odd ? start_even : high_even[15:6];
-  assign address_odd  = load ? start_odd : high_odd[15:6];
+  // The address multiplexers have select flops of their own. The load flop also drives the
+  // whole load selection, and placed among those loads it was 8 ns of route from the tables'
+  // fixed sites (full-size run 16). The keep stops Yosys from merging the copies again.
+  logic select_even, select_odd;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    select_even <= next_load && !next_odd;
+    select_odd  <= next_load;
+  end
+
+  assign address_even = select_even ? start_even : high_even[15:6];
+  assign address_odd  = select_odd ? start_odd : high_odd[15:6];
 
   // load selection
   // The first carry after a load is read from bit 16 of the loaded phase, of its step
