@@ -72,23 +72,24 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run they come from. Version 1.0 is commit 7feb014, and its
-full-size figures are from full-size run 14 (`runs/2026-12-22-full-size-14.md`), `make full` from a
-fresh clone of that commit without `--timing-allow-fail`. Seeds 1 and 4 meet every clock, hold too,
-so the requirement's release rule (the committed seed and one of three others) is met. Seed 3 misses
-`sys_clk` by 0.14 ns. Seed 2 was stopped by hand after 55 minutes of routing, which the flow itself
-does not do (it allows 3 hours). Full-size run 15 (`runs/2026-12-22-full-size-15.md`) repeated
-`make full` on 7feb014: seeds 1, 3 and 4 gave run 14's figures exactly, and seed 2 routed in 4,828 s
-and met every clock, so seeds 1, 2 and 4 meet the release rule (known issue 1). The landed tree's code has not been placed
-and routed as a whole: its full-size figures are those of 7feb014 (runs 14 and 15).
-The landed tree differs from 7feb014 in the run records, the documents and this README, and in one
-RTL change of form: the DSP sequencer's trigger distance registers take the next state that its
-registered spacing test already computes, instead of a second copy of that update (cases and the
-planted fault of the spacing test rerun; not placed and routed). CI (`make test` in a clean clone
-with an empty HOME) passed on commit 1b4a16e, the landed code, in 15.2 minutes on an otherwise idle
-machine, and on bde0974, whose code is that of 7feb014, in 14.8 minutes: 316 top-level and unit
-tests passed with the 13 listed known failures, and 40 of 40 planted-fault rows behaved as listed.
-It also passed on 7feb014 itself, in 30 minutes beside a full-size run.
+Figures below name the run and commit they come from. Version 1.1, the release with the
+confidence margin, is the landed tree. Its code was last placed and routed as a whole in full-size
+run 17 (commit 50735ff, `runs/2026-12-23-full-size-17.md`), `make full` from a clean clone
+without `--timing-allow-fail`. R17_STATUS Full-size run 16 (`runs/2026-12-23-full-size-16.md`,
+commit 1471bab, the same code but for the NCO table address selection) met `sys_clk` on every seed
+(133.3 to 140.6 MHz, against 122.9 to 135.1 in release 1.0) but missed `dsp_clk` on every seed
+(112.9 to 118.4 MHz) on one route, from a downconverter's NCO load flop to its table EBRs, which
+commit 50735ff gives flops of its own (known issue 1). CI (`make test` in a clean clone with an
+empty HOME) CI_STATUS
+
+Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
+
+## Releases
+
+| Version | Commit | What changed | Open at release |
+|---|---|---|---|
+| 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
+| 1.1 | landed head (code of 50735ff) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. | RELEASE_OPEN |
 
 ### Met
 
@@ -122,21 +123,16 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 
 Timing and implementation:
 
-1. `sys_clk` still misses on some seeds. In the release run 14 (`runs/2026-12-22-full-size-14.md`,
-   commit 7feb014) seed 3 reaches 122.9 MHz, 0.14 ns short on three endpoints (the accepted
-   trigger's swap decision into the pending table's answer time), while seeds 1 and 4 meet every
-   clock. Seed 2 was stopped by hand in run 14 after 55 minutes of routing (40 overused wires left,
-   against 18 to 19 minutes for the other seeds), so it counts as failed there. In run 15, on the
-   same commit and left to the flow's 3-hour limit, it routed in 4,828 s and met every clock, but
-   routing that seed takes four times as long as the others (18 to 19 minutes). Every late `sys_clk` path
-   since run 8 lies in shot control, which nextpnr's static placer spreads over much of the die (2%
-   to 12% of its cells inside its box), so each seed leaves a different one of its paths near the
-   limit, and any change of the netlist can move the committed seed's margin: in run 13 seed 1
-   missed by 0.69 ns on the end of a swap drain, which run 14 removed. The six closure attempts are
-   run records: run 7 (best `sys_clk` 122.0 MHz), run 8 (118.7), run 10 (every clock met on seeds 2
-   and 3, seed 1 short by 0.1 ns), run 11 (histogram EBRs bound, 97 to 108), run 13 (seeds 3 and 4
-   met, seed 1 short) and run 14, and run 15 repeated run 14. `make full` exits with a failure on every run because of the
-   routed clock check (issue 2).
+1. `dsp_clk` misses on every seed of full-size run 16 (commit 1471bab): 112.9, 118.4, 117.8 and
+   116.5 MHz on seeds 1 to 4, each on the route from one downconverter's NCO load flop to its sine
+   or cosine table EBR (8.4 to 8.9 ns, 0.36 ns of logic). The load flop also drives the NCO's whole
+   load selection and sits among those loads, while the tables are on fixed sites. Commit 50735ff
+   gives the table address multiplexers select flops of their own (the downconverter alone goes
+   from 188.8 to 204.8 MHz); full-size run 17 is the run of that code. R17_ISSUE `sys_clk`, which
+   missed on seed 3 of release 1.0, now meets on every seed (133.3 to 140.6 MHz) with shot
+   control's feature record split off. The tones' logic sits only 3% to 14% inside their boxes in
+   run 16 (7% to 18% in release 1.0). `make full` exits with a failure on every run because of the
+   routed clock check (issue 2). Earlier closure attempts are run records 7 to 15.
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -153,13 +149,12 @@ Timing and implementation:
 4. The latency figure includes an assumed extra gearing depth (2 IDDRX2F and 1 ODDRX1F SCLK
    stages) that no data sheet gives, assumed pad delays of at most 5 ns and the trigger sampling
    offset with its untimed clock cells at their assumed 2.0 ns. The limit runs to the last bit of
-   the frame, and the tone pairs are decimated a cycle apart so that the frame leaves 3 cycles
-   earlier than in release 1.0 (K = 28 instead of 31). One exploratory full-size seed with the
-   staggered pairs missed `dsp_clk` by 0.02 ns (124.63 MHz, a pair 1 downconverter's load parity
-   flop into its table EBR), and the kernel's new pair selection, two LUT levels from the
-   downconverters' outputs to the multipliers, is not timed out of context (design review,
-   finding 144, run record `runs/2026-12-22-staggered-pairs.md`). No short case takes `sample_good` away only in a window's last 3 cycles with the
-   clock running, so the longer validity check has no failing case (finding 143).
+   the frame, and the tone pairs are decimated on windows 2 samples apart so that the frame leaves 3
+   cycles earlier than in release 1.0 (K = 28 instead of 31). The kernel's pair selection, two LUT
+   levels from the downconverters' outputs to the multipliers, is not timed out of context, since
+   those runs do not time a unit's inputs (design review, finding 144). No short case takes
+   `sample_good` away only in a window's last 3 cycles with the clock running, so the longer
+   validity check has no failing case (finding 143).
 5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
    unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,
    register bus and streaming 7,738 against 3,000 (the host engine's header checks, counters, the fabric and
@@ -196,11 +191,17 @@ Function:
    restart. A hole of a single DCO period (4 ns) is not reported by the clock monitor.
 11. A swap to a bank with a shorter answer latency waits for a gap in the triggers, specified and
     shown by `SWAP[3]`, so under continuous triggering it stays pending.
-12. Trace slots after `rst_sys`: a second `rst_sys` while the release of the first is running
-    extends it over slots that already had their events, so a complete trace among them can be
-    marked done before it is written. A released slot shows only as a missing record. Record word
-    2 bit 31 (no staging buffer) is set only for shots whose result arrived; without a result flag
-    7 is set anyway. The slot-ring protocol has no Murphi model.
+12. Trace slots after `rst_sys`: a released slot shows only as a missing record, and a staged
+    trace of a released shot may still be written into its slot after the done pointer has passed
+    it (its contents are undefined). A second `rst_sys` during a release still sends a second slot
+    event, with complete = 0, to the slots assigned between the two resets; the trace unit counts
+    only a slot's first event, so no complete trace is marked done before it is written (unit test
+    `slot_ring`, Murphi model `slot_ring`). Record word 2 bit 31 (no staging buffer) is set only for
+    shots whose result arrived; without a result flag 7 is set anyway. While 32 slots wait for the
+    done pointer a traced shot gets no slot and is counted at 0x1D, which the specified rates never
+    reach. The slot ring model leaves out the host read-ahead, more than one staging buffer, event
+    timing and the wrap of slot numbers, and neither counterexample has a top-level case (unit test
+    only).
 13. A valid record still in the histograms' queue or in the last 7 cycles of their pipeline when
     `rst_sys` asserts is not counted.
 14. Over gigabit Ethernet the host cannot read every trace of a one-in-eight run: that takes
@@ -218,16 +219,18 @@ Function:
     the input register's hold time ends (assumed figures). The SDRAM's AC figures are the slowest of
     the ISSI x32 data sheets that were read, and the SDRAM and RGMII timing rests on assumed pin and
     board delays.
-17. `PHY_CONTROL`: a write with bits 31 and 30 set during an MDIO transaction is refused with a bus
-    error but still pulses the PHY reset (`rtl/host/host_registers.sv`, finding 115). No testbench
-    drives `PHY_CONTROL` or the MDIO master. The 498,000 limit of `PATTERN_INTERVAL` is not checked
-    on write.
-18. The confidence margin is built: the model computes the levels and trains the thresholds
-    (`runs/2026-12-23-margin-fidelity.md`: level 0 misassigns 12 to 32% of its shots against 0.5
-    to 0.8% at level 3, and the fixed-point level differs from the float one on at most 0.052% of
-    shots per qubit, a model figure only), the discriminators give the levels, the threshold
-    registers are decoded, and shot control stores the levels for the link and record word 2. The
-    design with the margin has not been placed and routed.
+17. PHY management is checked only against the testbench's own clause 22 PHY model (MDC and MDIO
+    timing, a PHY that ignores MDIO in reset). The PHY is in reset for 10 ms after every PLL lock
+    and after each `PHY_CONTROL[31]` pulse; MDIO then reads 0xFFFF (interface, PHY_CONTROL). Case
+    `phy_management` simulates the whole 10 ms and adds about 2.5 CPU minutes to `make sim`.
+18. The confidence margin's levels depend on thresholds that the host trains with the model
+    (50th, 75th and 90th percentile of the misassigned training shots' coarse margins). The
+    fidelity figures are model figures only (`runs/2026-12-23-margin-fidelity.md`: level 0 holds 6
+    to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; the fixed-point level
+    differs from the float one on 0.031 to 0.051% of shots per qubit). A shot whose levels are lost
+    to a clock stop after its result was stored goes out valid with every level 0 (finding 146).
+    The cases that load bank 0 during traffic leave its thresholds at 0, so their bank 0 shots check
+    only level 0 (finding 128). MARGIN_GROWTH
 
 Tests:
 
@@ -249,13 +252,22 @@ Tests:
     the simulation definition of the DSP sequencer's spacing test, which an assertion compares
     with the registered test, so the row is caught by that assertion and no longer plants the
     fault in the synthesized logic.
-22. The JTAG bridge has no test of its own. The four-state run (100 µs) ends before the SDRAM's
-    102 µs start-up, so it never reaches a trace write.
+22. The JTAG bridge is tested only against the project's own JTAGG model (8-bit instruction, ER1
+    0x32), with TCK at 25 MHz; the device's JTAGG output timing is assumed. The fabric priority
+    check has not been seen to fail on a planted fault. The four-state run (`make four-state`, run
+    record "Four-state run 2") plays case `trace_request_stride` over Ethernet through the full
+    SDRAM start-up, the trace writes and the host's read of slot 0, but still cuts the PHY reset to
+    200 cycles, requests no reset of a single domain, sends no MDIO, flash or JTAG traffic and does
+    not reach the 1 ms pattern check. Its testbench forces the capture's `offset_unique` flops,
+    because Icarus 13.0 can miscount `$countones` of a select with a variable index (finding 156);
+    the RTL is unchanged.
 23. CI meets the 20-minute aim only on an otherwise idle machine: 14.8 minutes on commit bde0974
     with nothing else running, but 27 to 30 minutes beside a full-size run (commits d42b537 and
     7feb014, load 23 to 30), mostly for the 40 planted-fault rows, each of which rebuilds its
     testbench (`runs/2026-12-22-ci-time.md`).
-24. Case `margin_clock_loss_levels` fails (design review, finding 146): when the ADC clock stops
-    between a shot's result bundle and its level bundle, the shot can be answered valid with every
-    level 0. The specification does not yet say whether such an answer goes out invalid or with
-    level 0.
+24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
+    slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
+    feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
+    the feature record off shot control evened the seeds out (1,126 to 2,936 s of routing in run 16)
+    but did not remove that pull, and holding the host in a region made routing slower (finding
+    165).
