@@ -2652,9 +2652,57 @@ Settings copies, counters, clocks and the rest    859               4,084       
 Total                                             61,432 (51,700)   44,385      147 (148)      112 (112)
 ================================================  ================  ==========  =============  =============
 
-These are the figures against which the confidence margin's growth is to be
-counted. Run 7 (commit 6a3f717) had 61,443 LUT4 with shot control at 3,626
-and the discriminators with the histograms at 11,415.
+Run 7 (commit 6a3f717) had 61,443 LUT4 with shot control at 3,626 and the
+discriminators with the histograms at 11,415, counted by name.
+
+Release 1.1, with the confidence margin, the shot record split and the
+staggered tone pairs, measured 62,449 LUT4 (74.7%), 43,538 flip-flops, 147
+EBRs and 112 multipliers on seed 1 of full-size run 16 (commit 1471bab):
+
+================================================  ================  ==========  =============  =============
+Unit                                              LUT4 (plan)       FF          EBR (plan)     Mult (plan)
+================================================  ================  ==========  =============  =============
+ADC lane capture, alignment                       2,170 (1,200)     1,617       0 (0)          0 (0)
+Raw snapshot buffer, trigger                      981 (800)         970         30 (32)        0 (0)
+Tone downconverter, decimator (8)                 17,911 (20,800)   11,097      16 (16)        48 (48)
+Multichannel kernel integrator (8)                13,050 (14,400)   5,017       16 (16)        48 (48)
+Three-level discriminator, histogram (8)          12,477 (7,200)    7,205       65 (64)        16 (16)
+Shot control, sequencer link                      4,174 (1,500)     4,056       2 (4)          0 (0)
+Trace capture, SDRAM controller                   2,724 (2,800)     2,133       9 (8)          0 (0)
+RGMII MAC, register bus, streaming                8,041 (3,000)     6,783       9 (8)          0 (0)
+Settings copies, counters, clocks and the rest    921               4,660       0              0
+Total                                             62,449 (51,700)   43,538      147 (148)      112 (112)
+================================================  ================  ==========  =============  =============
+
+The margin's own growth is the difference from the same netlist built with
+``QRD_NO_MARGIN`` (``flow/margin_growth.py``, run as part of ``make full``).
+The threshold decode of the DSP settings copy counts in the rest, and the
+rest's growth is charged to the discriminators. In run 16 both sides were
+counted on the packed designs, which hold exactly the routed cells:
+
+================================================  ============  ============  ========  ========  ========
+Unit                                              LUT4 without  LUT4 with     LUT4 +    FF +      EBR, mult +
+================================================  ============  ============  ========  ========  ========
+ADC lane capture, alignment                       2,172         2,170         -2        +0        +0 +0
+Raw snapshot buffer, trigger                      949           981           +32       +0        +0 +0
+Tone downconverter, decimator (8)                 17,912        17,911        -1        +0        +0 +0
+Multichannel kernel integrator (8)                13,225        13,050        -175      +0        +0 +0
+Three-level discriminator, histogram (8)          11,788        12,477        +689      +521      +0 +0
+Shot control, sequencer link                      4,033         4,174         +141      +172      +0 +0
+Trace capture, SDRAM controller                   2,388         2,724         +336      -26       +0 +0
+RGMII MAC, register bus, streaming                8,358         8,041         -317      +44       +0 +0
+Settings copies, counters, clocks and the rest    878           921           +43       +573      +0 +0
+================================================  ============  ============  ========  ========  ========
+
+Shot control with the link grows by 141 LUT4 against its 150. The
+discriminators grow by 689 and, with the rest's 43, by 732 against 720, so
+that allowance is missed by 12 LUT4. Units that the margin does not touch move
+by up to 336 LUT4 between the two builds, because ABC maps the whole design at
+once, so these differences hold only to a few hundred LUT4. Alone, one
+discriminator grows from 651 to 730 LUT4 (79, or 632 for eight). No EBR or
+multiplier is added. Against release 1.0 the discriminators with the
+histograms grew by 673 LUT4 and shot control with the link by 355, which
+includes the record split, the insertion stage and the slot ring bound.
 
 The capture, shot control and the host front end are over their estimates
 for the reasons given above, and the histograms' queue of feature records
