@@ -89,7 +89,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Version | Commit | What changed | Open at release |
 |---|---|---|---|
 | 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
-| 1.1 | landed head (code of 50735ff) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. | RELEASE_OPEN |
+| 1.1 | landed head (code of 50735ff) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. | `dsp_clk` closure (run 16 missed on every seed; run 17 of the fix: see known issue 1), the discriminators' margin growth 12 LUT4 over its 720, the host's pull to the middle of the die, and the other known issues. |
 
 ### Met
 
@@ -97,24 +97,26 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 |---|---|---|
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows, on release 1.0's common window and again with the staggered tone pairs | `runs/model-fidelity.md`, seed 1, commit 35f5e20; `runs/2026-12-22-staggered-pairs.md` |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
-| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.3 to 296.0 ns over every valid shot of the short cases at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | `python3 sim/run_tests.py --jobs 3` on commit 2560555, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
-| State words bit-exact at the link pins, every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain and ±100 ppm | `make sim` in CI (commits 7feb014 and bde0974): 316 passed, 0 failed, 13 listed known failures (known issues); the reset cases also pass through the direct bus port |
+| Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
+| Margin growth of shot control with the link, at most 150 LUT4 | 141 LUT4, no EBR or multiplier | run 16, `flow/margin_growth.py` on the packed designs |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,902 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | `make test` on commit 1471bab, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
+| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | SIM_SOURCE |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
 | The trace ring recovers from a `rst_sys` with a traced shot pending, and a trace dropped for want of a staging buffer is flagged | done pointer moves on without the host, later traces read back equal; every dropped trace flagged in word 2 bit 31 and flag 7 | cases `trace_sys_reset_pending`, `trace_staging_drop`, `trace_staging_full`, unit test `shot_control` |
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
-| Recovery image meets every clock, hold too, no allow-fail | ctl 79.6, sys 189.2, rx 185.0, jtck 363.5 MHz, no hold violation | run 14 (and runs 7, 8, 10, 11 and 13) |
-| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7, 8, 10, 11, 13 and 14 (`make full`): 15 valid shots bit-exact at the link pins, settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
+| Recovery image meets every clock, hold too, no allow-fail | ctl 76.0, sys 195.2, rx 188.0, jtck 326.2 MHz, no hold violation | run 16 (and runs 7 to 15) |
+| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 16 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 16), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
-| Protocol models | both Murphi models pass (249,387 and 1,058,216 states) and all 14 planted faults are caught | `make model` |
-| Planted faults in CI | 40 rows (one in the constraints, one in a flow script): 32 caught, 8 shown equivalent and listed | `make test` (CI, commits 7feb014 and bde0974) |
-| No unknown control output after reset, four-state | every board output known after its domain's reset in 100 µs of Icarus | `make four-state` on commit bde0974 (the code of 7feb014) |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4: sys_clk 130.1 and 133.7, dsp_clk 138.7 and 131.5, ctl_clk 60.8 and 61.8, sdram_core_clk 133.7 and 138.0, rx_clk 164.7 and 166.5, jtck 443.5 and 485.4 MHz; seed 3 misses sys_clk (122.9); seed 2 stopped by hand in run 14; in run 15 it routed in 4,828 s and met every clock (sys_clk 135.1, dsp_clk 138.7) | `runs/2026-12-22-full-size-14.md`, `runs/2026-12-22-full-size-15.md` (same commit, seeds 1, 3 and 4 repeated exactly) |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7, 8, 10, 11, 13 and 14 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-22-full-size-14.md` |
-| Every clock crossing within its routed-delay bound | 16 of 16 on every routed seed of runs 7, 8, 10, 11, 13 and 14 | same runs, `flow/crossings.py` |
-| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 60.8, 128.9, 161.1 and 443.5 MHz on every routed seed of run 14 against 50, 100, 125 and 25 | run 14 |
-| Out-of-context timing of every unit, a third above its clock | every unit, shot control at 181.5 MHz against 166 (table in the specification, Resources and timing) | run 14 |
+| Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control) |
+| Planted faults in CI | MUTANT_ROW | `make test` |
+| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2" |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | CLOCK_ROW | CLOCK_SOURCE |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 16 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-16.md` |
+| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 16 (16 of 16 in runs 7 to 15) | run 16, `flow/crossings.py` |
+| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 59.8, 122.4, 169.4 and 321.5 MHz on every seed of run 16 against 50, 100, 125 and 25 | run 16 |
+| Out-of-context timing of every unit, a third above its clock | every unit of run 16 (shot control 177.0, discriminator 201.5, kernel integrator 176.9 MHz against 166); the downconverter with its own table select flops 204.8 MHz | run 16, `flow/ooc.sh` on commit 50735ff |
 | Every port has its pin and I/O standard, banks and VCCIO checked | 109 I/O, LPF and pin plan written by `tools/pinplan.py` from the Trellis database | `make test` (constraints) |
 
 ### Known issues
@@ -155,13 +157,14 @@ Timing and implementation:
    those runs do not time a unit's inputs (design review, finding 144). No short case takes
    `sample_good` away only in a window's last 3 cycles with the clock running, so the longer
    validity check has no failing case (finding 143).
-5. The design takes 61,432 LUT4 (73.4%, runs 14 and 15, seed 1), 19% above the plan's 51,700 (by
-   unit in the specification, Resources and timing, from run 15). Over their estimates: the RGMII MAC,
-   register bus and streaming 7,738 against 3,000 (the host engine's header checks, counters, the fabric and
-   the flash controller), the capture 2,186 against 1,200 (the offset search on every lane), shot
-   control and link 3,605 against 1,500 (the pending table, the slot ring and the feature record),
-   and the discriminators with the histograms 11,556 against 7,200 (the histograms' queue of
-   records on `sys_clk`). The histograms take 65 EBRs against 64 and the trace unit 9 against 8.
+5. The design takes 62,449 LUT4 (74.7%, run 16, seed 1), 21% above the plan's 51,700 (by unit in
+   the specification, Resources and timing, counted by source file and carry chain). Over their
+   estimates: the RGMII MAC, register bus and streaming 8,041 against 3,000 (the host engine's
+   header checks, counters, the fabric and the flash controller), the capture 2,170 against 1,200
+   (the offset search on every lane), shot control and link 4,174 against 1,500 (the pending table,
+   the slot ring, the feature record and the margin levels), and the discriminators with the
+   histograms 12,477 against 7,200 (the histograms' queue of records on `sys_clk` and the margin).
+   The histograms take 65 EBRs against 64 and the trace unit 9 against 8.
 6. Whole-design synthesis deepens some cones that the same units map shallower alone (the
    capture's frame choice came out 10 LUTs deep in the whole design against 6 alone, probably
    from ABC's area recovery; finding 119), so a registered split does not always hold in the full
@@ -170,8 +173,10 @@ Timing and implementation:
    netlist.
 7. The floorplan binds the multipliers and EBRs to sites and keeps the unit boxes as a checked
    plan only: with nextpnr regions the static placer stalled at 30% LUT overlap and the heap
-   legaliser failed on a carry chain (run record "Floorplan 1"). A tone's logic sits only 7% to
-   18% inside its box, and shot control only 2% to 12% inside its box at the link. Binding each
+   legaliser failed on a carry chain (run record "Floorplan 1"), and a region for the host alone
+   made routing slower (run record "Seed 2 congestion"). In run 16 a tone's logic sits only 3% to
+   14% inside its box, shot control 0.1% inside its box at the link and the feature record 0.3%
+   inside its own, so those boxes describe intent only. Binding each
    histogram's EBRs side by side (run 11) kept the histograms together but tore shot control
    between its bound feature store and the register core, and `sys_clk` fell to 97 to 108 MHz, so
    the histograms' EBRs are placed freely again.
@@ -230,7 +235,12 @@ Function:
     differs from the float one on 0.031 to 0.051% of shots per qubit). A shot whose levels are lost
     to a clock stop after its result was stored goes out valid with every level 0 (finding 146).
     The cases that load bank 0 during traffic leave its thresholds at 0, so their bank 0 shots check
-    only level 0 (finding 128). MARGIN_GROWTH
+    only level 0 (finding 128). The discriminators' margin growth is 732 LUT4 against the 720
+    allowed in run 16 (689 in the discriminators, 43 in the settings copies and the rest), a missed
+    target, and shot control with the link grows by 141 of 150; both were counted on the packed
+    designs because the design without the margin was still routing (`runs/2026-12-23-full-size-16.md`).
+    Units that the margin does not touch move by up to 336 LUT4 between the two builds, so the
+    figures hold to a few hundred LUT4.
 
 Tests:
 
