@@ -20,7 +20,7 @@ The design is described in `doc/specification.rst`, what is seen at the ports an
 | `model/` | bit-exact reference model, training, fidelity run, case and vector generators |
 | `sim/` | primitive models (`ecp5/`), top-level testbench with the PHY, host, SDRAM and flash models (`tb/`), unit testbenches (`unit/`), runner |
 | `tests/` | model tests, generated cases (`cases/`), planted-fault table (`mutants.tsv`), known failures |
-| `formal/murphi/` | Murphi models of the shot protocol and of bank swap with register replay |
+| `formal/murphi/` | Murphi models of the shot protocol, of bank swap with register replay, of the trace slot ring and of the done scoreboard |
 | `flow/` | synthesis, floorplan, place and route, reports and their checks, hold and routed clock self-tests, multi-boot packing |
 | `runs/` | records of the runs that decided something |
 
@@ -48,10 +48,10 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make model` | both Murphi models and their planted faults (about 4 minutes) |
-| `make four-state` | the whole top level in Icarus for 100 µs, failing on any unknown board output after its domain's reset (about 5 minutes) |
+| `make model` | the four Murphi models and their planted faults (about 6 minutes) |
+| `make four-state` | the whole top level in Icarus through case `trace_request_stride` over Ethernet, past the SDRAM start-up, a trace write and its host read (about 270 µs), failing on any unknown board output after its domain's reset or on a step that did not happen (7 to 12 minutes) |
 | `make sim-long` | full-length top-level cases, the 10 ms traced run among them |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, and the smoke test on the synthesized netlist (`make netlist-smoke`) |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, the smoke test on the synthesized netlist (`make netlist-smoke`), and the margin's growth against the same design built with `QRD_NO_MARGIN` (`flow/margin_growth.py`) |
 | `make recovery` | the recovery (golden) image alone, synthesis and seed 1 |
 | `make results` | every result from committed files: tests, Murphi, long cases, full-size runs, model fidelity |
 | `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-point against floating-point disagreement and fidelity |
