@@ -69,6 +69,9 @@ FLOW_SOURCES = {
 
 # The capture has no testbench of its own, so its faults are checked by the cases that train and check the lanes
 CASE_SOURCES = {
+    # PHY management and the register limits are reached only by their own cases
+    "rtl/host/host_registers.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only phy_management "
+                                   "register_limits eth_frame_faults shots_l1_2p5us"),
     "rtl/capture/adc_capture.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only lane_drift_1bit "
                                    "lane_slip lanes_exchanged frame_slip host_retrain shots_l64_2p5us"),
 }
