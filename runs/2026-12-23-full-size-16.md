@@ -116,8 +116,11 @@ sdram_core_clk (target 133), register core 127.6 (target 67), host front end 86.
 
 ## Not checked
 
-The flash file and `collect.py`'s summary wait in `make full` for the design without the margin,
-whose seed 1 was still routing its last arcs when this record was written. Seed 3's routing took
-2.6 times as long as seed 1's.
+The design without the margin did not finish routing: its seed 1 kept 17 arcs unrouted from
+1,954 s on, and we stopped it after about 25 more minutes, so `make full` ended with "the margin's
+growth is over its allowance or was not measured" and the growth above comes from the packed
+designs. The flash file was packed from seed 1 and the recovery image and its layout check passed
+(primary 2,268,467 bytes, golden and spare copies at 0x400000 and 0x800000, jump at 0xFFFF00).
+`collect.py` fails every seed on `dsp_clk`. Seed 3's routing took 2.6 times as long as seed 1's.
 
 ![placement of seed 1](2026-12-23-full-size-16-seed1.png)
