@@ -914,6 +914,14 @@ def case_weight(case_dir):
     return weight
 
 
+def case_timeout(case_dir, timeout):
+    """Wall-clock limit of a case: three times the default for one that simulates over 1 ms
+    (phy_management runs the 10 ms PHY reset twice, about 150 s idle and 900 s on a loaded machine)."""
+    text = (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
+    simulated = re.search(r"^timeout_ns = (\d+)$", text, re.M)
+    return 3 * timeout if simulated and int(simulated.group(1)) > 1_000_000 else timeout
+
+
 def main():
     global BUILD, UNIT_COVERAGE
     parser = argparse.ArgumentParser(description=__doc__)
@@ -1004,7 +1012,7 @@ def main():
                          if case_dir.name == variant_case]
             for case_dir, plusargs, name, out_dir in runs:
                 scheduler.add((RUN_FIRST, -case_weight(case_dir)), case_done, case_test, binary, build_detail,
-                              case_dir, args.timeout, plusargs, name, out_dir)
+                              case_dir, case_timeout(case_dir, args.timeout), plusargs, name, out_dir)
             # each check runs once its base case has run, since it reads the base case's log
             for check in checks:
                 base = pick_base(cases, check[4])
