@@ -73,14 +73,16 @@ master of lower priority than the Ethernet host engine.
 ## Status
 
 Figures below name the run and commit they come from. Version 1.1, the release with the
-confidence margin, is the landed tree. Its code was last placed and routed as a whole in full-size
-run 17 (commit 50735ff, `runs/2026-12-23-full-size-17.md`), `make full` from a clean clone
-without `--timing-allow-fail`. R17_STATUS Full-size run 16 (`runs/2026-12-23-full-size-16.md`,
+confidence margin, is the landed tree. Full-size run 17 (`make full` from a clean clone of commit
+50735ff, the landed code, without `--timing-allow-fail`) was still placing and routing when this tree landed, so no full-size figure of the landed code exists yet and the release rule is not shown to be met. Full-size run 16 (`runs/2026-12-23-full-size-16.md`,
 commit 1471bab, the same code but for the NCO table address selection) met `sys_clk` on every seed
 (133.3 to 140.6 MHz, against 122.9 to 135.1 in release 1.0) but missed `dsp_clk` on every seed
 (112.9 to 118.4 MHz) on one route, from a downconverter's NCO load flop to its table EBRs, which
 commit 50735ff gives flops of its own (known issue 1). CI (`make test` in a clean clone with an
-empty HOME) CI_STATUS
+empty HOME) ran on commit 50735ff beside full-size run 17: lint, constraints, hold check,
+flow tests, model tests, synthesis and pack passed, the top-level and unit tests gave 336 passed
+and 16 listed known failures, and `phy_management` ran over its 900 s limit on the loaded machine
+(about 150 s of CPU), for which the runner now allows three times the limit.
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -99,8 +101,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
 | Margin growth of shot control with the link, at most 150 LUT4 | 141 LUT4, no EBR or multiplier | run 16, `flow/margin_growth.py` on the packed designs |
-| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,902 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | `make test` on commit 1471bab, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
-| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | SIM_SOURCE |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
+| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 50735ff: 336 passed, 16 listed known failures, and `phy_management` over its 900 s limit on a loaded machine, which the runner now triples for cases that simulate over 1 ms |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
@@ -110,9 +112,9 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 16 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 16), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control) |
-| Planted faults in CI | MUTANT_ROW | `make test` |
+| Planted faults in CI | 51 rows (one in the constraints, one in a flow script): rows 1 to 40 behaved as listed (32 caught, 8 equivalent) on commit 1471bab, and the new rows 41 to 51, drawn in the changed units, were all caught on commit 4928662 and later | `make test` on 1471bab; `tools/mutants.py check` on rows 41 to 51 |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2" |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | CLOCK_ROW | CLOCK_SOURCE |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | not met: run 16 (commit 1471bab) meets every clock but `dsp_clk` on every seed (sys_clk 133.3 to 140.6, dsp_clk 112.9 to 118.4 MHz, hold clean); the fix of commit 50735ff is not yet placed and routed | `runs/2026-12-23-full-size-16.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 16 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-16.md` |
 | Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 16 (16 of 16 in runs 7 to 15) | run 16, `flow/crossings.py` |
 | ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 59.8, 122.4, 169.4 and 321.5 MHz on every seed of run 16 against 50, 100, 125 and 25 | run 16 |
@@ -130,7 +132,7 @@ Timing and implementation:
    or cosine table EBR (8.4 to 8.9 ns, 0.36 ns of logic). The load flop also drives the NCO's whole
    load selection and sits among those loads, while the tables are on fixed sites. Commit 50735ff
    gives the table address multiplexers select flops of their own (the downconverter alone goes
-   from 188.8 to 204.8 MHz); full-size run 17 is the run of that code. R17_ISSUE `sys_clk`, which
+   from 188.8 to 204.8 MHz); full-size run 17 of that code had not finished when this tree landed. `sys_clk`, which
    missed on seed 3 of release 1.0, now meets on every seed (133.3 to 140.6 MHz) with shot
    control's feature record split off. The tones' logic sits only 3% to 14% inside their boxes in
    run 16 (7% to 18% in release 1.0). `make full` exits with a failure on every run because of the
@@ -272,9 +274,10 @@ Tests:
     because Icarus 13.0 can miscount `$countones` of a select with a variable index (finding 156);
     the RTL is unchanged.
 23. CI meets the 20-minute aim only on an otherwise idle machine: 14.8 minutes on commit bde0974
-    with nothing else running, but 27 to 30 minutes beside a full-size run (commits d42b537 and
-    7feb014, load 23 to 30), mostly for the 40 planted-fault rows, each of which rebuilds its
-    testbench (`runs/2026-12-22-ci-time.md`).
+    with 40 planted-fault rows and nothing else running, 27 to 30 minutes beside a full-size run
+    (`runs/2026-12-22-ci-time.md`). This release adds 11 rows and case `phy_management` (10 ms
+    of simulated time, about 150 s of CPU), so an idle CI run is expected to take about 20 minutes
+    and was not timed on an idle machine; beside full-size run 17 its tests took well over an hour.
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
