@@ -2724,6 +2724,13 @@ cells the static placer spreads over much of the die, so each seed leaves a
 different one of its paths near the limit. The run records of runs 7, 8, 10,
 11, 13 and 14 give the closure attempts with their causes.
 
+In run 16, the first of release 1.1 (commit 1471bab), ``sys_clk`` meets on
+every seed (133.3 to 140.6 MHz), with shot control's feature record split off,
+and the seeds route in 1,126 to 2,936 s. ``dsp_clk`` misses on every seed
+(112.9 to 118.4 MHz), each on the route from a downconverter's NCO load flop to
+its table EBRs, which commit 50735ff gives select flops of their own (design
+review, finding 166). Run 17 is the run of that code.
+
 Each check of a seed leaves its verdict in ``checks.json`` in the seed's
 folder, one entry per check with a pass or fail and a one-line reason.
 ``flow/pnr.sh`` writes it from the check's exit status and its report, so a
