@@ -80,7 +80,7 @@ commit 1471bab, the same code but for the NCO table address selection) met `sys_
 (112.9 to 118.4 MHz) on one route, from a downconverter's NCO load flop to its table EBRs, which
 commit 50735ff gives flops of its own (known issue 1). CI (`make test` in a clean clone with an
 empty HOME) ran on commit 50735ff beside full-size run 17: lint, constraints, hold check,
-flow tests, model tests, synthesis and pack passed, the top-level and unit tests gave 336 passed
+flow tests, model tests, synthesis, pack and the 49 planted-fault rows passed, the top-level and unit tests gave 336 passed
 and 16 listed known failures, and `phy_management` ran over its 900 s limit on the loaded machine
 (about 150 s of CPU), for which the runner now allows three times the limit.
 
@@ -112,7 +112,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 16 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 16), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control) |
-| Planted faults in CI | 51 rows (one in the constraints, one in a flow script): rows 1 to 40 behaved as listed (32 caught, 8 equivalent) on commit 1471bab, and the new rows 41 to 51, drawn in the changed units, were all caught on commit 4928662 and later | `make test` on 1471bab; `tools/mutants.py check` on rows 41 to 51 |
+| Planted faults in CI | 51 rows (one in the constraints, one in a flow script): rows 1 to 49 behaved as listed in the CI check on commit 50735ff (41 caught, 8 equivalent), and rows 50 and 51 were caught by `tools/mutants.py check` on commit 4928662 | CI check on 50735ff, `tools/mutants.py check` |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2" |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | not met: run 16 (commit 1471bab) meets every clock but `dsp_clk` on every seed (sys_clk 133.3 to 140.6, dsp_clk 112.9 to 118.4 MHz, hold clean); the fix of commit 50735ff is not yet placed and routed | `runs/2026-12-23-full-size-16.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 16 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-16.md` |
