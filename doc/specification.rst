@@ -2729,7 +2729,8 @@ every seed (133.3 to 140.6 MHz), with shot control's feature record split off,
 and the seeds route in 1,126 to 2,936 s. ``dsp_clk`` misses on every seed
 (112.9 to 118.4 MHz), each on the route from a downconverter's NCO load flop to
 its table EBRs, which commit 50735ff gives select flops of their own (design
-review, finding 166). Run 17 is the run of that code.
+review, finding 166). In run 17 of that code seed 1 meets every clock
+(``dsp_clk`` 136.5, ``sys_clk`` 146.9 MHz).
 
 Each check of a seed leaves its verdict in ``checks.json`` in the seed's
 folder, one entry per check with a pass or fail and a one-line reason.
