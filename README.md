@@ -76,8 +76,9 @@ Figures below name the run and commit they come from. Version 1.1, the release w
 confidence margin, is the landed tree. Full-size run 17 (`runs/2026-12-23-full-size-17.md`, `make full`
 from a clean clone of commit 50735ff, the landed code, without `--timing-allow-fail`) met every
 clock on the committed seed 1 (`dsp_clk` 136.5, `sys_clk` 146.9 MHz), hold clean, 17 of 17
-crossings and 20 of 20 regions. Its seeds 2 to 4 were still routing when this tree landed, so the
-release rule's second seed is not yet shown. Full-size run 16 (`runs/2026-12-23-full-size-16.md`,
+crossings and 20 of 20 regions, and so did seed 2 (`dsp_clk` 126.5, `sys_clk` 137.3 MHz), so the
+release rule holds on seeds 1 and 2; seeds 3 and 4 miss `dsp_clk` (111.3 and 121.6 MHz). The
+recovery image, unit timing, netlist smoke and flash file of run 17 had not finished at landing. Full-size run 16 (`runs/2026-12-23-full-size-16.md`,
 commit 1471bab, the same code but for the NCO table address selection) met `sys_clk` on every seed
 (133.3 to 140.6 MHz, against 122.9 to 135.1 in release 1.0) but missed `dsp_clk` on every seed
 (112.9 to 118.4 MHz) on one route, from a downconverter's NCO load flop to its table EBRs, which
@@ -94,7 +95,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Version | Commit | What changed | Open at release |
 |---|---|---|---|
 | 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
-| 1.1 | landed head (code of 50735ff) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. | A second seed meeting every clock on the landed code (run 17's seed 1 meets every clock, seeds 2 to 4 unfinished), the discriminators' margin growth 12 LUT4 over its 720, the host's pull to the middle of the die, and the other known issues. |
+| 1.1 | landed head (code of 50735ff) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. | `dsp_clk` misses on seeds 3 and 4 of run 17, the rest of run 17 unfinished at landing, the discriminators' margin growth 12 LUT4 over its 720, the host's pull to the middle of the die, and the other known issues. |
 
 ### Met
 
@@ -117,7 +118,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control) |
 | Planted faults in CI | 51 rows (one in the constraints, one in a flow script): rows 1 to 49 behaved as listed in the CI check on commit 50735ff (41 caught, 8 equivalent), and rows 50 and 51 were caught by `tools/mutants.py check` on commit 4928662 | CI check on 50735ff, `tools/mutants.py check` |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2" |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seed 1 of run 17 (commit 50735ff): dsp_clk 136.5, sys_clk 146.9, ctl_clk 64.0, sdram_core_clk 130.5, rx_clk 176.1, jtck 330.8 MHz, hold clean; seeds 2 to 4 not finished, so the rule is not yet shown (run 16 missed dsp_clk on every seed) | `runs/2026-12-23-full-size-17.md`, `runs/2026-12-23-full-size-16.md` |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 2 of run 17 (commit 50735ff): dsp_clk 136.5 and 126.5, sys_clk 146.9 and 137.3, ctl_clk 64.0 and 65.2, sdram_core_clk 130.5 and 125.0, rx_clk 176.1 and 170.3, jtck 330.8 and 312.3 MHz, hold clean; seeds 3 and 4 miss dsp_clk (111.3, 121.6) | `runs/2026-12-23-full-size-17.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 16 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-16.md` |
 | Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 16 (16 of 16 in runs 7 to 15) | run 16, `flow/crossings.py` |
 | ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 59.8, 122.4, 169.4 and 321.5 MHz on every seed of run 16 against 50, 100, 125 and 25 | run 16 |
@@ -135,7 +136,7 @@ Timing and implementation:
    or cosine table EBR (8.4 to 8.9 ns, 0.36 ns of logic). The load flop also drives the NCO's whole
    load selection and sits among those loads, while the tables are on fixed sites. Commit 50735ff
    gives the table address multiplexers select flops of their own (the downconverter alone goes
-   from 188.8 to 204.8 MHz); in full-size run 17 of that code seed 1 meets every clock (`dsp_clk` 136.5 MHz), and seeds 2 to 4 had not finished routing when this tree landed. `sys_clk`, which
+   from 188.8 to 204.8 MHz); in full-size run 17 of that code seeds 1 and 2 meet every clock (`dsp_clk` 136.5 and 126.5 MHz), and seeds 3 and 4 miss `dsp_clk` (111.3 and 121.6 MHz) on the load flop's other loads and the DSP sequencer's pairing counter. `sys_clk`, which
    missed on seed 3 of release 1.0, now meets on every seed (133.3 to 140.6 MHz) with shot
    control's feature record split off. The tones' logic sits only 3% to 14% inside their boxes in
    run 16 (7% to 18% in release 1.0). `make full` exits with a failure on every run because of the

@@ -36,12 +36,28 @@ The design takes 62,574 LUT4 (74.8%) and 43,554 flip-flops, 125 LUT4 more than r
 NCO select flops' logic and mapping. The phase trainer's routed check fails as on every seed
 (README, known issue 2), so `make full` ends with a failure in any case.
 
+## Seeds 2 to 4
+
+These finished routing just before landing (1,726, 1,468 and 1,832 s); their clocks, hold,
+crossings and regions were read from their summaries.
+
+| Seed | dsp_clk | sys_clk | ctl_clk | sdram_core_clk | rx_clk | jtck | Hold, crossings, regions |
+|---|---|---|---|---|---|---|---|
+| 2 | 126.49 | 137.27 | 65.24 | 124.97 | 170.33 | 312.30 | 0, 17 of 17, 20 of 20 |
+| 3 | **111.26** | 129.10 | 63.54 | 118.46 | 172.06 | 298.24 | 0, 17 of 17, 20 of 20 |
+| 4 | **121.64** | 134.73 | 61.13 | 128.82 | 174.92 | 329.60 | 0, 17 of 17, 20 of 20 |
+
+Seed 2 meets every clock, so the release rule (the committed seed and one of three others) holds
+on seeds 1 and 2. Seed 3 misses `dsp_clk` on the NCO's `load_odd` flop into the phase
+accumulator's lower half (8.99 ns, 0.54 ns of logic), the same long net from the load flop as in
+run 16 but to its other loads, and seed 4 on the DSP sequencer's pairing counter (8.22 ns, a
+carry chain). The downconverter's load flop still sits among its many loads away from the tables,
+so the load selection would need its own copies too.
+
 ## Not finished when this record was written
 
-Seeds 2 to 4 (so the release rule's second seed), the recovery image, the units out of context, the
-netlist smoke test and the flash file of this run. The design without the margin was stopped by
-hand in its routing, as in run 16, so the margin's growth is that of run 16's packed designs. The
-release rule is therefore not yet shown to be met on the landed code: it needs one of seeds 2 to 4
-of this commit.
+The recovery image, the units out of context, the netlist smoke test, the flash file and
+`collect.py`'s summary of this run. The design without the margin was stopped by hand in its
+routing, as in run 16, so the margin's growth is that of run 16's packed designs.
 
 ![placement of seed 1](2026-12-23-full-size-17-seed1.png)
