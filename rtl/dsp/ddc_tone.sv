@@ -77,8 +77,10 @@ module ddc_tone
 
   // NCO load, registered here
   // The sequencer drives every downconverter, so each one takes its own copy of the load
-  // a cycle early and the table address multiplexer is driven by a local flop. The keep
-  // stops Yosys from merging the eight copies back into one after flattening.
+  // a cycle early and the table address multiplexer is driven by a local flop. The load's
+  // parity and bank come a cycle ahead of the load and stay until the cycle after it, so their
+  // copies are steady while the NCO selects its load values a cycle ahead. The keep stops
+  // Yosys from merging the eight copies back into one after flattening.
   logic load, load_odd, load_bank;
 
   (* keep *)
@@ -102,8 +104,6 @@ module ddc_tone
     .ftw,
     .poff,
     .next_load (pair_load),
-    .next_odd  (pair_load_odd),
-    .next_bank (pair_load_bank),
     .load,
     .load_odd,
     .load_bank,

@@ -1,8 +1,9 @@
 // Two-sample NCO with cosine and sine tables, table values two cycles after their phase.
 // Both banks' start phases are kept ready, so a load in the cycle that carries
 // sample W-24 only selects one of them. Between loads the phases advance by 2 FTW
-// a cycle with the FTW of the last load, in two 16-bit halves. next_odd and next_bank
-// are load_odd and load_bank a cycle early.
+// a cycle with the FTW of the last load, in two 16-bit halves. next_load is load a cycle
+// early, and load_odd and load_bank hold the load's parity and bank from the cycle before
+// next_load until the cycle after load.
 module nco_sincos
   import nco_table_pkg::*;
 (
@@ -10,8 +11,6 @@ module nco_sincos
   input  logic [1:0][31:0] ftw,
   input  logic [1:0][31:0] poff,
   input  logic             next_load,
-  input  logic             next_odd,
-  input  logic             next_bank,
   input  logic             load,
   input  logic             load_odd,
   input  logic             load_bank,
@@ -20,7 +19,7 @@ module nco_sincos
 );
 
   // Start phases, POFF - 24 FTW .. POFF - 19 FTW per bank
-  // A bank's settings must be steady for four cycles before a load from it. They
+  // A bank's settings must be steady for five cycles before a load from it. They
   // change only while the bank is the shadow bank, so this is always met.
   logic [31:0] start [2][6];
 
@@ -57,8 +56,8 @@ module nco_sincos
   logic [9:0] start_even, start_odd;
 
   always_ff @(posedge clk) begin
-    start_even <= start[next_bank][0][31:22];
-    start_odd  <= next_odd ? start[next_bank][0][31:22] : start[next_bank][1][31:22];
+    start_even <= start[load_bank][0][31:22];
+    start_odd  <= load_odd ? start[load_bank][0][31:22] : start[load_bank][1][31:22];
   end
 
   // The address multiplexers have select flops of their own. The load flop also drives the
@@ -68,36 +67,53 @@ module nco_sincos
 
   (* keep *)
   always_ff @(posedge clk) begin
-    select_even <= next_load && !next_odd;
+    select_even <= next_load && !load_odd;
     select_odd  <= next_load;
   end
 
   assign address_even = select_even ? start_even : high_even[15:6];
   assign address_odd  = select_odd ? start_odd : high_odd[15:6];
 
-  // load selection
-  // The first carry after a load is read from bit 16 of the loaded phase, of its step
+  // load selection, registered a cycle ahead of the load
+  // The parity and bank flops drive only these selections, which sit in front of flops of
+  // their own, so the phase registers see one LUT behind the load. In full-size run 17 the
+  // selection was in the load's cycle, and a parity flop 8 ns of route from its loads missed
+  // dsp_clk. The first carry after a load is read from bit 16 of the loaded phase, of its step
   // and of their sum, which is the start phase 2 FTW further on.
+  logic [15:0] pick_high_even, pick_high_odd;
+  logic [16:0] pick_ahead_even, pick_ahead_odd;
+  logic [31:0] pick_step;
   logic [15:0] load_high_even, load_high_odd;
-  logic [16:0] ahead_even, ahead_odd;
+  logic [15:0] load_low_even, load_low_odd;
+  logic        load_carry_even, load_carry_odd;
   logic [31:0] load_step;
 
   always_comb begin
-    load_high_even = load_odd ? start[load_bank][1][31:16] : start[load_bank][2][31:16];
-    load_high_odd  = load_odd ? start[load_bank][2][31:16] : start[load_bank][3][31:16];
-    ahead_even     = load_odd ? start[load_bank][3][16:0] : start[load_bank][4][16:0];
-    ahead_odd      = load_odd ? start[load_bank][4][16:0] : start[load_bank][5][16:0];
-    load_step      = ftw[load_bank] << 1;
+    pick_high_even  = load_odd ? start[load_bank][1][31:16] : start[load_bank][2][31:16];
+    pick_high_odd   = load_odd ? start[load_bank][2][31:16] : start[load_bank][3][31:16];
+    pick_ahead_even = load_odd ? start[load_bank][3][16:0] : start[load_bank][4][16:0];
+    pick_ahead_odd  = load_odd ? start[load_bank][4][16:0] : start[load_bank][5][16:0];
+    pick_step       = ftw[load_bank] << 1;
+  end
+
+  always_ff @(posedge clk) begin
+    load_high_even  <= pick_high_even;
+    load_high_odd   <= pick_high_odd;
+    load_low_even   <= pick_ahead_even[15:0];
+    load_low_odd    <= pick_ahead_odd[15:0];
+    load_carry_even <= pick_ahead_even[16] ^ pick_high_even[0] ^ pick_step[16];
+    load_carry_odd  <= pick_ahead_odd[16] ^ pick_high_odd[0] ^ pick_step[16];
+    load_step       <= pick_step;
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
       high_even     <= load_high_even;
       high_odd      <= load_high_odd;
-      next_low_even <= ahead_even[15:0];
-      next_low_odd  <= ahead_odd[15:0];
-      carry_even    <= ahead_even[16] ^ load_high_even[0] ^ load_step[16];
-      carry_odd     <= ahead_odd[16] ^ load_high_odd[0] ^ load_step[16];
+      next_low_even <= load_low_even;
+      next_low_odd  <= load_low_odd;
+      carry_even    <= load_carry_even;
+      carry_odd     <= load_carry_odd;
       step_high     <= load_step[31:16];
       step_low      <= load_step[15:0];
     end else begin

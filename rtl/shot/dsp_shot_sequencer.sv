@@ -4,8 +4,9 @@
 // IDDRX2F path at any clock phase and gearing depth. A trigger closer than 12 samples to the
 // previous trigger edge is dropped, and unpaired triggers and descriptors are dropped and counted. Window arithmetic
 // and the spacing rule follow in a short pipeline, and the queue head becomes the next shot. Its
-// nco_load, nco_load_odd and nco_load_bank are asserted in the cycle before the one that holds
-// sample W-24 of tone pair 0's window, which starts 6 samples before W, and a two-slot shot table
+// nco_load is asserted in the cycle before the one that holds sample W-24 of tone pair 0's window,
+// which starts 6 samples before W. nco_load_odd and nco_load_bank hold the load's parity and bank
+// from at least the cycle before nco_load until the cycle after it, and a two-slot shot table
 // holds the shot number and validity until the states return.
 module dsp_shot_sequencer
   import qrd_pkg::*;
@@ -501,11 +502,13 @@ module dsp_shot_sequencer
         next_valid <= 1'b0;
       end
 
-      // NCO load in the cycle before sample W-24, bank switch in its cycle
+      // NCO load in the cycle before sample W-24, bank switch in its cycle. The load's parity and
+      // bank are set with the next shot, at least a cycle before the load, and stay until the
+      // next shot is taken, which is at least two cycles after it.
       nco_load <= load_now;
-      if (load_now) begin
-        nco_load_odd  <= next_load[0];
-        nco_load_bank <= next_bank_q;
+      if (head_accept) begin
+        nco_load_odd  <= queue_load[head_index][0];
+        nco_load_bank <= queue_bank[head_index];
       end
       if (start_run)
         next_bank <= next_bank_q;
@@ -533,6 +536,21 @@ module dsp_shot_sequencer
       finish_valid <= finish_wait[STAGGER-1];
     end
   end
+
+`ifndef SYNTHESIS
+  // The downconverters select their load values a cycle ahead of the load and copy the parity and
+  // bank a cycle after the sequencer, so both must be steady from the cycle before nco_load to the
+  // cycle after it.
+  logic [1:0] load_params_before;
+  logic       load_before;
+
+  always_ff @(posedge clk) begin
+    load_params_before <= {nco_load_odd, nco_load_bank};
+    load_before        <= nco_load;
+    if (!rst && (nco_load || load_before) && {nco_load_odd, nco_load_bank} != load_params_before)
+      $error("dsp_shot_sequencer: NCO load parity or bank changed next to its load");
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (head_accept) begin

@@ -276,8 +276,12 @@ module tb_ddc_tone;
       sample_q       = {12'(stream_q[2 * c + 1]), 12'(stream_q[2 * c])};
       // the load goes in the cycle before the one that holds sample W-24
       nco_load       = c + 1 < total_cycles && cycle_load[c + 1];
-      nco_load_odd   = c + 1 < total_cycles && cycle_load_odd[c + 1];
-      nco_load_bank  = c + 1 < total_cycles && cycle_load_bank[c + 1];
+      // parity and bank as the sequencer gives them: set at least a cycle before the load and
+      // held until the next load's are set
+      if (c + 2 < total_cycles && cycle_load[c + 2]) begin
+        nco_load_odd  = cycle_load_odd[c + 2];
+        nco_load_bank = cycle_load_bank[c + 2];
+      end
       dec_strobe     = cycle_strobe[c];
       dec_strobe_odd = cycle_strobe_odd[c];
       dec_tag        = cycle_tag[c];
