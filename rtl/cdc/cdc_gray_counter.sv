@@ -20,10 +20,14 @@ module cdc_gray_counter #(
   logic [BACKLOG_W-1:0] backlog;
   logic [BACKLOG_W-1:0] owed;
   logic                 step;
+  logic                 step_q;
 
   // The events are registered twice, so that the counter can sit beside its reader's synchronizer
   // and far from the logic that raises them.
-  // several events in one cycle are paid out one per cycle to keep the Gray code single-step
+  // Several events in one cycle are paid out one per cycle to keep the Gray code single-step. A
+  // step leaves the backlog in its cycle and reaches the count from a flop a cycle later, so the
+  // backlog's adder does not also drive the count's enable (full-size run 17, seed 4). A step
+  // still in that flop when the count saturates is dropped there.
   assign owed = backlog + BACKLOG_W'(events_q);
   assign step = (backlog != '0 || events_q != '0) && !full;
 
@@ -34,12 +38,14 @@ module cdc_gray_counter #(
       count      <= '0;
       full       <= 1'b0;
       backlog    <= '0;
+      step_q     <= 1'b0;
       count_gray <= '0;
     end else begin
       events_near <= events;
       events_q <= events_near;
       backlog  <= full ? '0 : owed - BACKLOG_W'(step);
-      if (step) begin
+      step_q   <= step;
+      if (step_q && !full) begin
         count <= count + 1'b1;
         full  <= &count[WIDTH-1:1] && !count[0];
       end
