@@ -215,7 +215,9 @@ module discriminator
   logic       use_other, flip;
   logic [7:0] other_low;
   logic       other_big;
-  logic [8:0] candidate;
+  // The candidate feeds three compares. Its keep stops ABC from mapping it once for each of them,
+  // which it did in the whole design (28 LUT4 per qubit instead of 9).
+  (* keep *) logic [8:0] candidate;
 
   assign not_second = second_negative || total_negative;
   assign use_other  = level_stage ? !not_second || first_negative : not_second;
@@ -227,27 +229,38 @@ module discriminator
   assign candidate[8]   = use_other ? other_big : |second_big;
 
   // Threshold tests
-  logic [2:0] reached;
-  logic [2:0] first_reached;
-  logic [2:0] both_reached;
+  // Each compare gives missed, candidate < T_k. Both gates below are the flops' own synchronous
+  // sets, which take priority over their enables, so no LUT sits between the compares and the
+  // level adder. A set outside the enabling cycle only changes a value that is not read:
+  // first_missed is read in the cycle after state_valid, and any_missed in the cycle after
+  // level_stage (level_valid).
+  logic [2:0] missed;
+  logic [2:0] first_missed;
+  logic [2:0] any_missed;
 
   for (genvar k = 0; k < 3; k++) begin : g_threshold
     margin_compare compare (
       .candidate (candidate),
       .bank      (state_tag.bank),
       .code      ({threshold_code[1][k], threshold_code[0][k]}),
-      .reached   (reached[k])
+      .missed    (missed[k])
     );
+
+    always_ff @(posedge clk) begin
+      if (saturated)
+        first_missed[k] <= 1'b1;
+      else if (state_valid)
+        first_missed[k] <= missed[k];
+
+      if (first_missed[k])
+        any_missed[k] <= 1'b1;
+      else if (level_stage)
+        any_missed[k] <= missed[k];
+    end
   end
 
-  always_ff @(posedge clk) begin
-    if (state_valid)
-      first_reached <= saturated ? '0 : reached;
-    if (level_stage)
-      both_reached <= first_reached & reached;
-  end
-
-  assign level = 2'(both_reached[0]) + 2'(both_reached[1]) + 2'(both_reached[2]);
+  // the number of thresholds that both candidates reach
+  assign level = 2'(!any_missed[0]) + 2'(!any_missed[1]) + 2'(!any_missed[2]);
 `endif
 
 endmodule

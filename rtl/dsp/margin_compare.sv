@@ -1,13 +1,17 @@
 // One threshold test of the margin level: a 9-bit candidate against a threshold code of either bank
-// on a CCU2C carry chain. The code is -T mod 512, so the chain's carry out is candidate >= T with
-// T = 0 never reached. Each chain LUT also picks its code bit by bank: with both code bits 0 the
-// pick is 0, so the LUT's low quarter that the carry logic reads as the generate term stays equal
-// to the candidate bit, which is the generate of an add.
+// on a chain of six CCU2C cells. The code is -T mod 512, so the carry out of candidate + code is
+// candidate >= T with T = 0 never reached. Each bit's LUT also picks its code bit by bank: with both
+// code bits 0 the pick is 0, so the LUT's low quarter that the carry logic reads as the generate
+// term stays equal to the candidate bit, which is the generate of an add.
+// The chain starts and ends inside its own cells. Its first half, a LUT of constant 0, gives a
+// carry of 0 whatever arrives on the hardware carry input, so CIN stays unconnected and nextpnr
+// adds no feed-in cell; the half after bit 8, a LUT of constant 1, gives the inverted carry as
+// missed, and COUT stays unconnected, so nextpnr adds no feed-out cell either.
 module margin_compare (
   input  logic            [8:0] candidate,
   input  logic                  bank,
   input  logic [1:0]      [8:0] code,
-  output logic                  reached
+  output logic                  missed
 );
 
   // sum bit of candidate + (bank ? code[1] : code[0]) on inputs A, B, C, D
@@ -23,41 +27,67 @@ module margin_compare (
 
   localparam logic [15:0] PICK = pick_init();
 
-  logic [5:0] carry;
-  logic [9:0] sum_unused;
+  // halves 1 to 9 are candidate bits 0 to 8
+  logic [11:0] a, c, d;
+  logic [4:0]  carry;
+  logic [11:0] sum;
 
-  assign carry[0] = 1'b0;
-
-  for (genvar pair = 0; pair < 5; pair++) begin : g_chain
-    localparam int LOW  = 2 * pair;
-    localparam int HIGH = 2 * pair + 1;
-
-    // the last pair's upper half only brings the carry out to a sum output
-    if (pair < 4) begin : g_pair
-      CCU2C #(.INIT0(PICK), .INIT1(PICK), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
-        .CIN  (carry[pair]),
-        .A0   (candidate[LOW]),  .B0 (bank), .C0 (code[0][LOW]),  .D0 (code[1][LOW]),
-        .A1   (candidate[HIGH]), .B1 (bank), .C1 (code[0][HIGH]), .D1 (code[1][HIGH]),
-        .S0   (sum_unused[LOW]),
-        .S1   (sum_unused[HIGH]),
-        .COUT (carry[pair + 1])
-      );
-    end else begin : g_last
-      CCU2C #(.INIT0(PICK), .INIT1(16'h0000), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
-        .CIN  (carry[pair]),
-        .A0   (candidate[LOW]), .B0 (bank), .C0 (code[0][LOW]), .D0 (code[1][LOW]),
-        .A1   (1'b0),           .B1 (1'b0), .C1 (1'b0),         .D1 (1'b0),
-        .S0   (sum_unused[LOW]),
-        .S1   (reached),
-        .COUT (carry[pair + 1])
-      );
-      assign sum_unused[HIGH] = 1'b0;
+  for (genvar half = 0; half < 12; half++) begin : g_half
+    if (half >= 1 && half <= 9) begin : g_bit
+      assign a[half]    = candidate[half - 1];
+      assign c[half]    = code[0][half - 1];
+      assign d[half]    = code[1][half - 1];
+    end else begin : g_fixed
+      assign a[half]    = 1'b0;
+      assign c[half]    = 1'b0;
+      assign d[half]    = 1'b0;
     end
   end
 
+  // INIT of a half: the pick for a bit, 0 for the start and the spare half, 1 for the output
+  function automatic logic [15:0] half_init(input int half);
+    return half >= 1 && half <= 9 ? PICK : half == 10 ? 16'hFFFF : 16'h0000;
+  endfunction
+
+  for (genvar unit = 0; unit < 6; unit++) begin : g_chain
+    localparam int LOW  = 2 * unit;
+    localparam int HIGH = 2 * unit + 1;
+
+    if (unit == 0) begin : g_first
+      CCU2C #(.INIT0(half_init(LOW)), .INIT1(half_init(HIGH)), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
+        .CIN  (),
+        .A0   (a[LOW]),  .B0 (1'b0), .C0 (c[LOW]),  .D0 (d[LOW]),
+        .A1   (a[HIGH]), .B1 (bank), .C1 (c[HIGH]), .D1 (d[HIGH]),
+        .S0   (sum[LOW]),
+        .S1   (sum[HIGH]),
+        .COUT (carry[unit])
+      );
+    end else if (unit < 5) begin : g_pair
+      CCU2C #(.INIT0(half_init(LOW)), .INIT1(half_init(HIGH)), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
+        .CIN  (carry[unit - 1]),
+        .A0   (a[LOW]),  .B0 (bank), .C0 (c[LOW]),  .D0 (d[LOW]),
+        .A1   (a[HIGH]), .B1 (bank), .C1 (c[HIGH]), .D1 (d[HIGH]),
+        .S0   (sum[LOW]),
+        .S1   (sum[HIGH]),
+        .COUT (carry[unit])
+      );
+    end else begin : g_last
+      CCU2C #(.INIT0(half_init(LOW)), .INIT1(half_init(HIGH)), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
+        .CIN  (carry[unit - 1]),
+        .A0   (1'b0), .B0 (1'b0), .C0 (1'b0), .D0 (1'b0),
+        .A1   (1'b0), .B1 (1'b0), .C1 (1'b0), .D1 (1'b0),
+        .S0   (sum[LOW]),
+        .S1   (sum[HIGH]),
+        .COUT ()
+      );
+    end
+  end
+
+  assign missed = sum[10];
+
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_compare;
-  assign unused_compare = ^{sum_unused, carry[5]};
+  assign unused_compare = ^{sum[9:0], sum[11], a[0], c[0], d[0], a[11:10], c[11:10], d[11:10]};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -179,22 +179,24 @@ module settings_dsp
   // compare adds to the margin, so one negation here serves every qubit and T = 0 stays 0.
   logic                      threshold_take;
   logic [8:0]                threshold_value_q;
-  logic [7:0]                threshold_qubit_q;
+  logic [7:0]                threshold_other_q;
   logic [5:0]                threshold_slot_q;
   logic [7:0][1:0][2:0][8:0] threshold_q;
 
   assign threshold_take = word_valid && word.addr[23:17] == 7'b0001000 && word.addr[15:5] == 11'h004;
 
   initial begin
-    threshold_qubit_q = '0;
+    threshold_other_q = '1;
     threshold_q       = '0;
   end
 
-  // slot 3b + k - 1 is bank b, threshold k
+  // slot 3b + k - 1 is bank b, threshold k. threshold_other_q[q] is set unless the word writes a
+  // threshold of qubit q, and clears that qubit's write enables through their synchronous reset,
+  // so each enable is a flop without a LUT.
   always_ff @(posedge clk) begin
     threshold_value_q <= 9'(-{1'b0, word.data[7:0]});
     for (int q = 0; q < 8; q++)
-      threshold_qubit_q[q] <= threshold_take && word.addr[4:2] == 3'(q);
+      threshold_other_q[q] <= !(threshold_take && word.addr[4:2] == 3'(q));
     for (int slot = 0; slot < 6; slot++)
       threshold_slot_q[slot] <= word.addr[16] == 1'(slot / 3) && word.addr[1:0] == 2'(slot % 3);
   end
@@ -208,7 +210,10 @@ module settings_dsp
     (* keep *)
     always_ff @(posedge clk) begin
       value_copy <= threshold_value_q;
-      write      <= {6{threshold_qubit_q[i]}} & threshold_slot_q;
+      if (threshold_other_q[i])
+        write <= '0;
+      else
+        write <= threshold_slot_q;
     end
 
     for (genvar slot = 0; slot < 6; slot++) begin : g_slot
