@@ -69,13 +69,22 @@ synth: $(BUILD)/synth/qrd_top.json
 SYNTH_DEFINES ?=
 SYNTH_ENV = env SYNTH_DEFINES="$(SYNTH_DEFINES)"
 
-$(BUILD)/synth/qrd_top.json: FORCE
-	flow/stage.py --stamp $(BUILD)/synth/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v --outputs $@ \
-	  -- $(SYNTH_ENV) flow/synth.sh qrd_top flow/rtl.f $(BUILD)/synth
+# synthesis of the whole design into folder $(1) with the macros $(2), and its packing into $(3)
+define SYNTH_RECIPE
+	flow/stage.py --stamp $(1)/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v --outputs $(1)/qrd_top.json \
+	  -- env SYNTH_DEFINES="$(2)" flow/synth.sh qrd_top flow/rtl.f $(1)
+endef
+define PACK_RECIPE
+	flow/stage.py --stamp $(2)/stamp --inputs $(1)/qrd_top.json constraints/qrd.lpf flow/pack.sh \
+	  --outputs $(2)/nextpnr.log $(2)/packed.json -- flow/pack.sh $(1)/qrd_top.json $(2)
+endef
 
-pack: $(BUILD)/synth/qrd_top.json
-	flow/stage.py --stamp $(BUILD)/pack/stamp --inputs $< constraints/qrd.lpf --outputs $(BUILD)/pack/nextpnr.log \
-	  -- flow/pack.sh $< $(BUILD)/pack
+$(BUILD)/synth/qrd_top.json: FORCE
+	$(call SYNTH_RECIPE,$(BUILD)/synth,$(SYNTH_DEFINES))
+
+pack: $(BUILD)/pack/packed.json
+$(BUILD)/pack/packed.json: $(BUILD)/synth/qrd_top.json FORCE
+	$(call PACK_RECIPE,$(BUILD)/synth,$(BUILD)/pack)
 
 # smoke case on the synthesized netlist with the installed Yosys cell models (outside CI, its build
 # alone takes longer than the CI budget)
@@ -107,7 +116,7 @@ FLASH_IMAGE := $(BUILD)/full/multiboot/summary.txt
 full: $(BUILD)/synth/qrd_top.json hold-check
 	@mkdir -p $(BUILD)/full
 	-$(MAKE) -k -j 9 $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed)/summary.txt) $(RECOVERY_IMAGE) ooc netlist-smoke \
-	  $(GROWTH_IMAGE)
+	  $(BUILD)/pack/packed.json $(GROWTH_IMAGE)
 	-$(MAKE) $(BUILD)/full/growth.txt
 	-$(MAKE) -o $(BUILD)/full/seed1/summary.txt -o $(RECOVERY_IMAGE) $(FLASH_IMAGE)
 	$(PYTHON) flow/collect.py $(BUILD)/full $(SEEDS) > $(BUILD)/full/summary.md; status=$$?; \
@@ -128,20 +137,20 @@ $(BUILD)/full/seed%/summary.txt: $(BUILD)/synth/qrd_top.json FORCE
 	flow/stage.py --stamp $(BUILD)/full/seed$*/stamp --inputs $< constraints/qrd.lpf flow/pnr.sh flow/floorplan.py \
 	  --outputs $@ -- flow/pnr.sh $< $(BUILD)/full/seed$* $* $(PNR_FLAGS)
 
-# The margin's growth: the same design without the margin, placed on seed 1 for its cell counts
-# only (so a missed clock there does not stop it), against the release build's seed 1
-GROWTH_IMAGE := $(BUILD)/growth/seed1/summary.txt
+# The margin's growth: the same design without the margin, packed for its cell counts, against the
+# release build. Placement and routing add and remove no cell, which margin_growth.py checks on the
+# release build's seed 1 against its own packed netlist before it counts, so the design without
+# the margin is not routed (in runs 16 and 17 its router did not finish its last arcs).
+GROWTH_IMAGE := $(BUILD)/growth/pack/packed.json
 $(BUILD)/growth/synth/qrd_top.json: FORCE
-	flow/stage.py --stamp $(BUILD)/growth/synth/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v \
-	  --outputs $@ -- env SYNTH_DEFINES=QRD_NO_MARGIN flow/synth.sh qrd_top flow/rtl.f $(BUILD)/growth/synth
+	$(call SYNTH_RECIPE,$(BUILD)/growth/synth,QRD_NO_MARGIN)
 
 $(GROWTH_IMAGE): $(BUILD)/growth/synth/qrd_top.json FORCE
-	flow/stage.py --stamp $(BUILD)/growth/seed1/stamp --inputs $< constraints/qrd.lpf flow/pnr.sh flow/floorplan.py \
-	  --outputs $@ -- flow/pnr.sh $< $(BUILD)/growth/seed1 1 --timing-allow-fail
+	$(call PACK_RECIPE,$(BUILD)/growth/synth,$(BUILD)/growth/pack)
 
-# counts only, so it reads the routed designs whatever their timing
+# counts only, so it reads the routed design whatever its timing
 $(BUILD)/full/growth.txt: FORCE
-	$(PYTHON) flow/margin_growth.py $(BUILD)/full/seed1/routed.json $(BUILD)/growth/seed1/routed.json > $@.new; \
+	$(PYTHON) flow/margin_growth.py $(BUILD)/full/seed1/routed.json $(BUILD)/pack/packed.json $(GROWTH_IMAGE) > $@.new; \
 	  status=$$?; mv $@.new $@; cat $@; exit $$status
 
 # recovery image on seed 1, placed beside the seeds

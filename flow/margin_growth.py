@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
-"""Routed growth of the confidence margin by unit: the release build against the same build with
-QRD_NO_MARGIN, and both against release 1.0's routed seed 1."""
+"""Growth of the confidence margin by unit: the release build against the same build with
+QRD_NO_MARGIN, and the release build against release 1.0's routed seed 1. The build without the
+margin is counted packed, which gives the routed counts because placement and routing add and
+remove no cell; that is checked here on the release build, whose routed and packed counts must agree
+in every unit before anything is counted."""
 import sys
 
 from unit_sizes import TYPES, UNITS, unit_counts
@@ -13,8 +16,13 @@ ALLOWANCE = {DISCRIMINATORS: 720, SHOT_CONTROL: 150}
 RELEASE_1_0 = {DISCRIMINATORS: 11804, SHOT_CONTROL: 3819}
 
 
-def main(with_margin, without_margin):
-    after, before = unit_counts(with_margin), unit_counts(without_margin)
+def main(with_margin_routed, with_margin_packed, without_margin_packed):
+    after, packed, before = (unit_counts(with_margin_routed), unit_counts(with_margin_packed),
+                             unit_counts(without_margin_packed))
+    if after != packed:
+        print("margin_growth: the release build's routed and packed counts differ by unit, so a packed "
+              "design does not stand for a routed one")
+        return 1
     growth = [{kind: after[index][kind] - before[index][kind] for kind in TYPES} for index in range(len(after))]
     labels = [unit[0] for unit in UNITS] + ["Settings copies, counters, clocks and the rest"]
 
@@ -46,6 +54,6 @@ def main(with_margin, without_margin):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 3:
-        sys.exit("usage: margin_growth.py WITH_MARGIN_ROUTED_JSON WITHOUT_MARGIN_ROUTED_JSON")
-    sys.exit(main(sys.argv[1], sys.argv[2]))
+    if len(sys.argv) != 4:
+        sys.exit("usage: margin_growth.py WITH_MARGIN_ROUTED_JSON WITH_MARGIN_PACKED_JSON WITHOUT_MARGIN_PACKED_JSON")
+    sys.exit(main(*sys.argv[1:]))

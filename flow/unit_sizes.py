@@ -57,21 +57,27 @@ def unit_counts(path):
         for port in ("FCI", "FCO"):
             for bit in cell.get("connections", {}).get(port, []):
                 carry_ends.setdefault(bit, []).append(name)
-    for name, cell in cells.items():
-        if units[name] is not None:
+    # each carry chain is walked once, and its cells without a unit take the first unit found on it
+    walked = set()
+    for name in cells:
+        if units[name] is not None or name in walked:
             continue
-        seen, pending = {name}, [name]
-        while pending and units[name] is None:
+        chain, pending, found = {name}, [name], None
+        while pending:
             current = pending.pop()
             for port in ("FCI", "FCO"):
                 for bit in cells[current].get("connections", {}).get(port, []):
                     for other in carry_ends.get(bit, []):
-                        if other in seen:
+                        if other in chain:
                             continue
-                        seen.add(other)
-                        if units[other] is not None and not other.startswith("$"):
-                            units[name] = units[other]
+                        chain.add(other)
+                        if found is None and units[other] is not None and not other.startswith("$"):
+                            found = units[other]
                         pending.append(other)
+        for member in chain:
+            if units[member] is None:
+                units[member] = found
+        walked |= chain
 
     counts = [dict.fromkeys(TYPES, 0) for _ in range(len(UNITS) + 1)]
     for name, cell in cells.items():

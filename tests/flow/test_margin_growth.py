@@ -1,4 +1,5 @@
-"""Margin growth by unit on two planted routed designs."""
+"""Margin growth by unit on planted designs: the routed and packed release build and the packed
+build without the margin."""
 import json
 import os
 import subprocess
@@ -23,9 +24,10 @@ def design(folder, name, classifier_luts, control_luts, rest_luts, classifier_eb
     return path
 
 
-def run(*paths):
-    return subprocess.run([sys.executable, os.path.join(ROOT, "flow", "margin_growth.py"), *paths],
-                          capture_output=True, text=True)
+def run(after, before, routed=None):
+    """margin_growth.py with the release build routed (the packed one unless given) and packed."""
+    return subprocess.run([sys.executable, os.path.join(ROOT, "flow", "margin_growth.py"), routed or after, after,
+                           before], capture_output=True, text=True)
 
 
 def test_growth_within_allowance(tmp_path):
@@ -57,3 +59,12 @@ def test_added_ebr_fails(tmp_path):
     before = design(tmp_path, "before.json", 11000, 3400, 500)
     after = design(tmp_path, "after.json", 11000, 3400, 500, classifier_ebr=1)
     assert run(after, before).returncode == 1
+
+
+def test_routed_counts_differing_from_packed_fail(tmp_path):
+    before = design(tmp_path, "before.json", 11000, 3400, 500)
+    after = design(tmp_path, "after.json", 11500, 3540, 700)
+    routed = design(tmp_path, "routed.json", 11501, 3540, 700)
+    result = run(after, before, routed)
+    assert result.returncode == 1
+    assert "routed and packed counts differ" in result.stdout
