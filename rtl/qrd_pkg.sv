@@ -24,4 +24,14 @@ package qrd_pkg;
   localparam logic [1:0] STATE_SECOND  = 2'd2;
   localparam logic [1:0] STATE_INVALID = 2'd3;
 
+  // Binary value of a Gray code read from another clock. A narrower code is passed zero-extended,
+  // which leaves its low bits' value unchanged.
+  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
+    logic [31:0] binary;
+    binary[31] = gray[31];
+    for (int b = 30; b >= 0; b--)
+      binary[b] = binary[b+1] ^ gray[b];
+    return binary;
+  endfunction
+
 endpackage

@@ -2,6 +2,7 @@
 """Build and run the unit testbenches and the top-level cases under Verilator."""
 import argparse
 import concurrent.futures
+import functools
 import heapq
 import os
 import re
@@ -267,8 +268,8 @@ def build_eth_models():
     missing = [source for source in ETH_MODEL_SOURCES if not (ROOT / source).exists()]
     if missing:
         return None, f"{missing[0]} missing"
-    binary, seconds = verilate("tb_eth_models", [str(ROOT / source) for source in ETH_MODEL_SOURCES],
-                               work / "obj", work / "build.log")
+    sources = [f"-I{ROOT / 'sim' / 'tb'}", *(str(ROOT / source) for source in ETH_MODEL_SOURCES)]
+    binary, seconds = verilate("tb_eth_models", sources, work / "obj", work / "build.log")
     if binary is None:
         return None, f"build failed, see {os.path.relpath(work / 'build.log', ROOT)}"
     return binary, ""
@@ -901,10 +902,16 @@ BUILD_FIRST = 0
 RUN_FIRST = 1
 
 
+@functools.lru_cache(maxsize=None)
+def case_settings(case_dir):
+    """A case's case.txt, read once for both its weight and its time limit."""
+    return (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
+
+
 def case_weight(case_dir):
     """Rough run time of a case: its register and host operations, its ADC samples, and a long
     simulated time where the case asks for one."""
-    text = (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
+    text = case_settings(case_dir)
     samples = re.search(r"^samples = (\d+)$", text, re.M)
     weight = int(samples.group(1)) // 50 if samples else 0
     if re.search(r"^timeout_ns = ", text, re.M):
@@ -917,7 +924,7 @@ def case_weight(case_dir):
 def case_timeout(case_dir, timeout):
     """Wall-clock limit of a case: three times the default for one that simulates over 1 ms
     (phy_management runs the 10 ms PHY reset twice, about 150 s idle and 900 s on a loaded machine)."""
-    text = (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
+    text = case_settings(case_dir)
     simulated = re.search(r"^timeout_ns = (\d+)$", text, re.M)
     return 3 * timeout if simulated and int(simulated.group(1)) > 1_000_000 else timeout
 

@@ -161,9 +161,7 @@ module clock_monitor #(
   logic [3:0] count_last;
   logic [3:0] advance;
 
-  always_comb
-    for (int bit_index = 0; bit_index < 4; bit_index++)
-      count[bit_index] = ^(gray_sync >> bit_index);
+  assign count = 4'(qrd_pkg::gray_to_binary(32'(gray_sync)));
 
   always_ff @(posedge sys_clk or posedge rst_monitor)
     if (rst_monitor) begin

@@ -86,14 +86,6 @@ module host_registers
     else if (ip_checksum_error && ip_errors != '1)
       ip_errors <= ip_errors + 32'd1;
 
-  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
-    logic [31:0] binary;
-    binary[31] = gray[31];
-    for (int i = 30; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
   // PHY reset, timed from the PLL lock and never from rst_ctl
   logic [19:0] phy_reset_count;
   logic        phy_reset_pulse;
@@ -256,7 +248,7 @@ module host_registers
         seen      <= 1'b0;
         bus_ready <= 1'b1;
         bus_error <= error_q;
-        bus_rdata <= answer_gray && !error_q ? gray_to_binary(value_q) : value_q;
+        bus_rdata <= answer_gray && !error_q ? qrd_pkg::gray_to_binary(value_q) : value_q;
       end
     end
   end

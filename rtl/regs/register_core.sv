@@ -279,14 +279,6 @@ module register_core
   end
 
   // counter value, selected in the first cycle and decoded in the second
-  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
-    logic [31:0] binary;
-    binary[31] = gray[31];
-    for (int i = 30; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
   logic [31:0] counter_selected;
   logic        counter_in_reset;
   logic [31:0] counter_binary;
@@ -294,7 +286,7 @@ module register_core
   logic [31:0] counter_sample;
   always_ff @(posedge clk) begin
     counter_sample   <= counter_sync[bus_addr[3:0]];
-    counter_selected <= gray_to_binary(counter_sample);
+    counter_selected <= qrd_pkg::gray_to_binary(counter_sample);
   end
 
   assign counter_binary = counter_selected;
@@ -327,17 +319,9 @@ module register_core
     .data_out({write_pointer_sync, done_pointer_sync})
   );
 
-  function automatic logic [15:0] gray_to_binary16(input logic [15:0] gray);
-    logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int i = 14; i >= 0; i--)
-      binary[i] = binary[i+1] ^ gray[i];
-    return binary;
-  endfunction
-
   always_ff @(posedge clk) begin
-    write_pointer_binary <= gray_to_binary16(write_pointer_sync);
-    done_pointer_binary  <= gray_to_binary16(done_pointer_sync);
+    write_pointer_binary <= 16'(qrd_pkg::gray_to_binary(32'(write_pointer_sync)));
+    done_pointer_binary  <= 16'(qrd_pkg::gray_to_binary(32'(done_pointer_sync)));
   end
 
   // a new read pointer must lie between the current one and the done pointer

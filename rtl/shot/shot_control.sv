@@ -271,8 +271,7 @@ module shot_control
   );
 
   always_ff @(posedge clk)
-    for (int b = 0; b < 16; b++)
-      done_pointer[b] <= ^(done_sync >> b);
+    done_pointer <= 16'(qrd_pkg::gray_to_binary(32'(done_sync)));
 
   assign done_used = write_pointer - done_pointer;
 

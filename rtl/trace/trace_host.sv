@@ -70,15 +70,7 @@ module trace_host (
   level_sync ready_sync (.clk(clk), .reset(rst), .level(sdram_ready), .synced(up));
   level_sync #(.RESET_VALUE(1'b1)) reset_sync_stage (.clk(clk), .reset(rst), .level(sdram_reset), .synced(in_reset));
 
-  function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
-    logic [31:0] value;
-    value[31] = gray[31];
-    for (int b = 30; b >= 0; b--)
-      value[b] = value[b+1] ^ gray[b];
-    return value;
-  endfunction
-
-  assign done_pointer = 16'(gray_to_binary(32'(done_sync)));
+  assign done_pointer = 16'(qrd_pkg::gray_to_binary(32'(done_sync)));
 
   logic controller_usable;
   assign controller_usable = up && !in_reset;
@@ -256,7 +248,7 @@ module trace_host (
   logic [31:0] refused;
   logic        refused_event;
 
-  assign fill_now      = 4'(gray_to_binary(32'(fill_sync)));
+  assign fill_now      = 4'(qrd_pkg::gray_to_binary(32'(fill_sync)));
   assign refused_event = take_request && refuse;
 
   always_ff @(posedge clk or posedge rst)
@@ -288,8 +280,8 @@ module trace_host (
   always_comb
     case (reg_addr)
       4'h0, 4'h1, 4'h2, 4'h3, 4'h4, 4'h5:
-        read_value = gray_to_binary(counters_sync[reg_addr[2:0]]);
-      4'h6:    read_value = gray_to_binary(drops_sync);
+        read_value = qrd_pkg::gray_to_binary(counters_sync[reg_addr[2:0]]);
+      4'h6:    read_value = qrd_pkg::gray_to_binary(drops_sync);
       4'h7:    read_value = {20'd0, deepest, 4'd0, fill_now};
       4'h8:    read_value = {done_pointer, 14'd0, in_reset, up};
       4'h9:    read_value = refused;

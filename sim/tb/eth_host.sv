@@ -13,6 +13,8 @@ module eth_host (
   input  logic [3:0] rgmii_txd
 );
 
+`include "margin_levels.svh"
+
   eth_phy_model phy (
     .rxc    (rgmii_rxc),
     .rx_ctl (rgmii_rx_ctl),
@@ -639,7 +641,7 @@ module eth_host (
       levels_wanted = (valid && e < expect_record_levels.size()) ? expect_record_levels[e] : 16'h0000;
       if (!valid && levels != 16'h0000)
         fail($sformatf("record of shot %0d: levels %04h in an invalid record", shot, levels));
-      else if (levels != levels_wanted && !(expect_record_class[e] == "X" && levels == 16'h0000))
+      else if (!levels_accepted(expect_record_class[e], levels, levels_wanted))
         fail($sformatf("record of shot %0d: levels %04h, expected %04h", shot, levels, levels_wanted));
       case (expect_record_class[e])
         "V": if (!valid || states != expect_record_states[e])

@@ -61,6 +61,7 @@ module tb_top;
 
   // Pins
 `include "tb_board_pins.svh"
+`include "margin_levels.svh"
   wire         adc_spi_miso;
   wire  [31:0] sdram_dq;
   logic        flash_miso = 1'b0;
@@ -1020,10 +1021,9 @@ module tb_top;
         fail($sformatf("link frame %0d (shot %0d): states 0x%04h, expected invalid or 0x%04h",
                        index, expect_shot[trigger], states, expect_states[trigger]));
     endcase
-    // A shot in doubt may lose its levels to a clock stop after its result was stored, and is then
-    // answered valid with every level 0 (specification, Confidence margin)
-    levels_lost = expect_class[trigger] == "X" && states != 16'hffff && levels == 16'h0000;
-    if (states != 16'hffff && levels != expect_levels[trigger] && !levels_lost)
+    // a shot in doubt may come valid with its levels lost (margin_levels.svh)
+    levels_lost = states != 16'hffff && levels != expect_levels[trigger];
+    if (levels_lost && !levels_accepted(expect_class[trigger], levels, expect_levels[trigger]))
       fail($sformatf("link frame %0d (shot %0d): levels 0x%04h, expected 0x%04h", index, expect_shot[trigger],
                      levels, expect_levels[trigger]));
     if (levels_lost && expect_levels[trigger] != 16'h0000)
@@ -1687,7 +1687,7 @@ module tb_top;
       for (int q = 0; q < 8; q++)
         if (r[1][8 + q] && r[2][2*q +: 2] != 2'd0)
           fail($sformatf("record %0d: qubit %0d saturated with level %0d", f, q, r[2][2*q +: 2]));
-      if (flags[0] && i >= 0 && r[2][15:0] != expect_levels[i] && !(expect_class[i] == "X" && r[2][15:0] == 16'd0))
+      if (flags[0] && i >= 0 && !levels_accepted(expect_class[i], r[2][15:0], expect_levels[i]))
         fail($sformatf("record %0d (trigger %0d): levels 0x%04h, expected 0x%04h", f, i, r[2][15:0],
                        expect_levels[i]));
       if (dropped && (!flags[1] || flags[5]))
