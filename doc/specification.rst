@@ -213,8 +213,10 @@ Port                                              Dir  Width          Meaning
 ``sample_i``, ``sample_q``                        in   2 x 12         Samples ``2c`` ([0]) and ``2c+1`` ([1])
 ``ftw``, ``poff``                                 in   2 x 32         Both banks, static between writes
 ``nco_load``                                      in   1              The next cycle carries sample ``W - 30``
-``nco_load_odd``                                  in   1              ``W - 30`` is the odd sample
-``nco_load_bank``                                 in   1              Bank whose FTW and POFF are loaded
+``nco_load_odd``                                  in   1              ``W - 30`` is the odd sample, from the cycle before
+                                                                      ``nco_load`` to the cycle after it
+``nco_load_bank``                                 in   1              Bank whose FTW and POFF are loaded, held as
+                                                                      ``nco_load_odd``
 ``dec_strobe``, ``dec_strobe_odd``                in   1, 1           This cycle carries pair 0's ``E_m``, and it is the odd
                                                                       sample
 ``dec_tag``, ``dec_tag_valid``                    in   10, 1          Tag of the strobe, ``dec_tag_valid`` 0 for the priming
@@ -236,12 +238,23 @@ multiples of 15.625 MHz from -109.375 to 109.375 MHz, have FTW on multiples of
 At the load cycle the even-sample phase is ``POFF - 24*FTW`` when ``W_t - 24``
 is even and ``POFF - 25*FTW`` when it is odd (that even sample lies outside the
 shot). Pair p's load sits p cycles after pair 0's, so ``W_t - 24`` has the
-parity of ``W - 30``. Both banks' start phases are kept ready, so a bank's FTW and POFF must
-be steady for 4 cycles before a load from it, which holds because only the
-shadow bank is written. Between shots the NCO keeps running. The filter
-reaches 21 samples back from its strobe, so the first decimated sample depends
-on samples from ``W - 14`` on. The 24-sample span rounds this up to whole
-cycles and contains the first priming strobe at ``W - 17``.
+parity of ``W - 30``. Both banks' start phases are kept ready, so a bank's FTW
+and POFF must be steady for 5 cycles before a load from it, which holds
+because only the shadow bank is written. The load's values (phases, first carries and step) are
+selected by the load's parity and bank a cycle ahead of the load into flops of
+their own, so that the load itself only chooses between them and the running
+phases. The sequencer therefore sets ``nco_load_odd`` and ``nco_load_bank`` when
+it takes the shot, at least a cycle before ``nco_load``, and holds them until it
+takes the next, at least two cycles after; a simulation assertion in the
+sequencer checks this. Each downconverter copies them into flops of its own
+that drive only that selection. In full-size run 17 the selection sat behind the
+downconverter's parity flop in the load's cycle, and seed 3 missed ``dsp_clk``
+on that flop's 8 ns route to its loads (design review, finding 167).
+
+Between shots the NCO keeps running. The filter reaches 21 samples back from
+its strobe, so the first decimated sample depends on samples from ``W - 14``
+on. The 24-sample span rounds this up to whole cycles and contains the first
+priming strobe at ``W - 17``.
 
 Kernel integrator (``kernel_integrator``)
 -----------------------------------------
@@ -413,6 +426,18 @@ the cycle of ``state_valid`` and y in the next, and a threshold counts when
 both tests pass. A saturated feature clears the first tests, so its level is
 0. The count does not depend on the order of the thresholds.
 
+Each compare gives ``missed`` (candidate below the threshold) from the half
+after its last bit, a LUT of constant 1 whose sum is the inverted carry. The first
+test's flags are set by a saturated feature and the second's by a first test
+missed, each through its flop's synchronous set, which an ECP5 flop applies
+before its enable. These sets can also act in cycles where the flags are not
+read, which changes nothing: the first flags are read only in the cycle after
+``state_valid`` and the second only in the cycle of ``level_valid``, and
+features are at least 2 cycles apart. The level is the number of thresholds
+whose second flag is clear. The 9-bit candidate carries a ``keep``, because in
+the whole design ABC otherwise mapped it once for each of the three compares
+(design review, finding 169).
+
 Both candidates have the form ``(p ? g1 or s : g2) ^ f``, with ``p`` and ``f``
 decoded once from the three sign flags and the cycle. A candidate bit is then
 one LUT behind a shared choice of ``g1`` (first cycle) or ``s`` (second). ``s``
@@ -428,13 +453,21 @@ Cycle after ``feat_valid``  Step
 ==========================  ====================================================================
 
 The DSP settings copy keeps each threshold as the code ``-T mod 512`` (9
-bits). The negation is made once, where the word arrives, for all qubits. Each compare is a
-chain of five CCU2C cells whose carry out is that of ``c + code`` for a 9-bit
-candidate ``c``. For T of 1 to 255 the code is ``512 - T``, so the carry is
+bits). The negation is made once, where the word arrives, for all qubits.
+Each compare is a chain of six CCU2C cells whose carry out is that of ``c +
+code`` for a 9-bit candidate ``c``. The chain's first half is a LUT of
+constant 0, whose carry out is 0 whatever comes in on the hardware carry input,
+so the chain's CIN is left unconnected and nextpnr adds no feed-in cell for a
+constant carry; its COUT is left unconnected too, so no feed-out cell is
+added. With the feed cells that nextpnr added to the five-cell chains, a
+compare took 14 LUT4 and takes 12 now. For T of 1 to 255 the code is ``512 - T``, so the carry is
 ``c >= T``, and the code of T = 0 is 0, which no candidate below 512 carries
 over. For example, T = 90 is kept as 422, and a candidate of 90 gives
 ``90 + 422 = 512`` (reached) while 89 gives 511 (not reached). A value never
-written powers up as 0 in both copies, so it is never reached.
+written powers up as 0 in both copies, so it is never reached. Each of the 48
+threshold registers has a write enable flop that its qubit's decode flop clears
+through the synchronous reset unless the word writes that qubit, so the
+enables take no LUT.
 
 Each chain LUT also picks its code bit by the tag's bank, ``a ^ (bank ? d :
 c)`` on inputs A to D. This costs nothing, because the carry logic of a CCU2C
@@ -1728,6 +1761,15 @@ period, so a pair that carries one takes that bound (8 ns from a 125 MHz
 source). Every reset release enters its domain through a two-flop
 synchronizer, so it needs no bound of its own and shares its pair's. The pair
 into ``sdram_core_clk`` is held to one destination period all the same.
+The event counters (``cdc_gray_counter``) pay several events of one cycle out
+one per cycle, so their Gray copy also changes by one bit a cycle. A counter
+registers its events twice so that it can sit beside its reader, and takes
+each step from a flop a cycle after the step leaves the backlog, so that the
+backlog's adder does not also drive the 32-bit count's enable (seed 4 of
+full-size run 17 missed ``dsp_clk`` on that path in the DSP sequencer's
+pairing counter, design review, finding 168). A count therefore shows an event
+four cycles after it, and a step still in that flop when the count saturates
+at 2^32 - 1 is dropped.
 The trace path's Gray counts and levels change at most once a source cycle, so
 they take one source period (8 ns from ``dsp_clk`` and ``sys_clk``, 10 ns from
 ``sdram_core_clk``). The slot events from ``sys_clk`` carry no Gray count, and

@@ -60,6 +60,7 @@ UNIT_SOURCES = {
     "rtl/shot/shot_control.sv": "unit_shot_control",
     "rtl/shot/shot_record.sv": "unit_shot_control",
     "rtl/shot/sequencer_link.sv": "unit_shot_control",
+    "rtl/regs/settings_dsp.sv": "unit_bank_registers",
 }
 CONSTRAINT_CHECK = "flow/check_constraints.sh build/pins"
 # Flow scripts checked by their tests on planted files
@@ -74,6 +75,9 @@ CASE_SOURCES = {
                                    "register_limits eth_frame_faults shots_l1_2p5us"),
     "rtl/capture/adc_capture.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only lane_drift_1bit "
                                    "lane_slip lanes_exchanged frame_slip host_retrain shots_l64_2p5us"),
+    # the event counters, read back by the cases that count pairing and spacing errors and resets
+    "rtl/cdc/cdc_gray_counter.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only "
+                                    "discarded_trigger_pairing spacing_violation counters_through_resets"),
 }
 
 # Host front end: the Ethernet cases and one plain case, all reached over the RGMII pins
