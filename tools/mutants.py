@@ -19,6 +19,9 @@ import time
 TABLE = "tests/mutants.tsv"
 # rows shown to be equivalent to the design: "id reason" per line; each must still escape
 EQUIVALENT = "tests/mutants_equivalent.txt"
+# rows whose line a later change of the design removed: "id reason" per line; each must still fail
+# to apply, and the changed file has a row of its own drawn after the change
+RETIRED = "tests/mutants_retired.txt"
 COLUMNS = ["id", "file", "operator", "occurrence", "line", "check"]
 
 # operator: (pattern, replacement); applied to the first match on the line
@@ -228,11 +231,12 @@ def check_weight(row):
     return 1 if "--no-cases" in command else 2
 
 
-def equivalent_rows():
-    if not os.path.exists(EQUIVALENT):
+def listed_rows(path):
+    """Rows named in a listing of "id reason" lines."""
+    if not os.path.exists(path):
         return {}
     listed = {}
-    for text in open(EQUIVALENT):
+    for text in open(path):
         if text.strip() and not text.startswith("#"):
             number, _, reason = text.strip().partition(" ")
             listed[number] = reason
@@ -241,7 +245,8 @@ def equivalent_rows():
 
 def check(rows, work, jobs):
     files = tracked_files()
-    equivalent = equivalent_rows()
+    equivalent = listed_rows(EQUIVALENT)
+    retired = listed_rows(RETIRED)
     # rows whose check builds the top level start first, so that none of them is left alone at the end
     order = sorted(rows, key=check_weight, reverse=True)
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
@@ -250,6 +255,10 @@ def check(rows, work, jobs):
     # an equivalent row must escape; if its check catches it, the listing is wrong
     results = [(("escaped, listed as equivalent", True) if verdict == "ESCAPED" else
                 ("caught, but listed as equivalent", False)) if row["id"] in equivalent else (verdict, good)
+               for row, (verdict, good) in zip(rows, results)]
+    # a retired row's line is gone; if it still applies, the listing is wrong
+    results = [((f"{verdict}, listed as retired", True) if verdict == "cannot apply: line not found" else
+                (f"{verdict}, but listed as retired", False)) if row["id"] in retired else (verdict, good)
                for row, (verdict, good) in zip(rows, results)]
     failures = 0
     for row, (verdict, good) in zip(rows, results):

@@ -54,10 +54,31 @@ run 16 but to its other loads, and seed 4 on the DSP sequencer's pairing counter
 carry chain). The downconverter's load flop still sits among its many loads away from the tables,
 so the load selection would need its own copies too.
 
-## Not finished when this record was written
+## Not finished when this record was first written
 
 The recovery image, the units out of context, the netlist smoke test, the flash file and
 `collect.py`'s summary of this run. The design without the margin was stopped by hand in its
 routing, as in run 16, so the margin's growth is that of run 16's packed designs.
+
+## Finished after landing
+
+The run went on to its end; these figures were read from its folder afterwards.
+
+- Recovery image: ctl 76.04, jtck 326.16, rx 188.01, sys 195.24 MHz, no hold violation, no
+  clock failing (the recovery design has no margin and is the same as in run 16).
+- Units out of context, every one above its target: downconverter 190.8, discriminator 201.5,
+  DSP sequencer 203.7, kernel integrator 176.9, shot control 177.0, shot record 185.8,
+  histograms 173.1 MHz against 166; the trace unit's `sdram_core_clk` 143.2 against 133; the
+  `ctl_clk` units 86.6 to 285.7 against 67.
+- Netlist smoke (`shots_l1_2p5us` on the synthesized netlist, build 2,649 s): passed, 15 valid
+  shots, 291.25 to 295.25 ns to bit-time 7.
+- Flash file from seed 1 and the recovery image: layout as specified.
+- `collect.py`: release rule met on seeds 1 and 2; `make full` exits with a failure for the
+  routed clock check of the phase trainer (known issue 2) and for the growth, which the flow could
+  not count without the routed design without the margin.
+- Growth, counted afterwards on the packed netlists of this run's two syntheses (`flow/margin_growth.py`
+  with the packed design standing for the routed one, whose counts agree with seed 1's routed
+  counts in every unit): discriminators with histograms +683 and rest +59, charged 742 LUT4
+  against 720, **missed**; shot control with the link +132 of 150 (design review, finding 169).
 
 ![placement of seed 1](2026-12-23-full-size-17-seed1.png)
