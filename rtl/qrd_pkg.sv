@@ -25,12 +25,14 @@ package qrd_pkg;
   localparam logic [1:0] STATE_INVALID = 2'd3;
 
   // Binary value of a Gray code read from another clock. A narrower code is passed zero-extended,
-  // which leaves its low bits' value unchanged.
+  // which leaves its low bits' value unchanged. Each bit is the parity of the code's bits at and
+  // above it, written as a reduction of its own so that synthesis builds a tree for it: written as
+  // the chain binary[b] = binary[b+1] ^ gray[b], a 16-bit decode in shot control came out 15 LUTs
+  // deep and missed sys_clk (full-size run 18).
   function automatic logic [31:0] gray_to_binary(input logic [31:0] gray);
     logic [31:0] binary;
-    binary[31] = gray[31];
-    for (int b = 30; b >= 0; b--)
-      binary[b] = binary[b+1] ^ gray[b];
+    for (int b = 0; b < 32; b++)
+      binary[b] = ^(gray >> b);
     return binary;
   endfunction
 
