@@ -42,13 +42,21 @@ module adc_spi
   endfunction
 
   // Request synchronizer
-  // pattern_select is held stable by the capture while the request is high, so it is taken as bundled data.
+  // pattern_select is held stable by the capture while the request is high, so it is taken as bundled
+  // data. It is registered here every cycle and read only once request_sync[1] is set: the select has
+  // then been steady since before request_sync[0] first caught the request, so the flop has held it
+  // for at least one cycle. The capture's select and request flops each drive one flop here, which
+  // lets them sit with the capture's logic: in full-size run 18 the select drove the frame choice
+  // directly, its flop sat beside the SPI pins 70 rows from the capture, and seed 1 missed dsp_clk.
   /* verilator lint_off PROCASSINIT */
   logic [1:0] request_sync = 2'b00;
+  logic       select_q = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge ctl_clk)
+  always_ff @(posedge ctl_clk) begin
     request_sync <= {request_sync[0], pattern_request};
+    select_q     <= pattern_select;
+  end
 
   // Frame shifter
   // Each bit takes four ctl_clk cycles: two with sclk low, two with sclk high (mode 0, ctl_clk/4).
@@ -88,7 +96,7 @@ module adc_spi
             // the first bit is the write flag
             spi_mosi  <= 1'b0;
             shift     <= !setup_done ? setup_frame(setup_count)
-                                     : {PATTERN_ADDRESS, pattern_select ? PATTERN_ON : PATTERN_OFF};
+                                     : {PATTERN_ADDRESS, select_q ? PATTERN_ON : PATTERN_OFF};
             answer    <= setup_done;
             bit_count <= '0;
             phase     <= '0;
