@@ -2036,6 +2036,13 @@ least about 500 ps of drift, 25 ms, to come within the guard of an eye of
 1.2 ns or more, and the retraining then invalidates about 20 shots, so the
 margin retrainings add at most about 800 shots per second.
 
+The SPI master registers ``pattern_select`` in ``ctl_clk`` every cycle and
+reads the copy only once its two-flop synchronizer shows the request. The
+capture changes the select only in the cycle that raises the request, so the
+copy has then held the new select for at least a cycle. The capture's select
+and request flops each drive one flop of the master, which lets them stay with
+the capture's logic (design review, finding 171).
+
 The ADC needs time to apply a write to its test mode register, into the
 pattern and back alike. The switch time we assume for it
 (`Board assumptions`_) is the latest that the capture's checks allow. The

@@ -78,6 +78,8 @@ CASE_SOURCES = {
                                    "register_limits eth_frame_faults shots_l1_2p5us"),
     "rtl/capture/adc_capture.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only lane_drift_1bit "
                                    "lane_slip lanes_exchanged frame_slip host_retrain shots_l64_2p5us"),
+    "rtl/capture/adc_spi.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only lane_drift_1bit "
+                               "lane_slip lanes_exchanged frame_slip host_retrain shots_l64_2p5us"),
     # the event counters, read back by the cases that count pairing and spacing errors and resets
     "rtl/cdc/cdc_gray_counter.sv": ("python3 sim/run_tests.py --jobs 4 --no-checks --no-units --only "
                                     "discarded_trigger_pairing spacing_violation counters_through_resets"),

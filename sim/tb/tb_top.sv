@@ -851,6 +851,20 @@ module tb_top;
       $display("[%0t ps] TB: capture retrains at stream sample %0d%s%s", $time, stream_index,
                dut.capture.pattern_check_fail ? ", pattern check failed" : "",
                dut.capture.frame_error ? ", frame error" : "");
+
+  // Four-phase handshake between the capture and the ADC SPI master: the acknowledge falls only
+  // after the master's synchronizer has seen the request low, so the request was low at the two
+  // ctl_clk edges before (the capture raises no new request while the acknowledge is up). Sampled
+  // between the edges; a fall that rst_ctl causes is not checked.
+  logic [1:0] spi_request_seen = 2'b00;
+  logic       spi_ack_seen = 1'b0;
+
+  always @(negedge dut.spi.ctl_clk) begin
+    if (!`TB_RST_CTL && spi_ack_seen && !dut.spi.pattern_ack && spi_request_seen != 2'b00)
+      fail("ADC SPI acknowledge fell while the capture's pattern request was up");
+    spi_request_seen <= {spi_request_seen[0], dut.capture.pattern_request};
+    spi_ack_seen     <= dut.spi.pattern_ack;
+  end
 `endif
 
   task automatic wait_with_timeout_ctl();
