@@ -2705,53 +2705,60 @@ Run 7 (commit 6a3f717) had 61,443 LUT4 with shot control at 3,626 and the
 discriminators with the histograms at 11,415, counted by name.
 
 Release 1.1, with the confidence margin, the shot record split and the
-staggered tone pairs, measured 62,449 LUT4 (74.7%), 43,538 flip-flops, 147
-EBRs and 112 multipliers on seed 1 of full-size run 16 (commit 1471bab):
+staggered tone pairs, measured 62,814 LUT4 (75.1%), 44,337 flip-flops, 147
+EBRs and 112 multipliers on seed 1 of full-size run 20 (commit b64ee7b, the
+release run):
 
 ================================================  ================  ==========  =============  =============
 Unit                                              LUT4 (plan)       FF          EBR (plan)     Mult (plan)
 ================================================  ================  ==========  =============  =============
-ADC lane capture, alignment                       2,170 (1,200)     1,617       0 (0)          0 (0)
-Raw snapshot buffer, trigger                      981 (800)         970         30 (32)        0 (0)
-Tone downconverter, decimator (8)                 17,911 (20,800)   11,097      16 (16)        48 (48)
-Multichannel kernel integrator (8)                13,050 (14,400)   5,017       16 (16)        48 (48)
-Three-level discriminator, histogram (8)          12,477 (7,200)    7,205       65 (64)        16 (16)
-Shot control, sequencer link                      4,174 (1,500)     4,056       2 (4)          0 (0)
-Trace capture, SDRAM controller                   2,724 (2,800)     2,133       9 (8)          0 (0)
-RGMII MAC, register bus, streaming                8,041 (3,000)     6,783       9 (8)          0 (0)
-Settings copies, counters, clocks and the rest    921               4,660       0              0
-Total                                             62,449 (51,700)   43,538      147 (148)      112 (112)
+ADC lane capture, alignment                       2,163 (1,200)     1,618       0 (0)          0 (0)
+Raw snapshot buffer, trigger                      1,271 (800)       970         30 (32)        0 (0)
+Tone downconverter, decimator (8)                 18,073 (20,800)   11,873      16 (16)        48 (48)
+Multichannel kernel integrator (8)                13,242 (14,400)   5,017       16 (16)        48 (48)
+Three-level discriminator, histogram (8)          12,428 (7,200)    7,205       65 (64)        16 (16)
+Shot control, sequencer link                      4,196 (1,500)     4,067       2 (4)          0 (0)
+Trace capture, SDRAM controller                   2,151 (2,800)     2,131       9 (8)          0 (0)
+RGMII MAC, register bus, streaming                8,397 (3,000)     6,790       9 (8)          0 (0)
+Settings copies, counters, clocks and the rest    893               4,666       0              0
+Total                                             62,814 (51,700)   44,337      147 (148)      112 (112)
 ================================================  ================  ==========  =============  =============
 
 The margin's own growth is the difference from the same netlist built with
 ``QRD_NO_MARGIN`` (``flow/margin_growth.py``, run as part of ``make full``).
 The threshold decode of the DSP settings copy counts in the rest, and the
-rest's growth is charged to the discriminators. In run 16 both sides were
-counted on the packed designs, which hold exactly the routed cells:
+rest's growth is charged to the discriminators. The design without the margin
+is packed, not placed and routed: placement and routing add and remove no cell,
+which the tool checks on the release build by comparing seed 1's routed counts
+with its packed netlist unit by unit before it counts (design review, finding
+170). Run 20 gave:
 
 ================================================  ============  ============  ========  ========  ========
 Unit                                              LUT4 without  LUT4 with     LUT4 +    FF +      EBR, mult +
 ================================================  ============  ============  ========  ========  ========
-ADC lane capture, alignment                       2,172         2,170         -2        +0        +0 +0
-Raw snapshot buffer, trigger                      949           981           +32       +0        +0 +0
-Tone downconverter, decimator (8)                 17,912        17,911        -1        +0        +0 +0
-Multichannel kernel integrator (8)                13,225        13,050        -175      +0        +0 +0
-Three-level discriminator, histogram (8)          11,788        12,477        +689      +521      +0 +0
-Shot control, sequencer link                      4,033         4,174         +141      +172      +0 +0
-Trace capture, SDRAM controller                   2,388         2,724         +336      -26       +0 +0
-RGMII MAC, register bus, streaming                8,358         8,041         -317      +44       +0 +0
-Settings copies, counters, clocks and the rest    878           921           +43       +573      +0 +0
+ADC lane capture, alignment                       2,150         2,163         +13       +0        +0 +0
+Raw snapshot buffer, trigger                      934           1,271         +337      +0        +0 +0
+Tone downconverter, decimator (8)                 18,073        18,073        +0        +0        +0 +0
+Multichannel kernel integrator (8)                13,177        13,242        +65       +0        +0 +0
+Three-level discriminator, histogram (8)          11,791        12,428        +637      +521      +0 +0
+Shot control, sequencer link                      4,049         4,196         +147      +172      +0 +0
+Trace capture, SDRAM controller                   2,193         2,151         -42       -1        +0 +0
+RGMII MAC, register bus, streaming                8,700         8,397         -303      +13       +0 +0
+Settings copies, counters, clocks and the rest    823           893           +70       +579      +0 +0
 ================================================  ============  ============  ========  ========  ========
 
-Shot control with the link grows by 141 LUT4 against its 150. The
-discriminators grow by 689 and, with the rest's 43, by 732 against 720, so
-that allowance is missed by 12 LUT4. Units that the margin does not touch move
-by up to 336 LUT4 between the two builds, because ABC maps the whole design at
-once, so these differences hold only to a few hundred LUT4. Alone, one
-discriminator grows from 651 to 730 LUT4 (79, or 632 for eight). No EBR or
-multiplier is added. Against release 1.0 the discriminators with the
-histograms grew by 673 LUT4 and shot control with the link by 355, which
-includes the record split, the insertion stage and the slot ring bound.
+The discriminators grow by 637 LUT4 and, with the rest's 70, by 707 against
+their 720; shot control with the link grows by 147 against 150. No EBR or
+multiplier is added. Units that the margin does not touch move by -303 to +337
+LUT4 between the two builds, because ABC maps the whole design at once, so
+these differences hold only to a few hundred LUT4: run 18, with the same
+margin logic, gave 661 and 146. The allowance was first missed (run 16: 732,
+run 17: 742); the margin then lost LUTs where the whole design had mapped it
+worse than one discriminator alone (design review, finding 169). Alone, one
+discriminator goes from 651 to 732 LUT4 and 201.3 MHz. Against release 1.0
+(seed 1 of run 14 counted the same way) the discriminators with the histograms
+grew by 624 LUT4 and shot control with the link by 377, which includes the
+record split, the insertion stage and the slot ring bound.
 
 The capture, shot control and the host front end are over their estimates
 for the reasons given above, and the histograms' queue of feature records
@@ -2778,8 +2785,16 @@ every seed (133.3 to 140.6 MHz), with shot control's feature record split off,
 and the seeds route in 1,126 to 2,936 s. ``dsp_clk`` misses on every seed
 (112.9 to 118.4 MHz), each on the route from a downconverter's NCO load flop to
 its table EBRs, which commit 50735ff gives select flops of their own (design
-review, finding 166). In run 17 of that code seed 1 meets every clock
-(``dsp_clk`` 136.5, ``sys_clk`` 146.9 MHz).
+review, finding 166). In run 17 of that code seeds 1 and 2 meet every clock
+(``dsp_clk`` 136.5 and 126.5, ``sys_clk`` 146.9 and 137.3 MHz), and seeds 3 and
+4 miss ``dsp_clk`` on the NCO's load parity flop and on an event counter
+(findings 167 and 168). Run 18 (commit 4bd9047) misses ``sys_clk`` on every
+seed on a Gray decode written as a chain (finding 172) and ``dsp_clk`` on seed
+1 in the capture (finding 171), and run 19 (commit 65f2a0c) still misses on
+seeds 3 and 4. Run 20 (commit b64ee7b), the release run of version 1.1, meets
+every clock on all four seeds (``dsp_clk`` 130.2 to 136.4, ``sys_clk`` 127.4 to
+131.6 MHz), with hold clean, 17 of 17 crossings and 20 of 20 regions on every
+seed and routing times of 1,238 to 1,679 s.
 
 Each check of a seed leaves its verdict in ``checks.json`` in the seed's
 folder, one entry per check with a pass or fail and a one-line reason.

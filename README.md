@@ -73,20 +73,21 @@ master of lower priority than the Ethernet host engine.
 ## Status
 
 Figures below name the run and commit they come from. Version 1.1, the release with the
-confidence margin, is the landed tree. Full-size run 17 (`runs/2026-12-23-full-size-17.md`, `make full`
-from a clean clone of commit 50735ff, the landed code, without `--timing-allow-fail`) met every
-clock on the committed seed 1 (`dsp_clk` 136.5, `sys_clk` 146.9 MHz), hold clean, 17 of 17
-crossings and 20 of 20 regions, and so did seed 2 (`dsp_clk` 126.5, `sys_clk` 137.3 MHz), so the
-release rule holds on seeds 1 and 2; seeds 3 and 4 miss `dsp_clk` (111.3 and 121.6 MHz). The
-recovery image, unit timing, netlist smoke and flash file of run 17 had not finished at landing. Full-size run 16 (`runs/2026-12-23-full-size-16.md`,
-commit 1471bab, the same code but for the NCO table address selection) met `sys_clk` on every seed
-(133.3 to 140.6 MHz, against 122.9 to 135.1 in release 1.0) but missed `dsp_clk` on every seed
-(112.9 to 118.4 MHz) on one route, from a downconverter's NCO load flop to its table EBRs, which
-commit 50735ff gives flops of its own (known issue 1). CI (`make test` in a clean clone with an
-empty HOME) ran on commit 50735ff beside full-size run 17: lint, constraints, hold check,
-flow tests, model tests, synthesis, pack and the 49 planted-fault rows passed, the top-level and unit tests gave 336 passed
-and 16 listed known failures, and `phy_management` ran over its 900 s limit on the loaded machine
-(about 150 s of CPU), for which the runner now allows three times the limit.
+confidence margin, is commit b64ee7b; the landed tree adds only documents, run records, a
+testbench check and planted-fault rows to it. Full-size run 20 (`runs/2026-12-23-full-size-20.md`,
+`make full` from a clean clone of b64ee7b, without `--timing-allow-fail`) met every clock on all
+four seeds (`dsp_clk` 130.2 to 136.4, `sys_clk` 127.4 to 131.6 MHz), hold clean, 17 of 17
+crossings and 20 of 20 regions on every seed; the recovery image met every clock, every unit
+timed out of context is a third above its clock, the netlist smoke test passed and the flash file
+has the specified layout. The margin's growth, counted in the same run, is 707 of 720 LUT4 for
+the discriminators and 147 of 150 for shot control with the link. `make full` still ends with a
+failure because the phase trainer's routed check cannot pass off the board (known issue 2).
+
+Two closure attempts came before it: run 18 (commit 4bd9047) missed `sys_clk` on every seed on a
+Gray decode written as a chain, and run 19 (commit 65f2a0c, that decode fixed) missed `dsp_clk`
+and `sys_clk` on seeds 3 and 4 and its seed 2 stalled in placement (run records 18 and 19). CI
+(`.ci/run` in a clean clone with an empty HOME) ran on commit 14bb02f after run 20; see the
+release note for its result.
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -95,7 +96,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Version | Commit | What changed | Open at release |
 |---|---|---|---|
 | 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
-| 1.1 | landed head (code of 50735ff) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. | `dsp_clk` misses on seeds 3 and 4 of run 17, the rest of run 17 unfinished at landing, the discriminators' margin growth 12 LUT4 over its 720, the host's pull to the middle of the die, and the other known issues. |
+| 1.1 | b64ee7b (full-size run 20) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model; growth 707 of 720 and 147 of 150 LUT4. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). NCO load values selected a cycle ahead of the load; event counters step from a flop; the ADC SPI master registers the pattern select. Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. Every clock met on all four seeds of run 20. | The phase trainer's routed check (board measurement needed), the host's pull to the middle of the die, the growth within the noise of its measurement, 1.9% of `sys_clk` to spare on the committed seed, a static-placer stall seen once (run 19, seed 2), CI over its 20-minute aim, and the other known issues. |
 
 ### Met
 
@@ -104,7 +105,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows, on release 1.0's common window and again with the staggered tone pairs | `runs/model-fidelity.md`, seed 1, commit 35f5e20; `runs/2026-12-22-staggered-pairs.md` |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
-| Margin growth of shot control with the link, at most 150 LUT4 | 141 LUT4, no EBR or multiplier | run 16, `flow/margin_growth.py` on the packed designs |
+| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 (637 in the discriminators, 70 in the rest), no EBR or multiplier; within the noise of the measurement (known issue 18) | run 20, `flow/margin_growth.py` in `make full` |
+| Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4, no EBR or multiplier; within the noise of the measurement (known issue 18) | run 20, `flow/margin_growth.py` in `make full` |
 | Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
 | State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 50735ff: 336 passed, 16 listed known failures, and `phy_management` over its 900 s limit on a loaded machine, which the runner now triples for cases that simulate over 1 ms |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
@@ -112,17 +114,17 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
 | The trace ring recovers from a `rst_sys` with a traced shot pending, and a trace dropped for want of a staging buffer is flagged | done pointer moves on without the host, later traces read back equal; every dropped trace flagged in word 2 bit 31 and flag 7 | cases `trace_sys_reset_pending`, `trace_staging_drop`, `trace_staging_full`, unit test `shot_control` |
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
-| Recovery image meets every clock, hold too, no allow-fail | ctl 76.0, sys 195.2, rx 188.0, jtck 326.2 MHz, no hold violation | run 16 (and runs 7 to 15) |
-| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 16 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 16), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md` |
+| Recovery image meets every clock, hold too, no allow-fail | ctl 72.2, sys 185.6, rx 187.1, jtck 342.1 MHz, no hold violation | run 20 (and runs 7 to 18) |
+| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 20), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 20 |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control) |
 | Planted faults in CI | 51 rows (one in the constraints, one in a flow script): rows 1 to 49 behaved as listed in the CI check on commit 50735ff (41 caught, 8 equivalent), and rows 50 and 51 were caught by `tools/mutants.py check` on commit 4928662 | CI check on 50735ff, `tools/mutants.py check` |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2" |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 2 of run 17 (commit 50735ff): dsp_clk 136.5 and 126.5, sys_clk 146.9 and 137.3, ctl_clk 64.0 and 65.2, sdram_core_clk 130.5 and 125.0, rx_clk 176.1 and 170.3, jtck 330.8 and 312.3 MHz, hold clean; seeds 3 and 4 miss dsp_clk (111.3, 121.6) | `runs/2026-12-23-full-size-17.md` |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 16 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-16.md` |
-| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 16 (16 of 16 in runs 7 to 15) | run 16, `flow/crossings.py` |
-| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 59.8, 122.4, 169.4 and 321.5 MHz on every seed of run 16 against 50, 100, 125 and 25 | run 16 |
-| Out-of-context timing of every unit, a third above its clock | every unit of run 16 (shot control 177.0, discriminator 201.5, kernel integrator 176.9 MHz against 166); the downconverter with its own table select flops 204.8 MHz | run 16, `flow/ooc.sh` on commit 50735ff |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 20 (commit b64ee7b): dsp_clk 130.2 to 136.4, sys_clk 127.4 to 131.6, ctl_clk 66.7 to 72.2, sdram_core_clk 124.6 to 132.9, rx_clk 166.2 to 170.9, jtck 314.3 to 358.2 MHz, hold clean | `runs/2026-12-23-full-size-20.md` |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 20 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-20.md` |
+| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 20 (and of runs 16 to 18; 16 of 16 in runs 7 to 15) | run 20, `flow/crossings.py` |
+| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 66.7, 124.6, 166.2 and 314.3 MHz on every seed of run 20 against 50, 100, 125 and 25 | run 20 |
+| Out-of-context timing of every unit, a third above its clock | every unit of run 20 (downconverter 187.4, discriminator 201.3, DSP sequencer 202.8, shot control 184.6, kernel integrator 176.9 MHz against 166) | run 20, `flow/ooc.sh` |
 | Every port has its pin and I/O standard, banks and VCCIO checked | 109 I/O, LPF and pin plan written by `tools/pinplan.py` from the Trellis database | `make test` (constraints) |
 
 ### Known issues
@@ -131,16 +133,20 @@ Missed targets, failing tests, weaknesses and parts not yet built, each with its
 
 Timing and implementation:
 
-1. `dsp_clk` misses on every seed of full-size run 16 (commit 1471bab): 112.9, 118.4, 117.8 and
-   116.5 MHz on seeds 1 to 4, each on the route from one downconverter's NCO load flop to its sine
-   or cosine table EBR (8.4 to 8.9 ns, 0.36 ns of logic). The load flop also drives the NCO's whole
-   load selection and sits among those loads, while the tables are on fixed sites. Commit 50735ff
-   gives the table address multiplexers select flops of their own (the downconverter alone goes
-   from 188.8 to 204.8 MHz); in full-size run 17 of that code seeds 1 and 2 meet every clock (`dsp_clk` 136.5 and 126.5 MHz), and seeds 3 and 4 miss `dsp_clk` (111.3 and 121.6 MHz) on the load flop's other loads and the DSP sequencer's pairing counter. `sys_clk`, which
-   missed on seed 3 of release 1.0, now meets on every seed (133.3 to 140.6 MHz) with shot
-   control's feature record split off. The tones' logic sits only 3% to 14% inside their boxes in
-   run 16 (7% to 18% in release 1.0). `make full` exits with a failure on every run because of the
-   routed clock check (issue 2). Earlier closure attempts are run records 7 to 15.
+1. Timing closure of release 1.1 took runs 16 to 20. Run 16 (commit 1471bab) missed `dsp_clk`
+   on every seed on the NCO load flop's route to its table EBRs (finding 166). Run 17 (50735ff)
+   met every clock on seeds 1 and 2 and missed `dsp_clk` on seed 3 (the NCO's load parity flop,
+   finding 167) and seed 4 (an event counter's step, finding 168). Run 18 (4bd9047) missed
+   `sys_clk` on every seed on a Gray decode written as a chain (finding 172) and `dsp_clk` on seed
+   1 in the capture, whose pattern select the SPI master had drawn to its pins (finding 171).
+   Run 19 (65f2a0c) missed `dsp_clk` on seeds 3 and 4 (the capture again, and `rst_dsp` into the
+   raw snapshot's state logic) and `sys_clk` on seed 3, and its seed 2 was stopped by hand in
+   placement (item 25). Run 20 (b64ee7b) meets every clock on every seed, but with little room:
+   `sys_clk` 127.4 MHz on the committed seed (1.9%, a histogram EBR read into its bump logic) and
+   `dsp_clk` 130.2 (4%). The tones' logic sits only 3% to 14% inside their boxes (run 16), and a
+   capture state flop or a reset net can still land far from its loads, so a later change can
+   miss again on some seeds. `make full` exits with a failure on every run because of the routed
+   clock check (issue 2). Earlier closure attempts are run records 7 to 19.
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -163,14 +169,15 @@ Timing and implementation:
    those runs do not time a unit's inputs (design review, finding 144). No short case takes
    `sample_good` away only in a window's last 3 cycles with the clock running, so the longer
    validity check has no failing case (finding 143).
-5. The design takes 62,449 LUT4 (74.7%, run 16, seed 1), 21% above the plan's 51,700 (by unit in
+5. The design takes 62,814 LUT4 (75.1%, run 20, seed 1), 21% above the plan's 51,700 (by unit in
    the specification, Resources and timing, counted by source file and carry chain). Over their
-   estimates: the RGMII MAC, register bus and streaming 8,041 against 3,000 (the host engine's
-   header checks, counters, the fabric and the flash controller), the capture 2,170 against 1,200
-   (the offset search on every lane), shot control and link 4,174 against 1,500 (the pending table,
-   the slot ring, the feature record and the margin levels), and the discriminators with the
-   histograms 12,477 against 7,200 (the histograms' queue of records on `sys_clk` and the margin).
-   The histograms take 65 EBRs against 64 and the trace unit 9 against 8.
+   estimates: the RGMII MAC, register bus and streaming 8,397 against 3,000 (the host engine's
+   header checks, counters, the fabric and the flash controller), the capture 2,163 against 1,200
+   (the offset search on every lane), shot control and link 4,196 against 1,500 (the pending table,
+   the slot ring, the feature record and the margin levels), the raw snapshot buffer 1,271 against
+   800, and the discriminators with the histograms 12,428 against 7,200 (the histograms' queue of
+   records on `sys_clk` and the margin). The histograms take 65 EBRs against 64 and the trace unit
+   9 against 8.
 6. Whole-design synthesis deepens some cones that the same units map shallower alone (the
    capture's frame choice came out 10 LUTs deep in the whole design against 6 alone, probably
    from ABC's area recovery; finding 119), so a registered split does not always hold in the full
@@ -241,12 +248,14 @@ Function:
     differs from the float one on 0.031 to 0.051% of shots per qubit). A shot whose levels are lost
     to a clock stop after its result was stored goes out valid with every level 0 (finding 146).
     The cases that load bank 0 during traffic leave its thresholds at 0, so their bank 0 shots check
-    only level 0 (finding 128). The discriminators' margin growth is 732 LUT4 against the 720
-    allowed in run 16 (689 in the discriminators, 43 in the settings copies and the rest), a missed
-    target, and shot control with the link grows by 141 of 150; both were counted on the packed
-    designs because the design without the margin was still routing (`runs/2026-12-23-full-size-16.md`).
-    Units that the margin does not touch move by up to 336 LUT4 between the two builds, so the
-    figures hold to a few hundred LUT4.
+    only level 0 (finding 128). The margin's growth, counted in `make full` of run 20, is 707 LUT4
+    of the 720 allowed for the discriminators (637 there, 70 in the rest) and 147 of 150 for shot
+    control with the link. The design without the margin is packed, not routed, because its router
+    did not finish in runs 16 and 17; the flow checks that the release build's routed and packed
+    counts agree in every unit (finding 170). Units that the margin does not touch move by up to
+    about 360 LUT4 between the two syntheses (ABC maps the whole design at once), and run 18 gave
+    661 and 146 for almost the same code, so both figures hold only to that noise and a small
+    later change could read as over the allowance.
 
 Tests:
 
@@ -262,8 +271,10 @@ Tests:
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
     DP16KD and MULT18X18D models are the project's own reading of the primitives.
-21. Planted faults listed as equivalent: rows 9, 12, 17, 19, 22, 26, 34 and 40
-    (`tests/mutants_equivalent.txt`). Rows 12, 19 and 37 select a bit outside their vector, which
+21. Planted faults listed as equivalent: rows 9, 12, 17, 19, 22, 26, 34, 40 and 55
+    (`tests/mutants_equivalent.txt`). Row 42's line went with the rebuilt margin compare chain, so
+    the row is listed as retired (`tests/mutants_retired.txt`) and must keep failing to apply; row
+    54 plants a fault in the rebuilt chain. Rows 12, 19 and 37 select a bit outside their vector, which
     Verilator reads as 0 or a neighbour; in synthesis the bit is undefined. Row 18's line is now
     the simulation definition of the DSP sequencer's spacing test, which an assertion compares
     with the registered test, so the row is caught by that assertion and no longer plants the
@@ -277,14 +288,21 @@ Tests:
     not reach the 1 ms pattern check. Its testbench forces the capture's `offset_unique` flops,
     because Icarus 13.0 can miscount `$countones` of a select with a variable index (finding 156);
     the RTL is unchanged.
-23. CI meets the 20-minute aim only on an otherwise idle machine: 14.8 minutes on commit bde0974
-    with 40 planted-fault rows and nothing else running, 27 to 30 minutes beside a full-size run
-    (`runs/2026-12-22-ci-time.md`). This release adds 11 rows and case `phy_management` (10 ms
-    of simulated time, about 150 s of CPU), so an idle CI run is expected to take about 20 minutes
-    and was not timed on an idle machine; beside full-size run 17 its tests took well over an hour.
+23. CI misses the 20-minute aim: 14.8 minutes on commit bde0974 with 40 planted-fault rows on an
+    idle machine (`runs/2026-12-22-ci-time.md`), and 1,910 s (31.8 minutes) in the CI run that
+    landed commit afe67b8 (51 rows and case `phy_management`, 10 ms of simulated time). Beside
+    full-size run 18 the check of commit 4bd9047 took 48 minutes, of which the 57 planted-fault
+    rows took 2,908 s (22,950 s of row checks, most of them a top-level Verilator build each) and
+    the simulations 1,549 s. This release adds rows 52 to 58.
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
     the feature record off shot control evened the seeds out (1,126 to 2,936 s of routing in run 16)
     but did not remove that pull, and holding the host in a region made routing slower (finding
-    165).
+    165). The four seeds of run 20 routed in 1,238 to 1,679 s.
+25. The static placer stalled once without any region: seed 2 of run 19 (commit 65f2a0c) held at
+    17.4% RAM overlap from about its 900th iteration and was stopped by hand after 3,321 iterations
+    (76 minutes), where the other seeds of runs 19 and 20 placed in 571 to 596. The flow stops a
+    seed's nextpnr after 3 hours, placement included, so such a stall costs up to 3 hours before it
+    is reported; its cause is not known.
+
