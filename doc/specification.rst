@@ -434,9 +434,9 @@ before its enable. These sets can also act in cycles where the flags are not
 read, which changes nothing: the first flags are read only in the cycle after
 ``state_valid`` and the second only in the cycle of ``level_valid``, and
 features are at least 2 cycles apart. The level is the number of thresholds
-whose second flag is clear. The 9-bit candidate carries a ``keep``, because in
-the whole design ABC otherwise mapped it once for each of the three compares
-(design review, finding 169).
+whose second flag is clear. The 9-bit candidate carries a ``keep`` that holds
+it as one net for the three compares; packed whole-design comparisons with and
+without it differed by no more than their noise (design review, finding 169).
 
 Both candidates have the form ``(p ? g1 or s : g2) ^ f``, with ``p`` and ``f``
 decoded once from the three sign flags and the cycle. A candidate bit is then

@@ -215,8 +215,8 @@ module discriminator
   logic       use_other, flip;
   logic [7:0] other_low;
   logic       other_big;
-  // The candidate feeds three compares. Its keep stops ABC from mapping it once for each of them,
-  // which it did in the whole design (28 LUT4 per qubit instead of 9).
+  // The candidate feeds three compares. Its keep holds it as one net for them; packed whole-design
+  // comparisons with and without the keep differed by no more than their noise (finding 169).
   (* keep *) logic [8:0] candidate;
 
   assign not_second = second_negative || total_negative;

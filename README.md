@@ -37,7 +37,8 @@ match the pin plan, checks that nextpnr's hold analysis reports a planted hold h
 routed clock checks, the report scripts and the flash layout check fail on planted inputs, runs the
 model's pytest suite, builds and runs the unit testbenches and the short top-level cases in
 Verilator, synthesizes the whole design with `synth_ecp5`, packs it with nextpnr-ecp5, and checks
-that every planted fault in `tests/mutants.tsv` is caught.
+that every planted fault in `tests/mutants.tsv` is caught, apart from the rows listed as
+equivalent (they must escape) or retired (their line is gone, and they must fail to apply).
 
 These parts run side by side (pack after synth), each into its own log in `build/test`. The logs
 are printed in a fixed order when every part has ended, followed by one pass or fail line for each
@@ -51,7 +52,7 @@ Outside CI:
 | `make model` | the four Murphi models and their planted faults (about 6 minutes) |
 | `make four-state` | the whole top level in Icarus through case `trace_request_stride` over Ethernet, past the SDRAM start-up, a trace write and its host read (about 270 µs), failing on any unknown board output after its domain's reset or on a step that did not happen (7 to 12 minutes) |
 | `make sim-long` | full-length top-level cases, the 10 ms traced run among them |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, the smoke test on the synthesized netlist (`make netlist-smoke`), and the margin's growth against the same design built with `QRD_NO_MARGIN` (`flow/margin_growth.py`) |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, the smoke test on the synthesized netlist (`make netlist-smoke`), and the margin's growth against the same design built with `QRD_NO_MARGIN` and packed (`flow/margin_growth.py`, which first checks that seed 1's routed counts equal its packed ones in every unit) |
 | `make recovery` | the recovery (golden) image alone, synthesis and seed 1 |
 | `make results` | every result from committed files: tests, Murphi, long cases, full-size runs, model fidelity |
 | `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-point against floating-point disagreement and fidelity |
@@ -74,7 +75,7 @@ master of lower priority than the Ethernet host engine.
 
 Figures below name the run and commit they come from. Version 1.1, the release with the
 confidence margin, is commit b64ee7b; the landed tree adds only documents, run records, a
-testbench check and planted-fault rows to it. Full-size run 20 (`runs/2026-12-23-full-size-20.md`,
+testbench check, planted-fault rows and one corrected comment in the discriminator to it. Full-size run 20 (`runs/2026-12-23-full-size-20.md`,
 `make full` from a clean clone of b64ee7b, without `--timing-allow-fail`) met every clock on all
 four seeds (`dsp_clk` 130.2 to 136.4, `sys_clk` 127.4 to 131.6 MHz), hold clean, 17 of 17
 crossings and 20 of 20 regions on every seed; the recovery image met every clock, every unit
@@ -85,9 +86,11 @@ failure because the phase trainer's routed check cannot pass off the board (know
 
 Two closure attempts came before it: run 18 (commit 4bd9047) missed `sys_clk` on every seed on a
 Gray decode written as a chain, and run 19 (commit 65f2a0c, that decode fixed) missed `dsp_clk`
-and `sys_clk` on seeds 3 and 4 and its seed 2 stalled in placement (run records 18 and 19). CI
-(`.ci/run` in a clean clone with an empty HOME) ran on commit 14bb02f after run 20; see the
-release note for its result.
+and `sys_clk` on seeds 3 and 4 and its seed 2 stalled in placement (run records 18 and 19). CI (`.ci/run` in a
+clean clone with an empty HOME) passed on commit 14bb02f, the code of b64ee7b with the landed
+tests: lint, constraints, hold check, flow tests, model tests, synthesis, pack, 337 simulations
+with the 16 listed known failures, and all 58 planted-fault rows as listed (38 minutes beside
+other runs).
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -107,8 +110,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
 | Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 (637 in the discriminators, 70 in the rest), no EBR or multiplier; within the noise of the measurement (known issue 18) | run 20, `flow/margin_growth.py` in `make full` |
 | Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4, no EBR or multiplier; within the noise of the measurement (known issue 18) | run 20, `flow/margin_growth.py` in `make full` |
-| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md` |
-| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 50735ff: 336 passed, 16 listed known failures, and `phy_management` over its 900 s limit on a loaded machine, which the runner now triples for cases that simulate over 1 ms |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md`; every valid shot of the short cases below the testbench's 303.38 ns bound in the CI check on 14bb02f |
+| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 14bb02f: 337 passed, 16 listed known failures |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
@@ -117,9 +120,9 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Recovery image meets every clock, hold too, no allow-fail | ctl 72.2, sys 185.6, rx 187.1, jtck 342.1 MHz, no hold violation | run 20 (and runs 7 to 18) |
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 20), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 20 |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
-| Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control) |
-| Planted faults in CI | 51 rows (one in the constraints, one in a flow script): rows 1 to 49 behaved as listed in the CI check on commit 50735ff (41 caught, 8 equivalent), and rows 50 and 51 were caught by `tools/mutants.py check` on commit 4928662 | CI check on 50735ff, `tools/mutants.py check` |
-| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2" |
+| Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
+| Planted faults in CI | 58 rows (one in the constraints, one in a flow script), all as listed: 48 caught, 9 escaped as listed equivalent, row 42 retired (its line is gone) | CI check on commit 14bb02f |
+| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on commit 14bb02f (the code of release 1.1) |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 20 (commit b64ee7b): dsp_clk 130.2 to 136.4, sys_clk 127.4 to 131.6, ctl_clk 66.7 to 72.2, sdram_core_clk 124.6 to 132.9, rx_clk 166.2 to 170.9, jtck 314.3 to 358.2 MHz, hold clean | `runs/2026-12-23-full-size-20.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 20 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-20.md` |
 | Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 20 (and of runs 16 to 18; 16 of 16 in runs 7 to 15) | run 20, `flow/crossings.py` |
@@ -140,8 +143,8 @@ Timing and implementation:
    `sys_clk` on every seed on a Gray decode written as a chain (finding 172) and `dsp_clk` on seed
    1 in the capture, whose pattern select the SPI master had drawn to its pins (finding 171).
    Run 19 (65f2a0c) missed `dsp_clk` on seeds 3 and 4 (the capture again, and `rst_dsp` into the
-   raw snapshot's state logic) and `sys_clk` on seed 3, and its seed 2 was stopped by hand in
-   placement (item 25). Run 20 (b64ee7b) meets every clock on every seed, but with little room:
+   raw snapshot's state logic) and `sys_clk` on seed 3; its seed 2 was stopped by hand in
+   placement and its seed 1 in the router's last arcs (item 25). Run 20 (b64ee7b) meets every clock on every seed, but with little room:
    `sys_clk` 127.4 MHz on the committed seed (1.9%, a histogram EBR read into its bump logic) and
    `dsp_clk` 130.2 (4%). The tones' logic sits only 3% to 14% inside their boxes (run 16), and a
    capture state flop or a reset net can still land far from its loads, so a later change can
@@ -293,16 +296,20 @@ Tests:
     landed commit afe67b8 (51 rows and case `phy_management`, 10 ms of simulated time). Beside
     full-size run 18 the check of commit 4bd9047 took 48 minutes, of which the 57 planted-fault
     rows took 2,908 s (22,950 s of row checks, most of them a top-level Verilator build each) and
-    the simulations 1,549 s. This release adds rows 52 to 58.
+    the simulations 1,549 s. The check of commit 14bb02f, with rows 52 to 58, took 38 minutes
+    beside a routing seed, a four-state run and the Murphi models (mutants 2,274 s, simulations
+    1,270 s, synthesis 1,032 s).
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
     the feature record off shot control evened the seeds out (1,126 to 2,936 s of routing in run 16)
     but did not remove that pull, and holding the host in a region made routing slower (finding
     165). The four seeds of run 20 routed in 1,238 to 1,679 s.
-25. The static placer stalled once without any region: seed 2 of run 19 (commit 65f2a0c) held at
-    17.4% RAM overlap from about its 900th iteration and was stopped by hand after 3,321 iterations
-    (76 minutes), where the other seeds of runs 19 and 20 placed in 571 to 596. The flow stops a
-    seed's nextpnr after 3 hours, placement included, so such a stall costs up to 3 hours before it
-    is reported; its cause is not known.
+25. nextpnr can stall. The static placer did so once without any region: seed 2 of run 19 (commit
+    65f2a0c) held at 17.4% RAM overlap from about its 900th iteration and was stopped by hand
+    after 3,321 iterations (76 minutes), where the other seeds of runs 19 and 20 placed in 571 to
+    596. The router has stayed on its last arcs with no progress: the designs without the margin
+    in runs 16 and 17 (now only packed) and seed 1 of run 19 (200 arcs left after 2,754 s, stopped
+    by hand). The flow stops a seed's nextpnr after 3 hours, so such a stall costs up to 3 hours
+    before it is reported; the causes are not known.
 

@@ -7,9 +7,8 @@ growth, and the first flow that counts the growth inside `make full`:
 - NCO load values selected a cycle ahead of the load, from the load's parity and bank that the
   sequencer now sets when it takes the shot (design review, finding 167; run 17 seed 3).
 - Event counters take each step from a flop (finding 168; run 17 seed 4).
-- Margin: the candidate kept from being mapped once per compare, the two tests gated by flop
-  synchronous sets, compare chains without feed cells, threshold write enables on the flops'
-  synchronous reset (finding 169).
+- Margin: the two tests gated by flop synchronous sets, compare chains without feed cells,
+  threshold write enables on the flops' synchronous reset, a keep on the candidate (finding 169).
 - The design without the margin packed instead of routed, with the routed and packed counts of
   the release build compared first (finding 170).
 - One `gray_to_binary` in `qrd_pkg` for five decoders, written as a chain `binary[b] =
