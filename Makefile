@@ -69,7 +69,8 @@ synth: $(BUILD)/synth/qrd_top.json
 SYNTH_DEFINES ?=
 SYNTH_ENV = env SYNTH_DEFINES="$(SYNTH_DEFINES)"
 
-# synthesis of the whole design into folder $(1) with the macros $(2), and its packing into $(3)
+# SYNTH_RECIPE: the whole design synthesized into folder $(1) with the macros $(2);
+# PACK_RECIPE: the synthesis in folder $(1) packed into folder $(2), keeping the packed netlist
 define SYNTH_RECIPE
 	flow/stage.py --stamp $(1)/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v --outputs $(1)/qrd_top.json \
 	  -- env SYNTH_DEFINES="$(2)" flow/synth.sh qrd_top flow/rtl.f $(1)
