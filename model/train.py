@@ -17,6 +17,11 @@ SHRINKAGE = 1e-3
 CHUNK = 2000
 # Margin thresholds T1, T2, T3 sit at these percentiles of the coarse margin of misassigned shots
 THRESHOLD_PERCENTILES = (50, 75, 90)
+# Calibration labels: each level of each qubit on at least this share of shots, and no pair of
+# qubits dependent beyond this chi-square (4 degrees of freedom). Independent labels exceed it with
+# probability 1e-5 per pair, about 3e-4 over the 28 pairs.
+MINIMUM_LEVEL_SHARE = 0.1
+MAXIMUM_LABEL_CHI_SQUARE = 28.5
 
 
 def table_aligned_poff(rng):
@@ -90,15 +95,9 @@ def margin_thresholds(coarse, wrong):
     return result
 
 
-def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=False, poff=None,
-          answer_latency=0):
-    """Trained (Bank, FloatBank, report) for one window length."""
-    rng = np.random.default_rng(seed)
-    ftw = [synth.tone_ftw(tone) for tone in range(NUM_TONES)]
-    poff = table_aligned_poff(rng) if poff is None else list(poff)
-    levels, traces = simulate_decimated(rng, device, shots, length, ftw, poff)
-    flat = traces.transpose(0, 2, 1).reshape(shots, length * NUM_TONES)
-
+def fit(flat, levels, length, own_tone_only=False):
+    """Kernels, feature shifts, discriminants and margin thresholds of every qubit from decimated
+    traces flattened sample major (shots, L * 8) and the prepared levels (shots, 8)."""
     weight_float = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.complex128)
     weight_re = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.int64)
     weight_im = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.int64)
@@ -152,17 +151,92 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
         report.append({"qubit": qubit, "shift": qubit_shift, "largest_feature": largest / 2.0 ** qubit_shift,
                        "train_accuracy": float(np.mean(state[:, 0] == labels)), "thresholds": thresholds[-1]})
 
-    window_length = length
-    bank = Bank(ftw=ftw, poff=poff, window_delay=window_delay, window_length=window_length,
-                answer_latency=answer_latency, feature_shift=shift,
+    return {"weight_float": weight_float, "weight_re": weight_re, "weight_im": weight_im, "shift": shift,
+            "coefficient_float": coefficient_float, "coefficient_fixed": coefficient_fixed,
+            "thresholds": thresholds, "report": report}
+
+
+def trained_banks(fitted, ftw, poff, window_delay, window_length, answer_latency):
+    """Bank and FloatBank from fitted weights and the settings they were recorded with."""
+    coefficient_fixed = fitted["coefficient_fixed"]
+    bank = Bank(ftw=list(ftw), poff=list(poff), window_delay=window_delay, window_length=window_length,
+                answer_latency=answer_latency, feature_shift=fitted["shift"],
                 a1=[int(v) for v in coefficient_fixed[:, 0]], b1=[int(v) for v in coefficient_fixed[:, 1]],
                 c1=[int(v) for v in coefficient_fixed[:, 2]], a2=[int(v) for v in coefficient_fixed[:, 3]],
                 b2=[int(v) for v in coefficient_fixed[:, 4]], c2=[int(v) for v in coefficient_fixed[:, 5]],
-                weight_re=weight_re, weight_im=weight_im, thresholds=thresholds)
+                weight_re=fitted["weight_re"], weight_im=fitted["weight_im"], thresholds=fitted["thresholds"])
     bank.check()
-    float_bank = FloatBank(ftw=ftw, poff=poff, window_length=window_length, feature_shift=shift,
-                           weight=weight_float, coefficient=coefficient_float, thresholds=thresholds)
-    return bank, float_bank, report
+    float_bank = FloatBank(ftw=list(ftw), poff=list(poff), window_length=window_length,
+                           feature_shift=fitted["shift"], weight=fitted["weight_float"],
+                           coefficient=fitted["coefficient_float"], thresholds=fitted["thresholds"])
+    return bank, float_bank
+
+
+def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=False, poff=None,
+          answer_latency=0):
+    """Trained (Bank, FloatBank, report) for one window length."""
+    rng = np.random.default_rng(seed)
+    ftw = [synth.tone_ftw(tone) for tone in range(NUM_TONES)]
+    poff = table_aligned_poff(rng) if poff is None else list(poff)
+    levels, traces = simulate_decimated(rng, device, shots, length, ftw, poff)
+    flat = traces.transpose(0, 2, 1).reshape(shots, length * NUM_TONES)
+    fitted = fit(flat, levels, length, own_tone_only)
+    bank, float_bank = trained_banks(fitted, ftw, poff, window_delay, length, answer_latency)
+    return bank, float_bank, fitted["report"]
+
+
+def label_dependence(levels):
+    """Largest chi-square of independence of the prepared levels over every pair of qubits, with
+    the Cramer's V of that pair (0 independent, 1 equal)."""
+    levels = np.asarray(levels, dtype=np.int64)
+    shots = len(levels)
+    largest = (0.0, 0.0)
+    for first in range(NUM_QUBITS):
+        for second in range(first + 1, NUM_QUBITS):
+            table = np.zeros((3, 3))
+            np.add.at(table, (levels[:, first], levels[:, second]), 1)
+            expected = table.sum(axis=1, keepdims=True) * table.sum(axis=0, keepdims=True) / shots
+            used = expected > 0
+            chi_square = float(np.sum((table[used] - expected[used]) ** 2 / expected[used]))
+            largest = max(largest, (chi_square, math.sqrt(chi_square / (shots * 2))))
+    return largest
+
+
+def check_labels(levels):
+    """Refuse calibration labels that let a kernel fit its neighbours' tones: every qubit needs
+    every level on at least a tenth of the shots, and no pair of qubits may be dependent."""
+    levels = np.asarray(levels)
+    for qubit in range(NUM_QUBITS):
+        shares = [np.mean(levels[:, qubit] == level) for level in range(3)]
+        if min(shares) < MINIMUM_LEVEL_SHARE:
+            raise ValueError(f"qubit {qubit}: level shares {[round(s, 3) for s in shares]}, "
+                             f"each must be at least {MINIMUM_LEVEL_SHARE}")
+    chi_square, cramer = label_dependence(levels)
+    if chi_square > MAXIMUM_LABEL_CHI_SQUARE:
+        raise ValueError(f"labels of two qubits are correlated (chi-square {chi_square:.1f} > "
+                         f"{MAXIMUM_LABEL_CHI_SQUARE}, Cramer's V {cramer:.3f}); prepare joint states "
+                         f"that vary independently")
+
+
+def retrain(recording, traces, levels):
+    """Bank trained on traces recorded with the bank `recording`: complex decimated samples
+    (shots, 8 tones, L) as read from the trace slots, and the prepared levels (shots, 8).
+
+    Only kernels, feature shifts, discriminants and margin thresholds are trained. The tone
+    frequencies, phase offsets, window delay, window length and answer latency stay those of the
+    recording bank, because the traces were taken with them.
+    """
+    traces = np.asarray(traces)
+    shots, tones, length = traces.shape
+    if tones != NUM_TONES or length != recording.window_length:
+        raise ValueError(f"traces of {tones} tones and {length} samples do not match the recording bank "
+                         f"({recording.window_length} samples)")
+    check_labels(levels)
+    flat = traces.transpose(0, 2, 1).reshape(shots, length * NUM_TONES).astype(np.complex128)
+    fitted = fit(flat, np.asarray(levels, dtype=np.int64), length)
+    bank, float_bank = trained_banks(fitted, recording.ftw, recording.poff, recording.window_delay,
+                                     recording.window_length, recording.answer_latency)
+    return bank, float_bank, fitted["report"]
 
 
 def main():
