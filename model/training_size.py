@@ -16,8 +16,8 @@ from model.fixedpoint import NUM_QUBITS
 
 CHUNK = 2000
 FULL_SET = 20000
-# A training size is enough when every qubit's fidelity is within this of the full set's
-DISTANCE = 0.005
+# A training size is enough when every qubit's fidelity is within a distance of the full set's
+DISTANCES = (0.005, 0.01, 0.015, 0.02)
 
 
 def recorded_chunk(job):
@@ -71,13 +71,15 @@ def main():
     print(f"{args.test_shots} test shots, recording bank own tone on {FULL_SET} shots, seed {args.seed}")
     print("| Bank | " + " | ".join(f"Q{q}" for q in range(NUM_QUBITS)) + " | Worst distance to full set |")
     print("|---|" + "---|" * NUM_QUBITS + "---|")
-    chosen = None
+    distances = []
     for name, values in rows:
         distance = float(np.max(full - values))
         print(f"| {name} | " + " | ".join(f"{v:.4f}" for v in values) + f" | {distance:.4f} |")
-        if chosen is None and name.endswith(" shots") and distance <= DISTANCE:
-            chosen = name
-    print(f"smallest training set within {DISTANCE} of the full set on every qubit: {chosen}")
+        if name.endswith(" shots"):
+            distances.append((int(name.split()[0]), distance))
+    for limit in DISTANCES:
+        chosen = min(size for size, distance in distances if distance <= limit)
+        print(f"smallest training set within {limit} of the full set on every qubit: {chosen} shots")
     print(f"total {time.time() - started:.0f} s")
 
 
