@@ -143,6 +143,7 @@ class RegisterMap:
                 raise ValueError(f"register {register.name} listed twice")
             self.by_name[register.name] = register
         self._check_overlaps()
+        self._decoded = None
 
     def _record(self, item):
         name = item["name"]
@@ -259,16 +260,12 @@ class RegisterMap:
 
     def decode(self, address):
         """(register, bank, entry number) of a word address, or None where nothing is mapped."""
-        bank, offset = None, address
-        if self.bank_base <= address < self.bank_base + self.banks * self.bank_stride:
-            bank, offset = divmod(address - self.bank_base, self.bank_stride)
-        for register in self.registers:
-            if (register.scope == "bank") != (bank is not None):
-                continue
-            step, remainder = divmod(offset - register.address, register.stride)
-            if remainder == 0 and 0 <= step < register.count:
-                return register, bank, step
-        return None
+        if self._decoded is None:
+            self._decoded = {}
+            for first, last, register, bank in self._intervals():
+                for index, mapped in enumerate(range(first, last + 1, register.stride)):
+                    self._decoded[mapped] = (register, bank, index)
+        return self._decoded.get(address)
 
     def readable(self, address):
         found = self.decode(address)

@@ -104,16 +104,24 @@ def test_table_checks(tmp_path):
 
 # the reference model
 
-def test_bank_widths_agree_with_the_model():
-    for offset in range(REGISTER_MAP.bank_stride):
-        found = REGISTER_MAP.decode(REGISTER_MAP.bank_base + offset)
+def bank_width_mismatches(register_map):
+    problems = []
+    for offset in range(register_map.bank_stride):
+        found = register_map.decode(register_map.bank_base + offset)
         expected = model_bank.bank_register_width(offset)
         if found is None:
-            assert expected is None, f"offset 0x{offset:04x} unmapped here, {expected} bits in the model"
+            if expected is not None:
+                problems.append(f"offset 0x{offset:04x}: unmapped, model {expected} bits")
             continue
         register = found[0]
-        width = 0 if not register.readable else register.width
-        assert width == expected, f"{register.name} at offset 0x{offset:04x}: {width} bits, model {expected}"
+        width = register.width if register.readable else 0
+        if width != expected:
+            problems.append(f"{register.name} at offset 0x{offset:04x}: {width} bits, model {expected}")
+    return problems
+
+
+def test_bank_widths_agree_with_the_model():
+    assert not bank_width_mismatches(REGISTER_MAP)
 
 
 def test_bank_offsets_agree_with_the_model():
@@ -126,3 +134,13 @@ def test_bank_offsets_agree_with_the_model():
         assert REGISTER_MAP.get(name.upper()).width == model_bank.COEFFICIENT_BITS[position]
         assert REGISTER_MAP.address(name.upper(), bank=0, index=2) == model_bank.bank_address(
             0, model_bank.COEFFICIENT_OFFSET + 8 * 2 + position)
+
+
+def test_planted_width_fails_the_model_agreement(tmp_path):
+    text = (ROOT / "software" / "qrdhost" / "register_map.json").read_text()
+    original = '"name": "FEATURE_SHIFT", "scope": "bank", "address": "0x0018", "count": 8, "index": [["qubit", 8]], "access": "RW",\n     "reset": "0", "domain": "dsp", "width": 5}'
+    assert text.count(original) == 1
+    planted = tmp_path / "map.json"
+    planted.write_text(text.replace(original, original.replace('"width": 5', '"width": 6')))
+    assert bank_width_mismatches(RegisterMap(planted)) == [f"FEATURE_SHIFT at offset 0x{offset:04x}: 6 bits, model 5"
+                                                         for offset in range(0x18, 0x20)]
