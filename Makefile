@@ -105,6 +105,7 @@ cases:
 	$(PYTHON) -m model.eth_cases --out tests/cases
 	$(PYTHON) -m model.host_cases --out tests/cases
 	$(PYTHON) -m model.margin_cases --out tests/cases
+	$(PYTHON) -m model.register_map_cases --out tests/cases
 
 # full-size place and route on every seed, side by side with the recovery image and the unit
 # timing runs, then the flash file from seed 1 and the recovery image (seed 1 is never placed

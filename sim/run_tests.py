@@ -65,11 +65,12 @@ def feature_port_tied():
 FEATURE_STREAM = ETHERNET and not feature_port_tied()
 
 # Cases whose access in the first ctl_clk cycle after a reset cannot be timed over Ethernet run
-# again in a build with the testbench's bus port, which presents the access in that cycle
+# again in a build with the testbench's bus port, which presents the access in that cycle.
+# register_map runs there too, because the bus port walks the map in a fifth of the Ethernet time.
 BUS_PORT_CASES = ["reset_dsp", "reset_sys", "reset_ctl", "reset_tx", "sys_reset_after_swap", "sys_reset_in_window",
                   "trigger_during_dsp_reset", "counters_through_resets", "trace_request_sys_reset", "trace_slots_sys_reset",
                   "ctl_reset_bank_write", "ctl_reset_after_bank_write", "swap_register_rules", "margin_reset_dsp",
-                  "margin_reset_sys", "margin_reset_ctl"]
+                  "margin_reset_sys", "margin_reset_ctl", "register_map"]
 
 # Cases run a second time with random initial values in every flop and memory, or with skewed lanes
 VARIANTS = [

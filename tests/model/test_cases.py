@@ -31,13 +31,16 @@ OP_PATTERN = re.compile(r"^\d+ (J?W [0-9a-f]{6} [0-9a-f]{8}|J?WE [0-9a-f]{6} [0-
 
 
 def generator(name):
-    """The Ethernet, host management, margin and host reader's cases come from their own generators."""
+    """The Ethernet, host management, margin, register map and host reader's cases come from their own
+    generators."""
     if name.startswith("eth_"):
         return "model/eth_cases.py"
     if name.startswith(("phy_", "jtag_")) or name == "register_limits":
         return "model/host_cases.py"
     if name.startswith("margin_"):
         return "model/margin_cases.py"
+    if name.startswith("register_map"):
+        return "model/register_map_cases.py"
     with open(os.path.join(CASES, name, "case.txt")) as handle:
         if "long_reader = 1\n" in handle.read():
             return "model/long_run.py"
@@ -63,7 +66,7 @@ def test_cases_are_committed():
 @pytest.fixture(scope="session")
 def regenerated():
     for directory, module in ((CHECK, "model.cases"), (CHECK, "model.eth_cases"), (CHECK, "model.host_cases"),
-                              (CHECK, "model.margin_cases"),
+                              (CHECK, "model.margin_cases"), (CHECK, "model.register_map_cases"),
                               (os.path.join(CHECK, "unit"), "model.unitvec")):
         subprocess.run([sys.executable, "-m", module, "--out", directory], cwd=ROOT, check=True,
                        stdout=subprocess.DEVNULL)
