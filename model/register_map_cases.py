@@ -1,11 +1,4 @@
-"""Top-level case that walks the host register map through the register bus.
-
-Every access and its expected outcome come from the host package's register table
-(software/qrdhost/register_map.json), so the case checks that table against the RTL's decode:
-reset values, values kept to their width, ranges, refused writes of read-only registers and of the
-bank in use, refused kernel weight reads, and a sample of every unmapped hole. Registers whose
-write has an action get the handling listed in ACTIONS instead of blind writes.
-"""
+"""Top-level case that walks the host register map through the register bus."""
 import argparse
 import os
 import sys
@@ -42,7 +35,9 @@ WHOLE_WORD_RANGE = {"SNAPSHOT_PRETRIGGER"}
 # counters that the register traffic itself moves, so only their completion is checked
 MOVING = {("ETHERNET_COUNTER", "frames received"), ("ETHERNET_COUNTER", "frames sent")}
 
-# registers handled one by one; the generator stops on an action register not listed here
+# Every access and its outcome come from the host register table, so the case checks the table
+# against the RTL's decode. Registers whose write has an action are handled one by one instead, and
+# the generator stops on an action register that is not listed here.
 ACTIONS = {
     "CONTROL": "bit 0 written last before the stream, so the retraining ends before the first shot",
     "SWAP": "a swap to the bank in use is refused; the set-up's swap to bank 1 is read back once applied",

@@ -1,14 +1,4 @@
-"""Register map of the readout discriminator, loaded from the hand-written table register_map.json.
-
-A record describes one register or one group of repeated entries (per tone, per qubit, kernel
-weights, counters). Global records have a word address; bank records have an offset inside each
-bank, whose word address is bank_base + bank * bank_stride + offset.
-
-    from qrdhost.registers import REGISTER_MAP
-    REGISTER_MAP.address("T2", bank=1, index=3)        # 0x11008d
-    REGISTER_MAP.decode(0x11008d)                       # (record T2, 1, 3)
-    REGISTER_MAP.address("COUNTER", index="overruns")   # 0x000017
-"""
+"""Register map of the readout discriminator, loaded from the hand-written table register_map.json."""
 import json
 from dataclasses import dataclass
 from pathlib import Path
@@ -131,6 +121,10 @@ class Word:
 
 
 class RegisterMap:
+    """Global records carry a word address and bank records an offset, whose word address is
+    bank_base + bank * bank_stride + offset. For example address("T2", bank=1, index=3) is 0x11008d
+    and address("COUNTER", index="overruns") is 0x000017."""
+
     def __init__(self, path=DATA):
         table = json.loads(Path(path).read_text())
         self.bank_base = number(table["bank_base"])
