@@ -55,7 +55,7 @@ mutants:
 	$(PYTHON) tools/mutants.py check --work $(BUILD)/mutants --jobs $(MUTANT_JOBS)
 
 model-test:
-	$(PYTHON) -m pytest -q tests/model
+	$(PYTHON) -m pytest -q tests/model software/tests
 
 sim:
 	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --jobs $(JOBS)
@@ -105,6 +105,7 @@ cases:
 	$(PYTHON) -m model.eth_cases --out tests/cases
 	$(PYTHON) -m model.host_cases --out tests/cases
 	$(PYTHON) -m model.margin_cases --out tests/cases
+	$(PYTHON) -m model.register_map_cases --out tests/cases
 
 # full-size place and route on every seed, side by side with the recovery image and the unit
 # timing runs, then the flash file from seed 1 and the recovery image (seed 1 is never placed
