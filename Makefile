@@ -6,7 +6,7 @@ SEEDS := 1 2 3 4
 JOBS ?= 12
 
 .PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim synth pack model four-state full \
-        ooc cases results recovery-synth recovery netlist-smoke clean FORCE
+        ooc cases results recovery-synth recovery netlist-smoke harness harness-test clean FORCE
 
 # What CI runs. The parts run side by side, each into its own log, because the planted faults, the
 # simulations and the synthesis take minutes each and none needs another's output (pack waits for
@@ -91,6 +91,19 @@ $(BUILD)/pack/packed.json: $(BUILD)/synth/qrd_top.json FORCE
 # alone takes longer than the CI budget)
 netlist-smoke: $(BUILD)/synth/qrd_top.json
 	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --netlist $<
+
+# The whole top level in Verilator as a board on a TAP device, driven over a control socket
+HARNESS_INPUTS := @flow/rtl.f $(wildcard sim/ecp5/*.sv) $(addprefix sim/tb/,adc_spi_slave.sv eth_phy_model.sv \
+                  sdram_model.sv mdio_phy_model.sv spi_flash_model.sv tb_board_pins.svh tb_top_sdram.svh) \
+                  $(addprefix sim/harness/,harness_top.sv harness.cpp build.py) sim/run_tests.py
+harness: $(BUILD)/harness/obj/harness_top
+$(BUILD)/harness/obj/harness_top: FORCE
+	flow/stage.py --stamp $(BUILD)/harness/stamp --inputs $(HARNESS_INPUTS) --outputs $@ \
+	  -- $(PYTHON) sim/harness/build.py $(BUILD)/harness
+
+# a session over that TAP device in a network namespace of its own (root, iproute2)
+harness-test: harness
+	sim/harness/netns.sh $(PYTHON) tests/harness/session.py --work $(BUILD)/harness/session
 
 # Icarus four-state run of the whole top level through one traced case, 7 to 12 minutes (outside CI)
 four-state:

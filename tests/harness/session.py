@@ -3,13 +3,19 @@
 stream, a block of shots checked against the model, and a histogram bulk read. Runs inside the
 namespace that sim/harness/netns.sh makes (make harness-test)."""
 import argparse
+import os
+import resource
 import socket
 import struct
 import sys
 import time
 from pathlib import Path
 
-import numpy as np
+# One BLAS thread: idle BLAS threads spin, and they took twice the simulation's CPU time
+for variable in ("OPENBLAS_NUM_THREADS", "OMP_NUM_THREADS", "MKL_NUM_THREADS"):
+    os.environ.setdefault(variable, "1")
+
+import numpy as np  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT))
@@ -173,7 +179,7 @@ def stream_records(sock, wanted, timeout):
         try:
             data, source = sock.recvfrom(2048)
         except socket.timeout:
-            raise SessionError(f"{len(records)} of {wanted} feature records within {timeout:.0f} s")
+            break
         if source != (BOARD_ADDRESS, STREAM_PORT):
             continue
         magic, count, _ = struct.unpack(">HHI", data[:8])
@@ -202,7 +208,7 @@ class Session:
         print(f"== {name} (simulated {self.harness.time_ps() / 1e6:.1f} us, wall {time.monotonic() - self.start:.1f} s)",
               flush=True)
 
-    def run(self, seed):
+    def run(self, seed, plant=None):
         self.start = time.monotonic()
         harness = self.harness
 
@@ -233,7 +239,7 @@ class Session:
 
         self.step("register round trip with a lost request and a lost response")
         # the pattern check would take over the ADC for a while during the block, so it is turned off
-        harness.drop("to_board", 1, REGISTER_PORT)
+        harness.drop("to_board", 2 if plant == "drop" else 1, REGISTER_PORT)
         self.board.write(PATTERN_INTERVAL, 0)
         harness.drop("from_board", 1, REGISTER_PORT)
         value = self.board.read(PATTERN_INTERVAL)
@@ -251,15 +257,21 @@ class Session:
         self.step("feature stream on from the stream socket")
         stream = Board(socket.socket(socket.AF_INET, socket.SOCK_DGRAM))
         stream.socket.bind(("", 0))
-        stream.sequence = self.board.sequence
-        stream.write(STREAM_CONTROL, 1)
-        self.board.sequence = stream.sequence
+        writer = self.board if plant == "stream" else stream
+        writer.sequence = self.board.sequence
+        writer.write(STREAM_CONTROL, 1)
+        self.board.sequence = writer.sequence
         destination = self.board.read(STREAM_DESTINATION_HIGH)
         self.check(destination >> 16 == stream.socket.getsockname()[1],
                    f"stream destination port {destination >> 16}, the stream socket has {stream.socket.getsockname()[1]}")
 
         self.step("block of shots")
         adc_i, adc_q, triggers, levels, results = shot_block(bank, seed)
+        if plant == "shot":
+            # the board gets shot 3 with a changed window, the model the original
+            start = fixedpoint.window_start(triggers[3][0], bank.window_delay)
+            adc_i = adc_i.copy()
+            adc_i[start:start + 8 * bank.window_length] = -adc_i[start:start + 8 * bank.window_length].clip(-2047, 2047)
         played = harness.play(adc_i, adc_q, triggers)
         self.check(played["pattern_samples"] == 0, f"{played['pattern_samples']} samples replaced by the ADC pattern")
         self.check(len(played["triggers"]) == len(triggers), f"{len(played['triggers'])} trigger edges at the pins")
@@ -279,7 +291,9 @@ class Session:
             self.figures.append(f"trigger to frame at the pins {min(answers):.1f} to {max(answers):.1f} ns "
                                 f"(ANSWER_LATENCY {bank.answer_latency})")
 
-        records = stream_records(stream.socket, len(triggers), timeout=120.0)
+        records = stream_records(stream.socket, len(triggers), timeout=60.0)
+        self.check(len(records) == len(triggers), f"{len(records)} feature records on the stream socket for "
+                                                  f"{len(triggers)} triggers")
         for number, (record, result) in enumerate(zip(records, results)):
             expected = expected_record(number, result, 1)
             self.check(record == expected, f"record {number}: {' '.join(f'{w:08x}' for w in record)}, model "
@@ -313,6 +327,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=str(ROOT / "build" / "harness" / "session"))
     parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--plant", choices=("shot", "drop", "stream"),
+                        help="a fault that the session must report: shot plays one shot's window inverted, which the "
+                        "model does not see; drop loses two requests instead of one; stream enables the stream from "
+                        "the register socket")
     args = parser.parse_args()
 
     harness = Harness(args.work)
@@ -321,7 +339,7 @@ def main():
     try:
         harness.start()
         session = Session(harness)
-        session.run(args.seed)
+        session.run(args.seed, args.plant)
         stats = harness.stats()
         text = harness.stop()
     except (HarnessError, SessionError, OSError) as error:
@@ -335,8 +353,11 @@ def main():
             print(line)
     for figure in session.figures:
         print(f"figure: {figure}")
-    print(f"session: {stats['time_ps'] / 1e6:.0f} us simulated, {time.monotonic() - wall:.1f} s wall, "
-          f"{stats['cpu_s']:.1f} s CPU in the simulation")
+    own = resource.getrusage(resource.RUSAGE_SELF)
+    simulation = resource.getrusage(resource.RUSAGE_CHILDREN)
+    print(f"session: {stats['time_ps'] / 1e6:.0f} us simulated, {time.monotonic() - wall:.1f} s wall, CPU "
+          f"{simulation.ru_utime + simulation.ru_stime:.1f} s in the simulation and its tools, "
+          f"{own.ru_utime + own.ru_stime:.1f} s in the driver")
     if session.failures:
         print(f"HARNESS SESSION FAIL: {len(session.failures)} checks failed")
         return 1
