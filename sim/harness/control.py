@@ -97,12 +97,13 @@ class Harness:
     """harness_top as a board on TAP device `tap`, started in the current network namespace,
     which must hold nothing but lo (sim/harness/netns.sh makes one)."""
 
-    def __init__(self, work, binary=BINARY, tap="qrd0", host_address=HOST_ADDRESS, poll_ns=100):
+    def __init__(self, work, binary=BINARY, tap="qrd0", host_address=HOST_ADDRESS, poll_ns=100, plusargs=()):
         self.work = Path(work).resolve()
         self.binary = Path(binary)
         self.tap = tap
         self.host_address = host_address
         self.poll_ns = poll_ns
+        self.plusargs = list(plusargs)
         self.process = None
         self.control = None
         self.blocks = 0
@@ -142,7 +143,7 @@ class Harness:
         self.log = open(self.log_path, "w")
         self.process = subprocess.Popen(
             [str(self.binary), f"+control={self.socket_path}", f"+tap={self.tap}", f"+frames={self.frames_path}",
-             f"+poll_ns={self.poll_ns}"], stdout=self.log, stderr=subprocess.STDOUT, cwd=self.work)
+             f"+poll_ns={self.poll_ns}", *self.plusargs], stdout=self.log, stderr=subprocess.STDOUT, cwd=self.work)
         deadline = time.monotonic() + timeout
         while not self.socket_path.exists():
             if self.process.poll() is not None:
@@ -161,7 +162,8 @@ class Harness:
         self.ip("link", "set", self.tap, "up")
 
     def log_tail(self, lines=5):
-        self.log.flush()
+        if not self.log.closed:
+            self.log.flush()
         text = self.log_path.read_text(errors="replace").splitlines()
         return " | ".join(text[-lines:])
 

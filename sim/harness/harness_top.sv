@@ -152,12 +152,16 @@ module harness_top;
   int         frame_cycle = 0;
   logic [4:0] frame_bits [8];
   longint     frame_start_ps = 0;
+  int         corrupt_link_frame = -1;   // flips one state bit of this frame, for the checks' own test
+
+  initial void'($value$plusargs("corrupt_link_frame=%d", corrupt_link_frame));
 
   task automatic decode_frame();
     int          ones = 0;
     logic [3:0]  shot;
     logic [15:0] states;
     logic [15:0] levels;
+    if (link_frames == corrupt_link_frame) frame_bits[0][1] = ~frame_bits[0][1];
     for (int b = 0; b < 8; b++) ones += $countones(frame_bits[b]);
     shot = {frame_bits[2][0], frame_bits[3][0], frame_bits[4][0], frame_bits[5][0]};
     for (int j = 0; j < 4; j++) begin

@@ -327,13 +327,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=str(ROOT / "build" / "harness" / "session"))
     parser.add_argument("--seed", type=int, default=7)
-    parser.add_argument("--plant", choices=("shot", "drop", "stream"),
+    parser.add_argument("--plant", choices=("shot", "drop", "stream", "link"),
                         help="a fault that the session must report: shot plays one shot's window inverted, which the "
                         "model does not see; drop loses two requests instead of one; stream enables the stream from "
-                        "the register socket")
+                        "the register socket; link flips a state bit of link frame 2 in the harness's receiver")
     args = parser.parse_args()
 
-    harness = Harness(args.work)
+    harness = Harness(args.work, plusargs=["+corrupt_link_frame=2"] if args.plant == "link" else [])
     wall = time.monotonic()
     session = None
     try:
