@@ -193,8 +193,9 @@ def stream_records(sock, wanted, timeout):
 # Session
 
 class Session:
-    def __init__(self, harness):
+    def __init__(self, harness, bank):
         self.harness = harness
+        self.bank = bank
         self.board = Board()
         self.failures = []
         self.figures = []
@@ -250,7 +251,7 @@ class Session:
         self.check(self.board.resent == 2, f"{self.board.resent} requests sent again, expected 2")
 
         self.step("bank 1 load and swap")
-        bank = cases.bank_settings(8)
+        bank = self.bank
         self.board.write_many(bank.writes(1, thresholds=True))
         self.board.write(SWAP, 1)
 
@@ -286,6 +287,8 @@ class Session:
                        and frame["levels"] == result["level_word"],
                        f"link frame {number}: shot {frame['shot']} states {frame['states']:04x} levels "
                        f"{frame['levels']:04x}, model {number} {result['state_word']:04x} {result['level_word']:04x}")
+        agree = sum(result["states"][q] == shot_levels[q] for result, shot_levels in zip(results, levels) for q in range(8))
+        self.figures.append(f"model states equal to the prepared levels on {agree} of {8 * len(results)} qubit shots")
         answers = [(frame["start_ps"] - frame["trigger_ps"]) / 1000 for frame in frames if frame["trigger"] >= 0]
         if answers:
             self.figures.append(f"trigger to frame at the pins {min(answers):.1f} to {max(answers):.1f} ns "
@@ -336,9 +339,11 @@ def main():
     harness = Harness(args.work, plusargs=["+corrupt_link_frame=2"] if args.plant == "link" else [])
     wall = time.monotonic()
     session = None
+    # trained before the start, since the simulation runs on while the host computes
+    bank = cases.bank_settings(8)
     try:
         harness.start()
-        session = Session(harness)
+        session = Session(harness, bank)
         session.run(args.seed, args.plant)
         stats = harness.stats()
         text = harness.stop()
