@@ -33,6 +33,13 @@ VALID_ANSWERS = 0x000011
 STREAM_CONTROL = 0x000020
 STREAM_DESTINATION_HIGH = 0x000044
 HISTOGRAM_READ_SHOT = 0x00003A
+TRACE_FIRST = 0x000021
+TRACE_STRIDE = 0x000022
+TRACE_COUNT = 0x000023
+TRACE_START = 0x000024
+TRACE_DONE_POINTER = 0x000027
+TRACE_LABEL = 0x1234
+TRACED_SHOT = 1
 HISTOGRAM_BASE = 0x200000
 ID_VALUE = 0x51524401
 RECORD_WORDS = 11
@@ -164,9 +171,11 @@ def shot_block(bank, seed, count=6, spacing=200, first=100):
     return adc_i, adc_q, triggers, levels, results
 
 
-def expected_record(number, result, bank_index):
+def expected_record(number, result, bank_index, label=0, slot=None):
     sats = sum(1 << q for q, flag in enumerate(result["sats"]) if flag)
-    words = [number << 16 | result["state_word"], sats << 8 | bank_index << 3 | 1, result["level_word"]]
+    traced = 0 if slot is None else 0x02 | slot << 16
+    words = [number << 16 | result["state_word"], label << 16 | sats << 8 | bank_index << 3 | 1 | (traced & 0x02),
+             (traced & 0x7FFF0000) | result["level_word"]]
     words += [(feat_i & 0xFFFF) << 16 | (feat_q & 0xFFFF) for feat_i, feat_q in result["features"]]
     return words
 
@@ -266,13 +275,19 @@ class Session:
         self.check(destination >> 16 == stream.socket.getsockname()[1],
                    f"stream destination port {destination >> 16}, the stream socket has {stream.socket.getsockname()[1]}")
 
+        self.step("trace request for one shot")
+        self.board.write_many([(TRACE_FIRST, TRACED_SHOT), (TRACE_STRIDE, 8), (TRACE_COUNT, 1),
+                               (TRACE_START, TRACE_LABEL)])
+
         self.step("block of shots")
         adc_i, adc_q, triggers, levels, results = shot_block(bank, seed)
         if plant == "shot":
-            # the board gets shot 3 with a changed window, the model the original
-            start = fixedpoint.window_start(triggers[3][0], bank.window_delay)
+            # the board gets shots 1 and 3 with changed windows, the model the originals
             adc_i = adc_i.copy()
-            adc_i[start:start + 8 * bank.window_length] = -adc_i[start:start + 8 * bank.window_length].clip(-2047, 2047)
+            for shot in (TRACED_SHOT, 3):
+                start = fixedpoint.window_start(triggers[shot][0], bank.window_delay)
+                window = slice(start, start + 8 * bank.window_length)
+                adc_i[window] = -adc_i[window].clip(-2047, 2047)
         played = harness.play(adc_i, adc_q, triggers)
         self.check(played["pattern_samples"] == 0, f"{played['pattern_samples']} samples replaced by the ADC pattern")
         self.check(len(played["triggers"]) == len(triggers), f"{len(played['triggers'])} trigger edges at the pins")
@@ -298,7 +313,10 @@ class Session:
         self.check(len(records) == len(triggers), f"{len(records)} feature records on the stream socket for "
                                                   f"{len(triggers)} triggers")
         for number, (record, result) in enumerate(zip(records, results)):
-            expected = expected_record(number, result, 1)
+            expected = expected_record(number, result, 1, *((TRACE_LABEL, 0) if number == TRACED_SHOT else ()))
+            if number != TRACED_SHOT:
+                # the slot field is defined only for a traced shot
+                record = record[:2] + [record[2] & ~0x7FFF0000] + record[3:]
             self.check(record == expected, f"record {number}: {' '.join(f'{w:08x}' for w in record)}, model "
                                             f"{' '.join(f'{w:08x}' for w in expected)}")
         self.board.socket.setblocking(False)
@@ -310,6 +328,18 @@ class Session:
         self.board.socket.setblocking(True)
         valid = self.board.read(VALID_ANSWERS)
         self.check(valid == len(triggers), f"{valid} valid answers counted")
+
+        self.step("trace of the traced shot from slot 0")
+        deadline = time.monotonic() + START_SECONDS
+        while self.board.read(TRACE_DONE_POINTER) < 1:
+            if time.monotonic() > deadline:
+                raise SessionError("the traced shot's slot was never done")
+        words = self.board.bulk_read(0x02, 0) + self.board.bulk_read(0x02, 1)
+        traced = results[TRACED_SHOT]
+        expected = fixedpoint.trace_words(traced["d_i"], traced["d_q"])
+        expected += [0] * (512 - len(expected))
+        wrong = [k for k in range(512) if words[k] != expected[k]]
+        self.check(not wrong, f"trace slot 0: {len(wrong)} words differ from the model, first word {wrong[:1]}")
 
         self.step("histogram bulk read")
         first_bin = fixedpoint.histogram_address(*results[0]["features"][0])
@@ -331,7 +361,7 @@ def main():
     parser.add_argument("--work", default=str(ROOT / "build" / "harness" / "session"))
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--plant", choices=("shot", "drop", "stream", "link"),
-                        help="a fault that the session must report: shot plays one shot's window inverted, which the "
+                        help="a fault that the session must report: shot plays two shots' windows inverted, which the "
                         "model does not see; drop loses two requests instead of one; stream enables the stream from "
                         "the register socket; link flips a state bit of link frame 2 in the harness's receiver")
     args = parser.parse_args()

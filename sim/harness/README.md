@@ -127,12 +127,18 @@ over a plain UDP socket, so that the host package can take its place. In order:
    once. The driver sends each again under the same sequence number and gets the kept response.
 5. Bank 1 loaded with the model's trained 8-sample bank and its thresholds, and swapped in.
 6. `STREAM_CONTROL` written from a second, bound socket, and the destination read back.
-7. A block of six shots 200 samples apart (one trigger on an odd sample, one in slot 1). Every
+7. A trace request for shot 1 (stride 8, count 1, label 0x1234).
+8. A block of six shots 200 samples apart (one trigger on an odd sample, one in slot 1). Every
    link frame and feature record must equal the model's, the records must arrive on the stream
    socket and nothing on the register socket, and the valid answers counter must read 6.
-8. A bulk read of the 256 bins of qubit 0 that hold the first shot, against the model's bins, and
-   `HISTOGRAM_READ_SHOT`.
+9. Both halves of trace slot 0, once the done pointer has passed it, against the model's decimated
+   samples of shot 1.
+10. A bulk read of the 256 bins of qubit 0 that hold the first shot, against the model's bins, and
+    `HISTOGRAM_READ_SHOT`.
 
-`--plant shot|drop|stream|link` plants a fault that the session must report: one shot's window
-played inverted without the model knowing, two requests dropped instead of one, the stream enabled
+The session simulates about 1 ms. A 128-operation register request takes about 50 µs of simulated
+time, so loading a bank of 64-sample kernels (4,096 weights) takes about 2 ms.
+
+`--plant shot|drop|stream|link` plants a fault that the session must report: the windows of shots
+1 and 3 played inverted without the model knowing, two requests dropped instead of one, the stream enabled
 from the register socket, and a state bit flipped in the harness's own link receiver.
