@@ -226,7 +226,11 @@ class Session:
         replies = None
         deadline = time.monotonic() + START_SECONDS
         while replies is None and time.monotonic() < deadline:
-            replies = ping(1)
+            try:
+                replies = ping(1)
+            except OSError:
+                # the kernel gave up on ARP while the board was still in reset, and tries again
+                time.sleep(0.2)
         if replies is None:
             raise SessionError("no echo reply from the board")
         echo = [ping(number) for number in range(2, 5)]
