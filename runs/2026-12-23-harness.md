@@ -18,17 +18,17 @@ HARNESS SESSION PASS
 make harness-test: 109.04 s wall, 190.00 s user, 11.18 s system
 ```
 
-The machine was shared throughout, at a load average of 25 to 31 on its 15 cores, so the wall
+The machine was shared throughout, at a load average of 17 to 31 on its 15 cores, so the wall
 times are those of a loaded machine.
 
 | Figure | Value | Command |
 |---|---|---|
 | Verilator build, 4 jobs | 93 s wall (verilation 12 s, C++ 78 s) | `make harness` from an empty folder |
-| Session | 0.84 to 0.99 ms simulated in 11.7 to 15.4 s wall | six passing sessions, one of them beside three others |
-| Simulation speed, session | 55 to 85 µs per wall second | the same sessions |
+| Session | 0.84 to 1.08 ms simulated in 11.5 to 15.4 s wall | seven passing sessions, one of them beside three others |
+| Simulation speed, session | 55 to 95 µs per wall second | the same sessions, load average 17 to 31 |
 | Simulation speed, no traffic | 88.6 µs per wall second, 88.8 per CPU second | `RUN 2000000` after the start |
-| ARP and `ID` read, neighbour entry flushed | 52 to 75 ms wall | the same sessions and the planted ones |
-| ICMP echo | 27 to 41 ms wall | the same sessions and the planted ones |
+| ARP and `ID` read, neighbour entry flushed | 49 to 75 ms wall | the same sessions and the planted ones |
+| ICMP echo | 26 to 41 ms wall | the same sessions and the planted ones |
 | ADC aligned and `sys_clk` trained | 77 to 79 µs simulated | the same sessions |
 | 128 register operations in one request | 50 to 52 µs simulated, 0.6 to 0.75 s wall | one request of reads, weight writes or coefficient writes |
 
