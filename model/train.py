@@ -97,6 +97,15 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
     ftw = [synth.tone_ftw(tone) for tone in range(NUM_TONES)]
     poff = table_aligned_poff(rng) if poff is None else list(poff)
     levels, traces = simulate_decimated(rng, device, shots, length, ftw, poff)
+    return train_on_traces(levels, traces, ftw, poff, window_delay, answer_latency, own_tone_only)
+
+
+def train_on_traces(levels, traces, ftw, poff, window_delay=0, answer_latency=0, own_tone_only=False):
+    """Trained (Bank, FloatBank, report) from decimated traces (shots, tones, L) and their levels
+    (shots, qubits), recorded with the tone settings ftw and poff."""
+    levels = np.asarray(levels)
+    traces = np.asarray(traces)
+    shots, _, length = traces.shape
     flat = traces.transpose(0, 2, 1).reshape(shots, length * NUM_TONES)
 
     weight_float = np.zeros((NUM_QUBITS, length, NUM_TONES), dtype=np.complex128)
@@ -153,7 +162,7 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
                        "train_accuracy": float(np.mean(state[:, 0] == labels)), "thresholds": thresholds[-1]})
 
     window_length = length
-    bank = Bank(ftw=ftw, poff=poff, window_delay=window_delay, window_length=window_length,
+    bank = Bank(ftw=list(ftw), poff=list(poff), window_delay=window_delay, window_length=window_length,
                 answer_latency=answer_latency, feature_shift=shift,
                 a1=[int(v) for v in coefficient_fixed[:, 0]], b1=[int(v) for v in coefficient_fixed[:, 1]],
                 c1=[int(v) for v in coefficient_fixed[:, 2]], a2=[int(v) for v in coefficient_fixed[:, 3]],
