@@ -125,27 +125,41 @@ class SequenceCheck:
 
 def receive_loop(sock, board, register_port, stream_port, output, responses, control, shared, folder,
                  flush_records, flush_interval):
-    """Body of the receiver process: drain the socket, parse, report, hand records on in chunks."""
+    """Body of the receiver process: drain the socket, parse, report, hand records on in chunks.
+
+    Datagrams are received straight into one arena and each one's records become a NumPy view of
+    it, so nothing is copied until the chunk is joined. The shared counters are updated once per
+    chunk because every update takes a lock.
+    """
     check = SequenceCheck()
+    arena = bytearray(HEADER_BYTES * 512 + RECORD_BYTES * flush_records + 2048)
+    view = memoryview(arena)
+    limit = len(arena) - 2048
+    offset = 0
     pending = []
-    pending_count = 0
     total = 0
+    packets = 0
+    malformed = 0
+    foreign = 0
     chunk_number = 0
     last_flush = time.monotonic()
     stream_source = (board, stream_port)
     register_source = (board, register_port)
-    buffer = bytearray(2048)
-    view = memoryview(buffer)
     sock.setblocking(False)
 
     def flush():
-        nonlocal pending, pending_count, chunk_number, last_flush
+        nonlocal pending, offset, chunk_number, last_flush
         last_flush = time.monotonic()
+        shared["packets"].value = packets
+        shared["records"].value = total
+        shared["malformed"].value = malformed
+        shared["foreign"].value = foreign
         if not pending:
+            offset = 0
             return
         chunk = np.concatenate(pending)
         pending = []
-        pending_count = 0
+        offset = 0
         if folder:
             path = os.path.join(folder, f"records_{chunk_number:06d}.npy")
             np.save(path, chunk)
@@ -157,20 +171,18 @@ def receive_loop(sock, board, register_port, stream_port, output, responses, con
     running = True
     while running:
         ready, _, _ = select.select([sock, control], [], [], flush_interval)
-        if control in ready:
-            message = control.recv()
-            if message == "stop":
-                running = False
+        if control in ready and control.recv() == "stop":
+            running = False
         while True:
             try:
-                size, source = sock.recvfrom_into(buffer)
+                size, source = sock.recvfrom_into(view[offset:])
             except BlockingIOError:
                 break
             if source == stream_source:
                 try:
-                    sequence, records = parse_packet(view[:size])
+                    sequence, records = parse_packet(view[offset:offset + size])
                 except StreamError as error:
-                    shared["malformed"].value += 1
+                    malformed += 1
                     output.put(("error", str(error)))
                     continue
                 event = check.take(sequence, total)
@@ -179,22 +191,21 @@ def receive_loop(sock, board, register_port, stream_port, output, responses, con
                     shared["gaps"].value = check.gaps
                     shared["restarts"].value = check.restarts
                     shared["lost_packets"].value = check.lost_packets
-                pending.append(records.copy())
-                pending_count += len(records)
+                pending.append(records)
+                offset += size
                 total += len(records)
-                shared["packets"].value += 1
-                shared["records"].value = total
-                if pending_count >= flush_records:
+                packets += 1
+                if offset >= limit:
                     flush()
             elif source == register_source:
-                responses.send_bytes(bytes(view[:size]))
+                responses.send_bytes(bytes(view[offset:offset + size]))
             else:
-                shared["foreign"].value += 1
+                foreign += 1
         if time.monotonic() - last_flush >= flush_interval:
             flush()
     flush()
     output.put(("end", {"records": total, "gaps": check.gaps, "restarts": check.restarts,
-                        "lost_packets": check.lost_packets}))
+                        "lost_packets": check.lost_packets, "packets": packets}))
 
 
 class StreamChannel:
