@@ -185,6 +185,17 @@ def train(device, length, window_delay=0, shots=20000, seed=1, own_tone_only=Fal
     return bank, float_bank, fitted["report"]
 
 
+def train_on_traces(levels, traces, ftw, poff, window_delay=0, answer_latency=0, own_tone_only=False):
+    """Trained (Bank, FloatBank, report) from decimated traces (shots, tones, L) and their levels
+    (shots, qubits), recorded with the tone settings ftw and poff."""
+    traces = np.asarray(traces)
+    shots, _, length = traces.shape
+    flat = traces.transpose(0, 2, 1).reshape(shots, length * NUM_TONES)
+    fitted = fit(flat, np.asarray(levels), length, own_tone_only)
+    bank, float_bank = trained_banks(fitted, ftw, poff, window_delay, length, answer_latency)
+    return bank, float_bank, fitted["report"]
+
+
 def label_dependence(levels):
     """Largest chi-square of independence of the prepared levels over every pair of qubits, with
     the Cramer's V of that pair (0 independent, 1 equal)."""
