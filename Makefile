@@ -11,7 +11,7 @@ JOBS ?= 12
 # What CI runs. The parts run side by side, each into its own log, because the planted faults, the
 # simulations and the synthesis take minutes each and none needs another's output (pack waits for
 # synth). The logs are shown in a fixed order at the end, then one line for each part.
-TEST_PARTS := lint constraints hold-check flow-test model-test sim synth pack mutants
+TEST_PARTS := lint constraints hold-check flow-test model-test sim synth pack mutants harness-test
 TEST_LOGS := $(BUILD)/test
 test:
 	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
