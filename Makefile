@@ -6,7 +6,7 @@ SEEDS := 1 2 3 4
 JOBS ?= 12
 
 .PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim synth pack model four-state full \
-        ooc cases results recovery-synth recovery netlist-smoke clean FORCE
+        ooc margin-units cases results recovery-synth recovery netlist-smoke clean FORCE
 
 # What CI runs. The parts run side by side, each into its own log, because the planted faults, the
 # simulations and the synthesis take minutes each and none needs another's output (pack waits for
@@ -117,7 +117,7 @@ FLASH_IMAGE := $(BUILD)/full/multiboot/summary.txt
 full: $(BUILD)/synth/qrd_top.json hold-check
 	@mkdir -p $(BUILD)/full
 	-$(MAKE) -k -j 9 $(foreach seed,$(SEEDS),$(BUILD)/full/seed$(seed)/summary.txt) $(RECOVERY_IMAGE) ooc netlist-smoke \
-	  $(BUILD)/pack/packed.json $(GROWTH_IMAGE)
+	  $(BUILD)/pack/packed.json $(GROWTH_IMAGE) margin-units
 	-$(MAKE) $(BUILD)/full/growth.txt
 	-$(MAKE) -o $(BUILD)/full/seed1/summary.txt -o $(RECOVERY_IMAGE) $(FLASH_IMAGE)
 	$(PYTHON) flow/collect.py $(BUILD)/full $(SEEDS) > $(BUILD)/full/summary.md; status=$$?; \
@@ -127,7 +127,7 @@ full: $(BUILD)/synth/qrd_top.json hold-check
 	  grep -qx "clocks failing: 0" $(RECOVERY_IMAGE) && ! grep -q "^pnr:" $(RECOVERY_IMAGE) || \
 	    { echo "full: the recovery image misses a clock, hold or a check" >> $(BUILD)/full/summary.md; status=1; }; \
 	  cat $(BUILD)/full/growth.txt >> $(BUILD)/full/summary.md || status=1; \
-	  [ "$$(grep -c '(within)' $(BUILD)/full/growth.txt)" = 2 ] || \
+	  [ "$$(grep -c '(within)' $(BUILD)/full/growth.txt)" = 4 ] || \
 	    { echo "full: the margin's growth is over its allowance or was not measured" >> $(BUILD)/full/summary.md; status=1; }; \
 	  grep -q "layout as specified" $(FLASH_IMAGE) || { echo "full: no flash file as specified" >> $(BUILD)/full/summary.md; status=1; }; \
 	  cat $(BUILD)/sim/netlist/summary.txt >> $(BUILD)/full/summary.md || status=1; \
@@ -149,9 +149,19 @@ $(BUILD)/growth/synth/qrd_top.json: FORCE
 $(GROWTH_IMAGE): $(BUILD)/growth/synth/qrd_top.json FORCE
 	$(call PACK_RECIPE,$(BUILD)/growth/synth,$(BUILD)/growth/pack)
 
+# The two charged units alone, cut out of the readout core with and without the margin, where the
+# rest of the design cannot move their mapping (whole-design counts move by a few hundred LUT4)
+MARGIN_UNITS := $(foreach unit,discriminators shot_control,$(foreach build,with without,$(BUILD)/margin_units/$(unit)/$(build)/utilization.txt))
+margin-units: $(MARGIN_UNITS)
+
+$(BUILD)/margin_units/%/utilization.txt: FORCE
+	flow/stage.py --stamp $(BUILD)/margin_units/$*/stamp --inputs @flow/rtl.f flow/synth.sh flow/ccu2c_blackbox.v flow/margin_units.sh \
+	  --outputs $@ -- flow/margin_units.sh $(subst /, ,$*) $(BUILD)/margin_units/$*
+
 # counts only, so it reads the routed design whatever its timing
 $(BUILD)/full/growth.txt: FORCE
-	$(PYTHON) flow/margin_growth.py $(BUILD)/full/seed1/routed.json $(BUILD)/pack/packed.json $(GROWTH_IMAGE) > $@.new; \
+	$(PYTHON) flow/margin_growth.py $(BUILD)/full/seed1/routed.json $(BUILD)/pack/packed.json $(GROWTH_IMAGE) \
+	  $(BUILD)/margin_units > $@.new; \
 	  status=$$?; mv $@.new $@; cat $@; exit $$status
 
 # recovery image on seed 1, placed beside the seeds

@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
-"""Growth of the confidence margin by unit: the release build against the same build with
-QRD_NO_MARGIN, and the release build against release 1.0's routed seed 1. The build without the
-margin is counted packed, which gives the routed counts because placement and routing add and
-remove no cell; that is checked here on the release build, whose routed and packed counts must agree
-in every unit before anything is counted."""
+"""Growth of the confidence margin in its two charged units, each cut out of the readout core and
+synthesized with and without QRD_NO_MARGIN (flow/margin_units.sh), and by unit in the whole design
+against the same design built without the margin. The build without the margin is counted packed,
+which gives the routed counts because placement and routing add and remove no cell; that is checked
+here on the release build, whose routed and packed counts must agree in every unit before anything
+is counted."""
+import os
+import re
 import sys
 
 from unit_sizes import TYPES, UNITS, unit_counts
@@ -16,7 +19,68 @@ ALLOWANCE = {DISCRIMINATORS: 720, SHOT_CONTROL: 150}
 RELEASE_1_0 = {DISCRIMINATORS: 11804, SHOT_CONTROL: 3819}
 
 
-def main(with_margin_routed, with_margin_packed, without_margin_packed):
+# folder of each charged unit under the out-of-context build
+UNIT_FOLDERS = {DISCRIMINATORS: "discriminators", SHOT_CONTROL: "shot_control"}
+UTILIZATION = re.compile(r"Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):\s+(\d+)/")
+
+
+def packed_counts(path):
+    """Cell counts of one packed unit from its utilization lines, or None if any is missing."""
+    if not os.path.isfile(path):
+        return None
+    counts = {}
+    for line in open(path):
+        found = UTILIZATION.match(line.strip())
+        if found:
+            counts[found.group(1)] = int(found.group(2))
+    return counts if sorted(counts) == sorted(TYPES) else None
+
+
+def out_of_context(folder):
+    """Verdict lines for the units alone; a unit that cannot be counted fails."""
+    failed = False
+    widths = (48, 12, 12, 8, 8, 8)
+    rule = "  ".join("=" * width for width in widths)
+    print("Each charged unit alone (flow/margin_units.sh), packed:")
+    print(rule)
+    print("  ".join(text.ljust(width) for text, width in
+                    zip(("Unit", "LUT4 without", "LUT4 with", "LUT4 +", "FF +", "EBR, mult +"), widths)).rstrip())
+    print(rule)
+    verdicts = []
+    for index, name in UNIT_FOLDERS.items():
+        label = UNITS[index][0]
+        before, after = (packed_counts(os.path.join(folder, name, build, "utilization.txt"))
+                         for build in ("without", "with"))
+        if before is None or after is None:
+            verdicts.append(f"{label}: out of context, not counted, a utilization.txt under {folder}/{name} "
+                            f"is missing or incomplete (FAIL)")
+            failed = True
+            continue
+        growth = {kind: after[kind] - before[kind] for kind in TYPES}
+        row = (label, f"{before['TRELLIS_COMB']:,}", f"{after['TRELLIS_COMB']:,}", f"{growth['TRELLIS_COMB']:+,}",
+               f"{growth['TRELLIS_FF']:+,}", f"{growth['DP16KD']:+} {growth['MULT18X18D']:+}")
+        print("  ".join(text.ljust(width) for text, width in zip(row, widths)).rstrip())
+        # no growth at all means that QRD_NO_MARGIN did not reach the unit, so nothing was measured
+        if growth["TRELLIS_COMB"] <= 0:
+            verdict = "FAIL, the build without the margin is not smaller"
+        elif growth["TRELLIS_COMB"] > ALLOWANCE[index] or growth["DP16KD"] or growth["MULT18X18D"]:
+            verdict = "OVER"
+        else:
+            verdict = "within"
+        failed |= verdict != "within"
+        verdicts.append(f"{label}: margin growth out of context {growth['TRELLIS_COMB']:+,} LUT4 against "
+                        f"{ALLOWANCE[index]} ({verdict})")
+    print(rule)
+    for line in verdicts:
+        print(line)
+    print()
+    return failed
+
+
+def main(with_margin_routed, with_margin_packed, without_margin_packed, units_folder):
+    failed = out_of_context(units_folder)
+
+    print("Whole design, by unit:")
     after, packed, before = (unit_counts(with_margin_routed), unit_counts(with_margin_packed),
                              unit_counts(without_margin_packed))
     if after != packed:
@@ -41,7 +105,6 @@ def main(with_margin_routed, with_margin_packed, without_margin_packed):
 
     # Threshold registers and settings copies sit outside both units, so the rest's growth is
     # counted against the discriminators' allowance, the unit that owns them.
-    failed = False
     charged = {DISCRIMINATORS: growth[DISCRIMINATORS]["TRELLIS_COMB"] + max(growth[REST]["TRELLIS_COMB"], 0),
                SHOT_CONTROL: growth[SHOT_CONTROL]["TRELLIS_COMB"]}
     for index, allowance in ALLOWANCE.items():
@@ -54,6 +117,7 @@ def main(with_margin_routed, with_margin_packed, without_margin_packed):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) != 4:
-        sys.exit("usage: margin_growth.py WITH_MARGIN_ROUTED_JSON WITH_MARGIN_PACKED_JSON WITHOUT_MARGIN_PACKED_JSON")
+    if len(sys.argv) != 5:
+        sys.exit("usage: margin_growth.py WITH_MARGIN_ROUTED_JSON WITH_MARGIN_PACKED_JSON WITHOUT_MARGIN_PACKED_JSON "
+                 "UNITS_FOLDER")
     sys.exit(main(*sys.argv[1:]))
