@@ -174,6 +174,17 @@ def main(folder, seeds):
             print(f"- seed {seed}: {reason}")
         for unit in units_missing:
             print(f"- unit {unit} (out of context)")
+    # a seed that flow/pnr_watchdog.py stopped fails the run, even when the release rule holds without it
+    stalls = []
+    for seed in seeds:
+        path = os.path.join(folder, f"seed{seed}", "stall.txt")
+        if os.path.exists(path):
+            lines = [line.strip() for line in open(path) if line.strip()]
+            stalls += [f"seed {seed}: {line}" for line in lines or ["STALL: stall.txt is empty"]]
+    if stalls:
+        print("\nStopped in place and route for want of progress:\n")
+        for line in stalls:
+            print(f"- {line}")
     if failed_clocks:
         print(f"\nClocks below their target: {', '.join(failed_clocks)}")
     # a unit alone must keep a third in hand; a miss fails the run but not the release rule's count
@@ -185,7 +196,7 @@ def main(folder, seeds):
     released = bool(seeds) and seeds[0] in clean and len(clean) >= 2
     print(f"\nSeeds meeting every clock, hold and check but the routed clock check: {' '.join(clean) or 'none'} "
           f"({'release rule met' if released else 'release rule not met'})")
-    if not released or units_missing or units_slow or routed:
+    if not released or units_missing or units_slow or routed or stalls:
         sys.exit(1)
 
 

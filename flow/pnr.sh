@@ -6,7 +6,7 @@ out=${2:?output folder}
 seed=${3:-1}
 shift 3 || true
 mkdir -p "$out"
-rm -f "$out/summary.txt" "$out/summary.json" "$out/report.json" "$out/routed.json" "$out/checks.json"
+rm -f "$out/summary.txt" "$out/summary.json" "$out/report.json" "$out/routed.json" "$out/checks.json" "$out/stall.txt"
 
 # Every check's verdict goes into checks.json from its exit status and its report, with the last
 # report line that matches the pattern as its reason. A check that exits non-zero, or leaves an
@@ -30,8 +30,10 @@ os.replace(path + ".new", path)
 PYTHON
 }
 
-# A seed that has not routed in three hours counts as failed. timeout stops nextpnr with
-# SIGTERM and exits with 124, so the seed gets a summary that collect.py reads as a failure.
+# A seed whose placer or router stops making progress is stopped by flow/pnr_watchdog.py, which
+# writes its STALL line to stall.txt (rules in the specification, Closure history). A seed that has
+# not routed in three hours counts as failed too: timeout stops nextpnr with SIGTERM and exits with
+# 124. Either way the seed gets a summary that collect.py reads as a failure.
 status=0
 # the routed delays of the clock monitor's samplers and the trainer's clock paths, main image only
 clock_hook=()
@@ -39,7 +41,7 @@ if [ "$(basename "$json")" = qrd_top.json ]; then
   clock_hook=(--post-route flow/clock_delays.py)
 fi
 QRD_CLOCK_DELAYS="$out/clock_delays.json" FLOORPLAN_REGIONS="$out/regions.tsv" \
-timeout 3h nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+python3 flow/pnr_watchdog.py --stall "$out/stall.txt" -- timeout 3h nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$json" --lpf constraints/qrd.lpf \
   --placer static --seed "$seed" --threads 1 \
   --pre-place flow/floorplan.py "${clock_hook[@]}" \
@@ -47,7 +49,11 @@ timeout 3h nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placed-svg "$out/placed.svg" \
   --write "$out/routed.json" --textcfg "$out/qrd_top.config" \
   --log "$out/nextpnr.log" "$@" || status=$?
-if [ "$status" -eq 124 ]; then
+if [ -s "$out/stall.txt" ]; then
+  echo "pnr: seed $seed stopped, $(cat "$out/stall.txt")" | tee "$out/summary.txt"
+  verdict route 1 "$out/summary.txt" pnr:
+  exit 1
+elif [ "$status" -eq 124 ]; then
   echo "pnr: seed $seed stopped, not routed within 3 hours" | tee "$out/summary.txt"
   verdict route 124 "$out/summary.txt" pnr:
   exit 1
