@@ -2724,14 +2724,42 @@ Settings copies, counters, clocks and the rest    893               4,666       
 Total                                             62,814 (51,700)   44,337      147 (148)      112 (112)
 ================================================  ================  ==========  =============  =============
 
-The margin's own growth is the difference from the same netlist built with
-``QRD_NO_MARGIN`` (``flow/margin_growth.py``, run as part of ``make full``).
-The threshold decode of the DSP settings copy counts in the rest, and the
-rest's growth is charged to the discriminators. The design without the margin
-is packed, not placed and routed: placement and routing add and remove no cell,
-which the tool checks on the release build by comparing seed 1's routed counts
-with its packed netlist unit by unit before it counts (design review, finding
-170). Run 20 gave:
+The margin's own growth is measured on its two charged units alone
+(``flow/margin_units.sh``, ``make margin-units``, part of ``make full``). Each
+is cut out of the readout core with the rest of the core's instances removed
+and their connections made ports, then synthesized by ``flow/synth.sh`` with
+the same ``synth_ecp5 -nowidelut`` script as the whole design, once as is and
+once with ``QRD_NO_MARGIN``, and packed by nextpnr. The discriminator unit
+keeps the eight discriminators with their ``margin_compare`` chains, the
+histograms, the DSP settings copy with the threshold copies and the register
+core with the threshold decode. Shot control keeps the DSP sequencer, shot
+control with its record and the link. Because no other logic is mapped with
+them, the units that the margin does not touch cannot move the figure.
+``flow/margin_growth.py`` fails the run when a unit grows by more than its
+allowance, adds an EBR or a multiplier, does not grow at all (the macro did not
+reach it) or was not counted. On the release code (commit b64ee7b's RTL):
+
+================================================  ============  ============  ========  ========  ===========
+Unit alone                                        LUT4 without  LUT4 with     LUT4 +    FF +      EBR, mult +
+================================================  ============  ============  ========  ========  ===========
+Three-level discriminator, histogram (8)          12,793        13,437        +644      +1,106    +0 +0
+Shot control, sequencer link                      4,110         4,257         +147      +173      +0 +0
+================================================  ============  ============  ========  ========  ===========
+
+The discriminators grow by 644 LUT4 against their 720 and shot control with the
+link by 147 against 150. Mapping still moves a little inside a unit: without
+the histograms the discriminator unit grows by 678, and the eight
+discriminators alone by 641, so the figure holds to a few tens of LUT4. The
+added flip-flops are about half in the DSP settings copy (its thresholds, three
+of 9 bits per qubit and bank) and half in the discriminators' level stages.
+
+The flow also counts the growth in the whole design, against the same netlist
+built with ``QRD_NO_MARGIN``. The threshold decode of the DSP settings copy
+counts in the rest, and the rest's growth is charged to the discriminators.
+The design without the margin is packed, not placed and routed: placement and
+routing add and remove no cell, which the tool checks on the release build by
+comparing seed 1's routed counts with its packed netlist unit by unit before it
+counts (design review, finding 170). Run 20 gave:
 
 ================================================  ============  ============  ========  ========  ========
 Unit                                              LUT4 without  LUT4 with     LUT4 +    FF +      EBR, mult +
@@ -2747,18 +2775,29 @@ RGMII MAC, register bus, streaming                8,700         8,397         -3
 Settings copies, counters, clocks and the rest    823           893           +70       +579      +0 +0
 ================================================  ============  ============  ========  ========  ========
 
-The discriminators grow by 637 LUT4 and, with the rest's 70, by 707 against
-their 720; shot control with the link grows by 147 against 150. No EBR or
-multiplier is added. Units that the margin does not touch move by -303 to +337
-LUT4 between the two builds, because ABC maps the whole design at once, so
-these differences hold only to a few hundred LUT4: run 18, with the same
-margin logic, gave 661 and 146. The allowance was first missed (run 16: 732,
-run 17: 742); the margin then lost LUTs where the whole design had mapped it
-worse than one discriminator alone (design review, finding 169). Alone, one
-discriminator goes from 651 to 732 LUT4 and 201.3 MHz. Against release 1.0
-(seed 1 of run 14 counted the same way) the discriminators with the histograms
-grew by 624 LUT4 and shot control with the link by 377, which includes the
-record split, the insertion stage and the slot ring bound.
+Here the discriminators grow by 637 LUT4 and, with the rest's 70, by 707; shot
+control with the link by 147. Units that the margin does not touch move by -303
+to +337 LUT4, and most of that is how the cells are named, not how they are
+mapped. ABC's LUTs carry no source attribute (45,174 of run 20's 62,814 LUT4),
+so ``flow/unit_sizes.py`` gives them the unit of the name that Yosys's
+``autoname`` pass made for them from a neighbouring net. The register core's
+counter read multiplexer (224 LUT4 that read ``counter_sync``, about 340 with
+their cone) is named after the snapshot's ``marks`` port in the build with the
+margin and after the unit registers' ``hist_request_bus`` in the build without
+it: cells named after ``marks`` go from 55 to 394 and those named after
+``hist_request_bus`` lose 345. The snapshot's +337 and the host's -303 are
+that one multiplexer changing name. The smaller moves of the kernels (+65), the
+capture (+13) and the trace unit (-42) are of the same kind or are mapping
+noise, and cannot be told apart in the whole design. The figures of the units
+alone are therefore the margin's growth, and the whole-design figures are kept
+as a second check that must also pass. Run 18, with the same
+margin logic, gave 661 and 146 in the whole design. The allowance was first
+missed there (run 16: 732, run 17: 742); the margin then lost LUTs where the
+whole design had mapped it worse than one discriminator alone (design review,
+finding 169). Alone, one discriminator goes from 651 to 732 LUT4 and 201.3 MHz.
+Against release 1.0 (seed 1 of run 14 counted the same way) the discriminators
+with the histograms grew by 624 LUT4 and shot control with the link by 377,
+which includes the record split, the insertion stage and the slot ring bound.
 
 The capture, shot control and the host front end are over their estimates
 for the reasons given above, and the histograms' queue of feature records
@@ -2795,6 +2834,49 @@ seeds 3 and 4. Run 20 (commit b64ee7b), the release run of version 1.1, meets
 every clock on all four seeds (``dsp_clk`` 130.2 to 136.4, ``sys_clk`` 127.4 to
 131.6 MHz), with hold clean, 17 of 17 crossings and 20 of 20 regions on every
 seed and routing times of 1,238 to 1,679 s.
+
+nextpnr has also stalled. In run 19 the static placer of seed 2 held at 17.4%
+RAM overlap from about its 900th iteration and was stopped by hand after 3,321
+iterations (76 minutes), and the router of seed 1 stayed at 200 arcs from
+2,754 s on with no progress for 18 minutes. The design without the margin
+stayed on its last 17 arcs for about 25 minutes in run 16 and was stopped by
+hand in its routing again in run 17. Before, such a seed ran until the flow's
+3-hour limit. ``flow/pnr.sh`` now runs nextpnr
+under ``flow/pnr_watchdog.py``, which reads nextpnr's log from its unbuffered
+standard error as it is written and stops nextpnr on either of two rules:
+
+- Placer: the worst group's overlap (the largest of COMB, FF, RAM and MUL on
+  an ``overlap:`` line) has not fallen 1 point below its best in 200
+  iterations.
+- Router: the arcs left have not gone below their last minimum for 10
+  minutes, on the wall clock or on the router's own total time.
+
+The limits come from the four seeds of run 20, placed and routed under load:
+
+=======================================================  =================  ===============================  =====
+Figure                                                   Run 20 (4 seeds)   Stall                            Limit
+=======================================================  =================  ===============================  =====
+Static placer iterations                                 571 to 575         3,321, stopped (run 19, seed 2)  --
+Longest run of iterations without a 1-point lower best   71 to 76           about 2,400 (run 19, seed 2)     200
+Longest wait for fewer arcs left, seconds                16 to 171          over 1,080 (run 19, seed 1)      600
+=======================================================  =================  ===============================  =====
+
+The longest wait in run 20 is seed 2's last batch, from 925 arcs at 1,453 s
+to 469 at 1,624 s. A placer stall like run 19's is stopped at about iteration
+1,100 (under 5 minutes after it began, at run 19's 1.4 s per iteration) and a
+router stall 10 minutes after its last progress. The watchdog writes the
+reason to ``stall.txt`` as a ``STALL`` line, ``flow/pnr.sh`` fails the seed's
+route check with it, and ``flow/collect.py`` lists the seed under "Stopped in
+place and route for want of progress" and fails the run, even when the release
+rule holds on the other seeds. The 3-hour limit stays as the last resort. The
+four logs of run 20 replayed through the watchdog raise no stall, and the flow
+tests play a normal log shaped on run 20, seed 2 (no stall), run 19's placer
+and router stalls through ``flow/pnr.sh`` with a stand-in nextpnr that then
+waits (each stopped and reported) and a silent router (stopped on the clock).
+On a live nextpnr (the discriminator out of context) the watchdog passes with
+these limits and stops nextpnr with limits of 5 iterations or 6 ms. The
+annealing refinement after the static placer prints a line only every few
+iterations and is not watched, and no full-size run has used the watchdog yet.
 
 Each check of a seed leaves its verdict in ``checks.json`` in the seed's
 folder, one entry per check with a pass or fail and a one-line reason.

@@ -1,0 +1,80 @@
+# Margin growth of the charged units alone
+
+In full-size run 20 the margin's growth was 707 of 720 LUT4 for the discriminators and 147 of 150
+for shot control with the link, but units that the margin does not touch moved by -303 (host front
+end) to +337 LUT4 (raw snapshot) between the builds with and without `QRD_NO_MARGIN`. Both figures
+were therefore only as good as that noise.
+
+## Why the snapshot moved
+
+We compared the snapshot's cells in run 20's two packed designs (`run20/pack/packed.json` and
+`run20/growth/pack/packed.json`). Of the LUT4s that `flow/unit_sizes.py` gives the snapshot, 136
+carry a source attribute in both builds; the rest go by name. Grouped by the net each name starts
+from, almost the whole change is one group:
+
+```
+ +339    55   394 core.raw_snapshot.marks
+   +3     3     6 core.raw_snapshot.command_rx.ack_q
+   -3   110   107 core.raw_snapshot.fired
+```
+
+The cells named `core.raw_snapshot.marks_LUT4_A_Z_...` read `bus_addr` and
+`core.registers.counter_sync`: they are the register core's counter read multiplexer, which also
+reads the snapshot's `marks`. All 224 LUT4s that read `counter_sync` are named after `marks` in
+the build with the margin and after `core.units_regs.hist_request_bus` in the build without it,
+whose group loses 345 cells. ABC's LUTs lose their source attribute (45,174 of the 62,814 LUT4
+have none), and Yosys's `autoname` names them from a neighbouring net, so the multiplexer changed
+units by name only. The snapshot's +337 and most of the host's -303 are that multiplexer, not a
+mapping change.
+
+## Units alone
+
+`flow/margin_units.sh` cuts a unit out of the readout core: `read_slang --keep-hierarchy`, then
+`expose -evert` on every other instance of the core, so their connections become ports, then the
+usual `synth_ecp5 -nowidelut` and `nextpnr-ecp5 --out-of-context --pack-only`. `make margin-units`
+builds both units with and without the margin (2 minutes 16 s with `-j4`) from this branch, whose
+RTL differs from release 1.1's (commit b64ee7b) only in a comment:
+
+| Unit alone | LUT4 without | LUT4 with | LUT4 + | FF + | EBR, mult + |
+|---|---|---|---|---|---|
+| Discriminators, histograms, DSP settings copy, register core | 12,793 | 13,437 | +644 | +1,106 | +0 +0 |
+| DSP sequencer, shot control with its record, link | 4,110 | 4,257 | +147 | +173 | +0 +0 |
+
+Against the whole-design figures of run 20 (707 and 147) the discriminators lose 63 LUT4 and shot
+control is unchanged. A second run of `make margin-units` gave the same counts. Variants of the
+discriminator unit, built the same way by hand:
+
+| Kept with the eight discriminators | LUT4 + |
+|---|---|
+| histograms, DSP settings copy, register core (the flow's choice) | +644 |
+| DSP settings copy, register core | +678 |
+| nothing | +641 |
+
+So the unit alone still moves by a few tens of LUT4 with what is mapped beside it, against a few
+hundred in the whole design. Before packing, the histograms (untouched by the margin) moved by -43
+LUT4 and the core's own glue by -55 within the flow's discriminator unit.
+
+## Checks
+
+`flow/margin_growth.py` now takes the units' folder and prints their verdicts before the
+whole-design table; `make full` needs all four `(within)` lines. On run 20's designs and this
+build it gives:
+
+```
+Three-level discriminator, histogram (8): margin growth out of context +644 LUT4 against 720 (within)
+Shot control, sequencer link: margin growth out of context +147 LUT4 against 150 (within)
+Three-level discriminator, histogram (8): margin growth +707 LUT4 against 720 (within), +624 LUT4 against release 1.0
+Shot control, sequencer link: margin growth +147 LUT4 against 150 (within), +377 LUT4 against release 1.0
+```
+
+With the discriminators' allowance set to 640 in a copy of the script, the same inputs give
+`+644 LUT4 against 640 (OVER)` and exit 1. The flow tests plant units over each allowance, an
+added multiplier, a unit that did not grow and a missing or cut utilization file, and each fails.
+`flow/synth.sh` stops with an assertion when a kept instance is not found
+(`SYNTH_KEEP="g_qubit*.classifier nosuch_unit"`).
+
+## Not done
+
+`make margin-units` has not yet run inside `make full`; the integrator's next full-size run is its
+first. The whole-design attribution in `flow/unit_sizes.py` is unchanged, so its per-unit figures
+keep the naming noise described above.
