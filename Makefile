@@ -110,7 +110,8 @@ cases:
 # timing runs, then the flash file from seed 1 and the recovery image (seed 1 is never placed
 # again for it, even when it failed). A release run leaves
 # PNR_FLAGS empty, so a missed clock fails; exploratory runs may pass --timing-allow-fail to keep
-# the routed design for the record. A seed that has not routed in 3 hours is stopped and reported.
+# the routed design for the record. A seed whose placer or router stops making progress is stopped
+# by flow/pnr_watchdog.py, and one that has not routed in 3 hours by its time limit; both are reported.
 PNR_FLAGS ?=
 RECOVERY_IMAGE := $(BUILD)/full/recovery/summary.txt
 FLASH_IMAGE := $(BUILD)/full/multiboot/summary.txt

@@ -89,6 +89,38 @@ def stop(process):
         process.wait()
 
 
+def follow(process, watch):
+    """Echo nextpnr's output and return the first stall found, or None when nextpnr has ended."""
+    selector = selectors.DefaultSelector()
+    selector.register(process.stdout, selectors.EVENT_READ)
+    pending = b""
+
+    # nextpnr's stderr is unbuffered, unlike its --log file, so a silent router is seen as such
+    while True:
+        ready = selector.select(timeout=5)
+        now = time.monotonic()
+        if not ready:
+            reason = watch.check(now)
+            if reason:
+                return reason
+            continue
+        chunk = os.read(process.stdout.fileno(), 65536)
+        if not chunk:
+            return None
+        sys.stderr.buffer.write(chunk)
+        sys.stderr.flush()
+        pending += chunk
+        *lines, pending = pending.split(b"\n")
+        for raw in lines:
+            reason = watch.line(raw.decode(errors="replace").rstrip(), now)
+            if reason:
+                return reason
+
+
+def terminated(number, frame):
+    raise SystemExit(128 + number)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stall", required=True, help="file that receives the STALL line")
@@ -105,29 +137,15 @@ def main():
 
     watch = Watch(args.placer_iterations, args.placer_points, args.router_minutes * 60)
     process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT)
-    selector = selectors.DefaultSelector()
-    selector.register(process.stdout, selectors.EVENT_READ)
-    pending = b""
-    reason = None
 
-    # nextpnr's stderr is unbuffered, unlike its --log file, so a silent router is seen as such
-    while reason is None:
-        ready = selector.select(timeout=5)
-        now = time.monotonic()
-        if not ready:
-            reason = watch.check(now)
-            continue
-        chunk = os.read(process.stdout.fileno(), 65536)
-        if not chunk:
-            break
-        sys.stderr.buffer.write(chunk)
-        sys.stderr.flush()
-        pending += chunk
-        *lines, pending = pending.split(b"\n")
-        for raw in lines:
-            reason = watch.line(raw.decode(errors="replace").rstrip(), now)
-            if reason:
-                break
+    # a stop of the flow itself takes nextpnr with it, which runs in a process group of its own
+    # under timeout
+    signal.signal(signal.SIGTERM, terminated)
+    try:
+        reason = follow(process, watch)
+    except (KeyboardInterrupt, SystemExit):
+        stop(process)
+        raise
 
     if reason:
         stop(process)
