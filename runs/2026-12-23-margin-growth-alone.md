@@ -70,8 +70,10 @@ Shot control, sequencer link: margin growth +147 LUT4 against 150 (within), +377
 With the discriminators' allowance set to 640 in a copy of the script, the same inputs give
 `+644 LUT4 against 640 (OVER)` and exit 1. The flow tests plant units over each allowance, an
 added multiplier, a unit that did not grow and a missing or cut utilization file, and each fails.
-`flow/synth.sh` stops with an assertion when a kept instance is not found
-(`SYNTH_KEEP="g_qubit*.classifier nosuch_unit"`).
+`flow/synth.sh` stops with an assertion when a kept instance is not found, which
+`tests/flow/test_margin_units.py` checks; with the assertion taken out, Yosys only warned, the
+unit was synthesized without the missing part and that test failed. Without `SYNTH_KEEP` the script
+is unchanged: `make synth` on this branch gave exactly run 20's cell statistics for `qrd_top`.
 
 ## Not done
 
