@@ -54,6 +54,31 @@ So the unit alone still moves by a few tens of LUT4 with what is mapped beside i
 hundred in the whole design. Before packing, the histograms (untouched by the margin) moved by -43
 LUT4 and the core's own glue by -55 within the flow's discriminator unit.
 
+## Attribution by cone, tried and not adopted
+
+As a cross-check we gave every LUT4 without a source file the unit of the cells it drives
+(a vote over its loads, repeated until no more cells are labelled; 2,372 and 2,295 cells reach no
+labelled load and keep the name rule), on the same two packed designs:
+
+| Unit | LUT4 without | LUT4 with | LUT4 + |
+|---|---|---|---|
+| ADC lane capture, alignment | 2,100 | 2,115 | +15 |
+| Raw snapshot buffer, trigger | 831 | 830 | -1 |
+| Tone downconverter, decimator (8) | 17,193 | 17,193 | +0 |
+| Multichannel kernel integrator (8) | 12,934 | 12,988 | +54 |
+| Three-level discriminator, histogram (8) | 11,667 | 12,240 | +573 |
+| Shot control, sequencer link | 3,910 | 4,073 | +163 |
+| Trace capture, SDRAM controller | 2,435 | 2,421 | -14 |
+| RGMII MAC, register bus, streaming | 8,215 | 8,242 | +27 |
+| Settings copies, counters, clocks and the rest | 2,605 | 2,712 | +107 |
+
+The untouched units now move by -14 to +54 instead of -303 to +337, but shot control reads +163,
+over its 150, because LUTs of shared files (the crossings of the margin word among them) now go
+with the shot control flops they feed. The whole-design figure of shot control therefore depends
+on the attribution rule by more than its 3 LUT4 to spare, while the figure of the unit alone counts
+every cell of the cut design and needs no rule. `flow/unit_sizes.py` was left as it was, so that
+the published unit sizes keep one rule.
+
 ## Checks
 
 `flow/margin_growth.py` now takes the units' folder and prints their verdicts before the
