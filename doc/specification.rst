@@ -2790,7 +2790,10 @@ that one multiplexer changing name. The smaller moves of the kernels (+65), the
 capture (+13) and the trace unit (-42) are of the same kind or are mapping
 noise, and cannot be told apart in the whole design. The figures of the units
 alone are therefore the margin's growth, and the whole-design figures are kept
-as a second check that must also pass. Run 18, with the same
+as a second check that must also pass. That check depends on the rule: with
+each nameless LUT given the unit of the cells it drives, the same two designs
+give shot control +163 and the untouched units -14 to +54 (run record "Margin
+growth of the charged units alone"). Run 18, with the same
 margin logic, gave 661 and 146 in the whole design. The allowance was first
 missed there (run 16: 732, run 17: 742); the margin then lost LUTs where the
 whole design had mapped it worse than one discriminator alone (design review,
