@@ -2749,7 +2749,9 @@ Shot control, sequencer link                      4,110         4,257         +1
 The discriminators grow by 644 LUT4 against their 720 and shot control with the
 link by 147 against 150. Mapping still moves a little inside a unit: without
 the histograms the discriminator unit grows by 678, and the eight
-discriminators alone by 641, so the figure holds to a few tens of LUT4. The
+discriminators alone by 641, so the figure holds to a few tens of LUT4.
+Shot control and its record grow by 149 alone and by 137 with the link, so its
+3 LUT4 to spare are smaller than that spread. The
 added flip-flops are about half in the DSP settings copy (its thresholds, three
 of 9 bits per qubit and bank) and half in the discriminators' level stages.
 

@@ -50,8 +50,14 @@ discriminator unit, built the same way by hand:
 | DSP settings copy, register core | +678 |
 | nothing | +641 |
 
-So the unit alone still moves by a few tens of LUT4 with what is mapped beside it, against a few
-hundred in the whole design. Before packing, the histograms (untouched by the margin) moved by -43
+| Kept for shot control | LUT4 + |
+|---|---|
+| DSP sequencer, shot control, link (the flow's choice) | +147 |
+| shot control, link | +137 |
+| shot control | +149 |
+
+So the unit alone still moves by a few tens of LUT4 with what is mapped beside it (12 for shot
+control, whose margin is only 3), against a few hundred in the whole design. Before packing, the histograms (untouched by the margin) moved by -43
 LUT4 and the core's own glue by -55 within the flow's discriminator unit.
 
 ## Attribution by cone, tried and not adopted
