@@ -2874,7 +2874,9 @@ reason to ``stall.txt`` as a ``STALL`` line, ``flow/pnr.sh`` fails the seed's
 route check with it, and ``flow/collect.py`` lists the seed under "Stopped in
 place and route for want of progress" and fails the run, even when the release
 rule holds on the other seeds. The 3-hour limit stays as the last resort. The
-four logs of run 20 replayed through the watchdog raise no stall, and the flow
+logs of run 20's four seeds and of its recovery image (450 iterations, at most
+62 without a lower best) replayed through the watchdog raise no stall, and the
+flow
 tests play a normal log shaped on run 20, seed 2 (no stall), run 19's placer
 and router stalls through ``flow/pnr.sh`` with a stand-in nextpnr that then
 waits (each stopped and reported) and a silent router (stopped on the clock).

@@ -41,6 +41,7 @@ and `flow/pnr.sh` fails the seed's route check with that line; `flow/collect.py`
 | Input | Result |
 |---|---|
 | The four logs of run 20, replayed with `cat` through the watchdog | no stall, exit 0 |
+| Run 20's recovery image (450 iterations, at most 62 without a 1-point lower best) | no stall, exit 0 |
 | Run 20, seed 2, with the limit at 77, 70, 65, 60 and 55 iterations | passes at 77, stops at 70 and below |
 | Run 20, seed 2, with the limit at 2.9 and 2.8 minutes | passes at 2.9, stops at 2.8 ("held at 925 arcs or more for 171 s") |
 | Live nextpnr, discriminator out of context, default limits | exit 0, no stall (43 s) |
