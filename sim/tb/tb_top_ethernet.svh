@@ -34,6 +34,38 @@
     end
   end
 
+  // Receive commits, host engine states and swap steps in the log (+engine_trace)
+`ifndef QRD_NETLIST
+  bit trace_engine = 1'b0;
+
+  initial trace_engine = $test$plusargs("engine_trace");
+
+  always @(posedge dut.host.receiver.rx_clk)
+    if (trace_engine && dut.host.receiver.commit)
+      $display("[%0t ps] TB: receive commit of %0d words", $time, dut.host.receiver.commit_words);
+
+  always @(posedge ctl_clk)
+    if (trace_engine && dut.host.receive_fifo.committed_seen_valid &&
+        dut.host.receive_fifo.committed_seen_next != dut.host.receive_fifo.committed_seen)
+      $display("[%0t ps] TB: receive snapshot %0d seen, %0d words available", $time,
+               dut.host.receive_fifo.committed_seen_next, dut.host.rx_available);
+
+  always @(dut.host.engine.state)
+    if (trace_engine) $display("[%0t ps] TB: engine %s", $time, dut.host.engine.state.name());
+
+  always @(posedge ctl_clk)
+    if (trace_engine && `TB_CORE.registers.swap_forward)
+      $display("[%0t ps] TB: swap to bank %0d forwarded at stream sample %0d", $time, `TB_CORE.registers.swap_target,
+               stream_index);
+
+  always @(posedge `TB_CORE.control.clk) begin
+    if (trace_engine && `TB_CORE.control.swap_request && !`TB_CORE.control.pending_q)
+      $display("[%0t ps] TB: swap request at shot control, stream sample %0d", $time, stream_index);
+    if (trace_engine && `TB_CORE.control.swap_apply)
+      $display("[%0t ps] TB: swap applied at stream sample %0d", $time, stream_index);
+  end
+`endif
+
   // First access to addr that lands after after_ps, or -1
   function automatic real landing_after(input real after_ps, input logic [23:0] addr);
     for (int i = landing_ps.size() - 1; i >= 0 && landing_ps[i] > after_ps; i--)
@@ -43,19 +75,25 @@
   endfunction
 
   // Request latency from the first preamble byte at rgmii_rxd to the access landing, for
-  // single-operation requests. It depends on the phase of the frame against ctl_clk, so it is kept
-  // per phase. ctl_clk and rx_clk repeat every 40 ns, but the measured latency repeats only every
-  // 80 ns (it takes two values 40 ns apart at one 40 ns phase), so the phase is taken modulo 80 ns.
+  // single-operation requests. The receive FIFO passes its committed pointer to ctl_clk over a
+  // handshake that repeats every 160 ns (8 ctl_clk cycles) at a phase fixed since start-up, so every
+  // such request lands on one 160 ns grid and the latency is kept per phase modulo 160 ns. Taken
+  // modulo 80 ns, one phase holds two latencies 80 ns apart.
   real latency_by_phase [int];
   real latency_max_ps = 0.0;
   real latency_min_ps = 1.0e12;        // from the request being queued, for the op runner's lead
   int  latency_samples = 0;
 
   function automatic int frame_phase(input real start_ps);
-    longint offset = longint'(start_ps - ctl_edge_ps) % 80000;
-    if (offset < 0) offset += 80000;
+    longint offset = longint'(start_ps - ctl_edge_ps) % 160000;
+    if (offset < 0) offset += 160000;
     return int'(offset / 500);
   endfunction
+
+  // The calibration ends once it has seen ten phases modulo 80 ns, as it did when the cases were
+  // timed, so the stream of every case starts where it did. The table may then lack some phases
+  // modulo 160 ns, which send_timed passes over.
+  bit calibrated_80 [int];
 
   real ctl_edge_ps = 0.0;
   bit  calibrating = 1'b0;
@@ -80,6 +118,7 @@
       int phase = frame_phase(start);
       if (!latency_by_phase.exists(phase) || landed - start > latency_by_phase[phase])
         latency_by_phase[phase] = landed - start;
+      calibrated_80[phase % 160] = 1'b1;
     end
     if (landed > 0.0 && landed - start > latency_max_ps) latency_max_ps = landed - start;
     if (trace_bus && landed > 0.0)
@@ -93,7 +132,7 @@
     bit          error;
     logic [31:0] rdata;
     calibrating = 1'b1;
-    for (int k = 0; k < 30 && ((latency_by_phase.num() < 10 && host.phy.ppm == 0.0) || k < 5); k++) begin
+    for (int k = 0; k < 30 && ((calibrated_80.num() < 10 && host.phy.ppm == 0.0) || k < 5); k++) begin
       #(longint'(host.phy.period_ps()) * (k % 11) + 1000);
       ethernet_access(1'b0, 24'h000000, 32'h0, error, rdata);
     end
@@ -246,7 +285,7 @@
   end
 
   task automatic drain_flight();
-    wait (flight_first.size() == 0);
+    wait (flight_first.size() == 0 && ctl_checks_open == 0);
   endtask
 
   // A load (bank writes one after the other, at most LOAD_GAP samples apart) goes out in requests
@@ -425,24 +464,21 @@
       if (held >= 0) begin
         real         predicted_end = rise_ps + 66.0 * 20000.0;
         logic [63:0] op = {op_is_write(held), 7'b0, op_addr[held], op_is_write(held) ? op_data[held] : 32'h0};
-        byte unsigned response [$];
         logic [15:0] held_number = host.sequence_number;
+        int          held_frame;
         send_at(op, predicted_end - 72.0 * host.phy.period_ps() - 5.0 * host.phy.period_ps(), start_ps);
+        held_frame = host.phy.frames_queued - 1;
         @(negedge `TB_RST_CTL);
         end_ps = real'($time);
-        host.take_response(8'h01, held_number, 200_000_000, response, ok);
-        if (!ok) fail($sformatf("op %0d after the ctl reset: no response", held));
-        else begin
-          host.parse_results(response, 1, results, kept);
-          check_op(held, results[0][63:56] != 8'd0, results[0][31:0]);
-        end
-        landed = landing_after(start_ps, op_addr[held]);
-        $display("[%0t ps] TB: op %0d frame ended %0.1f ns after the ctl reset, landed %0.1f ctl cycles after it",
-                 $time, held, (host.phy.frame_end_ps[host.phy.frames_queued - 1] - end_ps) / 1000.0,
-                 (landed - end_ps) / 20000.0);
-        if (landed < end_ps || landed > end_ps + 40.0 * 20000.0)
-          fail($sformatf("op %0d after the ctl reset landed %0.1f ctl cycles after it ended", held,
-                         (landed - end_ps) / 20000.0));
+
+        // The responses are checked aside, so that the ops after the reset still go out at their
+        // own samples. Waiting here held them back by two request round trips (5 us).
+        ctl_checks_open++;
+        fork
+          check_held_op(held, held_number, held_frame, start_ps, end_ps, probe_addr);
+        join_none
+        resets_done++;
+        return;
       end else begin
         // The repeated request gets the kept response and does not reset again
         @(negedge `TB_RST_CTL);
@@ -496,9 +532,10 @@
       return;
     end
 
-    // The RESET_CONTROL write and the read go out back to back. The write starts at a known PHY
-    // slot, so its landing is known from the calibration, and the read is timed to land
-    // reset_end_cycles[domain] ctl_clk cycles after it, in the first cycle after the reset ends.
+    // The RESET_CONTROL write goes out first, and the read is timed to land
+    // reset_end_cycles[domain] ctl_clk cycles after the write has landed, in the first cycle after
+    // the reset ends. The read is sent once the write is seen at the register core, because its
+    // own request latency (1.3 to 1.4 us) is shorter than the reset.
     drain_flight();
     begin
       logic [15:0] write_number;
@@ -511,8 +548,17 @@
       send_at({1'b1, 7'b0, 24'h000004, bit_value}, real'($time), write_start);
       predicted = write_start + (latency_by_phase.exists(frame_phase(write_start)) ?
                                  latency_by_phase[frame_phase(write_start)] : latency_max_ps);
+      write_landed = -1.0;
+      for (int waited = 0; waited < 5000 && write_landed < 0.0; waited++) begin
+        #(2000);
+        write_landed = landing_after(write_start, 24'h000004);
+      end
+      if (write_landed < 0.0) begin
+        fail({"RESET_CONTROL write for ", domain, " did not land within 10 us"});
+        write_landed = predicted;
+      end
       read_number = host.sequence_number;
-      send_timed({1'b0, 7'b0, probe_addr, 32'h0}, predicted + reset_end_cycles(domain) * 20000.0, start_ps);
+      send_timed({1'b0, 7'b0, probe_addr, 32'h0}, write_landed + reset_end_cycles(domain) * 20000.0, start_ps);
       if (domain != "tx") begin
         host.take_response(8'h01, write_number, 200_000_000, response, ok);
         results.delete();
@@ -525,11 +571,16 @@
       end_ps = real'($time);
       if (domain == "tx") repeat_tx_reset_request(write_number, bit_value, int'(read_number));
       host.take_response(8'h01, read_number, 200_000_000, ops_response, ok);
-      write_landed = landing_after(write_start, 24'h000004);
       landed = landing_after(start_ps, probe_addr);
-      $display("[%0t ps] TB: RESET_CONTROL landed %0.1f ns from its prediction, the %s reset ended %0.2f ctl cycles after it, the read landed %0.1f ns after the end",
-               $time, (write_landed - predicted) / 1000.0, domain, (end_ps - write_landed) / 20000.0,
-               (landed - end_ps) / 1000.0);
+      if (trace_bus)
+        $display("[%0t ps] TB: RESET_CONTROL frame at %0.1f ns (phase %0d), landed %0.1f ns, read frame at %0.1f ns (phase %0d)",
+                 $time, write_start / 1000.0, frame_phase(write_start), write_landed / 1000.0, start_ps / 1000.0,
+                 frame_phase(start_ps));
+      if (latency_by_phase.exists(frame_phase(write_start)))
+        $display("[%0t ps] TB: RESET_CONTROL landed %0.1f ns from its calibrated prediction", $time,
+                 (write_landed - predicted) / 1000.0);
+      $display("[%0t ps] TB: the %s reset ended %0.2f ctl cycles after RESET_CONTROL landed, the read landed %0.1f ns after the end",
+               $time, domain, (end_ps - write_landed) / 20000.0, (landed - end_ps) / 1000.0);
       // a case about what the reset does to other units may take the read in any cycle after it
       if (!(landed > end_ps && (landed <= end_ps + 20000.0 || config_int("reset_read_any_cycle", 0) != 0)))
         fail($sformatf("read after the %s reset landed %0.1f ns after it ended, not in the first ctl_clk cycle",
@@ -547,6 +598,36 @@
       end
     end
     resets_done++;
+  endtask
+
+  // Held op after a ctl reset: its response and landing, then an ID read
+  int ctl_checks_open = 0;
+
+  task automatic check_held_op(input int held, input logic [15:0] number, input int frame, input real start_ps,
+                               input real end_ps, input logic [23:0] probe_addr);
+    byte unsigned response [$];
+    logic [63:0]  results [$];
+    logic [15:0]  kept;
+    bit           ok;
+    bit           error;
+    logic [31:0]  rdata;
+    real          landed;
+    host.take_response(8'h01, number, 200_000_000, response, ok);
+    if (!ok) fail($sformatf("op %0d after the ctl reset: no response", held));
+    else begin
+      host.parse_results(response, 1, results, kept);
+      check_op(held, results[0][63:56] != 8'd0, results[0][31:0]);
+    end
+    landed = landing_after(start_ps, op_addr[held]);
+    $display("[%0t ps] TB: op %0d frame ended %0.1f ns after the ctl reset, landed %0.1f ctl cycles after it",
+             $time, held, (host.phy.frame_end_ps[frame] - end_ps) / 1000.0, (landed - end_ps) / 20000.0);
+    if (landed < end_ps || landed > end_ps + 40.0 * 20000.0)
+      fail($sformatf("op %0d after the ctl reset landed %0.1f ctl cycles after it ended", held,
+                     (landed - end_ps) / 20000.0));
+    ethernet_access(1'b0, probe_addr, '0, error, rdata);
+    if (error || rdata != 32'h51524401)
+      fail($sformatf("ID read after ctl reset: error %0b data 0x%08h", error, rdata));
+    ctl_checks_open--;
   endtask
 
   // The transmit reset drops the frames already committed, its own response among them, so the
