@@ -91,8 +91,9 @@ the write, sys and tx resets 69.42 cycles after it).
 
 Every short case (94) was run over Ethernet on the final testbench: 80 pass, and the 14 that
 fail are exactly those left in the known failures. The 16 bus port runs pass as well (that build
-does not include the Ethernet code that changed), and so do the 162 variants. The unit
-testbenches and the checker tests were not rerun. A copy of the
+does not include the Ethernet code that changed), and so do the 162 variants. The 28 checker tests
+of the top level each still catch their planted fault. The unit testbenches, which the change does
+not touch, were not rerun. A copy of the
 testbench that stopped waiting for the RESET_CONTROL write after 2 ns failed `reset_sys` with
 "RESET_CONTROL write for sys did not land within 10 us", which shows that the new wait fails when
 no landing is seen.
