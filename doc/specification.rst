@@ -1508,9 +1508,10 @@ Each FIFO has a committed write pointer and a read pointer, both without
 reset. A commit moves the write pointer by a whole frame at once, so a Gray
 code would change in many bits. Each pointer therefore crosses as a whole
 binary snapshot over a four-phase handshake that starts again as soon as it
-ends (``cdc_handshake_tx`` and ``cdc_handshake_rx``), and the other side sees a
-new value about every 4 cycles of each clock. The reader sees only committed
-frames. While the writer's
+ends (``cdc_handshake_tx`` and ``cdc_handshake_rx``). One round of the
+handshake takes 160 ns in simulation (8 ``ctl_clk`` cycles), and its phase is
+fixed from start-up, so every single-operation request reaches the register
+bus on one 160 ns grid. The reader sees only committed frames. While the writer's
 reset is asserted its tentative pointer follows the committed one, and while
 the reader's reset is asserted its read pointer follows the committed pointer
 of the other side, so the FIFO empties and no word of an old frame is ever
