@@ -231,13 +231,14 @@ module histogram (
     hold_current[4] <= older_epoch[1] == output_epoch;
     hold_ebr_current <= ebr_word[output_bin[11]][32] == output_epoch;
     ebr_held        <= ebr_count;
-    ebr_bumped      <= &ebr_count ? ebr_count : ebr_count + 32'd1;
   end
 
   // Count before this operation, and that count plus one
   // Each candidate is incremented before the selection, and a candidate of another epoch is
   // dropped by its select bit, so the write stage's own count goes through one carry chain and
-  // an AND-OR on its way back to the write stage.
+  // an AND-OR on its way back to the write stage. The EBR word takes the same path from
+  // ebr_held. Incrementing it straight off the EBR output put the block's long route and the
+  // carry chain into one cycle, the worst sys_clk path of the whole image.
   logic [5:0][31:0] candidate;
   logic [5:0][31:0] candidate_bumped;
   logic [5:0]       current;
@@ -256,6 +257,7 @@ module histogram (
   logic [2:0][31:0] older_bumped;
 
   assign write_bumped     = &write_count ? write_count : write_count + 32'd1;
+  assign ebr_bumped       = &ebr_held ? ebr_held : ebr_held + 32'd1;
   assign candidate_bumped = {ebr_bumped, older_bumped, last_bumped, write_bumped};
 
   always_comb begin
