@@ -277,7 +277,19 @@ products of each multiplier pair has its own accumulator, so every
 accumulator adds one product to its sum. The six sums are combined in the
 cycle after the window's last product, the rounding half of ``rnd_shr``
 having been loaded with the first product, and the next cycle shifts and
-clamps. The accumulators other than the one that takes the rounding half are
+clamps.
+
+The shift is decoded into one-hot selects while the sums are combined. Eight
+of them pick bit i + S[2:0] of the total and four pick every eighth bit of
+that, and the last LUT of each feature bit joins the two halves or puts in the
+clamp value. The clamp test runs on a carry chain of 14 CCU2C cells, whose LUT
+in each half stops the chain where a bit of [40:15+S] differs from the sign.
+Yosys's own shifter and clamp were five LUTs deep into the flop's set and
+reset, the worst ``dsp_clk`` path of full-size run 20 (7.68 ns), and the split
+is four, held apart by kept nets. Timed alone with the feature flops on a clock
+of their own, that path went from 5.26 to 4.81 ns, for 123 more LUT4 per
+kernel. A SAT proof of the new stage against the formula of Data formats, run
+once in Yosys, found no difference. The accumulators other than the one that takes the rounding half are
 cleared in every cycle without a product. Products run without a gap through
 a window, and the spacing rule leaves at least 12 idle cycles between windows.
 
@@ -863,8 +875,12 @@ writes the same bin in that cycle, which a simulation assertion checks.
 is at the ports. The operation passes two entry registers. The first compares
 its bin with the operations ahead of it, so each bank's read enable and the
 forwarding flags leave flops, and the second lets the placer put each qubit's
-copy of the bin beside its EBRs. The EBR word's epoch match and its count plus
-one are registered beside the count. A count whose epoch is not the qubit's current one
+copy of the bin beside its EBRs. The EBR word's epoch match is registered
+beside the count, and its count plus one is formed from that register in t + 3
+like the write registers' own. Formed straight from the EBR output, it put the
+block's route and the increment into one cycle, the worst ``sys_clk`` path of
+full-size run 20 (7.85 ns). Out of context the unit went from 173.1 to
+180.9 MHz with 384 fewer LUT4, and no stage or latency changed. A count whose epoch is not the qubit's current one
 counts as 0, and ``clear`` flips the epoch for the operations from the next
 cycle on.
 
