@@ -346,9 +346,12 @@ class Case:
     def dropout(self, sample, nanoseconds):
         return self.clock_gap(sample, nanoseconds, "dropout")
 
-    def frame_slip(self, sample):
+    def frame_slip(self, sample, exact=False):
+        # With the ADC clock running the capture checks the frame lane in the cycle of its samples,
+        # so an exact slip surely clears sample_good from its own sample on.
+        first = sample if exact else sample + EVENT_JITTER
         self.event(sample, "frame_slip", 1,
-                   Disturbance("frame", (sample + EVENT_JITTER, sample + RETRAIN_MIN),
+                   Disturbance("frame", (first, sample + RETRAIN_MIN),
                                (sample - EVENT_JITTER, sample + RETRAIN_BOUND)))
         return sample + RETRAIN_BOUND
 
@@ -1813,6 +1816,39 @@ def case_dropout_cycles(cycles, where):
     return case
 
 
+def case_frame_slip_window_end():
+    """Frame-lane slips after tone pair 0's last strobe, one in each of the last three cycles of a window."""
+    length = 16
+    case = Case("frame_slip_window_end",
+                "the frame lane slips with the ADC clock running in one of the last 3 dsp_clk cycles of a window, "
+                "after tone pair 0's last strobe: the shot is invalid, because its validity interval runs to the "
+                "last pair's last sample (review finding on the validity interval of the staggered tone pairs)", 53)
+    settings = bank_settings(length)
+    case.setup(settings)
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    hit = []
+    start = samples[-1] + SHOT_PERIOD
+    for back in (5, 3, 1):
+        trigger = case.trigger(start)
+        end = fixedpoint.window_start(trigger, settings.window_delay) + DECIMATION * length - 1
+        hit.append((trigger, end - back))
+        start = case.frame_slip(end - back, exact=True) + 200
+    periodic(case, start, 3)
+
+    def check(built):
+        for trigger, slip in hit:
+            shot = shot_at(built, trigger)
+            if not shot.end - LEAD < slip <= shot.end:
+                raise Ambiguous(f"the slip at {slip} is not between pair 0's and the last pair's last samples")
+            if shot.cls != "I":
+                raise Ambiguous(f"shot {shot.number} with a slip at {slip} must be expected invalid")
+    case.checks.append(check)
+    case.notes.append("slips 5, 3 and 1 samples before the last window sample, the first sample of each of the "
+                      "window's last three cycles; a sequencer that stops checking sample_good a cycle after pair "
+                      "0's last strobe answers these shots valid")
+    return case
+
+
 def case_dropout_ppm(ppm):
     """One-cycle DCO dropouts in every fourth shot while the phase drifts once round (80 us)."""
     sign = "plus" if ppm > 0 else "minus"
@@ -1862,7 +1898,7 @@ SHORT_CASES = [
     case_spacing, case_swap_lengths, case_swap_in_flight, case_swap_same_cycle, case_swap_under_tail,
     case_clock_loss_window, case_clock_loss_result, case_swap_clock_loss,
     lambda: case_dropout(16), lambda: case_dropout(48), lambda: case_dropout(200),
-    case_frame_slip, case_lane_slip, lambda: case_ppm(100), lambda: case_ppm(-100),
+    case_frame_slip, case_frame_slip_window_end, case_lane_slip, lambda: case_ppm(100), lambda: case_ppm(-100),
     lambda: case_reset("dsp"), lambda: case_reset("sys"), lambda: case_reset("ctl"), lambda: case_reset("tx"),
     case_realign,
     case_discarded_trigger, case_result_behind_head, case_sys_reset_in_window, case_stall_result_backlog,
