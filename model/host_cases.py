@@ -10,6 +10,9 @@ events, run by the testbench (sim/tb/tb_top_host.svh):
   EV phy_interrupt <hex>         the PHY model sets these interrupt status bits (register 19)
   EV phy_register <reg>:<hex>    the PHY model's register must hold this value
   EV jtag_beside_ethernet <n>    n Ethernet reads in one request with JTAG accesses beside them
+  EV jtag_tie_ethernet <n>       Ethernet requests of n reads with a JTAG access beside each read of ID, at
+                                 each of 12 offsets, until a JTAG request and an Ethernet access come in
+                                 the same cycle
   EV jtag_reset_ctl -            JTAG write of RESET_CONTROL[2], done before the reset, then reads
   EV jtag_reset_in_request -     JTAG write of RESET_CONTROL[2] among the 16 writes of one Ethernet
                                  request, which is then repeated and gets its kept response
@@ -173,8 +176,9 @@ def case_register_limits():
 def case_jtag_access():
     case = HostCase("jtag_access", "reads and writes through the JTAG port, bus errors, JTAG accesses beside "
                     "an Ethernet request of 128 reads (at most one Ethernet access ahead of each), a JTAG "
-                    "RESET_CONTROL ctl write, and one among the writes of an Ethernet request, whose repeat gets "
-                    "the kept response", 302)
+                    "RESET_CONTROL ctl write, one among the writes of an Ethernet request, whose repeat gets "
+                    "the kept response, and JTAG requests that come in the cycle of an Ethernet access, which "
+                    "goes first", 302)
     case.jtag(0, "JR", ID_ADDRESS, ID_VALUE, 0xFFFFFFFF)
     case.jtag(0, "JW", PATTERN_INTERVAL_ADDRESS, 250000)
     case.read(0, PATTERN_INTERVAL_ADDRESS, 250000)
@@ -190,6 +194,7 @@ def case_jtag_access():
     case.jtag(shots[6], "JR", IP_ADDRESS, 0xC0A80164, 0xFFFFFFFF)
     case.event(shots[8], "jtag_reset_ctl", "-")
     case.event(shots[10], "jtag_reset_in_request", "-")
+    case.event(shots[11], "jtag_tie_ethernet", 128)
     return case
 
 

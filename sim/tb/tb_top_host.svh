@@ -124,19 +124,23 @@
   int  jtag_wait_ethernet = 0;
   int  jtag_wait_most = 0;
   bit  jtag_pending = 1'b0;
+  int  jtag_ties = 0;
 
   initial begin
     bit busy_before = 1'b0;
     bit ethernet_requested = 1'b0;
+    bit both_requested = 1'b0;
     forever begin
       @(posedge ctl_clk);
       #1;
       if (`TB_RST_CTL) begin
         jtag_pending = 1'b0;
         busy_before = 1'b0;
+        both_requested = 1'b0;
         continue;
       end
       if (dut.fabric.busy && !busy_before) begin
+        if (both_requested) jtag_ties++;
         if (dut.fabric.owner[0] && jtag_pending) jtag_wait_ethernet++;
         if (dut.fabric.owner[1]) begin
           if (ethernet_requested) fail("the fabric granted JTAG while the Ethernet master requested");
@@ -154,6 +158,7 @@
       end
       busy_before = dut.fabric.busy;
       ethernet_requested = dut.master_valid[0] && !dut.master_ready[0];
+      both_requested = ethernet_requested && dut.master_valid[1] && !dut.master_ready[1];
     end
   end
 
@@ -209,6 +214,70 @@
     $display("[%0t ps] TB: %0d JTAG accesses beside %0d Ethernet reads, %0d of them behind an Ethernet access, at most %0d Ethernet accesses waited",
              $time, accesses, count, jtag_grants_behind_ethernet - behind, jtag_wait_most);
     if (jtag_grants_behind_ethernet == behind) fail("no JTAG access waited behind an Ethernet access");
+  endtask
+
+  // JTAG requests updated 0 to TIE_OFFSETS - 1 ctl cycles after the fabric takes an Ethernet read of
+  // ID, beside Ethernet requests of `count` reads. One offset makes the JTAG request rise in the
+  // cycle of the next Ethernet access, a tie that only the fabric's priority decides.
+  localparam int TIE_OFFSETS = 12;
+
+  task automatic jtag_tie_ethernet(input int count);
+    logic [63:0] ops [$];
+    logic [23:0] addresses [4] = '{24'h000000, 24'h000040, 24'h000041, 24'h000042};
+    logic [31:0] values [4];
+    int          ties = jtag_ties;
+    int          offset = 0;
+    int          requests = 0;
+    values = '{32'h51524401, {host.board_port, host.board_mac[47:32]}, host.board_mac[31:0], host.board_ip};
+    for (int k = 0; k < count; k++) ops.push_back({1'b0, 7'b0, addresses[k % 4], 32'h0});
+    if (!jtag_ready) begin
+      jtag.select_er1();
+      jtag_ready = 1'b1;
+    end
+    while (offset < TIE_OFFSETS && requests < 2 * TIE_OFFSETS) begin
+      byte unsigned response [$];
+      logic [63:0]  results [$];
+      logic [15:0]  number = host.sequence_number;
+      logic [15:0]  kept;
+      bit           ok;
+      void'(host.send_request(8'h01, number, ops));
+      host.sequence_number++;
+      requests++;
+      while (host.response_length.size() == 0 && offset < TIE_OFFSETS) begin
+        logic [63:0] captured;
+        bit          seen = 1'b0;
+        bit          done;
+        bit          error;
+        logic [31:0] rdata;
+        jtag.scan(jtag.request_word(1'b1, 1'b0, 24'h000005, '0), captured, 1'b1);
+        jtag.park_in_update();
+        for (int cycles = 0; cycles < 20000 && !seen && host.response_length.size() == 0; cycles++) begin
+          @(posedge ctl_clk);
+          #1;
+          seen = !dut.fabric.busy && dut.fabric.current[0] && dut.slave_addr == 24'h000000;
+        end
+        if (seen) begin
+          repeat (offset) @(posedge ctl_clk);
+          offset++;
+        end
+        jtag.update_now();
+        jtag.response(done, error, rdata);
+        if (!done || error || rdata != 32'd125000)
+          fail($sformatf("JTAG read of PATTERN_INTERVAL: done %0b error %0b data %0d", done, error, rdata));
+      end
+      host.take_response(8'h01, number, host.RESPONSE_TIMEOUT_PS, response, ok);
+      if (!ok) fail("no response to an Ethernet request beside JTAG");
+      else begin
+        host.parse_results(response, count, results, kept);
+        foreach (results[k])
+          if (results[k] != {8'd0, addresses[k % 4], values[k % 4]})
+            fail($sformatf("Ethernet read %0d beside JTAG: %016h", k, results[k]));
+      end
+    end
+    $display("[%0t ps] TB: %0d JTAG requests at offsets 0 to %0d beside %0d Ethernet requests, %0d ties with an Ethernet access",
+             $time, offset, offset - 1, requests, jtag_ties - ties);
+    if (offset < TIE_OFFSETS) fail($sformatf("only %0d of %0d JTAG offsets met an Ethernet read of ID", offset, TIE_OFFSETS));
+    if (jtag_ties == ties) fail("no JTAG request met an Ethernet request in the same cycle");
   endtask
 
   // A JTAG write of RESET_CONTROL[2] completes before the reset it starts
@@ -389,6 +458,7 @@
       "mdio_wait": mdio_wait();
 `ifndef QRD_HOST_BUS_PORT
       "jtag_beside_ethernet": jtag_beside_ethernet(argument.atoi());
+      "jtag_tie_ethernet":    jtag_tie_ethernet(argument.atoi());
       "jtag_reset_ctl":       jtag_reset_ctl();
       "jtag_reset_in_request": jtag_reset_in_request();
       "jtag_cut_by_reset":    jtag_cut_by_reset();

@@ -26,7 +26,7 @@ OP_PATTERN = re.compile(r"^\d+ (J?W [0-9a-f]{6} [0-9a-f]{8}|J?WE [0-9a-f]{6} [0-
                         r"eth_fault (bad_fcs|runt|oversize|bad_ip_checksum|udp_length)|eth_short_preamble -|"
                         r"eth_replay -|eth_late_duplicate -|eth_flood (echo|registers)|eth_flood_stop -|"
                         r"eth_ppm [+-]?\d+|phy_wait_reset \d+|mdio_wait -|phy_interrupt [0-9a-f]+|"
-                        r"phy_register \d+:[0-9a-f]{4}|jtag_beside_ethernet \d+|jtag_reset_ctl -|"
+                        r"phy_register \d+:[0-9a-f]{4}|jtag_beside_ethernet \d+|jtag_tie_ethernet \d+|jtag_reset_ctl -|"
                         r"jtag_cut_by_reset -|jtag_update_in_reset -|jtag_resend_in_outage -|jtag_reset_in_request -))$")
 
 
