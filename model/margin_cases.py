@@ -39,6 +39,7 @@ class MarginCase(Case):
     def __init__(self, name, description, seed):
         super().__init__(name, description, seed)
         self.margin_thresholds = False
+        self.load_thresholds = False
         self.threshold_sets = []
         self.threshold_reads = []   # (op index, bank, qubit, k)
         self.margin_checks = []     # run once the levels are known

@@ -242,9 +242,23 @@ def test_thresholds_listed_as_written(name):
         assert not written
 
 
+# Cases whose bank 0 shots still miss levels, each with its reason. A listed case that reaches every
+# level fails the test, so the list is kept up to date.
+BANK0_LEVEL_MISSES = {
+    "ctl_reset_after_bank_write": "bank 0 is loaded without thresholds, since WINDOW_DELAY is rewritten after "
+                                  "the load and the case's shots run on the rewritten registers",
+}
+
+
+def level_set(lines):
+    return {(int(fields[19], 16) >> (2 * q)) & 3 for fields in lines for q in range(8)}
+
+
 def test_valid_shots_reach_every_level():
-    """Cases with thresholds and enough valid shots spread them over the four levels."""
+    """Cases with thresholds and enough valid shots spread them over the four levels, and so do the
+    valid shots of bank 0 where a case loads it in traffic."""
     spread = 0
+    bank0 = []
     for name in case_names():
         listed, _ = case_thresholds(name)
         expect = [line.split() for line in read_lines(os.path.join(CASES, name, "expect.txt"))[1:]
@@ -253,8 +267,17 @@ def test_valid_shots_reach_every_level():
         if not listed:
             assert all(fields[19] == "0000" for fields in expect), name
             continue
-        levels = {(int(fields[19], 16) >> (2 * q)) & 3 for fields in valid for q in range(8)}
         if len(valid) >= 8:
-            assert levels == {0, 1, 2, 3}, name
+            assert level_set(valid) == {0, 1, 2, 3}, name
             spread += 1
+        settings = dict(line.split(" = ", 1) for line in read_lines(os.path.join(CASES, name, "case.txt"))[1:])
+        banks = settings["shot_banks"].split()
+        on_bank0 = [fields for fields, bank in zip(expect, banks) if bank == "0" and fields[1] == "V"]
+        if len(on_bank0) >= 3:
+            bank0.append(name)
+            if name in BANK0_LEVEL_MISSES:
+                assert level_set(on_bank0) != {0, 1, 2, 3}, f"{name} reaches every level in bank 0, unlist it"
+            else:
+                assert level_set(on_bank0) == {0, 1, 2, 3}, f"{name}: bank 0 levels {sorted(level_set(on_bank0))}"
     assert spread >= 20
+    assert len(bank0) >= 12 and set(BANK0_LEVEL_MISSES) <= set(bank0)
