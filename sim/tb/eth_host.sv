@@ -461,6 +461,10 @@ module eth_host (
       return;
     end
     status = response[8];
+    // count and bytes 4 to 7 come back as the request had them
+    if (response[3] != 8'd1 || get32(response, 4) != 32'h0)
+      fail($sformatf("bulk response header count %0d, bytes 4 to 7 %08h, sent 1 and 00000000", response[3],
+                     get32(response, 4)));
     if ((get32(response, 8) & 32'h00ffffff) != 32'(address))
       fail($sformatf("bulk response for %06h, asked for %06h", get32(response, 8) & 32'h00ffffff, address));
     if (status == 8'd0 && response.size() != 16 + 1024)

@@ -232,6 +232,10 @@
                              24'h200000 + 24'(4096 * (item[15:0] / 16) + 256 * (item[15:0] % 16));
       host.take_response(kind == KIND_TRACE ? 8'h02 : 8'h05, 16'h0, host.RESPONSE_TIMEOUT_PS, response, found);
       status = found && response.size() > 8 ? response[8] : 8'hff;
+      // count and bytes 4 to 7 come back as the request had them
+      if (found && response.size() >= 16 && (response[3] != 8'd1 || host.get32(response, 4) != 32'h0))
+        fail($sformatf("long run: bulk response header count %0d, bytes 4 to 7 %08h, sent 1 and 00000000",
+                       response[3], host.get32(response, 4)));
       if (found && response.size() >= 16 && (host.get32(response, 8) & 32'h00ffffff) != 32'(address))
         fail($sformatf("long run: bulk response for 0x%06h, asked for 0x%06h", host.get32(response, 8) & 32'h00ffffff,
                        address));
