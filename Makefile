@@ -55,7 +55,7 @@ mutants:
 	$(PYTHON) tools/mutants.py check --work $(BUILD)/mutants --jobs $(MUTANT_JOBS)
 
 model-test:
-	$(PYTHON) -m pytest -q tests/model software/tests
+	$(PYTHON) -m pytest -q tests/model software/tests tests/host
 
 sim:
 	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --jobs $(JOBS)

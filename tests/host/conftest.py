@@ -18,6 +18,29 @@ from fake_board import FakeBoard  # noqa: E402
 from qrdhost.transport import Settings  # noqa: E402
 
 
+# Known misses
+
+KNOWN_FAILURES = ROOT / "tests" / "known_failures.txt"
+
+
+def listed_failures():
+    listed = {}
+    for line in KNOWN_FAILURES.read_text().splitlines():
+        name, _, reason = line.partition(" ")
+        if name.startswith("host/"):
+            listed[name[len("host/"):]] = reason.strip()
+    return listed
+
+
+def pytest_collection_modifyitems(config, items):
+    """A listed test still runs; its failure is expected, and a pass fails the run."""
+    listed = listed_failures()
+    for item in items:
+        name = item.nodeid.split("tests/host/")[-1]
+        if name in listed:
+            item.add_marker(pytest.mark.xfail(reason=listed[name], strict=True))
+
+
 @pytest.fixture
 def settings(tmp_path):
     return Settings(timeout=0.03, retries=6, bulk_timeout=0.03, runtime_folder=str(tmp_path), bank_wait=0.3,
