@@ -290,10 +290,14 @@ class FakeBoard:
         with self.lock:
             self.alter_hooks.append(Hook(when, count, action))
 
-    def cut_after(self, operations, count=1, when=lambda request: True):
-        """A ctl reset (PLL unlock or JTAG) after this many operations of the next matching request."""
+    def cut_after(self, operations, count=1, when=lambda request: True, answered=False):
+        """A ctl reset (PLL unlock or JTAG) after this many operations of the next matching request.
+
+        The response is lost with the reset. With answered set it is sent all the same, so the host
+        sees the status 2 entries without a time-out.
+        """
         with self.lock:
-            self.cut_hooks.append(Hook(when, count, operations))
+            self.cut_hooks.append(Hook(when, count, (operations, answered)))
 
     def refuse_next(self, count=1, when=lambda write, address: True):
         with self.lock:
@@ -391,8 +395,8 @@ class FakeBoard:
         cut = self.fire(self.cut_hooks, request)
         lost = False
         for index, (write, address, data) in enumerate(request.operations):
-            if cut is not None and index >= cut.action:
-                lost = True
+            if cut is not None and index >= cut.action[0]:
+                lost = not cut.action[1]
                 self.reset("ctl")
                 break
             status, value, ends = self.access(write, address, data, request)
@@ -406,8 +410,8 @@ class FakeBoard:
             if ends:
                 lost = True
                 break
-        if cut is not None and not lost:
-            lost = True
+        if cut is not None and len(request.operations) <= cut.action[0]:
+            lost = not cut.action[1]
             self.reset("ctl")
         if lost:
             request.outcome += " lost"

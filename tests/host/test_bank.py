@@ -76,6 +76,11 @@ def fault_not_executed(fake):
     fake.cut_after(40, when=lambda request: any(address >= BANK_BASE for _, address, _ in request.operations))
 
 
+def fault_not_executed_answered(fake):
+    fake.cut_after(40, when=lambda request: any(address >= BANK_BASE for _, address, _ in request.operations),
+                   answered=True)
+
+
 def fault_timeout(fake):
     fake.drop_next(when=lambda request: any(write and address >= BANK_BASE for write, address, _ in request.operations))
 
@@ -87,13 +92,21 @@ def after_bank_writes(action):
     return plant
 
 
+def during_read_back(action):
+    def plant(fake):
+        fake.after_operation(action, when=lambda index, write, address: not write and address >= BANK_BASE)
+    return plant
+
+
 def clock_lost_and_back(fake):
     fake.clock_losses += 1
 
 
-def dsp_reset_shown(fake):
-    fake.dsp_reset = True
-    threading.Timer(0.05, lambda: setattr(fake, "dsp_reset", False)).start()
+def shown_for_a_while(name):
+    def action(fake):
+        setattr(fake, name, True)
+        threading.Timer(0.05, lambda: setattr(fake, name, False)).start()
+    return action
 
 
 def sys_reset(fake):
@@ -107,11 +120,13 @@ def stream_restart(fake):
     time.sleep(0.02)
 
 
-@pytest.mark.parametrize("plant", [fault_bus_error, fault_not_executed, fault_timeout,
-                                   after_bank_writes(clock_lost_and_back), after_bank_writes(dsp_reset_shown),
+@pytest.mark.parametrize("plant", [fault_bus_error, fault_not_executed, fault_not_executed_answered, fault_timeout,
+                                   after_bank_writes(clock_lost_and_back),
+                                   during_read_back(shown_for_a_while("clock_lost")),
+                                   during_read_back(shown_for_a_while("dsp_reset")),
                                    after_bank_writes(sys_reset), after_bank_writes(stream_restart)],
-                         ids=["status_1", "status_2", "timeout", "clock_loss", "dsp_reset", "sys_reset",
-                              "stream_restart"])
+                         ids=["status_1", "status_2", "status_2_answered", "timeout", "clock_loss", "clock_lost_shown", "dsp_reset_shown",
+                              "sys_reset", "stream_restart"])
 def test_failed_load_writes_whole_bank_again(running, settings, plant):
     settings.timeout = 0.1
     bank = example_bank()

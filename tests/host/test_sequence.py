@@ -93,6 +93,22 @@ def test_not_executed_entries_go_under_next_number(fake, settings, completed):
     session.close()
 
 
+def test_answered_status_2_entries_go_under_next_number(fake, settings):
+    session = open_session(fake, settings)
+    operations = [Operation.write_word(TRACE_FIRST, 1), Operation.write_word(TRACE_STRIDE, 9),
+                  Operation.write_word(TRACE_COUNT, 2)]
+    fake.cut_after(1, when=lambda request: len(request.operations) == 3, answered=True)
+    entries = session.execute(operations)
+
+    assert [entry.status for entry in entries] == [DONE] * 3
+    assert fake.executed_writes() == [(TRACE_FIRST, 1), (TRACE_STRIDE, 9), (TRACE_COUNT, 2)]
+    first, rest = [request for request in fake.requests_of() if writes_request(request)]
+    assert first.outcome == "executed"
+    assert rest.number == (first.number + 1) & 0xFFFF
+    assert rest.operations == [(True, TRACE_STRIDE, 9), (True, TRACE_COUNT, 2)]
+    session.close()
+
+
 def test_ctl_reset_write_taken_by_repeat(fake, settings):
     session = open_session(fake, settings)
     operations = [Operation.write_word(CONTROL, 0), Operation.write_word(RESET_CONTROL, 4),
