@@ -45,7 +45,6 @@ TRACE_WRITE_POINTER = 0x000026
 TRACE_DONE_POINTER = 0x000027
 TRACE_STATUS = 0x000028
 STREAM_DESTINATION_HIGH = 0x000044
-STREAM_DESTINATION_MAC = 0x000045
 STREAM_DESTINATION_IP = 0x000046
 FRAMES_SENT = 0x00004D
 FEATURE_PACKETS_SENT = 0x00004E
@@ -477,13 +476,20 @@ class FakeBoard:
             STATUS: (1 | int(self.clock_lost) << 1 | int(self.dsp_reset) << 2 | self.active_bank << 3
                      | int(self.swap_pending is not None) << 4 | self.draining << 5 | 1 << 7),
             CONTROL: self.control, PATTERN_INTERVAL: self.pattern_interval,
-            TRIGGERS: self.triggers, VALID_ANSWERS: self.valid_answers, CLOCK_LOSSES: self.clock_losses,
+            TRIGGERS: self.triggers, VALID_ANSWERS: self.valid_answers,
+            INVALID_ANSWERS: self.triggers - self.valid_answers, CLOCK_LOSSES: self.clock_losses,
             TRACE_WRITE_POINTER: self.write_pointer, TRACE_DONE_POINTER: self.done_pointer,
             TRACE_STATUS: 0, TRACE_START: 0, TRACE_UNIT_STATUS: 1 | self.done_pointer << 16,
             FEATURE_PACKETS_SENT: self.packets_sent, FRAMES_SENT: self.packets_sent,
         }
         if address in self.trace:
             return DONE, self.trace[address], False
+        if address in (STREAM_DESTINATION_HIGH, STREAM_DESTINATION_IP):
+            # the MAC of a loopback peer is not known, so its fields read 0
+            host, port = self.stream_destination or ("0.0.0.0", 0)
+            if address == STREAM_DESTINATION_HIGH:
+                return DONE, port << 16, False
+            return DONE, int.from_bytes(socket.inet_aton(host), "big"), False
         if address in values:
             return DONE, values[address], False
         if 0x10 <= address <= 0x1D or 0x47 <= address <= 0x4F or 0x60 <= address <= 0x69 \

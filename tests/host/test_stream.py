@@ -6,7 +6,8 @@ import time
 import numpy as np
 import pytest
 
-from fake_board import STREAM_CONTROL, FakeBoard, feature_datagram, record_words
+from fake_board import (STREAM_CONTROL, STREAM_DESTINATION_HIGH, STREAM_DESTINATION_IP, FakeBoard, feature_datagram,
+                        record_words)
 from qrdhost import stream
 from qrdhost.board import Board
 
@@ -53,6 +54,8 @@ def test_stream_enabled_from_stream_socket(settings):
             with pytest.raises(BlockingIOError):
                 sock.recv(2048, socket.MSG_PEEK | socket.MSG_DONTWAIT)
             assert board.session.read(0) == 0x51524401
+            assert board.session.read(STREAM_DESTINATION_HIGH) >> 16 == receiver.port
+            assert board.session.read(STREAM_DESTINATION_IP) == 0x7F000001
             summary = board.stop_stream()
         assert summary["records"] >= 40 and summary["gaps"] == 0 and summary["restarts"] == 0
 
