@@ -189,3 +189,10 @@ def test_one_register_session_per_board(settings):
         first.close()
         assert len(fake.requests) == requests
         open_session(fake, settings).close()
+
+
+def test_one_session_per_board_under_another_name(fake, settings):
+    first = Session(Transport("127.0.0.1", fake.address[1], settings=settings), settings).open()
+    with pytest.raises(SessionBusy):
+        Session(Transport("localhost", fake.address[1], settings=settings), settings).open()
+    first.close()
