@@ -62,6 +62,15 @@ def test_protected_region_refused_before_any_datagram(fake, settings, attempt):
     session.close()
 
 
+def test_oversize_image_refused_before_opening(fake, settings):
+    session, device = open_flash(fake, settings)
+    received = len(fake.received)
+    with pytest.raises(flash.FlashError):
+        device.update(image(GOLDEN + 1))
+    assert len(fake.received) == received
+    session.close()
+
+
 def test_golden_boundary_read_from_board(fake, settings):
     fake.golden = 0x200000
     session, device = open_flash(fake, settings)

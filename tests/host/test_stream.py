@@ -119,6 +119,14 @@ def test_sequence_gaps_and_restarts_reported(fake):
         [("gap", 3, 5, 3), ("restart", 7, 0, 5)]
 
 
+def test_restart_with_first_packet_lost(fake):
+    receiver = receiver_for(fake)
+    packets = [(sequence, [record_words(index, flags=0x01)]) for index, sequence in enumerate([0, 1, 2, 3, 4, 5, 1, 2])]
+    send_packets(fake, receiver, packets)
+    summary = receiver.stop()
+    assert summary["restarts"] == 1 and summary["lost_packets"] <= 1
+
+
 def test_foreign_and_malformed_datagrams_are_not_records(fake):
     receiver = receiver_for(fake)
     other = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
