@@ -106,7 +106,7 @@ def feature_datagram(sequence, records):
 
 
 def bulk_word(opcode, address, index):
-    """Word index of the 256 a bulk read of address returns."""
+    """Word `index` of the 256 that a bulk read of `address` returns."""
     return ((opcode << 28) | ((address & 0xFFFF) << 12) | index) ^ 0x0A50_0000
 
 
@@ -131,9 +131,9 @@ class Request:
 class FakeBoard:
     """A board that answers the register protocol and sends the feature stream.
 
-    Every datagram is logged in `received`, every register request in `requests` with its
-    outcome (executed, kept, late, ignored, dark) and every bus access in `bus`. Hooks drop,
-    alter or cut responses of requests that match a predicate.
+    Every datagram is logged in `received`, every request in `requests` with its outcome
+    (executed, kept, late, bulk or dark, followed by dropped, altered or lost) and every bus
+    access in `bus`. Hooks drop, alter or cut the responses of requests that match a predicate.
     """
 
     def __init__(self, running="primary", shot_period=0.0, packet_time=0.005, reconfigure_seconds=0.2,
