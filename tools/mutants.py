@@ -8,6 +8,7 @@ check: applies each row to its own copy of the tree and runs the row's check the
 """
 import argparse
 import concurrent.futures
+import fnmatch
 import os
 import random
 import re
@@ -37,7 +38,14 @@ OPERATORS = {
     "lpf-frequency-halved": (r"FREQUENCY (NET|PORT) (\"[^\"]+\") ([\d.]+) MHz",
                              lambda m: f"FREQUENCY {m.group(1)} {m.group(2)} {float(m.group(3)) / 2:g} MHz"),
     "lpf-io-type-swap": (r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
+    # Python: a condition without parentheses, up to the colon that ends the line or meets a comment
+    "python-invert-if": (r"\b(if|elif) (.+):(?=\s*(#|$))", r"\1 not (\2):"),
+    "python-integer-plus-one": (r"(?<![\w.])(\d+)(?![\w.])", lambda m: str(int(m.group(1)) + 1)),
 }
+CONSTRAINT_OPERATORS = ["lpf-frequency-halved", "lpf-io-type-swap"]
+PYTHON_OPERATORS = ["python-invert-if", "python-integer-plus-one", "plus-to-minus", "minus-to-plus",
+                    "less-to-less-equal", "greater-equal-to-greater", "equal-to-not-equal", "bit-select-shift"]
+RTL_OPERATORS = [name for name in OPERATORS if name not in CONSTRAINT_OPERATORS and not name.startswith("python")]
 
 DESIGN_CHECK = "python3 sim/run_tests.py --jobs 4 --no-checks --only {units} shots_l64_2p5us trigger_positions"
 SOURCES = {
@@ -69,6 +77,10 @@ CONSTRAINT_CHECK = "flow/check_constraints.sh build/pins"
 # Flow scripts checked by their tests on planted files
 FLOW_SOURCES = {
     "flow/check_multiboot.py": "python3 -m pytest -q tests/flow",
+}
+# Host software, checked by its own tests; a pattern names every module of the package
+PYTHON_SOURCES = {
+    "software/qrdhost/*.py": "python3 -m pytest -q tests/host",
 }
 
 # The capture has no testbench of its own, so its faults are checked by the cases that train and check the lanes
@@ -127,9 +139,22 @@ def candidates(path, operator):
     return found
 
 
+def python_check(path):
+    for pattern, command in PYTHON_SOURCES.items():
+        if fnmatch.fnmatch(path, pattern):
+            return command
+    return None
+
+
+def operators_for(path):
+    return PYTHON_OPERATORS if path.endswith(".py") else RTL_OPERATORS
+
+
 def check_for(path):
     if path.endswith(".lpf"):
         return CONSTRAINT_CHECK
+    if python_check(path):
+        return python_check(path)
     if path in UNIT_SOURCES:
         return UNIT_CHECK.format(units=UNIT_SOURCES[path])
     if path in FLOW_SOURCES:
@@ -143,26 +168,30 @@ def draw(count, seed, files):
     rows = read_table()
     rng = random.Random(seed)
     next_id = max([int(row["id"]) for row in rows] + [0]) + 1
-    rtl_operators = [name for name in OPERATORS if not name.startswith("lpf")]
     if files:
         # one row for each named design file, no constraint row
         for name in files:
             if name not in SOURCES and name not in UNIT_SOURCES and name not in FLOW_SOURCES \
-                    and name not in CASE_SOURCES:
+                    and name not in CASE_SOURCES and not python_check(name):
                 sys.exit(f"mutants: {name} has no check")
-        plan = [(name, rng.choice(rtl_operators)) for name in files]
+            if not os.path.exists(name):
+                sys.exit(f"mutants: {name} does not exist")
+        plan = [(name, rng.choice(operators_for(name))) for name in files]
     else:
         design_files = [name for name in SOURCES if os.path.exists(name)]
-        plan = [("constraints/qrd.lpf", rng.choice(["lpf-frequency-halved", "lpf-io-type-swap"]))]
+        plan = [("constraints/qrd.lpf", rng.choice(CONSTRAINT_OPERATORS))]
         while len(plan) < count:
-            plan.append((rng.choice(design_files), rng.choice(rtl_operators)))
+            plan.append((rng.choice(design_files), rng.choice(RTL_OPERATORS)))
 
     new_rows = []
     for path, operator in plan:
         lines = candidates(path, operator)
-        # a file with no line for the drawn operator draws another operator
-        while not lines and files:
-            operator = rng.choice(rtl_operators)
+        # a file with no line for the drawn operator draws another operator; the bound stops a file
+        # that no operator applies to
+        for _ in range(100 if files else 0):
+            if lines:
+                break
+            operator = rng.choice(operators_for(path))
             lines = candidates(path, operator)
         if not lines:
             continue
@@ -222,6 +251,10 @@ def run_one(row, work, files):
         code = subprocess.run(row["check"], shell=True, cwd=folder, stdout=log, stderr=subprocess.STDOUT).returncode
     seconds = time.time() - start
     print(f"mutant {row['id']}: check ran {seconds:.0f} s", flush=True)
+    # pytest exits with 1 on failed tests and 2 on a module that no longer imports; 3 to 5 say that no
+    # test ran (a missing folder among them), which must not count as a catch
+    if row["check"].startswith("python3 -m pytest") and code > 2:
+        return f"check could not run (pytest exit code {code})", False
     return ("caught", True) if code != 0 else ("ESCAPED", False)
 
 
