@@ -1912,10 +1912,15 @@ def case_long_stream():
     return long_run.case_long_stream()
 
 
+def case_long_phy_management():
+    from model import host_cases
+    return host_cases.case_long_phy_management()
+
+
 # the second release case has shorter windows, so the trace words past the window are read back too
 LONG_CASES = [case_long_shots, lambda: case_long_ppm(100), lambda: case_long_ppm(-100),
               lambda: case_lane_drift(2), lambda: case_lane_drift(3), case_long_release,
-              lambda: case_long_release(400, 40), case_long_stream]
+              lambda: case_long_release(400, 40), case_long_stream, case_long_phy_management]
 
 
 def main():

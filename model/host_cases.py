@@ -32,7 +32,10 @@ GENERATOR = "model/host_cases.py"
 
 PHY_CONTROL = 0x000043
 PHY_ADDRESS = 1                 # the board's PHY, as the testbench's PHY model answers
-PHY_RESET_CYCLES = 500000       # 10 ms of ctl_clk
+PHY_RESET_CYCLES = 500000       # 10 ms of ctl_clk, the image's count
+# The short cases' testbench is built with this count (sim/run_tests.py), so that phy_management does
+# not simulate 10 ms twice; the image's count runs in long_phy_management (make sim-long).
+SHORT_PHY_RESET_CYCLES = 20000
 PHY_RESET_BIT = 1 << 31
 MDIO_START = 1 << 30
 MDIO_READ = 1 << 26
@@ -94,16 +97,19 @@ def mdio_write(case, sample, register, value):
     case.event(sample, "mdio_wait", "-")
 
 
-def case_phy_management():
-    case = HostCase("phy_management", "PHY reset after the PLL lock and after a PHY_CONTROL[31] write (10 ms), "
+def case_phy_management(reset_cycles=SHORT_PHY_RESET_CYCLES):
+    full = reset_cycles == PHY_RESET_CYCLES
+    length = "10 ms" if full else f"{reset_cycles} ctl_clk cycles in the short cases' build"
+    rows = [("phy_reset_falls", 1)] + ([("timeout_ns", 12_000_000)] if full else [])
+    case = HostCase(f"{'long_' if full else ''}phy_management",
+                    f"PHY reset after the PLL lock and after a PHY_CONTROL[31] write ({length}), "
                     "MDIO reads and writes, a refused write during a transaction that must not pulse the PHY "
-                    "reset, the interrupt bit, and an MDIO read during the PHY reset", 300,
-                    rows=[("phy_reset_falls", 1), ("timeout_ns", 12_000_000)])
+                    "reset, the interrupt bit, and an MDIO read during the PHY reset", 300, rows=rows)
     # before the stream: the power-up reset, a read that the PHY ignores, and a pulse that restarts it
     case.read(0, PHY_CONTROL, PHY_RESET_BIT, 0xC0000000)
     mdio_read(case, 0, PHY_ID_REGISTER, 0xFFFF, extra=PHY_RESET_BIT)
     case.reg_write(0, PHY_CONTROL, PHY_RESET_BIT)
-    case.event(0, "phy_wait_reset", PHY_RESET_CYCLES)
+    case.event(0, "phy_wait_reset", reset_cycles)
     case.read(0, PHY_CONTROL, 0, 0xC0000000)
     case.setup(bank_settings(8, own_tone=True))
     shots = periodic(case, FIRST_TRIGGER, 8)
@@ -213,6 +219,10 @@ def case_jtag_ctl_reset():
 
 
 CASES = [case_phy_management, case_register_limits, case_jtag_access, case_jtag_ctl_reset]
+
+
+def case_long_phy_management():
+    return case_phy_management(PHY_RESET_CYCLES)
 
 
 def main():

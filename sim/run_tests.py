@@ -339,7 +339,12 @@ def long_cases(cases_dir, only):
     return list_cases(out_dir, True, only), ""
 
 
-def build_top(log_path, coverage=False, bus_port=False):
+# PHY reset of the short cases' build in ctl_clk cycles (model/host_cases.py writes phy_management for it).
+# The long cases' build keeps the image's 10 ms.
+SHORT_PHY_RESET_CYCLES = 20000
+
+
+def build_top(log_path, coverage=False, bus_port=False, long_run=False):
     top = ROOT / "rtl" / "top" / "qrd_top.sv"
     if not top.exists():
         return None, "rtl/top/qrd_top.sv missing, not built", 0.0
@@ -349,7 +354,8 @@ def build_top(log_path, coverage=False, bus_port=False):
     folder = "top_bus_port" if bus_port else "top"
     obj_dir = BUILD / (f"{folder}_coverage" if coverage else folder) / "obj"
     binary, seconds = verilate("tb_top", [f"-I{ROOT / 'sim' / 'tb'}", *ecp5_models(), str(top), *testbench], obj_dir, log_path,
-                               defines=[] if ETHERNET and not bus_port else ["QRD_HOST_BUS_PORT"],
+                               defines=([] if ETHERNET and not bus_port else ["QRD_HOST_BUS_PORT"]) +
+                                       ([] if long_run else [f"QRD_PHY_RESET_CYCLES={SHORT_PHY_RESET_CYCLES}"]),
                                extra_flags=["--coverage-line"] if coverage else [])
     if binary is None:
         return None, f"build failed, see {os.path.relpath(log_path, ROOT)}", seconds
@@ -923,7 +929,7 @@ def case_weight(case_dir):
 
 def case_timeout(case_dir, timeout):
     """Wall-clock limit of a case: three times the default for one that simulates over 1 ms
-    (phy_management runs the 10 ms PHY reset twice, about 150 s idle and 900 s on a loaded machine)."""
+    (long_phy_management runs the 10 ms PHY reset twice, about 150 s idle and 900 s on a loaded machine)."""
     text = case_settings(case_dir)
     simulated = re.search(r"^timeout_ns = (\d+)$", text, re.M)
     return 3 * timeout if simulated and int(simulated.group(1)) > 1_000_000 else timeout
@@ -1038,7 +1044,8 @@ def main():
                                   case_dir, args.timeout, [f"+{p.lstrip('+')}" for p in args.plusarg],
                                   f"case/{case_dir.name}+bus_port", BUILD / f"{case_dir.name}+bus_port")
 
-        scheduler.add((BUILD_FIRST, 0), top_built, build_top, BUILD / "top" / "build.log", args.coverage)
+        scheduler.add((BUILD_FIRST, 0), top_built, build_top, BUILD / "top" / "build.log", args.coverage, False,
+                      args.long)
         # the bus port build serves only its own cases, so it is left out when none of them runs
         bus_port = ETHERNET and not args.long and any(case_dir.name in BUS_PORT_CASES for case_dir in cases)
         if bus_port:

@@ -84,7 +84,13 @@ module tb_top;
   wire  [31:0] host_trace_data;
   logic        host_trace_data_ready = 1'b1;
 
+  // The short cases' build shortens the PHY reset through the image's own parameter, so that every
+  // case keeps the same image and no case simulates 10 ms of it
+`ifdef QRD_PHY_RESET_CYCLES
+  qrd_top #(.PHY_RESET_CYCLES(`QRD_PHY_RESET_CYCLES)) dut (.*);
+`else
   qrd_top dut (.*);
+`endif
 
   // Host and PHY on the RGMII pins
   eth_host host (
