@@ -5,13 +5,19 @@ PYTHON := python3
 SEEDS := 1 2 3 4
 JOBS ?= 12
 
-.PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim synth pack model four-state full \
+# Compiled C++ of the testbench builds, kept by ccache. A planted-fault row builds a copy of the tree
+# that differs in one line, so most of its C++ is found here once the clean tree has been built.
+# An empty value builds without the cache.
+export QRD_OBJECT_CACHE ?= $(abspath $(BUILD))/ccache
+
+.PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim-build sim synth pack model four-state full \
         ooc cases results recovery-synth recovery netlist-smoke clean FORCE
 
 # What CI runs. The parts run side by side, each into its own log, because the planted faults, the
-# simulations and the synthesis take minutes each and none needs another's output (pack waits for
-# synth). The logs are shown in a fixed order at the end, then one line for each part.
-TEST_PARTS := lint constraints hold-check flow-test model-test sim synth pack mutants
+# simulations and the synthesis take minutes each. Pack waits for synth, and the simulations and the
+# planted faults wait for the clean testbench builds, whose objects their own builds then reuse.
+# The logs are shown in a fixed order at the end, then one line for each part.
+TEST_PARTS := lint constraints hold-check flow-test model-test sim-build sim synth pack mutants
 TEST_LOGS := $(BUILD)/test
 test:
 	@rm -rf $(TEST_LOGS) && mkdir -p $(TEST_LOGS)
@@ -27,6 +33,7 @@ test:
 	done; exit $$status
 
 $(TEST_LOGS)/pack.status: $(TEST_LOGS)/synth.status
+$(TEST_LOGS)/sim.status $(TEST_LOGS)/mutants.status: $(TEST_LOGS)/sim-build.status
 
 $(TEST_LOGS)/%.status:
 	@echo "test: $* started"
@@ -56,6 +63,9 @@ mutants:
 
 model-test:
 	$(PYTHON) -m pytest -q tests/model
+
+sim-build:
+	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --jobs $(JOBS) --build-only
 
 sim:
 	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim --jobs $(JOBS)

@@ -160,10 +160,31 @@ def ecp5_models():
     return [str(p) for p in sorted(models.glob("*.sv")) + sorted(models.glob("*.v"))]
 
 
+# C++ object cache (ccache) shared by every build that names the same folder, the planted-fault rows'
+# builds among them. Verilator's makefiles run the compiler through OBJCACHE.
+OBJECT_CACHE = os.environ.get("QRD_OBJECT_CACHE", "")
+
+
+def tree_relative(argument):
+    """A path inside the tree, also behind -I, made relative to it. Verilator writes its source names
+    into the C++, so only then is a copy of the tree compiled to the same C++ and found in the cache."""
+    root = f"{ROOT}{os.sep}"
+    for prefix in ("-I", ""):
+        if argument.startswith(prefix + root):
+            return prefix + argument[len(prefix + root):]
+    return argument
+
+
 def verilate(top, sources, obj_dir, log_path, defines=(), extra_flags=(), libraries=True):
     command = ["verilator", *VERILATOR_FLAGS, *extra_flags, "--top-module", top, "--Mdir", str(obj_dir),
-               "-o", top, *[f"+define+{d}" for d in defines], *packages(),
-               *(library_dirs() if libraries else []), *sources]
+               "-o", top, *[f"+define+{d}" for d in defines],
+               *map(tree_relative, [*packages(), *(library_dirs() if libraries else []), *sources])]
+    environment = dict(os.environ)
+    if OBJECT_CACHE:
+        if shutil.which("ccache") is None:
+            log_path.write_text("QRD_OBJECT_CACHE is set, but ccache is not installed\n")
+            return None, 0.0
+        environment.update(OBJCACHE="ccache", CCACHE_DIR=str(Path(OBJECT_CACHE).absolute()))
     if obj_dir.exists():
         shutil.rmtree(obj_dir)
     obj_dir.mkdir(parents=True)
@@ -171,7 +192,7 @@ def verilate(top, sources, obj_dir, log_path, defines=(), extra_flags=(), librar
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
-        code = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        code = subprocess.call(command, cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT)
     seconds = time.time() - start
     binary = obj_dir / top
     if code != 0 or not binary.exists():
@@ -225,6 +246,12 @@ def unit_vectors(log_path):
 
 # set by --coverage: the unit testbenches count toward the line coverage of rtl/ as well
 UNIT_COVERAGE = False
+# set by --build-only: every testbench is built and none is run
+BUILD_ONLY = False
+
+
+def build_result(name, build_seconds, start):
+    return Result(f"build/{name}", True, f"built in {build_seconds:.0f} s", time.time() - start)
 
 
 def unit_test(unit, vectors_ok, vectors_detail, timeout):
@@ -248,6 +275,8 @@ def unit_test(unit, vectors_ok, vectors_detail, timeout):
     if binary is None:
         return Result(name, False, f"build failed, see {os.path.relpath(work / 'build.log', ROOT)}",
                       time.time() - start)
+    if BUILD_ONLY:
+        return build_result(name, build_seconds, start)
     # Random initial values show any dependence on flops that the reset does not clear
     command = [str(binary), f"+vectors={BUILD / 'unit' / 'vectors'}", "+verilator+rand+reset+2", "+verilator+seed+11"]
     if UNIT_COVERAGE:
@@ -472,6 +501,8 @@ def recovery_test(timeout, root=ROOT):
     binary, build_seconds = verilate("tb_top_recovery", sources, work / "obj", work / "build.log")
     if binary is None:
         return Result(name, False, f"build failed, see {work / 'build.log'}", time.time() - start)
+    if BUILD_ONLY:
+        return build_result(name, build_seconds, start)
     passed, detail, _ = run_binary([str(binary)], work / "run.log", timeout)
     return Result(name, passed, f"{detail} (build {build_seconds:.0f} s)", time.time() - start)
 
@@ -936,7 +967,7 @@ def case_timeout(case_dir, timeout):
 
 
 def main():
-    global BUILD, UNIT_COVERAGE
+    global BUILD, UNIT_COVERAGE, BUILD_ONLY
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--long", action="store_true", help="run the long cases instead of the short ones")
     parser.add_argument("--jobs", type=int, default=12)
@@ -948,6 +979,8 @@ def main():
     parser.add_argument("--no-checks", action="store_true", help="skip the checker tests")
     parser.add_argument("--cases-dir", type=Path, default=CASES, help="folder of case folders")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
+    parser.add_argument("--build-only", action="store_true",
+                        help="build the testbenches that the other options select, run none of them")
     parser.add_argument("--coverage", action="store_true",
                         help="build the top level with line coverage and merge it over the cases into <build>/coverage")
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "sim", help="output folder (default build/sim)")
@@ -967,6 +1000,7 @@ def main():
     BUILD = args.build_dir.absolute()
     BUILD.mkdir(parents=True, exist_ok=True)
     UNIT_COVERAGE = args.coverage
+    BUILD_ONLY = args.build_only
     results = []
     started = time.time()
     scheduler = Scheduler(args.jobs)
@@ -1017,6 +1051,10 @@ def main():
             binary, build_detail, build_seconds = built
             print(f"top-level build: {build_seconds:.0f} s" if binary is not None
                   else f"top-level build: {build_detail}", flush=True)
+            if args.build_only:
+                record(Result("build/top", binary is not None, build_detail or f"built in {build_seconds:.0f} s",
+                              build_seconds))
+                return
             runs = [(case_dir, extra, None, None) for case_dir in cases]
             if not args.long:
                 runs += [(case_dir, [*extra, *plusargs], f"case/{case_dir.name}+{suffix}",
@@ -1038,6 +1076,10 @@ def main():
             bus_binary, bus_detail, bus_seconds = built
             print(f"top-level build with the bus port: {bus_seconds:.0f} s" if bus_binary is not None
                   else f"top-level build with the bus port: {bus_detail}", flush=True)
+            if args.build_only:
+                record(Result("build/top_bus_port", bus_binary is not None,
+                              bus_detail or f"built in {bus_seconds:.0f} s", bus_seconds))
+                return
             for case_dir in cases_by_length:
                 if case_dir.name in BUS_PORT_CASES:
                     scheduler.add((RUN_FIRST, -case_weight(case_dir)), record, case_test, bus_binary, bus_detail,
@@ -1072,12 +1114,18 @@ def main():
             for unit in units:
                 scheduler.add((BUILD_FIRST, 2), unit_done, unit_test, unit, vectors_ok, vectors_detail, args.timeout)
 
-        if units:
+        if units and args.build_only:
+            for unit in units:
+                scheduler.add((BUILD_FIRST, 2), record, unit_test, unit, True, "", args.timeout)
+        elif units:
             (BUILD / "unit").mkdir(parents=True, exist_ok=True)
             scheduler.add((BUILD_FIRST, 1), vectors_done, unit_vectors, BUILD / "unit" / "unitvec.log")
 
         def eth_models_built(built):
             eth_binary, eth_detail = built
+            if args.build_only:
+                record(Result("build/eth_models", eth_binary is not None, eth_detail or "built", 0.0))
+                return
             for name, plusargs in ETH_MODEL_RUNS:
                 scheduler.add((RUN_FIRST, 0), record, eth_model_test, eth_binary, eth_detail, name, plusargs,
                               args.timeout)
