@@ -161,10 +161,31 @@ def ecp5_models():
     return [str(p) for p in sorted(models.glob("*.sv")) + sorted(models.glob("*.v"))]
 
 
+# C++ object cache (ccache) shared by every build that names the same folder, the planted-fault rows'
+# builds among them. Verilator's makefiles run the compiler through OBJCACHE.
+OBJECT_CACHE = os.environ.get("QRD_OBJECT_CACHE", "")
+
+
+def tree_relative(argument):
+    """A path inside the tree, also behind -I, made relative to it. Verilator writes its source names
+    into the C++, so only then is a copy of the tree compiled to the same C++ and found in the cache."""
+    root = f"{ROOT}{os.sep}"
+    for prefix in ("-I", ""):
+        if argument.startswith(prefix + root):
+            return prefix + argument[len(prefix + root):]
+    return argument
+
+
 def verilate(top, sources, obj_dir, log_path, defines=(), extra_flags=(), libraries=True):
     command = ["verilator", *VERILATOR_FLAGS, *extra_flags, "--top-module", top, "--Mdir", str(obj_dir),
-               "-o", top, *[f"+define+{d}" for d in defines], *packages(),
-               *(library_dirs() if libraries else []), *sources]
+               "-o", top, *[f"+define+{d}" for d in defines],
+               *map(tree_relative, [*packages(), *(library_dirs() if libraries else []), *sources])]
+    environment = dict(os.environ)
+    if OBJECT_CACHE:
+        if shutil.which("ccache") is None:
+            log_path.write_text("QRD_OBJECT_CACHE is set, but ccache is not installed\n")
+            return None, 0.0
+        environment.update(OBJCACHE="ccache", CCACHE_DIR=str(Path(OBJECT_CACHE).absolute()))
     if obj_dir.exists():
         shutil.rmtree(obj_dir)
     obj_dir.mkdir(parents=True)
@@ -172,7 +193,7 @@ def verilate(top, sources, obj_dir, log_path, defines=(), extra_flags=(), librar
     with open(log_path, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()
-        code = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+        code = subprocess.call(command, cwd=ROOT, env=environment, stdout=log, stderr=subprocess.STDOUT)
     seconds = time.time() - start
     binary = obj_dir / top
     if code != 0 or not binary.exists():
@@ -226,6 +247,12 @@ def unit_vectors(log_path):
 
 # set by --coverage: the unit testbenches count toward the line coverage of rtl/ as well
 UNIT_COVERAGE = False
+# set by --build-only: every testbench is built and none is run
+BUILD_ONLY = False
+
+
+def build_result(name, build_seconds, start):
+    return Result(f"build/{name}", True, f"built in {build_seconds:.0f} s", time.time() - start)
 
 
 def unit_test(unit, vectors_ok, vectors_detail, timeout):
@@ -249,6 +276,8 @@ def unit_test(unit, vectors_ok, vectors_detail, timeout):
     if binary is None:
         return Result(name, False, f"build failed, see {os.path.relpath(work / 'build.log', ROOT)}",
                       time.time() - start)
+    if BUILD_ONLY:
+        return build_result(name, build_seconds, start)
     # Random initial values show any dependence on flops that the reset does not clear
     command = [str(binary), f"+vectors={BUILD / 'unit' / 'vectors'}", "+verilator+rand+reset+2", "+verilator+seed+11"]
     if UNIT_COVERAGE:
@@ -340,7 +369,12 @@ def long_cases(cases_dir, only):
     return list_cases(out_dir, True, only), ""
 
 
-def build_top(log_path, coverage=False, bus_port=False):
+# PHY reset of the short cases' build in ctl_clk cycles (model/host_cases.py writes phy_management for it).
+# The long cases' build keeps the image's 10 ms.
+SHORT_PHY_RESET_CYCLES = 20000
+
+
+def build_top(log_path, coverage=False, bus_port=False, long_run=False):
     top = ROOT / "rtl" / "top" / "qrd_top.sv"
     if not top.exists():
         return None, "rtl/top/qrd_top.sv missing, not built", 0.0
@@ -350,7 +384,8 @@ def build_top(log_path, coverage=False, bus_port=False):
     folder = "top_bus_port" if bus_port else "top"
     obj_dir = BUILD / (f"{folder}_coverage" if coverage else folder) / "obj"
     binary, seconds = verilate("tb_top", [f"-I{ROOT / 'sim' / 'tb'}", *ecp5_models(), str(top), *testbench], obj_dir, log_path,
-                               defines=[] if ETHERNET and not bus_port else ["QRD_HOST_BUS_PORT"],
+                               defines=([] if ETHERNET and not bus_port else ["QRD_HOST_BUS_PORT"]) +
+                                       ([] if long_run else [f"QRD_PHY_RESET_CYCLES={SHORT_PHY_RESET_CYCLES}"]),
                                extra_flags=["--coverage-line"] if coverage else [])
     if binary is None:
         return None, f"build failed, see {os.path.relpath(log_path, ROOT)}", seconds
@@ -467,6 +502,8 @@ def recovery_test(timeout, root=ROOT):
     binary, build_seconds = verilate("tb_top_recovery", sources, work / "obj", work / "build.log")
     if binary is None:
         return Result(name, False, f"build failed, see {work / 'build.log'}", time.time() - start)
+    if BUILD_ONLY:
+        return build_result(name, build_seconds, start)
     passed, detail, _ = run_binary([str(binary)], work / "run.log", timeout)
     return Result(name, passed, f"{detail} (build {build_seconds:.0f} s)", time.time() - start)
 
@@ -924,14 +961,14 @@ def case_weight(case_dir):
 
 def case_timeout(case_dir, timeout):
     """Wall-clock limit of a case: three times the default for one that simulates over 1 ms
-    (phy_management runs the 10 ms PHY reset twice, about 150 s idle and 900 s on a loaded machine)."""
+    (long_phy_management runs the 10 ms PHY reset twice, about 150 s idle and 900 s on a loaded machine)."""
     text = case_settings(case_dir)
     simulated = re.search(r"^timeout_ns = (\d+)$", text, re.M)
     return 3 * timeout if simulated and int(simulated.group(1)) > 1_000_000 else timeout
 
 
 def main():
-    global BUILD, UNIT_COVERAGE
+    global BUILD, UNIT_COVERAGE, BUILD_ONLY
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--long", action="store_true", help="run the long cases instead of the short ones")
     parser.add_argument("--jobs", type=int, default=12)
@@ -943,6 +980,8 @@ def main():
     parser.add_argument("--no-checks", action="store_true", help="skip the checker tests")
     parser.add_argument("--cases-dir", type=Path, default=CASES, help="folder of case folders")
     parser.add_argument("--plusarg", action="append", default=[], help="extra plusarg for every case")
+    parser.add_argument("--build-only", action="store_true",
+                        help="build the testbenches that the other options select, run none of them")
     parser.add_argument("--coverage", action="store_true",
                         help="build the top level with line coverage and merge it over the cases into <build>/coverage")
     parser.add_argument("--build-dir", type=Path, default=ROOT / "build" / "sim", help="output folder (default build/sim)")
@@ -962,6 +1001,7 @@ def main():
     BUILD = args.build_dir.absolute()
     BUILD.mkdir(parents=True, exist_ok=True)
     UNIT_COVERAGE = args.coverage
+    BUILD_ONLY = args.build_only
     results = []
     started = time.time()
     scheduler = Scheduler(args.jobs)
@@ -1012,6 +1052,10 @@ def main():
             binary, build_detail, build_seconds = built
             print(f"top-level build: {build_seconds:.0f} s" if binary is not None
                   else f"top-level build: {build_detail}", flush=True)
+            if args.build_only:
+                record(Result("build/top", binary is not None, build_detail or f"built in {build_seconds:.0f} s",
+                              build_seconds))
+                return
             runs = [(case_dir, extra, None, None) for case_dir in cases]
             if not args.long:
                 runs += [(case_dir, [*extra, *plusargs], f"case/{case_dir.name}+{suffix}",
@@ -1033,13 +1077,18 @@ def main():
             bus_binary, bus_detail, bus_seconds = built
             print(f"top-level build with the bus port: {bus_seconds:.0f} s" if bus_binary is not None
                   else f"top-level build with the bus port: {bus_detail}", flush=True)
+            if args.build_only:
+                record(Result("build/top_bus_port", bus_binary is not None,
+                              bus_detail or f"built in {bus_seconds:.0f} s", bus_seconds))
+                return
             for case_dir in cases_by_length:
                 if case_dir.name in BUS_PORT_CASES:
                     scheduler.add((RUN_FIRST, -case_weight(case_dir)), record, case_test, bus_binary, bus_detail,
                                   case_dir, args.timeout, [f"+{p.lstrip('+')}" for p in args.plusarg],
                                   f"case/{case_dir.name}+bus_port", BUILD / f"{case_dir.name}+bus_port")
 
-        scheduler.add((BUILD_FIRST, 0), top_built, build_top, BUILD / "top" / "build.log", args.coverage)
+        scheduler.add((BUILD_FIRST, 0), top_built, build_top, BUILD / "top" / "build.log", args.coverage, False,
+                      args.long)
         # the bus port build serves only its own cases, so it is left out when none of them runs
         bus_port = ETHERNET and not args.long and any(case_dir.name in BUS_PORT_CASES for case_dir in cases)
         if bus_port:
@@ -1066,12 +1115,18 @@ def main():
             for unit in units:
                 scheduler.add((BUILD_FIRST, 2), unit_done, unit_test, unit, vectors_ok, vectors_detail, args.timeout)
 
-        if units:
+        if units and args.build_only:
+            for unit in units:
+                scheduler.add((BUILD_FIRST, 2), record, unit_test, unit, True, "", args.timeout)
+        elif units:
             (BUILD / "unit").mkdir(parents=True, exist_ok=True)
             scheduler.add((BUILD_FIRST, 1), vectors_done, unit_vectors, BUILD / "unit" / "unitvec.log")
 
         def eth_models_built(built):
             eth_binary, eth_detail = built
+            if args.build_only:
+                record(Result("build/eth_models", eth_binary is not None, eth_detail or "built", 0.0))
+                return
             for name, plusargs in ETH_MODEL_RUNS:
                 scheduler.add((RUN_FIRST, 0), record, eth_model_test, eth_binary, eth_detail, name, plusargs,
                               args.timeout)
