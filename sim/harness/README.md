@@ -117,28 +117,47 @@ frame and the feature record must carry.
 
 ## Session
 
-`tests/harness/session.py` is the test of `make harness-test`. Its register protocol is a few lines
-over a plain UDP socket, so that the host package can take its place. In order:
+`tests/harness/session.py` is the test of `make harness-test`. It reaches the board only through the
+host package (`software/qrdhost`) over the package's own UDP sockets, as a lab host would. In order:
 
 1. ICMP echo until the board answers, then three echoes.
-2. The neighbour entry flushed and `ID` read, which takes ARP and the read (0x51524401).
-3. `STATUS` polled until the ADC is aligned and `sys_clk` trained.
-4. `PATTERN_INTERVAL` written with the request dropped once and read with the response dropped
-   once. The driver sends each again under the same sequence number and gets the kept response.
-5. Bank 1 loaded with the model's trained 8-sample bank and its thresholds, and swapped in.
-6. `STREAM_CONTROL` written from a second, bound socket, and the destination read back.
-7. A trace request for shot 1 (stride 8, count 1, label 0x1234).
-8. A block of six shots 200 samples apart (one trigger on an odd sample, one in slot 1). Every
-   link frame and feature record must equal the model's, the records must arrive on the stream
-   socket and nothing on the register socket, and the valid answers counter must read 6.
-9. Both halves of trace slot 0, once the done pointer has passed it, against the model's decimated
-   samples of shot 1.
-10. A bulk read of the 256 bins of qubit 0 that hold the first shot, against the model's bins, and
-    `HISTOGRAM_READ_SHOT`.
+2. A first host in a process of its own: the neighbour entry flushed, the package's session probe
+   (the first request after configuration, so it runs), `STATUS` polled until the ADC is aligned
+   and `sys_clk` trained, and `ID` read. The process then ends.
+3. A second host, as after a restart: its probe is answered with status 3, and it must go on at the
+   first host's last number plus 1.
+4. `PATTERN_INTERVAL` written with the request dropped once, then read and cleared in one request
+   whose response is dropped once. The package sends each again under the same number, and the read
+   must return the value from before the clear, which only the kept response holds.
+5. The feature stream enabled from the package's stream socket, and the destination read back.
+6. Bank 1 loaded with the package's load operation (every register of the bank written, the
+   readable ones read back), a swap to it, and a block of six shots (one trigger on an odd sample,
+   one in slot 1). The block is played once the `SWAP` write has been answered, so the swap falls
+   between shots and the records' bank flag confirms it.
+7. Bank 0 loaded with the second window delay, a trace request for the second shot of the next
+   block (the package's `arm_traces`), a swap to bank 0 and a block of four shots.
+8. Every link frame and feature record against the model of its bank (state word, levels,
+   features, saturation and flags), records only on the stream socket, nothing on the register
+   socket, and the valid answers counter.
+9. Trace slot 0 read with the package's bulk reads against the model's decimated samples.
+10. The 4,096 bins of qubit 0 read with the package against the model's counts of the valid
+    records, and `HISTOGRAM_READ_SHOT`.
 
-The session simulates about 1 ms. A 128-operation register request takes about 50 µs of simulated
-time, so loading a bank of 64-sample kernels (4,096 weights) takes about 2 ms.
+The session simulates about 1.4 ms in about 15 s of wall time. A 128-operation register request
+takes about 50 µs of simulated time, so the two loads of 8-sample banks take about 0.3 ms each and
+a bank of 64-sample kernels (4,096 weights) would take about 2 ms. Every lost frame costs one
+time-out of the package (1 s of wall time here, 3 s elsewhere), about 100 µs of simulated time. The
+package's session lock is kept in the work folder, because every harness board has the same
+address and sessions in other namespaces would otherwise lock each other out.
 
-`--plant shot|drop|stream|link` plants a fault that the session must report: the windows of shots
-1 and 3 played inverted without the model knowing, two requests dropped instead of one, the stream enabled
-from the register socket, and a state bit flipped in the harness's own link receiver.
+`--plant` plants a fault that the session must report:
+
+| Plant | Fault | Seen by |
+|---|---|---|
+| `shot` | one window of each block played inverted without the model knowing | frames, records, trace, histogram |
+| `drop` | two requests dropped instead of one | drop and resend counts |
+| `stream` | the stream enabled from the register socket | destination, swaps, records, register socket |
+| `link` | a state bit flipped in the harness's own link receiver | frames, and the harness's parity check |
+| `restart` | the second host guesses the next number instead of taking up the kept one | status 3 and the number |
+| `kept` | the request whose response was lost sent again under a new number | the kept read, resend count and numbers |
+| `swap` | the second swap left out | swap report, frames, records, trace, histogram |
