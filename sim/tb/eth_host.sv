@@ -445,15 +445,18 @@ module eth_host (
     read_data = results[0][31:0];
   endtask
 
-  // Bulk read: count 1, one op with the bulk address, then 1,024 bytes when the status is 0
+  // Bulk read: count 1, one op with the bulk address, then 1,024 bytes when the status is 0. Its
+  // number is a tag far from the register numbers, which the response must carry back.
+  logic [15:0] bulk_tag = 16'hb000;
   task automatic bulk_read(input logic [7:0] opcode, input logic [23:0] address, output logic [7:0] status,
                            ref logic [31:0] words [$]);
     logic [63:0]  ops [$];
     byte unsigned response [$];
     bit           ok;
     ops.push_back({1'b0, 7'b0, address, 32'h0});
-    void'(send_request(opcode, 16'h0000, ops));
-    take_response(opcode, 16'h0000, RESPONSE_TIMEOUT_PS, response, ok);
+    bulk_tag++;
+    void'(send_request(opcode, bulk_tag, ops));
+    take_response(opcode, bulk_tag, RESPONSE_TIMEOUT_PS, response, ok);
     words.delete();
     status = 8'hff;
     if (!ok) begin
@@ -461,6 +464,9 @@ module eth_host (
       return;
     end
     status = response[8];
+    if (response[3] != 8'd1 || get16(response, 4) != bulk_tag || get16(response, 6) != 16'h0000)
+      fail($sformatf("bulk response with count %0d and bytes 4 to 7 %04h %04h, sent 1 and %04h 0000", response[3],
+                     get16(response, 4), get16(response, 6), bulk_tag));
     if ((get32(response, 8) & 32'h00ffffff) != 32'(address))
       fail($sformatf("bulk response for %06h, asked for %06h", get32(response, 8) & 32'h00ffffff, address));
     if (status == 8'd0 && response.size() != 16 + 1024)
