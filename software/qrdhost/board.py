@@ -109,6 +109,20 @@ def sign_extend(value, bits):
     return value - (1 << bits) if value >> (bits - 1) else value
 
 
+def check_bank_flags(records, report):
+    """Takes the records after a swap write: notes the first shot of the new bank and refuses any
+    record of the old bank after it."""
+    flags = stream.bank_flags(records)
+    if report.first_shot is None:
+        hits = np.nonzero(flags == report.bank)[0]
+        if not hits.size:
+            return
+        report.first_shot = int(records[hits[0]]["shot"])
+        flags = flags[hits[0]:]
+    if np.any(flags != report.bank):
+        raise SwapError(f"a record of the old bank follows shot {report.first_shot} of bank {report.bank}")
+
+
 class Board:
     """One board over its register protocol, with an optional feature stream receiver."""
 
@@ -338,27 +352,15 @@ class Board:
                 time.sleep(timeout / 50)
             raise SwapError(f"swap to bank {target} not applied within {timeout} s")
 
-        self.receiver.collect()
-        before = sum(len(chunk) for chunk in self.receiver.chunks)
+        self.receiver.sync()
         self.write("SWAP", target)
-        report = SwapReport(target, records_before=before)
+        report = SwapReport(target, records_before=self.receiver.collected)
         deadline = time.monotonic() + timeout
-        seen = 0
         while time.monotonic() < deadline:
-            self.receiver.collect(timeout=0.01)
-            records = np.concatenate(self.receiver.chunks)[before:] if self.receiver.chunks else []
-            flags = stream.bank_flags(records[seen:]) if len(records) else np.zeros(0)
-            if report.first_shot is None:
-                hits = np.nonzero(flags == target)[0]
-                if hits.size:
-                    report.first_shot = int(records[seen + hits[0]]["shot"])
-                    flags = flags[hits[0]:]
-                    seen += int(hits[0])
+            for records in self.receiver.collect(timeout=0.01):
+                check_bank_flags(records, report)
             if report.first_shot is not None:
-                if np.any(flags != target):
-                    raise SwapError(f"a record of the old bank follows shot {report.first_shot} of bank {target}")
                 return report
-            seen = len(records)
         raise SwapError(f"no record of bank {target} within {timeout} s of the swap")
 
     # Histograms and snapshot
@@ -468,7 +470,7 @@ class Board:
         if self.receiver is None:
             raise QrdError("traces are joined with the feature records, so the stream must be running")
         slots = self.wait_traces(request, timeout)
-        self.receiver.collect(timeout=2 * self.receiver.flush_interval)
+        self.receiver.sync(timeout)
         records = np.concatenate(self.receiver.chunks) if self.receiver.chunks else \
             np.zeros(0, dtype=stream.RECORD_DTYPE)
         words = self.read_slots(slots)

@@ -9,7 +9,7 @@ import numpy as np
 from model.bank import Bank
 from qrdhost import calibrate, regs
 from qrdhost.board import Board
-from qrdhost.transport import REGISTER_PORT, QrdError, Settings
+from qrdhost.transport import REGISTER_PORT, STREAM_SOURCE_PORT, QrdError, Settings
 
 
 def number(text):
@@ -53,7 +53,7 @@ def read_bank_file(path):
 def command_load(board, args):
     settings = read_bank_file(args.bank_file)
     if args.swap:
-        board.start_stream(receive_buffer=args.buffer)
+        board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     report = board.load_bank(settings)
     print(f"bank {report.bank} loaded in {report.attempts} attempts: {report.writes} writes, {report.reads} reads")
     for failure in report.failures:
@@ -65,13 +65,13 @@ def command_load(board, args):
 
 def command_swap(board, args):
     if not args.no_stream:
-        board.start_stream(receive_buffer=args.buffer)
+        board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     swap = board.swap()
     print(f"swapped to bank {swap.bank}, first shot {swap.first_shot} ({swap.confirmed_by})")
 
 
 def command_stream(board, args):
-    receiver = board.start_stream(receive_buffer=args.buffer, folder=args.out)
+    receiver = board.start_stream(receive_buffer=args.buffer, folder=args.out, stream_port=args.stream_port)
     print(f"receive buffer: asked {receiver.requested}, granted {receiver.granted}")
     ended = time.monotonic() + args.seconds
     while time.monotonic() < ended:
@@ -101,7 +101,7 @@ def command_snapshot(board, args):
 
 
 def command_traces(board, args):
-    board.start_stream(receive_buffer=args.buffer)
+    board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     request = board.arm_traces(args.count, args.stride, args.label, args.lead)
     print(f"tracing {request.count} shots from {request.first}, stride {request.stride}")
     prepared = np.load(args.pattern) if args.pattern else np.zeros((1, 8), dtype=np.int64)
@@ -116,7 +116,7 @@ def command_calibrate(board, args):
     calibrate.check_labels(calibrate.prepared_levels(prepared, np.arange(args.count) * args.stride))
     active = board.bank_state()[0]
     recording = board.read_bank(active)
-    board.start_stream(receive_buffer=args.buffer)
+    board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     request = board.arm_traces(args.count, args.stride, args.label, args.lead)
     trace_set = board.collect_traces(request, prepared, args.wait)
     bank, report = calibrate.retrain(recording, trace_set)
@@ -163,6 +163,8 @@ def parser():
     top.add_argument("--time-scale", type=float, default=1.0, help="multiplies every time (simulated board)")
     top.add_argument("--runtime-folder", default=None, help="folder of the session lock files")
     top.add_argument("--buffer", type=int, default=None, help="feature stream receive buffer, bytes")
+    top.add_argument("--stream-port", type=number, default=STREAM_SOURCE_PORT,
+                     help="UDP port the board sends the feature stream from")
     commands = top.add_subparsers(dest="command", required=True)
 
     commands.add_parser("status", help="ID, status, bank state, trace pointers")

@@ -133,12 +133,12 @@ class FakeBoard:
     that end with a bus error. trace_source(shot) may give the 512 words of a traced shot.
     """
 
-    def __init__(self, address=LOOPBACK, port=0, shot_interval=0.002, shots_per_tick=4, seed=1):
+    def __init__(self, address=LOOPBACK, port=0, shot_interval=0.002, shots_per_tick=4, seed=1, stream_port=0):
         self.sock = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
         self.sock.bind((address, port))
         self.address = self.sock.getsockname()
         self.stream_sock = socket.socket(socket.AF_INET, socket.SOCK_DGRAM)
-        self.stream_sock.bind((address, 0))
+        self.stream_sock.bind((address, stream_port))
         self.stream_port = self.stream_sock.getsockname()[1]
         self.shot_interval = shot_interval
         self.shots_per_tick = shots_per_tick
@@ -352,6 +352,8 @@ class FakeBoard:
             return int.from_bytes(self.page[4 * (address - PAGE_BUFFER):4 * (address - PAGE_BUFFER) + 4], "big")
         if address == FLASH_RECONFIGURE:
             return int(self.reconfigure_at is not None)
+        if address == 0x000030:
+            return 0b100
         return self.registers.get(address, 0)
 
     def flash_command(self, code):

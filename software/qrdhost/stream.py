@@ -246,6 +246,7 @@ class StreamReceiver:
         self.process = None
         self.events = []
         self.chunks = []
+        self.collected = 0
         self.files = []
         self.summary = None
         context = multiprocessing.get_context("fork")
@@ -317,6 +318,19 @@ class StreamReceiver:
                 break
             deadline = min(deadline, time.monotonic())
         self.chunks += fresh
+        self.collected += sum(len(chunk) for chunk in fresh)
+        return fresh
+
+    def sync(self, timeout=1.0):
+        """Collects until every record the process had received when called has been handed over."""
+        time.sleep(2 * self.flush_interval)
+        target = self.count("records")
+        fresh = []
+        deadline = time.monotonic() + timeout
+        while self.collected < target:
+            if time.monotonic() > deadline:
+                raise StreamError(f"receiver handed over {self.collected} of {target} records in {timeout} s")
+            fresh += self.collect(timeout=self.flush_interval)
         return fresh
 
     def take(self):

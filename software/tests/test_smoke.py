@@ -249,3 +249,53 @@ def test_parse_packet_layout():
     assert sequence == 77 and np.array_equal(parsed, records)
     assert list(stream.slots(parsed[:1])) == [0x1234]
     assert list(stream.levels(parsed[:1])[0]) == [2, 0, 1, 3, 3, 1, 0, 3]
+
+
+def test_calibration_from_traced_shots(fake, settings):
+    """Traces made by the model for prepared states, read from slots and retrained on the recording
+    bank's settings. With 1,200 traces the new bank classifies fresh model shots at 0.89 to 0.97
+    against 0.95 to 0.98 for the bank trained on 3,000 simulated shots, so the bound is loose."""
+    from model import fixedpoint
+    device = synth.default_device()
+    recording, _, _ = train.train(device, 64, shots=3000, seed=7, answer_latency=40)
+    recording.window_delay = 200
+    # one trace per pattern row, made in one batch; an odd period makes a stride of 8 visit every row
+    rng = np.random.default_rng(11)
+    pattern = rng.integers(0, 3, (1201, 8))
+    adc_i, adc_q = synth.shots_batch(rng, device, pattern, 64)
+    d_i, d_q = fixedpoint.ddc_batch(adc_i, adc_q, recording.ftw, recording.poff, 64)
+    words = (((d_i & 0xFFFF) << 16) | (d_q & 0xFFFF)).transpose(0, 2, 1).reshape(len(pattern), 512)
+
+    def trace_source(shot):
+        return words[shot % len(pattern)]
+
+    fake.trace_source = trace_source
+    fake.shots_per_tick = 16
+    with Board(*fake.address, settings=settings) as board:
+        board.load_bank(recording)
+        board.start_stream(stream_port=fake.stream_port, local_address="127.0.0.1")
+        board.swap()
+        request = board.arm_traces(1200, stride=8, label=0x77, lead=40)
+        trace_set = board.collect_traces(request, pattern, timeout=30.0)
+        assert len(trace_set.shots) == 1200
+        bank, report = calibrate.retrain(board.read_bank(board.bank_state()[0]), trace_set)
+    assert bank.window_delay == 200 and bank.answer_latency == 40 and bank.ftw == recording.ftw
+
+    levels = np.random.default_rng(12).integers(0, 3, (1000, 8))
+    adc_i, adc_q = synth.shots_batch(np.random.default_rng(13), device, levels, 64)
+    accuracy = (fixedpoint.shots_batch(adc_i, adc_q, bank)["states"] == levels).mean(axis=0)
+    assert np.all(accuracy > 0.85), accuracy
+
+
+def test_swap_refuses_old_bank_after_new():
+    from qrdhost.board import SwapError, SwapReport, check_bank_flags
+    records = loopback.board_records(0, 12)
+    records["flags"][5:] |= stream.BANK
+    report = SwapReport(1)
+    check_bank_flags(records[:3], report)
+    assert report.first_shot is None
+    check_bank_flags(records[3:9], report)
+    assert report.first_shot == 5
+    records["flags"][10] &= ~stream.BANK
+    with pytest.raises(SwapError):
+        check_bank_flags(records[9:], report)
