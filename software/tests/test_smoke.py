@@ -296,6 +296,6 @@ def test_swap_refuses_old_bank_after_new():
     assert report.first_shot is None
     check_bank_flags(records[3:9], report)
     assert report.first_shot == 5
-    records["flags"][10] &= ~stream.BANK
+    records["flags"][10] ^= stream.BANK
     with pytest.raises(SwapError):
         check_bank_flags(records[9:], report)
