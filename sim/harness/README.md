@@ -143,7 +143,7 @@ host package (`software/qrdhost`) over the package's own UDP sockets, as a lab h
 10. The 4,096 bins of qubit 0 read with the package against the model's counts of the valid
     records, and `HISTOGRAM_READ_SHOT`.
 
-The session simulates about 1.4 ms in about 15 s of wall time. A 128-operation register request
+The session simulates about 1.3 to 1.4 ms in 15 to 22 s of wall time. A 128-operation register request
 takes about 50 µs of simulated time, so the two loads of 8-sample banks take about 0.3 ms each and
 a bank of 64-sample kernels (4,096 weights) would take about 2 ms. Every lost frame costs one
 time-out of the package (1 s of wall time here, 3 s elsewhere), about 100 µs of simulated time. The
