@@ -75,6 +75,10 @@ class Snapshot:
     status: int = 0
 
 
+def counter(entry):
+    return register_address("COUNTER", index=entry)
+
+
 def signed16(words):
     return (np.asarray(words, dtype=np.uint32) & 0xFFFF).astype(np.uint16).view(np.int16)
 
@@ -175,19 +179,17 @@ class Board:
                                        "FLASH_IMAGE_ID", "STREAM_CONTROL"]))
         return result
 
-    STATISTICS = ("TRIGGERS", "VALID_ANSWERS", "INVALID_ANSWERS", "LATE_RESULTS", "STALE_RESULTS",
-                  "PAIRING_ERRORS", "SPACING_ERRORS", "OVERRUNS", "RETRAINS", "FRAME_ERRORS", "CLOCK_LOSSES",
-                  "STALLS", "PATTERN_CHECK_FAILURES", "TRACES_WITHOUT_SLOT", "FRAMES_RECEIVED", "FCS_ERRORS",
-                  "RUNTS", "OVERSIZE_FRAMES", "RECEIVE_OVERFLOWS", "IP_CHECKSUM_ERRORS", "FRAMES_SENT",
-                  "FEATURE_PACKETS_SENT", "FEATURE_RECORDS_LOST", "SDRAM_CYCLES", "SDRAM_BUSY", "SDRAM_REFRESHES",
-                  "WORDS_WRITTEN", "WORDS_READ", "TRACES_WRITTEN", "TRACES_DROPPED", "STAGING_FILL",
-                  "TRACE_UNIT_STATUS", "READS_REFUSED")
+    TRACE_STATISTICS = ("SDRAM_CYCLES", "SDRAM_BUSY", "SDRAM_REFRESHES", "WORDS_WRITTEN", "WORDS_READ",
+                        "TRACES_WRITTEN", "TRACES_DROPPED", "STAGING_FILL", "TRACE_UNIT_STATUS", "READS_REFUSED")
 
     def statistics(self):
-        """Every counter; a counter whose domain is in reset reads as None."""
-        entries = self.session.execute([Operation.read(register_address(name)) for name in self.STATISTICS])
-        return {name: (entry.data if entry.status == DONE else None)
-                for name, entry in zip(self.STATISTICS, entries)}
+        """Every counter by name; a counter whose domain is in reset reads as None."""
+        names = [(group, entry) for group in ("COUNTER", "ETHERNET_COUNTER")
+                 for entry in REGISTER_MAP.get(group).entries] + [(name, None) for name in self.TRACE_STATISTICS]
+        entries = self.session.execute([Operation.read(register_address(group, index=entry))
+                                        for group, entry in names])
+        return {(entry_name or group): (entry.data if entry.status == DONE else None)
+                for (group, entry_name), entry in zip(names, entries)}
 
     # Feature stream
 
@@ -222,7 +224,9 @@ class Board:
     def health(self):
         """Status registers that show a reset or a clock loss."""
         names = ["STATUS", "SWAP", "CLOCK_LOSSES", "TRIGGERS"]
-        entries = self.session.execute([Operation.read(register_address(name)) for name in names])
+        addresses = [register_address("STATUS"), register_address("SWAP"), counter("clock losses"),
+                     counter("triggers")]
+        entries = self.session.execute([Operation.read(address) for address in addresses])
         values = {name: (entry.data if entry.status == DONE else None) for name, entry in zip(names, entries)}
         values["timeouts"] = self.session.counts.timeouts
         if self.receiver is not None:
@@ -408,9 +412,9 @@ class Board:
     def trace_lead(self):
         """Shots to allow between reading the trigger counter and the request taking effect."""
         started = time.monotonic()
-        first = self.read("TRIGGERS")
+        first = self.session.read(counter("triggers"))
         middle = time.monotonic()
-        second = self.read("TRIGGERS")
+        second = self.session.read(counter("triggers"))
         ended = time.monotonic()
         rate = (second - first) / max(ended - started, 1e-6)
         round_trip = (ended - middle)
@@ -423,7 +427,7 @@ class Board:
         if not 1 <= count <= 0xFFFF or not 0 <= label <= 0xFFFF:
             raise ValueError("trace count must be 1 to 65535 and the label 16 bits")
         lead = self.trace_lead() if lead is None else lead
-        triggers, write_pointer = self.session.read_many([register_address("TRIGGERS"),
+        triggers, write_pointer = self.session.read_many([counter("triggers"),
                                                           register_address("TRACE_WRITE_POINTER")])
         first = (triggers + lead) & 0xFFFF
         self.session.write_many([(register_address("TRACE_FIRST"), first),

@@ -16,6 +16,13 @@ def number(text):
     return int(text, 0)
 
 
+def index_value(text):
+    try:
+        return int(text, 0)
+    except ValueError:
+        return text
+
+
 def settings_from(args):
     settings = Settings(timeout=args.timeout, retries=args.retries, bulk_window=args.bulk_window,
                         bulk_timeout=args.bulk_timeout or args.timeout, runtime_folder=args.runtime_folder or "")
@@ -113,7 +120,7 @@ def command_traces(board, args):
 
 def command_calibrate(board, args):
     prepared = np.load(args.pattern)
-    calibrate.check_labels(calibrate.prepared_levels(prepared, np.arange(args.count) * args.stride))
+    calibrate.check_labels(prepared)
     active = board.bank_state()[0]
     recording = board.read_bank(active)
     board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
@@ -175,7 +182,7 @@ def parser():
         if name == "write":
             sub.add_argument("value", type=number)
         sub.add_argument("--bank", type=int, default=None)
-        sub.add_argument("--index", type=int, default=None)
+        sub.add_argument("--index", type=index_value, default=None, help="entry number or name")
     sub = commands.add_parser("load", help="load a bank file (model Bank JSON) into the shadow bank")
     sub.add_argument("bank_file")
     sub.add_argument("--swap", action="store_true", help="swap to it and confirm by the records")

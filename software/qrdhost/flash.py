@@ -185,8 +185,10 @@ def reconfigure(session, settings):
     """
     old_next = session.next_sequence
     try:
-        session.execute([Operation.write_word(register_address("FLASH_RECONFIGURE"), RECONFIGURE_KEY)],
-                        repeatable=False)
+        (entry,) = session.execute([Operation.write_word(register_address("FLASH_RECONFIGURE"), RECONFIGURE_KEY)],
+                                   repeatable=False)
+        if entry.status != DONE:
+            raise ReconfigureError(f"FLASH_RECONFIGURE write refused (status {entry.status})")
     except NoResponse:
         pass
     deadline = time.monotonic() + settings.reconfigure_time

@@ -17,11 +17,12 @@ class Register:
     scope: str = "global"
     count: int = 1
     step: int = 1
+    entries: tuple = None
 
 
 GLOBAL = [
     Register("ID", 0x00, reset=0x51524401),
-    Register("STATUS", 0x01, 8, {"adc_aligned": (0, 0), "clock_lost": (1, 1), "dsp_reset": (2, 2),
+    Register("STATUS", 0x01, 8, {"adc_aligned": (0, 0), "adc_clock_lost": (1, 1), "dsp_in_reset": (2, 2),
                                  "active_bank": (3, 3), "swap_pending": (4, 4), "draining": (5, 5),
                                  "training": (6, 6), "phase_trained": (7, 7)}),
     Register("CONTROL", 0x02, 2, reset=2, access="RW"),
@@ -30,11 +31,10 @@ GLOBAL = [
     Register("RESET_CONTROL", 0x04, 6, {"dsp": (0, 0), "sys": (1, 1), "ctl": (2, 2), "sdram": (3, 3),
                                         "rx": (4, 4), "tx": (5, 5)}, access="WO"),
     Register("PATTERN_INTERVAL", 0x05, reset=125000, access="RW", range=(0, 498000)),
-    Register("TRIGGERS", 0x10), Register("VALID_ANSWERS", 0x11), Register("INVALID_ANSWERS", 0x12),
-    Register("LATE_RESULTS", 0x13), Register("STALE_RESULTS", 0x14), Register("PAIRING_ERRORS", 0x15),
-    Register("SPACING_ERRORS", 0x16), Register("OVERRUNS", 0x17), Register("RETRAINS", 0x18),
-    Register("FRAME_ERRORS", 0x19), Register("CLOCK_LOSSES", 0x1A), Register("STALLS", 0x1B),
-    Register("PATTERN_CHECK_FAILURES", 0x1C), Register("TRACES_WITHOUT_SLOT", 0x1D),
+    Register("COUNTER", 0x10, count=14, entries=(
+        "triggers", "valid answers", "invalid answers", "late results", "stale results", "pairing errors",
+        "spacing errors", "overruns", "retrains", "frame errors", "clock losses", "stalls",
+        "pattern check failures", "traces without a slot")),
     Register("STREAM_CONTROL", 0x20, 1, access="RW"),
     Register("TRACE_FIRST", 0x21, 16, access="RW"),
     Register("TRACE_STRIDE", 0x22, 16, reset=8, access="RW", range=(8, 0xFFFF)),
@@ -61,9 +61,9 @@ GLOBAL = [
     Register("PHY_CONTROL", 0x43, access="RW"),
     Register("STREAM_DESTINATION_HIGH", 0x44), Register("STREAM_DESTINATION_MAC", 0x45),
     Register("STREAM_DESTINATION_IP", 0x46),
-    Register("FRAMES_RECEIVED", 0x47), Register("FCS_ERRORS", 0x48), Register("RUNTS", 0x49),
-    Register("OVERSIZE_FRAMES", 0x4A), Register("RECEIVE_OVERFLOWS", 0x4B), Register("IP_CHECKSUM_ERRORS", 0x4C),
-    Register("FRAMES_SENT", 0x4D), Register("FEATURE_PACKETS_SENT", 0x4E), Register("FEATURE_RECORDS_LOST", 0x4F),
+    Register("ETHERNET_COUNTER", 0x47, count=9, entries=(
+        "frames received", "FCS errors", "runts", "oversize frames", "receive overflows", "IP checksum errors",
+        "frames sent", "feature packets sent", "feature records lost")),
     Register("FLASH_COMMAND", 0x50, 4, access="RW"),
     Register("FLASH_ADDRESS", 0x51, 24, access="RW"),
     Register("FLASH_COUNT", 0x52, 9, reset=256, access="RW", range=(1, 256)),
@@ -107,6 +107,10 @@ class RegisterMap:
     def address(self, name, bank=None, index=None):
         register = self.get(name)
         offset = register.address
+        if isinstance(index, str):
+            if not register.entries or index not in register.entries:
+                raise ValueError(f"{register.name} has no entry named {index!r}")
+            index = register.entries.index(index)
         if register.count > 1:
             if index is None or not 0 <= index < register.count:
                 raise ValueError(f"{register.name} needs an index below {register.count}")
