@@ -285,7 +285,7 @@ class Session:
         harness.idle(20000)
         self.check_frames(shots)
         self.check_records(receiver, shots)
-        valid = board.read("VALID_ANSWERS")
+        valid = board.read("COUNTER", index="valid answers")
         self.check(valid == len(shots), f"{valid} valid answers counted for {len(shots)} shots")
 
         self.step("trace of the traced shot")
