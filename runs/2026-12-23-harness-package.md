@@ -15,8 +15,9 @@ The first sessions stopped at the bank load with `KeyError: 'no register TRIGGER
 names each counter (`TRIGGERS`, `CLOCK_LOSSES`, `VALID_ANSWERS`), as its stand-in map does, but the
 project's register map, which replaces the stand-in once installed, holds them as the entries of
 `COUNTER` and `ETHERNET_COUNTER`. `load_bank`, `health`, `arm_traces` and `statistics` failed
-therefore, and so did three of the package's own smoke tests (`make model-test`). The package now
-resolves those names to the counter entries.
+therefore, and so did three of the package's own smoke tests (`make model-test`). A name mapping
+in the package let the session go on, and the package's own later commit, which reads the counters
+by entry, replaced it.
 
 The session then stopped at the trace read:
 
@@ -69,6 +70,7 @@ HARNESS SESSION PASS
 | Package session | 1,352 µs | 14.4 s (15.1 s for make) | 14.0, 0.9, 0.5 s | `make harness-test` |
 | Package session, seeds 1 to 3 | 1,356 to 1,377 µs | 14.6 to 15.5 s | 14.1 to 14.9, 1.0 to 1.7, 0.6 to 1.1 s | `session.py --seed 1` (2, 3) in `netns.sh` |
 | Package session after merging the package's later commits | 1,285 µs | 22.2 s (23.4 s for make) | 21.3, 1.2, 1.0 s | `make harness-test`, load average 10 to 13 |
+| The same with the package's counter fix | 1,339 µs | 17.0 s (18.4 s for make) | 16.1, 1.4, 0.8 s | `make harness-test` |
 
 The harness build itself took 41 to 50 s (4 jobs) after each RTL change. The two lost frames cost
 one time-out each. The session sets the package's time-out to 1 s for them and to 3 s elsewhere,
@@ -90,8 +92,10 @@ Every plant failed the session, before and after the package's later commits wer
 
 ## Checked and not checked
 
-The Ethernet cases, `shots_l1_2p5us`, `trace_request_stride` and `histogram_valid_records` passed
-on the changed host engine (45 passed, `eth_reset_tx` as its listed known failure), and the RTL
-lint is clean. The whole of `make test` was not run on this branch, nor the planted-fault rows.
+On the changed host engine the unit testbenches and the short top-level cases passed
+(`python3 sim/run_tests.py --jobs 4`: 341 passed, 0 failed, the 15 listed known failures, 1,492 s
+beside other runs), and the RTL lint is clean (`flow/lint.sh`). The planted fault runs were made
+before the package's counter fix was merged, and the session passed again after it. The rest of
+`make test` (synthesis, pack, flow tests, the planted-fault rows) was not run on this branch.
 The session still covers about 1.4 ms only, with 8-sample banks, and it takes no reset, clock fault
 or flash update through the harness.
