@@ -75,6 +75,10 @@ class Snapshot:
     status: int = 0
 
 
+def counter(entry):
+    return register_address("COUNTER", index=entry)
+
+
 def signed16(words):
     return (np.asarray(words, dtype=np.uint32) & 0xFFFF).astype(np.uint16).view(np.int16)
 
@@ -107,6 +111,20 @@ def expected_readback(settings, bank):
 def sign_extend(value, bits):
     value &= (1 << bits) - 1
     return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def check_bank_flags(records, report):
+    """Takes the records after a swap write: notes the first shot of the new bank and refuses any
+    record of the old bank after it."""
+    flags = stream.bank_flags(records)
+    if report.first_shot is None:
+        hits = np.nonzero(flags == report.bank)[0]
+        if not hits.size:
+            return
+        report.first_shot = int(records[hits[0]]["shot"])
+        flags = flags[hits[0]:]
+    if np.any(flags != report.bank):
+        raise SwapError(f"a record of the old bank follows shot {report.first_shot} of bank {report.bank}")
 
 
 class Board:
@@ -161,19 +179,17 @@ class Board:
                                        "FLASH_IMAGE_ID", "STREAM_CONTROL"]))
         return result
 
-    STATISTICS = ("TRIGGERS", "VALID_ANSWERS", "INVALID_ANSWERS", "LATE_RESULTS", "STALE_RESULTS",
-                  "PAIRING_ERRORS", "SPACING_ERRORS", "OVERRUNS", "RETRAINS", "FRAME_ERRORS", "CLOCK_LOSSES",
-                  "STALLS", "PATTERN_CHECK_FAILURES", "TRACES_WITHOUT_SLOT", "FRAMES_RECEIVED", "FCS_ERRORS",
-                  "RUNTS", "OVERSIZE_FRAMES", "RECEIVE_OVERFLOWS", "IP_CHECKSUM_ERRORS", "FRAMES_SENT",
-                  "FEATURE_PACKETS_SENT", "FEATURE_RECORDS_LOST", "SDRAM_CYCLES", "SDRAM_BUSY", "SDRAM_REFRESHES",
-                  "WORDS_WRITTEN", "WORDS_READ", "TRACES_WRITTEN", "TRACES_DROPPED", "STAGING_FILL",
-                  "TRACE_UNIT_STATUS", "READS_REFUSED")
+    TRACE_STATISTICS = ("SDRAM_CYCLES", "SDRAM_BUSY", "SDRAM_REFRESHES", "WORDS_WRITTEN", "WORDS_READ",
+                        "TRACES_WRITTEN", "TRACES_DROPPED", "STAGING_FILL", "TRACE_UNIT_STATUS", "READS_REFUSED")
 
     def statistics(self):
-        """Every counter; a counter whose domain is in reset reads as None."""
-        entries = self.session.execute([Operation.read(register_address(name)) for name in self.STATISTICS])
-        return {name: (entry.data if entry.status == DONE else None)
-                for name, entry in zip(self.STATISTICS, entries)}
+        """Every counter by name; a counter whose domain is in reset reads as None."""
+        names = [(group, entry) for group in ("COUNTER", "ETHERNET_COUNTER")
+                 for entry in REGISTER_MAP.get(group).entries] + [(name, None) for name in self.TRACE_STATISTICS]
+        entries = self.session.execute([Operation.read(register_address(group, index=entry))
+                                        for group, entry in names])
+        return {(entry_name or group): (entry.data if entry.status == DONE else None)
+                for (group, entry_name), entry in zip(names, entries)}
 
     # Feature stream
 
@@ -208,7 +224,9 @@ class Board:
     def health(self):
         """Status registers that show a reset or a clock loss."""
         names = ["STATUS", "SWAP", "CLOCK_LOSSES", "TRIGGERS"]
-        entries = self.session.execute([Operation.read(register_address(name)) for name in names])
+        addresses = [register_address("STATUS"), register_address("SWAP"), counter("clock losses"),
+                     counter("triggers")]
+        entries = self.session.execute([Operation.read(address) for address in addresses])
         values = {name: (entry.data if entry.status == DONE else None) for name, entry in zip(names, entries)}
         values["timeouts"] = self.session.counts.timeouts
         if self.receiver is not None:
@@ -338,27 +356,15 @@ class Board:
                 time.sleep(timeout / 50)
             raise SwapError(f"swap to bank {target} not applied within {timeout} s")
 
-        self.receiver.collect()
-        before = sum(len(chunk) for chunk in self.receiver.chunks)
+        self.receiver.sync()
         self.write("SWAP", target)
-        report = SwapReport(target, records_before=before)
+        report = SwapReport(target, records_before=self.receiver.collected)
         deadline = time.monotonic() + timeout
-        seen = 0
         while time.monotonic() < deadline:
-            self.receiver.collect(timeout=0.01)
-            records = np.concatenate(self.receiver.chunks)[before:] if self.receiver.chunks else []
-            flags = stream.bank_flags(records[seen:]) if len(records) else np.zeros(0)
-            if report.first_shot is None:
-                hits = np.nonzero(flags == target)[0]
-                if hits.size:
-                    report.first_shot = int(records[seen + hits[0]]["shot"])
-                    flags = flags[hits[0]:]
-                    seen += int(hits[0])
+            for records in self.receiver.collect(timeout=0.01):
+                check_bank_flags(records, report)
             if report.first_shot is not None:
-                if np.any(flags != target):
-                    raise SwapError(f"a record of the old bank follows shot {report.first_shot} of bank {target}")
                 return report
-            seen = len(records)
         raise SwapError(f"no record of bank {target} within {timeout} s of the swap")
 
     # Histograms and snapshot
@@ -406,9 +412,9 @@ class Board:
     def trace_lead(self):
         """Shots to allow between reading the trigger counter and the request taking effect."""
         started = time.monotonic()
-        first = self.read("TRIGGERS")
+        first = self.session.read(counter("triggers"))
         middle = time.monotonic()
-        second = self.read("TRIGGERS")
+        second = self.session.read(counter("triggers"))
         ended = time.monotonic()
         rate = (second - first) / max(ended - started, 1e-6)
         round_trip = (ended - middle)
@@ -421,7 +427,7 @@ class Board:
         if not 1 <= count <= 0xFFFF or not 0 <= label <= 0xFFFF:
             raise ValueError("trace count must be 1 to 65535 and the label 16 bits")
         lead = self.trace_lead() if lead is None else lead
-        triggers, write_pointer = self.session.read_many([register_address("TRIGGERS"),
+        triggers, write_pointer = self.session.read_many([counter("triggers"),
                                                           register_address("TRACE_WRITE_POINTER")])
         first = (triggers + lead) & 0xFFFF
         self.session.write_many([(register_address("TRACE_FIRST"), first),
@@ -468,7 +474,7 @@ class Board:
         if self.receiver is None:
             raise QrdError("traces are joined with the feature records, so the stream must be running")
         slots = self.wait_traces(request, timeout)
-        self.receiver.collect(timeout=2 * self.receiver.flush_interval)
+        self.receiver.sync(timeout)
         records = np.concatenate(self.receiver.chunks) if self.receiver.chunks else \
             np.zeros(0, dtype=stream.RECORD_DTYPE)
         words = self.read_slots(slots)
