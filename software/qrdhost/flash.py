@@ -146,10 +146,12 @@ class Flash:
     def update(self, image, progress=None):
         """Erases and programs the primary with verify; a failed page's block is erased and written again."""
         started = time.monotonic()
-        if self.region is None:
-            self.open()
         if not image:
             raise FlashError("empty image")
+        if len(image) > PRIMARY_END:
+            raise FlashError(f"image of {len(image)} bytes is longer than the primary region ({PRIMARY_END:#x})")
+        if self.region is None:
+            self.open()
         self.region.check(0, len(image))
         blocks = list(range(0, len(image), BLOCK))
         for block in blocks:

@@ -112,8 +112,10 @@ class SequenceCheck:
     def take(self, sequence, records_before):
         event = None
         if self.expected is not None and sequence != self.expected:
-            if sequence == 0:
+            # a step back is a restart whose first packets were lost as well
+            if sequence == 0 or (sequence - self.expected) & 0xFFFFFFFF >= 1 << 31:
                 self.restarts += 1
+                self.lost_packets += sequence
                 event = StreamEvent("restart", self.expected, sequence, records_before, time.time())
             else:
                 self.gaps += 1

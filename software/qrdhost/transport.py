@@ -59,7 +59,9 @@ class SessionLock:
     def __init__(self, address, port, settings=None):
         folder = runtime_folder(settings)
         os.makedirs(folder, mode=0o700, exist_ok=True)
-        self.path = os.path.join(folder, f"board-{address}-{port}.lock")
+        # named after the resolved address, so that two spellings of one board share the lock
+        resolved = socket.getaddrinfo(address, port, socket.AF_INET, socket.SOCK_DGRAM)[0][4][0]
+        self.path = os.path.join(folder, f"board-{resolved}-{port}.lock")
         self.handle = None
 
     def acquire(self):
