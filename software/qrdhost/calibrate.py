@@ -6,6 +6,7 @@ import math
 import numpy as np
 
 from model.bank import Bank
+from model import train
 from model.train import train_on_traces
 from qrdhost import stream
 from qrdhost.transport import QrdError
@@ -14,14 +15,6 @@ NUM_QUBITS = 8
 NUM_TONES = 8
 TRACE_SAMPLES = 64
 SLOT_WORDS = 512
-
-# Label rule: every qubit is prepared in each of the three levels on at least MIN_LEVEL_SHOTS
-# shots, and for every pair of qubits the G-test of independence of their prepared levels gives
-# a p-value of at least MIN_P_VALUE and a mutual information of at most MAX_MUTUAL_INFORMATION bits.
-MIN_LEVEL_SHOTS = 30
-MIN_P_VALUE = 1e-4
-MAX_MUTUAL_INFORMATION = 0.05
-
 
 class CorrelatedLabels(QrdError):
     """Prepared states that cannot train crosstalk-aware kernels."""
@@ -66,23 +59,16 @@ def pair_dependence(levels, first, second):
 
 
 def check_labels(levels):
-    """Refuses a label set whose qubits are correlated; returns the pair statistics."""
+    """Refuses a label set by the model's rule (model.train.check_labels); returns the pair statistics."""
     levels = np.asarray(levels, dtype=np.int64)
     if levels.ndim != 2 or levels.shape[1] != NUM_QUBITS or levels.min() < 0 or levels.max() > 2:
         raise CorrelatedLabels("prepared states must be (shots, 8) levels of 0 to 2")
-    for qubit in range(NUM_QUBITS):
-        counts = np.bincount(levels[:, qubit], minlength=3)
-        if counts.min() < MIN_LEVEL_SHOTS:
-            raise CorrelatedLabels(f"qubit {qubit} is prepared in levels 0, 1, 2 on {counts.tolist()} shots, "
-                                   f"at least {MIN_LEVEL_SHOTS} each are needed")
+    try:
+        train.check_labels(levels)
+    except ValueError as error:
+        raise CorrelatedLabels(str(error)) from None
     pairs = [pair_dependence(levels, first, second)
              for first, second in itertools.combinations(range(NUM_QUBITS), 2)]
-    for pair in pairs:
-        if pair.p_value < MIN_P_VALUE or pair.mutual_information > MAX_MUTUAL_INFORMATION:
-            raise CorrelatedLabels(
-                f"qubits {pair.first} and {pair.second} are prepared dependently: G = {pair.g_statistic:.1f} "
-                f"({pair.degrees} degrees, p = {pair.p_value:.2e}), mutual information "
-                f"{pair.mutual_information:.4f} bit")
     return pairs
 
 
