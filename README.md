@@ -9,7 +9,9 @@ features stream to the host over gigabit Ethernet, every valid shot goes into pe
 histograms, and labeled shots can have their decimated traces stored in SDR SDRAM.
 
 The design is described in `doc/specification.rst`, what is seen at the ports and registers in
-`doc/interface.rst`, and the review findings with their tests in `doc/design_review.rst`.
+`doc/interface.rst`, and the review findings with their tests in `doc/design_review.rst`. A lab
+runs the board with the host package in `software/` (`pip install ./software`), as the user guide
+`doc/user_guide.rst` describes.
 
 ## Layout
 
@@ -18,8 +20,9 @@ The design is described in `doc/specification.rst`, what is seen at the ports an
 | `rtl/` | SystemVerilog: `top/` (board ports, clocking, resets, sys_clk phase trainer, the recovery image `qrd_recovery`), `capture/` (ADC lanes, clock monitor, ADC SPI), `dsp/` (downconverter, kernel integrator, discriminator, histograms, snapshot), `shot/` (DSP shot sequencer, shot control, link), `regs/` (register core and settings copies), `host/` (RGMII MAC, host engine, feature packetizer, bus fabric, JTAG bridge, flash controller), `trace/` (trace staging, SDRAM controller), `cdc/`, `core/` |
 | `constraints/` | pin plan and LPF, both written by `tools/pinplan.py` from the Trellis database |
 | `model/` | bit-exact reference model, training, fidelity run, case and vector generators |
-| `sim/` | primitive models (`ecp5/`), top-level testbench with the PHY, host, SDRAM and flash models (`tb/`), unit testbenches (`unit/`), runner |
-| `tests/` | model tests, generated cases (`cases/`), planted-fault table (`mutants.tsv`), known failures |
+| `sim/` | primitive models (`ecp5/`), top-level testbench with the PHY, host, SDRAM and flash models (`tb/`), unit testbenches (`unit/`), runner, and the whole top level as a board on a TAP device (`harness/`) |
+| `software/` | host package `qrdhost` and its command-line tool `qrd`: register protocol, register map, bank loads and swaps, feature-stream receiver, histograms, snapshot, traces and calibration, flash update |
+| `tests/` | model tests, generated cases (`cases/`), host package tests against a fake board written from the interface (`host/`), harness sessions and runs (`harness/`), planted-fault table (`mutants.tsv`), known failures |
 | `formal/murphi/` | Murphi models of the shot protocol, of bank swap with register replay, of the trace slot ring and of the done scoreboard |
 | `flow/` | synthesis, floorplan, place and route, reports and their checks, hold and routed clock self-tests, multi-boot packing |
 | `runs/` | records of the runs that decided something |
@@ -38,12 +41,26 @@ routed clock checks, the report scripts and the flash layout check fail on plant
 model's pytest suite, builds and runs the unit testbenches and the short top-level cases in
 Verilator, synthesizes the whole design with `synth_ecp5`, packs it with nextpnr-ecp5, and checks
 that every planted fault in `tests/mutants.tsv` is caught, apart from the rows listed as
-equivalent (they must escape) or retired (their line is gone, and they must fail to apply).
+equivalent (they must escape) or retired (their line is gone, and they must fail to apply). The
+model's suite also runs the host package's tests (`tests/host`, `software/tests`), and a short
+session drives the whole top level in Verilator as a board over a TAP device with the host package
+(`make harness-test`, below).
 
-These parts run side by side (pack after synth), each into its own log in `build/test`. The logs
-are printed in a fixed order when every part has ended, followed by one pass or fail line for each
-part, and a failed part fails `make test`. The planted-fault rows run eight at a time
-(`MUTANT_JOBS`).
+These parts run side by side (pack after synth, the simulations and planted faults after the clean
+testbench builds of `sim-build`), each into its own log in `build/test`. The logs are printed in a
+fixed order when every part has ended, followed by one pass or fail line for each part, and a
+failed part fails `make test`. The planted-fault rows run eight at a time (`MUTANT_JOBS`), and
+their testbench builds take the clean builds' objects from ccache (`QRD_OBJECT_CACHE`, default
+`build/ccache`). The harness session needs root, `/dev/net/tun` and iproute2, which `.ci/run`
+installs with ccache.
+
+The harness (`sim/harness/`) is `qrd_top` with the testbench's board models, free-running in
+Verilator. ADC shots play only when the host asks through a control socket, the link frames are
+recorded, and the RGMII pins are bridged to a TAP device inside a network namespace that the test
+creates and that holds nothing else, so the host package uses its ordinary UDP sockets and the
+kernel does ARP. The session connects a second host to a board that already ran, recovers a lost
+request and a lost response, loads two banks and swaps between shots, and checks the streamed
+records, a trace slot and a histogram against the model.
 
 Outside CI:
 
@@ -51,14 +68,19 @@ Outside CI:
 |---|---|
 | `make model` | the four Murphi models and their planted faults (about 6 minutes) |
 | `make four-state` | the whole top level in Icarus through case `trace_request_stride` over Ethernet, past the SDRAM start-up, a trace write and its host read (about 270 µs), failing on any unknown board output after its domain's reset or on a step that did not happen (7 to 12 minutes) |
-| `make sim-long` | full-length top-level cases, the 10 ms traced run among them |
-| `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, the smoke test on the synthesized netlist (`make netlist-smoke`), and the margin's growth against the same design built with `QRD_NO_MARGIN` and packed (`flow/margin_growth.py`, which first checks that seed 1's routed counts equal its packed ones in every unit) |
+| `make sim-long` | full-length top-level cases, the 10 ms traced run and the 10 ms PHY reset (`long_phy_management`) among them |
+| `make retrain` | the retraining loop against the harness: an own-tone bank, balanced calibration shots traced from the live trigger count, slots read back and joined with the prepared states, kernels trained by the model, loaded and swapped, and a verification block against the model (`RETRAIN_SHOTS` traced shots) |
+| `make harness-faults` | harness cases: trace requests armed from the live trigger count and armed late, bank loads cut by a DSP reset and by an ADC clock stop |
+| `python3 -m qrdhost.loopback stream` / `traces` | the stream receiver's and the trace reads' rates against a generator of board datagrams on loopback |
+| `python3 -m model.training_size` | fidelity of a bank retrained on N recorded shots against the full training set |
+| `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, the smoke test on the synthesized netlist (`make netlist-smoke`), and the margin's growth against the same design built with `QRD_NO_MARGIN` and packed (`flow/margin_growth.py`, which first checks that seed 1's routed counts equal its packed ones in every unit) and on the two charged units cut out of the core and built alone with and without it (`make margin-units`). Every nextpnr runs under a watchdog (`flow/pnr_watchdog.py`) that stops a stalled placer or router and fails the run |
 | `make recovery` | the recovery (golden) image alone, synthesis and seed 1 |
 | `make results` | every result from committed files: tests, Murphi, long cases, full-size runs, model fidelity |
 | `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-point against floating-point disagreement and fidelity |
 
 Tools: Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack, ecpmulti, Verilator 5.046,
-Python 3.11 with NumPy and pytest, rumur (Debian package) for the Murphi models. `build/` holds
+Python 3.11 with NumPy and pytest, rumur (Debian package) for the Murphi models, ccache and
+iproute2 (Debian packages) for the planted-fault builds and the harness. `build/` holds
 every output; it may be a link to a cache folder.
 
 The top-level testbench reaches the registers only through the RGMII pins. `sim/tb/eth_phy_model.sv`
