@@ -191,9 +191,7 @@ Timing and implementation:
    the frame, and the tone pairs are decimated on windows 2 samples apart so that the frame leaves 3
    cycles earlier than in release 1.0 (K = 28 instead of 31). The kernel's pair selection, two LUT
    levels from the downconverters' outputs to the multipliers, is not timed out of context, since
-   those runs do not time a unit's inputs (design review, finding 144). No short case takes
-   `sample_good` away only in a window's last 3 cycles with the clock running, so the longer
-   validity check has no failing case (finding 143).
+   those runs do not time a unit's inputs (design review, finding 144).
 5. The design takes 62,814 LUT4 (75.1%, run 20, seed 1), 21% above the plan's 51,700 (by unit in
    the specification, Resources and timing, counted by source file and carry chain). Over their
    estimates: the RGMII MAC, register bus and streaming 8,397 against 3,000 (the host engine's
@@ -264,8 +262,10 @@ Function:
     board delays.
 17. PHY management is checked only against the testbench's own clause 22 PHY model (MDC and MDIO
     timing, a PHY that ignores MDIO in reset). The PHY is in reset for 10 ms after every PLL lock
-    and after each `PHY_CONTROL[31]` pulse; MDIO then reads 0xFFFF (interface, PHY_CONTROL). Case
-    `phy_management` simulates the whole 10 ms and adds about 2.5 CPU minutes to `make sim`.
+    and after each `PHY_CONTROL[31]` pulse; MDIO then reads 0xFFFF (interface, PHY_CONTROL). The
+    short cases' build gives the image a 20,000-cycle PHY reset (`QRD_PHY_RESET_CYCLES`), so case
+    `phy_management` checks the pulse at that count, and the whole 10 ms is checked only by
+    `long_phy_management` in `make sim-long`.
 18. The confidence margin's levels depend on thresholds that the host trains with the model
     (50th, 75th and 90th percentile of the misassigned training shots' coarse margins). The
     fidelity figures are model figures only (`runs/2026-12-23-margin-fidelity.md`: level 0 holds 6
@@ -277,21 +277,28 @@ Function:
     of the 720 allowed for the discriminators (637 there, 70 in the rest) and 147 of 150 for shot
     control with the link. The design without the margin is packed, not routed, because its router
     did not finish in runs 16 and 17; the flow checks that the release build's routed and packed
-    counts agree in every unit (finding 170). Units that the margin does not touch move by up to
-    about 360 LUT4 between the two syntheses (ABC maps the whole design at once), and run 18 gave
-    661 and 146 for almost the same code, so both figures hold only to that noise and a small
-    later change could read as over the allowance.
+    counts agree in every unit (finding 170). In the whole design, untouched units moved by -303 to
+    +337 LUT4, mostly because the register core's counter read multiplexer, which has no source
+    attribute after ABC, took its name from the snapshot in one build and from the host in the
+    other (finding 190). The growth is therefore also counted on each charged unit cut out of the
+    readout core (`make margin-units`): 644 of 720 and 147 of 150. Alone, the units still move by
+    tens of LUT4 with what is mapped beside them (641 to 678 for the discriminators, 137 to 149 for
+    shot control), so shot control's 3 LUT4 to spare lie inside that spread, and a rule that gives
+    each nameless LUT the unit of the cells it drives reads shot control at +163.
 
 Tests:
 
-19. Sixteen top-level cases fail over Ethernet and are listed in `tests/known_failures.txt`.
-    Thirteen of them need an access in the first ctl_clk cycle after a reset ends, and the host
-    engine's accesses fall on a 160 ns grid, so the read lands early or late. They pass through the
-    direct bus port (`+bus_port` runs), and `eth_reset_tx`, which exists only over Ethernet, has
-    `reset_tx+bus_port` as its counterpart. `trace_sys_reset_pending`, which has no bus port run,
-    failed this way only once the margin was merged. `ctl_reset_bank_write`, `swap_register_rules`
-    and `ctl_reset_after_bank_write` depend on ops landing closer together than Ethernet requests
-    arrive; they too pass through the bus port.
+19. Fourteen top-level cases fail over Ethernet and are listed in `tests/known_failures.txt`.
+    Twelve of them need an access in the first ctl_clk cycle after a reset ends. Every
+    single-operation request reaches the register bus on one 160 ns grid that the receive FIFO's
+    pointer handshake sets, so the read lands 2.3 (dsp) or 2.6 (sys, tx) ctl cycles after the end.
+    They pass through the direct bus port (`+bus_port` runs), and `eth_reset_tx`, which exists only
+    over Ethernet, has `reset_tx+bus_port` as its counterpart. `ctl_reset_bank_write` and
+    `swap_register_rules` depend on ops landing closer together than Ethernet requests arrive, and
+    they too pass through the bus port. `trace_sys_reset_pending` and `ctl_reset_after_bank_write`
+    failed through the testbench's op timing and pass since it was corrected (finding 192,
+    `runs/2026-12-23-ethernet-case-timing.md`). The fifteenth listed case, `register_map_deviations`,
+    is item 28.
 20. The netlist smoke test runs in `make full`, not in CI, because building the netlist testbench
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
@@ -305,8 +312,9 @@ Tests:
     with the registered test, so the row is caught by that assertion and no longer plants the
     fault in the synthesized logic.
 22. The JTAG bridge is tested only against the project's own JTAGG model (8-bit instruction, ER1
-    0x32), with TCK at 25 MHz; the device's JTAGG output timing is assumed. The fabric priority
-    check has not been seen to fail on a planted fault. The four-state run (`make four-state`, run
+    0x32), with TCK at 25 MHz; the device's JTAGG output timing is assumed. The fabric's priority
+    between Ethernet and JTAG is checked by a tie that case `jtag_access` forces (finding 193), but
+    the testbench bus port's lowest priority is not. The four-state run (`make four-state`, run
     record "Four-state run 2") plays case `trace_request_stride` over Ethernet through the full
     SDRAM start-up, the trace writes and the host's read of slot 0, but still cuts the PHY reset to
     200 cycles, requests no reset of a single domain, sends no MDIO, flash or JTAG traffic and does
@@ -332,6 +340,9 @@ Tests:
     after 3,321 iterations (76 minutes), where the other seeds of runs 19 and 20 placed in 571 to
     596. The router has stayed on its last arcs with no progress: the designs without the margin
     in runs 16 and 17 (now only packed) and seed 1 of run 19 (200 arcs left after 2,754 s, stopped
-    by hand). The flow stops a seed's nextpnr after 3 hours, so such a stall costs up to 3 hours
-    before it is reported; the causes are not known.
+    by hand). Every nextpnr now runs under `flow/pnr_watchdog.py`, which stops it when the static
+    placer's worst overlap has not fallen by 1 point in 200 iterations or the router has not
+    reached a new minimum of arcs left in 10 minutes (run 20's seeds: 76 iterations and 171 s at
+    most), and the run fails with a STALL line (finding 191). The causes of the stalls are not
+    known, and the annealing refinement after the static placer is not watched.
 
