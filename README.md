@@ -346,3 +346,32 @@ Tests:
     most), and the run fails with a STALL line (finding 191). The causes of the stalls are not
     known, and the annealing refinement after the static placer is not watched.
 
+
+Host package and harness:
+
+26. The host package reads traces at 2,000 to 3,300 slots/s (4.1 to 6.8 MB/s) with windows of 1
+    to 16 on loopback against a Python fake board (one earlier run 14.2 MB/s), one Python request
+    per kilobyte on both sides, against the 86.5 MB/s that the image served the testbench's host.
+    Calibration reads a few thousand slots in seconds, but a traced run of one shot in eight cannot
+    be drained as fast as it is written (finding 181). The stream receiver kept every record at
+    400,000 records/s for 10 s with a 1 s consumer pause and a 0.1 s stall of its own process, at
+    a load average of 5 to 20, but a 0.2 s stall lost records at a load of 24: Linux caps the
+    receive buffer at `net.core.rmem_max` (8 MB granted here, about 0.26 s of datagrams), which the
+    user guide says how to raise (finding 182, `runs/2026-12-23-host-stream-rate.md`).
+27. The package's rules are tested against a fake board written from the interface
+    (`tests/host/fake_board.py`) and against the image only through the harness, where the CI
+    session covers connection, lost frames, bank loads, swaps, the stream, a trace and a histogram.
+    The flash update, the restart into a new primary and the snapshot have run only against the
+    fake boards. The package's own fake board (`qrdhost.loopback`) differs from the interface in
+    ways listed in its tests' notes (it answers a ctl reset write, keeps full 32-bit bank values,
+    is never busy on flash commands). A sys reset during a bank load is seen only from the trigger
+    counter going back or from the stream.
+28. The harness ignores `phy_resetn` as the testbench does (the board answers about 6 µs after start
+    instead of after the PHY's 10 ms), has no lane skew, ppm offset or JTAG, pairs link frames with
+    triggers in order (a discarded trigger shifts the pairing, which the frame's shot field shows),
+    and its timeline is not repeatable because simulated time runs while the host computes. The
+    register map case (`register_map`) samples the histogram bins, snapshot samples and kernel
+    weight reads instead of covering every word, and writes registers that have an action only
+    with harmless values. Two deviations of the snapshot registers from the interface are listed as
+    case `register_map_deviations` (findings 195 and 196): a legal `SNAPSHOT_PRETRIGGER` written
+    with bits above [13:0] is refused, and `SNAPSHOT_STATUS` reads 0x08 after power-up.
