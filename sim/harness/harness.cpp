@@ -93,6 +93,7 @@ long long frames_to_board = 0, frames_from_board = 0, dropped_to_board = 0, drop
 long long tap_write_errors = 0;
 long long last_activity_ps = 0;
 long long now_ps = 0;
+long long dco_stop_until_ps = 0;
 
 bool stop_requested = false;
 double wall_start = 0.0;
@@ -295,6 +296,9 @@ void handle_line(Client &client, const std::string &line) {
             return;
         }
         send_text(client, "OK\n");
+    } else if (command == "DCO_STOP" && words.size() == 2) {
+        dco_stop_until_ps = now_ps + atoll(words[1].c_str()) * 1000;
+        send_text(client, "OK " + std::to_string(dco_stop_until_ps) + "\n");
     } else if (command == "STATS") {
         char text[512];
         double wall = wall_seconds() - wall_start;
@@ -492,6 +496,10 @@ extern "C" int harness_adc_word(long long count, long long time_ps, int pattern)
     }
     if (pattern) block.pattern_samples++;
     return static_cast<int>(block.words[block.next++]);
+}
+
+extern "C" int harness_dco_stopped(long long time_ps) {
+    return time_ps < dco_stop_until_ps;
 }
 
 extern "C" void harness_trigger(long long time_ps) {

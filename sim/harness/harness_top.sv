@@ -7,6 +7,7 @@ module harness_top;
   import "DPI-C" function int harness_service(input longint now_ps);
   import "DPI-C" function int harness_adc_word(input longint count, input longint now_ps, input int pattern);
   import "DPI-C" function void harness_trigger(input longint now_ps);
+  import "DPI-C" function int harness_dco_stopped(input longint now_ps);
   import "DPI-C" function void harness_link_frame(input longint start_ps, input int shot, input int overrun,
                                                   input int states, input int levels, input int parity_good,
                                                   input int reserved);
@@ -128,6 +129,8 @@ module harness_top;
     longint      sample_start = 20000;
     #(sample_start);
     forever begin
+      // DCO_STOP holds the DCO low and the data still, and the block waits
+      while (harness_dco_stopped($time) != 0) #(DCO_PS);
       word = 28'(harness_adc_word(adc_count, $time, int'(adc_pattern_mode)));
       if (adc_pattern_mode) word[23:0] = {adc_user_words[0][adc_count % 4], adc_user_words[1][adc_count % 4]};
       drive_slot(word, 0);
