@@ -473,6 +473,9 @@ module host_engine
             if (kind == K_BULK) begin
               bulk_status  <= '0;
               bulk_port    <= opcode == 8'h05 ? 2'd0 : opcode == 8'h03 ? 2'd1 : 2'd2;
+              // bytes 4 to 7 go back as the request had them, since a bulk read skips the sequence check
+              response_sequence <= request_sequence;
+              response_extra    <= header[12][15:0];
             end
           end else if (rx_valid && rx_index == 11'(HEADER_WORDS + 1))
             bulk_address <= rx_read_data[23:0];
