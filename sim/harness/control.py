@@ -240,6 +240,10 @@ class Harness:
         when one is given."""
         self.control.request(f"DROP {direction} {count}" + ("" if port is None else f" {port}"))
 
+    def dco_stop(self, nanoseconds):
+        """Holds the DCO and the ADC data still for `nanoseconds` from now; returns the end in ps."""
+        return int(self.control.request(f"DCO_STOP {int(nanoseconds)}"))
+
     def stats(self):
         return {key: float(value) if "." in value else int(value)
                 for key, value in parse_fields(self.control.request("STATS")).items()}

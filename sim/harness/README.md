@@ -55,6 +55,7 @@ served meanwhile.
 | `IDLE [<ns>]` | `OK <ps>` once every queued block has been played and neither a link frame nor an Ethernet frame has started for `ns` (10,000 by default) |
 | `FRAMES [<first>]` | `OK <n>` and then n lines, the link frames from index `first` on |
 | `DROP to_board\|from_board <n> [<port>]` | `OK`, and the next n frames in that direction are dropped, only UDP frames to (to_board) or from (from_board) `port` when one is given |
+| `DCO_STOP <ns>` | `OK <ps>` at once, and from the next sample on the DCO stays low and the data lanes still until that time, while a playing block waits (an ADC clock loss) |
 | `STATS` | `OK` with `time_ps`, `wall_s`, `cpu_s`, frame counts each way, drops, TAP write errors, link frames and trigger edges |
 | `STOP` | `OK`, and the simulation ends |
 
@@ -103,7 +104,7 @@ log, socket and frame file in `work`.
 |---|---|
 | `start()` | checks the namespace and the tools, starts the simulation, sets up the host end of the TAP device |
 | `play(adc_i, adc_q, triggers)` | writes a block file (triggers as samples or `(sample, slot[, width])`) and plays it, returns the `PLAY` fields |
-| `time_ps()`, `run(ns)`, `idle(quiet_ns)` | `TIME`, `RUN`, `IDLE` |
+| `time_ps()`, `run(ns)`, `idle(quiet_ns)`, `dco_stop(ns)` | `TIME`, `RUN`, `IDLE`, `DCO_STOP` |
 | `frames(first)` | link frames as dictionaries |
 | `drop(direction, count, port)` | `DROP` |
 | `stats()` | `STATS` as a dictionary |
