@@ -6,7 +6,7 @@ SEEDS := 1 2 3 4
 JOBS ?= 12
 
 .PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim synth pack model four-state full \
-        ooc cases results recovery-synth recovery netlist-smoke harness harness-test clean FORCE
+        ooc cases results recovery-synth recovery netlist-smoke harness harness-test retrain harness-faults clean FORCE
 
 # What CI runs. The parts run side by side, each into its own log, because the planted faults, the
 # simulations and the synthesis take minutes each and none needs another's output (pack waits for
@@ -104,6 +104,15 @@ $(BUILD)/harness/obj/harness_top: FORCE
 # a session over that TAP device in a network namespace of its own (root, iproute2)
 harness-test: harness
 	sim/harness/netns.sh $(PYTHON) tests/harness/session.py --work $(BUILD)/harness/session
+
+# retraining on the harness through the host package, RETRAIN_SHOTS traced shots (outside CI)
+RETRAIN_SHOTS ?= 3000
+retrain: harness
+	sim/harness/netns.sh $(PYTHON) tests/harness/retrain.py --shots $(RETRAIN_SHOTS) --work $(BUILD)/harness/retrain
+
+# trace requests from the live trigger count, bank loads cut by a DSP reset or a clock loss (outside CI)
+harness-faults: harness
+	sim/harness/netns.sh $(PYTHON) tests/harness/faults.py --work $(BUILD)/harness/faults
 
 # Icarus four-state run of the whole top level through one traced case, 7 to 12 minutes (outside CI)
 four-state:
