@@ -473,7 +473,9 @@ module host_engine
             if (kind == K_BULK) begin
               bulk_status  <= '0;
               bulk_port    <= opcode == 8'h05 ? 2'd0 : opcode == 8'h03 ? 2'd1 : 2'd2;
-              // bytes 4 to 7 go back as the request had them, since a bulk read skips the sequence check
+              // the count and bytes 4 to 7 go back as the request had them, since a bulk read skips
+              // the sequence check that sets them for a register request
+              response_count    <= count[7:0];
               response_sequence <= request_sequence;
               response_extra    <= header[12][15:0];
             end
