@@ -13,7 +13,7 @@ from board_shots import RunError, np  # noqa: E402
 from control import Harness, HarnessError  # noqa: E402
 from model import cases, synth  # noqa: E402
 from qrdhost import stream  # noqa: E402
-from qrdhost.protocol import DONE, OP_HISTOGRAM, Operation, decode_response, encode_request  # noqa: E402
+from qrdhost.protocol import DONE, NOT_EXECUTED, OP_HISTOGRAM, Entry, Operation, decode_response, encode_request  # noqa: E402
 from qrdhost.regs import address as register_address  # noqa: E402
 from qrdhost.transport import QrdError  # noqa: E402
 
@@ -46,11 +46,14 @@ class ResetInLoad:
             self.requests += 1
             if self.requests == 3 and len(operations) > RESET_POSITION:
                 self.done = True
+                # a request holds at most 128 operations, so the last write waits for the package's retry
                 reset = Operation.write_word(register_address("RESET_CONTROL"), 1)
-                spliced = operations[:RESET_POSITION] + [reset] + operations[RESET_POSITION:]
+                spliced = operations[:RESET_POSITION] + [reset] + operations[RESET_POSITION:-1]
                 entries = self.original(spliced, channel, repeatable)
                 self.reset_entry = entries[RESET_POSITION]
-                return entries[:RESET_POSITION] + entries[RESET_POSITION + 1:]
+                left_out = operations[-1]
+                return entries[:RESET_POSITION] + entries[RESET_POSITION + 1:] + [
+                    Entry(NOT_EXECUTED, left_out.address, left_out.data)]
         return self.original(operations, channel, repeatable)
 
     def remove(self):
@@ -154,11 +157,13 @@ class Cases:
         board.start_stream()
 
         self.step("bulk response header")
+        # a three-operation register read first, so that a count left over from it would show
+        board.trace_pointers()
         channel = board.transport.channel
         channel.send(encode_request(OP_HISTOGRAM, 0xB17E, [Operation.read(0x200000)], reserved=0x0BAD))
         data = channel.receive(30.0)
-        self.check(data is not None and data[4:8] == bytes.fromhex("b17e0bad"),
-                   f"bulk response bytes 4 to 7: {None if data is None else data[4:8].hex()}, request b17e0bad")
+        self.check(data is not None and data[3] == 1 and data[4:8] == bytes.fromhex("b17e0bad"),
+                   f"bulk response bytes 3 to 7: {None if data is None else data[3:8].hex()}, request 01b17e0bad")
         if data is not None:
             self.check(decode_response(data).entries[0].status == DONE, "histogram bulk read refused")
 
