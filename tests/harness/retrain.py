@@ -148,6 +148,7 @@ class Run:
         if offset + STRIDE * (args.shots - 1) >= calibration_shots:
             raise RunError(f"trace request from shot {request.first} runs past the calibration block")
         slot_words = self.read_slots_while_playing(player, request)
+        player.join()
         player.check()
         harness.idle(20000)
         self.phases.start("calibration records, traces and checks")
@@ -295,17 +296,23 @@ class Run:
     def check_traces(self, blocks, traced, slot_words, bank):
         """Every read-back slot against the model's decimated samples of the played shot."""
         offsets = np.cumsum([0] + [len(block.triggers) for block in blocks])
+        indices = np.array(sorted(traced))
+        owners = np.searchsorted(offsets, indices, side="right") - 1
         wrong = 0
-        for index, slot in sorted(traced.items()):
-            block_index = int(np.searchsorted(offsets, index, side="right") - 1)
-            shot = index - offsets[block_index]
-            model = shots.trace_words(blocks[block_index], [shot], bank)[0]
-            words = slot_words.get(slot)
-            if words is None or not np.array_equal(np.asarray(words, dtype=np.uint32), model):
+        for block_index, block in enumerate(blocks):
+            mine = indices[owners == block_index]
+            if not mine.size:
+                continue
+            model = shots.trace_words(block, mine - offsets[block_index], bank)
+            for index, expected in zip(mine, model):
+                words = slot_words.get(traced[int(index)])
+                if words is not None and np.array_equal(np.asarray(words, dtype=np.uint32), expected):
+                    continue
                 wrong += 1
                 if wrong <= 3:
-                    differ = None if words is None else int(np.nonzero(np.asarray(words) != model)[0][0])
-                    self.check(False, f"slot {slot} (calibration shot {index}): first differing word {differ}")
+                    differ = None if words is None else int(np.nonzero(np.asarray(words) != expected)[0][0])
+                    self.check(False, f"slot {traced[int(index)]} (calibration shot {index}): first differing "
+                                      f"word {differ}")
         self.check(wrong == 0, f"{wrong} of {len(traced)} slots differ from the model's decimated samples")
         return wrong
 
