@@ -106,7 +106,7 @@ harness-test: harness
 	sim/harness/netns.sh $(PYTHON) tests/harness/session.py --work $(BUILD)/harness/session
 
 # retraining on the harness through the host package, RETRAIN_SHOTS traced shots (outside CI)
-RETRAIN_SHOTS ?= 3000
+RETRAIN_SHOTS ?= 5000
 retrain: harness
 	sim/harness/netns.sh $(PYTHON) tests/harness/retrain.py --shots $(RETRAIN_SHOTS) --work $(BUILD)/harness/retrain
 

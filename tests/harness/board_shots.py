@@ -16,7 +16,7 @@ for path in (ROOT, ROOT / "software", ROOT / "sim" / "harness"):
     if str(path) not in sys.path:
         sys.path.insert(0, str(path))
 
-from control import BOARD_ADDRESS, Control, HarnessError, parse_fields, write_block  # noqa: E402
+from control import BOARD_ADDRESS, Control, HarnessError, frame_lines, parse_fields, write_block  # noqa: E402
 from model import fixedpoint, synth  # noqa: E402
 from model.fixedpoint import DECIMATION, FILTER_SPAN, LEAD, NUM_QUBITS  # noqa: E402
 import qrdhost.board  # noqa: E402
@@ -195,6 +195,13 @@ def record_mismatches(records, model, bank_flags, traced=None, label=0):
         if problems:
             wrong.append((index, problems))
     return wrong
+
+
+def link_frames(harness, first, count):
+    """Link frames first to first + count - 1 from the harness's frame file, which it flushes
+    after every frame; the FRAMES answer is slow to take apart for tens of thousands of frames."""
+    frames = [frame for frame in frame_lines(harness.frames_path) if first <= frame["frame"] < first + count]
+    return sorted(frames, key=lambda frame: frame["frame"])
 
 
 def frame_mismatches(frames, model, first_shot):

@@ -108,7 +108,7 @@ class Cases:
         self.check(np.array_equal(records["shot"].astype(np.int64), numbers), f"{what}: records out of trigger order")
         wrong = shots.record_mismatches(records, model, [bank_index] * len(records), traced, label)
         self.check(not wrong, f"{what}: {len(wrong)} records differ from the model, first {wrong[:2]}")
-        frames = self.harness.frames(first)[:len(records)]
+        frames = shots.link_frames(self.harness, first, len(records))
         wrong = shots.frame_mismatches(frames, model, first)
         self.check(len(frames) == len(records) and not wrong,
                    f"{what}: {len(frames)} link frames, {len(wrong)} differ from the model, first {wrong[:2]}")

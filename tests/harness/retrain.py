@@ -82,7 +82,7 @@ class Run:
         self.check(order.size == 0, f"{what}: record {order[:1]} out of trigger order")
         wrong = shots.record_mismatches(records, model, bank_flags, traced, label)
         self.check(not wrong, f"{what}: {len(wrong)} records differ from the model, first {wrong[:2]}")
-        frames = self.harness.frames(first)[:len(records)]
+        frames = shots.link_frames(self.harness, first, len(records))
         self.check(len(frames) == len(records), f"{what}: {len(frames)} link frames for {len(records)} shots")
         wrong = shots.frame_mismatches(frames, model, first)
         self.check(not wrong, f"{what}: {len(wrong)} link frames differ from the model, first {wrong[:2]}")
@@ -320,7 +320,7 @@ class Run:
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=str(shots.ROOT / "build" / "harness" / "retrain"))
-    parser.add_argument("--shots", type=int, default=3000, help="traced calibration shots (N)")
+    parser.add_argument("--shots", type=int, default=5000, help="traced calibration shots (N)")
     parser.add_argument("--verify", type=int, default=3000, help="verification shots (M)")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--plant", choices=("trace", "model"),
