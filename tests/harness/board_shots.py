@@ -168,6 +168,8 @@ def record_mismatches(records, model, bank_flags, traced=None, label=0):
     """Shots whose record differs from the model: states, levels, features, saturation, flags,
     label. traced maps a shot index to its slot; the slot field is checked only there."""
     traced = traced or {}
+    state_words = model.state_words
+    level_words = model.level_words
     wrong = []
     for index, record in enumerate(records):
         flags = stream.VALID | (stream.BANK if bank_flags[index] else 0)
@@ -176,10 +178,10 @@ def record_mismatches(records, model, bank_flags, traced=None, label=0):
             flags |= stream.TRACED
         word2 = int(record["word2"])
         problems = []
-        if int(record["states"]) != int(model.state_words[index]):
-            problems.append(f"states {int(record['states']):04x}, model {int(model.state_words[index]):04x}")
-        if word2 & 0xFFFF != int(model.level_words[index]):
-            problems.append(f"levels {word2 & 0xFFFF:04x}, model {int(model.level_words[index]):04x}")
+        if int(record["states"]) != int(state_words[index]):
+            problems.append(f"states {int(record['states']):04x}, model {int(state_words[index]):04x}")
+        if word2 & 0xFFFF != int(level_words[index]):
+            problems.append(f"levels {word2 & 0xFFFF:04x}, model {int(level_words[index]):04x}")
         if not np.array_equal(record["features"].astype(np.int64), model.features[index]):
             problems.append("features")
         if int(record["saturation"]) != int(model.saturation[index]):
@@ -205,6 +207,8 @@ def link_frames(harness, first, count):
 
 
 def frame_mismatches(frames, model, first_shot):
+    state_words = model.state_words
+    level_words = model.level_words
     wrong = []
     for index, frame in enumerate(frames):
         shot = first_shot + index
@@ -213,9 +217,9 @@ def frame_mismatches(frames, model, first_shot):
             problems.append(f"parity {frame['parity']}, reserved {frame['reserved']}, overrun {frame['overrun']}")
         if frame["shot"] != shot & 0xF:
             problems.append(f"shot {frame['shot']}, expected {shot & 0xF}")
-        if frame["states"] != int(model.state_words[index]) or frame["levels"] != int(model.level_words[index]):
+        if frame["states"] != int(state_words[index]) or frame["levels"] != int(level_words[index]):
             problems.append(f"states {frame['states']:04x} levels {frame['levels']:04x}, model "
-                            f"{int(model.state_words[index]):04x} {int(model.level_words[index]):04x}")
+                            f"{int(state_words[index]):04x} {int(level_words[index]):04x}")
         if problems:
             wrong.append((index, problems))
     return wrong
