@@ -143,3 +143,23 @@ time, so loading a bank of 64-sample kernels (4,096 weights) takes about 2 ms.
 `--plant shot|drop|stream|link` plants a fault that the session must report: the windows of shots
 1 and 3 played inverted without the model knowing, two requests dropped instead of one, the stream enabled
 from the register socket, and a state bit flipped in the harness's own link receiver.
+
+## Retraining run and fault cases
+
+`make retrain` runs `tests/harness/retrain.py` through the host package (`qrdhost`): an own-tone
+bank of 64-sample kernels is loaded and swapped in, a calibration block of shots in independent
+uniform levels is played with a trace request armed from the live `triggers` counter
+(`RETRAIN_SHOTS` traced shots at stride 8, 5,000 by default), and every slot is read as the done
+pointer passes it and compared with the model's decimated samples. The bank retrained by
+`model.train.retrain` is loaded into the shadow bank and swapped in between shots, and a
+verification block is checked against the model for the bank that each record names. Shots are
+776 samples apart, so that a pulse has rung down before the next window. The prepared levels of
+every trigger are written to `prepared_states.txt` and the figures to `figures.json` in the work
+folder. With 5,000 traced shots the run simulates about 180 ms.
+
+`make harness-faults` runs `tests/harness/faults.py` (about 2.6 ms simulated): the header of a
+bulk response, a bank load cut by a `RESET_CONTROL` DSP reset and one cut by `DCO_STOP`, each
+followed by the package's rewrite, a swap and a block checked against the model, a trace request
+armed from the live `triggers` counter and one armed a shot late, and the two sockets. The DSP
+reset is written inside one of the load's own requests, between two bank writes, because the
+register protocol serves one host. Both scripts take `--plant` to see their checks fail.
