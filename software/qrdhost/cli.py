@@ -9,11 +9,18 @@ import numpy as np
 from model.bank import Bank
 from qrdhost import calibrate, regs
 from qrdhost.board import Board
-from qrdhost.transport import REGISTER_PORT, QrdError, Settings
+from qrdhost.transport import REGISTER_PORT, STREAM_SOURCE_PORT, QrdError, Settings
 
 
 def number(text):
     return int(text, 0)
+
+
+def index_value(text):
+    try:
+        return int(text, 0)
+    except ValueError:
+        return text
 
 
 def settings_from(args):
@@ -53,7 +60,7 @@ def read_bank_file(path):
 def command_load(board, args):
     settings = read_bank_file(args.bank_file)
     if args.swap:
-        board.start_stream(receive_buffer=args.buffer)
+        board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     report = board.load_bank(settings)
     print(f"bank {report.bank} loaded in {report.attempts} attempts: {report.writes} writes, {report.reads} reads")
     for failure in report.failures:
@@ -65,13 +72,13 @@ def command_load(board, args):
 
 def command_swap(board, args):
     if not args.no_stream:
-        board.start_stream(receive_buffer=args.buffer)
+        board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     swap = board.swap()
     print(f"swapped to bank {swap.bank}, first shot {swap.first_shot} ({swap.confirmed_by})")
 
 
 def command_stream(board, args):
-    receiver = board.start_stream(receive_buffer=args.buffer, folder=args.out)
+    receiver = board.start_stream(receive_buffer=args.buffer, folder=args.out, stream_port=args.stream_port)
     print(f"receive buffer: asked {receiver.requested}, granted {receiver.granted}")
     ended = time.monotonic() + args.seconds
     while time.monotonic() < ended:
@@ -101,7 +108,7 @@ def command_snapshot(board, args):
 
 
 def command_traces(board, args):
-    board.start_stream(receive_buffer=args.buffer)
+    board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     request = board.arm_traces(args.count, args.stride, args.label, args.lead)
     print(f"tracing {request.count} shots from {request.first}, stride {request.stride}")
     prepared = np.load(args.pattern) if args.pattern else np.zeros((1, 8), dtype=np.int64)
@@ -113,10 +120,10 @@ def command_traces(board, args):
 
 def command_calibrate(board, args):
     prepared = np.load(args.pattern)
-    calibrate.check_labels(calibrate.prepared_levels(prepared, np.arange(args.count) * args.stride))
+    calibrate.check_labels(prepared)
     active = board.bank_state()[0]
     recording = board.read_bank(active)
-    board.start_stream(receive_buffer=args.buffer)
+    board.start_stream(receive_buffer=args.buffer, stream_port=args.stream_port)
     request = board.arm_traces(args.count, args.stride, args.label, args.lead)
     trace_set = board.collect_traces(request, prepared, args.wait)
     bank, report = calibrate.retrain(recording, trace_set)
@@ -163,6 +170,8 @@ def parser():
     top.add_argument("--time-scale", type=float, default=1.0, help="multiplies every time (simulated board)")
     top.add_argument("--runtime-folder", default=None, help="folder of the session lock files")
     top.add_argument("--buffer", type=int, default=None, help="feature stream receive buffer, bytes")
+    top.add_argument("--stream-port", type=number, default=STREAM_SOURCE_PORT,
+                     help="UDP port the board sends the feature stream from")
     commands = top.add_subparsers(dest="command", required=True)
 
     commands.add_parser("status", help="ID, status, bank state, trace pointers")
@@ -173,7 +182,7 @@ def parser():
         if name == "write":
             sub.add_argument("value", type=number)
         sub.add_argument("--bank", type=int, default=None)
-        sub.add_argument("--index", type=int, default=None)
+        sub.add_argument("--index", type=index_value, default=None, help="entry number or name")
     sub = commands.add_parser("load", help="load a bank file (model Bank JSON) into the shadow bank")
     sub.add_argument("bank_file")
     sub.add_argument("--swap", action="store_true", help="swap to it and confirm by the records")
