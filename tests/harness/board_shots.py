@@ -38,7 +38,7 @@ class RunError(Exception):
     pass
 
 
-# Counter names of the package's stand-in map, resolved on the project's map
+# Counters by their entry name in the register map (TRIGGERS, CLOCK_LOSSES)
 
 COUNTER_INDEX = {entry.upper().replace(" ", "_"): index
                  for index, entry in enumerate(REGISTER_MAP.get("COUNTER").entries)}
@@ -48,24 +48,7 @@ def counter_address(name):
     return REGISTER_MAP.address("COUNTER", index=COUNTER_INDEX[name])
 
 
-def use_counter_names():
-    """Lets the package's counter names (TRIGGERS, CLOCK_LOSSES) reach COUNTER entries while the
-    package still asks for them by their stand-in names. It changes nothing once it uses the map's."""
-    original = qrdhost.board.register_address
-
-    def address(name, bank=None, index=None):
-        try:
-            return original(name, bank=bank, index=index)
-        except KeyError:
-            if name in COUNTER_INDEX and bank is None and index is None:
-                return counter_address(name)
-            raise
-
-    qrdhost.board.register_address = address
-
-
 def open_board():
-    use_counter_names()
     board = qrdhost.board.Board(BOARD_ADDRESS, settings=Settings().scaled(TIME_SCALE), lock=False)
     return board.open()
 
