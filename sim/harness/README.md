@@ -155,7 +155,7 @@ pointer passes it and compared with the model's decimated samples. The bank retr
 verification block is checked against the model for the bank that each record names. Shots are
 776 samples apart, so that a pulse has rung down before the next window. The prepared levels of
 every trigger are written to `prepared_states.txt` and the figures to `figures.json` in the work
-folder. With 5,000 traced shots the run simulates about 180 ms.
+folder. With 5,000 traced shots the run simulates about 141 ms in about 32 minutes.
 
 `make harness-faults` runs `tests/harness/faults.py` (about 2.6 ms simulated): the header of a
 bulk response, a bank load cut by a `RESET_CONTROL` DSP reset and one cut by `DCO_STOP`, each
