@@ -42,6 +42,9 @@ all 40,512 shots for every record (491 s), and the driver took apart the harness
 line by line with a copy of the rest each time. Both were fixed (0d9c635: the words once per check,
 the frames from the harness's own frame file), and the second run, reported here, took 1,930 s of
 wall time, 32 s of it spent preparing the shots and the recording bank's results before the start.
+A third run, with the host package as merged at commit aeb2670 (it now reads the `COUNTER` entries
+itself), passed with the same figures in 2,084 s (140.8 ms simulated, 67 µs per wall second during
+the calibration block).
 
 | Phase | Simulated (µs) | Wall (s) | µs per wall second |
 |---|---|---|---|
@@ -138,9 +141,6 @@ The plants ran at N = 200 with 300 verification shots.
 
 - The shots are 3.104 µs apart, not the 2.5 µs of the requirement, so that every shot is as
   independent as the model's. The stream at 2.176 µs is covered by `long_stream_2p176us`.
-- The run at N = 5,000 ran with the package as of 13:40 and a bridge from its stand-in counter
-  names to the map's. The merged package, which reads `COUNTER` entries itself, ran the plumbing
-  run at N = 200 and the harness cases, both passing, but not N = 5,000.
 - The DSP reset rides in one of the load's own requests, because the register protocol serves one
   host at a time. A reset between two requests leaves no trace in the package's checks, which is
   harmless because `rst_dsp` keeps the bank settings and weights.
