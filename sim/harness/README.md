@@ -55,6 +55,7 @@ served meanwhile.
 | `IDLE [<ns>]` | `OK <ps>` once every queued block has been played and neither a link frame nor an Ethernet frame has started for `ns` (10,000 by default) |
 | `FRAMES [<first>]` | `OK <n>` and then n lines, the link frames from index `first` on |
 | `DROP to_board\|from_board <n> [<port>]` | `OK`, and the next n frames in that direction are dropped, only UDP frames to (to_board) or from (from_board) `port` when one is given |
+| `DCO_STOP <ns>` | `OK <ps>` at once, and from the next sample on the DCO stays low and the data lanes still until that time, while a playing block waits (an ADC clock loss) |
 | `STATS` | `OK` with `time_ps`, `wall_s`, `cpu_s`, frame counts each way, drops, TAP write errors, link frames and trigger edges |
 | `STOP` | `OK`, and the simulation ends |
 
@@ -103,7 +104,7 @@ log, socket and frame file in `work`.
 |---|---|
 | `start()` | checks the namespace and the tools, starts the simulation, sets up the host end of the TAP device |
 | `play(adc_i, adc_q, triggers)` | writes a block file (triggers as samples or `(sample, slot[, width])`) and plays it, returns the `PLAY` fields |
-| `time_ps()`, `run(ns)`, `idle(quiet_ns)` | `TIME`, `RUN`, `IDLE` |
+| `time_ps()`, `run(ns)`, `idle(quiet_ns)`, `dco_stop(ns)` | `TIME`, `RUN`, `IDLE`, `DCO_STOP` |
 | `frames(first)` | link frames as dictionaries |
 | `drop(direction, count, port)` | `DROP` |
 | `stats()` | `STATS` as a dictionary |
@@ -161,3 +162,23 @@ address and sessions in other namespaces would otherwise lock each other out.
 | `restart` | the second host guesses the next number instead of taking up the kept one | status 3 and the number |
 | `kept` | the request whose response was lost sent again under a new number | the kept read, resend count and numbers |
 | `swap` | the second swap left out | swap report, frames, records, trace, histogram |
+
+## Retraining run and fault cases
+
+`make retrain` runs `tests/harness/retrain.py` through the host package (`qrdhost`): an own-tone
+bank of 64-sample kernels is loaded and swapped in, a calibration block of shots in independent
+uniform levels is played with a trace request armed from the live `triggers` counter
+(`RETRAIN_SHOTS` traced shots at stride 8, 5,000 by default), and every slot is read as the done
+pointer passes it and compared with the model's decimated samples. The bank retrained by
+`model.train.retrain` is loaded into the shadow bank and swapped in between shots, and a
+verification block is checked against the model for the bank that each record names. Shots are
+776 samples apart, so that a pulse has rung down before the next window. The prepared levels of
+every trigger are written to `prepared_states.txt` and the figures to `figures.json` in the work
+folder. With 5,000 traced shots the run simulates about 141 ms in about 32 minutes.
+
+`make harness-faults` runs `tests/harness/faults.py` (about 2.6 ms simulated): the header of a
+bulk response, a bank load cut by a `RESET_CONTROL` DSP reset and one cut by `DCO_STOP`, each
+followed by the package's rewrite, a swap and a block checked against the model, a trace request
+armed from the live `triggers` counter and one armed a shot late, and the two sockets. The DSP
+reset is written inside one of the load's own requests, between two bank writes, because the
+register protocol serves one host. Both scripts take `--plant` to see their checks fail.
