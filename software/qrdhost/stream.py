@@ -352,7 +352,7 @@ class StreamReceiver:
             self.collect(timeout=0.1)
         self.process.join(max(0.0, deadline - time.monotonic()))
         if self.process.is_alive():
-            self.process.terminate()
+            self.process.kill()
             self.process.join()
         self.process = None
         self.sock.close()

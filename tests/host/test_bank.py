@@ -175,3 +175,11 @@ def test_swap_not_applied_is_reported(running, settings):
         board.load_bank(example_bank())
         with pytest.raises(SwapError):
             board.swap(timeout=0.1)
+
+
+def test_statistics_names_every_counter(fake, settings):
+    with Board(*fake.address, settings=settings) as board:
+        counters = board.statistics()
+    for name in ("triggers", "valid answers", "clock losses", "traces without a slot", "frames received",
+                 "feature records lost"):
+        assert name in counters

@@ -139,3 +139,13 @@ def test_fake_flash_refuses_protected_commands(fake):
     fake.flash_address = GOLDEN
     assert fake.flash_run(4)[0] == fake_board.BUS_ERROR
     assert fake.flash_status & 0x6 == 0x6
+
+
+def test_progress_reaches_the_image_end(fake, settings):
+    session, device = open_flash(fake, settings)
+    seen = []
+    data = image(3 * 256 + 10)
+    device.update(data, progress=lambda done, total: seen.append((done, total)))
+    assert seen[0] == (256, len(data)) and seen[-1][0] >= len(data)
+    assert all(later[0] > earlier[0] for earlier, later in zip(seen, seen[1:]))
+    session.close()

@@ -196,3 +196,12 @@ def test_one_session_per_board_under_another_name(fake, settings):
     with pytest.raises(SessionBusy):
         Session(Transport("localhost", fake.address[1], settings=settings), settings).open()
     first.close()
+
+
+def test_one_refused_write_among_several_raises_bus_error(fake, settings):
+    from qrdhost.protocol import BusError
+    session = Session(Transport(*fake.address, settings=settings), settings).open()
+    fake.refuse_next(1, when=lambda write, address: write and address == TRACE_STRIDE)
+    with pytest.raises(BusError, match=f"writes refused, first {TRACE_STRIDE:#08x}"):
+        session.write_many([(TRACE_FIRST, 3), (TRACE_STRIDE, 8), (TRACE_COUNT, 2)])
+    session.close()

@@ -140,3 +140,20 @@ def test_foreign_and_malformed_datagrams_are_not_records(fake):
     receiver.stop()
     assert receiver.take()["shot"].tolist() == [3]
     assert receiver.count("foreign") == 1 and receiver.count("malformed") == 2
+
+
+def test_stop_ends_a_receiver_that_no_longer_answers(fake):
+    import os
+    import signal
+    receiver = receiver_for(fake)
+    process = receiver.process
+    os.kill(process.pid, signal.SIGSTOP)
+    try:
+        with pytest.raises(stream.StreamError):
+            receiver.stop(timeout=0.5)
+        process.join(2.0)
+        assert not process.is_alive()
+    finally:
+        if process.is_alive():
+            process.kill()
+            process.join()
