@@ -277,19 +277,7 @@ products of each multiplier pair has its own accumulator, so every
 accumulator adds one product to its sum. The six sums are combined in the
 cycle after the window's last product, the rounding half of ``rnd_shr``
 having been loaded with the first product, and the next cycle shifts and
-clamps.
-
-The shift is decoded into one-hot selects while the sums are combined. Eight
-of them pick bit i + S[2:0] of the total and four pick every eighth bit of
-that, and the last LUT of each feature bit joins the two halves or puts in the
-clamp value. The clamp test runs on a carry chain of 14 CCU2C cells, whose LUT
-in each half stops the chain where a bit of [40:15+S] differs from the sign.
-Yosys's own shifter and clamp were five LUTs deep into the flop's set and
-reset, the worst ``dsp_clk`` path of full-size run 20 (7.68 ns), and the split
-is four, held apart by kept nets. Timed alone with the feature flops on a clock
-of their own, that path went from 5.26 to 4.81 ns, for 123 more LUT4 per
-kernel. A SAT proof of the new stage against the formula of Data formats, run
-once in Yosys, found no difference. The accumulators other than the one that takes the rounding half are
+clamps. The accumulators other than the one that takes the rounding half are
 cleared in every cycle without a product. Products run without a gap through
 a window, and the spacing rule leaves at least 12 idle cycles between windows.
 

@@ -26,7 +26,7 @@ VERILATOR_FLAGS = [
 
 UNITS = {
     "ddc_tone": ["rtl/dsp/ddc_tone.sv"],
-    "kernel_integrator": ["rtl/dsp/kernel_integrator.sv", "sim/ecp5/CCU2C.sv"],
+    "kernel_integrator": ["rtl/dsp/kernel_integrator.sv"],
     "discriminator": ["rtl/dsp/discriminator.sv", "rtl/dsp/margin_compare.sv", "sim/ecp5/CCU2C.sv"],
     "counter_read": ["rtl/regs/register_core.sv"],
     "bank_registers": ["rtl/regs/register_core.sv", "rtl/regs/settings_dsp.sv"],

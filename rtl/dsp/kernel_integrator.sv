@@ -261,21 +261,16 @@ module kernel_integrator
   // The rounding half of rnd_shr is loaded into the even common accumulator at the window's
   // first product, so scaling only shifts and clamps. A feature clamps when bits [40:15+S]
   // of the sum are not all equal to its sign, and clamp_mask marks those bits.
+  // The shift has one copy for the mask and one for each shifter, so that no flop fans out
+  // across the whole scaling stage.
   localparam int WIDTH = 42;
   typedef logic signed [WIDTH-1:0] sum_t;
-
-  // LUT of one clamp-test half: 0, which stops the carry chain with a 1, where bit A differs
-  // from sign C and mask D is set
-  function automatic logic [15:0] clamp_term_init();
-    logic [15:0] init;
-    for (int index = 0; index < 16; index++)
-      init[index] = !((index[0] ^ index[2]) && index[3]);
-    return init;
-  endfunction
 
   logic [4:0]  round_shift;
   sum_t        round_half;
   logic [4:0]  shift_mask;
+  logic [4:0]  shift_re;
+  logic [4:0]  shift_im;
   logic [25:0] clamp_mask;
 
   assign round_shift = feature_shift[sample_tag.bank];
@@ -284,8 +279,11 @@ module kernel_integrator
     round_half <= round_shift == 5'd0 ? '0 : sum_t'(1) <<< (round_shift - 5'd1);
 
   (* keep *)
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     shift_mask <= feature_shift[window_tag.bank];
+    shift_re   <= feature_shift[window_tag.bank];
+    shift_im   <= feature_shift[window_tag.bank];
+  end
 
   always_ff @(posedge clk)
     for (int k = 0; k < 26; k++)
@@ -358,113 +356,26 @@ module kernel_integrator
       total_im <= second_im[WIDTH-1:0] + second_im[2*WIDTH-1:WIDTH];
     end
 
-  // Shift and clamp, one part each
-  // The shift is decoded into one-hot selects while the sums are combined. Eight of them pick
-  // bit i + S[2:0] of the total, four pick every eighth bit of that, and the last LUT of each
-  // feature bit joins the two halves or puts in the clamp value. The kept nets hold this split
-  // apart, because ABC merges it back into a shifter one LUT deeper. Each part has its own
-  // select copies, so that no flop fans out across the whole scaling stage.
-  localparam logic [15:0] CLAMP_TERM = clamp_term_init();
+  // Shift and clamp
+  logic [15:0] shifted_re;
+  logic [15:0] shifted_im;
+  logic        high_re;
+  logic        high_im;
+  logic        low_re;
+  logic        low_im;
 
-  logic [1:0][15:0] scaled;
-  logic [1:0]       clamped;
-
-  for (genvar part = 0; part < 2; part++) begin : scale
-    sum_t        total;
-    logic [47:0] extended;
-    logic [7:0]  fine;
-    logic [3:0]  coarse;
-
-    (* keep *) logic [39:0] fine_pick;
-    (* keep *) logic [15:0] low_half;
-    (* keep *) logic [15:0] high_half;
-
-    assign total    = part == 0 ? total_re : total_im;
-    assign extended = {{6{total[41]}}, total};
-
-    (* keep *)
-    always_ff @(posedge clk) begin
-      fine   <= 8'(1) << feature_shift[window_tag.bank][2:0];
-      coarse <= 4'(1) << feature_shift[window_tag.bank][4:3];
-    end
-
-    always_comb
-      for (int i = 0; i < 40; i++) begin
-        fine_pick[i] = 1'b0;
-        for (int b = 0; b < 8; b++)
-          fine_pick[i] = fine_pick[i] | (extended[i + b] & fine[b]);
-      end
-
-    always_comb
-      for (int j = 0; j < 16; j++) begin
-        low_half[j]  = (fine_pick[j] & coarse[0]) | (fine_pick[j + 8] & coarse[1]);
-        high_half[j] = (fine_pick[j + 16] & coarse[2]) | (fine_pick[j + 24] & coarse[3]);
-      end
-
-    // Clamp test on a carry chain
-    // Halves 1 to 26 take bits 15 to 40 of the total, and each half's LUT stops the carry
-    // chain with a 1 where its bit differs from the sign and its mask bit is set. With both
-    // the sign and the mask bit 0 the LUT is 1, so the low quarter that the carry logic reads
-    // as the generate term is 1. Half 0, a LUT of constant 0, starts the chain with a carry of
-    // 0, and half 27 puts the carry out on its sum, so neither chain end needs a feed cell.
-    logic [27:0] bit_in, sign_in, mask_in;
-    logic [13:0] carry;
-    logic [27:0] chain_sum;
-
-    for (genvar half = 0; half < 28; half++) begin : g_half
-      if (half >= 1 && half <= 26) begin : g_bit
-        assign bit_in[half]  = total[14 + half];
-        assign sign_in[half] = total[41];
-        assign mask_in[half] = clamp_mask[half - 1];
-      end else begin : g_end
-        assign bit_in[half]  = 1'b0;
-        assign sign_in[half] = 1'b0;
-        assign mask_in[half] = 1'b0;
-      end
-    end
-
-    for (genvar unit = 0; unit < 14; unit++) begin : g_chain
-      localparam logic [15:0] INIT_LOW  = unit == 0 ? 16'h0000 : CLAMP_TERM;
-      localparam logic [15:0] INIT_HIGH = unit == 13 ? 16'h0000 : CLAMP_TERM;
-
-      if (unit == 0) begin : g_first
-        CCU2C #(.INIT0(INIT_LOW), .INIT1(INIT_HIGH), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
-          .CIN  (),
-          .A0   (bit_in[0]), .B0 (1'b0), .C0 (sign_in[0]), .D0 (mask_in[0]),
-          .A1   (bit_in[1]), .B1 (1'b0), .C1 (sign_in[1]), .D1 (mask_in[1]),
-          .S0   (chain_sum[0]),
-          .S1   (chain_sum[1]),
-          .COUT (carry[0])
-        );
-      end else begin : g_next
-        CCU2C #(.INIT0(INIT_LOW), .INIT1(INIT_HIGH), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
-          .CIN  (carry[unit - 1]),
-          .A0   (bit_in[2 * unit]),     .B0 (1'b0), .C0 (sign_in[2 * unit]),     .D0 (mask_in[2 * unit]),
-          .A1   (bit_in[2 * unit + 1]), .B1 (1'b0), .C1 (sign_in[2 * unit + 1]), .D1 (mask_in[2 * unit + 1]),
-          .S0   (chain_sum[2 * unit]),
-          .S1   (chain_sum[2 * unit + 1]),
-          .COUT (carry[unit])
-        );
-      end
-    end
-
-    assign clamped[part] = chain_sum[27];
-
-    always_comb
-      for (int j = 0; j < 16; j++)
-        scaled[part][j] = clamped[part] ? (j == 15 ? total[41] : !total[41]) : low_half[j] | high_half[j];
-
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic unused_scale;
-    assign unused_scale = ^{chain_sum[26:0], carry[13]};
-    /* verilator lint_on UNUSEDSIGNAL */
-  end
+  assign shifted_re = 16'(total_re >>> shift_re);
+  assign shifted_im = 16'(total_im >>> shift_im);
+  assign high_re    = !total_re[41] && |(total_re[40:15] & clamp_mask);
+  assign high_im    = !total_im[41] && |(total_im[40:15] & clamp_mask);
+  assign low_re     = total_re[41] && !(&(total_re[40:15] | ~clamp_mask));
+  assign low_im     = total_im[41] && !(&(total_im[40:15] | ~clamp_mask));
 
   always_ff @(posedge clk)
     if (total_ready) begin
-      feat_i   <= scaled[0];
-      feat_q   <= scaled[1];
-      feat_sat <= |clamped;
+      feat_i   <= high_re ? 16'h7fff : low_re ? 16'h8000 : shifted_re;
+      feat_q   <= high_im ? 16'h7fff : low_im ? 16'h8000 : shifted_im;
+      feat_sat <= high_re || low_re || high_im || low_im;
       feat_tag <= window_tag;
     end
 
