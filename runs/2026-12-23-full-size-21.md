@@ -12,7 +12,7 @@ changes:
   183).
 
 The flow adds the nextpnr watchdog (finding 191) and the margin's growth on each charged unit
-alone (finding 190). The constraints are release 1.0's. The run took 117 minutes beside the
+alone (finding 190). The constraints are release 1.0's. The run took 100 minutes beside the
 host package's harness runs and a simulation of every short case (load average 20 to 50).
 
 ## Clocks
