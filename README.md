@@ -96,23 +96,26 @@ master of lower priority than the Ethernet host engine.
 ## Status
 
 Figures below name the run and commit they come from. Version 1.1, the release with the
-confidence margin, is commit b64ee7b; the landed tree adds only documents, run records, a
-testbench check, planted-fault rows and one corrected comment in the discriminator to it. Full-size run 20 (`runs/2026-12-23-full-size-20.md`,
-`make full` from a clean clone of b64ee7b, without `--timing-allow-fail`) met every clock on all
-four seeds (`dsp_clk` 130.2 to 136.4, `sys_clk` 127.4 to 131.6 MHz), hold clean, 17 of 17
-crossings and 20 of 20 regions on every seed; the recovery image met every clock, every unit
-timed out of context is a third above its clock, the netlist smoke test passed and the flash file
-has the specified layout. The margin's growth, counted in the same run, is 707 of 720 LUT4 for
-the discriminators and 147 of 150 for shot control with the link. `make full` still ends with a
-failure because the phase trainer's routed check cannot pass off the board (known issue 2).
+confidence margin, is commit b64ee7b (full-size run 20, every clock met on all four seeds). The
+landed tree adds the host package (`software/`), the simulation harness with the retraining loop,
+the user guide, and three RTL changes that are not yet closed at full size, so version 1.2 is not
+released:
 
-Two closure attempts came before it: run 18 (commit 4bd9047) missed `sys_clk` on every seed on a
-Gray decode written as a chain, and run 19 (commit 65f2a0c, that decode fixed) missed `dsp_clk`
-and `sys_clk` on seeds 3 and 4 and its seed 2 stalled in placement (run records 18 and 19). CI (`.ci/run` in a
-clean clone with an empty HOME) passed on commit 14bb02f, the code of b64ee7b with the landed
-tests: lint, constraints, hold check, flow tests, model tests, synthesis, pack, 337 simulations
-with the 16 listed known failures, and all 58 planted-fault rows as listed (38 minutes beside
-other runs).
+- The histogram's count plus one is formed from the held EBR word (finding 188), which takes run
+  20's worst `sys_clk` path off the EBR's route.
+- The host engine answers a bulk read with its own request's count and bytes 4 to 7 (finding 183);
+  the host package could not read a trace or a histogram without it.
+- The kernel integrator is release 1.1's. A faster scaling stage (finding 189) went into full-size
+  run 21 (commit 84042b8), which missed `sys_clk` on seeds 1 and 4 (111.4 and 111.9 MHz on long
+  routes in a die fuller by about 900 LUT4) while the watchdog stopped seeds 2 and 3 in the router
+  (`runs/2026-12-23-full-size-21.md`), so the stage was taken out again.
+
+The landed code (commit b31e0f7 and later) has not been placed and routed as a whole: its run was
+started and stopped unfinished at the landing. Its recovery image, out-of-context units, netlist
+smoke test and flash layout passed in run 21 (histogram 180.9 MHz alone, netlist 291.25 to 295.25
+ns). The retraining loop ran end to end against the RTL on the harness (`make retrain`, run record
+"Retraining run 1"): 5,000 traced shots at stride 8 and 3,000 verification shots, 43,608 records
+and link frames equal to the model and 5,000 of 5,000 slots equal to its decimated samples.
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -122,6 +125,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 |---|---|---|---|
 | 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
 | 1.1 | b64ee7b (full-size run 20) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model; growth 707 of 720 and 147 of 150 LUT4. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). NCO load values selected a cycle ahead of the load; event counters step from a flop; the ADC SPI master registers the pattern select. Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. Every clock met on all four seeds of run 20. | The phase trainer's routed check (board measurement needed), the host's pull to the middle of the die, the growth within the noise of its measurement, 1.9% of `sys_clk` to spare on the committed seed, a static-placer stall seen once (run 19, seed 2), CI over its 20-minute aim, and the other known issues. |
+| 1.2 | not released | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | The full-size run of the landed code (known issue 1). |
 
 ### Met
 
@@ -130,8 +134,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows, on release 1.0's common window and again with the staggered tone pairs | `runs/model-fidelity.md`, seed 1, commit 35f5e20; `runs/2026-12-22-staggered-pairs.md` |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
-| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 (637 in the discriminators, 70 in the rest), no EBR or multiplier; within the noise of the measurement (known issue 18) | run 20, `flow/margin_growth.py` in `make full` |
-| Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4, no EBR or multiplier; within the noise of the measurement (known issue 18) | run 20, `flow/margin_growth.py` in `make full` |
+| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 in the whole design (637 in the discriminators, 70 in the rest), no EBR or multiplier; on the unit cut out of the core and built alone, 644 (release 1.1's code) and 685 (run 21's) | run 20; `make margin-units` on 7513c75 and in run 21 (known issue 18) |
+| Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4 in the whole design of run 20 (151 in run 21's, one over); 147 on the unit built alone in both | run 20; `make margin-units` (known issue 18) |
 | Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md`; every valid shot of the short cases below the testbench's 303.38 ns bound in the CI check on 14bb02f |
 | State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 14bb02f: 337 passed, 16 listed known failures |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
@@ -150,6 +154,11 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 20 (and of runs 16 to 18; 16 of 16 in runs 7 to 15) | run 20, `flow/crossings.py` |
 | ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 66.7, 124.6, 166.2 and 314.3 MHz on every seed of run 20 against 50, 100, 125 and 25 | run 20 |
 | Out-of-context timing of every unit, a third above its clock | every unit of run 20 (downconverter 187.4, discriminator 201.3, DSP sequencer 202.8, shot control 184.6, kernel integrator 176.9 MHz against 166) | run 20, `flow/ooc.sh` |
+| The retraining loop end to end against the RTL | own-tone bank loaded and swapped in by the host package, 40,512 calibration shots in independent levels, 5,000 traced from the live trigger count and read back, retrained by the model, loaded and swapped between shots, 3,000 verification shots: 43,608 records and link frames equal to the model, 5,000 of 5,000 slots equal to the decimated samples; 140.7 ms simulated in 1,930 s | `make retrain` on aeb2670 (the harness, the package and the host engine fix), `runs/2026-12-23-retraining-1.md` |
+| Host package rules (sequence numbers, kept response, bulk window, response matching, one session, reconfiguration, stream socket, bank loads, flash regions, labels) | 93 tests against a fake board written from the interface, each rule seen to fail on a planted fault in the package (41 plants) | `tests/host`, in `make test` |
+| The host package against the image | a second host takes up the kept number, a lost request and a lost response recovered, two bank loads and swaps between shots, records, a trace slot and a histogram equal to the model, 1.3 ms simulated in 15 to 22 s; loads cut by a DSP reset and by a 20 µs ADC clock stop rewritten and bit-exact; a trace request armed from the live count traces the requested shots, one armed late none | `make harness-test` (in `make test`), `make harness-faults`, `runs/2026-12-23-harness-package.md` |
+| Feature stream received by the host at 400,000 records/s | 4,000,000 of 4,000,000 records with a 1 s consumer pause and a 0.1 s stall of the receiver; loss reported with a 64 KB buffer | `python3 -m qrdhost.loopback stream`, `runs/2026-12-23-host-stream-rate.md` (known issue 26) |
+| Register map consistent with the RTL and the interface | every register read at reset and written, every hole's first, middle and last word refused, every kernel weight written, through Ethernet and the bus port; the map's table equal to the interface's tables | case `register_map`, `software/tests/test_register_doc.py` (known issue 28) |
 | Every port has its pin and I/O standard, banks and VCCIO checked | 109 I/O, LPF and pin plan written by `tools/pinplan.py` from the Trellis database | `make test` (constraints) |
 
 ### Known issues
