@@ -180,7 +180,12 @@ Timing and implementation:
    `dsp_clk` 130.2 (4%). The tones' logic sits only 3% to 14% inside their boxes (run 16), and a
    capture state flop or a reset net can still land far from its loads, so a later change can
    miss again on some seeds. `make full` exits with a failure on every run because of the routed
-   clock check (issue 2). Earlier closure attempts are run records 7 to 19.
+   clock check (issue 2). Earlier closure attempts are run records 7 to 19. Run 21 (84042b8,
+   with a faster kernel scaling stage of about 990 LUT4 and the histogram and host engine fixes)
+   missed `sys_clk` on seeds 1 and 4 (111.4 and 111.9 MHz, a reset net and shot control's done
+   pointer on long routes) and its seeds 2 and 3 were stopped by the watchdog in the router. The
+   landed code takes the kernel stage out again and has not been placed and routed as a whole,
+   so whether it meets the release rule is open.
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -384,3 +389,11 @@ Host package and harness:
     with harmless values. Two deviations of the snapshot registers from the interface are listed as
     case `register_map_deviations` (findings 195 and 196): a legal `SNAPSHOT_PRETRIGGER` written
     with bits above [13:0] is refused, and `SNAPSHOT_STATUS` reads 0x08 after power-up.
+29. The retraining run did not improve fidelity: the retrained bank scored 0.956 to 0.984 per
+    qubit on 3,000 verification shots against 0.964 to 0.981 for the own-tone recording bank on
+    the calibration shots, as the model predicts for its default device, where own-tone kernels
+    are within 0.001 of full kernels trained on 20,000 shots and a bank retrained on 5,000 shots
+    lies up to 0.0069 below them (`python3 -m model.training_size`). The run's point is the loop's
+    exactness. Its shots came every 3.104 µs, not 2.5 µs, so that each pulse rings down before the
+    next window, and 3,000 verification shots give each fidelity a standard error of about 0.003.
+    The harness targets (`make retrain`, `make harness-faults`) run outside CI and need root.
