@@ -156,22 +156,24 @@ The load fails, and the tool writes the whole shadow bank again, when any entry
 is refused or not executed, a request times out, the status registers show a
 reset or a clock loss, or the feature stream restarts during the load. Kernel
 weights cannot be read back, so they are checked only through the features of
-the shots that follow. A 64-sample bank is about 8,300 register writes, which
-takes well under a second on a direct link.
+the shots that follow. A bank of 64-sample kernels is about 4,200 register writes in
+requests of up to 128 operations, which takes well under a second on a direct
+link.
 
 The feature stream
 ~~~~~~~~~~~~~~~~~~
 
 ``qrd stream`` enables the stream from its own socket, because the board sends
 records to the address and port of the request that enabled it, and writes the
-records to NumPy files::
+records to NumPy files in a folder::
 
     qrd stream --out run1 --seconds 60
 
 At a shot every 2.5 µs the stream carries 400,000 records/s in about 12,000
 datagrams/s. The receiver runs in a process of its own and asks the kernel for
-a receive buffer large enough to hold its longest pause. Linux caps that
-buffer at ``net.core.rmem_max``, so allow it once as root::
+a receive buffer of a quarter of a second of datagrams (``--buffer`` sets
+another size). Linux caps that buffer at ``net.core.rmem_max``, so allow it
+once as root::
 
     sysctl -w net.core.rmem_max=67108864
 
@@ -191,8 +193,8 @@ Every valid shot adds to a 64 x 64 histogram of its qubit's feature. A read
 also gives the last shot counted, so the counts can be compared with the
 streamed records::
 
-    qrd histograms --out hist.npy            # all qubits
-    qrd histograms --out hist.npy --clear    # read, then clear every qubit
+    qrd histograms --out hist.npz            # all qubits
+    qrd histograms --out hist.npz --qubits 0,2 --clear
 
 Traces and calibration
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -206,9 +208,10 @@ comes round. Then it reads the slots back and checks each slot's record::
     qrd traces --count 1000 --stride 8 --label 7 --out traces.npz
 
 Calibration needs the prepared state of every shot. The sequencer prepares a
-joint state per shot and logs it in trigger order; ``--pattern`` gives that log
-to the tool, which joins it with the traced slots by shot number and trains
-new kernels, shifts, discriminants and margin thresholds::
+joint state per shot from a schedule of P rows, shot n taking row n mod P, and
+``--pattern`` gives that schedule to the tool as a NumPy file of (P, 8) levels.
+The tool joins it with the traced slots by shot number and trains new kernels,
+shifts, discriminants and margin thresholds::
 
     qrd calibrate --count 3000 --stride 8 --pattern prepared.npy --out new_bank.json --load
 
