@@ -111,7 +111,11 @@ released:
   (`runs/2026-12-23-full-size-21.md`), so the stage was taken out again.
 
 The landed code (commit b31e0f7 and later) has not been placed and routed as a whole: its run was
-started and stopped unfinished at the landing. Its recovery image, out-of-context units, netlist
+started and stopped unfinished at the landing. CI (`.ci/run` in a clean clone with an empty HOME)
+passed on commit 8b5d506, the landed tree with run 21's kernel stage: lint, constraints, hold
+check, flow tests, model and host package tests, 342 simulations with the 15 listed known
+failures, synthesis, pack, all 69 planted-fault rows then in the table as listed, and the harness
+session. Its recovery image, out-of-context units, netlist
 smoke test and flash layout passed in run 21 (histogram 180.9 MHz alone, netlist 291.25 to 295.25
 ns). The retraining loop ran end to end against the RTL on the harness (`make retrain`, run record
 "Retraining run 1"): 5,000 traced shots at stride 8 and 3,000 verification shots, 43,608 records
@@ -335,14 +339,14 @@ Tests:
     not reach the 1 ms pattern check. Its testbench forces the capture's `offset_unique` flops,
     because Icarus 13.0 can miscount `$countones` of a select with a variable index (finding 156);
     the RTL is unchanged.
-23. CI misses the 20-minute aim: 14.8 minutes on commit bde0974 with 40 planted-fault rows on an
-    idle machine (`runs/2026-12-22-ci-time.md`), and 1,910 s (31.8 minutes) in the CI run that
-    landed commit afe67b8 (51 rows and case `phy_management`, 10 ms of simulated time). Beside
-    full-size run 18 the check of commit 4bd9047 took 48 minutes, of which the 57 planted-fault
-    rows took 2,908 s (22,950 s of row checks, most of them a top-level Verilator build each) and
-    the simulations 1,549 s. The check of commit 14bb02f, with rows 52 to 58, took 38 minutes
-    beside a routing seed, a four-state run and the Murphi models (mutants 2,274 s, simulations
-    1,270 s, synthesis 1,032 s).
+23. CI misses the 20-minute aim. The planted-fault rows now take the clean testbench builds'
+    objects from ccache (a row's check 482 to 163 CPU s) and `phy_management` runs with a
+    20,000-cycle PHY reset (124 to 10.9 s), but the rows grew to 70 and the host package's tests
+    and the harness session were added (`runs/2026-12-23-ci-time-2.md`). The check of commit
+    8b5d506 (`.ci/run`, clean clone, empty HOME) took 36 minutes beside a full-size run (load
+    average 30 to 50): mutants 1,354 s after the 286 s clean builds, simulations 890 s, synthesis
+    1,033 s, model and host tests 183 s, harness session 195 s. It has not been timed on an idle
+    machine. Earlier: 1,910 s in the CI run that landed afe67b8, 38 minutes for 14bb02f.
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
