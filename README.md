@@ -321,10 +321,11 @@ Tests:
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
     DP16KD and MULT18X18D models are the project's own reading of the primitives.
-21. Planted faults listed as equivalent: rows 9, 12, 17, 19, 22, 26, 34, 40 and 55
-    (`tests/mutants_equivalent.txt`). Row 42's line went with the rebuilt margin compare chain, so
-    the row is listed as retired (`tests/mutants_retired.txt`) and must keep failing to apply; row
-    54 plants a fault in the rebuilt chain. Rows 12, 19 and 37 select a bit outside their vector, which
+21. Planted faults listed as equivalent: rows 9, 12, 17, 19, 22, 26, 34, 40, 55 and 61
+    (`tests/mutants_equivalent.txt`). Row 42's line went with the rebuilt margin compare chain and
+    row 60's with the kernel scaling stage that was taken out again, so both are listed as retired
+    (`tests/mutants_retired.txt`) and must keep failing to apply; rows 54 and 70 plant faults in
+    the same files. Rows 62 to 68 plant faults in the host package, checked by `tests/host`. Rows 12, 19 and 37 select a bit outside their vector, which
     Verilator reads as 0 or a neighbour; in synthesis the bit is undefined. Row 18's line is now
     the simulation definition of the DSP sequencer's spacing test, which an assertion compares
     with the registered test, so the row is caught by that assertion and no longer plants the
