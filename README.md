@@ -141,7 +141,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 in the whole design (637 in the discriminators, 70 in the rest), no EBR or multiplier; on the unit cut out of the core and built alone, 644 (release 1.1's code) and 685 (run 21's) | run 20; `make margin-units` on 7513c75 and in run 21 (known issue 18) |
 | Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4 in the whole design of run 20 (151 in run 21's, one over); 147 on the unit built alone in both | run 20; `make margin-units` (known issue 18) |
 | Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md`; every valid shot of the short cases below the testbench's 303.38 ns bound in the CI check on 14bb02f |
-| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 14bb02f: 337 passed, 16 listed known failures |
+| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 8b5d506: 342 passed, 15 listed known failures |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
@@ -151,7 +151,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 20), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 20 |
 | Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
-| Planted faults in CI | 58 rows (one in the constraints, one in a flow script), all as listed: 48 caught, 9 escaped as listed equivalent, row 42 retired (its line is gone) | CI check on commit 14bb02f |
+| Planted faults in CI | 69 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: 58 caught, 10 escaped as listed equivalent, row 42 retired (its line is gone); rows 60 (retired) and 70 checked alone on the landed code | CI check on commit 8b5d506; `tools/mutants.py check` of rows 60 and 70 |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on commit 14bb02f (the code of release 1.1) |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 20 (commit b64ee7b): dsp_clk 130.2 to 136.4, sys_clk 127.4 to 131.6, ctl_clk 66.7 to 72.2, sdram_core_clk 124.6 to 132.9, rx_clk 166.2 to 170.9, jtck 314.3 to 358.2 MHz, hold clean | `runs/2026-12-23-full-size-20.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 20 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-20.md` |
