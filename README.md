@@ -98,7 +98,7 @@ master of lower priority than the Ethernet host engine.
 Figures below name the run and commit they come from. Version 1.1, the release with the
 confidence margin, is commit b64ee7b (full-size run 20, every clock met on all four seeds). The
 landed tree adds the host package (`software/`), the simulation harness with the retraining loop,
-the user guide, and three RTL changes that are not yet closed at full size, so version 1.2 is not
+the user guide, and two RTL changes that are not yet closed at full size, so version 1.2 is not
 released:
 
 - The histogram's count plus one is formed from the held EBR word (finding 188), which takes run
@@ -115,9 +115,9 @@ started and stopped unfinished at the landing. CI (`.ci/run` in a clean clone wi
 passed on commit 8b5d506, the landed tree with run 21's kernel stage: lint, constraints, hold
 check, flow tests, model and host package tests, 342 simulations with the 15 listed known
 failures, synthesis, pack, all 69 planted-fault rows then in the table as listed, and the harness
-session. Its recovery image, out-of-context units, netlist
-smoke test and flash layout passed in run 21 (histogram 180.9 MHz alone, netlist 291.25 to 295.25
-ns). The retraining loop ran end to end against the RTL on the harness (`make retrain`, run record
+session. In run 21 the recovery image met every clock, every unit timed out of context was a
+third above its clock (histogram array 180.9 MHz), the netlist smoke test passed (291.25 to 295.25
+ns) and the flash file had the specified layout. The retraining loop ran end to end against the RTL on the harness (`make retrain`, run record
 "Retraining run 1"): 5,000 traced shots at stride 8 and 3,000 verification shots, 43,608 records
 and link frames equal to the model and 5,000 of 5,000 slots equal to its decimated samples.
 
