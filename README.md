@@ -115,7 +115,9 @@ started and stopped unfinished at the landing. CI (`.ci/run` in a clean clone wi
 passed on commit 8b5d506, the landed tree with run 21's kernel stage: lint, constraints, hold
 check, flow tests, model and host package tests, 342 simulations with the 15 listed known
 failures, synthesis, pack, all 69 planted-fault rows then in the table as listed, and the harness
-session. In run 21 the recovery image met every clock, every unit timed out of context was a
+session. It passed again on commit a2de36e, the landed code with all 70 rows, in 23 minutes on an
+otherwise idle machine (mutants 1,138 s after the 254 s clean builds, simulations 652 s,
+synthesis 833 s). In run 21 the recovery image met every clock, every unit timed out of context was a
 third above its clock (histogram array 180.9 MHz), the netlist smoke test passed (291.25 to 295.25
 ns) and the flash file had the specified layout. The retraining loop ran end to end against the RTL on the harness (`make retrain`, run record
 "Retraining run 1"): 5,000 traced shots at stride 8 and 3,000 verification shots, 43,608 records
@@ -346,8 +348,8 @@ Tests:
     and the harness session were added (`runs/2026-12-23-ci-time-2.md`). The check of commit
     8b5d506 (`.ci/run`, clean clone, empty HOME) took 36 minutes beside a full-size run (load
     average 30 to 50): mutants 1,354 s after the 286 s clean builds, simulations 890 s, synthesis
-    1,033 s, model and host tests 183 s, harness session 195 s. It has not been timed on an idle
-    machine. Earlier: 1,910 s in the CI run that landed afe67b8, 38 minutes for 14bb02f.
+    1,033 s, model and host tests 183 s, harness session 195 s. The check of a2de36e took 23
+    minutes on an otherwise idle machine, still over the aim. Earlier: 1,910 s in the CI run that landed afe67b8, 38 minutes for 14bb02f.
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
