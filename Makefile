@@ -11,7 +11,7 @@ JOBS ?= 12
 export QRD_OBJECT_CACHE ?= $(abspath $(BUILD))/ccache
 
 .PHONY: test lint constraints hold-check flow-test mutants model-test multiboot-check sim-build sim synth pack model four-state full \
-        ooc margin-units cases results recovery-synth recovery netlist-smoke harness harness-test retrain harness-faults clean FORCE
+        ooc margin-units cases coverage results recovery-synth recovery netlist-smoke harness harness-test retrain harness-faults clean FORCE
 
 # What CI runs. The parts run side by side, each into its own log, because the planted faults, the
 # simulations and the synthesis take minutes each. Pack waits for synth, and the simulations and the
@@ -72,6 +72,11 @@ sim:
 
 sim-long:
 	$(PYTHON) sim/run_tests.py --jobs $(JOBS) --long
+
+# line coverage of every file under rtl/ over the short cases, the unit testbenches and the recovery
+# image, failing below the release rule's 90% (outside CI: its builds and runs would double sim)
+coverage:
+	$(PYTHON) sim/run_tests.py --build-dir $(BUILD)/sim-coverage --jobs $(JOBS) --coverage --no-checks
 
 synth: $(BUILD)/synth/qrd_top.json
 
@@ -237,8 +242,9 @@ $(BUILD)/ooc/%/summary.txt: FORCE
 	flow/stage.py --stamp $(BUILD)/ooc/$*/stamp --inputs @flow/rtl.f flow/ooc.sh flow/synth.sh flow/ccu2c_blackbox.v \
 	  flow/ooc_host_clocks.py flow/ooc_trace_clocks.py flow/ooc/adc_capture.sv --outputs $@ -- $(SYNTH_ENV) flow/ooc.sh $* $(OOC_MHZ) $(BUILD)/ooc/$* $(OOC_ARGS)
 
-# every result from committed files: model figures, long simulations, protocol models, full-size runs
-results: test model sim-long full
+# every result from committed files: model figures, long simulations, protocol models, full-size runs,
+# line coverage
+results: test model sim-long full coverage
 	$(PYTHON) -m model.fidelity --out $(BUILD)/model
 
 clean:

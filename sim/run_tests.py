@@ -245,8 +245,8 @@ def unit_vectors(log_path):
     return True, ""
 
 
-# set by --coverage: the unit testbenches count toward the line coverage of rtl/ as well
-UNIT_COVERAGE = False
+# set by --coverage: every testbench of rtl/ is built with line coverage
+COVERAGE = False
 # set by --build-only: every testbench is built and none is run
 BUILD_ONLY = False
 
@@ -272,7 +272,7 @@ def unit_test(unit, vectors_ok, vectors_detail, timeout):
     binary, build_seconds = verilate(f"tb_{unit}",
                                      [f"-I{ROOT / 'sim' / 'unit'}", str(testbench), *UNITS[unit]],
                                      work / "obj", work / "build.log",
-                                     extra_flags=["--coverage-line"] if UNIT_COVERAGE else [])
+                                     extra_flags=["--coverage-line"] if COVERAGE else [])
     if binary is None:
         return Result(name, False, f"build failed, see {os.path.relpath(work / 'build.log', ROOT)}",
                       time.time() - start)
@@ -280,7 +280,7 @@ def unit_test(unit, vectors_ok, vectors_detail, timeout):
         return build_result(name, build_seconds, start)
     # Random initial values show any dependence on flops that the reset does not clear
     command = [str(binary), f"+vectors={BUILD / 'unit' / 'vectors'}", "+verilator+rand+reset+2", "+verilator+seed+11"]
-    if UNIT_COVERAGE:
+    if COVERAGE:
         command.append(f"+verilator+coverage+file+{work / 'coverage.dat'}")
     passed, detail, _ = run_binary(command, work / "run.log", timeout)
     text = (work / "run.log").read_text(errors="replace")
@@ -499,12 +499,17 @@ def recovery_test(timeout, root=ROOT):
     testbench = [str(ROOT / "sim" / "tb" / f)
                  for f in ("eth_phy_model.sv", "eth_host.sv", "spi_flash_model.sv", "tb_top_recovery.sv")]
     sources = [f"-I{ROOT / 'sim' / 'tb'}", *ecp5_models(), str(image), *testbench]
-    binary, build_seconds = verilate("tb_top_recovery", sources, work / "obj", work / "build.log")
+    (work / "coverage.dat").unlink(missing_ok=True)
+    binary, build_seconds = verilate("tb_top_recovery", sources, work / "obj", work / "build.log",
+                                     extra_flags=["--coverage-line"] if COVERAGE else [])
     if binary is None:
         return Result(name, False, f"build failed, see {work / 'build.log'}", time.time() - start)
     if BUILD_ONLY:
         return build_result(name, build_seconds, start)
-    passed, detail, _ = run_binary([str(binary)], work / "run.log", timeout)
+    command = [str(binary)]
+    if COVERAGE:
+        command.append(f"+verilator+coverage+file+{work / 'coverage.dat'}")
+    passed, detail, _ = run_binary(command, work / "run.log", timeout)
     return Result(name, passed, f"{detail} (build {build_seconds:.0f} s)", time.time() - start)
 
 
@@ -785,7 +790,11 @@ def pick_base(cases, two_banks):
     return None
 
 
-# Line coverage of the RTL over the top-level cases
+# Line coverage of rtl/ over every testbench
+
+# release rule: the testbenches cover at least this share of the RTL's lines
+COVERAGE_TARGET = 90
+
 
 def read_info(path):
     """Line hit counts per source file from an lcov info file."""
@@ -802,15 +811,28 @@ def read_info(path):
     return files
 
 
-def merge_coverage(case_dirs):
-    """Merges the cases' coverage into build/.../coverage and reports line coverage of rtl/."""
-    out_dir = BUILD / "coverage"
+def sources_read(obj_dirs, root=ROOT):
+    """Every file that Verilator read for these builds, from their dependency files."""
+    read = set()
+    for obj_dir in obj_dirs:
+        for depend in Path(obj_dir).glob("V*__ver.d"):
+            for name in depend.read_text().partition(":")[2].split():
+                read.add((root / name).resolve())
+    return read
+
+
+def merge_coverage(run_dirs, obj_dirs, root=ROOT, out_dir=None):
+    """Merges the runs' coverage into <build>/coverage and checks the line coverage of rtl/.
+    Every file under rtl/ counts: one that no coverage build read counts every line as missed."""
+    out_dir = out_dir or BUILD / "coverage"
     if out_dir.exists():
         shutil.rmtree(out_dir)
     out_dir.mkdir(parents=True)
-    inputs = [str(d / "coverage.dat") for d in case_dirs if (d / "coverage.dat").exists()]
-    if len(inputs) != len(case_dirs):
-        return Result("coverage", False, f"{len(case_dirs) - len(inputs)} of {len(case_dirs)} runs wrote no coverage", 0.0)
+    inputs = [str(d / "coverage.dat") for d in run_dirs if (d / "coverage.dat").exists()]
+    if not run_dirs:
+        return Result("coverage", False, "no run to merge", 0.0)
+    if len(inputs) != len(run_dirs):
+        return Result("coverage", False, f"{len(run_dirs) - len(inputs)} of {len(run_dirs)} runs wrote no coverage", 0.0)
     merged = out_dir / "merged.dat"
     info = out_dir / "merged.info"
     with open(out_dir / "verilator_coverage.log", "w") as log:
@@ -821,18 +843,18 @@ def merge_coverage(case_dirs):
             log.write(" ".join(command) + "\n")
             log.flush()
             try:
-                code = subprocess.call(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT)
+                code = subprocess.call(command, cwd=root, stdout=log, stderr=subprocess.STDOUT)
             except FileNotFoundError:
                 return Result("coverage", False, "verilator_coverage not found", 0.0)
             if code != 0:
                 return Result("coverage", False, f"{command[1]} failed, see {out_dir / 'verilator_coverage.log'}", 0.0)
 
-    rtl = (ROOT / "rtl").resolve()
+    rtl = (root / "rtl").resolve()
     # A file seen by several builds (a unit testbench and the top level) may come under two names;
     # its lines are joined, a line counting as hit if any build hit it.
     files = {}
     for source, lines in read_info(info).items():
-        path = Path(source) if Path(source).is_absolute() else ROOT / source
+        path = Path(source) if Path(source).is_absolute() else root / source
         try:
             relative = path.resolve().relative_to(rtl)
         except ValueError:
@@ -840,34 +862,45 @@ def merge_coverage(case_dirs):
         joined = files.setdefault(f"rtl/{relative}", {})
         for line, hits in lines.items():
             joined[line] = max(joined.get(line, 0), hits)
-    rows = [(name, len(lines), sum(1 for hits in lines.values() if hits > 0)) for name, lines in files.items()]
-    if not rows:
-        return Result("coverage", False, "no rtl/ file in the coverage data", 0.0)
+    rows = [(name, len(lines), sum(1 for hits in lines.values() if hits > 0), "")
+            for name, lines in files.items()]
+
+    # A file that a build read without a coverage point (a package, a port list) has no line to count.
+    # One that no build read was never simulated, so every line of it counts as missed.
+    read = sources_read(obj_dirs, root)
+    unread = sorted(path for path in rtl.rglob("*") if path.is_file() and path.resolve() not in read
+                    and f"rtl/{path.relative_to(rtl)}" not in files)
+    for path in unread:
+        rows.append((f"rtl/{path.relative_to(rtl)}", len(path.read_text(errors="replace").splitlines()), 0,
+                     " not built"))
     total = sum(row[1] for row in rows)
     hit = sum(row[2] for row in rows)
+    if total == 0:
+        return Result("coverage", False, "no rtl/ line in the coverage data", 0.0)
+    # floored, so that a figure shown as 90.0 is never below the target
+    percent = int(1000 * hit / total) / 10
+    passed = 100 * hit >= COVERAGE_TARGET * total
+
     folders = {}
-    for name, lines, covered in rows:
+    for name, lines, covered, _ in rows:
         folder = str(Path(name).parent)
         folders[folder] = (folders.get(folder, (0, 0))[0] + lines, folders.get(folder, (0, 0))[1] + covered)
     report_lines = ["# Written by sim/run_tests.py --coverage",
                     f"runs = {len(inputs)}",
-                    f"rtl_lines = {total}", f"rtl_lines_hit = {hit}", f"rtl_line_coverage = {100.0 * hit / total:.1f}%",
+                    f"rtl_lines = {total}", f"rtl_lines_hit = {hit}", f"rtl_line_coverage = {percent:.1f}%",
+                    f"target = {COVERAGE_TARGET}%", f"result = {'pass' if passed else 'FAIL'}",
                     "", "# folder lines hit percent"]
     for folder, (lines, covered) in sorted(folders.items()):
-        report_lines.append(f"{folder} {lines} {covered} {100.0 * covered / lines:.1f}")
-    report_lines += ["", "# file lines hit percent, least covered first"]
-    for name, lines, covered in sorted(rows, key=lambda row: (row[2] / row[1], row[0])):
-        report_lines.append(f"{name} {lines} {covered} {100.0 * covered / lines:.1f}")
-
-    # Packages hold no statements. Any other file missing here is left out of the figure above.
-    seen = {row[0] for row in rows}
-    missing = sorted(str(path.relative_to(ROOT)) for path in (ROOT / "rtl").rglob("*.sv")
-                     if not path.name.endswith("_pkg.sv") and str(path.relative_to(ROOT)) not in seen)
-    report_lines += ["", "# not elaborated in the top-level testbench, so not counted"] + missing
+        report_lines.append(f"{folder} {lines} {covered} {100.0 * covered / lines if lines else 100.0:.1f}")
+    report_lines += ["", "# file lines hit percent, least covered first (not built: read by no coverage build, "
+                         "every line counted as missed)"]
+    for name, lines, covered, note in sorted(rows, key=lambda row: (row[2] / row[1] if row[1] else 1.0, row[0])):
+        report_lines.append(f"{name} {lines} {covered} {100.0 * covered / lines if lines else 100.0:.1f}{note}")
     (out_dir / "summary.txt").write_text("\n".join(report_lines) + "\n")
     print("\n".join(report_lines[2:]), flush=True)
-    detail = f"rtl/ line coverage {100.0 * hit / total:.1f}% ({hit} of {total}), see {out_dir / 'summary.txt'}"
-    return Result("coverage", True, detail, 0.0)
+    detail = (f"rtl/ line coverage {percent:.1f}% ({hit} of {total}), {'at or above' if passed else 'below'} "
+              f"the {COVERAGE_TARGET}% target, {len(unread)} files not built, see {out_dir / 'summary.txt'}")
+    return Result("coverage", passed, detail, 0.0)
 
 
 def write_summary(results):
@@ -968,7 +1001,7 @@ def case_timeout(case_dir, timeout):
 
 
 def main():
-    global BUILD, UNIT_COVERAGE, BUILD_ONLY
+    global BUILD, COVERAGE, BUILD_ONLY
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--long", action="store_true", help="run the long cases instead of the short ones")
     parser.add_argument("--jobs", type=int, default=12)
@@ -1000,7 +1033,7 @@ def main():
         args.timeout = 5400 if args.long else 900
     BUILD = args.build_dir.absolute()
     BUILD.mkdir(parents=True, exist_ok=True)
-    UNIT_COVERAGE = args.coverage
+    COVERAGE = args.coverage
     BUILD_ONLY = args.build_only
     results = []
     started = time.time()
@@ -1009,7 +1042,7 @@ def main():
     def record(result):
         results.append(report(result))
 
-    cases, binary, build_detail, bus_port = [], None, "", False
+    cases, binary, build_detail, bus_port, recovery = [], None, "", False, False
     if not args.no_cases:
         (BUILD / "top").mkdir(parents=True, exist_ok=True)
         if args.long:
@@ -1095,7 +1128,8 @@ def main():
             (BUILD / "top_bus_port").mkdir(parents=True, exist_ok=True)
             scheduler.add((BUILD_FIRST, 0), bus_port_built, build_top, BUILD / "top_bus_port" / "build.log",
                           args.coverage, True)
-        if not args.long and (not args.only or any(pattern in "recovery" for pattern in args.only)):
+        recovery = not args.long and (not args.only or any(pattern in "recovery" for pattern in args.only))
+        if recovery:
             scheduler.add((BUILD_FIRST, 1), record, recovery_test, args.timeout)
 
     units = []
@@ -1140,15 +1174,27 @@ def main():
 
     scheduler.run()
 
-    if args.coverage and binary is not None and cases:
-        run_dirs = [BUILD / case_dir.name for case_dir in cases]
+    if args.coverage and not args.build_only:
+        run_dirs, obj_dirs = [], []
+        if cases:
+            run_dirs += [BUILD / case_dir.name for case_dir in cases]
+            obj_dirs.append(BUILD / "top_coverage" / "obj")
         if bus_port:
             run_dirs += [BUILD / f"{case_dir.name}+bus_port" for case_dir in cases if case_dir.name in BUS_PORT_CASES]
-        run_dirs += [BUILD / "unit" / unit for unit in UNITS if (BUILD / "unit" / unit / "coverage.dat").exists()]
-        if not args.long:
+            obj_dirs.append(BUILD / "top_bus_port_coverage" / "obj")
+        if cases and not args.long:
             run_dirs += [BUILD / f"{case_dir.name}+{suffix}" for case_dir in cases
                          for variant_case, suffix, _ in VARIANTS if case_dir.name == variant_case]
-        record(merge_coverage(run_dirs))
+        if recovery:
+            run_dirs.append(BUILD / "recovery")
+            obj_dirs.append(BUILD / "recovery" / "obj")
+        for unit in units:
+            run_dirs.append(BUILD / "unit" / unit)
+            obj_dirs.append(BUILD / "unit" / unit / "obj")
+        if cases and binary is None:
+            record(Result("coverage", False, f"top-level coverage build failed: {build_detail}", 0.0))
+        else:
+            record(merge_coverage(run_dirs, obj_dirs))
 
     write_summary(results)
     known = [r.name for r in results if r.name in KNOWN and r.passed]
