@@ -37,14 +37,14 @@ make test
 
 It lints every RTL file (Verilator `-Wall` and Yosys `read_slang`), checks that the constraints
 match the pin plan, checks that nextpnr's hold analysis reports a planted hold hazard and that the
-routed clock checks, the report scripts and the flash layout check fail on planted inputs, runs the
-model's pytest suite, builds and runs the unit testbenches and the short top-level cases in
-Verilator, synthesizes the whole design with `synth_ecp5`, packs it with nextpnr-ecp5, and checks
-that every planted fault in `tests/mutants.tsv` is caught, apart from the rows listed as
-equivalent (they must escape) or retired (their line is gone, and they must fail to apply). The
-model's suite also runs the host package's tests (`tests/host`, `software/tests`), and a short
-session drives the whole top level in Verilator as a board over a TAP device with the host package
-(`make harness-test`, below).
+routed clock checks, the report scripts, the flash layout check and the line coverage check fail on
+planted inputs, runs the model's pytest suite, builds and runs the unit testbenches and the short
+top-level cases in Verilator, synthesizes the whole design with `synth_ecp5`, packs it with
+nextpnr-ecp5, and checks that every planted fault in `tests/mutants.tsv` is caught, apart from the
+rows listed as equivalent (they must escape) or retired (their line is gone, and they must fail to
+apply). The model's suite also runs the host package's tests (`tests/host`, `software/tests`), and a
+short session drives the whole top level in Verilator as a board over a TAP device with the host
+package (`make harness-test`, below).
 
 These parts run side by side (pack after synth, the simulations and planted faults after the clean
 testbench builds of `sim-build`), each into its own log in `build/test`. The logs are printed in a
@@ -68,6 +68,7 @@ Outside CI:
 |---|---|
 | `make model` | the four Murphi models and their planted faults (about 6 minutes) |
 | `make four-state` | the whole top level in Icarus through case `trace_request_stride` over Ethernet, past the SDRAM start-up, a trace write and its host read (about 270 µs), failing on any unknown board output after its domain's reset or on a step that did not happen (7 to 12 minutes) |
+| `make coverage` | line coverage of every file under `rtl/` over the short cases, the unit testbenches and the recovery testbench, all built with line coverage. It fails below the release rule's 90%, and a file that no coverage build reads counts every line as missed. The figure and the tables by folder and by file go to `build/sim-coverage/coverage/summary.txt` (27 to 30 minutes at `JOBS=4`, so not in CI) |
 | `make sim-long` | full-length top-level cases, the 10 ms traced run and the 10 ms PHY reset (`long_phy_management`) among them |
 | `make retrain` | the retraining loop against the harness: an own-tone bank, balanced calibration shots traced from the live trigger count, slots read back and joined with the prepared states, kernels trained by the model, loaded and swapped, and a verification block against the model (`RETRAIN_SHOTS` traced shots) |
 | `make harness-faults` | harness cases: trace requests armed from the live trigger count and armed late, bank loads cut by a DSP reset and by an ADC clock stop |
@@ -75,7 +76,7 @@ Outside CI:
 | `python3 -m model.training_size` | fidelity of a bank retrained on N recorded shots against the full training set |
 | `make full` | synthesis, place and route on seeds 1 to 4 side by side with the multipliers and EBRs on fixed sites (`flow/floorplan.py`), bitstreams, hold, crossing, region and routed clock checks, unit timing out of context, the recovery image, the packed flash file with its layout check, the smoke test on the synthesized netlist (`make netlist-smoke`), and the margin's growth against the same design built with `QRD_NO_MARGIN` and packed (`flow/margin_growth.py`, which first checks that seed 1's routed counts equal its packed ones in every unit) and on the two charged units cut out of the core and built alone with and without it (`make margin-units`). Every nextpnr runs under a watchdog (`flow/pnr_watchdog.py`) that stops a stalled placer or router and fails the run |
 | `make recovery` | the recovery (golden) image alone, synthesis and seed 1 |
-| `make results` | every result from committed files: tests, Murphi, long cases, full-size runs, model fidelity |
+| `make results` | every result from committed files: tests, Murphi, long cases, full-size runs, line coverage, model fidelity |
 | `python3 -m model.fidelity --shots 100000 --seed 1` | fixed-point against floating-point disagreement and fidelity |
 
 Tools: Yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1, ecppack, ecpmulti, Verilator 5.046,
@@ -151,7 +152,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
 | Recovery image meets every clock, hold too, no allow-fail | ctl 72.2, sys 185.6, rx 187.1, jtck 342.1 MHz, no hold violation | run 20 (and runs 7 to 18) |
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 20), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 20 |
-| Line coverage of the RTL by the testbenches (release target 90%) | 96.5% of 4,412 lines over the short cases and the unit testbenches (commit bde0974, the code of 7feb014), 317 passed and 0 failed in that run | `python3 sim/run_tests.py --coverage` |
+| Line coverage of the RTL by the testbenches (release target 90%) | 97.0% of 4,620 lines (4,485 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on the RTL of commit db69eed; 282 runs passed and the 15 listed known failures failed as listed | `make coverage`, `runs/2026-12-24-line-coverage.md` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
 | Planted faults in CI | 69 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: 58 caught, 10 escaped as listed equivalent, row 42 retired (its line is gone); rows 60 (retired) and 70 checked alone on the landed code | CI check on commit 8b5d506; `tools/mutants.py check` of rows 60 and 70 |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on commit 14bb02f (the code of release 1.1) |
