@@ -308,8 +308,9 @@ previous accepted one is discarded by shot control, gets no frame, is counted
 as an overrun and is flagged in the next frame. The DSP side drops a trigger
 less than 12 samples (48 ns) after the previous trigger edge, so a trigger 32
 to 47 ns after the previous one gets a frame with every qubit invalid and
-counts as a pairing error. Near either limit the two sides may disagree only
-in a way that gives pairing errors and invalid shots, never a shifted window.
+counts two pairing errors (the trigger and its descriptor). Near either limit
+the two sides may disagree only in a way that gives pairing errors and invalid
+shots, never a shifted window.
 
 ``seq_trigger`` is not timed against any pin clock. While the board's clock
 generator is locked to the ADC reference its edges arrive at a fixed phase to
@@ -372,8 +373,8 @@ An answer leaves in cycle ``T_ans = T_trig + ANSWER_LATENCY[bank]``, when its
 first cycle reaches the ODDR inputs, for ``ANSWER_LATENCY`` of 5 or more. A
 smaller value is stored as written, and the frame leaves in ``T_trig + 5``.
 Every accepted trigger gets exactly one frame, in trigger order, and an invalid
-shot sends state 3 for every qubit. Triggers pending at a ``rst_sys`` get no
-frame.
+shot sends state 3 for every qubit. A frame already started on the link when
+``rst_sys`` asserts is sent whole. Every other pending shot gets no frame.
 
 Margin level example
 --------------------
@@ -658,6 +659,9 @@ access with an error.
        they have sampled the other domain. The register core refuses bank
        writes, ``SWAP`` and ``TRACE_STATUS`` until a fresh bank status has
        arrived.
+   * - Access in the cycle after a ``RESET_CONTROL`` write is answered
+     - May still be served as before the reset. Later accesses that need
+       the domain are refused until it has left reset.
 
 The host engine raises a request whenever it has an operation ready, so a
 JTAG request waits at most for one Ethernet access, not for a whole
@@ -728,9 +732,10 @@ Address   Counter                 Domain  Counts
 0x000010  triggers                sys     Accepted triggers
 0x000011  valid answers           sys     Frames sent with states from a valid result
 0x000012  invalid answers         sys     Frames sent with every qubit invalid
-0x000013  late results            sys     Results whose shot was already answered
+0x000013  late results            sys     Results dropped because their frame was already decided
+                                          (``T_ans - 2``)
 0x000014  stale results           sys     Results for a shot number not pending, and second results
-0x000015  pairing errors          dsp     Triggers discarded (closer than 8 samples or queue full),
+0x000015  pairing errors          dsp     Triggers discarded (closer than 12 samples or queue full),
                                           triggers and descriptors left unpaired, and shots whose NCO load
                                           time had passed
 0x000016  spacing errors          dsp     Shots invalid by the spacing rule
@@ -738,7 +743,8 @@ Address   Counter                 Domain  Counts
 0x000018  retrains                ctl     Retrainings after a frame error, a failed pattern check or a
                                           host request
 0x000019  frame errors            ctl     Frame lane errors
-0x00001A  clock losses            sys     ADC clock losses declared
+0x00001A  clock losses            sys     ADC clock losses declared. After every PLL lock the clock
+                                          monitor starts in the lost state, which counts as one loss.
 0x00001B  stalls                  sys     ADC clock stalls (holes of one or more ``dsp_clk`` cycles)
 0x00001C  pattern check failures  ctl     Pattern checks that found a mismatch at the trained taps or at
                                           a guard position
@@ -748,7 +754,8 @@ Address   Counter                 Domain  Counts
 Addresses 0x06 to 0x0F and 0x1E to 0x1F are unmapped. ``CONTROL`` and
 ``PATTERN_INTERVAL`` return to their reset values with ``rst_ctl``. ``STATUS``
 and the state fields of ``SWAP`` are taken from the other domains at every read
-and have no reset of their own.
+and have no reset of their own. The state fields show a swap within 0.5 µs of
+the trigger that applies it.
 
 Counters count from 0 after their domain's reset. The capture's three counters
 count on ``ctl_clk`` from toggles that no reset touches, so a DSP reset, a sys
@@ -756,7 +763,9 @@ reset or a clock loss leaves them as they were, and they read normally in the
 first cycle after such a reset ends. A read of a dsp or sys counter is refused
 from the moment its domain's reset is seen, and never returns a value taken
 while the reset was clearing the count. Once no shot is pending, the valid and
-invalid answers add up to the triggers.
+invalid answers add up to the triggers. Results that arrive while ``rst_dsp``
+is asserted, or in the 4 ``sys_clk`` cycles after, are dropped and not
+counted.
 
 Bank registers
 --------------
@@ -1422,7 +1431,10 @@ MAC, IP address and UDP port. ``STREAM_DESTINATION_HIGH``,
 ``STREAM_DESTINATION_MAC`` and ``STREAM_DESTINATION_IP`` read that destination
 back. A write of 1 from JTAG or the testbench port enables the stream and keeps
 the destination. Records that arrive while the stream is disabled are
-discarded without a count.
+discarded without a count. A packet already open when ``STREAM_CONTROL[0]`` is
+written 0 is still sent, to the old destination. A packet takes the
+destination that holds when it closes, so a write of 1 from another host
+before then sends it to that host.
 
 Each datagram carries an 8-byte header and 1 to 33 records:
 
@@ -1459,11 +1471,11 @@ write to ``TRACE_START`` arms the request. Shot control traces shots ``first``,
 and sends the decision, the slot and the label with the shot's descriptor. A
 ``TRACE_COUNT`` of 0 arms nothing. The request takes effect from the first
 trigger that comes two ``sys_clk`` cycles or more after ``TRACE_START``
-reaches ``sys_clk``, about 3 ``ctl_clk`` cycles after the write is answered,
-and a ``rst_sys`` cancels it because shot numbers restart. The write pointer is kept through every reset. For example, first 3,
-stride 8, count 3 and label 0x1234 trace shots 3, 11 and 19 in slots 0, 1 and
-2 of an empty ring, and ``TRACE_STATUS`` reads 0x00010001 between shots 11 and
-19.
+reaches ``sys_clk``, which is about when the master sees the write answered.
+A ``rst_sys`` cancels the request because shot numbers restart. The write
+pointer is kept through every reset. For example, first 3, stride 8, count 3
+and label 0x1234 trace shots 3, 11 and 19 in slots 0, 1 and 2 of an empty
+ring, and ``TRACE_STATUS`` reads 0x00010001 between shots 11 and 19.
 
 When a traced shot's frame is issued, shot control also sends the trace unit a
 slot event with the slot and a complete bit, which is 1 when the shot's DSP

@@ -12,13 +12,12 @@ per-qubit IQ histograms and, on request, the decimated traces of labeled shots
 are stored in SDRAM. The device is an LFE5U-85F, speed grade 8, in the CABGA554
 package.
 
-In this release every unit of the image is built: the ADC capture, the
-downconverters, kernel integrators and discriminators, the histograms, the raw
-snapshot, the shot flow, the sequencer link, the register core, the Ethernet
-host front end, the trace capture with its SDRAM controller, the configuration
-flash access and the recovery image. Only the confidence margin of the later
-release is missing, and its link fields are sent as zero. What is seen at the
-pins and registers is in the interface specification.
+In this release every unit of the image, the confidence margin included, is
+built: the ADC capture, the downconverters, kernel integrators and
+discriminators, the histograms, the raw snapshot, the shot flow, the sequencer
+link, the register core, the Ethernet host front end, the trace capture with
+its SDRAM controller, the configuration flash access and the recovery image.
+What is seen at the pins and registers is in the interface specification.
 
 Clocks
 ======
@@ -608,9 +607,10 @@ has missed within the last 1,024 cycles and the falling one has not, the hole
 is a stall even if the rising one happens to read a change.
 
 The Gray-coded progress count gives the loss. Eight samples without progress
-(64 ns), or a count more than 8 away from 125 over a microsecond, declare the
-clock lost, a cycle later, which asserts ``rst_dsp``. After 1,250 cycles
-(10 µs) of clean progress the loss is lifted. The recovery count looks at the
+(64 ns), or a count more than 8 away from 125 in one of the monitor's
+back-to-back windows of 125 cycles (1 µs), declare the clock lost, a cycle
+later, which asserts ``rst_dsp``. After 1,250 cycles (10 µs) of clean progress
+the loss is lifted. The recovery count looks at the
 unsteady flag (a hole, or progress that has stopped for a sample) one cycle
 late, which keeps the hole logic off the count's enables. A hole in the very
 cycle that lifts the loss is then not seen by the count, so that hole is
@@ -1067,14 +1067,14 @@ A shot is valid exactly when it was paired, meets the spacing rule, and
 before, so up to the last pair's last sample.
 
 The spacing rule makes a shot invalid if ``W - 24 <= W_prev + 8 L_prev - 1``,
-where the previous shot is the last one accepted. Every pair has the same
-rule on its own window, and the sequencer tests it on pair 0's (``W_0 - 24 <=
-W_0,prev + 8 L_prev - 1``), so the rule moves with pair 0 and its limit stays
-that of release 1.0. Such a shot runs no window
-and sends no result, so the result channel carries at most one bundle per
-window. Two shots of one bank must be at least ``8L + 24`` samples apart. At a
-shot every 625 samples (2.5 µs) and L = 64 that is 536 samples, so 89 samples
-(356 ns) remain whatever the delay. Between banks the condition reads
+where the previous shot is the last paired shot that met this rule. Every
+pair has the same rule on its own window, and the sequencer tests it on pair
+0's (``W_0 - 24 <= W_0,prev + 8 L_prev - 1``), so the rule moves with pair 0
+and its limit stays that of release 1.0. Such a shot runs no window and sends
+no result, so the result channel carries at most one bundle per window. Two
+shots of one bank must be at least ``8L + 24`` samples apart. At a shot every
+625 samples (2.5 µs) and L = 64 that is 536 samples, so 89 samples (356 ns)
+remain whatever the delay. Between banks the condition reads
 ``WINDOW_DELAY_prev - WINDOW_DELAY_next <= (s_next - s_prev) - 8 L_prev - 24``.
 
 For example, bank 0 with ``WINDOW_DELAY`` = 100 and L = 64, trigger at
@@ -1096,10 +1096,12 @@ Last window sample (pair 3, ``E_63``)              1675    837
 Next trigger 2.5 µs later, its ``W - 30``          1759    879
 =================================================  ======  ================
 
-A trigger holds a queue entry from its capture until its NCO load, about
-``34 + WINDOW_DELAY`` samples. At a shot every 625 samples the 8 entries hold
-every trigger while ``WINDOW_DELAY`` stays below about ``8 * 625 - 34 =
-4,966`` samples (19.9 µs). Beyond that the ninth trigger is a pairing error.
+A trigger waits about ``34 + WINDOW_DELAY`` samples from its capture to its
+NCO load, first in the queue and then, once the shot ahead of it has loaded,
+in the register that holds the next shot. At a shot every 625 samples the 8
+entries and that register hold every trigger while ``WINDOW_DELAY`` stays
+below about ``9 * 625 - 34 = 5,591`` samples (22.4 µs). Beyond that the tenth
+trigger finds the queue full and is a pairing error.
 
 The queue head's ready, reject and spacing flags are registered a cycle ahead
 for the entry that will be the head. Each cycle the head and the entry behind
@@ -1956,30 +1958,51 @@ words are chosen so that every data lane carries an 8-bit sequence of its own
 itself, of another lane's or of another lane's complement, so a lane read at
 the wrong offset, an exchanged pair and an inverted lane all fail to match.
 
-================================  ================  ====================  ====================  ====================
-Fault                             Detected by       Within                Shots invalid         Recovery
-================================  ================  ====================  ====================  ====================
-ADC clock lost (64 ns or more     clock monitor     64 ns, a stall after  every pending shot,   ``rst_dsp`` at once,
-without progress)                 (loss)            2 to 3 missing        and every trigger     released after 10 µs
-                                                    cycles                until the first shot  of stable clock, then
-                                                                          whose validity        training
-                                                                          interval follows
-                                                                          realignment
-Short DCO dropout (1 to 7         clock monitor     5 cycles after the    every pending shot,   none unless the
-cycles)                           (stall)           missing edge, at      and triggers while    frame lane slipped
-                                                    every phase           ``hold`` is high
-Frame slip (odd bit offset)       frame check       the same cycle        every shot whose      retraining at once
-                                                                          interval has a
-                                                                          sample with
-                                                                          ``sample_good`` = 0
-Data lane drifting towards its    margin check      before the eye edge   shots overlapping     retraining at the
-eye edge (at most the assumed                       reaches the sampling  the check or the      failed check
-drift rate)                                         point                 retraining
-Sudden lane step by 1 to 7        periodic pattern  ``PATTERN_INTERVAL``  shots overlapping     retraining at the
-bit-times, stuck lane, swapped    check             (1 ms) plus one       the check (shots      failed check
-polarity, two exchanged lanes                       check (about 8 µs)    before it are not
-                                                                          caught)
-================================  ================  ====================  ====================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 18 24 20
+
+   * - Fault
+     - Detected by
+     - Within
+     - Shots invalid
+     - Recovery
+   * - ADC clock lost (64 ns or more without progress, or more than 8
+       cycles missing in one of the monitor's 1 µs windows)
+     - clock monitor (loss)
+     - 64 ns, a stall after 2 to 3 missing cycles, or the end of the
+       window
+     - every pending shot, and every trigger until the first shot whose
+       validity interval follows realignment
+     - ``rst_dsp`` at once, released after 10 µs of stable clock, then
+       training
+   * - Short DCO dropout (1 to 7 cycles, at most 8 missing in one
+       window)
+     - clock monitor (stall)
+     - 5 cycles after the missing edge, at every phase
+     - every pending shot, and triggers while ``hold`` is high
+     - none unless the frame lane slipped
+   * - Frame slip (odd bit offset)
+     - frame check
+     - the same cycle
+     - every shot whose interval has a sample with ``sample_good`` = 0
+     - retraining at once
+   * - Data lane drifting towards its eye edge (at most the assumed drift
+       rate)
+     - margin check
+     - before the eye edge reaches the sampling point
+     - shots overlapping the check or the retraining
+     - retraining at the failed check
+   * - Sudden lane step by 1 to 7 bit-times, stuck lane, swapped polarity,
+       two exchanged lanes
+     - periodic pattern check
+     - ``PATTERN_INTERVAL`` (1 ms) plus one check (about 8 µs)
+     - shots overlapping the check (shots before it are not caught)
+     - retraining at the failed check
+
+Short dropouts add up. Two that miss more than 8 cycles between them in one
+window are a loss, declared at the end of the window after each has been
+reported as a stall.
 
 Training switches the ADC to its user pattern, sweeps all 128 DELAYF taps on
 every lane at once and centres each lane on its widest eye (at least 16 taps,
@@ -3365,7 +3388,7 @@ These are assumed about the board and the parts around the FPGA.
   Q). User word n (0 to 3) of the selected channels keeps bits 7:0 at
   ``0x19 + 2n`` and bits 11:8 at ``0x1A + 2n``. Writing 0x08 to register 0x0D
   sends words 0, 1, 2, 3 repeatedly on each channel, and 0x00 returns normal
-  data. The registers keep their values until the ADC is reset. An SPI frame is
+  data. The user pattern may start at any of its words. The registers keep their values until the ADC is reset. An SPI frame is
   24 bits, MSB first, bit 23 = 1 for a read, bits 22 to 8 the address and bits 7
   to 0 the data, mode 0.
 * Every sample that the ADC starts 540 ns or more after CSB rises at the end
