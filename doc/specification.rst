@@ -573,8 +573,8 @@ Port                                            Dir  Width   Meaning
                                                              lane is right
 ``trigger_hit``, ``trigger_odd``                out  1, 1    A trigger sample lies in this cycle, and it is the odd one
 ``aligned``, ``training``                       out  1, 1    Status
-``frame_error``, ``retrain``                    out  1, 1    Pulses
-``pattern_check_fail``                          out  1       Pulse, a periodic check found a mismatch
+``frame_error``, ``retrain``                    out  1, 1    Pulses of one cycle
+``pattern_check_fail``                          out  1       Pulse of one cycle, a periodic check found a mismatch
 ``progress_gray``                               out  4       Gray count of ``dsp_clk`` cycles, no reset
 ``retrain_request``                             in   1       From ``CONTROL[0]`` (``ctl_clk``)
 ``pattern_check_enable``, ``pattern_interval``  in   1, 32   From ``CONTROL[1]`` and ``PATTERN_INTERVAL`` (``ctl_clk``)
@@ -1757,6 +1757,10 @@ From                To                  Data                                    
                                                                                     synchronizer
 ==================  ==================  ==========================================  =============================  =========
 
+Every send into a toggle crossing is a pulse of exactly one source cycle,
+because a send held for two cycles flips the toggle back and the receiver then
+sees no event, or two. In simulation ``cdc_toggle_tx`` stops with an error on a
+send held for two cycles.
 Handshakes and toggles launch data and request in the same source cycle. The
 receiver catches the request in its first synchronizer flop, sees it a cycle
 later and registers the data at the end of that cycle, so the data has two

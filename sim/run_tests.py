@@ -41,6 +41,7 @@ UNITS = {
     "trace_unit": ["rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv"],
     "trace_reset": ["rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv", "sim/unit/tb_trace_unit.sv"],
     "clock_monitor": ["rtl/capture/clock_monitor.sv"],
+    "adc_capture": ["rtl/capture/adc_capture.sv", "sim/ecp5/DELAYF.sv", "sim/ecp5/IDDRX2F.sv", "sim/ecp5/CLKDIVF.sv"],
     "shot_control": ["rtl/shot/shot_record.sv", "rtl/shot/shot_control.sv", "rtl/shot/sequencer_link.sv"],
     "slot_ring": ["rtl/shot/shot_record.sv", "rtl/shot/shot_control.sv", "rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv"],
     "host_transmit": ["rtl/host/frame_fifo.sv", "rtl/host/feature_packetizer.sv", "rtl/host/mac_tx.sv"],

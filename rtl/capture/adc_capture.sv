@@ -991,8 +991,10 @@ module adc_capture
         default: state <= S_START;
       endcase
 
-      // The frame lane is watched through the pattern check as well
-      if (checking && !frame_confirmed) begin
+      // The frame lane is watched through the pattern check as well. checking follows the state a
+      // cycle late, so it is still high in the first cycle back in S_START, and retrain (high in every
+      // such cycle) keeps the event from pulsing again there.
+      if (checking && !frame_confirmed && !retrain) begin
         frame_error     <= 1'b1;
         retrain         <= 1'b1;
         pattern_request <= 1'b0;

@@ -32,6 +32,18 @@ module cdc_toggle_tx #(
     end
   end
 
+`ifndef SYNTHESIS
+  // A send held for two cycles flips the toggle back, so the destination sees no event or two
+  logic send_last;
+
+  initial send_last = 1'b0;
+
+  always_ff @(posedge clk) begin
+    send_last <= send;
+    if (send && send_last) $error("cdc_toggle_tx: send high in two consecutive cycles");
+  end
+`endif
+
   assign toggle   = toggle_q;
   assign data_out = hold;
 
