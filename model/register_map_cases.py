@@ -354,7 +354,7 @@ def actions(walk, register_map, start):
 def case_register_map_deviations(register_map):
     case = HostCase("register_map_deviations", "the documented behaviour where the RTL departs from it: "
                     "SNAPSHOT_STATUS reads 0 after power-up, and a SNAPSHOT_PRETRIGGER write within 0 to 10,239 "
-                    "is taken whatever the bits above [13:0]", 311)
+                    "is taken whatever the bits above [13:0] and reads back without them", 311)
     walk = MapWalk(case, register_map, np.random.default_rng(311))
     walk.deviation_masks = {}
     status = register_map.address("SNAPSHOT_STATUS")
@@ -363,6 +363,9 @@ def case_register_map_deviations(register_map):
     high = register_map["SNAPSHOT_PRETRIGGER"].range[1]
     walk.store(0, pretrigger, high | 0xFFFFC000)
     walk.check(0, pretrigger)
+    for upper in (1, 0x2A5):
+        walk.store(0, pretrigger, upper << 14 | 100)
+        walk.check(0, pretrigger)
     walk.store(0, pretrigger, register_map["SNAPSHOT_PRETRIGGER"].reset)
     case.setup(bank_settings(8, own_tone=True))
     periodic(case, FIRST_TRIGGER, 2)
