@@ -1937,6 +1937,72 @@ def case_relock(nanoseconds):
     return case
 
 
+# Frame lane against its guard: the simulation's DELAYF step, the bit-time, and the drift per
+# check cycle at DRIFT_INTERVAL (a check takes about 7.8 us, so 17.8 us at 2 ps/us)
+TAP_PS = 25
+GUARD_TAPS = 4
+BIT_PS = 2000
+CHECK_DRIFT_PS = 36
+
+
+def guard_crossing(drift_ps):
+    """Drift at which the guard tap later than the centre reaches the end of the eye, for a lane
+    trained at this drift with its DCO edge mid-bit at tap 0. Widest eye of the 128 taps, centre
+    taken as within one tap either way for the rounding and the edge that sits on a tap."""
+    # the later eye edge is at tap (1.5 * BIT_PS - drift) / TAP_PS, the eye's middle a bit-time before it
+    edge = (1.5 * BIT_PS - drift_ps) / TAP_PS
+    if edge > 127:
+        edge -= BIT_PS / TAP_PS
+    centre = edge - BIT_PS / 2 / TAP_PS
+    return [drift_ps + (edge - (centre + shift + GUARD_TAPS)) * TAP_PS for shift in (1, -1)]
+
+
+def case_frame_error_guard():
+    lane = 12
+    drift_ps = 1800
+    case = Case("frame_error_guard_counted",
+                f"the frame lane drifts {drift_ps} ps later at {DRIFT_PS_PER_US:g} ps/us with PATTERN_INTERVAL "
+                f"{DRIFT_INTERVAL}; the check that reads a frame error at the later guard position retrains, and "
+                "retrains and frame errors count it once each", 170)
+    settings = bank_settings(8)
+    case.setup(settings, extra=[(PATTERN_INTERVAL_ADDRESS, DRIFT_INTERVAL)])
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    start = samples[-1] + SHOT_PERIOD
+    duration = int(drift_ps / DRIFT_PS_PER_US * 1000 / SAMPLE_NS)
+    stop = start + duration
+    case.event(start, "lane_drift", f"{lane}:{DRIFT_PS_PER_US:g}")
+    case.event(stop, "lane_drift", f"{lane}:0")
+
+    def sample_at(drift):
+        return start + int(drift / DRIFT_PS_PER_US * 1000 / SAMPLE_NS)
+
+    # The first crossing is found by the check after it, and the retraining centres the lane again
+    # before the counters are read. The next crossing must come after the reads, with a check cycle to spare.
+    first = guard_crossing(0)
+    found = (first[0], first[1] + CHECK_DRIFT_PS)
+    retrained = found[1] + RETRAIN_BOUND * SAMPLE_NS * DRIFT_PS_PER_US / 1000
+    second = min(guard_crossing(drift)[0] for drift in np.arange(found[0], found[1] + 1))
+    before, after = found[0] - 3 * CHECK_DRIFT_PS, retrained + CHECK_DRIFT_PS
+    late = second - 3 * CHECK_DRIFT_PS
+    if not (0 < before and after < late < drift_ps):
+        raise Ambiguous(f"guard crossings at {found} and from {second:.0f} ps leave no room for the reads")
+    for sample, count in ((start - 200, 0), (sample_at(before), 0), (sample_at(after), 1), (sample_at(late), 1)):
+        case.read(sample, RETRAINS_ADDRESS, count)
+        case.read(sample + 10, FRAME_ERRORS_ADDRESS, count)
+
+    disable = stop + 2 * DRIFT_INTERVAL * 2 + RETRAIN_BOUND
+    case.reg_write(disable, CONTROL_ADDRESS, 0)
+    case.disturbances.append(Disturbance("drift and checks", None, (0, disable + PATTERN_CHECK_BOUND)))
+    periodic(case, start + SHOT_PERIOD, duration // 20000, period=20000)
+    periodic(case, disable + PATTERN_CHECK_BOUND, 2)
+    case.notes.append(f"the lane is trained with its DCO edge mid-bit, so the later guard tap reaches the eye edge "
+                      f"after {first[0]:.0f} to {first[1]:.0f} ps of drift, and the check cycle finds it by "
+                      f"{found[1]:.0f} ps; after the retraining the next crossing is {second:.0f} ps at the "
+                      f"earliest, so the counters read 1 from {after:.0f} to {late:.0f} ps")
+    case.notes.append("a second crossing may come near the end of the drift, so the counters are not read after it")
+    return case
+
+
 SHORT_CASES = [
     case_shots_l64, case_shots_l1, case_trigger_positions,
     lambda: case_back_to_back(0), lambda: case_back_to_back(100), lambda: case_back_to_back(200),
@@ -1957,6 +2023,7 @@ SHORT_CASES = [
       for cycles in (1, 2, 3, 4) for where in ("start", "middle", "end")],
     lambda: case_relock(2000), lambda: case_relock(2020),
     lambda: case_dropout_ppm(100), lambda: case_dropout_ppm(-100),
+    case_frame_error_guard,
 ]
 
 
