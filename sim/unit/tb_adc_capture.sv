@@ -165,11 +165,11 @@ module tb_adc_capture;
           pattern_mode = select;
         end
       join_none
-      @(posedge ctl_clk);
-      pattern_ack <= 1'b1;
+      @(negedge ctl_clk);
+      pattern_ack = 1'b1;
       wait (!pattern_request);
-      @(posedge ctl_clk);
-      pattern_ack <= 1'b0;
+      @(negedge ctl_clk);
+      pattern_ack = 1'b0;
     end
   end
 
@@ -317,8 +317,8 @@ module tb_adc_capture;
       expect_samples("after a data lane step");
 
       // Retrain from the register side
-      @(posedge ctl_clk) retrain_request <= 1'b1;
-      @(posedge ctl_clk) retrain_request <= 1'b0;
+      @(negedge ctl_clk) retrain_request = 1'b1;
+      @(negedge ctl_clk) retrain_request = 1'b0;
       wait_aligned("host retrain");
       expect_events(5, 3, 1, "host retrain");
       expect_samples("after a host retrain");
