@@ -239,11 +239,16 @@ Timing and implementation:
 
 Function:
 
-8. A lane that drifts within the assumed 20 ps per ms is retrained before it slips. A sudden step
-   of a lane's delay is found only at the next pattern check (every 1 ms by default), and shots in
-   between can carry wrong states marked valid. Each check answers up to four shots invalid, 1% of
-   shots at the default interval. The ADC's test-mode switch time (540 ns) is an assumed figure
-   (specification, Board assumptions).
+8. Missed requirement: a lane that steps by a bit-time in operation is not marked within a few
+   microseconds. A lane that drifts within the assumed 20 ps per ms is retrained before it slips,
+   but a sudden step of one data lane is found only at the next pattern check, within
+   `PATTERN_INTERVAL` plus one check (1,008 µs at the default, 208 µs at 25,000 cycles), and shots
+   in between can carry wrong states marked valid (case `lane_step_between_checks`). The ADC
+   stream carries no redundancy that shows a lone data lane a bit off, its lower lanes carry
+   noise that reads the same after a time shift, and each check costs up to four shots (1% of
+   shots at the default interval, 4.8% at 25,000), so checks every few microseconds would cost
+   most shots. Three attempts are given in the design review, finding 203. The ADC's test-mode
+   switch time (540 ns) is an assumed figure (specification, Board assumptions).
 9. The trigger lane copies data lane 0's delay tap and bit offset, so the board must route the
    trigger pair within 500 ps of data lane 0 (a board rule of the pin plan). The trigger carries no
    pattern, so its own eye is not trained.
