@@ -9,6 +9,9 @@ in ops.txt are run by the testbench's host model (sim/tb/tb_top_ethernet.svh):
                              oversize, bad_ip_checksum, udp_length: a UDP length beyond the IPv4
                              payload that claims one operation more than the datagram holds)
   EV eth_short_preamble -    register request after a preamble of two bytes, answered as usual
+  EV eth_preamble_error <address>:<data>
+                             register write whose third preamble byte has RX_ER, which must be
+                             dropped without a response
   EV eth_replay -            SWAP request sent three times with one number
   EV eth_late_duplicate -    request n, request n+1, then n again, which gets status 3
   EV eth_flood <kind>        echo (1,472-byte echo requests back to back) or registers (128-read
@@ -20,7 +23,7 @@ import argparse
 import os
 
 from model.cases import (FIRST_TRIGGER, ID_ADDRESS, ID_MASK, ID_VALUE, RESET_ISSUE, RESET_PULSE, SHOT_PERIOD,
-                         SWAP_ADDRESS, SWAP_DELAY, Case, bank_settings, periodic)
+                         SWAP_ADDRESS, SWAP_DELAY, TRACE_FIRST_ADDRESS, Case, bank_settings, periodic)
 
 GENERATOR = "model/eth_cases.py"
 
@@ -143,8 +146,29 @@ def case_ppm(ppm):
     return case
 
 
+def case_preamble_error():
+    value = 0x1234
+    case = Case("eth_preamble_error", "a TRACE_FIRST write whose third preamble byte arrives with RX_ER is dropped "
+                "unanswered and counted as an FCS error, and the same write in a clean frame is taken", 207)
+    case.setup(bank_settings(8, own_tone=True))
+    periodic(case, FIRST_TRIGGER, 12)
+    start = FIRST_TRIGGER + 200
+    case.read(start - 100, TRACE_FIRST_ADDRESS, 0)
+    case.read(start - 100, FCS_ERRORS, 0)
+    case.event(start, "eth_preamble_error", f"{TRACE_FIRST_ADDRESS:06x}:{value:08x}")
+    after = start + EVENT_SPACING
+    case.read(after, TRACE_FIRST_ADDRESS, 0)
+    case.read(after, FCS_ERRORS, 1)
+    case.reg_write(after + 400, TRACE_FIRST_ADDRESS, value)
+    case.read(after + 800, TRACE_FIRST_ADDRESS, value)
+    case.read(after + 800, FCS_ERRORS, 1)
+    case.notes.append("TRACE_FIRST acts only with TRACE_START, so the write changes no shot")
+    return case
+
+
 SHORT_CASES = [case_arp_icmp, case_frame_faults, case_stream_flood, case_replay,
-               lambda: case_reset("rx"), lambda: case_reset("tx"), lambda: case_ppm(100), lambda: case_ppm(-100)]
+               lambda: case_reset("rx"), lambda: case_reset("tx"), lambda: case_ppm(100), lambda: case_ppm(-100),
+               case_preamble_error]
 
 
 def main():

@@ -477,13 +477,15 @@ module eth_host (
       for (int i = 0; i < 256 && 16 + 4 * i + 3 < response.size(); i++) words.push_back(get32(response, 16 + 4 * i));
   endtask
 
-  // A request frame that the image must drop: no response may come for its number
-  task automatic bad_request(input string fault, input int payload_bytes = 0);
+  // A request frame that the image must drop: no response may come for its number. The request
+  // reads ID unless another operation is given.
+  task automatic bad_request(input string fault, input int payload_bytes = 0,
+                             input logic [63:0] operation = {1'b0, 7'b0, 24'h000000, 32'h0});
     logic [63:0]  ops [$];
     byte unsigned response [$];
     bit           found;
     logic [15:0]  number = sequence_number;
-    ops.push_back({1'b0, 7'b0, 24'h000000, 32'h0});
+    ops.push_back(operation);
     if (fault == "oversize") begin
       // a valid request padded past 1,518 bytes
       byte unsigned payload [$];

@@ -77,7 +77,8 @@ module eth_phy_model (
   endfunction
 
   // Frame without preamble and FCS. fault: "" normal, "bad_fcs", "runt" (no padding),
-  // "short_preamble" (two preamble bytes), "rx_error" (RX_ER in the middle of the frame).
+  // "short_preamble" (two preamble bytes), "rx_error" (RX_ER in the middle of the frame),
+  // "preamble_rx_error" (RX_ER on the third preamble byte).
   // Returns the frame number.
   function automatic int send_frame(input byte unsigned frame [$], input string fault = "");
     byte unsigned wire_bytes [$];
@@ -94,7 +95,8 @@ module eth_phy_model (
     foreach (wire_bytes[i]) begin
       symbol_data.push_back(wire_bytes[i]);
       symbol_valid.push_back(1'b1);
-      symbol_error.push_back(fault == "rx_error" && i == wire_bytes.size() / 2);
+      symbol_error.push_back((fault == "rx_error" && i == wire_bytes.size() / 2) ||
+                             (fault == "preamble_rx_error" && i == 2));
       symbol_frame.push_back(i == 0 ? -2 - number : (i == wire_bytes.size() - 1) ? number : -1);
     end
     queue_idle(ifg_bytes);
