@@ -2003,6 +2003,64 @@ def case_frame_error_guard():
     return case
 
 
+LINK_RESET_LEAD = 100        # samples from EV link_reset to the frame it is timed into
+
+
+class LinkResetCase(Case):
+    """Sys resets timed into a frame on the link. The frame in flight goes out whole, and a shot
+    still waiting for its answer gets no frame."""
+
+    def __init__(self, name, description, seed):
+        super().__init__(name, description, seed)
+        self.link_resets = []
+
+    def link_reset(self, shot_sample, settings, offset_ns):
+        """Sys reset into the frame of the trigger at `shot_sample`, `offset_ns` after its first bit-time."""
+        answer = int(math.ceil(2 * (shot_sample / 2.0 + settings.answer_latency)))
+        sample = answer - LINK_RESET_LEAD
+        self.ops.append((sample, f"EV link_reset {offset_ns}"))
+        self.link_resets.append(sample)
+        self.sys_resets.append(sample)
+        self.disturbances.append(Disturbance("link reset", None, (sample - EVENT_JITTER, sample + LINK_RESET_LEAD +
+                                                                  RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND)))
+        return sample + LINK_RESET_LEAD + RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND
+
+    def sys_reset_drops(self, reset, live):
+        if reset not in self.link_resets:
+            return super().sys_reset_drops(reset, live)
+        for shot in live:
+            if abs(shot.answer_sample - (reset + LINK_RESET_LEAD)) <= ANSWER_JITTER:
+                continue
+            if shot.answer_sample - ANSWER_JITTER > reset + LINK_RESET_LEAD + RESET_ISSUE:
+                shot.fate = "reset"
+            elif shot.answer_sample + FRAME_SAMPLES + ANSWER_JITTER >= reset:
+                raise Ambiguous(f"frame of shot {shot.number} near the link reset at {reset}")
+
+
+def case_link_sys_reset_frame():
+    repeats = 16
+    case = LinkResetCase("link_sys_reset_frame",
+                         f"{repeats} sys resets, each asserted 0 to 30 ns after the first bit-time of a frame has "
+                         "left the link pins, 2 ns later each time: every frame goes out whole", 171)
+    settings = replace(bank_settings(1), answer_latency=400)
+    case.setup(settings)
+    # the first frame gives the trigger-to-frame offset and the first sys reset the write's delay to rst_sys
+    first = case.trigger(FIRST_TRIGGER)
+    settled = case.reset(first + 2 * settings.answer_latency + 400, "sys")
+    # 8 ns more per repeat moves the frame over the five phases of sys_clk against ctl_clk
+    period = 2 * settings.answer_latency + RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND + 200
+    period += period % 2
+    for index in range(repeats):
+        sample = settled + 200 + index * period + 2 * index
+        assert index == 0 or sample >= ready + 200
+        case.trigger(sample)
+        ready = case.link_reset(sample, settings, 2 * index)
+    case.trigger(ready + 200)
+    case.notes.append("rst_sys asserts on a ctl_clk edge and frames start on sys_clk edges, so the testbench takes "
+                      "the edge nearest to each 2 ns step, on a 4 ns grid, and checks that the resets span 24 ns")
+    return case
+
+
 SHORT_CASES = [
     case_shots_l64, case_shots_l1, case_trigger_positions,
     lambda: case_back_to_back(0), lambda: case_back_to_back(100), lambda: case_back_to_back(200),
@@ -2024,6 +2082,7 @@ SHORT_CASES = [
     lambda: case_relock(2000), lambda: case_relock(2020),
     lambda: case_dropout_ppm(100), lambda: case_dropout_ppm(-100),
     case_frame_error_guard,
+    case_link_sys_reset_frame,
 ]
 
 

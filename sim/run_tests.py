@@ -70,7 +70,10 @@ FEATURE_STREAM = ETHERNET and not feature_port_tied()
 BUS_PORT_CASES = ["reset_dsp", "reset_sys", "reset_ctl", "reset_tx", "sys_reset_after_swap", "sys_reset_in_window",
                   "trigger_during_dsp_reset", "counters_through_resets", "trace_request_sys_reset", "trace_slots_sys_reset",
                   "ctl_reset_bank_write", "ctl_reset_after_bank_write", "swap_register_rules", "margin_reset_dsp",
-                  "margin_reset_sys", "margin_reset_ctl", "register_map"]
+                  "margin_reset_sys", "margin_reset_ctl", "register_map",
+                  "link_sys_reset_frame"]
+# Cases whose timing only the bus port can give run there alone
+BUS_PORT_ONLY = ["link_sys_reset_frame"]
 
 # Cases run a second time with random initial values in every flop and memory, or with skewed lanes
 VARIANTS = [
@@ -946,6 +949,24 @@ def case_settings(case_dir):
     return (case_dir / "case.txt").read_text() if (case_dir / "case.txt").exists() else ""
 
 
+def random_reset_seeds(case_dir):
+    """Seeds listed in case.txt. Such a case runs once per seed with random initial values in every
+    flop and memory, and not without them."""
+    listed = re.search(r"^random_reset_seeds = (.*)$", case_settings(case_dir), re.M)
+    return [int(seed) for seed in listed.group(1).split()] if listed else []
+
+
+def main_build_runs(case_dir, extra):
+    """(plusargs, name, output folder) of a case's runs in the main build."""
+    if ETHERNET and case_dir.name in BUS_PORT_ONLY:
+        return []
+    seeds = random_reset_seeds(case_dir)
+    if not seeds:
+        return [(extra, None, None)]
+    return [([*extra, "+verilator+rand+reset+2", f"+verilator+seed+{seed}"], f"case/{case_dir.name}+seed{seed}",
+             BUILD / f"{case_dir.name}+seed{seed}") for seed in seeds]
+
+
 def case_weight(case_dir):
     """Rough run time of a case: its register and host operations, its ADC samples, and a long
     simulated time where the case asks for one."""
@@ -1056,7 +1077,7 @@ def main():
                 record(Result("build/top", binary is not None, build_detail or f"built in {build_seconds:.0f} s",
                               build_seconds))
                 return
-            runs = [(case_dir, extra, None, None) for case_dir in cases]
+            runs = [(case_dir, *run) for case_dir in cases for run in main_build_runs(case_dir, extra)]
             if not args.long:
                 runs += [(case_dir, [*extra, *plusargs], f"case/{case_dir.name}+{suffix}",
                           BUILD / f"{case_dir.name}+{suffix}")
@@ -1141,7 +1162,7 @@ def main():
     scheduler.run()
 
     if args.coverage and binary is not None and cases:
-        run_dirs = [BUILD / case_dir.name for case_dir in cases]
+        run_dirs = [out_dir or BUILD / case_dir.name for case_dir in cases for _, _, out_dir in main_build_runs(case_dir, [])]
         if bus_port:
             run_dirs += [BUILD / f"{case_dir.name}+bus_port" for case_dir in cases if case_dir.name in BUS_PORT_CASES]
         run_dirs += [BUILD / "unit" / unit for unit in UNITS if (BUILD / "unit" / unit / "coverage.dat").exists()]

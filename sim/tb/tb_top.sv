@@ -275,7 +275,7 @@ module tb_top;
           adc_event_text.push_back(arg);
         end else if (name == "end") begin
           end_sample = sample;
-        end else if (name == "done_pointer" || name == "relock") begin
+        end else if (name == "done_pointer" || name == "relock" || name == "link_reset") begin
           ;
         end else if (name == "eth_ppm" && sample == 0) begin
           host.phy.ppm = arg.atoreal();
@@ -630,6 +630,7 @@ module tb_top;
   end
 
   // Register bus master: the test bus port (driven on the falling edge of ctl_clk) or Ethernet
+  real sys_reset_write_ps = -1.0;   // a RESET_CONTROL write with the sys bit presented on the bus port
   int bus_accesses = 0;
   int bus_started = 0;
 
@@ -645,6 +646,7 @@ module tb_top;
     host_bus_write = write;
     host_bus_addr  = addr;
     host_bus_wdata = wdata;
+    if (write && addr == 24'h000004 && wdata[1]) sys_reset_write_ps = real'($time);
     forever begin
       #1;
       if (host_bus_ready) break;
@@ -710,6 +712,8 @@ module tb_top;
       set_done_pointer(op_arg[index].atoi());
     end else if (kind == "EV" && op_name[index] == "relock") begin
       relock(op_arg[index].atoi());
+    end else if (kind == "EV" && op_name[index] == "link_reset") begin
+      link_reset(1000.0 * real'(op_arg[index].atoi()));
     end else if (kind == "EV" && op_name[index].substr(0, 3) == "eth_") begin
 `ifndef QRD_HOST_BUS_PORT
       ethernet_event(op_name[index], op_arg[index]);
@@ -1118,6 +1122,7 @@ module tb_top;
     finished = 1'b1;
     if (!timing_reported) report_timing();
     check_records();
+    check_link_resets();
     $display("TB: frames %0d (valid %0d, invalid %0d, overrun flags %0d), expected %0d, %0d checked bit by bit, bus accesses %0d, ADC SPI frames %0d",
              frames_received, valid_frames, invalid_frames, overrun_frames, framed_trigger.size(),
              frame_bits_checked, bus_accesses, spi_frames);
@@ -1661,6 +1666,108 @@ module tb_top;
       end
   endtask
 
+  // Sys reset into a frame on the link (EV link_reset <ns>): rst_sys is to assert that long after
+  // the next frame's first bit-time has left the pins. The frame's start is predicted from the
+  // last trigger, its ANSWER_LATENCY and the first frame's offset, and the write's delay to rst_sys
+  // is taken from an earlier sys reset. rst_sys follows ctl_clk, so the ctl_clk edge is chosen that
+  // asserts it nearest to the target within LINK_RESET_SPAN_PS.
+  localparam real LINK_BIT_PS        = 4000.0;
+  localparam real LINK_RESET_SPAN_PS = 30000.0;
+  localparam real LINK_RESET_SPREAD_PS = 24000.0;
+
+  real sys_reset_latency_ps = -1.0;
+  real sys_reset_rise_ps = 0.0;
+  real ctl_fall_ps = 0.0;
+  real link_reset_offset_ps [$];
+
+  always @(negedge ctl_clk) ctl_fall_ps = real'($time);
+
+  always @(posedge `TB_RST_SYS) begin
+    sys_reset_rise_ps = real'($time);
+    if (sys_reset_write_ps >= 0.0 && real'($time) - sys_reset_write_ps < 1000000.0) begin
+      sys_reset_latency_ps = real'($time) - sys_reset_write_ps;
+      sys_reset_write_ps = -1.0;
+    end
+  end
+
+  task automatic link_reset(input real target_ps);
+`ifdef QRD_HOST_BUS_PORT
+    int          trigger = seq_trigger_rise_ps.size() - 1;
+    real         offset_ps;
+    real         left_ps;
+    real         present_ps = -1.0;
+    real         achieved_ps = 0.0;
+    int          frame = -1;
+    bit          error;
+    logic [31:0] rdata;
+    if (frames_received == 0 || frame_trigger[0] < 0 || shot_content(frame_trigger[0]) < 0 || trigger < 0 ||
+        shot_content(trigger) < 0 || sys_reset_latency_ps < 0.0) begin
+      fail("link_reset needs a framed trigger, an answered one before it and a sys reset before it");
+      return;
+    end
+    offset_ps = frame_start_ps[0] - seq_trigger_rise_ps[frame_trigger[0]] -
+                real'(content_latency[shot_content(frame_trigger[0])] * SYS_PS);
+    left_ps = seq_trigger_rise_ps[trigger] + real'(content_latency[shot_content(trigger)] * SYS_PS) + offset_ps +
+              LINK_BIT_PS;
+    for (int k = 2; k < 400; k++) begin
+      real edge_ps = ctl_fall_ps + 20000.0 * k;
+      real after_ps = edge_ps + sys_reset_latency_ps - left_ps;
+      if (after_ps < 0.0 || after_ps > LINK_RESET_SPAN_PS) continue;
+      if (present_ps < 0.0 || (after_ps > target_ps ? after_ps - target_ps : target_ps - after_ps) <
+                              (achieved_ps > target_ps ? achieved_ps - target_ps : target_ps - achieved_ps)) begin
+        present_ps = edge_ps;
+        achieved_ps = after_ps;
+      end
+    end
+    if (present_ps < 0.0) begin
+      fail($sformatf("link_reset: no ctl_clk edge puts rst_sys within %0.1f ns of the frame due at %0t ps",
+                     LINK_RESET_SPAN_PS / 1000.0, longint'(left_ps - LINK_BIT_PS)));
+      return;
+    end
+    wait_until(present_ps - 10000.0);
+    sys_reset_start_ps.push_back(real'($time));
+    bus_access(1'b1, 24'h000004, 32'h2, error, rdata);
+    if (error) fail("RESET_CONTROL write for the link reset got an error");
+    wait_reset_end("sys");
+
+    // the frame the reset fell into, as received
+    for (int f = frames_received - 1; f >= 0; f--)
+      if (frame_start_ps[f] <= sys_reset_rise_ps) begin
+        frame = f;
+        break;
+      end
+    if (frame < 0) begin
+      fail("link_reset: no frame before rst_sys");
+      return;
+    end
+    achieved_ps = sys_reset_rise_ps - frame_start_ps[frame] - LINK_BIT_PS;
+    link_reset_offset_ps.push_back(achieved_ps);
+    $display("[%0t ps] TB: link reset %0d: rst_sys asserted %0.1f ns after link frame %0d's first bit-time left the pins (target %0.1f ns)",
+             $time, link_reset_offset_ps.size() - 1, achieved_ps / 1000.0, frame, target_ps / 1000.0);
+    if (achieved_ps < 0.0 || achieved_ps > LINK_RESET_SPAN_PS)
+      fail($sformatf("link reset: rst_sys asserted %0.1f ns after link frame %0d's first bit-time, outside 0 to %0.1f ns",
+                     achieved_ps / 1000.0, frame, LINK_RESET_SPAN_PS / 1000.0));
+`else
+    fail("link_reset needs the bus port build");
+`endif
+  endtask
+
+  // The link resets must sweep the frame, not fall on one point of it
+  task automatic check_link_resets();
+    real first_ps = 1.0e12;
+    real last_ps = -1.0e12;
+    if (link_reset_offset_ps.size() < 2) return;
+    foreach (link_reset_offset_ps[r]) begin
+      if (link_reset_offset_ps[r] < first_ps) first_ps = link_reset_offset_ps[r];
+      if (link_reset_offset_ps[r] > last_ps) last_ps = link_reset_offset_ps[r];
+    end
+    $display("TB: %0d link resets from %0.1f to %0.1f ns after the first bit-time", link_reset_offset_ps.size(),
+             first_ps / 1000.0, last_ps / 1000.0);
+    if (last_ps - first_ps < LINK_RESET_SPREAD_PS)
+      fail($sformatf("link resets span %0.1f ns of the frame, less than %0.1f ns", (last_ps - first_ps) / 1000.0,
+                     LINK_RESET_SPREAD_PS / 1000.0));
+  endtask
+
   // The testbench stands in for the trace unit's done pointer when a case sets it
   task automatic set_done_pointer(input int value);
     logic [15:0] binary = 16'(value);
@@ -1926,6 +2033,7 @@ module tb_top;
 `endif
       wait (stream_index >= op_sample[i]);
       if (op_kind[i] == "EV" && op_name[i] != "reset" && op_name[i] != "done_pointer" && op_name[i] != "relock"
+          && op_name[i] != "link_reset"
           && op_name[i].substr(0, 3) != "eth_" && !is_host_event(op_name[i]))
         continue;
       if (op_kind[i] == "EV" && op_name[i] == "reset" && op_arg[i] == "ctl" && i + 1 < op_sample.size() &&
