@@ -2061,6 +2061,36 @@ def case_link_sys_reset_frame():
     return case
 
 
+class SeededCase(Case):
+    """A case that runs once per seed with random initial values in every flop and memory."""
+
+    def __init__(self, name, description, seed, random_reset_seeds):
+        super().__init__(name, description, seed)
+        self.random_reset_seeds = random_reset_seeds
+
+    def summary(self):
+        return super().summary() + [("random_reset_seeds", " ".join(map(str, self.random_reset_seeds)))]
+
+
+STATUS_ADDRESS = 0x000001
+# Seeds at which db69eed sends a slot event or issues a frame in the first sys_clk edge of the power-up
+POWER_UP_SEEDS = [8, 14, 36]
+
+
+def case_power_up_random_init():
+    case = SeededCase("power_up_random_init",
+                      "power-up and ADC training from random initial values in every flop and memory: SWAP reads "
+                      "0 and STATUS 0x81 once trained, bank 1 takes its writes and the swap, and no slot event "
+                      "comes without a traced shot", 172, POWER_UP_SEEDS)
+    case.read(0, SWAP_ADDRESS, 0)
+    case.read(0, STATUS_ADDRESS, 0x81, 0xFF)
+    case.setup(bank_settings(8))
+    samples = periodic(case, FIRST_TRIGGER, 2)
+    # active bank 1 after one completed swap
+    case.read(samples[-1] + SHOT_PERIOD, SWAP_ADDRESS, 0x101, 0xFF07)
+    return case
+
+
 SHORT_CASES = [
     case_shots_l64, case_shots_l1, case_trigger_positions,
     lambda: case_back_to_back(0), lambda: case_back_to_back(100), lambda: case_back_to_back(200),
@@ -2083,6 +2113,7 @@ SHORT_CASES = [
     lambda: case_dropout_ppm(100), lambda: case_dropout_ppm(-100),
     case_frame_error_guard,
     case_link_sys_reset_frame,
+    case_power_up_random_init,
 ]
 
 
