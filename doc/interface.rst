@@ -373,8 +373,9 @@ An answer leaves in cycle ``T_ans = T_trig + ANSWER_LATENCY[bank]``, when its
 first cycle reaches the ODDR inputs, for ``ANSWER_LATENCY`` of 5 or more. A
 smaller value is stored as written, and the frame leaves in ``T_trig + 5``.
 Every accepted trigger gets exactly one frame, in trigger order, and an invalid
-shot sends state 3 for every qubit. A frame already started on the link when
-``rst_sys`` asserts is sent whole. Every other pending shot gets no frame.
+shot sends state 3 for every qubit. A ``rst_sys`` cuts short a frame already
+started on the link, and the rest of its bit-times are 0 on every lane
+(README, known issues). Every other pending shot gets no frame.
 
 Margin level example
 --------------------

@@ -96,33 +96,22 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run and commit they come from. Version 1.1, the release with the
-confidence margin, is commit b64ee7b (full-size run 20, every clock met on all four seeds). The
-landed tree adds the host package (`software/`), the simulation harness with the retraining loop,
-the user guide, and two RTL changes that are not yet closed at full size, so version 1.2 is not
-released:
+Figures below name the run and commit they come from. Version 1.2 is commit db69eed (full-size
+run 22, every clock met on all four seeds): release 1.1 with the host package (`software/`), the
+simulation harness with the retraining loop, the user guide, the histogram's count plus one formed
+from the held EBR word (finding 188) and the host engine's bulk header (finding 183). CI (`.ci/run`
+in a clean clone with an empty HOME) passed on commit a2de36e, the code of db69eed, in 23 minutes
+on an otherwise idle machine. In run 22 the recovery image met every clock, every unit timed out of
+context was a third above its clock, the netlist smoke test passed (291.25 to 295.25 ns) and the
+flash file had the specified layout (`runs/2026-12-24-full-size-22.md`). The retraining loop ran
+end to end against the RTL on the harness (`make retrain`, run record "Retraining run 1").
 
-- The histogram's count plus one is formed from the held EBR word (finding 188), which takes run
-  20's worst `sys_clk` path off the EBR's route.
-- The host engine answers a bulk read with its own request's count and bytes 4 to 7 (finding 183);
-  the host package could not read a trace or a histogram without it.
-- The kernel integrator is release 1.1's. A faster scaling stage (finding 189) went into full-size
-  run 21 (commit 84042b8), which missed `sys_clk` on seeds 1 and 4 (111.4 and 111.9 MHz on long
-  routes in a die fuller by about 900 LUT4) while the watchdog stopped seeds 2 and 3 in the router
-  (`runs/2026-12-23-full-size-21.md`), so the stage was taken out again.
-
-The landed code (commit b31e0f7 and later) has not been placed and routed as a whole: its run was
-started and stopped unfinished at the landing. CI (`.ci/run` in a clean clone with an empty HOME)
-passed on commit 8b5d506, the landed tree with run 21's kernel stage: lint, constraints, hold
-check, flow tests, model and host package tests, 342 simulations with the 15 listed known
-failures, synthesis, pack, all 69 planted-fault rows then in the table as listed, and the harness
-session. It passed again on commit a2de36e, the landed code with all 70 rows, in 23 minutes on an
-otherwise idle machine (mutants 1,138 s after the 254 s clean builds, simulations 652 s,
-synthesis 833 s). In run 21 the recovery image met every clock, every unit timed out of context was a
-third above its clock (histogram array 180.9 MHz), the netlist smoke test passed (291.25 to 295.25
-ns) and the flash file had the specified layout. The retraining loop ran end to end against the RTL on the harness (`make retrain`, run record
-"Retraining run 1"): 5,000 traced shots at stride 8 and 3,000 verification shots, 43,608 records
-and link frames equal to the model and 5,000 of 5,000 slots equal to its decimated samples.
+The tree after version 1.2 adds one RTL change, which has not been placed and routed: a frame error
+at a pattern check's guard position pulses once, so retrains (0x18) and frame errors (0x19) count
+it (finding 202). It also restores the line coverage check (`make coverage`, 97.0% of 4,620 lines
+on the code of db69eed, run record "Line coverage") and corrects the documents. Four findings on
+version 1.2 have failing cases and no mend yet (known issues 30 to 33), and a lane step between
+pattern checks stays a missed requirement (known issue 8).
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -132,7 +121,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 |---|---|---|---|
 | 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
 | 1.1 | b64ee7b (full-size run 20) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model; growth 707 of 720 and 147 of 150 LUT4. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). NCO load values selected a cycle ahead of the load; event counters step from a flop; the ADC SPI master registers the pattern select. Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. Every clock met on all four seeds of run 20. | The phase trainer's routed check (board measurement needed), the host's pull to the middle of the die, the growth within the noise of its measurement, 1.9% of `sys_clk` to spare on the committed seed, a static-placer stall seen once (run 19, seed 2), CI over its 20-minute aim, and the other known issues. |
-| 1.2 | not released | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | The full-size run of the landed code (known issue 1). |
+| 1.2 | db69eed (full-size run 22) | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | Known issues 8 and 30 to 33 (found after release), `dsp_clk` 1.2% and `sys_clk` 0.02% to spare on the tightest seeds, CI over its 20-minute aim. |
 
 ### Met
 
@@ -150,17 +139,17 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
 | The trace ring recovers from a `rst_sys` with a traced shot pending, and a trace dropped for want of a staging buffer is flagged | done pointer moves on without the host, later traces read back equal; every dropped trace flagged in word 2 bit 31 and flag 7 | cases `trace_sys_reset_pending`, `trace_staging_drop`, `trace_staging_full`, unit test `shot_control` |
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
-| Recovery image meets every clock, hold too, no allow-fail | ctl 72.2, sys 185.6, rx 187.1, jtck 342.1 MHz, no hold violation | run 20 (and runs 7 to 18) |
-| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 20), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 20 |
+| Recovery image meets every clock, hold too, no allow-fail | ctl 79.7, sys 188.8, rx 187.8, jtck 295.3 MHz, no hold violation | run 22 (and runs 7 to 21) |
+| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 to 22 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 22), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 22 |
 | Line coverage of the RTL by the testbenches (release target 90%) | 97.0% of 4,620 lines (4,485 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on the RTL of commit db69eed; 282 runs passed and the 15 listed known failures failed as listed | `make coverage`, `runs/2026-12-24-line-coverage.md` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
 | Planted faults in CI | 69 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: 58 caught, 10 escaped as listed equivalent, row 42 retired (its line is gone); rows 60 (retired) and 70 checked alone on the landed code | CI check on commit 8b5d506; `tools/mutants.py check` of rows 60 and 70 |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on commit 14bb02f (the code of release 1.1) |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 20 (commit b64ee7b): dsp_clk 130.2 to 136.4, sys_clk 127.4 to 131.6, ctl_clk 66.7 to 72.2, sdram_core_clk 124.6 to 132.9, rx_clk 166.2 to 170.9, jtck 314.3 to 358.2 MHz, hold clean | `runs/2026-12-23-full-size-20.md` |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 20 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-23-full-size-20.md` |
-| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 20 (and of runs 16 to 18; 16 of 16 in runs 7 to 15) | run 20, `flow/crossings.py` |
-| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 66.7, 124.6, 166.2 and 314.3 MHz on every seed of run 20 against 50, 100, 125 and 25 | run 20 |
-| Out-of-context timing of every unit, a third above its clock | every unit of run 20 (downconverter 187.4, discriminator 201.3, DSP sequencer 202.8, shot control 184.6, kernel integrator 176.9 MHz against 166) | run 20, `flow/ooc.sh` |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 22 (commit db69eed): dsp_clk 126.5 to 129.4, sys_clk 125.0 to 132.3, ctl_clk 70.4 to 75.3, sdram_core_clk 120.8 to 128.2, rx_clk 173.1 to 188.7, jtck 290.2 to 350.1 MHz, hold clean | `runs/2026-12-24-full-size-22.md` |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 22 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-24-full-size-22.md` |
+| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 22 (and of runs 16 to 20; 16 of 16 in runs 7 to 15) | run 22, `flow/crossings.py` |
+| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 70.4, 120.8, 173.1 and 290.2 MHz on every seed of run 22 against 50, 100, 125 and 25 | run 22 |
+| Out-of-context timing of every unit, a third above its clock | every unit of run 22 (downconverter 187.4, discriminator 201.3, DSP sequencer 202.8, shot control 184.6, kernel integrator 176.9 MHz against 166); the capture with the frame error fix 193.3 MHz alone | run 22, `flow/ooc.sh` |
 | The retraining loop end to end against the RTL | own-tone bank loaded and swapped in by the host package, 40,512 calibration shots in independent levels, 5,000 traced from the live trigger count and read back, retrained by the model, loaded and swapped between shots, 3,000 verification shots: 43,608 records and link frames equal to the model, 5,000 of 5,000 slots equal to the decimated samples; 140.7 ms simulated in 1,930 s | `make retrain` on aeb2670 (the harness, the package and the host engine fix), `runs/2026-12-23-retraining-1.md` |
 | Host package rules (sequence numbers, kept response, bulk window, response matching, one session, reconfiguration, stream socket, bank loads, flash regions, labels) | 93 tests against a fake board written from the interface, each rule seen to fail on a planted fault in the package (41 plants) | `tests/host`, in `make test` |
 | The host package against the image | a second host takes up the kept number, a lost request and a lost response recovered, two bank loads and swaps between shots, records, a trace slot and a histogram equal to the model, 1.3 ms simulated in 15 to 22 s; loads cut by a DSP reset and by a 20 µs ADC clock stop rewritten and bit-exact; a trace request armed from the live count traces the requested shots, one armed late none | `make harness-test` (in `make test`), `make harness-faults`, `runs/2026-12-23-harness-package.md` |
@@ -244,7 +233,7 @@ Function:
    microseconds. A lane that drifts within the assumed 20 ps per ms is retrained before it slips,
    but a sudden step of one data lane is found only at the next pattern check, within
    `PATTERN_INTERVAL` plus one check (1,008 µs at the default, 208 µs at 25,000 cycles), and shots
-   in between can carry wrong states marked valid (case `lane_step_between_checks`). The ADC
+   in between can carry wrong states marked valid (unit test `adc_capture`). The ADC
    stream carries no redundancy that shows a lone data lane a bit off, its lower lanes carry
    noise that reads the same after a time shift, and each check costs up to four shots (1% of
    shots at the default interval, 4.8% at 25,000), so checks every few microseconds would cost
