@@ -179,9 +179,11 @@ Timing and implementation:
    clock check (issue 2). Earlier closure attempts are run records 7 to 19. Run 21 (84042b8,
    with a faster kernel scaling stage of about 990 LUT4 and the histogram and host engine fixes)
    missed `sys_clk` on seeds 1 and 4 (111.4 and 111.9 MHz, a reset net and shot control's done
-   pointer on long routes) and its seeds 2 and 3 were stopped by the watchdog in the router. The
-   landed code takes the kernel stage out again and has not been placed and routed as a whole,
-   so whether it meets the release rule is open.
+   pointer on long routes) and its seeds 2 and 3 were stopped by the watchdog in the router. Run
+   22 (db69eed, the kernel stage taken out) meets every clock on all four seeds, with 1.2% on
+   `dsp_clk` (seed 1, the kernel's `ahead_valid` fanning out to every kernel) and 0.02% on
+   `sys_clk` (seed 4, a histogram increment). The capture's frame error fix after it has not been
+   placed and routed.
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -313,7 +315,7 @@ Tests:
     they too pass through the bus port. `trace_sys_reset_pending` and `ctl_reset_after_bank_write`
     failed through the testbench's op timing and pass since it was corrected (finding 192,
     `runs/2026-12-23-ethernet-case-timing.md`). The fifteenth listed case, `register_map_deviations`,
-    is item 28.
+    is item 28, and the five cases of items 30 to 32 are listed with them.
 20. The netlist smoke test runs in `make full`, not in CI, because building the netlist testbench
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
@@ -399,3 +401,23 @@ Host package and harness:
     exactness. Its shots came every 3.104 µs, not 2.5 µs, so that each pulse rings down before the
     next window, and 3,000 verification shots give each fidelity a standard error of about 0.003.
     The harness targets (`make retrain`, `make harness-faults`) run outside CI and need root.
+30. A `rst_sys` cuts a link frame short. The link's data and bit counter clear on the asynchronous
+    reset, so a frame whose first bit-times have left the pins ends with every lane 0, and some of
+    these frames pass the parity check with state 0 for the cut qubits under the shot's number.
+    Every accepted trigger should get exactly one whole frame (case `link_sys_reset_frame`, bus
+    port, listed). Not mended.
+31. A receive error in the preamble is not a bad frame: the receiver keeps RX_ER only from the
+    start delimiter on, so such a request is executed and answered and the FCS errors counter does
+    not move (case `eth_preamble_error`, listed). Not mended.
+32. From random initial values, asynchronous-reset flops without initial values hold random values
+    until their first clock edge, and flops without reset take them then, so at power-up `SWAP`
+    can read a phantom swap (0x0002) or shot control can send a slot event for a random slot. On
+    the device the configuration starts every flop at its reset value, so this is a simulation
+    fault, but the flops need initial values equal to their reset values (case
+    `power_up_random_init`, seeds 8, 14 and 36 listed). Not mended.
+33. At K = 28 a valid result can miss its `T_ans - 3` deadline for legal skews: the early trigger
+    copy (up to 4 ns) together with a lane set that straddles bit offsets 3 and 4, or with the
+    result crossing's drift at ±100 ppm, leaves no spare cycle, so such frames go out invalid and
+    are counted late. A probe of the result's slack at shot control read -1 cycle with straddling
+    lanes and the copy 4 ns early. It needs a shorter result path or a larger K (K = 29 adds 8 ns,
+    312.6 ns at the pins). Not mended, and no case for it is in the tree yet.
