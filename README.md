@@ -111,7 +111,9 @@ at a pattern check's guard position pulses once, so retrains (0x18) and frame er
 it (finding 202). It also restores the line coverage check (`make coverage`, 97.0% of 4,620 lines
 on the code of db69eed, run record "Line coverage") and corrects the documents. Four findings on
 version 1.2 have failing cases and no mend yet (known issues 30 to 33), and a lane step between
-pattern checks stays a missed requirement (known issue 8).
+pattern checks stays a missed requirement (known issue 8). CI (`.ci/run` in a clean clone with an empty
+HOME) passed on commit 969fb9d in 26 minutes: 344 simulations passed and the 21 listed known
+failures failed as listed, and all 70 planted-fault rows were as listed (mutants 1,163 s).
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -419,5 +421,9 @@ Host package and harness:
     copy (up to 4 ns) together with a lane set that straddles bit offsets 3 and 4, or with the
     result crossing's drift at ±100 ppm, leaves no spare cycle, so such frames go out invalid and
     are counted late. A probe of the result's slack at shot control read -1 cycle with straddling
-    lanes and the copy 4 ns early. It needs a shorter result path or a larger K (K = 29 adds 8 ns,
-    312.6 ns at the pins). Not mended, and no case for it is in the tree yet.
+    lanes and the copy 4 ns early. Cases written for it (not yet in the tree) show that a larger K
+    is not enough: with the copy early, straddling lanes and ±100 ppm together, the descriptor and
+    the DSP trigger fall outside the DSP sequencer's 5-cycle pairing window, and shots are still
+    lost at K = 40 (two pairing errors each), while case A alone passes at K = 30. The mend needs
+    the pairing window widened or moved as well as a shorter result path or a larger K, inside the
+    320 ns (K = 29 gives 312.6 ns at the pins). Not mended.
