@@ -112,7 +112,7 @@ it (finding 202). It also restores the line coverage check (`make coverage`, 97.
 on the code of db69eed, run record "Line coverage") and corrects the documents. Four findings on
 version 1.2 have failing cases and no mend yet (known issues 30 to 33), and a lane step between
 pattern checks stays a missed requirement (known issue 8). CI (`.ci/run` in a clean clone with an empty
-HOME) passed on commit 969fb9d in 26 minutes: 344 simulations passed and the 21 listed known
+HOME) passed on commit 969fb9d in 26 minutes: 344 simulations passed and the 20 listed known
 failures failed as listed, and all 70 planted-fault rows were as listed (mutants 1,163 s).
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
