@@ -427,3 +427,9 @@ Host package and harness:
     lost at K = 40 (two pairing errors each), while case A alone passes at K = 30. The mend needs
     the pairing window widened or moved as well as a shorter result path or a larger K, inside the
     320 ns (K = 29 gives 312.6 ns at the pins). Not mended.
+34. `make coverage` fails on this tree without a figure: the three `power_up_random_init` runs stop
+    on shot control's assertion at 31 to 47 ns and write no coverage file, and the check fails a
+    run that leaves none ("3 of 3 runs wrote no coverage" on `--only power_up_random_init`). The
+    97.0% figure is of db69eed, which has no such case. The testbench should write its coverage on
+    a stop as well. The ADC lane bit order is also written out three times in the testbenches
+    (`tb_top`, the harness top and `tb_adc_capture`), where one shared function could serve.
