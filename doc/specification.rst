@@ -756,7 +756,10 @@ Shot control owns every shot on ``sys_clk``. The link turns a frame request in
 cycle T into ODDR inputs for bit-times 0 and 1 in cycle T+1 and the rest in the
 following cycles (frame format in the interface specification). It reads the
 frame's margin levels in cycle T+2, puts them into bit-times 4 to 7 and forms
-the parity from the parity of the early bits and that of the levels.
+the parity from the parity of the early bits and that of the levels. Shot
+control's levels register has no reset and holds while ``rst_sys`` is
+asserted, so a frame in flight at a sys reset goes out with the levels that it
+held when the reset came.
 
 Shot control is built in two parts that meet only at flops, so that each can be
 placed beside its partners. The trigger input, the bank and trace decisions,
@@ -808,7 +811,9 @@ nine ``*_gray`` counters                              out  32 each    Triggers, 
                                                                       results, overruns, clock losses, stalls, traces
                                                                       without a slot
 ``link_d0``, ``link_d1`` (link)                       out  5, 5       ODDRX1F inputs, first and second bit-time of each cycle
-``frame_ready`` (link)                                out  1          A new frame may start (no frame in flight)
+``frame_ready`` (link)                                out  1          A new frame may start (no frame in flight, no ``rst_sys``)
+``rst``, ``sys_reset`` (link)                         in   1, 1       Reset from the PLL lock only (``rst_monitor``), and
+                                                                      ``rst_sys`` taken as data
 ====================================================  ===  =========  ===============================================================
 
 The register core (``register_core``, ``ctl_clk``) serves the register bus and
@@ -1637,7 +1642,11 @@ Resets
 ======
 
 Each domain has its own active-high reset, asserted asynchronously and released
-synchronously through two flops. A PLL that is not locked holds ``rst_sys``,
+synchronously through two flops. The exception is a ``RESET_CONTROL`` pulse of
+``rst_sys``, which enters through two ``sys_clk`` flops and so asserts
+``rst_sys`` on a clock edge. The link is reset by the PLL lock alone and takes
+``rst_sys`` as data, so it starts no frame while the reset is asserted and
+finishes the one in flight. A PLL that is not locked holds ``rst_sys``,
 ``rst_ctl``, ``rst_sdram``, ``rst_rx`` and ``rst_tx``. ``rst_dsp`` is asserted by clock loss, by
 ``RESET_CONTROL[0]`` and by ``rst_sys``. ``RESET_CONTROL`` pulses a domain's
 reset for 64 ``ctl_clk`` cycles. The pulse generator, the clock monitor, the
@@ -1665,14 +1674,16 @@ Reset          Causes                 Own domain                                
                                       and weights and the capture's counters    Descriptors sent meanwhile are lost.
                                       are kept.                                 Bank writes and reads of DSP counters
                                                                                 get errors.
-``rst_sys``    PLL unlock,            Shot control, link and the sys counters   Asserts ``rst_dsp``, so no shot paired
-               ``RESET_CONTROL[1]``   are cleared. Pending shots get no frame,  before the reset returns a result after
-                                      triggers during the reset are not         it, and the capture retrains. Bank
-                                      answered, and the shot number restarts    writes, ``SWAP`` and reads of sys
-                                      at 0. The active bank, a pending swap,    counters get errors.
-                                      the swap count and both answer
-                                      latencies are kept, and a drain
-                                      completes at once.
+``rst_sys``    PLL unlock,            Shot control and the sys counters are     Asserts ``rst_dsp``, so no shot paired
+               ``RESET_CONTROL[1]``   cleared. A frame that has reached the     before the reset returns a result after
+                                      link goes out whole, but loses its        it, and the capture retrains. Bank
+                                      feature record if that has not left yet.  writes, ``SWAP`` and reads of sys
+                                      The other pending shots get no frame,     counters get errors.
+                                      triggers during the reset are not
+                                      answered, and the shot number restarts
+                                      at 0. The active bank, a pending swap,
+                                      the swap count and both answer latencies
+                                      are kept, and a drain completes at once.
 ``rst_ctl``    PLL unlock,            Register core, the ctl ends of the        Settings already transferred are kept.
                ``RESET_CONTROL[2]``   settings channels, the JTAG bridge's bus  A ``RESET_CONTROL`` ctl write waits for
                                       side, the ADC SPI, the capture's          idle settings channels, so it cuts no
@@ -1727,7 +1738,8 @@ From                To                  Data                                    
                                         commands, reset release                     synchronizer
 ``ctl_clk``         ``sys_clk``         settings words, swap and trace requests,    four-phase handshake, reset    15.5
                                         stream settings, transmit FIFO pointer,     synchronizer
-                                        histogram commands, reset releases
+                                        histogram commands, reset releases, sys
+                                        reset pulse
 ``sys_clk``         ``dsp_clk``         shot descriptors, loss reset                toggle, ping-pong buffers      15.5
 ``dsp_clk``         ``sys_clk``         shot results and margin levels, trace       toggle, ping-pong buffers,     8.0
                                         drops, progress count, clock toggle,        Gray count, level

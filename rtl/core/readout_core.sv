@@ -16,6 +16,8 @@ module readout_core
   input  logic                  rst_dsp,
   input  logic                  sys_clk,
   input  logic                  rst_sys,
+  // sys_clk reset from the PLL lock only, for the link
+  input  logic                  rst_link,
   input  logic                  ctl_clk,
   input  logic                  rst_ctl,
 
@@ -528,7 +530,8 @@ module readout_core
 
   sequencer_link link (
     .clk           (sys_clk),
-    .rst           (rst_sys),
+    .rst           (rst_link),
+    .sys_reset     (rst_sys),
     .frame_valid   (frame_valid),
     .frame_overrun (frame_overrun),
     .frame_shot    (frame_shot),

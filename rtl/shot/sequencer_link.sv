@@ -1,9 +1,13 @@
 // Link frame serializer: a request in cycle T puts the frame's first two bit-times on
 // link_d0/link_d1 in cycle T+1, then one cycle for each further pair, for the ODDRX1F inputs.
 // The margin levels are read in the frame's third cycle and the parity is formed last from them.
+// Only the PLL lock resets the link, so a frame that has started goes out whole through a sys
+// reset. While rst_sys is asserted no new frame starts.
 module sequencer_link (
   input  logic        clk,
   input  logic        rst,
+  // rst_sys, taken as data
+  input  logic        sys_reset,
 
   input  logic        frame_valid,
   input  logic        frame_overrun,
@@ -71,7 +75,15 @@ module sequencer_link (
   logic [1:0]      cycles_left;
 
   // frames may follow back to back, a request while one is in flight is dropped
-  assign frame_ready = cycles_left == 2'd0;
+  assign frame_ready = cycles_left == 2'd0 && !sys_reset;
+
+  // start values equal to the reset, because the ODDRX1F has no reset and takes the lanes at its first edge
+  initial begin
+    link_d0     = '0;
+    link_d1     = '0;
+    rest        = '0;
+    cycles_left = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -583,6 +583,8 @@ module shot_control
   // The frame decision is registered one cycle ahead. An entry inserted into an empty table
   // is seen one cycle after its insertion, which is a cycle after its trigger, so answers are
   // exact for ANSWER_LATENCY >= 5.
+  initial issue = 1'b0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       issue <= 1'b0;
@@ -806,7 +808,6 @@ module shot_control
       stored_live  <= 1'b0;
       write_valid  <= 1'b0;
       frame_open   <= '0;
-      frame_levels <= '0;
     end else begin
       margin_valid <= margin_arrive && !dsp_reset_sync && ignore_count == 3'd0;
       write_valid  <= margin_store;
@@ -817,8 +818,17 @@ module shot_control
       else if (margin_valid || capture_valid)
         stored_live <= 1'b0;
 
-      // an answer sent invalid sends every level 0
       frame_open <= {frame_open[0], issue && head_good};
+    end
+  end
+
+  // The link reads the levels of a frame in flight through a sys reset, so they have no reset and
+  // hold while rst is asserted (rst rises on a clock edge and is taken as data here).
+  initial frame_levels = '0;
+
+  always_ff @(posedge clk)
+    if (!rst) begin
+      // an answer sent invalid sends every level 0
       if (issue && !head_good)
         frame_levels <= '0;
       else if (issue)
@@ -826,7 +836,6 @@ module shot_control
       else if (frame_open != 2'b00 && write_valid && write_index == issue_index)
         frame_levels <= write_levels;
     end
-  end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

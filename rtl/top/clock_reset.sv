@@ -2,8 +2,9 @@
 // The PLL runs its VCO at 500 MHz from the 50 MHz oscillator with ctl_clk (/10) as its feedback and
 // gives sys_clk (/4), the SDRAM clock and its read-capture copy 90 degrees later (/5). The phase
 // trainer moves sys_clk in dynamic phase steps to a fixed phase against dsp_clk after every lock.
-// The ADC clock enters an edge clock and CLKDIVF halves it for dsp_clk. Every domain reset asserts
-// asynchronously and releases after two edges of its own clock.
+// The ADC clock enters an edge clock and CLKDIVF halves it for dsp_clk. Every domain reset releases
+// after two edges of its own clock. It asserts asynchronously, except that a RESET_CONTROL pulse
+// asserts rst_sys on a sys_clk edge.
 module clock_reset (
   input  logic       clk_50m,
   input  logic       adc_dco,
@@ -172,11 +173,17 @@ module clock_reset (
   // A sys reset also resets the DSP side, because shot numbers restart at 0 and a shot paired before
   // the reset would otherwise return its result under a new shot's number.
   reset_sync dsp_reset   (.clk(dsp_clk),        .async_reset(monitor_lost || pulse_active[0] || rst_sys), .reset(rst_dsp));
-  reset_sync sys_reset   (.clk(sys_clk),        .async_reset(!pll_locked || pulse_active[1]),  .reset(rst_sys));
   reset_sync ctl_reset   (.clk(ctl_clk),        .async_reset(!pll_locked || pulse_active[2]),  .reset(rst_ctl));
   reset_sync sdram_reset (.clk(sdram_core_clk), .async_reset(!pll_locked || pulse_active[3]),  .reset(rst_sdram));
   reset_sync rx_reset    (.clk(rx_clk),         .async_reset(!pll_locked || pulse_active[4]),  .reset(rst_rx));
   reset_sync tx_reset    (.clk(sys_clk),        .async_reset(!pll_locked || pulse_active[5]),  .reset(rst_tx));
+
+  // A RESET_CONTROL sys pulse enters through two sys_clk flops instead of the asynchronous set, so
+  // rst_sys rises on a sys_clk edge. The link is not reset by it and takes rst_sys as data, so it
+  // starts no frame from shot control's registers while they are being cleared.
+  level_sync #(.RESET_VALUE(1'b1)) sys_reset (
+    .clk(sys_clk), .reset(!pll_locked), .level(pulse_active[1]), .synced(rst_sys)
+  );
 
   // Reset state seen by the register core
   logic dsp_reset_seen;

@@ -10,6 +10,9 @@ module level_sync #(
 
   (* async_reg = "true" *) logic [1:0] stages;
 
+  // the reset value from configuration, as on the device, also before a reset held from time 0 acts
+  initial stages = {2{RESET_VALUE}};
+
   always_ff @(posedge clk or posedge reset)
     if (reset) stages <= {2{RESET_VALUE}};
     else       stages <= {stages[0], level};

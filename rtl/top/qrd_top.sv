@@ -20,7 +20,8 @@ module qrd_top #(
   logic rx_clk;
   logic pll_locked;
 
-  // rst_dsp and rst_sys are also sampled as data on ctl_clk for the register core.
+  // rst_dsp and rst_sys are also sampled as data on ctl_clk for the register core, and rst_sys on
+  // sys_clk by the link and by shot control's frame levels.
   /* verilator lint_off SYNCASYNCNET */
   logic rst_dsp;
   logic rst_sys;
@@ -442,6 +443,7 @@ module qrd_top #(
     .rst_dsp                 (rst_dsp),
     .sys_clk                 (sys_clk),
     .rst_sys                 (rst_sys),
+    .rst_link                (rst_monitor),
     .ctl_clk                 (ctl_clk),
     .rst_ctl                 (rst_ctl),
     .sample_i                (sample_i),

@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 // Unit testbench of shot_control with the sequencer link: traced shots with staging drops, margin
-// levels around their deadline, a stall and a rst_sys in mid-traffic, checked bit by bit at the
-// link, record by record and slot event by slot event
+// levels around their deadline, a stall, a rst_sys in mid-traffic and one in each cycle of a frame,
+// checked bit by bit at the link, record by record and slot event by slot event
 
 module tb_shot_control;
   import shot_pkg::*;
@@ -16,6 +16,8 @@ module tb_shot_control;
   initial begin #1.7; forever #4 dsp_clk = ~dsp_clk; end
 
   logic rst = 1'b1;
+  // the link's own reset, from the PLL lock only
+  logic rst_lock = 1'b1;
   logic trigger_sync = 1'b0;
   logic monitor_stall = 1'b0;
   logic [15:0] trace_first = '0, trace_stride = 16'd8, trace_count = '0, trace_label = '0;
@@ -59,7 +61,7 @@ module tb_shot_control;
   );
 
   sequencer_link link (
-    .clk(sys_clk), .rst, .frame_valid, .frame_overrun, .frame_shot, .frame_states, .frame_levels,
+    .clk(sys_clk), .rst(rst_lock), .sys_reset(rst), .frame_valid, .frame_overrun, .frame_shot, .frame_states, .frame_levels,
     .frame_ready(), .link_d0, .link_d1
   );
 
@@ -290,8 +292,7 @@ module tb_shot_control;
   int          link_shot_q [$];
   logic [15:0] link_levels_q [$];
 
-  task automatic check_frame(input frame_bits_t bits, input int start);
-    automatic int          shot = frame_number;
+  task automatic check_frame(input frame_bits_t bits, input int start, input int shot);
     automatic logic [15:0] sent = 16'(shot * 37 + 5) & 16'h7777;
     automatic logic [15:0] states = 16'hFFFF, levels = 16'd0;
     automatic frame_bits_t expected;
@@ -316,23 +317,30 @@ module tb_shot_control;
       fail($sformatf("shot %0d: frame in cycle %0d, T_ans is %0d", shot, start, raise_cycle[shot] + latency_of[shot]));
     link_shot_q.push_back(shot);
     link_levels_q.push_back(levels);
-    frame_number++;
     link_frames_checked++;
   endtask
 
+  // A frame takes its shot number when it starts, and it goes on through a rst_sys, so only the
+  // lock reset stops the decoder. The pins are idle while that reset is asserted.
+  int link_shot;
+
   always @(posedge sys_clk) begin
-    if (rst) link_phase = -1;
-    else begin
+    if (rst_lock) begin
+      link_phase = -1;
+      if (link_d0 != '0 || link_d1 != '0) fail($sformatf("link lanes %h %h in the lock reset", link_d0, link_d1));
+    end else begin
       if (link_phase < 0 && link_d0[0]) begin
         link_phase = 0;
         link_start = sys_cycle;
+        link_shot  = frame_number;
+        frame_number++;
       end
       if (link_phase >= 0) begin
         link_bits[2 * link_phase] = link_d0;
         link_bits[2 * link_phase + 1] = link_d1;
         link_phase++;
         if (link_phase == 4) begin
-          check_frame(link_bits, link_start);
+          check_frame(link_bits, link_start, link_shot);
           link_phase = -1;
         end
       end
@@ -438,7 +446,9 @@ module tb_shot_control;
   end
 
   initial begin
-    repeat (5) @(negedge sys_clk);
+    repeat (3) @(negedge sys_clk);
+    rst_lock = 1'b0;
+    repeat (2) @(negedge sys_clk);
     rst = 1'b0;
     repeat (10) @(negedge sys_clk);
 
@@ -536,6 +546,32 @@ module tb_shot_control;
         || latency_of[47] != LATENCY_FAST || latency_of[48] != LATENCY)
       fail($sformatf("answer latencies %0d, %0d, %0d, %0d, %0d of shots 40, 43, 44, 47 and 48", latency_of[40],
                      latency_of[43], latency_of[44], latency_of[47], latency_of[48]));
+
+    // A rst_sys k cycles after a frame request. The request in the cycle of the reset gets no frame,
+    // and one that the link has taken goes out whole, levels included, in its own cycles. The
+    // records of these frames are lost with the reset.
+    for (int k = 0; k < 5; k++) begin
+      automatic int checked = link_frames_checked;
+      trigger();
+      while (!frame_valid) @(negedge sys_clk);
+      repeat (k) @(negedge sys_clk);
+      rst = 1'b1;
+      next_shot_number = 0;
+      repeat (20) @(negedge sys_clk);
+      if (link_frames_checked - checked != (k == 0 ? 0 : 1))
+        fail($sformatf("rst_sys %0d cycles after a frame request: %0d frames, %0d expected", k,
+                       link_frames_checked - checked, k == 0 ? 0 : 1));
+      frame_number = 0;
+      frames -= frame_shot_q.size();
+      frame_shot_q.delete();
+      frame_states_q.delete();
+      link_shot_q.delete();
+      link_levels_q.delete();
+      rst = 1'b0;
+      repeat (10) @(negedge sys_clk);
+    end
+    for (int k = 0; k < 3; k++) trigger();
+    repeat (LATENCY + 40) @(negedge sys_clk);
 
     orphans = 0;
     foreach (slot_shot[s]) if (slot_event_count.exists(s) && !slot_event_done[s] && slot_epoch[s] == 0 && !drop_slots.exists(s)) orphans++;
