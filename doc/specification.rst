@@ -1513,6 +1513,12 @@ holds its length and is written last, and then the frame is committed. A
 frame that fails a check or does not fit is dropped by moving the write
 pointer back to the last commit.
 
+A receive error (RX_DV and RX_ER together) on any byte from the first preamble
+byte on drops the frame, which is counted as an FCS error unless it is a runt
+or oversize. A preamble byte with RX_ER is taken whatever its value, and a
+burst with an error that ends before a start delimiter is counted in the same
+way. RX_ER without RX_DV (false carrier) belongs to no frame and is ignored.
+
 Each FIFO has a committed write pointer and a read pointer, both without
 reset. A commit moves the write pointer by a whole frame at once, so a Gray
 code would change in many bits. Each pointer therefore crosses as a whole

@@ -44,6 +44,7 @@ UNITS = {
     "shot_control": ["rtl/shot/shot_record.sv", "rtl/shot/shot_control.sv", "rtl/shot/sequencer_link.sv"],
     "slot_ring": ["rtl/shot/shot_record.sv", "rtl/shot/shot_control.sv", "rtl/trace/trace_unit.sv", "sim/tb/sdram_model.sv"],
     "host_transmit": ["rtl/host/frame_fifo.sv", "rtl/host/feature_packetizer.sv", "rtl/host/mac_tx.sv"],
+    "host_receive": ["rtl/host/rgmii_rx.sv"],
 }
 
 # Host model and PHY model against a behavioural front end, at both ends of the PHY clock range

@@ -101,33 +101,41 @@ module rgmii_rx
       oversize_event <= 1'b0;
       overflow_event <= 1'b0;
 
+      // Receive errors since RX_DV rose, kept to the frame's tail. RX_ER without RX_DV (false
+      // carrier, carrier extension) belongs to no frame.
+      if (valid_q)
+        had_error <= (had_error && state != TAIL) || error_q;
+      else if (state != FRAME)
+        had_error <= 1'b0;
+
+      // A preamble byte with RX_ER is taken whatever its value, so the frame runs on and is counted.
+      // A burst that ends without a start delimiter counts only if it had an error.
       case (state)
         IDLE:
           if (valid_q)
-            state <= state_t'(byte_q == 8'h55 ? PREAMBLE : DISCARD);
+            state <= state_t'(byte_q == 8'h55 || error_q ? PREAMBLE : DISCARD);
 
         // word 0 is kept for the length, so the data may take the rest of the free space
         PREAMBLE:
-          if (!valid_q)
-            state <= IDLE;
-          else if (byte_q == 8'hD5) begin
+          if (!valid_q) begin
+            state     <= IDLE;
+            fcs_event <= had_error;
+          end else if (byte_q == 8'hD5) begin
             state       <= FRAME;
             crc         <= '1;
             count       <= '0;
             shift       <= '0;
-            had_error   <= error_q;
             too_long    <= 1'b0;
             at_limit    <= 1'b0;
             no_room     <= free_words == '0;
             room_left   <= free_words - 1'b1;
             word_offset <= (ADDR_W + 1)'(1);
-          end else if (byte_q != 8'h55)
+          end else if (byte_q != 8'h55 && !error_q)
             state <= DISCARD;
 
         FRAME:
           if (valid_q) begin
             crc       <= crc32_byte(crc, byte_q);
-            had_error <= had_error || error_q;
             shift     <= {shift[15:0], byte_q};
             // at_limit marks a count of MAX_BYTES, so the word write needs no compare
             if (at_limit)
@@ -192,8 +200,10 @@ module rgmii_rx
         end
 
         DISCARD:
-          if (!valid_q)
-            state <= IDLE;
+          if (!valid_q) begin
+            state     <= IDLE;
+            fcs_event <= had_error;
+          end
 
         default: state <= IDLE;
       endcase
