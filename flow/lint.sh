@@ -26,4 +26,10 @@ verilator --lint-only -Wall -Wno-MULTITOP -Wno-PINCONNECTEMPTY --timescale 1ns/1
   +define+QRD_NO_MARGIN flow/lint.vlt "${models[@]}" -f flow/rtl.f
 yosys -q -l "$out/yosys_no_margin.log" -p "read_slang -v $cells -v flow/ccu2c_blackbox.v -D QRD_NO_MARGIN -f flow/rtl.f --top qrd_top; hierarchy -check -top qrd_top"
 
+# initial values of the reset flops that flops without reset sample in their first cycle
+for top in qrd_top qrd_recovery; do
+  yosys -q -l "$out/yosys_${top}_initial.log" -p "read_slang -v $cells -v flow/ccu2c_blackbox.v -f flow/rtl.f --top $top; hierarchy -top $top; proc; flatten; opt_clean; write_json $out/${top}_proc.json"
+  python3 flow/check_initial_values.py --top $top "$out/${top}_proc.json"
+done
+
 echo "lint: clean"

@@ -24,14 +24,6 @@ WORD = 0xFFFFFFFF
 START_VALUES = {("STATUS", "STATUS"): (0x81, 0xFF), ("PHY_CONTROL", "PHY_CONTROL"): (0, 0x47FFFFFF),
                 ("COUNTER", "clock losses"): (1, WORD)}
 
-# Where the RTL departs from the interface document. The main case steps around each one and
-# register_map_deviations checks the documented behaviour, so it fails until they are resolved.
-# SNAPSHOT_STATUS[3] is set at power-up: the ctl side's view of the snapshot reads busy until the
-# first state arrives from dsp_clk, and the ADC clock is lost then. SNAPSHOT_PRETRIGGER compares the
-# whole written word with its limit, so bits above [13:0] make a legal depth refused.
-DEVIATION_MASKS = {("SNAPSHOT_STATUS", "SNAPSHOT_STATUS"): 0xFFFFFFF7}
-WHOLE_WORD_RANGE = {"SNAPSHOT_PRETRIGGER"}
-
 # counters that the register traffic itself moves, so only their completion is checked
 MOVING = {("ETHERNET_COUNTER", "frames received"), ("ETHERNET_COUNTER", "frames sent")}
 
@@ -71,7 +63,6 @@ class MapWalk:
         self.case = case
         self.map = register_map
         self.rng = rng
-        self.deviation_masks = DEVIATION_MASKS
         self.use_bank(0)
         self.current = {}
 
@@ -100,7 +91,7 @@ class MapWalk:
             return START_VALUES[key]
         if key in MOVING or word.read_value is None:
             return None, 0
-        return word.read_value, self.deviation_masks.get(key, WORD)
+        return word.read_value, WORD
 
     def check(self, sample, address):
         if self.words[address].read == ERROR:
@@ -134,7 +125,7 @@ class MapWalk:
             taken.append(address)
             if register.range is not None:
                 low, high = register.range
-                self.store(sample, address, high | (self.unused_bits(register) & ~register.mask))
+                self.store(sample, address, high | (~register.mask & WORD))
                 self.check(sample, address)
                 for outside in (high + 1, low - 1):
                     if 0 <= outside <= register.mask:
@@ -152,15 +143,12 @@ class MapWalk:
                 if reset is not None:
                     self.store(sample, address, reset)
 
-    def unused_bits(self, register):
-        return 0 if register.name in WHOLE_WORD_RANGE and self.deviation_masks else WORD
-
     def distinct(self, register):
         while True:
             value = int(self.rng.integers(0, 1 << 32))
             if register.range is not None:
                 low, high = register.range
-                value = (value & self.unused_bits(register) & ~register.mask) | int(self.rng.integers(low, high + 1))
+                value = (value & ~register.mask & WORD) | int(self.rng.integers(low, high + 1))
             if register.accepts(value) and value & register.kept:
                 return value
 
@@ -351,12 +339,10 @@ def actions(walk, register_map, start):
     walk.read(start, address("STAGING_FILL"), 0)
 
 
-def case_register_map_deviations(register_map):
-    case = HostCase("register_map_deviations", "the documented behaviour where the RTL departs from it: "
-                    "SNAPSHOT_STATUS reads 0 after power-up, and a SNAPSHOT_PRETRIGGER write within 0 to 10,239 "
-                    "is taken whatever the bits above [13:0]", 311)
+def case_snapshot_register_rules(register_map):
+    case = HostCase("snapshot_register_rules", "SNAPSHOT_STATUS reads 0 after power-up with no arm, and a "
+                    "SNAPSHOT_PRETRIGGER write within 0 to 10,239 is taken whatever the bits above [13:0]", 311)
     walk = MapWalk(case, register_map, np.random.default_rng(311))
-    walk.deviation_masks = {}
     status = register_map.address("SNAPSHOT_STATUS")
     walk.check(0, status)
     pretrigger = register_map.address("SNAPSHOT_PRETRIGGER")
@@ -369,7 +355,7 @@ def case_register_map_deviations(register_map):
     return case
 
 
-CASES = [case_register_map, case_register_map_deviations]
+CASES = [case_register_map, case_snapshot_register_rules]
 
 
 def main():

@@ -429,6 +429,12 @@ module adc_capture
   logic             move_down;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_control
+    initial begin
+      lane_loadn[lane]     = 1'b1;
+      lane_move[lane]      = 1'b0;
+      lane_direction[lane] = 1'b0;
+    end
+
     (* keep *)
     always_ff @(posedge dsp_clk or posedge rst_dsp)
       if (rst_dsp) begin
@@ -555,6 +561,11 @@ module adc_capture
   logic [3:0]                  turn_lane;
   logic                        eyes_found;
 
+  initial begin
+    observe_word   = '0;
+    observe_stable = '0;
+  end
+
   always_ff @(posedge dsp_clk or posedge rst_dsp) begin
     if (rst_dsp) begin
       observe_word   <= '0;
@@ -583,6 +594,13 @@ module adc_capture
 
   // At tap 0 the head takes every run and eye as empty, which clears the ring during its first turn
   logic turn_fresh;
+
+  initial begin
+    turning    = 1'b0;
+    turn_kind  = TURN_STEP;
+    turn_lane  = '0;
+    turn_fresh = 1'b0;
+  end
 
   always_ff @(posedge dsp_clk or posedge rst_dsp)
     if (rst_dsp) begin
@@ -673,6 +691,34 @@ module adc_capture
     assign target_tap[lane] = eye_ring[lane].best_start;
   end
   assign target_tap[TRIG_LANE] = eye_ring[0].best_start;
+
+  // state and margin_side get no initial value, since Yosys would then leave them out of FSM recoding
+  initial begin
+    timer              = '0;
+    tap                = '0;
+    step               = '0;
+    interval_count     = '0;
+    check_failed       = 1'b0;
+    margin_pulses      = '0;
+    delay_loadn        = 1'b1;
+    move_enable        = '0;
+    move_pulse         = 1'b0;
+    move_down          = 1'b0;
+    pattern_request    = 1'b0;
+    pattern_select     = 1'b0;
+    offset_select      = '0;
+    observe_begin      = 1'b0;
+    observing          = 1'b0;
+    sweep_step         = 1'b0;
+    sweep_close        = 1'b0;
+    sweep_center       = 1'b0;
+    compared_last      = 1'b0;
+    candidate_ok       = '0;
+    retrain            = 1'b0;
+    frame_error        = 1'b0;
+    pattern_check_fail = 1'b0;
+    retrain_wanted     = 1'b0;
+  end
 
   // Training and monitoring sequence
   always_ff @(posedge dsp_clk or posedge rst_dsp) begin
@@ -1040,6 +1086,15 @@ module adc_capture
   always_ff @(posedge dsp_clk) begin
     sample_i <= gear_i;
     sample_q <= gear_q;
+  end
+
+  initial begin
+    sample_good  = 1'b0;
+    trigger_hit  = 1'b0;
+    trigger_odd  = 1'b0;
+    trigger_last = 1'b1;
+    aligned      = 1'b0;
+    training     = 1'b1;
   end
 
   always_ff @(posedge dsp_clk or posedge rst_dsp) begin

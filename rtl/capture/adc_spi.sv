@@ -78,6 +78,18 @@ module adc_spi
     else if (state == HANDSHAKE && !answer)
       setup_count <= setup_count + 5'd1;
 
+  // state gets no initial value, since Yosys would then leave it out of FSM recoding
+  initial begin
+    shift       = '0;
+    bit_count   = '0;
+    phase       = '0;
+    answer      = 1'b0;
+    pattern_ack = 1'b0;
+    spi_sclk    = 1'b0;
+    spi_csn     = 1'b1;
+    spi_mosi    = 1'b0;
+  end
+
   always_ff @(posedge ctl_clk or posedge rst_ctl) begin
     if (rst_ctl) begin
       state       <= IDLE;

@@ -95,6 +95,16 @@ module clock_monitor #(
   assign hole_fall = fall_zero && fall_clean && !rise_clean;
   assign hole      = hole_both || hole_rise || hole_fall;
 
+  initial begin
+    rise_quiet  = '0;
+    fall_quiet  = '0;
+    hole_age    = '1;
+    stall_armed = 1'b0;
+    run_length  = '0;
+    stall       = 1'b0;
+    hold        = 1'b0;
+  end
+
   always_ff @(posedge sys_clk or posedge rst_monitor) begin
     if (rst_monitor) begin
       rise_quiet  <= '0;
@@ -194,6 +204,17 @@ module clock_monitor #(
   // The recovery count reads unsteady a cycle late, which keeps the hole logic off its enables.
   // A hole in the cycle that clears lost is reported as a stall instead.
   assign recover_due = lost && !loss_seen_q && !unsteady_q && stable_count == 11'(RECOVER_CYCLES - 1);
+
+  initial begin
+    idle_samples    = '0;
+    window_count    = '0;
+    window_progress = '0;
+    loss_seen_q     = 1'b0;
+    unsteady_q      = 1'b0;
+    stable_count    = '0;
+    lost            = 1'b1;
+    recovered       = 1'b0;
+  end
 
   always_ff @(posedge sys_clk or posedge rst_monitor) begin
     if (rst_monitor) begin

@@ -31,6 +31,16 @@ module cdc_gray_counter #(
   assign owed = backlog + BACKLOG_W'(events_q);
   assign step = (backlog != '0 || events_q != '0) && !full;
 
+  initial begin
+    events_near = '0;
+    events_q   = '0;
+    count      = '0;
+    full       = 1'b0;
+    backlog    = '0;
+    step_q     = 1'b0;
+    count_gray = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       events_near <= '0;

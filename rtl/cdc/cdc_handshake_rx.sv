@@ -22,6 +22,8 @@ module cdc_handshake_rx #(
     .data_out(req_sync)
   );
 
+  initial ack_q = 1'b0;
+
   // A reset in mid-transfer gives the same word a second time, which every user accepts.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)

@@ -28,6 +28,8 @@ module cdc_handshake_tx #(
 
   assign busy = req_q | ack_sync;
 
+  initial req_q = 1'b0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       req_q <= 1'b0;

@@ -310,6 +310,8 @@ module readout_core
   logic              margin_toggle;
   margin_t           margin_data;
 
+  initial sample_count = '0;
+
   // sample index of the even sample in this cycle
   always_ff @(posedge dsp_clk or posedge rst_dsp)
     if (rst_dsp) sample_count <= '0;

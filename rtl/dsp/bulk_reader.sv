@@ -42,6 +42,8 @@ module bulk_reader #(
   assign data_error = error_beat;
   assign pop        = data_valid && data_ready;
 
+  initial arriving = '0;
+
   if (LATENCY == 1) begin : g_single
     always_ff @(posedge clk or posedge rst)
       if (rst) arriving <= '0;
@@ -55,6 +57,15 @@ module bulk_reader #(
   always_ff @(posedge clk)
     if (arriving[LATENCY-1])
       fifo[fifo_write[2:0]] <= mem_word;
+
+  initial begin
+    streaming  = 1'b0;
+    error_beat = 1'b0;
+    issued     = '0;
+    popped     = '0;
+    fifo_write = '0;
+    fifo_read  = '0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

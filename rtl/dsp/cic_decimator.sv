@@ -29,6 +29,12 @@ module cic_decimator (
   logic [3:0] strobe_delay;
   logic [2:0] odd_delay;
 
+  initial begin
+    restart_delay = '0;
+    strobe_delay  = '0;
+    odd_delay     = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       restart_delay <= '0;

@@ -53,6 +53,11 @@ module ddc_tone
   end else begin : g_later_pair
     logic [DELAY-1:0] load_line, strobe_line, load_odd_line, load_bank_line, strobe_odd_line;
 
+    initial begin
+      load_line   = '0;
+      strobe_line = '0;
+    end
+
     always_ff @(posedge clk or posedge rst)
       if (rst) begin
         load_line   <= '0;
@@ -82,6 +87,8 @@ module ddc_tone
   // copies are steady while the NCO selects its load values a cycle ahead. The keep stops
   // Yosys from merging the eight copies back into one after flattening.
   logic load, load_odd, load_bank;
+
+  initial load = 1'b0;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)
@@ -183,6 +190,12 @@ module ddc_tone
   // Control alongside the mixer
   logic [MIX_LATENCY-1:0] load_delay, strobe_delay, odd_delay;
 
+  initial begin
+    load_delay   = '0;
+    strobe_delay = '0;
+    odd_delay    = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       load_delay   <= '0;
@@ -239,6 +252,8 @@ module ddc_tone
   logic [LINE-1:0] valid_delay;
   tag_t            tag_delay [LINE];
 
+  initial valid_delay = '0;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       valid_delay <= '0;
@@ -254,6 +269,8 @@ module ddc_tone
 
   assign ahead_valid = valid_delay[LATENCY-AHEAD-1];
   assign ahead_tag   = tag_delay[LATENCY-AHEAD-1];
+
+  initial out_valid = 1'b0;
 
   (* keep *)
   always_ff @(posedge clk or posedge rst)

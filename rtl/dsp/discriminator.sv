@@ -41,6 +41,13 @@ module discriminator
   tag_t product_tag;
   tag_t score_tag;
 
+  initial begin
+    first_valid  = 1'b0;
+    second_valid = 1'b0;
+    score_valid  = 1'b0;
+    state_valid  = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       first_valid  <= 1'b0;
@@ -154,6 +161,11 @@ module discriminator
 
   // Margin level, one cycle per candidate
   logic level_stage;
+
+  initial begin
+    level_stage = 1'b0;
+    level_valid = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -75,6 +75,11 @@ module dsp_units_regs
   logic hist_down;
   logic clock_lost;
 
+  initial begin
+    dsp_down  = 1'b1;
+    hist_down = 1'b1;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       dsp_down  <= 1'b1;
@@ -91,10 +96,12 @@ module dsp_units_regs
   );
 
   // Snapshot state, taken when two synchronized samples agree
-  // After a ctl reset the view starts busy, so record reads are refused until it is known.
+  // After a ctl reset the view starts busy, so record reads are refused until it is known. That busy
+  // is only a placeholder, so the clock-loss mark waits for view_known.
   logic [3:0] snap_state_sync;
   logic [3:0] snap_state_last;
   logic       view_busy, view_prefill, view_filling, view_done;
+  logic       view_known;
 
   cdc_sync #(.WIDTH(4)) snap_state_stage (
     .clk      (clk),
@@ -102,14 +109,23 @@ module dsp_units_regs
     .data_out (snap_state_sync)
   );
 
+  initial begin
+    snap_state_last = '1;
+    {view_busy, view_prefill, view_filling, view_done} = 4'b1000;
+    view_known      = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       snap_state_last <= '1;
       {view_busy, view_prefill, view_filling, view_done} <= 4'b1000;
+      view_known      <= 1'b0;
     end else begin
       snap_state_last <= snap_state_sync;
-      if (snap_state_sync == snap_state_last)
+      if (snap_state_sync == snap_state_last) begin
         {view_busy, view_prefill, view_filling, view_done} <= snap_state_sync;
+        view_known <= 1'b1;
+      end
     end
 
   //--------------------------------------------------------------------------
@@ -155,6 +171,13 @@ module dsp_units_regs
     .data_out (hist_answer_in),
     .ack      (hist_response_ack)
   );
+
+  initial begin
+    hist_state      = H_IDLE;
+    hist_owner_bulk = 1'b0;
+    hist_finish     = 1'b0;
+    hist_failed     = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -234,6 +257,12 @@ module dsp_units_regs
   // An arm waits until the armed state shows here, and a stop until the idle state does.
   assign snap_arming = snap_state != S_IDLE && snap_next.arm;
 
+  initial begin
+    snap_state  = S_IDLE;
+    snap_finish = 1'b0;
+    snap_failed = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       snap_state  <= S_IDLE;
@@ -288,7 +317,7 @@ module dsp_units_regs
   always_ff @(posedge clk)
     if (snap_state == S_IDLE && snap_go && snap_next_arm)
       mark_lost <= 1'b0;
-    else if (clock_lost && (snap_arming || view_busy))
+    else if (clock_lost && (snap_arming || (view_busy && view_known)))
       mark_lost <= 1'b1;
 
   //--------------------------------------------------------------------------
@@ -360,6 +389,22 @@ module dsp_units_regs
     return {{4{half[23]}}, half[23:12], {4{half[11]}}, half[11:0]};
   endfunction
 
+  initial begin
+    bus_state       = B_IDLE;
+    bus_ready       = 1'b0;
+    bus_error       = 1'b0;
+    bus_rdata       = '0;
+    hist_go_bus     = 1'b0;
+    snap_go         = 1'b0;
+    bus_sent        = 1'b0;
+    trigger_source  = SOURCE_HOST;
+    trigger_falling = 1'b0;
+    trigger_level   = '0;
+    pretrigger      = 14'd1024;
+    answer_error    = 1'b0;
+    answer_data     = '0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       bus_state       <= B_IDLE;
@@ -429,7 +474,7 @@ module dsp_units_regs
                 4'h4:
                   if (!bus_write)
                     answer_data <= {18'd0, pretrigger};
-                  else if (bus_wdata >= SNAPSHOT_CYCLES)
+                  else if (bus_wdata[13:0] >= 14'(SNAPSHOT_CYCLES))
                     answer_error <= 1'b1;
                   else
                     pretrigger <= bus_wdata[13:0];
@@ -522,6 +567,14 @@ module dsp_units_regs
 
   assign hist_bulk_req_ready = hist_bulk_state == HB_IDLE && hist_bulk_idle && hist_bulk_req_valid;
 
+  // hist_bulk_state gets no initial value, since Yosys would then leave it out of FSM recoding
+  initial begin
+    hist_go_bulk     = 1'b0;
+    hist_bulk_start  = 1'b0;
+    hist_bulk_refuse = 1'b0;
+    hist_bulk_addr   = '0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       hist_bulk_state  <= HB_IDLE;
@@ -592,6 +645,12 @@ module dsp_units_regs
   assign snap_bulk_req_ready  = snap_taking;
   assign snap_bulk_active     = !snap_bulk_idle || snap_bulk_start;
   assign bulk_read_cycle      = 14'((snap_bulk_base + 20'(snap_mem_index)) >> 1);
+
+  initial begin
+    snap_bulk_start  = 1'b0;
+    snap_bulk_refuse = 1'b0;
+    snap_bulk_base   = '0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -34,6 +34,13 @@ module histogram (
   logic [11:0] enter_bin;
   logic [31:0] enter_data;
 
+  initial begin
+    early_valid = 1'b0;
+    early_clear = 1'b0;
+    enter_valid = 1'b0;
+    enter_clear = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       early_valid <= 1'b0;
@@ -106,6 +113,8 @@ module histogram (
     enter_match[3] <= hold_valid   && hold_bin   == early_bin;
     enter_match[4] <= write_valid  && write_bin  == early_bin;
   end
+
+  initial read_enable = '0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -182,6 +191,15 @@ module histogram (
     if (read_enable != 2'b00 && last_valid && last_bin == enter_bin)
       $error("histogram: read and write of bin %0d in one cycle", enter_bin);
 `endif
+
+  initial begin
+    fetch_valid  = 1'b0;
+    output_valid = 1'b0;
+    hold_valid   = 1'b0;
+    write_valid  = 1'b0;
+    last_valid   = 1'b0;
+    read_valid   = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

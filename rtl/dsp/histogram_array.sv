@@ -154,6 +154,29 @@ module histogram_array
   logic [31:0] answer_data;
   logic [1:0]  answer_tag;
 
+  initial begin
+    command_pending = 1'b0;
+    queue_write     = '0;
+    queue_read      = '0;
+    queue_level     = '0;
+    queue_any       = 1'b0;
+    bulk_active     = 1'b0;
+    scrub_active    = 1'b1;
+    scrub_bin       = '0;
+    op_valid        = '0;
+    op_clear        = '0;
+    track_read      = '0;
+    track_bulk      = '0;
+    last_known      = 1'b0;
+    first_wanted    = 1'b0;
+    first_known     = 1'b0;
+    first_shot      = '0;
+    clear_mask      = '0;
+    read_known      = 1'b0;
+    read_shot       = '0;
+    answer_valid    = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       command_pending <= 1'b0;
@@ -334,6 +357,8 @@ module histogram_array
   logic           response_busy;
   logic           response_waiting;
   hist_response_t response_next;
+
+  initial response_waiting = 1'b0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)

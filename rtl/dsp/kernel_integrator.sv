@@ -76,6 +76,12 @@ module kernel_integrator
   assign window_start = in_valid && in_tag.first;
   assign fetch_start  = ahead_valid && ahead_tag.first;
 
+  initial begin
+    active   = 1'b0;
+    fetching = 1'b0;
+    step     = 2'd0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       active   <= 1'b0;
@@ -175,6 +181,8 @@ module kernel_integrator
   // own flops, because the step drives the weight reads as well.
   logic [1:0] pick;
 
+  initial pick = 2'd0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       pick <= 2'd0;
@@ -229,6 +237,18 @@ module kernel_integrator
   logic product_valid, product_first, product_last;
   logic sum_ready, total_ready;
   tag_t window_tag;
+
+  initial begin
+    operand_valid = 1'b0;
+    operand_first = 1'b0;
+    operand_last  = 1'b0;
+    product_valid = 1'b0;
+    product_first = 1'b0;
+    product_last  = 1'b0;
+    sum_ready     = 1'b0;
+    total_ready   = 1'b0;
+    feat_valid    = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -231,6 +231,8 @@ module snapshot
     end
   end
 
+  initial reset_run = '0;
+
   // Cycles written since the last DSP reset
   always_ff @(posedge clk or posedge rst)
     if (rst)

@@ -13,6 +13,8 @@ module bulk_refuse (
 
   logic pending;
 
+  initial pending = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       pending <= 1'b0;

@@ -103,6 +103,13 @@ module bus_fabric
   assign ready_seen  = {none_ready, slave_ready};
   assign done        = busy && |(ready_seen & target);
 
+  initial begin
+    busy       = 1'b0;
+    owner      = '0;
+    target     = '0;
+    none_ready = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy       <= 1'b0;
@@ -136,6 +143,12 @@ module bus_fabric
         answer_error = slave_error[s];
         answer_rdata = slave_rdata[s];
       end
+  end
+
+  initial begin
+    master_ready = '0;
+    master_error = 1'b0;
+    master_rdata = '0;
   end
 
   always_ff @(posedge clk or posedge rst)

@@ -78,6 +78,15 @@ module feature_packetizer
       lane2[{write_slot, write_row}] <= row_data[2];
     end
 
+  initial begin
+    write_record = '0;
+    write_slot   = '0;
+    writing      = 1'b0;
+    write_row    = '0;
+    record_lost  = 1'b0;
+    record_done  = 1'b0;
+  end
+
   always_ff @(posedge sys_clk or posedge rst_tx) begin
     if (rst_tx) begin
       write_record <= '0;
@@ -129,6 +138,22 @@ module feature_packetizer
 
   assign close_now = !closed && open_any && (open_full || timer_expired);
   assign take      = open_full ? 6'(MAX_RECORDS) : open_count[5:0];
+
+  initial begin
+    closed          = 1'b0;
+    closed_count    = '0;
+    open_count      = '0;
+    open_full       = 1'b0;
+    open_any        = 1'b0;
+    timer_running   = 1'b0;
+    timer           = '0;
+    timer_expired   = 1'b0;
+    packet_ready    = 1'b0;
+    sending         = 1'b0;
+    header_step     = '0;
+    read_record     = '0;
+    sequence_number = '0;
+  end
 
   always_ff @(posedge sys_clk or posedge rst_tx) begin
     if (rst_tx) begin
@@ -248,6 +273,14 @@ module feature_packetizer
   logic [31:0] header_word;
   logic [31:0] header_copy;
   logic        header_shown;
+
+  initial begin
+    word_index    = '0;
+    read_slot     = '0;
+    row           = '0;
+    lane          = '0;
+    lane_read     = '0;
+  end
 
   always_ff @(posedge sys_clk or posedge rst_tx) begin
     if (rst_tx) begin

@@ -288,6 +288,41 @@ module flash_controller #(
     endcase
   end
 
+  initial begin
+    request_pending = 1'b0;
+    request_write   = 1'b0;
+    request_addr    = '0;
+    request_wdata   = '0;
+    request_busy    = 1'b0;
+    bus_ready       = 1'b0;
+    bus_error       = 1'b0;
+    bus_rdata       = '0;
+    command         = '0;
+    address         = '0;
+    count           = 9'd256;
+    jedec_id        = '0;
+    busy            = 1'b0;
+    error_flag      = 1'b0;
+    protected_flag  = 1'b0;
+    argument_flag   = 1'b0;
+    timeout_flag    = 1'b0;
+    mismatch_flag   = 1'b0;
+    flash_status    = '0;
+    mismatches      = '0;
+    state           = IDLE;
+    step            = STEP_POLL_BEFORE;
+    quarter         = '0;
+    bit_index       = '0;
+    shift_out       = '0;
+    shift_in        = '0;
+    byte_number     = '0;
+    gap_count       = '0;
+    poll_count      = '0;
+    spi_clk         = 1'b0;
+    spi_csn         = 1'b1;
+    spi_mosi        = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       request_pending <= 1'b0;

@@ -81,6 +81,11 @@ module host_engine
 
   assign rx_read_enable = rx_want && (state == S_IDLE || issued < frame_words) && !rst;
 
+  initial begin
+    rx_valid = 1'b0;
+    rx_index = '0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       rx_valid <= 1'b0;
@@ -386,6 +391,39 @@ module host_engine
   assign bus_source.ip       = header[7];
   assign bus_source.port     = header[9][31:16];
   assign op_resets_ctl = op_write && op_addr == 24'h000004 && op_wdata[2];
+
+  initial begin
+    state             = S_IDLE;
+    after_skip        = S_IDLE;
+    kind              = K_DROP;
+    frame_words       = '0;
+    frame_bytes       = '0;
+    issued            = '0;
+    last_wanted       = '0;
+    header            = '0;
+    response_half     = 1'b0;
+    response_count    = '0;
+    out_of_sequence   = 1'b0;
+    response_sequence = '0;
+    response_extra    = '0;
+    bulk_status       = '0;
+    bulk_port         = '0;
+    bulk_address      = '0;
+    op_index          = '0;
+    op_write          = 1'b0;
+    op_addr           = '0;
+    op_wdata          = '0;
+    op_error          = 1'b0;
+    op_rdata          = '0;
+    op_last           = 1'b0;
+    bus_valid         = 1'b0;
+    tx_index          = '0;
+    entry_row         = '0;
+    entry_pending     = 1'b0;
+    entry_written     = '0;
+    bulk_words        = '0;
+    ip_checksum_error = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

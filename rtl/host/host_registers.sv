@@ -112,6 +112,19 @@ module host_registers
   logic [4:0]  mdio_phase;
   logic        mdio_read;
 
+  initial begin
+    mdio_busy    = 1'b0;
+    mdio_command = '0;
+    mdio_data    = '0;
+    mdio_frame   = '0;
+    mdio_bit     = '0;
+    mdio_phase   = '0;
+    mdio_read    = 1'b0;
+    mdc          = 1'b0;
+    mdio_out     = 1'b1;
+    mdio_enable  = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       mdio_busy    <= 1'b0;
@@ -227,6 +240,16 @@ module host_registers
 
   logic        error_q;
   logic [31:0] value_q;
+
+  initial begin
+    seen        = 1'b0;
+    answer_gray = 1'b0;
+    error_q     = 1'b0;
+    value_q     = '0;
+    bus_ready   = 1'b0;
+    bus_error   = 1'b0;
+    bus_rdata   = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

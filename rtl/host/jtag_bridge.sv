@@ -48,6 +48,11 @@ module jtag_bridge (
     .data_out (response_toggle_sync)
   );
 
+  initial begin
+    shift_word   = '0;
+    er1_selected = 1'b0;
+  end
+
   // The response registers are only read once the synchronized toggle shows them settled.
   always_ff @(posedge jtck or negedge jrstn)
     if (!jrstn) begin
@@ -94,6 +99,13 @@ module jtag_bridge (
   // A new request can't follow within a few ctl cycles, because an Update-DR takes many TCK
   // periods, so the request word is stable when the synchronized toggle is seen.
   assign take = !bus_valid && request_toggle_sync != request_seen;
+
+  initial begin
+    bus_valid    = 1'b0;
+    bus_write    = 1'b0;
+    bus_addr     = '0;
+    bus_wdata    = '0;
+  end
 
   always_ff @(posedge ctl_clk or posedge rst_ctl)
     if (rst_ctl) begin

@@ -49,6 +49,14 @@ module mac_tx
   always_ff @(posedge sys_clk)
     fifo_word <= fifo_read_data;
 
+  initial begin
+    response_state      = R_EMPTY;
+    fifo_waiting        = 1'b0;
+    response_words_left   = '0;
+    response_words_remain = 1'b0;
+    response_bytes        = '0;
+  end
+
   always_ff @(posedge sys_clk or posedge rst_tx) begin
     if (rst_tx) begin
       response_state      <= R_EMPTY;
@@ -133,6 +141,29 @@ module mac_tx
   assign data_byte = data_left != '0 ? word[8 * (3 - int'(lane)) +: 8] : 8'd0;
   assign last_data = bytes_left == 11'd1;
   assign need_word = lane == 2'd3 && data_left[10:1] != '0;
+
+  // state gets no initial value, since Yosys would then leave it out of FSM recoding
+  initial begin
+    from_feature  = 1'b0;
+    frame_bytes   = '0;
+    data_left     = '0;
+    bytes_left    = '0;
+    lane          = '0;
+    word          = '0;
+    step          = '0;
+    feature_next  = 1'b0;
+    response_next = 1'b0;
+    line_enable   = 1'b0;
+    line_byte     = '0;
+    line_start    = 1'b0;
+    line_data     = 1'b0;
+    line_fcs      = 1'b0;
+    line_fcs_byte = '0;
+    feature_done  = 1'b0;
+    response_done = 1'b0;
+    frame_sent    = 1'b0;
+    packet_sent   = 1'b0;
+  end
 
   // A source moves on in the cycle after the MAC took its word, and it has three cycles to show
   // the next one.
@@ -244,6 +275,12 @@ module mac_tx
 
   // Output stage: the CRC of the data bytes, and its complement in place of the FCS bytes
   logic [31:0] crc;
+
+  initial begin
+    crc       = '1;
+    tx_byte   = '0;
+    tx_enable = 1'b0;
+  end
 
   always_ff @(posedge sys_clk or posedge rst_tx) begin
     if (rst_tx) begin

@@ -67,6 +67,32 @@ module rgmii_rx
   // lane of the next byte in its word, counting from byte offset 2
   assign lane = 2'(count + 11'd2);
 
+  // state gets no initial value, since Yosys would then leave it out of FSM recoding
+  initial begin
+    crc            = '1;
+    count          = '0;
+    shift          = '0;
+    had_error      = 1'b0;
+    too_long       = 1'b0;
+    at_limit       = 1'b0;
+    no_room        = 1'b0;
+    room_left      = '0;
+    word_offset    = '0;
+    frame_words    = '0;
+    runt           = 1'b0;
+    crc_good       = 1'b0;
+    write_enable   = 1'b0;
+    write_offset   = '0;
+    write_data     = '0;
+    commit         = 1'b0;
+    commit_words   = '0;
+    good_event     = 1'b0;
+    fcs_event      = 1'b0;
+    runt_event     = 1'b0;
+    oversize_event = 1'b0;
+    overflow_event = 1'b0;
+  end
+
   always_ff @(posedge rx_clk or posedge rst_rx) begin
     if (rst_rx) begin
       state          <= IDLE;

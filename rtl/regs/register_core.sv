@@ -122,6 +122,8 @@ module register_core
 
   initial bank_status = '0;
 
+  initial status_count = '0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       status_count <= '0;
@@ -452,6 +454,28 @@ module register_core
   assign swap_forward = swap_waiting && !dsp_busy && !sys_busy && !(respond && access_sys);
   assign sys_start    = (respond && access_sys) || swap_forward;
   assign sys_word     = swap_forward ? {ADDR_SWAP, 31'd0, swap_target} : bus_word;
+
+  initial begin
+    phase                = '0;
+    req_write            = 1'b0;
+    req_addr             = '0;
+    req_wdata            = '0;
+    req_counter          = 1'b0;
+    req_offset_valid     = 1'b0;
+    bus_ready            = 1'b0;
+    bus_error            = 1'b0;
+    bus_rdata            = '0;
+    kernel_wr_en         = '0;
+    kernel_wr_addr       = '0;
+    kernel_wr_data       = '0;
+    reset_request        = '0;
+    pattern_check_enable = 1'b1;
+    pattern_interval     = PATTERN_INTERVAL_RESET;
+    swap_busy            = 1'b0;
+    swap_waiting         = 1'b0;
+    swap_target          = 1'b0;
+    swap_mark            = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

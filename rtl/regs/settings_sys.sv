@@ -50,6 +50,11 @@ module settings_sys
         latency[b] <= word.data[15:0];
   end
 
+  initial begin
+    swap_request = 1'b0;
+    swap_target  = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       swap_request <= 1'b0;

@@ -151,6 +151,8 @@ module dsp_shot_sequencer
   logic [15:0]               desc_shot;
   logic                      desc_bank;
 
+  initial desc_delay_valid = '0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       desc_delay_valid <= '0;
@@ -191,6 +193,11 @@ module dsp_shot_sequencer
   assign since_next    = trigger_hit ? 3'd1 : since_trigger + 3'(since_trigger != 3'd7);
   assign last_odd_next = trigger_hit ? trigger_odd : last_odd;
 
+  initial begin
+    close_soon = 1'b0;
+    close_tie  = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       close_soon <= 1'b0;
@@ -229,6 +236,13 @@ module dsp_shot_sequencer
   assign desc_drop      = desc_valid && open_age == '0;
   assign trigger_expire = open_age[PAIR_WINDOW-1] && !desc_valid;
   assign resolve        = pair || trigger_expire;
+
+  initial begin
+    wr_ptr       = '0;
+    since_trigger = 3'd7;
+    last_odd     = 1'b0;
+    open_age     = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -274,6 +288,11 @@ module dsp_shot_sequencer
   sample_t     stage2_load, stage2_end;
   logic [15:0] stage2_shot;
   logic        stage2_bank;
+
+  initial begin
+    stage1_valid = 1'b0;
+    stage2_valid = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -389,6 +408,8 @@ module dsp_shot_sequencer
   assign head_spacing_next   = head_write ? stage2_spacing : head_spacing;
   assign behind_spacing_next = behind_write ? stage2_spacing : queue_spacing[behind_index];
 
+  initial head_resolved = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       head_resolved <= 1'b0;
@@ -407,6 +428,11 @@ module dsp_shot_sequencer
                                     head_spacing != queue_spacing[head_index]))))
       $error("dsp_shot_sequencer: registered head flags differ from queue entry %0d", head_index);
 `endif
+
+  initial begin
+    head_ptr  = '0;
+    last_live = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -476,6 +502,22 @@ module dsp_shot_sequencer
     next_passed <= next_valid && !start_run && $signed(next_load[SW-1:1] - now_ahead) < 0;
     last_past   <= $signed({now_cycle, 1'b0} - last_end) > 0;
     last_fresh  <= shot_accept;
+  end
+
+  initial begin
+    next_valid     = 1'b0;
+    slot_select    = 1'b0;
+    run_active     = 1'b0;
+    finish_wait    = '0;
+    finish_valid   = 1'b0;
+    nco_load       = 1'b0;
+    nco_load_odd   = 1'b0;
+    nco_load_bank  = 1'b0;
+    next_bank      = 1'b0;
+    dec_strobe     = 1'b0;
+    dec_strobe_odd = 1'b0;
+    dec_tag        = '0;
+    dec_tag_valid  = 1'b0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -623,6 +665,8 @@ module dsp_shot_sequencer
       next_trace_slot <= queue_trace_slot[head_index];
     end
   end
+
+  initial trace_table_enable = '0;
 
   // A shot-table entry is rewritten two shots later, long after its last sample has left the
   // downconverters.

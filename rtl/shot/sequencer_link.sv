@@ -73,6 +73,13 @@ module sequencer_link (
   // frames may follow back to back, a request while one is in flight is dropped
   assign frame_ready = cycles_left == 2'd0;
 
+  initial begin
+    link_d0     = '0;
+    link_d1     = '0;
+    rest        = '0;
+    cycles_left = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       link_d0     <= '0;

@@ -234,6 +234,11 @@ module shot_control
   // next one can come, and at a TRACE_START, after which the hit is held off for a cycle.
   logic hit_ready, start_seen;
 
+  initial begin
+    hit_ready  = 1'b0;
+    start_seen = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       hit_ready  <= 1'b0;
@@ -277,6 +282,14 @@ module shot_control
 
   always_ff @(posedge clk)
     ring_free <= !ring_used[15] && done_used < 16'd32;
+
+  initial begin
+    request_active = 1'b0;
+    request_target = '0;
+    request_left   = '0;
+    request_stride = '0;
+    request_label  = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -332,6 +345,8 @@ module shot_control
   logic        insert_bank, insert_forced, insert_traced, insert_no_slot;
   logic [14:0] insert_slot;
   logic [15:0] insert_label;
+
+  initial insert_valid = 1'b0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -393,6 +408,11 @@ module shot_control
   assign place_offset   = capture_shot - head_shot;
   assign place_distance = head_shot - capture_shot;
 
+  initial begin
+    capture_valid = 1'b0;
+    place_valid   = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       capture_valid <= 1'b0;
@@ -449,6 +469,8 @@ module shot_control
     .valid   (drop_valid),
     .data_out(drop_slot)
   );
+
+  initial drop_seen = 1'b0;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)
@@ -510,6 +532,8 @@ module shot_control
     head_slot    <= entry_slot[head_ptr];
   end
 
+  initial head_traced_event = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       head_traced_event <= 1'b0;
@@ -547,6 +571,11 @@ module shot_control
   // cycles after its window and the stall follows the hole within 5.
   logic stall_level, loss_level;
 
+  initial begin
+    stall_level = 1'b0;
+    loss_level  = 1'b1;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       stall_level <= 1'b0;
@@ -580,6 +609,8 @@ module shot_control
       $error("shot_control: registered answer time of the head is not the table's");
 `endif
 
+  initial issue = 1'b0;
+
   // The frame decision is registered one cycle ahead. An entry inserted into an empty table
   // is seen one cycle after its insertion, which is a cycle after its trigger, so answers are
   // exact for ANSWER_LATENCY >= 5.
@@ -593,6 +624,43 @@ module shot_control
 
   //--------------------------------------------------------------------------
   // sequential state
+
+  initial begin
+    now              = '0;
+    now_lead         = TW'(ISSUE_LEAD + 1);
+    trigger_prev     = 1'b1;
+    trigger_gap      = 3'(TRIGGER_SPACING);
+    head_ptr         = '0;
+    head_plus        = 5'd1;
+    tail_ptr         = '0;
+    pending_count    = '0;
+    table_full       = 1'b0;
+    head_shot        = '0;
+    next_shot        = '0;
+    bank_uses[0]     = '0;
+    bank_uses[1]     = '0;
+    bank_idle        = '1;
+    use_add          = 1'b0;
+    use_add_bank     = 1'b0;
+    use_sub          = 1'b0;
+    use_sub_bank     = 1'b0;
+    last_answer      = '0;
+    last_answer_live = 1'b0;
+    accept_last      = 1'b0;
+    answer_quiet     = 1'b0;
+    ignore_count     = 3'd4;
+    frame_gap        = 3'(FRAME_CYCLES);
+    overrun_flag     = 1'b0;
+    frame_valid      = 1'b0;
+    frame_overrun    = 1'b0;
+    frame_shot       = '0;
+    frame_states     = '0;
+    entry_seen       = '0;
+    entry_ok         = '0;
+    entry_traced     = '0;
+    entry_no_slot    = '0;
+    entry_forced     = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -800,6 +868,14 @@ module shot_control
       entry_levels[write_valid ? write_index : place_index] <= write_levels;
   end
 
+  initial begin
+    margin_valid = 1'b0;
+    stored_live  = 1'b0;
+    write_valid  = 1'b0;
+    frame_open   = '0;
+    frame_levels = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       margin_valid <= 1'b0;
@@ -902,6 +978,12 @@ module shot_control
     chosen_valid     = 1'b0;
     outgoing_valid   = 1'b0;
     slot_event_valid = 1'b0;
+  end
+
+  initial begin
+    started         = 1'b0;
+    started_q       = 1'b0;
+    started_settled = 1'b0;
   end
 
   // restart is the second cycle after the reset, before any trigger can move the write pointer.

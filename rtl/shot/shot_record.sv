@@ -79,6 +79,12 @@ module shot_record
 
   assign store_address = {store_entry, store_word};
 
+  initial begin
+    store_busy  = 1'b0;
+    store_word  = '0;
+    store_entry = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       store_busy  <= 1'b0;
@@ -125,6 +131,13 @@ module shot_record
   // put together in Y+7 and leaves in Y+8. The header is copied in Y+3, before the next issue
   // in Y+4 can replace it.
   logic [5:0] issue_pipe;
+
+  initial begin
+    read_word     = '0;
+    read_index    = '0;
+    issue_pipe    = '0;
+    feature_valid = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

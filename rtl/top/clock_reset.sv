@@ -151,6 +151,12 @@ module clock_reset (
   logic [DOMAINS-1:0]      pulse_active;
   logic [DOMAINS-1:0]      request_taken;
 
+  initial begin
+    pulse_count   = '0;
+    pulse_active  = '0;
+    request_taken = '0;
+  end
+
   always_ff @(posedge ctl_clk or posedge rst_pulse) begin
     if (rst_pulse) begin
       pulse_count   <= '0;

@@ -10,6 +10,8 @@ module level_sync #(
 
   (* async_reg = "true" *) logic [1:0] stages;
 
+  initial stages = {2{RESET_VALUE}};
+
   always_ff @(posedge clk or posedge reset)
     if (reset) stages <= {2{RESET_VALUE}};
     else       stages <= {stages[0], level};

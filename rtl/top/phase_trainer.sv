@@ -35,6 +35,19 @@ module phase_trainer #(
   logic       previous, have_previous;
   logic       first_value, mixed;
 
+  initial begin
+    state         = S_WAIT;
+    count         = '0;
+    steps         = '0;
+    searching     = 1'b1;
+    previous      = 1'b0;
+    have_previous = 1'b0;
+    first_value   = 1'b0;
+    mixed         = 1'b0;
+    phase_step    = 1'b0;
+    trained       = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       state         <= S_WAIT;

@@ -7,6 +7,8 @@ module reset_sync (
 
   (* async_reg = "true" *) logic [1:0] stages;
 
+  initial stages = 2'b11;
+
   always_ff @(posedge clk or posedge async_reset)
     if (async_reset) stages <= 2'b11;
     else             stages <= {stages[0], 1'b0};

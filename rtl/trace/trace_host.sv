@@ -143,6 +143,24 @@ module trace_host (
   assign buffer_read_enable  = fetch_word;
   assign buffer_read_address = {head, words_issued[7:0]};
 
+  initial begin
+    entry_valid    = '0;
+    entry_error    = '0;
+    entry_complete = '0;
+    head           = 1'b0;
+    tail           = 1'b0;
+    next_id        = '0;
+    fetch_open     = 1'b0;
+    ahead_valid    = 1'b0;
+    ahead_wanted   = 1'b0;
+    ahead_address  = '0;
+    bulk_req_ready = 1'b0;
+    words_issued   = '0;
+    out_valid      = 1'b0;
+    out_last       = 1'b0;
+    out_error      = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       entry_valid    <= '0;

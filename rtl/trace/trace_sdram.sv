@@ -126,6 +126,11 @@ module trace_sdram #(
 
   assign refresh_tick = refresh_timer == 10'(REFRESH_INTERVAL - 1);
 
+  initial begin
+    refresh_timer = '0;
+    refresh_owed  = '0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       refresh_timer <= '0;
@@ -186,6 +191,8 @@ module trace_sdram #(
     if (state == STATE_INIT && step_end)
       powered <= 1'b1;
 
+  initial last_step = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       last_step <= 1'b0;
@@ -197,6 +204,12 @@ module trace_sdram #(
                        || (state == STATE_REFRESH && step == 14'(T_RFC - 2)));
 
   assign step_end = state == STATE_INIT ? init_end : last_step;
+
+  initial begin
+    state = STATE_WAIT;
+    step  = '0;
+    ready = 1'b0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -232,6 +245,8 @@ module trace_sdram #(
   // first cycle of the initialization, registered to keep the step count out of this decode
   logic init_first;
 
+  initial init_first = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       init_first <= 1'b0;
@@ -251,6 +266,12 @@ module trace_sdram #(
       init_command = INIT_LOAD;
     else
       init_end = 1'b1;
+  end
+
+  initial begin
+    init_gap       = '0;
+    init_refreshes = '0;
+    init_mode_done = 1'b0;
   end
 
   always_ff @(posedge clk or posedge rst)
@@ -273,6 +294,8 @@ module trace_sdram #(
           if (init_gap != 4'd0) init_gap <= init_gap - 4'd1;
       endcase
     end
+
+  initial request_pending = 1'b0;
 
   // the request stays pending until its read starts; a later request replaces a waiting one
   always_ff @(posedge clk or posedge rst)
@@ -389,6 +412,11 @@ module trace_sdram #(
   assign stage_read_enable = fetch_active;
   assign stage_read_buffer = drained[2:0];
   assign stage_read_word   = fetch_word;
+
+  initial begin
+    fetch_live = '0;
+    fetch_zero = '0;
+  end
 
   // samples from the window length on are written as zero
   always_ff @(posedge clk or posedge rst)
@@ -512,6 +540,11 @@ module trace_sdram #(
 
   assign beat_expected = state == STATE_READ && step >= 14'(READ_FIRST) && step <= 14'(READ_LAST);
 
+  initial begin
+    capture_pipe = '0;
+    capture_word = '0;
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       capture_pipe <= '0;
@@ -531,6 +564,8 @@ module trace_sdram #(
   assign buffer_write_address = {block_pipe[READ_CAPTURE-1], capture_word};
   assign buffer_write_data    = io_dq_in;
   assign read_finished        = capture_pipe[READ_CAPTURE-1] && capture_word == 8'd255;
+
+  initial read_complete = 1'b0;
 
   // completion, pulsed once the last word is in the buffer
   always_ff @(posedge clk or posedge rst)
@@ -653,6 +688,12 @@ module trace_sdram #(
   assign counter_event[3] = write_drive;
   assign counter_event[4] = buffer_write_enable;
   assign counter_event[5] = drain_done;
+
+  initial begin
+    counter_event_q = '0;
+    counters        = '0;
+    counters_gray   = '0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

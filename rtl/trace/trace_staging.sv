@@ -99,6 +99,12 @@ module trace_staging
   logic        last;
   logic        writing;
 
+  initial begin
+    filling = 1'b0;
+    phase   = '0;
+    writing = 1'b0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       filling <= 1'b0;
@@ -213,6 +219,12 @@ module trace_staging
   logic [31:0] drops;
   logic [3:0]  fill;
   logic        drop_q;
+
+  initial begin
+    drop_q     = 1'b0;
+    drops      = '0;
+    drops_gray = '0;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
