@@ -1647,6 +1647,14 @@ resets the ADC or the PHY. Bank setting flops and memories, the capture's
 progress count and the CDC toggles have no reset (the configuration loads
 them), so no reset changes a setting or fakes a transfer.
 
+The configuration starts every flop at its reset value, before any reset acts.
+Simulation sees the same only through initial values, so every
+asynchronous-reset flop whose value a flop without reset, a memory write port
+or a primitive's input can take in its first cycle has an initial value equal
+to its reset value. A state register that nothing samples so keeps none,
+because Yosys does not recode a state register that has one. ``make lint``
+checks the rule on the elaborated design.
+
 No port accepts a transfer while the logic behind it is in reset. A register
 access that needs a domain in reset returns ``bus_error`` and changes nothing.
 The register core treats a domain as in reset from the cycle in which the

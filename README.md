@@ -317,8 +317,7 @@ Tests:
     `swap_register_rules` depend on ops landing closer together than Ethernet requests arrive, and
     they too pass through the bus port. `trace_sys_reset_pending` and `ctl_reset_after_bank_write`
     failed through the testbench's op timing and pass since it was corrected (finding 192,
-    `runs/2026-12-23-ethernet-case-timing.md`). The fifteenth listed case, `register_map_deviations`,
-    is item 28.
+    `runs/2026-12-23-ethernet-case-timing.md`).
 20. The netlist smoke test runs in `make full`, not in CI, because building the netlist testbench
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
@@ -393,9 +392,7 @@ Host package and harness:
     and its timeline is not repeatable because simulated time runs while the host computes. The
     register map case (`register_map`) samples the histogram bins, snapshot samples and kernel
     weight reads instead of covering every word, and writes registers that have an action only
-    with harmless values. Two deviations of the snapshot registers from the interface are listed as
-    case `register_map_deviations` (findings 195 and 196): a legal `SNAPSHOT_PRETRIGGER` written
-    with bits above [13:0] is refused, and `SNAPSHOT_STATUS` reads 0x08 after power-up.
+    with harmless values.
 29. The retraining run did not improve fidelity: the retrained bank scored 0.956 to 0.984 per
     qubit on 3,000 verification shots against 0.964 to 0.981 for the own-tone recording bank on
     the calibration shots, as the model predicts for its default device, where own-tone kernels
