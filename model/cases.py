@@ -2004,6 +2004,162 @@ LONG_CASES = [case_long_shots, lambda: case_long_ppm(100), lambda: case_long_ppm
               lambda: case_long_release(400, 40), case_long_stream, case_long_phy_management]
 
 
+
+# Cases with whole bit-time pin delays from the start, and a data lane that steps between checks
+
+INVALID_ANSWERS_ADDRESS = 0x000012
+LATE_RESULTS_ADDRESS = 0x000013
+PAIRING_ERRORS_ADDRESS = 0x000015
+BIT_LANES = NUM_QUBITS + 5        # 12 data lanes and the frame lane
+
+
+class PinCase(Case):
+    """Case whose ADC lanes and trigger copies arrive whole bit-times late (or early) against the
+    DCO from the start, before training."""
+
+    def __init__(self, name, description, seed, lane_delays=(0,) * BIT_LANES, trigger_delay=0, seq_delay=0,
+                 word0_odd=False):
+        super().__init__(name, description, seed)
+        self.pin_rows = [("lane_delay_bits", " ".join(map(str, lane_delays))),
+                         ("trigger_delay_bits", trigger_delay), ("seq_trigger_delay_bits", seq_delay)]
+        if word0_odd:
+            self.pin_rows.append(("pattern_word0_odd", 1))
+
+    def summary(self):
+        return super().summary() + self.pin_rows
+
+
+# Lane sets of the answer time cases, in bit-times against the DCO: data lanes 0 to 11, frame lane
+LANES_IN_STEP = (0,) * BIT_LANES
+LANES_STRADDLING = (1,) + (3,) * 11 + (0,)
+ANSWER_SKEW_LENGTH = 4
+ANSWER_SKEW_DELAY = 20
+ANSWER_SKEW_GAPS = (58, 358)      # samples between triggers
+
+
+def case_answer_skew(name, description, seed, lanes, copies_bits, ppm=0, word0_odd=False, triggers=200):
+    """Triggers at random spacing on one bank at the host's minimum ANSWER_LATENCY. `copies_bits` is
+    seq_trigger against adc_trigger in bit-times (negative leads), and adc_trigger keeps data lane 0's
+    delay, the board rule."""
+    case = PinCase(name, description, seed, lanes, trigger_delay=lanes[0], seq_delay=lanes[0] + copies_bits,
+                   word0_odd=word0_odd)
+    settings = bank_settings(ANSWER_SKEW_LENGTH, delay=ANSWER_SKEW_DELAY)
+    # The pattern check is off, so that none falls among the triggers
+    case.setup(settings, extra=[(CONTROL_ADDRESS, 0)])
+    if ppm:
+        case.event(0, "ppm", ppm)
+    sample = FIRST_TRIGGER
+    for _ in range(triggers):
+        slot = int(case.rng.integers(0, 2))
+        case.trigger(sample, slot)
+        sample += int(case.rng.integers(ANSWER_SKEW_GAPS[0], ANSWER_SKEW_GAPS[1] + 1))
+    # every trigger paired and answered valid, and no result late
+    end = sample + 2 * settings.answer_latency
+    for offset, address in enumerate((LATE_RESULTS_ADDRESS, PAIRING_ERRORS_ADDRESS, INVALID_ANSWERS_ADDRESS)):
+        case.read(end + 20 * offset, address, 0)
+    case.notes.append(f"ANSWER_LATENCY {settings.answer_latency} = ceil((64 + {ANSWER_SKEW_DELAY} + "
+                      f"8 * {ANSWER_SKEW_LENGTH}) / 2) + {ANSWER_MARGIN}, the host's rule; every frame must be valid, "
+                      "and the late results, pairing errors and invalid answers counters stay at 0")
+    return case
+
+
+def answer_skew_cases():
+    lead, lag = -2, 2
+    straddle = ("adc_data[0] and adc_trigger 2 ns late, adc_data[1] to adc_data[11] 6 ns late, adc_fco on time, "
+                "so the lanes straddle bit offsets 3 and 4")
+    return [
+        lambda: case_answer_skew("answer_skew_locked",
+                                 f"{straddle}, seq_trigger 4 ns ahead of adc_trigger and user word 0 on even "
+                                 "samples: every result is stored by its answer time", 300, LANES_STRADDLING, lead),
+        lambda: case_answer_skew("answer_skew_ppm_minus100",
+                                 "ADC clock -100 ppm against the reference, lanes in step and seq_trigger 4 ns ahead "
+                                 "of adc_trigger: every result is stored by its answer time", 301, LANES_IN_STEP,
+                                 lead, ppm=-100, triggers=300),
+        lambda: case_answer_skew("answer_skew_ppm_plus100",
+                                 "ADC clock +100 ppm against the reference, lanes in step and seq_trigger 4 ns ahead "
+                                 "of adc_trigger: every result is stored by its answer time", 302, LANES_IN_STEP,
+                                 lead, ppm=100, triggers=300),
+        lambda: case_answer_skew("answer_skew_seq_lag",
+                                 f"{straddle}, seq_trigger 4 ns behind adc_trigger: every result is stored by its "
+                                 "answer time", 303, LANES_STRADDLING, lag),
+        lambda: case_answer_skew("answer_skew_word0_odd",
+                                 f"{straddle}, seq_trigger 4 ns ahead of adc_trigger and user word 0 on odd samples: "
+                                 "every result is stored by its answer time", 304, LANES_STRADDLING, lead,
+                                 word0_odd=True),
+        lambda: case_answer_skew("answer_skew_worst_ppm_minus100",
+                                 f"{straddle}, seq_trigger 4 ns ahead of adc_trigger and the ADC clock -100 ppm "
+                                 "against the reference: every result is stored by its answer time", 305,
+                                 LANES_STRADDLING, lead, ppm=-100, triggers=300),
+        lambda: case_answer_skew("answer_skew_worst_ppm_plus100",
+                                 f"{straddle}, seq_trigger 4 ns ahead of adc_trigger and the ADC clock +100 ppm "
+                                 "against the reference: every result is stored by its answer time", 306,
+                                 LANES_STRADDLING, lead, ppm=100, triggers=300),
+    ]
+
+
+# A lane step between two pattern checks. The testbench runs a check just before the stream, so
+# the stream starts as the ADC leaves its user pattern, and the check ends about 0.6 us later.
+STEP_INTERVAL = 25000            # PATTERN_INTERVAL, dsp cycles (200 us)
+STEP_CHECK_TAIL = 150            # samples from the stream start to the end of that check
+STEP_AFTER_CHECK = 3750          # 15 us
+STEP_GRACE = 1250                # 5 us after the step, from which a window must not read the stepped lane
+STEP_SHOTS_SAMPLES = 25000       # 100 us of shots
+STEP_LENGTH = 8
+
+
+def case_lane_step(lane, bits, seed):
+    direction = "later" if bits > 0 else "earlier"
+    channel, pair = ("I", lane) if lane < 6 else ("Q", lane - 6)
+    case = PinCase(f"lane_step_between_checks_lane{lane}_{'late' if bits > 0 else 'early'}",
+                   f"data lane {lane} ({channel} bits {2 * pair + 1} and {2 * pair}) arrives one bit-time {direction} "
+                   "from 15 us after a pattern check on, with PATTERN_INTERVAL "
+                   f"{STEP_INTERVAL}: shots whose windows start more than 5 us after the step are answered invalid "
+                   "or with the states of the samples sent, and the lane realigns without the host", seed,
+                   lane_delays=tuple(int(bits < 0 and index == lane) for index in range(BIT_LANES)))
+    case.pin_rows.append(("pattern_check_before_stream", STEP_INTERVAL))
+    settings = bank_settings(STEP_LENGTH)
+    case.setup(settings, extra=[(PATTERN_INTERVAL_ADDRESS, STEP_INTERVAL)])
+    step = STEP_CHECK_TAIL + STEP_AFTER_CHECK
+    case.event(step, "lane_step", f"{lane}:{bits}")
+    realigned = step + STEP_GRACE + RETRAIN_BOUND
+    case.disturbances.append(Disturbance("check before the stream", None, (0, 2 * STEP_CHECK_TAIL)))
+    case.disturbances.append(Disturbance("lane step", None, (step - EVENT_JITTER, realigned)))
+
+    # Windows that start within the grace after the step may read the stepped lane, so no trigger is placed there
+    sample = FIRST_TRIGGER
+    kept = []
+    while sample < FIRST_TRIGGER + STEP_SHOTS_SAMPLES:
+        start = fixedpoint.window_start(sample, settings.window_delay)
+        if not (start - FILTER_SPAN - LEAD <= step + STEP_GRACE and start + DECIMATION * STEP_LENGTH > step):
+            kept.append(case.trigger(sample))
+        sample += int(case.rng.integers(DECIMATION * STEP_LENGTH + 224, DECIMATION * STEP_LENGTH + 525))
+    constrained = [sample for sample in kept
+                   if fixedpoint.window_start(sample, settings.window_delay) > step + STEP_GRACE]
+
+    def check(built):
+        if bits > 0:
+            misread = delayed_lane(built.adc[0] if lane < 6 else built.adc[1], step, lane, 1)
+        else:
+            misread = slipped(built.adc[0] if lane < 6 else built.adc[1], step, lane, delay=False)
+        adc_i, adc_q = (misread, built.adc[1]) if lane < 6 else (built.adc[0], misread)
+        clean = [states_of(built, sample, settings) for sample in constrained]
+        stepped = [fixedpoint.shot_result(adc_i, adc_q, sample, settings)["state_word"] for sample in constrained]
+        if sum(a != b for a, b in zip(clean, stepped)) < len(constrained) // 2:
+            raise Ambiguous(f"a one-bit step of lane {lane} changes too few states to be seen")
+        if [shot_at(built, sample).cls for sample in constrained[-3:]] != ["V"] * 3:
+            raise Ambiguous("the last shots must come after the realignment")
+    case.checks.append(check)
+    case.notes.append(f"the step comes at stream sample {step}, about 15 us after the forced check ends; the next "
+                      "check is due about 200 us later, after the last shot")
+    case.notes.append(f"shots from {realigned} on are valid, because the lane must be realigned by then")
+    return case
+
+
+SHORT_CASES.extend(answer_skew_cases())
+SHORT_CASES.extend([lambda: case_lane_step(5, 1, 310), lambda: case_lane_step(11, -1, 311),
+                    lambda: case_lane_step(4, 1, 312)])
+
+
 def main():
     parser = argparse.ArgumentParser(description="write top-level testbench cases")
     parser.add_argument("--out", required=True)

@@ -267,7 +267,7 @@ module tb_top;
       end else if (kind == "EV") begin
         count = $sscanf(text, "%d %s %s %s", sample, kind, name, arg);
         if (count < 3) begin $display("TB FAIL: bad event '%s'", text); $finish; end
-        if (name == "clock_stop" || name == "dropout" || name == "lane_slip" ||
+        if (name == "clock_stop" || name == "dropout" || name == "lane_slip" || name == "lane_step" ||
             name == "frame_slip" || name == "ppm" || name == "lane_drift" || name == "lane_swap") begin
           adc_event_sample.push_back(sample);
           adc_event_name.push_back(name);
@@ -428,12 +428,16 @@ module tb_top;
     return real'(int'($urandom_range(0, 2 * dco_jitter_ps)) - dco_jitter_ps);
   endfunction
 
+  // User word 0 goes out on even ADC samples, or on odd ones with pattern_word0_odd = 1 in case.txt
+  int pattern_phase = 0;
+
   function automatic logic [27:0] adc_word(input longint count);
     logic [27:0] word = '0;
     longint n = count - stream_start;
+    int     index = int'((count + 4 - pattern_phase) % 4);
     if (stream_running && n >= 0 && n < case_words.size()) word = case_words[n];
     if (adc_pattern_mode) begin
-      word[23:0] = {adc_user_words[0][count % 4], adc_user_words[1][count % 4]};
+      word[23:0] = {adc_user_words[0][index], adc_user_words[1][index]};
     end else if (!stream_running || n < 0 || n >= case_words.size()) begin
       word[23:0] = '0;
     end
@@ -470,6 +474,15 @@ module tb_top;
         else if (lane_slip[lane] < 7) lane_slip[lane]++;
       end
       "frame_slip": if (lane_slip[12] < 7) lane_slip[12]++;
+      // lane:bits, the lane steps that many bit-times later (earlier if negative) from here on
+      "lane_step": begin
+        int  lane;
+        real bits;
+        split_pair(text, lane, bits);
+        if (lane < 0 || lane > 12 || lane_slip[lane] + int'(bits) < 0 || lane_slip[lane] + int'(bits) > 7)
+          fail({"bad lane_step ", text});
+        else lane_slip[lane] += int'(bits);
+      end
       // lane:rate, the lane's delay grows by rate ps per us from here on
       "lane_drift": begin
         int  lane;
@@ -510,7 +523,8 @@ module tb_top;
     bits[12] = (slot == 0);
 
     // Triggers come from the sequencer and never stop with the ADC clock
-    drive_pin(13, slot == 0 ? word[27] : word[26], skew_base_ps);
+    drive_pin(13, trigger_bit(2 * adc_count + slot - trigger_delay_bits), skew_base_ps);
+    drive_pin(14, trigger_bit(2 * adc_count + slot - seq_trigger_delay_bits), skew_base_ps);
 
     if (real'($time) < gate_data_until) return;
     for (int lane = 0; lane < 13; lane++) begin
@@ -520,11 +534,21 @@ module tb_top;
     end
   endtask
 
-  // Pin 0..11 data, 12 frame, 13 both trigger copies
+  // Trigger bit at a bit position of the ADC stream (two per sample, slot 0 first)
+  function automatic logic trigger_bit(input longint position);
+    longint n;
+    if (!stream_running || position < 0) return 1'b0;
+    n = (position >> 1) - stream_start;
+    if (n < 0 || n >= case_words.size()) return 1'b0;
+    return position[0] ? case_words[n][26] : case_words[n][27];
+  endfunction
+
+  // Pin 0..11 data, 12 frame, 13 adc_trigger, 14 seq_trigger
   task automatic set_pin(input int pin, input logic value);
     case (pin)
       12:      adc_fco = value;
-      13:      begin adc_trigger = value; seq_trigger = value; end
+      13:      adc_trigger = value;
+      14:      seq_trigger = value;
       default: adc_data[pin] = value;
     endcase
   endtask
@@ -549,6 +573,13 @@ module tb_top;
   // skew every pin and the DCO move 1 ns later, so negative skews can be applied.
   int skew_base_ps = 0;
   localparam int TRIGGER_RULE_PS = 500;
+  localparam int TRIGGER_COPIES_PS = 4000;
+
+  // Whole bit-time delays against the DCO, held from the start so that training sees them:
+  // lane_delay_bits (data lanes 0..11, then the frame lane, 0..7), trigger_delay_bits for
+  // adc_trigger and seq_trigger_delay_bits for seq_trigger (either may be negative, an early pin)
+  int trigger_delay_bits = 0;
+  int seq_trigger_delay_bits = 0;
 
   task automatic read_skews();
     string text;
@@ -573,10 +604,44 @@ module tb_top;
     end
     skew_base_ps = 1000;
     $display("TB: lane skews (ps): %p", lane_skew_ps);
-    // The trigger has no skew of its own, and the pin plan's board rule keeps it near data lane 0
-    if (lane_skew_ps[0] < -TRIGGER_RULE_PS || lane_skew_ps[0] > TRIGGER_RULE_PS)
+  endtask
+
+  task automatic read_pin_delays();
+    string words [$];
+    int    lane_ps;
+    int    trigger_ps;
+    if (config_value.exists("lane_delay_bits")) begin
+      split_words(config_value["lane_delay_bits"], words);
+      if (words.size() != 13) fail($sformatf("lane_delay_bits gives %0d lanes, not 13", words.size()));
+      foreach (words[lane])
+        if (lane < 13) begin
+          lane_slip[lane] = words[lane].atoi();
+          if (lane_slip[lane] < 0 || lane_slip[lane] > 7) begin
+            fail($sformatf("lane %0d delayed by %0d bit-times, outside 0..7", lane, lane_slip[lane]));
+            lane_slip[lane] = 0;
+          end
+        end
+      $display("TB: lane delays (bit-times): %p", lane_slip);
+    end
+    if (config_value.exists("trigger_delay_bits")) trigger_delay_bits = config_value["trigger_delay_bits"].atoi();
+    if (config_value.exists("seq_trigger_delay_bits"))
+      seq_trigger_delay_bits = config_value["seq_trigger_delay_bits"].atoi();
+    if (config_value.exists("pattern_word0_odd")) pattern_phase = config_value["pattern_word0_odd"].atoi() != 0;
+    if (trigger_delay_bits != 0 || seq_trigger_delay_bits != 0)
+      $display("TB: adc_trigger %0d and seq_trigger %0d bit-times late", trigger_delay_bits, seq_trigger_delay_bits);
+    if (pattern_phase != 0) $display("TB: user word 0 on odd samples");
+
+    // The pin plan's board rule keeps adc_trigger near data lane 0, and the two copies may be
+    // up to 4 ns apart
+    lane_ps = lane_skew_ps[0] + 2000 * lane_slip[0];
+    trigger_ps = 2000 * trigger_delay_bits;
+    if (lane_ps - trigger_ps < -TRIGGER_RULE_PS || lane_ps - trigger_ps > TRIGGER_RULE_PS)
       fail($sformatf("data lane 0 at %0d ps against the trigger is outside the board rule of %0d ps",
-                     lane_skew_ps[0], TRIGGER_RULE_PS));
+                     lane_ps - trigger_ps, TRIGGER_RULE_PS));
+    if (2000 * (seq_trigger_delay_bits - trigger_delay_bits) < -TRIGGER_COPIES_PS ||
+        2000 * (seq_trigger_delay_bits - trigger_delay_bits) > TRIGGER_COPIES_PS)
+      fail($sformatf("seq_trigger %0d ps from adc_trigger, beyond the %0d ps the interface allows",
+                     2000 * (seq_trigger_delay_bits - trigger_delay_bits), TRIGGER_COPIES_PS));
   endtask
 
   initial begin
@@ -1697,6 +1762,8 @@ module tb_top;
         fail($sformatf("record %0d: overrun flag %0b, frame has %0b", f, flags[6], frame_overrun[f]));
       if (flags[5] && (r[1][15:8] != 0 || r[3] != 0 || r[10] != 0))
         fail($sformatf("record %0d: features without a result", f));
+      if (i >= 0 && expect_class[i] == "V" && flags[5])
+        fail($sformatf("record %0d (trigger %0d): no result by the answer time (flag [5]), expected valid", f, i));
       if (flags[0] && (flags[4] || flags[5]))
         fail($sformatf("record %0d: valid but flagged forced or without result (0x%02h)", f, flags));
       // levels: 0 when sent invalid or saturated, else the frame's
@@ -1790,6 +1857,40 @@ module tb_top;
 `include "tb_top_sdram.svh"
 `include "tb_top_host.svh"
 
+  // A pattern check just before the stream, so that a case knows where the next one falls.
+  // PATTERN_INTERVAL 1 starts one at once, the case's interval is written back while the ADC
+  // sends its user pattern, and the stream starts when the ADC returns to normal data.
+  localparam longint PATTERN_INTERVAL_RESET = 125000;
+
+  task automatic wait_pattern_mode(input logic level);
+    real limit_ps = real'($time) + 200000000.0;
+    while (adc_pattern_mode !== level) begin
+      if (real'($time) > limit_ps) begin
+        fail($sformatf("the ADC did not %s its user pattern within 200 us", level ? "start" : "leave"));
+        return;
+      end
+      #(10000);
+    end
+  endtask
+
+  task automatic pattern_check_now(input logic [31:0] interval);
+    bit          error;
+    logic [31:0] rdata;
+    bus_access(1'b1, 24'h000005, 32'd1, error, rdata);
+    if (error) fail("PATTERN_INTERVAL write of 1 got an error");
+    wait_pattern_mode(1'b1);
+    bus_access(1'b1, 24'h000005, interval, error, rdata);
+    if (error) fail($sformatf("PATTERN_INTERVAL write of %0d got an error", interval));
+    if (!adc_pattern_mode) fail("PATTERN_INTERVAL written back after the forced check had left the user pattern");
+    wait_pattern_mode(1'b0);
+    $display("[%0t ps] TB: forced pattern check leaves the user pattern, PATTERN_INTERVAL %0d", $time, interval);
+  endtask
+
+  always @(adc_pattern_mode)
+    if (stream_running)
+      $display("[%0t ps] TB: ADC user pattern %s at stream sample %0d", $time, adc_pattern_mode ? "on" : "off",
+               stream_index);
+
   // Main sequence
   longint timeout_ns = 5000000;
 
@@ -1821,6 +1922,7 @@ module tb_top;
     load_records();
     read_case_settings();
     read_skews();
+    read_pin_delays();
     for (int i = 0; i < trigger_sample.size(); i++)
       if (i > 0 && trigger_sample[i] - trigger_sample[i - 1] < 16) expect_overrun = 1'b1;
     if (overrun_trigger.size() > 0) expect_overrun = 1'b1;
@@ -1900,6 +2002,9 @@ module tb_top;
         finish_run();
       end
     end
+
+    if (config_value.exists("pattern_check_before_stream"))
+      pattern_check_now(32'(config_int("pattern_check_before_stream", PATTERN_INTERVAL_RESET)));
 
     stream_request = 1'b1;
     wait (stream_running);

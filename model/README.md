@@ -102,6 +102,21 @@ would change most of their states, so a slip that went out before a retraining w
 `lanes_exchanged` exchanges two data lanes, places no shot before the check that must find it, and
 expects every shot invalid until the lanes are put back.
 
+The `answer_skew_*` cases take the legal corners of the pins against the answer time: the two
+trigger copies 4 ns apart either way, data lane 0 and `adc_trigger` one bit-time late with the other
+data lanes three bit-times late (a lane set that straddles bit offsets 3 and 4), user word 0 on
+either parity, and ±100 ppm. Each has one bank with L = 4 and WINDOW_DELAY 20 at the host's minimum
+ANSWER_LATENCY, 200 or 300 triggers 58 to 358 samples apart, and expects every frame valid with no
+late result, pairing error or invalid answer counted. The testbench fails a case whose data lane 0
+is more than 500 ps from `adc_trigger` or whose trigger copies are more than 4 ns apart.
+
+The `lane_step_between_checks_*` cases run with PATTERN_INTERVAL 25,000 and step one data lane by a
+bit-time (lanes 4 and 5 later, lane 11 earlier, which starts a bit-time late) about 15 us after a
+pattern check. No window starts within 5 us after the step. The shots after that are X until the
+retrain bound has passed, so they may come invalid or with the states of the samples sent, and the
+later shots are V, because the capture must realign by then without the host. The generator makes
+sure that reading the stepped lane one bit off would change most of those states.
+
 The answer latency is the minimum, ceil((64 + WINDOW_DELAY + 8L) / 2) + 28 sys cycles, where 28
 is the specification's margin K with the assumed IDDRX2F gearing depth and the staggered tone
 pairs. A bank can add slack on top of it.
@@ -133,6 +148,10 @@ settings.
 | `bank<b>[_from_<sample>]_thresholds` | margin thresholds of the bank, absent when all are 0 (never written) |
 | `trigger_widths` | `index:samples` for trigger pulses narrower than 16 samples |
 | `overrun_triggers` | discarded triggers, each of which must set the overrun flag in one of the next frames |
+| `lane_delay_bits` | whole bit-times by which data lanes 0 to 11 and the frame lane arrive late against the DCO, from power-up |
+| `trigger_delay_bits`, `seq_trigger_delay_bits` | the same for `adc_trigger` and `seq_trigger`, negative for an early pin |
+| `pattern_word0_odd` | 1 sends the user pattern's word 0 on odd samples instead of even ones |
+| `pattern_check_before_stream` | the testbench forces a pattern check just before the stream, which starts as the ADC leaves its user pattern, and leaves PATTERN_INTERVAL at this value |
 
 A register op in `ops.txt` at the same sample right after `EV reset ctl` is held on the bus
 through that reset, so it lands in the first cycle after the reset ends.
