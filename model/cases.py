@@ -2094,6 +2094,16 @@ def answer_skew_cases():
                                  f"{straddle}, seq_trigger 4 ns ahead of adc_trigger and the ADC clock +100 ppm "
                                  "against the reference: every result is stored by its answer time", 306,
                                  LANES_STRADDLING, lead, ppm=100, triggers=300),
+        *[lambda ppm=ppm, seed=seed: case_answer_skew(
+            f"answer_skew_seq_lag_ppm_{'plus' if ppm > 0 else 'minus'}{abs(ppm)}",
+            f"{straddle}, seq_trigger 4 ns behind adc_trigger and the ADC clock {ppm:+d} ppm against the "
+            "reference: every result is stored by its answer time", seed, LANES_STRADDLING, lag, ppm=ppm,
+            triggers=300) for ppm, seed in ((100, 307), (-100, 308))],
+        *[lambda ppm=ppm, seed=seed: case_answer_skew(
+            f"answer_skew_word0_odd_ppm_{'plus' if ppm > 0 else 'minus'}{abs(ppm)}",
+            f"{straddle}, seq_trigger 4 ns ahead of adc_trigger, user word 0 on odd samples and the ADC clock "
+            f"{ppm:+d} ppm against the reference: every result is stored by its answer time", seed,
+            LANES_STRADDLING, lead, ppm=ppm, word0_odd=True, triggers=300) for ppm, seed in ((100, 309), (-100, 313))],
     ]
 
 

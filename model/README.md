@@ -102,12 +102,14 @@ would change most of their states, so a slip that went out before a retraining w
 `lanes_exchanged` exchanges two data lanes, places no shot before the check that must find it, and
 expects every shot invalid until the lanes are put back.
 
-The `answer_skew_*` cases take the legal corners of the pins against the answer time: the two
-trigger copies 4 ns apart either way, data lane 0 and `adc_trigger` one bit-time late with the other
-data lanes three bit-times late (a lane set that straddles bit offsets 3 and 4), user word 0 on
-either parity, and ±100 ppm. Each has one bank with L = 4 and WINDOW_DELAY 20 at the host's minimum
-ANSWER_LATENCY, 200 or 300 triggers 58 to 358 samples apart, and expects every frame valid with no
-late result, pairing error or invalid answer counted. The testbench fails a case whose data lane 0
+The `answer_skew_*` cases take the legal corners of the pins against the answer time. The two
+trigger copies are up to 4 ns apart either way, and the data lanes arrive either in step or with
+data lane 0 and `adc_trigger` one bit-time late and the other data lanes three bit-times late (a
+lane set that straddles bit offsets 3 and 4). With the straddling set the early copy (user word 0 on
+even or odd samples) and the late copy each run locked and at ±100 ppm, and the early copy also runs
+with the lanes in step at ±100 ppm. Each case has one bank with L = 4 and WINDOW_DELAY 20 at the
+host's minimum ANSWER_LATENCY, 200 or 300 triggers 58 to 358 samples apart, and expects every frame
+valid with no late result, pairing error or invalid answer counted. The testbench fails a case whose data lane 0
 is more than 500 ps from `adc_trigger` or whose trigger copies are more than 4 ns apart.
 
 The `lane_step_between_checks_*` cases run with PATTERN_INTERVAL 25,000 and step one data lane by a
