@@ -404,7 +404,7 @@ module tb_top;
   longint   stream_index = -1;
   real      gate_dco_until = 0.0;
   real      gate_data_until = 0.0;
-  int       lane_slip [13];
+  int       lane_slip [13] = '{default: 0};   // set before training by lane_delay_bits
   logic [7:0] lane_history [13];
   int       lane_skew_ps [13];
   int       lane_source [13];       // pin lane k carries the bits of lane_source[k]
@@ -648,7 +648,6 @@ module tb_top;
     logic [27:0] word;
     sample_start_ps = 20000.0;
     for (int lane = 0; lane < 13; lane++) begin
-      lane_slip[lane] = 0;
       lane_history[lane] = '0;
       lane_skew_ps[lane] = 0;
       lane_source[lane] = lane;
