@@ -156,12 +156,14 @@ def case_preamble_error():
     case.read(start - 100, TRACE_FIRST_ADDRESS, 0)
     case.read(start - 100, FCS_ERRORS, 0)
     case.event(start, "eth_preamble_error", f"{TRACE_FIRST_ADDRESS:06x}:{value:08x}")
+    # The first request after it reuses its number, which a board that executed it answers from
+    # the kept response, so TRACE_FIRST is read in the request after that.
     after = start + EVENT_SPACING
-    case.read(after, TRACE_FIRST_ADDRESS, 0)
     case.read(after, FCS_ERRORS, 1)
-    case.reg_write(after + 400, TRACE_FIRST_ADDRESS, value)
-    case.read(after + 800, TRACE_FIRST_ADDRESS, value)
-    case.read(after + 800, FCS_ERRORS, 1)
+    case.read(after + 400, TRACE_FIRST_ADDRESS, 0)
+    case.reg_write(after + 800, TRACE_FIRST_ADDRESS, value)
+    case.read(after + 1200, TRACE_FIRST_ADDRESS, value)
+    case.read(after + 1200, FCS_ERRORS, 1)
     case.notes.append("TRACE_FIRST acts only with TRACE_START, so the write changes no shot")
     return case
 

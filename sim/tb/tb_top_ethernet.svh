@@ -718,13 +718,12 @@
       "eth_echo": host.echo_request(argument.atoi(), argument.atoi() <= 1472);
       "eth_fault": host.bad_request(argument);
       // address:data, a register write whose request has RX_ER on a preamble byte. The next request
-      // takes a new number, so that a response kept for this one cannot answer it.
+      // takes the same number, which the board executes only if it dropped this one.
       "eth_preamble_error": begin
         logic [23:0] address;
         logic [31:0] data;
         if ($sscanf(argument, "%h:%h", address, data) != 2) fail({"bad eth_preamble_error argument ", argument});
         else host.bad_request("preamble_rx_error", 0, {1'b1, 7'b0, address, data});
-        host.sequence_number++;
       end
       "eth_short_preamble": begin
         bit          error;
