@@ -2,6 +2,7 @@
 import filecmp
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -39,7 +40,7 @@ def generator(name):
         return "model/host_cases.py"
     if name.startswith("margin_"):
         return "model/margin_cases.py"
-    if name.startswith("register_map"):
+    if name.startswith("register_map") or name == "snapshot_register_rules":
         return "model/register_map_cases.py"
     with open(os.path.join(CASES, name, "case.txt")) as handle:
         if "long_reader = 1\n" in handle.read():
@@ -65,6 +66,7 @@ def test_cases_are_committed():
 
 @pytest.fixture(scope="session")
 def regenerated():
+    shutil.rmtree(CHECK, ignore_errors=True)
     for directory, module in ((CHECK, "model.cases"), (CHECK, "model.eth_cases"), (CHECK, "model.host_cases"),
                               (CHECK, "model.margin_cases"), (CHECK, "model.register_map_cases"),
                               (os.path.join(CHECK, "unit"), "model.unitvec")):
