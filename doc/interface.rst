@@ -373,9 +373,10 @@ An answer leaves in cycle ``T_ans = T_trig + ANSWER_LATENCY[bank]``, when its
 first cycle reaches the ODDR inputs, for ``ANSWER_LATENCY`` of 5 or more. A
 smaller value is stored as written, and the frame leaves in ``T_trig + 5``.
 Every accepted trigger gets exactly one frame, in trigger order, and an invalid
-shot sends state 3 for every qubit. A ``rst_sys`` cuts short a frame already
-started on the link, and the rest of its bit-times are 0 on every lane
-(README, known issues). Every other pending shot gets no frame.
+shot sends state 3 for every qubit. A frame whose first cycle has reached the
+ODDR inputs when ``rst_sys`` asserts goes out whole with its levels, and its
+feature record is sent as well. Every other shot pending at the reset gets
+neither a frame nor a record, so the host and the sequencer see the same shots.
 
 Margin level example
 --------------------
@@ -1402,10 +1403,11 @@ been composed.
 Feature stream
 ==============
 
-Shot control writes one record per accepted trigger, valid or not, so the
-host sees every shot number. It hands the record to the packetizer eight
-``sys_clk`` cycles after the shot's frame request, at most one every 4 cycles
-and with no back-pressure. Records are 11 words of 32 bits (44 bytes):
+Shot control writes one record for every frame, valid or not, so the host
+sees every shot number that the sequencer sees. It hands the record to the
+packetizer eight ``sys_clk`` cycles after the shot's frame request, at most one
+every 4 cycles and with no back-pressure. Records are 11 words of 32 bits (44
+bytes):
 
 =====  ===============  ===================================================================================
 Word   Bits             Field
@@ -1461,6 +1463,15 @@ The FIFO holds 128 records. A record that finds it full is lost and counted
 cause. While ``rst_tx`` is asserted records are discarded, and the packet
 sequence restarts at 0 after it, so the host sees the reset as a restart of the
 sequence.
+
+A ``rst_sys`` leaves the packetizer and the stream settings alone. The record
+of a frame sent through the reset (`Sequencer link`_) reaches the packetizer up
+to eight cycles into the reset and is streamed as usual, but the histograms,
+which are in reset then, do not count it. The next record carries shot 0, so
+the host sees the reset as a restart of the shot numbers. For example, with a
+``rst_sys`` that asserts two cycles after the frame request of shot 41, the
+host receives the records of shots 40, 41, 0, 1 and so on, and the shots after
+41 that were pending at the reset have no record and no frame.
 
 Trace requests and the slot ring
 ================================

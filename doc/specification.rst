@@ -1654,7 +1654,9 @@ synchronously through two flops. The exception is a ``RESET_CONTROL`` pulse of
 ``rst_sys``, which enters through two ``sys_clk`` flops and so asserts
 ``rst_sys`` on a clock edge. The link is reset by the PLL lock alone and takes
 ``rst_sys`` as data, so it starts no frame while the reset is asserted and
-finishes the one in flight. A PLL that is not locked holds ``rst_sys``,
+finishes the one in flight. The feature store and the record pipeline of
+``shot_record`` have no reset and take ``rst_sys`` as data in the same way, so
+that frame's record leaves too. A PLL that is not locked holds ``rst_sys``,
 ``rst_ctl``, ``rst_sdram``, ``rst_rx`` and ``rst_tx``. ``rst_dsp`` is asserted by clock loss, by
 ``RESET_CONTROL[0]`` and by ``rst_sys``. ``RESET_CONTROL`` pulses a domain's
 reset for 64 ``ctl_clk`` cycles. The pulse generator, the clock monitor, the
@@ -1692,14 +1694,16 @@ Reset          Causes                 Own domain                                
                                                                                 get errors.
 ``rst_sys``    PLL unlock,            Shot control and the sys counters are     Asserts ``rst_dsp``, so no shot paired
                ``RESET_CONTROL[1]``   cleared. A frame that has reached the     before the reset returns a result after
-                                      link goes out whole, but loses its        it, and the capture retrains. Bank
-                                      feature record if that has not left yet.  writes, ``SWAP`` and reads of sys
-                                      The other pending shots get no frame,     counters get errors.
-                                      triggers during the reset are not
-                                      answered, and the shot number restarts
-                                      at 0. The active bank, a pending swap,
-                                      the swap count and both answer latencies
-                                      are kept, and a drain completes at once.
+                                      link goes out whole, and its feature      it, and the capture retrains. Bank
+                                      record leaves during the reset but is     writes, ``SWAP`` and reads of sys
+                                      not counted by the histograms. The other  counters get errors.
+                                      pending shots get no frame and no
+                                      record, triggers during the reset are
+                                      not answered, and the shot number
+                                      restarts at 0. The active bank, a
+                                      pending swap, the swap count and both
+                                      answer latencies are kept, and a drain
+                                      completes at once.
 ``rst_ctl``    PLL unlock,            Register core, the ctl ends of the        Settings already transferred are kept.
                ``RESET_CONTROL[2]``   settings channels, the JTAG bridge's bus  A ``RESET_CONTROL`` ctl write waits for
                                       side, the ADC SPI, the capture's          idle settings channels, so it cuts no

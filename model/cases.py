@@ -2007,8 +2007,8 @@ LINK_RESET_LEAD = 100        # samples from EV link_reset to the frame it is tim
 
 
 class LinkResetCase(Case):
-    """Sys resets timed into a frame on the link. The frame in flight goes out whole, and a shot
-    still waiting for its answer gets no frame."""
+    """Sys resets timed into a frame on the link. The frame in flight goes out whole with its
+    feature record, and a shot still waiting for its answer gets neither."""
 
     def __init__(self, name, description, seed):
         super().__init__(name, description, seed)
@@ -2041,7 +2041,7 @@ def case_link_sys_reset_frame():
     repeats = 16
     case = LinkResetCase("link_sys_reset_frame",
                          f"{repeats} sys resets, each asserted 0 to 30 ns after the first bit-time of a frame has "
-                         "left the link pins, 2 ns later each time: every frame goes out whole", 171)
+                         "left the link pins, 2 ns later each time: every frame goes out whole with its feature record", 171)
     settings = replace(bank_settings(1), answer_latency=400)
     case.setup(settings)
     # the first frame gives the trigger-to-frame offset and the first sys reset the write's delay to rst_sys

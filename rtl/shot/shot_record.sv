@@ -1,7 +1,9 @@
 // Feature record of every frame, split from shot control so that it can be placed toward the
 // host front end and the histograms. It keeps the features of every pending entry in two block
 // RAMs, written when the pending table stores a result and read when the entry is issued. Every
-// input from the table side is a flop there, so the part can sit away from the table.
+// input from the table side is a flop there, so the part can sit away from the table. The store and
+// the record pipeline take rst as data, so a frame that the link took before a sys reset still
+// gets its record.
 module shot_record
   import shot_pkg::*;
 (
@@ -85,12 +87,9 @@ module shot_record
     store_entry = '0;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      store_busy  <= 1'b0;
-      store_word  <= '0;
-      store_entry <= '0;
-    end else if (store_valid) begin
+  // no reset, because the entry of a frame in flight may still be written after rst rises
+  always_ff @(posedge clk) begin
+    if (store_valid) begin
       store_busy  <= 1'b1;
       store_word  <= 2'd0;
       store_entry <= store_index;
@@ -139,19 +138,15 @@ module shot_record
     feature_valid = 1'b0;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      read_word     <= '0;
-      read_index    <= '0;
-      issue_pipe    <= '0;
-      feature_valid <= 1'b0;
-    end else begin
-      issue_pipe    <= {issue_pipe[4:0], issued};
-      feature_valid <= issue_pipe[5];
-      read_word     <= issued ? 2'd0 : read_word + 2'd1;
-      if (issued)
-        read_index <= issued_index;
-    end
+  // The link takes a request only when rst is low with it. An issue flagged in the first cycle of a
+  // reset never reached the link, so it is gated here, while the issues already in the pipeline go
+  // on to their records.
+  always_ff @(posedge clk) begin
+    issue_pipe    <= {issue_pipe[4:0], issued && !rst};
+    feature_valid <= issue_pipe[5];
+    read_word     <= issued ? 2'd0 : read_word + 2'd1;
+    if (issued)
+      read_index <= issued_index;
   end
 
   record_header_t               copy;
