@@ -926,6 +926,8 @@ module shot_control
   logic       record_store;
   logic [4:0] record_store_index;
 
+  initial record_store = 1'b0;
+
   always_ff @(posedge clk or posedge rst)
     if (rst)
       record_store <= 1'b0;
