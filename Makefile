@@ -109,7 +109,7 @@ netlist-smoke: $(BUILD)/synth/qrd_top.json
 
 # The whole top level in Verilator as a board on a TAP device, driven over a control socket
 HARNESS_INPUTS := @flow/rtl.f $(wildcard sim/ecp5/*.sv) $(addprefix sim/tb/,adc_spi_slave.sv eth_phy_model.sv \
-                  sdram_model.sv mdio_phy_model.sv spi_flash_model.sv tb_board_pins.svh tb_top_sdram.svh) \
+                  sdram_model.sv mdio_phy_model.sv spi_flash_model.sv tb_board_pins.svh tb_top_sdram.svh adc_lanes.svh) \
                   $(addprefix sim/harness/,harness_top.sv harness.cpp build.py) sim/run_tests.py
 harness: $(BUILD)/harness/obj/harness_top
 $(BUILD)/harness/obj/harness_top: FORCE

@@ -275,7 +275,8 @@ def unit_test(unit, vectors_ok, vectors_detail, timeout):
     work.mkdir(parents=True, exist_ok=True)
     (work / "coverage.dat").unlink(missing_ok=True)
     binary, build_seconds = verilate(f"tb_{unit}",
-                                     [f"-I{ROOT / 'sim' / 'unit'}", str(testbench), *UNITS[unit]],
+                                     [f"-I{ROOT / 'sim' / 'unit'}", f"-I{ROOT / 'sim' / 'tb'}", str(testbench),
+                                      *UNITS[unit]],
                                      work / "obj", work / "build.log",
                                      extra_flags=["--coverage-line"] if COVERAGE else [])
     if binary is None:

@@ -22,6 +22,7 @@ module harness_top;
 
   // Pins
 `include "tb_board_pins.svh"
+`include "adc_lanes.svh"
   wire         adc_spi_miso;
   wire  [31:0] sdram_dq;
   wire         flash_miso;
@@ -111,11 +112,7 @@ module harness_top;
   // slot 1, and seq_trigger is the same level.
   task automatic drive_slot(input logic [27:0] word, input int slot);
     logic [12:0] bits;
-    for (int k = 0; k < 6; k++) begin
-      bits[k]     = word[12 + 2*k + 1 - slot];
-      bits[6 + k] = word[2*k + 1 - slot];
-    end
-    bits[12] = (slot == 0);
+    bits = adc_lane_bits(word[23:0], slot);
     adc_trigger = (slot == 0) ? word[27] : word[26];
     seq_trigger = adc_trigger;
     adc_data = bits[11:0];

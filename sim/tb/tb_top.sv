@@ -62,6 +62,7 @@ module tb_top;
   // Pins
 `include "tb_board_pins.svh"
 `include "margin_levels.svh"
+`include "adc_lanes.svh"
   wire         adc_spi_miso;
   wire  [31:0] sdram_dq;
   logic        flash_miso = 1'b0;
@@ -516,11 +517,7 @@ module tb_top;
   task automatic drive_slot(input logic [27:0] word, input int slot);
     logic [12:0] bits;
     logic        out_bit;
-    for (int k = 0; k < 6; k++) begin
-      bits[k]     = word[12 + 2*k + 1 - slot];
-      bits[6 + k] = word[2*k + 1 - slot];
-    end
-    bits[12] = (slot == 0);
+    bits = adc_lane_bits(word[23:0], slot);
 
     // Triggers come from the sequencer and never stop with the ADC clock
     drive_pin(13, trigger_bit(2 * adc_count + slot - trigger_delay_bits), skew_base_ps);

@@ -3,6 +3,7 @@
 
 module tb_adc_capture;
   import capture_pkg::*;
+`include "adc_lanes.svh"
 
   localparam int DCO_PS = 4000;
   localparam int CTL_PS = 20000;
@@ -114,11 +115,7 @@ module tb_adc_capture;
 
   task automatic drive_slot(input logic [23:0] word, input int slot);
     logic [12:0] bits;
-    for (int k = 0; k < 6; k++) begin
-      bits[k]     = word[12 + 2*k + 1 - slot];
-      bits[6 + k] = word[2*k + 1 - slot];
-    end
-    bits[12] = (slot == 0);
+    bits = adc_lane_bits(word, slot);
     for (int lane = 0; lane < 13; lane++) begin
       lane_history[lane] = {lane_history[lane][6:0], bits[lane]};
       if (lane == 12) adc_fco = lane_history[lane][2 + lane_step[lane]];
