@@ -181,10 +181,17 @@ def tree_relative(argument):
     return argument
 
 
+# Main loop of every testbench built here. Verilator's own (--binary) writes the coverage file only
+# after $finish, so a run stopped by $error, $fatal or an assertion would add no counts.
+MAIN = ROOT / "sim" / "verilator_main.cpp"
+
+
 def verilate(top, sources, obj_dir, log_path, defines=(), extra_flags=(), libraries=True):
-    command = ["verilator", *VERILATOR_FLAGS, *extra_flags, "--top-module", top, "--Mdir", str(obj_dir),
-               "-o", top, *[f"+define+{d}" for d in defines],
-               *map(tree_relative, [*packages(), *(library_dirs() if libraries else []), *sources])]
+    flags = [flag for flag in VERILATOR_FLAGS if flag != "--binary"]
+    command = ["verilator", "--cc", "--exe", "--build", *flags, *extra_flags, "--top-module", top,
+               "--Mdir", str(obj_dir), "-o", top, "-CFLAGS", f"-DQRD_MODEL=V{top}",
+               *[f"+define+{d}" for d in defines],
+               *map(tree_relative, [*packages(), *(library_dirs() if libraries else []), *sources, str(MAIN)])]
     environment = dict(os.environ)
     if OBJECT_CACHE:
         if shutil.which("ccache") is None:
@@ -775,7 +782,11 @@ def model_check(unit, fault, message, timeout):
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    passed, _, seconds = run_binary([str(binary), f"+fault={fault}"], work / "run.log", timeout)
+    command = [str(binary), f"+fault={fault}"]
+    # the model's stop writes the counts too, so a coverage build is pointed away from the checkout
+    if COVERAGE:
+        command.append(f"+verilator+coverage+file+{work / 'coverage.dat'}")
+    passed, _, seconds = run_binary(command, work / "run.log", timeout)
     text = (work / "run.log").read_text(errors="replace")
     caught = not passed and re.search(message, text) is not None
     detail = f"caught: '{message}'" if caught else f"not caught, see {work / 'run.log'}"

@@ -1,6 +1,9 @@
-"""Line coverage check of sim/run_tests.py on planted coverage files of a small rtl/ tree."""
+"""Line coverage check of sim/run_tests.py on planted coverage files of a small rtl/ tree, and on a
+small Verilator build whose runs stop early."""
 import sys
 from pathlib import Path
+
+import pytest
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "sim"))
@@ -103,3 +106,78 @@ def test_run_without_coverage_file_fails(tmp_path):
     assert "1 of 2 runs wrote no coverage" in result.detail
     result, _ = check(root, [], [])
     assert not result.passed
+
+
+# A Verilator build with coverage, through the testbenches' own main loop
+
+COUNTER = """module counter (input logic clock, input int stop_at, output logic [7:0] count);
+  initial count = '0;
+  always_ff @(posedge clock) begin
+    count <= count + 8'd1;
+    if (int'(count) == stop_at) $error("counter: stopped at %0d", count);
+  end
+endmodule
+"""
+
+TESTBENCH = """module tb_stop;
+  logic       clock = 1'b0;
+  logic [7:0] count;
+  int         stop_at = -1;
+  counter dut (.clock, .stop_at, .count);
+  initial begin
+    void'($value$plusargs("stop_at=%d", stop_at));
+    if ($test$plusargs("hang")) forever #5 clock = ~clock;
+    repeat (40) #5 clock = ~clock;
+    $display("TB PASS");
+    $finish;
+  end
+endmodule
+"""
+
+
+@pytest.fixture(scope="module")
+def stopping_build(tmp_path_factory):
+    root = tmp_path_factory.mktemp("verilated")
+    (root / "rtl" / "unit").mkdir(parents=True)
+    (root / "rtl" / "unit" / "counter.sv").write_text(COUNTER)
+    (root / "tb_stop.sv").write_text(TESTBENCH)
+    obj_dir = root / "build" / "tb_stop" / "obj"
+    binary, _ = run_tests.verilate("tb_stop", [str(root / "tb_stop.sv"), str(root / "rtl" / "unit" / "counter.sv")],
+                                   obj_dir, root / "build.log", extra_flags=["--coverage-line"], libraries=False)
+    assert binary is not None, (root / "build.log").read_text()
+    return root, binary, obj_dir
+
+
+def simulate(root, binary, name, plusargs, timeout=60):
+    run_dir = root / "build" / "runs" / name
+    run_dir.mkdir(parents=True)
+    command = [str(binary), *plusargs, f"+verilator+coverage+file+{run_dir / 'coverage.dat'}"]
+    passed, detail, _ = run_tests.run_binary(command, run_dir / "run.log", timeout)
+    return run_dir, passed, detail
+
+
+def test_run_stopped_on_error_writes_coverage(stopping_build):
+    root, binary, obj_dir = stopping_build
+    full, passed, detail = simulate(root, binary, "full", [])
+    assert passed, detail
+    assert (full / "coverage.dat").exists()
+
+    # $error ends the run in Verilator's fatal path, which must still leave the counts
+    stopped, passed, detail = simulate(root, binary, "stopped", ["+stop_at=5"])
+    assert not passed
+    assert "exit code 1" in detail or "%Error" in detail, detail
+    assert "counter: stopped at 5" in (stopped / "run.log").read_text()
+    assert (stopped / "coverage.dat").exists()
+    result, _ = check(root, [full, stopped], [obj_dir])
+    assert "wrote no coverage" not in result.detail
+    assert "rtl/ line coverage" in result.detail, result.detail
+    result, _ = check(root, [stopped], [obj_dir])
+    assert "rtl/ line coverage" in result.detail, result.detail
+
+    # a run killed at its time limit leaves no file, and the check fails
+    killed, passed, detail = simulate(root, binary, "killed", ["+hang"], timeout=3)
+    assert not passed and "timeout" in detail
+    assert not (killed / "coverage.dat").exists()
+    result, _ = check(root, [full, stopped, killed], [obj_dir])
+    assert not result.passed
+    assert "1 of 3 runs wrote no coverage" in result.detail

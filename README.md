@@ -68,7 +68,7 @@ Outside CI:
 |---|---|
 | `make model` | the four Murphi models and their planted faults (about 6 minutes) |
 | `make four-state` | the whole top level in Icarus through case `trace_request_stride` over Ethernet, past the SDRAM start-up, a trace write and its host read (about 270 µs), failing on any unknown board output after its domain's reset or on a step that did not happen (7 to 12 minutes) |
-| `make coverage` | line coverage of every file under `rtl/` over the short cases, the unit testbenches and the recovery testbench, all built with line coverage. It fails below the release rule's 90%, and a file that no coverage build reads counts every line as missed. The figure and the tables by folder and by file go to `build/sim-coverage/coverage/summary.txt` (27 to 30 minutes at `JOBS=4`, so not in CI) |
+| `make coverage` | line coverage of every file under `rtl/` over the short cases, the unit testbenches and the recovery testbench, all built with line coverage. It fails below the release rule's 90%, and a file that no coverage build reads counts every line as missed. A run that stops on `$error`, `$fatal` or an assertion still writes its counts, and a run that leaves no coverage file fails the check. The figure and the tables by folder and by file go to `build/sim-coverage/coverage/summary.txt` (27 to 30 minutes at `JOBS=4`, so not in CI) |
 | `make sim-long` | full-length top-level cases, the 10 ms traced run and the 10 ms PHY reset (`long_phy_management`) among them |
 | `make retrain` | the retraining loop against the harness: an own-tone bank, balanced calibration shots traced from the live trigger count, slots read back and joined with the prepared states, kernels trained by the model, loaded and swapped, and a verification block against the model (`RETRAIN_SHOTS` traced shots) |
 | `make harness-faults` | harness cases: trace requests armed from the live trigger count and armed late, bank loads cut by a DSP reset and by an ADC clock stop |
@@ -424,9 +424,3 @@ Host package and harness:
     lost at K = 40 (two pairing errors each), while case A alone passes at K = 30. The mend needs
     the pairing window widened or moved as well as a shorter result path or a larger K, inside the
     320 ns (K = 29 gives 312.6 ns at the pins). Not mended.
-34. `make coverage` fails on this tree without a figure: the three `power_up_random_init` runs stop
-    on shot control's assertion at 31 to 47 ns and write no coverage file, and the check fails a
-    run that leaves none ("3 of 3 runs wrote no coverage" on `--only power_up_random_init`). The
-    97.0% figure is of db69eed, which has no such case. The testbench should write its coverage on
-    a stop as well. The ADC lane bit order is also written out three times in the testbenches
-    (`tb_top`, the harness top and `tb_adc_capture`), where one shared function could serve.
