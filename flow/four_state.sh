@@ -8,7 +8,7 @@ mkdir -p "$out"
 
 # Icarus notes every constant select inside an always_* block (the block is then sensitive to the whole
 # vector) and every $error inside always_ff. Neither changes a result, so both stay in the log only.
-iverilog -g2012 -o "$out/tb_x_check.vvp" -s tb_x_check -Y .sv -y sim/ecp5 \
+iverilog -g2012 -o "$out/tb_x_check.vvp" -s tb_x_check -I sim/tb -Y .sv -y sim/ecp5 \
   sim/icarus/tb_x_check.sv sim/icarus/icarus_rgmii_host.sv sim/icarus/icarus_sdram.sv -f flow/rtl.f \
   2> "$out/iverilog.log" || { cat "$out/iverilog.log"; exit 1; }
 grep -v -e "sorry: constant selects in always_\* processes" -e "System task (\$error) cannot be synthesized" \

@@ -246,12 +246,10 @@ module tb_x_check;
     return word;
   endfunction
 
+  `include "adc_lanes.svh"
+
   task automatic drive_slot(input logic [27:0] word, input int slot);
-    for (int k = 0; k < 6; k++) begin
-      adc_data[k]     = word[12 + 2 * k + 1 - slot];
-      adc_data[6 + k] = word[2 * k + 1 - slot];
-    end
-    adc_fco     = (slot == 0);
+    {adc_fco, adc_data} = adc_lane_bits(word[23:0], slot);
     adc_trigger = (slot == 0) ? word[27] : word[26];
     seq_trigger = adc_trigger;
   endtask
