@@ -241,7 +241,9 @@ Function:
    stream carries no redundancy that shows a lone data lane a bit off, its lower lanes carry
    noise that reads the same after a time shift, and each check costs up to four shots (1% of
    shots at the default interval, 4.8% at 25,000), so checks every few microseconds would cost
-   most shots. Three attempts are given in the design review, finding 203. The ADC's test-mode
+   most shots. Three attempts are given in the design review, finding 203. The cases
+   `lane_step_between_checks_lane4_late`, `_lane5_late` and `_lane11_early` step a lane 15 µs after
+   a check at `PATTERN_INTERVAL` 25,000 and are listed as failing. The ADC's test-mode
    switch time (540 ns) is an assumed figure (specification, Board assumptions).
 9. The trigger lane copies data lane 0's delay tap and bit offset, so the board must route the
    trigger pair within 500 ps of data lane 0 (a board rule of the pin plan). The trigger carries no
@@ -316,7 +318,7 @@ Tests:
     `swap_register_rules` depend on ops landing closer together than Ethernet requests arrive, and
     they too pass through the bus port. `trace_sys_reset_pending` and `ctl_reset_after_bank_write`
     failed through the testbench's op timing and pass since it was corrected (finding 192,
-    `runs/2026-12-23-ethernet-case-timing.md`). The five cases of items 30 to 32 are listed with them.
+    `runs/2026-12-23-ethernet-case-timing.md`).
 20. The netlist smoke test runs in `make full`, not in CI, because building the netlist testbench
     takes 15 to 50 minutes. The netlist loses the register core's bus handshake and shot control's
     record port, so it checks records only at the host and does not time register accesses. Its
@@ -400,20 +402,6 @@ Host package and harness:
     exactness. Its shots came every 3.104 µs, not 2.5 µs, so that each pulse rings down before the
     next window, and 3,000 verification shots give each fidelity a standard error of about 0.003.
     The harness targets (`make retrain`, `make harness-faults`) run outside CI and need root.
-30. A `rst_sys` cuts a link frame short. The link's data and bit counter clear on the asynchronous
-    reset, so a frame whose first bit-times have left the pins ends with every lane 0, and some of
-    these frames pass the parity check with state 0 for the cut qubits under the shot's number.
-    Every accepted trigger should get exactly one whole frame (case `link_sys_reset_frame`, bus
-    port, listed). Not mended.
-31. A receive error in the preamble is not a bad frame: the receiver keeps RX_ER only from the
-    start delimiter on, so such a request is executed and answered and the FCS errors counter does
-    not move (case `eth_preamble_error`, listed). Not mended.
-32. From random initial values, asynchronous-reset flops without initial values hold random values
-    until their first clock edge, and flops without reset take them then, so at power-up `SWAP`
-    can read a phantom swap (0x0002) or shot control can send a slot event for a random slot. On
-    the device the configuration starts every flop at its reset value, so this is a simulation
-    fault, but the flops need initial values equal to their reset values (case
-    `power_up_random_init`, seeds 8, 14 and 36 listed). Not mended.
 33. At K = 28 a valid result can miss its `T_ans - 3` deadline for legal skews: the early trigger
     copy (up to 4 ns) together with a lane set that straddles bit offsets 3 and 4, or with the
     result crossing's drift at ±100 ppm, leaves no spare cycle, so such frames go out invalid and
