@@ -86,12 +86,11 @@ DRIFT_INTERVAL = 1250        # PATTERN_INTERVAL, dsp cycles (10 us)
 DRIFT_PS_PER_US = 2.0
 DRIFT_PHASE = 2200           # samples, about half a check cycle
 
-# Minimum answer latency in sys cycles beyond the last window sample. 29 was the smallest margin at
-# which every short case, the ppm cases included, got its result in time with gearing models of no
-# extra depth, and the IDDRX2F model's assumed bound of two more SCLK stages made it 31. The tone
-# pairs' staggered decimation brings the results 3 cycles earlier, so 28.
-ANSWER_MARGIN = 28
-DSP_TRIGGER_SPACING = 12     # samples, the DSP sequencer's rule against the previous trigger edge
+# Minimum answer latency in sys cycles beyond the last window sample. With the gearing bound, the
+# early trigger copy, a straddling lane set and +-100 ppm together a result is stored as late as
+# T_ans - 1 at 28, and the deadline is T_ans - 2, so 29.
+ANSWER_MARGIN = 29
+DSP_TRIGGER_SPACING = 18     # samples, the DSP sequencer's rule against the previous trigger edge
 # A bank this many cycles below the minimum ANSWER_LATENCY surely gets every result after its answer
 LATE_SLACK = 16
 
@@ -630,7 +629,7 @@ class Case:
         previous_edge = None
         for shot in shots:
             shot.window_start = fixedpoint.window_start(shot.trigger.sample, shot.settings.window_delay)
-            # the DSP sequencer drops a trigger closer than 12 samples to the previous edge of any kind
+            # the DSP sequencer drops a trigger closer than 18 samples to the previous edge of any kind
             close = previous_edge is not None and shot.trigger.sample - previous_edge < DSP_TRIGGER_SPACING
             previous_edge = shot.trigger.sample
             # a discarded trigger, or one that shot control missed in its reset, runs no window
@@ -1273,7 +1272,7 @@ def case_discarded_trigger():
     # trigger would pass the rule by 3, so a sequencer that kept it could run a window for it.
     overlapped = case.trigger(samples[-1] + DECIMATION + FILTER_SPAN - 4, width=3)
     extra = case.trigger(overlapped + 6, width=3)
-    third = case.trigger(overlapped + 18, width=3)
+    third = case.trigger(extra + DSP_TRIGGER_SPACING, width=3)
     periodic(case, third + SHOT_PERIOD, 3)
 
     def check(built):
@@ -1281,9 +1280,9 @@ def case_discarded_trigger():
         differs("a window at the discarded trigger", states_of(built, extra, shot.settings),
                 shot.result["state_word"])
     case.checks.append(check)
-    case.notes.append("triggers at 0, 3 and 9 sys cycles: shot control and the DSP sequencer both drop the "
-                      "second, the third is 12 samples after it, and it is X because it passes the spacing "
-                      "rule only against the last shot that ran")
+    case.notes.append(f"triggers at 0, 3 and {3 + DSP_TRIGGER_SPACING // 2} sys cycles: shot control and the DSP "
+                      f"sequencer both drop the second, the third is {DSP_TRIGGER_SPACING} samples after it, and it "
+                      "is X because it passes the spacing rule only against the last shot that ran")
     return case
 
 
@@ -1489,7 +1488,7 @@ def case_pending_table_full():
     burst = [case.trigger(first + SHOT_PERIOD + 8 * index, width=3) for index in range(PENDING_TABLE + 8)]
     periodic(case, burst[-1] + 2 * latency + 600, 3)
     case.notes.append("the burst is as dense as shot control accepts, so the DSP sequencer drops every shot "
-                      "in it after the first (closer than 12 samples) and they are answered invalid")
+                      f"in it after the first (closer than {DSP_TRIGGER_SPACING} samples) and they are answered invalid")
     return case
 
 

@@ -1,13 +1,14 @@
 // DSP side of the shot flow. A captured trigger waits in an 8-entry queue and pairs with the
-// descriptor that arrives 2 cycles before to 2 cycles after its capture, where the sys path (bank-3
+// descriptor that arrives 4 cycles before to 3 cycles after its capture, where the sys path (bank-3
 // input flop, 2-flop synchronizer, edge, toggle, 2-flop synchronizer here) lands against the
-// IDDRX2F path at any clock phase and gearing depth. A trigger closer than 12 samples to the
-// previous trigger edge is dropped, and unpaired triggers and descriptors are dropped and counted. Window arithmetic
-// and the spacing rule follow in a short pipeline, and the queue head becomes the next shot. Its
-// nco_load is asserted in the cycle before the one that holds sample W-24 of tone pair 0's window,
-// which starts 6 samples before W. nco_load_odd and nco_load_bank hold the load's parity and bank
-// from at least the cycle before nco_load until the cycle after it, and a two-slot shot table
-// holds the shot number and validity until the states return.
+// IDDRX2F path at any clock phase, copy skew, lane set and gearing depth. A trigger closer than 18
+// samples to the previous trigger edge is dropped, and unpaired triggers and descriptors are
+// dropped and counted. Window arithmetic and the spacing rule follow in a short pipeline, and the
+// queue head becomes the next shot. Its nco_load is asserted in the cycle before the one that holds
+// sample W-24 of tone pair 0's window, which starts 6 samples before W. nco_load_odd and
+// nco_load_bank hold the load's parity and bank from at least the cycle before nco_load until the
+// cycle after it, and a two-slot shot table holds the shot number and validity until the states
+// return.
 module dsp_shot_sequencer
   import qrd_pkg::*;
   import shot_pkg::*;
@@ -70,17 +71,16 @@ module dsp_shot_sequencer
   localparam int SW = 21;
   localparam int CW = SW - 1;
   localparam int QUEUE_DEPTH = 8;
-  // A descriptor arriving in cycle d is used in d+2 and pairs with a trigger captured in d-2 .. d+2.
-  // With IDDRX2F gearing of no extra depth the testbench sees the trigger 1 cycle before d for even
-  // and 2 for odd trigger samples at locked clocks, and 0 to 2 as the phase drifts at 100 ppm. The
-  // sys path resamples the edge twice, which spreads the 6 ns of possible edge positions over less
-  // than 24 ns, so no phase gives a fourth value. The device's gearing may add up to 2 SCLK stages,
-  // which moves the trigger up to 2 cycles later, hence the wider window and the descriptor delay.
-  localparam int PAIR_WINDOW = 5;
-  localparam int DESC_DELAY = 2;
-  // Kept triggers are at least 12 samples (6 cycles) apart, one more than the window, so a
+  // A descriptor arriving in cycle d is used in d+5 and pairs with a trigger captured in d-3 .. d+4.
+  // With the gearing bound of 2 extra SCLK stages the testbench sees the trigger 0 to 3 cycles after
+  // d over copy skews of 4 ns either way, a straddling lane set and the phase drift at 100 ppm.
+  // Gearing of no extra depth moves the trigger 2 cycles earlier, so -2 to 3, and the window keeps
+  // a cycle to spare at each end.
+  localparam int PAIR_WINDOW = 8;
+  localparam int DESC_DELAY = 4;
+  // Kept triggers are at least 18 samples (9 cycles) apart, one more than the window, so a
   // trigger's window has closed before the next one is captured.
-  localparam int TRIGGER_SPACING = 12;
+  localparam int TRIGGER_SPACING = 18;
 
   typedef logic [SW-1:0] sample_t;
   typedef logic [CW-1:0] cycle_t;
@@ -147,6 +147,8 @@ module dsp_shot_sequencer
   logic [DESC_DELAY:0]       desc_delay_valid;
   logic [DESC_DELAY:0][15:0] desc_delay_shot;
   logic [DESC_DELAY:0]       desc_delay_bank;
+  logic [DESC_DELAY:0]       desc_delay_trace_en;
+  logic [DESC_DELAY:0][14:0] desc_delay_trace_slot;
   logic                      desc_valid;
   logic [15:0]               desc_shot;
   logic                      desc_bank;
@@ -159,12 +161,17 @@ module dsp_shot_sequencer
     else
       desc_delay_valid <= {desc_delay_valid[DESC_DELAY-1:0], desc_arrive};
 
+  // Descriptors may arrive 3 cycles apart, so every field moves along the delay line.
   always_ff @(posedge clk) begin
-    desc_delay_shot[0] <= desc_in.shot;
-    desc_delay_bank[0] <= desc_in.bank;
+    desc_delay_shot[0]       <= desc_in.shot;
+    desc_delay_bank[0]       <= desc_in.bank;
+    desc_delay_trace_en[0]   <= desc_in.trace_en;
+    desc_delay_trace_slot[0] <= desc_in.trace_slot;
     for (int k = 1; k <= DESC_DELAY; k++) begin
-      desc_delay_shot[k] <= desc_delay_shot[k-1];
-      desc_delay_bank[k] <= desc_delay_bank[k-1];
+      desc_delay_shot[k]       <= desc_delay_shot[k-1];
+      desc_delay_bank[k]       <= desc_delay_bank[k-1];
+      desc_delay_trace_en[k]   <= desc_delay_trace_en[k-1];
+      desc_delay_trace_slot[k] <= desc_delay_trace_slot[k-1];
     end
   end
 
@@ -177,20 +184,20 @@ module dsp_shot_sequencer
 
   logic [3:0] wr_ptr, head_ptr;
   logic       queue_full;
-  logic [2:0] since_trigger;
+  logic [3:0] since_trigger;
   logic       last_odd;
   logic       too_close, capture, capture_drop;
 
-  // s - s_last < 12 with s = 2c + odd, read from the cycle distance and the two parities. s_last is
+  // s - s_last < 18 with s = 2c + odd, read from the cycle distance and the two parities. s_last is
   // the previous trigger of any kind, so every trigger kept here is also kept by shot control, and
   // the descriptor of a trigger dropped here finds no open trigger.
   // The test is registered from the next distance and parity, so only the new trigger's own
   // parity is left behind the trigger flop, which sits in the capture far away.
-  localparam logic [2:0] SPACING_CYCLES = 3'(TRIGGER_SPACING / 2);
-  logic [2:0] since_next;
+  localparam logic [3:0] SPACING_CYCLES = 4'(TRIGGER_SPACING / 2);
+  logic [3:0] since_next;
   logic       last_odd_next, close_soon, close_tie;
 
-  assign since_next    = trigger_hit ? 3'd1 : since_trigger + 3'(since_trigger != 3'd7);
+  assign since_next    = trigger_hit ? 4'd1 : since_trigger + 4'(since_trigger != 4'd15);
   assign last_odd_next = trigger_hit ? trigger_odd : last_odd;
 
   initial begin
@@ -239,7 +246,7 @@ module dsp_shot_sequencer
 
   initial begin
     wr_ptr       = '0;
-    since_trigger = 3'd7;
+    since_trigger = 4'd15;
     last_odd     = 1'b0;
     open_age     = '0;
   end
@@ -247,7 +254,7 @@ module dsp_shot_sequencer
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       wr_ptr       <= '0;
-      since_trigger <= 3'd7;
+      since_trigger <= 4'd15;
       last_odd     <= 1'b0;
       open_age     <= '0;
     end else begin
@@ -647,11 +654,10 @@ module dsp_shot_sequencer
   logic        queue_trace_en   [QUEUE_DEPTH];
   logic [14:0] queue_trace_slot [QUEUE_DEPTH];
 
+  assign desc_trace_en   = desc_delay_trace_en[DESC_DELAY];
+  assign desc_trace_slot = desc_delay_trace_slot[DESC_DELAY];
+
   always_ff @(posedge clk) begin
-    if (desc_arrive) begin
-      desc_trace_en   <= desc_in.trace_en;
-      desc_trace_slot <= desc_in.trace_slot;
-    end
     stage1_trace_en   <= desc_trace_en;
     stage1_trace_slot <= desc_trace_slot;
     stage2_trace_en   <= stage1_trace_en;

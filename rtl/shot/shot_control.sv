@@ -95,8 +95,8 @@ module shot_control
   localparam int DEPTH = 32;
   localparam int TRIGGER_SPACING = 4;
   localparam int FRAME_CYCLES = 4;
-  // decision two cycles ahead: one for the request register here, one in the link
-  localparam int ISSUE_LEAD = 2;
+  // decision a cycle ahead, for the link's first register
+  localparam int ISSUE_LEAD = 1;
 
   typedef logic [TW-1:0] time_t;
 
@@ -613,9 +613,7 @@ module shot_control
 
   // The frame decision is registered one cycle ahead. An entry inserted into an empty table
   // is seen one cycle after its insertion, which is a cycle after its trigger, so answers are
-  // exact for ANSWER_LATENCY >= 5.
-  initial issue = 1'b0;
-
+  // exact for ANSWER_LATENCY >= 4.
   always_ff @(posedge clk or posedge rst) begin
     if (rst)
       issue <= 1'b0;
@@ -653,10 +651,6 @@ module shot_control
     ignore_count     = 3'd4;
     frame_gap        = 3'(FRAME_CYCLES);
     overrun_flag     = 1'b0;
-    frame_valid      = 1'b0;
-    frame_overrun    = 1'b0;
-    frame_shot       = '0;
-    frame_states     = '0;
     entry_seen       = '0;
     entry_ok         = '0;
     entry_traced     = '0;
@@ -691,10 +685,6 @@ module shot_control
       ignore_count     <= 3'd4;
       frame_gap        <= 3'(FRAME_CYCLES);
       overrun_flag     <= 1'b0;
-      frame_valid      <= 1'b0;
-      frame_overrun    <= 1'b0;
-      frame_shot       <= '0;
-      frame_states     <= '0;
       entry_seen       <= '0;
       entry_ok         <= '0;
       entry_traced     <= '0;
@@ -763,14 +753,10 @@ module shot_control
       // frame issue
       if (frame_gap < 3'(FRAME_CYCLES) || issue)
         frame_gap <= issue ? 3'd1 : frame_gap + 3'd1;
-      frame_valid <= issue;
       if (issue) begin
-        head_ptr      <= head_plus;
-        head_plus     <= head_plus + 5'd1;
-        head_shot     <= head_shot + 16'd1;
-        frame_overrun <= overrun_flag;
-        frame_shot    <= head_shot;
-        frame_states  <= head_good ? head_states : {8{qrd_pkg::STATE_INVALID}};
+        head_ptr  <= head_plus;
+        head_plus <= head_plus + 5'd1;
+        head_shot <= head_shot + 16'd1;
       end
       if (trigger_discard)
         overrun_flag <= 1'b1;
@@ -789,6 +775,12 @@ module shot_control
     if (result_store)
       entry_states[place_index] <= place_states;
   end
+
+  // The link registers the frame's first cycle from the head registers in the cycle of issue.
+  assign frame_valid   = issue;
+  assign frame_overrun = overrun_flag;
+  assign frame_shot    = head_shot;
+  assign frame_states  = head_good ? head_states : {8{qrd_pkg::STATE_INVALID}};
 
   //--------------------------------------------------------------------------
   // frame header, for the slot events and the record part
@@ -829,10 +821,10 @@ module shot_control
 `ifndef QRD_NO_MARGIN
   // The levels follow their result on their own toggle and are seen 1 to 3 cycles behind it.
   // Only the result placed last can take them, once it is stored, checked by its full shot
-  // number. The store is decided up to T_ans - 1 and written a cycle later from registers, so
-  // the shot compare drives nothing but those registers. The issue and, up to T_ans, the frame's
-  // own levels take a write of their cycle from the same registers, and the link reads the
-  // levels in the frame's third cycle.
+  // number. The store is decided up to T_ans and written into the entry a cycle later from
+  // registers. The issue in T_ans - 1 takes the write of its cycle, and in T_ans the frame's own
+  // levels take that cycle's write or its store directly, because the link reads the levels in
+  // the frame's second cycle, T_ans + 1.
   logic             margin_arrive, margin_valid, margin_store;
   margin_t          margin_in;
   logic [15:0]      margin_shot, margin_levels, last_shot;
@@ -840,7 +832,7 @@ module shot_control
   logic             write_valid;
   logic [4:0]       write_index;
   logic [15:0]      write_levels;
-  logic [1:0]       frame_open;
+  logic             frame_open, frame_store;
   logic [15:0]      entry_levels [DEPTH];
 
   cdc_toggle_rx #(.WIDTH($bits(margin_t)), .BUFFERS(1)) margin_rx (
@@ -874,7 +866,7 @@ module shot_control
     margin_valid = 1'b0;
     stored_live  = 1'b0;
     write_valid  = 1'b0;
-    frame_open   = '0;
+    frame_open   = 1'b0;
     frame_levels = '0;
   end
 
@@ -883,7 +875,7 @@ module shot_control
       margin_valid <= 1'b0;
       stored_live  <= 1'b0;
       write_valid  <= 1'b0;
-      frame_open   <= '0;
+      frame_open   <= 1'b0;
     end else begin
       margin_valid <= margin_arrive && !dsp_reset_sync && ignore_count == 3'd0;
       write_valid  <= margin_store;
@@ -894,9 +886,11 @@ module shot_control
       else if (margin_valid || capture_valid)
         stored_live <= 1'b0;
 
-      frame_open <= {frame_open[0], issue && head_good};
+      frame_open <= issue && head_good;
     end
   end
+
+  assign frame_store = frame_open && margin_store && margin_shot[4:0] == issue_index;
 
   // The link reads the levels of a frame in flight through a sys reset, so they have no reset and
   // hold while rst is asserted (rst rises on a clock edge and is taken as data here).
@@ -909,7 +903,9 @@ module shot_control
         frame_levels <= '0;
       else if (issue)
         frame_levels <= write_valid && write_index == head_ptr ? write_levels : entry_levels[head_ptr];
-      else if (frame_open != 2'b00 && write_valid && write_index == issue_index)
+      else if (frame_store)
+        frame_levels <= margin_levels;
+      else if (frame_open && write_valid && write_index == issue_index)
         frame_levels <= write_levels;
     end
 

@@ -282,7 +282,7 @@ module tb_shot_control;
 
   function automatic logic [15:0] expected_levels(input int shot);
     if (margin_wrong.exists(shot) || margin_none.exists(shot)) return 16'd0;
-    if (margin_lead.exists(shot)) return margin_lead[shot] >= 4 ? levels_of(shot) : 16'd0;
+    if (margin_lead.exists(shot)) return margin_lead[shot] >= 3 ? levels_of(shot) : 16'd0;
     return levels_of(shot);
   endfunction
 
@@ -471,13 +471,13 @@ module tb_shot_control;
                      gray_value(stale_gray)));
 
     // Results and levels around their deadlines. A bundle sent in sys cycle T_ans - k is seen 2
-    // cycles later. A result is stored 2 cycles after that, so one sent by T_ans - 7 is stored by
-    // T_ans - 3 and its states go out. Levels are stored a cycle after they are seen, so those sent
-    // by T_ans - 4 are stored by T_ans - 1 and go out. The levels come 1 to 3 cycles behind their
+    // cycles later. A result is stored 2 cycles after that, so one sent by T_ans - 6 is stored by
+    // T_ans - 2 and its states go out. Levels are stored a cycle after they are seen, so those sent
+    // by T_ans - 3 are stored by T_ans and go out. The levels come 1 to 3 cycles behind their
     // result, and shot 69's result is a cycle too late, so it is answered invalid with levels 0.
     begin
-      automatic int leads [10][2] = '{'{9, 8}, '{9, 7}, '{9, 6}, '{7, 6}, '{7, 5}, '{7, 4}, '{7, 3}, '{9, 2},
-                                      '{7, 0}, '{6, 4}};
+      automatic int leads [10][2] = '{'{8, 7}, '{8, 6}, '{8, 5}, '{6, 5}, '{6, 4}, '{6, 3}, '{6, 2}, '{8, 1},
+                                      '{6, -1}, '{5, 3}};
       for (int i = 0; i < 10; i++) begin
         result_lead[60 + i] = leads[i][0];
         margin_lead[60 + i] = leads[i][1];
