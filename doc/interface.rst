@@ -294,7 +294,7 @@ Trigger requirement at the pins                       Value          Reason
 ``adc_trigger`` transitions, against ``adc_data[0]``  within 0.5 ns  Sampled at lane 0's tap
 ``adc_trigger`` and ``seq_trigger`` high, minimum     16 ns          Seen by the ``sys_clk`` flop
 Both copies low between pulses, minimum               16 ns          Seen by the ``sys_clk`` flop
-Rising edges of consecutive triggers, minimum apart   48 ns          Closer ones are not answered valid
+Rising edges of consecutive triggers, minimum apart   72 ns          Closer ones are not answered valid
 Skew between the two copies, maximum                  4 ns           Matched fan-out
 ====================================================  =============  ============================
 
@@ -306,8 +306,8 @@ periods, so the ``seq_trigger`` flop sees each level at least once with its
 setup and hold met. A trigger less than 4 ``sys_clk`` cycles (32 ns) after the
 previous accepted one is discarded by shot control, gets no frame, is counted
 as an overrun and is flagged in the next frame. The DSP side drops a trigger
-less than 12 samples (48 ns) after the previous trigger edge, so a trigger 32
-to 47 ns after the previous one gets a frame with every qubit invalid and
+less than 18 samples (72 ns) after the previous trigger edge, so a trigger 32
+to 71 ns after the previous one gets a frame with every qubit invalid and
 counts two pairing errors (the trigger and its descriptor). Near either limit
 the two sides may disagree only in a way that gives pairing errors and invalid
 shots, never a shifted window.
@@ -343,7 +343,7 @@ Lane   b0         b1         b2           b3           b4         b5         b6 
 S(q) is the state of qubit q and M(q) its margin level (0 to 3), with j = 0 to
 3, so lanes 1 to 4 carry qubits 0 and 1, 2 and 3, 4 and 5, and 6 and 7. An
 invalid answer sends every M(q) as 0, and so does a valid one whose levels did
-not reach shot control by ``T_ans - 1`` (specification, Margin levels). Parity
+not reach shot control by ``T_ans`` (specification, Margin levels). Parity
 (b7 of lane 0) makes the number of ones in the 40-bit frame even. The state
 bits end with bit-time 3.
 
@@ -370,8 +370,8 @@ Lane             b0  b1  b2  b3  b4  b5  b6  b7
 ===============  ==  ==  ==  ==  ==  ==  ==  ==
 
 An answer leaves in cycle ``T_ans = T_trig + ANSWER_LATENCY[bank]``, when its
-first cycle reaches the ODDR inputs, for ``ANSWER_LATENCY`` of 5 or more. A
-smaller value is stored as written, and the frame leaves in ``T_trig + 5``.
+first cycle reaches the ODDR inputs, for ``ANSWER_LATENCY`` of 4 or more. A
+smaller value is stored as written, and the frame leaves in ``T_trig + 4``.
 Every accepted trigger gets exactly one frame, in trigger order, and an invalid
 shot sends state 3 for every qubit. A ``rst_sys`` cuts short a frame already
 started on the link, and the rest of its bit-times are 0 on every lane
@@ -734,9 +734,9 @@ Address   Counter                 Domain  Counts
 0x000011  valid answers           sys     Frames sent with states from a valid result
 0x000012  invalid answers         sys     Frames sent with every qubit invalid
 0x000013  late results            sys     Results dropped because their frame was already decided
-                                          (``T_ans - 2``)
+                                          (``T_ans - 1``)
 0x000014  stale results           sys     Results for a shot number not pending, and second results
-0x000015  pairing errors          dsp     Triggers discarded (closer than 12 samples or queue full),
+0x000015  pairing errors          dsp     Triggers discarded (closer than 18 samples or queue full),
                                           triggers and descriptors left unpaired, and shots whose NCO load
                                           time had passed
 0x000016  spacing errors          dsp     Shots invalid by the spacing rule

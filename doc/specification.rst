@@ -1028,27 +1028,41 @@ Field           Bits  Meaning
 ``label``       16    Trace label from the host's request, 0 if not traced
 ==============  ====  ====================================================
 
-The DSP side drops a trigger less than 12 samples after the previous trigger
+The DSP side drops a trigger less than 18 samples after the previous trigger
 edge of any kind, and queues the others in an 8-entry queue. The distance test
 is registered from the next cycle distance and parity, so only the new
 trigger's own parity is left behind the capture's trigger flop. Because shot
 control discards only triggers less than 4 cycles after its last accepted one,
-every trigger kept by the DSP side is also kept by shot control. The
-descriptor is delayed by 2 cycles and pairs only with a trigger captured 2
-cycles before to 2 cycles after it arrives. The sys path (input flop,
-synchronizer, edge, toggle, synchronizer) lands 0 to 2 cycles after the
-IDDRX2F path at any clock phase with gearing of no extra depth (the testbench
-sees 1 cycle for even and 2 for odd trigger samples at locked clocks, and 0 to
-2 as the phase drifts at ±100 ppm), and the device's gearing may move the
-IDDRX2F path up to 2 cycles later (`Latency`_). The window is 5 cycles wide and
-kept triggers are at least 6 cycles apart, so at most one trigger is open at a
-time and a descriptor never pairs with a neighbour's trigger. A shot 32 to 47
-ns after the previous trigger is therefore accepted by shot control and
-answered invalid, because its descriptor finds no open trigger. A descriptor
-with no open trigger, a trigger whose window closes without one, a trigger
-dropped by the 12-sample rule or by a full queue, and a paired shot whose NCO
-load time has already passed are all dropped and counted as pairing errors. A
-trigger with no result is answered invalid at its answer time.
+every trigger kept by the DSP side is also kept by shot control.
+
+The descriptor is delayed by 4 cycles and pairs only with a trigger captured 3
+cycles before to 4 cycles after it arrives at the DSP side. The offset between
+the two (trigger capture cycle less descriptor arrival cycle) depends on the
+clock phase, the skew between the two copies, the lane set and the gearing
+depth. With the gearing bound of note a of `Latency`_, which the simulation
+models carry, the top-level cases measure:
+
+==================================================  ==================
+Copies, lanes and clocks (cases ``answer_skew_*``)  Offset (cycles)
+==================================================  ==================
+``seq_trigger`` 4 ns behind, straddling lanes       0 to 2 at ±100 ppm
+``seq_trigger`` 4 ns ahead, lanes in step           1 to 2 at ±100 ppm
+``seq_trigger`` 4 ns ahead, straddling lanes        1 to 3 at ±100 ppm
+==================================================  ==================
+
+Gearing of no extra depth moves the DSP trigger 2 cycles earlier, so the
+offset spans -2 to 3 over every legal combination. The window covers -3 to 4,
+a cycle more at each end. It is 8 cycles wide and kept triggers are at least 9
+cycles apart, so at most one trigger is open at a time and a descriptor never
+pairs with a neighbour's trigger. The 18-sample rule costs nothing, because
+shots of one bank closer than ``8L + 24`` samples (32 for L = 1) break the
+spacing rule anyway. A shot 32 to 71 ns after the previous trigger is
+accepted by shot control and answered invalid, because its descriptor finds no
+open trigger. A descriptor with no open trigger, a trigger whose window closes
+without one, a trigger dropped by the 18-sample rule or by a full queue, and a
+paired shot whose NCO load time has already passed are all dropped and counted
+as pairing errors. A trigger with no result is answered invalid at its answer
+time.
 
 Window, NCO load and validity
 -----------------------------
@@ -1058,7 +1072,10 @@ For a paired shot the window starts at ``W = s + 64 + WINDOW_DELAY`` (samples,
 L = 1 to 64 decimated samples, ADC samples ``W`` to ``W + 8L - 1``. The
 sequencer takes L = 0 as 1 and values above 64 as 64. The fixed 64 samples
 cover the descriptor crossing and the filter span of tone pair 0, whose window
-starts 6 samples before ``W``. The sequencer runs on pair 0's window ``W_0 =
+starts 6 samples before ``W``. At ``WINDOW_DELAY`` 0 pair 0's NCO load falls 17
+cycles after the trigger's capture cycle, and the shot must be in the
+next-shot register by cycle 15. A trigger paired at the end of its window, 8
+cycles after its capture, is there by cycle 12. The sequencer runs on pair 0's window ``W_0 =
 W - 6``. At sample ``W_0 - 24`` it loads the NCOs with the shot's bank and
 phase, and the decimation strobes follow at ``E_m = W_0 + 8m + 7`` for m = -3
 to L-1, the first three only priming the combs. Pair p's downconverters take
@@ -1123,13 +1140,15 @@ The pending table holds 32 entries in trigger order, each with the shot
 number, answer time, bank, a result flag, the states and a forced-invalid
 flag. The answer time is ``T_ans = T_trig + ANSWER_LATENCY[bank]``, and the
 frame's first cycle is at the ODDR inputs in cycle ``T_ans``. Shot control
-decides the frame 2 cycles before ``T_ans``. It carries the stored states if a
-valid result for that shot number was stored by then and the shot was not
-forced invalid, and otherwise every qubit is sent as 3. An accepted trigger is
-written into the table one cycle after ``T_trig`` from an insertion stage, so
-that the trigger edge drives only the stage's enables and not the table's write
-data, and answers are exact for ``ANSWER_LATENCY >= 5``. A smaller value sends
-the frame in ``T_trig + 5``, if no other frame is in the way. The bank and
+decides the frame in ``T_ans - 2`` and issues it in ``T_ans - 1``, when the
+link registers the frame's first cycle straight from the head registers. The
+frame carries the stored states if a valid result for that shot number was
+stored by ``T_ans - 2`` and the shot was not forced invalid, and otherwise
+every qubit is sent as 3. An accepted trigger is written into the table one
+cycle after ``T_trig`` from an insertion stage, so that the trigger edge
+drives only the stage's enables and not the table's write data, and answers
+are exact for ``ANSWER_LATENCY >= 4``. A smaller value sends the frame in
+``T_trig + 4``, if no other frame is in the way. The bank and
 answer time of the new entry are selected by the registered swap terms alone,
 because they are only used with an accepted trigger.
 
@@ -1162,19 +1181,43 @@ The host sets ``ANSWER_LATENCY`` per bank as
 ``ANSWER_LATENCY = ceil((64 + WINDOW_DELAY + 8L) / 2) + K``
 
 where the first term is the distance in ``sys_clk`` cycles from the trigger
-sample to the end of the window. ``T_trig`` comes 2 to 3 cycles after the
-trigger at the pins, and the frame's last bit-time ends 5 cycles after
-``T_ans`` (ODDR and four frame cycles), so the pin-to-pin latency to the end of
-the frame is about ``K + 7`` to ``K + 8`` cycles. The result must be stored by
-``T_ans - 3``, and it is stored about 24 to 25 cycles after the end of the
-last sample (`Latency`_), while ``T_ans - 3`` comes about ``K - 1`` to ``K``
-cycles after it. In release 1.0, with gearing models of no extra depth, K = 29
-was the smallest margin that every short case met, the ±100 ppm cases
-included, and the device's IDDRX2F may hold the samples up to 2 more cycles
-(`Latency`_), so K was 31. The staggered tone pairs bring every result 3
-cycles earlier, so K = 28, and the short cases pass at K = 28 with the 2 extra
-gearing stages. A bank set below the minimum answers its shots invalid and
-counts late results.
+sample to the end of the window, and K = 29. ``T_trig`` comes 2 to 3 cycles
+after the trigger at the pins, and the frame's last bit-time ends 5 cycles
+after ``T_ans`` (ODDR and four frame cycles), so the pin-to-pin latency to the
+end of the frame is about ``K + 7`` to ``K + 8`` cycles. A bank set below the
+minimum answers its shots invalid and counts late results.
+
+K follows from the result's path. The table below takes the worst of each
+term from the RTL (`Latency`_), counted from the end of the last window
+sample at the ADC pins to the end of the cycle in which the result is written
+into the pending table:
+
+=====================================================  ======
+Term                                                   Cycles
+=====================================================  ======
+Pins to IDDRX2F output, two word registers (note a)    4
+Lane set straddling bit offsets 3 and 4 (note b)       1
+Lane alignment, sample register                        1
+Mixer and decimation filter, last tone pair            8
+Kernel, last tone pair                                 5
+Discriminator, to ``state_valid``                      4
+Result toggle                                          1
+Synchronizer to ``sys_clk``, worst phase               2
+Capture, placing, store                                3
+Total                                                  29
+=====================================================  ======
+
+On the other side, ``seq_trigger`` up to 4 ns ahead of ``adc_trigger`` puts
+``T_trig`` as early as 1.5 cycles after the trigger sample at the pins, so the
+end of ``T_ans - 2`` comes at least ``K + 0.5`` cycles after the end of the
+last window sample. K must therefore be at least 28.5, and the sub-cycle
+phases do not all add: in the cases that combine the terms
+(``answer_skew_worst_ppm_plus100`` and ``_minus100``) the last results are
+placed in ``T_ans - 1`` at K = 28 and in ``T_ans - 2`` at K = 29, exactly the
+deadline. The levels follow by at most 2 cycles (`Margin levels`_) and their
+deadline, ``T_ans``, is 2 cycles later too. K = 29 leaves the late copy's
+frame 1.3 ns inside the 320 ns at the pins (`Latency`_), so no larger K is
+possible, and a larger spread of any term needs a shorter path.
 
 Margin levels
 -------------
@@ -1192,12 +1235,13 @@ store writes 0 there, and the levels are written a cycle after their store is
 decided, so an entry never shows the levels of an earlier shot. Results come a
 window apart, so the two writes share one write port and never meet.
 
-The levels' deadline is ``T_ans - 1``, two cycles after the states', because
-the link sends them in the frame's last two cycles. The issue in ``T_ans - 2``
-reads the entry's levels, or takes the write of that cycle, and the frame's
-levels register takes a write of the entry in ``T_ans - 1`` or ``T_ans``, which
-are the writes of stores decided in ``T_ans - 2`` and ``T_ans - 1``. The link
-reads the levels in ``T_ans + 1``. The bundle is seen 1 to 3 cycles after its
+The levels' deadline is ``T_ans``, two cycles after the states', because
+the link sends them in the frame's last two cycles. The issue in ``T_ans - 1``
+reads the entry's levels, or takes the write of that cycle, which is that of a
+store decided in ``T_ans - 2``. In ``T_ans`` the frame's levels register takes
+the entry's write of that cycle (a store decided in ``T_ans - 1``) or, for a
+store decided in ``T_ans`` itself, the received levels directly, without the
+write registers. The link reads the levels in ``T_ans + 1``. The bundle is seen 1 to 3 cycles after its
 result at any clock phase and its store is decided a cycle after it is seen,
 so that decision comes 0 to 2 cycles after the result's store. A result stored
 by its own deadline therefore always brings its levels in time. Later levels
@@ -1206,8 +1250,8 @@ answer sent invalid, for any reason, sends level 0 on every qubit, and record
 word 2 [15:0] carries the levels of the frame.
 
 For example, with ``ANSWER_LATENCY`` = 200 and ``T_trig`` = 1000, a result
-stored in cycle 1197 and its levels stored in 1199 both go out in the frame that
-starts at 1200. Levels whose store is decided in 1200 are too late, and the
+stored in cycle 1198 and its levels stored in 1200 both go out in the frame that
+starts at 1200. Levels whose store is decided in 1201 are too late, and the
 frame sends 0.
 
 Trace decision and feature record
@@ -1235,7 +1279,7 @@ part's own word counter, and an entry issued in cycle Y is read over Y+2 to
 Y+5, from the registered issue. An entry cannot be issued before s+1, so every
 word is written at least a cycle before it is read. Both sides are one cycle
 later than a single unit would need, and they must stay equal: with the store
-registered and the issue not, a result stored at ``T_ans - 3`` has its words
+registered and the issue not, a result stored at ``T_ans - 2`` has its words
 read in the cycles they are written, and its record carries the entry's old
 features. The record leaves eight cycles after the frame request, which keeps
 the EBR outputs behind a register.
@@ -1247,7 +1291,7 @@ used only in a cycle of issue. Issues are at least 4 cycles apart, so the new
 head has been read two cycles after an issue, and an entry inserted into an
 empty table has its answer time taken from the insertion stage, so its frame can
 be decided from the cycle after the insertion on (simulation assertions check
-both). The frame therefore still carries a result stored in ``T_ans - 3``, and
+both). The frame therefore still carries a result stored in ``T_ans - 2``, and
 no cycle is added to the answer.
 
 The slot event of a traced shot is decided with the frame request, or up to 3
@@ -1305,10 +1349,10 @@ host-side rules (which writes and swaps are refused) are in the interface
 specification.
 
 For example, bank A with ``WINDOW_DELAY`` = 200 and L = 64 has
-``ANSWER_LATENCY`` = 388 + 28 = 416, and bank B with ``WINDOW_DELAY`` = 0 and
-L = 1 has 36 + 28 = 64. A trigger at cycle 0 on bank A answers at 416. A swap
-at the next trigger, at cycle 312, would answer at 376, so the swap waits for a
-trigger at least ``416 - 64 + 4 = 356`` cycles after the last bank A trigger.
+``ANSWER_LATENCY`` = 388 + 29 = 417, and bank B with ``WINDOW_DELAY`` = 0 and
+L = 1 has 36 + 29 = 65. A trigger at cycle 0 on bank A answers at 417. A swap
+at the next trigger, at cycle 312, would answer at 377, so the swap waits for a
+trigger at least ``417 - 65 + 4 = 356`` cycles after the last bank A trigger.
 A steady train every 312.5 cycles holds it pending until the train pauses, and
 ``SWAP`` shows it pending meanwhile.
 
@@ -1404,11 +1448,11 @@ Mixer                                              4       5                8 wi
 Decimation filter                                  6       3
 Kernel, last tone pair, combine, scaling           8       5 (note c)       5
 Discriminator                                      4       4                4
-Result crossing, matching, frame decision          5       7 to 8 (note d)  in the total
+Result crossing, matching, frame decision          5       6 to 7 (note d)  in the total
 Link frame to the end of bit-time 7                4       4                in the total
 ODDR output                                        1       2 (note a)       in the total
-Total                                              36      about 35 to 37   35.9 to 37.0
-                                                                            (287.3 to 296.0 ns)
+Total                                              36      about 34 to 36   36.2 to 38.8
+                                                                            (290.0 to 310.0 ns)
 =================================================  ======  ===============  ==================
 
 The RTL column gives the units' fixed latencies, from the cycle that carries
@@ -1434,36 +1478,46 @@ c. The tone pairs are decimated a cycle apart, pair 0 first, and the kernel
    took 8.
 d. One cycle for the result toggle, 1 to 2 for the synchronizer depending on
    the clock phase, 3 for capture, matching and storing in the pending table,
-   and 2 for the frame decision and the link request, at the earliest answer
-   time. ``ANSWER_LATENCY`` rounds this to the trigger's cycle. Splitting the
-   feature record off shot control and the trigger's insertion stage add no
-   cycle to this path, and the margin levels keep their own deadline two
-   cycles after it (`Margin levels`_).
+   and 1 for the frame decision, from whose registers the link takes the
+   frame's first cycle, at the earliest answer time. ``ANSWER_LATENCY`` rounds
+   this to the trigger's cycle, and K covers the worst of every term
+   (`Answer time and results`_), so at the host's minimum the frame leaves up
+   to 2 cycles after this sum. Splitting the feature record off shot control
+   and the trigger's insertion stage add no cycle to this path, and the margin
+   levels keep their own deadline two cycles after it (`Margin levels`_).
 
-The measured total is taken at the link pins of the top-level testbench
-(``make sim``) over every valid shot of the short cases, both parities of the
-last sample and the ±100 ppm cases, with K = 28 and the gearing bound of note
-a. The testbench models neither the pad delays nor the routed offset of the
-trigger sampling point, so the figure at the device pins adds them, each an
+The measured total is taken at the link pins of the top-level testbench over
+every valid shot, with K = 29 and the gearing bound of note a, of the cases
+``answer_skew_*``, ``back_to_back_*``, ``ppm_*``, ``dropout_ppm_*``,
+``eth_ppm_*``, ``trigger_positions`` with its variants, ``spacing_violation``,
+``pending_table_full``, ``discarded_trigger_pairing`` and
+``result_behind_head``. Those with the trigger copies in step end their frames
+295.3 to 304.0 ns after the last window sample. ``seq_trigger`` 4 ns behind
+``adc_trigger`` moves ``T_trig``, and the frame with it, up to a cycle later,
+and ``answer_skew_seq_lag_ppm_plus100`` gives the longest figure. The
+testbench models neither the pad delays nor the routed offset of the trigger
+sampling point, so the figure at the device pins adds them, each an
 assumption:
 
 =============================================================  ==========  ==========================================
 Figure                                                         ns          Source
 =============================================================  ==========  ==========================================
-Simulation, last window sample to the end of bit-time 7        296.0       short cases, K = 28
+Simulation, last window sample to the end of bit-time 7        310.04      late copy, K = 29
 LVDS input buffer ahead of the DELAYF                          2.0         assumed (the DELAYF is modelled)
 LVDS output buffer                                             3.0         assumed
 Routed trigger sampling offset, timed part                     1.62        routed seeds (design review, finding 97)
 Untimed clock cells (DCO buffer, ECLKSYNCB, CLKDIVF, DCCA)     2.0         assumed maximum (finding 97)
-At the device pins                                             304.6
+At the device pins                                             318.66
 =============================================================  ==========  ==========================================
 
 The trigger offset counts because it puts the ``sys_clk`` grid, and the link
 with it, later against the ADC pins than in simulation. At the pins the frame
-thus ends at most 304.6 ns after the last window sample, 7.4 ns inside the
-312 ns target and 15.4 ns inside the limit, and the last state bit ends at most
-288.6 ns after it. The testbench fails every valid shot whose frame ends more
-than 320 - 8.62 = 311.38 ns after its last window sample. Release 1.0 (K =
+thus ends at most 318.66 ns after the last window sample, 1.34 ns inside the
+limit, and the last state bit ends at most 302.66 ns after it. That misses the
+312 ns design target by 6.66 ns, and with the copies in step the frame ends by
+312.6 ns. K = 30 would give 326.66 ns, so K = 29 is the only value that meets
+both the answer time and the limit. The testbench fails every valid shot whose
+frame ends more than 320 - 8.62 = 311.38 ns after its last window sample. Release 1.0 (K =
 31, the four pairs together) ended the last state bit up to 304.0 ns after the
 last window sample, so bit-time 7 up to 320.0 ns, 328.6 ns at the device
 pins, and it fails that check (319.25 ns in the two cases that were run
