@@ -548,8 +548,8 @@ module tb_shot_control;
                      latency_of[43], latency_of[44], latency_of[47], latency_of[48]));
 
     // A rst_sys k cycles after a frame request. The request in the cycle of the reset gets no frame,
-    // and one that the link has taken goes out whole, levels included, in its own cycles. The
-    // records of these frames are lost with the reset.
+    // and one that the link has taken goes out whole, levels included, in its own cycles. Their
+    // records are checked by the top-level case link_sys_reset_frame.
     for (int k = 0; k < 5; k++) begin
       automatic int checked = link_frames_checked;
       trigger();
