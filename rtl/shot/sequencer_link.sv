@@ -85,13 +85,6 @@ module sequencer_link (
     cycles_left = '0;
   end
 
-  initial begin
-    link_d0     = '0;
-    link_d1     = '0;
-    rest        = '0;
-    cycles_left = '0;
-  end
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       link_d0     <= '0;

@@ -867,7 +867,6 @@ module shot_control
     stored_live  = 1'b0;
     write_valid  = 1'b0;
     frame_open   = 1'b0;
-    frame_levels = '0;
   end
 
   always_ff @(posedge clk or posedge rst) begin
