@@ -1137,12 +1137,14 @@ Answer time and results
 -----------------------
 
 The pending table holds 32 entries in trigger order, each with the shot
-number, answer time, bank, a result flag, the states and a forced-invalid
-flag. The answer time is ``T_ans = T_trig + ANSWER_LATENCY[bank]``, and the
+number, answer time, bank, a result flag, the states, their parity and a
+forced-invalid flag. The answer time is ``T_ans = T_trig + ANSWER_LATENCY[bank]``, and the
 frame's first cycle is at the ODDR inputs in cycle ``T_ans``. Shot control
 decides the frame in ``T_ans - 2`` and issues it in ``T_ans - 1``, when the
 link registers the frame's first cycle straight from the head registers. The
-frame carries the stored states if a valid result for that shot number was
+states' parity is formed when the result is placed and read with them, so the
+link's parity bit takes one term for the states instead of a tree over them
+(an invalid answer's states have even parity). The frame carries the stored states if a valid result for that shot number was
 stored by ``T_ans - 2`` and the shot was not forced invalid, and otherwise
 every qubit is sent as 3. An accepted trigger is written into the table one
 cycle after ``T_trig`` from an insertion stage, so that the trigger edge

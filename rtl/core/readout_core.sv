@@ -470,6 +470,7 @@ module readout_core
   logic        frame_overrun;
   logic [15:0] frame_shot;
   logic [15:0] frame_states;
+  logic        frame_parity;
   logic [15:0] frame_levels;
   logic        active_bank;
   logic        swap_pending;
@@ -507,6 +508,7 @@ module readout_core
     .frame_overrun        (frame_overrun),
     .frame_shot           (frame_shot),
     .frame_states         (frame_states),
+    .frame_parity         (frame_parity),
     .frame_levels         (frame_levels),
     .feature_valid        (feature_valid),
     .feature_record       (feature_record),
@@ -538,6 +540,7 @@ module readout_core
     .frame_overrun (frame_overrun),
     .frame_shot    (frame_shot),
     .frame_states  (frame_states),
+    .frame_parity  (frame_parity),
     .frame_levels  (frame_levels),
     .frame_ready   (),
     .link_d0       (link_d0),

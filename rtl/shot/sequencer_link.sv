@@ -13,6 +13,8 @@ module sequencer_link (
   input  logic        frame_overrun,
   input  logic [15:0] frame_shot,
   input  logic [15:0] frame_states,
+  // parity of frame_states, formed a cycle earlier in shot control
+  input  logic        frame_parity,
   // levels of the frame, read two cycles after its request
   input  logic [15:0] frame_levels,
 
@@ -30,7 +32,13 @@ module sequencer_link (
   /* verilator lint_on UNUSEDSIGNAL */
   assign shot_unused = frame_shot[15:4];
 
-  assign parity_early = ^{1'b1, frame_overrun, frame_shot[3:0], frame_states};
+  assign parity_early = ^{1'b1, frame_overrun, frame_shot[3:0], frame_parity};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (frame_valid && frame_parity != ^frame_states)
+      $error("sequencer_link: frame parity %0b for states %h", frame_parity, frame_states);
+`endif
 
   always_comb begin
     // lane 0: start, overrun, shot number msb first, reserved, parity

@@ -62,6 +62,7 @@ module shot_control
   output logic                   frame_overrun,
   output logic [15:0]            frame_shot,
   output logic [15:0]            frame_states,
+  output logic                   frame_parity,
   output logic [15:0]            frame_levels,
 
   // feature record and slot event, with the frame
@@ -330,6 +331,7 @@ module shot_control
   time_t       entry_answer [DEPTH];
   logic        entry_bank   [DEPTH];
   logic [15:0] entry_states [DEPTH];
+  logic        entry_parity [DEPTH];
   logic [DEPTH-1:0] entry_ok, entry_seen, entry_forced;
   logic [DEPTH-1:0] entry_traced, entry_no_slot;
   logic [14:0] entry_slot   [DEPTH];
@@ -401,6 +403,7 @@ module shot_control
   logic [15:0] capture_shot, capture_states;
   logic        place_valid, place_ok, place_found, place_popped, place_behind, place_at_head, place_seen;
   logic [15:0] place_states;
+  logic        place_parity;
   logic [4:0]  place_index;
   logic [15:0] place_offset, place_distance;
   logic        place_still, result_store, result_late, result_stale;
@@ -429,6 +432,7 @@ module shot_control
     capture_states <= result_in.states;
     place_ok       <= capture_ok;
     place_states   <= capture_states;
+    place_parity   <= ^capture_states;
     // head_ptr and head_shot advance together from 0, so an entry's index is its shot number mod 32
     place_index    <= capture_shot[4:0];
     place_seen     <= entry_seen[capture_shot[4:0]];
@@ -511,6 +515,7 @@ module shot_control
   logic [4:0]  head_plus;
   logic        head_store;
   logic [15:0] head_states, head_label;
+  logic        head_parity;
   logic [14:0] head_slot;
   logic        head_ok, head_seen, head_forced, head_bank, head_traced, head_no_slot;
   // Own copy of head_traced for the slot events, which sit far from the frame and record logic.
@@ -522,6 +527,7 @@ module shot_control
 
   always_ff @(posedge clk) begin
     head_states  <= head_store ? place_states : entry_states[head_ptr];
+    head_parity  <= head_store ? place_parity : entry_parity[head_ptr];
     head_ok      <= head_store ? place_ok : entry_ok[head_ptr];
     head_seen    <= head_store || entry_seen[head_ptr];
     head_forced  <= force_all || entry_forced[head_ptr];
@@ -772,8 +778,10 @@ module shot_control
       entry_slot[tail_ptr]   <= insert_slot;
       entry_label[tail_ptr]  <= insert_label;
     end
-    if (result_store)
+    if (result_store) begin
       entry_states[place_index] <= place_states;
+      entry_parity[place_index] <= place_parity;
+    end
   end
 
   // The link registers the frame's first cycle from the head registers in the cycle of issue.
@@ -781,6 +789,8 @@ module shot_control
   assign frame_overrun = overrun_flag;
   assign frame_shot    = head_shot;
   assign frame_states  = head_good ? head_states : {8{qrd_pkg::STATE_INVALID}};
+  // every qubit at 3 has even parity
+  assign frame_parity  = head_good && head_parity;
 
   //--------------------------------------------------------------------------
   // frame header, for the slot events and the record part

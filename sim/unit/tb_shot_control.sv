@@ -33,6 +33,7 @@ module tb_shot_control;
   margin_t margin_data = '0;
   logic frame_valid, frame_overrun;
   logic [15:0] frame_shot, frame_states, frame_levels;
+  logic        frame_parity;
   logic [4:0] link_d0, link_d1;
   logic feature_valid;
   feature_record_t feature_record;
@@ -52,7 +53,7 @@ module tb_shot_control;
     .trace_done_pointer_gray(trace_write_pointer_gray),
     .trace_write_pointer, .trace_write_pointer_gray, .drop_toggle, .drop_data, .desc_toggle, .desc_data,
     .result_toggle, .result_data, .margin_toggle, .margin_data, .frame_valid, .frame_overrun,
-    .frame_shot, .frame_states, .frame_levels, .feature_valid,
+    .frame_shot, .frame_states, .frame_parity, .frame_levels, .feature_valid,
     .feature_record, .slot_event_valid, .slot_event_slot, .slot_event_complete, .status_req, .status_data,
     .status_ack, .active_bank(), .swap_pending(), .swap_draining(), .triggers_gray(), .valid_answers_gray(),
     .invalid_answers_gray(invalid_gray), .late_results_gray(late_gray), .stale_results_gray(stale_gray),
@@ -61,7 +62,7 @@ module tb_shot_control;
   );
 
   sequencer_link link (
-    .clk(sys_clk), .rst(rst_lock), .sys_reset(rst), .frame_valid, .frame_overrun, .frame_shot, .frame_states, .frame_levels,
+    .clk(sys_clk), .rst(rst_lock), .sys_reset(rst), .frame_valid, .frame_overrun, .frame_shot, .frame_states, .frame_parity, .frame_levels,
     .frame_ready(), .link_d0, .link_d1
   );
 
