@@ -203,7 +203,12 @@ Timing and implementation:
    stages) that no data sheet gives, assumed pad delays of at most 5 ns and the trigger sampling
    offset with its untimed clock cells at their assumed 2.0 ns. The limit runs to the last bit of
    the frame, and the tone pairs are decimated on windows 2 samples apart so that the frame leaves 3
-   cycles earlier than in release 1.0 (K = 28 instead of 31). The kernel's pair selection, two LUT
+   cycles earlier than in release 1.0. The answer margin is K = 29, and it has no spare cycle: the
+   worst legal combination (the sequencer's trigger copy 4 ns early, lanes straddling bit offsets 3
+   and 4, ±100 ppm) stores its result in `T_ans - 2`, its deadline, and with the copy 4 ns late the
+   frame ends at most 310.04 ns after the last window sample in simulation, 318.66 ns at the pins
+   with the assumed figures, 1.34 ns inside the 320 ns and over the 312 ns design target
+   (specification, Answer time and results). The kernel's pair selection, two LUT
    levels from the downconverters' outputs to the multipliers, is not timed out of context, since
    those runs do not time a unit's inputs (design review, finding 144).
 5. The design takes 62,814 LUT4 (75.1%, run 20, seed 1), 21% above the plan's 51,700 (by unit in
@@ -402,13 +407,11 @@ Host package and harness:
     exactness. Its shots came every 3.104 µs, not 2.5 µs, so that each pulse rings down before the
     next window, and 3,000 verification shots give each fidelity a standard error of about 0.003.
     The harness targets (`make retrain`, `make harness-faults`) run outside CI and need root.
-33. At K = 28 a valid result can miss its `T_ans - 3` deadline for legal skews: the early trigger
-    copy (up to 4 ns) together with a lane set that straddles bit offsets 3 and 4, or with the
-    result crossing's drift at ±100 ppm, leaves no spare cycle, so such frames go out invalid and
-    are counted late. A probe of the result's slack at shot control read -1 cycle with straddling
-    lanes and the copy 4 ns early. Cases written for it (not yet in the tree) show that a larger K
-    is not enough: with the copy early, straddling lanes and ±100 ppm together, the descriptor and
-    the DSP trigger fall outside the DSP sequencer's 5-cycle pairing window, and shots are still
-    lost at K = 40 (two pairing errors each), while case A alone passes at K = 30. The mend needs
-    the pairing window widened or moved as well as a shorter result path or a larger K, inside the
-    320 ns (K = 29 gives 312.6 ns at the pins). Not mended.
+
+Function, found after the findings on release 1.2 were mended:
+
+30. A record of a frame cut by a PLL unlock: the unlock asserts `rst_sys` without a `sys_clk` edge
+    and resets the link, which cuts its frame, while the record part goes on and sends the frame's
+    record as data. With `sys_clk` running, `rst_tx` asserts with it and the packetizer drops that
+    record. If `sys_clk` stops during the unlock, the record might be sent after the relock without
+    its frame. This was found by reading the RTL and is not simulated.
