@@ -134,7 +134,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
 | Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 in the whole design (637 in the discriminators, 70 in the rest), no EBR or multiplier; on the unit cut out of the core and built alone, 644 (release 1.1's code) and 685 (run 21's) | run 20; `make margin-units` on 7513c75 and in run 21 (known issue 18) |
 | Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4 in the whole design of run 20 (151 in run 21's, one over); 147 on the unit built alone in both | run 20; `make margin-units` (known issue 18) |
-| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 287.25 to 295.99 ns over 2,914 valid shots of the short cases (both trigger parities, ±100 ppm) at K = 28, with the assumed extra gearing depth in the primitive models; at most 304.6 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns) | CI check on commit 50735ff, specification (Latency), `runs/2026-12-22-staggered-pairs.md`; the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance), and no short case did in the CI check on 14bb02f |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 289.98 to 310.04 ns over 6,234 valid shots of 296 short case runs (both trigger parities, ±100 ppm, the trigger copies 4 ns apart either way, straddling lanes) at K = 29, with the assumed extra gearing depth in the primitive models; at most 318.66 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy (known issue 4) | `make sim` on the RTL of c72b6d4 less its parity change, specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance) |
 | State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 8b5d506: 342 passed, 15 listed known failures |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
