@@ -96,24 +96,25 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run and commit they come from. Version 1.2 is commit db69eed (full-size
-run 22, every clock met on all four seeds): release 1.1 with the host package (`software/`), the
-simulation harness with the retraining loop, the user guide, the histogram's count plus one formed
-from the held EBR word (finding 188) and the host engine's bulk header (finding 183). CI (`.ci/run`
-in a clean clone with an empty HOME) passed on commit a2de36e, the code of db69eed, in 23 minutes
-on an otherwise idle machine. In run 22 the recovery image met every clock, every unit timed out of
-context was a third above its clock, the netlist smoke test passed (291.25 to 295.25 ns) and the
-flash file had the specified layout (`runs/2026-12-24-full-size-22.md`). The retraining loop ran
-end to end against the RTL on the harness (`make retrain`, run record "Retraining run 1").
+Figures below name the run and commit they come from. Version 1.3 is the code of commit c72b6d4
+(full-size run 24): release 1.2 with the findings on it mended. A sys reset no longer cuts a link
+frame, and the frame that goes out through it keeps its feature record. A receive error in the
+preamble drops the request, a frame error at a pattern check's guard position is counted once,
+asynchronous-reset flops start at their reset values in simulation too, and the snapshot
+registers read and take their documented values. The DSP sequencer pairs over an 8-cycle window
+(triggers 18 samples apart), and the frame is issued a cycle later with K = 29, so every legal
+combination of trigger copy skew, lane set, gearing depth and ±100 ppm stores its result in time
+(findings 200 to 213). Run 24 meets every clock on seeds 1 and 4 with hold clean, 17 of 17
+crossings, the recovery image, out-of-context timing, the netlist smoke test and the flash layout,
+but misses `sys_clk` on seeds 2 and 3, and shot control's margin growth is over its 150 LUT4
+(known issues 1 and 18). CI (`.ci/run` in a clean clone with an empty HOME) passed on c72b6d4 in
+48 minutes beside two full-size runs: the 17 listed known failures failed as listed and every
+other simulation passed, and all 70 planted-fault rows were as listed. Line coverage is 97.4% on
+that code (`make coverage`). A lane step between pattern checks stays a missed requirement (known
+issue 8).
 
-The tree after version 1.2 adds one RTL change, which has not been placed and routed: a frame error
-at a pattern check's guard position pulses once, so retrains (0x18) and frame errors (0x19) count
-it (finding 202). It also restores the line coverage check (`make coverage`, 97.0% of 4,620 lines
-on the code of db69eed, run record "Line coverage") and corrects the documents. Four findings on
-version 1.2 have failing cases and no mend yet (known issues 30 to 33), and a lane step between
-pattern checks stays a missed requirement (known issue 8). CI (`.ci/run` in a clean clone with an empty
-HOME) passed on commit 969fb9d in 26 minutes: 344 simulations passed and the 20 listed known
-failures failed as listed, and all 70 planted-fault rows were as listed (mutants 1,163 s).
+Version 1.2 is commit db69eed (run 22, every clock met on all four seeds), version 1.1 is b64ee7b
+(run 20).
 
 Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 meet every clock).
 
@@ -123,7 +124,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 |---|---|---|---|
 | 1.0 | 7feb014 | The whole function at full size: eight tones, kernels over all tones, three-state discriminants, the fixed-latency link, the feature stream, histograms, traces in SDRAM, dual boot. Every clock met on seeds 1 and 4 of run 14 (and 2 in run 15). | Known issues of that commit; among them no confidence margin, `sys_clk` missed on seed 3, the slot ring after a second `rst_sys`, PHY management and JTAG untested. |
 | 1.1 | b64ee7b (full-size run 20) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model; growth 707 of 720 and 147 of 150 LUT4. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). NCO load values selected a cycle ahead of the load; event counters step from a flop; the ADC SPI master registers the pattern select. Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. Every clock met on all four seeds of run 20. | The phase trainer's routed check (board measurement needed), the host's pull to the middle of the die, the growth within the noise of its measurement, 1.9% of `sys_clk` to spare on the committed seed, a static-placer stall seen once (run 19, seed 2), CI over its 20-minute aim, and the other known issues. |
-| 1.2 | db69eed (full-size run 22) | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | Known issues 8 and 30 to 33 (found after release), `dsp_clk` 1.2% and `sys_clk` 0.02% to spare on the tightest seeds, CI over its 20-minute aim. |
+| 1.2 | db69eed (full-size run 22) | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | Known issue 8 and the findings mended in 1.3 (found after release), `dsp_clk` 1.2% and `sys_clk` 0.02% to spare on the tightest seeds, CI over its 20-minute aim. |
+| 1.3 | code of c72b6d4 (full-size run 24) | The findings on release 1.2: a started link frame and its record go out whole through a sys reset, preamble receive errors drop the request, the guard position's frame error counted once, initial values equal to the reset values (with a lint check), the snapshot registers' documented values, the 8-cycle pairing window with an 18-sample trigger rule, the frame issued in `T_ans - 1` with K = 29; the testbenches write coverage when a run stops and share one lane bit order. | `sys_clk` missed on seeds 2 and 3 (the histogram increment), shot control's margin growth +170 and +216 LUT4 against 150, no spare cycle at K = 29 and 318.66 ns at the pins against the 312 ns target, known issue 8, CI over its 20-minute aim. |
 
 ### Met
 
@@ -132,26 +134,26 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows, on release 1.0's common window and again with the staggered tone pairs | `runs/model-fidelity.md`, seed 1, commit 35f5e20; `runs/2026-12-22-staggered-pairs.md` |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
-| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 707 LUT4 in the whole design (637 in the discriminators, 70 in the rest), no EBR or multiplier; on the unit cut out of the core and built alone, 644 (release 1.1's code) and 685 (run 21's) | run 20; `make margin-units` on 7513c75 and in run 21 (known issue 18) |
-| Margin growth of shot control with the link, at most 150 LUT4 | 147 LUT4 in the whole design of run 20 (151 in run 21's, one over); 147 on the unit built alone in both | run 20; `make margin-units` (known issue 18) |
-| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 289.98 to 310.04 ns over 6,234 valid shots of 296 short case runs (both trigger parities, ±100 ppm, the trigger copies 4 ns apart either way, straddling lanes) at K = 29, with the assumed extra gearing depth in the primitive models; at most 318.66 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy (known issue 4) | `make sim` on the RTL of c72b6d4 less its parity change, specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance) |
+| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 697 LUT4 in the whole design, no EBR or multiplier; 655 on the unit cut out of the core and built alone | run 24 (`make full`, growth and `make margin-units`) (known issue 18) |
+| Margin growth of shot control with the link, at most 150 LUT4 | not met in version 1.3: +170 LUT4 in the whole design and +216 on the unit alone (run 24); it was met by version 1.2 (+140, run 22) and by the code of run 23 (+144 and +139) | known issue 18 |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 289.98 to 310.04 ns over 6,234 valid shots of 296 short case runs (both trigger parities, ±100 ppm, the trigger copies 4 ns apart either way, straddling lanes) at K = 29, with the assumed extra gearing depth in the primitive models; at most 318.66 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy (known issue 4) | `make sim` on the tree of bb6c1c3 (c72b6d4 without the parity store, same latencies), specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance) |
 | State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 8b5d506: 342 passed, 15 listed known failures |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
 | The trace ring recovers from a `rst_sys` with a traced shot pending, and a trace dropped for want of a staging buffer is flagged | done pointer moves on without the host, later traces read back equal; every dropped trace flagged in word 2 bit 31 and flag 7 | cases `trace_sys_reset_pending`, `trace_staging_drop`, `trace_staging_full`, unit test `shot_control` |
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
-| Recovery image meets every clock, hold too, no allow-fail | ctl 79.7, sys 188.8, rx 187.8, jtck 295.3 MHz, no hold violation | run 22 (and runs 7 to 21) |
-| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 to 22 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 22), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 22 |
-| Line coverage of the RTL by the testbenches (release target 90%) | 97.0% of 4,620 lines (4,485 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on the RTL of commit db69eed; 282 runs passed and the 15 listed known failures failed as listed | `make coverage`, `runs/2026-12-24-line-coverage.md` |
+| Recovery image meets every clock, hold too, no allow-fail | ctl 74.5, sys 177.8, rx 184.5, jtck 331.9 MHz, no hold violation | run 24 (and runs 7 to 23) |
+| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18 and 20 to 24 (`make full`): 15 valid shots bit-exact at the link pins (299.25 to 303.25 ns to bit-time 7 in run 24, at K = 29), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 24 |
+| Line coverage of the RTL by the testbenches (release target 90%) | 97.4% of 5,203 lines (5,072 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on the RTL of commit c72b6d4; 303 runs passed, the listed known failures failed as listed; a run that stops on an error now counts | `make coverage JOBS=8` (20 minutes beside a full-size run); the method in `runs/2026-12-24-line-coverage.md` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
-| Planted faults in CI | 69 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: 58 caught, 10 escaped as listed equivalent, row 42 retired (its line is gone); rows 60 (retired) and 70 checked alone on the landed code | CI check on commit 8b5d506; `tools/mutants.py check` of rows 60 and 70 |
-| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs, 26 link frames for 26 triggers | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on commit 14bb02f (the code of release 1.1) |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 22 (commit db69eed): dsp_clk 126.5 to 129.4, sys_clk 125.0 to 132.3, ctl_clk 70.4 to 75.3, sdram_core_clk 120.8 to 128.2, rx_clk 173.1 to 188.7, jtck 290.2 to 350.1 MHz, hold clean | `runs/2026-12-24-full-size-22.md` |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 22 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-24-full-size-22.md` |
-| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of run 22 (and of runs 16 to 20; 16 of 16 in runs 7 to 15) | run 22, `flow/crossings.py` |
-| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 70.4, 120.8, 173.1 and 290.2 MHz on every seed of run 22 against 50, 100, 125 and 25 | run 22 |
-| Out-of-context timing of every unit, a third above its clock | every unit of run 22 (downconverter 187.4, discriminator 201.3, DSP sequencer 202.8, shot control 184.6, kernel integrator 176.9 MHz against 166); the capture with the frame error fix 193.3 MHz alone | run 22, `flow/ooc.sh` |
+| Planted faults in CI | 70 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: caught, escaped as listed equivalent, or retired (rows 42 and 60, whose lines are gone) | CI check on commit c72b6d4 (mutants 2,538 s beside two full-size runs) |
+| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on the tree of b1e0313 (the testbench with the shared lane bit order) |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | seeds 1 and 4 of run 24 (code of c72b6d4): dsp_clk 129.9 and 131.5, sys_clk 130.1 and 125.7, ctl_clk 72.9 and 69.8, sdram_core_clk 125.2 and 133.7, rx_clk 185.3 and 178.6, jtck 332.0 and 323.2 MHz, hold clean; seeds 2 and 3 miss `sys_clk` (119.0 and 123.6 MHz, known issue 1) | `runs/2026-12-24-full-size-24.md` |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 24 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-24-full-size-24.md` |
+| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of runs 23 and 24 (and of runs 16 to 22; 16 of 16 in runs 7 to 15) | run 24, `flow/crossings.py` |
+| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 69.8, 118.5, 176.1 and 290.2 MHz on every seed of run 24 against 50, 100, 125 and 25 | run 24 |
+| Out-of-context timing of every unit, a third above its clock | every unit of run 24 (downconverter 187.4, discriminator 201.3, DSP sequencer 218.2, shot control 181.5, kernel integrator 176.9, capture 214.5 MHz against 166) | run 24, `flow/ooc.sh` |
 | The retraining loop end to end against the RTL | own-tone bank loaded and swapped in by the host package, 40,512 calibration shots in independent levels, 5,000 traced from the live trigger count and read back, retrained by the model, loaded and swapped between shots, 3,000 verification shots: 43,608 records and link frames equal to the model, 5,000 of 5,000 slots equal to the decimated samples; 140.7 ms simulated in 1,930 s | `make retrain` on aeb2670 (the harness, the package and the host engine fix), `runs/2026-12-23-retraining-1.md` |
 | Host package rules (sequence numbers, kept response, bulk window, response matching, one session, reconfiguration, stream socket, bank loads, flash regions, labels) | 93 tests against a fake board written from the interface, each rule seen to fail on a planted fault in the package (41 plants) | `tests/host`, in `make test` |
 | The host package against the image | a second host takes up the kept number, a lost request and a lost response recovered, two bank loads and swaps between shots, records, a trace slot and a histogram equal to the model, 1.3 ms simulated in 15 to 22 s; loads cut by a DSP reset and by a 20 µs ADC clock stop rewritten and bit-exact; a trace request armed from the live count traces the requested shots, one armed late none | `make harness-test` (in `make test`), `make harness-faults`, `runs/2026-12-23-harness-package.md` |
@@ -184,8 +186,13 @@ Timing and implementation:
    pointer on long routes) and its seeds 2 and 3 were stopped by the watchdog in the router. Run
    22 (db69eed, the kernel stage taken out) meets every clock on all four seeds, with 1.2% on
    `dsp_clk` (seed 1, the kernel's `ahead_valid` fanning out to every kernel) and 0.02% on
-   `sys_clk` (seed 4, a histogram increment). The capture's frame error fix after it has not been
-   placed and routed.
+   `sys_clk` (seed 4, a histogram increment). Run 23 (b1e0313, the findings' mends without the
+   answer time change) and run 24 (c72b6d4, version 1.3) meet every clock on seeds 1 and 3, and 1
+   and 4, and miss `sys_clk` on the other two (122.8 and 123.7, and 119.0 and 123.6 MHz). The worst
+   `sys_clk` paths are the histogram increment from `ebr_held` to `write_count` (1.44 ns of logic,
+   19 steps) on every seed of run 24, and shot control's staging drop mark, a 32-to-1 select by the
+   header's slot, on two seeds of run 23. Neither was changed by the mends, so `sys_clk` has no
+   margin on the full device, and a change anywhere in the sys domain can lose the release rule.
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -299,9 +306,14 @@ Function:
     differs from the float one on 0.031 to 0.051% of shots per qubit). A shot whose levels are lost
     to a clock stop after its result was stored goes out valid with every level 0 (finding 146).
     The cases that load bank 0 during traffic leave its thresholds at 0, so their bank 0 shots check
-    only level 0 (finding 128). The margin's growth, counted in `make full` of run 20, is 707 LUT4
-    of the 720 allowed for the discriminators (637 there, 70 in the rest) and 147 of 150 for shot
-    control with the link. The design without the margin is packed, not routed, because its router
+    only level 0 (finding 128). Missed target: the margin's growth of shot control with the link
+    is over its 150 LUT4 in version 1.3, +170 in the whole design and +216 on the unit alone (run
+    24), where the code of run 23 had +144 and +139. The answer time change gave the levels a path
+    from a store decided in `T_ans` straight into the frame's levels, beside the issue's read and
+    the entry write of `T_ans`, and that select is margin logic. Loading the frame's levels once, in
+    `T_ans`, from one priority select over the three sources, or writing the entry without the
+    registered write stage, would take part of it back, but neither was tried. The discriminators'
+    growth is 697 of 720 (655 alone, run 24). The design without the margin is packed, not routed, because its router
     did not finish in runs 16 and 17; the flow checks that the release build's routed and packed
     counts agree in every unit (finding 170). In the whole design, untouched units moved by -303 to
     +337 LUT4, mostly because the register core's counter read multiplexer, which has no source
