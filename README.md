@@ -108,8 +108,8 @@ combination of trigger copy skew, lane set, gearing depth and ±100 ppm stores i
 crossings, the recovery image, out-of-context timing, the netlist smoke test and the flash layout,
 but misses `sys_clk` on seeds 2 and 3, and shot control's margin growth is over its 150 LUT4
 (known issues 1 and 18). CI (`.ci/run` in a clean clone with an empty HOME) passed on c72b6d4 in
-48 minutes beside two full-size runs: the 17 listed known failures failed as listed and every
-other simulation passed, and all 70 planted-fault rows were as listed. Line coverage is 97.4% on
+48 minutes beside two full-size runs: 345 simulations passed and the 17 listed known failures
+failed as listed, and all 70 planted-fault rows were as listed. Line coverage is 97.4% on
 that code (`make coverage`). A lane step between pattern checks stays a missed requirement (known
 issue 8).
 
@@ -137,7 +137,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 697 LUT4 in the whole design, no EBR or multiplier; 655 on the unit cut out of the core and built alone | run 24 (`make full`, growth and `make margin-units`) (known issue 18) |
 | Margin growth of shot control with the link, at most 150 LUT4 | not met in version 1.3: +170 LUT4 in the whole design and +216 on the unit alone (run 24); it was met by version 1.2 (+140, run 22) and by the code of run 23 (+144 and +139) | known issue 18 |
 | Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 289.98 to 310.04 ns over 6,234 valid shots of 296 short case runs (both trigger parities, ±100 ppm, the trigger copies 4 ns apart either way, straddling lanes) at K = 29, with the assumed extra gearing depth in the primitive models; at most 318.66 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy (known issue 4) | `make sim` on the tree of bb6c1c3 (c72b6d4 without the parity store, same latencies), specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance) |
-| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 8b5d506: 342 passed, 15 listed known failures |
+| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, ±100 ppm, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit c72b6d4: 362 runs, 345 passed and the 17 listed known failures failed as listed |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
