@@ -366,7 +366,7 @@ Tests:
     8b5d506 (`.ci/run`, clean clone, empty HOME) took 36 minutes beside a full-size run (load
     average 30 to 50): mutants 1,354 s after the 286 s clean builds, simulations 890 s, synthesis
     1,033 s, model and host tests 183 s, harness session 195 s. The check of a2de36e took 23
-    minutes on an otherwise idle machine, still over the aim. Earlier: 1,910 s in the CI run that landed afe67b8, 38 minutes for 14bb02f.
+    minutes on an otherwise idle machine, still over the aim. Earlier: 1,910 s in the CI run that landed afe67b8, 38 minutes for 14bb02f. The check of c72b6d4 took 48 minutes beside two full-size runs (load average up to 49): mutants 2,538 s, simulations 1,746 s, synthesis 1,635 s.
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting
