@@ -808,7 +808,7 @@ module shot_control
   always_ff @(posedge clk) begin
     if (issue) begin
       header.shot    <= head_shot;
-      header.states  <= head_good ? head_states : {8{qrd_pkg::STATE_INVALID}};
+      header.states  <= frame_states;
       header.valid   <= head_good;
       header.bank    <= head_bank;
       header.forced  <= head_forced || force_all;

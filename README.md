@@ -105,7 +105,9 @@ registers read and take their documented values. The DSP sequencer pairs over an
 (triggers 18 samples apart), and the frame is issued a cycle later with K = 29, so every legal
 combination of trigger copy skew, lane set, gearing depth and ±100 ppm stores its result in time,
 with no cycle to spare (design review, findings 200 to 207 and 210 to 213). The commits after
-c72b6d4 change only the README and the run records. Run 24 meets every clock on seeds 1 and 4
+c72b6d4 change the README and the run records, and one line of shot control that takes the record
+header's states from the frame's own select instead of a second copy of it (the same logic, not
+laid out again). Run 24 meets every clock on seeds 1 and 4
 with hold clean, 17 of 17 crossings, the recovery image, out-of-context timing, the netlist smoke test and the flash layout,
 but misses `sys_clk` on seeds 2 and 3, and shot control's margin growth is over its 150 LUT4
 (known issues 1 and 18). CI (`.ci/run` in a clean clone with an empty HOME) passed on c72b6d4 in
