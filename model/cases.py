@@ -89,7 +89,7 @@ DRIFT_PHASE = 2200           # samples, about half a check cycle
 # Minimum answer latency in sys cycles beyond the last window sample. With the gearing bound, the
 # early trigger copy, a straddling lane set and +-100 ppm together a result is stored as late as
 # T_ans - 1 at 28, and the deadline is T_ans - 2, so 29.
-ANSWER_MARGIN = 29
+ANSWER_MARGIN = 28
 DSP_TRIGGER_SPACING = 18     # samples, the DSP sequencer's rule against the previous trigger edge
 # A bank this many cycles below the minimum ANSWER_LATENCY surely gets every result after its answer
 LATE_SLACK = 16

@@ -335,10 +335,10 @@ module readout_core
   logic [NUM_QUBITS-1:0]            feat_sat;
   tag_t [NUM_QUBITS-1:0]            feat_tag;
 
-  logic [NUM_QUBITS-1:0]            state_valid;
+  logic [NUM_QUBITS-1:0]            state_load;
   logic [NUM_QUBITS-1:0][1:0]       state;
-  tag_t [NUM_QUBITS-1:0]            state_tag;
-  logic [NUM_QUBITS-1:0]            level_valid;
+  tag_t [NUM_QUBITS-1:0]            state_load_tag;
+  logic [NUM_QUBITS-1:0]            level_load;
   logic [NUM_QUBITS-1:0][1:0]       level;
 
   dsp_shot_sequencer sequencer (
@@ -365,10 +365,10 @@ module readout_core
     .feat_i              (feat_i),
     .feat_q              (feat_q),
     .feat_sat            (feat_sat),
-    .state_valid         (state_valid[0]),
-    .state_tag           (state_tag[0]),
+    .state_load          (state_load[0]),
+    .state_load_tag      (state_load_tag[0]),
     .state               (state),
-    .level_valid         (level_valid[0]),
+    .level_load          (level_load[0]),
     .levels              (level),
     .result_toggle       (result_toggle),
     .result_data         (result_data),
@@ -455,12 +455,15 @@ module readout_core
       .b2          (b2[qubit]),
       .c2          (c2[qubit]),
       .threshold_code (threshold_code[qubit]),
-      .state_valid (state_valid[qubit]),
+      .state_load  (state_load[qubit]),
+      .state_load_tag (state_load_tag[qubit]),
+      .state_valid (),
       .state       (state[qubit]),
-      .state_tag   (state_tag[qubit]),
+      .state_tag   (),
       .score1      (),
       .score2      (),
-      .level_valid (level_valid[qubit]),
+      .level_load  (level_load[qubit]),
+      .level_valid (),
       .level       (level[qubit])
     );
   end
@@ -731,8 +734,8 @@ module readout_core
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_core;
   assign unused_core = ^{feat_valid[NUM_QUBITS-1:1],
-                         feat_tag[NUM_QUBITS-1:1], state_valid[NUM_QUBITS-1:1], state_tag[NUM_QUBITS-1:1],
-                         level_valid[NUM_QUBITS-1:1],
+                         feat_tag[NUM_QUBITS-1:1], state_load[NUM_QUBITS-1:1],
+                         state_load_tag[NUM_QUBITS-1:1], level_load[NUM_QUBITS-1:1],
                          monitor_recovered, active_bank, swap_pending, swap_draining};
   /* verilator lint_on UNUSEDSIGNAL */
 

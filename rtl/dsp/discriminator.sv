@@ -26,11 +26,14 @@ module discriminator
   // T1 to T3 of both banks as -T mod 512
   input  logic [1:0][2:0][8:0] threshold_code,
 
+  output logic             state_load,
+  output tag_t             state_load_tag,
   output logic             state_valid,
   output logic [1:0]       state,
   output tag_t             state_tag,
   output logic [34:0]      score1,
   output logic [34:0]      score2,
+  output logic             level_load,
   output logic             level_valid,
   output logic [1:0]       level
 );
@@ -136,7 +139,8 @@ module discriminator
     end
 
   // The signs are registered and decoded after the flops, because the decision LUT does not
-  // fit behind the 35-bit adders in the same cycle.
+  // fit behind the 35-bit adders in the same cycle. The flops load at the end of state_load, so a
+  // crossing can flip its toggle with them and send the decoded state.
   logic first_negative;
   logic second_negative;
   logic total_negative;
@@ -150,6 +154,9 @@ module discriminator
       second_negative <= g2 < 0;
       total_negative  <= s < 0;
     end
+
+  assign state_load     = score_valid;
+  assign state_load_tag = score_tag;
 
   always_comb
     if (!second_negative && !total_negative)
@@ -175,6 +182,8 @@ module discriminator
       level_stage <= state_valid;
       level_valid <= level_stage;
     end
+
+  assign level_load = level_stage;
 
 `ifdef QRD_NO_MARGIN
   assign level = '0;

@@ -46,10 +46,11 @@ module dsp_shot_sequencer
   input  logic [NUM_QUBITS-1:0][15:0] feat_i,
   input  logic [NUM_QUBITS-1:0][15:0] feat_q,
   input  logic [NUM_QUBITS-1:0]  feat_sat,
-  input  logic                   state_valid,
-  input  tag_t                   state_tag,
+  // the discriminators' states and levels change at the end of the load cycles
+  input  logic                   state_load,
+  input  tag_t                   state_load_tag,
   input  logic [NUM_QUBITS-1:0][1:0] state,
-  input  logic                   level_valid,
+  input  logic                   level_load,
   input  logic [NUM_QUBITS-1:0][1:0] levels,
 
   // results to shot control
@@ -93,7 +94,7 @@ module dsp_shot_sequencer
   logic [6:0]       strobe_index_unused;
   /* verilator lint_on UNUSEDSIGNAL */
   assign sample_count_unused = sample_count;
-  assign tags_unused         = {feat_tag, state_tag};
+  assign tags_unused         = {feat_tag, state_load_tag};
 
   cycle_t now_cycle;
   assign now_cycle = sample_count[SW-1:1];
@@ -700,28 +701,40 @@ module dsp_shot_sequencer
       slot_feat_sat[feat_tag.slot] <= feat_sat;
     end
 
-  result_t result_next;
+  // The toggle flips at the edge that loads the discriminators' state flops, and the states cross
+  // decoded from those flops rather than from a register of their own, which saves the result a
+  // cycle. The flops hold until the next shot's scores, at least 16 cycles later, which covers the
+  // 5-cycle hold that the single-buffer crossing needs.
+  result_t result_next, result_held;
   logic    result_good;
-  assign result_good = table_good[state_tag.slot];
+  assign result_good = table_good[state_load_tag.slot];
 
   always_comb begin
-    result_next.shot     = table_shot[state_tag.slot];
+    result_next.shot     = table_shot[state_load_tag.slot];
     result_next.valid    = result_good;
-    result_next.states   = result_good ? state : {NUM_QUBITS{STATE_INVALID}};
-    result_next.feat_i   = slot_feat_i[state_tag.slot];
-    result_next.feat_q   = slot_feat_q[state_tag.slot];
-    result_next.feat_sat = slot_feat_sat[state_tag.slot];
+    result_next.states   = '0;
+    result_next.feat_i   = slot_feat_i[state_load_tag.slot];
+    result_next.feat_q   = slot_feat_q[state_load_tag.slot];
+    result_next.feat_sat = slot_feat_sat[state_load_tag.slot];
   end
 
-  // Results leave at least 16 cycles apart because of the spacing rule, which covers the
-  // 5-cycle hold that the single-buffer crossing needs.
   cdc_toggle_tx #(.WIDTH($bits(result_t)), .BUFFERS(1)) result_tx (
     .clk     (clk),
-    .send    (state_valid),
+    .send    (state_load),
     .data_in (result_next),
     .toggle  (result_toggle),
-    .data_out(result_data)
+    .data_out(result_held)
   );
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2*NUM_QUBITS-1:0] held_states_unused;
+  /* verilator lint_on UNUSEDSIGNAL */
+  assign held_states_unused = result_held.states;
+
+  always_comb begin
+    result_data        = result_held;
+    result_data.states = result_held.valid ? state : {NUM_QUBITS{STATE_INVALID}};
+  end
 
   //--------------------------------------------------------------------------
   // error counters
@@ -759,36 +772,28 @@ module dsp_shot_sequencer
   //--------------------------------------------------------------------------
   // margin bundle, two cycles behind the result
 
-  // The shot and its validity are kept from the result, because the shot table entry may be
-  // rewritten by then. An invalid result sends every level as 0.
-  logic [15:0] margin_shot;
-  logic        margin_good;
-  margin_t     margin_next;
+  // Like the states, the levels cross decoded from the discriminators' flops, with the shot and
+  // validity from the result's own buffer, which holds until the next result. An invalid result
+  // sends every level as 0.
+  logic margin_toggle_q;
+
+  initial margin_toggle_q = 1'b0;
 
   always_ff @(posedge clk)
-    if (state_valid) begin
-      margin_shot <= result_next.shot;
-      margin_good <= result_good;
-    end
+    if (level_load)
+      margin_toggle_q <= !margin_toggle_q;
 
-  assign margin_next.shot = margin_shot;
+  assign margin_toggle    = margin_toggle_q;
+  assign margin_data.shot = result_held.shot;
 `ifdef QRD_NO_MARGIN
-  assign margin_next.levels = '0;
+  assign margin_data.levels = '0;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_levels;
-  assign unused_levels = ^{levels, margin_good};
+  logic [2*NUM_QUBITS-1:0] unused_levels;
+  assign unused_levels = levels;
   /* verilator lint_on UNUSEDSIGNAL */
 `else
-  assign margin_next.levels = margin_good ? levels : '0;
+  assign margin_data.levels = result_held.valid ? levels : '0;
 `endif
-
-  cdc_toggle_tx #(.WIDTH($bits(margin_t)), .BUFFERS(1)) margin_tx (
-    .clk     (clk),
-    .send    (level_valid),
-    .data_in (margin_next),
-    .toggle  (margin_toggle),
-    .data_out(margin_data)
-  );
 
 endmodule

@@ -831,19 +831,13 @@ module shot_control
 `ifndef QRD_NO_MARGIN
   // The levels follow their result on their own toggle and are seen 1 to 3 cycles behind it.
   // Only the result placed last can take them, once it is stored, checked by its full shot
-  // number. The store is decided up to T_ans and written into the entry a cycle later from
-  // registers. The issue in T_ans - 1 takes the write of its cycle, and in T_ans the frame's own
-  // levels take that cycle's write or its store directly, because the link reads the levels in
-  // the frame's second cycle, T_ans + 1.
-  logic             margin_arrive, margin_valid, margin_store;
-  margin_t          margin_in;
-  logic [15:0]      margin_shot, margin_levels, last_shot;
-  logic             stored_live;
-  logic             write_valid;
-  logic [4:0]       write_index;
-  logic [15:0]      write_levels;
-  logic             frame_open, frame_store;
-  logic [15:0]      entry_levels [DEPTH];
+  // number. The store is decided up to T_ans and written into the entry in that cycle, and the
+  // link reads the entry in T_ans + 1.
+  logic        margin_arrive, margin_valid, margin_store;
+  margin_t     margin_in;
+  logic [15:0] margin_shot, margin_levels, last_shot;
+  logic        stored_live;
+  logic [15:0] entry_levels [DEPTH];
 
   cdc_toggle_rx #(.WIDTH($bits(margin_t)), .BUFFERS(1)) margin_rx (
     .clk     (clk),
@@ -856,76 +850,63 @@ module shot_control
 
   assign margin_store = margin_valid && last_shot == margin_shot && (result_store || stored_live);
 
-  // A result's store writes 0 into its entry's levels and its margin writes the levels 1 to 3
-  // cycles later. Results come a window apart, so the two writes never meet.
+  // A result's store writes its entry's levels from margin_levels, which is 0 unless its margin
+  // came in the cycle before. That margin is then stored in the same cycle, on the same entry.
+  // Results come a window apart, so a margin never meets another shot's store.
   always_ff @(posedge clk) begin
     margin_shot   <= margin_in.shot;
-    margin_levels <= margin_in.levels;
+    margin_levels <= margin_arrive ? margin_in.levels : '0;
     if (capture_valid)
       last_shot <= capture_shot;
-    write_index <= margin_shot[4:0];
-    if (margin_store)
-      write_levels <= margin_levels;
-    else
-      write_levels <= '0;
-    if (write_valid || result_store)
-      entry_levels[write_valid ? write_index : place_index] <= write_levels;
+    if (margin_store || result_store)
+      entry_levels[margin_store ? margin_shot[4:0] : place_index] <= margin_levels;
   end
+
+  // The frame in flight at a sys reset takes its levels in T_ans, the cycle after rst_sys may have
+  // risen, so this part sees the reset a cycle late, as the link saw it at the issue.
+  logic rst_last;
 
   initial begin
+    rst_last     = 1'b1;
     margin_valid = 1'b0;
     stored_live  = 1'b0;
-    write_valid  = 1'b0;
-    frame_open   = 1'b0;
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+  always_ff @(posedge clk)
+    rst_last <= rst;
+
+  always_ff @(posedge clk)
+    if (rst_last) begin
       margin_valid <= 1'b0;
       stored_live  <= 1'b0;
-      write_valid  <= 1'b0;
-      frame_open   <= 1'b0;
     end else begin
       margin_valid <= margin_arrive && !dsp_reset_sync && ignore_count == 3'd0;
-      write_valid  <= margin_store;
 
       // one margin per stored result
       if (result_store)
         stored_live <= !margin_store;
       else if (margin_valid || capture_valid)
         stored_live <= 1'b0;
-
-      frame_open <= issue && head_good;
     end
-  end
 
-  assign frame_store = frame_open && margin_store && margin_shot[4:0] == issue_index;
-
-  // The link reads the levels of a frame in flight through a sys reset, so they have no reset and
-  // hold while rst is asserted (rst rises on a clock edge and is taken as data here).
-  initial frame_levels = '0;
-
-  always_ff @(posedge clk)
-    if (!rst) begin
-      // an answer sent invalid sends every level 0
-      if (issue && !head_good)
-        frame_levels <= '0;
-      else if (issue)
-        frame_levels <= write_valid && write_index == head_ptr ? write_levels : entry_levels[head_ptr];
-      else if (frame_store)
-        frame_levels <= margin_levels;
-      else if (frame_open && write_valid && write_index == issue_index)
-        frame_levels <= write_levels;
-    end
+  // The entry, the index and the header hold through a sys reset, so a frame in flight keeps its
+  // levels. An answer sent invalid sends every level 0.
+  assign frame_levels = header.valid ? entry_levels[issue_index] : '0;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
-    if (!rst && write_valid && result_store)
-      $error("shot_control: margin levels written in the cycle of a result's store");
+    if (!rst && margin_store && result_store && margin_shot[4:0] != place_index)
+      $error("shot_control: margin levels stored in the cycle of another shot's result");
 `endif
 `else
   assign frame_levels = '0;
 `endif
+
+  // The levels as the link reads them in the frame's third cycle, for the record part
+  logic [15:0] record_levels;
+
+  always_ff @(posedge clk)
+    record_levels <= frame_levels;
 
   // result store, registered for the record part
   logic       record_store;
@@ -956,7 +937,7 @@ module shot_control
     .issued_index   (issue_index),
     .header         (header),
     .header_dropped (header_drop_mark),
-    .header_levels  (frame_levels),
+    .header_levels  (record_levels),
     .feature_valid  (feature_valid),
     .feature_record (feature_record)
   );

@@ -2,8 +2,8 @@
 // host front end and the histograms. It keeps the features of every pending entry in two block
 // RAMs, written when the pending table stores a result and read when the entry is issued. Every
 // input from the table side is a flop there, so the part can sit away from the table. The store and
-// the record pipeline take rst as data, so a frame that the link took before a sys reset still
-// gets its record.
+// the record pipeline have no reset, so a frame that the link took before a sys reset still gets
+// its record.
 module shot_record
   import shot_pkg::*;
 (
@@ -138,11 +138,11 @@ module shot_record
     feature_valid = 1'b0;
   end
 
-  // The link takes a request only when rst is low with it. An issue flagged in the first cycle of a
-  // reset never reached the link, so it is gated here, while the issues already in the pipeline go
-  // on to their records.
+  // Shot control's issue is low whenever rst is asserted, and the link takes every request made
+  // while rst is low, so every issue reached the link and gets its record, even if rst rose at the
+  // end of the issue's cycle.
   always_ff @(posedge clk) begin
-    issue_pipe    <= {issue_pipe[4:0], issued && !rst};
+    issue_pipe    <= {issue_pipe[4:0], issued};
     feature_valid <= issue_pipe[5];
     read_word     <= issued ? 2'd0 : read_word + 2'd1;
     if (issued)

@@ -17,11 +17,14 @@ module tb_discriminator;
   logic [1:0][15:0] a1 = '0, b1 = '0, a2 = '0, b2 = '0;
   logic [1:0][31:0] c1 = '0, c2 = '0;
   logic [1:0][2:0][8:0] threshold_code = '0;
+  logic             state_load;
+  tag_t             state_load_tag;
   logic             state_valid;
   logic [1:0]       state;
   tag_t             state_tag;
   logic [34:0]      score1;
   logic [34:0]      score2;
+  logic             level_load;
   logic             level_valid;
   logic [1:0]       level;
 
@@ -174,6 +177,26 @@ module tb_discriminator;
       received++;
     end
   end
+
+  // The load strobes lead their results by exactly a cycle, and the loaded tag is the result's
+  logic load_last = 1'b0, level_load_last = 1'b0;
+  tag_t load_tag_last;
+
+  always @(posedge clk) begin
+    load_last       <= state_load;
+    level_load_last <= level_load;
+    load_tag_last   <= state_load_tag;
+  end
+
+  always @(negedge clk)
+    if (!rst) begin
+      if (state_valid != load_last)
+        fail($sformatf("state_valid %0b a cycle after state_load %0b", state_valid, load_last));
+      if (state_valid && state_tag != load_tag_last)
+        fail($sformatf("tag %03h, loaded as %03h", state_tag, load_tag_last));
+      if (level_valid != level_load_last)
+        fail($sformatf("level_valid %0b a cycle after level_load %0b", level_valid, level_load_last));
+    end
 
   always @(negedge clk) begin
     if (!rst && level_valid) begin
