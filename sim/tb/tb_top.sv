@@ -521,7 +521,7 @@ module tb_top;
 
     // Triggers come from the sequencer and never stop with the ADC clock
     drive_pin(13, trigger_bit(2 * adc_count + slot - trigger_delay_bits), skew_base_ps);
-    drive_pin(14, trigger_bit(2 * adc_count + slot - seq_trigger_delay_bits), skew_base_ps);
+    drive_pin(14, trigger_bit(2 * adc_count + slot - seq_trigger_delay_bits), skew_base_ps + seq_trigger_delay_ps);
 
     if (real'($time) < gate_data_until) return;
     for (int lane = 0; lane < 13; lane++) begin
@@ -574,9 +574,11 @@ module tb_top;
 
   // Whole bit-time delays against the DCO, held from the start so that training sees them:
   // lane_delay_bits (data lanes 0..11, then the frame lane, 0..7), trigger_delay_bits for
-  // adc_trigger and seq_trigger_delay_bits for seq_trigger (either may be negative, an early pin)
+  // adc_trigger and seq_trigger_delay_bits for seq_trigger (either may be negative, an early pin).
+  // seq_trigger_delay_ps moves seq_trigger alone a further fixed time later, off the bit grid.
   int trigger_delay_bits = 0;
   int seq_trigger_delay_bits = 0;
+  int seq_trigger_delay_ps = 0;
 
   task automatic read_skews();
     string text;
@@ -607,6 +609,7 @@ module tb_top;
     string words [$];
     int    lane_ps;
     int    trigger_ps;
+    int    copies_ps;
     if (config_value.exists("lane_delay_bits")) begin
       split_words(config_value["lane_delay_bits"], words);
       if (words.size() != 13) fail($sformatf("lane_delay_bits gives %0d lanes, not 13", words.size()));
@@ -623,6 +626,14 @@ module tb_top;
     if (config_value.exists("trigger_delay_bits")) trigger_delay_bits = config_value["trigger_delay_bits"].atoi();
     if (config_value.exists("seq_trigger_delay_bits"))
       seq_trigger_delay_bits = config_value["seq_trigger_delay_bits"].atoi();
+    if (config_value.exists("seq_trigger_delay_ps")) begin
+      seq_trigger_delay_ps = config_value["seq_trigger_delay_ps"].atoi();
+      $display("TB: seq_trigger a further %0d ps late", seq_trigger_delay_ps);
+    end
+    if (seq_trigger_delay_ps < 0) begin
+      fail($sformatf("seq_trigger_delay_ps %0d is negative", seq_trigger_delay_ps));
+      seq_trigger_delay_ps = 0;
+    end
     if (config_value.exists("pattern_word0_odd")) pattern_phase = config_value["pattern_word0_odd"].atoi() != 0;
     if (trigger_delay_bits != 0 || seq_trigger_delay_bits != 0)
       $display("TB: adc_trigger %0d and seq_trigger %0d bit-times late", trigger_delay_bits, seq_trigger_delay_bits);
@@ -635,10 +646,10 @@ module tb_top;
     if (lane_ps - trigger_ps < -TRIGGER_RULE_PS || lane_ps - trigger_ps > TRIGGER_RULE_PS)
       fail($sformatf("data lane 0 at %0d ps against the trigger is outside the board rule of %0d ps",
                      lane_ps - trigger_ps, TRIGGER_RULE_PS));
-    if (2000 * (seq_trigger_delay_bits - trigger_delay_bits) < -TRIGGER_COPIES_PS ||
-        2000 * (seq_trigger_delay_bits - trigger_delay_bits) > TRIGGER_COPIES_PS)
+    copies_ps = 2000 * (seq_trigger_delay_bits - trigger_delay_bits) + seq_trigger_delay_ps;
+    if (copies_ps < -TRIGGER_COPIES_PS || copies_ps > TRIGGER_COPIES_PS)
       fail($sformatf("seq_trigger %0d ps from adc_trigger, beyond the %0d ps the interface allows",
-                     2000 * (seq_trigger_delay_bits - trigger_delay_bits), TRIGGER_COPIES_PS));
+                     copies_ps, TRIGGER_COPIES_PS));
   endtask
 
   initial begin

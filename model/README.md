@@ -152,6 +152,7 @@ settings.
 | `overrun_triggers` | discarded triggers, each of which must set the overrun flag in one of the next frames |
 | `lane_delay_bits` | whole bit-times by which data lanes 0 to 11 and the frame lane arrive late against the DCO, from power-up |
 | `trigger_delay_bits`, `seq_trigger_delay_bits` | the same for `adc_trigger` and `seq_trigger`, negative for an early pin |
+| `seq_trigger_delay_ps` | picoseconds by which `seq_trigger` alone arrives later still, never negative, absent when 0 |
 | `pattern_word0_odd` | 1 sends the user pattern's word 0 on odd samples instead of even ones |
 | `pattern_check_before_stream` | the testbench forces a pattern check just before the stream, which starts as the ADC leaves its user pattern, and leaves PATTERN_INTERVAL at this value |
 
