@@ -2174,10 +2174,12 @@ class PinCase(Case):
     DCO from the start, before training."""
 
     def __init__(self, name, description, seed, lane_delays=(0,) * BIT_LANES, trigger_delay=0, seq_delay=0,
-                 word0_odd=False):
+                 word0_odd=False, seq_delay_ps=0):
         super().__init__(name, description, seed)
         self.pin_rows = [("lane_delay_bits", " ".join(map(str, lane_delays))),
                          ("trigger_delay_bits", trigger_delay), ("seq_trigger_delay_bits", seq_delay)]
+        if seq_delay_ps:
+            self.pin_rows.append(("seq_trigger_delay_ps", seq_delay_ps))
         if word0_odd:
             self.pin_rows.append(("pattern_word0_odd", 1))
 
@@ -2193,28 +2195,30 @@ ANSWER_SKEW_DELAY = 20
 ANSWER_SKEW_GAPS = (58, 358)      # samples between triggers
 
 
-def case_answer_skew(name, description, seed, lanes, copies_bits, ppm=0, word0_odd=False, triggers=200):
+def case_answer_skew(name, description, seed, lanes, copies_bits, ppm=0, word0_odd=False, triggers=200,
+                     length=ANSWER_SKEW_LENGTH, delay=ANSWER_SKEW_DELAY, gaps=ANSWER_SKEW_GAPS, copies_ps=0,
+                     slot0_only=False):
     """Triggers at random spacing on one bank at the host's minimum ANSWER_LATENCY. `copies_bits` is
-    seq_trigger against adc_trigger in bit-times (negative leads), and adc_trigger keeps data lane 0's
-    delay, the board rule."""
+    seq_trigger against adc_trigger in bit-times (negative leads), `copies_ps` a further delay of
+    seq_trigger alone, and adc_trigger keeps data lane 0's delay, the board rule."""
     case = PinCase(name, description, seed, lanes, trigger_delay=lanes[0], seq_delay=lanes[0] + copies_bits,
-                   word0_odd=word0_odd)
-    settings = bank_settings(ANSWER_SKEW_LENGTH, delay=ANSWER_SKEW_DELAY)
+                   word0_odd=word0_odd, seq_delay_ps=copies_ps)
+    settings = bank_settings(length, delay=delay)
     # The pattern check is off, so that none falls among the triggers
     case.setup(settings, extra=[(CONTROL_ADDRESS, 0)])
     if ppm:
         case.event(0, "ppm", ppm)
     sample = FIRST_TRIGGER
     for _ in range(triggers):
-        slot = int(case.rng.integers(0, 2))
+        slot = 0 if slot0_only else int(case.rng.integers(0, 2))
         case.trigger(sample, slot)
-        sample += int(case.rng.integers(ANSWER_SKEW_GAPS[0], ANSWER_SKEW_GAPS[1] + 1))
+        sample += int(case.rng.integers(gaps[0], gaps[1] + 1))
     # every trigger paired and answered valid, and no result late
     end = sample + 2 * settings.answer_latency
     for offset, address in enumerate((LATE_RESULTS_ADDRESS, PAIRING_ERRORS_ADDRESS, INVALID_ANSWERS_ADDRESS)):
         case.read(end + 20 * offset, address, 0)
-    case.notes.append(f"ANSWER_LATENCY {settings.answer_latency} = ceil((64 + {ANSWER_SKEW_DELAY} + "
-                      f"8 * {ANSWER_SKEW_LENGTH}) / 2) + {ANSWER_MARGIN}, the host's rule; every frame must be valid, "
+    case.notes.append(f"ANSWER_LATENCY {settings.answer_latency} = ceil((64 + {delay} + "
+                      f"8 * {length}) / 2) + {ANSWER_MARGIN}, the host's rule; every frame must be valid, "
                       "and the late results, pairing errors and invalid answers counters stay at 0")
     return case
 
@@ -2261,6 +2265,41 @@ def answer_skew_cases():
             f"{ppm:+d} ppm against the reference: every result is stored by its answer time", seed,
             LANES_STRADDLING, lead, ppm=ppm, word0_odd=True, triggers=300) for ppm, seed in ((100, 309), (-100, 313))],
     ]
+
+
+# Latency bound with the late trigger copy. With the ADC clock off the reference, the seq_trigger
+# edge sweeps every phase of the sys_clk flop, and an odd 64 + WINDOW_DELAY + 8L puts the answer
+# half a cycle later against the window end, where the frame comes closest to the bound. Every
+# trigger rises in slot 0, because a slot-1 rise puts both copies 2 ns earlier against the trigger
+# sample and its frame stays well inside the bound.
+ANSWER_BOUND_RUNS = [
+    # ppm, L, WINDOW_DELAY, seq_trigger behind adc_trigger (ps), seed
+    (100, 16, 213, 3940, 314),
+    (-100, 3, 177, 3400, 315),
+    (100, 3, 177, 3400, 320),
+    (-100, 1, 121, 4000, 316),
+    (100, 9, 35, 3700, 317),
+    (100, 6, 300, 4000, 318),
+    (-100, 13, 0, 3700, 319),
+]
+
+
+def answer_bound_cases():
+    makers = []
+    for ppm, length, delay, copies_ps, seed in ANSWER_BOUND_RUNS:
+        span = MIN_DELAY + delay + DECIMATION * length
+        name = (f"answer_bound_l{length}_delay{delay}_ppm_{'plus' if ppm > 0 else 'minus'}{abs(ppm)}")
+        description = (f"lanes in step, seq_trigger {copies_ps / 1000:.2f} ns behind adc_trigger and the ADC clock "
+                       f"{ppm:+d} ppm against the reference, L = {length} and WINDOW_DELAY {delay}, so "
+                       f"64 + WINDOW_DELAY + 8L = {span} is {'odd' if span % 2 else 'even'}: every frame ends "
+                       "within the latency bound and every result is stored by its answer time")
+        gaps = (DECIMATION * length + 26, DECIMATION * length + 326)
+        makers.append(lambda name=name, description=description, seed=seed, ppm=ppm, length=length, delay=delay,
+                      gaps=gaps, copies_ps=copies_ps:
+                      case_answer_skew(name, description, seed, LANES_IN_STEP, 0, ppm=ppm, triggers=120,
+                                       length=length, delay=delay, gaps=gaps, copies_ps=copies_ps,
+                                       slot0_only=True))
+    return makers
 
 
 # A lane step between two pattern checks. The testbench runs a check just before the stream, so
@@ -2322,6 +2361,7 @@ def case_lane_step(lane, bits, seed):
 
 
 SHORT_CASES.extend(answer_skew_cases())
+SHORT_CASES.extend(answer_bound_cases())
 SHORT_CASES.extend([lambda: case_lane_step(5, 1, 310), lambda: case_lane_step(11, -1, 311),
                     lambda: case_lane_step(4, 1, 312)])
 
