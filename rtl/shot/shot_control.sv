@@ -831,8 +831,7 @@ module shot_control
 `ifndef QRD_NO_MARGIN
   // The levels follow their result on their own toggle and are seen 1 to 3 cycles behind it.
   // Only the result placed last can take them, once it is stored, checked by its full shot
-  // number. The store is decided up to T_ans and written into the entry in that cycle, and the
-  // link reads the entry in T_ans + 1.
+  // number. The store is decided up to T_ans and written into the entry in that cycle.
   logic        margin_arrive, margin_valid, margin_store;
   margin_t     margin_in;
   logic [15:0] margin_shot, margin_levels, last_shot;
@@ -889,9 +888,21 @@ module shot_control
         stored_live <= 1'b0;
     end
 
-  // The entry, the index and the header hold through a sys reset, so a frame in flight keeps its
+  // The frame's levels are read from its entry every cycle, with a store decided in the same
+  // cycle taken directly, so the register holds them in T_ans + 1 when the link reads them. The
+  // entry, the index and the header hold through a sys reset, so a frame in flight keeps its
   // levels. An answer sent invalid sends every level 0.
-  assign frame_levels = header.valid ? entry_levels[issue_index] : '0;
+  logic frame_store;
+
+  assign frame_store = margin_store && margin_shot[4:0] == issue_index;
+
+  initial frame_levels = '0;
+
+  always_ff @(posedge clk)
+    if (!header.valid)
+      frame_levels <= '0;
+    else
+      frame_levels <= frame_store ? margin_levels : entry_levels[issue_index];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -901,12 +912,6 @@ module shot_control
 `else
   assign frame_levels = '0;
 `endif
-
-  // The levels as the link reads them in the frame's third cycle, for the record part
-  logic [15:0] record_levels;
-
-  always_ff @(posedge clk)
-    record_levels <= frame_levels;
 
   // result store, registered for the record part
   logic       record_store;
@@ -937,7 +942,7 @@ module shot_control
     .issued_index   (issue_index),
     .header         (header),
     .header_dropped (header_drop_mark),
-    .header_levels  (record_levels),
+    .header_levels  (frame_levels),
     .feature_valid  (feature_valid),
     .feature_record (feature_record)
   );

@@ -18,7 +18,8 @@ module shot_record
   input  logic            store_valid,
   input  logic [4:0]      store_index,
 
-  // a frame issued a cycle before, its header, then its drop mark and levels a cycle later
+  // a frame issued a cycle before, its header, then its drop mark a cycle later and its levels
+  // a cycle after that
   input  logic            issued,
   input  logic [4:0]      issued_index,
   input  record_header_t  header,
@@ -127,8 +128,8 @@ module shot_record
   // record
 
   // With the issue in Y, word k is read in Y+k+2 and is in read_even_q in Y+k+4, so the record is
-  // put together in Y+7 and leaves in Y+8. The header is copied in Y+3, before the next issue
-  // in Y+4 can replace it.
+  // put together in Y+7 and leaves in Y+8. The levels are copied in Y+2, when the link reads
+  // them, and the header in Y+3, before the next issue in Y+4 can replace it.
   logic [5:0] issue_pipe;
 
   initial begin
@@ -155,10 +156,11 @@ module shot_record
   logic [2:0][FEATURE_BITS-1:0] words_even, words_odd;
 
   always_ff @(posedge clk) begin
+    if (issue_pipe[0])
+      copy_levels <= header_levels;
     if (issue_pipe[1]) begin
       copy         <= header;
       copy_dropped <= header_dropped;
-      copy_levels  <= header_levels;
     end
     for (int k = 0; k < 3; k++)
       if (issue_pipe[k + 2]) begin
