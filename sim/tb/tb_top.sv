@@ -129,6 +129,7 @@ module tb_top;
   localparam longint PIN_ALLOWANCE_PS = 2000 + 3000 + 1620 + 2000;
   int     corrupt_frame = -1;
   int     corrupt_level_frame = -1;   // flips both bits of M(0) in this received frame, parity kept
+  int     lose_frame = -1;            // the receiver drops this frame as if it never came
   int     frame_bits_checked = 0;
   int     bad_sample_trigger = -1;   // marks the first window sample of this trigger as lost
 
@@ -276,7 +277,8 @@ module tb_top;
           adc_event_text.push_back(arg);
         end else if (name == "end") begin
           end_sample = sample;
-        end else if (name == "done_pointer" || name == "relock" || name == "link_reset") begin
+        end else if (name == "done_pointer" || name == "relock" || name == "link_reset" ||
+                     name == "reset_before_frame") begin
           ;
         end else if (name == "eth_ppm" && sample == 0) begin
           host.phy.ppm = arg.atoreal();
@@ -695,11 +697,17 @@ module tb_top;
   int bus_accesses = 0;
   int bus_started = 0;
 
+  // Answer of the last access on the bus port, the ctl_clk falling edge at which the master sees
+  // ready, and the presentation-to-answer time of a RESET_CONTROL sys write
+  real bus_answer_ps = -1.0;
+  real sys_reset_answer_latency_ps = -1.0;
+
   task automatic bus_access(input bit write, input logic [23:0] addr, input logic [31:0] wdata,
                             output bit error, output logic [31:0] rdata, input bit hold_through_reset = 0);
 `ifdef QRD_HOST_BUS_PORT
     int cycles = 0;
     int my_access;
+    real present_ps;
     bus_started++;
     my_access = bus_started;
     @(negedge ctl_clk);
@@ -707,7 +715,8 @@ module tb_top;
     host_bus_write = write;
     host_bus_addr  = addr;
     host_bus_wdata = wdata;
-    if (write && addr == 24'h000004 && wdata[1]) sys_reset_write_ps = real'($time);
+    present_ps = real'($time);
+    if (write && addr == 24'h000004 && wdata[1]) sys_reset_write_ps = present_ps;
     forever begin
       #1;
       if (host_bus_ready) break;
@@ -720,6 +729,8 @@ module tb_top;
     end
     error = host_bus_error;
     rdata = host_bus_rdata;
+    bus_answer_ps = real'($time) - 1.0;
+    if (write && addr == 24'h000004 && wdata[1]) sys_reset_answer_latency_ps = bus_answer_ps - present_ps;
     @(posedge ctl_clk);
     bus_accesses++;
     fork
@@ -775,6 +786,8 @@ module tb_top;
       relock(op_arg[index].atoi());
     end else if (kind == "EV" && op_name[index] == "link_reset") begin
       link_reset(1000.0 * real'(op_arg[index].atoi()));
+    end else if (kind == "EV" && op_name[index] == "reset_before_frame") begin
+      reset_before_frame(1000.0 * real'(op_arg[index].atoi()));
     end else if (kind == "EV" && op_name[index].substr(0, 3) == "eth_") begin
 `ifndef QRD_HOST_BUS_PORT
       ethernet_event(op_name[index], op_arg[index]);
@@ -999,6 +1012,8 @@ module tb_top;
   real         current_state_end_ps;
   real         current_end_ps;
   bit          expect_overrun = 1'b0;
+  bit          optional_frame [$];   // per trigger: a sys reset lands on its frame's issue, so the pins decide
+  int          frames_seen = 0;
 
   task automatic link_pair(input logic [4:0] d0, input logic [4:0] d1, input real rise_ps);
     if (!in_frame) begin
@@ -1032,6 +1047,11 @@ module tb_top;
     bit          levels_lost;
     int          index = frames_received;
     int          trigger;
+    frames_seen++;
+    if (frames_seen - 1 == lose_frame) begin
+      $display("[%0t ps] TB: link frame lost at the receiver (+lose_frame)", $time);
+      return;
+    end
     if (index == corrupt_frame) frame_bits[0][1] = ~frame_bits[0][1];
     if (index == corrupt_level_frame) begin
       frame_bits[4][1] = ~frame_bits[4][1];
@@ -1071,6 +1091,8 @@ module tb_top;
       if (states[2*q +: 2] == 2'd3 && states != 16'hffff)
         fail($sformatf("link frame %0d: states 0x%04h mix invalid and valid qubits", index, states));
     if (overrun && !expect_overrun) fail($sformatf("link frame %0d: overrun flag without close triggers", index));
+
+    pass_over_optional(current_start_ps - real'(SYS_PS) / 2.0);
 
     // Frames answer the triggers that expect one, in order. A frame whose shot number belongs to
     // a skipped class N trigger is reported as such and does not move the matching on.
@@ -1114,6 +1136,25 @@ module tb_top;
     if (levels_lost && expect_levels[trigger] != 16'h0000)
       $display("TB: link frame %0d (shot %0d) valid with its levels lost", index, expect_shot[trigger]);
     check_frame_bits(index, trigger, states == 16'hffff, levels_lost);
+  endtask
+
+  // A trigger whose frame a sys reset may have kept from starting, and whose frame was due before
+  // `before_ps` without coming, got none. It is passed over, so that its record must be missing too.
+  task automatic pass_over_optional(input real before_ps);
+    while (matched_frames < framed_trigger.size() && framed_trigger[matched_frames] < optional_frame.size() &&
+           optional_frame[framed_trigger[matched_frames]]) begin
+      int  trigger = framed_trigger[matched_frames];
+      real due_ps = predicted_frame_ps(trigger);
+      if (due_ps < 0.0) begin
+        fail($sformatf("trigger %0d may go without a frame, but no earlier frame gives the link's timing", trigger));
+        optional_frame[trigger] = 1'b0;
+        return;
+      end
+      if (due_ps >= before_ps) return;
+      $display("[%0t ps] TB: trigger %0d (shot %0d) sent no frame, due at %0.0f ps", $time, trigger,
+               expect_shot[trigger], due_ps);
+      matched_frames++;
+    end
   endtask
 
   // Every bit of the frame against the one the expected answer makes, parity last. The overrun
@@ -1184,6 +1225,7 @@ module tb_top;
     if (!timing_reported) report_timing();
     check_records();
     check_link_resets();
+    check_frame_resets();
     $display("TB: frames %0d (valid %0d, invalid %0d, overrun flags %0d), expected %0d, %0d checked bit by bit, bus accesses %0d, ADC SPI frames %0d",
              frames_received, valid_frames, invalid_frames, overrun_frames, framed_trigger.size(),
              frame_bits_checked, bus_accesses, spi_frames);
@@ -1309,6 +1351,14 @@ module tb_top;
           fail($sformatf("trigger %0d: case.txt says sample %0d, adc.hex gives %0d", i, listed_trigger[i], trigger_sample[i]));
     if (trigger_sample.size() != expect_shot.size())
       fail($sformatf("%0d triggers but %0d expect.txt lines", trigger_sample.size(), expect_shot.size()));
+    foreach (expect_shot[i]) optional_frame.push_back(1'b0);
+    if (config_value.exists("optional_frame_triggers")) begin
+      split_words(config_value["optional_frame_triggers"], words);
+      foreach (words[i])
+        if (words[i].atoi() < 0 || words[i].atoi() >= expect_shot.size() || expect_class[words[i].atoi()] == "N")
+          fail($sformatf("case.txt: optional frame trigger %s is not a trigger that expects a frame", words[i]));
+        else optional_frame[words[i].atoi()] = 1'b1;
+    end
     if (config_value.exists("overrun_triggers")) begin
       split_words(config_value["overrun_triggers"], words);
       foreach (words[i]) overrun_trigger.push_back(words[i].atoi());
@@ -1829,11 +1879,167 @@ module tb_top;
                      LINK_RESET_SPREAD_PS / 1000.0));
   endtask
 
+  // First bit-time of a trigger's frame at the pins, from its ANSWER_LATENCY and the first frame's
+  // trigger-to-frame time, or -1 before that frame has come
+  function automatic real predicted_frame_ps(input int trigger);
+    int first;
+    if (frames_received == 0 || frame_trigger[0] < 0 || trigger < 0 || trigger >= seq_trigger_rise_ps.size())
+      return -1.0;
+    first = frame_trigger[0];
+    if (shot_content(first) < 0 || shot_content(trigger) < 0) return -1.0;
+    return frame_start_ps[0] - seq_trigger_rise_ps[first] - real'(content_latency[shot_content(first)] * SYS_PS) +
+           seq_trigger_rise_ps[trigger] + real'(content_latency[shot_content(trigger)] * SYS_PS);
+  endfunction
+
+  // Sys reset answered just before a frame (EV reset_before_frame <ns>): the RESET_CONTROL write is
+  // presented so that its answer reaches the bus master that long before the last trigger's frame
+  // is due at the pins, on the ctl_clk edge nearest to it within the span below. The presentation-to-
+  // answer time is taken from an earlier sys reset. rst_sys then lands within a few cycles of the
+  // frame's issue, and the pins tell whether the frame started.
+  localparam real FRAME_RESET_EARLIEST_PS = 67000.0;
+  localparam real FRAME_RESET_LATEST_PS   = 11000.0;
+
+  int  frame_reset_trigger [$];
+  real frame_reset_answer_ps [$];   // answer before the frame was due
+  real frame_reset_rise_ps [$];     // rst_sys rise after the frame was due, negative before it
+  real frame_reset_phase_ps [$];    // frame due after a ctl_clk rising edge, modulo 20 ns
+  real ctl_rise_ps = 0.0;
+
+  always @(posedge ctl_clk) ctl_rise_ps = real'($time);
+
+  task automatic reset_before_frame(input real target_ps);
+`ifdef QRD_HOST_BUS_PORT
+    int          trigger = seq_trigger_rise_ps.size() - 1;
+    real         due_ps = predicted_frame_ps(trigger);
+    real         present_ps = -1.0;
+    real         miss_ps = 0.0;
+    real         answer_ps;
+    real         phase_ps;
+    bit          error;
+    logic [31:0] rdata;
+    if (due_ps < 0.0 || sys_reset_answer_latency_ps < 0.0 || trigger >= optional_frame.size() ||
+        !optional_frame[trigger]) begin
+      fail("reset_before_frame needs a frame and a sys reset before it, and a trigger whose frame is left to the pins");
+      return;
+    end
+    for (int k = 2; k < 400; k++) begin
+      real edge_ps = ctl_fall_ps + 20000.0 * k;
+      real before_ps = due_ps - edge_ps - sys_reset_answer_latency_ps;
+      real off_ps = before_ps > target_ps ? before_ps - target_ps : target_ps - before_ps;
+      if (before_ps < FRAME_RESET_LATEST_PS || before_ps > FRAME_RESET_EARLIEST_PS) continue;
+      if (present_ps < 0.0 || off_ps < miss_ps) begin
+        present_ps = edge_ps;
+        miss_ps = off_ps;
+      end
+    end
+    if (present_ps < 0.0) begin
+      fail($sformatf("reset_before_frame: no ctl_clk edge answers the write %0.1f to %0.1f ns before the frame due at %0.0f ps",
+                     FRAME_RESET_LATEST_PS / 1000.0, FRAME_RESET_EARLIEST_PS / 1000.0, due_ps));
+      return;
+    end
+    wait_until(present_ps - 10000.0);
+    sys_reset_start_ps.push_back(real'($time));
+    bus_access(1'b1, 24'h000004, 32'h2, error, rdata);
+    answer_ps = bus_answer_ps;
+    if (error) fail("RESET_CONTROL write before a frame got an error");
+    wait_reset_end("sys");
+
+    phase_ps = due_ps - ctl_rise_ps;
+    phase_ps = phase_ps - 20000.0 * $floor(phase_ps / 20000.0);
+    frame_reset_trigger.push_back(trigger);
+    frame_reset_answer_ps.push_back(due_ps - answer_ps);
+    frame_reset_rise_ps.push_back(sys_reset_rise_ps - due_ps);
+    frame_reset_phase_ps.push_back(phase_ps);
+    $display("[%0t ps] TB: reset before frame %0d: answered %0.1f ns before trigger %0d's frame was due (target %0.1f ns), rst_sys %0.1f ns after it",
+             $time, frame_reset_trigger.size() - 1, (due_ps - answer_ps) / 1000.0, trigger, target_ps / 1000.0,
+             (sys_reset_rise_ps - due_ps) / 1000.0);
+    if (due_ps - answer_ps < FRAME_RESET_LATEST_PS || due_ps - answer_ps > FRAME_RESET_EARLIEST_PS)
+      fail($sformatf("reset before frame: answered %0.1f ns before the frame was due, outside %0.1f to %0.1f ns",
+                     (due_ps - answer_ps) / 1000.0, FRAME_RESET_LATEST_PS / 1000.0, FRAME_RESET_EARLIEST_PS / 1000.0));
+`else
+    fail("reset_before_frame needs the bus port build");
+`endif
+  endtask
+
+  // The resets before a frame must meet every phase of the frame against ctl_clk, and rst_sys must
+  // rise in at least two sys_clk cycles before the frame's issue and two after it, so that some
+  // frames start and some do not
+  task automatic check_frame_resets();
+    int  sent = 0;
+    int  recorded = 0;
+    bit  phase_seen [5];
+    int  phases = 0;
+    int  cycles_with [int];      // rst_sys rise against the frame's due time, in sys_clk cycles
+    int  cycles_without [int];
+    if (frame_reset_trigger.size() == 0) return;
+    pair_records();
+    foreach (phase_seen[p]) phase_seen[p] = 1'b0;
+    foreach (frame_reset_trigger[k]) begin
+      int i = frame_reset_trigger[k];
+      int frame = -1;
+      int cycle = int'($floor(frame_reset_rise_ps[k] / real'(SYS_PS) + 0.5));
+      for (int f = 0; f < frames_received; f++) if (frame_trigger[f] == i) frame = f;
+      if (frame >= 0) begin
+        sent++;
+        cycles_with[cycle] = 1;
+      end else begin
+        cycles_without[cycle] = 1;
+      end
+      if (frame >= 0 && frame_record[frame] >= 0) recorded++;
+      phase_seen[int'($floor(frame_reset_phase_ps[k] / 4000.0 + 0.5)) % 5] = 1'b1;
+      $display("TB: reset before frame %0d (trigger %0d): answered %0.1f ns before, rst_sys %0.1f ns after the frame was due, frame %0.1f ns after a ctl_clk edge: %s",
+               k, i, frame_reset_answer_ps[k] / 1000.0, frame_reset_rise_ps[k] / 1000.0,
+               frame_reset_phase_ps[k] / 1000.0,
+               frame < 0 ? "no frame" : frame_record[frame] < 0 ? "frame without record" : "frame and record");
+    end
+    foreach (phase_seen[p]) if (phase_seen[p]) phases++;
+    $display("TB: %0d resets before a frame: %0d frames went out, %0d records for them, %0d of 5 frame phases",
+             frame_reset_trigger.size(), sent, recorded, phases);
+    if (phases < 5)
+      fail($sformatf("resets before a frame met %0d of the 5 frame phases against ctl_clk", phases));
+    if (cycles_with.num() < 2 || cycles_without.num() < 2)
+      fail($sformatf("rst_sys rose in %0d sys_clk cycles that let the frame start and %0d that kept it, fewer than 2 each",
+                     cycles_with.num(), cycles_without.num()));
+  endtask
+
   // The testbench stands in for the trace unit's done pointer when a case sets it
   task automatic set_done_pointer(input int value);
     logic [15:0] binary = 16'(value);
     $display("[%0t ps] TB: done pointer %0d", $time, value);
     force `TB_TRACE_DONE = binary ^ (binary >> 1);
+  endtask
+
+  // Records are paired with the frames at the pins, in order. A record comes within RECORD_LAG_PS of
+  // its frame's first bit-time, and one that fits the next frame's shot, states and levels but not
+  // this one's is left for it, so that a missing record is named at its own frame.
+  localparam real RECORD_LAG_PS = 16.0 * real'(SYS_PS);
+
+  int frame_record [$];
+  int lone_record [$];
+
+  function automatic bit record_fits(input int n, input int f);
+    return got_record[n][0][19:16] == 4'(frame_shot[f]) && got_record[n][0][15:0] == frame_states[f] &&
+           got_record[n][2][15:0] == frame_levels[f];
+  endfunction
+
+  task automatic pair_records();
+    int n = 0;
+    frame_record.delete();
+    lone_record.delete();
+    for (int f = 0; f < frames_received; f++) begin
+      frame_record.push_back(-1);
+      while (n < got_record.size() && got_record_ps[n] <= frame_start_ps[f]) begin
+        lone_record.push_back(n);
+        n++;
+      end
+      if (n >= got_record.size() || got_record_ps[n] > frame_start_ps[f] + RECORD_LAG_PS) continue;
+      if (!record_fits(n, f) && f + 1 < frames_received && got_record_ps[n] > frame_start_ps[f + 1] &&
+          record_fits(n, f + 1))
+        continue;
+      frame_record[f] = n;
+      n++;
+    end
+    for (; n < got_record.size(); n++) lone_record.push_back(n);
   endtask
 
   task automatic check_records();
@@ -1849,41 +2055,52 @@ module tb_top;
     // a traced trigger that gets no frame was pending at a sys reset, and its slot is released
     for (int i = 0; i < expect_class.size() && i < record_traced.size(); i++)
       if (expect_class[i] == "N" && record_traced[i] != 0) release_slot.push_back(record_slot[i]);
+    pair_records();
     if (got_record.size() != frames_received)
       fail($sformatf("%0d feature records for %0d frames", got_record.size(), frames_received));
-    for (int f = 0; f < frames_received && f < got_record.size(); f++) begin
-      logic [10:0][31:0] r = got_record[f];
+    foreach (lone_record[k])
+      fail($sformatf("record %0d (shot %0d states 0x%04h) at %0.0f ps answers no link frame", lone_record[k],
+                     got_record[lone_record[k]][0][31:16], got_record[lone_record[k]][0][15:0],
+                     got_record_ps[lone_record[k]]));
+    for (int f = 0; f < frames_received; f++) begin
+      int n = frame_record[f];
+      logic [10:0][31:0] r = n >= 0 ? got_record[n] : '0;
       logic [7:0] flags = r[1][7:0];
       logic       dropped = r[2][31];
       int i = frame_trigger[f];
+      if (n < 0) begin
+        fail($sformatf("link frame %0d (trigger %0d, shot %0d states 0x%04h) went out at %0.0f ps without its feature record",
+                       f, i, frame_shot[f], frame_states[f], frame_start_ps[f]));
+        continue;
+      end
       if (r[0][19:16] != 4'(frame_shot[f]) || r[0][15:0] != frame_states[f])
-        fail($sformatf("record %0d: shot %0d states 0x%04h, frame has shot %0d states 0x%04h", f, r[0][31:16],
+        fail($sformatf("record %0d: shot %0d states 0x%04h, frame has shot %0d states 0x%04h", n, r[0][31:16],
                        r[0][15:0], frame_shot[f], frame_states[f]));
       if (flags[0] != (frame_states[f] != 16'hffff))
-        fail($sformatf("record %0d: valid flag %0b for states 0x%04h", f, flags[0], frame_states[f]));
+        fail($sformatf("record %0d: valid flag %0b for states 0x%04h", n, flags[0], frame_states[f]));
       if (flags[6] != frame_overrun[f])
-        fail($sformatf("record %0d: overrun flag %0b, frame has %0b", f, flags[6], frame_overrun[f]));
+        fail($sformatf("record %0d: overrun flag %0b, frame has %0b", n, flags[6], frame_overrun[f]));
       if (flags[5] && (r[1][15:8] != 0 || r[3] != 0 || r[10] != 0))
-        fail($sformatf("record %0d: features without a result", f));
+        fail($sformatf("record %0d: features without a result", n));
       if (i >= 0 && expect_class[i] == "V" && flags[5])
-        fail($sformatf("record %0d (trigger %0d): no result by the answer time (flag [5]), expected valid", f, i));
+        fail($sformatf("record %0d (trigger %0d): no result by the answer time (flag [5]), expected valid", n, i));
       if (flags[0] && (flags[4] || flags[5]))
-        fail($sformatf("record %0d: valid but flagged forced or without result (0x%02h)", f, flags));
+        fail($sformatf("record %0d: valid but flagged forced or without result (0x%02h)", n, flags));
       // levels: 0 when sent invalid or saturated, else the frame's
       if (!flags[0] && r[2][15:0] != 16'd0)
-        fail($sformatf("record %0d: levels 0x%04h in an invalid record", f, r[2][15:0]));
+        fail($sformatf("record %0d: levels 0x%04h in an invalid record", n, r[2][15:0]));
       if (r[2][15:0] != frame_levels[f])
-        fail($sformatf("record %0d: levels 0x%04h, its frame has 0x%04h", f, r[2][15:0], frame_levels[f]));
+        fail($sformatf("record %0d: levels 0x%04h, its frame has 0x%04h", n, r[2][15:0], frame_levels[f]));
       for (int q = 0; q < 8; q++)
         if (r[1][8 + q] && r[2][2*q +: 2] != 2'd0)
-          fail($sformatf("record %0d: qubit %0d saturated with level %0d", f, q, r[2][2*q +: 2]));
+          fail($sformatf("record %0d: qubit %0d saturated with level %0d", n, q, r[2][2*q +: 2]));
       if (flags[0] && i >= 0 && !levels_accepted(expect_class[i], r[2][15:0], expect_levels[i]))
-        fail($sformatf("record %0d (trigger %0d): levels 0x%04h, expected 0x%04h", f, i, r[2][15:0],
+        fail($sformatf("record %0d (trigger %0d): levels 0x%04h, expected 0x%04h", n, i, r[2][15:0],
                        expect_levels[i]));
       if (dropped && (!flags[1] || flags[5]))
-        fail($sformatf("record %0d: staging drop without a traced result (flags 0x%02h)", f, flags));
+        fail($sformatf("record %0d: staging drop without a traced result (flags 0x%02h)", n, flags));
       if (flags[1] && flags[2])
-        fail($sformatf("record %0d: traced and without a slot", f));
+        fail($sformatf("record %0d: traced and without a slot", n));
       if (flags[1] || flags[2]) begin
         if (flags[1]) begin
           // releases after a sys reset may come between the frames' events
@@ -1894,45 +2111,45 @@ module tb_top;
             released++;
           end
           if (events + released >= slot_event_slot.size())
-            fail($sformatf("record %0d: traced in slot %0d but no slot event", f, r[2][30:16]));
+            fail($sformatf("record %0d: traced in slot %0d but no slot event", n, r[2][30:16]));
           else if (slot_event_slot[events + released] != int'(r[2][30:16]) ||
                    slot_event_complete[events + released] != (!flags[5] && !dropped))
-            fail($sformatf("record %0d: slot event %0d slot %0d complete %0b, record slot %0d result %0b drop %0b", f,
+            fail($sformatf("record %0d: slot event %0d slot %0d complete %0b, record slot %0d result %0b drop %0b", n,
                            events + released, slot_event_slot[events + released],
                            slot_event_complete[events + released], r[2][30:16], !flags[5], dropped));
           events++;
         end
         if (flags[7] != (flags[1] && (flags[4] || flags[5] || dropped)))
-          fail($sformatf("record %0d: trace incomplete flag %0b with flags 0x%02h, drop %0b", f, flags[7], flags,
+          fail($sformatf("record %0d: trace incomplete flag %0b with flags 0x%02h, drop %0b", n, flags[7], flags,
                          dropped));
       end else if (flags[7] || r[1][31:16] != 0) begin
-        fail($sformatf("record %0d: not traced but label %0d or incomplete flag", f, r[1][31:16]));
+        fail($sformatf("record %0d: not traced but label %0d or incomplete flag", n, r[1][31:16]));
       end
-      if (!record_has_descriptor[f])
-        fail($sformatf("record %0d: no descriptor was sent for shot %0d", f, r[0][31:16]));
+      if (!record_has_descriptor[n])
+        fail($sformatf("record %0d: no descriptor was sent for shot %0d", n, r[0][31:16]));
       else begin
-        shot_pkg::descriptor_t d = record_descriptor[f];
+        shot_pkg::descriptor_t d = record_descriptor[n];
         if (d.trace_en != flags[1] || d.label != r[1][31:16] || (flags[1] && d.trace_slot != r[2][30:16]))
-          fail($sformatf("record %0d: descriptor trace_en %0b slot %0d label %0d, record %0b %0d %0d", f, d.trace_en,
+          fail($sformatf("record %0d: descriptor trace_en %0b slot %0d label %0d, record %0b %0d %0d", n, d.trace_en,
                          d.trace_slot, d.label, flags[1], r[2][30:16], r[1][31:16]));
       end
       if (i < 0) continue;
       if (flags[1] != record_traced[i][0] || flags[2] != record_no_slot[i][0] || int'(r[1][31:16]) != record_label[i] ||
           (flags[1] && int'(r[2][30:16]) != record_slot[i]))
         fail($sformatf("record %0d (trigger %0d): traced %0b no slot %0b label %0d slot %0d, expected %0d %0d %0d %0d",
-                       f, i, flags[1], flags[2], r[1][31:16], r[2][30:16], record_traced[i], record_no_slot[i],
+                       n, i, flags[1], flags[2], r[1][31:16], r[2][30:16], record_traced[i], record_no_slot[i],
                        record_label[i], record_slot[i]));
       if (!flags[5] && dropped != record_dropped[i][0])
-        fail($sformatf("record %0d (trigger %0d): staging drop %0b, expected %0d", f, i, dropped, record_dropped[i]));
+        fail($sformatf("record %0d (trigger %0d): staging drop %0b, expected %0d", n, i, dropped, record_dropped[i]));
       if (flags[0] && record_known[i] != 0) begin
         for (int q = 0; q < 8; q++)
           if (r[3 + q] != {16'(expect_feature[i][2 * q]), 16'(expect_feature[i][2 * q + 1])}) begin
-            fail($sformatf("record %0d (trigger %0d): qubit %0d feature 0x%08h, expected %0d %0d", f, i, q, r[3 + q],
+            fail($sformatf("record %0d (trigger %0d): qubit %0d feature 0x%08h, expected %0d %0d", n, i, q, r[3 + q],
                            expect_feature[i][2 * q], expect_feature[i][2 * q + 1]));
             break;
           end
         if (int'(r[1][15:8]) != record_sat[i])
-          fail($sformatf("record %0d (trigger %0d): saturation flags 0x%02h, expected 0x%02h", f, i, r[1][15:8],
+          fail($sformatf("record %0d (trigger %0d): saturation flags 0x%02h, expected 0x%02h", n, i, r[1][15:8],
                          record_sat[i]));
       end
     end
@@ -2014,6 +2231,7 @@ module tb_top;
     if ($value$plusargs("latency_limit_ns=%d", latency_limit_ps)) latency_limit_ps *= 1000;
     void'($value$plusargs("corrupt_frame=%d", corrupt_frame));
     void'($value$plusargs("corrupt_level_frame=%d", corrupt_level_frame));
+    void'($value$plusargs("lose_frame=%d", lose_frame));
     void'($value$plusargs("bad_sample_trigger=%d", bad_sample_trigger));
     case_name = case_dir;
     for (int i = case_dir.len() - 1; i >= 0; i--)
@@ -2134,7 +2352,7 @@ module tb_top;
 `endif
       wait (stream_index >= op_sample[i]);
       if (op_kind[i] == "EV" && op_name[i] != "reset" && op_name[i] != "done_pointer" && op_name[i] != "relock"
-          && op_name[i] != "link_reset"
+          && op_name[i] != "link_reset" && op_name[i] != "reset_before_frame"
           && op_name[i].substr(0, 3) != "eth_" && !is_host_event(op_name[i]))
         continue;
       if (op_kind[i] == "EV" && op_name[i] == "reset" && op_arg[i] == "ctl" && i + 1 < op_sample.size() &&
@@ -2153,8 +2371,12 @@ module tb_top;
 
     // Drain: every expected frame, then quiet time for extra ones
     drain_until = real'($time) + 1000.0 * (8.0 * real'(max_answer_latency()) + 20000.0);
-    while (matched_frames < framed_trigger.size() && real'($time) < drain_until) #(100000);
+    while (matched_frames < framed_trigger.size() && real'($time) < drain_until) begin
+      pass_over_optional(real'($time) - 1000000.0);
+      #(100000);
+    end
     #(4000000);
+    pass_over_optional(real'($time) - 1000000.0);
     if (matched_frames < framed_trigger.size())
       fail($sformatf("missing frames: received %0d of %0d", matched_frames, framed_trigger.size()));
     check_idle_outputs("at the end");

@@ -365,6 +365,12 @@
     bit          error;
     logic [31:0] rdata;
     if (!feature_stream) return;
+    // the host's record list is made before the run, so every frame must be known in advance
+    foreach (optional_frame[i])
+      if (optional_frame[i]) begin
+        fail($sformatf("trigger %0d's frame is left to the pins, which only the bus port build follows", i));
+        break;
+      end
     foreach (framed_trigger[k]) begin
       int i = framed_trigger[k];
       host.expect_record_shot.push_back(expect_shot[i]);
@@ -400,6 +406,7 @@
     wait_until_ps = real'($time) + 250_000_000.0;
     while (host.records_received < host.expect_record_shot.size() && real'($time) < wait_until_ps) #(1_000_000);
     #(20_000_000);
+    pair_records();
     foreach (framed_trigger[k]) begin
       bit lossy = 1'b0;
       int frame = -1;
@@ -409,9 +416,10 @@
             (r >= tx_reset_end_ps.size() || frame_start_ps[frame] < tx_reset_end_ps[r] + 100_000.0))
           lossy = 1'b1;
       host.expect_record_lossy.push_back(lossy);
-      host.expect_record_sent.push_back(frame >= 0 && frame < got_record.size());
+      host.expect_record_sent.push_back(frame >= 0 && frame_record[frame] >= 0);
       for (int k = 0; k < 11; k++)
-        host.expect_record_words.push_back((frame >= 0 && frame < got_record.size()) ? got_record[frame][k] : 32'h0);
+        host.expect_record_words.push_back((frame >= 0 && frame_record[frame] >= 0) ? got_record[frame_record[frame]][k]
+                                                                                    : 32'h0);
     end
     host.sequence_restarts_allowed = tx_reset_start_ps.size();
     host.final_checks(1'b1);
