@@ -151,6 +151,7 @@ class Shot:
     bank_free: bool = False       # the swap's arrival decides the bank, whose settings match the other's
     variants: list = None         # results with each reading of a slipped lane, the first one without it
     levels: list = None           # margin level of each qubit for a valid answer
+    frame_optional: bool = False  # a sys reset lands on its frame's issue, so the pins tell whether it goes out
 
     @property
     def framed(self):
@@ -884,6 +885,9 @@ class Case:
         discarded = [str(index) for index, shot in enumerate(self.shots) if shot.fate == "discarded"]
         if discarded:
             rows.append(("overrun_triggers", " ".join(discarded)))
+        optional = [str(index) for index, shot in enumerate(self.shots) if shot.frame_optional and shot.framed]
+        if optional:
+            rows.append(("optional_frame_triggers", " ".join(optional)))
         for note in self.notes:
             rows.append(("note", note))
         return rows
@@ -2012,23 +2016,33 @@ class LinkResetCase(Case):
     def __init__(self, name, description, seed):
         super().__init__(name, description, seed)
         self.link_resets = []
+        self.open_resets = []     # link resets whose frame may or may not start
 
-    def link_reset(self, shot_sample, settings, offset_ns):
+    def link_reset(self, shot_sample, settings, offset_ns, event="link_reset"):
         """Sys reset into the frame of the trigger at `shot_sample`, `offset_ns` after its first bit-time."""
         answer = int(math.ceil(2 * (shot_sample / 2.0 + settings.answer_latency)))
         sample = answer - LINK_RESET_LEAD
-        self.ops.append((sample, f"EV link_reset {offset_ns}"))
+        self.ops.append((sample, f"EV {event} {offset_ns}"))
         self.link_resets.append(sample)
         self.sys_resets.append(sample)
         self.disturbances.append(Disturbance("link reset", None, (sample - EVENT_JITTER, sample + LINK_RESET_LEAD +
                                                                   RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND)))
         return sample + LINK_RESET_LEAD + RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND
 
+    def reset_before_frame(self, shot_sample, settings, answer_ns):
+        """Sys reset whose write is answered `answer_ns` before the frame of the trigger at
+        `shot_sample` is due at the link pins. rst_sys then lands within a few cycles of the frame's
+        issue, so the frame may or may not start."""
+        ready = self.link_reset(shot_sample, settings, answer_ns, "reset_before_frame")
+        self.open_resets.append(self.link_resets[-1])
+        return ready
+
     def sys_reset_drops(self, reset, live):
         if reset not in self.link_resets:
             return super().sys_reset_drops(reset, live)
         for shot in live:
             if abs(shot.answer_sample - (reset + LINK_RESET_LEAD)) <= ANSWER_JITTER:
+                shot.frame_optional = reset in self.open_resets
                 continue
             if shot.answer_sample - ANSWER_JITTER > reset + LINK_RESET_LEAD + RESET_ISSUE:
                 shot.fate = "reset"
@@ -2057,6 +2071,48 @@ def case_link_sys_reset_frame():
     case.trigger(ready + 200)
     case.notes.append("rst_sys asserts on a ctl_clk edge and frames start on sys_clk edges, so the testbench takes "
                       "the edge nearest to each 2 ns step, on a 4 ns grid, and checks that the resets span 24 ns")
+    return case
+
+
+# Answer of the RESET_CONTROL write before the frame's first bit-time at the pins, in ns. The testbench
+# takes the nearest ctl_clk edge within 11 to 67 ns, so each target meets every frame phase once in
+# five rounds, and every ctl_clk edge of the span is reached in each phase.
+FRAME_RESET_TARGETS_NS = (63, 39, 15, 51, 27)
+
+
+def case_link_sys_reset_before_frame():
+    rounds = 24
+    case = LinkResetCase("link_sys_reset_before_frame",
+                         f"{rounds} sys resets answered 11 to 67 ns before a frame is due at the link pins, so that "
+                         "rst_sys asserts just before, in or just after the cycle of its issue, with the trigger 8 ns "
+                         "later each round against the 40 ns ctl_clk and sys_clk grid: every frame that goes out "
+                         "has its feature record, and a shot without a frame has neither", 173)
+    settings = replace(bank_settings(1), answer_latency=400)
+    case.setup(settings)
+    first = case.trigger(FIRST_TRIGGER)
+    settled = case.reset(first + 2 * settings.answer_latency + 400, "sys")
+    # a whole number of 40 ns periods, so that only the 8 ns step moves the frame against ctl_clk
+    period = 2 * settings.answer_latency + RESET_ISSUE + RESET_PULSE + RETRAIN_BOUND + 200
+    period = 10 * math.ceil(period / 10)
+    aimed = []
+    for index in range(rounds):
+        sample = settled + 200 + index * period + 2 * index
+        assert index == 0 or sample >= ready + 200
+        aimed.append(case.trigger(sample))
+        ready = case.reset_before_frame(sample, settings, FRAME_RESET_TARGETS_NS[index // 5 % 5])
+    case.trigger(ready + 200)
+
+    def check(built):
+        if any(not shot_at(built, sample).frame_optional or shot_at(built, sample).cls != "V" for sample in aimed):
+            raise Ambiguous("every aimed shot must be valid and left to the pins")
+        if sum(shot.frame_optional for shot in built.shots) != rounds:
+            raise Ambiguous("only the aimed shots may be left to the pins")
+    case.checks.append(check)
+    case.notes.append("rst_sys rises on a sys_clk edge two flops after the ctl_clk pulse, so the answer-to-rst_sys "
+                      "time takes two values 4 ns apart, one for each ctl_clk edge in the 40 ns period")
+    case.notes.append("the testbench takes the frames from the link pins and pairs each with its record, and fails "
+                      "unless the resets meet all five frame phases and rst_sys rises in at least two sys_clk cycles "
+                      "that let the frame start and two that keep it")
     return case
 
 
@@ -2112,6 +2168,7 @@ SHORT_CASES = [
     lambda: case_dropout_ppm(100), lambda: case_dropout_ppm(-100),
     case_frame_error_guard,
     case_link_sys_reset_frame,
+    case_link_sys_reset_before_frame,
     case_power_up_random_init,
 ]
 

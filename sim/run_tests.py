@@ -73,9 +73,9 @@ BUS_PORT_CASES = ["reset_dsp", "reset_sys", "reset_ctl", "reset_tx", "sys_reset_
                   "trigger_during_dsp_reset", "counters_through_resets", "trace_request_sys_reset", "trace_slots_sys_reset",
                   "ctl_reset_bank_write", "ctl_reset_after_bank_write", "swap_register_rules", "margin_reset_dsp",
                   "margin_reset_sys", "margin_reset_ctl", "register_map",
-                  "link_sys_reset_frame"]
+                  "link_sys_reset_frame", "link_sys_reset_before_frame"]
 # Cases whose timing only the bus port can give run there alone
-BUS_PORT_ONLY = ["link_sys_reset_frame"]
+BUS_PORT_ONLY = ["link_sys_reset_frame", "link_sys_reset_before_frame"]
 
 # Cases run a second time with random initial values in every flop and memory, or with skewed lanes
 VARIANTS = [
