@@ -311,7 +311,10 @@ Discriminator (``discriminator``)
 One per qubit. Two multipliers are shared over the two linear functions, so
 features must come at least 2 cycles apart (the kernel gives one per window).
 ``state_valid`` follows ``feat_valid`` by exactly 4 cycles, and ``level_valid``
-follows ``state_valid`` by exactly 2 (`Confidence margin`_). The multipliers
+follows ``state_valid`` by exactly 2 (`Confidence margin`_). ``state_load`` and
+``level_load`` are asserted in the cycle before each of them, at whose end the
+state and level flops load, so that a crossing can flip its toggle with those
+flops. The multipliers
 register their operands in the DSP block and their products in fabric flops,
 which the placer puts beside the score adders, because each score adds both
 products and an offset in one cycle and that cycle cannot be split without
@@ -326,8 +329,10 @@ Port                                                  Dir  Width          Meanin
 ``a1``, ``b1``, ``a2``, ``b2``                        in   2 x 16         Both banks
 ``c1``, ``c2``                                        in   2 x 32         Both banks
 ``threshold_code``                                    in   2 x 3 x 9      T1 to T3 of both banks as ``-T mod 512``
+``state_load``, ``state_load_tag``                    out  1, 10          The state flops load, and the tag they take
 ``state_valid``, ``state``, ``state_tag``             out  1, 2, 10       Decision and tag
 ``score1``, ``score2``                                out  35 each        ``g1`` and ``g2``
+``level_load``                                        out  1              The level flops load
 ``level_valid``, ``level``                            out  1, 2           Margin level of the same feature
 ====================================================  ===  =============  ======================================
 
@@ -477,11 +482,13 @@ term of an add. Yosys does not fold logic into carry cells, so
 reads a black box of the cell (``flow/ccu2c_blackbox.v``). Simulation uses
 the project's own model (``sim/ecp5/CCU2C.sv``).
 
-The DSP sequencer takes the shot number and validity of each result when it
-sends the result bundle and sends the margin bundle ``{shot, levels}`` on its
-own toggle 2 cycles later, with every level 0 when the result is invalid.
-Results are at least 16 cycles apart, so one buffer is enough, as for the
-results.
+The DSP sequencer sends the margin bundle ``{shot, levels}`` on its own toggle
+2 cycles after the result bundle, with the shot number and validity taken from
+the result's buffer and every level 0 when the result is invalid. Each toggle
+flips at the edge that loads the discriminators' state or level flops, and the
+states and levels cross decoded from those flops, which saves the cycle of a
+register of their own. The flops and the buffer hold until the next shot's
+scores, and results are at least 16 cycles apart, so one buffer is enough.
 
 The margin's growth was measured before shot control stores the levels. On
 that tree synthesis removes the levels as unused, so the whole-design figures
@@ -742,8 +749,8 @@ Port                                               Dir  Width              Meani
 ``next_bank``                                      out  1                  To every ``kernel_integrator``
 ``feat_valid``, ``feat_tag``                       in   1, 10              From the kernel integrators
 ``feat_i``, ``feat_q``, ``feat_sat``               in   8 x 16, 8 x 16, 8  From the kernel integrators
-``state_valid``, ``state_tag``, ``state``          in   1, 10, 8 x 2       From the discriminators
-``level_valid``, ``levels``                        in   1, 8 x 2           Margin levels from the discriminators
+``state_load``, ``state_load_tag``, ``state``     in   1, 10, 8 x 2       From the discriminators
+``level_load``, ``levels``                         in   1, 8 x 2           Margin levels from the discriminators
 ``result_toggle``, ``result_data``                 out  1, 297             Result bundle to shot control
 ``margin_toggle``, ``margin_data``                 out  1, 32              Margin bundle, 2 cycles after the result
 ``pairing_errors_gray``, ``spacing_errors_gray``   out  32 each            Counters in Gray code
@@ -757,9 +764,9 @@ cycle T into ODDR inputs for bit-times 0 and 1 in cycle T+1 and the rest in the
 following cycles (frame format in the interface specification). It reads the
 frame's margin levels in cycle T+2, puts them into bit-times 4 to 7 and forms
 the parity from the parity of the early bits and that of the levels. Shot
-control's levels register has no reset and holds while ``rst_sys`` is
-asserted, so a frame in flight at a sys reset goes out with the levels that it
-held when the reset came.
+control's levels part sees ``rst_sys`` a cycle late, as the link saw it at the
+issue, and its entries and levels register have no reset, so a frame in flight
+at a sys reset still takes levels stored in ``T_ans`` and goes out with them.
 
 Shot control is built in two parts that meet only at flops, so that each can be
 placed beside its partners. The trigger input, the bank and trace decisions,
@@ -789,8 +796,8 @@ Port                                                  Dir  Width      Meaning
                                                                       cycles behind the result
 ``frame_valid``, ``frame_overrun``                    out  1, 1       Frame request, one cycle before ``T_ans``
 ``frame_shot``, ``frame_states``                      out  16, 16     Its shot number and states
-``frame_levels``                                      out  16         Its levels, final two cycles after ``frame_valid`` and
-                                                                      held to the next issue (link input, read then)
+``frame_levels``                                      out  16         Its levels, final two cycles after ``frame_valid``, when
+                                                                      the link reads them
 ``status_req``, ``status_data``                       out  1, 11      Bank status to the register core, four-phase, sent again
                                                                       after every transfer
 ``status_ack``                                        in   1          Its acknowledge
@@ -1183,7 +1190,7 @@ The host sets ``ANSWER_LATENCY`` per bank as
 ``ANSWER_LATENCY = ceil((64 + WINDOW_DELAY + 8L) / 2) + K``
 
 where the first term is the distance in ``sys_clk`` cycles from the trigger
-sample to the end of the window, and K = 29. ``T_trig`` comes 2 to 3 cycles
+sample to the end of the window, and K = 28. ``T_trig`` comes 2 to 3 cycles
 after the trigger at the pins, and the frame's last bit-time ends 5 cycles
 after ``T_ans`` (ODDR and four frame cycles), so the pin-to-pin latency to the
 end of the frame is about ``K + 7`` to ``K + 8`` cycles. A bank set below the
@@ -1202,24 +1209,25 @@ Lane set straddling bit offsets 3 and 4 (note b)       1
 Lane alignment, sample register                        1
 Mixer and decimation filter, last tone pair            8
 Kernel, last tone pair                                 5
-Discriminator, to ``state_valid``                      4
-Result toggle                                          1
+Discriminator, to the result toggle                    4
 Synchronizer to ``sys_clk``, worst phase               2
 Capture, placing, store                                3
-Total                                                  29
+Total                                                  28
 =====================================================  ======
 
 On the other side, ``seq_trigger`` up to 4 ns ahead of ``adc_trigger`` puts
 ``T_trig`` as early as 1.5 cycles after the trigger sample at the pins, so the
 end of ``T_ans - 2`` comes at least ``K + 0.5`` cycles after the end of the
-last window sample. K must therefore be at least 28.5, and the sub-cycle
+last window sample. K must therefore be at least 27.5, and the sub-cycle
 phases do not all add: in the cases that combine the terms
 (``answer_skew_worst_ppm_plus100`` and ``_minus100``) the last results are
-placed in ``T_ans - 1`` at K = 28 and in ``T_ans - 2`` at K = 29, exactly the
-deadline. The levels follow by at most 2 cycles (`Margin levels`_) and their
-deadline, ``T_ans``, is 2 cycles later too. K = 29 leaves the late copy's
-frame 1.3 ns inside the 320 ns at the pins (`Latency`_), so no larger K is
-possible, and a larger spread of any term needs a shorter path.
+placed in ``T_ans - 2`` at K = 28, exactly the deadline, and at K = 27 some
+of their answers go out invalid. The levels follow by at most 2 cycles
+(`Margin levels`_) and their deadline, ``T_ans``, is 2 cycles later too. K =
+28 leaves the late copy's frame 7.4 ns inside the 320 ns at the pins
+(`Latency`_), and K = 29 would put it 0.6 ns over, so K = 28 is the only
+value that meets both the answer time and the limit, and a larger spread of
+any term needs a shorter path.
 
 Margin levels
 -------------
@@ -1233,21 +1241,22 @@ of the result placed last and that result is stored, in the same cycle or
 before, and only once per stored result. The full shot number is compared,
 because the entry index alone would take the levels of shot n + 32 into shot
 n's entry. Each entry holds 16 bits of levels in distributed RAM. The result's
-store writes 0 there, and the levels are written a cycle after their store is
-decided, so an entry never shows the levels of an earlier shot. Results come a
-window apart, so the two writes share one write port and never meet.
+store writes 0 there, and the levels are written in the cycle their store is
+decided, so an entry never shows the levels of an earlier shot. Both writes
+take the received levels register, which holds 0 unless a bundle arrived in
+the cycle before. If it did, the levels are stored in the result's own cycle
+and on its own entry. Results come a window apart, so the two writes share one
+write port and never meet otherwise.
 
 The levels' deadline is ``T_ans``, two cycles after the states', because
-the link sends them in the frame's last two cycles. The issue in ``T_ans - 1``
-reads the entry's levels, or takes the write of that cycle, which is that of a
-store decided in ``T_ans - 2``. In ``T_ans`` the frame's levels register takes
-the entry's write of that cycle (a store decided in ``T_ans - 1``) or, for a
-store decided in ``T_ans`` itself, the received levels directly, without the
-write registers. The link reads the levels in ``T_ans + 1``. The bundle is seen 1 to 3 cycles after its
+the link sends them in the frame's last two cycles. The frame's levels
+register reads the issued entry every cycle and takes a store decided in the
+same cycle directly, so in ``T_ans + 1``, when the link and the record part
+read it, it holds every store decided by ``T_ans``. The bundle is seen 1 to 3 cycles after its
 result at any clock phase and its store is decided a cycle after it is seen,
 so that decision comes 0 to 2 cycles after the result's store. A result stored
 by its own deadline therefore always brings its levels in time. Later levels
-are dropped, and the frame then sends level 0, which reads as doubtful. Every
+miss the frame, which then sends level 0, read as doubtful. Every
 answer sent invalid, for any reason, sends level 0 on every qubit, and record
 word 2 [15:0] carries the levels of the frame.
 
@@ -1351,10 +1360,10 @@ host-side rules (which writes and swaps are refused) are in the interface
 specification.
 
 For example, bank A with ``WINDOW_DELAY`` = 200 and L = 64 has
-``ANSWER_LATENCY`` = 388 + 29 = 417, and bank B with ``WINDOW_DELAY`` = 0 and
-L = 1 has 36 + 29 = 65. A trigger at cycle 0 on bank A answers at 417. A swap
-at the next trigger, at cycle 312, would answer at 377, so the swap waits for a
-trigger at least ``417 - 65 + 4 = 356`` cycles after the last bank A trigger.
+``ANSWER_LATENCY`` = 388 + 28 = 416, and bank B with ``WINDOW_DELAY`` = 0 and
+L = 1 has 36 + 28 = 64. A trigger at cycle 0 on bank A answers at 416. A swap
+at the next trigger, at cycle 312, would answer at 376, so the swap waits for a
+trigger at least ``416 - 64 + 4 = 356`` cycles after the last bank A trigger.
 A steady train every 312.5 cycles holds it pending until the train pauses, and
 ``SWAP`` shows it pending meanwhile.
 
