@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 // Unit testbench of shot_control with the sequencer link: traced shots with staging drops, margin
-// levels around their deadline, a stall, a rst_sys in mid-traffic and one in each cycle of a frame,
-// checked bit by bit at the link, record by record and slot event by slot event
+// levels around their deadline, a stall, a rst_sys in mid-traffic, one in each cycle of a frame and
+// one at the issue of a frame with late levels, checked bit by bit at the link, record by record and
+// slot event by slot event
 
 module tb_shot_control;
   import shot_pkg::*;
@@ -359,6 +360,27 @@ module tb_shot_control;
     if (frame_valid) link_busy = 3;
   end
 
+  // Issues, records and the levels' store of one shot, logged around a rst_sys
+  bit          watching = 1'b0;
+  int          watch_shot = -1;
+  int          watch_store_cycle;
+  int          watch_issue_shot [$];
+  int          watch_issue_cycle [$];
+  int          watch_record_shot [$];
+  logic [15:0] watch_record_levels [$];
+
+  always @(posedge sys_clk) begin
+    if (dut.margin_store && int'(dut.margin_shot) == watch_shot) watch_store_cycle = sys_cycle;
+    if (watching && frame_valid) begin
+      watch_issue_shot.push_back(int'(frame_shot));
+      watch_issue_cycle.push_back(sys_cycle);
+    end
+    if (watching && feature_valid) begin
+      watch_record_shot.push_back(int'(feature_record[0][31:16]));
+      watch_record_levels.push_back(feature_record[2][15:0]);
+    end
+  end
+
   // Frames and records
   int frame_shot_q [$];
   logic [15:0] frame_states_q [$];
@@ -571,6 +593,88 @@ module tb_shot_control;
       rst = 1'b0;
       repeat (10) @(negedge sys_clk);
     end
+
+    // A rst_sys rising at the end of the issue cycle T_ans - 1. The shot's result is stored well
+    // ahead and its levels are stored in T_ans or T_ans - 1, so the frame and its record must carry
+    // them. The results of the three shots behind it are held, because levels are taken only for
+    // the result placed last. They are dropped at the reset, as the DSP side drops them.
+    begin
+      automatic int rounds [3][2] = '{'{LATENCY, 3}, '{LATENCY, 4}, '{6, 3}};
+      for (int r = 0; r < 3; r++) begin
+        automatic int shot, answer, checked;
+        automatic string store;
+        for (int k = 0; k < r; k++) trigger();
+        shot = next_shot_number;
+        result_lead[shot] = rounds[r][0];
+        margin_lead[shot] = rounds[r][1];
+        for (int behind = 1; behind <= 3; behind++) result_due[shot + behind] = 32'h7FFF_FFFF;
+        watch_shot = shot;
+        watch_store_cycle = -1;
+        for (int k = 0; k < 4; k++) trigger();
+        answer = raise_cycle[shot] + LATENCY;
+
+        // Raise rst 1 ns after the edge that ends T_ans - 1, as the reset synchronizer's flop does.
+        // A nonblocking write on the edge itself races with the flops in Verilator.
+        while (sys_cycle < answer - 1) @(negedge sys_clk);
+        watching = 1'b1;
+        checked = link_frames_checked;
+        @(posedge sys_clk);
+        #1 rst = 1'b1;
+        next_shot_number = 0;
+        @(negedge sys_clk);
+        desc_queue.delete();
+        desc_time.delete();
+        for (int behind = 1; behind <= 3; behind++) result_due.delete(shot + behind);
+
+        // rst held over the frame and its record
+        repeat (12) @(negedge sys_clk);
+
+        if (link_shot_q.size() != 0 || frame_shot_q.size() != 0)
+          fail($sformatf("shot %0d issued at rst_sys: %0d link frames, %0d issues without a record", shot,
+                         link_shot_q.size(), frame_shot_q.size()));
+        frames -= frame_shot_q.size();
+        frame_shot_q.delete();
+        frame_states_q.delete();
+        link_shot_q.delete();
+        link_levels_q.delete();
+        frame_number = 0;
+        result_lead.delete(shot);
+        margin_lead.delete(shot);
+        result_due.delete(shot);
+        watch_shot = -1;
+        rst = 1'b0;
+
+        // shots after the reset
+        for (int k = 0; k < 2; k++) trigger();
+        repeat (LATENCY + 20) @(negedge sys_clk);
+        watching = 1'b0;
+
+        if (watch_store_cycle != answer + 3 - rounds[r][1])
+          fail($sformatf("levels of shot %0d stored in cycle %0d, planned for %0d (T_ans %0d)", shot,
+                         watch_store_cycle, answer + 3 - rounds[r][1], answer));
+        if (watch_issue_shot.size() != 3 || watch_issue_shot[0] != shot || watch_issue_cycle[0] != answer - 1
+            || watch_issue_shot[1] != 0 || watch_issue_shot[2] != 1)
+          fail($sformatf("rst_sys at the issue of shot %0d: issues of shots %p in cycles %p, shots %0d, 0 and 1 expected",
+                         shot, watch_issue_shot, watch_issue_cycle, shot));
+        if (link_frames_checked - checked != 3)
+          fail($sformatf("rst_sys at the issue of shot %0d: %0d link frames, 3 expected", shot,
+                         link_frames_checked - checked));
+        if (watch_record_shot.size() != 3 || watch_record_shot[0] != shot || watch_record_shot[1] != 0
+            || watch_record_shot[2] != 1)
+          fail($sformatf("rst_sys at the issue of shot %0d: records of shots %p, shots %0d, 0 and 1 expected", shot,
+                         watch_record_shot, shot));
+        else if (watch_record_levels[0] != levels_of(shot))
+          fail($sformatf("rst_sys at the issue of shot %0d: record levels %04h, expected %04h", shot,
+                         watch_record_levels[0], levels_of(shot)));
+        store = rounds[r][1] == 3 ? "T_ans" : $sformatf("T_ans - %0d", rounds[r][1] - 3);
+        $display("TB: rst_sys at the issue of shot %0d, levels %04h stored in %s", shot, levels_of(shot), store);
+        watch_issue_shot.delete();
+        watch_issue_cycle.delete();
+        watch_record_shot.delete();
+        watch_record_levels.delete();
+      end
+    end
+
     for (int k = 0; k < 3; k++) trigger();
     repeat (LATENCY + 40) @(negedge sys_clk);
 
