@@ -128,8 +128,8 @@ module shot_record
   // record
 
   // With the issue in Y, word k is read in Y+k+2 and is in read_even_q in Y+k+4, so the record is
-  // put together in Y+7 and leaves in Y+8. The levels are copied in Y+2, when the link reads
-  // them, and the header in Y+3, before the next issue in Y+4 can replace it.
+  // put together in Y+7 and leaves in Y+8. The levels are taken in Y+2, when the link reads
+  // them, and copied with the header in Y+3, before the next issue in Y+4 can replace them.
   logic [5:0] issue_pipe;
 
   initial begin
@@ -152,15 +152,15 @@ module shot_record
 
   record_header_t               copy;
   logic                         copy_dropped;
-  logic [15:0]                  copy_levels;
+  logic [15:0]                  copy_levels, levels_last;
   logic [2:0][FEATURE_BITS-1:0] words_even, words_odd;
 
   always_ff @(posedge clk) begin
-    if (issue_pipe[0])
-      copy_levels <= header_levels;
+    levels_last <= header_levels;
     if (issue_pipe[1]) begin
       copy         <= header;
       copy_dropped <= header_dropped;
+      copy_levels  <= levels_last;
     end
     for (int k = 0; k < 3; k++)
       if (issue_pipe[k + 2]) begin
