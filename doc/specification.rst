@@ -1459,11 +1459,11 @@ Mixer                                              4       5                8 wi
 Decimation filter                                  6       3
 Kernel, last tone pair, combine, scaling           8       5 (note c)       5
 Discriminator                                      4       4                4
-Result crossing, matching, frame decision          5       6 to 7 (note d)  in the total
+Result crossing, matching, frame decision          5       5 to 6 (note d)  in the total
 Link frame to the end of bit-time 7                4       4                in the total
 ODDR output                                        1       2 (note a)       in the total
-Total                                              36      about 34 to 36   36.2 to 38.8
-                                                                            (290.0 to 310.0 ns)
+Total                                              36      about 33 to 35   35.2 to 38.0
+                                                                            (282.0 to 304.0 ns)
 =================================================  ======  ===============  ==================
 
 The RTL column gives the units' fixed latencies, from the cycle that carries
@@ -1487,7 +1487,8 @@ c. The tone pairs are decimated a cycle apart, pair 0 first, and the kernel
    multiplies each pair as it arrives (`Data formats`_). In release 1.0 the
    four pairs arrived together and the last one waited 3 cycles, so this stage
    took 8.
-d. One cycle for the result toggle, 1 to 2 for the synchronizer depending on
+d. The result toggle flips with the discriminators' state flops, so it adds
+   no cycle. Then 1 to 2 for the synchronizer depending on
    the clock phase, 3 for capture, matching and storing in the pending table,
    and 1 for the frame decision, from whose registers the link takes the
    frame's first cycle, at the earliest answer time. ``ANSWER_LATENCY`` rounds
@@ -1498,14 +1499,16 @@ d. One cycle for the result toggle, 1 to 2 for the synchronizer depending on
    levels keep their own deadline two cycles after it (`Margin levels`_).
 
 The measured total is taken at the link pins of the top-level testbench over
-every valid shot, with K = 29 and the gearing bound of note a, of the cases
-``answer_skew_*``, ``back_to_back_*``, ``ppm_*``, ``dropout_ppm_*``,
+every valid shot, with K = 28 and the gearing bound of note a, of the cases
+``answer_skew_*``, ``answer_bound_*``, ``back_to_back_*``, ``ppm_*``, ``dropout_ppm_*``,
 ``eth_ppm_*``, ``trigger_positions`` with its variants, ``spacing_violation``,
 ``pending_table_full``, ``discarded_trigger_pairing`` and
 ``result_behind_head``. Those with the trigger copies in step end their frames
-295.3 to 304.0 ns after the last window sample. ``seq_trigger`` 4 ns behind
-``adc_trigger`` moves ``T_trig``, and the frame with it, up to a cycle later,
-and ``answer_skew_seq_lag_ppm_plus100`` gives the longest figure. The
+287.3 to 296.0 ns after the last window sample. ``seq_trigger`` up to 4 ns
+behind ``adc_trigger`` moves ``T_trig``, and the frame with it, up to a cycle
+later. With a clock offset the late copy meets the ``seq_trigger`` flop at
+every phase, and the longest figure comes where the first term of the host's
+rule is odd and rounded up, in ``answer_bound_l16_delay213_ppm_plus100``. The
 testbench models neither the pad delays nor the routed offset of the trigger
 sampling point, so the figure at the device pins adds them, each an
 assumption:
@@ -1513,20 +1516,20 @@ assumption:
 =============================================================  ==========  ==========================================
 Figure                                                         ns          Source
 =============================================================  ==========  ==========================================
-Simulation, last window sample to the end of bit-time 7        310.04      late copy, K = 29
+Simulation, last window sample to the end of bit-time 7        304.02      late copy, K = 28
 LVDS input buffer ahead of the DELAYF                          2.0         assumed (the DELAYF is modelled)
 LVDS output buffer                                             3.0         assumed
 Routed trigger sampling offset, timed part                     1.62        routed seeds (design review, finding 97)
 Untimed clock cells (DCO buffer, ECLKSYNCB, CLKDIVF, DCCA)     2.0         assumed maximum (finding 97)
-At the device pins                                             318.66
+At the device pins                                             312.64
 =============================================================  ==========  ==========================================
 
 The trigger offset counts because it puts the ``sys_clk`` grid, and the link
 with it, later against the ADC pins than in simulation. At the pins the frame
-thus ends at most 318.66 ns after the last window sample, 1.34 ns inside the
-limit, and the last state bit ends at most 302.66 ns after it. That misses the
-312 ns design target by 6.66 ns, and with the copies in step the frame ends by
-312.6 ns. K = 30 would give 326.66 ns, so K = 29 is the only value that meets
+thus ends at most 312.64 ns after the last window sample, 7.36 ns inside the
+limit, and the last state bit ends at most 296.64 ns after it. That misses the
+312 ns design target by 0.64 ns, and with the copies in step the frame ends by
+304.6 ns. K = 29 would give 320.64 ns, so K = 28 is the only value that meets
 both the answer time and the limit. The testbench fails every valid shot whose
 frame ends more than 320 - 8.62 = 311.38 ns after its last window sample. Release 1.0 (K =
 31, the four pairs together) ended the last state bit up to 304.0 ns after the
