@@ -22,7 +22,7 @@ CASE_FILES = ("adc.hex", "ops.txt", "expect.txt", "case.txt", "records.txt")
 OP_PATTERN = re.compile(r"^\d+ (J?W [0-9a-f]{6} [0-9a-f]{8}|J?WE [0-9a-f]{6} [0-9a-f]{8}|RE [0-9a-f]{6}|"
                         r"J?R [0-9a-f]{6} [0-9a-f]{8} [0-9a-f]{8}|"
                         r"EV (clock_stop \d+|dropout \d+|lane_slip \d+|lane_step \d+:[+-]?\d+|frame_slip 1|reset (dsp|sys|ctl|tx|rx)|"
-                        r"ppm [+-]?\d+|link_reset \d+|lane_drift \d+:\d+(\.\d+)?|lane_swap \d+:\d+|relock \d+|done_pointer \d+|end 0|"
+                        r"ppm [+-]?\d+|link_reset \d+|reset_before_frame \d+|lane_drift \d+:\d+(\.\d+)?|lane_swap \d+:\d+|relock \d+|done_pointer \d+|end 0|"
                         r"eth_arp -|eth_echo \d+|eth_preamble_error [0-9a-f]{6}:[0-9a-f]{8}|"
                         r"eth_fault (bad_fcs|runt|oversize|bad_ip_checksum|udp_length)|eth_short_preamble -|"
                         r"eth_replay -|eth_late_duplicate -|eth_flood (echo|registers)|eth_flood_stop -|"
