@@ -89,6 +89,7 @@ module histogram (
   logic [31:0] write_count, last_count;
   logic [35:0] ebr_word [2];
   logic [31:0] ebr_count, ebr_held, ebr_bumped;
+  logic        ebr_full;
 
   // counts that left the last registers 1, 2 and 3 cycles ago, with their epochs
   logic [2:0][31:0] older_count;
@@ -249,6 +250,7 @@ module histogram (
     hold_current[4] <= older_epoch[1] == output_epoch;
     hold_ebr_current <= ebr_word[output_bin[11]][32] == output_epoch;
     ebr_held        <= ebr_count;
+    ebr_full        <= &ebr_count;
   end
 
   // Count before this operation, and that count plus one
@@ -256,7 +258,8 @@ module histogram (
   // dropped by its select bit, so the write stage's own count goes through one carry chain and
   // an AND-OR on its way back to the write stage. The EBR word takes the same path from
   // ebr_held. Incrementing it straight off the EBR output put the block's long route and the
-  // carry chain into one cycle, the worst sys_clk path of the whole image.
+  // carry chain into one cycle, the worst sys_clk path of the whole image. The word's saturation
+  // test is registered beside it, which takes its AND tree off the path from ebr_held.
   logic [5:0][31:0] candidate;
   logic [5:0][31:0] candidate_bumped;
   logic [5:0]       current;
@@ -275,7 +278,7 @@ module histogram (
   logic [2:0][31:0] older_bumped;
 
   assign write_bumped     = &write_count ? write_count : write_count + 32'd1;
-  assign ebr_bumped       = &ebr_held ? ebr_held : ebr_held + 32'd1;
+  assign ebr_bumped       = ebr_full ? ebr_held : ebr_held + 32'd1;
   assign candidate_bumped = {ebr_bumped, older_bumped, last_bumped, write_bumped};
 
   always_comb begin
