@@ -385,6 +385,16 @@ module tb_shot_control;
   int frame_shot_q [$];
   logic [15:0] frame_states_q [$];
 
+  // Issues still waiting for their records and link frames when a rst_sys drops them
+  task automatic forget_pending_frames();
+    frame_number = 0;
+    frames -= frame_shot_q.size();
+    frame_shot_q.delete();
+    frame_states_q.delete();
+    link_shot_q.delete();
+    link_levels_q.delete();
+  endtask
+
   always @(posedge sys_clk) begin
     if (frame_valid) begin
       frames++;
@@ -584,12 +594,7 @@ module tb_shot_control;
       if (link_frames_checked - checked != (k == 0 ? 0 : 1))
         fail($sformatf("rst_sys %0d cycles after a frame request: %0d frames, %0d expected", k,
                        link_frames_checked - checked, k == 0 ? 0 : 1));
-      frame_number = 0;
-      frames -= frame_shot_q.size();
-      frame_shot_q.delete();
-      frame_states_q.delete();
-      link_shot_q.delete();
-      link_levels_q.delete();
+      forget_pending_frames();
       rst = 1'b0;
       repeat (10) @(negedge sys_clk);
     end
@@ -632,12 +637,7 @@ module tb_shot_control;
         if (link_shot_q.size() != 0 || frame_shot_q.size() != 0)
           fail($sformatf("shot %0d issued at rst_sys: %0d link frames, %0d issues without a record", shot,
                          link_shot_q.size(), frame_shot_q.size()));
-        frames -= frame_shot_q.size();
-        frame_shot_q.delete();
-        frame_states_q.delete();
-        link_shot_q.delete();
-        link_levels_q.delete();
-        frame_number = 0;
+        forget_pending_frames();
         result_lead.delete(shot);
         margin_lead.delete(shot);
         result_due.delete(shot);
