@@ -258,13 +258,19 @@ module discriminator
   logic [2:0] missed;
   logic [2:0] first_missed;
   logic [2:0] any_missed;
+  logic [3:0] compare_carry;
+
+  // one carry chain through the three compares, so that it has one feed cell at each end
+  assign compare_carry[0] = 1'b0;
 
   for (genvar k = 0; k < 3; k++) begin : g_threshold
     margin_compare compare (
       .candidate (candidate),
       .bank      (state_tag.bank),
       .code      ({threshold_code[1][k], threshold_code[0][k]}),
-      .missed    (missed[k])
+      .carry_in  (compare_carry[k]),
+      .missed    (missed[k]),
+      .carry_out (compare_carry[k + 1])
     );
 
     always_ff @(posedge clk) begin
@@ -282,6 +288,11 @@ module discriminator
 
   // the number of thresholds that both candidates reach
   assign level = 2'(!any_missed[0]) + 2'(!any_missed[1]) + 2'(!any_missed[2]);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_carry;
+  assign unused_carry = compare_carry[3];
+  /* verilator lint_on UNUSEDSIGNAL */
 `endif
 
 endmodule

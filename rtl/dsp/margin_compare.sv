@@ -3,15 +3,18 @@
 // candidate >= T with T = 0 never reached. Each bit's LUT also picks its code bit by bank: with both
 // code bits 0 the pick is 0, so the LUT's low quarter that the carry logic reads as the generate
 // term stays equal to the candidate bit, which is the generate of an add.
-// The chain starts and ends inside its own cells. Its first half, a LUT of constant 0, gives a
-// carry of 0 whatever arrives on the hardware carry input, so CIN stays unconnected and nextpnr
-// adds no feed-in cell; the half after bit 8, a LUT of constant 1, gives the inverted carry as
-// missed, and COUT stays unconnected, so nextpnr adds no feed-out cell either.
+// The chain's first half, a LUT of constant 0, gives a carry of 0 whatever arrives on carry_in, and
+// the half after bit 8, a LUT of constant 1, gives the inverted carry as missed. A qubit's three
+// compares run as one chain through carry_in and carry_out, because nextpnr adds a feed-in cell
+// for a chain whose CIN is tied to a constant and a feed-out cell for one whose COUT has a net,
+// which read_slang gives to every unconnected port (four LUT4 a chain).
 module margin_compare (
   input  logic            [8:0] candidate,
   input  logic                  bank,
   input  logic [1:0]      [8:0] code,
-  output logic                  missed
+  input  logic                  carry_in,
+  output logic                  missed,
+  output logic                  carry_out
 );
 
   // sum bit of candidate + (bank ? code[1] : code[0]) on inputs A, B, C, D
@@ -55,7 +58,7 @@ module margin_compare (
 
     if (unit == 0) begin : g_first
       CCU2C #(.INIT0(half_init(LOW)), .INIT1(half_init(HIGH)), .INJECT1_0("NO"), .INJECT1_1("NO")) chain (
-        .CIN  (),
+        .CIN  (carry_in),
         .A0   (a[LOW]),  .B0 (1'b0), .C0 (c[LOW]),  .D0 (d[LOW]),
         .A1   (a[HIGH]), .B1 (bank), .C1 (c[HIGH]), .D1 (d[HIGH]),
         .S0   (sum[LOW]),
@@ -78,7 +81,7 @@ module margin_compare (
         .A1   (1'b0), .B1 (1'b0), .C1 (1'b0), .D1 (1'b0),
         .S0   (sum[LOW]),
         .S1   (sum[HIGH]),
-        .COUT ()
+        .COUT (carry_out)
       );
     end
   end
