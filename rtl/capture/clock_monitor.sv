@@ -85,8 +85,6 @@ module clock_monitor #(
   logic [3:0]  run_length;
   logic        recover_due;
 
-  assign rise_clean  = rise_quiet == 11'(QUIET_CYCLES);
-  assign fall_clean  = fall_quiet == 11'(QUIET_CYCLES);
   assign rise_recent = rise_zero || rise_zero_q != '0;
   assign fall_recent = fall_zero || fall_zero_q != '0;
 
@@ -98,6 +96,8 @@ module clock_monitor #(
   initial begin
     rise_quiet  = '0;
     fall_quiet  = '0;
+    rise_clean  = 1'b0;
+    fall_clean  = 1'b0;
     hole_age    = '1;
     stall_armed = 1'b0;
     run_length  = '0;
@@ -109,6 +109,8 @@ module clock_monitor #(
     if (rst_monitor) begin
       rise_quiet  <= '0;
       fall_quiet  <= '0;
+      rise_clean  <= 1'b0;
+      fall_clean  <= 1'b0;
       hole_age    <= '1;
       stall_armed <= 1'b0;
       run_length  <= '0;
@@ -122,14 +124,22 @@ module clock_monitor #(
       else if (hole_age != '1)
         hole_age <= hole_age + 3'd1;
 
-      if (rise_zero_q[1] && hole_age > 3'd3 && !hole)
+      // A clean flag is set with the count's step to QUIET_CYCLES, so that the hole decision
+      // reads it from a flop rather than through the count's compare.
+      if (rise_zero_q[1] && hole_age > 3'd3 && !hole) begin
         rise_quiet <= '0;
-      else if (!rise_clean)
+        rise_clean <= 1'b0;
+      end else if (!rise_clean) begin
         rise_quiet <= rise_quiet + 11'd1;
-      if (fall_zero_q[1] && hole_age > 3'd3 && !hole)
+        rise_clean <= rise_quiet == 11'(QUIET_CYCLES - 1);
+      end
+      if (fall_zero_q[1] && hole_age > 3'd3 && !hole) begin
         fall_quiet <= '0;
-      else if (!fall_clean)
+        fall_clean <= 1'b0;
+      end else if (!fall_clean) begin
         fall_quiet <= fall_quiet + 11'd1;
+        fall_clean <= fall_quiet == 11'(QUIET_CYCLES - 1);
+      end
 
       // clean alternation since the last miss of a sampler that is trusted, that is clean or
       // paired with one that is not clean either

@@ -31,6 +31,17 @@ module tb_clock_monitor;
     if (hold) hold_cycles++;
   end
 
+  // each sampler's clean flag equals its count's compare in every cycle
+  int flag_checks = 0;
+
+  always @(negedge sys_clk) begin
+    flag_checks++;
+    if (dut.rise_clean != (dut.rise_quiet == 11'(dut.QUIET_CYCLES)) ||
+        dut.fall_clean != (dut.fall_quiet == 11'(dut.QUIET_CYCLES)))
+      fail($sformatf("clean flags %b%b against quiet counts %0d and %0d", dut.rise_clean, dut.fall_clean,
+                     dut.rise_quiet, dut.fall_quiet));
+  end
+
   task automatic fail(input string message);
     errors++;
     $display("[%0t ps] ERROR: %s", $time, message);
@@ -135,6 +146,7 @@ module tb_clock_monitor;
       for (int i = 0; i < 16; i++) dsp_edge(-2000, 1'b1);
     end
 
+    if (flag_checks == 0) fail("the clean flags were never compared");
     if (errors == 0) $display("TB PASS: clock_monitor");
     else $display("TB FAIL: clock_monitor, %0d errors", errors);
     $finish;
