@@ -47,10 +47,21 @@ module snapshot
   // Command receive
   logic              command_valid;
   snapshot_command_t command;
+  logic              command_rst;
+
+  // The receiver's valid reads its reset as data. It takes a copy from a flop beside it, released a
+  // cycle after rst, because rst_dsp comes from the capture's far side of the die.
+  initial command_rst = 1'b1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)
+      command_rst <= 1'b1;
+    else
+      command_rst <= 1'b0;
 
   cdc_handshake_rx #(.WIDTH($bits(snapshot_command_t))) command_rx (
     .clk      (clk),
-    .rst      (rst),
+    .rst      (command_rst),
     .req      (command_req),
     .data_in  (command_data),
     .valid    (command_valid),
