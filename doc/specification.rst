@@ -458,13 +458,16 @@ Cycle after ``feat_valid``  Step
 
 The DSP settings copy keeps each threshold as the code ``-T mod 512`` (9
 bits). The negation is made once, where the word arrives, for all qubits.
-Each compare is a chain of six CCU2C cells whose carry out is that of ``c +
-code`` for a 9-bit candidate ``c``. The chain's first half is a LUT of
-constant 0, whose carry out is 0 whatever comes in on the hardware carry input,
-so the chain's CIN is left unconnected and nextpnr adds no feed-in cell for a
-constant carry; its COUT is left unconnected too, so no feed-out cell is
-added. With the feed cells that nextpnr added to the five-cell chains, a
-compare took 14 LUT4 and takes 12 now. For T of 1 to 255 the code is ``512 - T``, so the carry is
+Each compare is six CCU2C cells whose carry out is that of ``c + code`` for a
+9-bit candidate ``c``. The first half is a LUT of constant 0, whose carry out
+is 0 whatever comes in on the carry input, and the spare half after the output
+gives a carry of 0 as well. A qubit's three compares therefore run as one
+chain of 18 cells with no carry passing between them. nextpnr adds a feed-in
+cell to every chain whose CIN is tied to a constant and a feed-out cell to
+every chain whose COUT has a net, and read_slang gives every unconnected port
+one or the other, so one chain a qubit has 4 LUT4 of feed cells where three
+had 12 (design review, finding 218). The timing analysis counts the carry path
+through all three compares, which no carry takes. For T of 1 to 255 the code is ``512 - T``, so the carry is
 ``c >= T``, and the code of T = 0 is 0, which no candidate below 512 carries
 over. For example, T = 90 is kept as 422, and a candidate of 90 gives
 ``90 + 422 = 512`` (reached) while 89 gives 511 (not reached). A value never

@@ -72,6 +72,7 @@ UNIT_SOURCES = {
     "rtl/shot/shot_record.sv": "unit_shot_control",
     "rtl/shot/sequencer_link.sv": "unit_shot_control",
     "rtl/regs/settings_dsp.sv": "unit_bank_registers",
+    "rtl/capture/clock_monitor.sv": "unit_clock_monitor",
 }
 CONSTRAINT_CHECK = "flow/check_constraints.sh build/pins"
 # Flow scripts checked by their tests on planted files
