@@ -530,8 +530,9 @@ Unit alone              LUT4, before/after  FF, before/after    Fmax MHz, before
 goes from 457 LUT4 and 86 CCU2C to 494 LUT4 and 101 CCU2C, 67 LUT4 more, and
 placing it adds 12 more. If the full device behaves the same, the routed growth
 that the allowance counts is about 8 x 79 = 632 LUT4 plus the settings copy,
-so about 660 of the 720. The design with the margin has not been placed and
-routed as a whole.
+so about 660 of the 720. These estimates came before the first full-size run
+with the margin; the measured growth of each release is in `Resources and
+timing`_.
 
 ADC capture (``adc_capture``)
 -----------------------------
@@ -752,7 +753,7 @@ Port                                               Dir  Width              Meani
 ``next_bank``                                      out  1                  To every ``kernel_integrator``
 ``feat_valid``, ``feat_tag``                       in   1, 10              From the kernel integrators
 ``feat_i``, ``feat_q``, ``feat_sat``               in   8 x 16, 8 x 16, 8  From the kernel integrators
-``state_load``, ``state_load_tag``, ``state``     in   1, 10, 8 x 2       From the discriminators
+``state_load``, ``state_load_tag``, ``state``      in   1, 10, 8 x 2       From the discriminators
 ``level_load``, ``levels``                         in   1, 8 x 2           Margin levels from the discriminators
 ``result_toggle``, ``result_data``                 out  1, 297             Result bundle to shot control
 ``margin_toggle``, ``margin_data``                 out  1, 32              Margin bundle, 2 cycles after the result
@@ -2936,6 +2937,23 @@ finding 169). Alone, one discriminator goes from 651 to 732 LUT4 and 201.3 MHz.
 Against release 1.0 (seed 1 of run 14 counted the same way) the discriminators
 with the histograms grew by 624 LUT4 and shot control with the link by 377,
 which includes the record split, the insertion stage and the slot ring bound.
+
+Version 1.4 (commit 7d48ad9, full-size run 28) grows by less, mostly because a
+qubit's three compares share one carry chain (design review, finding 218):
+
+================================================  ============  ============  ========  ========
+Margin growth, run 28                             LUT4 without  LUT4 with     LUT4 +    Allowed
+================================================  ============  ============  ========  ========
+Discriminators with histograms, unit alone        12,667        13,261        +594      720
+Shot control with the link, unit alone            4,115         4,256         +141      150
+Discriminators with histograms, whole design      11,684        12,250        +566      720
+Shot control with the link, whole design          4,073         4,202         +129      150
+================================================  ============  ============  ========  ========
+
+The whole design takes 62,556 LUT4 (74.8%) on seed 1. Run 27, with separate
+chains and otherwise the same margin logic, counted +721 alone, and run 26
++604, so a unit's figure moves by about a hundred LUT4 with mapping elsewhere
+in it.
 
 The capture, shot control and the host front end are over their estimates
 for the reasons given above, and the histograms' queue of feature records

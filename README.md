@@ -96,26 +96,27 @@ master of lower priority than the Ethernet host engine.
 
 ## Status
 
-Figures below name the run and commit they come from. Version 1.4 is commit 7800392 (full-size run
-27): version 1.3 with the findings on it mended. The result and margin toggles flip at the edge
+Figures below name the run and commit they come from. Version 1.4 is commit 7d48ad9 (full-size run
+28): version 1.3 with the findings on it mended. The result and margin toggles flip at the edge
 that loads the discriminators' state and level flops, so results reach shot control a cycle earlier
 and the answer margin is K = 28. Every legal combination of trigger copy skew, lane set, gearing
 depth and ±100 ppm still stores its result in time, with no cycle to spare, and the late trigger
 copy's frames end within the latency bound at every phase of both copies. A frame issued in the
 cycle in which `rst_sys` rises keeps its feature record and levels stored in `T_ans`, and shot
-control's margin growth is back within its tenth (design review, findings 214 to 216). Run 27 meets
-every clock on all four seeds, after the histogram's saturation test was registered (design review,
-finding 217), with hold clean, 17 of 17 crossings, the recovery image, out-of-context timing, the
-netlist smoke test and the flash layout. Shot control's margin growth is within its 150 in the
-whole design (+136) and alone (+141), and the discriminators' is within its 720 in the whole design
-(+660) but one LUT4 over alone (+721, known issue 18). The commits after 7800392 change the
-planted-fault list, the documents and the run records only. CI (`.ci/run` in a clean clone with an
-empty HOME) passed on cb4c663 in 33 minutes beside run 27: 370 simulations passed, the 17 listed
-known failures failed as listed, and all 71 planted-fault rows were as listed. Line coverage
-(97.4%) is that of c72b6d4 and was not measured again. A lane step between pattern checks stays a
-missed requirement (known issue 8).
+control's margin growth is back within its tenth (design review, findings 214 to 216). A qubit's
+three margin compares share one carry chain, which removes 64 TRELLIS_COMB of feed cells that
+nextpnr had added to the separate chains (finding 218). The clock monitor's clean flags and the
+raw snapshot's command reset are taken off the long routes on which run 26 missed (findings 219
+and 220). Run 28 meets every clock on all four seeds, with hold clean, 17 of 17 crossings, the recovery image, out-of-context timing, the netlist
+smoke test and the flash layout. The margin's growth is within its tenth in the whole design and on
+each charged unit alone: the discriminators +566 and +594 of 720 LUT4, shot control with the link
++129 and +141 of 150. The commits after 7d48ad9 change the planted-fault list, the documents and
+the run records only. Line coverage is 97.4% on the RTL of 7d48ad9. A lane step between pattern
+checks stays a missed requirement (known issue 8).
 
-Version 1.3 is the code of c72b6d4 (run 24, seeds 1 and 4 meet every clock).
+Version 1.3 is the code of c72b6d4 (run 24, seeds 1 and 4 meet every clock). Run 27 (7800392)
+met every clock on all four seeds with the findings' mends but had the discriminators' growth one
+LUT4 over its allowance on the unit alone.
 Version 1.2 is commit db69eed (run 22, every clock met on all four seeds), version 1.1 is b64ee7b
 (run 20).
 
@@ -129,7 +130,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | 1.1 | b64ee7b (full-size run 20) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model; growth 707 of 720 and 147 of 150 LUT4. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). NCO load values selected a cycle ahead of the load; event counters step from a flop; the ADC SPI master registers the pattern select. Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. Every clock met on all four seeds of run 20. | The phase trainer's routed check (board measurement needed), the host's pull to the middle of the die, the growth within the noise of its measurement, 1.9% of `sys_clk` to spare on the committed seed, a static-placer stall seen once (run 19, seed 2), CI over its 20-minute aim, and the other known issues. |
 | 1.2 | db69eed (full-size run 22) | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | Known issue 8 and the findings mended in 1.3 (found after release), `dsp_clk` 1.2% and `sys_clk` 0.02% to spare on the tightest seeds, CI over its 20-minute aim. |
 | 1.3 | code of c72b6d4 (full-size run 24) | The findings on release 1.2: a started link frame and its record go out whole through a sys reset, preamble receive errors drop the request, the guard position's frame error counted once, initial values equal to the reset values (with a lint check), the snapshot registers' documented values, the 8-cycle pairing window with an 18-sample trigger rule, the frame issued in `T_ans - 1` with K = 29; the testbenches write coverage when a run stops and share one lane bit order. | `sys_clk` missed on seeds 2 and 3 (the histogram increment), shot control's margin growth +170 and +216 LUT4 against 150, no spare cycle at K = 29 and 318.66 ns at the pins against the 312 ns target, known issue 8, CI over its 20-minute aim, and the findings mended in 1.4 (found after release). |
-| 1.4 | 7800392 (full-size run 27) | The findings on release 1.3: the result and margin bundles cross a cycle earlier and K = 28, so the late trigger copy's frame ends at most 304.02 ns after the last window sample in simulation (312.64 ns at the pins with the assumed figures); a frame issued as `rst_sys` rises keeps its record and its levels; shot control writes the levels into the entry in their store's cycle, growth +136 in the whole design and +141 alone; the histogram's saturation test registered, so every clock is met on all four seeds. | The discriminators' margin growth one LUT4 over its 720 on the unit alone (+660 in the whole design), no spare cycle at K = 28 and 0.64 ns over the 312 ns target at the pins, known issue 8, CI over its 20-minute aim. |
+| 1.4 | 7d48ad9 (full-size run 28) | The findings on release 1.3: the result and margin bundles cross a cycle earlier and K = 28, so the late trigger copy's frame ends at most 304.02 ns after the last window sample in simulation (312.64 ns at the pins with the assumed figures); a frame issued as `rst_sys` rises keeps its record and its levels; shot control writes the levels into the entry in their store's cycle; a qubit's three margin compares on one carry chain, without the feed cells of separate chains; margin growth +566 and +594 of 720 and +129 and +141 of 150 (whole design and alone); the histogram's saturation test, the clock monitor's clean flags and the snapshot's command reset off the long paths, so every clock is met on all four seeds. | No spare cycle at K = 28 and 0.64 ns over the 312 ns target at the pins, known issue 8, CI over its 20-minute aim. |
 
 ### Met
 
@@ -138,8 +139,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Fixed-point against floating-point assignments, at most 0.1% of shots | at most 2 of 100,000 shots per qubit (0.002%, upper 95% bound 0.0063%) with 64-sample windows, on release 1.0's common window and again with the staggered tone pairs | `runs/model-fidelity.md`, seed 1, commit 35f5e20; `runs/2026-12-22-staggered-pairs.md` |
 | Assignment fidelity per qubit (model only) | 0.960 to 0.982 (0.965 to 0.982 with the staggered pairs) | same runs |
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
-| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | 660 LUT4 in the whole design, no EBR or multiplier; not met on the unit cut out of the core and built alone, 721 (run 26's same logic gave 604) | run 27 (`make full`, growth and `make margin-units`) (known issue 18) |
-| Margin growth of shot control with the link, at most 150 LUT4 | +136 LUT4 in the whole design and +141 on the unit alone (4,256 against 4,115 TRELLIS_COMB); version 1.3 had +170 and +216 | run 27 (`make full`, growth and `make margin-units`) (known issue 18) |
+| Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | +566 LUT4 in the whole design and +594 on the unit cut out of the core and built alone (13,261 against 12,667 TRELLIS_COMB), no EBR or multiplier; run 27 had +660 and +721 | run 28 (`make full`, growth and `make margin-units`) (known issue 18) |
+| Margin growth of shot control with the link, at most 150 LUT4 | +129 LUT4 in the whole design and +141 on the unit alone (4,256 against 4,115 TRELLIS_COMB); version 1.3 had +170 and +216 | run 28 (`make full`, growth and `make margin-units`) (known issue 18) |
 | Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 281.98 to 304.02 ns over 7,089 valid shots of 304 short case runs (both trigger parities, ±100 ppm, the trigger copies up to 4 ns apart either way at every phase, straddling lanes, the host's rule with odd and even first terms) at K = 28, with the assumed extra gearing depth in the primitive models; at most 312.64 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy by 0.64 ns (known issue 4) | `python3 sim/run_tests.py` (the suite of `make sim`) on commit 383eaf5, specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance), and five of the seven `answer_bound_*` cases fail it at K = 29 on version 1.3 |
 | State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, sys resets just before and in a frame, ±100 ppm with the late trigger copy at every phase, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit cb4c663: 387 runs, 370 passed and the 17 listed known failures failed as listed |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
@@ -147,17 +148,17 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
 | The trace ring recovers from a `rst_sys` with a traced shot pending, and a trace dropped for want of a staging buffer is flagged | done pointer moves on without the host, later traces read back equal; every dropped trace flagged in word 2 bit 31 and flag 7 | cases `trace_sys_reset_pending`, `trace_staging_drop`, `trace_staging_full`, unit test `shot_control` |
 | A failed configuration boots a fallback image from flash | dual-boot flash file: primary at 0, recovery image at 0x400000 (and a spare copy at 0x800000), jump command at 0xFFFF00 decoded and checked; the layout check fails on planted files | run 14 (`make full`, primary of seed 1), `make multiboot-check`; the boot itself is shown only by the device (known issues) |
-| Recovery image meets every clock, hold too, no allow-fail | ctl 74.5, sys 177.8, rx 184.5, jtck 331.9 MHz, no hold violation | run 27 (and runs 7 to 26) |
-| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18, 20 to 24, 26 and 27 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 27, at K = 28), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 27 |
-| Line coverage of the RTL by the testbenches (release target 90%) | 97.4% of 5,203 lines (5,072 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on the RTL of commit c72b6d4; 303 runs passed, the listed known failures failed as listed; a run that stops on an error now counts | `make coverage JOBS=8` (20 minutes beside a full-size run); the method in `runs/2026-12-24-line-coverage.md` |
+| Recovery image meets every clock, hold too, no allow-fail | ctl 74.5, sys 177.8, rx 184.5, jtck 331.9 MHz, no hold violation | run 28 (and runs 7 to 27) |
+| Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18, 20 to 24 and 26 to 28 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 28, at K = 28), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 28 |
+| Line coverage of the RTL by the testbenches (release target 90%) | 97.4% of 5,208 lines (5,077 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on commit 152c30f (the RTL of 7d48ad9); 324 runs, 311 passed and the listed known failures failed as listed; a run that stops on an error counts | `make coverage JOBS=4` (about 30 minutes beside a full-size run); the method in `runs/2026-12-24-line-coverage.md` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
 | Planted faults in CI | 71 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: caught, escaped as listed equivalent, or retired (rows 42, 59 and 60, whose lines are gone) | CI check on commit cb4c663 (mutants 1,611 s beside a full-size run) |
 | No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on the tree of b1e0313 (the testbench with the shared lane bit order) |
-| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 27 (commit 7800392): dsp_clk 127.2, 134.6, 125.8 and 131.4, sys_clk 137.1, 136.8, 138.7 and 138.8, ctl_clk 71.3, 69.1, 70.6 and 70.6, sdram_core_clk 110.0, 118.2, 119.1 and 118.0, rx_clk 170.2, 167.4, 130.2 and 164.9, jtck 315.8, 332.5, 288.4 and 363.8 MHz, hold clean | `runs/2026-12-25-full-size-27.md` |
-| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 27 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-25-full-size-27.md` |
-| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of runs 23 to 27 (and of runs 16 to 22; 16 of 16 in runs 7 to 15) | run 27, `flow/crossings.py` |
-| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 69.1, 110.0, 130.2 and 288.4 MHz on every seed of run 27 against 50, 100, 125 and 25 | run 27 |
-| Out-of-context timing of every unit, a third above its clock | every unit of run 27 (downconverter 187.4, discriminator 200.5, DSP sequencer 193.0, shot control 184.3, shot record 181.2, histogram array 174.7, kernel integrator 176.9, capture 214.5 MHz against 166) | run 27, `flow/ooc.sh` |
+| Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 28 (commit 7d48ad9): dsp_clk 132.0, 131.0, 133.9 and 134.0, sys_clk 132.9, 134.0, 135.0 and 131.5, ctl_clk 71.2, 72.8, 72.8 and 70.2, sdram_core_clk 122.6, 134.4, 121.3 and 111.0, rx_clk 182.6, 181.9, 174.8 and 182.4, jtck 278.8, 350.3, 315.5 and 305.3 MHz, hold clean | `runs/2026-12-25-full-size-28.md` |
+| Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 28 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-25-full-size-28.md` |
+| Every clock crossing within its routed-delay bound | 17 of 17 on every seed of runs 23 to 28 (and of runs 16 to 22; 16 of 16 in runs 7 to 15) | run 28, `flow/crossings.py` |
+| ctl_clk, sdram_core_clk, rx_clk and jtck on the full device | at least 70.2, 111.0, 174.8 and 278.8 MHz on every seed of run 28 against 50, 100, 125 and 25 | run 28 |
+| Out-of-context timing of every unit, a third above its clock | every unit of run 28 (downconverter 187.4, discriminator 176.6, DSP sequencer 193.0, shot control 184.3, shot record 181.2, histogram array 174.7, kernel integrator 176.9, snapshot 174.2, clock monitor 205.9, capture 214.5 MHz against 166) | run 28, `flow/ooc.sh` |
 | The retraining loop end to end against the RTL | own-tone bank loaded and swapped in by the host package, 40,512 calibration shots in independent levels, 5,000 traced from the live trigger count and read back, retrained by the model, loaded and swapped between shots, 3,000 verification shots: 43,608 records and link frames equal to the model, 5,000 of 5,000 slots equal to the decimated samples; 140.7 ms simulated in 1,930 s | `make retrain` on aeb2670 (the harness, the package and the host engine fix), `runs/2026-12-23-retraining-1.md` |
 | Host package rules (sequence numbers, kept response, bulk window, response matching, one session, reconfiguration, stream socket, bank loads, flash regions, labels) | 93 tests against a fake board written from the interface, each rule seen to fail on a planted fault in the package (41 plants) | `tests/host`, in `make test` |
 | The host package against the image | a second host takes up the kept number, a lost request and a lost response recovered, two bank loads and swaps between shots, records, a trace slot and a histogram equal to the model, 1.3 ms simulated in 15 to 22 s; loads cut by a DSP reset and by a 20 µs ADC clock stop rewritten and bit-exact; a trace request armed from the live count traces the requested shots, one armed late none | `make harness-test` (in `make test`), `make harness-faults`, `runs/2026-12-23-harness-package.md` |
@@ -200,9 +201,11 @@ Timing and implementation:
    raw snapshot's command receiver) and `sys_clk` (120.4 MHz, the clock monitor's sampler decode),
    and seed 2 was stopped by the watchdog in the router. Run 27 (7800392) registers the
    histogram's saturation test and meets every clock on all four seeds, `sys_clk` 136.8 to 138.8
-   MHz. `dsp_clk` keeps little room (125.8 MHz on seed 3, the raw snapshot's trigger compare), and
-   the snapshot's reset path and the monitor's decode were not changed, so they can still miss on
-   another placement.
+   MHz, with 0.6% of `dsp_clk` to spare on seed 3. Run 28 (7d48ad9) takes the snapshot's command
+   reset and the monitor's clean flags off the paths that failed run 26 (findings 219 and 220) and
+   meets every clock on all four seeds, `dsp_clk` 131.0 to 134.0 and `sys_clk` 131.5 to 135.0 MHz.
+   The raw snapshot's level compare is still the worst `dsp_clk` path on two seeds (5.6% to spare),
+   so a later change can miss there on another placement.
 2. The routed check of the phase trainer fails on every seed. nextpnr gives no delay for the DCO
    input buffer, ECLKSYNCB, CLKDIVF, DCCA and the clock tree behind them, and no data sheet in
    hand does either, so the check assumes 0 to 2.0 ns for them, and over that range no
@@ -317,17 +320,17 @@ Function:
     differs from the float one on 0.031 to 0.051% of shots per qubit). A shot whose levels are lost
     to a clock stop after its result was stored goes out valid with every level 0 (finding 146).
     The cases that load bank 0 during traffic leave its thresholds at 0, so their bank 0 shots check
-    only level 0 (finding 128). Shot control with the link grows by +136 LUT4 in the whole
-    design and +141 alone (run 27), within its 150 but with little to spare. Missed target: the
-    discriminators grow by 660 of 720 in the whole design but by 721 on the unit alone, one LUT4
-    over, where run 26 counted 604 for the same margin logic (the histogram change between them is
-    in both builds and moved the unit by +51 LUT4 with the margin and by -66 without it). The design without the margin is packed, not routed, because its router
+    only level 0 (finding 128). Shot control with the link grows by +129 LUT4 in the whole
+    design and +141 alone (run 28), within its 150 but with little to spare. The discriminators
+    grow by 566 and 594 of 720. The same margin logic has moved by up to 117 LUT4 between runs with
+    no change of its own (run 26 counted 604 alone, run 27 721, after a histogram change that is in
+    both builds), so the figures hold to about that much. The design without the margin is packed, not routed, because its router
     did not finish in runs 16 and 17; the flow checks that the release build's routed and packed
     counts agree in every unit (finding 170). In the whole design, untouched units moved by -303 to
     +337 LUT4, mostly because the register core's counter read multiplexer, which has no source
     attribute after ABC, took its name from the snapshot in one build and from the host in the
     other (finding 190). The growth is therefore also counted on each charged unit cut out of the
-    readout core (`make margin-units`): 721 of 720 and 141 of 150 in run 27. Alone, the
+    readout core (`make margin-units`): 594 of 720 and 141 of 150 in run 28. Alone, the
     units still move by tens of LUT4 with what is mapped beside them (641 to 678 for the
     discriminators and 137 to 149 for shot control on release 1.2's code), so shot control's
     9 LUT4 to spare lie close to that spread.
