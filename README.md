@@ -111,7 +111,9 @@ and 220). Run 28 meets every clock on all four seeds, with hold clean, 17 of 17 
 smoke test and the flash layout. The margin's growth is within its tenth in the whole design and on
 each charged unit alone: the discriminators +566 and +594 of 720 LUT4, shot control with the link
 +129 and +141 of 150. The commits after 7d48ad9 change the planted-fault list, the documents and
-the run records only. Line coverage is 97.4% on the RTL of 7d48ad9. A lane step between pattern
+the run records only. CI (`.ci/run` in a clean clone with an empty HOME) passed on 02c4f67 in 908
+s: 370 simulations passed, the 17 listed known failures failed as listed, and all 74 planted-fault
+rows were as listed. Line coverage is 97.4% on the RTL of 7d48ad9. A lane step between pattern
 checks stays a missed requirement (known issue 8).
 
 Version 1.3 is the code of c72b6d4 (run 24, seeds 1 and 4 meet every clock). Run 27 (7800392)
@@ -130,7 +132,7 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | 1.1 | b64ee7b (full-size run 20) | Confidence margin: a level 0 to 3 per qubit in the link's M(q) fields and record word 2, with thresholds per qubit in each bank, trained by the model; growth 707 of 720 and 147 of 150 LUT4. The frame leaves 3 cycles earlier (tone pairs decimated on staggered windows, K = 28), so its last bit ends at most 304.6 ns after the last window sample at the pins (simulation plus the assumed pin figures). Shot control's feature record split off for placement and the trigger's answer time written through an insertion stage (`ANSWER_LATENCY` of 5 or more). NCO load values selected a cycle ahead of the load; event counters step from a flop; the ADC SPI master registers the pattern select. Trace slot ring: Murphi models of the ring and of the done scoreboard, first slot event counts, at most 32 slots ahead of the done pointer. A refused `PHY_CONTROL` write no longer pulses the PHY reset; MDIO and JTAG have models and cases; registers with a stated range refuse values outside it. Four-state run through the SDRAM start-up, a trace write and its host read. Every clock met on all four seeds of run 20. | The phase trainer's routed check (board measurement needed), the host's pull to the middle of the die, the growth within the noise of its measurement, 1.9% of `sys_clk` to spare on the committed seed, a static-placer stall seen once (run 19, seed 2), CI over its 20-minute aim, and the other known issues. |
 | 1.2 | db69eed (full-size run 22) | Host package `qrdhost` with the `qrd` tool, register map checked against the RTL and the interface, simulation harness on a TAP device, the retraining loop end to end, user guide; bulk response header fixed; histogram increment off the EBR route; the findings on release 1.1 (two cases diagnosed, CI time, growth on units alone, nextpnr watchdog, checks seen to fail). | Known issue 8 and the findings mended in 1.3 (found after release), `dsp_clk` 1.2% and `sys_clk` 0.02% to spare on the tightest seeds, CI over its 20-minute aim. |
 | 1.3 | code of c72b6d4 (full-size run 24) | The findings on release 1.2: a started link frame and its record go out whole through a sys reset, preamble receive errors drop the request, the guard position's frame error counted once, initial values equal to the reset values (with a lint check), the snapshot registers' documented values, the 8-cycle pairing window with an 18-sample trigger rule, the frame issued in `T_ans - 1` with K = 29; the testbenches write coverage when a run stops and share one lane bit order. | `sys_clk` missed on seeds 2 and 3 (the histogram increment), shot control's margin growth +170 and +216 LUT4 against 150, no spare cycle at K = 29 and 318.66 ns at the pins against the 312 ns target, known issue 8, CI over its 20-minute aim, and the findings mended in 1.4 (found after release). |
-| 1.4 | 7d48ad9 (full-size run 28) | The findings on release 1.3: the result and margin bundles cross a cycle earlier and K = 28, so the late trigger copy's frame ends at most 304.02 ns after the last window sample in simulation (312.64 ns at the pins with the assumed figures); a frame issued as `rst_sys` rises keeps its record and its levels; shot control writes the levels into the entry in their store's cycle; a qubit's three margin compares on one carry chain, without the feed cells of separate chains; margin growth +566 and +594 of 720 and +129 and +141 of 150 (whole design and alone); the histogram's saturation test, the clock monitor's clean flags and the snapshot's command reset off the long paths, so every clock is met on all four seeds. | No spare cycle at K = 28 and 0.64 ns over the 312 ns target at the pins, known issue 8, CI over its 20-minute aim. |
+| 1.4 | 7d48ad9 (full-size run 28) | The findings on release 1.3: the result and margin bundles cross a cycle earlier and K = 28, so the late trigger copy's frame ends at most 304.02 ns after the last window sample in simulation (312.64 ns at the pins with the assumed figures); a frame issued as `rst_sys` rises keeps its record and its levels; shot control writes the levels into the entry in their store's cycle; a qubit's three margin compares on one carry chain, without the feed cells of separate chains; margin growth +566 and +594 of 720 and +129 and +141 of 150 (whole design and alone); the histogram's saturation test, the clock monitor's clean flags and the snapshot's command reset off the long paths, so every clock is met on all four seeds. | No spare cycle at K = 28 and 0.64 ns over the 312 ns target at the pins, known issue 8, CI close to its 20-minute aim. |
 
 ### Met
 
@@ -141,8 +143,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Confidence margin: errors gather in the low levels (model only) | level 0 holds 6 to 10% of shots and misassigns 12 to 29% of them, level 3 0.45 to 0.80%; fixed-point level differs from float on 0.031 to 0.051% | `runs/2026-12-23-margin-fidelity.md` |
 | Margin growth of the discriminators with their histograms, threshold registers and settings copies included, at most 720 LUT4 | +566 LUT4 in the whole design and +594 on the unit cut out of the core and built alone (13,261 against 12,667 TRELLIS_COMB), no EBR or multiplier; run 27 had +660 and +721 | run 28 (`make full`, growth and `make margin-units`) (known issue 18) |
 | Margin growth of shot control with the link, at most 150 LUT4 | +129 LUT4 in the whole design and +141 on the unit alone (4,256 against 4,115 TRELLIS_COMB); version 1.3 had +170 and +216 | run 28 (`make full`, growth and `make margin-units`) (known issue 18) |
-| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 281.98 to 304.02 ns over 7,089 valid shots of 304 short case runs (both trigger parities, ±100 ppm, the trigger copies up to 4 ns apart either way at every phase, straddling lanes, the host's rule with odd and even first terms) at K = 28, with the assumed extra gearing depth in the primitive models; at most 312.64 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy by 0.64 ns (known issue 4) | `python3 sim/run_tests.py` (the suite of `make sim`) on commit 383eaf5, specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance), and five of the seven `answer_bound_*` cases fail it at K = 29 on version 1.3 |
-| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, sys resets just before and in a frame, ±100 ppm with the late trigger copy at every phase, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit cb4c663: 387 runs, 370 passed and the 17 listed known failures failed as listed |
+| Last window sample at the ADC pins to the end of the link frame (bit-time 7) at the link pins, at most 320 ns (target 312 ns) | 281.98 to 304.02 ns over 7,089 valid shots of 304 short case runs (both trigger parities, ±100 ppm, the trigger copies up to 4 ns apart either way at every phase, straddling lanes, the host's rule with odd and even first terms) at K = 28, with the assumed extra gearing depth in the primitive models; at most 312.64 ns at the device pins with the assumed pad delays (5 ns) and trigger sampling offset (1.62 + 2.0 ns), so the 312 ns target is missed by the late copy by 0.64 ns (known issue 4) | the suite of `make sim` in the CI check of commit 02c4f67 (the RTL of 7d48ad9, the same figures as on 383eaf5), specification (Latency); the testbench fails a valid shot whose frame ends more than 311.38 ns after its last window sample (320 ns less the 8.62 ns pin allowance), and five of the seven `answer_bound_*` cases fail it at K = 29 on version 1.3 |
+| State words and margin levels bit-exact at the link pins (every frame bit, parity included), every trigger answered in order | every short case over Ethernet, with clock loss, dropouts of 1 to 4 cycles at every phase, lane drift and exchanged lanes, frame slips, swaps, relocks, resets of each domain, sys resets just before and in a frame, ±100 ppm with the late trigger copy at every phase, threshold swaps and a saturated qubit; record word 2 checked at shot control and at the host | CI check (`.ci/run` in a clean clone, empty HOME) on commit 02c4f67 (the RTL of 7d48ad9): 387 runs, 370 passed and the 17 listed known failures failed as listed |
 | Feature stream lossless at 160 Mb/s | 161.8 Mb/s of records (a shot every 2.176 µs with 64-sample windows), 704 records with no gap while trace bulk reads ran, feature FIFO at most 42 of 128, loss counter 0 | `long_stream_2p176us` (`make sim-long`), `runs/2026-12-21-netlist-smoke-and-stream.md` |
 | Traced shots one in eight, read back equal | 500 of 500 traces equal to the model's decimated samples, 102.1 MB/s of trace writes, SDRAM efficiency 95.1%, host reads 86.5 MB/s with the read-ahead | `long_release_10ms`, `runs/2026-12-21-trace-drain-timing.md` and `runs/2026-12-21-trace-read-rate.md` |
 | Histograms hold exactly the shots whose record says valid | every bin equal to the model's count of valid records, with stalls and late results mid-run, and after the 10 ms run | case `histogram_valid_records`, unit tests `histogram` and `histogram_pipeline`, `long_release_10ms` |
@@ -152,8 +154,8 @@ Version 1.0 is commit 7feb014, with full-size runs 14 and 15 (seeds 1, 2 and 4 m
 | Smoke test on the synthesized netlist | `shots_l1_2p5us` on the netlists of runs 7 to 18, 20 to 24 and 26 to 28 (`make full`): 15 valid shots bit-exact at the link pins (291.25 to 295.25 ns to bit-time 7 in run 28, at K = 28), settings written over Ethernet, records equal to the model at the host; fails on a netlist with one LUT inverted | `make netlist-smoke`, `runs/2026-12-21-netlist-smoke-and-stream.md`, run 28 |
 | Line coverage of the RTL by the testbenches (release target 90%) | 97.4% of 5,208 lines (5,077 hit) over every file under `rtl/`, from the short cases, the unit testbenches and the recovery testbench, on commit 152c30f (the RTL of 7d48ad9); 324 runs, 311 passed and the listed known failures failed as listed; a run that stops on an error counts | `make coverage JOBS=4` (about 30 minutes beside a full-size run); the method in `runs/2026-12-24-line-coverage.md` |
 | Protocol models | four Murphi models pass (shot protocol 249,387, bank swap 1,058,216, slot ring 4,870,501 and done scoreboard 315,472 states) and all 29 planted faults are caught, about 6 minutes | `make model` on the merged tree (commit 1471bab's shot control), and again on commit 14bb02f |
-| Planted faults in CI | 71 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: caught, escaped as listed equivalent, or retired (rows 42, 59 and 60, whose lines are gone) | CI check on commit cb4c663 (mutants 1,611 s beside a full-size run) |
-| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on the tree of b1e0313 (the testbench with the shared lane bit order) |
+| Planted faults in CI | 74 rows (one in the constraints, one in a flow script, seven in the host package), all as listed: caught, escaped as listed equivalent, or retired (rows 42, 59 and 60, whose lines are gone) | CI check on commit 02c4f67 (mutants 717 s) |
+| No unknown control output after reset, four-state | every board output known after its domain's reset through 269.7 µs of Icarus: SDRAM idle at 104.9 µs, the first trace write at 156.7 µs and its host read at 199.9 µs | `make four-state` on commit 50735ff, run record "Four-state run 2", and again with the same figures on the tree of b1e0313 (the testbench with the shared lane bit order) and on commit 02c4f67 (the RTL of 7d48ad9) |
 | Every clock at its target on the committed seed and on one of three others, hold too, no allow-fail, all four reported | all four seeds of run 28 (commit 7d48ad9): dsp_clk 132.0, 131.0, 133.9 and 134.0, sys_clk 132.9, 134.0, 135.0 and 131.5, ctl_clk 71.2, 72.8, 72.8 and 70.2, sdram_core_clk 122.6, 134.4, 121.3 and 111.0, rx_clk 182.6, 181.9, 174.8 and 182.4, jtck 278.8, 350.3, 315.5 and 305.3 MHz, hold clean | `runs/2026-12-25-full-size-28.md` |
 | Hold on the full device | no violation on any routed seed or recovery image of runs 7 to 28 (nextpnr's check, shown to catch a planted hazard) | `runs/2026-12-25-full-size-28.md` |
 | Every clock crossing within its routed-delay bound | 17 of 17 on every seed of runs 23 to 28 (and of runs 16 to 22; 16 of 16 in runs 7 to 15) | run 28, `flow/crossings.py` |
@@ -370,14 +372,14 @@ Tests:
     not reach the 1 ms pattern check. Its testbench forces the capture's `offset_unique` flops,
     because Icarus 13.0 can miscount `$countones` of a select with a variable index (finding 156);
     the RTL is unchanged.
-23. CI misses the 20-minute aim. The planted-fault rows now take the clean testbench builds'
-    objects from ccache (a row's check 482 to 163 CPU s) and `phy_management` runs with a
-    20,000-cycle PHY reset (124 to 10.9 s), but the rows grew to 70 and the host package's tests
-    and the harness session were added (`runs/2026-12-23-ci-time-2.md`). The check of commit
-    8b5d506 (`.ci/run`, clean clone, empty HOME) took 36 minutes beside a full-size run (load
-    average 30 to 50): mutants 1,354 s after the 286 s clean builds, simulations 890 s, synthesis
-    1,033 s, model and host tests 183 s, harness session 195 s. The check of a2de36e took 23
-    minutes on an otherwise idle machine, still over the aim. Earlier: 1,910 s in the CI run that landed afe67b8, 38 minutes for 14bb02f. The check of c72b6d4 took 48 minutes beside two full-size runs (load average up to 49): mutants 2,538 s, simulations 1,746 s, synthesis 1,635 s. The check of cb4c663 took 33 minutes beside run 27: mutants 1,611 s, simulations 990 s, synthesis 1,081 s.
+23. CI is close to its 20-minute aim and has missed it on a loaded or slower machine. The check
+    of commit 02c4f67 (`.ci/run`, clean clone, empty HOME) took 908 s beside a four-state run:
+    mutants 717 s after the 189 s clean builds, simulations 390 s, synthesis 532 s, model and host
+    tests 132 s, harness session 126 s. The planted-fault rows take the clean testbench builds'
+    objects from ccache and `phy_management` runs with a 20,000-cycle PHY reset
+    (`runs/2026-12-23-ci-time-2.md`). Earlier checks took 23 minutes on an idle machine (a2de36e)
+    and 33 to 48 minutes beside full-size runs (cb4c663, c72b6d4), so a CI run that shares the
+    machine can still go over the aim.
 24. The congestion in the middle of the die that made release 1.0's seed 2 route four times
     slower comes from the host front end's `ctl_clk` logic, which the placer draws towards the
     feature records and the DSP settings copies (`runs/2026-12-23-seed2-congestion.md`). Splitting

@@ -9,8 +9,8 @@ which read_slang gives a named net, so the margin paid 96 TRELLIS_COMB for cells
 each end. The other two changes take the two paths that failed seed 1 of run 26 off the long
 routes: the clock monitor's clean flags are flops instead of an 11-bit compare in the hole
 decision (finding 219), and the raw snapshot's command receiver takes its reset from a local flop
-instead of reading `rst_dsp` from the capture as data (finding 220). The run took 37 minutes on
-an otherwise idle machine.
+instead of reading `rst_dsp` from the capture as data (finding 220). The run took 37 minutes beside
+a line coverage run.
 
 | Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
