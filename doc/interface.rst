@@ -715,7 +715,10 @@ Address               Name                  Access  Reset       Domain  Fields
                                                                         bank, [4] swap pending (from the ``SWAP`` write until it is
                                                                         applied), [5] old bank draining, [6] training, [7] ``sys_clk``
                                                                         phase trained since the last PLL lock
-0x000002              ``CONTROL``           RW      0x00000002  ctl     [0] retrain (write 1, reads 0), [1] pattern check enable
+0x000002              ``CONTROL``           RW      0x00000002  ctl     [0] retrain (write 1, reads 0), [1] pattern check enable. A
+                                                                        retrain request made during a pattern check or a training is
+                                                                        kept until the next training starts, at the latest when the
+                                                                        check or the training ends.
 0x000003              ``SWAP``              RW      0           sys     Write: [0] target bank, requests a swap. Read: [0] active bank,
                                                                         [1] pending, [2] draining, [3] held (a trigger came and could
                                                                         not take the pending swap), [15:8] completed swaps

@@ -1727,8 +1727,8 @@ synchronously through two flops. The exception is a ``RESET_CONTROL`` pulse of
 ``rst_sys`` on a clock edge. The link is reset by the PLL lock alone and takes
 ``rst_sys`` as data, so it starts no frame while the reset is asserted and
 finishes the one in flight. The feature store and the record pipeline of
-``shot_record`` have no reset and take ``rst_sys`` as data in the same way, so
-that frame's record leaves too. A PLL that is not locked holds ``rst_sys``,
+``shot_record`` have no reset and take every issue, so that frame's record
+leaves too. A PLL that is not locked holds ``rst_sys``,
 ``rst_ctl``, ``rst_sdram``, ``rst_rx`` and ``rst_tx``. ``rst_dsp`` is asserted by clock loss, by
 ``RESET_CONTROL[0]`` and by ``rst_sys``. ``RESET_CONTROL`` pulses a domain's
 reset for 64 ``ctl_clk`` cycles. The pulse generator, the clock monitor, the

@@ -94,7 +94,7 @@ The capture retrains on its own after a frame error or a failed pattern check,
 and the host can ask for a retraining with ``CONTROL[0]``. Pattern checks run
 every ``PATTERN_INTERVAL`` ``dsp_clk`` cycles (1 ms by default)::
 
-    qrd write CONTROL 3              # retrain now, keep the pattern check on
+    qrd write CONTROL 3              # ask for a retraining, keep the pattern check on
     qrd read COUNTER --index retrains
     qrd read COUNTER --index "frame errors"
     qrd read COUNTER --index "pattern check failures"

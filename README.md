@@ -436,7 +436,7 @@ Host package and harness:
 Function, found after the findings on release 1.2 were mended:
 
 30. A record of a frame cut by a PLL unlock: the unlock asserts `rst_sys` without a `sys_clk` edge
-    and resets the link, which cuts its frame, while the record part goes on and sends the frame's
-    record as data. With `sys_clk` running, `rst_tx` asserts with it and the packetizer drops that
-    record. If `sys_clk` stops during the unlock, the record might be sent after the relock without
-    its frame. This was found by reading the RTL and is not simulated.
+    and resets the link, which cuts its frame, while the record pipeline, which has no reset, goes
+    on and sends the frame's record. With `sys_clk` running, `rst_tx` asserts with it and the
+    packetizer drops that record. If `sys_clk` stops during the unlock, the record might be sent
+    after the relock without its frame. This was found by reading the RTL and is not simulated.
